@@ -1,0 +1,133 @@
+============================
+Vacaville-DEQ design review
+============================
+
+Before design work the plan was reviewed by engineers who had no part in it and were given only
+the requirements and the plan. They worked concrete cases through it: ordinary operation, limits,
+errors and mode changes, and the area, timing, clock and power budgets. Only faults shown by a
+failing case were kept. Each one was fixed in the plan, and the fix is in the Vacaville-DEQ plan
+and interface as they stand. Later changes to the architecture get the same review.
+
+Testbench runs are named by their plusargs (``test=steps``). Flow runs and the project's check
+scripts are named by what they check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covering test or run
+   * - DR-1
+     - high
+     - The marker was stamped on the write side and the servo error was the target less that
+       stamp, which no offset can change. A 2.0 us chain with a 6.0 us target keeps a 4.0 us
+       error, the integrator grows about 1.9 samples a hyperframe and overruns the 1,024-word
+       buffer in about 9 ms. Slips of 260 ns were not seen by the loop either.
+     - The error is the target less the port's actual output time of the marker sample (read time
+       on the hub grid, phase in use, fixed latency), so offsets, slips and phase are inside the
+       loop. The integrator freezes at the window limits and reports it.
+     - ``test=workload``: four chains of different lengths settle to one output time and stay
+       there. ``test=slip``: a recovered clock off the hub rate gives counted slips, after which
+       the output time is restored.
+   * - DR-2
+     - high
+     - An integer offset of one sample moved the read address by 4 words, but one sample of all
+       four carriers is 120 bits (3.75 words). Every later sample in the frame was off by 8 bits
+       and the carrier labels rotated. The phase also reached the Farrow about 5 cycles before
+       the integer step, so a phase wrap gave one sample per carrier a whole sample early.
+     - Integer steps change consumption, never the address: a +1 step holds one sample set and a
+       -1 step takes an extra set in spare cycles. Step and phase travel down the pipeline with
+       the data.
+     - ``test=steps``: integer steps up and down and a phase wrap in mid-traffic, outputs checked
+       against the reference model sample by sample.
+   * - DR-3
+     - high
+     - The buffer stored 32 bits without ``rx_k``, the write pointer ran free and nothing told
+       the read side where a frame's first word was. After a relock at another word phase the
+       read took control words as samples, and a 32-word slip could not repair it.
+     - The write address's low five bits equal the frame word index, and the pointer holds while
+       the link is out of lock. The marker's write address crosses with the marker toggle.
+     - ``test=relock``: loss and regain of lock at another word phase and byte lane, outputs
+       correct after the relock.
+   * - DR-4
+     - medium-high
+     - With a frequency-locked link a hyperframe is 9,166 2/3 core cycles, so the marker's
+       sampling phase repeats every three hyperframes and the mean stamp is biased by up to
+       1.2 ns, depending on fiber length. The byte lane of K28.5 (2.03 ns a lane, up to 6.1 ns)
+       was not counted.
+     - A continuous arrival phase detector averages the synchronized write pointer against the
+       hub word count over 6,875 cycles, and the byte lane is added to the delay.
+     - ``test=subword``: chain delays swept in sub-word steps and over all four byte lanes, with
+       measured delay differences and output alignment within 0.25 word.
+   * - DR-5
+     - medium
+     - The longest port's own minimum through latency (receive, fill, read pipeline, unpack,
+       Farrow look-ahead) was not in the target. With a small guard the servo drove that port's
+       fill under the window, and it slipped for ever.
+     - Target = longest chain + L_MIN + GUARD, with L_MIN taken at the low end of the usable fill.
+       The integer offset is clamped inside the slip window.
+     - ``test=guard0``: GUARD at zero, no slip on the longest port over the whole run.
+   * - DR-6
+     - high
+     - An rx reset in mid-traffic took the Gray write pointer from 683 to 0 at once (nine bits
+       change), so the core could read a mixed value and count a false slip, and the marker
+       toggle's drop looked like a marker half a hyperframe off. A core reset alone counted a
+       repeat slip in its first cycle. A stopped recovered clock repeated a stale frame 3.84
+       million times a second with ``ul_valid`` high.
+     - A core-side ready flag per port, cleared by the rx reset, loss of lock and a watchdog and
+       set through two flops. While it is clear the port ignores its inputs, freezes servo and
+       counters, mutes its uplink and leaves the chain compare. Synchronizer histories are loaded
+       before use and the read re-centres without a slip. rx status is read from core-side
+       copies.
+     - ``test=reset_core`` and ``test=reset_rx``: each reset alone in mid-traffic, with a
+       register access in the first cycle after it ends. ``test=stop``: a stopped and restarted
+       recovered clock. Slip counters and uplinks are checked in all three.
+   * - DR-7
+     - medium
+     - Ports 0 to 2 with 1.0 us chains and port 3 with 9.5 us put every target out of the
+       buffer's reach, and one false marker that moved port 3's average by 4.2 us moved every
+       port's target.
+     - The chain compare takes only ready ports with repeated measurements, moves the target by
+       at most one sample a hyperframe, and holds a port out of reach at its own limit with a
+       status flag, leaving the other ports alone.
+     - ``test=reach``: one port out of reach and one with a corrupted marker, the other ports'
+       targets and outputs unaffected.
+   * - DR-8
+     - high
+     - A 96 um middle strip offered about 270 usable Metal3 and Metal5 tracks against 264 to 378
+       wires crossing beside the channel, and 11,000 cells would have filled it to 86% before
+       repair.
+     - The middle strip is 180 um. Side regions of 120 um hold the register port and the
+       retiming registers and are not plain channels. Every plain channel stays at most 60 um.
+     - Top floorplan run: global route with no overflow in the strip. The floorplan check
+       script: channel widths.
+   * - DR-9
+     - medium
+     - The partition core was sized so that synthesized cells and macros made 53%, but the clock
+       tree and repair add 15 to 20% of cell area, so the final figure would have been 57 to
+       60%. The Farrow was also underestimated: six Booth Wallace multipliers of 15 to 18 by 12
+       bits are 5,200 to 6,000 cells without a full-adder cell.
+     - The core is sized from the cell area after tree and repair, and utilization is measured
+       on the final database. The Farrow estimate is 8,500 cells, and ``INTERP_ORDER`` is set
+       from the first synthesis before the floorplan is sized.
+     - The first synthesis's cell count per unit. The utilization script on the final
+       partition database.
+   * - DR-10
+     - medium
+     - The macro row (2 x 702.83 + 65 um) left 2.7 um in a 1,476 um core, and the top was drawn
+       from the partition's core, so any die margin broke either the macro row or the top's
+       3:2 outline.
+     - Partition die margins in 3:2 proportion, the top outline derived from the partition die,
+       and the gap in strip B narrowed to about 50 um.
+     - The floorplan check script: partition die and top outline 3:2, macros inside the core
+       with clearance.
+
+The reviewers also worked these through and found them sound: the SRAM's 5.3 ns clock to output
+at the slow corner with read data registered beside the pins, its ``A_DIN`` hold of about 1 ns and
+``*_DLY`` tied to 1, the frame arithmetic (30 words carry 32 samples of 30 bits), the read rate of
+6144/6875 and 8,936 samples in 10,000 cycles, the buffer depth of 8.33 us, the bus's two stages
+with about 3 ns for each 1 mm leg, the 60 um channel for the bus and core clock, the IR split, and
+the cost of hold repair at the macros (about 1,350 buffers, a quarter of the allowance).

@@ -1,0 +1,359 @@
+=======================
+Vacaville-DEQ interface
+=======================
+
+``deq_top`` takes four receive links, each on its own recovered clock, and gives four equalized
+uplinks, a register port and a pass-through bus on the core clock. Each link is served by one
+``deq_port`` partition. This document gives what is seen at the pins and registers of both levels.
+Formats, algorithms and derived figures are in the Vacaville-DEQ plan.
+
+Every signal pin of ``deq_top`` except the clocks, resets and test pins is sampled or driven by a
+register at the pin, on the rising edge of the clock named in the tables. In the protocols below,
+"cycle c" is the core clock period in which a signal is held, and it is sampled at the rising edge
+that ends that cycle.
+
+Top ports
+=========
+
+===================  ===  =====  ===============  ==================================================
+Port                 Dir  Width  Clock            Meaning
+===================  ===  =====  ===============  ==================================================
+``clk_core``         in   1                       core clock, 137.5 MHz
+``rst_core_n``       in   1      async            core reset, active low
+``clk_rx{p}``        in   1                       recovered clock of link p (p = 0 to 3), 122.88 MHz
+``rst_rx{p}_n``      in   1      async            reset of link p's rx domain, active low
+``rx{p}_data``       in   32     ``clk_rx{p}``    raw link word, byte 0 = bits 7:0, first in time
+``rx{p}_k``          in   4      ``clk_rx{p}``    K flag of each byte
+``ul{p}_valid``      out  1      ``clk_core``     one equalized sample in this cycle
+``ul{p}_sof``        out  1      ``clk_core``     first sample of a chain hyperframe
+``ul{p}_carrier``    out  2      ``clk_core``     carrier of the sample
+``ul{p}_i``          out  15     ``clk_core``     I, two's complement
+``ul{p}_q``          out  15     ``clk_core``     Q, two's complement
+``reg_req``          in   1      ``clk_core``     request, one cycle
+``reg_we``           in   1      ``clk_core``     1 for a write
+``reg_addr``         in   16     ``clk_core``     word address
+``reg_wdata``        in   32     ``clk_core``     write data
+``reg_ack``          out  1      ``clk_core``     acknowledge, one cycle
+``reg_rdata``        out  32     ``clk_core``     read data, valid with ``reg_ack``
+``bus_in_valid``     in   1      ``clk_core``     bus word valid
+``bus_in_data``      in   128    ``clk_core``     bus word
+``bus_out_valid``    out  1      ``clk_core``     bus word valid
+``bus_out_data``     out  128    ``clk_core``     bus word
+``scan_en``          in   1                       scan shift enable
+``test_mode``        in   1                       test mode, bypasses reset synchronizers
+``scan_in``          in   13     chain's clock    scan chain inputs
+``scan_out``         out  13     chain's clock    scan chain outputs
+===================  ===  =====  ===============  ==================================================
+
+In functional mode ``scan_en`` and ``test_mode`` must be held low.
+
+Partition ports
+===============
+
+===================  ===  =====  ===============  ==================================================
+Port                 Dir  Width  Clock            Meaning
+===================  ===  =====  ===============  ==================================================
+``clk_core``         in   1                       core clock
+``rst_core_n``       in   1      async            core reset, the top's pin unchanged
+``clk_rx``           in   1                       recovered clock
+``rst_rx_n``         in   1      async            rx reset, the top's pin unchanged
+``rx_data``          in   32     ``clk_rx``       link word from ``rx_retime``
+``rx_k``             in   4      ``clk_rx``       K flags
+``ul_valid``         out  1      ``clk_core``     as at the top, one cycle earlier
+``ul_sof``           out  1      ``clk_core``
+``ul_carrier``       out  2      ``clk_core``
+``ul_i``, ``ul_q``   out  15     ``clk_core``
+``hub_strobe``       in   1      ``clk_core``     hub sample strobe, one carrier sample slot
+``hub_hf_start``     in   1      ``clk_core``     with the strobe of slot 0 of BF 0
+``hub_phase``        in   13     ``clk_core``     NCO accumulator after this cycle's update
+``chn_delay``        out  21     ``clk_core``     measured chain delay D, 13.8 words
+``chn_delay_valid``  out  1      ``clk_core``     one-cycle pulse when ``chn_delay`` is new
+``chn_ready``        out  1      ``clk_core``     port ready flag
+``chn_target``       in   21     ``clk_core``     output time target, 13.8 words
+``cfg_req``          in   1      ``clk_core``     request, one cycle
+``cfg_we``           in   1      ``clk_core``     1 for a write
+``cfg_addr``         in   8      ``clk_core``     port register word address
+``cfg_wdata``        in   32     ``clk_core``     write data
+``cfg_ack``          out  1      ``clk_core``     acknowledge, one cycle
+``cfg_rdata``        out  32     ``clk_core``     read data, valid with ``cfg_ack``
+``scan_en``          in   1
+``test_mode``        in   1
+``scan_in``          in   2                       [0] core chain, [1] rx chain
+``scan_out``         out  2                       [0] core chain, [1] rx chain
+===================  ===  =====  ===============  ==================================================
+
+``chn_delay_valid`` pulses at most once a hyperframe. ``hub_*`` come from one register stage in
+``hub_ref``, so all four partitions see them in the same cycle.
+
+Receive links
+=============
+
+A link carries one 32-bit word and four K flags on every rising edge of ``clk_rx{p}``. The frame
+format is given in the Vacaville-DEQ plan. The port locks after two markers 8,192 words apart in
+one byte lane, and every byte lane (0 to 3) is accepted. Words are taken without back-pressure.
+While the link is not locked, or its rx domain is in reset, words are ignored.
+
+A recovered clock is frequency-locked to the hub when its period is 6875/6144 core periods. The
+accuracy figures of the plan hold within 10 ppm of that rate. The chain delay D (register DELAY)
+is the time from the hub hyperframe start to the marker's first byte at the partition's rx pins,
+which is one rx cycle after it is at the ``rx{p}`` pins of ``deq_top``.
+
+Uplinks
+=======
+
+Sample format
+-------------
+
+While port p is ready, ``ul{p}_valid`` is high once for every hub strobe, a fixed number of cycles
+L_UL after the strobe, and the sample is that of hub slot 4k + c:
+
+* ``ul{p}_carrier`` is c, so the carriers follow in the order 0, 1, 2, 3.
+* ``ul{p}_i`` and ``ul{p}_q`` are carrier c's equalized sample k, 15-bit two's complement,
+  saturated.
+* ``ul{p}_sof`` is high on the output whose base sample x0 is carrier 0, set 0 of BF 0 of a chain
+  hyperframe (the marker's sample).
+
+Because all ports follow the same strobes, the four uplinks carry the same slot in the same cycle.
+In every cycle in which ``ul{p}_valid`` is low, ``ul{p}_sof``, ``ul{p}_carrier``, ``ul{p}_i`` and
+``ul{p}_q`` are 0. In any 10,000 consecutive core cycles a ready port gives 8,936 or 8,937
+samples.
+
+``ul{p}_sof`` is high on every output whose x0 is that sample, which is normally once a chain
+hyperframe. A +1 integer step that reuses the window raises it on two carrier 0 outputs in a row,
+and a repeat slip of BF 0 raises it again one basic frame later. A -1 step or a drop slip that
+skips the sample leaves that hyperframe without it.
+
+Hub slot timing
+---------------
+
+The hub NCO makes its first update at the third rising edge of ``clk_core`` after ``rst_core_n``
+rises, and one update at every edge after that. Update n (n = 1, 2, ...) gives a strobe when
+floor(6144n/6875) > floor(6144(n-1)/6875), and that strobe is hub word floor(6144n/6875) - 1,
+counted from 0 at the first strobe and modulo 8,192 within a hyperframe. The sample of a strobe
+is on the ``ul`` pins of ``deq_top`` L_UL cycles after its update. L_UL is fixed by the pipeline
+and set from the RTL (placeholder, about 12 cycles). On this grid hub word w starts acc/6875 of a
+word before the edge of the update that makes its strobe, where acc is the accumulator after
+that update.
+
+Output time and alignment
+-------------------------
+
+The servo drives each port's output time, as defined in the Vacaville-DEQ plan (section Delay
+convention and servo), to the port's target (port register TARGET), and the plan's section
+Equalization accuracy gives the bound that holds once the port has settled. Output times are
+counted at the partition's ``ul`` pins. At the ``deq_top`` pins every output is one core cycle
+later, the same for all ports.
+
+Muting
+------
+
+A port that is not ready gives ``ul{p}_valid`` = 0. At the ``deq_top`` pins the uplink is muted:
+
+* from the second rising ``clk_core`` edge after ``rst_rx{p}_n`` falls, at the latest
+* within 16 core cycles of the last rising edge of a stopped ``clk_rx{p}``
+* within 16 core cycles of the second consecutive missed marker position (loss of lock)
+
+When the port is ready again it is re-centred and outputs resume at once. Alignment within 0.25
+word holds only once the servo has settled.
+
+Register port
+=============
+
+Protocol
+--------
+
+A transfer is a one-cycle ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` held in the
+same cycle. The latency is fixed at 6 cycles for every address, mapped or not:
+
+=========  ==================================================================
+Cycle      Event
+=========  ==================================================================
+c          ``reg_req`` high, request fields valid
+c + 1      request in the top's pin registers and accepted, and a global
+           write takes effect at the end of this cycle
+c + 2      ``cfg_req`` high at the addressed partition's pins
+c + 3      port register read or written at the end of this cycle
+c + 4      ``cfg_ack`` and ``cfg_rdata`` high at the partition's pins
+c + 5      global register read at the end of this cycle
+c + 6      ``reg_ack`` high for one cycle, ``reg_rdata`` valid
+=========  ==================================================================
+
+``reg_rdata`` is 0 in a write's ``reg_ack`` cycle and in every cycle in which ``reg_ack`` is low.
+A read returns the value the register holds during its read cycle, and a value that hardware
+changes at the end of that cycle is seen by the next read. ``reg_ack`` comes from the top's own
+count, so a transfer is acknowledged in cycle c + 6 whatever the partition does.
+
+Only one transfer is outstanding at a time. A ``reg_req`` in cycles c + 1 to c + 5 is ignored: it
+gets no ``reg_ack``, changes no register and sets ERROR.busy. A ``reg_req`` in cycle c + 6, the
+acknowledge cycle, is accepted, so a host can issue a transfer every 6 cycles. Transfers
+complete in the order they are accepted.
+
+An access to an unmapped address, read or write, is acknowledged, reads 0, changes no register
+and sets ERROR.unmapped. An ignored request never sets ERROR.unmapped. Writes to read-only
+registers and to unused bits are dropped without an error, and unused bits read 0.
+
+Partition link
+--------------
+
+Inside the block, ``reg_port`` reaches port p's registers through its ``cfg_*`` link. ``cfg_req``
+is a one-cycle pulse with ``cfg_we``, ``cfg_addr`` (``reg_addr`` bits 7:0) and ``cfg_wdata``.
+``cfg_ack`` is high exactly 2 cycles after the cycle in which ``cfg_req`` is high at the partition
+pin, with ``cfg_rdata`` (0 for a write, and 0 whenever ``cfg_ack`` is low). The partition sends
+``cfg_ack`` for every request, mapped or not. It never sees a second request while one is in
+flight, because the top sends at most one every 6 cycles.
+
+Access types
+------------
+
+=====  =========================================================
+Type   Behaviour
+=====  =========================================================
+RO     read only, writes are dropped
+RW     read and write
+W1C    a 1 written to a bit clears it, a 0 leaves it
+WC     read only, and any write clears the whole register
+=====  =========================================================
+
+Global registers
+----------------
+
+Global registers are at ``reg_addr`` 0x0000 to 0x00FF.
+
+=======  ================  ======  ============  ===============================================
+Addr     Name              Type    Reset         Fields
+=======  ================  ======  ============  ===============================================
+0x00     ID                RO      0x4445_5131   identification
+0x01     CTRL              RW      0x0000_000F   [3:0] port enable, [8] manual target
+0x02     GUARD             RW      0             [20:0] guard, 13.8 words
+0x03     TARGET_MANUAL     RW      0             [20:0] target in manual mode, 13.8 words
+0x04     TARGET            RO      0             [20:0] common target, [31] target held
+0x05     CMP_STATUS        RO      0             [3:0] qualified, [7:4] out of reach,
+                                                 [11:8] ready, one bit a port
+0x06     TOLERANCE         RW      0x0000_0040   [20:0] repeat tolerance, 13.8 words
+0x07     HUB_TIME          RO      0             [11:0] BFN, [23:16] hyperframe (0 to 149)
+0x08     BUS_COUNT         RO      0             [31:0] bus words passed, wraps
+0x09     ERROR             W1C     0             [0] unmapped access, [1] busy
+0x10+p   CHAIN_AVG[p]      RO      0             [20:0] average chain delay D_avg of port p
+=======  ================  ======  ============  ===============================================
+
+HUB_TIME gives the hyperframe and BFN of the next hub strobe. BUS_COUNT is incremented at the edge
+at which a word appears on ``bus_out``. Every other address from 0x0000 to 0x0FFF is unmapped.
+
+Port registers
+--------------
+
+Port p's registers are at ``reg_addr`` 0x1000 + 0x100p + offset. Offsets 0x0D to 0x0F and 0x18
+to 0xFF, and every address from 0x1400 to 0xFFFF, are unmapped.
+
+=======  ================  ======  ============  ===============================================
+Offset   Name              Type    Reset         Fields
+=======  ================  ======  ============  ===============================================
+0x00     PORT_CTRL         RW      0x0000_0162   [3:0] kp_shift, [7:4] ki_shift, [8] slip enable
+0x01     PORT_STATUS       RO      0             [0] rx locked, [1] ready, [3:2] byte lane,
+                                                 [4] integrator at limit, [5] step pending
+0x02     DELAY             RO      0             [20:0] chain delay D, 13.8 words
+0x03     TARGET            RO      0             [20:0] target in use (``chn_target``)
+0x04     OFFSET            RO      0             [11:0] servo phase p, [27:16] N, signed
+0x05     FILL              RO      0             [9:0] fill in words
+0x06     SLIP_DROP         WC      0             [15:0] drop slips, saturating
+0x07     SLIP_REPEAT       WC      0             [15:0] repeat slips, saturating
+0x08     HOP_COUNT         RO      0             [3:0] hop count, 0 to 8
+0x09     HOP_SUM           RO      0             [23:0] accumulated hop delay, 13.8 words
+0x0A     STICKY            W1C     0             [0] lock lost, [1] watchdog fired,
+                                                 [2] false marker seen, [3] integrator at limit
+0x0B     ERROR_NOW         RO      0             [31:0] latest servo error, signed 13.8 words
+0x0C     PHASE             RO      0             [20:0] detector result Delta, 13.8 words
+0x10+h   HOP[h]            RO      0             [31] valid, [20:0] delay of hop h, 13.8 words
+=======  ================  ======  ============  ===============================================
+
+The gains are 2^-kp_shift and 2^-ki_shift. The reset values of kp_shift (2) and ki_shift (6) are
+placeholders, to be set from the servo's design. OFFSET holds the delay command N + p/4096
+samples, a larger value being more delay. ERROR_NOW is 22 bits sign-extended to 32. The hop
+registers, HOP_COUNT and HOP_SUM load at each marker with the records of the previous hyperframe.
+rx status (locked, lane, false marker, hop records) is read from core-side copies, so every port
+register can be read while the rx domain is in reset or its clock is stopped.
+
+Collisions
+----------
+
+=====================================================  =====================================================
+Case                                                   Outcome
+=====================================================  =====================================================
+W1C write to a STICKY or ERROR bit in the cycle in     the bit stays set
+which its event sets it
+write to SLIP_DROP or SLIP_REPEAT in the cycle of a    the counter reads 1 afterwards
+slip of that kind
+slip while the counter reads 0xFFFF                    the counter stays at 0xFFFF
+``reg_req`` while a transfer is outstanding            ignored, no ``reg_ack``, ERROR.busy set
+``reg_req`` in the ``reg_ack`` cycle                   accepted
+read in the cycle in which hardware updates the        the value before the update
+register
+write to GUARD, TOLERANCE, TARGET_MANUAL or CTRL       used by the chain compare within its next round
+                                                       of 16 cycles, after which the common target moves
+                                                       by at most 4 words at each hub hyperframe start
+write to PORT_CTRL                                     used by the port from the next cycle
+``rst_core_n`` falls with a transfer outstanding       the transfer is dropped and gets no ``reg_ack``
+events of different ports in one cycle                 independent, each port keeps its own registers
+=====================================================  =====================================================
+
+Pass-through bus
+================
+
+A word on ``bus_in_data`` with ``bus_in_valid`` high in cycle c appears on ``bus_out_data`` with
+``bus_out_valid`` high in cycle c + 2, exactly. Words are never lost, merged or reordered, and
+there is no back-pressure. While ``bus_out_valid`` is low, ``bus_out_data`` holds the last valid
+word. Core reset clears ``bus_out_valid`` and ``bus_out_data`` to 0, and words in flight when it
+falls are lost. Input words are ignored while the core domain is in reset.
+
+Resets
+======
+
+Every reset is asynchronous and active low. It is asserted at once, and released through two
+flops of its own clock, so the reset of a domain ends at the second rising edge of its clock after
+the pin rises. Logic runs from the third edge. When ``test_mode`` is high the pin resets the logic
+directly. No port accepts a transfer while the logic behind it is in reset:
+
+* a ``reg_req`` sampled at the first or second ``clk_core`` edge after ``rst_core_n`` rises is
+  ignored, sets no error bit and gets no ``reg_ack``
+* a ``reg_req`` held in the cycle after the second edge is the first one accepted, and its
+  ``reg_ack`` follows 6 cycles later
+* ``bus_in`` words are taken from the same cycle on, and appear on ``bus_out`` two cycles later
+* a receive link's words are taken from the third ``clk_rx{p}`` edge after ``rst_rx{p}_n`` rises
+
+=========================  ========================================================================
+Reset alone                Effect
+=========================  ========================================================================
+``rst_core_n``             All core logic of the top and of the four partitions is reset. The hub
+                           restarts at slot 0, the register port gives no ``reg_ack``,
+                           ``bus_out_valid`` and the uplinks are low, every ready flag clears,
+                           registers return to their reset values and counters to 0. The rx
+                           sides keep running and writing. After release the ports become ready
+                           at their next marker, re-centre without counting a slip and settle.
+``rst_rx{p}_n``            Link p's rx logic (``rx_retime`` p and the partition's rx side) is
+                           reset. Lock is lost, the write pointer returns to 0 and the marker
+                           registers clear. Port p's ready flag clears at once, its uplink mutes
+                           and it leaves the chain compare. No slip is counted. The core, the
+                           register port, the bus and the other ports are unaffected, and port
+                           p's registers stay readable. After release the port locks at its
+                           second marker and becomes ready once a marker has been seen in lock.
+=========================  ========================================================================
+
+Scan
+====
+
+In ``shift`` mode every clock runs at 25 MHz and ``scan_en`` and ``test_mode`` are high. Each
+chain holds the flops of one clock domain of one level and shifts on the rising edge of that
+domain's clock.
+
+=========  ===================================  =================
+Chain      Flops                                Clock
+=========  ===================================  =================
+0          top core domain                      ``clk_core``
+1 + p      top rx domain of port p              ``clk_rx{p}``
+5 + 2p     partition p core domain              ``clk_core``
+6 + 2p     partition p rx domain                ``clk_rx{p}``
+=========  ===================================  =================
+
+Chain 5 + 2p enters the partition at ``scan_in[0]``, and chain 6 + 2p at ``scan_in[1]``. In the
+RTL each ``scan_out`` bit equals its ``scan_in`` bit, and scan insertion replaces these
+connections. Chain lengths are fixed by scan insertion.
