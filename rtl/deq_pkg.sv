@@ -18,13 +18,26 @@ package deq_pkg;
   parameter int NCO_MOD      = 6875;
 
   // READ SIDE
-  parameter int FILL_MIN     = 64;                // slip window, words
-  parameter int FILL_MAX     = 960;
-  parameter logic [TIME_W-1:0] L_MIN      = 21'(48 * 256);   // minimum through latency, 13.8 words
-  parameter logic [TIME_W-1:0] E_MAX      = 21'(896 * 256);  // usable equalization range, 13.8 words
-  parameter logic [TIME_W-1:0] L_PIPE_OUT = 21'(0);          // output slot to ul pins, 13.8 words
+  parameter int FILL_MIN     = 40;                // slip window, words
+  parameter int FILL_MAX     = 976;
+  parameter int LIMIT_LOW    = FILL_MIN + 12;     // servo steps stop here
+  parameter int LIMIT_HIGH   = FILL_MAX - 16;
+  parameter int MARKER_TIMEOUT = 18432;           // core cycles, above two hyperframes
+  parameter int UNPACK_LEAD  = 13;                // samples asked for beyond the taps
+  parameter int L_MIN_WORDS  = (INTERP_ORDER == 2) ? 87 : (INTERP_ORDER == 3) ? 93 : 95;
+  parameter logic [TIME_W-1:0] L_MIN      = 21'(L_MIN_WORDS * 256);   // minimum through latency, 13.8 words
+  parameter logic [TIME_W-1:0] E_MAX      = 21'(896 * 256);           // usable equalization range, 13.8 words
+  parameter int FARROW_LATENCY = (INTERP_ORDER == 2) ? 6 : 2 * INTERP_ORDER + 3;   // taps to ul pins, cycles
+
+  // The pins follow the slot's edge by the Farrow latency plus the mean lag of a strobe
+  // edge behind its slot (3071.5 / 6875 word).
+  parameter logic [TIME_W-1:0] L_PIPE_OUT =
+    21'((FARROW_LATENCY * NCO_STEP * 512 + (NCO_STEP - 1) * 256 + NCO_MOD) / (2 * NCO_MOD));
 
   // RECEIVE SIDE
-  parameter logic [TIME_W-1:0] C_SYNC     = 21'(0);          // pin to detector offset, 13.8 words
+  // The Gray pointer passes the marker address 3 words after the pin register takes
+  // the marker, sampling a stepping pointer adds half a word and wptr_core trails the
+  // first synchronizer flop by two core cycles (3.5 + 2 * 6144 / 6875 = 5.2873 words).
+  parameter logic [TIME_W-1:0] C_SYNC     = 21'd1354;        // 13.8 words
 
 endpackage
