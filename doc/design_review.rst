@@ -28,7 +28,9 @@ scripts are named by what they check.
        buffer in about 9 ms. Slips of 260 ns were not seen by the loop either.
      - The error is the target less the port's actual output time of the marker sample (read time
        on the hub grid, phase in use, fixed latency), so offsets, slips and phase are inside the
-       loop. The integrator freezes at the window limits and reports it.
+       loop. Near a fill limit (52 and 960 words, inside the slip window of 40 to 976) the servo
+       stops stepping toward it, the integrator holds while the error pushes that way, and the
+       state is reported.
      - ``test=workload``: four chains of different lengths settle to one output time and stay
        there. ``test=slip``: a recovered clock off the hub rate gives counted slips, after which
        the output time is restored.
@@ -67,8 +69,9 @@ scripts are named by what they check.
      - The longest port's own minimum through latency (receive, fill, read pipeline, unpack,
        Farrow look-ahead) was not in the target. With a small guard the servo drove that port's
        fill under the window, and it slipped for ever.
-     - Target = longest chain + L_MIN + GUARD, with L_MIN taken at the low end of the usable fill.
-       The integer offset is clamped inside the slip window.
+     - Target = longest chain + L_MIN + GUARD, with L_MIN (93 words for the cubic) taken at the
+       lowest usable fill of 54 words. Steps toward a fill limit stop at 52 and 960 words, inside
+       the slip window, and the usable range E_MAX is 896 words.
      - ``test=guard0``: GUARD at zero, no slip on the longest port over the whole run.
    * - DR-6
      - high
@@ -90,9 +93,11 @@ scripts are named by what they check.
      - Ports 0 to 2 with 1.0 us chains and port 3 with 9.5 us put every target out of the
        buffer's reach, and one false marker that moved port 3's average by 4.2 us moved every
        port's target.
-     - The chain compare takes only ready ports with repeated measurements, moves the target by
-       at most one sample a hyperframe, and holds a port out of reach at its own limit with a
-       status flag, leaving the other ports alone.
+     - The chain compare qualifies only ready ports with a repeated measurement, and a
+       measurement that does not repeat changes neither the average nor the qualification. The
+       target moves by at most one sample a hyperframe, except that a port joining may raise it
+       at once. A port out of reach (D_avg above shortest + E_MAX - GUARD) is held at its own
+       limit with a status flag, leaving the other ports alone.
      - ``test=reach``: one port out of reach and one with a corrupted marker, the other ports'
        targets and outputs unaffected.
    * - DR-8

@@ -73,7 +73,7 @@ Port                 Dir  Width  Clock            Meaning
 ``cfg_req``          in   1      ``clk_core``     request, one cycle
 ``cfg_we``           in   1      ``clk_core``     1 for a write
 ``cfg_addr``         in   8      ``clk_core``     port register word address
-``cfg_wdata``        in   32     ``clk_core``     write data
+``cfg_wdata``        in   9      ``clk_core``     write data, ``reg_wdata`` bits 8:0
 ``cfg_ack``          out  1      ``clk_core``     acknowledge, one cycle
 ``cfg_rdata``        out  32     ``clk_core``     read data, valid with ``cfg_ack``
 ``scan_en``          in   1
@@ -82,21 +82,63 @@ Port                 Dir  Width  Clock            Meaning
 ``scan_out``         out  2                       [0] core chain, [1] rx chain
 ===================  ===  =====  ===============  ==================================================
 
-``chn_delay_valid`` pulses at most once a hyperframe. ``hub_*`` come from one register stage in
-``hub_ref``, so all four partitions see them in the same cycle.
+``hub_*`` come straight from the update register of ``hub_ref``, so all four partitions see them
+in the same cycle. ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` are one register set shared by the
+four partitions, and ``cfg_req`` is separate for each. Port registers have no writable field above
+bit 8, so only those bits are forwarded.
+
+The partition's core-side links have these fixed delays:
+
+=====================================================  ==========================================
+From                                                   To
+=====================================================  ==========================================
+``hub_strobe`` high at the pin (sampled at edge e)     sample at the ``ul`` pins after edge
+                                                       e + 1 + FARROW_LATENCY (10 cycles, cubic)
+marker toggle flips in the rx domain                   marker event at the 4th core edge after,
+                                                       ``chn_delay_valid`` 2 cycles after that
+port ready rises internally                            ``chn_ready`` one cycle later
+``chn_target`` at the pin                              used by the servo from its next
+                                                       measurement, one cycle after the pin
+                                                       register
+=====================================================  ==========================================
+
+``chn_delay_valid`` pulses at most once a hyperframe, and only while the port is ready.
+FARROW_LATENCY is 6, 9 and 11 cycles for ``INTERP_ORDER`` 2, 3 and 4.
 
 Receive links
 =============
 
 A link carries one 32-bit word and four K flags on every rising edge of ``clk_rx{p}``. The frame
-format is given in the Vacaville-DEQ plan. The port locks after two markers 8,192 words apart in
-one byte lane, and every byte lane (0 to 3) is accepted. Words are taken without back-pressure.
-While the link is not locked, or its rx domain is in reset, words are ignored.
+format is given in the Vacaville-DEQ plan. Words are taken without back-pressure. While the link
+is not locked, or its rx domain is in reset, words are ignored.
 
-A recovered clock is frequency-locked to the hub when its period is 6875/6144 core periods. The
-accuracy figures of the plan hold within 10 ppm of that rate. The chain delay D (register DELAY)
-is the time from the hub hyperframe start to the marker's first byte at the partition's rx pins,
-which is one rx cycle after it is at the ``rx{p}`` pins of ``deq_top``.
+Lock follows these rules:
+
+* A K28.5 in any byte lane (0 to 3) starts a candidate. The port locks when the next K28.5 comes
+  exactly 8,192 words later in the same lane. If no K28.5 is at that position the search starts
+  again, and a K28.5 anywhere else restarts the candidate there.
+* While locked, a K28.5 in the locked lane at the expected position is a hit. No K28.5 there, or
+  one in another lane, is a miss, and a K28.5 in another lane at the expected position also sets
+  STICKY[2] (false marker). A K28.5 at any other position is ignored and sets STICKY[2].
+* Two consecutive misses drop lock and set STICKY[0].
+* A missed marker gives no chain delay in that hyperframe.
+* The marker that completes the lock is not passed to the core side. The first marker event comes
+  one hyperframe after lock, and the port becomes ready 3 core cycles after that event.
+* The chain delay is published only while the port is ready, so the first ``chn_delay_valid``
+  follows the next marker, one hyperframe after ready.
+
+After a link starts, or after ``rst_rx{p}_n`` is released, the port therefore locks on the second
+marker, becomes ready on the third, publishes its first D on the fourth, and is qualified by the
+chain compare on the fifth, when a measurement first repeats.
+
+A recovered clock is frequency-locked to the hub when its period is 6875/6144 core periods
+(8.137207 ns with the 7.272 ns core period of simulation). The accuracy figures of the plan hold
+within 10 ppm of that rate, and the default TOLERANCE needs the link within about 30 ppm.
+
+The chain delay D (register DELAY) is measured from the start of hub word 0 of a hub hyperframe,
+on the grid defined under Hub slot timing, to the ``clk_rx`` edge at which the partition's pin
+register captures the raw word that carries the marker's K28.5, plus L/4 word for byte lane L. The
+``rx_retime`` register of ``deq_top`` adds one rx cycle (one word) ahead of the partition's pins.
 
 Uplinks
 =======
@@ -111,7 +153,9 @@ L_UL after the strobe, and the sample is that of hub slot 4k + c:
 * ``ul{p}_i`` and ``ul{p}_q`` are carrier c's equalized sample k, 15-bit two's complement,
   saturated.
 * ``ul{p}_sof`` is high on the output whose base sample x0 is carrier 0, set 0 of BF 0 of a chain
-  hyperframe (the marker's sample).
+  hyperframe (the marker's sample). The interpolator evaluates x0 delayed by the phase, so this
+  output carries the source at a position from 0 to just under one sample before the marker's
+  sample (position -p/4096 in samples, p the phase of OFFSET).
 
 Because all ports follow the same strobes, the four uplinks carry the same slot in the same cycle.
 In every cycle in which ``ul{p}_valid`` is low, ``ul{p}_sof``, ``ul{p}_carrier``, ``ul{p}_i`` and
@@ -130,19 +174,36 @@ The hub NCO makes its first update at the third rising edge of ``clk_core`` afte
 rises, and one update at every edge after that. Update n (n = 1, 2, ...) gives a strobe when
 floor(6144n/6875) > floor(6144(n-1)/6875), and that strobe is hub word floor(6144n/6875) - 1,
 counted from 0 at the first strobe and modulo 8,192 within a hyperframe. The sample of a strobe
-is on the ``ul`` pins of ``deq_top`` L_UL cycles after its update. L_UL is fixed by the pipeline
-and set from the RTL (placeholder, about 12 cycles). On this grid hub word w starts acc/6875 of a
+is on the ``ul`` pins of ``deq_top`` L_UL = FARROW_LATENCY + 3 cycles after its update, which is
+9, 12 and 14 cycles for ``INTERP_ORDER`` 2, 3 and 4. On this grid hub word w starts acc/6875 of a
 word before the edge of the update that makes its strobe, where acc is the accumulator after
-that update.
+that update (0 to 6143 on a strobe).
 
 Output time and alignment
 -------------------------
 
-The servo drives each port's output time, as defined in the Vacaville-DEQ plan (section Delay
-convention and servo), to the port's target (port register TARGET), and the plan's section
-Equalization accuracy gives the bound that holds once the port has settled. Output times are
-counted at the partition's ``ul`` pins. At the ``deq_top`` pins every output is one core cycle
-later, the same for all ports.
+The servo drives each port's output time to the port's target (port register TARGET). The output
+time of basic frame b of the chain is taken on the output whose base sample x0 is carrier 0, set 0
+of that frame::
+
+    output time = (W - 32*b) mod 8192 + 4*p/4096 + L_PIPE_OUT        (13.8 words)
+
+W is the hub word of that output's slot, p the phase of OFFSET, and L_PIPE_OUT a ``deq_pkg``
+constant of 2173 (8.488 words) for the cubic, 1487 for the quadratic and 2631 for the quartic.
+L_PIPE_OUT is FARROW_LATENCY core cycles plus the mean lag of a strobe edge behind its slot,
+(FARROW_LATENCY x 6144 + 3071.5)/6875 words.
+
+The servo counts W on the partition's registered copy of the hub grid, which trails the grid
+above by two core cycles (1.787 words). Measured on the grid above, the edge at which such an
+output is taken into the partition's ``ul`` pin registers, less 32b words, plus 4p/4096 words,
+is therefore::
+
+    output time + 2 x 6144/6875 + (acc - 3071.5)/6875        (words)
+
+where acc is the accumulator of that slot's update, so single outputs vary by less than half a
+word around the mean. At the ``deq_top`` pins every output is one more core cycle later, the same
+for all ports. The plan's section Equalization accuracy gives the bound that holds once the port
+has settled.
 
 Muting
 ------
@@ -152,9 +213,13 @@ A port that is not ready gives ``ul{p}_valid`` = 0. At the ``deq_top`` pins the 
 * from the second rising ``clk_core`` edge after ``rst_rx{p}_n`` falls, at the latest
 * within 16 core cycles of the last rising edge of a stopped ``clk_rx{p}``
 * within 16 core cycles of the second consecutive missed marker position (loss of lock)
+* 18,432 core cycles after the last marker event, when markers stop while the link stays locked
+  (one missed marker leaves a gap of about 18,333 cycles and does not mute)
 
-When the port is ready again it is re-centred and outputs resume at once. Alignment within 0.25
-word holds only once the servo has settled.
+When the port is ready again it is re-centred and outputs resume once the unpacker holds its
+windows, at a carrier 0 slot. Alignment within 0.25 word holds only once the servo has settled.
+The servo settles in about 15 basic frames after a re-centring for an equalization near the top
+of its range, and in about 130 basic frames for one near zero.
 
 Register port
 =============
@@ -196,11 +261,13 @@ Partition link
 --------------
 
 Inside the block, ``reg_port`` reaches port p's registers through its ``cfg_*`` link. ``cfg_req``
-is a one-cycle pulse with ``cfg_we``, ``cfg_addr`` (``reg_addr`` bits 7:0) and ``cfg_wdata``.
-``cfg_ack`` is high exactly 2 cycles after the cycle in which ``cfg_req`` is high at the partition
-pin, with ``cfg_rdata`` (0 for a write, and 0 whenever ``cfg_ack`` is low). The partition sends
-``cfg_ack`` for every request, mapped or not. It never sees a second request while one is in
-flight, because the top sends at most one every 6 cycles.
+is a one-cycle pulse with ``cfg_we``, ``cfg_addr`` (``reg_addr`` bits 7:0) and ``cfg_wdata``
+(``reg_wdata`` bits 8:0). For ``cfg_req`` high at the partition pin in cycle c, a write takes
+effect at the end of cycle c + 1 (slip counter clears act in c + 1), and ``cfg_ack`` is high in
+cycle c + 2 with ``cfg_rdata`` (0 for a write, and 0 whenever ``cfg_ack`` is low). The top
+forwards only mapped port offsets, so offsets 0x0D to 0x0F and 0x18 to 0xFF never reach the
+partition, and their ``reg_ack`` comes from the top alone. The partition never sees a second
+request while one is in flight, because the top sends at most one every 6 cycles.
 
 Access types
 ------------
@@ -248,9 +315,9 @@ to 0xFF, and every address from 0x1400 to 0xFFFF, are unmapped.
 =======  ================  ======  ============  ===============================================
 Offset   Name              Type    Reset         Fields
 =======  ================  ======  ============  ===============================================
-0x00     PORT_CTRL         RW      0x0000_0162   [3:0] kp_shift, [7:4] ki_shift, [8] slip enable
+0x00     PORT_CTRL         RW      0x0000_011F   [3:0] kp_shift, [7:4] ki_shift, [8] slip enable
 0x01     PORT_STATUS       RO      0             [0] rx locked, [1] ready, [3:2] byte lane,
-                                                 [4] integrator at limit, [5] step pending
+                                                 [4] fill at a servo limit, [5] step pending
 0x02     DELAY             RO      0             [20:0] chain delay D, 13.8 words
 0x03     TARGET            RO      0             [20:0] target in use (``chn_target``)
 0x04     OFFSET            RO      0             [11:0] servo phase p, [27:16] N, signed
@@ -260,16 +327,24 @@ Offset   Name              Type    Reset         Fields
 0x08     HOP_COUNT         RO      0             [3:0] hop count, 0 to 8
 0x09     HOP_SUM           RO      0             [23:0] accumulated hop delay, 13.8 words
 0x0A     STICKY            W1C     0             [0] lock lost, [1] watchdog fired,
-                                                 [2] false marker seen, [3] integrator at limit
-0x0B     ERROR_NOW         RO      0             [31:0] latest servo error, signed 13.8 words
+                                                 [2] false marker seen, [3] fill at a servo limit
+0x0B     ERROR_NOW         RO      0             [31:0] latest servo error, signed 13.8 words,
+                                                 before clamping
 0x0C     PHASE             RO      0             [20:0] detector result Delta, 13.8 words
 0x10+h   HOP[h]            RO      0             [31] valid, [20:0] delay of hop h, 13.8 words
 =======  ================  ======  ============  ===============================================
 
-The gains are 2^-kp_shift and 2^-ki_shift. The reset values of kp_shift (2) and ki_shift (6) are
-placeholders, to be set from the servo's design. OFFSET holds the delay command N + p/4096
-samples, a larger value being more delay. ERROR_NOW is 22 bits sign-extended to 32. The hop
-registers, HOP_COUNT and HOP_SUM load at each marker with the records of the previous hyperframe.
+The gains are 2^-kp_shift and 2^-ki_shift, and kp_shift = 15 turns the proportional path off.
+The reset values (kp_shift 15, ki_shift 1) suit the loop, whose plant has no dynamics of its own,
+so a proportional term only adds ringing. OFFSET holds the delay command N + p/4096
+samples, a larger value being more delay. N, the integrator and the command count modulo 4,096
+samples and wrap instead of saturating, because slips move the delay without a step. Step pending
+means that the command differs from the offset applied in the data path. The fill is at a servo
+limit while FILL is below 52 or above 960 words, and STICKY[3] is set in every cycle in which that
+holds, so clearing it while the fill is still at the limit leaves it set. ERROR_NOW is target less
+output time, signed modulo 8,192 words, 22 bits sign-extended to 32. FILL is the write pointer
+seen in the core less the next read address, modulo 1,024. The hop registers, HOP_COUNT and
+HOP_SUM load at each marker with the records of the previous hyperframe.
 rx status (locked, lane, false marker, hop records) is read from core-side copies, so every port
 register can be read while the rx domain is in reset or its clock is stopped.
 
@@ -327,15 +402,16 @@ Reset alone                Effect
                            restarts at slot 0, the register port gives no ``reg_ack``,
                            ``bus_out_valid`` and the uplinks are low, every ready flag clears,
                            registers return to their reset values and counters to 0. The rx
-                           sides keep running and writing. After release the ports become ready
-                           at their next marker, re-centre without counting a slip and settle.
+                           sides keep running and writing. After release a locked port becomes
+                           ready 3 core cycles after its next marker event, re-centres without
+                           counting a slip and settles. It publishes D from the marker after that.
 ``rst_rx{p}_n``            Link p's rx logic (``rx_retime`` p and the partition's rx side) is
                            reset. Lock is lost, the write pointer returns to 0 and the marker
                            registers clear. Port p's ready flag clears at once, its uplink mutes
                            and it leaves the chain compare. No slip is counted. The core, the
                            register port, the bus and the other ports are unaffected, and port
                            p's registers stay readable. After release the port locks at its
-                           second marker and becomes ready once a marker has been seen in lock.
+                           second marker and becomes ready at its third (section Receive links).
 =========================  ========================================================================
 
 Scan

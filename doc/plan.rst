@@ -108,8 +108,10 @@ partition, and the floorplan is sized after that.
 Every arithmetic unit finishes in a fixed number of cycles whatever its operands, and every
 multiplier is ``booth_mul`` (radix-4 Booth partial products, Wallace tree, final adder), as in
 *A Floating Point Arithmetic Unit for a Static Scheduling and Compiler Oriented Multiprocessor
-System ASCA*, section II. The cubic Farrow has six, the PI servo one time-shared, and the phase
-detector one for its division by 6,875.
+System ASCA*, section II. The Farrow has ``INTERP_ORDER`` of them a rail, which is 4, 6 and 8
+for orders 2, 3 and 4, and the phase detector has one (17 by 14 bits, one stage) for its division
+by 6,875. The servo and the chain compare have none, because their gains and quarter steps are
+shifts.
 
 Time units and frame format
 ===========================
@@ -170,11 +172,15 @@ bytes of the byte stream that start at that position, so K28.5 becomes byte 0 of
 Lock uses three states:
 
 * SEARCH: a K28.5 in any lane starts a candidate with lane L and a word counter.
-* VERIFY: a K28.5 in lane L exactly 8,192 words later moves to LOCKED. A K28.5 anywhere else
-  restarts the candidate there.
-* LOCKED: a K28.5 in lane L at each expected marker position is a hit and a miss is counted. Two
-  consecutive misses return to SEARCH, which is a loss of lock. A K28.5 at any other position is
-  ignored and reported as a false marker.
+* VERIFY: a K28.5 in lane L exactly 8,192 words later moves to LOCKED, and none at that position
+  returns to SEARCH. A K28.5 anywhere else restarts the candidate there.
+* LOCKED: a K28.5 in lane L at each expected marker position is a hit. No K28.5 there, or one in
+  another lane, is a miss, and the wrong lane is also reported as a false marker. Two consecutive
+  misses return to SEARCH, which is a loss of lock. A K28.5 at any other position is ignored and
+  reported as a false marker.
+
+The marker toggle flips only for a K28.5 found at the expected position while locked, and the
+marker that completes the lock does not flip it.
 
 While locked, each aligned word carries its frame word index (0 to 31) and BF number (0 to 255),
 and the records of BF 1 to BF 8 are collected.
@@ -214,59 +220,85 @@ reads of rx status come from these core-side copies, so a read never waits on a 
 Arrival phase detector and chain delay
 --------------------------------------
 
-In every core cycle the detector takes d = (``wptr_core`` - hub word count) mod 1024, unwrapped
-around its previous value, and sums d over windows of 6,875 cycles. Because 6144 and 6875 share
-no factor, the NCO phase takes every value 0 to 6874 exactly once in a window, so the sampling
-phases cover a word evenly and a frequency-locked link gives no bias. The window result is::
+In every core cycle the detector takes d = (``wptr_core`` - hub word count) mod 1024. A window
+runs from one hub phase 0 to the next, 6,875 cycles. Because 6144 and 6875 share no factor, the
+NCO phase takes every value 0 to 6874 exactly once in a window, so the sampling phases cover a
+word evenly and a frequency-locked link gives no bias. Each sample is taken relative to the
+window's first one and must lie within -8 to +7 words of it. A window with a sample outside that
+range is discarded, not clamped, because a ready port moves both pointers together and stays
+within 3 words. The 17-bit sum is multiplied by 4881/2^25 (2^25/6875 is 4880.6, and the error is
+at most 0.15 LSB), and the window result is::
 
-    Delta = sum / 6875 - 6874 / 13750        (13.8 words, mod 1024)
+    Delta = sum / 6875 - 6874 / 13750        (13.8 words, mod 1024, rounded half up)
 
-The division is a multiplication by a constant reciprocal on ``booth_mul``. The marker then
-places Delta in the hyperframe::
+Delta is updated 3 cycles after its window closes. The marker then places it in the hyperframe::
 
     Dfine = (marker_addr - Delta) mod 1024 + L / 4 - C_SYNC
 
-``C_SYNC`` is the fixed latency from the partition's rx pins to the pointer that the detector
-sees (pin register, alignment, write, Gray register, synchronizer). The hub word count at
-``marker_event``, less the known crossing latency, is a coarse arrival time that resolves the
-1,024-word ambiguity. The chain delay D is the value congruent to Dfine mod 1024 nearest the
-coarse one. D is the time from the hub hyperframe start to the arrival of the marker's first
-byte at the partition's rx pins, in 13.8 words. It is published once per marker after the first
-full window. Chain delays are compared as unsigned numbers, so every chain must have D + L_MIN +
+``C_SYNC`` = 896 (3.5 words) is the fixed latency from the partition's rx pin register to the
+pointer that the detector compares, less the lag of the partition's hub grid. The Gray pointer
+passes the marker address 3 words after the pin register takes the marker, sampling a stepping
+pointer adds half a word, and ``wptr_core`` trails the first synchronizer flop by two core cycles,
+5.287 words in all. The partition's registered hub count trails ``hub_ref`` by two core cycles,
+1.789 words, and that is taken off. The hub word count at ``marker_event``, less the known
+crossing latency, is a coarse arrival time that resolves the 1,024-word ambiguity. The chain
+delay D is the value congruent to Dfine mod 1024 nearest the coarse one.
+
+D is measured from the start of hub word 0 of a hub hyperframe, on the hub grid of ``hub_ref``,
+to the ``clk_rx`` edge at which the partition's pin register captures the raw word that carries
+the K28.5, plus L/4 word. It is published with ``chn_delay_valid`` 2 cycles after each marker
+event while the port is ready. The marker toggle reaches ``marker_event`` 4 core edges after it
+flips, and the held registers are captured a cycle before the event, so the marker address is
+valid with it. The marker that completes a lock is not passed on, so the first event comes one
+hyperframe after lock. Hop count and sum are built in the rx domain as the records arrive, and
+the core captures them directly from the rx registers, which hold from the marker until word 1
+of BF 1. Chain delays are compared as unsigned numbers, so every chain must have D + L_MIN +
 GUARD below one hyperframe.
 
 Read path and unpack
 --------------------
 
-The hub sample strobe paces the output. Each strobe outputs one sample of carrier (slot mod 4),
-and the unpacker keeps a lead of two words and asks for a word when it has room. Reads average
-32 words a basic frame, 0.8937 of the core cycles. Control words (index 0 and 1, known from the
-read address) are read and dropped, and payload words are unpacked in order. Each carrier keeps a
-window of INTERP_ORDER + 1 consecutive samples for the Farrow.
+The hub sample strobe paces the output. Each strobe outputs one sample of carrier (slot mod 4).
+The unpacker asks for words so that it holds every carrier's window and ``UNPACK_LEAD`` = 13
+samples beyond it, counting each requested word's samples in advance so that the lead never
+overshoots. Reads average 32 words a basic frame, 0.8937 of the core cycles. Control words (index
+0 and 1, known from the read address) are read and dropped, and payload words are unpacked in
+order. Each carrier keeps a window of INTERP_ORDER + 1 consecutive samples for the Farrow, and
+output starts on a carrier 0 strobe once the windows hold their full lead.
 
-The read pipeline is, with a fixed latency in every stage:
+The read pipeline has a fixed latency in every stage:
 
-#. read address register, wired straight to ``B_ADDR`` (bank decode is the only gate after it)
-#. macro access
-#. capture register beside the ``B_DOUT`` pins
-#. four-way bank mux and register
-#. unpack
-#. Farrow
-#. output registers, which are the ``ul_*`` pin registers
+=================================================================  ===============
+Stage                                                              Core cycles
+=================================================================  ===============
+read address register, wired straight to ``B_ADDR`` (bank decode
+the only gate after it), macro, capture beside ``B_DOUT``, bank
+mux register (word request to word valid)                          4
+word into the sample store                                         2
+``hub_strobe_q`` to the taps                                       1
+Farrow to the ``ul_*`` pin registers (FARROW_LATENCY)              6, 9 or 11
+=================================================================  ===============
+
+From ``hub_strobe`` at the partition pin the sample reaches the ``ul`` pins FARROW_LATENCY + 1
+cycles after the pin register takes the strobe, 10 cycles for the cubic. The top adds one
+register at each end, so a sample is at the ``deq_top`` pins FARROW_LATENCY + 3 cycles after the
+``hub_ref`` update that made its strobe. ``wptr_core`` trails the Gray register by 3 core cycles.
 
 An integer step never moves the read address. A step of +1 (one more sample of delay) holds
 consumption for one sample of every carrier, which is four strobes, and the windows are used
-again. A step of -1 consumes one extra sample set in spare cycles (cycles without a strobe, 10.6%
-of all), and each window advances by two at its next output. There is at most one step a sample
-set. The step and the phase travel down the pipeline with the data, so a window move and a phase
-wrap fall on the same output sample.
+again. A step of -1 waits until the extra sample set is stored, consumes it in spare cycles
+(cycles without a strobe, 10.6% of all), and each window advances by two at its next output.
+There is at most one step a sample set. The step and the phase travel down the pipeline with the
+data, so a window move and a phase change fall on the same output sample.
 
 Farrow interpolator
 -------------------
 
-The taps are 15-bit signed, and m is the Farrow phase (0 to 4095), the position between x0 and x1
-in units of 1/4096 sample. Arithmetic shifts (>>>) round toward minus infinity. The cubic
-(``INTERP_ORDER`` = 3) uses taps xm1, x0, x1 and x2::
+The taps are 15-bit signed and go to the Farrow newest first: for the cubic xm1 = x[n+1],
+x0 = x[n], x1 = x[n-1] and x2 = x[n-2] of one carrier. On these taps the polynomial in +mu gives
+the value mu samples before x0, so the output is the value at n - m/4096 and the Farrow phase m
+is the servo's delay phase p itself. Arithmetic shifts (>>>) round toward minus infinity, and the
+phase enters each product as a 13-bit signed operand. The cubic (``INTERP_ORDER`` = 3)::
 
     k3 = -xm1 + 3*x0 - 3*x1 + x2
     k2 = 3*xm1 - 6*x0 + 3*x1
@@ -276,7 +308,7 @@ in units of 1/4096 sample. Arithmetic shifts (>>>) round toward minus infinity. 
     h3 = ((h2 + k1) * m) >>> 12
     y  = x0 + ((h3 * 21845) >>> 17)
 
-The quadratic (``INTERP_ORDER`` = 2) uses taps x0, x1 and x2::
+The quadratic (``INTERP_ORDER`` = 2) uses taps x0 = x[n], x1 = x[n-1] and x2 = x[n-2]::
 
     k2 = x0 - 2*x1 + x2
     k1 = -3*x0 + 4*x1 - x2
@@ -284,73 +316,125 @@ The quadratic (``INTERP_ORDER`` = 2) uses taps x0, x1 and x2::
     h2 = ((h1 + k1) * m) >>> 12
     y  = x0 + (h2 >>> 1)
 
-The quartic (``INTERP_ORDER`` = 4) is the Lagrange polynomial through taps xm1 to x3, scaled by
-24, in the same Horner pattern with four products and a final multiplication by 5461 followed by
->>> 17. Its integer coefficients are those of the reference model, and the RTL copies them. In
-every order y is saturated to 15 bits signed. The products with m use ``booth_mul`` (two, three
-or four a rail), and the final constant is a shift-add.
+The quartic (``INTERP_ORDER`` = 4) uses taps xm1 = x[n+1] to x3 = x[n-3], scaled by 24, in the
+same Horner pattern, with y = x0 + ((h4 * 5461) >>> 17). Its weights on the taps xm1, x0, x1, x2
+and x3 are:
+
+============  ===========================
+Coefficient   Weights
+============  ===========================
+k4            1, -4, 6, -4, 1
+k3            -6, 20, -24, 12, -2
+k2            11, -20, 6, 4, -1
+k1            -6, -20, 36, -12, 2
+============  ===========================
+
+In every order y is saturated to 15 bits signed, and the final constant is a shift-add.
+
+=====  =====================  ================  ===================================
+Order  Multiplier inputs      Products (bits)   Arithmetic error against the
+       (bits, by step)                          exact polynomial (LSB)
+=====  =====================  ================  ===================================
+2      17, 18                 29, 30            -2.0 to 0
+3      18, 19, 19             30, 31, 31        -2.06 to +0.56
+4      19, 21, 21, 22         31, 33, 33, 34    -3.56 to +2.39
+=====  =====================  ================  ===================================
+
+For a 12,000 LSB tone the cubic's error stays within 2.69 LSB at 1/128, 3.10 LSB at 1/32 and
+9.29 LSB at 1/16 cycle a sample.
 
 Delay convention and servo
 --------------------------
 
 The servo's command is a delay in carrier samples, d = N + p/4096, with N the signed integer
-offset and p the 12-bit servo phase (register OFFSET). A larger d is more delay. In carrier c's sample slot k, counted along the
-hub grid, the port outputs the interpolated source value at position q = k - d on the hub
-grid. The Farrow's base tap x0 is the sample at floor(q) and its phase is the fraction of q::
-
-    m = (4096 - p) mod 4096
-    x0 = source sample k - N - 1   when p > 0
-    x0 = source sample k - N       when p = 0
+offset and p the 12-bit servo phase (register OFFSET). A larger d is more delay. In carrier c's
+sample slot k, counted along the hub grid, the port outputs the interpolated source value at
+position k - d. The base tap x0 is source sample k - N and the Farrow phase is p, so the output
+lies from 0 to just under one sample before x0. ``ul_sof`` is high on the output whose x0 is
+carrier 0, set 0 of BF 0 (the marker's sample).
 
 The error is measured at the output once per basic frame, on the output whose x0 is carrier 0,
 set 0 of a basic frame, which is tagged down the pipeline with its BF number b. Its output time
 is the time at which source position 32b passes the partition's ``ul`` pins::
 
-    output time = (W - 32*b) mod 8192 - 4*m/4096 + L_PIPE_OUT        (13.8 words)
+    output time = (W - 32*b) mod 8192 + 4*p/4096 + L_PIPE_OUT        (13.8 words)
 
-W is the hub word count of the slot in which that output leaves, and ``L_PIPE_OUT`` is the fixed
-delay from that slot to the ``ul`` pins. The error is e = target - output time, taken signed
-mod 8192, clamped to +-512 words and divided by 4 into samples. The PI filter then updates::
+W is the hub word count of the slot in which that output is taken into the taps, counted in the
+partition after its ``hub_*`` pin registers. ``L_PIPE_OUT`` is FARROW_LATENCY core cycles plus the
+mean lag of a strobe edge behind its slot::
 
-    I <= I + e * 2^-ki_shift
-    C  = I + e * 2^-kp_shift          (samples, 12 fraction bits: N and p)
+    L_PIPE_OUT = (FARROW_LATENCY x 6144 + 3071.5) / 6875 words
+               = 8.488 words (2173) cubic, 5.809 (1487) quadratic, 10.277 (2631) quartic
 
-The integrator holds while an integer step is pending and while the fill is at a limit of its
-window, and the second case is reported as a status bit. Both gains are port register fields, and
-their defaults must settle a port without overshooting by more than one sample.
+The partition's hub count trails the ``hub_ref`` grid by two core cycles, so on that grid an
+output reaches the partition's ``ul`` pins 1.787 words after its output time, the same for every
+port. The error is e = target - output time, taken signed mod 8192 and clamped to +-512 words.
+Counted in 1/1024 word it is already in 1/4096 sample. The filter updates::
+
+    I <= I + e * 2^-ki_shift          (16 fraction bits)
+    C  = I + e * 2^-kp_shift          (12 fraction bits: N and p)
+
+kp_shift = 15 turns the proportional path off. The defaults are kp_shift = 15 and ki_shift = 1
+(PORT_CTRL reset 0x11F). The plant is a pure delay of one measurement, so the integrator alone
+halves the error every basic frame, and a proportional term only adds ringing. The integrator,
+the command and the applied offset count modulo 4,096 samples and wrap, because slips move the
+delay without a step and only the gap between command and applied offset matters. A new offset
+is out 4 cycles after the measurement. The applied offset follows the command one step at a time.
+
+The servo stops stepping toward a fill limit while the fill is below ``LIMIT_LOW`` = 52 or above
+``LIMIT_HIGH`` = 960 words, and reports that as the at-limit status. The integrator holds only
+while the error pushes toward a step still owed or toward a flagged limit. An error the other way
+is integrated, which frees a step left waiting after the target has moved. When the port becomes
+ready the integrator, the command and the applied offset restart from 0. While ``chn_target`` is
+0 the chain compare holds no target yet, and the servo takes no measurement.
 
 The step rates bound the settling time whatever the gains. Steps of +1 can follow one a sample
 set (30 words of fill a basic frame), while steps of -1 are limited by the spare cycles to about
-one a basic frame (3.75 words). From the re-centred fill of 512 words a port therefore needs at
-least 15 BF to reach a fill of 960 and about 120 BF (31 us) to reach a fill of 80. A testbench
-should allow one hyperframe for settling after the target is held (estimate, to be confirmed on
-the model with the default gains).
+0.9 a basic frame (3.4 words). With the defaults the RTL settles as follows:
+
+====================================================  =============================
+Case                                                  Settling
+====================================================  =============================
+target step of +10 samples                            error halves every BF, none
+                                                      left after about 15 BF
+target step of -10 samples                            below 1 sample after 12 BF,
+                                                      zero after about 22 BF
+re-centring, E = 450 words                            12 BF to 0.01 sample
+re-centring, E = 896 words                            15 BF
+re-centring, E = 0                                    130 BF (34 us)
+====================================================  =============================
+
+No case overshoots. Once settled the output time is within 1/4096 sample of the target, and two
+ports on one target have the same N and phase, so the arithmetic adds no misalignment.
+
+A fixed target cannot be held against a recovered clock that is off frequency. Slips keep the
+buffer bounded, and the latency is restored only when the target follows that port's own delay,
+for example when it is the longest chain.
 
 Slip control
 ------------
 
-The fill is (``wptr_core`` - read address) mod 1024. Its window is ``FILL_MIN`` = 64 to
-``FILL_MAX`` = 960 words. Below the window the read side repeats one basic frame (read address -=
-32) at the next read-side BF boundary and counts a repeat slip. Above it, the read side drops one
-basic frame (read address += 32) and counts a drop slip. The window keeps the read address at
-least one basic frame away from the write address with a basic frame to spare, because the
-macros do not resolve a read and a write of one address on unrelated clocks. Slips happen, and
-are counted, only while the port is ready and its slip enable is set.
+The fill is (``wptr_core`` - read address) mod 1024, registered once. Its window is
+``FILL_MIN`` = 40 to ``FILL_MAX`` = 976 words. A slip is decided while word 31 of a basic frame is
+read. Below the window the next read starts 32 words earlier (a repeat slip), and above it 32 words
+later (a drop slip), so the unpacker always receives whole frames. Slips happen, and are counted,
+only while the port is ready and its slip enable is set.
 
 Port ready
 ----------
 
 Each port has a core-side ready flag. It is cleared by ``rst_rx_n`` (asynchronously, through
 ``rst_rxc_n``), by a loss of lock, and by a watchdog when ``wptr_core`` has not changed for 8 core
-cycles or no marker has arrived for two hyperframes (18,334 core cycles). It sets again through
-two core flops once the cause is gone and a marker has been seen, so that the marker address is
-known.
+cycles or no marker event has arrived for ``MARKER_TIMEOUT`` = 18,432 core cycles. That is above
+the gap of 18,333 cycles that one missed marker leaves, so a single miss does not fire it. The flag
+rises 3 core edges after a marker event seen while the link is locked and the pointer moving, and
+the read address is re-centred on that edge to the frame boundary nearest ``wptr_core`` - 512,
+without counting a slip. ``chn_ready`` is the flag through one more register.
 
 While the flag is clear the port ignores its pointer, marker and fields, freezes its servo and
-slip counters, mutes its uplink and shows ``chn_ready`` low, so the top drops it from the chain
-compare. When the flag sets, and after a core reset, the synchronizer histories are loaded for
-two cycles before use and the read address is re-centred to the frame boundary nearest
-``wptr_core`` - 512, without counting a slip.
+slip counters, mutes its uplink (every ``ul_*`` output 0) and shows ``chn_ready`` low, so the top
+drops it from the chain compare. The marker and false-marker synchronizers are cleared by the rx
+reset seen in the core, so the toggle's drop during an rx reset never looks like a marker.
 
 Hub frame reference
 ===================
@@ -362,9 +446,10 @@ accumulator after the update, and acc/6875 is the fraction of a word by which th
 its ideal slot time.
 
 Each strobe advances the slot (0 to 31), at its wrap the BF number (0 to 255), then the
-hyperframe (0 to 149) and the BFN (0 to 4095). The first strobe after reset is slot 0 of BF 0 of
-hyperframe 0, and ``hub_hf_start`` marks slot 0 of BF 0. The hub word count is BF * 32 + slot.
-Slot 4k + c carries carrier c's sample set k. One register stage drives ``hub_*`` to all four
+hyperframe (0 to 149) and the BFN (0 to 4095). The counters reset to 0 and hold the position of
+the next strobe, so the first strobe after reset is slot 0 of BF 0 of hyperframe 0, and
+``hub_hf_start`` marks slot 0 of BF 0. The hub word count is BF * 32 + slot. Slot 4k + c carries
+carrier c's sample set k. The update register of ``hub_ref`` drives ``hub_*`` to all four
 partitions, so every port sees the same hub timing.
 
 Outputs are counted on this slot grid. The jitter of up to one core cycle of a strobe against its
@@ -373,28 +458,42 @@ ideal slot time is common to all ports.
 Chain compare
 =============
 
-The chain compare serves the four ports in a fixed round. For each port, on ``chn_delay_valid``:
+The chain compare serves the four ports with one datapath in a fixed round of 16 cycles. For each
+port, on ``chn_delay_valid``:
 
 * The measurement is repeated when it differs from the port's previous one by at most
-  TOLERANCE (default 0.25 word).
+  TOLERANCE (default 64, 0.25 word). The first measurement after the port becomes ready has no
+  previous one and is never repeated.
 * The first repeated measurement loads the average D_avg, and later ones update
-  D_avg <= D_avg + (D - D_avg)/4. A measurement that is not repeated changes only the previous
-  value.
-* A port is qualified while it is ready, enabled (``CTRL.port_en``) and its latest measurement was
-  repeated. A port that is not ready loses its history, so after it returns its first repeated
-  measurement loads D_avg again.
+  D_avg <= D_avg + (D - D_avg) >>> 2, which rounds down and can stay up to 3 LSB below the latest
+  measurement.
+* A measurement that is not repeated changes neither the average nor the qualification. It only
+  becomes the previous measurement, so one corrupted marker changes nothing.
+* A port is qualified while it is ready, enabled (``CTRL.port_en``) and has an average. A port
+  that is not ready loses its history, so after it returns its first repeated measurement loads
+  D_avg again.
 
-The reference is the shortest qualified D_avg. A qualified port whose D_avg exceeds the shortest
-by more than E_MAX - GUARD is out of reach. It is flagged, left out of the longest, and given its
-own target D_avg + L_MIN, which is the limit of its range. GUARD is subtracted because the
-shortest port's equalization is the spread plus GUARD, and it must stay within E_MAX.
+The reference is the shortest qualified D_avg. A qualified port is out of reach when
+D_avg > shortest + E_MAX - GUARD. It is flagged, left out of the longest, and given its own target
+D_avg + L_MIN, which is the limit of its range. GUARD is subtracted because the shortest port's
+equalization is the spread plus GUARD, and it must stay within E_MAX.
 
 The raw target is the longest D_avg of the qualified ports in reach, plus L_MIN and GUARD, or
-TARGET_MANUAL in manual mode. The common target loads the raw target when none is held yet, and
-afterwards moves toward it by at most 4 words (one carrier sample) at each hub hyperframe start.
-A port's ``chn_target`` is the common target, or its own limit when it is out of reach. A port
-that is not qualified still receives the common target. With a target the servo drives the port's
-output time, so a port's equalization E follows from::
+TARGET_MANUAL in manual mode. The common target moves as follows:
+
+* When no target is held yet, it loads the raw target directly.
+* When a port joins the qualified set and the raw target is more than 4 words above the common
+  target, the common target takes the raw target at once, because slewing up would hold the
+  joining port below its own minimum latency.
+* Every other move (drift, GUARD, TARGET_MANUAL or CTRL changes, a port leaving) is slewed by
+  4 words (one carrier sample) at each hub hyperframe start, and the target takes the raw value
+  once it is within 4 words.
+* With no qualified port in reach and manual mode off, the common target holds.
+
+All four ``chn_target`` update on the same edge. A port's ``chn_target`` is the common target,
+or its own limit when it is out of reach. A port that is not qualified still receives the common
+target. With a target the servo drives the port's output time, so a port's equalization E
+follows from::
 
     target = D + L_MIN + E,    0 <= E <= E_MAX
 
@@ -441,39 +540,48 @@ Buffer depth
 Slip window and equalization range
 ----------------------------------
 
-The window [64, 960] leaves 896 words of fill. Within a basic frame the fill moves by a few words
-because control words are read in bursts, the unpack lead is two words and a -1 step takes 3.75
-words at once. When a recovered clock stops, the fill also falls by about 11 words before the
-watchdog clears the ready flag (8 cycles plus the synchronizer). We keep a margin FILL_MARGIN of
-16 words (estimate) inside each end of the window, so no slip is counted in normal operation or
-before a stopped link is noticed::
+The macros do not resolve a read and a write of one address on unrelated clocks, so one basic
+frame (32 words) is kept between the read and write addresses at each end of the window. Within a
+frame the fill ripples by about +-2 words, and ``wptr_core`` lags the write pointer by about
+3 words, which makes the true fill larger than the measured one. We add 8 words at the low end
+and 16 at the high end::
 
-    E_MAX = (FILL_MAX - FILL_MARGIN) - (FILL_MIN + FILL_MARGIN)
-          = 944 - 80 = 864 words = 7.03 us
+    FILL_MIN   = 32 + 8          = 40 words
+    FILL_MAX   = 1024 - 32 - 16  = 976 words
+
+The servo stops stepping toward a limit before the slip decision can see it::
+
+    LIMIT_LOW  = FILL_MIN + 12   = 52 words
+    LIMIT_HIGH = FILL_MAX - 16   = 960 words
+
+At E = 0 the lowest fill of a frame is 54 words, 2 words above ``LIMIT_LOW``, and the fill moves
+by about 6 words within a frame. At E = 896 words it peaks at 956, below ``LIMIT_HIGH``::
+
+    E_MAX = 896 words = 7.29 us
 
 Minimum through latency
 -----------------------
 
-L_MIN is the output time minus D of a port whose equalization E is zero, that is, whose fill at
-its read-side BF boundaries is FILL_MIN + FILL_MARGIN. It is measured from the partition's rx pins
-to its ``ul`` pins on the hub grid. Its parts are:
+L_MIN is the output time minus D of a port whose equalization E is zero, with the lowest fill of
+a frame at 54 words. The RTL measures 93 words (757 ns) for the cubic, 87 for the quadratic and
+95 for the quartic, and ``deq_pkg`` holds these values. The parts of the cubic figure are
+approximately:
 
-=========================================================  =============  ==============
-Part                                                       Words (est.)   Note
-=========================================================  =============  ==============
-pin register, lane alignment, write                        3              rx cycles
-Farrow look-ahead: last word needed for x2, plus the lead  12             16 for quartic
-fill at E = 0 (FILL_MIN + FILL_MARGIN)                     80
-pointer synchronizer and conversion                        2.7            3 core cycles
-read address register to ``ul`` pins                       10.7           12 core cycles
-total                                                      about 108      880 ns
-=========================================================  =============  ==============
+==============================================================  =============
+Part                                                            Words
+==============================================================  =============
+rx pin register to ``wptr_core`` on the partition's hub grid    3.5
+lowest fill at E = 0                                            54
+samples held ahead of x0 (one newer tap and the lead of 13),
+with the control words among them                               about 19
+word request to the sample store (6 core cycles)                5.4
+strobe to taps and Farrow to the ``ul`` pins (``L_PIPE_OUT``
+and one core cycle)                                             9.4
+total                                                           about 91
+==============================================================  =============
 
-The look-ahead follows from the frame format. The marker's sample (carrier 0, set 0) starts in
-word 2, and its x2 (set 2) ends in word 10. The exact value is set from the RTL pipeline and
-stored as ``L_MIN`` in ``deq_pkg``. Because the fill at E = 0 alone is 80 words (651 ns), L_MIN
-can never be below that, and a value that is too small makes the longest port slip with a
-GUARD of zero.
+The 2-word gap to the measured 93 is the ripple of the fill and of the lead within a frame. A
+value that is too small makes the longest port's fill reach ``LIMIT_LOW`` with a GUARD of zero.
 
 Equalization accuracy
 ---------------------
@@ -491,6 +599,11 @@ below 0.15 word, and the specification promises, for links within 10 ppm of the 
   chain changes, is within 0.25 word (2.03 ns) of the true value.
 * Once settled, every port's output time is within 0.25 word of its ``chn_target``, so two ports
   with the same target output the same source position within 0.25 word in every hub slot.
+
+On the RTL with frequency-locked clocks the measured D is within -0.0025 to +0.0015 word of the
+true delay (0.0013 rms) over the four byte lanes, four rx clock phases and D from 3 to 8,190
+words, which is within 1 LSB. At 100 ppm the Delta in use is 25 to 75 us old, and D is off by 0.3
+to 0.9 word.
 
 With the 7.272 ns core period of simulation, a recovered clock is frequency-locked at
 7.272 x 6875/6144 = 8.1372 ns. The nominal 8.138 ns is then 97 ppm slow, which moves D by 0.8 word
@@ -685,57 +798,26 @@ TopMetal1. Static IR drop is computed with the activity of the sustained workloa
 Constants set from the RTL
 ==========================
 
-The following values depend on the pipeline and are set from the RTL. Until then the values
-marked as placeholders stand.
+These ``deq_pkg`` values follow from the pipeline and are verified against the RTL.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 36 16 16 16
+======================  ==============================================  ================================================
+Name                    Meaning                                         Value
+======================  ==============================================  ================================================
+``FILL_MIN``            slip window, low end                            40 words
+``FILL_MAX``            slip window, high end                           976 words
+``LIMIT_LOW``           servo stops stepping down                       52 words
+``LIMIT_HIGH``          servo stops stepping up                         960 words
+``E_MAX``               usable equalization range                       896 words (229,376)
+``L_MIN``               output time minus D at E = 0                    87, 93, 95 words
+``L_PIPE_OUT``          output slot to the partition's ``ul`` pins      5.809, 8.488, 10.277 words (1487, 2173, 2631)
+``C_SYNC``              rx pin register to the detector's pointer       3.5 words (896)
+``MARKER_TIMEOUT``      watchdog on marker events                       18,432 core cycles
+``UNPACK_LEAD``         samples held beyond the taps                    13
+FARROW_LATENCY          taps to the ``ul`` pin registers                6, 9, 11 cycles
+L_UL                    ``hub_ref`` update to the top's ``ul`` pins     9, 12, 14 cycles
+kp_shift                reset value of PORT_CTRL[3:0]                   15 (proportional path off)
+ki_shift                reset value of PORT_CTRL[7:4]                   1
+======================  ==============================================  ================================================
 
-   * - Name
-     - Rule
-     - ``deq_pkg`` now
-     - Expected
-     - Status
-   * - ``C_SYNC``
-     - partition rx pin to the detector's pointer
-     - 1,354
-     - 5.29 words
-     - from the RTL
-   * - ``L_PIPE_OUT``
-     - output slot to the partition's ``ul`` pins
-     - 0
-     - about 10 words
-     - placeholder
-   * - FILL_MARGIN
-     - fill ripple and watchdog latency
-     - not a constant
-     - 16 words
-     - placeholder
-   * - ``E_MAX``
-     - window less two margins
-     - 896 words
-     - 864 words
-     - placeholder
-   * - ``L_MIN``
-     - output time minus D at E = 0
-     - 48 words
-     - about 108 words
-     - placeholder
-   * - kp_shift
-     - reset value of PORT_CTRL[3:0]
-     - register
-     - 2
-     - placeholder
-   * - ki_shift
-     - reset value of PORT_CTRL[7:4]
-     - register
-     - 6
-     - placeholder
-   * - L_UL
-     - strobe update to the top's ``ul`` pins
-     - not a constant
-     - about 12 cycles
-     - placeholder
-
-The present ``L_MIN`` of 48 words is below the fill at E = 0 alone (80 words) and must be raised.
+Where three values are given they are for ``INTERP_ORDER`` 2, 3 and 4, and values in parentheses
+are the 13.8 codes.

@@ -47,6 +47,13 @@ module pi_servo
 
   assign restart = ready && !ready_q;
 
+  // A target of zero means the chain compare holds none yet, so the servo waits.
+  logic target_held;
+  logic measure;
+
+  assign target_held = |target_q;
+  assign measure     = ready && meas_valid && target_held;
+
   // OUTPUT TIME AND ERROR
   // The output time of a frame's first sample is its slot less the frame's place in the
   // hyperframe, plus the phase in use and the fixed delay to the pins.
@@ -68,8 +75,8 @@ module pi_servo
       error_raw_q <= '0;
     end else begin
       ready_q    <= ready;
-      measured_q <= ready && meas_valid;
-      if (ready && meas_valid) begin
+      measured_q <= measure;
+      if (measure) begin
         error_raw_q <= difference;
       end
     end
