@@ -38,8 +38,8 @@ package deq_pkg;
   // The Gray pointer passes the marker address 3 words after the pin register takes
   // the marker, sampling a stepping pointer adds half a word and wptr_core trails the
   // first synchronizer flop by two core cycles (3.5 + 2 * 6144 / 6875 = 5.2873 words).
-  // The partition's hub grid trails hub_ref by three core cycles, which the testbench
-  // measured as 1.789 words at the rx pins, so the constant is 5.2873 - 1.789 words.
+  // D counts from the hub_ref grid, which leads the partition's hub count by two core
+  // cycles, so those 2 * 6144 / 6875 words come off again (3.5 words).
   parameter logic [TIME_W-1:0] C_SYNC     = 21'd896;         // 13.8 words
 
 endpackage
