@@ -1,0 +1,147 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := synth
+
+PYTHON ?= python3
+THREADS ?= 4
+TEST ?= workload
+
+# Yosys's ABC hangs where TERM is unset and TMPDIR is long.
+export TMPDIR := /tmp
+
+KIT := build/kit
+SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SLOW_LIB := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_SLOW_LIB := $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+
+design_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+PORT_RTL := $(call design_files,deq_port)
+TOP_RTL := $(call design_files,deq_top)
+
+.PHONY: cells cells-cases cells-check synth synth-port synth-top timing-port sim bench model-test farrow-test early-port early-top \
+	signoff-port signoff-top signoff ci clean
+
+# CELL LIST
+cells: $(KIT)/kit.mk
+
+$(KIT)/kit.mk: flow/cells/make_kit.py flow/cells/offlist.txt
+	$(PYTHON) flow/cells/make_kit.py --out $(KIT)
+
+# The check must name the off-list instance and refuse the unreadable netlist, and the kit script must
+# refuse a list with a name that the kit lacks.
+cells-cases: $(KIT)/kit.mk
+	mkdir -p build/cells
+	status=0; $(PYTHON) flow/cells/make_kit.py --list tests/cases/cells_unknown.txt --out build/cells/kit || status=$$?; \
+	  test $$status -eq 1 && test ! -e build/cells/kit/kit.mk
+	status=0; $(PYTHON) flow/cells/check_cells.py tests/cases/cells_offlist.v | tee build/cells/offlist.log || status=$$?; \
+	  test $$status -eq 1 && grep -q 'u_pick (sg13g2_mux4_1)' build/cells/offlist.log
+	status=0; $(PYTHON) flow/cells/check_cells.py tests/cases/cells_unparsed.v || status=$$?; test $$status -eq 2
+
+# Every netlist and database that the flow has written so far: synthesis, floorplan, placement,
+# clock tree, routing and the final one.
+CHECKED_VIEWS = $(wildcard build/synth/deq_port/deq_port.v build/synth/deq_top/deq_top.v \
+	build/deq_*/results/ihp-sg13g2/deq_*/base/[23456]_[a-z]*.odb build/deq_*/results/ihp-sg13g2/deq_*/base/6_final.v)
+
+cells-check: $(KIT)/kit.mk
+	test -n "$(CHECKED_VIEWS)"
+	$(PYTHON) flow/cells/check_cells.py --kit $(KIT) $(CHECKED_VIEWS)
+
+# SYNTHESIS
+synth: synth-port synth-top
+
+synth-port: build/synth/deq_port/deq_port.v
+synth-top: build/synth/deq_top/deq_top.v
+
+build/synth/deq_port/deq_port.v: $(PORT_RTL) flow/synth/synth.tcl $(KIT)/kit.mk
+	mkdir -p $(@D)
+	SYNTH_TOP=deq_port SYNTH_OUT=$(@D) SYNTH_FILES="$(PORT_RTL)" SYNTH_BLACKBOXES="" SYNTH_BLACKBOX_FILES="" KIT_DIR=$(abspath $(KIT)) \
+	  SRAM_LIB=$(SRAM_SLOW_LIB) CLOCK_PERIOD_PS=7272 yosys -c flow/synth/synth.tcl > $(@D)/yosys.log 2>&1 \
+	  || { tail -40 $(@D)/yosys.log; exit 1; }
+	$(PYTHON) flow/cells/check_cells.py --kit $(KIT) $@
+	$(PYTHON) flow/synth/unit_cells.py $@ --top deq_port --liberty $(SLOW_LIB) $(SRAM_SLOW_LIB) | tee $(@D)/units.txt
+
+build/synth/deq_top/deq_top.v: $(TOP_RTL) flow/synth/synth.tcl $(KIT)/kit.mk
+	mkdir -p $(@D)
+	SYNTH_TOP=deq_top SYNTH_OUT=$(@D) SYNTH_FILES="$(filter-out rtl/deq_port.sv,$(TOP_RTL))" \
+	  SYNTH_BLACKBOXES="deq_port" SYNTH_BLACKBOX_FILES="$(PORT_RTL)" KIT_DIR=$(abspath $(KIT)) \
+	  SRAM_LIB=$(SRAM_SLOW_LIB) CLOCK_PERIOD_PS=7272 yosys -c flow/synth/synth.tcl > $(@D)/yosys.log 2>&1 \
+	  || { tail -40 $(@D)/yosys.log; exit 1; }
+	$(PYTHON) flow/cells/check_cells.py --kit $(KIT) $@
+	$(PYTHON) flow/synth/unit_cells.py $@ --top deq_top --liberty $(SLOW_LIB) $(SRAM_SLOW_LIB) | tee $(@D)/units.txt
+
+# Slow-corner timing of the synthesized partition, with no wires and no buffering of high fanout.
+timing-port: build/synth/deq_port/deq_port.v
+	TIMING_LIBS="$(SLOW_LIB) $(SRAM_SLOW_LIB)" TIMING_NETLIST=$< TIMING_TOP=deq_port \
+	  TIMING_SDC="flow/sdc/func_case.sdc flow/sdc/deq_port_func.sdc" sta -no_init -exit flow/synth/timing.tcl \
+	  > build/synth/deq_port/timing.rpt 2>&1
+	grep -A12 'group path delay\|group clk_' build/synth/deq_port/timing.rpt | head -60
+
+# FLOOR PLAN, PLACEMENT AND LAYOUT
+-include flow/pd.mk
+
+# SIMULATION
+# One run of the top-level testbench on the RTL, for work outside signoff (make sim TEST=regs).
+SIM_MODELS := $(SRAM_DIR)/verilog/$(SRAM).v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(KIT)/verilog/sg13g2_stdcell.v
+
+sim: $(KIT)/kit.mk
+	mkdir -p build/sim
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module deq_top_tb \
+	  -Mdir build/sim/obj $(TOP_RTL) $(SIM_MODELS) $(wildcard tb/*.sv) > build/sim/build.log 2>&1 \
+	  || { tail -40 build/sim/build.log; exit 1; }
+	build/sim/obj/Vdeq_top_tb +test=$(TEST) +period_ns=7.272 | tee build/sim/$(TEST).log
+	test "$$(tail -1 build/sim/$(TEST).log)" = "BENCH PASS"
+
+bench:
+	signoff run signoff/deq_top.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci_bench
+
+model-test:
+	$(PYTHON) -m pytest -q tests
+
+FARROW_RTL := rtl/deq_pkg.sv rtl/booth_mul.sv rtl/farrow.sv
+
+farrow-test:
+	mkdir -p build/farrow
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module farrow_tb -Mdir build/farrow/obj \
+	  $(FARROW_RTL) tests/farrow_tb.sv > build/farrow/build.log 2>&1 || { tail -40 build/farrow/build.log; exit 1; }
+	build/farrow/obj/Vfarrow_tb +vectors=tests/cases/farrow_vectors.hex | tee build/farrow/run.log
+	grep -q '^FARROW PASS' build/farrow/run.log
+
+# EARLY CONSTRAINT CHECKS
+PORT_PLACED := build/deq_port/results/ihp-sg13g2/deq_port/base/3_place.odb
+
+early-port:
+	signoff run signoff/deq_port.toml -j $(THREADS) --early $(PORT_PLACED) --out build/signoff/ci_early_port
+
+early-top: build/synth/deq_top/deq_top.v
+	signoff run signoff/deq_top.toml -j $(THREADS) --early build/synth/deq_top/deq_top.v --out build/signoff/ci_early_top
+
+# SIGN-OFF
+signoff-port: layout-port
+	signoff run signoff/deq_port.toml -j $(THREADS)
+
+signoff-top: signoff-port views-port layout-top
+	signoff run signoff/deq_top.toml -j $(THREADS)
+
+# The project's own checks follow the sign-off runs on the same databases.
+signoff: signoff-top
+	$(MAKE) cells-check floorplan-check floorplan-check-top
+
+# CONTINUOUS INTEGRATION
+# Every step runs even after a failure, so that one run shows all that is broken.
+CI_STEPS := cells cells-cases bench model-test farrow-test synth-port synth-top place-port cells-check early-port early-top \
+	floorplan-check floorplan-check-bad
+
+ci:
+	passed=0; failed=0; missed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	test -z "$$missed" || echo "failed steps:$$missed"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf build/kit build/cells build/synth build/sim

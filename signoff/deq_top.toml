@@ -1,0 +1,60 @@
+include = "signoff/deq_top.limits.toml"
+design = "designs/deq_top.json"
+
+# A scratch database can stand in for the final one with -D odb=PATH.
+[vars]
+odb = "build/deq_top/results/ihp-sg13g2/deq_top/base/6_final.odb"
+
+[files]
+synth = "build/synth/deq_top/deq_top.v"
+odb = "$odb"
+gds = "build/deq_top/results/ihp-sg13g2/deq_top/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/func_case.sdc", "flow/sdc/deq_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/deq_top_shift.sdc"]
+
+[timing]
+max_fanout = 8
+
+# MACROS
+# The SRAM ships no Liberty at -40 C, so its -55 C view stands for the fast corner.
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+lib = { slow_1p08V_125C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typ_1p20V_25C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast_1p32V_m40C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# Each view of the partition is written in an openroad session of its own corner.
+[[macro]]
+name = "deq_port"
+lef = "build/deq_port/views/deq_port.lef"
+gds = "build/deq_port/views/deq_port.gds"
+lib = { slow_1p08V_125C = "build/deq_port/views/deq_port_slow_1p08V_125C.lib", typ_1p20V_25C = "build/deq_port/views/deq_port_typ_1p20V_25C.lib", fast_1p32V_m40C = "build/deq_port/views/deq_port_fast_1p32V_m40C.lib" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_rx*_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through deq_reset_sync in each domain here and inside the partitions"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_rx*_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that the tester controls every reset, and holds the pins during shift"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops and the chains are stitched after global placement"
+
+# POWER
+[power]
+workload = "test=workload"
