@@ -109,11 +109,10 @@ class PortCompare:
     enabled: bool = True
     last: int | None = None
     average: int | None = None
-    repeated: bool = False
 
     @property
     def qualified(self):
-        return self.ready and self.enabled and self.repeated and self.average is not None
+        return self.ready and self.enabled and self.average is not None
 
 
 @dataclass
@@ -125,10 +124,10 @@ class ChainCompare:
     manual: bool = False
     target_manual: int = 0
     slew: int = SAMPLE_STEP
-    load_at_hf_start: bool = False
     ports: list = field(default_factory=lambda: [PortCompare() for _ in range(4)])
     target: int = 0
     held: bool = False
+    seen: tuple = (False, False, False, False)
 
     def set_ready(self, port, ready):
         state = self.ports[port]
@@ -136,18 +135,23 @@ class ChainCompare:
             self.ports[port] = PortCompare(enabled=state.enabled)
         else:
             state.ready = True
+        self.update()
+
+    def set_enabled(self, port, enabled):
+        self.ports[port].enabled = enabled
+        self.update()
 
     def measurement(self, port, delay):
         state = self.ports[port]
         if not state.ready:
             return
-        repeated = state.last is not None and abs(delay - state.last) <= self.tolerance
-        if repeated:
-            state.average = delay if state.average is None else state.average + ((delay - state.average) >> 2)
-        state.repeated = repeated
+        if state.last is not None and abs(delay - state.last) <= self.tolerance:
+            if state.average is None:
+                state.average = delay
+            else:
+                state.average = (state.average + ((delay - state.average) >> 2)) % TIME_MODULUS
         state.last = delay
-        if not self.load_at_hf_start:
-            self._load()
+        self.update()
 
     def evaluate(self):
         """(raw target or None, out-of-reach flags, qualified flags)."""
@@ -157,41 +161,45 @@ class ChainCompare:
         longest = None
         if any(qualified):
             shortest = min(averages[p] for p in range(4) if qualified[p])
-            for p in range(4):
-                if qualified[p] and averages[p] > shortest + self.e_max - self.guard:
-                    reach[p] = True
+            limit = shortest + self.e_max - self.guard
+            reach = [qualified[p] and averages[p] > limit for p in range(4)]
             candidates = [averages[p] for p in range(4) if qualified[p] and not reach[p]]
-            longest = max(candidates)
+            longest = max(candidates) if candidates else None
         if self.manual:
             raw = self.target_manual
         elif longest is None:
             raw = None
         else:
-            raw = (longest + self.l_min + self.guard) % (1 << 21)
+            raw = (longest + self.l_min + self.guard) % TIME_MODULUS
         return raw, reach, qualified
 
-    def _load(self):
-        raw, _, _ = self.evaluate()
-        if raw is not None and not self.held:
-            self.target = raw
-            self.held = True
-
-    def hf_start(self):
-        raw, _, _ = self.evaluate()
+    def update(self, hf_start=False):
+        """One round of the compare. hf_start marks the round that sees a hub hyperframe start."""
+        raw, _, qualified = self.evaluate()
+        joined = any(now and not before for now, before in zip(qualified, self.seen))
+        self.seen = tuple(qualified)
         if raw is None:
             return
         if not self.held:
             self.target = raw
             self.held = True
             return
-        gap = raw - self.target
-        if gap > self.slew:
-            self.target += self.slew
-        elif gap < -self.slew:
-            self.target -= self.slew
-        else:
+        gap = signed_wrap(raw - self.target, TIME_MODULUS)
+        if joined and gap > self.slew:
             self.target = raw
+        elif hf_start:
+            if gap > self.slew:
+                self.target = (self.target + self.slew) % TIME_MODULUS
+            elif gap < -self.slew:
+                self.target = (self.target - self.slew) % TIME_MODULUS
+            else:
+                self.target = raw
+
+    def hf_start(self):
+        self.update(hf_start=True)
 
     def port_targets(self):
         _, reach, _ = self.evaluate()
-        return [self.ports[p].average + self.l_min if reach[p] else self.target for p in range(4)]
+        target = self.target if self.held else 0
+        return [(self.ports[p].average + self.l_min) % TIME_MODULUS if reach[p] else target
+                for p in range(4)]

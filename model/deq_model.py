@@ -1,35 +1,12 @@
-"""Reference model of the Vacaville-DEQ cascade delay equalizer.
-
-Run from the repository root:
-
-    python3 -m model.deq_model              figures for every bench scenario
-    python3 -m model.deq_model SCENARIO ... figures for the named scenarios
-    python3 -m model.deq_model --list       scenario names and their chain delays
-    python3 -m model.deq_model --set L_MIN=27648 settle    try a package value first
-
-Options set the servo gains (--kp-shift, --ki-shift), the through latency without the fill
-(--through) and the first load of the common target at a hub hyperframe start
-(--load-at-hf-start).
-
-Constants come from rtl/deq_pkg.sv, so the model follows the RTL's package; a package line
-that cannot be parsed stops the model. Times are in words (8.138 ns) unless marked 13.8
-(1/256 word). The modules can also be imported: farrow (bit-exact interpolator), hub (NCO
-and counters), frame (basic frame packing and hop records), chain (arrival phase detector
-and chain compare) and servo (frame-level servo and read side).
-"""
-
 import argparse
 import math
 import sys
 from dataclasses import dataclass, field
 
-import numpy as np
-
-from . import chain, farrow, frame, hub, pkg
+from . import chain, farrow, hub, pkg
 from .servo import PortServo, ServoSettings, WORD_S12
 
 WORD_NS = 1e3 / 122.88
-CORE_NS = 1e3 / 137.5
 ONE_WORD = 256
 
 
@@ -85,23 +62,18 @@ def sample_set(index):
     return [source_sample(carrier, index) for carrier in range(4)]
 
 
-def expected_output(carrier, hub_sample, delay_s12, order, reversed_taps=False):
+def expected_output(carrier, hub_sample, delay_s12, order):
     """Bit-exact steady-state output (I, Q) of hub sample hub_sample of a carrier.
 
     delay_s12 is the delay in 1/4096 sample, (target - L_PIPE_OUT) * 4 in 13.8 terms, and the
-    content is source position q = hub_sample - delay. The forward window has x0 at floor(q)
-    and phase 4096 * frac(q). The reversed window has x0 at ceil(q), the phase is measured
-    back from it, and the taps come newest first."""
+    content is source position q = hub_sample - delay. x0 is source sample ceil(q), the phase
+    is measured back from it and the taps come newest first."""
     position = hub_sample * farrow.PHASE_ONE - delay_s12
-    if reversed_taps:
-        base = -(-position // farrow.PHASE_ONE)
-        phase = base * farrow.PHASE_ONE - position
-    else:
-        base = position // farrow.PHASE_ONE
-        phase = position - base * farrow.PHASE_ONE
+    base = -(-position // farrow.PHASE_ONE)
+    phase = base * farrow.PHASE_ONE - position
     outputs = []
     for rail in range(2):
-        taps = farrow.window(lambda index: source_sample(carrier, index)[rail], base, order, reversed_taps)
+        taps = farrow.window(lambda index: source_sample(carrier, index)[rail], base, order)
         outputs.append(farrow.interpolate(taps, phase, order))
     return tuple(outputs), base, phase
 
@@ -110,12 +82,10 @@ def ideal_output(carrier, hub_sample, delay_s12):
     return source_value(carrier, hub_sample - delay_s12 / farrow.PHASE_ONE)
 
 
-def sof_slot(target, l_pipe_out, reversed_taps=False):
+def sof_slot(target, l_pipe_out):
     """Hub word (within the hyperframe) of the slot whose output carries ul_sof."""
     delay_s12 = (target - l_pipe_out) * 4
-    if reversed_taps:
-        return (4 * (delay_s12 // farrow.PHASE_ONE)) % 8192
-    return (4 * -(-delay_s12 // farrow.PHASE_ONE)) % 8192
+    return (4 * (delay_s12 // farrow.PHASE_ONE)) % 8192
 
 
 # TIMELINE
@@ -138,25 +108,17 @@ class PortResult:
     phase: int = 0
 
 
-def run_scenario(scenario, constants, kp_shift=4, ki_shift=1, through=28.4, excursion=16.0,
-                 load_at_hf_start=False):
-    """Hyperframe-level run from core reset release with every link already locked."""
+def run_scenario(scenario, constants, kp_shift=15, ki_shift=1):
+    """Basic-frame-level run from core reset release with every link already locked."""
     compare = chain.ChainCompare(l_min=constants["L_MIN"], e_max=constants["E_MAX"],
                                  guard=int(round(scenario.guard * ONE_WORD)),
-                                 tolerance=scenario.tolerance,
-                                 load_at_hf_start=load_at_hf_start)
-    settings = ServoSettings(kp_shift=kp_shift, ki_shift=ki_shift,
-                             fill_min=constants["FILL_MIN"], fill_max=constants["FILL_MAX"],
-                             l_min=constants["L_MIN"], l_pipe_out=constants["L_PIPE_OUT"],
-                             through=through, excursion=excursion,
-                             limit_low=constants.get("LIMIT_LOW"), limit_high=constants.get("LIMIT_HIGH"))
+                                 tolerance=scenario.tolerance)
+    settings = ServoSettings.from_package(constants, kp_shift=kp_shift, ki_shift=ki_shift)
     ports = [PortResult() for _ in range(4)]
     servos = [None] * 4
     drift = [-ppm * 1e-6 * 32 for ppm in scenario.ppm]
     corrupt = {(port, hf): offset for port, hf, offset in scenario.corrupt}
-    window_words = 6144                         # one detector window, 6,875 core cycles
-    ready_time = [None] * 4
-    last_error_bf = [0] * 4
+    last_error_bf = [None] * 4
     history = []
 
     for bf in range(scenario.hyperframes * 256):
@@ -164,37 +126,33 @@ def run_scenario(scenario, constants, kp_shift=4, ki_shift=1, through=28.4, excu
         if bf % 256 == 0:
             compare.hf_start()
 
-        # markers of this basic frame
+        # markers of this basic frame, the first makes the port ready
         for p in range(4):
             delay_now = scenario.delays[p] - scenario.ppm[p] * 1e-6 * start
-            for marker in range(scenario.hyperframes):
-                arrival = marker * 8192 + delay_now
-                if start <= arrival < end:
-                    if ready_time[p] is None:
-                        ready_time[p] = arrival
-                        compare.set_ready(p, True)
-                    elif arrival >= ready_time[p] + window_words:
-                        value = int(round(delay_now * ONE_WORD)) % chain.TIME_MODULUS
-                        if (p, marker) in corrupt:
-                            value = int(round((delay_now + corrupt[(p, marker)]) * ONE_WORD))
-                        ports[p].measured.append(value)
-                        compare.measurement(p, value)
-
-        # servo, once a target is held
-        targets = compare.port_targets() if compare.held else None
-        for p in range(4):
-            if targets is None:
+            marker = math.ceil((start - delay_now) / 8192)
+            if marker < 0 or marker * 8192 + delay_now >= end:
                 continue
             if servos[p] is None:
-                servos[p] = PortServo(settings, delay=scenario.delays[p] - scenario.ppm[p] * 1e-6 * start,
-                                      drift=drift[p])
-            error = servos[p].frame(targets[p])
-            if abs(error) > WORD_S12 // ONE_WORD or servos[p].at_limit:
-                last_error_bf[p] = bf + 1
-        history.append((bf, compare.target, compare.held))
+                compare.set_ready(p, True)
+                servos[p] = PortServo(settings, delay=delay_now, drift=drift[p])
+                continue
+            value = int(round((delay_now + corrupt.get((p, marker), 0.0)) * ONE_WORD)) % chain.TIME_MODULUS
+            ports[p].measured.append(value)
+            compare.measurement(p, value)
 
-    raw, reach, qualified = compare.evaluate()
-    targets = compare.port_targets() if compare.held else [0] * 4
+        # servos wait while their target is 0
+        targets = compare.port_targets()
+        for p in range(4):
+            servo = servos[p]
+            if servo is None:
+                continue
+            error = servo.frame(targets[p])
+            if servo.measured and (abs(error) > WORD_S12 // ONE_WORD or servo.at_limit):
+                last_error_bf[p] = bf + 1
+        history.append((bf, compare.target, compare.held, tuple(targets)))
+
+    _, reach, qualified = compare.evaluate()
+    targets = compare.port_targets()
     for p in range(4):
         result = ports[p]
         result.delay = int(round(scenario.delays[p] * ONE_WORD))
@@ -209,11 +167,22 @@ def run_scenario(scenario, constants, kp_shift=4, ki_shift=1, through=28.4, excu
             result.repeats = servo.repeats
             result.drops = servo.drops
             result.error = servo.error
-            result.command = servo.command
+            result.command = chain.signed_wrap(servo.offset_n, 4096)
             result.phase = servo.phase
             if not servo.at_limit:
                 result.settled_bf = last_error_bf[p]
     return ports, compare, history
+
+
+def target_moves(history):
+    """(basic frame, common target) at every change of a held target."""
+    moves = []
+    previous = None
+    for bf, target, held, _ in history:
+        if held and target != previous:
+            moves.append((bf, target))
+            previous = target
+    return moves
 
 
 # REPORT
@@ -222,19 +191,21 @@ def describe(name, constants, **options):
     scenario = SCENARIOS[name]
     order = constants["INTERP_ORDER"]
     ports, compare, history = run_scenario(scenario, constants, **options)
-    target_final = [h for h in history if h[2]]
-    held_bf = target_final[0][0] if target_final else None
-    final_bf = None
-    for bf, target, held in history:
-        if held and target != compare.target:
-            final_bf = bf + 1
+    moves = target_moves(history)
     lines = [f"SCENARIO {name}: {scenario.note}"]
     lines.append(f"  guard {scenario.guard} words, tolerance {scenario.tolerance}, "
                  f"{scenario.hyperframes} hyperframes")
     if compare.held:
         lines.append(f"  common target {compare.target} (13.8) = {compare.target / ONE_WORD:.4f} words"
-                     f" = {compare.target / ONE_WORD * WORD_NS:.2f} ns, first held at BF {held_bf},"
-                     f" final from BF {final_bf if final_bf is not None else held_bf}")
+                     f" = {compare.target / ONE_WORD * WORD_NS:.2f} ns, first held at BF {moves[0][0]},"
+                     f" final from BF {moves[-1][0]}, {len(moves) - 1} moves after the first load")
+        lines.append("  target moves (BF: target): "
+                     + ", ".join(f"{bf}: {target}" for bf, target in moves[:8])
+                     + (" ..." if len(moves) > 8 else ""))
+        for port, hyperframe, offset in scenario.corrupt:
+            later = [bf for bf, _ in moves if bf >= hyperframe * 256]
+            lines.append(f"  port {port} measurement {offset:+.1f} words in hyperframe {hyperframe}: "
+                         f"{len(later)} target moves from then on")
     else:
         lines.append("  no target held")
     lines.append("  port  D(13.8)  D(ns)     lane  qual  reach  target   E(words)  fill    "
@@ -272,6 +243,9 @@ def general_figures(constants):
                  f"(7.272 ns -> {7.272 * modulus / step:.6f} ns)")
     lines.append(f"  chain compare repeat test needs drift under {64 / 256 / 8192 * 1e6:.1f} ppm "
                  f"at the default tolerance")
+    lines.append(f"  INTERP_ORDER {order}: L_MIN {constants['L_MIN'] / ONE_WORD:g} words, E_MAX "
+                 f"{constants['E_MAX'] / ONE_WORD:g} words, L_PIPE_OUT {constants['L_PIPE_OUT']} (13.8), "
+                 f"FARROW_LATENCY {constants['FARROW_LATENCY']} cycles")
     lines.append(f"  INTERP_ORDER {order}: Farrow arithmetic error "
                  f"{farrow.arithmetic_error_bound(order)[0]:.2f} to {farrow.arithmetic_error_bound(order)[1]:.2f} LSB")
     lines.append("  chain delay measurement: within 1 LSB of 13.8 (31.8 ps) on locked clocks")
@@ -279,17 +253,14 @@ def general_figures(constants):
 
 
 def main(argv=None):
-    parser = argparse.ArgumentParser(prog="python3 -m model.deq_model")
+    parser = argparse.ArgumentParser(prog="python3 -m model.deq_model",
+                                     description="Figures of the bench scenarios at the package's constants.")
     parser.add_argument("scenarios", nargs="*", help="scenario names (default: all)")
     parser.add_argument("--list", action="store_true", help="list the scenarios")
-    parser.add_argument("--kp-shift", type=int, default=4)
+    parser.add_argument("--kp-shift", type=int, default=15, help="15 turns the proportional path off")
     parser.add_argument("--ki-shift", type=int, default=1)
-    parser.add_argument("--through", type=float, default=28.4,
-                        help="pins-to-pins latency without the fill, words")
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
                         help="override a deq_pkg constant (13.8 constants in 1/256 word)")
-    parser.add_argument("--load-at-hf-start", action="store_true",
-                        help="first target load waits for the hub hyperframe start")
     arguments = parser.parse_args(argv)
     constants = pkg.load()
     for item in arguments.set:
@@ -309,8 +280,7 @@ def main(argv=None):
     print(general_figures(constants))
     for name in names:
         print()
-        print(describe(name, constants, kp_shift=arguments.kp_shift, ki_shift=arguments.ki_shift,
-                       through=arguments.through, load_at_hf_start=arguments.load_at_hf_start))
+        print(describe(name, constants, kp_shift=arguments.kp_shift, ki_shift=arguments.ki_shift))
     return 0
 
 

@@ -9,7 +9,7 @@ FINAL_SHIFT = 17
 SAMPLE_MAX = (1 << 14) - 1
 SAMPLE_MIN = -(1 << 14)
 
-# TAP OFFSETS AND SCALES
+# TAP DELAYS AND SCALES
 TAPS = {2: (0, 1, 2), 3: (-1, 0, 1, 2), 4: (-1, 0, 1, 2, 3)}
 SCALE = {2: 2, 3: 6, 4: 24}
 
@@ -34,8 +34,8 @@ COEFFICIENTS = {
     ),
 }
 
-# In the reversed window tap[j] = x[n + NEWEST - j], so the polynomial taken at +mu gives the
-# content at n - mu. The forward window is tap[j] = x[n + TAPS[order][j]].
+# Taps come newest first, tap[j] = x[n + NEWEST - j], so the polynomial taken at +mu gives
+# the content at n - mu and the phase is a delay behind x0.
 NEWEST = {2: 0, 3: 1, 4: 1}
 
 # Quadratic uses 65536 so that (h * 65536) >>> 17 equals h >>> 1 exactly.
@@ -95,7 +95,7 @@ def horner_terms(taps, order):
 
 
 def interpolate(taps, phase, order):
-    """Bit-exact Farrow output for one rail: taps in window order, phase 0..4095."""
+    """Bit-exact Farrow output for one rail: taps newest first, phase 0..4095 as a delay."""
     if len(taps) != order + 1:
         raise ValueError(f"order {order} needs {order + 1} taps")
     if not 0 <= phase < PHASE_ONE:
@@ -122,11 +122,9 @@ def interpolate_array(taps, phase, order):
     return np.clip(output, SAMPLE_MIN, SAMPLE_MAX)
 
 
-def window(source, base, order, reversed_taps=False):
-    """tap[0..order] for x0 = source(base), forward or reversed."""
-    if reversed_taps:
-        return [source(base + NEWEST[order] - j) for j in range(order + 1)]
-    return [source(base + offset) for offset in TAPS[order]]
+def window(source, base, order):
+    """tap[0..order] for x0 = source(base), newest first."""
+    return [source(base + NEWEST[order] - j) for j in range(order + 1)]
 
 
 def exact_value(taps, phase, order):

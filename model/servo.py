@@ -8,83 +8,105 @@ SAMPLE_WORDS = 4
 WORD_S12 = PHASE_ONE // SAMPLE_WORDS            # one word in 1/4096 of a sample
 HF_S12 = 8192 * WORD_S12
 ERROR_LIMIT_S12 = 512 * WORD_S12
+OFFSET_SAMPLES = 4096                           # integrator, command and offset wrap here
+INTEGRAL_MODULUS = OFFSET_SAMPLES << 16
+COMMAND_MODULUS = OFFSET_SAMPLES << 12
+KP_OFF = 15
 BF_WORDS = 32
 SETS_PER_BF = 8
-CYCLES_PER_BF = 32 * 6875 / 6144
-SPARE_WORDS_PER_BF = CYCLES_PER_BF - BF_WORDS   # reads left over for an extra sample set
 RECENTRE_FILL = 512
+
+# L_MIN is measured with the lowest fill of a frame at 54 words, and the fill rises by about
+# 6 words from there within the frame, so the limits and slips are tested on both ends.
+FILL_AT_L_MIN = 54
+FILL_SPAN = 6
 
 
 @dataclass
 class ServoSettings:
-    kp_shift: int = 4
+    l_min: int                                  # 13.8
+    l_pipe_out: int                             # 13.8
+    fill_min: int                               # slip window, words
+    fill_max: int
+    limit_low: int                              # servo limits, words
+    limit_high: int
+    kp_shift: int = KP_OFF
     ki_shift: int = 1
-    fill_min: int = 64
-    fill_max: int = 960
-    l_min: int = 48 * ONE_WORD
-    l_pipe_out: int = 0
-    through: float = 28.4                       # pins to pins without the fill, words
-    excursion: float = 16.0                     # margin inside the slip window, words
-    limit_low: int | None = None                # step limits of the read side, words
-    limit_high: int | None = None
+    nco_step: int = 6144
+    nco_mod: int = 6875
     slip_enable: bool = True
+
+    @classmethod
+    def from_package(cls, constants, **options):
+        return cls(l_min=constants["L_MIN"], l_pipe_out=constants["L_PIPE_OUT"],
+                   fill_min=constants["FILL_MIN"], fill_max=constants["FILL_MAX"],
+                   limit_low=constants["LIMIT_LOW"], limit_high=constants["LIMIT_HIGH"],
+                   nco_step=constants["NCO_STEP"], nco_mod=constants["NCO_MOD"], **options)
+
+    @property
+    def spare_words(self):
+        """Core cycles a basic frame left over after the 32 reads, for -1 steps."""
+        return BF_WORDS * self.nco_mod / self.nco_step - BF_WORDS
 
 
 @dataclass
 class PortServo:
-    """One port's servo and read side, advanced one basic frame at a time.
+    """One port's servo and read side from its re-centring, one basic frame at a time.
 
-    Times are in 1/4096 of a carrier sample (s12). The output time is the hub time at which
-    the marker sample's content leaves the port, relative to the hub hyperframe start. The
-    fill is the mean distance from the write to the read in words. The phase delays the
-    content inside the window and leaves the reads alone, so it costs up to one sample of fill."""
+    Times are in 1/4096 of a carrier sample (s12). The output time is the one of the
+    output whose x0 is the frame's first sample. The fill is the lowest fill of the frame
+    in words. Only the integer offset moves the reads, because the phase delays the value
+    behind x0 and needs no newer tap."""
 
     settings: ServoSettings
     delay: float                                # chain delay, words
     drift: float = 0.0                          # change of the chain delay a basic frame, words
     recentre_offset: float = 0.0                # frame boundary chosen at re-centring, -16..16 words
-    integrator: int = 0
-    command: int = 0
-    applied: int = 0                            # executed integer steps, samples
+    integral: int = 0                           # samples, 16 fraction bits, modulo 4096
+    command: int = 0                            # samples, 12 fraction bits, modulo 4096
+    offset_n: int = 0
     phase: int = 0
+    applied: int = 0                            # offset in the data path, modulo 4096
+    steps: int = 0                              # net steps taken, not wrapped
     spare: float = 0.0
-    at_limit: bool = False
     repeats: int = 0
     drops: int = 0
-    error: int = 0
+    error: int | None = None
+    measured: bool = False
     history: list = field(default_factory=list)
 
     def __post_init__(self):
         settings = self.settings
-        self.low_fill = settings.limit_low
-        if self.low_fill is None:
-            self.low_fill = settings.fill_min + settings.excursion
-        self.high_fill = settings.limit_high
-        if self.high_fill is None:
-            self.high_fill = settings.fill_max - settings.excursion
-
-        # re-centring, output put on the carrier-0 slot grid
+        self.through = settings.l_min / ONE_WORD - FILL_AT_L_MIN
         pipe_words = settings.l_pipe_out / ONE_WORD
-        natural = self.delay + settings.through + RECENTRE_FILL + self.recentre_offset - pipe_words
+
+        # re-centring puts the output on the carrier 0 slot grid
+        natural = self.delay + self.through + RECENTRE_FILL + self.recentre_offset - pipe_words
         slot_words = SAMPLE_WORDS * math.ceil(natural / SAMPLE_WORDS)
         self.base = slot_words * WORD_S12 + settings.l_pipe_out * WORD_S12 // ONE_WORD
-        self.base_fill = slot_words + pipe_words - self.delay - settings.through
+        self.base_fill = slot_words + pipe_words - self.delay - self.through
         self.drift_total = 0.0
-
-    def _fill(self, applied):
-        return (self.base_fill + SAMPLE_WORDS * applied + BF_WORDS * (self.repeats - self.drops)
-                - self.drift_total)
-
-    def _command_limits(self):
-        """Range of the command (s12) that keeps the fill inside the slip window."""
-        offset = self._fill(0)
-        lowest = math.ceil((self.low_fill - offset) / SAMPLE_WORDS)
-        highest = math.floor((self.high_fill - offset) / SAMPLE_WORDS)
-        return lowest * PHASE_ONE, highest * PHASE_ONE + PHASE_ONE - 1
 
     @property
     def fill(self):
-        return self._fill(self.applied)
+        return (self.base_fill + SAMPLE_WORDS * self.steps + BF_WORDS * (self.repeats - self.drops)
+                - self.drift_total)
+
+    @property
+    def fill_low(self):
+        return self.fill < self.settings.limit_low
+
+    @property
+    def fill_high(self):
+        return self.fill + FILL_SPAN > self.settings.limit_high
+
+    @property
+    def at_limit(self):
+        return self.fill_low or self.fill_high
+
+    @property
+    def gap(self):
+        return signed_wrap(self.offset_n - self.applied, OFFSET_SAMPLES)
 
     @property
     def output_time(self):
@@ -93,49 +115,53 @@ class PortServo:
 
     @property
     def equalization(self):
-        return self.output_time / WORD_S12 - self.delay - self.settings.l_min / ONE_WORD
+        lowest = (self.delay * ONE_WORD + self.settings.l_min) * WORD_S12 / ONE_WORD
+        return signed_wrap(round(self.output_time - lowest), HF_S12) / WORD_S12
+
+    def measure(self, target):
+        settings = self.settings
+        error = signed_wrap(target * WORD_S12 // ONE_WORD - self.output_time, HF_S12)
+        error = max(-ERROR_LIMIT_S12, min(ERROR_LIMIT_S12, error))
+
+        # hold only against an owed step or a flagged limit
+        gap = self.gap
+        hold = (error > 0 and (gap > 0 or self.fill_high)) or (error < 0 and (gap < 0 or self.fill_low))
+        if not hold:
+            self.integral = (self.integral + ((error << 4) >> settings.ki_shift)) % INTEGRAL_MODULUS
+        proportional = 0 if settings.kp_shift == KP_OFF else error >> settings.kp_shift
+        self.command = ((self.integral >> 4) + proportional) % COMMAND_MODULUS
+        self.offset_n = self.command >> 12
+        self.phase = self.command & (PHASE_ONE - 1)
+        return error
 
     def frame(self, target):
-        """One basic frame: measure at the marker sample of the frame, update, step, slip."""
+        """One basic frame: measure unless no target is held, step, then drift and slips."""
         settings = self.settings
-        target_s12 = target * WORD_S12 // ONE_WORD
-        error = signed_wrap(target_s12 - self.output_time, HF_S12)
-        error = max(-ERROR_LIMIT_S12, min(ERROR_LIMIT_S12, error))
-        self.error = error
+        self.measured = target != 0
+        self.error = self.measure(target) if self.measured else None
 
-        pending = self.command != self.applied
-        tentative = self.integrator if pending else self.integrator + (error >> settings.ki_shift)
-
-        # integrator and command saturate where the fill meets the slip window
-        lowest, highest = self._command_limits()
-        integrator = max(lowest, min(highest, tentative))
-        total = integrator + (error >> settings.kp_shift)
-        clamped = max(lowest, min(highest, total))
-        self.at_limit = integrator != tentative or clamped != total
-        self.integrator = integrator
-        self.command = clamped >> 12
-        self.phase = clamped & (PHASE_ONE - 1)
-
-        # integer steps by consumption
-        self.spare = min(self.spare + SPARE_WORDS_PER_BF, SAMPLE_WORDS + SPARE_WORDS_PER_BF)
+        # +1 steps reuse a window, -1 steps need spare cycles
+        self.spare = min(self.spare + settings.spare_words, SAMPLE_WORDS + settings.spare_words)
         for _ in range(SETS_PER_BF):
-            if self.command > self.applied:
-                self.applied += 1
-            elif self.command < self.applied and self.spare >= SAMPLE_WORDS:
-                self.applied -= 1
+            gap = self.gap
+            if gap > 0 and not self.fill_high:
+                self.applied = (self.applied + 1) % OFFSET_SAMPLES
+                self.steps += 1
+            elif gap < 0 and not self.fill_low and self.spare >= SAMPLE_WORDS:
+                self.applied = (self.applied - 1) % OFFSET_SAMPLES
+                self.steps -= 1
                 self.spare -= SAMPLE_WORDS
 
-        # link drift and slips at the frame boundary
         self.delay += self.drift
         self.drift_total += self.drift
         if settings.slip_enable:
             if self.fill < settings.fill_min:
                 self.repeats += 1
-            elif self.fill > settings.fill_max:
+            elif self.fill + FILL_SPAN > settings.fill_max:
                 self.drops += 1
 
-        self.history.append((error, self.output_time, self.fill, self.command, self.phase))
-        return error
+        self.history.append((self.error, self.output_time, self.fill, self.offset_n, self.phase))
+        return self.error
 
 
 def settle(servo, target, frames, tolerance_s12=WORD_S12 // ONE_WORD):

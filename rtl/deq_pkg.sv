@@ -2,7 +2,7 @@
 package deq_pkg;
 
   // SIZING
-  parameter int INTERP_ORDER = 3;                 // Farrow polynomial order, 2 to 4
+  parameter int INTERP_ORDER = 2;                 // Farrow polynomial order, 2 to 4
 
   // FRAME FORMAT
   parameter int WORD_W       = 32;

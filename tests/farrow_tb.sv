@@ -190,6 +190,10 @@ module farrow_tb;
       errors++;
       $display("ERROR: %0d outputs missing", tail - head);
     end
+    if (latency != FARROW_LATENCY) begin
+      errors++;
+      $display("ERROR: latency %0d cycles, FARROW_LATENCY is %0d", latency, FARROW_LATENCY);
+    end
     if (errors == 0 && checked == count) begin
       $display("FARROW PASS order %0d: %0d vectors, latency %0d cycles", INTERP_ORDER, checked, latency);
       $finish;

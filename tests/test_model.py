@@ -1,5 +1,6 @@
 import math
 import pathlib
+import re
 import sys
 from fractions import Fraction
 
@@ -9,7 +10,7 @@ import pytest
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent))
 
 from model import chain, deq_model, farrow, frame, hub, pkg  # noqa: E402
-from model.servo import PortServo, ServoSettings, WORD_S12  # noqa: E402
+from model.servo import FILL_SPAN, PortServo, ServoSettings, WORD_S12  # noqa: E402
 
 CONSTANTS = pkg.load()
 ORDERS = (2, 3, 4)
@@ -22,14 +23,55 @@ def test_package_constants():
     assert CONSTANTS["NCO_MOD"] == 6875
     assert CONSTANTS["K28_5"] == 0xBC
     assert CONSTANTS["INTERP_ORDER"] in ORDERS
+    assert CONSTANTS["LIMIT_LOW"] == CONSTANTS["FILL_MIN"] + 12
+    assert CONSTANTS["LIMIT_HIGH"] == CONSTANTS["FILL_MAX"] - 16
 
 
-def test_package_line_not_understood():
+# Values of the plan's table of constants set from the RTL, by order.
+PLAN_BY_ORDER = {2: (87, 6, 1487), 3: (93, 9, 2173), 4: (95, 11, 2631)}
+
+
+@pytest.mark.parametrize("order", ORDERS)
+def test_package_follows_order(order):
+    text = pkg.PKG_PATH.read_text()
+    line = re.compile(r"(parameter int INTERP_ORDER\s*=\s*)\d+")
+    assert len(line.findall(text)) == 1
+    constants = pkg.parse(line.sub(rf"\g<1>{order}", text))
+    l_min, latency, l_pipe_out = PLAN_BY_ORDER[order]
+    assert constants["L_MIN"] == l_min * 256
+    assert constants["FARROW_LATENCY"] == latency
+    assert constants["L_PIPE_OUT"] == l_pipe_out
+    assert constants["E_MAX"] == 896 * 256 and constants["C_SYNC"] == 896
+
+
+def test_package_expressions():
+    text = """
+      parameter int A = 2;                  // comment
+      parameter int B = (A == 2) ? 87 : (A == 3) ? 93 : 95;
+      parameter logic [7:0] C = 8'hBC;
+      parameter logic [A+1:0] D = 4'(B * 3);
+      parameter logic [20:0] E =
+        21'((B * 512 + 3071 + 6875) / (2 * 6875));
+      parameter int F = -7 / 2 + (1 << 4) % 5;
+      parameter int G = A != 2 || B >= 87 && !0;
+    """
+    names = pkg.parse(text)
+    assert names == {"A": 2, "B": 87, "C": 0xBC, "D": (87 * 3) & 0xF, "E": 3, "F": -2, "G": 1}
+
+
+@pytest.mark.parametrize("line", [
+    "  parameter int A = 1, B = 2;",
+    "  parameter int A = $clog2(8);",
+    "  parameter int A = UNKNOWN + 1;",
+    "  parameter int A = (1 == 1) ? 2;",
+    "  parameter int A = (3 + 4;",
+    "  parameter int A = 4'bx01;",
+    "  parameter int A = 3 +",
+    "  typedef int t; parameter int A = 1;",
+])
+def test_package_line_not_understood(line):
     with pytest.raises(pkg.PackageError):
-        pkg.parse("  parameter int A = 1, B = 2;\n")
-    with pytest.raises(pkg.PackageError):
-        pkg.parse("  parameter int A = $clog2(8);\n")
-    assert pkg.parse("parameter logic [20:0] X = 21'(48 * 256);  // c\n") == {"X": 12288}
+        pkg.parse(line + "\n")
 
 
 # FARROW
@@ -221,19 +263,46 @@ def test_detector_resolves_coarse():
 
 def qualified_compare(delays, guard=0, tolerance=64):
     compare = chain.ChainCompare(l_min=CONSTANTS["L_MIN"], e_max=CONSTANTS["E_MAX"], guard=guard,
-                                 tolerance=tolerance, load_at_hf_start=True)
-    for port in range(4):
+                                 tolerance=tolerance)
+    for port, delay in enumerate(delays):
+        if delay is None:
+            continue
         compare.set_ready(port, True)
-    for _ in range(2):
-        for port, delay in enumerate(delays):
+        for _ in range(2):
             compare.measurement(port, delay)
-    compare.hf_start()
     return compare
 
 
+LENGTHS = [150 * 256, 400 * 256, 612 * 256, 871 * 256]
+
+
+def test_compare_qualification():
+    compare = chain.ChainCompare(l_min=CONSTANTS["L_MIN"], e_max=CONSTANTS["E_MAX"])
+    compare.measurement(0, LENGTHS[0])
+    compare.set_ready(0, True)
+    compare.measurement(0, LENGTHS[0])
+    assert not compare.ports[0].qualified and not compare.held
+    assert compare.port_targets() == [0] * 4
+    compare.measurement(0, LENGTHS[0] + 64)
+    assert compare.ports[0].qualified and compare.ports[0].average == LENGTHS[0] + 64
+    compare.set_enabled(0, False)
+    assert not compare.ports[0].qualified
+    compare.set_enabled(0, True)
+    compare.set_ready(0, False)
+    compare.set_ready(0, True)
+    assert not compare.ports[0].qualified and compare.ports[0].last is None
+    compare.measurement(0, LENGTHS[0])
+    assert not compare.ports[0].qualified
+
+
+def test_compare_loads_directly():
+    compare = qualified_compare([LENGTHS[0], None, None, None], guard=8 * 256)
+    assert compare.held
+    assert compare.target == LENGTHS[0] + CONSTANTS["L_MIN"] + 8 * 256
+
+
 def test_compare_guard_zero():
-    delays = [150 * 256, 400 * 256, 612 * 256, 871 * 256]
-    compare = qualified_compare(delays, guard=0)
+    compare = qualified_compare(LENGTHS, guard=0)
     assert compare.held
     assert compare.port_targets() == [871 * 256 + CONSTANTS["L_MIN"]] * 4
 
@@ -250,19 +319,77 @@ def test_compare_out_of_reach():
     assert targets[3] == far + CONSTANTS["L_MIN"]
 
 
+@pytest.mark.parametrize("guard", (0, 8 * 256, 100 * 256))
+def test_compare_reach_limit_takes_guard(guard):
+    shortest = 100 * 256
+    limit = shortest + CONSTANTS["E_MAX"] - guard
+    for longest, far in ((limit, False), (limit + 1, True)):
+        compare = qualified_compare([shortest, shortest, shortest, longest], guard=guard)
+        _, reach, _ = compare.evaluate()
+        assert reach == [False, False, False, far]
+        expected = shortest if far else longest
+        assert compare.target == expected + CONSTANTS["L_MIN"] + guard
+    if guard:
+        _, reach, _ = qualified_compare([shortest] * 3 + [limit + 1], guard=0).evaluate()
+        assert reach == [False] * 4
+
+
 def test_compare_corrupted_measurement():
-    delays = [150 * 256, 400 * 256, 612 * 256, 871 * 256]
-    compare = qualified_compare(delays, guard=8 * 256)
+    compare = qualified_compare(LENGTHS, guard=8 * 256)
     before = compare.port_targets()
-    compare.measurement(2, delays[2] + int(516.1 * 256))
+    compare.measurement(2, LENGTHS[2] + int(516.1 * 256))
     compare.hf_start()
-    assert not compare.ports[2].qualified
-    assert compare.ports[2].average == delays[2]
+    assert compare.ports[2].qualified and compare.ports[2].average == LENGTHS[2]
     assert compare.port_targets() == before
-    compare.measurement(2, delays[2])
-    compare.measurement(2, delays[2])
+
+    # the next good one does not repeat the corrupted one, the one after does
+    compare.measurement(2, LENGTHS[2] + 40)
+    assert compare.ports[2].average == LENGTHS[2]
+    compare.measurement(2, LENGTHS[2] + 40)
+    assert compare.ports[2].average == LENGTHS[2] + 10
     compare.hf_start()
-    assert compare.ports[2].qualified and compare.port_targets() == before
+    assert compare.port_targets() == before
+
+
+@pytest.mark.parametrize("offset", (int(516.1 * 256), -int(300.5 * 256), 65))
+def test_compare_corrupted_longest_moves_nothing(offset):
+    compare = qualified_compare(LENGTHS, guard=8 * 256)
+    target = compare.target
+    before = compare.port_targets()
+    compare.measurement(3, LENGTHS[3] + offset)
+    for _ in range(3):
+        compare.hf_start()
+        assert compare.target == target and compare.port_targets() == before
+        assert all(port.qualified for port in compare.ports)
+        compare.measurement(3, LENGTHS[3])
+    assert compare.ports[3].average == LENGTHS[3]
+
+
+def test_compare_join_raises_at_once():
+    compare = qualified_compare(LENGTHS[:3] + [None], guard=8 * 256)
+    assert compare.target == LENGTHS[2] + CONSTANTS["L_MIN"] + 8 * 256
+    compare.set_ready(3, True)
+    compare.measurement(3, LENGTHS[3])
+    assert compare.target == LENGTHS[2] + CONSTANTS["L_MIN"] + 8 * 256
+    compare.measurement(3, LENGTHS[3])
+    assert compare.target == LENGTHS[3] + CONSTANTS["L_MIN"] + 8 * 256
+
+    # leaving slews down
+    compare.set_ready(3, False)
+    assert compare.target == LENGTHS[3] + CONSTANTS["L_MIN"] + 8 * 256
+    compare.hf_start()
+    assert compare.target == LENGTHS[3] + CONSTANTS["L_MIN"] + 8 * 256 - 4 * 256
+
+
+def test_compare_small_join_waits_for_hyperframe():
+    compare = qualified_compare([LENGTHS[0], None, None, None])
+    start = compare.target
+    compare.set_ready(1, True)
+    for _ in range(2):
+        compare.measurement(1, LENGTHS[0] + 4 * 256)
+    assert compare.target == start
+    compare.hf_start()
+    assert compare.target == start + 4 * 256
 
 
 def test_compare_slew():
@@ -270,11 +397,17 @@ def test_compare_slew():
     start = compare.target
     compare.manual = True
     compare.target_manual = start + 10 * 256
+    compare.update()
+    assert compare.target == start
     for _ in range(2):
         compare.hf_start()
     assert compare.target == start + 2 * 1024
     compare.hf_start()
     assert compare.target == start + 10 * 256
+    compare.target_manual = start - 5 * 256
+    compare.hf_start()
+    compare.hf_start()
+    assert compare.target == start + 2 * 256
 
 
 def test_compare_average():
@@ -283,60 +416,191 @@ def test_compare_average():
     assert compare.ports[0].average == 100 * 256 + 10
     compare.measurement(0, 100 * 256 + 43)
     assert compare.ports[0].average == 100 * 256 + 18
+    compare.measurement(0, 100 * 256 - 3)
+    assert compare.ports[0].average == 100 * 256 + 12
 
 
 # SERVO
 
-# L_MIN of 108 words is the specification's estimate, used until deq_pkg carries the RTL figure.
-SETTINGS = ServoSettings(fill_min=CONSTANTS["FILL_MIN"], fill_max=CONSTANTS["FILL_MAX"],
-                         l_min=108 * 256, l_pipe_out=CONSTANTS["L_PIPE_OUT"], through=28.4,
-                         limit_low=CONSTANTS.get("LIMIT_LOW"), limit_high=CONSTANTS.get("LIMIT_HIGH"))
+SETTINGS = ServoSettings.from_package(CONSTANTS)
+L_MIN_WORDS = CONSTANTS["L_MIN"] / 256
 
 
+def servo_target(delay, equalization):
+    return int(round((delay + L_MIN_WORDS + equalization) * 256))
+
+
+def test_servo_defaults():
+    assert SETTINGS.kp_shift == 15 and SETTINGS.ki_shift == 1
+    assert SETTINGS.limit_low == CONSTANTS["LIMIT_LOW"] and SETTINGS.limit_high == CONSTANTS["LIMIT_HIGH"]
+
+
+# Frames from re-centring until the error stays within 1 LSB of 13.8, as the model gives them.
 @pytest.mark.parametrize("delay, equalization, frames", [
-    (500.3, 0.0, 140), (200.7, 700.0, 30), (800.1, 448.5, 15), (100.0, 300.25, 60)])
+    (500.3, 0.0, 135), (200.7, 700.0, 25), (100.0, 896.0, 30), (120.5, 450.0, 15), (100.0, 300.25, 60)])
 def test_servo_settles(delay, equalization, frames):
     servo = PortServo(SETTINGS, delay=delay)
-    target = int(round((delay + 108 + equalization) * 256))
+    target = servo_target(delay, equalization)
     errors = [servo.frame(target) for _ in range(frames + 40)]
     assert all(abs(e) <= WORD_S12 // 256 for e in errors[frames:])
     assert abs(servo.equalization - equalization) < 0.01
     assert servo.repeats == 0 and servo.drops == 0 and not servo.at_limit
+    assert servo.gap == 0
     overshoot = [e for e in errors if (e > 0) != (errors[0] > 0) and e != 0]
     assert all(abs(e) <= 4096 for e in overshoot)
 
 
+@pytest.mark.parametrize("samples, below_one, zero", [(10, 15, 15), (-10, 12, 22)])
+def test_servo_target_step(samples, below_one, zero):
+    servo = PortServo(SETTINGS, delay=300.0)
+    target = servo_target(300.0, 450.0)
+    for _ in range(60):
+        servo.frame(target)
+    errors = [servo.frame(target + samples * 1024) for _ in range(60)]
+    assert all(abs(e) < 4096 for e in errors[below_one:])
+    assert all(abs(e) <= WORD_S12 // 256 for e in errors[zero:])
+    assert all((e > 0) == (samples > 0) or abs(e) <= WORD_S12 // 256 for e in errors)
+
+
+def test_servo_waits_without_target():
+    servo = PortServo(SETTINGS, delay=300.0)
+    start = servo.output_time
+    for _ in range(20):
+        assert servo.frame(0) is None
+    assert not servo.measured
+    assert (servo.integral, servo.command, servo.applied) == (0, 0, 0)
+    assert servo.output_time == start
+
+
 def test_servo_holds_at_limit():
     servo = PortServo(SETTINGS, delay=100.0)
-    target = int(round((100 + 108 + 1000) * 256))
     for _ in range(200):
-        servo.frame(target)
+        servo.frame(servo_target(100.0, 1000.0))
     assert servo.at_limit
-    assert CONSTANTS.get("LIMIT_HIGH", CONSTANTS["FILL_MAX"] - 16) - 4 < servo.fill <= CONSTANTS.get("LIMIT_HIGH", CONSTANTS["FILL_MAX"] - 16)
+    assert CONSTANTS["LIMIT_HIGH"] - 4 < servo.fill + FILL_SPAN <= CONSTANTS["LIMIT_HIGH"] + 4
     assert servo.repeats == 0 and servo.drops == 0
+    held = (servo.integral, servo.gap)
+    for _ in range(100):
+        servo.frame(servo_target(100.0, 1000.0))
+    assert (servo.integral, servo.gap) == held and 0 < servo.gap <= 8
+
+    # an error the other way is integrated at once
+    command = servo.offset_n
+    servo.frame(servo_target(100.0, 800.0))
+    assert servo.offset_n < command - 8
+    errors = [servo.frame(servo_target(100.0, 800.0)) for _ in range(70)]
+    assert all(abs(e) <= WORD_S12 // 256 for e in errors[50:])
+    assert not servo.at_limit
+
+
+def test_servo_offset_wraps():
+    plain = PortServo(SETTINGS, delay=300.0)
+    shifted = PortServo(SETTINGS, delay=300.0)
+    turn = 4090
+    shifted.integral = turn << 16
+    shifted.command = turn << 12
+    shifted.offset_n = shifted.applied = turn
+    shifted.base -= turn * 4096
+    target = servo_target(300.0, 450.0)
+    for _ in range(40):
+        assert plain.frame(target) == shifted.frame(target)
+        assert plain.output_time == shifted.output_time and plain.fill == shifted.fill
+    assert 0 <= shifted.applied < 4096 and shifted.applied == (plain.applied + turn) % 4096
+
+
+def test_servo_slips_off_frequency():
+    servo = PortServo(SETTINGS, delay=871.0, drift=100e-6 * 32)
+    target = servo_target(871.0, 0.0)
+    for _ in range(60 * 256):
+        servo.frame(target)
+    assert servo.repeats > 0 and servo.drops == 0
+    assert CONSTANTS["FILL_MIN"] - 32 <= servo.fill and servo.fill + FILL_SPAN <= CONSTANTS["FILL_MAX"] + 32
 
 
 # UPLINK
 
-@pytest.mark.parametrize("reversed_taps", (False, True))
-def test_expected_uplink(reversed_taps):
+def test_expected_uplink():
     order = CONSTANTS["INTERP_ORDER"]
     target = int(round(969.3 * 256))
     delay_s12 = (target - CONSTANTS["L_PIPE_OUT"]) * 4
     for carrier in range(4):
         bound = farrow.tone_error_bound(order, deq_model.TONE_CYCLES_PER_SAMPLE[carrier], deq_model.AMPLITUDE)
         for sample in range(2048, 2048 + 200):
-            output, base, phase = deq_model.expected_output(carrier, sample, delay_s12, order, reversed_taps)
+            output, base, phase = deq_model.expected_output(carrier, sample, delay_s12, order)
             ideal = deq_model.ideal_output(carrier, sample, delay_s12)
             assert abs(output[0] - ideal[0]) <= bound and abs(output[1] - ideal[1]) <= bound
-            assert (base * 4096 + (-phase if reversed_taps else phase)) == sample * 4096 - delay_s12
-    slot = deq_model.sof_slot(target, CONSTANTS["L_PIPE_OUT"], reversed_taps)
-    _, base, _ = deq_model.expected_output(0, slot // 4, delay_s12, order, reversed_taps)
-    assert base == 0
+            assert base * 4096 - phase == sample * 4096 - delay_s12
+            assert 0 <= phase < 4096
+
+    # ul_sof: x0 is the marker's sample, and the output lies up to one sample before it
+    slot = deq_model.sof_slot(target, CONSTANTS["L_PIPE_OUT"])
+    assert slot % 4 == 0
+    _, base, phase = deq_model.expected_output(0, slot // 4, delay_s12, order)
+    assert base == 0 and phase == delay_s12 % 4096
+
+
+# SCENARIOS
+
+def scenario(name):
+    return deq_model.run_scenario(deq_model.SCENARIOS[name], CONSTANTS)
+
+
+def common_target(delays, guard):
+    return int(round(max(delays) * 256)) + CONSTANTS["L_MIN"] + int(guard * 256)
+
+
+@pytest.mark.parametrize("name", ("settle", "guard0", "corrupt", "corrupt_longest", "subword"))
+def test_scenario_reaches_one_target(name):
+    setup = deq_model.SCENARIOS[name]
+    ports, compare, history = scenario(name)
+    assert compare.target == common_target(setup.delays, setup.guard)
+    for p, result in enumerate(ports):
+        assert result.qualified and not result.out_of_reach and result.target == compare.target
+        assert result.settled_bf is not None and result.settled_bf < 2 * 256 + 200 + 256
+        equalization = (compare.target - result.delay - CONSTANTS["L_MIN"]) / 256
+        assert abs(result.equalization - equalization) < 0.01
+        assert result.repeats == result.drops == 0 and not result.at_limit
+
+
+def test_scenario_join_raises_at_once():
+    setup = deq_model.SCENARIOS["settle"]
+    _, compare, history = scenario("settle")
+    moves = deq_model.target_moves(history)
+    assert [target for _, target in moves] == [
+        common_target(setup.delays[:p + 1], setup.guard) for p in range(4)]
+    assert all(bf // 256 == 2 for bf, _ in moves)
+
+
+@pytest.mark.parametrize("name", ("corrupt", "corrupt_longest"))
+def test_scenario_corruption_moves_no_target(name):
+    _, _, reference = scenario("settle")
+    ports, _, history = scenario(name)
+    port, hyperframe, offset = deq_model.SCENARIOS[name].corrupt[0]
+    assert any(abs(value - ports[port].delay) > 500 * 256 for value in ports[port].measured)
+    assert deq_model.target_moves(history) == deq_model.target_moves(reference)
+    assert [h[3] for h in history[hyperframe * 256:]] == [h[3] for h in reference[hyperframe * 256:]]
+
+
+def test_scenario_reach():
+    setup = deq_model.SCENARIOS["reach"]
+    ports, compare, _ = scenario("reach")
+    assert [result.out_of_reach for result in ports] == [False, False, False, True]
+    assert ports[3].target == ports[3].delay + CONSTANTS["L_MIN"]
+    assert compare.target == common_target(setup.delays[:3], setup.guard)
+    assert all(abs(result.equalization - (result.target - result.delay - CONSTANTS["L_MIN"]) / 256) < 0.01
+               for result in ports)
+
+
+def test_scenario_offset_slips():
+    ports, compare, _ = scenario("offset")
+    assert not ports[2].qualified and ports[2].target == compare.target
+    assert ports[2].repeats > 0 and ports[2].drops == 0
+    assert all(result.repeats == result.drops == 0 for p, result in enumerate(ports) if p != 2)
 
 
 def test_command_line_runs(capsys):
-    assert deq_model.main(["settle"]) == 0
+    assert deq_model.main(["settle", "corrupt_longest"]) == 0
     text = capsys.readouterr().out
     assert "least 8936, most 8937, mean 8936.7" in text
     assert "SCENARIO settle" in text
+    assert "3 moves after the first load" in text
