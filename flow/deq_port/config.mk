@@ -1,0 +1,57 @@
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+PORT_DIR = $(PROJECT_ROOT)/flow/deq_port
+
+export DESIGN_NAME = deq_port
+export DESIGN_NICKNAME = deq_port
+export PLATFORM = ihp-sg13g2
+
+# INPUTS
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/deq_port/deq_port.v
+export SDC_FILE ?= $(PROJECT_ROOT)/flow/sdc/deq_port_flow.sdc
+export PORT_SDC := $(SDC_FILE)
+
+# KIT VIEWS
+KIT_DIR ?= $(PROJECT_ROOT)/build/kit
+include $(KIT_DIR)/kit.mk
+export SRAM_MASTER = RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(KIT_SRAM_LEF)
+export ADDITIONAL_GDS = $(KIT_SRAM_GDS)
+export SLOW_LIB_FILES += $(KIT_SRAM_SLOW_LIB)
+export TYP_LIB_FILES += $(KIT_SRAM_TYP_LIB)
+export FAST_LIB_FILES += $(KIT_SRAM_FAST_LIB)
+export CORNERS = slow fast
+
+# The platform adds the scan clock gate to its own list, and the kit's list replaces it whole.
+override export DONT_USE_CELLS = $(KIT_DONT_USE_CELLS)
+
+# FLOORPLAN
+export FINAL_UTILIZATION = 0.53
+export CELL_GROWTH = 1.20
+export DIE_MARGINS = 15.36 10.08
+export BAND2_HEIGHT = 110
+export MACRO_HALO = 10
+export MIN_STRIP_GAP = 40
+export PRE_FLOORPLAN_TCL = $(PORT_DIR)/die.tcl
+export MAKE_TRACKS = $(PORT_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(PORT_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(PORT_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(PORT_DIR)/macros.tcl
+export TAPCELL_TCL = $(PORT_DIR)/rows.tcl
+export PDN_TCL = $(PORT_DIR)/pdn.tcl
+export REMOVE_ABC_BUFFERS = 1
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export SCAN_CHAIN_CLOCKS = clk_core clk_rx
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PORT_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(PORT_DIR)/pins.tcl
+export GATE_SDC = $(PROJECT_ROOT)/flow/sdc/func_case.sdc $(PORT_SDC)
+export POST_DETAIL_PLACE_TCL = $(PORT_DIR)/place_gate.tcl
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100

@@ -1,0 +1,60 @@
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+TOP_DIR = $(PROJECT_ROOT)/flow/deq_top
+PORT_DIR = $(PROJECT_ROOT)/flow/deq_port
+
+export DESIGN_NAME = deq_top
+export DESIGN_NICKNAME = deq_top
+export PLATFORM = ihp-sg13g2
+
+# INPUTS
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/deq_top/deq_top.v
+export SDC_FILE ?= $(PROJECT_ROOT)/flow/sdc/deq_top_flow.sdc
+export TOP_SDC := $(SDC_FILE)
+
+# KIT AND PARTITION VIEWS
+KIT_DIR ?= $(PROJECT_ROOT)/build/kit
+include $(KIT_DIR)/kit.mk
+PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/deq_port/views
+export PARTITION_MASTER = deq_port
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/deq_port.lef
+export SLOW_LIB_FILES += $(PARTITION_VIEWS)/deq_port_slow_1p08V_125C.lib
+export TYP_LIB_FILES += $(PARTITION_VIEWS)/deq_port_typ_1p20V_25C.lib
+export FAST_LIB_FILES += $(PARTITION_VIEWS)/deq_port_fast_1p32V_m40C.lib
+export CORNERS = slow fast
+
+# The platform adds the scan clock gate to its own list, and the kit's list replaces it whole.
+override export DONT_USE_CELLS = $(KIT_DONT_USE_CELLS)
+
+# FLOORPLAN
+export CHANNEL_WIDTH = 60
+export STRIP_HEIGHT = 180
+export OUTER_MARGIN = 10
+export PARTITION_HALO = 5
+export CORE_INSET = 4.80 3.78
+export PRE_FLOORPLAN_TCL = $(TOP_DIR)/die.tcl
+export MAKE_TRACKS = $(PORT_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(PORT_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(PORT_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
+export TAPCELL_TCL = $(TOP_DIR)/rows.tcl
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export REMOVE_ABC_BUFFERS = 1
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# PLACEMENT
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+# The buffers of the bus ports start out in the channel legs, which have no rows, and are
+# legalized into the middle strip up to a partition height away.
+export DETAIL_PLACEMENT_ARGS = -max_displacement 1500
+export SCAN_CHAIN_CLOCKS = clk_core clk_rx0 clk_rx1 clk_rx2 clk_rx3
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PORT_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins.tcl
+export GATE_SDC = $(PROJECT_ROOT)/flow/sdc/func_case.sdc $(TOP_SDC)
+export POST_DETAIL_PLACE_TCL = $(PORT_DIR)/place_gate.tcl
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100

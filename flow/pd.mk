@@ -1,0 +1,119 @@
+ORFS_CORES ?= 4
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(ORFS_CORES)
+PD_LIBRARY = build/kit/kit.mk
+
+PORT_CONFIG := $(CURDIR)/flow/deq_port/config.mk
+PORT_WORK := $(CURDIR)/build/deq_port
+PORT_RESULTS := $(PORT_WORK)/results/ihp-sg13g2/deq_port/base
+PORT_NETLIST := build/synth/deq_port/deq_port.v
+PORT_FLOW = $(ORFS) DESIGN_CONFIG=$(PORT_CONFIG) WORK_HOME=$(PORT_WORK) \
+	SYNTH_NETLIST_FILES=$(CURDIR)/$(PORT_NETLIST) SDC_FILE=$(CURDIR)/flow/sdc/deq_port_flow.sdc
+PORT_VIEWS := build/deq_port/views
+
+TOP_CONFIG := $(CURDIR)/flow/deq_top/config.mk
+TOP_WORK := $(CURDIR)/build/deq_top
+TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/deq_top/base
+TOP_NETLIST := build/synth/deq_top/deq_top.v
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
+	SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) SDC_FILE=$(CURDIR)/flow/sdc/deq_top_flow.sdc
+
+.PHONY: floorplan-port place-port layout-port views-port report-port-placed \
+	floorplan-top place-top layout-top report-top-placed \
+	floorplan-check floorplan-check-top floorplan-check-bad picture-port picture-top
+
+# PARTITION
+floorplan-port: $(PORT_NETLIST) $(PD_LIBRARY)
+	$(PORT_FLOW) floorplan
+
+place-port: $(PORT_NETLIST) $(PD_LIBRARY)
+	$(PORT_FLOW) place
+
+# Setup by clock in functional mode at both corners, a trial global route for congestion and a
+# trial setup repair, none of which is written back.
+report-port-placed: place-port
+	mkdir -p $(PORT_WORK)/reports_place
+	$(PORT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/deq_port/report_place.tcl RUN_LOG_NAME_STEM=report_place \
+	  TIMING_ODB=$(PORT_RESULTS)/3_place.odb REPORT_DIR=$(PORT_WORK)/reports_place \
+	  TIMING_SDC="$(CURDIR)/flow/sdc/func_case.sdc $(CURDIR)/flow/sdc/deq_port_func.sdc"
+
+layout-port: $(PORT_NETLIST) $(PD_LIBRARY)
+	$(PORT_FLOW) finish
+
+# Each corner's view is written in a session of its own, so that it carries its own clock-to-output.
+# PORT_VIEW_STAGE = 3_place gives the views of the placed partition, with estimated wires.
+PORT_VIEW_STAGE ?= 6_final
+PORT_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+views-port:
+	$(PORT_FLOW) $(PORT_RESULTS)/$(PORT_VIEW_STAGE).odb
+	mkdir -p $(PORT_VIEWS)
+	for pair in $(PORT_CORNERS); do \
+	  $(PORT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/deq_port/abstract.tcl RUN_LOG_NAME_STEM=abstract_$${pair%%:*} \
+	    CORNERS=$${pair%%:*} CORNER_NAME=$${pair##*:} ABSTRACT_DIR=$(CURDIR)/$(PORT_VIEWS) \
+	    ABSTRACT_ODB=$(PORT_RESULTS)/$(PORT_VIEW_STAGE).odb ABSTRACT_SPEF=$(PORT_RESULTS)/$(PORT_VIEW_STAGE).spef \
+	    ABSTRACT_SDC=$(CURDIR)/flow/sdc/deq_port_func.sdc || exit 1; \
+	done
+	if [ $(PORT_VIEW_STAGE) = 6_final ]; then cp $(PORT_RESULTS)/6_final.gds $(PORT_VIEWS)/deq_port.gds; fi
+
+# TOP
+$(PORT_VIEWS)/deq_port.lef:
+	$(MAKE) views-port
+
+floorplan-top: $(TOP_NETLIST) $(PD_LIBRARY) $(PORT_VIEWS)/deq_port.lef
+	$(TOP_FLOW) floorplan
+
+place-top: $(TOP_NETLIST) $(PD_LIBRARY) $(PORT_VIEWS)/deq_port.lef
+	$(TOP_FLOW) place
+
+report-top-placed: place-top
+	mkdir -p $(TOP_WORK)/reports_place
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/deq_port/report_place.tcl RUN_LOG_NAME_STEM=report_place \
+	  TIMING_ODB=$(TOP_RESULTS)/3_place.odb REPORT_DIR=$(TOP_WORK)/reports_place \
+	  TIMING_SDC="$(CURDIR)/flow/sdc/func_case.sdc $(CURDIR)/flow/sdc/deq_top_func.sdc"
+
+layout-top: $(TOP_NETLIST) $(PD_LIBRARY) $(PORT_VIEWS)/deq_port.lef
+	$(TOP_FLOW) finish
+
+# FLOORPLAN CHECKS
+FLOORPLAN_CHECK = openroad -no_init -no_splash -exit -threads $(ORFS_CORES) flow/check/floorplan.tcl
+
+floorplan-check:
+	test -f $(PORT_RESULTS)/3_place.odb
+	CHECK_LEVEL=deq_port CHECK_CONFIG=$(PORT_CONFIG) CHECK_LIMITS=signoff/deq_port.limits.toml \
+	  CHECK_ODB=$(PORT_RESULTS)/3_place.odb $(FLOORPLAN_CHECK)
+
+floorplan-check-top:
+	test -f $(TOP_RESULTS)/3_place.odb
+	CHECK_LEVEL=deq_top CHECK_CONFIG=$(TOP_CONFIG) CHECK_LIMITS=signoff/deq_top.limits.toml \
+	  CHECK_ODB=$(TOP_RESULTS)/3_place.odb $(FLOORPLAN_CHECK)
+
+# The check must refuse a placed partition with a turned macro, a pin moved to the outer edge,
+# a cell in a keep-out and a broken chain, and name each of them.
+floorplan-check-bad:
+	test -f $(PORT_RESULTS)/3_place.odb
+	SPOIL_IN=$(PORT_RESULTS)/3_place.odb SPOIL_OUT=$(PORT_WORK)/spoiled.odb \
+	  openroad -no_init -no_splash -exit flow/check/spoil.tcl
+	status=0; CHECK_LEVEL=deq_port CHECK_CONFIG=$(PORT_CONFIG) CHECK_LIMITS=signoff/deq_port.limits.toml \
+	  CHECK_ODB=$(PORT_WORK)/spoiled.odb $(FLOORPLAN_CHECK) > $(PORT_WORK)/spoiled.log 2>&1 || status=$$?; \
+	  cat $(PORT_WORK)/spoiled.log; test $$status -ne 0
+	grep -q '^FAIL macros/orientation' $(PORT_WORK)/spoiled.log
+	grep -q '^FAIL pins/sides' $(PORT_WORK)/spoiled.log
+	grep -q '^FAIL keepouts' $(PORT_WORK)/spoiled.log
+	grep -q '^FAIL chains/0' $(PORT_WORK)/spoiled.log
+	grep -q '^FLOORPLAN CHECK FAIL' $(PORT_WORK)/spoiled.log
+
+# LAYOUT PICTURES
+# runs/deq_port_place.png and runs/deq_top_place.png are made here from the placed databases.
+PICTURE = $(PYTHON_EXE) flow/deq_port/picture.py
+
+picture-port:
+	$(PORT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/deq_port/write_def.tcl RUN_LOG_NAME_STEM=picture \
+	  PICTURE_ODB=$(PORT_RESULTS)/3_place.odb PICTURE_DEF=$(PORT_WORK)/3_place.def
+	$(PICTURE) $(PORT_WORK)/3_place.def runs/deq_port_place.png --width 900 \
+	  $$(sed 's/^/--lef /' $(PORT_WORK)/3_place.def.lefs)
+
+picture-top:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/deq_port/write_def.tcl RUN_LOG_NAME_STEM=picture \
+	  PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_DEF=$(TOP_WORK)/3_place.def
+	$(PICTURE) $(TOP_WORK)/3_place.def runs/deq_top_place.png --width 900 \
+	  $$(sed 's/^/--lef /' $(TOP_WORK)/3_place.def.lefs)
