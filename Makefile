@@ -94,7 +94,7 @@ sim: $(KIT)/kit.mk
 	test "$$(tail -1 build/sim/$(TEST).log)" = "BENCH PASS"
 
 bench:
-	signoff run signoff/deq_top.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci_bench
+	signoff run signoff/deq_top.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci_bench
 
 model-test:
 	$(PYTHON) -m pytest -q tests
