@@ -99,7 +99,8 @@ pins from its reset ports, which carry only ``set_max_delay -ignore_clock_latenc
 ``report_checks`` times the path to ``u_port0/rst_core_n`` against that bound (2.44 ns of
 slack), yet ``check_setup`` lists the pin. The constraints must change before the top
 passes its gate. The database above was made with ``POST_DETAIL_PLACE_TCL=`` on the
-command line, which skips the gate for that run only.
+command line, which skips the gate for that run only. The partition's views now carry those
+arcs as recovery and removal arcs, and the top passes its gate (``place_top_gate.rst``).
 
 ``make floorplan-check-top`` passed: outline 3:2, channel 60 um, margins 10 um, strip 180
 um, side regions 120 um, no cell in a plain channel, pins on their edges and in port order,
@@ -113,7 +114,6 @@ registers stay at the north-west corner.
 Open
 ----
 
-- The top fails its own gate on the eight partition reset pins.
 - The top is timed through views of the placed partition, not the routed one. Flat timing
   was not run.
 - No clock tree, no hold, and no power grid analysis yet. The TopMetal2 straps (5 um at

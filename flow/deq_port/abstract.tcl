@@ -23,8 +23,62 @@ if { [info exists ::env(ABSTRACT_SPEF)] && [file exists $::env(ABSTRACT_SPEF)] }
 # TIMING VIEW
 set_clock_latency -source 0 [all_clocks]
 set corner $::env(CORNERS)
-write_timing_model -scene $corner -library_name deq_port_$::env(CORNER_NAME) \
-  $::env(ABSTRACT_DIR)/deq_port_$::env(CORNER_NAME).lib
+set library $::env(ABSTRACT_DIR)/deq_port_$::env(CORNER_NAME).lib
+write_timing_model -scene $corner -library_name deq_port_$::env(CORNER_NAME) $library
+
+# RESET ARCS
+# write_timing_model turns the recovery and removal checks behind the reset pins into setup and
+# hold arcs. At the top, check_setup then lists those pins as unconstrained, because a reset port
+# has no clocked arrival and only its set_max_delay bounds it. The arcs get their asynchronous
+# types back here, once every path from the pin is known to end on a flop's RESET_B.
+set reset_ports {rst_core_n rst_rx_n}
+foreach port $reset_ports {
+  set paths [find_timing_paths -from [get_ports $port] -path_delay max \
+    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  if { [llength $paths] == 0 } {
+    utl::error FLW 931 "$port reaches no timing check"
+  }
+  foreach path $paths {
+    set endpoint [get_property $path endpoint]
+    if { [get_property $endpoint lib_pin_name] != "RESET_B" } {
+      utl::error FLW 932 "$port reaches [get_full_name $endpoint], which is not an asynchronous pin"
+    }
+  }
+}
+
+set file [open $library]
+set lines [split [read $file] "\n"]
+close $file
+set depth 0
+set owner ""
+set changed [dict create]
+set rewritten {}
+foreach line $lines {
+  if { $owner == "" && [regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> name] && $name in $reset_ports } {
+    set owner $name
+    set depth 0
+  }
+  if { $owner != "" } {
+    if { [regsub {timing_type : setup_(rising|falling);} $line {timing_type : recovery_\1;} line]
+         || [regsub {timing_type : hold_(rising|falling);} $line {timing_type : removal_\1;} line] } {
+      dict incr changed $owner
+    }
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if { $depth == 0 } {
+      set owner ""
+    }
+  }
+  lappend rewritten $line
+}
+foreach port $reset_ports {
+  if { ![dict exists $changed $port] } {
+    utl::error FLW 933 "no check arc on $port in $library"
+  }
+  utl::info FLW 934 "$port: [dict get $changed $port] arcs written as recovery or removal"
+}
+set file [open $library w]
+puts -nonewline $file [join $rewritten "\n"]
+close $file
 
 # LAYOUT VIEW
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/deq_port.lef
