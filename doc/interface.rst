@@ -410,7 +410,9 @@ Reset alone                Effect
                            registers clear. Port p's ready flag clears at once, its uplink mutes
                            and it leaves the chain compare. No slip is counted. The core, the
                            register port, the bus and the other ports are unaffected, and port
-                           p's registers stay readable. After release the port locks at its
+                           p's registers stay readable. If port p had the longest chain, the
+                           common target then slews down by 4 words a hyperframe, as for any
+                           port that leaves, and rises at once when p joins again. After release the port locks at its
                            second marker and becomes ready at its third (section Receive links).
 =========================  ========================================================================
 

@@ -27,83 +27,85 @@ Levels and units
      - Level
      - Clock
      - Function
-     - Cells (est.)
+     - Cells (synthesis)
    * - ``rx_frontend``
      - port
      - rx
      - pin registers, byte-lane alignment, K28.5 search and lock, frame word index, hop records
-     - 1,200
+     - 1,100
    * - ``ebuf_write``
      - port
      - rx
      - write address and data to the four macros, Gray write pointer, marker registers
-     - 500
+     - 195
    * - ``ebuf_read``
      - port
      - core
      - read address, bank decode, read capture, bank mux, fill, slip control, port ready
-     - 1,800
+     - 1,233
    * - ``iq_unpack``
      - port
      - core
      - payload words to 30-bit samples, carrier windows, integer steps
-     - 800
+     - 9,551
    * - ``farrow``
      - port
      - core
      - Farrow interpolator, I and Q in parallel, carriers time-shared
-     - 8,500
+     - 9,961
    * - ``pi_servo``
      - port
      - core
      - output-time error, PI filter, integer offset and 12-bit phase
-     - 2,600
+     - 2,274
    * - ``hop_delay``
      - port
      - core
      - arrival phase detector, chain delay, hop records
-     - 1,500
+     - 3,098
    * - ``port_regs``
      - port
      - core
      - port registers and status crossings
-     - 1,500
+     - 825
    * - ``hub_ref``
      - top
      - core
      - sample NCO, slot, basic-frame, hyperframe and BFN counters
-     - 900
+     - 375
    * - ``chain_compare``
      - top
      - core
      - qualification and averaging of chain delays, targets
-     - 2,500
+     - 5,022
    * - ``reg_port``
      - top
      - core
      - register port, global registers, links to the partitions
-     - 3,000
+     - 1,213
    * - ``bus_pipe``
      - top
      - core
      - pass-through bus, two flop stages
-     - 700
+     - 458
    * - ``rx_retime``
      - top
      - rx
      - one register stage for each receive link
-     - 400
+     - 144
    * - ``ul_retime``
      - top
      - core
      - one register stage for each uplink
-     - 400
+     - 136
 
-The partition sum is about 18,600 cells against the requirement's 17,000, and the top sum is
-about 8,400 against 11,000. The first synthesis corrects these estimates, and a planned size is never
-reached by padding. The interpolator order ``INTERP_ORDER`` (2 to 4, default 3, in ``deq_pkg``)
-is the sizing parameter. It is set after the first synthesis to come nearest 17,000 cells per
-partition, and the floorplan is sized after that.
+The cell counts are those of the first synthesis at ``INTERP_ORDER`` 2 (``runs/synth_first.rst``),
+which replaced the plan's estimates. A partition is 28,324 cells with its pin registers and
+reset synchronizers, against the requirement's 17,000, and the top's own logic is 7,388 against
+11,000. The interpolator order (2 to 4, in ``deq_pkg``) is the sizing parameter. The first
+synthesis gave 28,324, 38,282 and 49,084 cells a partition at orders 2, 3 and 4, so order 2,
+nearest 17,000, was chosen before the floorplan was sized. The Booth multipliers of the Farrow
+and the unpacker's sample store carry most of the excess, and no size is reached by padding.
 
 Every arithmetic unit finishes in a fixed number of cycles whatever its operands, and every
 multiplier is ``booth_mul`` (radix-4 Booth partial products, Wallace tree, final adder), as in
