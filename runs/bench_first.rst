@@ -38,8 +38,10 @@ Results
      - 19 of 19 items passed, 86 s including the build
    * - ``test=workload``
      - ``FIGURE ul_samples_per_10k 8936`` (goal at least 8,936)
-   * - mutants, all modules
+   * - mutants, all modules, first draw
      - 25 of 30 caught (83.3%, bar 85%), one proved equivalent and replaced
+   * - mutants, all modules, with the better tests
+     - 26 of 30 caught (86.7%)
    * - mutants, control logic
      - 17 of 20 caught (85%, bar 70%)
 
@@ -51,10 +53,19 @@ The survivors over all modules::
    survivor 26 (all): rtl/iq_unpack.sv:229: 'write_set == (COUNT_W-2)'(s)' stuck at 1
    survivor 30 (all): rtl/iq_unpack.sv:193: u_port2.u_iq_unpack.stored_next[5] stuck at 0
 
-Survivor 8 reorders the hub's basic-frame count without changing its period of 256, and we
-found no output that shows it. Survivors 20 and 25 lie in Farrow multipliers whose Booth
-operand is the phase, and the runs settle on too few phases. Survivors 26 and 30 need unpacker
-states that the runs do not reach. The shortfall stands in ``signoff/pending``.
+Survivor 8 reorders the hub's basic-frame count without changing its period of 256, so the
+hyperframe counter advances 32 basic frames early and HUB_TIME reads one hyperframe high during
+basic frames 224 to 255. ``test=reach`` now reads HUB_TIME at basic frames 16 and 240 and
+catches it. ``test=steps`` moves the target nine times instead of four, so every port settles
+at ten phases under the bit-exact check. The second draw caught 26 of 30 over all modules and
+17 of 20 in control logic, which meets both bars.
+
+Of the survivors that remain, 25 inverts a Booth partial product that is zero only for the code
+111, and the inverted row with its sign fix and carry sums to the same value, so the product is
+unchanged for every operand. Survivor 20 adds 1 to a Horner product only when that product is -1
+modulo 4096, which needs an odd phase, while a settled servo's phase is a multiple of 4 because
+targets move in 1/256-word steps. Survivors 26 and 30 need unpacker states (deep lead, steps in
+quick succession) that no run reaches yet.
 
 Not run: coverage, gate-level simulation, BFN rollover (150 hyperframes), the marker
 watchdog's 18,432-cycle limit, scan and ``test_mode``, and slips at a realistic 100 ppm (the

@@ -20,7 +20,7 @@ the whole sign-off run come next.
 Figures come from the runs recorded in `runs/` (one row each in `runs/runs.csv`). Placement
 figures are of commit `2aa4abf` (partition) and `db759c7` (top), at `INTERP_ORDER` 2. The
 bench figure and the cell counts come from a run of `.ci/run` in a clean clone of commit
-`4f3c5b9`. Slack is at the slow corner in functional mode with 5% OCV, the specification's
+`4f3c5b9`, and the mutant figures from the bench of commit `3f1efac`. Slack is at the slow corner in functional mode with 5% OCV, the specification's
 uncertainty, estimated wires and ideal clocks, after a trial setup repair that the report
 runs in its own session; the flow itself repairs setup only after the clock tree.
 
@@ -34,7 +34,7 @@ runs in its own session; the flow itself repairs setup only after the clock tree
 | Port budgets and exceptions, both modes | as locked | `--early` passes lock, sdc, constrained, exceptions at both levels | CI `early-port`, `early-top` |
 | Sustained throughput, least port | >= 8,936 samples in 10,000 cycles | 8,936 | CI `bench` (`test=workload`) |
 | Testbench | every run passes | 12 of 12 runs, 19 of 19 items | CI `bench` |
-| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20): open | CI `bench` |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20) | CI `bench`, `bench_first` |
 | Partition utilization | 53% on the final database | 48.31% placed (53.29% with the planned 1.2 growth of cell area) | `place_port` |
 | Partition and top outline | 3:2 | 1,643.04 x 1,095.36 um and 3,586.08 x 2,390.72 um | `place_port`, `place_top` |
 | Top plain channels | <= 60 um | 60 um channel, 10 um margins | `place_top` (floorplan check) |
@@ -76,9 +76,9 @@ table (`doc/design_review.rst`).
 
 - Clock trees, routing, GDS, the hand-off views of the final databases and a whole sign-off
   run of each level have not been made. `make signoff` is written but has not been run.
-- Mutants: 25 of 30 caught, one short of the bar (`signoff/pending`). One survivor changes the
-  order of the hub's basic-frame count but not its period, and two lie in Farrow multipliers
-  that the settled phases do not exercise.
+- Mutants meet the bar with no margin (26 of 30). Of the four survivors, one is a Booth negate
+  term whose change cancels for every operand, one needs an odd Farrow phase that a settled
+  servo never takes, and two need unpacker states that no run reaches yet.
 - Coverage, gate-level simulation, equivalence, crossings on the final netlist, hold, IR drop,
   hold-buffer area, flat timing, the scan shift simulation and the four-state simulation are
   not run yet.
