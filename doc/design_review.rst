@@ -2,11 +2,11 @@
 Vacaville-DEQ design review
 ============================
 
-Before design work the plan was reviewed by engineers who had no part in it and were given only
-the requirements and the plan. They worked concrete cases through it: ordinary operation, limits,
-errors and mode changes, and the area, timing, clock and power budgets. Only faults shown by a
-failing case were kept. Each one was fixed in the plan, and the fix is in the Vacaville-DEQ plan
-and interface as they stand. Later changes to the architecture get the same review.
+The plan was reviewed before design work, from the requirements and the plan alone, by working
+concrete cases through it: ordinary operation, limits, errors and mode changes, and the area,
+timing, clock and power budgets. Only faults shown by a failing case were kept. Each one was
+fixed in the plan, and the fix is in the Vacaville-DEQ plan and interface as they stand. Later
+changes to the architecture get the same review.
 
 Testbench runs are named by their plusargs (``test=steps``). Flow runs and the project's check
 scripts are named by what they check.
