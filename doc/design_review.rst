@@ -130,7 +130,7 @@ scripts are named by what they check.
      - The floorplan check script: partition die and top outline 3:2, macros inside the core
        with clearance.
 
-The reviewers also worked these through and found them sound: the SRAM's 5.3 ns clock to output
+The review also worked these through and found them sound: the SRAM's 5.3 ns clock to output
 at the slow corner with read data registered beside the pins, its ``A_DIN`` hold of about 1 ns and
 ``*_DLY`` tied to 1, the frame arithmetic (30 words carry 32 samples of 30 bits), the read rate of
 6144/6875 and 8,936 samples in 10,000 cycles, the buffer depth of 8.33 us, the bus's two stages
