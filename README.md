@@ -19,8 +19,9 @@ the whole sign-off run come next.
 
 Figures come from the runs recorded in `runs/` (one row each in `runs/runs.csv`). Placement
 figures are of commit `2aa4abf` (partition) and `db759c7` (top), at `INTERP_ORDER` 2. The
-bench figure and the cell counts come from a run of `.ci/run` in a clean clone of commit
-`4f3c5b9`, and the mutant figures from the bench of commit `3f1efac`. Slack is at the slow corner in functional mode with 5% OCV, the specification's
+bench, mutant and early figures and the cell counts come from a run of `.ci/run` in a clean
+clone of commit `11f1c9c` with an empty HOME (13 of 13 steps passed in 16.8 minutes on twelve
+threads). Slack is at the slow corner in functional mode with 5% OCV, the specification's
 uncertainty, estimated wires and ideal clocks, after a trial setup repair that the report
 runs in its own session; the flow itself repairs setup only after the clock tree.
 
