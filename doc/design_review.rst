@@ -69,9 +69,10 @@ scripts are named by what they check.
      - The longest port's own minimum through latency (receive, fill, read pipeline, unpack,
        Farrow look-ahead) was not in the target. With a small guard the servo drove that port's
        fill under the window, and it slipped for ever.
-     - Target = longest chain + L_MIN + GUARD, with L_MIN (93 words for the cubic) taken at the
-       lowest usable fill of 54 words. Steps toward a fill limit stop at 52 and 960 words, inside
-       the slip window, and the usable range E_MAX is 896 words.
+     - Target = longest chain + L_MIN + GUARD, with L_MIN (85 words for the quadratic) set so
+       that the lowest fill stays at 54 words or more at every servo phase (DR-14). Steps toward
+       a fill limit stop at 52 and 960 words, inside the slip window, and the usable range E_MAX
+       is 892 words.
      - ``test=guard0``: GUARD at zero, no slip on the longest port over the whole run.
    * - DR-6
      - high
@@ -95,8 +96,7 @@ scripts are named by what they check.
        port's target.
      - The chain compare qualifies only ready ports with a repeated measurement, and a
        measurement that does not repeat changes neither the average nor the qualification. The
-       target moves by at most one sample a hyperframe, except that a port joining may raise it
-       at once. A port out of reach (D_avg above shortest + E_MAX - GUARD) is held at its own
+       target moves by at most one sample a hyperframe (DR-11). A port out of reach (D_avg above shortest + E_MAX - GUARD) is held at its own
        limit with a status flag, leaving the other ports alone.
      - ``test=reach``: one port out of reach and one with a corrupted marker, the other ports'
        targets and outputs unaffected.
@@ -129,6 +129,77 @@ scripts are named by what they check.
        and the gap in strip B narrowed to about 50 um.
      - The floorplan check script: partition die and top outline 3:2, macros inside the core
        with clearance.
+   * - DR-11
+     - high
+     - ``hub_ref`` ran freely from core reset and nothing tied it to the framers that launch the
+       downlink markers, so round-trip delay had no defined start. With the hub's hyperframe
+       12 us after the framers' and chains of 10 and 14 us, the markers are stamped at 64.67 and
+       2 us, the compare takes the shorter chain as the longest and asks 62.67 us of the other,
+       far beyond the 7.8 us range. Each core reset gives a new offset. The fixed NCO ratio
+       against asynchronous clocks moves the fill 123 words a second at 1 ppm. The common
+       target also moved in steps of 4 words once a hyperframe and jumped when a longer port
+       joined, so ports that were aligned lost alignment at every step until their servos had
+       followed it.
+     - New input ``tx_hf_sync``, one core cycle per framer hyperframe. ``hub_ref`` aligns to the
+       first sync without breaking the strobes' carrier order, tracks phase and rate with a
+       gear-shifted PI loop (+-600 ppm), realigns beyond 2 words, and reports loss after two
+       hyperframes without a sync. Every alignment clears the chain compare, which holds no
+       target until the reference has settled, so all uplinks stay muted. The common target
+       moves by 4 LSB a hub basic frame in every case, a joining port included.
+     - Reference model: ``test_hub_lock_tracks_rate``, ``test_hub_alignment_keeps_carrier_order``,
+       ``test_hub_realigns_on_a_framer_jump``, ``test_hub_sync_loss``,
+       ``test_compare_join_moves_smoothly``, ``test_compare_cleared_by_alignment``. Bench: every
+       run drives ``tx_hf_sync`` from the framer model, with the framers' rate off nominal in
+       some runs, and ``test=reset_core`` covers the relock after a core reset.
+   * - DR-12
+     - high
+     - A port that became ready drove the combiner at once. When port 1 regains lock beside three
+       running ports, its read address is re-centred at a fill of about 512 words while 60 are
+       right, so its samples leave about 3.7 us late until the servo has moved the fill, which
+       takes up to 130 basic frames near E = 0. Tests that check only after settling pass.
+     - The servo keeps an aligned flag (PORT_STATUS[6]): 4 measurements in a row within 0.25 word
+       with no step owed set it, and an error above 1 word, a slip, a missing target or a cleared
+       ready flag clears it. The uplink carries samples only while the port is ready and aligned.
+       The muted port stays in the chain compare.
+     - Reference model: ``test_servo_aligned_rule``, ``test_servo_never_aligned_out_of_reach``.
+       Bench: a port that regains lock beside running ports gives no sample until its output
+       time is within 0.25 word of the target.
+   * - DR-13
+     - high
+     - The rx reset cleared the ready flag asynchronously and core logic used it directly. With
+       ``rst_rx_n`` falling just before a core edge, the read address, servo, slip counter and
+       uplink flops could each see a different value or go metastable. The same reset changes
+       many Gray pointer bits at once, and that pointer could reach the fill before the flag and
+       count a false slip.
+     - The flag passes through a two-flop ``deq_sync`` before any use. The pointer gets one more
+       register and the marker event three more after its capture, so the cleared flag reaches
+       the core logic at least a cycle before anything taken during the reset. The marker edge
+       detect needs the lock copy, so the toggle's drop gives no event. The uplink is muted by
+       the fifth core edge after ``rst_rx_n`` falls.
+     - Bench: ``test=reset_rx``, an rx reset in mid-traffic with no slip counted and the uplink
+       muted within 5 core edges.
+   * - DR-14
+     - medium
+     - The servo limits were not shown to keep a held port out of the slip window, and L_MIN was
+       taken at servo phase 0. The phase delays the output by up to one sample without moving
+       the reads, so a port at E = 0 whose delay needs a phase near one sample settled up to
+       4 words lower in fill than L_MIN assumed, close to ``LIMIT_LOW``.
+     - The margins are derived in the plan from the fill measured on the RTL: a port held at a
+       limit stays 10 words (low) and 8 words (high) inside the window. L_MIN is taken at the
+       worst phase and E_MAX follows from it (892 words).
+     - Reference model: ``test_servo_equalization_zero_every_phase``,
+       ``test_servo_held_at_limit_never_slips``. Bench: a port held at each limit for
+       8 hyperframes with no slip, and ``test=guard0``.
+   * - DR-15
+     - medium
+     - A slip could drop or repeat BF 0. The servo takes each frame's number from the read
+       address's distance to the write pointer, not from a match with the held marker address,
+       so no false output time follows. But a dropped BF 0 leaves a hyperframe without
+       ``ul_sof`` and a repeated one gives two.
+     - A drop due at the end of BF 255 or a repeat due at the end of BF 0 waits for the next
+       frame end. One frame of extra drift is far inside the margins of DR-14.
+     - Reference model: ``test_slip_never_takes_marker_frame``. Bench: ``test=slip``, every
+       hyperframe with exactly one ``ul_sof`` while the port is aligned.
 
 The review also worked these through and found them sound: the SRAM's 5.3 ns clock to output
 at the slow corner with read data registered beside the pins, its ``A_DIN`` hold of about 1 ns and

@@ -39,6 +39,7 @@ Port                 Dir  Width  Clock            Meaning
 ``bus_in_data``      in   128    ``clk_core``     bus word
 ``bus_out_valid``    out  1      ``clk_core``     bus word valid
 ``bus_out_data``     out  128    ``clk_core``     bus word
+``tx_hf_sync``       in   1      ``clk_core``     framers' hyperframe start, one cycle
 ``scan_en``          in   1                       scan shift enable
 ``test_mode``        in   1                       test mode, bypasses reset synchronizers
 ``scan_in``          in   13     chain's clock    scan chain inputs
@@ -65,7 +66,7 @@ Port                 Dir  Width  Clock            Meaning
 ``ul_i``, ``ul_q``   out  15     ``clk_core``
 ``hub_strobe``       in   1      ``clk_core``     hub sample strobe, one carrier sample slot
 ``hub_hf_start``     in   1      ``clk_core``     with the strobe of slot 0 of BF 0
-``hub_phase``        in   13     ``clk_core``     NCO accumulator after this cycle's update
+``hub_phase``        in   13     ``clk_core``     window phase, steps by 6144 mod 6875 each cycle
 ``chn_delay``        out  21     ``clk_core``     measured chain delay D, 13.8 words
 ``chn_delay_valid``  out  1      ``clk_core``     one-cycle pulse when ``chn_delay`` is new
 ``chn_ready``        out  1      ``clk_core``     port ready flag
@@ -94,9 +95,9 @@ From                                                   To
 =====================================================  ==========================================
 ``hub_strobe`` high at the pin (sampled at edge e)     sample at the ``ul`` pins after edge
                                                        e + 1 + FARROW_LATENCY (10 cycles, cubic)
-marker toggle flips in the rx domain                   marker event at the 4th core edge after,
+marker toggle flips in the rx domain                   marker event at the 7th core edge after,
                                                        ``chn_delay_valid`` 2 cycles after that
-port ready rises internally                            ``chn_ready`` one cycle later
+port ready flag rises after its synchronizer           ``chn_ready`` one cycle later
 ``chn_target`` at the pin                              used by the servo from its next
                                                        measurement, one cycle after the pin
                                                        register
@@ -123,7 +124,7 @@ Lock follows these rules:
 * Two consecutive misses drop lock and set STICKY[0].
 * A missed marker gives no chain delay in that hyperframe.
 * The marker that completes the lock is not passed to the core side. The first marker event comes
-  one hyperframe after lock, and the port becomes ready 3 core cycles after that event.
+  one hyperframe after lock, and the port becomes ready 5 core cycles after that event.
 * The chain delay is published only while the port is ready, so the first ``chn_delay_valid``
   follows the next marker, one hyperframe after ready.
 
@@ -146,8 +147,8 @@ Uplinks
 Sample format
 -------------
 
-While port p is ready, ``ul{p}_valid`` is high once for every hub strobe, a fixed number of cycles
-L_UL after the strobe, and the sample is that of hub slot 4k + c:
+While port p is ready and aligned (Muting), ``ul{p}_valid`` is high once for every hub strobe, a
+fixed number of cycles L_UL after the strobe, and the sample is that of hub slot 4k + c:
 
 * ``ul{p}_carrier`` is c, so the carriers follow in the order 0, 1, 2, 3.
 * ``ul{p}_i`` and ``ul{p}_q`` are carrier c's equalized sample k, 15-bit two's complement,
@@ -159,25 +160,28 @@ L_UL after the strobe, and the sample is that of hub slot 4k + c:
 
 Because all ports follow the same strobes, the four uplinks carry the same slot in the same cycle.
 In every cycle in which ``ul{p}_valid`` is low, ``ul{p}_sof``, ``ul{p}_carrier``, ``ul{p}_i`` and
-``ul{p}_q`` are 0. In any 10,000 consecutive core cycles a ready port gives 8,936 or 8,937
-samples.
+``ul{p}_q`` are 0. In any 10,000 consecutive core cycles a ready and aligned port gives 8,936 or
+8,937 samples.
 
 ``ul{p}_sof`` is high on every output whose x0 is that sample, which is normally once a chain
 hyperframe. A +1 integer step that reuses the window raises it on two carrier 0 outputs in a row,
-and a repeat slip of BF 0 raises it again one basic frame later. A -1 step or a drop slip that
-skips the sample leaves that hyperframe without it.
+and a -1 step that skips the sample leaves that hyperframe without it. Slips never drop or repeat
+BF 0: a drop due at the end of BF 255 or a repeat due at the end of BF 0 waits for the next frame
+end.
 
 Hub slot timing
 ---------------
 
 The hub NCO makes its first update at the third rising edge of ``clk_core`` after ``rst_core_n``
-rises, and one update at every edge after that. Update n (n = 1, 2, ...) gives a strobe when
-floor(6144n/6875) > floor(6144(n-1)/6875), and that strobe is hub word floor(6144n/6875) - 1,
-counted from 0 at the first strobe and modulo 8,192 within a hyperframe. The sample of a strobe
-is on the ``ul`` pins of ``deq_top`` L_UL = FARROW_LATENCY + 3 cycles after its update, which is
-9, 12 and 14 cycles for ``INTERP_ORDER`` 2, 3 and 4. On this grid hub word w starts acc/6875 of a
-word before the edge of the update that makes its strobe, where acc is the accumulator after
-that update (0 to 6143 on a strobe).
+rises, and one update at every edge after that. Until the first sync, update n (n = 1, 2, ...)
+gives a strobe when floor(6144n/6875) > floor(6144(n-1)/6875), and that strobe is hub word
+floor(6144n/6875) - 1, counted from 0 at the first strobe and modulo 8,192 within a hyperframe.
+From the first sync on, the grid follows ``tx_hf_sync`` (section Framer sync) and hub word 0
+starts at the framers' hyperframe start on average. The sample of a strobe is on the ``ul`` pins
+of ``deq_top`` L_UL = FARROW_LATENCY + 3 cycles after its update, which is 9, 12 and 14 cycles
+for ``INTERP_ORDER`` 2, 3 and 4. On this grid hub word w starts acc/6875 of a word before the edge
+of the update that makes its strobe, where acc is the integer part of the accumulator after that
+update (0 to just under 6144 + F on a strobe, F being the rate correction).
 
 Output time and alignment
 -------------------------
@@ -208,18 +212,80 @@ has settled.
 Muting
 ------
 
-A port that is not ready gives ``ul{p}_valid`` = 0. At the ``deq_top`` pins the uplink is muted:
+An uplink carries samples only while its port is ready and aligned (PORT_STATUS[1] and [6]),
+and gives ``ul{p}_valid`` = 0 otherwise. The aligned flag is kept by the servo from its
+measurement of every basic frame (error e as in ERROR_NOW):
 
-* from the second rising ``clk_core`` edge after ``rst_rx{p}_n`` falls, at the latest
-* within 16 core cycles of the last rising edge of a stopped ``clk_rx{p}``
-* within 16 core cycles of the second consecutive missed marker position (loss of lock)
+* It sets when 4 measurements in a row have \|e\| <= 0.25 word, each with no integer step
+  pending (PORT_STATUS[5] low).
+* It clears on a measurement with \|e\| > 1 word, when a slip is decided, while ``chn_target``
+  is 0, and while the port is not ready.
+* Between 0.25 and 1 word it keeps its state, so an aligned port stays aligned while its target
+  moves by 4 words a hyperframe.
+
+The first sample after the flag sets reaches the ``deq_top`` pins L_UL cycles after its strobe,
+like every other. A muted port still takes part in the chain compare. A port held at a servo
+limit stays muted until its target comes within reach.
+
+At the ``deq_top`` pins a port that loses its ready flag is muted:
+
+* from the fifth rising ``clk_core`` edge after ``rst_rx{p}_n`` falls, at the latest
+* within 20 core cycles of the last rising edge of a stopped ``clk_rx{p}``
+* within 20 core cycles of the second consecutive missed marker position (loss of lock)
 * 18,432 core cycles after the last marker event, when markers stop while the link stays locked
   (one missed marker leaves a gap of about 18,333 cycles and does not mute)
 
-When the port is ready again it is re-centred and outputs resume once the unpacker holds its
-windows, at a carrier 0 slot. Alignment within 0.25 word holds only once the servo has settled.
-The servo settles in about 15 basic frames after a re-centring for an equalization near the top
-of its range, and in about 130 basic frames for one near zero.
+Every uplink is muted while the hub reference is not valid (section Framer sync), because no
+target is held then. When the port is ready again it is re-centred at a fill of about 512 words and stays muted until
+the servo has aligned it. Counted from the first measurement with a target, that takes about
+12 basic frames for an equalization of 450 words, 28 near the top of the range and 132 (34 us)
+near zero. Outputs resume at any carrier.
+
+Framer sync
+===========
+
+The transmit framers mark each downlink hyperframe start t_hf (the start of the K28.5 of BF 0 on
+their output) with ``tx_hf_sync``. It comes from a ``clk_core`` flop and is high for one core
+cycle, the cycle that begins at the first ``clk_core`` edge after t_hf. The pin register of
+``deq_top`` takes it at the edge that ends that cycle, the sync edge k. A sync is a cycle in which
+``tx_hf_sync`` is high after a cycle in which it was low, so a longer pulse counts once. A
+``tx_hf_sync`` sampled at the first or second edge after ``rst_core_n`` rises is ignored, and so
+is a sync within 15 cycles of the last one taken.
+
+The phase error of a sync is the hub position at edge k (section Hub slot timing) less 9,216 NCO
+units (1.5 core cycles, 1.3405 words), taken signed modulo 8,192 words, and positive when the hub
+leads. The hub acts on it at edge k + 16:
+
+=================================  ============================================================
+Case at edge k + 16                Effect
+=================================  ============================================================
+not locked (after reset or a       hard alignment, ``locked`` sets, HUB_STICKY unchanged
+sync loss)
+locked, error within +-2 words     rate loop update, no other change
+locked, error beyond +-2 words     hard alignment, rate loop update, HUB_STICKY[1] sets
+=================================  ============================================================
+
+HUB_ERROR takes the error at edge k + 16 in every case, and HUB_STATUS and HUB_STICKY change at
+that edge. A new rate is used from edge k + 18. After a hard alignment:
+
+* Hub word 0 starts at t_hf to within the sync jitter. The strobes keep their carrier order, and
+  the gap between two strobes grows by at most 5 cycles.
+* The reference-valid flag (HUB_STATUS[1]) clears at edge k + 16. It sets at the loop update
+  that enters stage 2, which is the 6th sync after the alignment when none of them realigns.
+  While it is clear, the chain compare holds no target, every ``chn_target`` is 0 and every
+  uplink is muted.
+* The ports requalify from new measurements, since the alignment cleared every previous
+  measurement and average.
+* The loop stage (HUB_STATUS[6:4]) returns to 0 and rises as the plan's section Hub frame
+  reference gives, reaching 7 after 254 syncs without another alignment.
+
+When no sync edge follows edge k within 18,334 core cycles, ``locked`` clears and HUB_STICKY[0]
+sets at edge k + 18,335. The hub runs on at its last rate, the reference stays valid and the
+targets stay in use until the next sync, which makes a hard alignment.
+
+A ``rst_core_n`` alone returns the hub to the unlocked state with a rate correction of 0. After
+release the uplinks stay muted until the first sync aligns the hub, the reference becomes valid
+6 syncs later, and the ports qualify and settle.
 
 Register port
 =============
@@ -300,10 +366,21 @@ Addr     Name              Type    Reset         Fields
 0x07     HUB_TIME          RO      0             [11:0] BFN, [23:16] hyperframe (0 to 149)
 0x08     BUS_COUNT         RO      0             [31:0] bus words passed, wraps
 0x09     ERROR             W1C     0             [0] unmapped access, [1] busy
+0x0A     HUB_STATUS        RO      0             [0] locked, [1] reference valid,
+                                                 [6:4] rate loop stage
+0x0B     HUB_STICKY        W1C     0             [0] sync lost, [1] realigned
+0x0C     HUB_ERROR         RO      0             [31:0] phase error of the latest sync,
+                                                 signed 13.8 words
+0x0D     HUB_FREQ          RO      0             [31:0] frequency word, signed,
+                                                 2^-16 NCO units a cycle
 0x10+p   CHAIN_AVG[p]      RO      0             [20:0] average chain delay D_avg of port p
 =======  ================  ======  ============  ===============================================
 
-HUB_TIME gives the hyperframe and BFN of the next hub strobe. BUS_COUNT is incremented at the edge
+HUB_TIME gives the hyperframe and BFN of the next hub strobe, and a hard alignment does not
+change them. HUB_ERROR holds 22 bits sign-extended to 32, within 1 LSB of the error in NCO units
+times 256/6875. HUB_FREQ is the integral part of the rate loop, I >>> 12, 19 bits sign-extended
+to 32. One unit is 1/(6144 x 65536) of the nominal rate, 0.0024835 ppm, and a positive value
+means that the framers' hyperframes come faster than 8,192 x 6875/6144 core cycles. BUS_COUNT is incremented at the edge
 at which a word appears on ``bus_out``. Every other address from 0x0000 to 0x0FFF is unmapped.
 
 Port registers
@@ -317,7 +394,8 @@ Offset   Name              Type    Reset         Fields
 =======  ================  ======  ============  ===============================================
 0x00     PORT_CTRL         RW      0x0000_011F   [3:0] kp_shift, [7:4] ki_shift, [8] slip enable
 0x01     PORT_STATUS       RO      0             [0] rx locked, [1] ready, [3:2] byte lane,
-                                                 [4] fill at a servo limit, [5] step pending
+                                                 [4] fill at a servo limit, [5] step pending,
+                                                 [6] aligned
 0x02     DELAY             RO      0             [20:0] chain delay D, 13.8 words
 0x03     TARGET            RO      0             [20:0] target in use (``chn_target``)
 0x04     OFFSET            RO      0             [11:0] servo phase p, [27:16] N, signed
@@ -354,8 +432,8 @@ Collisions
 =====================================================  =====================================================
 Case                                                   Outcome
 =====================================================  =====================================================
-W1C write to a STICKY or ERROR bit in the cycle in     the bit stays set
-which its event sets it
+W1C write to a STICKY, HUB_STICKY or ERROR bit in      the bit stays set
+the cycle in which its event sets it
 write to SLIP_DROP or SLIP_REPEAT in the cycle of a    the counter reads 1 afterwards
 slip of that kind
 slip while the counter reads 0xFFFF                    the counter stays at 0xFFFF
@@ -365,7 +443,7 @@ read in the cycle in which hardware updates the        the value before the upda
 register
 write to GUARD, TOLERANCE, TARGET_MANUAL or CTRL       used by the chain compare within its next round
                                                        of 16 cycles, after which the common target moves
-                                                       by at most 4 words at each hub hyperframe start
+                                                       by at most 4 LSB at each hub basic frame start
 write to PORT_CTRL                                     used by the port from the next cycle
 ``rst_core_n`` falls with a transfer outstanding       the transfer is dropped and gets no ``reg_ack``
 events of different ports in one cycle                 independent, each port keeps its own registers
@@ -399,20 +477,24 @@ directly. No port accepts a transfer while the logic behind it is in reset:
 Reset alone                Effect
 =========================  ========================================================================
 ``rst_core_n``             All core logic of the top and of the four partitions is reset. The hub
-                           restarts at slot 0, the register port gives no ``reg_ack``,
+                           restarts at slot 0, unlocked and without rate correction, and no
+                           target is held until a sync has aligned it (section Framer sync).
+                           The register port gives no ``reg_ack``,
                            ``bus_out_valid`` and the uplinks are low, every ready flag clears,
                            registers return to their reset values and counters to 0. The rx
                            sides keep running and writing. After release a locked port becomes
-                           ready 3 core cycles after its next marker event, re-centres without
-                           counting a slip and settles. It publishes D from the marker after that.
+                           ready 5 core cycles after its next marker event, re-centres without
+                           counting a slip, and is muted until aligned. It publishes D from the
+                           marker after that.
 ``rst_rx{p}_n``            Link p's rx logic (``rx_retime`` p and the partition's rx side) is
                            reset. Lock is lost, the write pointer returns to 0 and the marker
-                           registers clear. Port p's ready flag clears at once, its uplink mutes
+                           registers clear. Port p's ready flag clears within 3 core edges, its uplink mutes
                            and it leaves the chain compare. No slip is counted. The core, the
                            register port, the bus and the other ports are unaffected, and port
                            p's registers stay readable. If port p had the longest chain, the
-                           common target then slews down by 4 words a hyperframe, as for any
-                           port that leaves, and rises at once when p joins again. After release the port locks at its
+                           common target then moves down by 4 LSB a basic frame, as for any
+                           port that leaves, and up at the same rate when p joins again. After
+                           release the port locks at its
                            second marker and becomes ready at its third (section Receive links).
 =========================  ========================================================================
 

@@ -71,7 +71,7 @@ Levels and units
    * - ``hub_ref``
      - top
      - core
-     - sample NCO, slot, basic-frame, hyperframe and BFN counters
+     - sample NCO, slot, basic-frame, hyperframe and BFN counters, lock to ``tx_hf_sync``
      - 375
    * - ``chain_compare``
      - top
@@ -100,12 +100,15 @@ Levels and units
      - 136
 
 The cell counts are those of the first synthesis at ``INTERP_ORDER`` 2 (``runs/synth_first.rst``),
-which replaced the plan's estimates. A partition is 28,324 cells with its pin registers and
-reset synchronizers, against the requirement's 17,000, and the top's own logic is 7,388 against
-11,000. The interpolator order (2 to 4, in ``deq_pkg``) is the sizing parameter. The first
-synthesis gave 28,324, 38,282 and 49,084 cells a partition at orders 2, 3 and 4, so order 2,
-nearest 17,000, was chosen before the floorplan was sized. The Booth multipliers of the Farrow
-and the unpacker's sample store carry most of the excess, and no size is reached by padding.
+which replaced the plan's estimates. A partition is 28,324 cells with its pin registers and reset
+synchronizers, against the requirement's 17,000, and the top's own logic is 7,388 against 11,000.
+The lock of ``hub_ref`` to the framers came later and adds about 3,350 cells at the top
+(``hub_ref`` 3,306 in all, the chain compare 240 and the register port 180, each unit synthesized
+alone), which brings the top's own logic to about 10,740. The interpolator order (2 to 4, in
+``deq_pkg``) is the sizing parameter. The first synthesis gave 28,324, 38,282 and 49,084 cells a
+partition at orders 2, 3 and 4, so order 2, nearest 17,000, was chosen before the floorplan was
+sized. The Booth multipliers of the Farrow and the unpacker's sample store carry most of the
+excess, and no size is reached by padding.
 
 Every arithmetic unit finishes in a fixed number of cycles whatever its operands, and every
 multiplier is ``booth_mul`` (radix-4 Booth partial products, Wallace tree, final adder), as in
@@ -205,19 +208,38 @@ registers stay stable for a whole hyperframe.
 Crossings
 ---------
 
-=========================  ===========================  ======================================
-Signal                     Crossing                     Core-side result
-=========================  ===========================  ======================================
-write pointer              Gray code, two flops         ``wptr_core`` (binary)
-marker toggle              two flops and edge detect    ``marker_event`` pulse
-marker registers           held, captured on the pulse  marker address, lane, hop records
-``rx_locked``              two flops                    locked copy
-false-marker toggle        two flops and edge detect    sticky status bit
-``rst_rx_n``               reset synchronizer on core   ``rst_rxc_n``, asserted at once
-=========================  ===========================  ======================================
+=========================  ==============================  ======================================
+Signal                     Crossing                        Core-side result
+=========================  ==============================  ======================================
+write pointer              Gray code, two flops, two       ``wptr_core`` (binary)
+                           registers
+marker toggle              two flops, edge detect, four    ``marker_event`` pulse
+                           registers
+marker registers           held, captured on the edge      marker address, lane, hop records
+                           detect
+``rx_locked``              two flops                       locked copy
+false-marker toggle        two flops and edge detect       sticky status bit
+``rst_rx_n``               reset synchronizer on core      ``rst_rxc_n``, asserted at once
+port ready flag            two flops                       ``ready``, the only copy in use
+=========================  ==============================  ======================================
 
 Every synchronizer is a ``deq_sync`` and every reset synchronizer a ``deq_reset_sync``. Register
 reads of rx status come from these core-side copies, so a read never waits on a stopped clock.
+
+An rx reset changes the Gray pointer, the marker toggle and the held registers at once, and it
+clears the port ready flag asynchronously through ``rst_rxc_n``. The flag is therefore
+synchronized like any other crossing, and the data crossings are delayed so that a clearing flag
+always reaches the core logic first:
+
+* Let ``rst_rx_n`` fall in the cycle that ends at core edge 1. The flag's synchronizer output is
+  low by edge 3, even if its first flop resolves late, so logic sees the flag low from edge 4 on.
+* A changed pointer can enter the first synchronizer flop at edge 1. ``wptr_core`` takes it at
+  edge 4 and logic sees it from edge 5 on.
+* A capture of the held registers at edge 1 or later can hold cleared values. The event that
+  goes with it is loaded three edges after the capture, so logic sees it from edge 5 on.
+
+The false-marker toggle only sets a status bit, and its synchronizer is cleared by ``rst_rxc_n``
+so that the toggle's drop in an rx reset is not taken for a false marker.
 
 Arrival phase detector and chain delay
 --------------------------------------
@@ -237,11 +259,11 @@ Delta is updated 3 cycles after its window closes. The marker then places it in 
 
     Dfine = (marker_addr - Delta) mod 1024 + L / 4 - C_SYNC
 
-``C_SYNC`` = 896 (3.5 words) is the fixed latency from the partition's rx pin register to the
+``C_SYNC`` = 1125 (4.394 words) is the fixed latency from the partition's rx pin register to the
 pointer that the detector compares, less the lag of the partition's hub grid. The Gray pointer
 passes the marker address 3 words after the pin register takes the marker, sampling a stepping
-pointer adds half a word, and ``wptr_core`` trails the first synchronizer flop by two core cycles,
-5.287 words in all. The partition's registered hub count trails ``hub_ref`` by two core cycles,
+pointer adds half a word, and ``wptr_core`` trails the first synchronizer flop by three core
+cycles, 6.181 words in all. The partition's registered hub count trails ``hub_ref`` by two core cycles,
 1.789 words, and that is taken off. The hub word count at ``marker_event``, less the known
 crossing latency, is a coarse arrival time that resolves the 1,024-word ambiguity. The chain
 delay D is the value congruent to Dfine mod 1024 nearest the coarse one.
@@ -249,9 +271,10 @@ delay D is the value congruent to Dfine mod 1024 nearest the coarse one.
 D is measured from the start of hub word 0 of a hub hyperframe, on the hub grid of ``hub_ref``,
 to the ``clk_rx`` edge at which the partition's pin register captures the raw word that carries
 the K28.5, plus L/4 word. It is published with ``chn_delay_valid`` 2 cycles after each marker
-event while the port is ready. The marker toggle reaches ``marker_event`` 4 core edges after it
-flips, and the held registers are captured a cycle before the event, so the marker address is
-valid with it. The marker that completes a lock is not passed on, so the first event comes one
+event while the port is ready. The marker toggle reaches ``marker_event`` 7 core edges after it
+flips, and the held registers are captured 3 cycles before the event, so the marker address is
+valid with it. The edge detect passes a flip only while the core copy of ``rx_locked`` is high,
+so the toggle's drop in an rx reset gives no event. The marker that completes a lock is not passed on, so the first event comes one
 hyperframe after lock. Hop count and sum are built in the rx domain as the records arrive, and
 the core captures them directly from the rx registers, which hold from the marker until word 1
 of BF 1. Chain delays are compared as unsigned numbers, so every chain must have D + L_MIN +
@@ -284,7 +307,7 @@ Farrow to the ``ul_*`` pin registers (FARROW_LATENCY)              6, 9 or 11
 From ``hub_strobe`` at the partition pin the sample reaches the ``ul`` pins FARROW_LATENCY + 1
 cycles after the pin register takes the strobe, 10 cycles for the cubic. The top adds one
 register at each end, so a sample is at the ``deq_top`` pins FARROW_LATENCY + 3 cycles after the
-``hub_ref`` update that made its strobe. ``wptr_core`` trails the Gray register by 3 core cycles.
+``hub_ref`` update that made its strobe. ``wptr_core`` trails the Gray register by 4 core cycles.
 
 An integer step never moves the read address. A step of +1 (one more sample of delay) holds
 consumption for one sample of every carrier, which is four strobes, and the windows are used
@@ -402,7 +425,7 @@ target step of +10 samples                            error halves every BF, non
 target step of -10 samples                            below 1 sample after 12 BF,
                                                       zero after about 22 BF
 re-centring, E = 450 words                            12 BF to 0.01 sample
-re-centring, E = 896 words                            15 BF
+re-centring, E = 892 words                            15 BF
 re-centring, E = 0                                    130 BF (34 us)
 ====================================================  =============================
 
@@ -413,6 +436,34 @@ A fixed target cannot be held against a recovered clock that is off frequency. S
 buffer bounded, and the latency is restored only when the target follows that port's own delay,
 for example when it is the longest chain.
 
+Alignment and muting
+--------------------
+
+A port's samples reach the combiner only while its output time is known to match its target.
+The servo keeps an aligned flag (PORT_STATUS[6]) from its per-frame measurements:
+
+* It sets after ``ALIGN_COUNT`` = 4 measurements in a row with \|e\| <= ``ALIGN_SET`` = 64
+  (0.25 word), each taken with no integer step pending.
+* It clears on a measurement with \|e\| > ``ALIGN_CLEAR`` = 256 (1 word), on a slip, while
+  ``chn_target`` is 0 and while the port is not ready. A cleared flag also restarts the count.
+
+The uplink carries samples only while the port is both ready and aligned, and is muted otherwise
+(every ``ul_*`` output 0). The Farrow pipeline is flushed while either flag is low, so the first
+sample after alignment reaches the ``ul`` pins FARROW_LATENCY + 1 cycles after its strobe, as any
+other. A slip moves the output time by a whole frame, so the flag is cleared when the slip is
+decided, about a frame before the moved samples reach the taps, and no sample leaves at the moved
+latency. Between 0.25 and 1 word the flag holds its state, so the slow moves of the target
+(4 words a hyperframe) and the servo's tracking of them do not mute an aligned port.
+
+A muted port still takes part in the chain compare, because ``chn_ready`` follows the ready flag
+alone. A port held at a servo limit cannot reach its target, so it stays muted until the target
+comes within its range.
+
+Muting follows the servo's settling. After the port becomes ready the read address is re-centred
+at a fill of about 512 words, and the uplink stays muted for the settling time in the table above
+plus four frames. On the RTL the flag set 12 basic frames after the first target at E = 450
+words, 28 at E = 892 words and 128 to 132 (34 us) at E = 0.
+
 Slip control
 ------------
 
@@ -422,30 +473,51 @@ read. Below the window the next read starts 32 words earlier (a repeat slip), an
 later (a drop slip), so the unpacker always receives whole frames. Slips happen, and are counted,
 only while the port is ready and its slip enable is set.
 
+A slip never drops or repeats BF 0, the frame that holds the marker and the sample marked by
+``ul_sof``. A drop due at the end of BF 255 would skip BF 0, and a repeat due at the end of BF 0
+would read it twice, so either is postponed to the next frame end, where the fill is tested
+again. The frame number of the word being read is the frame number at ``wptr_core``, which
+each marker event sets from the marker address, less the read address's distance to
+``wptr_core`` in frames. It is the same number that tags the frame for the servo. A postponed slip adds one frame of drift to the fill, 0.003 words at 100 ppm, which the margins
+below cover.
+
 Port ready
 ----------
 
-Each port has a core-side ready flag. It is cleared by ``rst_rx_n`` (asynchronously, through
-``rst_rxc_n``), by a loss of lock, and by a watchdog when ``wptr_core`` has not changed for 8 core
-cycles or no marker event has arrived for ``MARKER_TIMEOUT`` = 18,432 core cycles. That is above
-the gap of 18,333 cycles that one missed marker leaves, so a single miss does not fire it. The flag
-rises 3 core edges after a marker event seen while the link is locked and the pointer moving, and
-the read address is re-centred on that edge to the frame boundary nearest ``wptr_core`` - 512,
-without counting a slip. ``chn_ready`` is the flag through one more register.
+Each port has a ready flag register in the core domain. It is cleared by ``rst_rx_n``
+(asynchronously, through ``rst_rxc_n``), by a loss of lock, and by a watchdog when ``wptr_core``
+has not changed for 8 core cycles or no marker event has arrived for ``MARKER_TIMEOUT`` = 18,432
+core cycles. That is above the gap of 18,333 cycles that one missed marker leaves, so a single
+miss does not fire it. The register sets 3 core edges after a marker event seen while the link is
+locked and the pointer moving.
 
-While the flag is clear the port ignores its pointer, marker and fields, freezes its servo and
-slip counters, mutes its uplink (every ``ul_*`` output 0) and shows ``chn_ready`` low, so the top
-drops it from the chain compare. The marker and false-marker synchronizers are cleared by the rx
-reset seen in the core, so the toggle's drop during an rx reset never looks like a marker.
+Because the rx reset clears the register at any time, no logic reads it directly. It passes
+through a two-flop synchronizer, and its output ``ready`` is the port's ready flag everywhere
+else, so ``ready`` rises 5 core edges after the marker event. The order of this flag against the
+pointer and marker crossings is given under Crossings. While ``ready`` is low the read address
+follows the frame boundary nearest ``wptr_core`` - 512, so it is re-centred there when ``ready``
+rises, without counting a slip. ``chn_ready`` is ``ready`` through one more register.
+
+While ``ready`` is low the port ignores its pointer, marker and fields, freezes its servo and slip
+counters, mutes its uplink (every ``ul_*`` output 0) and shows ``chn_ready`` low, so the top drops
+it from the chain compare. The watchdog status pulse is given when a watchdog cause appears while
+``ready`` is high.
 
 Hub frame reference
 ===================
 
-``hub_ref`` keeps a 13-bit NCO accumulator, reset to 0. In every core cycle s = acc + 6144, and
-when s >= 6875 the accumulator becomes s - 6875 and a strobe is given, otherwise it becomes s.
-Strobes thus average 6144 in 6875 cycles, the 122.88 MHz word rate. ``hub_phase`` is the
-accumulator after the update, and acc/6875 is the fraction of a word by which the strobe lags
-its ideal slot time.
+The hub frame reference gives the ports one grid of word slots, and that grid follows the
+downlink hyperframes of the transmit framers. Round-trip delays are measured on it, so a chain's
+delay D counts from the instant t_hf at which the framers start a hyperframe (the start of the
+K28.5 of BF 0 on their output) to the marker's arrival.
+
+NCO and counters
+----------------
+
+``hub_ref`` keeps an NCO accumulator with 13 integer and 16 fraction bits, reset to 0. In every
+core cycle s = acc + 6144 + F, where F is the loop's rate correction in 2^-16 units. When
+s >= 6875 the accumulator becomes s - 6875 and a strobe is given, otherwise it becomes s. With
+F = 0 the strobes average 6144 in 6875 cycles, the 122.88 MHz word rate.
 
 Each strobe advances the slot (0 to 31), at its wrap the BF number (0 to 255), then the
 hyperframe (0 to 149) and the BFN (0 to 4095). The counters reset to 0 and hold the position of
@@ -454,8 +526,139 @@ the next strobe, so the first strobe after reset is slot 0 of BF 0 of hyperframe
 carrier c's sample set k. The update register of ``hub_ref`` drives ``hub_*`` to all four
 partitions, so every port sees the same hub timing.
 
-Outputs are counted on this slot grid. The jitter of up to one core cycle of a strobe against its
-ideal slot time is common to all ports.
+The hub position at a clock edge is w + acc/6875 words, where w is the word of the latest
+strobe and acc the integer part of the accumulator after that edge's update. Hub word w
+therefore starts acc/6875 of a word before the edge whose update makes its strobe. Outputs are
+counted on this grid, and the jitter of up to one core cycle of a strobe against its slot is
+common to all ports.
+
+``hub_phase`` is not the accumulator. It is a separate 13-bit count that steps by 6144 modulo
+6875 in every cycle from core reset, and it only marks the phase detector's windows, which then
+stay exactly 6,875 cycles long whatever the rate correction and alignment do. Within such a
+window the accumulator still covers a word evenly. At 600 ppm of correction the mean of acc/6875
+over a window is within 0.0005 word of 6874/13750, which the detector assumes.
+
+Framer sync
+-----------
+
+The framers take the pass-through bus on ``clk_core`` and give their hyperframe start on the same
+clock. ``tx_hf_sync`` comes from a ``clk_core`` flop in the framers and is high for one core
+cycle per downlink hyperframe, the cycle that begins at the first ``clk_core`` edge after t_hf.
+The pin register of ``deq_top`` takes it at the edge that ends that cycle, the sync edge, which
+lies 1 to 2 core cycles after t_hf. Line and core clocks are asynchronous, so the sub-cycle phase
+spreads evenly and the mean lag is 1.5 cycles, 9,216 NCO units (1.3405 words). A sync is a cycle
+in which the pin register is high after a cycle in which it was low.
+
+The phase error of a sync is the hub position at the sync edge less 9,216 units, taken signed
+modulo 8,192 words. It is positive when the hub grid leads the framers. ``hub_ref`` reads the
+position in the cycle after the sync edge and acts at the sixteenth edge after it, once the
+serial steps below are done. A sync within those 15 cycles is ignored.
+
+Lock and alignment
+------------------
+
+After a core reset ``hub_ref`` is unlocked. It runs at the nominal rate with F = 0, and no target
+is formed (section Chain compare), so every uplink stays muted. The loop then goes through these
+steps:
+
+* The first sync makes a hard alignment and sets ``locked``.
+* While locked, a sync with an error of at most 2 words (13,750 units) in magnitude updates the
+  rate loop.
+* While locked, a sync with a larger error makes a hard realignment and sets HUB_STICKY[1]. The
+  rate loop is updated with that error as well, so a rate offset too large for the first
+  hyperframe after an alignment is pulled in by the next one.
+* When 18,334 core cycles (two nominal hyperframes) pass after a sync without another,
+  ``locked`` clears and HUB_STICKY[0] sets. The frequency word keeps its value, the proportional
+  term returns to 0, and the next sync makes a hard alignment as after reset.
+
+A hard alignment removes the whole error. It moves the word count by a multiple of 4 words and
+pauses the NCO for the rest, less than 4 words (at most 4 withheld updates and one short one). The
+partitions label each strobe's carrier by counting strobes from ``hub_hf_start``, and a move by a
+multiple of 4 keeps that order, with no strobe lost or repeated. A partition's own word count is
+wrong by the move until the next ``hub_hf_start``. The hyperframe and BFN counters are not moved.
+After the alignment hub word 0 starts at t_hf on average.
+
+Every hard alignment clears the reference-valid flag and restarts the rate loop at stage 0. The
+flag sets when the loop enters stage 2, 6 syncs (0.4 ms) after the alignment if none of them
+realigns. In stages 0 and 1 the sync jitter moves the grid between hyperframes by more than the
+chain compare's repeat tolerance, and every chain delay moves with the grid. In the model the phase
+error of consecutive syncs differs by more than 0.25 word in half of the syncs at stage 1, 10% at
+stage 2, 0.3% at stage 3 and none from stage 4 on (30 syncs, 2 ms), where the largest step is 0.13
+word. A step over the tolerance only makes that measurement a non-repeated one, which delays a
+qualification by a hyperframe, and it moves every port's average alike. By the time the flag sets,
+every partition counts hub words correctly again, which it does from the first ``hub_hf_start``
+after the alignment, and its detector windows lie after that. The stage returns to 0 only at an
+alignment, so the flag stays set through a sync loss and the uplinks run on the last rate until the
+next sync. While the flag is clear the chain compare holds no target.
+
+Rate loop
+---------
+
+The loop is a PI filter on the phase error e (NCO units) at each sync, saturated to 17 bits
+(-65,536 to 65,535, about 9.5 words). The integral part is the frequency word I, signed, 31 bits
+in 2^-28 units a cycle, reset to 0 and saturating. The proportional part P is held from one sync
+to the next. At each sync::
+
+    I <= I - e * 2^(28 - ki_shift)
+    P  = -e * 2^(16 - kp_shift)
+    F  = (I >>> 12) + P
+
+The gains start high after every hard alignment, to pull in the rate within a few hyperframes,
+and drop by steps so that the sync jitter of one core cycle is filtered once the loop has
+settled:
+
+=======  ===============  ==========  ==========
+Stage    Syncs in stage   kp_shift    ki_shift
+=======  ===============  ==========  ==========
+0        2                13          14
+1        4                14          16
+2        8                15          18
+3        16               16          20
+4        32               17          22
+5        64               18          24
+6        128              19          26
+7        from then on     20          28
+=======  ===============  ==========  ==========
+
+Stage 0 is near deadbeat (N x 2^-13 = 1.12 for the N = 9,166.7 cycles of a hyperframe), and each
+later stage halves the proportional gain and quarters the integral gain, which keeps the damping.
+HUB_FREQ reads I >>> 12, the rate correction in 2^-16 NCO units a cycle. One unit is
+1/(6144 x 65536) of the nominal rate, 0.0024835 ppm, and the saturation of I allows +-651 ppm.
+
+The gains were chosen with the reference model, which runs the loop at every edge against a
+framer train with a rate offset and a sync edge that falls anywhere in a core cycle. Over 60
+starts within +-200 ppm and 156 within +-600 ppm (random start phase, 600 hyperframes each):
+
+=====================================================  ===================================
+Quantity                                               Model
+=====================================================  ===================================
+rate range, framers against the nominal core ratio     +-600 ppm
+hard realignments after the first                      none in 87% of starts within
+                                                       +-200 ppm and at most 2, at most 3
+                                                       within +-600 ppm
+phase error within 0.25 word                           after at most 76 HF (5.1 ms),
+                                                       117 HF within +-600 ppm
+phase error within 0.1 word                            after 128 HF on average, 355 HF
+                                                       (24 ms) at most
+steady-state phase error (from HF 300 on)              0.019 word rms, 0.12 word peak
+=====================================================  ===================================
+
+The loop can only average the sync edge over the sub-cycle phases that it actually sees. With
+clocks whose ratio repeats after a few hyperframes, as with fixed periods in simulation, the mean
+lag is not 1.5 cycles. At the exact nominal ratio a hyperframe is 9,166 2/3 cycles, the sync
+edge takes three phases, and the hub grid settles up to 1/6 cycle (0.15 word) from t_hf,
+depending on the start phase. Every port sees the same offset, so alignment between ports is not
+affected, only D measured against t_hf.
+
+HUB_ERROR reads the latest phase error in 13.8 words, signed, within 1 LSB of e x 256/6875.
+
+None of this needs a multiplier. The stage's shifts are made one or two bits a cycle in a fixed
+7 cycles, whatever the stage. HUB_ERROR is the word part times 256 plus
+floor((floor(acc part x 4881 / 2^13) + 8) / 16), where the inner product is built one bit of
+4881 a cycle from the least significant, over 13 cycles. The product of the word part and 6875
+that the loop needs is a table, because only word errors from -10 to +9 fall inside the
+saturation. The sequence takes 15 cycles, which is why the hub acts 16 edges after the sync
+edge.
 
 Chain compare
 =============
@@ -483,14 +686,26 @@ equalization is the spread plus GUARD, and it must stay within E_MAX.
 The raw target is the longest D_avg of the qualified ports in reach, plus L_MIN and GUARD, or
 TARGET_MANUAL in manual mode. The common target moves as follows:
 
-* When no target is held yet, it loads the raw target directly.
-* When a port joins the qualified set and the raw target is more than 4 words above the common
-  target, the common target takes the raw target at once, because slewing up would hold the
-  joining port below its own minimum latency.
-* Every other move (drift, GUARD, TARGET_MANUAL or CTRL changes, a port leaving) is slewed by
-  4 words (one carrier sample) at each hub hyperframe start, and the target takes the raw value
-  once it is within 4 words.
+* When no target is held, it loads the raw target directly. This happens for the first
+  qualified set after a core reset or a hard alignment of the hub. The load waits until every
+  ready and enabled port is qualified, so that ports that start together start on one target,
+  but for no more than two hub hyperframe starts after the first port qualified. Manual mode
+  loads at once.
+* Afterwards it moves toward the raw target by 4 LSB (1/64 word) at each hub basic frame start,
+  and takes the raw value once it is within 4 LSB. That is 4 words a hyperframe.
+* A port that joins the qualified set moves the target in the same way, without a jump.
 * With no qualified port in reach and manual mode off, the common target holds.
+
+The servo follows a target that moves by 4 LSB a basic frame with an error of a few LSB, so ports
+that are aligned stay aligned, and unmuted, while the target moves. A port whose chain needs more
+than the target gives, a longer chain joining for example, stays at its servo limit, not aligned
+and muted, until the target reaches it. A chain 4 us longer than the others waits 123
+hyperframes (8.2 ms).
+
+The chain compare runs only while the hub reference is valid (section Hub frame reference).
+While it is not, every port's previous measurement and average are cleared, no target is held
+and every ``chn_target`` is 0, so every servo waits and every uplink is muted. The flag clears at
+each hard alignment, so the ports requalify from new measurements on the new grid.
 
 All four ``chn_target`` update on the same edge. A port's ``chn_target`` is the common target,
 or its own limit when it is out of reach. A port that is not qualified still receives the common
@@ -543,47 +758,56 @@ Slip window and equalization range
 ----------------------------------
 
 The macros do not resolve a read and a write of one address on unrelated clocks, so one basic
-frame (32 words) is kept between the read and write addresses at each end of the window. Within a
-frame the fill ripples by about +-2 words, and ``wptr_core`` lags the write pointer by about
-3 words, which makes the true fill larger than the measured one. We add 8 words at the low end
-and 16 at the high end::
+frame (32 words) is kept between the read and write addresses at each end of the window. The
+window and the servo limits are set in the measured fill (register FILL). The true fill at the
+macros is larger by the lag of ``wptr_core``, 4.4 to 6.2 words, which only helps at the low end.
+We measured the fill on the RTL (``INTERP_ORDER`` 2, frequency-locked link):
 
-    FILL_MIN   = 32 + 8          = 40 words
-    FILL_MAX   = 1024 - 32 - 16  = 976 words
+===================================================  ===========================
+Case                                                 Measured fill (words)
+===================================================  ===========================
+settled, anywhere in the range                       moves by 3 within a frame
+held at ``LIMIT_LOW`` for 8 hyperframes              50 lowest, no slip
+held at ``LIMIT_HIGH`` for 8 hyperframes             968 highest, no slip
+E = 0, 16 positions across one sample                55 to 58 lowest
+E = 892 words                                        952 highest
+===================================================  ===========================
 
-The servo stops stepping toward a limit before the slip decision can see it::
+A port held at a limit passes it by the set that a step reads ahead or holds back (4 words),
+less the part that the two-cycle lag of the limit flags and the ripple cancel. The window and the
+limits then leave these margins:
 
-    LIMIT_LOW  = FILL_MIN + 12   = 52 words
-    LIMIT_HIGH = FILL_MAX - 16   = 960 words
+* ``FILL_MIN`` = 40. A repeat slip is due with the fill at 39 or less, and within that frame it
+  falls at most 3 more, so the read address stays more than a frame (32 words) behind the write
+  address.
+* ``FILL_MAX`` = 976. A drop slip is due at 977 or more, and the true fill reaches at most
+  976 + 3 + 6.2 = 985 words, 7 words short of the frame kept in front of the write address.
+* ``LIMIT_LOW`` = 52. A port held there stays 10 words above ``FILL_MIN``.
+* ``LIMIT_HIGH`` = 960. A port held there stays 8 words below ``FILL_MAX``.
 
-At E = 0 the lowest fill of a frame is 54 words, 2 words above ``LIMIT_LOW``, and the fill moves
-by about 6 words within a frame. At E = 896 words it peaks at 956, below ``LIMIT_HIGH``::
+Each margin exceeds the fill's ripple and a step's set together (7 words), so the constants
+stay as they were. A postponed slip waits one more frame, in which a link within 100 ppm moves
+the fill by 0.003 words, so no margin is added for it.
 
-    E_MAX = 896 words = 7.29 us
+The range of equalization follows from the fill at E = 0. The servo phase p delays the output by
+up to one sample (4 words) without moving the reads, so the lowest fill at E = 0 depends on where
+the chain's delay falls within a sample. L_MIN is set so that it is at least 54 words at every
+phase, 2 above ``LIMIT_LOW``, and the RTL gives 55 to 58. The highest fill at E is then at most
+58 + 3 + E, and it must stay 4 words below ``LIMIT_HIGH`` for the fill's sampling::
+
+    E_MAX = 960 - 4 - 3 - 58 = 895, taken as 892 words = 7.26 us
 
 Minimum through latency
 -----------------------
 
-L_MIN is the output time minus D of a port whose equalization E is zero, with the lowest fill of
-a frame at 54 words. The RTL measures 93 words (757 ns) for the cubic, 87 for the quadratic and
-95 for the quartic, and ``deq_pkg`` holds these values. The parts of the cubic figure are
-approximately:
-
-==============================================================  =============
-Part                                                            Words
-==============================================================  =============
-rx pin register to ``wptr_core`` on the partition's hub grid    3.5
-lowest fill at E = 0                                            54
-samples held ahead of x0 (one newer tap and the lead of 13),
-with the control words among them                               about 19
-word request to the sample store (6 core cycles)                5.4
-strobe to taps and Farrow to the ``ul`` pins (``L_PIPE_OUT``
-and one core cycle)                                             9.4
-total                                                           about 91
-==============================================================  =============
-
-The 2-word gap to the measured 93 is the ripple of the fill and of the lead within a frame. A
-value that is too small makes the longest port's fill reach ``LIMIT_LOW`` with a GUARD of zero.
+L_MIN is the output time minus D of a port whose equalization E is zero. It is the smallest
+whole number of words that keeps the lowest fill of a frame at 54 words or more at every servo
+phase. A value taken at one phase only can let a port at E = 0 with another phase settle with
+its fill under ``LIMIT_LOW``, where it cannot finish its last step and stays muted. The RTL at
+``INTERP_ORDER`` 2 gives 85 words (692 ns), with the lowest fill at 55 to 58 words over 16
+positions of the chain delay across one sample. The cubic and quartic values, 91 and 93 words,
+add the longer Farrow pipeline and the one newer tap of those orders, as the earlier measurement
+of all three orders gave them, and were not simulated again. A value that is too small makes the longest port's fill reach ``LIMIT_LOW`` with a GUARD of zero.
 
 Equalization accuracy
 ---------------------
@@ -602,9 +826,12 @@ below 0.15 word, and the specification promises, for links within 10 ppm of the 
 * Once settled, every port's output time is within 0.25 word of its ``chn_target``, so two ports
   with the same target output the same source position within 0.25 word in every hub slot.
 
-On the RTL with frequency-locked clocks the measured D is within -0.0025 to +0.0015 word of the
-true delay (0.0013 rms) over the four byte lanes, four rx clock phases and D from 3 to 8,190
-words, which is within 1 LSB. At 100 ppm the Delta in use is 25 to 75 us old, and D is off by 0.3
+On the RTL of one partition, with a frequency-locked recovered clock and hub inputs from a nominal
+NCO, the measured D is within -0.0025 to +0.0009 word of the true delay (0.0012 rms) over the four
+byte lanes, ten rx clock phases across a word, two detector window phases and D from 300 to 5,631
+words, which is within 1 LSB. In ``deq_top`` the grid of ``hub_ref`` follows the rate loop, and D
+measured against that grid is within 0.025 word of the true delay at every marker from the
+fortieth hyperframe on, with the framers 8 to 35 ppm off the nominal ratio. At 100 ppm the Delta in use is 25 to 75 us old, and D is off by 0.3
 to 0.9 word.
 
 With the 7.272 ns core period of simulation, a recovered clock is frequency-locked at
@@ -614,8 +841,9 @@ a hyperframe and breaks the first promise.
 Throughput
 ----------
 
-While a port is ready, ``ul_valid`` is high exactly in the cycles of the hub strobes, delayed by a
-fixed latency, through steps and slips alike. That is 6144/6875 = 0.8937 samples a core cycle
+While a port is ready and aligned, ``ul_valid`` is high exactly in the cycles of the hub strobes,
+delayed by a fixed latency, through integer steps and phase wraps alike. A slip mutes the port until
+the servo has aligned it again. That is 6144/6875 = 0.8937 samples a core cycle
 (122.88 Msps), or 8,936.7 in 10,000 cycles. Any 10,000 consecutive cycles hold 8,936 or 8,937
 strobes, and the goal is at least 8,936 for the least of the four ports.
 
@@ -763,7 +991,7 @@ east           receive links ``rx0`` to ``rx3`` with their clocks and resets, po
 west           uplinks ``ul0`` to ``ul3``, port 0 at the north
 north          ``bus_in_*`` over the channel, ``clk_core`` and ``rst_core_n`` beside it,
                register port at the west end
-south          ``bus_out_*`` under the channel, scan and test pins
+south          ``bus_out_*`` under the channel, ``tx_hf_sync`` beside it, scan and test pins
 =============  =========================================================================
 
 =================  ==================  =====================
@@ -773,12 +1001,14 @@ receive links      3.3 ns input        4.59 ns
 uplinks            3.3 ns output       3.75 ns
 register port      3.6 ns each way     3.45 ns
 pass-through bus   4.0 ns each side    3.05 ns
+framer sync        3.64 ns input       3.41 ns
 =================  ==================  =====================
 
-The figure left inside is the period less the external delay and the setup uncertainty. Every
-such path ends or starts at a register beside its pin, except the bus. Each bus leg runs about
-1.1 mm from its edge to the middle strip, where both stages sit, and needs buffering at about
-3 ns a millimetre.
+The figure left inside is the period less the external delay and the setup uncertainty. The
+requirements give no budget for ``tx_hf_sync``, so it takes the half period that the limits
+give every other functional port. Every such path ends or starts at a register beside its
+pin, except the bus. Each bus leg runs about 1.1 mm from its edge to the middle strip, where both
+stages sit, and needs buffering at about 3 ns a millimetre.
 
 Power and IR drop
 =================
@@ -809,10 +1039,13 @@ Name                    Meaning                                         Value
 ``FILL_MAX``            slip window, high end                           976 words
 ``LIMIT_LOW``           servo stops stepping down                       52 words
 ``LIMIT_HIGH``          servo stops stepping up                         960 words
-``E_MAX``               usable equalization range                       896 words (229,376)
-``L_MIN``               output time minus D at E = 0                    87, 93, 95 words
+``E_MAX``               usable equalization range                       892 words (228,352)
+``L_MIN``               output time minus D at E = 0                    85, 91, 93 words
 ``L_PIPE_OUT``          output slot to the partition's ``ul`` pins      5.809, 8.488, 10.277 words (1487, 2173, 2631)
-``C_SYNC``              rx pin register to the detector's pointer       3.5 words (896)
+``C_SYNC``              rx pin register to the detector's pointer       4.394 words (1125)
+``ALIGN_SET``           error for an aligned measurement                0.25 word (64)
+``ALIGN_CLEAR``         error that clears aligned                       1 word (256)
+``ALIGN_COUNT``         aligned measurements in a row to set aligned    4
 ``MARKER_TIMEOUT``      watchdog on marker events                       18,432 core cycles
 ``UNPACK_LEAD``         samples held beyond the taps                    13
 FARROW_LATENCY          taps to the ``ul`` pin registers                6, 9, 11 cycles

@@ -44,8 +44,15 @@ layout-port: $(PORT_NETLIST) $(PD_LIBRARY)
 PORT_VIEW_STAGE ?= 6_final
 PORT_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
-views-port:
-	$(PORT_FLOW) $(PORT_RESULTS)/$(PORT_VIEW_STAGE).odb
+# The flow reruns from synthesis whenever it is called with a netlist of its own, so the views
+# ask for it only when the database is missing or older than the netlist.
+$(PORT_RESULTS)/3_place.odb: $(PORT_NETLIST) $(PD_LIBRARY)
+	$(PORT_FLOW) place
+
+$(PORT_RESULTS)/6_final.odb: $(PORT_NETLIST) $(PD_LIBRARY)
+	$(PORT_FLOW) finish
+
+views-port: $(PORT_RESULTS)/$(PORT_VIEW_STAGE).odb
 	mkdir -p $(PORT_VIEWS)
 	for pair in $(PORT_CORNERS); do \
 	  $(PORT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/deq_port/abstract.tcl RUN_LOG_NAME_STEM=abstract_$${pair%%:*} \
@@ -53,7 +60,12 @@ views-port:
 	    ABSTRACT_ODB=$(PORT_RESULTS)/$(PORT_VIEW_STAGE).odb ABSTRACT_SPEF=$(PORT_RESULTS)/$(PORT_VIEW_STAGE).spef \
 	    ABSTRACT_SDC=$(CURDIR)/flow/sdc/deq_port_func.sdc || exit 1; \
 	done
-	if [ $(PORT_VIEW_STAGE) = 6_final ]; then cp $(PORT_RESULTS)/6_final.gds $(PORT_VIEWS)/deq_port.gds; fi
+	if [ $(PORT_VIEW_STAGE) = 6_final ]; then \
+	  cp $(PORT_RESULTS)/6_final.gds $(PORT_VIEWS)/deq_port.gds; \
+	  cp $(PORT_RESULTS)/6_final.v $(PORT_VIEWS)/deq_port.v; \
+	  cp $(PORT_RESULTS)/6_final.spef $(PORT_VIEWS)/deq_port.spef; \
+	  cp $(PORT_RESULTS)/6_final.sdc $(PORT_VIEWS)/deq_port.sdc; \
+	fi
 
 # TOP
 $(PORT_VIEWS)/deq_port.lef:

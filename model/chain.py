@@ -123,11 +123,13 @@ class ChainCompare:
     tolerance: int = 64
     manual: bool = False
     target_manual: int = 0
-    slew: int = SAMPLE_STEP
+    slew: int = 4                      # 13.8 LSB a hub basic frame
+    load_wait: int = 2                 # hub hyperframes from the first qualified port to a forced load
     ports: list = field(default_factory=lambda: [PortCompare() for _ in range(4)])
     target: int = 0
     held: bool = False
-    seen: tuple = (False, False, False, False)
+    reference_valid: bool = True
+    waited: int | None = None
 
     def set_ready(self, port, ready):
         state = self.ports[port]
@@ -141,9 +143,21 @@ class ChainCompare:
         self.ports[port].enabled = enabled
         self.update()
 
+    def set_reference(self, valid):
+        """Hub reference flag. Clearing it (a hard alignment) drops every measurement and the target."""
+        if not valid:
+            for port in self.ports:
+                port.last = None
+                port.average = None
+            self.held = False
+            self.target = 0
+            self.waited = None
+        self.reference_valid = valid
+        self.update()
+
     def measurement(self, port, delay):
         state = self.ports[port]
-        if not state.ready:
+        if not state.ready or not self.reference_valid:
             return
         if state.last is not None and abs(delay - state.last) <= self.tolerance:
             if state.average is None:
@@ -173,21 +187,28 @@ class ChainCompare:
             raw = (longest + self.l_min + self.guard) % TIME_MODULUS
         return raw, reach, qualified
 
-    def update(self, hf_start=False):
-        """One round of the compare. hf_start marks the round that sees a hub hyperframe start."""
+    def update(self, bf_start=False):
+        """One round of the compare. bf_start marks the round that sees a hub basic frame start.
+
+        The first load waits until every ready and enabled port is qualified, or for load_wait
+        hub hyperframes after the first port qualified, so that ports becoming ready together
+        start on one target. After that the target moves by slew at each basic frame start."""
+        if not self.reference_valid:
+            return
         raw, _, qualified = self.evaluate()
-        joined = any(now and not before for now, before in zip(qualified, self.seen))
-        self.seen = tuple(qualified)
         if raw is None:
             return
         if not self.held:
+            waiting = any(port.ready and port.enabled and not port.qualified for port in self.ports)
+            if waiting and not self.manual and (self.waited is None or self.waited < self.load_wait):
+                if self.waited is None:
+                    self.waited = 0
+                return
             self.target = raw
             self.held = True
             return
-        gap = signed_wrap(raw - self.target, TIME_MODULUS)
-        if joined and gap > self.slew:
-            self.target = raw
-        elif hf_start:
+        if bf_start:
+            gap = signed_wrap(raw - self.target, TIME_MODULUS)
             if gap > self.slew:
                 self.target = (self.target + self.slew) % TIME_MODULUS
             elif gap < -self.slew:
@@ -195,11 +216,19 @@ class ChainCompare:
             else:
                 self.target = raw
 
-    def hf_start(self):
-        self.update(hf_start=True)
+    def bf_start(self, hf_start=False):
+        if hf_start and self.waited is not None and not self.held:
+            self.waited += 1
+        self.update(bf_start=True)
+
+    def hyperframe(self):
+        """256 basic frame starts, the first of them a hyperframe start."""
+        for bf in range(256):
+            self.bf_start(hf_start=bf == 0)
 
     def port_targets(self):
+        if not self.held:
+            return [0] * 4
         _, reach, _ = self.evaluate()
-        target = self.target if self.held else 0
-        return [(self.ports[p].average + self.l_min) % TIME_MODULUS if reach[p] else target
+        return [(self.ports[p].average + self.l_min) % TIME_MODULUS if reach[p] else self.target
                 for p in range(4)]

@@ -103,6 +103,7 @@ class PortResult:
     repeats: int = 0
     drops: int = 0
     settled_bf: int | None = None
+    aligned: bool = False
     error: int = 0
     command: int = 0
     phase: int = 0
@@ -123,8 +124,7 @@ def run_scenario(scenario, constants, kp_shift=15, ki_shift=1):
 
     for bf in range(scenario.hyperframes * 256):
         start, end = bf * 32, (bf + 1) * 32
-        if bf % 256 == 0:
-            compare.hf_start()
+        compare.bf_start(hf_start=bf % 256 == 0)
 
         # markers of this basic frame, the first makes the port ready
         for p in range(4):
@@ -169,6 +169,7 @@ def run_scenario(scenario, constants, kp_shift=15, ki_shift=1):
             result.error = servo.error
             result.command = chain.signed_wrap(servo.offset_n, 4096)
             result.phase = servo.phase
+            result.aligned = servo.aligned
             if not servo.at_limit:
                 result.settled_bf = last_error_bf[p]
     return ports, compare, history

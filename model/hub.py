@@ -72,3 +72,215 @@ def strobes_per_window(window, step, modulus):
     counts = np.convolve(strobe.astype(np.int64), np.ones(window, dtype=np.int64), mode="valid")
     counts = counts[:modulus]
     return int(counts.min()), int(counts.max()), Fraction(window * step, modulus)
+
+
+# FRAMER LOCK
+
+NCO_FRACTION_BITS = 16
+NCO_ONE = 1 << NCO_FRACTION_BITS
+NOMINAL_STEP = 6144
+NCO_MODULUS = 6875
+HF_WORDS = SLOTS * BASIC_FRAMES
+SYNC_POSITION = 9216                   # 1.5 core cycles of the nominal NCO, in NCO units
+REALIGN_LIMIT = 2 * NCO_MODULUS        # 2 words
+LOSS_CYCLES = 18334
+VALID_STAGE = 2                        # the chain compare runs from this loop stage on
+ACTION_DELAY = 16                      # edges from the sync edge to the alignment or loop update
+FREQUENCY_BITS = 31                    # integral part, 2^-28 NCO units a cycle, saturating
+ERROR_RECIPROCAL = 4881                # 256 / 6875 in 2^-17
+LOOP_ERROR_BITS = 17                   # the loop takes the error saturated to 9.5 words
+
+# (kp_shift, ki_shift, syncs in the stage); the last stage has no end
+LOOP_STAGES = tuple((13 + s, 14 + 2 * s, 2 << s) for s in range(7)) + ((20, 28, None),)
+
+
+def signed_bits(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def saturate(value, bits):
+    return max(-(1 << (bits - 1)), min((1 << (bits - 1)) - 1, value))
+
+
+def shift(value, amount):
+    """value * 2^amount, arithmetic shift right (floor) for a negative amount."""
+    return value << amount if amount >= 0 else value >> -amount
+
+
+def error_to_time(word_error, acc_error):
+    """Phase error in 13.8 words from its word and accumulator parts, as HUB_ERROR reads it."""
+    return signed_bits(word_error * 256 + ((acc_error * ERROR_RECIPROCAL + (1 << 16)) >> 17), 22)
+
+
+@dataclass
+class SyncResult:
+    edge: int
+    error: int             # NCO units
+    hub_error: int         # 13.8 words, as the register reads
+    action: str            # "align", "realign" or "track"
+    true_error: float      # hub position against the framers at the sync edge, NCO units
+    frequency: int         # HUB_FREQ after the action
+    stage: int
+
+
+class HubLock:
+    """hub_ref's NCO and rate loop, exact at every edge, advanced event by event.
+
+    Edge n is the nth rising clk_core edge at which the NCO updates (n = 1 is its first update
+    after reset). The state held is the one after the update at edge self.edge."""
+
+    def __init__(self):
+        self.edge = 0
+        self.acc = 0                  # NCO units x 2^16
+        self.word = 0                 # word of the next strobe
+        self.strobes = 0
+        self.integral = 0             # 2^-28 NCO units a cycle
+        self.proportional = 0         # 2^-16 NCO units a cycle
+        self.debt = 0                 # NCO units still to withhold after an alignment
+        self.locked = False
+        self.valid = False
+        self.stage = 0
+        self.stage_count = 0
+        self.lost = False
+        self.realigned = False
+        self.last_sync_edge = None
+        self.valid_edge = None
+
+    @property
+    def frequency(self):
+        return self.integral >> 12
+
+    @property
+    def step_size(self):
+        return NOMINAL_STEP * NCO_ONE + self.frequency + self.proportional
+
+    def position(self):
+        """Hub position in NCO units after the current edge."""
+        return NCO_MODULUS * (self.word - 1) + (self.acc >> NCO_FRACTION_BITS)
+
+    def _strobes(self, wraps):
+        """Advance the word count by wraps strobes and count hyperframe starts for the flag."""
+        starts = (self.word + wraps - 1) // HF_WORDS - (self.word - 1) // HF_WORDS
+        self.word = (self.word + wraps) % HF_WORDS
+        self.strobes += wraps
+        return starts
+
+    def _one_edge(self):
+        step = self.step_size
+        if self.debt >= NOMINAL_STEP:
+            advance = 0
+            self.debt -= NOMINAL_STEP
+        elif self.debt:
+            advance = step - self.debt * NCO_ONE
+            self.debt = 0
+        else:
+            advance = step
+        total = self.acc + advance
+        modulus = NCO_MODULUS * NCO_ONE
+        wrap = total >= modulus
+        self.acc = total - modulus if wrap else total
+        self.edge += 1
+        self._strobes(int(wrap))
+
+    def advance_to(self, edge):
+        while self.debt and self.edge < edge:
+            self._one_edge()
+        if edge <= self.edge:
+            return
+        cycles = edge - self.edge
+        total = self.acc + cycles * self.step_size
+        modulus = NCO_MODULUS * NCO_ONE
+        self.acc = total % modulus
+        self._strobes(total // modulus)
+        self.edge = edge
+
+    def _loop(self, error, track):
+        """New (integral, proportional) of the loop; the stage moves on a tracking update."""
+        error = saturate(error, LOOP_ERROR_BITS)
+        kp_shift, ki_shift, length = LOOP_STAGES[self.stage]
+        integral = self.integral - shift(error, 28 - ki_shift)
+        integral = saturate(integral, FREQUENCY_BITS)
+        if not track:
+            return integral, 0
+        self.stage_count += 1
+        if length is not None and self.stage_count >= length:
+            self.stage += 1
+            self.stage_count = 0
+        return integral, -shift(error, 16 - kp_shift)
+
+    def _align(self, word_error, acc_error):
+        if acc_error < 0:
+            word_error -= 1
+            acc_error += NCO_MODULUS
+        jump = word_error & ~3
+        self.word = (self.word - jump) % HF_WORDS
+        self.debt = (word_error & 3) * NCO_MODULUS + acc_error
+        self.stage = 0
+        self.stage_count = 0
+        self.valid = False
+        self.locked = True
+
+    def sync(self, sync_edge, line_position=None):
+        """A sync taken at edge sync_edge. line_position is the framers' true position at that
+        edge in NCO units (for the model's own error figure). Returns a SyncResult."""
+        # The loop's registers change at the edge of an event, and the NCO uses a rate register
+        # that follows them, so a new rate steps the NCO from the second edge after the event.
+        if self.locked and self.last_sync_edge is not None and sync_edge - self.last_sync_edge > LOSS_CYCLES:
+            self.advance_to(self.last_sync_edge + LOSS_CYCLES + 2)
+            self.locked = False
+            self.lost = True
+            self.proportional = 0
+        self.advance_to(sync_edge)
+        word_error = signed_bits(self.word - 2, 13)
+        acc_error = (self.acc >> NCO_FRACTION_BITS) - (SYNC_POSITION - NCO_MODULUS)
+        error = word_error * NCO_MODULUS + acc_error
+        true_error = float("nan")
+        if line_position is not None:
+            span = HF_WORDS * NCO_MODULUS
+            true_error = (self.position() - line_position + span / 2) % span - span / 2
+        self.advance_to(sync_edge + ACTION_DELAY)
+        rate = (self.integral, self.proportional)
+        if not self.locked:
+            action = "align"
+            rate = (self.integral, 0)
+            self._align(word_error, acc_error)
+        elif abs(error) > REALIGN_LIMIT:
+            action = "realign"
+            rate = self._loop(error, track=False)
+            self._align(word_error, acc_error)
+            self.realigned = True
+        else:
+            action = "track"
+            rate = self._loop(error, track=True)
+            if self.stage >= VALID_STAGE and not self.valid:
+                self.valid = True
+                self.valid_edge = self.edge
+        self.advance_to(sync_edge + ACTION_DELAY + 1)
+        self.integral, self.proportional = rate
+        self.last_sync_edge = sync_edge
+        return SyncResult(sync_edge, error, error_to_time(word_error, acc_error), action, true_error,
+                          self.frequency, self.stage)
+
+
+def framer_syncs(hyperframes, ppm, start=1000.25, jitter=0.0, seed=0):
+    """Sync edges of a framer whose word rate is ppm above the nominal, and the framers'
+    position at each sync edge in NCO units (of the words since their hyperframe start).
+
+    The framer's flop goes high at the first core edge after t_hf and the pin register takes it
+    at the next, so the sync edge is floor(t_hf) + 2. jitter moves each sync edge by an even
+    spread of that many core cycles on top, while the framers' position stays on time."""
+    rng = np.random.default_rng(seed)
+    period = HF_WORDS * Fraction(NCO_MODULUS, NOMINAL_STEP)
+    words_per_cycle = NOMINAL_STEP / NCO_MODULUS * (1 + ppm * 1e-6)
+    period = float(period) / (1 + ppm * 1e-6)
+    for m in range(hyperframes):
+        t_hf = start + m * period
+        edge = int(np.floor(t_hf + (rng.random() - 0.5) * jitter)) + 2
+        yield edge, (edge - t_hf) * words_per_cycle * NCO_MODULUS
+
+
+def lock_run(hyperframes, ppm, start=1000.25, jitter=0.0, seed=0):
+    hub = HubLock()
+    results = [hub.sync(edge, position) for edge, position in framer_syncs(hyperframes, ppm, start, jitter, seed)]
+    return hub, results

@@ -16,10 +16,17 @@ BF_WORDS = 32
 SETS_PER_BF = 8
 RECENTRE_FILL = 512
 
-# L_MIN is measured with the lowest fill of a frame at 54 words, and the fill rises by about
-# 6 words from there within the frame, so the limits and slips are tested on both ends.
-FILL_AT_L_MIN = 54
-FILL_SPAN = 6
+# L_MIN puts the lowest fill of a frame at 58 words with phase 0, so at 54 words or more for
+# every phase. The fill rises by up to 3 words from there within a frame, so the limits and
+# slips are tested on both ends.
+FILL_AT_L_MIN = 58
+FILL_SPAN = 3
+BF_PER_HF = 256
+
+# aligned flag, in s12
+ALIGN_SET_S12 = WORD_S12 // 4
+ALIGN_CLEAR_S12 = WORD_S12
+ALIGN_COUNT = 4
 
 
 @dataclass
@@ -73,6 +80,10 @@ class PortServo:
     drops: int = 0
     error: int | None = None
     measured: bool = False
+    read_bf: int = 0                            # frame number of the frame being read
+    aligned: bool = False
+    align_count: int = 0
+    postponed: int = 0                          # slips that waited a frame for BF 0
     history: list = field(default_factory=list)
 
     def __post_init__(self):
@@ -134,11 +145,25 @@ class PortServo:
         self.phase = self.command & (PHASE_ONE - 1)
         return error
 
+    def align(self, error, gap):
+        """Aligned flag from one measurement and the step owed when it was taken."""
+        if error is None:
+            self.aligned, self.align_count = False, 0
+            return
+        small = abs(error) <= ALIGN_SET_S12 and gap == 0
+        self.align_count = min(self.align_count + 1, ALIGN_COUNT) if small else 0
+        if abs(error) > ALIGN_CLEAR_S12:
+            self.aligned = False
+        elif self.align_count == ALIGN_COUNT:
+            self.aligned = True
+
     def frame(self, target):
         """One basic frame: measure unless no target is held, step, then drift and slips."""
         settings = self.settings
         self.measured = target != 0
+        gap = self.gap
         self.error = self.measure(target) if self.measured else None
+        self.align(self.error, gap)
 
         # +1 steps reuse a window, -1 steps need spare cycles
         self.spare = min(self.spare + settings.spare_words, SAMPLE_WORDS + settings.spare_words)
@@ -154,11 +179,25 @@ class PortServo:
 
         self.delay += self.drift
         self.drift_total += self.drift
+
+        # BF 0 is never dropped or read twice, so those slips wait for the next frame end
+        next_bf = (self.read_bf + 1) % BF_PER_HF
         if settings.slip_enable:
             if self.fill < settings.fill_min:
-                self.repeats += 1
+                if self.read_bf == 0:
+                    self.postponed += 1
+                else:
+                    self.repeats += 1
+                    next_bf = self.read_bf
+                    self.aligned, self.align_count = False, 0
             elif self.fill + FILL_SPAN > settings.fill_max:
-                self.drops += 1
+                if self.read_bf == BF_PER_HF - 1:
+                    self.postponed += 1
+                else:
+                    self.drops += 1
+                    next_bf = (self.read_bf + 2) % BF_PER_HF
+                    self.aligned, self.align_count = False, 0
+        self.read_bf = next_bf
 
         self.history.append((self.error, self.output_time, self.fill, self.offset_n, self.phase))
         return self.error

@@ -12,6 +12,8 @@ module chain_compare
   output logic [3:0][TIME_W-1:0] chn_target,
 
   input  logic                   hub_hf_start,
+  input  logic                   hub_bf_start,
+  input  logic                   hub_valid,      // hub aligned and settled
 
   // CONTROLS
   input  logic [3:0]             port_en,
@@ -29,7 +31,8 @@ module chain_compare
   output logic [3:0][TIME_W-1:0] chain_avg
 );
 
-  localparam logic [TIME_W-1:0] SLEW = TIME_W'(4 * 256);   // one carrier sample a hyperframe
+  localparam logic [TIME_W-1:0] SLEW = TIME_W'(4);         // a basic frame, so 4 words a hyperframe
+  localparam logic [1:0]        LOAD_WAIT = 2'd2;           // hyperframes before a forced first load
 
   // SCHEDULE
   // One datapath serves the four ports in a fixed 16-cycle round. Averages change only in
@@ -154,7 +157,13 @@ module chain_compare
       chain_avg <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        if (!ready[p]) begin
+        if (!hub_valid) begin
+          fresh[p] <= 1'b0;
+          have_last[p] <= 1'b0;
+          have_avg[p] <= 1'b0;
+          last_delay[p] <= '0;
+          chain_avg[p] <= '0;
+        end else if (!ready[p]) begin
           fresh[p] <= 1'b0;
           have_last[p] <= 1'b0;
           have_avg[p] <= 1'b0;
@@ -218,18 +227,20 @@ module chain_compare
   end
 
   // COMMON TARGET
+  // The first load waits for every ready and enabled port to qualify, so that ports that
+  // start together start on one target, but no longer than two hub hyperframes.
   logic [TIME_W-1:0] target_raw;
   logic              target_raw_valid;
+  logic              bf_pending;
   logic              hf_pending;
-  logic              slew_due;
-  logic [3:0]        qualified_seen;
-  logic              joined;
+  logic [3:0]        unqualified;
+  logic [1:0]        wait_count;
+  logic              load;
   logic [TIME_W-1:0] gap;
   logic              gap_up;
   logic              gap_down;
 
-  assign slew_due = hf_pending || hub_hf_start;
-  assign joined = |(qualified & ~qualified_seen);
+  assign load = manual || unqualified == '0 || wait_count == LOAD_WAIT;
   assign gap = target_raw - target;
   assign gap_up = !gap[TIME_W-1] && gap > SLEW;
   assign gap_down = gap[TIME_W-1] && gap < -SLEW;
@@ -238,35 +249,40 @@ module chain_compare
     if (!rst_n) begin
       target_raw <= '0;
       target_raw_valid <= 1'b0;
+      bf_pending <= 1'b0;
       hf_pending <= 1'b0;
+      unqualified <= '0;
+      wait_count <= '0;
       target <= '0;
       target_held <= 1'b0;
-      qualified_seen <= '0;
     end else begin
       if (slot == SLOT_RAW) begin
         target_raw <= manual ? target_manual : longest + L_MIN + guard;
         target_raw_valid <= manual || longest_valid;
+        unqualified <= ready & port_en & ~qualified;
       end
 
       if (slot == SLOT_TARGET) begin
+        bf_pending <= 1'b0;
         hf_pending <= 1'b0;
-      end else if (hub_hf_start) begin
-        hf_pending <= 1'b1;
+      end else begin
+        bf_pending <= bf_pending || hub_bf_start;
+        hf_pending <= hf_pending || hub_hf_start;
       end
 
-      if (slot == SLOT_TARGET) begin
-        qualified_seen <= qualified;
-      end
-
-      // A port that joins may raise the target at once, because slewing up to it would hold
-      // that port below its own minimum latency. Every other move is slewed.
-      if (slot == SLOT_TARGET && target_raw_valid) begin
+      if (!hub_valid) begin
+        target <= '0;
+        target_held <= 1'b0;
+        wait_count <= '0;
+      end else if (slot == SLOT_TARGET && target_raw_valid) begin
         if (!target_held) begin
-          target <= target_raw;
-          target_held <= 1'b1;
-        end else if (joined && gap_up) begin
-          target <= target_raw;
-        end else if (slew_due) begin
+          if (load) begin
+            target <= target_raw;
+            target_held <= 1'b1;
+          end else if (hf_pending || hub_hf_start) begin
+            wait_count <= wait_count + 2'd1;
+          end
+        end else if (bf_pending || hub_bf_start) begin
           if (gap_up) begin
             target <= target + SLEW;
           end else if (gap_down) begin
@@ -283,6 +299,8 @@ module chain_compare
   // An out-of-reach port is held at its own shortest latency and leaves the common target alone.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      chn_target <= '0;
+    end else if (!hub_valid || !target_held) begin
       chn_target <= '0;
     end else if (slot == SLOT_OUTPUT) begin
       for (int p = 0; p < 4; p++) begin

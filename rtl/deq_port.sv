@@ -202,6 +202,7 @@ module deq_port
   logic [15:0]       slip_repeat;
   logic              watchdog_fire;
   logic              lock_lost;
+  logic              slip;
 
   ebuf_read u_ebuf_read (
     .clk_core        (clk_core),
@@ -235,7 +236,8 @@ module deq_port
     .slip_drop       (slip_drop),
     .slip_repeat     (slip_repeat),
     .watchdog_fire   (watchdog_fire),
-    .lock_lost       (lock_lost)
+    .lock_lost       (lock_lost),
+    .slip            (slip)
   );
 
   logic                                step_up;
@@ -279,10 +281,16 @@ module deq_port
     .tap_q           (tap_q)
   );
 
+  // The uplink is muted until the servo has aligned the port.
+  logic aligned;
+  logic ul_enable;
+
+  assign ul_enable = ready && aligned;
+
   farrow u_farrow (
     .clk_core        (clk_core),
     .rst_core_sync_n (rst_core_sync_n),
-    .ready           (ready),
+    .ready           (ul_enable),
     .tap_valid       (tap_valid),
     .tap_sof         (tap_sof),
     .tap_carrier     (tap_carrier),
@@ -315,13 +323,15 @@ module deq_port
     .hub_word        (hub_word),
     .fill_low        (fill_low),
     .fill_high       (fill_high),
+    .slip            (slip),
     .step_up         (step_up),
     .step_down       (step_down),
     .phase           (phase),
     .step_done       (step_done),
     .offset_n        (offset_n),
     .servo_error     (servo_error),
-    .step_pending    (step_pending)
+    .step_pending    (step_pending),
+    .aligned         (aligned)
   );
 
   // CHAIN DELAY
@@ -335,12 +345,12 @@ module deq_port
   hop_delay u_hop_delay (
     .clk_core          (clk_core),
     .rst_n             (rst_core_sync_n),
-    .rst_rxc_n         (rst_rxc_n),
     .scan_en           (scan_en),
     .wptr_core         (wptr_core),
     .hub_word          (hub_word),
     .hub_phase_q       (hub_phase_q),
     .ready             (ready),
+    .rx_locked_core    (rx_locked_core),
     .marker_toggle     (marker_toggle),
     .marker_addr_rx    (marker_addr_rx),
     .marker_lane_rx    (rx_lane),
@@ -388,6 +398,7 @@ module deq_port
     .lane                (lane),
     .at_limit            (at_limit),
     .step_pending        (step_pending),
+    .aligned             (aligned),
     .chain_delay         (chn_delay),
     .target_q            (target_q),
     .offset_n            (offset_n),

@@ -60,6 +60,9 @@ module deq_top
   output logic         bus_out_valid,
   output logic [127:0] bus_out_data,
 
+  // FRAMER SYNC
+  input  logic         tx_hf_sync,
+
   // TEST
   input  logic         scan_en,
   input  logic         test_mode,
@@ -107,20 +110,46 @@ module deq_top
   );
 
   // HUB FRAME REFERENCE
+  logic        sync_pin;
   logic        hub_strobe;
   logic        hub_hf_start;
+  logic        hub_bf_start;
   logic [12:0] hub_phase;
   logic [7:0]  hub_hf;
   logic [11:0] hub_bfn;
+  logic        hub_locked;
+  logic        hub_valid;
+  logic [2:0]  hub_stage;
+  logic        sync_lost;
+  logic        realigned;
+  logic [21:0] hub_error;
+  logic [18:0] hub_freq;
+
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      sync_pin <= 1'b0;
+    end else begin
+      sync_pin <= tx_hf_sync;
+    end
+  end
 
   hub_ref u_hub_ref (
     .clk          (clk_core),
     .rst_n        (rst_core_sync_n),
+    .sync         (sync_pin),
     .hub_strobe   (hub_strobe),
     .hub_hf_start (hub_hf_start),
+    .hub_bf_start (hub_bf_start),
     .hub_phase    (hub_phase),
     .hub_hf       (hub_hf),
-    .hub_bfn      (hub_bfn)
+    .hub_bfn      (hub_bfn),
+    .hub_locked   (hub_locked),
+    .hub_valid    (hub_valid),
+    .hub_stage    (hub_stage),
+    .sync_lost    (sync_lost),
+    .realigned    (realigned),
+    .hub_error    (hub_error),
+    .hub_freq     (hub_freq)
   );
 
   // CHAIN COMPARE
@@ -148,6 +177,8 @@ module deq_top
     .chn_ready       (chn_ready),
     .chn_target      (chn_target),
     .hub_hf_start    (hub_hf_start),
+    .hub_bf_start    (hub_bf_start),
+    .hub_valid       (hub_valid),
     .port_en         (port_en),
     .manual          (manual),
     .guard           (guard),
@@ -211,7 +242,14 @@ module deq_top
     .hub_hf        (hub_hf),
     .hub_bfn       (hub_bfn),
     .bus_count     (bus_count),
-    .chain_avg     (chain_avg)
+    .chain_avg     (chain_avg),
+    .hub_locked    (hub_locked),
+    .hub_valid     (hub_valid),
+    .hub_stage     (hub_stage),
+    .sync_lost     (sync_lost),
+    .realigned     (realigned),
+    .hub_error     (hub_error),
+    .hub_freq      (hub_freq)
   );
 
   // PORT PARTITIONS

@@ -50,7 +50,8 @@ module ebuf_read
   output logic [15:0]                  slip_drop,
   output logic [15:0]                  slip_repeat,
   output logic                         watchdog_fire,
-  output logic                         lock_lost
+  output logic                         lock_lost,
+  output logic                         slip
 );
 
   // HUB WORD COUNT
@@ -64,9 +65,13 @@ module ebuf_read
   end
 
   // WRITE POINTER AND LOCK CROSSINGS
+  // An rx reset changes the Gray pointer and clears the ready flag at the same moment. The
+  // pointer gets one register more than the flag's synchronizer needs, so logic always sees
+  // the cleared flag a cycle before a pointer taken during the reset.
 
   logic [ADDR_W-1:0] gray_sync;
   logic [ADDR_W-1:0] wptr_next;
+  logic [ADDR_W-1:0] wptr_sync_q;
   logic              locked_sync;
   logic              locked_q;
 
@@ -99,12 +104,14 @@ module ebuf_read
 
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
-      wptr_core <= '0;
-      locked_q  <= 1'b0;
-      lock_lost <= 1'b0;
+      wptr_sync_q <= '0;
+      wptr_core   <= '0;
+      locked_q    <= 1'b0;
+      lock_lost   <= 1'b0;
     end else begin
-      wptr_core <= wptr_next;
-      locked_q  <= locked_sync;
+      wptr_sync_q <= wptr_next;
+      wptr_core   <= wptr_sync_q;
+      locked_q    <= locked_sync;
       lock_lost <= locked_q && !locked_sync;
     end
   end
@@ -121,7 +128,7 @@ module ebuf_read
   logic [4:0] marker_distance;
   logic       marker_event_q;
 
-  assign marker_distance = wptr_next[ADDR_W-1:5] - marker_addr[ADDR_W-1:5];
+  assign marker_distance = wptr_sync_q[ADDR_W-1:5] - marker_addr[ADDR_W-1:5];
 
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
@@ -131,36 +138,31 @@ module ebuf_read
       marker_event_q <= marker_event;
       if (marker_event_q) begin
         write_bf <= {{3{marker_distance[4]}}, marker_distance};
-      end else if (wptr_next[ADDR_W-1:5] != wptr_core[ADDR_W-1:5]) begin
+      end else if (wptr_sync_q[ADDR_W-1:5] != wptr_core[ADDR_W-1:5]) begin
         write_bf <= write_bf + 8'd1;
       end
     end
   end
 
-  // WATCHDOG AND PORT READY
-  // Ready shares a reset with the rx reset seen in the core domain, so an rx reset clears
-  // it at once. Both resets are released on the core clock.
+  // WATCHDOG
 
-  logic        ready_rst_n;
   logic [2:0]  stall_count;
   logic        stalled;
   logic [14:0] marker_count;
   logic        marker_late;
-  logic        marker_seen;
   logic        healthy;
-  logic        ready_arm;
-  logic        recentre;
+  logic        cause;
+  logic        cause_q;
 
-  assign ready_rst_n = rst_core_sync_n & rst_rxc_n;
-
-  always_ff @(posedge clk_core or negedge ready_rst_n) begin
-    if (!ready_rst_n) begin
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
       stall_count  <= '0;
       stalled      <= 1'b1;
       marker_count <= '0;
       marker_late  <= 1'b0;
+      cause_q      <= 1'b0;
     end else begin
-      if (wptr_next != wptr_core) begin
+      if (wptr_sync_q != wptr_core) begin
         stall_count <= '0;
         stalled     <= 1'b0;
       end else if (stall_count == 3'd7) begin
@@ -177,30 +179,58 @@ module ebuf_read
       end else begin
         marker_count <= marker_count + 15'd1;
       end
+
+      cause_q <= cause;
     end
   end
 
   assign healthy = locked_q && !stalled && !marker_late;
+  assign cause   = locked_q && (stalled || marker_late);
+
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      watchdog_fire <= 1'b0;
+    end else begin
+      watchdog_fire <= ready && cause && !cause_q;
+    end
+  end
+
+  // PORT READY
+  // The rx reset seen in the core clears the flag register at any moment, so nothing reads
+  // it but its synchronizer, and ready is the flag everywhere else.
+
+  logic ready_rst_n;
+  logic marker_seen;
+  logic ready_arm;
+  logic ready_flag;
+
+  assign ready_rst_n = rst_core_sync_n & rst_rxc_n;
 
   always_ff @(posedge clk_core or negedge ready_rst_n) begin
     if (!ready_rst_n) begin
-      marker_seen   <= 1'b0;
-      ready_arm     <= 1'b0;
-      ready         <= 1'b0;
-      watchdog_fire <= 1'b0;
+      marker_seen <= 1'b0;
+      ready_arm   <= 1'b0;
+      ready_flag  <= 1'b0;
     end else begin
       if (marker_event && locked_q && !stalled) begin
         marker_seen <= 1'b1;
       end else if (!healthy) begin
         marker_seen <= 1'b0;
       end
-      ready_arm     <= healthy && marker_seen;
-      ready         <= healthy && (ready || ready_arm);
-      watchdog_fire <= ready && locked_q && (stalled || marker_late);
+      ready_arm  <= healthy && marker_seen;
+      ready_flag <= healthy && (ready_flag || ready_arm);
     end
   end
 
-  assign recentre = healthy && ready_arm && !ready;
+  deq_sync #(
+    .STAGES (2),
+    .WIDTH  (1)
+  ) u_ready_sync (
+    .clk    (clk_core),
+    .rst_n  (rst_core_sync_n),
+    .d      (ready_flag),
+    .q      (ready)
+  );
 
   // FILL AND LIMITS
 
@@ -210,6 +240,10 @@ module ebuf_read
   logic              frame_end;
   logic              drop;
   logic              repeat_frame;
+  logic [4:0]        read_distance;
+  logic [7:0]        read_bf;
+  logic              marker_frame_q;              // reading BF 0
+  logic              last_frame_q;                // reading BF 255
 
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
@@ -227,19 +261,35 @@ module ebuf_read
 
   // READ POINTER AND SLIPS
   // A slip is decided while the last word of a frame is read, so the stream to the
-  // unpacker stays whole frames. Re-centring lands on the frame boundary nearest to
-  // half a buffer behind the write pointer.
+  // unpacker stays whole frames. BF 0 carries the marker's sample, so a drop that would
+  // skip it or a repeat that would read it twice waits for the next frame end. While the
+  // port is not ready the read address follows the frame boundary nearest to half a buffer
+  // behind the write pointer, which re-centres it when ready rises.
+
+  assign read_distance = wptr_core[ADDR_W-1:5] - read_pointer[ADDR_W-1:5];
+  assign read_bf       = write_bf - {3'd0, read_distance};
+
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      marker_frame_q <= 1'b0;
+      last_frame_q   <= 1'b0;
+    end else begin
+      marker_frame_q <= read_bf == 8'd0;
+      last_frame_q   <= read_bf == 8'd255;
+    end
+  end
 
   assign centre       = wptr_core[ADDR_W-1:5] - 5'd16 + {4'd0, wptr_core[4]};
   assign issue        = ready && word_req;
   assign frame_end    = issue && (read_pointer[4:0] == 5'd31);
-  assign drop         = frame_end && slip_en && (fill > ADDR_W'(FILL_MAX));
-  assign repeat_frame = frame_end && slip_en && (fill < ADDR_W'(FILL_MIN));
+  assign drop         = frame_end && slip_en && (fill > ADDR_W'(FILL_MAX)) && !last_frame_q;
+  assign repeat_frame = frame_end && slip_en && (fill < ADDR_W'(FILL_MIN)) && !marker_frame_q;
+  assign slip         = drop || repeat_frame;
 
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
       read_pointer <= '0;
-    end else if (recentre) begin
+    end else if (!ready) begin
       read_pointer <= {centre, 5'd0};
     end else if (drop) begin
       read_pointer <= read_pointer + ADDR_W'(1 + BF_WORDS);
@@ -276,16 +326,11 @@ module ebuf_read
   // Address and bank enables are registers with nothing after them but the wires to the
   // macro pins. Read data is captured beside B_DOUT and the bank mux follows a cycle later.
 
-  logic [4:0]        read_distance;
-  logic [7:0]        read_bf;
   logic [2:0]        stage_valid;
   logic [2:0][1:0]   stage_bank;
   logic [2:0][4:0]   stage_index;
   logic [2:0][7:0]   stage_bf;
   logic [3:0][WORD_W-1:0] capture;
-
-  assign read_distance = wptr_core[ADDR_W-1:5] - read_pointer[ADDR_W-1:5];
-  assign read_bf       = write_bf - {3'd0, read_distance};
 
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin

@@ -4,13 +4,13 @@ module hop_delay
 (
   input  logic                clk_core,
   input  logic                rst_n,
-  input  logic                rst_rxc_n,        // rx reset as seen on the core clock
   input  logic                scan_en,
 
   input  logic [9:0]          wptr_core,
   input  logic [12:0]         hub_word,
   input  logic [12:0]         hub_phase_q,
   input  logic                ready,
+  input  logic                rx_locked_core,
 
   input  logic                marker_toggle,    // rx domain
   input  logic [9:0]          marker_addr_rx,   // rx domain, held
@@ -39,34 +39,36 @@ module hop_delay
   localparam logic [12:0] COARSE_SHIFT = 13'd4;
 
   // MARKER CROSSING
-  // These flops are cleared by the rx reset, not the core reset. The toggle drops to 0
-  // with the rx reset, and clearing the history with it keeps that drop from looking
-  // like a marker. A core reset alone leaves the history in step with the toggle.
+  // The toggle drops to 0 in an rx reset. The lock copy has fallen by the time that drop
+  // gets here, so it is not taken for a marker.
 
-  logic marker_sync;
-  logic marker_seen_q;
-  logic marker_arrival_q;
+  logic       marker_sync;
+  logic       marker_seen_q;
+  logic       marker_arrival_q;
+  logic [2:0] marker_delay_q;
 
   deq_sync #(.STAGES(2), .WIDTH(1)) u_marker_sync (
     .clk   (clk_core),
-    .rst_n (rst_rxc_n),
+    .rst_n (rst_n),
     .d     (marker_toggle),
     .q     (marker_sync)
   );
 
-  always_ff @(posedge clk_core or negedge rst_rxc_n) begin
-    if (!rst_rxc_n) begin
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
       marker_seen_q    <= 1'b0;
       marker_arrival_q <= 1'b0;
     end else begin
       marker_seen_q    <= marker_sync;
-      marker_arrival_q <= marker_sync ^ marker_seen_q;
+      marker_arrival_q <= (marker_sync ^ marker_seen_q) && rx_locked_core;
     end
   end
 
   // HELD REGISTER CAPTURE
   // The rx registers hold for at least 32 words after the toggle flips, far longer
-  // than the four core cycles it takes to arrive here.
+  // than the four core cycles it takes to arrive here. An rx reset can clear them just
+  // before the capture, so the event follows the capture by three more registers and the
+  // ready flag, cleared by the same reset, always falls first.
 
   logic        capture_clk;
   logic [12:0] coarse_q;
@@ -202,8 +204,7 @@ module hop_delay
   assign phase_delta = {3'd0, delta_q};
 
   // CHAIN DELAY
-  // The marker event leaves a cycle after the capture, so the captured registers are
-  // valid with it. The fine part is exact modulo 1,024 words. The coarse hub word picks the multiple
+  // The captured registers are valid with the marker event. The fine part is exact modulo 1,024 words. The coarse hub word picks the multiple
   // of 1,024 words that lands nearest to it.
 
   logic [17:0] fine_q;
@@ -212,13 +213,15 @@ module hop_delay
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
+      marker_delay_q    <= '0;
       marker_event      <= 1'b0;
       fine_q            <= '0;
       publish_q         <= 1'b0;
       chain_delay       <= '0;
       chain_delay_valid <= 1'b0;
     end else begin
-      marker_event <= marker_arrival_q;
+      marker_delay_q <= {marker_delay_q[1:0], marker_arrival_q};
+      marker_event   <= marker_delay_q[2];
       if (marker_event) begin
         fine_q <= {marker_addr, 8'd0} - delta_q + {10'd0, lane, 6'd0} - C_SYNC[17:0];
       end

@@ -17,9 +17,10 @@ module pi_servo
   input  logic [11:0]                  meas_phase,
   input  logic [12:0]                  hub_word,
 
-  // FILL LIMITS
+  // FILL LIMITS AND SLIPS
   input  logic                         fill_low,
   input  logic                         fill_high,
+  input  logic                         slip,
 
   // COMMAND TO THE UNPACKER
   output logic                         step_up,
@@ -30,7 +31,8 @@ module pi_servo
   // STATUS
   output logic [11:0]                  offset_n,
   output logic [21:0]                  servo_error,
-  output logic                         step_pending
+  output logic                         step_pending,
+  output logic                         aligned
 );
 
   // Times below are in 1/1024 word, which is also 1/4096 of a carrier sample, so the
@@ -196,5 +198,43 @@ module pi_servo
   end
 
   assign step_pending = offset_gap != 12'sd0;
+
+  // ALIGNMENT
+  // A slip moves the output by a frame about a frame before the moved samples reach the
+  // taps, so it ends alignment at once instead of waiting for their measurement.
+
+  localparam int COUNT_W = $clog2(ALIGN_COUNT);
+
+  localparam logic signed [TIME_U_W-1:0] SMALL = TIME_U_W'({ALIGN_SET, 2'd0});
+  localparam logic signed [TIME_U_W-1:0] LARGE = TIME_U_W'({ALIGN_CLEAR, 2'd0});
+
+  logic               error_small;
+  logic               error_large;
+  logic [COUNT_W-1:0] align_count;
+
+  assign error_small = (error_raw_q >= -SMALL) && (error_raw_q <= SMALL);
+  assign error_large = (error_raw_q < -LARGE) || (error_raw_q > LARGE);
+
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      align_count <= '0;
+      aligned     <= 1'b0;
+    end else if (!ready || !target_held || slip) begin
+      align_count <= '0;
+      aligned     <= 1'b0;
+    end else if (measured_q) begin
+      if (!error_small || step_pending) begin
+        align_count <= '0;
+      end else if (align_count != COUNT_W'(ALIGN_COUNT - 1)) begin
+        align_count <= align_count + COUNT_W'(1);
+      end
+
+      if (error_large) begin
+        aligned <= 1'b0;
+      end else if (error_small && !step_pending && align_count == COUNT_W'(ALIGN_COUNT - 1)) begin
+        aligned <= 1'b1;
+      end
+    end
+  end
 
 endmodule

@@ -25,6 +25,7 @@ module port_regs (
   input  logic [1:0]         lane,
   input  logic               at_limit,
   input  logic               step_pending,
+  input  logic               aligned,
   input  logic [20:0]        chain_delay,
   input  logic [20:0]        target_q,
   input  logic [11:0]        offset_n,
@@ -142,7 +143,7 @@ module port_regs (
     end else begin
       case (cfg_addr_q)
         ADDR_PORT_CTRL:   read_value = {23'd0, slip_en, ki_shift, kp_shift};
-        ADDR_PORT_STATUS: read_value = {26'd0, step_pending, at_limit, lane, ready, rx_locked_core};
+        ADDR_PORT_STATUS: read_value = {25'd0, aligned, step_pending, at_limit, lane, ready, rx_locked_core};
         ADDR_DELAY:       read_value = {11'd0, chain_delay};
         ADDR_TARGET:      read_value = {11'd0, target_q};
         ADDR_OFFSET:      read_value = {4'd0, offset_n, 4'd0, phase};

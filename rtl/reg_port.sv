@@ -40,7 +40,14 @@ module reg_port
   input  logic [7:0]             hub_hf,
   input  logic [11:0]            hub_bfn,
   input  logic [31:0]            bus_count,
-  input  logic [3:0][TIME_W-1:0] chain_avg
+  input  logic [3:0][TIME_W-1:0] chain_avg,
+  input  logic                   hub_locked,
+  input  logic                   hub_valid,
+  input  logic [2:0]             hub_stage,
+  input  logic                   sync_lost,
+  input  logic                   realigned,
+  input  logic [21:0]            hub_error,
+  input  logic [18:0]            hub_freq
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4445_5131;
@@ -55,6 +62,10 @@ module reg_port
   localparam logic [4:0] ADDR_HUB_TIME      = 5'h07;
   localparam logic [4:0] ADDR_BUS_COUNT     = 5'h08;
   localparam logic [4:0] ADDR_ERROR         = 5'h09;
+  localparam logic [4:0] ADDR_HUB_STATUS    = 5'h0A;
+  localparam logic [4:0] ADDR_HUB_STICKY    = 5'h0B;
+  localparam logic [4:0] ADDR_HUB_ERROR     = 5'h0C;
+  localparam logic [4:0] ADDR_HUB_FREQ      = 5'h0D;
   localparam logic [4:0] ADDR_CHAIN_AVG     = 5'h10;   // 0x10 to 0x13
 
   // PIN REGISTERS
@@ -84,7 +95,7 @@ module reg_port
   logic [1:0] port_index;
 
   assign global_index = address[4:0];
-  assign global_hit = address[15:8] == 8'h00 && (address[7:0] <= 8'h09 || address[7:2] == 6'b000100);
+  assign global_hit = address[15:8] == 8'h00 && (address[7:0] <= 8'h0D || address[7:2] == 6'b000100);
   assign port_hit = address[15:10] == 6'b000100 && (address[7:0] <= 8'h0C || address[7:3] == 5'b00010);
   assign port_index = address[9:8];
 
@@ -157,10 +168,13 @@ module reg_port
   logic [1:0] error;
   logic [1:0] error_set;
   logic [1:0] error_clear;
+  logic [1:0] hub_sticky;
+  logic [1:0] hub_sticky_clear;
 
   assign global_write = accept && global_hit && write;
   assign error_set = {request && busy, accept && !global_hit && !port_hit};
   assign error_clear = global_write && global_index == ADDR_ERROR ? write_data[1:0] : 2'b00;
+  assign hub_sticky_clear = global_write && global_index == ADDR_HUB_STICKY ? write_data[1:0] : 2'b00;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -170,6 +184,7 @@ module reg_port
       target_manual <= '0;
       tolerance <= TIME_W'(64);
       error <= '0;
+      hub_sticky <= '0;
     end else begin
       if (global_write) begin
         case (global_index)
@@ -186,6 +201,7 @@ module reg_port
 
       // a new error and its clear in one cycle leave the bit set
       error <= (error & ~error_clear) | error_set;
+      hub_sticky <= (hub_sticky & ~hub_sticky_clear) | {realigned, sync_lost};
     end
   end
 
@@ -205,6 +221,10 @@ module reg_port
       ADDR_HUB_TIME:      global_data = {8'd0, hub_hf, 4'd0, hub_bfn};
       ADDR_BUS_COUNT:     global_data = bus_count;
       ADDR_ERROR:         global_data = {30'd0, error};
+      ADDR_HUB_STATUS:    global_data = {25'd0, hub_stage, 2'd0, hub_valid, hub_locked};
+      ADDR_HUB_STICKY:    global_data = {30'd0, hub_sticky};
+      ADDR_HUB_ERROR:     global_data = 32'(signed'(hub_error));
+      ADDR_HUB_FREQ:      global_data = 32'(signed'(hub_freq));
       ADDR_CHAIN_AVG,
       ADDR_CHAIN_AVG + 5'd1,
       ADDR_CHAIN_AVG + 5'd2,

@@ -55,6 +55,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops and the chains are stitched after global placement"
 
+# COVERAGE
+[[extra_bench]]
+top = "deq_cover_tb"
+files = ["tb/deq_tb_pkg.sv", "tb/deq_link_source.sv", "tb/deq_framer.sv", "tests/deq_cover_tb.sv"]
+plusargs = ["+test=regs", "+test=rx", "+test=compare", "+test=servo", "+test=rate"]
+
+[[coverage.exclude]]
+module = "port_regs"
+text = ["default: read_value = '0;"]
+reason = "reg_port forwards only the mapped port offsets 0x00 to 0x0C and 0x10 to 0x17, so cfg_addr never holds another value in deq_top. The arm gives read data 0 for the rest of the partition's 8-bit offset."
+
 # POWER
 [power]
 workload = "test=workload"

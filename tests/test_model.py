@@ -28,7 +28,7 @@ def test_package_constants():
 
 
 # Values of the plan's table of constants set from the RTL, by order.
-PLAN_BY_ORDER = {2: (87, 6, 1487), 3: (93, 9, 2173), 4: (95, 11, 2631)}
+PLAN_BY_ORDER = {2: (85, 6, 1487), 3: (91, 9, 2173), 4: (93, 11, 2631)}
 
 
 @pytest.mark.parametrize("order", ORDERS)
@@ -41,7 +41,8 @@ def test_package_follows_order(order):
     assert constants["L_MIN"] == l_min * 256
     assert constants["FARROW_LATENCY"] == latency
     assert constants["L_PIPE_OUT"] == l_pipe_out
-    assert constants["E_MAX"] == 896 * 256 and constants["C_SYNC"] == 896
+    assert constants["E_MAX"] == 892 * 256 and constants["C_SYNC"] == 1125
+    assert (constants["ALIGN_SET"], constants["ALIGN_CLEAR"], constants["ALIGN_COUNT"]) == (64, 256, 4)
 
 
 def test_package_expressions():
@@ -205,6 +206,130 @@ def test_hub_counters():
     assert reference.state.basic_frame == 0 and reference.state.hyperframe == 1
 
 
+# HUB LOCK
+
+PPM_PER_UNIT = 1e6 / (6144 * 65536)
+
+
+@pytest.mark.parametrize("ppm", (0.0, 37.5, 200.0, -200.0, 600.0, -600.0))
+def test_hub_lock_tracks_rate(ppm):
+    lock, results = hub.lock_run(420, ppm, start=1234.61, jitter=1.0, seed=7)
+    assert results[0].action == "align"
+    assert sum(result.action == "realign" for result in results) <= (2 if abs(ppm) <= 200 else 3)
+    assert all(result.action == "track" for result in results[10:])
+    assert lock.locked and lock.valid and lock.stage == 7
+    assert abs(lock.frequency * PPM_PER_UNIT - ppm) < 0.5
+    steady = np.array([result.true_error for result in results[300:]]) / 6875
+    assert np.abs(steady).max() < 0.25 and steady.std() < 0.05
+
+
+def test_hub_lock_at_the_exact_nominal_ratio():
+    worst = 0.0
+    for start in np.linspace(1000.0, 1001.0, 12, endpoint=False):
+        lock, results = hub.lock_run(400, 0.0, start=start)
+        steady = np.array([result.true_error for result in results[300:]]) / 6875
+        worst = max(worst, float(np.abs(steady.mean())))
+        assert lock.frequency == pytest.approx(0, abs=200)
+    # three sync phases leave a bias of up to 1/6 core cycle
+    assert worst < 6144 / 6875 / 6 + 0.02
+
+
+@pytest.mark.parametrize("edge", (40000, 40001, 40002, 40003, 51234, 77777))
+def test_hub_alignment_keeps_carrier_order(edge):
+    lock = hub.HubLock()
+    lock.advance_to(edge)
+    word, strobes = lock.word, lock.strobes
+    result = lock.sync(edge)
+    assert result.action == "align" and 0 <= lock.debt < 4 * 6875
+    jump = (word + lock.strobes - strobes - lock.word) % hub.HF_WORDS
+    assert jump % 4 == 0
+
+    # the pause ends within 5 edges, and the grid has moved back by exactly the error
+    twin = hub.HubLock()
+    twin.advance_to(lock.edge + 5)
+    lock.advance_to(lock.edge + 5)
+    assert lock.debt == 0
+    span = hub.HF_WORDS * 6875
+    assert (twin.position() - lock.position() - result.error) % span == 0
+
+
+def test_hub_alignment_removes_the_error():
+    for start in (1000.1, 5123.7, 9000.9):
+        lock = hub.HubLock()
+        edges = list(hub.framer_syncs(3, 0.0, start=start))
+        first = lock.sync(*edges[0])
+        second = lock.sync(*edges[1])
+        assert first.action == "align" and second.action == "track"
+        # the alignment is as good as the one sync it used, within a core cycle
+        assert abs(second.error) <= 6144 + 8 and abs(second.true_error) <= 3072 + 8
+
+
+def test_hub_realigns_on_a_framer_jump():
+    lock, results = hub.lock_run(40, 0.0, start=1000.4)
+    assert lock.valid and not lock.realigned
+    late = lock.sync(results[-1].edge + 9167 + 4)
+    assert late.action == "realign" and lock.realigned and not lock.valid
+    assert 2 * 256 < late.hub_error < 5 * 256
+    assert lock.stage == 0
+
+
+def test_hub_sync_loss():
+    lock, results = hub.lock_run(10, 0.0, start=1000.4)
+    frequency = lock.frequency
+    result = lock.sync(results[-1].edge + hub.LOSS_CYCLES + 1)
+    assert lock.lost and result.action == "align"
+    assert lock.frequency == frequency
+
+    # two hyperframes are 18,333.3 cycles, so the sync 18,334 cycles on is not lost
+    lock, results = hub.lock_run(10, 0.0, start=1000.4)
+    result = lock.sync(results[-1].edge + hub.LOSS_CYCLES)
+    assert not lock.lost and result.action == "track"
+
+
+def test_hub_reference_valid_from_stage_2():
+    lock, results = hub.lock_run(40, 0.0, start=1000.4)
+    assert all(result.action == "track" for result in results[1:])
+    # 2 + 4 tracking syncs after the alignment
+    assert lock.valid and lock.valid_edge == results[6].edge + hub.ACTION_DELAY
+    assert hub.ACTION_DELAY == 16
+    lost = lock.sync(results[-1].edge + hub.LOSS_CYCLES + 1)
+    assert lost.action == "align" and not lock.valid
+
+
+def test_hub_phase_steps_against_the_repeat_tolerance():
+    early = []
+    late = []
+    for ppm in (-200.0, 0.0, 200.0):
+        for seed in range(4):
+            _, results = hub.lock_run(120, ppm, start=2000.3 + 977 * seed, jitter=1.0, seed=seed)
+            for before, after in zip(results, results[1:]):
+                step = abs(after.true_error - before.true_error) * 256 / 6875
+                if before.stage >= 4:
+                    late.append(step)
+                elif before.stage >= hub.VALID_STAGE:
+                    early.append(step)
+    # consecutive chain delays move with the grid, against a TOLERANCE of 64
+    assert np.mean(np.array(early) > 64) < 0.15
+    assert len(late) > 900 and max(late) < 40
+
+
+def test_hub_error_register():
+    for error in range(-4 * 6875, 4 * 6875, 37):
+        word_error, acc_error = divmod(error, 6875)
+        if acc_error > 3000:
+            word_error, acc_error = word_error + 1, acc_error - 6875
+        value = hub.error_to_time(word_error, acc_error)
+        assert abs(value - error * 256 / 6875) <= 1
+    assert hub.error_to_time(-4096, 0) == -4096 * 256
+
+
+def test_hub_stages():
+    assert [stage[2] for stage in hub.LOOP_STAGES[:-1]] == [2, 4, 8, 16, 32, 64, 128]
+    assert sum(stage[2] for stage in hub.LOOP_STAGES[:-1]) == 254
+    assert hub.LOOP_STAGES[0][:2] == (13, 14) and hub.LOOP_STAGES[-1][:2] == (20, 28)
+    assert 2 ** (hub.FREQUENCY_BITS - 1) / 2 ** 28 * 1e6 / 6144 == pytest.approx(651.04, abs=0.01)
+
+
 # FRAME FORMAT
 
 def test_packing_round_trip():
@@ -264,13 +389,19 @@ def test_detector_resolves_coarse():
 def qualified_compare(delays, guard=0, tolerance=64):
     compare = chain.ChainCompare(l_min=CONSTANTS["L_MIN"], e_max=CONSTANTS["E_MAX"], guard=guard,
                                  tolerance=tolerance)
-    for port, delay in enumerate(delays):
-        if delay is None:
-            continue
+    present = [p for p, delay in enumerate(delays) if delay is not None]
+    for port in present:
         compare.set_ready(port, True)
-        for _ in range(2):
-            compare.measurement(port, delay)
+    for _ in range(2):
+        for port in present:
+            compare.measurement(port, delays[port])
     return compare
+
+
+def join(compare, port, delay):
+    compare.set_ready(port, True)
+    for _ in range(2):
+        compare.measurement(port, delay)
 
 
 LENGTHS = [150 * 256, 400 * 256, 612 * 256, 871 * 256]
@@ -299,6 +430,31 @@ def test_compare_loads_directly():
     compare = qualified_compare([LENGTHS[0], None, None, None], guard=8 * 256)
     assert compare.held
     assert compare.target == LENGTHS[0] + CONSTANTS["L_MIN"] + 8 * 256
+
+
+def test_compare_first_load_waits_for_ready_ports():
+    compare = chain.ChainCompare(l_min=CONSTANTS["L_MIN"], e_max=CONSTANTS["E_MAX"])
+    for port in range(4):
+        compare.set_ready(port, True)
+    for port in range(3):
+        for _ in range(2):
+            compare.measurement(port, LENGTHS[port])
+    assert not compare.held and compare.port_targets() == [0] * 4
+    compare.measurement(3, LENGTHS[3])
+    compare.measurement(3, LENGTHS[3])
+    assert compare.held and compare.target == LENGTHS[3] + CONSTANTS["L_MIN"]
+
+
+def test_compare_first_load_waits_two_hyperframes_at_most():
+    compare = chain.ChainCompare(l_min=CONSTANTS["L_MIN"], e_max=CONSTANTS["E_MAX"])
+    for port in range(2):
+        compare.set_ready(port, True)
+    for _ in range(2):
+        compare.measurement(0, LENGTHS[0])
+    compare.hyperframe()
+    assert not compare.held
+    compare.hyperframe()
+    assert compare.held and compare.target == LENGTHS[0] + CONSTANTS["L_MIN"]
 
 
 def test_compare_guard_zero():
@@ -338,7 +494,7 @@ def test_compare_corrupted_measurement():
     compare = qualified_compare(LENGTHS, guard=8 * 256)
     before = compare.port_targets()
     compare.measurement(2, LENGTHS[2] + int(516.1 * 256))
-    compare.hf_start()
+    compare.hyperframe()
     assert compare.ports[2].qualified and compare.ports[2].average == LENGTHS[2]
     assert compare.port_targets() == before
 
@@ -347,7 +503,7 @@ def test_compare_corrupted_measurement():
     assert compare.ports[2].average == LENGTHS[2]
     compare.measurement(2, LENGTHS[2] + 40)
     assert compare.ports[2].average == LENGTHS[2] + 10
-    compare.hf_start()
+    compare.hyperframe()
     assert compare.port_targets() == before
 
 
@@ -358,37 +514,45 @@ def test_compare_corrupted_longest_moves_nothing(offset):
     before = compare.port_targets()
     compare.measurement(3, LENGTHS[3] + offset)
     for _ in range(3):
-        compare.hf_start()
+        compare.hyperframe()
         assert compare.target == target and compare.port_targets() == before
         assert all(port.qualified for port in compare.ports)
         compare.measurement(3, LENGTHS[3])
     assert compare.ports[3].average == LENGTHS[3]
 
 
-def test_compare_join_raises_at_once():
+def test_compare_join_moves_smoothly():
     compare = qualified_compare(LENGTHS[:3] + [None], guard=8 * 256)
-    assert compare.target == LENGTHS[2] + CONSTANTS["L_MIN"] + 8 * 256
-    compare.set_ready(3, True)
-    compare.measurement(3, LENGTHS[3])
-    assert compare.target == LENGTHS[2] + CONSTANTS["L_MIN"] + 8 * 256
-    compare.measurement(3, LENGTHS[3])
-    assert compare.target == LENGTHS[3] + CONSTANTS["L_MIN"] + 8 * 256
+    start = LENGTHS[2] + CONSTANTS["L_MIN"] + 8 * 256
+    final = LENGTHS[3] + CONSTANTS["L_MIN"] + 8 * 256
+    assert compare.target == start
+    join(compare, 3, LENGTHS[3])
+    assert compare.target == start
+    targets = []
+    for _ in range(final - start):
+        compare.bf_start()
+        targets.append(compare.target)
+    steps = np.diff([start] + targets)
+    assert steps.max() <= 4 and steps.min() >= 0
+    assert targets.index(final) == -(-(final - start) // 4) - 1
 
-    # leaving slews down
+    # 259 words a hyperframe at 4 LSB a basic frame: 64.75 hyperframes
+    assert (final - start) / 1024 == pytest.approx(64.75)
+
+    # leaving moves down the same way
     compare.set_ready(3, False)
-    assert compare.target == LENGTHS[3] + CONSTANTS["L_MIN"] + 8 * 256
-    compare.hf_start()
-    assert compare.target == LENGTHS[3] + CONSTANTS["L_MIN"] + 8 * 256 - 4 * 256
+    compare.bf_start()
+    assert compare.target == final - 4
 
 
-def test_compare_small_join_waits_for_hyperframe():
+def test_compare_small_join_moves_at_the_next_basic_frame():
     compare = qualified_compare([LENGTHS[0], None, None, None])
     start = compare.target
-    compare.set_ready(1, True)
-    for _ in range(2):
-        compare.measurement(1, LENGTHS[0] + 4 * 256)
+    join(compare, 1, LENGTHS[0] + 4 * 256)
     assert compare.target == start
-    compare.hf_start()
+    compare.bf_start()
+    assert compare.target == start + 4
+    compare.hyperframe()
     assert compare.target == start + 4 * 256
 
 
@@ -400,14 +564,29 @@ def test_compare_slew():
     compare.update()
     assert compare.target == start
     for _ in range(2):
-        compare.hf_start()
+        compare.hyperframe()
     assert compare.target == start + 2 * 1024
-    compare.hf_start()
+    compare.hyperframe()
     assert compare.target == start + 10 * 256
     compare.target_manual = start - 5 * 256
-    compare.hf_start()
-    compare.hf_start()
+    compare.hyperframe()
+    compare.hyperframe()
     assert compare.target == start + 2 * 256
+
+
+def test_compare_cleared_by_alignment():
+    compare = qualified_compare(LENGTHS, guard=8 * 256)
+    assert compare.held
+    compare.set_reference(False)
+    assert not compare.held and compare.port_targets() == [0] * 4
+    assert not any(port.qualified for port in compare.ports)
+    compare.measurement(0, LENGTHS[0])
+    assert compare.ports[0].last is None
+    compare.set_reference(True)
+    for _ in range(2):
+        for port in range(4):
+            compare.measurement(port, LENGTHS[port] + 512)
+    assert compare.held and compare.target == LENGTHS[3] + 512 + CONSTANTS["L_MIN"] + 8 * 256
 
 
 def test_compare_average():
@@ -437,7 +616,7 @@ def test_servo_defaults():
 
 # Frames from re-centring until the error stays within 1 LSB of 13.8, as the model gives them.
 @pytest.mark.parametrize("delay, equalization, frames", [
-    (500.3, 0.0, 135), (200.7, 700.0, 25), (100.0, 896.0, 30), (120.5, 450.0, 15), (100.0, 300.25, 60)])
+    (500.3, 0.0, 135), (200.7, 700.0, 25), (100.0, 892.0, 30), (120.5, 450.0, 15), (100.0, 300.25, 60)])
 def test_servo_settles(delay, equalization, frames):
     servo = PortServo(SETTINGS, delay=delay)
     target = servo_target(delay, equalization)
@@ -517,6 +696,80 @@ def test_servo_slips_off_frequency():
     assert CONSTANTS["FILL_MIN"] - 32 <= servo.fill and servo.fill + FILL_SPAN <= CONSTANTS["FILL_MAX"] + 32
 
 
+# E = 0 at every phase across one sample: the fill settles above LIMIT_LOW and the port aligns.
+@pytest.mark.parametrize("quarter", range(16))
+def test_servo_equalization_zero_every_phase(quarter):
+    delay = 500.0 + quarter / 4
+    servo = PortServo(SETTINGS, delay=delay)
+    target = servo_target(delay, 0.0)
+    for _ in range(200):
+        servo.frame(target)
+    assert not servo.at_limit and servo.aligned
+    assert CONSTANTS["LIMIT_LOW"] + 2 <= servo.fill <= CONSTANTS["LIMIT_LOW"] + 6
+    assert servo.repeats == servo.drops == 0
+
+
+def test_servo_aligned_rule():
+    servo = PortServo(SETTINGS, delay=300.0)
+    target = servo_target(300.0, 450.0)
+    flags = []
+    for _ in range(60):
+        servo.frame(target)
+        flags.append(servo.aligned)
+    first = flags.index(True)
+    assert all(flags[first:])
+    assert all(abs(e) <= WORD_S12 // 4 for e, *_ in servo.history[first - 3:first + 1])
+
+    # a quarter word off keeps it, more than a word ends it
+    servo.frame(target + 200)
+    assert servo.aligned
+    servo.frame(target + 600)
+    assert not servo.aligned
+
+    # no target held ends it
+    for _ in range(30):
+        servo.frame(target)
+    assert servo.aligned
+    servo.frame(0)
+    assert not servo.aligned
+
+
+def test_servo_never_aligned_out_of_reach():
+    servo = PortServo(SETTINGS, delay=100.0)
+    for _ in range(300):
+        servo.frame(servo_target(100.0, CONSTANTS["E_MAX"] / 256 + 20))
+    assert servo.at_limit and not servo.aligned
+
+
+# A port held at either servo limit for 8 hyperframes slips no frame.
+@pytest.mark.parametrize("equalization", (-12.0, 920.0))
+def test_servo_held_at_limit_never_slips(equalization):
+    servo = PortServo(SETTINGS, delay=200.0)
+    for _ in range(9 * 256):
+        servo.frame(servo_target(200.0, equalization))
+    assert servo.at_limit and not servo.aligned
+    assert servo.repeats == servo.drops == 0
+    assert CONSTANTS["FILL_MIN"] <= servo.fill and servo.fill + FILL_SPAN <= CONSTANTS["FILL_MAX"]
+
+
+@pytest.mark.parametrize("drift, due_bf, kind", [(100e-6 * 32, 0, "repeats"), (-100e-6 * 32, 255, "drops")])
+def test_slip_never_takes_marker_frame(drift, due_bf, kind):
+    settings = ServoSettings.from_package(CONSTANTS)
+    servo = PortServo(settings, delay=300.0, drift=drift)
+    servo.read_bf = due_bf
+    if kind == "repeats":
+        servo.drift_total = servo.fill - settings.fill_min + 0.5
+    else:
+        servo.drift_total = servo.fill + FILL_SPAN - settings.fill_max - 0.5
+    servo.frame(0)
+    assert servo.postponed == 1 and servo.repeats == servo.drops == 0
+    assert servo.read_bf == (due_bf + 1) % 256
+    servo.frame(0)
+    assert getattr(servo, kind) == 1 and servo.postponed == 1
+    assert servo.read_bf == ((due_bf + 1) % 256 if kind == "repeats" else (due_bf + 3) % 256)
+    assert not servo.aligned
+
+
 # UPLINK
 
 def test_expected_uplink():
@@ -562,13 +815,12 @@ def test_scenario_reaches_one_target(name):
         assert result.repeats == result.drops == 0 and not result.at_limit
 
 
-def test_scenario_join_raises_at_once():
+def test_scenario_ports_start_on_one_target():
     setup = deq_model.SCENARIOS["settle"]
     _, compare, history = scenario("settle")
     moves = deq_model.target_moves(history)
-    assert [target for _, target in moves] == [
-        common_target(setup.delays[:p + 1], setup.guard) for p in range(4)]
-    assert all(bf // 256 == 2 for bf, _ in moves)
+    assert [target for _, target in moves] == [common_target(setup.delays, setup.guard)]
+    assert moves[0][0] // 256 == 2
 
 
 @pytest.mark.parametrize("name", ("corrupt", "corrupt_longest"))
@@ -603,4 +855,4 @@ def test_command_line_runs(capsys):
     text = capsys.readouterr().out
     assert "least 8936, most 8937, mean 8936.7" in text
     assert "SCENARIO settle" in text
-    assert "3 moves after the first load" in text
+    assert "0 moves after the first load" in text

@@ -40,6 +40,11 @@ foreach port $reset_ports {
   }
   foreach path $paths {
     set endpoint [get_property $path endpoint]
+    # The router's antenna diodes on the reset nets end paths that carry no check.
+    set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $endpoint] ref_name]]
+    if { [$master getType] == "CORE_ANTENNACELL" } {
+      continue
+    }
     if { [get_property $endpoint lib_pin_name] != "RESET_B" } {
       utl::error FLW 932 "$port reaches [get_full_name $endpoint], which is not an asynchronous pin"
     }

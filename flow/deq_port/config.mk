@@ -15,18 +15,21 @@ KIT_DIR ?= $(PROJECT_ROOT)/build/kit
 include $(KIT_DIR)/kit.mk
 export SRAM_MASTER = RM_IHPSG13_2P_256x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(KIT_SRAM_LEF)
-export ADDITIONAL_GDS = $(KIT_SRAM_GDS)
+export GDS_FILES += $(KIT_SRAM_GDS)
 export SLOW_LIB_FILES += $(KIT_SRAM_SLOW_LIB)
 export TYP_LIB_FILES += $(KIT_SRAM_TYP_LIB)
 export FAST_LIB_FILES += $(KIT_SRAM_FAST_LIB)
 export CORNERS = slow fast
+export LAYER_PARASITICS_FILE = $(PORT_DIR)/wire_rc.tcl
 
 # The platform adds the scan clock gate to its own list, and the kit's list replaces it whole.
 override export DONT_USE_CELLS = $(KIT_DONT_USE_CELLS)
 
 # FLOORPLAN
 export FINAL_UTILIZATION = 0.53
-export CELL_GROWTH = 1.20
+# Cell area of the routed partition over the synthesized cell area with scan flops. The first
+# routed pass measured 1.12, and the load repair after global routing adds a little.
+export CELL_GROWTH = 1.13
 export DIE_MARGINS = 15.36 10.08
 export BAND2_HEIGHT = 110
 export MACRO_HALO = 10
@@ -53,5 +56,27 @@ export GATE_SDC = $(PROJECT_ROOT)/flow/sdc/func_case.sdc $(PORT_SDC)
 export POST_DETAIL_PLACE_TCL = $(PORT_DIR)/place_gate.tcl
 
 # CLOCK TREE
+# The kit's fanout limit of 8 holds on clock nets too, at the leaves and along the root.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PORT_DIR)/cts_repair.tcl
+
+# REPAIR
+export SETUP_SLACK_MARGIN = 0.10
+# Hold read 0.045 ns worse after extraction than on the global routes.
+export HOLD_SLACK_MARGIN = 0.08
+# Load and slew repair keep a fifth of the limits in hand, because the global-route estimates
+# fell up to 12% short of the extracted loads on the macro outputs.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(PORT_DIR)/grt_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PORT_DIR)/grt_repair.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FINISH
+# Decap cells are left out, because placed after routing they break the Metal1 spacing rule.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -148,3 +148,21 @@ for { set index 0 } { $index < [llength $clocks] } { incr index } {
   puts [format "Chain %d: %s, %d flops, ends on %s" $index \
     [clock_port [[lindex $flops 0] findITerm CLK]] [llength $flops] [[lindex $flops end] getName]]
 }
+
+# PORT NET NAMES
+# Every scan port's net takes the port's name. A net that kept another scan port's name, after the
+# pairs were swapped or a chain end was moved, reads as that port in the written Verilog and shorts
+# the two.
+set scan_ports {}
+for { set index 0 } { $index < [llength $clocks] } { incr index } {
+  lappend scan_ports "scan_in\[$index\]" "scan_out\[$index\]"
+}
+foreach name $scan_ports {
+  set net [$block findNet $name]
+  if { $net != "NULL" } {
+    $net rename "[string map {[ _ ] {}} $name]_stitched"
+  }
+}
+foreach name $scan_ports {
+  [[$block findBTerm $name] getNet] rename $name
+}

@@ -48,7 +48,9 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 # The buffers of the bus ports start out in the channel legs, which have no rows, and are
 # legalized into the middle strip up to a partition height away.
-export DETAIL_PLACEMENT_ARGS = -max_displacement 1500
+export LEGALIZE_REACH = 1500
+export DETAIL_PLACEMENT_ARGS = -max_displacement $(LEGALIZE_REACH)
+export REACH_TCL = $(TOP_DIR)/reach.tcl
 export SCAN_CHAIN_CLOCKS = clk_core clk_rx0 clk_rx1 clk_rx2 clk_rx3
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PORT_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins.tcl
@@ -56,5 +58,28 @@ export GATE_SDC = $(PROJECT_ROOT)/flow/sdc/func_case.sdc $(TOP_SDC)
 export POST_DETAIL_PLACE_TCL = $(PORT_DIR)/place_gate.tcl
 
 # CLOCK TREE
+# The kit's fanout limit of 8 holds on clock nets too, at the leaves and along the root. The
+# builder balances each partition clock pin against the insertion delay in the partition view.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(REACH_TCL)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_DIR)/cts_repair.tcl
+
+# REPAIR
+export SETUP_SLACK_MARGIN = 0.10
+export HOLD_SLACK_MARGIN = 0.05
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/grt_layers.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# DETAILED ROUTE
+export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/edge_diodes.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FINISH
+# Decap cells are left out, because placed after routing they break the Metal1 spacing rule.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+PARTITION_GDS ?= $(PARTITION_VIEWS)/deq_port.gds
+export GDS_FILES += $(PARTITION_GDS)

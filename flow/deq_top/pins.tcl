@@ -89,9 +89,11 @@ place_row [ports {^(clk_core|rst_core_n)$}] north [expr { $start + [llength $bus
 place_row [ports {^reg_}] north 9.6 0.96 { Metal2 Metal4 }
 
 # SOUTH EDGE
-# The test ports sit beside the bus, so that the chains of all four partitions reach the
-# middle strip through the channel.
+# The framer sync comes from the transmit framers that take the bus, so it sits at the east
+# end of the bus pins. The test ports sit at the west end, so that the chains of all four
+# partitions reach the middle strip through the channel.
 set bus_out [concat [ports {^bus_out_valid$}] [ports {^bus_out_data\[}]]
 place_row $bus_out south $start 0.48 { Metal2 Metal4 }
+place_row [ports {^tx_hf_sync$}] south [expr { $start + [llength $bus_out] * 0.48 + 4.8 }] 0.48 { Metal4 }
 set test [ports {^(scan_en|test_mode|scan_in\[\d+\]|scan_out\[\d+\])$}]
 place_row $test south [expr { $start - [llength $test] * 0.48 - 4.8 }] 0.48 { Metal2 Metal4 }

@@ -61,6 +61,12 @@ set bus_outputs [get_ports {bus_out_valid bus_out_data[*]}]
 set_output_delay {*}$core_outside -max 4.0 $bus_outputs
 set_output_delay {*}$core_outside -min 0.0 $bus_outputs
 
+# FRAMER SYNC
+# The transmit framers drive tx_hf_sync from a core-clock flop, and it is captured by a pin register.
+set sync_input [get_ports tx_hf_sync]
+set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] $sync_input
+set_input_delay {*}$core_outside -min 0.0 $sync_input
+
 # SCAN PORTS
 # scan_en and test_mode are held by case analysis in every mode, and bounded in deq_top_flow.sdc
 # for the flow. Chains 0, 5, 7, 9 and 11 are in the core domain, chains 1 to 4 in the receive

@@ -38,7 +38,7 @@ set core_outside [at_mean_arrival clk_core]
 set tester_budget 10.0
 
 # CORE CHAINS AND CORE PORTS
-set core_inputs [get_ports {scan_in[0] scan_in[5] scan_in[7] scan_in[9] scan_in[11] reg_req reg_we reg_addr[*] reg_wdata[*] bus_in_valid bus_in_data[*]}]
+set core_inputs [get_ports {scan_in[0] scan_in[5] scan_in[7] scan_in[9] scan_in[11] reg_req reg_we reg_addr[*] reg_wdata[*] bus_in_valid bus_in_data[*] tx_hf_sync}]
 set_input_delay {*}$core_outside -max $tester_budget $core_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_inputs
 set core_outputs [get_ports {scan_out[0] scan_out[5] scan_out[7] scan_out[9] scan_out[11] ul* reg_ack reg_rdata[*] bus_out_valid bus_out_data[*]}]

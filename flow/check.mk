@@ -1,0 +1,204 @@
+CHECKS := build/checks
+CHECK_THREADS ?= 2
+PORT_BASE ?= build/deq_port/results/ihp-sg13g2/deq_port/base
+TOP_BASE ?= build/deq_top/results/ihp-sg13g2/deq_top/base
+PORT_FINAL_NETLIST ?= $(PORT_BASE)/6_final.v
+TOP_FINAL_NETLIST ?= $(TOP_BASE)/6_final.v
+PORT_FINAL_ODB ?= $(PORT_BASE)/6_final.odb
+TOP_FINAL_ODB ?= $(TOP_BASE)/6_final.odb
+CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
+
+.PHONY: checks checks-bad flat-timing flat-timing-bad scan-shift scan-shift-bad four-state four-state-bad \
+	floorplan-check-final floorplan-check-top-final utilization-check-bad channels-check channels-check-bad \
+	hold-check hold-check-bad cells-check-final cells-check-final-bad
+
+# Every check runs even after a failure, so that one run shows all the misses.
+FINAL_CHECKS := flat-timing scan-shift four-state floorplan-check-final floorplan-check-top-final channels-check \
+	hold-check cells-check-final
+BAD_CHECKS := flat-timing-bad scan-shift-bad four-state-bad utilization-check-bad channels-check-bad hold-check-bad \
+	cells-check-final-bad
+
+checks:
+	failed=""; \
+	for check in $(FINAL_CHECKS); do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	test -z "$$failed" || { echo "CHECKS FAIL:$$failed"; exit 1; }; \
+	echo "CHECKS PASS: $(words $(FINAL_CHECKS)) checks"
+
+checks-bad:
+	failed=""; \
+	for check in $(BAD_CHECKS); do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	test -z "$$failed" || { echo "BAD INPUTS NOT REFUSED:$$failed"; exit 1; }; \
+	echo "BAD INPUTS REFUSED: $(words $(BAD_CHECKS)) checks"
+
+# FLAT TIMING
+# The two levels are linked flat and every partition copy reads the partition's SPEF. Each mode
+# and corner gets an sta session of its own, with the modes and SDC files of the top's sign-off
+# configuration.
+FLAT_TOP_SPEF ?= $(TOP_BASE)/6_final.spef
+FLAT_PORT_SPEF ?= $(PORT_BASE)/6_final.spef
+FLAT_PORT_SPEFS ?= $(FLAT_PORT_SPEF) $(FLAT_PORT_SPEF) $(FLAT_PORT_SPEF) $(FLAT_PORT_SPEF)
+TOP_SIGNOFF := signoff/deq_top.toml
+FLAT_MODES ?= $(shell $(PYTHON) -c "import tomllib; \
+	print(' '.join(mode['name'] for mode in tomllib.load(open('$(TOP_SIGNOFF)', 'rb'))['mode']))")
+MODE_SDC = $(PYTHON) -c "import sys, tomllib; modes = tomllib.load(open('$(TOP_SIGNOFF)', 'rb'))['mode']; \
+	print(' '.join(next(mode['sdc'] for mode in modes if mode['name'] == sys.argv[1])))"
+# Corner, then the cells' view and the SRAM's. The SRAM has no -40 C view, so its -55 C view stands in.
+FLAT_CORNERS ?= slow:slow_1p08V_125C:slow_1p08V_125C typ:typ_1p20V_25C:typ_1p20V_25C \
+	fast:fast_1p32V_m40C:fast_1p32V_m55C
+
+flat-timing:
+	mkdir -p $(CHECKS)/flat
+	test -n "$(FLAT_MODES)"
+	failed=""; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    IFS=: read -r name cells sram <<< "$$corner"; \
+	    log=$(CHECKS)/flat/$${mode}_$$name.log; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$name FLAT_SDC="$$($(MODE_SDC) $$mode)" \
+	      FLAT_LIBS="$(KIT)/lib/sg13g2_stdcell_$$cells.lib $(SRAM_DIR)/lib/$(SRAM)_$$sram.lib" \
+	      FLAT_PORT_NETLIST=$(PORT_FINAL_NETLIST) FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) \
+	      FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PORT_SPEFS="$(FLAT_PORT_SPEFS)" \
+	      sta -no_init -no_splash -exit -threads $(CHECK_THREADS) flow/check/flat_timing.tcl > $$log 2>&1 \
+	      || failed="$$failed $$mode/$$name"; \
+	    grep -E '^(PASS|FAIL|Parasitics|Note|FLAT TIMING|Error)' $$log || echo "FAIL $$mode $$name: no verdict in $$log"; \
+	  done; \
+	done; \
+	test -z "$$failed" || { echo "FLAT TIMING FAIL:$$failed"; exit 1; }; \
+	echo "FLAT TIMING PASS: every mode and corner"
+
+# The third partition copy gets first no SPEF, then only the first half of its nets. Each must fail
+# the run rather than leave that copy without parasitics.
+flat-timing-bad:
+	mkdir -p $(CHECKS)/flat_bad
+	rm -f $(CHECKS)/flat_bad/missing.spef
+	nets=$$(grep -c '^\*D_NET' $(FLAT_PORT_SPEF)); \
+	  awk -v half=$$((nets / 2)) '/^\*D_NET/ { seen++ } seen > half { exit } { print }' $(FLAT_PORT_SPEF) \
+	  > $(CHECKS)/flat_bad/half.spef
+	for spef in missing half; do \
+	  status=0; $(MAKE) --no-print-directory flat-timing CHECKS=$(CHECKS)/flat_bad/$$spef FLAT_MODES=func \
+	    FLAT_CORNERS=slow:slow_1p08V_125C:slow_1p08V_125C \
+	    FLAT_PORT_SPEFS="$(FLAT_PORT_SPEF) $(FLAT_PORT_SPEF) $(CHECKS)/flat_bad/$$spef.spef $(FLAT_PORT_SPEF)" \
+	    > $(CHECKS)/flat_bad/$$spef.log 2>&1 || status=$$?; \
+	  grep -E '^(Error|FAIL func slow|FLAT TIMING FAIL)' $(CHECKS)/flat_bad/$$spef.log; test $$status -ne 0; \
+	done
+	grep -q 'missing.spef is missing' $(CHECKS)/flat_bad/missing/flat/func_slow.log
+	grep -q '^FAIL func slow: [0-9]* drivers without parasitics' $(CHECKS)/flat_bad/half/flat/func_slow.log
+
+# SCAN SHIFT
+# Every chain of each level's final netlist is flushed with scan_en and test_mode high, every
+# clock toggling and every reset inactive.
+SCAN_SHIFT = $(PYTHON) flow/check/scan_shift.py --liberty $(SLOW_LIB) --macro-liberty $(SRAM_SLOW_LIB) \
+	--lef $(KIT)/lef/sg13g2_stdcell.lef --gate-model flow/check/sg13g2_slgcp_1.v --threads $(CHECK_THREADS)
+
+scan-shift:
+	status=0; \
+	$(SCAN_SHIFT) --top deq_port --netlist $(PORT_FINAL_NETLIST) --work $(CHECKS)/scan/deq_port || status=1; \
+	$(SCAN_SHIFT) --top deq_top --netlist $(PORT_FINAL_NETLIST) $(TOP_FINAL_NETLIST) --work $(CHECKS)/scan/deq_top \
+	  || status=1; \
+	exit $$status
+
+# Two scan flops of the partition trade their scan data inputs.
+scan-shift-bad:
+	mkdir -p $(CHECKS)/scan_bad
+	$(PYTHON) flow/check/spoil_scan.py $(PORT_FINAL_NETLIST) $(CHECKS)/scan_bad/deq_port.v
+	status=0; $(SCAN_SHIFT) --top deq_port --netlist $(CHECKS)/scan_bad/deq_port.v --work $(CHECKS)/scan_bad/deq_port \
+	  > $(CHECKS)/scan_bad/run.log || status=$$?; \
+	  cat $(CHECKS)/scan_bad/run.log; test $$status -eq 1
+	grep -q '^FAIL chain .* bits differ' $(CHECKS)/scan_bad/run.log
+
+# FOUR-STATE SIMULATION
+FOUR_STATE_RTL ?= $(TOP_RTL)
+FOUR_STATE_MODELS = $(SRAM_DIR)/verilog/$(SRAM).v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	flow/check/sg13g2_slgcp_1.v
+
+four-state:
+	mkdir -p $(CHECKS)/four_state
+	iverilog -g2012 -s four_state_tb -o $(CHECKS)/four_state/sim.vvp $(FOUR_STATE_RTL) $(FOUR_STATE_MODELS) \
+	  flow/check/four_state_tb.sv > $(CHECKS)/four_state/build.log 2>&1 \
+	  || { grep -v 'sorry: constant selects' $(CHECKS)/four_state/build.log | tail -20; exit 1; }
+	vvp -n $(CHECKS)/four_state/sim.vvp | tee $(CHECKS)/four_state/run.log
+	grep -q '^FOUR STATE PASS' $(CHECKS)/four_state/run.log
+
+# The pass-through bus's output valid loses its reset in a copy of its RTL.
+four-state-bad:
+	mkdir -p $(CHECKS)/four_state_bad
+	sed '/^ *bus_out_valid <= 1.b0;$$/d' rtl/bus_pipe.sv > $(CHECKS)/four_state_bad/bus_pipe.sv
+	! cmp -s rtl/bus_pipe.sv $(CHECKS)/four_state_bad/bus_pipe.sv
+	status=0; $(MAKE) --no-print-directory four-state CHECKS=$(CHECKS)/four_state_bad \
+	  FOUR_STATE_RTL="$(patsubst rtl/bus_pipe.sv,$(CHECKS)/four_state_bad/bus_pipe.sv,$(TOP_RTL))" || status=$$?; \
+	  test $$status -ne 0
+	grep -q '^FOUR STATE FAIL' $(CHECKS)/four_state_bad/four_state/run.log
+
+# FINAL FLOORPLAN AND UTILIZATION
+# The floorplan check at the final stage holds the partition to 53% utilization: every standard
+# cell but fill (clock tree, repair and hold buffers, ties and antenna diodes included) and the four
+# SRAMs, over the core area. Fill is left out because it takes whatever space is left.
+floorplan-check-final:
+	CHECK_STAGE=final CHECK_LEVEL=deq_port CHECK_CONFIG=flow/deq_port/config.mk \
+	  CHECK_LIMITS=signoff/deq_port.limits.toml CHECK_ODB=$(PORT_FINAL_ODB) $(CHECK_OPENROAD) flow/check/floorplan.tcl
+
+floorplan-check-top-final:
+	CHECK_STAGE=final CHECK_LEVEL=deq_top CHECK_CONFIG=flow/deq_top/config.mk \
+	  CHECK_LIMITS=signoff/deq_top.limits.toml CHECK_ODB=$(TOP_FINAL_ODB) $(CHECK_OPENROAD) flow/check/floorplan.tcl
+
+# Copies of the final databases get unconnected buffers named as hold buffers, 15% of their cell
+# area, and the partitions of the top's east column move 30 um east.
+SPOIL_FINAL = $(CHECK_OPENROAD) flow/check/spoil_final.tcl
+
+utilization-check-bad:
+	mkdir -p $(CHECKS)/final
+	SPOIL_IN=$(PORT_FINAL_ODB) SPOIL_OUT=$(CHECKS)/final/deq_port_spoiled.odb $(SPOIL_FINAL)
+	status=0; CHECK_STAGE=final CHECK_LEVEL=deq_port CHECK_CONFIG=flow/deq_port/config.mk \
+	  CHECK_LIMITS=signoff/deq_port.limits.toml CHECK_ODB=$(CHECKS)/final/deq_port_spoiled.odb \
+	  $(CHECK_OPENROAD) flow/check/floorplan.tcl > $(CHECKS)/final/utilization_bad.log 2>&1 || status=$$?; \
+	  grep -E '^(FAIL|FLOORPLAN)' $(CHECKS)/final/utilization_bad.log; test $$status -ne 0
+	grep -q '^FAIL utilization/final' $(CHECKS)/final/utilization_bad.log
+
+# CHANNELS
+channels-check:
+	CHANNEL_ODB=$(TOP_FINAL_ODB) $(CHECK_OPENROAD) flow/check/channels.tcl
+
+channels-check-bad:
+	mkdir -p $(CHECKS)/final
+	SPOIL_IN=$(TOP_FINAL_ODB) SPOIL_OUT=$(CHECKS)/final/deq_top_spoiled.odb $(SPOIL_FINAL)
+	status=0; CHANNEL_ODB=$(CHECKS)/final/deq_top_spoiled.odb $(CHECK_OPENROAD) flow/check/channels.tcl \
+	  > $(CHECKS)/final/channels_bad.log 2>&1 || status=$$?; cat $(CHECKS)/final/channels_bad.log; test $$status -ne 0
+	grep -q '^FAIL u_port0 east to u_port1: plain channel 90.00 um' $(CHECKS)/final/channels_bad.log
+
+# HOLD BUFFERS
+hold-check:
+	status=0; \
+	HOLD_ODB=$(PORT_FINAL_ODB) $(CHECK_OPENROAD) flow/check/hold_buffers.tcl || status=1; \
+	HOLD_ODB=$(TOP_FINAL_ODB) $(CHECK_OPENROAD) flow/check/hold_buffers.tcl || status=1; \
+	exit $$status
+
+hold-check-bad:
+	mkdir -p $(CHECKS)/final
+	SPOIL_IN=$(PORT_FINAL_ODB) SPOIL_OUT=$(CHECKS)/final/deq_port_spoiled.odb $(SPOIL_FINAL)
+	SPOIL_IN=$(TOP_FINAL_ODB) SPOIL_OUT=$(CHECKS)/final/deq_top_spoiled.odb $(SPOIL_FINAL)
+	for level in deq_port deq_top; do \
+	  log=$(CHECKS)/final/$${level}_hold_bad.log; \
+	  status=0; HOLD_ODB=$(CHECKS)/final/$${level}_spoiled.odb $(CHECK_OPENROAD) flow/check/hold_buffers.tcl \
+	    > $$log 2>&1 || status=$$?; \
+	  tail -1 $$log; test $$status -ne 0; grep -q '^HOLD BUFFERS FAIL' $$log; \
+	done
+
+# OFF-LIST CELLS ON THE FINAL VIEWS
+# Unlike cells-check, which takes whatever views exist, this names the final ones, so a missing one fails.
+FINAL_VIEWS = $(PORT_FINAL_ODB) $(PORT_FINAL_NETLIST) $(TOP_FINAL_ODB) $(TOP_FINAL_NETLIST)
+
+cells-check-final:
+	$(PYTHON) flow/cells/check_cells.py --kit $(KIT) $(FINAL_VIEWS)
+
+cells-check-final-bad:
+	mkdir -p $(CHECKS)/cells_bad
+	status=0; $(MAKE) --no-print-directory cells-check-final PORT_FINAL_ODB=$(CHECKS)/cells_bad/6_final.odb \
+	  > $(CHECKS)/cells_bad/run.log 2>&1 || status=$$?; \
+	  cat $(CHECKS)/cells_bad/run.log; test $$status -ne 0
+	grep -q "can't check: $(CHECKS)/cells_bad/6_final.odb: no such file" $(CHECKS)/cells_bad/run.log

@@ -1,0 +1,19 @@
+# LOADS AND SETUP AFTER THE FLOW'S REPAIR
+# The flow's hold buffers take over whole nets after its own load repair, so the loads are
+# repaired once more. The incremental routes and the antenna diodes that follow the flow's timing
+# repair cost the longest paths about 0.1 ns, which a setup repair takes back. The moved cells are
+# then rerouted and their antennas checked again.
+estimate_parasitics -global_routing
+repair_design_helper
+repair_timing_helper -setup
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_load_repair.rpt
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+check_placement -verbose
+check_antennas
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
