@@ -20,7 +20,7 @@ PORT_RTL := $(call design_files,deq_port)
 TOP_RTL := $(call design_files,deq_top)
 
 .PHONY: cells cells-cases cells-check synth synth-port synth-top timing-port sim bench model-test farrow-test early-port early-top \
-	signoff-port signoff-top signoff ci clean
+	layouts signoff-port signoff-top signoff ci clean
 
 # CELL LIST
 cells: $(KIT)/kit.mk
@@ -118,20 +118,38 @@ early-top: build/synth/deq_top/deq_top.v
 	signoff run signoff/deq_top.toml -j $(THREADS) --early build/synth/deq_top/deq_top.v --out build/signoff/ci_early_top
 
 # SIGN-OFF
-signoff-port: layout-port
+# Both levels are rebuilt to GDS, the partition first, since the top reads its views. Then the
+# sign-off command judges each level and the project's own checks run on the same databases.
+# Every step runs even after a failure, so that one run shows all that is open.
+layouts: cells
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory layout-port
+	$(MAKE) --no-print-directory views-port
+	$(MAKE) --no-print-directory layout-top
+
+signoff-port:
 	signoff run signoff/deq_port.toml -j $(THREADS)
 
-signoff-top: signoff-port views-port layout-top
+signoff-top:
 	signoff run signoff/deq_top.toml -j $(THREADS)
 
-# The project's own checks follow the sign-off runs on the same databases.
-signoff: signoff-top
-	$(MAKE) cells-check floorplan-check floorplan-check-top
+SIGNOFF_STEPS := signoff-port signoff-top checks checks-bad
+
+signoff: layouts
+	failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	test -z "$$failed" || { echo "signoff steps not passed:$$failed"; exit 1; }
+
+include flow/check.mk
+include flow/coverage.mk
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so that one run shows all that is broken.
-CI_STEPS := cells cells-cases bench model-test farrow-test synth-port synth-top place-port cells-check early-port early-top \
-	floorplan-check floorplan-check-bad
+CI_STEPS := cells cells-cases bench coverage model-test farrow-test four-state four-state-bad synth-port synth-top place-port \
+	cells-check early-port early-top floorplan-check floorplan-check-bad
 
 ci:
 	passed=0; failed=0; missed=""; \

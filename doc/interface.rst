@@ -399,7 +399,7 @@ Offset   Name              Type    Reset         Fields
 0x02     DELAY             RO      0             [20:0] chain delay D, 13.8 words
 0x03     TARGET            RO      0             [20:0] target in use (``chn_target``)
 0x04     OFFSET            RO      0             [11:0] servo phase p, [27:16] N, signed
-0x05     FILL              RO      0             [9:0] fill in words
+0x05     FILL              RO      512           [9:0] fill in words
 0x06     SLIP_DROP         WC      0             [15:0] drop slips, saturating
 0x07     SLIP_REPEAT       WC      0             [15:0] repeat slips, saturating
 0x08     HOP_COUNT         RO      0             [3:0] hop count, 0 to 8
@@ -421,7 +421,8 @@ means that the command differs from the offset applied in the data path. The fil
 limit while FILL is below 52 or above 960 words, and STICKY[3] is set in every cycle in which that
 holds, so clearing it while the fill is still at the limit leaves it set. ERROR_NOW is target less
 output time, signed modulo 8,192 words, 22 bits sign-extended to 32. FILL is the write pointer
-seen in the core less the next read address, modulo 1,024. The hop registers, HOP_COUNT and
+seen in the core less the next read address, modulo 1,024, and reads 512 while the port is not
+ready. The hop registers, HOP_COUNT and
 HOP_SUM load at each marker with the records of the previous hyperframe.
 rx status (locked, lane, false marker, hop records) is read from core-side copies, so every port
 register can be read while the rx domain is in reset or its clock is stopped.

@@ -457,7 +457,8 @@ latency. Between 0.25 and 1 word the flag holds its state, so the slow moves of 
 
 A muted port still takes part in the chain compare, because ``chn_ready`` follows the ready flag
 alone. A port held at a servo limit cannot reach its target, so it stays muted until the target
-comes within its range.
+comes within its range. At E = 0 the lowest fill is 55 to 58 words against LIMIT_LOW = 52, so a
+port can align with a target up to about 6 words below its D + L_MIN.
 
 Muting follows the servo's settling. After the port becomes ready the read address is re-centred
 at a fill of about 512 words, and the uplink stays muted for the settling time in the table above
@@ -681,7 +682,10 @@ port, on ``chn_delay_valid``:
 The reference is the shortest qualified D_avg. A qualified port is out of reach when
 D_avg > shortest + E_MAX - GUARD. It is flagged, left out of the longest, and given its own target
 D_avg + L_MIN, which is the limit of its range. GUARD is subtracted because the shortest port's
-equalization is the spread plus GUARD, and it must stay within E_MAX.
+equalization is the spread plus GUARD, and it must stay within E_MAX. An out-of-reach port is
+aligned to its own target and is not muted, so its samples reach the combiner at its own latency,
+as the plan requires of a port held at the limit. CMP_STATUS[7:4] flags it, and the combiner must
+leave it out while the flag is set.
 
 The raw target is the longest D_avg of the qualified ports in reach, plus L_MIN and GUARD, or
 TARGET_MANUAL in manual mode. The common target moves as follows:
@@ -831,8 +835,18 @@ NCO, the measured D is within -0.0025 to +0.0009 word of the true delay (0.0012 
 byte lanes, ten rx clock phases across a word, two detector window phases and D from 300 to 5,631
 words, which is within 1 LSB. In ``deq_top`` the grid of ``hub_ref`` follows the rate loop, and D
 measured against that grid is within 0.025 word of the true delay at every marker from the
-fortieth hyperframe on, with the framers 8 to 35 ppm off the nominal ratio. At 100 ppm the Delta in use is 25 to 75 us old, and D is off by 0.3
-to 0.9 word.
+fortieth hyperframe on, with the framers at the nominal ratio or up to 35 ppm off it. In the
+first ten hyperframes after an alignment with the framers 100 ppm off, the grid lies up to 0.45
+word from t_hf and D against the grid is within 0.2 word, because the grid still moves between a
+detector window and the marker that uses it. The Delta in use is 25 to 75 us old, so a recovered
+clock 100 ppm off the hub rate puts D off by 0.3 to 0.9 word.
+
+These promises hold once the rate loop has settled (stage 4 and later, 30 syncs or 2 ms after an
+alignment). In stages 2 and 3, when the reference is already valid, the grid moves every D by up
+to a few tenths of a word between hyperframes and lies up to 0.8 word from t_hf at 100 ppm. All
+ports share the grid, so their differences and their alignment to one another are unaffected, but
+with the default TOLERANCE of 0.25 word a port can take several hyperframes to qualify in this
+period. The testbench sets TOLERANCE to 0.75 word to keep its runs short.
 
 With the 7.272 ns core period of simulation, a recovered clock is frequency-locked at
 7.272 x 6875/6144 = 8.1372 ns. The nominal 8.138 ns is then 97 ppm slow, which moves D by 0.8 word

@@ -1,3 +1,9 @@
+# FRESH GLOBAL ROUTE
+# After the flow's incremental rounds and antenna repair, a few nets can lack a route to a pin that
+# legalization moved (EST-0026), and load repair then stops on them (RSZ-0074). One full global
+# route takes half a minute and gives every net a complete route again.
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+
 # LOADS AND SETUP AFTER THE FLOW'S REPAIR
 # The flow's hold buffers take over whole nets after its own load repair, so the loads are
 # repaired once more. The incremental routes and the antenna diodes that follow the flow's timing

@@ -11,7 +11,7 @@ close $rc_file
 foreach rc_corner $::env(CORNERS) {
   set scale [dict get $rc_scales $rc_corner]
   foreach command $rc_commands {
-    if { [regexp {^(set_(layer|wire)_rc .*-capacitance )(\S+)(.*)$} $command -> head type capacitance tail] } {
+    if { [regexp {^(set_(?:layer|wire)_rc .*-capacitance )(\S+)(.*)$} $command -> head capacitance tail] } {
       eval "$head[expr { $capacitance * $scale }]$tail -corner $rc_corner"
     } elseif { [regexp {^set_layer_rc -via } $command] } {
       eval "$command -corner $rc_corner"
