@@ -66,9 +66,9 @@ export POST_CTS_TCL = $(PORT_DIR)/cts_repair.tcl
 export SETUP_SLACK_MARGIN = 0.10
 # Hold read 0.045 ns worse after extraction than on the global routes.
 export HOLD_SLACK_MARGIN = 0.08
-# Load and slew repair keep part of the limits in hand, because the global-route estimates fell
-# up to 27% short of the extracted loads on the macro outputs, whose limit is only 64 fF.
-export CAP_MARGIN = 30
+# Load and slew repair keep a fifth of the limits in hand, because the global-route estimates
+# fell up to 12% short of the extracted loads on the macro outputs.
+export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
 
 # ROUTING
