@@ -128,10 +128,10 @@ layouts: cells
 	$(MAKE) --no-print-directory layout-top
 
 signoff-port:
-	signoff run signoff/deq_port.toml -j $(THREADS)
+	signoff run signoff/deq_port.toml -j $(THREADS) --record
 
 signoff-top:
-	signoff run signoff/deq_top.toml -j $(THREADS)
+	signoff run signoff/deq_top.toml -j $(THREADS) --record
 
 SIGNOFF_STEPS := signoff-port signoff-top checks checks-bad
 

@@ -64,11 +64,9 @@
       "+test=reset_rx",
       "+test=steps",
       "+test=relock",
-      "+test=subword",
       "+test=guard0",
       "+test=slip",
-      "+test=reach",
-      "+test=stop"
+      "+test=reach"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1070,3 +1070,26 @@ ki_shift                reset value of PORT_CTRL[7:4]                   1
 
 Where three values are given they are for ``INTERP_ORDER`` 2, 3 and 4, and values in parentheses
 are the 13.8 codes.
+
+Layout checks of our own
+========================
+
+The sign-off command judges timing, layout, power and IR drop at each level. We add the checks
+it does not make (``make checks``), each with a bad input that it must refuse (``make checks-bad``):
+
+* Flat timing. Both levels' final netlists are linked flat, each partition copy reads the
+  partition's SPEF, and every mode and corner is timed in its own session. Each receive clock
+  keeps the partition's exception to ``clk_core`` (one core period, no hold check). The SRAM's
+  -55 C view stands in at the fast corner.
+* Scan shift. Every chain of each level's final netlist is flushed with ``scan_en`` and
+  ``test_mode`` high. A chain's length is the number of scan flops in its domain.
+* Four-state simulation in Icarus of the RTL. From 2 core cycles after reset assertion until
+  20,000 cycles after release, no control output (``ul*_valid``, ``ul*_sof``, the carrier tags,
+  ``reg_ack``, ``bus_out_valid``) may be unknown.
+* Partition utilization. Every standard cell except fill, plus the four SRAMs, over the core
+  area, within 52.5 to 53.5%. Fill is left out because it takes whatever space is left.
+* Plain channels at the top. A gap between facing partitions, or between a partition and the die
+  edge, that holds no standard cell is at most 60 um wide.
+* Hold buffers. Instances named ``hold<N>`` (the repair's own naming) take under 10% of the
+  standard-cell area at each level, fill excluded.
+* Off-list cells. No instance of a cell off the approved list in any final netlist or database.

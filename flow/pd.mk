@@ -17,7 +17,7 @@ TOP_NETLIST := build/synth/deq_top/deq_top.v
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) SDC_FILE=$(CURDIR)/flow/sdc/deq_top_flow.sdc
 
-.PHONY: floorplan-port place-port layout-port views-port report-port-placed \
+.PHONY: floorplan-port place-port layout-port eco-port views-port report-port-placed \
 	floorplan-top place-top layout-top report-top-placed \
 	floorplan-check floorplan-check-top floorplan-check-bad picture-port picture-top
 
@@ -38,6 +38,25 @@ report-port-placed: place-port
 
 layout-port: $(PORT_NETLIST) $(PD_LIBRARY)
 	$(PORT_FLOW) finish
+
+# The hold ECO works on the routed partition and writes the variant eco beside base. It finds
+# its endpoints with the fast-corner constraints and parasitics of the last sign-off run, so
+# that run must be on the same database.
+PORT_ECO_VARIANT = eco
+PORT_ECO_INPUT ?= $(PORT_RESULTS)/6_final.odb
+PORT_ECO_SIGNOFF ?= $(CURDIR)/build/signoff/deq_port
+PORT_ECO_TIMING = $(PORT_ECO_SIGNOFF)/timing/func/fast_1p32V_m40C/effective.sdc
+PORT_ECO_SPEF = $(PORT_ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+
+eco-port:
+	test -f $(PORT_ECO_INPUT)
+	test -f $(PORT_ECO_TIMING)
+	test -f $(PORT_ECO_SPEF)
+	$(PORT_FLOW) FLOW_VARIANT=$(PORT_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/deq_port/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  CORNERS=fast ECO_ODB=$(PORT_ECO_INPUT) ECO_SDC_OUT=$(PORT_ECO_INPUT:.odb=.sdc) \
+	  ECO_SDC=$(PORT_ECO_TIMING) ECO_SPEF=$(PORT_ECO_SPEF) \
+	  ECO_BUFFER=sg13g2_buf_1 ECO_HOLD_MARGIN=0.02 ECO_MAX_CELLS=3 ECO_MAX_ENDPOINTS=20
+	$(PORT_FLOW) FLOW_VARIANT=$(PORT_ECO_VARIANT) do-6_report do-gds
 
 # Each corner's view is written in a session of its own, so that it carries its own clock-to-output.
 # PORT_VIEW_STAGE = 3_place gives the views of the placed partition, with estimated wires.
@@ -115,17 +134,20 @@ floorplan-check-bad:
 	grep -q '^FLOORPLAN CHECK FAIL' $(PORT_WORK)/spoiled.log
 
 # LAYOUT PICTURES
-# runs/deq_port_place.png and runs/deq_top_place.png are made here from the placed databases.
+# runs/deq_port_STAGE.png and runs/deq_top_STAGE.png are made here from a stage's database
+# (PICTURE_STAGE = 3_place or 6_final).
 PICTURE = $(PYTHON_EXE) flow/deq_port/picture.py
+PICTURE_STAGE ?= 3_place
+PICTURE_NAME = $(if $(filter 3_place,$(PICTURE_STAGE)),place,final)
 
 picture-port:
 	$(PORT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/deq_port/write_def.tcl RUN_LOG_NAME_STEM=picture \
-	  PICTURE_ODB=$(PORT_RESULTS)/3_place.odb PICTURE_DEF=$(PORT_WORK)/3_place.def
-	$(PICTURE) $(PORT_WORK)/3_place.def runs/deq_port_place.png --width 900 \
-	  $$(sed 's/^/--lef /' $(PORT_WORK)/3_place.def.lefs)
+	  PICTURE_ODB=$(PORT_RESULTS)/$(PICTURE_STAGE).odb PICTURE_DEF=$(PORT_WORK)/$(PICTURE_STAGE).def
+	$(PICTURE) $(PORT_WORK)/$(PICTURE_STAGE).def runs/deq_port_$(PICTURE_NAME).png --width 900 \
+	  $$(sed 's/^/--lef /' $(PORT_WORK)/$(PICTURE_STAGE).def.lefs)
 
 picture-top:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/deq_port/write_def.tcl RUN_LOG_NAME_STEM=picture \
-	  PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_DEF=$(TOP_WORK)/3_place.def
-	$(PICTURE) $(TOP_WORK)/3_place.def runs/deq_top_place.png --width 900 \
-	  $$(sed 's/^/--lef /' $(TOP_WORK)/3_place.def.lefs)
+	  PICTURE_ODB=$(TOP_RESULTS)/$(PICTURE_STAGE).odb PICTURE_DEF=$(TOP_WORK)/$(PICTURE_STAGE).def
+	$(PICTURE) $(TOP_WORK)/$(PICTURE_STAGE).def runs/deq_top_$(PICTURE_NAME).png --width 900 \
+	  $$(sed 's/^/--lef /' $(TOP_WORK)/$(PICTURE_STAGE).def.lefs)

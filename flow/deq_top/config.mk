@@ -71,12 +71,20 @@ export SETUP_SLACK_MARGIN = 0.10
 export HOLD_SLACK_MARGIN = 0.05
 
 # GLOBAL ROUTE
+# The flow's repair after global routing legalizes its new hold buffers with the placer's default
+# reach, which fails for a buffer that starts over a partition (DPL-0036), so the top is repaired
+# after the clock tree only.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/grt_layers.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # DETAILED ROUTE
+# The middle strip's horizontal layers are nearly full, and the router still had about 3,500
+# violations there after five iterations (runs/pd_top.rst). This pass stops the router after six
+# and lists what remains, since the cure is a taller strip in the floorplan.
 export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/edge_diodes.tcl
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export DETAILED_ROUTE_END_ITERATION = 6
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # FINISH
 # Decap cells are left out, because placed after routing they break the Metal1 spacing rule.

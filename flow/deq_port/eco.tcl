@@ -1,0 +1,161 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# NAMES
+# The tree builder escapes the slashes in names under a kept module, and the sign-off parasitics
+# carry them plain. The names are made plain for this session and put back before writing.
+set block [ord::get_db_block]
+set renamed {}
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if { [regsub -all {\\/} $name / plain] } {
+    $object rename $plain
+    lappend renamed $object $name
+  }
+}
+
+# SIGN-OFF TIMING VIEW
+# The endpoints are found with the constraints and parasitics of the sign-off run itself, at one
+# corner and one mode, so that the list matches what sign-off reported.
+foreach sdc $::env(ECO_SDC) {
+  read_sdc $sdc
+}
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(ECO_SPEF)] 1]
+read_spef $::env(ECO_SPEF)
+sta::set_path_divider /
+
+set margin $::env(ECO_HOLD_MARGIN)
+set buffer_cell $::env(ECO_BUFFER)
+if { [[ord::get_db] findMaster $buffer_cell] == "NULL" } {
+  utl::error FLW 940 "$buffer_cell is not in the approved kit"
+}
+
+proc hold_misses { threshold } {
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -slack_max $threshold \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if { [get_property $pin is_port] } {
+      utl::error FLW 941 "hold miss at port [get_full_name $pin] needs a budget change, not a cell"
+    }
+    lappend misses [list [get_full_name $pin] [get_property $path slack]]
+  }
+  return $misses
+}
+
+proc hold_slack { pin } {
+  set path [find_timing_paths -path_delay min -to [get_pins $pin] -group_path_count 1]
+  return [get_property $path slack]
+}
+
+# Only the endpoints that miss are mended, and each of them is mended up to the margin.
+set misses [hold_misses 0]
+utl::info FLW 942 "[llength $misses] hold misses before the ECO"
+foreach miss $misses {
+  utl::info FLW 943 "before: [lindex $miss 0] [format %.4f [lindex $miss 1]]"
+}
+if { [llength $misses] > $::env(ECO_MAX_ENDPOINTS) } {
+  utl::error FLW 944 "[llength $misses] hold misses is more than a cell ECO should mend"
+}
+set endpoints [lmap miss $misses { lindex $miss 0 }]
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+set original_instances [$block getInsts]
+set original_status [dict create]
+foreach inst $original_instances {
+  dict set original_status [$inst getName] [$inst getPlacementStatus]
+}
+
+# DELAY CELLS
+# Each cell goes on the data pin alone, so that no other load of the net sees the delay. An
+# endpoint that is still short after one cell gets another in front of it, up to ECO_MAX_CELLS.
+set dbu [$block getDbUnitsPerMicron]
+set count 0
+set touched_nets {}
+set new_cells {}
+set short $endpoints
+for { set round 0 } { $round < $::env(ECO_MAX_CELLS) && [llength $short] > 0 } { incr round } {
+  foreach endpoint $short {
+    set pin [get_pins $endpoint]
+    set net [get_nets -of_objects $pin]
+    set location [[sta::sta_to_db_pin $pin] getAvgXY]
+    set name eco_hold_$count
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+      -location [list [expr {[lindex $location 1] / double($dbu)}] [expr {[lindex $location 2] / double($dbu)}]] \
+      -buffer_name $name -net_name ${name}_net
+    lappend touched_nets [sta::sta_to_db_net $net]
+    # insert_buffer puts the cell in the endpoint's module and numbers its name, so the name is
+    # read back from the driver of the endpoint.
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    lappend new_cells [get_full_name [get_cells -of_objects $driver]]
+    incr count
+  }
+  set short {}
+  foreach endpoint $endpoints {
+    set slack [hold_slack $endpoint]
+    utl::info FLW 949 "round [expr {$round + 1}]: $endpoint [format %.4f $slack] (no wire on the new nets)"
+    if { $slack < $margin } {
+      lappend short $endpoint
+    }
+  }
+}
+
+# LEGALIZE
+# Only the new cells may move, so every other cell is locked around the placer and then given
+# its status back.
+foreach inst $original_instances {
+  if { [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $original_instances {
+  $inst setPlacementStatus [dict get $original_status [$inst getName]]
+}
+check_placement -verbose
+
+# REROUTE
+foreach net [lsort -unique $touched_nets] {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if { ![design_is_routed] } {
+  utl::error FLW 945 "nets are left unrouted after the ECO"
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# CHECK
+# The new wires are extracted with the flow's own rules, which is close to sign-off but not the
+# same, so the margin stays in hand and sign-off is the judge.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_check.spef
+read_spef $::env(RESULTS_DIR)/eco_check.spef
+foreach endpoint $endpoints {
+  utl::info FLW 946 "after: $endpoint [format %.4f [hold_slack $endpoint]]"
+}
+set left [hold_misses 0]
+foreach miss $left {
+  utl::warn FLW 947 "hold miss left: [lindex $miss 0] [format %.4f [lindex $miss 1]]"
+}
+utl::info FLW 948 "[llength $new_cells] $buffer_cell cells added ([join $new_cells { }]), [llength $left] hold misses left"
+
+foreach {object name} $renamed {
+  $object rename $name
+}
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(ECO_SDC_OUT) $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(ECO_SDC_OUT) $::env(RESULTS_DIR)/6_final.sdc
