@@ -59,6 +59,8 @@ eco-port:
 	$(PORT_FLOW) FLOW_VARIANT=$(PORT_ECO_VARIANT) do-6_report do-gds
 
 # Each corner's view is written in a session of its own, so that it carries its own clock-to-output.
+# The abstract's obstruction covers the pins on the inner edge, where every access wire of the top
+# then shorts against it, so the pins are cut out of it.
 # PORT_VIEW_STAGE = 3_place gives the views of the placed partition, with estimated wires.
 PORT_VIEW_STAGE ?= 6_final
 PORT_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
@@ -79,6 +81,7 @@ views-port: $(PORT_RESULTS)/$(PORT_VIEW_STAGE).odb
 	    ABSTRACT_ODB=$(PORT_RESULTS)/$(PORT_VIEW_STAGE).odb ABSTRACT_SPEF=$(PORT_RESULTS)/$(PORT_VIEW_STAGE).spef \
 	    ABSTRACT_SDC=$(CURDIR)/flow/sdc/deq_port_func.sdc || exit 1; \
 	done
+	$(PYTHON) flow/deq_port/open_pin_edge.py $(PORT_VIEWS)/deq_port.lef
 	if [ $(PORT_VIEW_STAGE) = 6_final ]; then \
 	  cp $(PORT_RESULTS)/6_final.gds $(PORT_VIEWS)/deq_port.gds; \
 	  cp $(PORT_RESULTS)/6_final.v $(PORT_VIEWS)/deq_port.v; \
