@@ -6,3 +6,13 @@ place_port,deq_port,detailed placement,0.010,0.00,,0,,451129,32411,INTERP_ORDER 
 place_top,deq_top,detailed placement,-0.001,0.00,,0,,151314,8612,estimate on views of the placed partition; func mode at the slow corner after a trial setup repair (-2.707 as placed); own cells only; gate skipped on 8 unconstrained partition reset pins,place_top.rst
 place_top_gate,deq_top,detailed placement,-0.001,0.00,,0,,,,estimate on views of the placed partition with recovery arcs on the reset pins; func mode at the slow corner after a trial setup repair (-2.707 as placed); gate passed,place_top_gate.rst
 bench_first,deq_top,bench,,,,,,,,12 of 12 runs pass; 8936 samples in 10000 cycles; mutants 25 of 30 and 17 of 20,bench_first.rst
+pd_port_pass1,deq_port,sign-off,-0.173,,-0.005,0,0,496480,,trial netlist; whole sign-off run failed on slack; clocks; electrical; structure and on the RTL under review,pd_port.rst
+pd_port_pass2,deq_port,sign-off,-0.050,,-0.003,0,0,,,trial netlist; CELL_GROWTH 1.13; wire RC scaled as sign-off does,pd_port.rst
+pd_port_pass3,deq_port,sign-off,0.100,,0.045,0,,502990,34350,trial netlist; clock-pin move; structure placement slack electrical clocks routing antenna only; one SRAM output 64.98 fF,pd_port.rst
+pd_port_final,deq_port,sign-off,0.069,,-0.020,0,0,507992,34814,RTL cf2568f in a clean clone; whole run: 25 passed; failed mutants gatesim slack,signoff_final.rst
+eco_port,deq_port,hold ECO,0.071,,0.006,,,,,4 buffers on the final partition; slack electrical placement antenna only,eco_port.rst
+pd_top_pass2,deq_top,detailed route,0.047,,0.042,0,3574,228480,13436,views of partition pass 2; router stopped at iteration 5; slack at global route,pd_top.rst
+pd_top_cut_abstract,deq_top,detailed route,,,,0,13268,,,final views with pins cut out of the obstruction; stopped at 60% of the first iteration,pd_top.rst
+review_cases,deq_top,bench,,,,,,,,10 of 10 main runs; 6 of 6 case runs; 5 of 5 coverage runs; mutants 26 of 30 and 19 of 20; coverage 99.8% lines 99.4% branches,review_cases.rst
+pd_top_final,deq_top,sign-off,-1.943,,-0.036,0,572,226533,13858,RTL cf2568f in a clean clone; no repair after global routing; router capped at six iterations,signoff_final.rst
+checks_final,both,own checks,-1.346,,-0.184,,,,,flat timing and plain channels fail; scan shift four-state utilization hold buffers off-list pass; 7 of 7 bad inputs refused,checks_final.rst

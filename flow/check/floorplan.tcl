@@ -334,7 +334,7 @@ if { $level == "deq_top" } {
     {^(rx\d_(data|k)\[\d+\]|clk_rx\d|rst_rx\d_n)$} east
     {^ul\d_} west
     {^(bus_in_|reg_|clk_core$|rst_core_n$)} north
-    {^(bus_out_|scan_|test_mode$)} south
+    {^(bus_out_|scan_|test_mode$|tx_hf_sync$)} south
   }
   foreach name [dict keys $signal_pins] {
     set side ""

@@ -1,0 +1,99 @@
+Top layout: clock tree to GDS
+=============================
+
+We took ``deq_top`` through the clock tree and global routing three times while the partition was
+still changing (on views of the placed partition, then of partition passes 1 and 2), and then made
+the final run on the views of the final partition, in the clean clone.
+
+Clock tree and global route
+---------------------------
+
+The clock pins of the partitions carry the partition's own insertion delay in its views (1.3 to
+1.8 ns at the slow corner), and the top's tree balances each partition clock pin against it:
+29 delay buffers on ``clk_core``. Three hooks were needed:
+
+- ``reach.tcl``: the tree puts delay buffers at the ``clk_core`` pin over the north channel, where
+  there are no rows, and legalization with the placer's default reach failed (DPL-0036). Every
+  legalization in the stage now has the placement stage's reach of 1,500 um.
+- ``cts_repair.tcl``: after the tree the SDC is read again with ``clock_tree_built``, setup and hold
+  are repaired, and chains of rebuffer cells are removed and repaired again. One chain of about
+  30 rebuffer cells had left ``hub_ref`` at -0.40 ns.
+- ``grt_layers.tcl``: with the usual reserve, overflow sat in the two gcell columns under the
+  TopMetal1 straps at the channel edges, global route detoured links into the channel legs, and
+  repair put repeaters there that it could not legalize. Metal3 and Metal5 keep 95% of their
+  tracks.
+
+On the views of partition pass 2 (die 3,525.60 x 2,350.40 um, three threads) placement took
+6 minutes, the tree 84 s (86 delay buffers, 278 hold buffers, setup +0.01 ns and hold +0.05 ns),
+and global route 246 s with no overflow (Metal2 19.6%, Metal3 20.7%, Metal4 11.5%, Metal5 16.0%),
+after which setup read +0.047 ns and hold +0.042 ns.
+
+Detailed routing
+----------------
+
+Detailed routing converged slowly. On the pass-2 views it ran 2 hours 9 minutes on three threads
+and was stopped at its fifth iteration::
+
+   33,864 -> 14,056 -> 11,125 -> 4,136 -> 3,574 violations
+
+The top uses half the Metal2 and Metal3 of a partition, yet its first iteration gave five times
+the partition's violations, about a thousand of them Metal4 shorts. The partition's abstract,
+written by ``write_abstract_lef -bloat_occupied_layers``, covers every layer from the die edge
+inward, so its 191 Metal4 pins lie inside the Metal4 obstruction and every access wire of the top
+shorts against it::
+
+   OBS
+     LAYER Metal4 ;
+      RECT  15.36 0 1615.825 1070.37 ;
+   PIN rx_data[0] ... LAYER Metal4 ; RECT  1425.02 0 1425.22 0.8 ;
+
+``flow/deq_port/open_pin_edge.py`` now cuts each pin out of its layer's obstruction with 0.4 um of
+clearance when the views are written. It came after the final top had started on the uncut
+views, so the final top was routed against the uncut abstract. A second run of the final top
+from the floorplan on the cut views (six threads) counted 10,281 violations at 30% of the first
+iteration and 13,268 at 60%, against 10,155 and 12,890 on the uncut views, so the pins were not
+the main cause of the slow convergence. We stopped that run at 60% of its first iteration to free
+the cores. The cause is still open.
+
+Final run
+---------
+
+The final run used the views of the final partition (die 1,622.88 x 1,081.92 um, top die
+3,545.76 x 2,363.84 um) and ten threads. Its global-route stage first stopped inside the flow's
+repair::
+
+   [INFO DPL-0035]  hold2362
+   [ERROR DPL-0036] Detailed placement failed.
+   Error: global_route.tcl, 121 DPL-0036
+
+The flow's repair after global routing legalizes its new hold buffers with the default reach,
+and one started over a partition. The top now skips that repair (``SKIP_INCREMENTAL_REPAIR``) and
+is repaired after the clock tree only. Detailed routing was capped at six iterations for this
+pass (``DETAILED_ROUTE_END_ITERATION``).
+
+The rerun from global route took 1 hour 27 minutes, 83 minutes of it in detailed routing, which
+went from 30,011 violations after the first iteration to 384 after the seventh. The antenna
+round then added diodes for 53 nets, and the router's seven more iterations ended at 572:
+
+=================  ======  ======  ======  ======
+Violation          Metal2  Metal3  Metal4  Metal5
+=================  ======  ======  ======  ======
+Metal spacing      112     7       26      5
+Short              218     44      75      85
+=================  ======  ======  ======  ======
+
+==========================================  ======================================
+Figure (flow's final report)                Value
+==========================================  ======================================
+Die                                         3,545.76 x 2,363.84 um
+Own standard cells, without fill            13,858, 226,533 um2
+Edge diodes                                 beside 396 partition inputs and 368 gates
+Clock buffers, repair buffers               512 and 2,125
+Setup, worst, flow's estimate               -1.346 ns
+Hold, worst, flow's estimate                -0.025 ns
+Router violations left                      572
+==========================================  ======================================
+
+Skipping the repair after global routing cost setup: the flow read -1.35 ns after routing,
+against +0.047 ns after global-route repair on the pass-2 views. The sign-off figures are in
+runs/signoff_final.rst.
