@@ -57,7 +57,7 @@ Final run on the RTL with the review changes
 
 The final run started from synthesis of commit ``cf2568f`` in a clean clone, with the partition
 flow of that commit plus the fresh global route ahead of load repair (commit ``8757e46``).
-The clock-pin move of pass 3 came later (commit ``8757e46``), after this run's clock tree, so the
+The clock-pin move of pass 3 reached the same commit only after this run's clock tree, so the
 final database lacks it. Global routing first stopped in the hook that repairs loads::
 
    [WARNING EST-0026] Missing route to pin u_iq_unpack/_11838_/A_N in net u_iq_unpack/sample\[17\]\[2\].

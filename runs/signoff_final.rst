@@ -49,7 +49,10 @@ deq_top
 -------
 
 The top's run started at 04:06 on eight threads, on the final top database and the partition's
-final views. RESULT_LINE
+final views, and took 36 minutes::
+
+   SIGNOFF FAIL deq_top (not signed off): 20 passed; failed: gatesim, structure, crossings, routing,
+   antenna, drc, lvs, slack, electrical, levels; not applicable: frozen, rebuilt, faults, record
 
 ========================================  ==========================================
 Figure                                    Value
@@ -62,7 +65,8 @@ Routing                                   168 rule markers (27 spacing), 93 shor
 ========================================  ==========================================
 
 Passed: lock, size, design, grid, bench, parasitics, corners, placement, macros, clocks, constrained,
-exceptions, sdc, equivalence, power, IR drop, coverage and rtl. What failed, and why:
+exceptions, sdc, equivalence, power, IR drop, coverage, rtl and mutants (26 of 30 with the case and
+coverage benches, 83.3% with the main bench alone). What failed, and why:
 
 - slack and electrical: this pass skipped the flow's repair after global routing, because its
   legalization failed on a hold buffer that started over a partition (DPL-0036), and the routing
@@ -80,3 +84,7 @@ exceptions, sdc, equivalence, power, IR drop, coverage and rtl. What failed, and
 - gatesim: from two of four random starts, PORT_STATUS, HOP_COUNT and HOP_SUM read random values
   after reset. The held marker registers sit behind a clock gate and are reset from the reset
   synchronizer's output, which in a simulation from random values can start low and never fall.
+- drc: 21 spacing markers on Metal2 to Metal5 (rules M2.b to M5.b), all at the router's leftover
+  violations in the middle strip. The partitions were taken as black boxes, since their own run
+  passed DRC.
+- levels: the partition's own run says FAIL.

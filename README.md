@@ -42,7 +42,7 @@ figures are from the whole `signoff run` of each level on those databases (runs/
 | Setup, top | slack >= 0 | -1.943 ns (func, slow, 357 endpoints); recovery -0.680 ns | `signoff_final` |
 | Hold, top | slack >= 0 | -0.036 ns (bus inputs, slow and typ) | `signoff_final` |
 | Flat timing across the levels | slack >= 0 | setup -1.346 ns and hold -0.184 ns (func, slow), all in the top's own paths | `checks_final` |
-| Routing and DRC | clean | partition 0 DRC, 0 routing violations, LVS clean; top 572 router violations left (sign-off: 93 shorts, 17 in LVS) | `signoff_final` |
+| Routing and DRC | clean | partition 0 DRC, 0 routing violations, LVS clean; top 572 router violations left (sign-off: 93 shorts, 21 DRC markers, 17 LVS shorts) | `signoff_final` |
 | Sustained throughput, least port | >= 8,936 samples in 10,000 cycles | 8,936 | CI `bench` |
 | Testbench | every run passes | 10 of 10 main runs, 6 of 6 case runs, 5 of 5 coverage runs | `review_cases` |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `review_cases` |
