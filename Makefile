@@ -39,9 +39,10 @@ cells-cases: $(KIT)/kit.mk
 	status=0; $(PYTHON) flow/cells/check_cells.py tests/cases/cells_unparsed.v || status=$$?; test $$status -eq 2
 
 # Every netlist and database that the flow has written so far: synthesis, floorplan, placement,
-# clock tree, routing and the final one.
+# clock tree, routing, the final one and the partition after its hold ECO.
 CHECKED_VIEWS = $(wildcard build/synth/deq_port/deq_port.v build/synth/deq_top/deq_top.v \
-	build/deq_*/results/ihp-sg13g2/deq_*/base/[23456]_[a-z]*.odb build/deq_*/results/ihp-sg13g2/deq_*/base/6_final.v)
+	build/deq_*/results/ihp-sg13g2/deq_*/base/[23456]_[a-z]*.odb build/deq_*/results/ihp-sg13g2/deq_*/base/6_final.v \
+	build/deq_port/results/ihp-sg13g2/deq_port/eco/6_final.odb build/deq_port/results/ihp-sg13g2/deq_port/eco/6_final.v)
 
 cells-check: $(KIT)/kit.mk
 	test -n "$(CHECKED_VIEWS)"
@@ -126,6 +127,7 @@ layouts: cells
 	$(MAKE) --no-print-directory layout-port
 	$(MAKE) --no-print-directory views-port
 	$(MAKE) --no-print-directory layout-top
+	$(MAKE) --no-print-directory views-top
 
 signoff-port:
 	signoff run signoff/deq_port.toml -j $(THREADS) --record

@@ -993,7 +993,10 @@ by three tracks. If the requirement's 11,000 top cells sat in the strip alone it
 dense, and the side regions take the register port and the retiming out of it.
 
 The side regions and the middle strip hold logic and are not plain channels. Every plain channel
-is at most 60 um wide. The vertical channel carries 129 bus wires and the core clock on Metal2
+is at most 60 um wide. Left free, the placer draws the retiming registers into the strip next to
+their pins and leaves the side regions empty, so they are fenced into the side regions beside the
+strip, up to 150 um deep: links 0 and 1 north of the strip and links 2 and 3 south of it, receive
+links in the east region and uplinks in the west region. The vertical channel carries 129 bus wires and the core clock on Metal2
 and Metal4 (0.42 um pitch, 142 tracks each). The register port enters on the north edge at the
 west end and stays in the west region, so the north channel carries only the bus and the core
 clock. The top routes to TopMetal1, and TopMetal2 is power only.

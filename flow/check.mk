@@ -1,6 +1,7 @@
 CHECKS := build/checks
 CHECK_THREADS ?= 2
-PORT_BASE ?= build/deq_port/results/ihp-sg13g2/deq_port/base
+# The final partition is the base variant after the hold ECO.
+PORT_BASE ?= build/deq_port/results/ihp-sg13g2/deq_port/eco
 TOP_BASE ?= build/deq_top/results/ihp-sg13g2/deq_top/base
 PORT_FINAL_NETLIST ?= $(PORT_BASE)/6_final.v
 TOP_FINAL_NETLIST ?= $(TOP_BASE)/6_final.v

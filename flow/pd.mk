@@ -17,8 +17,8 @@ TOP_NETLIST := build/synth/deq_top/deq_top.v
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) SDC_FILE=$(CURDIR)/flow/sdc/deq_top_flow.sdc
 
-.PHONY: floorplan-port place-port layout-port eco-port views-port report-port-placed \
-	floorplan-top place-top layout-top report-top-placed \
+.PHONY: floorplan-port place-port layout-port eco-timing-port eco-port views-port report-port-placed \
+	floorplan-top place-top layout-top route-top report-top-placed \
 	floorplan-check floorplan-check-top floorplan-check-bad picture-port picture-top
 
 # PARTITION
@@ -44,9 +44,14 @@ layout-port: $(PORT_NETLIST) $(PD_LIBRARY)
 # that run must be on the same database.
 PORT_ECO_VARIANT = eco
 PORT_ECO_INPUT ?= $(PORT_RESULTS)/6_final.odb
-PORT_ECO_SIGNOFF ?= $(CURDIR)/build/signoff/deq_port
+PORT_ECO_SIGNOFF ?= $(CURDIR)/build/signoff/deq_port_base
 PORT_ECO_TIMING = $(PORT_ECO_SIGNOFF)/timing/func/fast_1p32V_m40C/effective.sdc
 PORT_ECO_SPEF = $(PORT_ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+
+# The ECO's endpoints come from a sign-off timing run on the routed base variant.
+eco-timing-port:
+	test -f $(PORT_ECO_INPUT)
+	signoff run signoff/deq_port.toml -j $(ORFS_CORES) --only slack -D odb=$(PORT_ECO_INPUT) --out $(PORT_ECO_SIGNOFF) || true
 
 eco-port:
 	test -f $(PORT_ECO_INPUT)
@@ -62,7 +67,10 @@ eco-port:
 # The abstract's obstruction covers the pins on the inner edge, where every access wire of the top
 # then shorts against it, so the pins are cut out of it.
 # PORT_VIEW_STAGE = 3_place gives the views of the placed partition, with estimated wires.
+# The final views are written from the partition after the hold ECO.
 PORT_VIEW_STAGE ?= 6_final
+PORT_FINAL = $(PORT_WORK)/results/ihp-sg13g2/deq_port/$(PORT_ECO_VARIANT)
+PORT_VIEW_RESULTS = $(if $(filter 6_final,$(PORT_VIEW_STAGE)),$(PORT_FINAL),$(PORT_RESULTS))
 PORT_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
 # The flow reruns from synthesis whenever it is called with a netlist of its own, so the views
@@ -73,20 +81,24 @@ $(PORT_RESULTS)/3_place.odb: $(PORT_NETLIST) $(PD_LIBRARY)
 $(PORT_RESULTS)/6_final.odb: $(PORT_NETLIST) $(PD_LIBRARY)
 	$(PORT_FLOW) finish
 
-views-port: $(PORT_RESULTS)/$(PORT_VIEW_STAGE).odb
+$(PORT_FINAL)/6_final.odb: $(PORT_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory eco-timing-port
+	$(MAKE) --no-print-directory eco-port
+
+views-port: $(PORT_VIEW_RESULTS)/$(PORT_VIEW_STAGE).odb
 	mkdir -p $(PORT_VIEWS)
 	for pair in $(PORT_CORNERS); do \
 	  $(PORT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/deq_port/abstract.tcl RUN_LOG_NAME_STEM=abstract_$${pair%%:*} \
 	    CORNERS=$${pair%%:*} CORNER_NAME=$${pair##*:} ABSTRACT_DIR=$(CURDIR)/$(PORT_VIEWS) \
-	    ABSTRACT_ODB=$(PORT_RESULTS)/$(PORT_VIEW_STAGE).odb ABSTRACT_SPEF=$(PORT_RESULTS)/$(PORT_VIEW_STAGE).spef \
+	    ABSTRACT_ODB=$(PORT_VIEW_RESULTS)/$(PORT_VIEW_STAGE).odb ABSTRACT_SPEF=$(PORT_VIEW_RESULTS)/$(PORT_VIEW_STAGE).spef \
 	    ABSTRACT_SDC=$(CURDIR)/flow/sdc/deq_port_func.sdc || exit 1; \
 	done
 	$(PYTHON) flow/deq_port/open_pin_edge.py $(PORT_VIEWS)/deq_port.lef
 	if [ $(PORT_VIEW_STAGE) = 6_final ]; then \
-	  cp $(PORT_RESULTS)/6_final.gds $(PORT_VIEWS)/deq_port.gds; \
-	  cp $(PORT_RESULTS)/6_final.v $(PORT_VIEWS)/deq_port.v; \
-	  cp $(PORT_RESULTS)/6_final.spef $(PORT_VIEWS)/deq_port.spef; \
-	  cp $(PORT_RESULTS)/6_final.sdc $(PORT_VIEWS)/deq_port.sdc; \
+	  cp $(PORT_FINAL)/6_final.gds $(PORT_VIEWS)/deq_port.gds; \
+	  cp $(PORT_FINAL)/6_final.v $(PORT_VIEWS)/deq_port.v; \
+	  cp $(PORT_FINAL)/6_final.spef $(PORT_VIEWS)/deq_port.spef; \
+	  cp $(PORT_FINAL)/6_final.sdc $(PORT_VIEWS)/deq_port.sdc; \
 	fi
 
 # TOP
@@ -107,6 +119,39 @@ report-top-placed: place-top
 
 layout-top: $(TOP_NETLIST) $(PD_LIBRARY) $(PORT_VIEWS)/deq_port.lef
 	$(TOP_FLOW) finish
+
+# The flow copies the netlist at every call and then reruns from synthesis, so a change to a
+# routing stage restarts from the placed and clock-tree database with these.
+route-top:
+	test -f $(TOP_RESULTS)/4_cts.odb
+	$(TOP_FLOW) do-route do-finish do-gds
+
+# The top's views are written as the partition's are, each corner in a session of its own, and
+# each session loads the partition's Liberty of its corner for the four instances. TOP_VIEW_RESULTS
+# and TOP_VIEW_PARTITION can name another routed top and the partition views it was built on.
+# The top's pins lie on all four edges, and each is cut out of the obstruction on its layer.
+.PHONY: views-top
+TOP_VIEW_RESULTS ?= $(TOP_RESULTS)
+TOP_VIEW_PARTITION ?= $(CURDIR)/$(PORT_VIEWS)
+TOP_VIEW_WORK ?= $(TOP_WORK)
+TOP_VIEWS ?= build/deq_top/views
+TOP_CORNERS = $(PORT_CORNERS)
+
+views-top: $(TOP_VIEW_RESULTS)/6_final.odb
+	mkdir -p $(TOP_VIEWS)
+	for pair in $(TOP_CORNERS); do \
+	  $(TOP_FLOW) WORK_HOME=$(TOP_VIEW_WORK) PARTITION_VIEWS=$(TOP_VIEW_PARTITION) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/deq_port/abstract.tcl RUN_LOG_NAME_STEM=abstract_$${pair%%:*} \
+	    CORNERS=$${pair%%:*} CORNER_NAME=$${pair##*:} ABSTRACT_DIR=$(abspath $(TOP_VIEWS)) \
+	    ABSTRACT_ODB=$(TOP_VIEW_RESULTS)/6_final.odb ABSTRACT_SPEF=$(TOP_VIEW_RESULTS)/6_final.spef \
+	    ABSTRACT_SDC=$(CURDIR)/flow/sdc/deq_top_func.sdc || exit 1; \
+	done
+	$(PYTHON) flow/deq_top/abstract_pins.py $(TOP_VIEWS)/deq_top.lef --def $(TOP_VIEW_RESULTS)/6_final.def \
+	  --block-lef $(TOP_VIEW_PARTITION)/deq_port.lef
+	cp $(TOP_VIEW_RESULTS)/6_final.gds $(TOP_VIEWS)/deq_top.gds
+	cp $(TOP_VIEW_RESULTS)/6_final.v $(TOP_VIEWS)/deq_top.v
+	cp $(TOP_VIEW_RESULTS)/6_final.spef $(TOP_VIEWS)/deq_top.spef
+	cp $(TOP_VIEW_RESULTS)/6_final.sdc $(TOP_VIEWS)/deq_top.sdc
 
 # FLOORPLAN CHECKS
 FLOORPLAN_CHECK = openroad -no_init -no_splash -exit -threads $(ORFS_CORES) flow/check/floorplan.tcl

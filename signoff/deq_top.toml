@@ -35,7 +35,22 @@ lef = "build/deq_port/views/deq_port.lef"
 gds = "build/deq_port/views/deq_port.gds"
 lib = { slow_1p08V_125C = "build/deq_port/views/deq_port_slow_1p08V_125C.lib", typ_1p20V_25C = "build/deq_port/views/deq_port_typ_1p20V_25C.lib", fast_1p32V_m40C = "build/deq_port/views/deq_port_fast_1p32V_m40C.lib" }
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a writable field above bit 20. The widest top fields (GUARD, TARGET_MANUAL, TOLERANCE) hold 21 bits, and only bits 8:0 go on to the partitions as cfg_wdata, so the register map drops bits 31:21 of every write"
+
 # CROSSINGS
+# The partitions take the raw reset pins, so this entry comes before the reset entry that checks
+# the top's own synchronizers.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_rx*_n"]
+to = ["u_port*.rst_core_n", "u_port*.rst_rx_n"]
+modes = ["func"]
+reason = "reset pins of the partitions, each released through the partition's own deq_reset_sync in every domain it resets, as the partition's sign-off checks"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_rx*_n"]

@@ -23,15 +23,23 @@ if { [info exists ::env(ABSTRACT_SPEF)] && [file exists $::env(ABSTRACT_SPEF)] }
 # TIMING VIEW
 set_clock_latency -source 0 [all_clocks]
 set corner $::env(CORNERS)
-set library $::env(ABSTRACT_DIR)/deq_port_$::env(CORNER_NAME).lib
-write_timing_model -scene $corner -library_name deq_port_$::env(CORNER_NAME) $library
+set design $::env(DESIGN_NAME)
+set library $::env(ABSTRACT_DIR)/${design}_$::env(CORNER_NAME).lib
+write_timing_model -scene $corner -library_name ${design}_$::env(CORNER_NAME) $library
 
 # RESET ARCS
 # write_timing_model turns the recovery and removal checks behind the reset pins into setup and
-# hold arcs. At the top, check_setup then lists those pins as unconstrained, because a reset port
-# has no clocked arrival and only its set_max_delay bounds it. The arcs get their asynchronous
-# types back here, once every path from the pin is known to end on a flop's RESET_B.
-set reset_ports {rst_core_n rst_rx_n}
+# hold arcs. At the level above, check_setup then lists those pins as unconstrained, because a
+# reset port has no clocked arrival and only its set_max_delay bounds it. The arcs get their
+# asynchronous types back here, once every path from the pin is known to end on an asynchronous
+# pin: a flop's RESET_B, or the reset pin of a partition, whose own view checks it by recovery.
+set reset_ports {}
+foreach port [get_ports rst_*_n] {
+  lappend reset_ports [get_full_name $port]
+}
+if { [llength $reset_ports] == 0 } {
+  utl::error FLW 930 "$design has no reset port rst_*_n"
+}
 foreach port $reset_ports {
   set paths [find_timing_paths -from [get_ports $port] -path_delay max \
     -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
@@ -45,7 +53,15 @@ foreach port $reset_ports {
     if { [$master getType] == "CORE_ANTENNACELL" } {
       continue
     }
-    if { [get_property $endpoint lib_pin_name] != "RESET_B" } {
+    set asynchronous 0
+    set edges [[lindex [$endpoint vertices] 0] in_edge_iterator]
+    while { [$edges has_next] } {
+      if { [[$edges next] role] in {recovery removal} } {
+        set asynchronous 1
+      }
+    }
+    $edges finish
+    if { !$asynchronous } {
       utl::error FLW 932 "$port reaches [get_full_name $endpoint], which is not an asynchronous pin"
     }
   }
@@ -86,4 +102,4 @@ puts -nonewline $file [join $rewritten "\n"]
 close $file
 
 # LAYOUT VIEW
-write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/deq_port.lef
+write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$design.lef

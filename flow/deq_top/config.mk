@@ -56,6 +56,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PORT_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins.tcl
 export GATE_SDC = $(PROJECT_ROOT)/flow/sdc/func_case.sdc $(TOP_SDC)
 export POST_DETAIL_PLACE_TCL = $(PORT_DIR)/place_gate.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/regions.tcl
+export SIDE_FENCE_DEPTH = 150
 
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, at the leaves and along the root. The
@@ -65,26 +67,19 @@ export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL = $(REACH_TCL)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/cts_repair.tcl
+export REBUFFER_CHAINS_TCL = $(TOP_DIR)/rebuffer_chains.tcl
 
 # REPAIR
 export SETUP_SLACK_MARGIN = 0.10
 export HOLD_SLACK_MARGIN = 0.05
 
 # GLOBAL ROUTE
-# The flow's repair after global routing legalizes its new hold buffers with the placer's default
-# reach, which fails for a buffer that starts over a partition (DPL-0036), so the top is repaired
-# after the clock tree only.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/grt_layers.tcl
-export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # DETAILED ROUTE
-# The middle strip's horizontal layers are nearly full, and the router still had about 3,500
-# violations there after five iterations (runs/pd_top.rst). This pass stops the router after six
-# and lists what remains, since the cure is a taller strip in the floorplan.
 export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/edge_diodes.tcl
-export DETAILED_ROUTE_END_ITERATION = 6
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # FINISH
 # Decap cells are left out, because placed after routing they break the Metal1 spacing rule.

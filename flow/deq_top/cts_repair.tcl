@@ -15,34 +15,9 @@ report_tns
 repair_timing_helper
 
 # REBUFFER CHAINS
-# repair_timing can string dozens of single-fanout rebuffer cells along one branch of a net and
-# then miss setup on the paths that they lengthen (hub_ref, -0.40 ns behind 30 of them). Every
-# rebuffer cell that drives or is driven by another one is removed, and the repair runs again.
-set block [ord::get_db_block]
-set chained {}
-foreach inst [$block getInsts] {
-  if { ![string match *rebuffer* [$inst getName]] } {
-    continue
-  }
-  set linked 0
-  set driver [[[$inst findITerm A] getNet] getFirstOutput]
-  if { $driver != "NULL" && [string match *rebuffer* [[$driver getInst] getName]] } {
-    set linked 1
-  }
-  foreach load [[[$inst findITerm X] getNet] getITerms] {
-    if { [$load isInputSignal] && [string match *rebuffer* [[$load getInst] getName]] } {
-      set linked 1
-    }
-  }
-  if { $linked } {
-    lappend chained [$inst getName]
-  }
-}
-utl::info FLW 951 "[llength $chained] rebuffer cells in chains"
-if { [llength $chained] > 0 } {
-  remove_buffers {*}$chained
-  estimate_parasitics -placement
-  repair_timing_helper
+source $::env(REBUFFER_CHAINS_TCL)
+if { [remove_rebuffer_chains] > 0 } {
+  repair_without_buffering -placement
 }
 
 detailed_placement
