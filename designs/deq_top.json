@@ -95,7 +95,8 @@
       "+test=relock",
       "+test=guard0",
       "+test=slip",
-      "+test=reach"
+      "+test=reach",
+      "+test=markers"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,14 +1,16 @@
 include = "signoff/deq_port.limits.toml"
 design = "designs/deq_port.json"
 
-# A scratch database can stand in for the final one with -D odb=PATH.
+# The final partition is the routed base variant after the hold ECO (variant eco). A scratch
+# database can stand in with -D odb=PATH and -D gds=PATH.
 [vars]
-odb = "build/deq_port/results/ihp-sg13g2/deq_port/base/6_final.odb"
+odb = "build/deq_port/results/ihp-sg13g2/deq_port/eco/6_final.odb"
+gds = "build/deq_port/results/ihp-sg13g2/deq_port/eco/6_final.gds"
 
 [files]
 synth = "build/synth/deq_port/deq_port.v"
 odb = "$odb"
-gds = "build/deq_port/results/ihp-sg13g2/deq_port/base/6_final.gds"
+gds = "$gds"
 
 # MODES
 [[mode]]
@@ -76,6 +78,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops and the chains are stitched after global placement"
+
+# REVIEW CASES
+[[extra_bench]]
+top = "deq_case_tb"
+files = ["rtl/hub_ref.sv", "rtl/chain_compare.sv", "rtl/reg_port.sv", "rtl/bus_pipe.sv", "rtl/rx_retime.sv", "rtl/ul_retime.sv", "rtl/deq_top.sv", "tb/deq_tb_pkg.sv", "tb/deq_link_source.sv", "tb/deq_framer.sv", "tb/deq_uplink_scoreboard.sv", "tb/deq_bench_env.sv", "tests/deq_case_tb.sv"]
+plusargs = ["+test=offset", "+test=rate", "+test=jump", "+test=rejoin", "+test=rx_phase", "+test=limits"]
+
+# COVERAGE
+[[extra_bench]]
+top = "deq_cover_tb"
+files = ["rtl/hub_ref.sv", "rtl/chain_compare.sv", "rtl/reg_port.sv", "rtl/bus_pipe.sv", "rtl/rx_retime.sv", "rtl/ul_retime.sv", "rtl/deq_top.sv", "tb/deq_tb_pkg.sv", "tb/deq_link_source.sv", "tb/deq_framer.sv", "tests/deq_cover_tb.sv"]
+plusargs = ["+test=regs", "+test=rx", "+test=compare", "+test=servo", "+test=rate"]
 
 # POWER
 [power]
