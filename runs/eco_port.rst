@@ -34,3 +34,22 @@ placement and antenna passed in a sign-off run limited to them (``-D odb=`` on t
 database). Not done: the sign-off configuration still reads the base variant's GDS, so DRC and
 LVS could not judge the ECO, and ``views-port`` still writes the hand-off views from the base
 variant. The hand-off views and the top therefore carry the partition before the ECO.
+
+ECO variant as the final partition
+----------------------------------
+
+The views, the sign-off configuration and the own checks now take the ``eco`` variant, and
+``make views-port`` makes it when it is missing: a sign-off run of only the slack group on the
+routed base variant (``make eco-timing-port``, into ``build/signoff/deq_port_base``), then
+``make eco-port``.
+
+The first whole sign-off run on the variant failed its routing check with thousands of
+minimum-area markers::
+
+   fail rules/Min_Area/Metal2: 8645 in .../routing/violations.txt: cfg_addr[0] at 519.840 16.800 um, ...
+   note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The stage wrote its database after its own check, whose extraction had dropped the router's
+patches on every net. It now writes the database first and extracts afterwards. Rerun from the
+same inputs, it added the same four buffers (hold +0.0615 and +0.0668 ns by the flow's
+extraction, 0 misses left), and the whole sign-off run then passed routing, DRC and LVS.

@@ -97,3 +97,52 @@ Router violations left                      572
 Skipping the repair after global routing cost setup: the flow read -1.35 ns after routing,
 against +0.047 ns after global-route repair on the pass-2 views. The sign-off figures are in
 runs/signoff_final.rst.
+
+Second pass
+-----------
+
+The second pass reran the top from the floorplan on the views of the partition after its hold
+ECO, with these changes (eight threads):
+
+- The retiming registers are fenced into the side regions beside the middle strip
+  (``regions.tcl``). The placer had put ``rx_retime`` in the strip, which left three side regions
+  empty. On the placed database the channel check now passes, with 82 to 174 cells in each side
+  region.
+- The repair after global routing is back. Its setup moves are legalized with the placement
+  stage's reach (``grt_layers.tcl`` sources ``reach.tcl``). Its hold repair is left out, because
+  the resizer legalizes hold buffers inside its own command with the default reach, and three
+  that it started near the channel failed again (DPL-0036). Hold is repaired after the tree.
+- The rebuffer chains are removed after the tree as before, but the repair that follows no
+  longer takes buffering moves (``-skip_buffering``), since the second repair had built the
+  chains again: global route read -0.20 ns on ``hub_ref`` behind 17 chained ``sg13g2_buf_1``.
+  Removing chains after global routing as well crashed the router (``GlobalRouter::removeNet``
+  inside ``remove_buffers``), so the chains that the repair there builds stay.
+- Detailed routing has no iteration cap, and three antenna rounds.
+
+==========================================  ======================  ======================
+Figure (flow's reports)                     First pass              Second pass
+==========================================  ======================  ======================
+Setup after the tree                        +0.01 ns                +0.10 ns
+Setup at global route                       not repaired            -0.05 ns (``hub_ref``)
+Global route overflow                       0                       0
+Router violations, iterations 0 to 4        30,011 to 1,170         39,517 to 1,649
+Router violations, iterations 8 to 12       not reached             998, 605, 308, 127, 41
+==========================================  ======================  ======================
+
+Nearly all of the router's violations sat at the two mouths of the channel, where the bus turns
+out of the channel beside the uplink pins of ``u_port1`` and ``u_port3``::
+
+   258 at x 1,800 y 1,100   162 at x 1,800 y 1,250   129 at x 1,700 y 1,250   (iteration 5)
+   nets: bus_out_data 244, bus_in_data 188, u_bus_pipe 181, port_i 163, port_q 88
+
+Two thirds were on Metal2 and Metal4. Before routing, the 250 x 72 um box under each mouth held
+62% and 72% of cells by area (the bus registers, 128 input and 126 output buffers and the
+bus's hold buffers), against 4% in the strip's east half.
+
+A variant held each mouth to 40% density with a partial placement blockage during global
+placement (``mouths.tcl``), removed before legalization, because the legalizer takes a partial
+blockage for a full one and packed the cells into the 36 um band between the mouths (94%) on
+the first try. The mouths then held 52% and 40% at global route, setup read -0.01 ns, and
+horizontal demand fell by 8% on Metal3 and 14% on Metal5, but the router's first iteration still
+counted 38,129 violations against 39,517. We stopped the variant to give the cores to the base
+run, so the mouth blockage is written but not part of the configuration.

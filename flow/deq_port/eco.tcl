@@ -7,14 +7,18 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # The tree builder escapes the slashes in names under a kept module, and the sign-off parasitics
 # carry them plain. The names are made plain for this session and put back before writing.
 set block [ord::get_db_block]
-set renamed {}
-foreach object [concat [$block getInsts] [$block getNets]] {
-  set name [$object getName]
-  if { [regsub -all {\\/} $name / plain] } {
-    $object rename $plain
-    lappend renamed $object $name
+proc plain_names { block } {
+  set renamed {}
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    if { [regsub -all {\\/} $name / plain] } {
+      $object rename $plain
+      lappend renamed $object $name
+    }
   }
+  return $renamed
 }
+set renamed [plain_names $block]
 
 # SIGN-OFF TIMING VIEW
 # The endpoints are found with the constraints and parasitics of the sign-off run itself, at one
@@ -137,6 +141,17 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# WRITE
+# The database is written before the check, because extraction drops the router's patches and
+# the written wires would then break the minimum-area rule.
+foreach {object name} $renamed {
+  $object rename $name
+}
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(ECO_SDC_OUT) $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(ECO_SDC_OUT) $::env(RESULTS_DIR)/6_final.sdc
+set renamed [plain_names $block]
+
 # CHECK
 # The new wires are extracted with the flow's own rules, which is close to sign-off but not the
 # same, so the margin stays in hand and sign-off is the judge.
@@ -152,10 +167,3 @@ foreach miss $left {
   utl::warn FLW 947 "hold miss left: [lindex $miss 0] [format %.4f [lindex $miss 1]]"
 }
 utl::info FLW 948 "[llength $new_cells] $buffer_cell cells added ([join $new_cells { }]), [llength $left] hold misses left"
-
-foreach {object name} $renamed {
-  $object rename $name
-}
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(ECO_SDC_OUT) $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(ECO_SDC_OUT) $::env(RESULTS_DIR)/6_final.sdc

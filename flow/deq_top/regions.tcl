@@ -84,3 +84,16 @@ if { $members == 0 } {
   utl::error FLW 962 "No retiming register found for the side regions"
 }
 utl::info FLW 963 "$members retiming registers fenced into the side regions"
+
+# MOUTH BLOCKAGES
+# The legalizer takes a partial blockage for a full one and would pack the cells of the channel
+# mouths into the band between them, so the blockages go once global placement has thinned the
+# mouths. A full blockage has a density of 0 and stays.
+set cleared 0
+foreach blockage [$block getBlockages] {
+  if { [$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100 } {
+    odb::dbBlockage_destroy $blockage
+    incr cleared
+  }
+}
+utl::info FLW 965 "$cleared partial blockages removed after global placement"

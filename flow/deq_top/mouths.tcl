@@ -1,0 +1,35 @@
+# CHANNEL MOUTHS
+# Where the channel meets the middle strip, the bus turns out of the channel beside the link pins
+# at the partitions' corners, and the bus registers and port buffers gathered there at up to 73%
+# density. The router then could not find tracks on Metal2 and Metal4 and left most of its
+# violations at the two mouths. A partial blockage keeps the placement there thin.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == $::env(PARTITION_MASTER) } {
+    lappend boxes [$inst getBBox]
+  }
+}
+set west [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+set south [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+foreach box $boxes {
+  if { [$box xMin] == $west } {
+    set channel_start [$box xMax]
+  } else {
+    set channel_end [$box xMin]
+  }
+  if { [$box yMin] == $south } {
+    set strip_start [$box yMax]
+  } else {
+    set strip_end [$box yMin]
+  }
+}
+set reach [expr { round($::env(MOUTH_WIDTH) * $dbu / 2) }]
+set depth [expr { round($::env(MOUTH_DEPTH) * $dbu) }]
+set middle [expr { ($channel_start + $channel_end) / 2 }]
+foreach { y1 y2 } [list $strip_start [expr { $strip_start + $depth }] [expr { $strip_end - $depth }] $strip_end] {
+  set blockage [odb::dbBlockage_create $block [expr { $middle - $reach }] $y1 [expr { $middle + $reach }] $y2]
+  $blockage setMaxDensity $::env(MOUTH_DENSITY)
+}
+utl::info FLW 964 "channel mouths held to $::env(MOUTH_DENSITY)% density over $::env(MOUTH_WIDTH) x $::env(MOUTH_DEPTH) um"

@@ -13,9 +13,10 @@ under `deq_top`, with a request/acknowledge register port and a 128-bit pass-thr
 
 The partition's final database is pictured in `runs/deq_port_final.png`.
 
-The design is **not signed off**. This is the first full pass: both levels taken from the RTL
-through scan, clock trees, routing, fill and GDS, and a whole sign-off run of each level. What
-failed is listed, with its cause, in `signoff/pending` and below.
+The design is **not signed off**. The partition `deq_port` is: its whole sign-off run ends in
+SIGNOFF PASS (runs/signoff_pass2.rst). The top is not. Its figures below are those of the first
+full pass, and what failed there is listed, with its cause, in `signoff/pending` and below. The
+second pass of the top (runs/pd_top.rst) is described there with what it changed.
 
 ## RTL freeze
 
@@ -25,32 +26,37 @@ final databases made from that RTL:
 
 | Level | Die | Standard cells (without fill) | Macros |
 |---|---|---|---|
-| `deq_port` | 1,622.88 x 1,081.92 um | 34,814 cells, 507,992 um2 | 4 SRAMs, 385,067 um2 |
+| `deq_port` | 1,622.88 x 1,081.92 um | 34,818 cells, 508,021 um2 (after the hold ECO) | 4 SRAMs, 385,067 um2 |
 | `deq_top` | 3,545.76 x 2,363.84 um | 13,858 cells, 226,533 um2 | 4 partitions, 4 x 1,755,830 um2 |
 
 ## Targets and measured results
 
 Figures come from the runs recorded in `runs/` (one row each in `runs/runs.csv`). The final
 databases were made in a clean clone from commit `cf2568f` with the flow of commit `8757e46`
-(partition; see runs/pd_port.rst for the one hook that came later) and the flow of commit `964b523` (top). Sign-off
-figures are from the whole `signoff run` of each level on those databases (runs/signoff_final.rst).
+(partition; see runs/pd_port.rst for the one hook that came later) and the flow of commit `964b523` (top). The
+final partition is that database after the hold ECO of `make eco-port` (runs/eco_port.rst, with
+the stage as fixed in the commit that added runs/signoff_pass2.rst). Partition sign-off figures are from the whole `signoff run` on it with
+the benches of commit `ef8cbd7` (run `signoff_pass2`); top figures from the first pass's whole
+run (`signoff_final`).
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| `clk_core` and `clk_rx` setup, partition | slack >= 0, every mode and corner | +0.069 ns (func, slow), every mode and corner met | `signoff_final` |
-| Hold, partition | slack >= 0 | -0.020 ns at fast on 2 scan data pins; +0.006 ns after the ECO stage (partial run) | `signoff_final`, `eco_port` |
+| `clk_core` and `clk_rx` setup, partition | slack >= 0, every mode and corner | +0.071 ns (func, slow), every mode and corner met | `signoff_pass2` |
+| Hold, partition | slack >= 0 | +0.006 ns (fast, after the hold ECO) | `signoff_pass2` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff_pass2` |
 | Setup, top | slack >= 0 | -1.943 ns (func, slow, 357 endpoints); recovery -0.680 ns | `signoff_final` |
 | Hold, top | slack >= 0 | -0.036 ns (bus inputs, slow and typ) | `signoff_final` |
 | Flat timing across the levels | slack >= 0 | setup -1.346 ns and hold -0.184 ns (func, slow), all in the top's own paths | `checks_final` |
-| Routing and DRC | clean | partition 0 DRC, 0 routing violations, LVS clean; top 572 router violations left (sign-off: 93 shorts, 21 DRC markers, 17 LVS shorts) | `signoff_final` |
+| Routing and DRC | clean | partition 0 DRC, 0 routing violations, LVS clean (`signoff_pass2`); top 572 router violations left (sign-off: 93 shorts, 21 DRC markers, 17 LVS shorts, `signoff_final`) | as named |
 | Sustained throughput, least port | >= 8,936 samples in 10,000 cycles | 8,936 | CI `bench` |
 | Testbench | every run passes | 10 of 10 main runs, 6 of 6 case runs, 5 of 5 coverage runs | `review_cases` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | `review_cases` |
-| Coverage | 90% of lines and of branches | 99.8% and 99.4% (main bench alone 97.1% and 93.5%) | CI `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30, 19 of 20 (`review_cases`); partition 26 of 30, 17 of 20 (`signoff_pass2`) | as named |
+| Coverage | 90% of lines and of branches | top 99.65% and 98.98%, main bench alone 97.3% and 93.9% (CI `coverage`); partition 99.86% and 99.64% (`signoff_pass2`) | as named |
+| Gate-level simulation | every run passes from random starts | partition 22 of 22 (`signoff_pass2`); top 22 of 22 on the first pass's database, in a run of only that check | as named |
 | Partition utilization | 53% on the final database | 53.00% | `pd_port`, `checks_final` |
 | Partition and top outline | 3:2 | 1.500 and 1.500 | `pd_port`, `pd_top` |
-| Top plain channels | <= 60 um | 3 of 9 over: the 120 um side regions beside `u_port1`, `u_port2` and `u_port3` hold no cells | `checks_final` |
-| Static IR drop | 1.2% partition, 0.8% top | partition VSS 0.360%, VDD 0.198%; top VDD 0.19%, VSS 0.17% | `signoff_final` |
+| Top plain channels | <= 60 um | 3 of 9 over on the first pass: the 120 um side regions beside `u_port1`, `u_port2` and `u_port3` held no cells; the second pass's placed database passes (82 to 174 cells in each side region) | `checks_final`, `pd_top` |
+| Static IR drop | 1.2% partition, 0.8% top | partition 0.360% (`signoff_pass2`); top VDD 0.19%, VSS 0.17% (`signoff_final`) | as named |
 | Hold buffers | < 10% of cell area | partition 0.82% (457 buffers); top 0.09% (29 buffers) | `checks_final` |
 | Off-list instances | 0 in every netlist | 0 of 234,736 instances in both levels' final netlists and databases | `checks_final` |
 | Scan shift through every chain | every bit back | partition 2 chains of 3,289 flops; top, flat, 13 chains of 14,829 flops; every bit back | `checks_final` |
@@ -75,8 +81,9 @@ The test command is `make ci` (what `.ci/run` calls). Other targets:
 | `make cells` | run-time views of the kit without the off-list cells (`build/kit`) |
 | `make synth` | synthesis of both levels |
 | `make place-port`, `make place-top` | floorplan, power grid, scan and placement |
-| `make layout-port`, `make views-port`, `make layout-top` | clock tree, routing, fill and GDS; the partition's hand-off views |
-| `make eco-port` | hold ECO on the routed partition from the last sign-off run's parasitics |
+| `make layout-port`, `make views-port`, `make layout-top`, `make views-top` | clock tree, routing, fill and GDS; each level's hand-off views |
+| `make eco-timing-port`, `make eco-port` | a slack run on the routed partition, then the hold ECO from its parasitics (variant `eco`, the final partition) |
+| `make route-top` | reruns the top from global routing on its clock-tree database |
 | `make signoff` | rebuilds both levels to GDS, then `signoff run` of each level and the own checks |
 | `make checks`, `make checks-bad` | the own checks on the final databases, and their bad inputs |
 | `make coverage` | the sign-off command's coverage check on all benches |
@@ -86,9 +93,12 @@ The test command is `make ci` (what `.ci/run` calls). Other targets:
 | `make bench` | `signoff run signoff/deq_top.toml --only lock,design,bench,mutants` |
 | `make model-test`, `make farrow-test` | reference model tests and the Farrow unit test |
 
-`build/` holds every generated file. The hand-off views of the partition (LEF, Liberty for each
-corner, each written in a session of its own, GDS, netlist, SPEF and SDC) are written to
-`build/deq_port/views`. The documents are in `doc/`: the specification (`doc/plan.rst`), the
+`build/` holds every generated file. The hand-off views (LEF, Liberty for each corner, each written
+in a session of its own, GDS, netlist, SPEF and SDC) are written to `build/deq_port/views` and
+`build/deq_top/views`. The top's netlist holds the partitions as instances of `deq_port`, whose
+netlist is in the partition's views. The Liberty's input setup and hold arcs carry no on-chip
+variation derate (write_timing_model drops it), so they read 0.05 to 0.22 ns optimistic against
+the routed database; the project's flat timing check covers the partitions inside the top. The documents are in `doc/`: the specification (`doc/plan.rst`), the
 interface and register map (`doc/interface.rst`) and the design review table
 (`doc/design_review.rst`).
 
@@ -96,27 +106,25 @@ interface and register map (`doc/interface.rst`) and the design review table
 
 Every item that failed in the sign-off runs stands in `signoff/pending` with its figure and cause.
 
-- The top is not clean. Detailed routing converged slowly and stopped at its cap with 572
-  violations in the middle strip, whose cause is open. This pass also skipped the flow's repair
-  after global routing (its legalization failed on a hold buffer over a partition), so setup,
-  recovery, hold, slew and load all miss at the top, and flat timing fails in the top's own
-  paths. The fix is a legalization that reaches the rows, and the repair put back.
-- The top's side regions beside `u_port1`, `u_port2` and `u_port3` hold no cells, because the
-  placer put `rx_retime` in the middle strip, so three plain channels read 120 um against 60.
-- The top's gate-level runs read random held marker registers after reset from two random
-  starts (a simulation artifact of a reset synchronizer that starts low), and the top's
-  configuration still lacks an [[allow]] entry for the unread upper register-port data bits and
-  a crossing entry for the partitions' reset pins.
-- Hand-off views of the top level (LEF and Liberty) are not written. Its GDS, netlist, SPEF and
-  SDC are the flow's final files.
-- The partition's two fast-corner hold misses are mended by `make eco-port`, but the hand-off
-  views, the GDS and the sign-off configuration still take the variant before the ECO.
-- Mutants at the partition level: 24 of 30 with the main bench alone. The case and coverage
-  benches are registered only at the top.
-- The partition's gate-level runs failed on a bench artifact (reset starting low), fixed in the
-  bench after the run and not rerun at that level.
+- The top is not clean. In the first pass, detailed routing stopped at its cap with 572
+  violations in the middle strip and the repair after global routing was skipped, so setup,
+  recovery, hold, slew and load missed and flat timing failed in the top's own paths. The second
+  pass put the repair back (setup only), removed the rebuffer chains after the tree and let the
+  router run uncapped: 39,517 violations after the first iteration, 41 after the thirteenth. The
+  router's fourteenth iteration did not end within 50 minutes on one thread, and the rerun
+  stopped at that iteration had not reached it when this record was written (runs/pd_top.rst).
+  The violations gather at the two mouths of the channel, where the bus cells sit at up to 72%
+  density beside the east partitions' uplink pins.
+- The top's hold is repaired after the tree only; the resizer's own legalization fails for hold
+  buffers near the channel at global route.
+- Top hand-off views are written by `make views-top`, so far only on the first pass's database.
+- `make signoff` was not run as one command from a clean checkout. Its steps were run one by one
+  in this checkout and the last session's clean clone.
 - A hard alignment of the hub feeds its error into the rate integrator, so a framer jump leaves a
   large rate error for some hyperframes and can force a second alignment.
 - During the first 2 ms after an alignment the hub grid moves D by tenths of a word, and the
   bench widens TOLERANCE to 0.75 word to keep its runs short.
 - Interpolator orders 3 and 4 were not simulated after the review changes.
+- Four partition mutants survive as lost resets and one store address bit, which the analysis in
+  runs/signoff_pass2.rst finds no output can show; the top keeps four survivors (`sync_pin` without
+  reset, two Booth terms, a frame-tag write set, and `!step_down` in control).
