@@ -78,7 +78,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/grt_layers.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # DETAILED ROUTE
+# Uncapped, the router reached 41 violations at its thirteenth iteration and then sat for more than
+# an hour on one worker in the next (runs/pd_top.rst), so it stops after the thirteenth.
 export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/edge_diodes.tcl
+export DETAILED_ROUTE_END_ITERATION = 12
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # FINISH
