@@ -126,6 +126,16 @@ route-top:
 	test -f $(TOP_RESULTS)/4_cts.odb
 	$(TOP_FLOW) do-route do-finish do-gds
 
+# The reroute rounds of the detailed-route stage alone, on the database that the capped router
+# wrote before them, and the fill and final stages after them.
+TOP_REPORTS := $(TOP_WORK)/reports/ihp-sg13g2/deq_top/base
+.PHONY: reroute-top
+reroute-top:
+	test -f $(TOP_RESULTS)/5_2_route_capped.odb
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/deq_top/reroute_stage.tcl RUN_LOG_NAME_STEM=reroute \
+	  REROUTE_ODB=5_2_route_capped.odb REROUTE_REPORT=$(TOP_REPORTS)/5_route_drc.rpt
+	$(TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
 # The top's views are written as the partition's are, each corner in a session of its own, and
 # each session loads the partition's Liberty of its corner for the four instances. TOP_VIEW_RESULTS
 # and TOP_VIEW_PARTITION can name another routed top and the partition views it was built on.

@@ -58,6 +58,14 @@ export GATE_SDC = $(PROJECT_ROOT)/flow/sdc/func_case.sdc $(TOP_SDC)
 export POST_DETAIL_PLACE_TCL = $(PORT_DIR)/place_gate.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/regions.tcl
 export SIDE_FENCE_DEPTH = 150
+# A variant can hold the channel mouths to a lower density during global placement
+# (MOUTH_DENSITY in percent over MOUTH_WIDTH x MOUTH_DEPTH um; mouths.tcl, runs/pd_top.rst).
+ifneq ($(MOUTH_DENSITY),)
+export MOUTH_DENSITY
+export MOUTH_WIDTH ?= 250
+export MOUTH_DEPTH ?= 72
+export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/mouths.tcl
+endif
 
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, at the leaves and along the root. The
@@ -83,6 +91,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/edge_diodes.tcl
 export DETAILED_ROUTE_END_ITERATION = 12
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# What the capped router leaves is routed again, net by net, in up to three rounds.
+export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/reroute.tcl
+export REROUTE_ROUNDS = 3
 
 # FINISH
 # Decap cells are left out, because placed after routing they break the Metal1 spacing rule.

@@ -1,0 +1,103 @@
+# REROUTE ROUNDS
+# The router is capped at DETAILED_ROUTE_END_ITERATION, since uncapped it sat for more than an hour
+# on one worker once few violations were left at the channel mouths (runs/pd_top.rst). What the
+# capped router and its antenna rounds leave is mended here: every signal net named in the
+# router's last violation report loses its wires, keeps its global-route guides, and is routed
+# again with every other wire in place. This repeats up to REROUTE_ROUNDS times while violations
+# remain. The database as the capped router left it is written first, as 5_2_route_capped.odb,
+# so that a round that fails loses no routing.
+#
+# Sourced as the flow's POST_DETAIL_ROUTE_TCL, or by reroute_stage.tcl on a routed database.
+
+proc ::reroute_read_report { report } {
+  if { ![file exists $report] } {
+    utl::error FLW 970 "no router violation report $report"
+  }
+  set block [ord::get_db_block]
+  set violations 0
+  set nets {}
+  set unknown {}
+  set f [open $report]
+  while { [gets $f line] >= 0 } {
+    if { [regexp {^\s*violation type:} $line] } {
+      incr violations
+    } elseif { [regexp {^\s*srcs:(.*)$} $line -> srcs] } {
+      foreach src [regexp -all -inline {\S+} $srcs] {
+        if { ![regexp {^net:(.+)$} $src -> name] } {
+          continue
+        }
+        set net [$block findNet $name]
+        if { $net == "NULL" } {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if { $net == "NULL" } {
+          lappend unknown $name
+          continue
+        }
+        if { [$net getSigType] in {POWER GROUND} } {
+          continue
+        }
+        lappend nets $net
+      }
+    }
+  }
+  close $f
+  if { [llength $unknown] > 0 } {
+    utl::error FLW 971 "[llength $unknown] net names of $report are not in the design: [lrange $unknown 0 9]"
+  }
+  if { $violations > 0 && [llength $nets] == 0 } {
+    utl::error FLW 972 "$violations violations in $report name no signal net"
+  }
+  return [list $violations [lsort -unique $nets]]
+}
+
+# The router's settings of the flow, less its report names.
+proc ::reroute_args { } {
+  set args [list -verbose 1]
+  foreach {var flag} {OR_SEED -or_seed DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
+    if { [info exists ::env($var)] && $::env($var) != "" } {
+      lappend args $flag $::env($var)
+    }
+  }
+  return $args
+}
+
+proc ::reroute_rounds { first_report rounds } {
+  set report $first_report
+  set args [::reroute_args]
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    lassign [::reroute_read_report $report] violations nets
+    utl::info FLW 973 "reroute round $round: $violations violations on [llength $nets] signal nets in [file tail $report]"
+    if { $violations == 0 } {
+      return 0
+    }
+    foreach net $nets {
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set report $::env(REPORTS_DIR)/5_route_drc_reroute$round.rpt
+    detailed_route -output_drc $report {*}$args
+  }
+  lassign [::reroute_read_report $report] violations nets
+  utl::info FLW 974 "after $rounds reroute rounds: $violations violations on [llength $nets] signal nets"
+  return $violations
+}
+
+# Rerouted long nets can break the antenna rule again, so one antenna round follows the last
+# reroute round.
+proc ::reroute_stage { first_report } {
+  set left [::reroute_rounds $first_report $::env(REROUTE_ROUNDS)]
+  if { [repair_antennas] } {
+    set report $::env(REPORTS_DIR)/5_route_drc_reroute_antenna.rpt
+    detailed_route -output_drc $report {*}[::reroute_args]
+    lassign [::reroute_read_report $report] left nets
+    utl::info FLW 975 "after the antenna round: $left violations"
+  }
+  return $left
+}
+
+if { [info exists ::env(REROUTE_ROUNDS)] && $::env(REROUTE_ROUNDS) > 0 && ![info exists ::reroute_standalone] } {
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route_capped.odb
+  ::reroute_stage $::env(REPORTS_DIR)/5_route_drc.rpt
+}
