@@ -51,10 +51,19 @@ proc ::reroute_read_report { report } {
   return [list $violations [lsort -unique $nets]]
 }
 
+# From the same wires, the router repeats itself exactly: on a test database a round that
+# rerouted the 1,123 nets of 1,530 violations ended on the same 1,530. Each round therefore
+# gives the router another seed for the order in which it rips up and reroutes.
+if { [info exists ::env(OR_SEED)] && $::env(OR_SEED) != "" } {
+  set ::reroute_seed $::env(OR_SEED)
+} else {
+  set ::reroute_seed 0
+}
+
 # The router's settings of the flow, less its report names.
 proc ::reroute_args { } {
   set args [list -verbose 1]
-  foreach {var flag} {OR_SEED -or_seed DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
+  foreach {var flag} {DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
     if { [info exists ::env($var)] && $::env($var) != "" } {
       lappend args $flag $::env($var)
     }
@@ -77,7 +86,7 @@ proc ::reroute_rounds { first_report rounds } {
       }
     }
     set report $::env(REPORTS_DIR)/5_route_drc_reroute$round.rpt
-    detailed_route -output_drc $report {*}$args
+    detailed_route -output_drc $report {*}$args -or_seed [expr { $::reroute_seed + $round }]
   }
   lassign [::reroute_read_report $report] violations nets
   utl::info FLW 974 "after $rounds reroute rounds: $violations violations on [llength $nets] signal nets"
