@@ -146,3 +146,35 @@ the first try. The mouths then held 52% and 40% at global route, setup read -0.0
 horizontal demand fell by 8% on Metal3 and 14% on Metal5, but the router's first iteration still
 counted 38,129 violations against 39,517. We stopped the variant to give the cores to the base
 run, so the mouth blockage is written but not part of the configuration.
+
+Third pass: rebuild from an empty build folder, and reroute rounds
+------------------------------------------------------------------
+
+The machine that held the second pass's databases was replaced, so both levels were rebuilt from
+an empty build folder in this checkout: ``make cells synth``, ``make layout-port`` (ten threads,
+57 minutes), ``make views-port`` (the slack run, the hold ECO and the views, ten threads), then
+the top from the floorplan on those views. The partition came out close to, not equal to, the
+signed-off one (the flow's final setup estimate +0.21 ns against +0.226 ns; the ECO found two
+hold misses, -0.017 and -0.010 ns, and mended them with three ``sg13g2_buf_1``), so its whole
+sign-off run was repeated (runs/signoff_pass3.rst).
+
+Reroute rounds. The second pass showed that the router, uncapped, sat for more than an hour in its
+fourteenth iteration with 41 violations left. The router is now capped at its thirteenth
+iteration, and ``reroute.tcl`` (the detailed-route stage's closing hook) mends what is left: every
+signal net named in the router's last violation report loses its wires, keeps its guides, and is
+routed again with every other wire in place, up to three rounds, followed by one antenna round.
+The capped database is written first (``5_2_route_capped.odb``), and ``make reroute-top`` runs the
+rounds alone on it. The stage was tried on the partition's global-route database, capped at the
+router's second iteration (6,943 and then 1,530 violations on 1,123 signal nets), with one round
+of five iterations:
+
+=========================================  ==========================================
+Round                                      Violations after iterations 0 to 4
+=========================================  ==========================================
+Flow's seed                                3,505, 2,074, 1,883, 1,532, 1,530
+Seed 1                                     2,043, 613, 422, 2, 0
+=========================================  ==========================================
+
+With the flow's seed the round ended on a violation report identical to the one it started from,
+byte for byte: from the same wires the router repeats itself. Each round therefore takes a new
+seed. The antenna round after it added diodes and routed clean, and the stage wrote the database.

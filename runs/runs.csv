@@ -17,3 +17,4 @@ review_cases,deq_top,bench,,,,,,,,10 of 10 main runs; 6 of 6 case runs; 5 of 5 c
 pd_top_final,deq_top,sign-off,-1.943,,-0.036,0,572,226533,13858,RTL cf2568f in a clean clone; no repair after global routing; router capped at six iterations,signoff_final.rst
 checks_final,both,own checks,-1.346,,-0.184,,,,,flat timing and plain channels fail; scan shift four-state utilization hold buffers off-list pass; 7 of 7 bad inputs refused,checks_final.rst
 signoff_pass2_port,deq_port,sign-off,0.071,,0.006,0,0,508021,34818,eco variant; whole run SIGNOFF PASS (28 passed),signoff_pass2.rst
+signoff_pass3_port,deq_port,sign-off,0.158,,0.006,0,0,508032,34818,rebuilt from an empty build folder; eco variant with 3 hold buffers; whole run SIGNOFF PASS (28 passed),signoff_pass3.rst

@@ -1,19 +1,19 @@
 name,figure,value
 deq_port,bench_cycles,86492
 deq_port,bench_ul_samples_per_10k,8936
-deq_port,cell_area_um2,508021
+deq_port,cell_area_um2,508032
 deq_port,core_area_um2,1.68514e+06
 deq_port,die_area_um2,1.75583e+06
-deq_port,excepted_endpoints,4162
+deq_port,excepted_endpoints,4164
 deq_port,exceptions,12
-deq_port,hold_slack_ns,0.00587
+deq_port,hold_slack_ns,0.006163
 deq_port,max_delays_ns,77.272
 deq_port,period_ns,7.272
-deq_port,power_mw,49.7872
-deq_port,setup_slack_ns,0.070631
+deq_port,power_mw,49.7841
+deq_port,setup_slack_ns,0.157867
 deq_port,synth_cells,28797
-deq_port,timed_endpoints,16982
-deq_port,wire_length_um,1.63934e+06
+deq_port,timed_endpoints,16983
+deq_port,wire_length_um,1.63816e+06
 deq_top,bench_cycles,86492
 deq_top,bench_ul_samples_per_10k,8936
 deq_top,cell_area_um2,226533

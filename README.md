@@ -26,7 +26,7 @@ final databases made from that RTL:
 
 | Level | Die | Standard cells (without fill) | Macros |
 |---|---|---|---|
-| `deq_port` | 1,622.88 x 1,081.92 um | 34,818 cells, 508,021 um2 (after the hold ECO) | 4 SRAMs, 385,067 um2 |
+| `deq_port` | 1,622.88 x 1,081.92 um | 34,818 cells, 508,032 um2 (after the hold ECO, `signoff_pass3`) | 4 SRAMs, 385,067 um2 |
 | `deq_top` | 3,545.76 x 2,363.84 um | 13,858 cells, 226,533 um2 | 4 partitions, 4 x 1,755,830 um2 |
 
 ## Targets and measured results
@@ -41,22 +41,22 @@ run (`signoff_final`).
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| `clk_core` and `clk_rx` setup, partition | slack >= 0, every mode and corner | +0.071 ns (func, slow), every mode and corner met | `signoff_pass2` |
-| Hold, partition | slack >= 0 | +0.006 ns (fast, after the hold ECO) | `signoff_pass2` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff_pass2` |
+| `clk_core` and `clk_rx` setup, partition | slack >= 0, every mode and corner | +0.158 ns (func, slow), every mode and corner met | `signoff_pass3` |
+| Hold, partition | slack >= 0 | +0.006 ns (fast, after the hold ECO) | `signoff_pass3` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff_pass3` |
 | Setup, top | slack >= 0 | -1.943 ns (func, slow, 357 endpoints); recovery -0.680 ns | `signoff_final` |
 | Hold, top | slack >= 0 | -0.036 ns (bus inputs, slow and typ) | `signoff_final` |
 | Flat timing across the levels | slack >= 0 | setup -1.346 ns and hold -0.184 ns (func, slow), all in the top's own paths | `checks_final` |
-| Routing and DRC | clean | partition 0 DRC, 0 routing violations, LVS clean (`signoff_pass2`); top 572 router violations left (sign-off: 93 shorts, 21 DRC markers, 17 LVS shorts, `signoff_final`) | as named |
+| Routing and DRC | clean | partition 0 DRC, 0 routing violations, LVS clean (`signoff_pass3`); top 572 router violations left (sign-off: 93 shorts, 21 DRC markers, 17 LVS shorts, `signoff_final`) | as named |
 | Sustained throughput, least port | >= 8,936 samples in 10,000 cycles | 8,936 | CI `bench` |
 | Testbench | every run passes | 10 of 10 main runs, 6 of 6 case runs, 5 of 5 coverage runs | `review_cases` |
-| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30, 19 of 20 (`review_cases`); partition 26 of 30, 17 of 20 (`signoff_pass2`) | as named |
-| Coverage | 90% of lines and of branches | top 99.65% and 98.98%, main bench alone 97.3% and 93.9% (CI `coverage`); partition 99.86% and 99.64% (`signoff_pass2`) | as named |
-| Gate-level simulation | every run passes from random starts | partition 22 of 22 (`signoff_pass2`); top 22 of 22 on the first pass's database, in a run of only that check | as named |
+| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30, 19 of 20 (`review_cases`); partition 26 of 30, 17 of 20 (`signoff_pass3`) | as named |
+| Coverage | 90% of lines and of branches | top 99.65% and 98.98%, main bench alone 97.3% and 93.9% (CI `coverage`); partition 99.86% and 99.64% (`signoff_pass3`) | as named |
+| Gate-level simulation | every run passes from random starts | partition 22 of 22 (`signoff_pass3`); top 22 of 22 on the first pass's database, in a run of only that check | as named |
 | Partition utilization | 53% on the final database | 53.00% | `pd_port`, `checks_final` |
 | Partition and top outline | 3:2 | 1.500 and 1.500 | `pd_port`, `pd_top` |
 | Top plain channels | <= 60 um | 3 of 9 over on the first pass: the 120 um side regions beside `u_port1`, `u_port2` and `u_port3` held no cells; the second pass's placed database passes (82 to 174 cells in each side region) | `checks_final`, `pd_top` |
-| Static IR drop | 1.2% partition, 0.8% top | partition 0.360% (`signoff_pass2`); top VDD 0.19%, VSS 0.17% (`signoff_final`) | as named |
+| Static IR drop | 1.2% partition, 0.8% top | partition 0.354% (`signoff_pass3`); top VDD 0.19%, VSS 0.17% (`signoff_final`) | as named |
 | Hold buffers | < 10% of cell area | partition 0.82% (457 buffers); top 0.09% (29 buffers) | `checks_final` |
 | Off-list instances | 0 in every netlist | 0 of 234,736 instances in both levels' final netlists and databases | `checks_final` |
 | Scan shift through every chain | every bit back | partition 2 chains of 3,289 flops; top, flat, 13 chains of 14,829 flops; every bit back | `checks_final` |
