@@ -15,9 +15,9 @@ CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
 # Every check runs even after a failure, so that one run shows all the misses.
 FINAL_CHECKS := flat-timing scan-shift four-state floorplan-check-final floorplan-check-top-final channels-check \
-	hold-check cells-check-final
+	hold-check cells-check-final antenna-strict
 BAD_CHECKS := flat-timing-bad scan-shift-bad four-state-bad utilization-check-bad channels-check-bad hold-check-bad \
-	cells-check-final-bad
+	cells-check-final-bad antenna-strict-bad
 
 checks:
 	failed=""; \
@@ -203,3 +203,45 @@ cells-check-final-bad:
 	  > $(CHECKS)/cells_bad/run.log 2>&1 || status=$$?; \
 	  cat $(CHECKS)/cells_bad/run.log; test $$status -ne 0
 	grep -q "can't check: $(CHECKS)/cells_bad/6_final.odb: no such file" $(CHECKS)/cells_bad/run.log
+
+# STRICT ANTENNA DECK
+# The kit's antenna deck takes a net for protected once any diffusion joins it, even where only a
+# higher metal makes the join, and the partition's views carry no antenna figures, so neither the
+# deck nor the router's check sees a gate behind a partition pin. This check runs a copy of the
+# kit's deck, made at run time under build/ and never kept in the repository, in which a net
+# counts as protected at a layer only where a diffusion of more than 0.16 um2 is joined to it at
+# or below that layer; then every marker fails. It reads each level's final GDS, the top's with
+# the partitions merged.
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+STRICT_DECK = $(CHECKS)/antenna/strict.drc
+PORT_FINAL_GDS ?= $(PORT_BASE)/6_final.gds
+TOP_FINAL_GDS ?= $(TOP_BASE)/6_final.gds
+ANTENNA_LEVELS ?= deq_port:$(PORT_FINAL_GDS) deq_top:$(TOP_FINAL_GDS)
+
+.PHONY: antenna-strict antenna-strict-bad
+$(STRICT_DECK): $(ANTENNA_DECKS)/antenna.drc
+	mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 4
+
+antenna-strict: $(STRICT_DECK)
+	failed=""; \
+	for pair in $(ANTENNA_LEVELS); do \
+	  level=$${pair%%:*}; gds=$${pair#*:}; \
+	  test -f $$gds || { echo "FAIL $$level: no GDS $$gds"; failed="$$failed $$level"; continue; }; \
+	  rm -f $(CHECKS)/antenna/$$level.lyrdb; \
+	  klayout -b -r $(STRICT_DECK) -rd input=$$gds -rd topcell=$$level -rd report=$(abspath $(CHECKS))/antenna/$$level.lyrdb \
+	    > $(CHECKS)/antenna/$$level.log 2>&1 || { echo "FAIL $$level: deck stopped, $(CHECKS)/antenna/$$level.log"; failed="$$failed $$level"; continue; }; \
+	  $(PYTHON) flow/check/antenna_count.py $(CHECKS)/antenna/$$level.lyrdb $$level || failed="$$failed $$level"; \
+	done; \
+	test -z "$$failed" || { echo "STRICT ANTENNA FAIL:$$failed"; exit 1; }
+
+# One gate under a 100 x 100 um Metal1 plate with no diffusion on its net.
+antenna-strict-bad: $(STRICT_DECK)
+	mkdir -p $(CHECKS)/antenna_bad
+	$(PYTHON_EXE) flow/check/antenna_bad.py $(CHECKS)/antenna_bad/antenna_bad.gds
+	status=0; $(MAKE) --no-print-directory antenna-strict CHECKS=$(CHECKS)/antenna_bad \
+	  ANTENNA_LEVELS=antenna_bad:$(CHECKS)/antenna_bad/antenna_bad.gds > $(CHECKS)/antenna_bad/run.log 2>&1 || status=$$?; \
+	  cat $(CHECKS)/antenna_bad/run.log; test $$status -ne 0
+	grep -q '^FAIL antenna_bad: Ant.b_Metal1 1 markers' $(CHECKS)/antenna_bad/run.log
