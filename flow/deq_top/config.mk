@@ -87,13 +87,15 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # DETAILED ROUTE
 # Uncapped, the router reached 41 violations at its thirteenth iteration and then sat for more than
-# an hour on one worker in the next (runs/pd_top.rst), so it stops after the thirteenth.
+# an hour on one worker in the next; capped at thirteen, a later run sat in the thirteenth with 92
+# left (runs/pd_top.rst). The router stops after its ninth iteration, with one antenna round, and
+# what it leaves is routed again, net by net, in rounds of five iterations with a new seed each.
 export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/edge_diodes.tcl
-export DETAILED_ROUTE_END_ITERATION = 12
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
-# What the capped router leaves is routed again, net by net, in up to three rounds.
+export DETAILED_ROUTE_END_ITERATION = 8
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/reroute.tcl
-export REROUTE_ROUNDS = 3
+export REROUTE_ROUNDS = 4
+export REROUTE_END_ITERATION = 4
 
 # FINISH
 # Decap cells are left out, because placed after routing they break the Metal1 spacing rule.

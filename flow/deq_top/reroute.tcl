@@ -60,12 +60,15 @@ if { [info exists ::env(OR_SEED)] && $::env(OR_SEED) != "" } {
   set ::reroute_seed 0
 }
 
-# The router's settings of the flow, less its report names.
+# Each round stops after REROUTE_END_ITERATION iterations of the router (the flow's cap where it
+# is not set). The early iterations rip up little and end quickly; the later ones, with few
+# violations left, once sat on one worker for more than an hour.
 proc ::reroute_args { } {
   set args [list -verbose 1]
-  foreach {var flag} {DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
+  foreach var {REROUTE_END_ITERATION DETAILED_ROUTE_END_ITERATION} {
     if { [info exists ::env($var)] && $::env($var) != "" } {
-      lappend args $flag $::env($var)
+      lappend args -droute_end_iter $::env($var)
+      break
     }
   }
   return $args
