@@ -178,3 +178,29 @@ Seed 1                                     2,043, 613, 422, 2, 0
 With the flow's seed the round ended on a violation report identical to the one it started from,
 byte for byte: from the same wires the router repeats itself. Each round therefore takes a new
 seed. The antenna round after it added diodes and routed clean, and the stage wrote the database.
+
+The top was then rebuilt from the floorplan on the rebuilt partition's views (``make layout-top
+ORFS_CORES=8``, commit ``c407c74``, router capped at its thirteenth iteration, three reroute
+rounds), and beside it the channel-mouth variant (``FLOW_VARIANT=mouths MOUTH_DENSITY=40``, four
+threads). Floorplan to global route took 25 minutes. Global route ended with no overflow and setup
+at -0.13 ns (base) and -0.26 ns (mouths), worst on the recovery check of
+``u_chain_compare/chn_target[5]`` behind the core reset synchronizer.
+
+======================  ==================================================================
+Router iterations       Violations
+======================  ==================================================================
+Second pass             39,517  13,316  10,365  2,376  1,649  1,343  1,092  1,059  998  605
+                        308  127  41, then more than an hour in the fourteenth
+Third pass, base        38,110  12,851  9,748  2,598  1,760  1,223  925  813  803  496  178
+                        92, then 28 minutes on one worker at 60% of the thirteenth
+Third pass, mouths      36,686  11,971  9,421  2,806  2,132 (stopped)
+======================  ==================================================================
+
+The mouth variant trailed the base from the fourth iteration on, so it was stopped to give its
+cores to the base. The base then sat on one worker, one thread busy and the rest idle, at 60% of
+its thirteenth iteration for 28 minutes, and was stopped: the capped run had met in the
+thirteenth iteration what the uncapped one met in the fourteenth. Since the reroute rounds of the
+test ended after five iterations, the router is now capped after its ninth, with one antenna
+round, and the reroute rounds stop after five iterations each, with up to four rounds
+(commit ``80e2571``). That run restarted from the base's global-route database on fourteen
+threads (variant ``cap8``).

@@ -18,3 +18,4 @@ pd_top_final,deq_top,sign-off,-1.943,,-0.036,0,572,226533,13858,RTL cf2568f in a
 checks_final,both,own checks,-1.346,,-0.184,,,,,flat timing and plain channels fail; scan shift four-state utilization hold buffers off-list pass; 7 of 7 bad inputs refused,checks_final.rst
 signoff_pass2_port,deq_port,sign-off,0.071,,0.006,0,0,508021,34818,eco variant; whole run SIGNOFF PASS (28 passed),signoff_pass2.rst
 signoff_pass3_port,deq_port,sign-off,0.158,,0.006,0,0,508032,34818,rebuilt from an empty build folder; eco variant with 3 hold buffers; whole run SIGNOFF PASS (28 passed),signoff_pass3.rst
+checks_pass3_antenna,deq_port,own checks,,,,,0,,,strict antenna deck on the rebuilt partition: 0 markers over 31 rules; bad input refused,checks_pass3.rst

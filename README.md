@@ -11,12 +11,14 @@ under `deq_top`, with a request/acknowledge register port and a 128-bit pass-thr
 
 ![deq_top, final database of the first full pass](runs/deq_top_final.png)
 
-The partition's final database is pictured in `runs/deq_port_final.png`.
+The partition's routed database (before its three hold-ECO buffers) is pictured in `runs/deq_port_final.png`.
 
 The design is **not signed off**. The partition `deq_port` is: its whole sign-off run ends in
-SIGNOFF PASS (runs/signoff_pass2.rst). The top is not. Its figures below are those of the first
-full pass, and what failed there is listed, with its cause, in `signoff/pending` and below. The
-second pass of the top (runs/pd_top.rst) is described there with what it changed.
+SIGNOFF PASS (runs/signoff_pass3.rst, on a partition rebuilt from an empty build folder). The top
+is not. Its sign-off figures below are those of its last whole run, on the first full pass's
+database, and what failed there is listed, with its cause, in `signoff/pending` and below. The
+later passes of the top (runs/pd_top.rst) changed the placement, the repair after global routing
+and the routing, and have no whole sign-off run yet.
 
 ## RTL freeze
 
@@ -31,13 +33,12 @@ final databases made from that RTL:
 
 ## Targets and measured results
 
-Figures come from the runs recorded in `runs/` (one row each in `runs/runs.csv`). The final
-databases were made in a clean clone from commit `cf2568f` with the flow of commit `8757e46`
-(partition; see runs/pd_port.rst for the one hook that came later) and the flow of commit `964b523` (top). The
-final partition is that database after the hold ECO of `make eco-port` (runs/eco_port.rst, with
-the stage as fixed in the commit that added runs/signoff_pass2.rst). Partition sign-off figures are from the whole `signoff run` on it with
-the benches of commit `ef8cbd7` (run `signoff_pass2`); top figures from the first pass's whole
-run (`signoff_final`).
+Figures come from the runs recorded in `runs/` (one row each in `runs/runs.csv`). The partition
+figures are from the partition rebuilt from an empty build folder at commit `c12f540` (RTL of
+`cf2568f`), after the hold ECO of `make views-port`, judged by the whole `signoff run` of run
+`signoff_pass3`. The top figures are from the first full pass's whole run (`signoff_final`), on
+a top made in a clean clone from commit `cf2568f` with the flow of commit `964b523`; its own
+checks are from `checks_final` on that pass's databases.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
@@ -58,6 +59,7 @@ run (`signoff_final`).
 | Top plain channels | <= 60 um | 3 of 9 over on the first pass: the 120 um side regions beside `u_port1`, `u_port2` and `u_port3` held no cells; the second pass's placed database passes (82 to 174 cells in each side region) | `checks_final`, `pd_top` |
 | Static IR drop | 1.2% partition, 0.8% top | partition 0.354% (`signoff_pass3`); top VDD 0.19%, VSS 0.17% (`signoff_final`) | as named |
 | Hold buffers | < 10% of cell area | partition 0.82% (457 buffers); top 0.09% (29 buffers) | `checks_final` |
+| Antenna, strict deck (own check) | 0 markers | partition 0 markers over 31 rules; not yet run on a top of the current flow | `checks_pass3_antenna` |
 | Off-list instances | 0 in every netlist | 0 of 234,736 instances in both levels' final netlists and databases | `checks_final` |
 | Scan shift through every chain | every bit back | partition 2 chains of 3,289 flops; top, flat, 13 chains of 14,829 flops; every bit back | `checks_final` |
 | Four-state simulation | no unknown control output after reset | 18 control bits known in 20,010 cycles | CI `four-state` |
@@ -84,8 +86,9 @@ The test command is `make ci` (what `.ci/run` calls). Other targets:
 | `make layout-port`, `make views-port`, `make layout-top`, `make views-top` | clock tree, routing, fill and GDS; each level's hand-off views |
 | `make eco-timing-port`, `make eco-port` | a slack run on the routed partition, then the hold ECO from its parasitics (variant `eco`, the final partition) |
 | `make route-top` | reruns the top from global routing on its clock-tree database |
+| `make reroute-top` | reruns the top's reroute rounds alone on the capped router's database, then fill, final report and GDS |
 | `make signoff` | rebuilds both levels to GDS, then `signoff run` of each level and the own checks |
-| `make checks`, `make checks-bad` | the own checks on the final databases, and their bad inputs |
+| `make checks`, `make checks-bad` | the own checks on the final databases (flat timing, scan shift, four-state simulation, floorplan and utilization, plain channels, hold buffers, off-list cells, the strict antenna deck), and their bad inputs |
 | `make coverage` | the sign-off command's coverage check on all benches |
 | `make floorplan-check` | holds the placed partition to the floorplan and scan targets |
 | `make four-state` | the Icarus four-state simulation of the RTL |
