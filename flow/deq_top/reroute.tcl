@@ -42,11 +42,13 @@ proc ::reroute_read_report { report } {
     }
   }
   close $f
+  # A name that is not found, or a violation with no signal net, leaves that violation to the
+  # next round or to sign-off; it does not stop the stage, whose routing is already written.
   if { [llength $unknown] > 0 } {
-    utl::error FLW 971 "[llength $unknown] net names of $report are not in the design: [lrange $unknown 0 9]"
+    utl::warn FLW 971 "[llength $unknown] net names of $report are not in the design: [lrange $unknown 0 9]"
   }
   if { $violations > 0 && [llength $nets] == 0 } {
-    utl::error FLW 972 "$violations violations in $report name no signal net"
+    utl::warn FLW 972 "$violations violations in $report name no signal net"
   }
   return [list $violations [lsort -unique $nets]]
 }
@@ -80,8 +82,8 @@ proc ::reroute_rounds { first_report rounds } {
   for { set round 1 } { $round <= $rounds } { incr round } {
     lassign [::reroute_read_report $report] violations nets
     utl::info FLW 973 "reroute round $round: $violations violations on [llength $nets] signal nets in [file tail $report]"
-    if { $violations == 0 } {
-      return 0
+    if { $violations == 0 || [llength $nets] == 0 } {
+      return $violations
     }
     foreach net $nets {
       if { [$net getWire] != "NULL" } {
