@@ -19,3 +19,4 @@ checks_final,both,own checks,-1.346,,-0.184,,,,,flat timing and plain channels f
 signoff_pass2_port,deq_port,sign-off,0.071,,0.006,0,0,508021,34818,eco variant; whole run SIGNOFF PASS (28 passed),signoff_pass2.rst
 signoff_pass3_port,deq_port,sign-off,0.158,,0.006,0,0,508032,34818,rebuilt from an empty build folder; eco variant with 3 hold buffers; whole run SIGNOFF PASS (28 passed),signoff_pass3.rst
 checks_pass3_antenna,deq_port,own checks,,,,,0,,,strict antenna deck on the rebuilt partition: 0 markers over 31 rules; bad input refused,checks_pass3.rst
+pd_top_pass3,deq_top,detailed route,-0.13,-0.24,,0,803,,,rebuilt partition views; setup at global route (recovery in chain_compare); router capped after nine iterations (803 left) then antenna round and reroute rounds not finished; a capped-at-13 run sat 28 min on one worker at 92,pd_top.rst

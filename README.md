@@ -109,20 +109,27 @@ interface and register map (`doc/interface.rst`) and the design review table
 
 Every item that failed in the sign-off runs stands in `signoff/pending` with its figure and cause.
 
-- The top is not clean. In the first pass, detailed routing stopped at its cap with 572
-  violations in the middle strip and the repair after global routing was skipped, so setup,
-  recovery, hold, slew and load missed and flat timing failed in the top's own paths. The second
-  pass put the repair back (setup only), removed the rebuffer chains after the tree and let the
-  router run uncapped: 39,517 violations after the first iteration, 41 after the thirteenth. The
-  router's fourteenth iteration did not end within 50 minutes on one thread, and the rerun
-  stopped at that iteration had not reached it when this record was written (runs/pd_top.rst).
-  The violations gather at the two mouths of the channel, where the bus cells sit at up to 72%
-  density beside the east partitions' uplink pins.
+- The top is not clean and has no whole sign-off run on a database of the current flow. In the
+  first pass, detailed routing stopped at its cap with 572 violations and the repair after global
+  routing was skipped, so setup, recovery, hold, slew and load missed and flat timing failed in the
+  top's own paths. Later passes put the repair back (setup only), fenced the retiming registers
+  into the side regions and removed the rebuffer chains after the tree. The router's violations
+  gather at the two mouths of the channel, where the bus cells sit at up to 72% density beside the
+  east partitions' uplink pins, and late in its run the router sits on one worker for an hour or
+  more (41 violations left at the fourteenth iteration in one run, 92 at the thirteenth in
+  another). The flow therefore caps the router after nine iterations and reroutes what it leaves
+  in rounds with a new seed each (runs/pd_top.rst); on the rebuilt partition's views that flow
+  reached 803 violations after nine iterations, and its antenna round and reroute rounds had not
+  finished when this record was written (run `pd_top_pass3`). Global route read setup -0.13 ns, on the recovery of `u_chain_compare`
+  behind the core reset synchronizer.
 - The top's hold is repaired after the tree only; the resizer's own legalization fails for hold
   buffers near the channel at global route.
 - Top hand-off views are written by `make views-top`, so far only on the first pass's database.
-- `make signoff` was not run as one command from a clean checkout. Its steps were run one by one
-  in this checkout and the last session's clean clone.
+- The own checks other than the strict antenna deck last ran on the first pass's databases
+  (runs/checks_final.rst); the strict antenna deck has run on the partition only.
+- `make signoff` was not run as one command from a clean checkout. Its steps were run one by one,
+  the last time from an empty build folder in this checkout (partition to SIGNOFF PASS; top up to
+  detailed routing).
 - A hard alignment of the hub feeds its error into the rate integrator, so a framer jump leaves a
   large rate error for some hyperframes and can force a second alignment.
 - During the first 2 ms after an alignment the hub grid moves D by tenths of a word, and the
