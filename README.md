@@ -29,7 +29,7 @@ final databases made from that RTL:
 | Level | Die | Standard cells (without fill) | Macros |
 |---|---|---|---|
 | `deq_port` | 1,622.88 x 1,081.92 um | 34,818 cells, 508,032 um2 (after the hold ECO, `signoff_pass3`) | 4 SRAMs, 385,067 um2 |
-| `deq_top` | 3,545.76 x 2,363.84 um | 13,858 cells, 226,533 um2 | 4 partitions, 4 x 1,755,830 um2 |
+| `deq_top` | 3,545.76 x 2,363.84 um | 13,858 cells, 226,533 um2 (first pass) | 4 partitions, 4 x 1,755,830 um2 |
 
 ## Targets and measured results
 
