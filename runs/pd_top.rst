@@ -207,7 +207,9 @@ threads (variant ``cap8``).
 
 The ``cap8`` run repeated the base's counts exactly through its ninth iteration, on fourteen
 threads instead of eight (38,110 ... 813, 803), in 1 hour 25 minutes. Its antenna round then
-inserted 160 diodes and started the router again. The antenna round and the reroute rounds had
-not ended when this record was written, so this pass has no routed top yet: the next step is to
+inserted 160 diodes and started the router again, which counted 10,888, 3,268, 2,836 and 2,290
+violations in its first four iterations: the diodes disturbed far more wiring than they occupy.
+The antenna round and the reroute rounds had not ended when this record was written, so this
+pass has no routed top yet: the next step is to
 let ``cap8`` finish (or rerun the rounds alone with ``make reroute-top`` on its
 ``5_2_route_capped.odb``), then the top's views, its whole sign-off run and the own checks.
