@@ -83,3 +83,12 @@ global_connect
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
+
+# ANTENNA MARGIN
+# The global-route repair of the flow meets the antenna ratios on the global routes; the detailed
+# routes are longer, and after nine router iterations 68 nets broke the ratios again. The routes
+# are repaired once more against the ratios less ANTENNA_MARGIN percent before the router starts.
+if { [info exists ::env(ANTENNA_MARGIN)] && $::env(ANTENNA_MARGIN) > 0 } {
+  repair_antennas -iterations 3 -ratio_margin $::env(ANTENNA_MARGIN)
+  check_placement -verbose
+}

@@ -1,7 +1,7 @@
 # REROUTE ROUNDS
 # The router is capped at DETAILED_ROUTE_END_ITERATION, since uncapped it sat for more than an hour
 # on one worker once few violations were left at the channel mouths (runs/pd_top.rst). What the
-# capped router and its antenna rounds leave is mended here: every signal net named in the
+# capped router leaves is mended here: every signal net named in the
 # router's last violation report loses its wires, keeps its global-route guides, and is routed
 # again with every other wire in place. This repeats up to REROUTE_ROUNDS times while violations
 # remain. The database as the capped router left it is written first, as 5_2_route_capped.odb,
@@ -76,37 +76,44 @@ proc ::reroute_args { } {
   return $args
 }
 
-proc ::reroute_rounds { first_report rounds } {
+proc ::reroute_rounds { first_report rounds tag } {
   set report $first_report
   set args [::reroute_args]
   for { set round 1 } { $round <= $rounds } { incr round } {
     lassign [::reroute_read_report $report] violations nets
-    utl::info FLW 973 "reroute round $round: $violations violations on [llength $nets] signal nets in [file tail $report]"
+    utl::info FLW 973 "reroute round $tag$round: $violations violations on [llength $nets] signal nets in [file tail $report]"
     if { $violations == 0 || [llength $nets] == 0 } {
-      return $violations
+      return [list $violations $report]
     }
     foreach net $nets {
       if { [$net getWire] != "NULL" } {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    set report $::env(REPORTS_DIR)/5_route_drc_reroute$round.rpt
+    set report $::env(REPORTS_DIR)/5_route_drc_reroute$tag$round.rpt
     detailed_route -output_drc $report {*}$args -or_seed [expr { $::reroute_seed + $round }]
+    # Each round's routing is kept, so that a stopped stage can go on from its last round.
+    orfs_write_db $::env(RESULTS_DIR)/5_2_route_reroute$tag$round.odb
   }
   lassign [::reroute_read_report $report] violations nets
   utl::info FLW 974 "after $rounds reroute rounds: $violations violations on [llength $nets] signal nets"
-  return $violations
+  return [list $violations $report]
 }
 
-# Rerouted long nets can break the antenna rule again, so one antenna round follows the last
-# reroute round.
+# Antenna diodes added after routing move the cells beside them, and the router then starts
+# again from thousands of violations: on the top, 160 diodes for 68 nets after the ninth
+# iteration gave 10,888 violations at the next first iteration (runs/pd_top.rst). The rounds
+# therefore come first, then one antenna round, and then the rounds again on what it leaves.
 proc ::reroute_stage { first_report } {
-  set left [::reroute_rounds $first_report $::env(REROUTE_ROUNDS)]
-  if { [repair_antennas] } {
+  lassign [::reroute_rounds $first_report $::env(REROUTE_ROUNDS) ""] left report
+  if { [check_antennas] } {
+    repair_antennas
     set report $::env(REPORTS_DIR)/5_route_drc_reroute_antenna.rpt
     detailed_route -output_drc $report {*}[::reroute_args]
+    orfs_write_db $::env(RESULTS_DIR)/5_2_route_reroute_antenna.odb
     lassign [::reroute_read_report $report] left nets
     utl::info FLW 975 "after the antenna round: $left violations"
+    lassign [::reroute_rounds $report $::env(REROUTE_ROUNDS) a] left report
   }
   return $left
 }
