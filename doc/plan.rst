@@ -9,8 +9,8 @@ that all four uplinks reach the combiner at one latency. Coarse delay is held in
 buffer and fine delay is applied by a Farrow interpolator. A chain compare at the top picks the
 common latency from the longest chain.
 
-The block is built on IHP SG13G2 with the yield-approved cell list, at 137.5 MHz core. We harden
-one partition, ``deq_port``, and place it four times (``u_port0`` to ``u_port3``) in the top,
+The block is built on IHP SG13G2 with the yield-approved cell list, at 137.5 MHz core. One partition,
+``deq_port``, is hardened and placed four times (``u_port0`` to ``u_port3``) in the top,
 ``deq_top``. Each partition contains four two-port SRAMs, so the block has sixteen.
 
 What is seen at the pins and registers is specified in the Vacaville-DEQ interface. Figures in
@@ -765,7 +765,7 @@ The macros do not resolve a read and a write of one address on unrelated clocks,
 frame (32 words) is kept between the read and write addresses at each end of the window. The
 window and the servo limits are set in the measured fill (register FILL). The true fill at the
 macros is larger by the lag of ``wptr_core``, 4.4 to 6.2 words, which only helps at the low end.
-We measured the fill on the RTL (``INTERP_ORDER`` 2, frequency-locked link):
+The fill, measured on the RTL (``INTERP_ORDER`` 2, frequency-locked link):
 
 ===================================================  ===========================
 Case                                                 Measured fill (words)
@@ -917,7 +917,7 @@ Every partition signal port is a register right behind its pin. The top register
 and uplinks again at its own pins and takes ``hub_*``, ``chn_*`` and ``cfg_*`` through registers in
 its units, so every top route between two registers has a whole period. The longest, about 1.7 mm
 for a link that crosses the other column, has 8.138 - 0.25 = 7.9 ns. Flat timing of the four
-partitions and the top, by our own script, is the final judge.
+partitions and the top, by the project's own script, is the final judge.
 
 Floorplan
 =========
@@ -1074,11 +1074,11 @@ ki_shift                reset value of PORT_CTRL[7:4]                   1
 Where three values are given they are for ``INTERP_ORDER`` 2, 3 and 4, and values in parentheses
 are the 13.8 codes.
 
-Layout checks of our own
-========================
+The project's own layout checks
+===============================
 
-The sign-off command judges timing, layout, power and IR drop at each level. We add the checks
-it does not make (``make checks``), each with a bad input that it must refuse (``make checks-bad``):
+The sign-off command judges timing, layout, power and IR drop at each level. The project adds the
+checks it does not make (``make checks``), each with a bad input that it must refuse (``make checks-bad``):
 
 * Flat timing. Both levels' final netlists are linked flat, each partition copy reads the
   partition's SPEF, and every mode and corner is timed in its own session. Each receive clock

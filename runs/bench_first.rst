@@ -1,7 +1,7 @@
 First testbench and mutant runs
 ===============================
 
-We ran the twelve runs of the top-level testbench on the whole RTL as it landed, first at
+The twelve runs of the top-level testbench ran on the whole RTL as it landed, first at
 ``INTERP_ORDER`` 3 and then at 2, and then ``signoff run signoff/deq_top.toml --only
 lock,design,bench,mutants``. The bench was written from the specification. Four of its
 first failures were faults of the design or of the specification, each fixed before the

@@ -1,7 +1,7 @@
 Partition layout: clock tree to GDS
 ===================================
 
-We took ``deq_port`` from its placed database through the clock tree, routing, fill and GDS
+``deq_port`` went from its placed database through the clock tree, routing, fill and GDS
 four times on the netlist of the trial RTL, each pass restarting from the stage that its fixes
 changed, and then once more from synthesis on the RTL with the review changes (the final run).
 Every pass ran through ``make layout-port`` and ``make views-port`` on six threads.

@@ -1,9 +1,9 @@
 Top layout: clock tree to GDS
 =============================
 
-We took ``deq_top`` through the clock tree and global routing three times while the partition was
-still changing (on views of the placed partition, then of partition passes 1 and 2), and then made
-the final run on the views of the final partition, in the clean clone.
+``deq_top`` went through the clock tree and global routing three times while the partition was
+still changing (on views of the placed partition, then of partition passes 1 and 2), and then
+through the final run on the views of the final partition, in the clean clone.
 
 Clock tree and global route
 ---------------------------
@@ -52,7 +52,7 @@ clearance when the views are written. It came after the final top had started on
 views, so the final top was routed against the uncut abstract. A second run of the final top
 from the floorplan on the cut views (six threads) counted 10,281 violations at 30% of the first
 iteration and 13,268 at 60%, against 10,155 and 12,890 on the uncut views, so the pins were not
-the main cause of the slow convergence. We stopped that run at 60% of its first iteration to free
+the main cause of the slow convergence. That run was stopped at 60% of its first iteration to free
 the cores. The cause is still open.
 
 Final run
@@ -144,7 +144,7 @@ placement (``mouths.tcl``), removed before legalization, because the legalizer t
 blockage for a full one and packed the cells into the 36 um band between the mouths (94%) on
 the first try. The mouths then held 52% and 40% at global route, setup read -0.01 ns, and
 horizontal demand fell by 8% on Metal3 and 14% on Metal5, but the router's first iteration still
-counted 38,129 violations against 39,517. We stopped the variant to give the cores to the base
+counted 38,129 violations against 39,517. The variant was stopped to give the cores to the base
 run, so the mouth blockage is written but not part of the configuration.
 
 Third pass: rebuild from an empty build folder, and reroute rounds

@@ -1,8 +1,8 @@
 Placement of the partition
 ==========================
 
-We took the synthesized ``deq_port`` through the floorplan, the power grid and placement
-with ``make place-port``, and read the result with ``make report-port-placed``, ``make
+The synthesized ``deq_port`` went through the floorplan, the power grid and placement
+with ``make place-port``, and the result was read with ``make report-port-placed``, ``make
 floorplan-check`` and ``make picture-port``. Every stage left its database under
 ``build/deq_port/results/ihp-sg13g2/deq_port/base``. The partition was placed twice: on the
 first netlist in which every unit was implemented (``INTERP_ORDER`` 3, 38,221 cells) and on

@@ -1,8 +1,8 @@
 Placement of the top
 ====================
 
-We placed ``deq_top`` around four copies of the placed partition with ``make place-top``
-and read it with ``make report-top-placed``, ``make floorplan-check-top`` and ``make
+``deq_top`` was placed around four copies of the placed partition with ``make place-top``
+and read with ``make report-top-placed``, ``make floorplan-check-top`` and ``make
 picture-top``, first with the partition at ``INTERP_ORDER`` 3 and then at 2
 (``place_port.rst``). The partition came in as views written by OpenROAD from its placed database
 (``make views-port PORT_VIEW_STAGE=3_place``): an abstract LEF and one Liberty file per

@@ -39,8 +39,8 @@ the func SDC and with the flow SDC) and in shift mode.
 Results
 -------
 
-We rebuilt the views with ``make views-port PORT_VIEW_STAGE=3_place``, then ran ``make
-place-top`` with its gate and ``make report-top-placed``.
+The views were rebuilt with ``make views-port PORT_VIEW_STAGE=3_place``, then ``make
+place-top`` ran with its gate and ``make report-top-placed``.
 
 .. list-table:: Gate and reset pins at the top
    :header-rows: 1

@@ -1,9 +1,9 @@
 Review cases: frame reference, muting, ready crossing and slips
 ===============================================================
 
-Five further cases of the design review (doc/design_review.rst, DR-11 to DR-15) called for changes. We changed
-the RTL of commit ``68b8ffa`` for them (commit ``cf2568f``), rebuilt the testbench on a framer time
-base, and added a bench of directed runs, one or more for each case. The RTL has not changed since
+Five further cases of the design review (doc/design_review.rst, DR-11 to DR-15) called for changes. The
+RTL of commit ``68b8ffa`` was changed for them (commit ``cf2568f``), the testbench rebuilt on a framer
+time base, and a bench of directed runs added, one or more for each case. The RTL has not changed since
 ``cf2568f``.
 
 What changed in the design

@@ -11,7 +11,7 @@ on the ``eco`` variant of the final partition ended::
 
 It came after two runs that decided what changed. The first, on the ECO database as the previous
 session had left it, failed routing on minimum-area markers that the ECO stage's own extraction
-had caused (runs/eco_port.rst); we stopped it once that was seen. The second, after the stage
+had caused (runs/eco_port.rst); it was stopped once that was seen. The second, after the stage
 was fixed, passed every check but slack, gatesim and mutants, and those three failed only on
 their rows in ``signoff/pending``, under which nothing failed any more ("remove the row"). The
 rows were removed and the third run passed.

@@ -1,7 +1,7 @@
 First synthesis of both levels
 ==============================
 
-We synthesized ``deq_port`` and ``deq_top`` from the first RTL in which every unit was
+``deq_port`` and ``deq_top`` were synthesized from the first RTL in which every unit was
 implemented, with ``make synth`` (Yosys 0.69 with read_slang, ``flow/synth/synth.tcl``).
 Hierarchy is kept, so every count below belongs to one unit instance. Cells are mapped
 against the slow corner of the reduced cell list, with ABC aimed at 7,272 ps. The top
@@ -182,7 +182,7 @@ compare is twice its estimate.
 Interpolator order
 ------------------
 
-The order is the plan's sizing parameter. We synthesized the partition once more at each
+The order is the plan's sizing parameter. The partition was synthesized once more at each
 other order, with only ``INTERP_ORDER`` changed in a scratch copy of the package.
 
 .. list-table::
