@@ -126,55 +126,12 @@ route-top:
 	test -f $(TOP_RESULTS)/4_cts.odb
 	$(TOP_FLOW) do-route do-finish do-gds
 
-# The reroute rounds of the detailed-route stage alone, on the database that the capped router
-# wrote before them, and the fill and final stages after them.
-TOP_REPORTS := $(TOP_WORK)/reports/ihp-sg13g2/deq_top/base
-.PHONY: reroute-top
-reroute-top:
-	test -f $(TOP_RESULTS)/5_2_route_capped.odb
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/deq_top/reroute_stage.tcl RUN_LOG_NAME_STEM=reroute \
-	  REROUTE_ODB=5_2_route_capped.odb REROUTE_REPORT=$(TOP_REPORTS)/5_route_drc.rpt
-	$(TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
-
-# The setup and recovery ECO works on the routed top and writes the variant eco beside base, the
-# final top. It finds its paths with the slow-corner constraints and parasitics of a sign-off
-# timing run on the routed base variant (eco_setup.tcl).
-TOP_ECO_VARIANT = eco
-TOP_FINAL = $(TOP_WORK)/results/ihp-sg13g2/deq_top/$(TOP_ECO_VARIANT)
-TOP_ECO_INPUT ?= $(TOP_RESULTS)/6_final.odb
-TOP_ECO_SIGNOFF ?= $(CURDIR)/build/signoff/deq_top_base
-TOP_ECO_TIMING = $(TOP_ECO_SIGNOFF)/timing/func/slow_1p08V_125C/effective.sdc
-TOP_ECO_SPEF = $(TOP_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
-.PHONY: eco-timing-top eco-top
-
-eco-timing-top:
-	test -f $(TOP_ECO_INPUT)
-	signoff run signoff/deq_top.toml -j $(ORFS_CORES) --only slack -D odb=$(TOP_ECO_INPUT) \
-	  -D gds=$(TOP_ECO_INPUT:.odb=.gds) --out $(TOP_ECO_SIGNOFF) || true
-
-eco-top:
-	test -f $(TOP_ECO_INPUT)
-	test -f $(TOP_ECO_TIMING)
-	test -f $(TOP_ECO_SPEF)
-	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/deq_top/eco_setup.tcl RUN_LOG_NAME_STEM=eco \
-	  CORNERS=slow ECO_ODB=$(TOP_ECO_INPUT) ECO_SDC_OUT=$(TOP_ECO_INPUT:.odb=.sdc) \
-	  ECO_SDC=$(TOP_ECO_TIMING) ECO_SPEF=$(TOP_ECO_SPEF) \
-	  ECO_SLEW=0.5 ECO_SETUP_MARGIN=0.05 ECO_MAX_CELLS=60
-	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds
-
-$(TOP_RESULTS)/6_final.odb:
-	$(MAKE) --no-print-directory layout-top
-
-$(TOP_FINAL)/6_final.odb: $(TOP_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory eco-timing-top
-	$(MAKE) --no-print-directory eco-top
-
 # The top's views are written as the partition's are, each corner in a session of its own, and
 # each session loads the partition's Liberty of its corner for the four instances. TOP_VIEW_RESULTS
 # and TOP_VIEW_PARTITION can name another routed top and the partition views it was built on.
 # The top's pins lie on all four edges, and each is cut out of the obstruction on its layer.
 .PHONY: views-top
-TOP_VIEW_RESULTS ?= $(TOP_FINAL)
+TOP_VIEW_RESULTS ?= $(TOP_RESULTS)
 TOP_VIEW_PARTITION ?= $(CURDIR)/$(PORT_VIEWS)
 TOP_VIEW_WORK ?= $(TOP_WORK)
 TOP_VIEWS ?= build/deq_top/views
@@ -239,6 +196,6 @@ picture-port:
 
 picture-top:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/deq_port/write_def.tcl RUN_LOG_NAME_STEM=picture \
-	  PICTURE_ODB=$(if $(filter 6_final,$(PICTURE_STAGE)),$(TOP_FINAL),$(TOP_RESULTS))/$(PICTURE_STAGE).odb PICTURE_DEF=$(TOP_WORK)/$(PICTURE_STAGE).def
+	  PICTURE_ODB=$(TOP_RESULTS)/$(PICTURE_STAGE).odb PICTURE_DEF=$(TOP_WORK)/$(PICTURE_STAGE).def
 	$(PICTURE) $(TOP_WORK)/$(PICTURE_STAGE).def runs/deq_top_$(PICTURE_NAME).png --width 900 \
 	  $$(sed 's/^/--lef /' $(TOP_WORK)/$(PICTURE_STAGE).def.lefs)

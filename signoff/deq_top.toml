@@ -1,11 +1,10 @@
 include = "signoff/deq_top.limits.toml"
 design = "designs/deq_top.json"
 
-# The final top is the routed base variant after the setup and recovery ECO (variant eco). A
-# scratch database can stand in for the final one with -D odb=PATH and -D gds=PATH.
+# A scratch database can stand in for the final one with -D odb=PATH and -D gds=PATH.
 [vars]
-odb = "build/deq_top/results/ihp-sg13g2/deq_top/eco/6_final.odb"
-gds = "build/deq_top/results/ihp-sg13g2/deq_top/eco/6_final.gds"
+odb = "build/deq_top/results/ihp-sg13g2/deq_top/base/6_final.odb"
+gds = "build/deq_top/results/ihp-sg13g2/deq_top/base/6_final.gds"
 
 [files]
 synth = "build/synth/deq_top/deq_top.v"

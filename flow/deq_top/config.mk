@@ -86,21 +86,18 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/grt_layers.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # DETAILED ROUTE
-# Uncapped, the router reached 41 violations at its thirteenth iteration and then sat for more than
-# an hour on one worker in the next; capped at thirteen, a later run sat in the thirteenth with 92
-# left (runs/pd_top.rst). The router stops after its ninth iteration, and what it leaves is routed
-# again, net by net, in rounds of five iterations with a new seed each (reroute.tcl). The flow's
-# antenna round after the router is left out: its 160 diodes for 68 nets restarted the router from
-# 10,888 violations. Before the router, the global routes are repaired again against the antenna
-# ratios less ANTENNA_MARGIN percent, so that few nets break them once routed in detail; the
-# reroute stage has one antenna round of its own for those.
+# Every call of the detailed router rips up and routes again the whole top in its first
+# iterations: reroute rounds on the router's leftovers, and the antenna round's diodes, each
+# started it again from 7,889 and 10,888 violations (runs/pd_top.rst). So every cell is added
+# before the router (edge_diodes.tcl): diodes at the partition edges and behind the top's input
+# ports, and antenna repair of the global routes against the ratios less ANTENNA_MARGIN percent.
+# The flow's antenna round after the router is left out. Uncapped, the router sat for more than an
+# hour on one worker at its fourteenth iteration, capped at thirteen at its thirteenth, so it stops
+# after its eleventh (178 violations left there in the run capped at thirteen).
 export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/edge_diodes.tcl
-export ANTENNA_MARGIN = 25
-export DETAILED_ROUTE_END_ITERATION = 8
+export ANTENNA_MARGIN = 50
+export DETAILED_ROUTE_END_ITERATION = 10
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/reroute.tcl
-export REROUTE_ROUNDS = 4
-export REROUTE_END_ITERATION = 4
 
 # FINISH
 # Decap cells are left out, because placed after routing they break the Metal1 spacing rule.

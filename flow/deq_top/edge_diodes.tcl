@@ -73,6 +73,33 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# GATES DRIVEN BY A TOP INPUT PORT
+# The router runs the input ports' nets from the die edge to their input buffers in the middle
+# strip, and with no diffusion behind the port the whole wire charges the buffer's gate: after nine
+# router iterations the bus and register inputs read ratios of 1,190 to 1,290 against 200, which
+# global routing does not foresee. Each gate that a top input port drives gets a diode beside it.
+set port_diodes 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] != "INPUT" || $net == "NULL" || [$net getSigType] ni { SIGNAL RESET SCAN } } {
+    continue
+  }
+  foreach load [$net getITerms] {
+    set owner [$load getInst]
+    if { ![$load isInputSignal] || [[$owner getMaster] isBlock] } {
+      continue
+    }
+    if { [[$owner getMaster] getName] == [$diode getName] } {
+      continue
+    }
+    lassign [$owner getLocation] x y
+    add_diode $block $diode $net $x $y
+    incr port_diodes
+  }
+}
+utl::info FLW 944 "Diodes beside $port_diodes gates driven by top input ports"
+
 if { $partitions == 0 } {
   utl::error FLW 942 "No $::env(PARTITION_MASTER) instance to protect"
 }
@@ -86,8 +113,10 @@ global_route -end_incremental
 
 # ANTENNA MARGIN
 # The global-route repair of the flow meets the antenna ratios on the global routes; the detailed
-# routes are longer, and after nine router iterations 68 nets broke the ratios again. The routes
-# are repaired once more against the ratios less ANTENNA_MARGIN percent before the router starts.
+# routes are longer: after nine router iterations 68 nets broke the ratios again, and with a
+# margin of 25% (3 nets repaired) 59 nets did, most of them between 200 and 300 against 200. The
+# routes are repaired once more against the ratios less ANTENNA_MARGIN percent before the router
+# starts, since a diode added after the router starts it again (runs/pd_top.rst).
 if { [info exists ::env(ANTENNA_MARGIN)] && $::env(ANTENNA_MARGIN) > 0 } {
   repair_antennas -iterations 3 -ratio_margin $::env(ANTENNA_MARGIN)
   check_placement -verbose

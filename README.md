@@ -86,7 +86,6 @@ The test command is `make ci` (what `.ci/run` calls). Other targets:
 | `make layout-port`, `make views-port`, `make layout-top`, `make views-top` | clock tree, routing, fill and GDS; each level's hand-off views |
 | `make eco-timing-port`, `make eco-port` | a slack run on the routed partition, then the hold ECO from its parasitics (variant `eco`, the final partition) |
 | `make route-top` | reruns the top from global routing on its clock-tree database |
-| `make reroute-top` | reruns the top's reroute rounds alone on the capped router's database, then fill, final report and GDS |
 | `make signoff` | rebuilds both levels to GDS, then `signoff run` of each level and the own checks |
 | `make checks`, `make checks-bad` | the own checks on the final databases (flat timing, scan shift, four-state simulation, floorplan and utilization, plain channels, hold buffers, off-list cells, the strict antenna deck), and their bad inputs |
 | `make coverage` | the sign-off command's coverage check on all benches |
