@@ -213,3 +213,70 @@ The antenna round and the reroute rounds had not ended when this record was writ
 pass has no routed top yet: the next step is to
 let ``cap8`` finish (or rerun the rounds alone with ``make reroute-top`` on its
 ``5_2_route_capped.odb``), then the top's views, its whole sign-off run and the own checks.
+
+Fourth pass: every cell before the router
+------------------------------------------
+
+The ``cap8`` run stopped with the session in its antenna round. The next run (commit ``f0ad719``,
+fourteen threads, from the same global-route database) left out the flow's antenna round,
+repaired the global routes once more against the antenna ratios less 25% before the router (3
+nets, mended with jumpers), and kept the reroute rounds. The router counted 37,857, 12,691,
+10,001, 2,410, 1,583, 998, 860, 671 and 557 violations in its nine iterations (1 hour 18
+minutes), and the capped database was written. On it ``check_antennas`` found 59 nets over the
+ratios, most of them between 200 and 300 against 200, and the top's input ports far beyond:
+``bus_in_data``, ``reg_addr`` and ``rst_core_n`` at 1,042 to 1,293, each from the die edge to an
+input buffer in the middle strip, which the global routes had not shown.
+
+The first reroute round destroyed the wires of the 219 signal nets of those 557 violations and
+called the router with a new seed. It counted 7,889, 2,261 and 1,687 violations in its first three
+iterations and was stopped. The router rips up and routes the whole design again in its first
+iterations whatever it is called on, so at the top a reroute round, like the antenna round of
+``cap8`` (10,888), starts over from thousands of violations. The partition, with fewer and
+scattered violations, had come through the same round clean. The reroute rounds were removed
+from the flow.
+
+The capped database was taken through fill, the final report and GDS beside the next run (variant
+``fallback``, two threads). The flow's final report read setup -0.68 ns, TNS -28.73 ns, on the
+recovery paths of the core reset::
+
+     4    0.37    2.30    1.74    5.59 ^ fanout1075/X (sg13g2_buf_1)
+     6    0.17    1.07    1.20    6.82 ^ fanout1074/X (sg13g2_buf_1)
+                                  9.00   data arrival time        (u_hub_ref/hub_bfn[6], recovery)
+
+At global route the same buffer drove 0.27 pF with a slew of 1.72 ns, under the kit's limit of
+2.51 ns at the slow corner, so the repair after global routing had no cause to touch it. Two
+remedies were tried on the global-route database in sessions of their own, on one thread:
+
+* Each combinational cell with an output slew over 0.5 ns on a path under +0.15 ns made one drive
+  step stronger. Timed after the incremental global route of the edge diodes, the database read
+  +0.85 ns against -0.13 ns before them, so that timing cannot be trusted there; timed before them,
+  two cells qualified and the worst path (a setup path into ``u_hub_ref/hub_bfn[9]``, from logic
+  depth, not drive) stayed at -0.133 ns. Not kept.
+* ``repair_design`` against the limits less 50% for slew and 20% for load: 271 slew violations,
+  193 cells resized and 79 buffers added, ``fanout1075`` to ``sg13g2_buf_2`` at 0.85 ns, setup
+  unchanged at -0.13 ns. Kept.
+
+The flow now makes every change of cells before the router (``pre_route.tcl``): that repair,
+legalized within the placement reach, then the edge diodes, then a diode beside each gate that a
+top input port drives (333), then antenna repair of the global routes less 50% (12 nets, 13
+jumpers). The router stops after its eleventh iteration, and nothing is added after it.
+
+That run (commit ``e4105c0``, fourteen threads, from the same global-route database) repaired 271
+slew violations before the router (193 cells resized, 79 buffers added, 12 antenna nets mended
+with 13 jumpers), and the router counted:
+
+======================  ==================================================================
+Router iterations       Violations
+======================  ==================================================================
+Fourth pass, first run  37,857  12,691  10,001  2,410  1,583  998  860  671  557 (capped),
+                        then a reroute round: 7,889  2,261  1,687 (stopped)
+Fourth pass, final      32,454  11,481  9,437  2,319  1,310  1,013  868  842  729  470  224
+======================  ==================================================================
+
+It stopped after its eleventh iteration with 224 violations (Metal2 106 shorts and 19 spacing,
+Metal3 13 and 1, Metal4 53 and 5, Metal5 24 and 3), 1 hour 48 minutes in all, and fill, the
+final report and GDS took 2 minutes more. ``check_antennas`` after the router counted 71 nets.
+The flow's final report read setup -0.72 ns (TNS -7.90 ns, against -28.73 ns on the ``fallback``
+database), on a setup path of ``u_chain_compare`` and no longer on the reset's recovery paths.
+This is the final top of the pass; its whole sign-off run is runs/signoff_pass4.rst. The
+picture ``runs/deq_top_final.png`` is made from it (``make picture-top PICTURE_STAGE=6_final``).

@@ -20,3 +20,7 @@ signoff_pass2_port,deq_port,sign-off,0.071,,0.006,0,0,508021,34818,eco variant; 
 signoff_pass3_port,deq_port,sign-off,0.158,,0.006,0,0,508032,34818,rebuilt from an empty build folder; eco variant with 3 hold buffers; whole run SIGNOFF PASS (28 passed),signoff_pass3.rst
 checks_pass3_antenna,deq_port,own checks,,,,,0,,,strict antenna deck on the rebuilt partition: 0 markers over 31 rules; bad input refused,checks_pass3.rst
 pd_top_pass3,deq_top,detailed route,-0.13,-0.24,,0,803,,,rebuilt partition views; setup at global route (recovery in chain_compare); router capped after nine iterations (803 left) then antenna round and reroute rounds not finished; a capped-at-13 run sat 28 min on one worker at 92,pd_top.rst
+pd_top_pass4a,deq_top,detailed route,-0.68,-28.73,,0,557,,,no antenna round after the router; capped after nine iterations (557 left); a reroute round on 219 nets restarted from 7889 and was stopped; capped database finished as variant fallback (flow's final report: recovery of the core reset through an sg13g2_buf_1 at 2.30 ns),pd_top.rst
+pd_top_pass4,deq_top,detailed route,-0.72,-7.90,,0,224,234593,14352,repair of slew and load before the router (193 resized 79 buffers); diodes behind the input ports; antenna margin 50%; router stopped after eleven iterations (224 left); 71 antenna nets; flow's final report,pd_top.rst
+signoff_pass4_top,deq_top,sign-off,-1.282,-49.15,-0.059,,209,234593,14352,whole run SIGNOFF OPEN (24 passed; open routing antenna drc lvs slack electrical; each in pending),signoff_pass4.rst
+checks_pass4,both,own checks,-0.718,,-0.203,,828,,,flat timing and strict antenna deck fail on the top; scan shift four-state floorplans channels hold buffers off-list pass; 8 of 8 bad inputs refused,checks_pass4.rst

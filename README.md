@@ -9,16 +9,15 @@ from the longest chain. The block is built on IHP SG13G2 with the yield-approved
 list, at 137.5 MHz core, as four hardened `deq_port` partitions (four two-port SRAMs each)
 under `deq_top`, with a request/acknowledge register port and a 128-bit pass-through bus.
 
-![deq_top, final database of the first full pass](runs/deq_top_final.png)
+![deq_top, final database of the fourth pass (signoff_pass4)](runs/deq_top_final.png)
 
 The partition's routed database (before its three hold-ECO buffers) is pictured in `runs/deq_port_final.png`.
 
 The design is **not signed off**. The partition `deq_port` is: its whole sign-off run ends in
 SIGNOFF PASS (runs/signoff_pass3.rst, on a partition rebuilt from an empty build folder). The top
-is not. Its sign-off figures below are those of its last whole run, on the first full pass's
-database, and what failed there is listed, with its cause, in `signoff/pending` and below. The
-later passes of the top (runs/pd_top.rst) changed the placement, the repair after global routing
-and the routing, and have no whole sign-off run yet.
+is not. Its whole sign-off run on the fourth pass's routed database ends in SIGNOFF OPEN
+(runs/signoff_pass4.rst): 24 checks pass, and routing, antenna, DRC, LVS, slack and electrical
+fail, each listed with its figure and cause in `signoff/pending` and below.
 
 ## RTL freeze
 
@@ -29,39 +28,40 @@ final databases made from that RTL:
 | Level | Die | Standard cells (without fill) | Macros |
 |---|---|---|---|
 | `deq_port` | 1,622.88 x 1,081.92 um | 34,818 cells, 508,032 um2 (after the hold ECO, `signoff_pass3`) | 4 SRAMs, 385,067 um2 |
-| `deq_top` | 3,545.76 x 2,363.84 um | 13,858 cells, 226,533 um2 (first pass) | 4 partitions, 4 x 1,755,830 um2 |
+| `deq_top` | 3,545.76 x 2,363.84 um | 14,352 cells, 234,593 um2 (fourth pass, `signoff_pass4`) | 4 partitions, 4 x 1,755,830 um2 |
 
 ## Targets and measured results
 
 Figures come from the runs recorded in `runs/` (one row each in `runs/runs.csv`). The partition
 figures are from the partition rebuilt from an empty build folder at commit `c12f540` (RTL of
 `cf2568f`), after the hold ECO of `make views-port`, judged by the whole `signoff run` of run
-`signoff_pass3`. The top figures are from the first full pass's whole run (`signoff_final`), on
-a top made in a clean clone from commit `cf2568f` with the flow of commit `964b523`; its own
-checks are from `checks_final` on that pass's databases.
+`signoff_pass3`. The top figures are from the fourth pass: the top placed and globally routed at
+commit `c407c74` (eight threads) on that partition's views, routed in detail from there at commit
+`e4105c0` (fourteen threads), and judged by the whole `signoff run` of run `signoff_pass4`; the
+own checks on both levels' final databases are from run `checks_pass4`.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | `clk_core` and `clk_rx` setup, partition | slack >= 0, every mode and corner | +0.158 ns (func, slow), every mode and corner met | `signoff_pass3` |
 | Hold, partition | slack >= 0 | +0.006 ns (fast, after the hold ECO) | `signoff_pass3` |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff_pass3` |
-| Setup, top | slack >= 0 | -1.943 ns (func, slow, 357 endpoints); recovery -0.680 ns | `signoff_final` |
-| Hold, top | slack >= 0 | -0.036 ns (bus inputs, slow and typ) | `signoff_final` |
-| Flat timing across the levels | slack >= 0 | setup -1.346 ns and hold -0.184 ns (func, slow), all in the top's own paths | `checks_final` |
-| Routing and DRC | clean | partition 0 DRC, 0 routing violations, LVS clean (`signoff_pass3`); top 572 router violations left (sign-off: 93 shorts, 21 DRC markers, 17 LVS shorts, `signoff_final`) | as named |
+| Setup, top | slack >= 0 | -1.282 ns (func, slow, 133 of 3,735 endpoints, `u_chain_compare`); output -0.148 ns; recovery met | `signoff_pass4` |
+| Hold, top | slack >= 0 | -0.059 ns (fast, 38 bus-input endpoints) | `signoff_pass4` |
+| Flat timing across the levels | slack >= 0 | setup -0.718 ns and hold -0.203 ns (func, slow), all in the top's own paths | `checks_pass4` |
+| Routing and DRC | clean | partition 0 DRC, 0 routing violations, LVS clean (`signoff_pass3`); top 209 router violations left at the centre of the die (sign-off: 119 shorts, 25 DRC markers, 19 LVS shorts, 71 antenna nets, `signoff_pass4`) | as named |
 | Sustained throughput, least port | >= 8,936 samples in 10,000 cycles | 8,936 | CI `bench` |
 | Testbench | every run passes | 10 of 10 main runs, 6 of 6 case runs, 5 of 5 coverage runs | `review_cases` |
 | Mutants | 26 of 30, 14 of 20 in control | top 26 of 30, 19 of 20 (`review_cases`); partition 26 of 30, 17 of 20 (`signoff_pass3`) | as named |
 | Coverage | 90% of lines and of branches | top 99.65% and 98.98%, main bench alone 97.3% and 93.9% (CI `coverage`); partition 99.86% and 99.64% (`signoff_pass3`) | as named |
-| Gate-level simulation | every run passes from random starts | partition 22 of 22 (`signoff_pass3`); top 22 of 22 on the first pass's database, in a run of only that check | as named |
-| Partition utilization | 53% on the final database | 53.00% | `pd_port`, `checks_final` |
+| Gate-level simulation | every run passes from random starts | partition 22 of 22 (`signoff_pass3`); top 22 of 22 (`signoff_pass4`) | as named |
+| Partition utilization | 53% on the final database | 53.00% | `signoff_pass3`, `checks_pass4` |
 | Partition and top outline | 3:2 | 1.500 and 1.500 | `pd_port`, `pd_top` |
-| Top plain channels | <= 60 um | 3 of 9 over on the first pass: the 120 um side regions beside `u_port1`, `u_port2` and `u_port3` held no cells; the second pass's placed database passes (82 to 174 cells in each side region) | `checks_final`, `pd_top` |
-| Static IR drop | 1.2% partition, 0.8% top | partition 0.354% (`signoff_pass3`); top VDD 0.19%, VSS 0.17% (`signoff_final`) | as named |
-| Hold buffers | < 10% of cell area | partition 0.82% (457 buffers); top 0.09% (29 buffers) | `checks_final` |
-| Antenna, strict deck (own check) | 0 markers | partition 0 markers over 31 rules; not yet run on a top of the current flow | `checks_pass3_antenna` |
-| Off-list instances | 0 in every netlist | 0 of 234,736 instances in both levels' final netlists and databases | `checks_final` |
-| Scan shift through every chain | every bit back | partition 2 chains of 3,289 flops; top, flat, 13 chains of 14,829 flops; every bit back | `checks_final` |
+| Top plain channels | <= 60 um | 6 plain channels, none over 60 um; the 120 um side regions hold 84 to 242 cells each | `checks_pass4` |
+| Static IR drop | 1.2% partition, 0.8% top | partition 0.354% (`signoff_pass3`); top 0.299% (`signoff_pass4`) | as named |
+| Hold buffers | < 10% of cell area | partition 0.82% (457 buffers); top 0.06% (18 buffers) | `checks_pass4` |
+| Antenna, strict deck (own check) | 0 markers | partition 0 markers over 31 rules; top 828 markers (164 gates from Metal4 up, middle strip) | `checks_pass4` |
+| Off-list instances | 0 in every netlist | 0 of 234,693 instances in both levels' final netlists and databases | `checks_pass4` |
+| Scan shift through every chain | every bit back | partition 2 chains of 3,289 flops; top, flat, 13 chains of 14,829 flops; every bit back | `checks_pass4` |
 | Four-state simulation | no unknown control output after reset | 18 control bits known in 20,010 cycles | CI `four-state` |
 | Partition size | about 17,000 cells | 28,797 synthesized, 34,814 placed and routed | `pd_port` |
 | Top size, own logic | about 11,000 cells | 10,911 synthesized | `review_cases` |
@@ -108,27 +108,26 @@ interface and register map (`doc/interface.rst`) and the design review table
 
 Every item that failed in the sign-off runs stands in `signoff/pending` with its figure and cause.
 
-- The top is not clean and has no whole sign-off run on a database of the current flow. In the
-  first pass, detailed routing stopped at its cap with 572 violations and the repair after global
-  routing was skipped, so setup, recovery, hold, slew and load missed and flat timing failed in the
-  top's own paths. Later passes put the repair back (setup only), fenced the retiming registers
-  into the side regions and removed the rebuffer chains after the tree. The router's violations
-  gather at the two mouths of the channel, where the bus cells sit at up to 72% density beside the
-  east partitions' uplink pins, and late in its run the router sits on one worker for an hour or
-  more (41 violations left at the fourteenth iteration in one run, 92 at the thirteenth in
-  another). The flow therefore caps the router after nine iterations and reroutes what it leaves
-  in rounds with a new seed each (runs/pd_top.rst); on the rebuilt partition's views that flow
-  reached 803 violations after nine iterations, and its antenna round and reroute rounds had not
-  finished when this record was written (run `pd_top_pass3`). Global route read setup -0.13 ns, on the recovery of `u_chain_compare`
-  behind the core reset synchronizer.
-- The top's hold is repaired after the tree only; the resizer's own legalization fails for hold
-  buffers near the channel at global route.
-- Top hand-off views are written by `make views-top`, so far only on the first pass's database.
-- The own checks other than the strict antenna deck last ran on the first pass's databases
-  (runs/checks_final.rst); the strict antenna deck has run on the partition only.
+- The top is not clean (runs/signoff_pass4.rst). Its router leaves violations where the bus
+  channel meets the middle strip at the centre of the die, and late in its run sits on one worker
+  for an hour or more there, so it is stopped after its eleventh iteration (224 violations; 209 at
+  sign-off, with 19 LVS shorts and 25 DRC markers). At the top every call of the router rips up and
+  routes the whole design again in its first iterations (a reroute round on 219 nets restarted from
+  7,889 violations, an antenna round from 10,888), so no cell can be added after it: every repair
+  and diode comes before it (runs/pd_top.rst).
+- Top setup misses by 1.28 ns at sign-off (0.72 ns in the flow's own final report, 0.13 ns at
+  global route) on `u_chain_compare` paths through weak cells on routed nets longer than their
+  global routes; hold misses by 0.06 ns on bus inputs, since the top is repaired for hold after
+  the clock tree only; 162 slew and 69 load misses at the slow corner. The next pass repairs setup
+  with a margin for the detours and hold before the router.
+- 71 top nets break the antenna rule: 14 input ports on the long Metal4 wire from the die edge to
+  their input buffers in the middle strip, where the diode beside the buffer does not protect that
+  layer, and 55 long nets that outgrow the 50% margin of the repair before the router.
+- The strict antenna deck (own check) finds 828 markers on the top (164 gates from Metal4 up, all
+  in the middle strip), against 0 on the partition (runs/checks_pass4.rst).
 - `make signoff` was not run as one command from a clean checkout. Its steps were run one by one,
-  the last time from an empty build folder in this checkout (partition to SIGNOFF PASS; top up to
-  detailed routing).
+  the last time from an empty build folder in this checkout (partition to SIGNOFF PASS; the top to
+  its whole sign-off run, with its routing rerun from global route at a later commit).
 - A hard alignment of the hub feeds its error into the rate integrator, so a framer jump leaves a
   large rate error for some hyperframes and can force a second alignment.
 - During the first 2 ms after an alignment the hub grid moves D by tenths of a word, and the
