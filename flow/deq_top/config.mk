@@ -92,9 +92,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # before the router (pre_route.tcl): buffers and stronger cells from a repair of slew and load
 # against the limits less PRE_ROUTE_SLEW_MARGIN and PRE_ROUTE_CAP_MARGIN percent, diodes at the
 # partition edges and behind the top's input ports, and antenna repair of the global routes against
-# the ratios less ANTENNA_MARGIN percent. The flow's antenna round after the router is left out. Uncapped, the router sat for more than an
-# hour on one worker at its fourteenth iteration, capped at thirteen at its thirteenth, so it stops
-# after its eleventh (178 violations left there in the run capped at thirteen).
+# the ratios less ANTENNA_MARGIN percent. The flow's antenna round after the router is left out.
+# Uncapped, the router sat for more than an hour on one worker at its fourteenth iteration, capped
+# at thirteen at its thirteenth, so it stops after its eleventh (178 violations left there in the
+# run capped at thirteen).
 export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/pre_route.tcl
 export PRE_ROUTE_SLEW_MARGIN = 50
 export PRE_ROUTE_CAP_MARGIN = 20
