@@ -280,3 +280,15 @@ The flow's final report read setup -0.72 ns (TNS -7.90 ns, against -28.73 ns on 
 database), on a setup path of ``u_chain_compare`` and no longer on the reset's recovery paths.
 This is the final top of the pass; its whole sign-off run is runs/signoff_pass4.rst. The
 picture ``runs/deq_top_final.png`` is made from it (``make picture-top PICTURE_STAGE=6_final``).
+
+Trials for the next pass, on the same global-route database, one session each on four threads
+after the final run (not part of the flow):
+
+* Timing repairs after the diodes' incremental global route stop with ``EST-0104 inconsistent
+  parasitics state``, which also explains the +0.85 ns read there; every timing repair must come
+  before the diodes, as the repair of slew and load does.
+* Before the diodes, after that repair, ``repair_timing -hold -hold_margin 0.15`` found 357
+  endpoints with hold violations (the flow's constraints read +0.02 ns without the margin), and
+  its own legalization failed on four hold buffers (``DPL-0036``), as at the flow's global-route
+  stage in the first pass. The hold repair before the router needs its buffers legalized within
+  the placement reach, which the resizer's own legalization does not take.
