@@ -118,11 +118,14 @@ Every item that failed in the sign-off runs stands in `signoff/pending` with its
 - Top setup misses by 1.28 ns at sign-off (0.72 ns in the flow's own final report, 0.13 ns at
   global route) on `u_chain_compare` paths through weak cells on routed nets longer than their
   global routes; hold misses by 0.06 ns on bus inputs, since the top is repaired for hold after
-  the clock tree only; 162 slew and 69 load misses at the slow corner. The next pass repairs setup
-  with a margin for the detours and hold before the router.
+  the clock tree only; 162 slew and 69 load misses at the slow corner. The next pass is to repair
+  setup with a margin for the detours, and hold, before the router; a trial of the resizer's hold
+  repair there failed its own legalization on four buffers (runs/pd_top.rst).
 - 71 top nets break the antenna rule: 14 input ports on the long Metal4 wire from the die edge to
-  their input buffers in the middle strip, where the diode beside the buffer does not protect that
-  layer, and 55 long nets that outgrow the 50% margin of the repair before the router.
+  their input buffers in the middle strip (ratios about 1,240 against 200), where the router's
+  report counts the diode beside the buffer only from Metal5 up, and 57 other top nets (two over
+  1,000, the rest at 203 to 861) whose detailed routes outgrow the 50% margin of the repair before
+  the router.
 - The strict antenna deck (own check) finds 828 markers on the top (164 gates from Metal4 up, all
   in the middle strip), against 0 on the partition (runs/checks_pass4.rst).
 - `make signoff` was not run as one command from a clean checkout. Its steps were run one by one,
