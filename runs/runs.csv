@@ -24,3 +24,4 @@ pd_top_pass4a,deq_top,detailed route,-0.68,-28.73,,0,557,,,no antenna round afte
 pd_top_pass4,deq_top,detailed route,-0.72,-7.90,,0,224,234593,14352,repair of slew and load before the router (193 resized 79 buffers); diodes behind the input ports; antenna margin 50%; router stopped after eleven iterations (224 left); 71 antenna nets; flow's final report,pd_top.rst
 signoff_pass4_top,deq_top,sign-off,-1.282,-49.15,-0.059,,209,234593,14352,whole run SIGNOFF OPEN (24 passed; open routing antenna drc lvs slack electrical; each in pending),signoff_pass4.rst
 checks_pass4,both,own checks,-0.718,,-0.203,,828,,,flat timing and strict antenna deck fail on the top; scan shift four-state floorplans channels hold buffers off-list pass; 8 of 8 bad inputs refused,checks_pass4.rst
+chain_compare_depth,deq_top,synthesis,3.25,,,,,163465,10911,chain compare register inputs only at the slow corner without wires (worst 3.61 ns arrival; 50% of the period); partitions as black boxes; not pipelined,chain_compare_depth.rst
