@@ -117,10 +117,13 @@ Every item that failed in the sign-off runs stands in `signoff/pending` with its
   and diode comes before it (runs/pd_top.rst).
 - Top setup misses by 1.28 ns at sign-off (0.72 ns in the flow's own final report, 0.13 ns at
   global route) on `u_chain_compare` paths through weak cells on routed nets longer than their
-  global routes; hold misses by 0.06 ns on bus inputs, since the top is repaired for hold after
-  the clock tree only; 162 slew and 69 load misses at the slow corner. The next pass is to repair
-  setup with a margin for the detours, and hold, before the router; a trial of the resizer's hold
-  repair there failed its own legalization on four buffers (runs/pd_top.rst).
+  global routes. The chain compare's logic takes at most 3.61 ns without wires, but its
+  time-shared datapath is placed on both sides of the bus channel, so its paths cross the
+  congested centre of the die (runs/chain_compare_depth.rst). Hold misses by 0.06 ns on bus
+  inputs, since the top is repaired for hold after the clock tree only; 162 slew and 69 load
+  misses at the slow corner. The next pass is to repair setup with a margin for the detours, and
+  hold, before the router; a trial of the resizer's hold repair there failed its own legalization
+  on four buffers (runs/pd_top.rst).
 - 71 top nets break the antenna rule: 14 input ports on the long Metal4 wire from the die edge to
   their input buffers in the middle strip (ratios about 1,240 against 200), where the router's
   report counts the diode beside the buffer only from Metal5 up, and 57 other top nets (two over
