@@ -1,0 +1,688 @@
+===============================
+Vacaville-DEQ integration notes
+===============================
+
+``deq_top`` is handed to chip integration as a hard block of 3,545.76 x 2,363.84 um on IHP
+SG13G2. It holds four hardened ``deq_port`` partitions with four SRAMs each, the top's own logic
+and a power grid up to TopMetal2. Its signal pins sit on all four die edges on Metal2 to Metal5,
+and its supply pins are TopMetal2 straps. These notes give what the chip needs to place, connect
+and time it. What the pins and registers do is specified in the Vacaville-DEQ interface, and the
+sizes and budgets are derived in the Vacaville-DEQ plan.
+
+The block is not signed off. The partition passed its whole sign-off run (run
+``signoff_pass3``), and the top's run ended open (run ``signoff_pass4``) with the misses listed
+under Open items. Every top figure here is from the top of the fourth pass, routed at commit
+``e4105c0`` on the views of the partition of ``signoff_pass3``, which was built at commit
+``c12f540`` from the RTL of ``cf2568f`` and then given its hold ECO. Figures that rest on the
+partition's abstract are marked as estimates.
+
+Figures not found in a run record were read for these notes with openroad on one thread from the
+routed databases, ``build/deq_top/results/ihp-sg13g2/deq_top/base/6_final.odb`` and
+``build/deq_port/results/ihp-sg13g2/deq_port/eco/6_final.odb``, with the parasitics that the
+sign-off runs ``signoff_pass4`` and ``signoff_pass3`` extracted for each corner, the kit's cell
+Liberty and the partition's views at the top. Where a read repeats a figure of the sign-off run,
+it gives the same value.
+
+Hand-off views
+==============
+
+Building the views
+------------------
+
+Both levels build from a clean checkout with the installed tools. ``make cells`` first writes the
+kit's views without the off-list cells to ``build/kit``, which every later step reads. The
+partition comes first, because the top places its views:
+
+* ``make layout-port`` takes the partition from synthesis to GDS. ``make views-port`` then writes
+  its views to ``build/deq_port/views``. When the hold-ECO variant is missing, it first runs
+  ``make eco-timing-port`` (a slack-only sign-off run on the routed partition) and ``make
+  eco-port`` (the hold ECO), and it takes every view from the ECO's database.
+* ``make layout-top`` builds the top on those views, and ``make views-top`` writes the top's views
+  to ``build/deq_top/views``.
+* ``make signoff`` runs all of this, then ``signoff run`` of each level and the project's own
+  checks.
+
+Each corner's Liberty file is written by ``flow/deq_port/abstract.tcl`` in an openroad session of
+its own, so that it carries its own clock-to-output delays. ``make views-port
+PORT_VIEW_STAGE=3_place`` writes views of the placed partition, with estimated wires and ideal
+clocks, for trial placements of the top. Those views are estimates and are never handed off.
+
+What each view holds
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File in ``build/deq_top/views``
+     - Contents
+   * - ``deq_top.lef``
+     - Size, signal pins, the TopMetal2 supply pins, and an obstruction over the whole die on every
+       layer from Metal1 to TopMetal2. Each signal pin is cut out of the obstruction on its layer
+       with 0.4 um of clearance, out to the die edge (``flow/deq_top/abstract_pins.py``).
+   * - ``deq_top_slow_1p08V_125C.lib``, ``deq_top_typ_1p20V_25C.lib``,
+       ``deq_top_fast_1p32V_m40C.lib``
+     - Timing model of one corner each, written by ``write_timing_model`` from the functional
+       constraints without ``set_driving_cell`` and from the flow's SPEF. Setup and hold arcs at
+       the inputs, clock-to-output arcs, recovery arcs at the reset pins, pin capacitances, and
+       the clock tree path of each clock pin.
+   * - ``deq_top.v``
+     - Routed netlist. The four partitions are instances of ``deq_port``, whose netlist is
+       ``deq_port.v`` among the partition's views.
+   * - ``deq_top.spef``
+     - The flow's parasitics of the top's own nets. The partition's are in ``deq_port.spef``.
+   * - ``deq_top.sdc``
+     - The flow's constraints as written after routing. They are the functional ones, except that
+       ``scan_en`` and ``test_mode`` are bounded by a 20 ns maximum delay instead of being held
+       by case analysis. Port delays are written against a reference register pin.
+   * - ``deq_top.gds``
+     - The whole layout with the partitions and the SRAMs merged in.
+   * - ``abstract.sdc``
+     - The constraints from which the Liberty files were written.
+
+The partition's views in ``build/deq_port/views`` are the same set for ``deq_port``, with every
+signal pin on its south edge and its supply pins on TopMetal1. The shift-mode constraints are not
+among the views. They are ``flow/sdc/deq_top_shift.sdc`` and ``flow/sdc/deq_port_shift.sdc``,
+and like the functional ones they source the sign-off command's ``sdc.tcl`` for
+``at_mean_arrival``.
+
+Caveats
+-------
+
+* The setup and hold arcs carry no on-chip variation derate. ``write_timing_model`` times each
+  arc without the 5% early and late derate of the constraints. We timed sample ports on the routed
+  databases against an ideal clock edge at the pin, with and without the derate:
+
+  ==========  ====================================  ================  ================
+  Level       Arcs sampled                          Slow              Fast
+  ==========  ====================================  ================  ================
+  deq_port    setup and hold of 9 inputs            0.07 to 0.10 ns   0.03 to 0.05 ns
+  deq_port    clock to output of 4 outputs          0.11 ns           0.05 ns
+  deq_top     setup and hold of 10 inputs           0.09 to 0.20 ns   0.04 to 0.08 ns
+  deq_top     clock to output of 6 outputs          0.16 to 0.30 ns   0.07 to 0.12 ns
+  ==========  ====================================  ================  ================
+
+  Each arc reads that much optimistic. The top's own sign-off times the partitions through their
+  views, so its figures at the partition pins are estimates, and the project's flat timing check
+  (``make flat-timing``), which links both levels' netlists with their SPEF files, judges the
+  paths inside ``deq_top``. Timing through ``deq_top``'s Liberty must keep a margin of this size,
+  or ``deq_top`` is timed flat from ``deq_top.v``, ``deq_port.v`` and their SPEF files.
+* Without the derate, the top's Liberty agrees with its routed database within -0.03 to
+  +0.17 ns at the input setup arcs and reads 0.05 to 0.38 ns short at clock to output (slow
+  corner, all ports). Each output pin carries the wire behind its output buffer as pin
+  capacitance, up to 0.41 pF, and OpenSTA adds it to the load. Input pins carry up to 0.30 pF,
+  and ``scan_in`` pins up to 0.50 pF.
+* The reset pins carry recovery arcs only: ``rst_core_n`` to ``clk_core``, and each
+  ``rst_rx{p}_n`` to ``clk_rx{p}`` and to ``clk_core``, since the partition also synchronizes its
+  rx reset into the core domain. ``write_timing_model`` writes the recovery checks as setup arcs,
+  and ``abstract.tcl`` gives them their type back after checking that every path from the pin
+  ends on an asynchronous pin (run ``place_top_gate``). No removal arc is written, because the
+  constraints take no hold relation from a reset pin.
+* The clock tree path attributes at the clock pins are not the latencies at the port registers.
+  Those are given under Clocks.
+* The views carry no power data and no slew or capacitance limits on their pins.
+* The kit has no -40 C Liberty for ``RM_IHPSG13_2P_256x32_c2_bm_bist``, so its -55 C view
+  (``fast_1p32V_m55C``) stands for the fast corner in the flow, in the partition's fast view, in
+  sign-off and in flat timing. Fast-corner figures at the macros are estimates. The partition's
+  port arcs begin and end at registers, not at the macros.
+* OpenROAD's abstracts carry no antenna figures, so neither LEF has ``ANTENNAGATEAREA`` or
+  ``ANTENNADIFFAREA`` on any pin. A router at the level above sees no gate behind an input pin and
+  no diffusion behind an output pin. The top meets this for its partitions in
+  ``flow/deq_top/edge_diodes.tcl``, before detailed routing: an ``sg13g2_antennanp`` in the first
+  row outside each partition input pin, one beside each top gate that a partition output drives,
+  and one beside each gate that a top input port drives (333 of those in the fourth pass, run
+  ``pd_top_pass4``). The global routes are then repaired against the antenna ratios less 50%.
+  The same gap stands between the chip and ``deq_top``. The gates behind its input pins have their
+  diodes inside the block, but 14 input nets still break the rule inside it (Open items). A net
+  that a chip gate drives into a ``deq_top`` input therefore needs its own diode beside the pin on
+  the chip side, as the top does at its partitions' inputs. A chip net driven by a ``deq_top``
+  output shows no diffusion to the chip's antenna check, which is the safe side.
+* The GDS holds no metal fill. The flow places filler cells only, so density fill is made at chip
+  level.
+
+Floorplan and pins
+==================
+
+Outline
+-------
+
+The top is a 3:2 outline, wider than tall. The partitions (1,622.88 x 1,081.92 um, 3:2) form a
+2 x 2 array, placed FIRM:
+
+==========  ===========  =============  ======================================
+Instance    Orientation  Origin (um)    Position
+==========  ===========  =============  ======================================
+u_port0     R0           120.00,        north-west
+                         1,271.92
+u_port1     R0           1,802.88,      north-east
+                         1,271.92
+u_port2     MX           120.00, 10.00  south-west
+u_port3     MX           1,802.88,      south-east
+                         10.00
+==========  ===========  =============  ======================================
+
+Every partition keeps its signal pins on its inner edge, which faces a middle strip that runs the
+full width. The centre of the die is laid out as the Vacaville-DEQ plan gives it (section
+Floorplan, Top):
+
+* The middle strip is 180 um high (y 1,091.92 to 1,271.92 um). It holds ``hub_ref``,
+  ``chain_compare``, both ``bus_pipe`` stages, the ``hub_*``, ``chn_*`` and ``cfg_*`` links to the
+  partitions, and the horizontal receive and uplink routes.
+* A plain channel of 60 um between the columns (x 1,742.88 to 1,802.88 um) carries the
+  pass-through bus and the core clock north and south of the strip.
+* The west and east side regions are 120 um wide and hold logic: ``reg_port`` and the uplink
+  retiming registers in the west, the receive retiming registers in the east.
+* The north and south margins are plain channels of 10 um.
+
+The outline follows from the partition die, because the channel and two side regions must equal 1.5
+times the strip and two margins. The top's signal layers are Metal2 to TopMetal1, and TopMetal2
+carries power only. The partitions route signals on Metal2 to Metal5, with their grid on Metal1,
+Metal5 and TopMetal1. The block's obstruction covers the whole die on every layer, so no chip wire
+crosses it, and each pin is reached in its own layer from outside the die edge.
+
+Keep-outs and halos
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 26 20
+
+   * - Level
+     - Keep-out
+     - Size
+     - Set by
+   * - deq_port
+     - halo around each SRAM, in the rows and the grid
+     - 10 um
+     - ``MACRO_HALO``, ``rows.tcl``, ``pdn.tcl``
+   * - deq_port
+     - soft blockage in the strip-B gap between the mirrored macros, kept for the links to band 2
+     - gap width by macro height
+     - ``rows.tcl``
+   * - deq_port
+     - die margins outside the core
+     - 15.36 um east and west, 10.08 um north and south
+     - ``DIE_MARGINS``
+   * - deq_top
+     - halo around each partition, in the rows
+     - 5 um
+     - ``PARTITION_HALO``, ``rows.tcl``
+   * - deq_top
+     - hard blockages over the plain channels
+     - 60 um channel legs, 10 um margins
+     - ``rows.tcl``
+   * - deq_top
+     - rows inset from the die edge, so that no Metal1 rail ends in a supply pin
+     - 4.80 um east and west, 3.78 um north and south
+     - ``CORE_INSET``
+   * - deq_top
+     - exclusive fences for the retiming registers (``rx_north``, ``rx_south``, ``ul_north``,
+       ``ul_south``)
+     - 110.4 x 151.2 um beside the strip at each side
+     - ``regions.tcl``
+
+The block asks for no halo outside its die.
+
+Top pins
+--------
+
+``flow/deq_top/pins.tcl`` finds the ports by pattern and places them from the partitions'
+positions. Names within a group are sorted in dictionary order. Pins are 0.2 x 0.8 um, the long
+side into the die, and the figures are pin centres from the die's lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 14 14 20
+
+   * - Edge
+     - Pins, in order
+     - Layers, in turn
+     - Pitch
+     - Span (um)
+   * - east
+     - ``clk_rx{p}``, ``rst_rx{p}_n``, ``rx{p}_data[0:31]``, ``rx{p}_k[0:3]`` from the south, 38 a
+       port, port 3 at the south to port 0 at the north
+     - Metal3, Metal5
+     - 0.84 um, 8.4 um between ports
+     - y 1,106.28 to 1,258.32
+   * - west
+     - ``ul{p}_carrier``, ``ul{p}_i``, ``ul{p}_q``, ``ul{p}_sof``, ``ul{p}_valid`` from the south,
+       34 a port, port 3 at the south to port 0 at the north
+     - Metal3, Metal5
+     - 0.84 um, 8.4 um between ports
+     - y 1,113.00 to 1,251.60
+   * - north
+     - ``reg_ack``, ``reg_addr``, ``reg_rdata``, ``reg_req``, ``reg_wdata``, ``reg_we`` from the
+       west, 83 pins
+     - Metal2, Metal4
+     - 0.96 um
+     - x 9.60 to 88.32
+   * - north
+     - ``bus_in_valid``, ``bus_in_data[0:127]``
+     - Metal2, Metal4
+     - 0.48 um
+     - x 1,741.92 to 1,803.36
+   * - north
+     - ``clk_core``, ``rst_core_n``
+     - Metal4
+     - 4.8 um
+     - x 1,808.64 and 1,813.44
+   * - south
+     - ``scan_en``, ``scan_in[0:12]``, ``scan_out[0:12]``, ``test_mode``
+     - Metal2, Metal4
+     - 0.48 um
+     - x 1,723.68 to 1,736.64
+   * - south
+     - ``bus_out_valid``, ``bus_out_data[0:127]``
+     - Metal2, Metal4
+     - 0.48 um
+     - x 1,741.92 to 1,803.36
+   * - south
+     - ``tx_hf_sync``
+     - Metal4
+     -
+     - x 1,808.64
+
+The receive and uplink groups are centred on the middle strip, and the bus groups on the channel,
+so they move whenever the centre of the die changes. The register port stays at the west end of
+the north edge. The floorplan check (``make floorplan-check-top``, ``flow/check/floorplan.tcl``)
+holds every pin to its edge and the ports of the links to their order. ``reg_wdata[31:21]`` are
+unread, because no register has a writable field above bit 20.
+
+Partition pins
+--------------
+
+The partition's 191 signal pins lie on its south edge on Metal4, 0.2 x 0.8 um at a 4.8 um pitch
+(``flow/deq_port/pins.tcl``). From the west they are the uplink (34), then ``cfg_*`` (52),
+``chn_*`` (44), ``hub_*`` (15) and the core group (``clk_core``, ``rst_core_n``, ``scan_en``,
+``scan_in[0]``, ``scan_out[0]``, ``test_mode``), packed about the middle of the edge with 19.2 um
+between groups, and the receive group (40, with ``clk_rx``, ``rst_rx_n``, ``scan_in[1]`` and
+``scan_out[1]``) at the east end. ``flow/deq_port/open_pin_edge.py`` cuts each pin out of the
+Metal4 obstruction of the abstract, where every access wire of the top had shorted against it
+(run ``pd_top_cut_abstract``).
+
+Power
+-----
+
+``VDD`` and ``VSS`` are 31 TopMetal2 straps each, 5.0 um wide and horizontal, across the whole
+width (x 4.80 to 3,540.96 um) at a 75.6 um pitch for each net. They cross the partitions'
+TopMetal1 supply pins, 21 vertical straps of each net, 2.2 um wide at a 75.6 um pitch. The
+macros' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` join ``VDD`` and ``VSS`` inside the partition. The
+chip feeds the TopMetal2 straps, and the sign-off check of the top feeds them the same way, over
+the block pins on their highest layer.
+
+Because the drops of the levels add, the specification's static limit of 2% a rail is shared
+between them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 16 20 16
+
+   * - Level
+     - Measured from
+     - Share
+     - Measured
+     - Run
+   * - deq_port
+     - its TopMetal1 pins to every cell and macro
+     - 1.2% (14.4 mV)
+     - 0.354% (4.25 mV)
+     - ``signoff_pass3``
+   * - deq_top
+     - its TopMetal2 pins to the partitions' TopMetal1 pins and its own cells
+     - 0.8% (9.6 mV)
+     - 0.299% (3.59 mV), estimate
+     - ``signoff_pass4``
+
+Both are static drops with the activity of the sustained workload, on the worse rail. The top's
+figure rests on the partitions' abstracts and their own power. The shares add up to the whole 2%, so
+no part of it is left for the chip's grid up to the TopMetal2 pins. With the same workload the top
+draws 226.8 mW, of which 199.1 mW are the four partitions at the 49.8 mW of their own run
+(``signoff_pass4``, ``signoff_pass3``).
+
+Clocks, resets and budgets
+==========================
+
+Clocks
+------
+
+==================  =====================  ===============  ========  =====  ==============
+Pin                 Source                 Edge             func      shift  Pin capacitance
+==================  =====================  ===============  ========  =====  ==============
+``clk_core``        chip core clock, also  north,           7.272 ns  40 ns  0.126 pF
+                    of the head-end        x 1,808.64 um
+                    interface, the
+                    framers and the
+                    combiner
+``clk_rx{p}``       recovered clock of     east, with link  8.138 ns  40 ns  0.067 to 0.086 pF
+                    link p from its PCS    p
+==================  =====================  ===============  ========  =====  ==============
+
+The setup and hold uncertainties of the specification (0.22 and 0.05 ns on the core clock, 0.25
+and 0.05 ns on the recovered clocks) are in the constraints. The recovered clocks are
+asynchronous to the core clock and to each other. Every crossing lies inside a partition and goes
+through a ``deq_sync``, and in the partition's constraints the receive-to-core paths keep a bound
+of one core period with no hold check, which a flat run of ``deq_top`` needs too. No top-level
+path crosses between clocks, so the chip declares the five clocks asynchronous. There is no clock
+mux, no divided and no generated clock. The clock gates are ``sg13g2_slgcp_1`` cells behind
+``deq_clock_gate``, with ``scan_en`` on their scan enable.
+
+Latency at the port registers
+-----------------------------
+
+The clock arrival at the registers behind each interface, read on the fourth pass's top
+database (commit ``e4105c0``) with the functional constraints and propagated clocks, is the mean
+of the early and late arrival at each register's clock pin, averaged over the interface. The 5%
+derate puts the early and late arrival of one register about a tenth of its latency apart.
+The last rows are the mean over all of the top's registers, from the sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 18 18 16
+
+   * - Registers
+     - Clock
+     - Slow (ns)
+     - Typ (ns)
+     - Fast (ns)
+   * - ``rx0_*`` (36)
+     - clk_rx0
+     - 2.46
+     - 1.55
+     - 1.07
+   * - ``rx1_*`` (36)
+     - clk_rx1
+     - 1.72
+     - 1.09
+     - 0.76
+   * - ``rx2_*`` (36)
+     - clk_rx2
+     - 2.45
+     - 1.55
+     - 1.07
+   * - ``rx3_*`` (36)
+     - clk_rx3
+     - 1.73
+     - 1.10
+     - 0.76
+   * - ``ul0_*`` to ``ul3_*`` (34 each)
+     - clk_core
+     - 2.77 to 2.81
+     - 1.76 to 1.78
+     - 1.22 to 1.23
+   * - ``reg_*`` (72)
+     - clk_core
+     - 2.80 to 2.84
+     - 1.78 to 1.81
+     - 1.22 to 1.25
+   * - ``bus_in_data`` (128)
+     - clk_core
+     - 3.07
+     - 1.94
+     - 1.32
+   * - ``bus_in_valid`` (2)
+     - clk_core
+     - 2.59
+     - 1.63
+     - 1.12
+   * - ``bus_out_data`` (128)
+     - clk_core
+     - 2.86
+     - 1.80
+     - 1.21
+   * - ``bus_out_valid`` (1)
+     - clk_core
+     - 2.78
+     - 1.76
+     - 1.22
+   * - ``tx_hf_sync`` (1)
+     - clk_core
+     - 2.78
+     - 1.76
+     - 1.21
+   * - all registers
+     - clk_core
+     - 2.841
+     - 1.800
+     - 1.236
+   * - all registers
+     - clk_rx0
+     - 2.467
+     - 1.555
+     - 1.071
+   * - all registers
+     - clk_rx1
+     - 1.717
+     - 1.091
+     - 0.756
+   * - all registers
+     - clk_rx2
+     - 2.459
+     - 1.551
+     - 1.071
+   * - all registers
+     - clk_rx3
+     - 1.734
+     - 1.101
+     - 0.762
+
+The port registers lie within 0.246 ns of the mean (port skew in ``signoff_pass4``), inside
+the sign-off bar. Inside the partition, read the same way on its ECO
+database (commit ``c12f540``), the port registers on ``clk_core`` arrive at 1.77 to 1.80 ns (slow),
+1.13 to 1.15 ns (typ) and 0.79 to 0.80 ns (fast), against a mean of 1.780 ns over all its core
+registers at the slow corner with a port skew of 0.238 ns (``signoff_pass3``). Those on ``clk_rx``
+arrive at 1.60, 1.01 and 0.68 to 0.69 ns.
+
+The port budgets count from the mean clock arrival at the block's registers. The constraints set
+each input and output delay against the register whose arrival is nearest the mean, which
+``deq_top.sdc`` names (``u_chain_compare/chain_avg[45]$_DFFE_PN0P_/CLK`` for ``clk_core`` and one
+``u_rx_retime`` register for each ``clk_rx{p}``). The budgets therefore hold for chip registers
+that see the clock at that mean arrival. The chip's tree then reaches each ``deq_top`` clock pin
+earlier than those registers by about the figures of the last rows, which differ by corner.
+
+Resets
+------
+
+==================  ==============================================================================
+Pin                 Resets
+==================  ==============================================================================
+``rst_core_n``      the top's core logic, and the core logic of all four partitions, whose
+                    ``rst_core_n`` pins it drives unchanged
+``rst_rx{p}_n``     ``rx_retime`` of link p and partition p's rx side, which also takes it into
+                    its core domain for the port's ready flag
+==================  ==============================================================================
+
+Every reset is asynchronous and active low. It asserts at once and is released through a
+two-flop ``deq_reset_sync`` in each domain it resets, at each level, so the clock of that domain
+must run for the release. ``test_mode`` bypasses the synchronizers and gives the pins straight to
+the flops. In functional mode the constraints bound each reset pin by one core period (7.272 ns,
+``-ignore_clock_latency``) and take no hold relation from it. In shift they bound it by 30 ns. The
+Vacaville-DEQ interface (section Resets) gives what each reset alone does and the first cycle in
+which each port accepts a transfer.
+
+``scan_en`` and ``test_mode`` must be held low in functional operation, where the constraints
+hold them at 0 by case analysis.
+
+The framer sync
+---------------
+
+``tx_hf_sync`` is the transmit framers' hyperframe start. It was added after the Vacaville-DEQ
+design review (DR-11), so that ``hub_ref`` follows the framers. The chip must drive it from a
+``clk_core`` flop in the framers, high for the one core cycle that begins at the first
+``clk_core`` edge after the framers start a downlink hyperframe, as the Vacaville-DEQ interface
+specifies (section Framer sync). The pin sits on the south edge beside ``bus_out``, since the
+framers take the bus.
+
+The requirements give ``tx_hf_sync`` no budget, so it takes the half period that the limits give
+every other functional port, an input delay of at most 3.636 ns and at least 0 from the mean
+arrival. The hub measures each chain's delay from the sync edge. A register stage added on the
+chip's side moves the hub grid one core cycle (0.894 word) later against the framers for every
+port alike. The ports then stay aligned to each other, but every chain delay read in DELAY is
+that much shorter.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 24 22 12
+
+   * - Interface
+     - Ports
+     - ``func``, maximum
+     - ``shift``, maximum
+     - Output load
+   * - receive link p
+     - ``rx{p}_data``, ``rx{p}_k``
+     - input 3.3 ns on ``clk_rx{p}``
+     - input 10 ns on ``clk_rx{p}``
+     -
+   * - uplink p
+     - ``ul{p}_*``
+     - output 3.3 ns
+     - output 10 ns
+     - 10 fF
+   * - register port
+     - ``reg_*``
+     - 3.6 ns each way
+     - 10 ns each way
+     - 15 fF
+   * - pass-through bus
+     - ``bus_in_*``, ``bus_out_*``
+     - 4.0 ns each side
+     - 10 ns each side
+     - 50 fF
+   * - framer sync
+     - ``tx_hf_sync``
+     - input 3.636 ns
+     - input 10 ns
+     -
+   * - scan chains
+     - ``scan_in``, ``scan_out``
+     - half the period of the chain's clock
+     - 10 ns on the chain's clock
+     - 10 fF
+
+The delays are the chip's share outside ``deq_top``, counted from the mean arrival, and every
+minimum delay is 0. Every input is driven by an ``sg13g2_buf_4`` in the constraints. In shift every
+clock runs at 25 MHz and every port gives 10 ns to the tester. Inside ``deq_top`` each
+partition port has 60% of its clock's period outside the partition, and 10 ns in shift.
+
+Measured on the fourth pass's top with the functional constraints, in ns:
+
+==================  =================  =========================
+Interface           Setup, slow        Hold, worst corner (fast)
+==================  =================  =========================
+``rx0`` inputs      +1.462             +0.241
+``rx1`` inputs      +3.714             +0.037
+``rx2`` inputs      +1.828             +0.286
+``rx3`` inputs      +3.642             +0.030
+``ul0`` outputs     +0.941             +0.140
+``ul1`` outputs     +0.232             +0.136
+``ul2`` outputs     +2.630             +0.163
+``ul3`` outputs     -0.148             +0.622
+``reg_*`` inputs    +0.956             +0.062
+``reg_*`` outputs   +1.377             +0.324
+``bus_in_*``        +1.263             -0.059
+``bus_out_*``       +0.349             +0.236
+``tx_hf_sync``      +0.940             +0.464
+==================  =================  =========================
+
+The uplink of port 3 misses its output budget by 0.148 ns (``ul3_carrier[0]``), and the bus
+inputs miss hold by 0.059 ns (``bus_in_data`` into ``u_bus_pipe``), as in ``signoff_pass4``. Until
+the top is repaired, the chip must accept ``ul3_*`` 0.148 ns later than its budget and present
+``bus_in_*`` at least 0.059 ns after the mean arrival. In shift every interface has at least
+25.85 ns of setup at the slow corner, and the hold figures are those above.
+
+In the same database the output buffers of ``ul3_*``, of ``bus_out_*``, of ``reg_ack`` and of
+some bits of ``ul1_*`` and ``reg_rdata`` sit in the middle strip, 1.1 to 1.9 mm from their pins. At
+the slow corner with the loads above, ``ul3_*`` reach their pins with transitions of up to
+1.93 ns and ``bus_out_*`` of up to 1.11 ns, against 0.08 to 0.34 ns at the pins of ports 0 and 2.
+
+Scan
+====
+
+The block has full scan with ``sg13g2_sdfrbpq`` flops and one chain for each clock domain at each
+level, 13 in all. No chain crosses a domain, so no lockup latch is needed. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]`` and shifts on the rising edge of its domain's clock. The lengths
+are those of the final netlists, and every bit came back in the scan shift check of run
+``checks_pass4``:
+
+=======================  ===========================  ============  ======
+Chain                    Domain                       Clock         Length
+=======================  ===========================  ============  ======
+0                        top core domain              clk_core      1,521
+1 + p (1 to 4)           top rx domain of port p      clk_rx{p}     38
+5 + 2p (5, 7, 9, 11)     partition p core domain      clk_core      2,871
+6 + 2p (6, 8, 10, 12)    partition p rx domain        clk_rx{p}     418
+=======================  ===========================  ============  ======
+
+The 14,829 scan flops of the 13 chains shift without inversion. In ``shift`` the tester drives
+every clock pin at 25 MHz with ``scan_en`` and ``test_mode`` high and every reset pin high, so
+one load of the longest chain takes 2,871 cycles (114.84 us). ``scan_en`` also drives the scan
+enable of every clock gate. ``test_mode`` bypasses the reset synchronizers, so the tester controls
+every reset from its pin. The chains are stitched by location after global placement, so the
+order of the flops in a chain belongs to one layout, and test patterns are made from the
+``deq_top.v`` and ``deq_port.v`` of the same views. No other test mode is constrained.
+
+Approved cell list
+==================
+
+The fab's yield team approved a reduced library for this product, and no netlist, clock tree or
+repair buffer may use a cell outside it. ``flow/cells/offlist.txt`` lists the removed cells as
+patterns: every four-input AND, OR, NAND and NOR, the 4:1 mux, the tristate buffers and
+inverters, the signal-hold cell, the delay cells, and every latch except the clock gates
+``sg13g2_lgcp_1`` and ``sg13g2_slgcp_1``. Physical-only cells stay. Against the installed kit that
+removes 23 cells and keeps 61.
+
+``flow/cells/make_kit.py`` (``make cells``) copies the kit's Liberty files of the three corners,
+LEF, GDS, CDL and Verilog to ``build/kit`` without those cells, and checks each copy. It stops on
+a pattern that matches no cell of the kit, so a renamed cell stops the build, and on a list that
+would remove a clock gate. It writes ``approved.txt``, ``removed.txt`` and the ``kit.mk`` that
+both flows read. The flows also leave ``sg13g2_lgcp_1`` and ``sg13g2_dfrbp_2`` unused, and place
+no decap cells.
+
+``flow/cells/check_cells.py`` lists every instance of a cell that the list removes, or whose name
+begins with ``sg13g2_`` and is not approved. It reads structural Verilog (also gzipped), DEF and
+OpenROAD databases, and exits with 0 when every instance is approved, 1 when it names one, and 2
+when it cannot read an input. ``make cells-check-final`` runs it on both levels' final netlists and
+databases, and ``make cells-cases`` shows it refusing a netlist with an off-list cell and an
+unreadable one.
+
+To check an integrated netlist, run ``make cells`` in a checkout, then name the chip's netlist
+with the views' netlists::
+
+    python3 flow/cells/check_cells.py --kit build/kit chip.v \
+      build/deq_top/views/deq_top.v build/deq_port/views/deq_port.v
+
+On the two views' netlists alone it found 0 of 47,846 instances off the list. The kit's I/O
+cells (``sg13g2_IOPad*``, ``sg13g2_Corner``, ``sg13g2_Filler*``) also begin with ``sg13g2_``, so it
+names every pad cell of a chip netlist as off the list. A scratch chip netlist with two
+``sg13g2_IOPadIn`` cells was refused with exit 1 on exactly those two. The chip's core netlist
+below the pad ring is checked this way, and each pad cell it names is read by hand. In a chip
+database ``deq_top`` is one instance, so its contents are checked from the views' netlists. Every
+statement of a checked netlist must be a declaration or an instance.
+
+Open items
+==========
+
+Every miss of the sign-off runs stands in ``signoff/pending`` with its figure and cause. For
+integration they mean:
+
+* ``deq_top:slack:*`` and ``checks:flat-timing``. The top's own setup paths in ``u_chain_compare``
+  miss by 1.282 ns at sign-off and 0.718 ns in the flat check, and the port misses above stand.
+  None of these lies at a partition's pin, and the partitions' paths meet in every mode and
+  corner of the flat check.
+* ``deq_top:electrical:*``. 162 slew and 69 load misses at the slow corner, the worst on the net
+  from ``u_port3``'s uplink output into the middle strip.
+* ``deq_top:routing:*``, ``deq_top:drc:rule/*`` and ``deq_top:lvs:shorts``. 209 router violations
+  left where the bus channel meets the middle strip, with 25 DRC markers and 19 LVS shorts. The
+  GDS of the top is not clean.
+* ``deq_top:antenna:nets`` and ``checks:antenna-strict``. 71 nets over the antenna ratio, 14 of
+  them top input ports on the long Metal4 wire from the die edge to their input buffer, and 828
+  markers of the strict deck in the middle strip. The strict deck runs on any merged GDS by its
+  top cell (``make antenna-strict ANTENNA_LEVELS=CELL:FILE.gds``). It was run on the two levels
+  only.
+
+Beyond the list, ``make signoff`` was not run as one command from a clean checkout. The caveats
+of the views are not in ``signoff/pending``, because no check judges a view against its layout.
