@@ -99,10 +99,11 @@ The test command is `make ci` (what `.ci/run` calls). Other targets:
 in a session of its own, GDS, netlist, SPEF and SDC) are written to `build/deq_port/views` and
 `build/deq_top/views`. The top's netlist holds the partitions as instances of `deq_port`, whose
 netlist is in the partition's views. The Liberty's input setup and hold arcs carry no on-chip
-variation derate (write_timing_model drops it), so they read 0.05 to 0.22 ns optimistic against
-the routed database; the project's flat timing check covers the partitions inside the top. The documents are in `doc/`: the specification (`doc/plan.rst`), the
-interface and register map (`doc/interface.rst`) and the design review table
-(`doc/design_review.rst`).
+variation derate (write_timing_model drops it), so they read optimistic against the routed
+database by the amounts measured in the integration notes; the project's flat timing check covers
+the partitions inside the top. The documents are in `doc/`: the specification (`doc/plan.rst`), the
+interface and register map (`doc/interface.rst`), the design review table
+(`doc/design_review.rst`) and the integration notes for chip integration (`doc/integration.rst`).
 
 ## Open items
 
