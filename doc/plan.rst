@@ -968,36 +968,68 @@ full width, and every partition keeps its rx pins at its east end.
 =================  ============  =========================================================
 Region             Size (um)     Contents
 =================  ============  =========================================================
-middle strip       180 high      ``hub_ref``, ``chain_compare``, both ``bus_pipe`` stages,
+middle strip       231.84 high   ``hub_ref``, ``chain_compare``, both ``bus_pipe`` stages,
                                  ``hub_*``, ``chn_*`` and ``cfg_*`` links, rx and uplink routes
-vertical channel   60 wide       pass-through bus north and south of the strip, core clock
-west region        120 wide      ``reg_port`` and its pin registers at the north end,
+vertical channel   60 wide       pass-through bus and core clock over the full die height,
+                                 crossing the middle strip with no rows
+west region        158.88 wide   ``reg_port`` and its pin registers at the north end,
                                  ``ul_retime`` beside the uplink pins
-east region        120 wide      ``rx_retime`` beside each link's pins
+east region        158.88 wide   ``rx_retime`` beside each link's pins
 north, south       10 high       plain channels
 =================  ============  =========================================================
 
 With 3:2 partition dies the outline is 3:2 only if channel + 2 x side region = 1.5 x (middle
-strip + 2 x margin). A 60 um channel, 10 um margins and a 180 um strip give side regions of
-120 um, and at the present estimate::
+strip + 2 x margin). A 60 um channel, 10 um margins and a 231.84 um strip give side regions of
+158.88 um (331 tracks of 0.48 um, so the partitions' pins stay on the top's vertical tracks).
+With the partition die of 1,622.88 x 1,081.92 um::
 
-    width  = 2 x 1,517 + 60 + 2 x 120 = 3,334 um
-    height = 2 x 1,011 + 180 + 2 x 10 = 2,222 um
+    width  = 2 x 1,622.88 + 60 + 2 x 158.88 = 3,623.52 um
+    height = 2 x 1,081.92 + 231.84 + 2 x 10 = 2,415.68 um
+    area   = 8,753,000 um2, under the specification's ceiling of 8,800,000 um2
 
-The middle strip is sized by its wires. Beside the channel it is crossed by the rx links of the
-west column and the uplinks of the east column (144 wires) and, further out, by the far column's
-links, 264 to 378 wires in all. Metal3 and Metal5 have a 0.48 um pitch, so 180 um gives 750
-horizontal tracks, and between half and two thirds of them (375 to 500) are usable for crossing
-wires once cell pins and vias are served. Only the largest wire count exceeds the lower figure,
-by three tracks. If the requirement's 11,000 top cells sat in the strip alone it would be about 46%
-dense, and the side regions take the register port and the retiming out of it.
+Centre crossing
+---------------
+
+The bus channel meets the middle strip at the centre of the die. Every horizontal link that
+joins the two columns crosses the channel there (the rx links of ports 0 and 2 from the east
+region, the uplinks of ports 1 and 3 to the west region, the ``cfg_*``, ``chn_*`` and ``hub_*``
+links of the far column), the bus turns out of the channel into its two register stages, and the
+rx pins of ports 0 and 2 and the uplink pins of ports 1 and 3 sit at the channel's ends. With the
+first strip of 180 um and rows under the channel, the detailed router left its violations in
+this box in every pass. Global route of that floorplan, measured over the channel and 100 um on
+each side for the strip's height (runs/crossing.rst), gave these figures:
+
+* Metal3 used 85% of its free tracks, with 126 of 962 gcells over capacity, and Metal5 75%. The
+  global router saw no overflow, because the horizontal layers had been given nearly all their
+  tracks. Metal2 was over capacity in 73 gcells at cell pins. Metal4 used 19% and TopMetal1 3%.
+* 1,346 cells (31,845 um2, 68% of the box) sat there: the bus stages, the chain compare, port
+  buffers and clock buffers.
+* 569 nets crossed the channel inside the strip, 287 of them internal nets of the chain compare
+  and the register port, whose cells the placer had spread over both sides.
+* Each rail under a TopMetal1 strap carried a via stack from Metal1 to TopMetal1, 160 in the box,
+  each taking tracks on Metal2 to Metal5.
+
+The crossing is therefore kept free of cells. The channel runs on through the strip with no rows,
+so only wires cross it, no rail runs under it and no grid via lands in it. The rows under every
+plain channel are removed as well, since their rails serve no cell. The bus stages, the chain
+compare and every other cell of the strip sit beside the crossing.
+
+The strip height is set by the wires that cross beside the channel. Metal3 and Metal5 run at a
+0.42 um pitch, so 231.84 um gives 552 tracks on each and 1,104 in all. About 300 links must cross
+the channel (72 rx wires of ports 0 and 2, 68 uplink wires of ports 1 and 3, the far column's
+``cfg_*``, ``chn_*`` and ``hub_*`` links and their repeaters, clocks and resets). With the usual
+20% reserve they take about a third of the horizontal tracks, which leaves room for the internal
+nets of a unit that still sits on both sides and for the bus's turn into its registers. In the
+crossing the vertical layers carry only the bus, 129 wires north of the registers and 129 south
+of them, on Metal2 and Metal4 at 0.48 um (125 tracks each). The strip is 52 um taller than the
+first one, which the outline's ceiling allows, and it holds the top's cells at a lower density.
 
 The side regions and the middle strip hold logic and are not plain channels. Every plain channel
 is at most 60 um wide. Left free, the placer draws the retiming registers into the strip next to
 their pins and leaves the side regions empty, so they are fenced into the side regions beside the
 strip, up to 150 um deep: links 0 and 1 north of the strip and links 2 and 3 south of it, receive
-links in the east region and uplinks in the west region. The vertical channel carries 129 bus wires and the core clock on Metal2
-and Metal4 (0.42 um pitch, 142 tracks each). The register port enters on the north edge at the
+links in the east region and uplinks in the west region. The vertical channel carries 129 bus
+wires and the core clock on Metal2 and Metal4 (0.48 um pitch, 125 tracks each). The register port enters on the north edge at the
 west end and stays in the west region, so the north channel carries only the bus and the core
 clock. The top routes to TopMetal1, and TopMetal2 is power only.
 

@@ -21,13 +21,17 @@ export SLOW_LIB_FILES += $(PARTITION_VIEWS)/deq_port_slow_1p08V_125C.lib
 export TYP_LIB_FILES += $(PARTITION_VIEWS)/deq_port_typ_1p20V_25C.lib
 export FAST_LIB_FILES += $(PARTITION_VIEWS)/deq_port_fast_1p32V_m40C.lib
 export CORNERS = slow fast
+# Repair estimates take sign-off's capacitance scaling by corner, as in the partition.
+export LAYER_PARASITICS_FILE = $(PORT_DIR)/wire_rc.tcl
 
 # The platform adds the scan clock gate to its own list, and the kit's list replaces it whole.
 override export DONT_USE_CELLS = $(KIT_DONT_USE_CELLS)
 
 # FLOORPLAN
 export CHANNEL_WIDTH = 60
-export STRIP_HEIGHT = 180
+# The strip is sized for the wires that cross beside the channel at half the horizontal tracks
+# and for the bus registers beside the crossing (doc/plan.rst, floorplan).
+export STRIP_HEIGHT = 231.84
 export OUTER_MARGIN = 10
 export PARTITION_HALO = 5
 export CORE_INSET = 4.80 3.78
@@ -58,6 +62,10 @@ export GATE_SDC = $(PROJECT_ROOT)/flow/sdc/func_case.sdc $(TOP_SDC)
 export POST_DETAIL_PLACE_TCL = $(PORT_DIR)/place_gate.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/regions.tcl
 export SIDE_FENCE_DEPTH = 150
+# The units whose internal nets would otherwise cross the channel inside the strip, and the room
+# kept beside the channel for the bus stages (regions.tcl).
+export CROSSING_WEST_UNITS = u_chain_compare u_hub_ref u_reg_port
+export CROSSING_CLEARANCE = 100
 # A variant can hold the channel mouths to a lower density during global placement
 # (MOUTH_DENSITY in percent over MOUTH_WIDTH x MOUTH_DEPTH um; mouths.tcl, runs/pd_top.rst).
 ifneq ($(MOUTH_DENSITY),)

@@ -14,6 +14,12 @@ set channel $::env(CHANNEL_WIDTH)
 set strip $::env(STRIP_HEIGHT)
 set margin $::env(OUTER_MARGIN)
 set side [expr { (1.5 * ($strip + 2 * $margin) - $channel) / 2 }]
+# The partitions' pins must stay on the top's vertical tracks (0.48 um), so the side regions must
+# be a whole number of tracks wide.
+set tracks [expr { $side / 0.48 }]
+if { abs($tracks - round($tracks)) > 1e-6 } {
+  utl::error FLW 914 [format "Side regions of %.4f um are off the 0.48 um track grid" $side]
+}
 set die_width [expr { 2 * $partition_width + $channel + 2 * $side }]
 set die_height [expr { 2 * $partition_height + $strip + 2 * $margin }]
 

@@ -36,3 +36,40 @@ set plain [list \
 foreach box $plain {
   odb::dbBlockage_create $block {*}$box
 }
+
+# CENTRE CROSSING
+# The channel runs on through the middle strip with no rows, so that only wires cross there and
+# no rail or grid via stack takes tracks from them (doc/plan.rst, floorplan). The rows under every
+# plain channel are removed too, since their rails serve no cell.
+lappend plain [list $channel_start $strip_start $channel_end $strip_end]
+set removed 0
+set split 0
+foreach box $plain {
+  lassign $box px1 py1 px2 py2
+  foreach row [$block getRows] {
+    set bbox [$row getBBox]
+    if { [$bbox yMax] <= $py1 || [$bbox yMin] >= $py2 || [$bbox xMax] <= $px1 || [$bbox xMin] >= $px2 } {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    lassign [$row getOrigin] origin_x origin_y
+    set orient [$row getOrient]
+    set last [expr { [$bbox xMax] }]
+    odb::dbRow_destroy $row
+    incr removed
+    set west_sites [expr { ($px1 - $origin_x) / $site_width }]
+    if { $west_sites > 0 } {
+      odb::dbRow_create $block ${name}_w $site $origin_x $origin_y $orient HORIZONTAL $west_sites $site_width
+      incr split
+    }
+    set east_start [expr { $origin_x + (($px2 - $origin_x + $site_width - 1) / $site_width) * $site_width }]
+    set east_sites [expr { ($last - $east_start) / $site_width }]
+    if { $east_sites > 0 } {
+      odb::dbRow_create $block ${name}_e $site $east_start $origin_y $orient HORIZONTAL $east_sites $site_width
+      incr split
+    }
+  }
+}
+utl::info FLW 966 "$removed rows cut at the plain channels and the centre crossing, $split kept beside them"
