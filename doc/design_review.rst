@@ -207,3 +207,68 @@ at the slow corner with read data registered beside the pins, its ``A_DIN`` hold
 6144/6875 and 8,936 samples in 10,000 cycles, the buffer depth of 8.33 us, the bus's two stages
 with about 3 ns for each 1 mm leg, the 60 um channel for the bus and core clock, the IR split, and
 the cost of hold repair at the macros (about 1,350 buffers, a quarter of the allowance).
+
+Centre crossing
+---------------
+
+The floorplan change at the centre crossing (Vacaville-DEQ plan, floorplan, centre crossing) was
+reviewed in the same way before its first run, from the requirements and the change alone, on a
+scratch build of the new floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covering test or run
+   * - DR-C1
+     - high
+     - The strip was said to give the crossing links a third of its horizontal tracks. The
+       change itself expects the internal nets of units on both sides (287 measured) and the
+       bus's turn (258 wires) on the same tracks: 300 + 287 + 258 = 845 wires. At the first grid
+       straps beside the channel every rail's via stack takes one Metal3 and three Metal5
+       tracks, which leaves about 790 usable, so the column overflows.
+     - The chain compare, the hub reference and the register port are moved west of the
+       crossing after global placement, 100 um short of the channel, and the bus stages turn out
+       on both sides within those 100 um. About 430 wires remain at the strap column (55%).
+     - Global route of the new floorplan, measured by the crossing script in the same box
+       (runs/crossing.rst).
+   * - DR-C2
+     - medium
+     - Nothing in the flow placed the register port, the chain compare, the hub reference or the
+       bus stages. The plan put the register port in the west region, but its cells sat at the
+       die centre, up to 1.6 mm away, and taking out the rows does not change where the placer
+       puts these units.
+     - The units are moved by the flow's post-placement script (see DR-C1), and the register
+       port now sits in the strip west of the crossing, with its wires down the west region.
+       The plan says so.
+     - The project's floorplan check on the top's placed and final databases: no cell in the
+       crossing, and no cell of the three units east of the line 100 um short of the channel.
+   * - DR-C3
+     - medium
+     - The side regions are 158.88 um wide (120 um before) and hold cells only within 150 um
+       of the strip, so over about 920 um of their height they carry no cell, wider than the
+       60 um allowed for a plain channel.
+     - None. With 3:2 partitions the 3:2 outline makes each side region 0.75 x strip - 15 um,
+       and a side region of 60 um would need a strip of 100 um, which cannot carry the crossing
+       (DR-8). The side regions keep rows and rails over their whole height and hold the
+       retiming registers, so they are placement regions. This is listed as a weakness.
+     - The project's channel check, which measures the gaps between partitions and the die edge.
+   * - DR-C4
+     - low
+     - The figures in the plan cited a measurement whose script and record were not in the
+       change.
+     - The crossing script and its record are committed with the first run of the new
+       floorplan.
+     - runs/crossing.rst
+   * - DR-C5
+     - low
+     - The side regions were computed and never snapped to the 0.48 um grid. A strip of 232 um
+       gives side regions of 159.00 um and puts every partition pin 0.12 um off the top's
+       vertical tracks without a warning.
+     - The die script stops with an error when the side regions are not a whole number of
+       tracks wide.
+     - The die script run once with a strip of 232 um (runs/crossing.rst).

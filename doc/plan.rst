@@ -968,12 +968,13 @@ full width, and every partition keeps its rx pins at its east end.
 =================  ============  =========================================================
 Region             Size (um)     Contents
 =================  ============  =========================================================
-middle strip       231.84 high   ``hub_ref``, ``chain_compare``, both ``bus_pipe`` stages,
-                                 ``hub_*``, ``chn_*`` and ``cfg_*`` links, rx and uplink routes
+middle strip       231.84 high   ``hub_ref``, ``chain_compare`` and ``reg_port`` west of the
+                                 crossing, both ``bus_pipe`` stages beside it, ``hub_*``,
+                                 ``chn_*`` and ``cfg_*`` links, rx and uplink routes
 vertical channel   60 wide       pass-through bus and core clock over the full die height,
                                  crossing the middle strip with no rows
-west region        158.88 wide   ``reg_port`` and its pin registers at the north end,
-                                 ``ul_retime`` beside the uplink pins
+west region        158.88 wide   ``ul_retime`` beside the uplink pins, the register port's
+                                 wires from its pins at the north end
 east region        158.88 wide   ``rx_retime`` beside each link's pins
 north, south       10 high       plain channels
 =================  ============  =========================================================
@@ -1011,27 +1012,38 @@ each side for the strip's height (runs/crossing.rst), gave these figures:
 
 The crossing is therefore kept free of cells. The channel runs on through the strip with no rows,
 so only wires cross it, no rail runs under it and no grid via lands in it. The rows under every
-plain channel are removed as well, since their rails serve no cell. The bus stages, the chain
-compare and every other cell of the strip sit beside the crossing.
+plain channel are removed as well, since their rails serve no cell.
 
-The strip height is set by the wires that cross beside the channel. Metal3 and Metal5 run at a
-0.42 um pitch, so 231.84 um gives 552 tracks on each and 1,104 in all. About 300 links must cross
-the channel (72 rx wires of ports 0 and 2, 68 uplink wires of ports 1 and 3, the far column's
-``cfg_*``, ``chn_*`` and ``hub_*`` links and their repeaters, clocks and resets). With the usual
-20% reserve they take about a third of the horizontal tracks, which leaves room for the internal
-nets of a unit that still sits on both sides and for the bus's turn into its registers. In the
-crossing the vertical layers carry only the bus, 129 wires north of the registers and 129 south
-of them, on Metal2 and Metal4 at 0.48 um (125 tracks each). The strip is 52 um taller than the
-first one, which the outline's ceiling allows, and it holds the top's cells at a lower density.
+Only links may cross the channel. The chain compare (about 5,000 cells), the hub reference
+(about 3,200) and the register port (about 1,300) are the units whose cells the placer spreads over
+both sides, so after global placement each is moved west of the crossing with its cells' order
+kept, into the strip from the west partition's edge to 100 um short of the channel. Those 100 um
+on each side are left to the two bus stages, so the bus turns out of the channel into its
+registers on both sides within them.
 
-The side regions and the middle strip hold logic and are not plain channels. Every plain channel
-is at most 60 um wide. Left free, the placer draws the retiming registers into the strip next to
+The strip height is set by the wires that cross the first grid strap columns beside the channel
+(24.56 um west and 28.84 um east of it), where each rail's via stack takes one Metal3 track and
+three Metal5 tracks. Metal3 and Metal5 run at a 0.42 um pitch, so 231.84 um gives 552 tracks on
+each, and with the via stacks and the usual 20% reserve about 790 are usable there. About 300
+links must cross the channel (72 rx wires of ports 0 and 2, 68 uplink wires of ports 1 and 3, the
+far column's ``cfg_*``, ``chn_*`` and ``hub_*`` links and their repeaters, clocks and resets), and
+on each side about 130 bus wires turn into their registers, half of the 258 that come in and go
+out. That is about 430 wires against 790 tracks (55%). With the units spread over both sides
+their 287 internal crossing nets would bring this to about 96%, which is why they are moved. In
+the crossing the vertical layers carry only the bus, 129 wires north of the registers and 129
+south of them, on Metal2 and Metal4 at 0.48 um (125 tracks each). The strip is 52 um taller than
+the first one, which the outline's ceiling allows (at most 238.28 um), and it holds the top's
+cells at a lower density.
+
+The side regions and the middle strip have rows and hold logic, and are not plain channels. Every
+plain channel is at most 60 um wide. The side regions are as wide as the 3:2 outline makes them
+(0.75 x strip height - 15 um), and most of their height holds no cell. Left free, the placer draws the retiming registers into the strip next to
 their pins and leaves the side regions empty, so they are fenced into the side regions beside the
 strip, up to 150 um deep: links 0 and 1 north of the strip and links 2 and 3 south of it, receive
 links in the east region and uplinks in the west region. The vertical channel carries 129 bus
 wires and the core clock on Metal2 and Metal4 (0.48 um pitch, 125 tracks each). The register port enters on the north edge at the
-west end and stays in the west region, so the north channel carries only the bus and the core
-clock. The top routes to TopMetal1, and TopMetal2 is power only.
+west end and its wires run down the west region to the strip, so the north channel carries only
+the bus and the core clock. The top routes to TopMetal1, and TopMetal2 is power only.
 
 =============  =========================================================================
 Edge           Pins

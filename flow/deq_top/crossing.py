@@ -283,7 +283,8 @@ for cut, number in sorted(via_stacks.items()):
     print(f"via {cut:6} {number:6d}")
 
 # PICTURE
-# One pixel block a gcell: the worst layer's use, green under 50%, yellow to 80%, red over.
+# One block of pixels a gcell, the worst layer's use: green shades up to 80%, yellow to 100%,
+# red over capacity. The channel's edges are marked in white.
 if args.png:
     scale = 6
     width = len(columns) * scale
@@ -295,13 +296,12 @@ if args.png:
         for x in range(width):
             i = columns[x // scale]
             worst = max(maps[layer.getName()][(i, j)] for layer in layers)
-            if grid_x[i] < channel_x2 and grid_x[i + 1] > channel_x1 and (x % scale == 0):
+            edge = grid_x[i] <= channel_x1 < grid_x[i + 1] or grid_x[i] <= channel_x2 < grid_x[i + 1]
+            if edge and x % scale == scale // 2:
                 line += bytes((255, 255, 255))
-                continue
-            if worst < 0.5:
-                shade = int(80 + 300 * worst)
-                line += bytes((0, min(shade, 255), 0))
-            elif worst < 0.8:
+            elif worst <= 0.8:
+                line += bytes((0, int(60 + 240 * worst), 0))
+            elif worst <= 1.0:
                 line += bytes((230, 200, 0))
             else:
                 line += bytes((230, 0, 0))

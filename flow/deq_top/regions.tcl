@@ -98,6 +98,9 @@ foreach box $boxes {
 }
 set units_x1 [expr { $west + $halo }]
 set units_x2 [expr { $channel_start - round($::env(CROSSING_CLEARANCE) * $dbu) }]
+# Legalization spreads the moved cells by a few microns, so they are mapped a little short of
+# the line.
+set settle [expr { round(10 * $dbu) }]
 set units_y1 [expr { $strip_start + $halo }]
 set units_y2 [expr { $strip_end - $halo }]
 foreach unit $::env(CROSSING_WEST_UNITS) {
@@ -118,7 +121,7 @@ foreach unit $::env(CROSSING_WEST_UNITS) {
     lassign [$inst getLocation] x y
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
-    set new_x [expr { $units_x1 + round(double($x - $low) / $span * ($units_x2 - $units_x1 - $width)) }]
+    set new_x [expr { $units_x1 + round(double($x - $low) / $span * ($units_x2 - $settle - $units_x1 - $width)) }]
     set new_y [expr { min(max($y, $units_y1), $units_y2 - $height) }]
     if { $new_x != $x || $new_y != $y } {
       $inst setLocation $new_x $new_y
@@ -127,7 +130,7 @@ foreach unit $::env(CROSSING_WEST_UNITS) {
   }
   utl::info FLW 968 [format "%s: %d of %d cells moved from x %.1f-%.1f um to %.1f-%.1f um" $unit $moved \
     [llength $members] [expr { $low / double($dbu) }] [expr { $high / double($dbu) }] \
-    [expr { $units_x1 / double($dbu) }] [expr { $units_x2 / double($dbu) }]]
+    [expr { $units_x1 / double($dbu) }] [expr { ($units_x2 - $settle) / double($dbu) }]]
 }
 
 # MOUTH BLOCKAGES
