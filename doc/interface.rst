@@ -261,13 +261,18 @@ Case at edge k + 16                Effect
 =================================  ============================================================
 not locked (after reset or a       hard alignment, ``locked`` sets, HUB_STICKY unchanged
 sync loss)
-locked, error within +-2 words     rate loop update, no other change
-locked, error beyond +-2 words     hard alignment, rate loop update, HUB_STICKY[1] sets
+locked, error within the window    rate loop update, no other change
+locked, error beyond the window    hard alignment, HUB_STICKY[1] sets
 =================================  ============================================================
 
-HUB_ERROR takes the error at edge k + 16 in every case, and HUB_STATUS and HUB_STICKY change at
-that edge. A new rate is used from edge k + 18. After a hard alignment:
+The window is +-7 words at the first sync after a hard alignment and +-2 words at every later
+sync. HUB_ERROR takes the error at edge k + 16 in every case, and HUB_STATUS and HUB_STICKY
+change at that edge. A new rate is used from edge k + 18. After a hard alignment:
 
+* HUB_FREQ keeps the value it had before the sync. The alignment's error does not reach the
+  rate loop, whose proportional term returns to 0. The plan's section Hub frame reference
+  (Alignment and the rate loop) bounds the next sync's change of HUB_FREQ and shows that this
+  sync does not realign.
 * Hub word 0 starts at t_hf to within the sync jitter. The strobes keep their carrier order, and
   the gap between two strobes grows by at most 5 cycles.
 * The reference-valid flag (HUB_STATUS[1]) clears at edge k + 16. It sets at the loop update

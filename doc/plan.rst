@@ -563,11 +563,11 @@ is formed (section Chain compare), so every uplink stays muted. The loop then go
 steps:
 
 * The first sync makes a hard alignment and sets ``locked``.
-* While locked, a sync with an error of at most 2 words (13,750 units) in magnitude updates the
-  rate loop.
-* While locked, a sync with a larger error makes a hard realignment and sets HUB_STICKY[1]. The
-  rate loop is updated with that error as well, so a rate offset too large for the first
-  hyperframe after an alignment is pulled in by the next one.
+* While locked, a sync whose error lies within the tracking window updates the rate loop. The
+  window is 7 words (48,125 units) in magnitude at the first sync after an alignment and 2 words
+  (13,750 units) at every later one.
+* While locked, a sync with an error outside the window makes a hard realignment and sets
+  HUB_STICKY[1].
 * When 18,334 core cycles (two nominal hyperframes) pass after a sync without another,
   ``locked`` clears and HUB_STICKY[0] sets. The frequency word keeps its value, the proportional
   term returns to 0, and the next sync makes a hard alignment as after reset.
@@ -578,6 +578,43 @@ partitions label each strobe's carrier by counting strobes from ``hub_hf_start``
 multiple of 4 keeps that order, with no strobe lost or repeated. A partition's own word count is
 wrong by the move until the next ``hub_hf_start``. The hyperframe and BFN counters are not moved.
 After the alignment hub word 0 starts at t_hf on average.
+
+Alignment and the rate loop
+---------------------------
+
+A hard alignment takes its whole error out of the grid, so none of that error may reach the rate
+loop. At the alignment the frequency word I keeps its value, which is the rate learnt so far (0
+after a core reset, the last value after a sync loss). The proportional term P returns to 0 and
+the loop restarts at stage 0, so the NCO runs at F = I >>> 12 from edge k + 18 until the next
+update. HUB_FREQ reads the same value before and after the alignment.
+
+The loop therefore learns a rate offset only by tracking. The first sync after an alignment
+measures the rate error over one hyperframe from an aligned grid, and its window is sized from
+the rate range. At 600 ppm a hyperframe of 8,192 words drifts by 4.92 words, and each of the two
+syncs adds up to one core cycle (0.894 word) of quantization, 6.71 words in all, so the window is
+7 words. A tracked error is then at most 48,125 units, which fits the loop's 17 bits without
+saturation. A framer jump of 2 to 7 words that falls on exactly this sync cannot be told from a
+rate offset and is tracked as one, so the loop pulls it in at stage 0 (in the model a 6-word jump
+there moves I by -387 ppm and is followed by one more alignment). A larger jump at that sync, and
+a jump of more than 2 words at any later sync, is removed by the alignment alone.
+
+The rate error after a jump is bounded as follows. Let the hub be locked with HUB_FREQ at F0 and
+the framers at the rate F_f, both in 2^-16 NCO units a cycle, when a jump forces an alignment.
+
+* From the alignment until the next sync acts, HUB_FREQ reads exactly F0.
+* The alignment places the grid within one core cycle of the framers, 6,152 units with the
+  rounding of the position. Over the 9,166.7 cycles of a hyperframe the rate error F0 - F_f
+  moves it by 9,166.7 / 2^16 = 0.14 units for each unit of rate error. The next sync's error is
+  therefore abs(e1) <= 6,152 + 0.14 x abs(F0 - F_f) units, inside the first window for any
+  abs(F0 - F_f) up to 300,000 units (745 ppm), so no second alignment follows.
+* That sync is a stage 0 update, which moves I >>> 12 by exactly -4 x e1. Hence
+  abs(HUB_FREQ - F0) <= 24,608 + 0.56 x abs(F0 - F_f) units after it, which is 61 ppm for a hub
+  settled to the framers' rate.
+
+The later updates of stages 0 and 1 follow as after the first alignment from reset. In the model,
+with the framers at 0 and +-100 ppm and jumps of 9 to 301 words either way at syncs 7, 12 and 40
+after the first alignment, every jump makes exactly one alignment, and over the next 30 syncs
+HUB_FREQ stays within 56 ppm of F0 and within 46 ppm of the framers' rate.
 
 Every hard alignment clears the reference-valid flag and restarts the rate loop at stage 0. The
 flag sets when the loop enters stage 2, 6 syncs (0.4 ms) after the alignment if none of them
@@ -595,8 +632,8 @@ next sync. While the flag is clear the chain compare holds no target.
 Rate loop
 ---------
 
-The loop is a PI filter on the phase error e (NCO units) at each sync, saturated to 17 bits
-(-65,536 to 65,535, about 9.5 words). The integral part is the frequency word I, signed, 31 bits
+The loop is a PI filter on the phase error e (NCO units) of each tracked sync. A tracked error is
+at most 7 words (48,125 units), so it fits in 17 bits. The integral part is the frequency word I, signed, 31 bits
 in 2^-28 units a cycle, reset to 0 and saturating. The proportional part P is held from one sync
 to the next. At each sync::
 
@@ -627,22 +664,26 @@ HUB_FREQ reads I >>> 12, the rate correction in 2^-16 NCO units a cycle. One uni
 1/(6144 x 65536) of the nominal rate, 0.0024835 ppm, and the saturation of I allows +-651 ppm.
 
 The gains were chosen with the reference model, which runs the loop at every edge against a
-framer train with a rate offset and a sync edge that falls anywhere in a core cycle. Over 60
-starts within +-200 ppm and 156 within +-600 ppm (random start phase, 600 hyperframes each):
+framer train with a rate offset and a sync edge that falls anywhere in a core cycle. The figures
+below are from 60 starts within +-200 ppm and 156 within +-600 ppm, each with a random start
+phase, one core cycle of sync jitter and 600 hyperframes (``lock_sweep`` of the model, seeds 1
+and 2):
 
 =====================================================  ===================================
 Quantity                                               Model
 =====================================================  ===================================
 rate range, framers against the nominal core ratio     +-600 ppm
-hard realignments after the first                      none in 87% of starts within
-                                                       +-200 ppm and at most 2, at most 3
-                                                       within +-600 ppm
-phase error within 0.25 word                           after at most 76 HF (5.1 ms),
-                                                       117 HF within +-600 ppm
-phase error within 0.1 word                            after 128 HF on average, 355 HF
-                                                       (24 ms) at most
-steady-state phase error (from HF 300 on)              0.019 word rms, 0.12 word peak
+hard realignments after the first                      none within +-200 ppm, none in 78%
+                                                       of starts and at most 2 within
+                                                       +-600 ppm
+phase error within 0.25 word                           from HF 101 (6.7 ms) on, from HF 209
+                                                       (14 ms) within +-600 ppm
+steady-state phase error (from HF 300 on)              0.038 word rms, 0.12 word peak, 0.043
+                                                       and 0.17 within +-600 ppm
 =====================================================  ===================================
+
+Near the ends of the rate range the first update after an alignment leaves up to about 140 ppm
+of the offset to the slower later stages, which is why the phase settles later there.
 
 The loop can only average the sync edge over the sub-cycle phases that it actually sees. With
 clocks whose ratio repeats after a few hyperframes, as with fixed periods in simulation, the mean
@@ -657,9 +698,10 @@ None of this needs a multiplier. The stage's shifts are made one or two bits a c
 7 cycles, whatever the stage. HUB_ERROR is the word part times 256 plus
 floor((floor(acc part x 4881 / 2^13) + 8) / 16), where the inner product is built one bit of
 4881 a cycle from the least significant, over 13 cycles. The product of the word part and 6875
-that the loop needs is a table, because only word errors from -10 to +9 fall inside the
-saturation. The sequence takes 15 cycles, which is why the hub acts 16 edges after the sync
-edge.
+that the loop needs is a table of the word errors from -10 to +9, which covers the 7-word
+window. Whether the error lies in the window is registered in the cycle after the capture, since
+the error and the stage hold until the action. The sequence takes 15 cycles, which is why the hub
+acts 16 edges after the sync edge.
 
 Chain compare
 =============
