@@ -83,12 +83,12 @@ NCO_MODULUS = 6875
 HF_WORDS = SLOTS * BASIC_FRAMES
 SYNC_POSITION = 9216                   # 1.5 core cycles of the nominal NCO, in NCO units
 REALIGN_LIMIT = 2 * NCO_MODULUS        # 2 words
+FIRST_LIMIT = 7 * NCO_MODULUS          # 7 words, at the first sync after an alignment
 LOSS_CYCLES = 18334
 VALID_STAGE = 2                        # the chain compare runs from this loop stage on
 ACTION_DELAY = 16                      # edges from the sync edge to the alignment or loop update
 FREQUENCY_BITS = 31                    # integral part, 2^-28 NCO units a cycle, saturating
 ERROR_RECIPROCAL = 4881                # 256 / 6875 in 2^-17
-LOOP_ERROR_BITS = 17                   # the loop takes the error saturated to 9.5 words
 
 # (kp_shift, ki_shift, syncs in the stage); the last stage has no end
 LOOP_STAGES = tuple((13 + s, 14 + 2 * s, 2 << s) for s in range(7)) + ((20, 28, None),)
@@ -195,14 +195,11 @@ class HubLock:
         self._strobes(total // modulus)
         self.edge = edge
 
-    def _loop(self, error, track):
-        """New (integral, proportional) of the loop; the stage moves on a tracking update."""
-        error = saturate(error, LOOP_ERROR_BITS)
+    def _loop(self, error):
+        """New (integral, proportional) of a tracking update, which also moves the stage on."""
         kp_shift, ki_shift, length = LOOP_STAGES[self.stage]
         integral = self.integral - shift(error, 28 - ki_shift)
         integral = saturate(integral, FREQUENCY_BITS)
-        if not track:
-            return integral, 0
         self.stage_count += 1
         if length is not None and self.stage_count >= length:
             self.stage += 1
@@ -240,19 +237,23 @@ class HubLock:
             span = HF_WORDS * NCO_MODULUS
             true_error = (self.position() - line_position + span / 2) % span - span / 2
         self.advance_to(sync_edge + ACTION_DELAY)
+        # The first sync after an alignment measures the rate offset over one hyperframe, so it
+        # is tracked up to the rate range. A hard alignment leaves the integral part as it was.
+        first = self.stage == 0 and self.stage_count == 0
+        limit = FIRST_LIMIT if first else REALIGN_LIMIT
         rate = (self.integral, self.proportional)
         if not self.locked:
             action = "align"
             rate = (self.integral, 0)
             self._align(word_error, acc_error)
-        elif abs(error) > REALIGN_LIMIT:
+        elif abs(error) > limit:
             action = "realign"
-            rate = self._loop(error, track=False)
+            rate = (self.integral, 0)
             self._align(word_error, acc_error)
             self.realigned = True
         else:
             action = "track"
-            rate = self._loop(error, track=True)
+            rate = self._loop(error)
             if self.stage >= VALID_STAGE and not self.valid:
                 self.valid = True
                 self.valid_edge = self.edge
@@ -284,3 +285,32 @@ def lock_run(hyperframes, ppm, start=1000.25, jitter=0.0, seed=0):
     hub = HubLock()
     results = [hub.sync(edge, position) for edge, position in framer_syncs(hyperframes, ppm, start, jitter, seed)]
     return hub, results
+
+
+def lock_sweep(ppm_limit, starts, seed, hyperframes=600, jitter=1.0):
+    """The plan's figures of the rate loop over starts with a rate drawn evenly within
+    +-ppm_limit and a start anywhere in a hyperframe: the share of starts with no alignment
+    after the first, the most such alignments, the last hyperframe with a phase error over
+    0.25 word, and the rms and peak phase error in words from hyperframe 300 on."""
+    rng = np.random.default_rng(seed)
+    realigns = []
+    settled = []
+    steady = []
+    for index in range(starts):
+        ppm = rng.uniform(-ppm_limit, ppm_limit)
+        start = 1000.0 + rng.uniform(0.0, float(HF_WORDS * Fraction(NCO_MODULUS, NOMINAL_STEP)))
+        _, results = lock_run(hyperframes, ppm, start, jitter, seed=index)
+        realigns.append(sum(result.action == "realign" for result in results))
+        error = np.array([result.true_error for result in results]) / NCO_MODULUS
+        late = np.nonzero(np.abs(error) > 0.25)[0]
+        settled.append(int(late[-1]) + 1 if len(late) else 0)
+        steady.append(error[300:])
+    realigns = np.array(realigns)
+    steady = np.concatenate(steady)
+    return {
+        "no_realignment": float(np.mean(realigns == 0)),
+        "most_realignments": int(realigns.max()),
+        "settled_hf": max(settled),
+        "steady_rms": float(np.sqrt(np.mean(steady ** 2))),
+        "steady_peak": float(np.abs(steady).max()),
+    }
