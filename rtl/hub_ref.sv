@@ -27,6 +27,8 @@ module hub_ref
   localparam logic [12:0] SYNC_ACC = 13'(HUB_SYNC_POSITION - NCO_MOD);   // word 1 and this phase
   localparam logic [12:0] ERROR_SCALE = 13'd4881;                      // 256/6875 in 2^-17
   localparam logic [3:0]  SEQ_LAST = 4'(HUB_ACTION_DELAY - 1);
+  localparam logic signed [18:0] TRACK_LIMIT = 19'sd13750;            // 2 words
+  localparam logic signed [18:0] FIRST_LIMIT = 19'sd48125;            // 7 words
 
   // WINDOW PHASE
   // The phase detectors of the ports need windows of exactly 6,875 cycles, which the
@@ -138,8 +140,8 @@ module hub_ref
   end
 
   // ERROR DECODE
-  // The loop takes the error saturated to 17 bits, which only word errors of -10 to +9
-  // can fall inside, so their multiple of 6875 comes from a table.
+  // The loop takes only errors within 7 words, which fit in 17 bits. Their multiple of 6875
+  // comes from a table of the word errors -10 to +9, and every other word error is out of range.
   logic               word_small;
   logic signed [17:0] word_units;
   logic signed [18:0] error_full;
@@ -177,16 +179,7 @@ module hub_ref
   end
 
   assign error_full = 19'(word_units) + 19'(acc_error);
-
-  always_comb begin
-    if (!word_small) begin
-      loop_error_d = word_error[12] ? 17'sh10000 : 17'sh0FFFF;
-    end else if (error_full[18:16] == 3'b000 || error_full[18:16] == 3'b111) begin
-      loop_error_d = 17'(error_full);
-    end else begin
-      loop_error_d = error_full[18] ? 17'sh10000 : 17'sh0FFFF;
-    end
-  end
+  assign loop_error_d = 17'(error_full);
 
   // whole error = (word_floor + rest / 6875) words with rest in 0 to 27,499 units
   assign borrow = acc_error[13];
@@ -203,11 +196,29 @@ module hub_ref
   end
 
   // The captured error holds until the action, so these need no registers.
-  logic in_range;
-
-  assign in_range = word_small && error_full >= -19'sd13750 && error_full <= 19'sd13750;
   assign jump = {word_floor[12:2], 2'b00};
   assign rest = word_rest + 15'(acc_floor);
+
+  // TRACKING WINDOW
+  // The first sync after an alignment measures the rate offset over one hyperframe, so the
+  // loop tracks it up to 7 words. The window is set in the cycle after the capture, since the
+  // error and the stage hold until the action.
+  logic               first_update;
+  logic signed [18:0] limit;
+  logic               in_range;
+  logic [2:0]         stage;
+  logic [7:0]         stage_count;
+
+  assign first_update = stage == '0 && stage_count == '0;
+  assign limit = first_update ? FIRST_LIMIT : TRACK_LIMIT;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_range <= 1'b0;
+    end else if (seq == 4'd1) begin
+      in_range <= word_small && error_full >= -limit && error_full <= limit;
+    end
+  end
 
   // LOOP OPERANDS
   // The stage's shifts are made one step a cycle in the 7 cycles after the decode,
@@ -296,8 +307,6 @@ module hub_ref
   // The proportional term is held as e * 2^(3 - stage) and subtracted from the rate.
   logic signed [30:0] integral;
   logic signed [19:0] proportional;
-  logic [2:0]         stage;
-  logic [7:0]         stage_count;
   logic signed [31:0] integral_sum;
   logic               stage_done;
 
@@ -314,8 +323,8 @@ module hub_ref
     end else begin
       rate <= 21'(integral >>> 12) - 21'(proportional);
 
-      // the first alignment after reset or a loss has no error to learn from
-      if (act && hub_locked) begin
+      // An alignment takes its error out of the grid, so it leaves the integral as it was.
+      if (track) begin
         if (integral_sum[31] == integral_sum[30]) begin
           integral <= integral_sum[30:0];
         end else begin
