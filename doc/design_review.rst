@@ -200,6 +200,20 @@ scripts are named by what they check.
        frame end. One frame of extra drift is far inside the margins of DR-14.
      - Reference model: ``test_slip_never_takes_marker_frame``. Bench: ``test=slip``, every
        hyperframe with exactly one ``ul_sof`` while the port is aligned.
+   * - DR-16
+     - medium
+     - A hard alignment of the hub still fed its error, saturated to 9.5 words, into the rate
+       integrator. A framer jump of 40 words at 0 ppm in stage 0 drove the frequency word to
+       -651 ppm, the next sync then forced a second alignment, and about -91 ppm remained three
+       hyperframes later. Each extra alignment restarts the count of 6 syncs to a valid
+       reference, so the uplinks stayed muted a hyperframe longer for each.
+     - A hard alignment leaves the frequency word as it was and clears the proportional term.
+       The loop learns a rate only by tracking, and the first sync after an alignment is tracked
+       within 7 words, which covers the 600 ppm rate range. The plan bounds the next update
+       after a jump and shows that it does not realign.
+     - Bench: the ``jump`` case run of ``tests/deq_case_tb.sv``, which will assert no second
+       alignment and a bounded rate error after the jump. Reference model:
+       ``test_hub_lock_tracks_rate``.
 
 The review also worked these through and found them sound: the SRAM's 5.3 ns clock to output
 at the slow corner with read data registered beside the pins, its ``A_DIN`` hold of about 1 ns and

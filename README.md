@@ -22,8 +22,11 @@ fail, each listed with its figure and cause in `signoff/pending` and below.
 ## RTL freeze
 
 The RTL is frozen at commit `cf2568f`, the RTL of the review changes (runs/review_cases.rst). A
-later RTL change needs a reason from a report, a review or a failing test. Measured on the
-final databases made from that RTL:
+later RTL change needs a reason from a report, a review or a failing test. One has been made
+since, in `hub_ref` alone (commit `6a2195f`): a hard alignment of the hub no longer feeds its
+error into the rate integrator, for the review finding DR-16 (a framer jump of 40 words drove the
+frequency word to -651 ppm and forced a second alignment). The final databases measured below
+were made from the RTL of `cf2568f`, before that change:
 
 | Level | Die | Standard cells (without fill) | Macros |
 |---|---|---|---|
@@ -131,8 +134,6 @@ Every item that failed in the sign-off runs stands in `signoff/pending` with its
 - `make signoff` was not run as one command from a clean checkout. Its steps were run one by one,
   the last time from an empty build folder in this checkout (partition to SIGNOFF PASS; the top to
   its whole sign-off run, with its routing rerun from global route at a later commit).
-- A hard alignment of the hub feeds its error into the rate integrator, so a framer jump leaves a
-  large rate error for some hyperframes and can force a second alignment.
 - During the first 2 ms after an alignment the hub grid moves D by tenths of a word, and the
   bench widens TOLERANCE to 0.75 word to keep its runs short.
 - Interpolator orders 3 and 4 were not simulated after the review changes.
