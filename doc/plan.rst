@@ -595,7 +595,7 @@ syncs adds up to one core cycle (0.894 word) of quantization, 6.71 words in all,
 7 words. A tracked error is then at most 48,125 units, which fits the loop's 17 bits without
 saturation. A framer jump of 2 to 7 words that falls on exactly this sync cannot be told from a
 rate offset and is tracked as one, so the loop pulls it in at stage 0 (in the model a 6-word jump
-there moves I by -387 ppm and is followed by one more alignment). A larger jump at that sync, and
+there moves HUB_FREQ to -387 ppm and is followed by one more alignment). A larger jump at that sync, and
 a jump of more than 2 words at any later sync, is removed by the alignment alone.
 
 The rate error after a jump is bounded as follows. Let the hub be locked with HUB_FREQ at F0 and
@@ -633,9 +633,9 @@ Rate loop
 ---------
 
 The loop is a PI filter on the phase error e (NCO units) of each tracked sync. A tracked error is
-at most 7 words (48,125 units), so it fits in 17 bits. The integral part is the frequency word I, signed, 31 bits
-in 2^-28 units a cycle, reset to 0 and saturating. The proportional part P is held from one sync
-to the next. At each sync::
+at most 7 words (48,125 units), so it fits in 17 bits. The integral part is the frequency word I,
+signed, 31 bits in 2^-28 units a cycle, reset to 0 and saturating. The proportional part P is
+held from one sync to the next. At each tracked sync::
 
     I <= I - e * 2^(28 - ki_shift)
     P  = -e * 2^(16 - kp_shift)
