@@ -134,6 +134,11 @@ Every item that failed in the sign-off runs stands in `signoff/pending` with its
 - `make signoff` was not run as one command from a clean checkout. Its steps were run one by one,
   the last time from an empty build folder in this checkout (partition to SIGNOFF PASS; the top to
   its whole sign-off run, with its routing rerun from global route at a later commit).
+- The coverage bench's `rate` run (`tests/deq_cover_tb.sv`) fails on the RTL of `6a2195f`. With
+  the framers at 1,140 ppm, beyond the rate range, it expects HUB_FREQ at its clamp, but a hard
+  alignment no longer changes the frequency word, so HUB_FREQ holds (58 ppm in the run) while the
+  hub realigns every hyperframe. Its expectation follows the earlier rule. Coverage and mutants
+  were not run again after the change, and that run was the one that reached the clamp.
 - During the first 2 ms after an alignment the hub grid moves D by tenths of a word, and the
   bench widens TOLERANCE to 0.75 word to keep its runs short.
 - Interpolator orders 3 and 4 were not simulated after the review changes.
