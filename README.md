@@ -22,8 +22,11 @@ fail, each listed with its figure and cause in `signoff/pending` and below.
 ## RTL freeze
 
 The RTL is frozen at commit `cf2568f`, the RTL of the review changes (runs/review_cases.rst). A
-later RTL change needs a reason from a report, a review or a failing test. Measured on the
-final databases made from that RTL:
+later RTL change needs a reason from a report, a review or a failing test. One has been made
+since, in `hub_ref` alone (commit `6a2195f`): a hard alignment of the hub no longer feeds its
+error into the rate integrator, for the review finding DR-16 (a framer jump of 40 words drove the
+frequency word to -651 ppm and forced a second alignment). The final databases measured below
+were made from the RTL of `cf2568f`, before that change:
 
 | Level | Die | Standard cells (without fill) | Macros |
 |---|---|---|---|
@@ -135,8 +138,11 @@ Every item that failed in the sign-off runs stands in `signoff/pending` with its
 - `make signoff` was not run as one command from a clean checkout. Its steps were run one by one,
   the last time from an empty build folder in this checkout (partition to SIGNOFF PASS; the top to
   its whole sign-off run, with its routing rerun from global route at a later commit).
-- A hard alignment of the hub feeds its error into the rate integrator, so a framer jump leaves a
-  large rate error for some hyperframes and can force a second alignment.
+- The coverage bench's `rate` run (`tests/deq_cover_tb.sv`) fails on the RTL of `6a2195f`. With
+  the framers at 1,140 ppm, beyond the rate range, it expects HUB_FREQ at its clamp, but a hard
+  alignment no longer changes the frequency word, so HUB_FREQ holds (58 ppm in the run) while the
+  hub realigns every hyperframe. Its expectation follows the earlier rule. Coverage and mutants
+  were not run again after the change, and that run was the one that reached the clamp.
 - During the first 2 ms after an alignment the hub grid moves D by tenths of a word, and the
   bench widens TOLERANCE to 0.75 word to keep its runs short.
 - Interpolator orders 3 and 4 were not simulated after the review changes.
