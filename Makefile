@@ -92,7 +92,7 @@ sim: $(KIT)/kit.mk
 	  -Mdir build/sim/obj $(TOP_RTL) $(SIM_MODELS) $(wildcard tb/*.sv) > build/sim/build.log 2>&1 \
 	  || { tail -40 build/sim/build.log; exit 1; }
 	build/sim/obj/Vdeq_top_tb +test=$(TEST) +period_ns=7.272 | tee build/sim/$(TEST).log
-	test "$$(tail -1 build/sim/$(TEST).log)" = "BENCH PASS"
+	grep -qx "BENCH PASS" build/sim/$(TEST).log && ! grep -q "^BENCH FAIL" build/sim/$(TEST).log
 
 bench:
 	signoff run signoff/deq_top.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci_bench

@@ -245,22 +245,25 @@ scratch build of the new floorplan.
        bus's turn (258 wires) on the same tracks: 300 + 287 + 258 = 845 wires. At the first grid
        straps beside the channel every rail's via stack takes one Metal3 and three Metal5
        tracks, which leaves about 790 usable, so the column overflows.
-     - The chain compare, the hub reference and the register port are moved west of the
-       crossing after global placement, 100 um short of the channel, and the bus stages turn out
-       on both sides within those 100 um. About 430 wires remain at the strap column (55%).
+     - The units are not moved: every way of moving them to one side of the crossing made that
+       side overflow at global route (runs/crossing.rst). Instead the grid's via stacks within
+       40 um of the channel are removed, which gives the strap columns beside the crossing their
+       tracks back, and the crossing carries about 570 nets against about 880 tracks after the
+       reserve.
      - Global route of the new floorplan, measured by the crossing script in the same box
-       (runs/crossing.rst).
+       (runs/crossing.rst), and the router's violations counted there.
    * - DR-C2
      - medium
      - Nothing in the flow placed the register port, the chain compare, the hub reference or the
        bus stages. The plan put the register port in the west region, but its cells sat at the
        die centre, up to 1.6 mm away, and taking out the rows does not change where the placer
        puts these units.
-     - The units are moved by the flow's post-placement script (see DR-C1), and the register
-       port now sits in the strip west of the crossing, with its wires down the west region.
-       The plan says so.
-     - The project's floorplan check on the top's placed and final databases: no cell in the
-       crossing, and no cell of the three units east of the line 100 um short of the channel.
+     - None in the flow. The units are left where the placer puts them (DR-C1), which is west of
+       the crossing for the register port and the hub reference and on both sides for the chain
+       compare. The plan now says so, and puts the register port in the strip with its wires
+       down the west region.
+     - The project's floorplan check on the top's placed and final databases: no row and no cell
+       in the crossing.
    * - DR-C3
      - medium
      - The side regions are 158.88 um wide (120 um before) and hold cells only within 150 um

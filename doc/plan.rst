@@ -1010,8 +1010,8 @@ full width, and every partition keeps its rx pins at its east end.
 =================  ============  =========================================================
 Region             Size (um)     Contents
 =================  ============  =========================================================
-middle strip       231.84 high   ``hub_ref``, ``chain_compare`` and ``reg_port`` west of the
-                                 crossing, both ``bus_pipe`` stages beside it, ``hub_*``,
+middle strip       231.84 high   ``hub_ref``, ``chain_compare``, ``reg_port``, both
+                                 ``bus_pipe`` stages beside the crossing, ``hub_*``,
                                  ``chn_*`` and ``cfg_*`` links, rx and uplink routes
 vertical channel   60 wide       pass-through bus and core clock over the full die height,
                                  crossing the middle strip with no rows
@@ -1056,36 +1056,37 @@ The crossing is therefore kept free of cells. The channel runs on through the st
 so only wires cross it, no rail runs under it and no grid via lands in it. The rows under every
 plain channel are removed as well, since their rails serve no cell.
 
-Only links may cross the channel. The chain compare (about 5,000 cells), the hub reference
-(about 3,200) and the register port (about 1,300) are the units whose cells the placer spreads over
-both sides, so after global placement each is moved west of the crossing with its cells' order
-kept, into the strip from the west partition's edge to 100 um short of the channel. Those 100 um
-on each side are left to the two bus stages, so the bus turns out of the channel into its
-registers on both sides within them.
+The units stay where the placer puts them. The chain compare serves all four ports and sits on
+both sides of the crossing, so about 160 of its nets cross the channel, and the hub reference and
+the register port fall west of it. Moving the three units to one side of the crossing was tried
+at global route and made that side overflow, because the placer's spread is what holds the strip
+near its density target (runs/crossing.rst).
 
 The strip height is set by the wires that cross the first grid strap columns beside the channel
 (24.56 um west and 28.84 um east of it), where each rail's via stack takes one Metal3 track and
 three Metal5 tracks. Metal3 and Metal5 run at a 0.42 um pitch, so 231.84 um gives 552 tracks on
-each, and with the via stacks and the usual 20% reserve about 790 are usable there. About 300
-links must cross the channel (72 rx wires of ports 0 and 2, 68 uplink wires of ports 1 and 3, the
-far column's ``cfg_*``, ``chn_*`` and ``hub_*`` links and their repeaters, clocks and resets), and
-on each side about 130 bus wires turn into their registers, half of the 258 that come in and go
-out. That is about 430 wires against 790 tracks (55%). With the units spread over both sides
-their 287 internal crossing nets would bring this to about 96%, which is why they are moved. In
-the crossing the vertical layers carry only the bus, 129 wires north of the registers and 129
-south of them, on Metal2 and Metal4 at 0.48 um (125 tracks each). The strip is 52 um taller than
-the first one, which the outline's ceiling allows (at most 238.28 um), and it holds the top's
-cells at a lower density.
+each, 1,104 in all and about 880 after the usual 20% reserve. About 570 nets cross the channel:
+about 300 links (72 rx wires of ports 0 and 2 and their repeaters, 68 uplink wires of ports 1 and
+3, the far column's ``cfg_*``, ``chn_*`` and ``hub_*`` links, clocks and resets), the chain
+compare's and the register port's own nets, and the bus wires that turn into their registers.
+That is 65% of the tracks after the reserve, so the grid's via stacks within 40 um of the
+channel are removed, which gives back one Metal3 and three Metal5 tracks at every rail in those
+columns. Those rails are fed from the next straps out, at most about 100 um away, which costs well
+under a millivolt of drop. In the crossing the vertical layers carry only the bus, 129 wires north
+of the registers and 129 south of them, on Metal2 and Metal4 at 0.48 um (125 tracks each). The
+strip is 52 um taller than the first one, which the outline's ceiling allows (at most 238.28 um),
+and it holds the top's cells at a lower density.
 
 The side regions and the middle strip have rows and hold logic, and are not plain channels. Every
 plain channel is at most 60 um wide. The side regions are as wide as the 3:2 outline makes them
-(0.75 x strip height - 15 um), and most of their height holds no cell. Left free, the placer draws the retiming registers into the strip next to
-their pins and leaves the side regions empty, so they are fenced into the side regions beside the
-strip, up to 150 um deep: links 0 and 1 north of the strip and links 2 and 3 south of it, receive
-links in the east region and uplinks in the west region. The vertical channel carries 129 bus
-wires and the core clock on Metal2 and Metal4 (0.48 um pitch, 125 tracks each). The register port enters on the north edge at the
-west end and its wires run down the west region to the strip, so the north channel carries only
-the bus and the core clock. The top routes to TopMetal1, and TopMetal2 is power only.
+(0.75 x strip height - 15 um), and most of their height holds no cell. Left free, the placer
+draws the retiming registers into the strip next to their pins and leaves the side regions empty,
+so they are fenced into the side regions beside the strip, up to 150 um deep: links 0 and 1 north
+of the strip and links 2 and 3 south of it, receive links in the east region and uplinks in the
+west region. The vertical channel carries 129 bus wires and the core clock on Metal2 and Metal4
+(0.48 um pitch, 125 tracks each). The register port enters on the north edge at the west end and
+its wires run down the west region to the strip, so the north channel carries only the bus and
+the core clock. The top routes to TopMetal1, and TopMetal2 is power only.
 
 =============  =========================================================================
 Edge           Pins

@@ -248,7 +248,7 @@ if { $level == "deq_top" } {
     check channels/plain [expr { [llength $inside] == 0 }] \
       "[llength $inside] cells in the channel and margins [lrange $inside 0 4]"
 
-    # The crossing holds no row and no cell, and the units moved west of it stay there.
+    # The crossing holds no row and no cell.
     set crossing_rows {}
     foreach row [$block getRows] {
       set box [$row getBBox]
@@ -258,24 +258,15 @@ if { $level == "deq_top" } {
       }
     }
     set crossing_cells {}
-    set east_units {}
-    set limit [expr { $channel_start - round([setting CROSSING_CLEARANCE] * $dbu) }]
     foreach inst $cells {
       set cell [$inst getBBox]
       if { [$cell xMax] > $channel_start && [$cell xMin] < $channel_end && [$cell yMax] > $strip_start
         && [$cell yMin] < $strip_end } {
         lappend crossing_cells [$inst getName]
       }
-      foreach unit [setting CROSSING_WEST_UNITS] {
-        if { [string match "$unit/*" [$inst getName]] && [$cell xMax] > $limit } {
-          lappend east_units [$inst getName]
-        }
-      }
     }
     check crossing/free [expr { [llength $crossing_rows] == 0 && [llength $crossing_cells] == 0 }] \
       "[llength $crossing_rows] rows and [llength $crossing_cells] cells in the centre crossing [lrange $crossing_cells 0 4]"
-    check crossing/units [expr { [llength $east_units] == 0 }] \
-      "[llength $east_units] cells of [setting CROSSING_WEST_UNITS] east of [format %.2f [um $limit]] um [lrange $east_units 0 4]"
   }
 }
 

@@ -42,6 +42,8 @@ export POST_FLOORPLAN_TCL = $(PORT_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
 export TAPCELL_TCL = $(TOP_DIR)/rows.tcl
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_DIR)/crossing_vias.tcl
+export CROSSING_VIA_CLEARANCE = 40
 export REMOVE_ABC_BUFFERS = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
@@ -62,10 +64,6 @@ export GATE_SDC = $(PROJECT_ROOT)/flow/sdc/func_case.sdc $(TOP_SDC)
 export POST_DETAIL_PLACE_TCL = $(PORT_DIR)/place_gate.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/regions.tcl
 export SIDE_FENCE_DEPTH = 150
-# The units whose internal nets would otherwise cross the channel inside the strip, and the room
-# kept beside the channel for the bus stages (regions.tcl).
-export CROSSING_WEST_UNITS = u_chain_compare u_hub_ref u_reg_port
-export CROSSING_CLEARANCE = 100
 # A variant can hold the channel mouths to a lower density during global placement
 # (MOUTH_DENSITY in percent over MOUTH_WIDTH x MOUTH_DEPTH um; mouths.tcl, runs/pd_top.rst).
 ifneq ($(MOUTH_DENSITY),)
@@ -95,20 +93,19 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # DETAILED ROUTE
 # Every call of the detailed router rips up and routes again the whole top in its first
-# iterations: reroute rounds on the router's leftovers, and the antenna round's diodes, each
-# started it again from 7,889 and 10,888 violations (runs/pd_top.rst). So every cell is added
-# before the router (pre_route.tcl): buffers and stronger cells from a repair of slew and load
-# against the limits less PRE_ROUTE_SLEW_MARGIN and PRE_ROUTE_CAP_MARGIN percent, diodes at the
-# partition edges and behind the top's input ports, and antenna repair of the global routes against
-# the ratios less ANTENNA_MARGIN percent. The flow's antenna round after the router is left out.
-# Uncapped, the router sat for more than an hour on one worker at its fourteenth iteration, capped
-# at thirteen at its thirteenth, so it stops after its eleventh (178 violations left there in the
-# run capped at thirteen).
+# iterations (runs/pd_top.rst), so every cell is added before it (pre_route.tcl): buffers and
+# stronger cells from a repair of slew and load against the limits less PRE_ROUTE_SLEW_MARGIN and
+# PRE_ROUTE_CAP_MARGIN percent, diodes at the partition edges and behind the top's input ports,
+# and antenna repair of the global routes against the ratios less ANTENNA_MARGIN percent. The
+# router runs to convergence with no iteration cap, and writes its violations after every
+# iteration so that those inside the centre crossing can be counted (crossing.py --drc).
 export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/pre_route.tcl
 export PRE_ROUTE_SLEW_MARGIN = 50
 export PRE_ROUTE_CAP_MARGIN = 20
+export PRE_ROUTE_SETUP_MARGIN = 0.20
+export PRE_ROUTE_HOLD_MARGIN = 0.10
 export ANTENNA_MARGIN = 50
-export DETAILED_ROUTE_END_ITERATION = 10
+export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # FINISH

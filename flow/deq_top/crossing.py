@@ -11,6 +11,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("odb")
 parser.add_argument("--side", type=float, default=100.0, help="um beside the channel")
 parser.add_argument("--png", help="usage map of the centre")
+parser.add_argument("--drc", nargs="*", default=[], help="router violation reports to count in the crossing")
 args = parser.parse_args()
 
 tech = Tech()
@@ -44,6 +45,24 @@ print(f"CROSSING x {um(x1):.2f}-{um(x2):.2f} um, y {um(y1):.2f}-{um(y2):.2f} um"
 def inside(bx1, by1, bx2, by2):
     return bx2 > x1 and bx1 < x2 and by2 > y1 and by1 < y2
 
+
+# ROUTER VIOLATIONS
+if args.drc:
+    print("\nROUTER VIOLATIONS (report: all, in the crossing)")
+for report in args.drc:
+    total = 0
+    crossing = 0
+    with open(report) as stream:
+        for line in stream:
+            match = re.search(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)", line)
+            if not match:
+                continue
+            bx1, by1, bx2, by2 = (round(float(v) * dbu) for v in match.groups())
+            total += 1
+            crossing += inside(bx1, by1, bx2, by2)
+    if total == 0:
+        raise SystemExit(f"no violation box read from {report}")
+    print(f"{report}: {total} {crossing}")
 
 # GCELL GRID
 grid = block.getGCellGrid()

@@ -85,54 +85,6 @@ if { $members == 0 } {
 }
 utl::info FLW 963 "$members retiming registers fenced into the side regions"
 
-# UNITS WEST OF THE CROSSING
-# The placer spreads the chain compare, the hub reference and the register port over both sides
-# of the bus channel, and their internal nets then fill the horizontal tracks that the links need
-# through the centre crossing. Each of them is moved west of it, keeping its cells' order: their x
-# range is mapped onto the strip from the west partition's edge to CROSSING_CLEARANCE um short of
-# the channel, which is kept for the bus stages (doc/plan.rst, centre crossing).
-foreach box $boxes {
-  if { [$box xMin] == $west } {
-    set channel_start [$box xMax]
-  }
-}
-set units_x1 [expr { $west + $halo }]
-set units_x2 [expr { $channel_start - round($::env(CROSSING_CLEARANCE) * $dbu) }]
-# Legalization spreads the moved cells by a few microns, so they are mapped a little short of
-# the line.
-set settle [expr { round(10 * $dbu) }]
-set units_y1 [expr { $strip_start + $halo }]
-set units_y2 [expr { $strip_end - $halo }]
-foreach unit $::env(CROSSING_WEST_UNITS) {
-  set members {}
-  foreach inst [$block getInsts] {
-    if { [string match "$unit/*" [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
-      lappend members $inst
-    }
-  }
-  if { [llength $members] == 0 } {
-    utl::error FLW 967 "No cell of $unit to move west of the crossing"
-  }
-  set low [tcl::mathfunc::min {*}[lmap inst $members { lindex [$inst getLocation] 0 }]]
-  set high [tcl::mathfunc::max {*}[lmap inst $members { lindex [$inst getLocation] 0 }]]
-  set span [expr { max($high - $low, 1) }]
-  set moved 0
-  foreach inst $members {
-    lassign [$inst getLocation] x y
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    set new_x [expr { $units_x1 + round(double($x - $low) / $span * ($units_x2 - $settle - $units_x1 - $width)) }]
-    set new_y [expr { min(max($y, $units_y1), $units_y2 - $height) }]
-    if { $new_x != $x || $new_y != $y } {
-      $inst setLocation $new_x $new_y
-      incr moved
-    }
-  }
-  utl::info FLW 968 [format "%s: %d of %d cells moved from x %.1f-%.1f um to %.1f-%.1f um" $unit $moved \
-    [llength $members] [expr { $low / double($dbu) }] [expr { $high / double($dbu) }] \
-    [expr { $units_x1 / double($dbu) }] [expr { ($units_x2 - $settle) / double($dbu) }]]
-}
-
 # MOUTH BLOCKAGES
 # The legalizer takes a partial blockage for a full one and would pack the cells of the channel
 # mouths into the band between them, so the blockages go once global placement has thinned the

@@ -1,0 +1,118 @@
+Centre crossing
+===============
+
+In four passes the detailed router of the top left its violations in one box at the centre of the
+die, where the bus channel meets the middle strip. This record measures that box at global route,
+gives the redesign and judges it at global route before detailed routing. The figures come from
+``flow/deq_top/crossing.py``, run on each global-route database with ``openroad -python``. It
+counts, over the channel and 100 um on each side for the strip's height:
+
+* for each routing layer and gcell, the nets whose global-route guide covers the gcell against the
+  free tracks there (tracks not covered by a supply shape or a grid via);
+* the cells by unit, the partition pins, and the nets with a guide in the box, with those that
+  cross the channel inside the strip;
+* the supply shapes and grid vias;
+* with ``--drc``, the router's violations in the box, from its report of each iteration.
+
+Its usage figure counts a net once in every gcell that its guide covers, pin access included, so
+it reads high on Metal2 next to cell pins.
+
+Fourth pass (before the redesign)
+---------------------------------
+
+Global route of the fourth pass, commit ``c407c74`` (strip 180 um, rows under the channel, Metal3
+and Metal5 at 95% of their tracks in the global router)::
+
+    layer      dir   capacity   usage  use %  max %  gcells > 80%  gcells > 100%
+    Metal2     V        13610    8105   59.6    170           229             73
+    Metal3     H        16318   13939   85.4    125           690            126
+    Metal4     V        13610    2608   19.2     80             0              0
+    Metal5     H        15950   11910   74.7    107           471             18
+    TopMetal1  V         2535      65    2.6    100             3              0
+
+    all                        1346 cells    31844.5 um2, 68.0% of 46800 um2
+    u_bus_pipe                  329 cells    16737.8 um2
+    u_chain_compare             369 cells     5503.1 um2
+    port buffers                281 cells     2046.6 um2
+    clock tree                  123 cells     5539.4 um2
+
+    nets with a guide in the box 2044, across the channel 569 (u_chain_compare 215,
+    u_reg_port 72, rx link repeaters 114, uplinks of ports 1 and 3 68, configuration links 27)
+    via Via1 to Via4 and TopVia1: 160 stacks each
+
+The global router saw no overflow because Metal3 and Metal5 had been given 95% of their tracks;
+by the free tracks, Metal3 was over capacity in 126 gcells. 68% of the box was cells, and every rail
+under a TopMetal1 strap had a via stack from Metal1 to TopMetal1, 160 of them. The router's report
+after its fifth iteration held 1,013 violations, 936 of them in the box; after its eleventh 224,
+all in the box.
+
+.. image:: centre_pass4.png
+
+(Each block of pixels is a gcell of the box, coloured by its most used layer: green up to 80%,
+yellow to 100%, red over. The white lines are the channel's edges.)
+
+Redesign
+--------
+
+* The channel runs on through the strip with no rows (``rows.tcl``), so no cell, rail or grid
+  via sits in the crossing. The rows under the other plain channels are removed as well.
+* The strip grows from 180 to 231.84 um, with side regions of 158.88 um, so the die is
+  3,623.52 x 2,415.68 um (8,753,000 um2, under the ceiling of 8,800,000 um2).
+* Global route keeps the usual 20% reserve on Metal3 to Metal5, so that it sees what the router
+  will find.
+* The grid's via stacks within 40 um of the channel are removed after the grid is built
+  (``crossing_vias.tcl``), 348 vias and pads. The rails there are fed from the next straps out.
+* Repair estimates take sign-off's capacitance scaling by corner (``wire_rc.tcl``), as in the
+  partition.
+
+Trials at global route
+----------------------
+
+Each trial started from the same netlist (the commit's own) and ran the flow to global route. The
+"extra rounds" are the global router's extra iterations to remove overflow.
+
+=====  ================================================================  ============  ==========================
+Trial  Change                                                            Extra rounds  Result
+=====  ================================================================  ============  ==========================
+x1     crossing without rows, strip 231.84 um, 20% reserve               30            no overflow at the end;
+                                                                                       setup repair stuck at
+                                                                                       -3.84 ns on detours
+x2     x1, chain compare, hub reference and register port moved west     over 13       9,213 gcells over at
+       of the crossing after global placement (x range mapped onto the                 round 10, routes over the
+       strip west of the crossing)                                                     partitions; stopped
+sA     as x2 but the hub reference east (no tree, no repair)             over 16       stopped
+sC     only the three units' cells east of the line folded back west     over 11       stopped
+       (no tree, no repair)
+s0     x1's placement, no tree, no repair                                3             Metal3 60.6% in the box
+x3     x1, grid via stacks within 40 um removed, RTL of the hub change   7             no overflow, setup +0.055
+                                                                                       ns after repair
+=====  ================================================================  ============  ==========================
+
+Moving the units to one side was the review's fix for the crossing's track count (DR-C1), but
+every form of it made the strip overflow on that side: the placer's spread is what keeps the strip
+near its density target, and mapping the units onto half the strip raised the local density
+to 0.7 and more. The units are left where the placer puts them. In x1 the first overflow lay in
+the gcell column under the TopMetal1 strap 28.84 um east of the channel, through the strip's
+whole height (capacity 24, usage 25 in every gcell): every horizontal link passes there, and the
+strap's via stacks take one Metal3 and three Metal5 tracks at each rail. Removing the stacks
+within 40 um of the channel (x3) cut the global router's extra rounds from 30 to 7.
+
+Global route of x3::
+
+    layer      dir   capacity   usage  use %  max %  gcells > 80%  gcells > 100%
+    Metal2     V        17875    9535   53.3    170           253             89
+    Metal3     H        20826   13384   64.3    118           297             13
+    Metal4     V        17875    4071   22.8     93             4              0
+    Metal5     H        20594   13049   63.4     94            95              0
+    TopMetal1  V         3132      82    2.6    100            15              0
+
+    all                        1513 cells    31559.7 um2, 52.4% of 60278 um2
+    nets with a guide in the box 2277, across the channel 566 (u_chain_compare 157,
+    u_reg_port 47, rx link repeaters 114, uplinks of ports 1 and 3 68, configuration links 41)
+    via Via1 to Via4 and TopVia1: 87 stacks each (the straps more than 40 um out)
+
+.. image:: centre_x3.png
+
+The crossing itself carries only wires now. The highest use is in the band just east of it, where
+the bus registers, the port buffers and the uplink pins of ports 1 and 3 meet (Metal3 at 80 to
+100%), and in the chain compare west of it.
