@@ -248,9 +248,10 @@ The transmit framers mark each downlink hyperframe start t_hf (the start of the 
 their output) with ``tx_hf_sync``. It comes from a ``clk_core`` flop and is high for one core
 cycle, the cycle that begins at the first ``clk_core`` edge after t_hf. The pin register of
 ``deq_top`` takes it at the edge that ends that cycle, the sync edge k. A sync is a cycle in which
-``tx_hf_sync`` is high after a cycle in which it was low, so a longer pulse counts once. A
-``tx_hf_sync`` sampled at the first or second edge after ``rst_core_n`` rises is ignored, and so
-is a sync within 15 cycles of the last one taken.
+``tx_hf_sync`` is high after a cycle in which it was low, so a longer pulse counts once. The hub
+takes the pin as low at the first and second edge after ``rst_core_n`` rises, so a pulse sampled
+there is ignored, and a pulse still high at the third edge is a sync at that edge. After a sync
+taken at edge k, a sync edge from k + 1 to k + 15 is ignored and one at k + 16 is taken.
 
 The phase error of a sync is the hub position at edge k (section Hub slot timing) less 9,216 NCO
 units (1.5 core cycles, 1.3405 words), taken signed modulo 8,192 words, and positive when the hub
@@ -259,8 +260,7 @@ leads. The hub acts on it at edge k + 16:
 =================================  ============================================================
 Case at edge k + 16                Effect
 =================================  ============================================================
-not locked (after reset or a       hard alignment, ``locked`` sets, HUB_STICKY unchanged
-sync loss)
+not locked, after reset or loss    hard alignment, ``locked`` sets, HUB_STICKY unchanged
 locked, error within +-2 words     rate loop update, no other change
 locked, error beyond +-2 words     hard alignment, rate loop update, HUB_STICKY[1] sets
 =================================  ============================================================
@@ -280,8 +280,10 @@ that edge. A new rate is used from edge k + 18. After a hard alignment:
   reference gives, reaching 7 after 254 syncs without another alignment.
 
 When no sync edge follows edge k within 18,334 core cycles, ``locked`` clears and HUB_STICKY[0]
-sets at edge k + 18,335. The hub runs on at its last rate, the reference stays valid and the
-targets stay in use until the next sync, which makes a hard alignment.
+sets at edge k + 18,335. A sync edge at k + 18,334 keeps the lock. One at k + 18,335 comes after
+the loss, so its hard alignment starts from the unlocked state and leaves HUB_STICKY[1] clear.
+The hub runs on at its last rate, the reference stays valid and the targets stay in use until the
+next sync, which makes a hard alignment.
 
 A ``rst_core_n`` alone returns the hub to the unlocked state with a rate correction of 0. After
 release the uplinks stay muted until the first sync aligns the hub, the reference becomes valid
@@ -421,34 +423,126 @@ means that the command differs from the offset applied in the data path. The fil
 limit while FILL is below 52 or above 960 words, and STICKY[3] is set in every cycle in which that
 holds, so clearing it while the fill is still at the limit leaves it set. ERROR_NOW is target less
 output time, signed modulo 8,192 words, 22 bits sign-extended to 32. FILL is the write pointer
-seen in the core less the next read address, modulo 1,024, and reads 512 while the port is not
-ready. The hop registers, HOP_COUNT and
-HOP_SUM load at each marker with the records of the previous hyperframe.
+seen in the core less the next read address, modulo 1,024. While the port is not ready the read
+address follows the frame boundary nearest 512 words behind the write pointer, so FILL reads 496
+to 528 words, and exactly 512 while the write pointer stands at a frame boundary, as it does from
+an rx reset until the link locks. The lane, the hop registers, HOP_COUNT and HOP_SUM load at each
+marker event with the records of the previous hyperframe.
+
 rx status (locked, lane, false marker, hop records) is read from core-side copies, so every port
-register can be read while the rx domain is in reset or its clock is stopped.
+register can be read and written while the rx domain is in reset or its clock is stopped. No port
+register is cleared by an rx reset, and while the port is not ready:
+
+* PORT_STATUS[0], [1], [4] and [6] read 0.
+* The lane, HOP_COUNT, HOP_SUM and HOP[h] keep the values of the latest marker event, because the
+  marker toggle's drop in an rx reset gives no marker event. DELAY and PHASE keep their latest
+  values.
+* OFFSET and ERROR_NOW keep their latest values. The applied offset returns to 0, so
+  PORT_STATUS[5] reads 1 while N is not 0, until the servo restarts from 0 when the port is ready
+  again.
+* TARGET follows ``chn_target``, and the slip counters hold.
 
 Collisions
 ----------
 
-=====================================================  =====================================================
-Case                                                   Outcome
-=====================================================  =====================================================
-W1C write to a STICKY, HUB_STICKY or ERROR bit in      the bit stays set
-the cycle in which its event sets it
-write to SLIP_DROP or SLIP_REPEAT in the cycle of a    the counter reads 1 afterwards
-slip of that kind
-slip while the counter reads 0xFFFF                    the counter stays at 0xFFFF
-``reg_req`` while a transfer is outstanding            ignored, no ``reg_ack``, ERROR.busy set
-``reg_req`` in the ``reg_ack`` cycle                   accepted
-read in the cycle in which hardware updates the        the value before the update
-register
-write to GUARD, TOLERANCE, TARGET_MANUAL or CTRL       used by the chain compare within its next round
-                                                       of 16 cycles, after which the common target moves
-                                                       by at most 4 LSB at each hub basic frame start
-write to PORT_CTRL                                     used by the port from the next cycle
-``rst_core_n`` falls with a transfer outstanding       the transfer is dropped and gets no ``reg_ack``
-events of different ports in one cycle                 independent, each port keeps its own registers
-=====================================================  =====================================================
+Two requests meet when they act on one register, field or resource in the same cycle, or when
+their order decides the outcome. The table gives the outcome of each case, or states that either
+outcome meets the specification. Read and write cycles are those of the transfer table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - register port
+     - ``reg_req`` in cycles c + 1 to c + 5 of an accepted transfer
+     - ignored: no ``reg_ack``, no register changes, ERROR.busy sets
+   * - register port
+     - ``reg_req`` in the ``reg_ack`` cycle c + 6
+     - accepted
+   * - register port
+     - ``reg_req`` at the first or second edge after ``rst_core_n`` rises, or in the cycle
+       after the second edge
+     - as section Resets gives: ignored with no error bit and no ``reg_ack``, then accepted
+   * - register port
+     - ``rst_core_n`` falls with a transfer outstanding
+     - the transfer is dropped and gets no ``reg_ack``
+   * - any register
+     - a read whose read cycle ends at the edge at which hardware updates the register
+     - the value before the update; a read one cycle later returns the new value
+   * - HUB_STICKY, STICKY
+     - a W1C write whose write cycle ends at the edge at which the event sets the bit
+     - the bit stays set; a write one cycle later clears it
+   * - STICKY[3]
+     - a W1C write while the fill is at a servo limit
+     - the bit stays set, since it sets in every such cycle
+   * - ERROR
+     - a clearing write and an error event
+     - never in one cycle, because both come from requests and only an accepted request writes;
+       a request refused during the clearing write's transfer sets ERROR.busy after the clear
+   * - HUB_STICKY[0] and [1]
+     - a sync loss and a realignment
+     - never in one cycle: a loss needs 18,334 cycles without a sync edge, a realignment
+       follows one by 16 cycles
+   * - SLIP_DROP, SLIP_REPEAT
+     - a clearing write and a slip of that kind in the write cycle
+     - the counter reads 1 afterwards
+   * - SLIP_DROP, SLIP_REPEAT
+     - a slip while the counter reads 0xFFFF
+     - the counter stays at 0xFFFF
+   * - GUARD, TOLERANCE, TARGET_MANUAL, CTRL
+     - a write and the chain compare's use of the value
+     - used within the chain compare's next round of 16 cycles, after which the common target
+       moves by at most 4 LSB at each hub basic frame start
+   * - PORT_CTRL
+     - a write and the port's use of the value
+     - used by the port from the cycle after the write cycle
+   * - port registers
+     - a transfer while the port's rx domain is in reset or its clock stopped, or in the first
+       cycle after its rx reset ends
+     - served as at any other time, with the values of section Port registers; a write holds
+       after the rx reset ends
+   * - port registers
+     - events of different ports in one cycle
+     - independent, each port keeps its own registers
+   * - ``tx_hf_sync``
+     - a pulse at the first to third edge after ``rst_core_n`` rises, or a sync edge within
+       16 cycles of a sync taken
+     - as section Framer sync gives
+   * - hub lock
+     - a sync edge at the last edge before a sync loss, or at the loss edge
+     - as section Framer sync gives: the first keeps the lock, the second aligns from the
+       unlocked state after the loss
+   * - port p, rx side
+     - ``rst_rx{p}_n`` falls while the link is locked
+     - a loss of lock, which sets STICKY[0] at the edge that section Resets gives
+   * - marker crossing
+     - ``rst_rx{p}_n`` falls while the marker toggle is high
+     - the toggle's drop gives no marker event, and the copies of section Port registers hold
+   * - false-marker crossing
+     - a false marker in the two core cycles before ``rst_rx{p}_n`` falls
+     - either outcome: STICKY[2] may stay clear, because the rx reset clears the false-marker
+       synchronizer
+   * - pointer and ready crossings
+     - ``rst_rx{p}_n`` falls at any phase of ``clk_core``
+     - the ready flag clears before a write pointer taken during the reset reaches the core
+       logic, so no slip is counted
+   * - receive link p
+     - a word at the second or third ``clk_rx{p}`` edge after ``rst_rx{p}_n`` rises
+     - as section Resets gives: the first is lost, the second is taken
+   * - pass-through bus
+     - ``rst_core_n`` falls with words in flight, or words at the first edges after the
+       release
+     - as section Resets gives
+   * - elastic buffer
+     - a read and a write of one address
+     - never, because the slip window keeps a frame between the read and write addresses (the
+       plan's section Slip window and equalization range)
+   * - slip control
+     - a drop due at the end of BF 255 or a repeat due at the end of BF 0
+     - postponed to the next frame end (section Uplinks)
 
 Pass-through bus
 ================
@@ -472,7 +566,9 @@ directly. No port accepts a transfer while the logic behind it is in reset:
 * a ``reg_req`` held in the cycle after the second edge is the first one accepted, and its
   ``reg_ack`` follows 6 cycles later
 * ``bus_in`` words are taken from the same cycle on, and appear on ``bus_out`` two cycles later
-* a receive link's words are taken from the third ``clk_rx{p}`` edge after ``rst_rx{p}_n`` rises
+* a receive link's words are taken from the third ``clk_rx{p}`` edge after ``rst_rx{p}_n``
+  rises, and the word at the second edge is lost, so a marker there makes the port lock a
+  hyperframe later
 
 =========================  ========================================================================
 Reset alone                Effect
@@ -488,15 +584,19 @@ Reset alone                Effect
                            counting a slip, and is muted until aligned. It publishes D from the
                            marker after that.
 ``rst_rx{p}_n``            Link p's rx logic (``rx_retime`` p and the partition's rx side) is
-                           reset. Lock is lost, the write pointer returns to 0 and the marker
-                           registers clear. Port p's ready flag clears within 3 core edges, its uplink mutes
-                           and it leaves the chain compare. No slip is counted. The core, the
-                           register port, the bus and the other ports are unaffected, and port
-                           p's registers stay readable. If port p had the longest chain, the
+                           reset. Lock is lost, the write pointer returns to 0 and the rx
+                           marker registers clear, while their core-side copies hold (section
+                           Port registers). With the pin falling in the cycle that ends at core
+                           edge 1, a locked port's loss of lock sets STICKY[0] at edge 4, or at
+                           edge 5 if the lock synchronizer's first flop resolves late. Port p's
+                           ready flag clears within 3 core edges, its uplink mutes and it leaves
+                           the chain compare. No slip is counted. The core, the register port,
+                           the bus and the other ports are unaffected, and port p's registers
+                           stay readable and writable. If port p had the longest chain, the
                            common target then moves down by 4 LSB a basic frame, as for any
                            port that leaves, and up at the same rate when p joins again. After
-                           release the port locks at its
-                           second marker and becomes ready at its third (section Receive links).
+                           release the port locks at its second marker and becomes ready at its
+                           third (section Receive links).
 =========================  ========================================================================
 
 Scan
