@@ -458,34 +458,35 @@ outcome meets the specification. Read and write cycles are those of the transfer
      - Outcome
    * - register port
      - ``reg_req`` in cycles c + 1 to c + 5 of an accepted transfer
-     - ignored: no ``reg_ack``, no register changes, ERROR.busy sets
+     - ignored, with no ``reg_ack`` and no register change, and ERROR.busy sets
    * - register port
      - ``reg_req`` in the ``reg_ack`` cycle c + 6
      - accepted
    * - register port
      - ``reg_req`` at the first or second edge after ``rst_core_n`` rises, or in the cycle
        after the second edge
-     - as section Resets gives: ignored with no error bit and no ``reg_ack``, then accepted
+     - ignored at those edges with no error bit and no ``reg_ack``, and accepted in the cycle
+       after them (section Resets)
    * - register port
      - ``rst_core_n`` falls with a transfer outstanding
      - the transfer is dropped and gets no ``reg_ack``
    * - any register
      - a read whose read cycle ends at the edge at which hardware updates the register
-     - the value before the update; a read one cycle later returns the new value
+     - the value before the update. A read one cycle later returns the new value.
    * - HUB_STICKY, STICKY
      - a W1C write whose write cycle ends at the edge at which the event sets the bit
-     - the bit stays set; a write one cycle later clears it
+     - the bit stays set. A write one cycle later clears it.
    * - STICKY[3]
      - a W1C write while the fill is at a servo limit
      - the bit stays set, since it sets in every such cycle
    * - ERROR
      - a clearing write and an error event
-     - never in one cycle, because both come from requests and only an accepted request writes;
-       a request refused during the clearing write's transfer sets ERROR.busy after the clear
+     - never in one cycle, because both come from requests and only an accepted request writes.
+       A request refused during the clearing write's transfer sets ERROR.busy after the clear.
    * - HUB_STICKY[0] and [1]
      - a sync loss and a realignment
-     - never in one cycle: a loss needs 18,334 cycles without a sync edge, a realignment
-       follows one by 16 cycles
+     - never in one cycle, because a loss needs 18,334 cycles without a sync edge and a
+       realignment acts 16 cycles after one
    * - SLIP_DROP, SLIP_REPEAT
      - a clearing write and a slip of that kind in the write cycle
      - the counter reads 1 afterwards
@@ -502,19 +503,19 @@ outcome meets the specification. Read and write cycles are those of the transfer
    * - port registers
      - a transfer while the port's rx domain is in reset or its clock stopped, or in the first
        cycle after its rx reset ends
-     - served as at any other time, with the values of section Port registers; a write holds
-       after the rx reset ends
+     - served as at any other time, with the values of section Port registers. A write holds
+       after the rx reset ends.
    * - port registers
      - events of different ports in one cycle
-     - independent, each port keeps its own registers
+     - independent, since each port keeps its own registers
    * - ``tx_hf_sync``
      - a pulse at the first to third edge after ``rst_core_n`` rises, or a sync edge within
        16 cycles of a sync taken
      - as section Framer sync gives
    * - hub lock
      - a sync edge at the last edge before a sync loss, or at the loss edge
-     - as section Framer sync gives: the first keeps the lock, the second aligns from the
-       unlocked state after the loss
+     - the first keeps the lock, and the second aligns from the unlocked state after the loss
+       (section Framer sync)
    * - port p, rx side
      - ``rst_rx{p}_n`` falls while the link is locked
      - a loss of lock, which sets STICKY[0] at the edge that section Resets gives
@@ -523,19 +524,20 @@ outcome meets the specification. Read and write cycles are those of the transfer
      - the toggle's drop gives no marker event, and the copies of section Port registers hold
    * - false-marker crossing
      - a false marker in the two core cycles before ``rst_rx{p}_n`` falls
-     - either outcome: STICKY[2] may stay clear, because the rx reset clears the false-marker
-       synchronizer
+     - either outcome, since the rx reset clears the false-marker synchronizer and STICKY[2]
+       may stay clear
    * - pointer and ready crossings
      - ``rst_rx{p}_n`` falls at any phase of ``clk_core``
      - the ready flag clears before a write pointer taken during the reset reaches the core
        logic, so no slip is counted
    * - receive link p
      - a word at the second or third ``clk_rx{p}`` edge after ``rst_rx{p}_n`` rises
-     - as section Resets gives: the first is lost, the second is taken
+     - the word at the second edge is lost and the one at the third is taken (section Resets)
    * - pass-through bus
      - ``rst_core_n`` falls with words in flight, or words at the first edges after the
        release
-     - as section Resets gives
+     - words in flight are lost, and words are taken from the cycle after the second edge
+       (section Resets)
    * - elastic buffer
      - a read and a write of one address
      - never, because the slip window keeps a frame between the read and write addresses (the
