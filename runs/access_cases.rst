@@ -231,8 +231,8 @@ and stays in the bench as a listed miss. It is run by hand from the project's ro
      tb/deq_bench_env.sv tests/deq_access_tb.sv
    build/access/obj/Vdeq_access_tb +test=copies +period_ns=7.272
 
-With ``copies`` out, ``--only coverage,mutants`` (output ``build/signoff_access_mut2``) passes
-with the new bench's three runs among the benches::
+With ``copies`` out, ``--only coverage,mutants`` (output ``build/signoff_access_mut2``, on the
+files of commit ``0429c87``) passes with the new bench's three runs among the benches::
 
    PASS  coverage     4 of 4 items passed, 648 s
    PASS  mutants      2 of 2 items passed, 2231 s
@@ -251,6 +251,9 @@ which ``access release`` catches with its sync pulse at the second edge after th
 mutants drawn are those of an earlier mutants run of the same RTL without this bench, in which
 that one survived. The figures before are the README's. The survivors left are the two Booth
 terms, the frame-tag write set and ``!step_down`` stuck at 1 in ``iq_unpack``.
+
+The first command was run again on commit ``0429c87``, with the same result: lock 2 of 2, design
+14 of 14, bench 18 of 18 (125 s), ``bench_ul_samples_per_10k`` 8,936, SIGNOFF PARTIAL.
 
 Open items
 ----------
