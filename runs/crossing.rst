@@ -86,6 +86,8 @@ sC     only the three units' cells east of the line folded back west     over 11
 s0     x1's placement, no tree, no repair                                3             Metal3 60.6% in the box
 x3     x1, grid via stacks within 40 um removed, RTL of the hub change   7             no overflow, setup +0.055
                                                                                        ns after repair
+x4     x3, the bands beside the crossing (channel and 100 um each side)  5             no overflow, setup +0.054
+       held to 35% density during global placement                                     ns after repair
 =====  ================================================================  ============  ==========================
 
 Moving the units to one side was the review's fix for the crossing's track count (DR-C1), but
@@ -116,3 +118,24 @@ Global route of x3::
 The crossing itself carries only wires now. The highest use is in the band just east of it, where
 the bus registers, the port buffers and the uplink pins of ports 1 and 3 meet (Metal3 at 80 to
 100%), and in the chain compare west of it.
+
+The band just east of the crossing held the bus registers at up to 52% of the box. In x4 a partial
+blockage over the channel and 100 um on each side holds global placement there to 35%
+(``mouths.tcl``), and the bus registers, port buffers and part of the chain compare move out to
+its edges. Global route of x4::
+
+    layer      dir   capacity   usage  use %  max %  gcells > 80%  gcells > 100%
+    Metal2     V        17875    6103   34.1    130            58             12
+    Metal3     H        20826   12993   62.4    106           173              2
+    Metal4     V        17875    2802   15.7     73             0              0
+    Metal5     H        20594   12600   61.2    100            75              0
+    TopMetal1  V         3132      57    1.8    999             9              1
+
+    all                         830 cells    15193.8 um2, 25.2% of 60278 um2
+    nets with a guide in the box 1595, across the channel 588
+
+.. image:: centre_x4.png
+
+Before the router, the repair of x3 read setup -0.14 ns and hold +0.04 ns on the global routes
+after its setup repair and 292 hold buffers; x4 read setup +0.16 ns and hold +0.09 ns (285 hold
+buffers). Both were routed in detail, x3 on 9 threads and x4 on 6.

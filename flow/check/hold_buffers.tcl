@@ -4,7 +4,8 @@ set dbu [$block getDbUnitsPerMicron]
 set limit 0.10
 
 # AREAS
-# Hold repair names its buffers hold<N>, and sizing keeps the name. The cell area is that of every
+# Hold repair names its buffers hold<N>, the top's repair before the router hold_pre_<N> and the
+# hold ECO eco_hold_<N>, and sizing keeps the name. The cell area is that of every
 # standard cell at this level, fill excluded, so macros and partitions don't count.
 set cell_area 0.0
 set hold_area 0.0
@@ -16,7 +17,7 @@ foreach inst [$block getInsts] {
   }
   set area [expr { [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu) }]
   set cell_area [expr { $cell_area + $area }]
-  if { [regexp {^hold\d+$} [$inst getName]] } {
+  if { [regexp {(^|/)(hold|hold_pre_|eco_hold_)\d+$} [$inst getName]] } {
     set hold_area [expr { $hold_area + $area }]
     incr hold_count
   }

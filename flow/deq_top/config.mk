@@ -64,14 +64,13 @@ export GATE_SDC = $(PROJECT_ROOT)/flow/sdc/func_case.sdc $(TOP_SDC)
 export POST_DETAIL_PLACE_TCL = $(PORT_DIR)/place_gate.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/regions.tcl
 export SIDE_FENCE_DEPTH = 150
-# A variant can hold the channel mouths to a lower density during global placement
-# (MOUTH_DENSITY in percent over MOUTH_WIDTH x MOUTH_DEPTH um; mouths.tcl, runs/pd_top.rst).
-ifneq ($(MOUTH_DENSITY),)
-export MOUTH_DENSITY
-export MOUTH_WIDTH ?= 250
-export MOUTH_DEPTH ?= 72
+# The bands beside the centre crossing are held to MOUTH_DENSITY percent during global placement
+# (mouths.tcl): left free, the bus registers, port buffers and chain compare gathered there at 52%
+# and global route used Metal2 over its tracks in 89 gcells of the crossing (runs/crossing.rst).
+export MOUTH_DENSITY = 35
+export MOUTH_WIDTH = 260
+export MOUTH_DEPTH = 115.92
 export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/mouths.tcl
-endif
 
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, at the leaves and along the root. The

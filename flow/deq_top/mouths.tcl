@@ -1,8 +1,9 @@
-# CHANNEL MOUTHS
-# Where the channel meets the middle strip, the bus turns out of the channel beside the link pins
-# at the partitions' corners, and the bus registers and port buffers gathered there at up to 73%
-# density. The router then could not find tracks on Metal2 and Metal4 and left most of its
-# violations at the two mouths. A partial blockage keeps the placement there thin.
+# BANDS BESIDE THE CROSSING
+# The bus turns out of the channel into its registers beside the crossing, where the uplink pins of
+# ports 1 and 3 and the rx pins of ports 0 and 2 also come out, and the placer packs the bus
+# registers, port buffers and part of the chain compare there. A partial blockage over the channel
+# and MOUTH_WIDTH around it, in two halves of MOUTH_DEPTH from the strip's edges, holds the
+# placement there to MOUTH_DENSITY percent.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set boxes {}
