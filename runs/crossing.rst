@@ -88,6 +88,8 @@ x3     x1, grid via stacks within 40 um removed, RTL of the hub change   7      
                                                                                        ns after repair
 x4     x3, the bands beside the crossing (channel and 100 um each side)  5             no overflow, setup +0.054
        held to 35% density during global placement                                     ns after repair
+x5     x4, no cell within 40 um of the strip's edges over the same       3             no overflow, setup +0.073
+       width                                                                           ns after repair
 =====  ================================================================  ============  ==========================
 
 Moving the units to one side was the review's fix for the crossing's track count (DR-C1), but
@@ -139,3 +141,41 @@ its edges. Global route of x4::
 Before the router, the repair of x3 read setup -0.14 ns and hold +0.04 ns on the global routes
 after its setup repair and 292 hold buffers; x4 read setup +0.16 ns and hold +0.09 ns (285 hold
 buffers). Both were routed in detail, x3 on 9 threads and x4 on 6.
+
+Detailed routing
+----------------
+
+The router's violations after each iteration, in all and inside the box (``crossing.py --drc`` on
+the reports of each iteration; the fourth pass wrote a report every fifth iteration only):
+
+==============  ======  ======  ======  ======  ======  ======  ======  ======  ======
+Run             0       1       2       3       4       5       6       7       8
+==============  ======  ======  ======  ======  ======  ======  ======  ======  ======
+fourth pass     32,454  11,481  9,437   2,319   1,310   1,013   868     842     729
+x3              16,046  5,874   5,390   1,020
+x4              15,476  5,320   4,809   523     194     83      44      43      43
+==============  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+In the box, the fourth pass had 936 of 1,013 after its fifth iteration and all 224 after its
+eleventh. x3 had 1,988 of 5,874 after its first, x4 1,052 of 5,320. x3 was stopped after its third
+iteration, since x4 was ahead. x4 sat at 43 from its seventh iteration. Its last violations all
+lay just east of the channel at the strip's two edges (x 1,850 to 1,890 um, y 1,090 to 1,120 um
+and 1,270 to 1,280 um), 30 of them on ``bus_out_data`` nets and 7 on ``clk_core``: the bus
+registers and their buffers had been placed along the strip's edges there, so the bus turned out
+of the channel through the pin field of the uplinks of ports 1 and 3. x4 was stopped in its ninth
+iteration.
+
+In x5 no cell may sit within 40 um of the strip's edges over the channel and 100 um on each side
+(``mouths.tcl``), so that the partitions' pins there come out into free tracks and the bus turns
+into its registers in the middle of the strip. Global route of x5::
+
+    layer      dir   capacity   usage  use %  max %  gcells > 80%  gcells > 100%
+    Metal2     V        17875    4358   24.4    150            51             17
+    Metal3     H        20826   12870   61.8    124           158              6
+    Metal4     V        17875    2929   16.4     87             2              0
+    Metal5     H        20594   12496   60.7     94            79              0
+    TopMetal1  V         3132      34    1.1     67             0              0
+
+    all                         593 cells    11712.0 um2, 19.4% of 60278 um2
+
+.. image:: centre_x5.png

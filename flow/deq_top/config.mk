@@ -70,6 +70,9 @@ export SIDE_FENCE_DEPTH = 150
 export MOUTH_DENSITY = 35
 export MOUTH_WIDTH = 260
 export MOUTH_DEPTH = 115.92
+# The partitions' pin fields at the strip's edges beside the channel are kept free of cells, so
+# that the bus turns into its registers in the middle of the strip (mouths.tcl).
+export EDGE_KEEPOUT = 40
 export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/mouths.tcl
 
 # CLOCK TREE

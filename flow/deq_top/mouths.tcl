@@ -34,3 +34,15 @@ foreach { y1 y2 } [list $strip_start [expr { $strip_start + $depth }] [expr { $s
   $blockage setMaxDensity $::env(MOUTH_DENSITY)
 }
 utl::info FLW 964 "channel mouths held to $::env(MOUTH_DENSITY)% density over $::env(MOUTH_WIDTH) x $::env(MOUTH_DEPTH) um"
+
+# PIN FIELDS AT THE STRIP'S EDGES
+# The rx pins of ports 0 and 2 and the uplink pins of ports 1 and 3 come out of the partitions'
+# edges beside the channel. With the bus registers and their buffers placed along those edges the
+# bus turned out of the channel through the pin fields, and the router's last violations all lay
+# there (runs/crossing.rst). No cell goes within EDGE_KEEPOUT um of either edge of the strip over
+# the same width, so that the bus turns into its registers in the middle of the strip.
+set keepout [expr { round($::env(EDGE_KEEPOUT) * $dbu) }]
+foreach { y1 y2 } [list $strip_start [expr { $strip_start + $keepout }] [expr { $strip_end - $keepout }] $strip_end] {
+  odb::dbBlockage_create $block [expr { $middle - $reach }] $y1 [expr { $middle + $reach }] $y2
+}
+utl::info FLW 971 "no cell within $::env(EDGE_KEEPOUT) um of the strip's edges over $::env(MOUTH_WIDTH) um around the channel"
