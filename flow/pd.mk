@@ -126,15 +126,16 @@ route-top:
 	test -f $(TOP_RESULTS)/4_cts.odb
 	$(TOP_FLOW) do-route do-finish do-gds
 
-# The top's hold ECO is the partition's script on the routed top. It finds its endpoints with the
-# fast-corner constraints and parasitics of a sign-off slack run on the same database and writes
-# the variant eco beside base.
+# The top's ECO works on the routed top: diodes on the nets that break an antenna ratio on their
+# detailed routes, and stronger cells on the paths that sign-off finds short, read with the
+# functional constraints and the slow-corner parasitics of a sign-off slack run on the same
+# database (flow/deq_top/eco.tcl). It writes the variant eco beside base.
 .PHONY: eco-timing-top eco-top
 TOP_ECO_VARIANT = eco
 TOP_ECO_INPUT ?= $(TOP_RESULTS)/6_final.odb
 TOP_ECO_SIGNOFF ?= $(CURDIR)/build/signoff/deq_top_base
-TOP_ECO_TIMING = $(TOP_ECO_SIGNOFF)/timing/func/fast_1p32V_m40C/effective.sdc
-TOP_ECO_SPEF = $(TOP_ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+TOP_ECO_TIMING = $(CURDIR)/flow/sdc/func_case.sdc $(CURDIR)/flow/sdc/deq_top_func.sdc
+TOP_ECO_SPEF = $(TOP_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 
 eco-timing-top:
 	test -f $(TOP_ECO_INPUT)
@@ -142,19 +143,21 @@ eco-timing-top:
 
 eco-top:
 	test -f $(TOP_ECO_INPUT)
-	test -f $(TOP_ECO_TIMING)
 	test -f $(TOP_ECO_SPEF)
-	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/deq_port/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  CORNERS=fast ECO_ODB=$(TOP_ECO_INPUT) ECO_SDC_OUT=$(TOP_ECO_INPUT:.odb=.sdc) \
+	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/deq_top/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  CORNERS=slow ECO_ODB=$(TOP_ECO_INPUT) ECO_SDC_OUT=$(TOP_ECO_INPUT:.odb=.sdc) \
 	  ECO_SDC=$(TOP_ECO_TIMING) ECO_SPEF=$(TOP_ECO_SPEF) \
-	  ECO_BUFFER=sg13g2_buf_1 ECO_HOLD_MARGIN=0.02 ECO_MAX_CELLS=3 ECO_MAX_ENDPOINTS=60
+	  ECO_SETUP_MARGIN=0.05 ECO_STAGE_DELAY=0.30 ECO_SIZE_ROUNDS=3
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds
 
 # The top's views are written as the partition's are, each corner in a session of its own, and
 # each session loads the partition's Liberty of its corner for the four instances. TOP_VIEW_RESULTS
 # and TOP_VIEW_PARTITION can name another routed top and the partition views it was built on.
 # The top's pins lie on all four edges, and each is cut out of the obstruction on its layer.
-.PHONY: views-top
+# Both levels' views from their final databases.
+.PHONY: views views-top
+views: views-port views-top
+
 TOP_VIEW_RESULTS ?= $(TOP_RESULTS)
 TOP_VIEW_PARTITION ?= $(CURDIR)/$(PORT_VIEWS)
 TOP_VIEW_WORK ?= $(TOP_WORK)

@@ -292,3 +292,47 @@ after the final run (not part of the flow):
   its own legalization failed on four hold buffers (``DPL-0036``), as at the flow's global-route
   stage in the first pass. The hold repair before the router needs its buffers legalized within
   the placement reach, which the resizer's own legalization does not take.
+
+Fifth pass: the centre crossing redesigned
+------------------------------------------
+
+The fifth pass changes the floorplan at the centre of the die rather than the router's settings
+(runs/crossing.rst): the channel runs on through the middle strip with no rows, the strip is
+231.84 um high (die 3,623.52 x 2,415.68 um), the grid's via stacks within 40 um of the channel
+are removed, the bands beside the crossing are held to 35% density during global placement and
+no cell sits within 40 um of the strip's edges there. Global route keeps the usual 20% reserve on
+every layer, and repair estimates take sign-off's capacitance scaling (``wire_rc.tcl``). The RTL
+is that of the hub change (commit ``6a2195f``), synthesized to 10,998 cells.
+
+Before the router (``pre_route.tcl``), after the repair of slew and load, setup is repaired with
+0.2 ns in hand and hold to 0.1 ns. The resizer's own hold repair legalized the whole top after
+every buffer and had placed 12 buffers in ten minutes, so each endpoint short of the hold margin
+gets ``sg13g2_buf_1`` cells in front of its pin instead, while its setup slack is over 0.5 ns, and
+they are legalized once: 181 endpoints, 214 buffers, in seconds. The run (variant ``x5``, commit
+``875d4b3``, eight threads to global route and ten for the router) then read, on the global routes:
+
+==========================================  ======================  ======================
+Figure                                      Fourth pass             Fifth pass (x5)
+==========================================  ======================  ======================
+Global route, extra rounds for overflow     none needed (5% reserve)  3 (20% reserve)
+Setup after global-route repair             -0.13 ns                +0.073 ns
+Before the router: setup, hold              not repaired for hold   +0.17 ns, +0.10 ns
+Router iterations                           32,454 ... 224 (capped  14,568  4,718  4,592  95
+                                            after 11)               25  25  0
+Router time                                 1 h 48 min (14 threads) 28 min (10 threads)
+Antenna nets after the router               71                      48
+Flow's final report, setup                  -0.72 ns                -1.07 ns
+Own standard cells, without fill            14,352, 234,593 um2     15,053, 244,735 um2
+==========================================  ======================  ======================
+
+The router converged on its own, with no iteration cap, to zero violations after its seventh
+iteration. Its last 25 violations lay at the west end of the strip, where the uplinks of port 0
+turn into the west region and the register port's wires come down it, and none in the crossing.
+The whole flow from floorplan to GDS took 50 minutes.
+
+The flow's final report reads -1.07 ns on the core reset's recovery paths: the reset synchronizer's
+output gate (``sg13g2_nand2_2``) drives 0.29 pF at 0.94 ns slew into a chain of seven
+fanout buffers, most of them ``sg13g2_buf_1``, to the bus registers and the chain compare. The
+global routes read +0.17 ns before the router. These paths, the setup paths of the chain compare
+behind weak cells and the 48 antenna nets are left to the ECO on the routed database
+(``make eco-top``).
