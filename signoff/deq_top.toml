@@ -75,7 +75,7 @@ reason = "scan flops replace the plain flops and the chains are stitched after g
 [[extra_bench]]
 top = "deq_case_tb"
 files = ["tb/deq_tb_pkg.sv", "tb/deq_link_source.sv", "tb/deq_framer.sv", "tb/deq_uplink_scoreboard.sv", "tb/deq_bench_env.sv", "tests/deq_case_tb.sv"]
-plusargs = ["+test=offset", "+test=rate", "+test=jump", "+test=rejoin", "+test=rx_phase", "+test=limits"]
+plusargs = ["+test=offset", "+test=rate", "+test=jump", "+test=rejoin", "+test=rx_phase", "+test=limits", "+test=settled"]
 
 # COVERAGE
 [[extra_bench]]
