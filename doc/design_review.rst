@@ -200,6 +200,20 @@ scripts are named by what they check.
        frame end. One frame of extra drift is far inside the margins of DR-14.
      - Reference model: ``test_slip_never_takes_marker_frame``. Bench: ``test=slip``, every
        hyperframe with exactly one ``ul_sof`` while the port is aligned.
+   * - DR-16
+     - medium
+     - A hard alignment of the hub still fed its error, saturated to 9.5 words, into the rate
+       integrator. A framer jump of 40 words at 0 ppm in stage 0 drove the frequency word to
+       -651 ppm, the next sync then forced a second alignment, and about -91 ppm remained three
+       hyperframes later. Each extra alignment restarts the count of 6 syncs to a valid
+       reference, so the uplinks stayed muted a hyperframe longer for each.
+     - A hard alignment leaves the frequency word as it was and clears the proportional term.
+       The loop learns a rate only by tracking, and the first sync after an alignment is tracked
+       within 7 words, which covers the 600 ppm rate range. The plan bounds the next update
+       after a jump and shows that it does not realign.
+     - Bench: the ``jump`` case run of ``tests/deq_case_tb.sv``, which will assert no second
+       alignment and a bounded rate error after the jump. Reference model:
+       ``test_hub_lock_tracks_rate``.
 
 The review also worked these through and found them sound: the SRAM's 5.3 ns clock to output
 at the slow corner with read data registered beside the pins, its ``A_DIN`` hold of about 1 ns and
@@ -207,3 +221,71 @@ at the slow corner with read data registered beside the pins, its ``A_DIN`` hold
 6144/6875 and 8,936 samples in 10,000 cycles, the buffer depth of 8.33 us, the bus's two stages
 with about 3 ns for each 1 mm leg, the 60 um channel for the bus and core clock, the IR split, and
 the cost of hold repair at the macros (about 1,350 buffers, a quarter of the allowance).
+
+Centre crossing
+---------------
+
+The floorplan change at the centre crossing (Vacaville-DEQ plan, floorplan, centre crossing) was
+reviewed in the same way before its first run, from the requirements and the change alone, on a
+scratch build of the new floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covering test or run
+   * - DR-C1
+     - high
+     - The strip was said to give the crossing links a third of its horizontal tracks. The
+       change itself expects the internal nets of units on both sides (287 measured) and the
+       bus's turn (258 wires) on the same tracks: 300 + 287 + 258 = 845 wires. At the first grid
+       straps beside the channel every rail's via stack takes one Metal3 and three Metal5
+       tracks, which leaves about 790 usable, so the column overflows.
+     - The units are not moved: every way of moving them to one side of the crossing made that
+       side overflow at global route (runs/crossing.rst). Instead the grid's via stacks within
+       40 um of the channel are removed, which gives the strap columns beside the crossing their
+       tracks back, and the crossing carries about 570 nets against about 880 tracks after the
+       reserve.
+     - Global route of the new floorplan, measured by the crossing script in the same box
+       (runs/crossing.rst), and the router's violations counted there.
+   * - DR-C2
+     - medium
+     - Nothing in the flow placed the register port, the chain compare, the hub reference or the
+       bus stages. The plan put the register port in the west region, but its cells sat at the
+       die centre, up to 1.6 mm away, and taking out the rows does not change where the placer
+       puts these units.
+     - None in the flow. The units are left where the placer puts them (DR-C1), which is west of
+       the crossing for the register port and the hub reference and on both sides for the chain
+       compare. The plan now says so, and puts the register port in the strip with its wires
+       down the west region.
+     - The project's floorplan check on the top's placed and final databases: no row and no cell
+       in the crossing.
+   * - DR-C3
+     - medium
+     - The side regions are 158.88 um wide (120 um before) and hold cells only within 150 um
+       of the strip, so over about 920 um of their height they carry no cell, wider than the
+       60 um allowed for a plain channel.
+     - None. With 3:2 partitions the 3:2 outline makes each side region 0.75 x strip - 15 um,
+       and a side region of 60 um would need a strip of 100 um, which cannot carry the crossing
+       (DR-8). The side regions keep rows and rails over their whole height and hold the
+       retiming registers, so they are placement regions. This is listed as a weakness.
+     - The project's channel check, which measures the gaps between partitions and the die edge.
+   * - DR-C4
+     - low
+     - The figures in the plan cited a measurement whose script and record were not in the
+       change.
+     - The crossing script and its record are committed with the first run of the new
+       floorplan.
+     - runs/crossing.rst
+   * - DR-C5
+     - low
+     - The side regions were computed and never snapped to the 0.48 um grid. A strip of 232 um
+       gives side regions of 159.00 um and puts every partition pin 0.12 um off the top's
+       vertical tracks without a warning.
+     - The die script stops with an error when the side regions are not a whole number of
+       tracks wide.
+     - The die script run once with a strip of 232 um (runs/crossing.rst).

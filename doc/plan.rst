@@ -563,11 +563,11 @@ is formed (section Chain compare), so every uplink stays muted. The loop then go
 steps:
 
 * The first sync makes a hard alignment and sets ``locked``.
-* While locked, a sync with an error of at most 2 words (13,750 units) in magnitude updates the
-  rate loop.
-* While locked, a sync with a larger error makes a hard realignment and sets HUB_STICKY[1]. The
-  rate loop is updated with that error as well, so a rate offset too large for the first
-  hyperframe after an alignment is pulled in by the next one.
+* While locked, a sync whose error lies within the tracking window updates the rate loop. The
+  window is 7 words (48,125 units) in magnitude at the first sync after an alignment and 2 words
+  (13,750 units) at every later one.
+* While locked, a sync with an error outside the window makes a hard realignment and sets
+  HUB_STICKY[1].
 * When 18,334 core cycles (two nominal hyperframes) pass after a sync without another,
   ``locked`` clears and HUB_STICKY[0] sets. The frequency word keeps its value, the proportional
   term returns to 0, and the next sync makes a hard alignment as after reset.
@@ -578,6 +578,43 @@ partitions label each strobe's carrier by counting strobes from ``hub_hf_start``
 multiple of 4 keeps that order, with no strobe lost or repeated. A partition's own word count is
 wrong by the move until the next ``hub_hf_start``. The hyperframe and BFN counters are not moved.
 After the alignment hub word 0 starts at t_hf on average.
+
+Alignment and the rate loop
+---------------------------
+
+A hard alignment takes its whole error out of the grid, so none of that error may reach the rate
+loop. At the alignment the frequency word I keeps its value, which is the rate learnt so far (0
+after a core reset, the last value after a sync loss). The proportional term P returns to 0 and
+the loop restarts at stage 0, so the NCO runs at F = I >>> 12 from edge k + 18 until the next
+update. HUB_FREQ reads the same value before and after the alignment.
+
+The loop therefore learns a rate offset only by tracking. The first sync after an alignment
+measures the rate error over one hyperframe from an aligned grid, and its window is sized from
+the rate range. At 600 ppm a hyperframe of 8,192 words drifts by 4.92 words, and each of the two
+syncs adds up to one core cycle (0.894 word) of quantization, 6.71 words in all, so the window is
+7 words. A tracked error is then at most 48,125 units, which fits the loop's 17 bits without
+saturation. A framer jump of 2 to 7 words that falls on exactly this sync cannot be told from a
+rate offset and is tracked as one, so the loop pulls it in at stage 0 (in the model a 6-word jump
+there moves HUB_FREQ to -387 ppm and is followed by one more alignment). A larger jump at that sync, and
+a jump of more than 2 words at any later sync, is removed by the alignment alone.
+
+The rate error after a jump is bounded as follows. Let the hub be locked with HUB_FREQ at F0 and
+the framers at the rate F_f, both in 2^-16 NCO units a cycle, when a jump forces an alignment.
+
+* From the alignment until the next sync acts, HUB_FREQ reads exactly F0.
+* The alignment places the grid within one core cycle of the framers, 6,152 units with the
+  rounding of the position. Over the 9,166.7 cycles of a hyperframe the rate error F0 - F_f
+  moves it by 9,166.7 / 2^16 = 0.14 units for each unit of rate error. The next sync's error is
+  therefore abs(e1) <= 6,152 + 0.14 x abs(F0 - F_f) units, inside the first window for any
+  abs(F0 - F_f) up to 300,000 units (745 ppm), so no second alignment follows.
+* That sync is a stage 0 update, which moves I >>> 12 by exactly -4 x e1. Hence
+  abs(HUB_FREQ - F0) <= 24,608 + 0.56 x abs(F0 - F_f) units after it, which is 61 ppm for a hub
+  settled to the framers' rate.
+
+The later updates of stages 0 and 1 follow as after the first alignment from reset. In the model,
+with the framers at 0 and +-100 ppm and jumps of 9 to 301 words either way at syncs 7, 12 and 40
+after the first alignment, every jump makes exactly one alignment, and over the next 30 syncs
+HUB_FREQ stays within 56 ppm of F0 and within 46 ppm of the framers' rate.
 
 Every hard alignment clears the reference-valid flag and restarts the rate loop at stage 0. The
 flag sets when the loop enters stage 2, 6 syncs (0.4 ms) after the alignment if none of them
@@ -595,10 +632,10 @@ next sync. While the flag is clear the chain compare holds no target.
 Rate loop
 ---------
 
-The loop is a PI filter on the phase error e (NCO units) at each sync, saturated to 17 bits
-(-65,536 to 65,535, about 9.5 words). The integral part is the frequency word I, signed, 31 bits
-in 2^-28 units a cycle, reset to 0 and saturating. The proportional part P is held from one sync
-to the next. At each sync::
+The loop is a PI filter on the phase error e (NCO units) of each tracked sync. A tracked error is
+at most 7 words (48,125 units), so it fits in 17 bits. The integral part is the frequency word I,
+signed, 31 bits in 2^-28 units a cycle, reset to 0 and saturating. The proportional part P is
+held from one sync to the next. At each tracked sync::
 
     I <= I - e * 2^(28 - ki_shift)
     P  = -e * 2^(16 - kp_shift)
@@ -627,22 +664,26 @@ HUB_FREQ reads I >>> 12, the rate correction in 2^-16 NCO units a cycle. One uni
 1/(6144 x 65536) of the nominal rate, 0.0024835 ppm, and the saturation of I allows +-651 ppm.
 
 The gains were chosen with the reference model, which runs the loop at every edge against a
-framer train with a rate offset and a sync edge that falls anywhere in a core cycle. Over 60
-starts within +-200 ppm and 156 within +-600 ppm (random start phase, 600 hyperframes each):
+framer train with a rate offset and a sync edge that falls anywhere in a core cycle. The figures
+below are from 60 starts within +-200 ppm and 156 within +-600 ppm, each with a random start
+phase, one core cycle of sync jitter and 600 hyperframes (``lock_sweep`` of the model, seeds 1
+and 2):
 
 =====================================================  ===================================
 Quantity                                               Model
 =====================================================  ===================================
 rate range, framers against the nominal core ratio     +-600 ppm
-hard realignments after the first                      none in 87% of starts within
-                                                       +-200 ppm and at most 2, at most 3
-                                                       within +-600 ppm
-phase error within 0.25 word                           after at most 76 HF (5.1 ms),
-                                                       117 HF within +-600 ppm
-phase error within 0.1 word                            after 128 HF on average, 355 HF
-                                                       (24 ms) at most
-steady-state phase error (from HF 300 on)              0.019 word rms, 0.12 word peak
+hard realignments after the first                      none within +-200 ppm, none in 78%
+                                                       of starts and at most 2 within
+                                                       +-600 ppm
+phase error within 0.25 word                           from HF 101 (6.7 ms) on, from HF 209
+                                                       (14 ms) within +-600 ppm
+steady-state phase error (from HF 300 on)              0.038 word rms, 0.12 word peak, 0.043
+                                                       and 0.17 within +-600 ppm
 =====================================================  ===================================
+
+Near the ends of the rate range the first update after an alignment leaves up to about 140 ppm
+of the offset to the slower later stages, which is why the phase settles later there.
 
 The loop can only average the sync edge over the sub-cycle phases that it actually sees. With
 clocks whose ratio repeats after a few hyperframes, as with fixed periods in simulation, the mean
@@ -657,9 +698,10 @@ None of this needs a multiplier. The stage's shifts are made one or two bits a c
 7 cycles, whatever the stage. HUB_ERROR is the word part times 256 plus
 floor((floor(acc part x 4881 / 2^13) + 8) / 16), where the inner product is built one bit of
 4881 a cycle from the least significant, over 13 cycles. The product of the word part and 6875
-that the loop needs is a table, because only word errors from -10 to +9 fall inside the
-saturation. The sequence takes 15 cycles, which is why the hub acts 16 edges after the sync
-edge.
+that the loop needs is a table of the word errors from -10 to +9, which covers the 7-word
+window. Whether the error lies in the window is registered in the cycle after the capture, since
+the error and the stage hold until the action. The sequence takes 15 cycles, which is why the hub
+acts 16 edges after the sync edge.
 
 Chain compare
 =============
@@ -968,38 +1010,83 @@ full width, and every partition keeps its rx pins at its east end.
 =================  ============  =========================================================
 Region             Size (um)     Contents
 =================  ============  =========================================================
-middle strip       180 high      ``hub_ref``, ``chain_compare``, both ``bus_pipe`` stages,
-                                 ``hub_*``, ``chn_*`` and ``cfg_*`` links, rx and uplink routes
-vertical channel   60 wide       pass-through bus north and south of the strip, core clock
-west region        120 wide      ``reg_port`` and its pin registers at the north end,
-                                 ``ul_retime`` beside the uplink pins
-east region        120 wide      ``rx_retime`` beside each link's pins
+middle strip       231.84 high   ``hub_ref``, ``chain_compare``, ``reg_port``, both
+                                 ``bus_pipe`` stages beside the crossing, ``hub_*``,
+                                 ``chn_*`` and ``cfg_*`` links, rx and uplink routes
+vertical channel   60 wide       pass-through bus and core clock over the full die height,
+                                 crossing the middle strip with no rows
+west region        158.88 wide   ``ul_retime`` beside the uplink pins, the register port's
+                                 wires from its pins at the north end
+east region        158.88 wide   ``rx_retime`` beside each link's pins
 north, south       10 high       plain channels
 =================  ============  =========================================================
 
 With 3:2 partition dies the outline is 3:2 only if channel + 2 x side region = 1.5 x (middle
-strip + 2 x margin). A 60 um channel, 10 um margins and a 180 um strip give side regions of
-120 um, and at the present estimate::
+strip + 2 x margin). A 60 um channel, 10 um margins and a 231.84 um strip give side regions of
+158.88 um (331 tracks of 0.48 um, so the partitions' pins stay on the top's vertical tracks).
+With the partition die of 1,622.88 x 1,081.92 um::
 
-    width  = 2 x 1,517 + 60 + 2 x 120 = 3,334 um
-    height = 2 x 1,011 + 180 + 2 x 10 = 2,222 um
+    width  = 2 x 1,622.88 + 60 + 2 x 158.88 = 3,623.52 um
+    height = 2 x 1,081.92 + 231.84 + 2 x 10 = 2,415.68 um
+    area   = 8,753,000 um2, under the specification's ceiling of 8,800,000 um2
 
-The middle strip is sized by its wires. Beside the channel it is crossed by the rx links of the
-west column and the uplinks of the east column (144 wires) and, further out, by the far column's
-links, 264 to 378 wires in all. Metal3 and Metal5 have a 0.48 um pitch, so 180 um gives 750
-horizontal tracks, and between half and two thirds of them (375 to 500) are usable for crossing
-wires once cell pins and vias are served. Only the largest wire count exceeds the lower figure,
-by three tracks. If the requirement's 11,000 top cells sat in the strip alone it would be about 46%
-dense, and the side regions take the register port and the retiming out of it.
+Centre crossing
+---------------
 
-The side regions and the middle strip hold logic and are not plain channels. Every plain channel
-is at most 60 um wide. Left free, the placer draws the retiming registers into the strip next to
-their pins and leaves the side regions empty, so they are fenced into the side regions beside the
-strip, up to 150 um deep: links 0 and 1 north of the strip and links 2 and 3 south of it, receive
-links in the east region and uplinks in the west region. The vertical channel carries 129 bus wires and the core clock on Metal2
-and Metal4 (0.42 um pitch, 142 tracks each). The register port enters on the north edge at the
-west end and stays in the west region, so the north channel carries only the bus and the core
-clock. The top routes to TopMetal1, and TopMetal2 is power only.
+The bus channel meets the middle strip at the centre of the die. Every horizontal link that
+joins the two columns crosses the channel there (the rx links of ports 0 and 2 from the east
+region, the uplinks of ports 1 and 3 to the west region, the ``cfg_*``, ``chn_*`` and ``hub_*``
+links of the far column), the bus turns out of the channel into its two register stages, and the
+rx pins of ports 0 and 2 and the uplink pins of ports 1 and 3 sit at the channel's ends. With the
+first strip of 180 um and rows under the channel, the detailed router left its violations in
+this box in every pass. Global route of that floorplan, measured over the channel and 100 um on
+each side for the strip's height (runs/crossing.rst), gave these figures:
+
+* Metal3 used 85% of its free tracks, with 126 of 962 gcells over capacity, and Metal5 75%. The
+  global router saw no overflow, because the horizontal layers had been given nearly all their
+  tracks. Metal2 was over capacity in 73 gcells at cell pins. Metal4 used 19% and TopMetal1 3%.
+* 1,346 cells (31,845 um2, 68% of the box) sat there: the bus stages, the chain compare, port
+  buffers and clock buffers.
+* 569 nets crossed the channel inside the strip, 287 of them internal nets of the chain compare
+  and the register port, whose cells the placer had spread over both sides.
+* Each rail under a TopMetal1 strap carried a via stack from Metal1 to TopMetal1, 160 in the box,
+  each taking tracks on Metal2 to Metal5.
+
+The crossing is therefore kept free of cells. The channel runs on through the strip with no rows,
+so only wires cross it, no rail runs under it and no grid via lands in it. The rows under every
+plain channel are removed as well, since their rails serve no cell.
+
+The units stay where the placer puts them. The chain compare serves all four ports and sits on
+both sides of the crossing, so about 160 of its nets cross the channel, and the hub reference and
+the register port fall west of it. Moving the three units to one side of the crossing was tried
+at global route and made that side overflow, because the placer's spread is what holds the strip
+near its density target (runs/crossing.rst).
+
+The strip height is set by the wires that cross the first grid strap columns beside the channel
+(24.56 um west and 28.84 um east of it), where each rail's via stack takes one Metal3 track and
+three Metal5 tracks. Metal3 and Metal5 run at a 0.42 um pitch, so 231.84 um gives 552 tracks on
+each, 1,104 in all and about 880 after the usual 20% reserve. About 570 nets cross the channel:
+about 300 links (72 rx wires of ports 0 and 2 and their repeaters, 68 uplink wires of ports 1 and
+3, the far column's ``cfg_*``, ``chn_*`` and ``hub_*`` links, clocks and resets), the chain
+compare's and the register port's own nets, and the bus wires that turn into their registers.
+That is 65% of the tracks after the reserve, so the grid's via stacks within 40 um of the
+channel are removed, which gives back one Metal3 and three Metal5 tracks at every rail in those
+columns. Those rails are fed from the next straps out, at most about 100 um away, which costs well
+under a millivolt of drop. In the crossing the vertical layers carry only the bus, 129 wires north
+of the registers and 129 south of them, on Metal2 and Metal4 at 0.48 um (125 tracks each). The
+strip is 52 um taller than the first one, which the outline's ceiling allows (at most 238.28 um),
+and it holds the top's cells at a lower density.
+
+The side regions and the middle strip have rows and hold logic, and are not plain channels. Every
+plain channel is at most 60 um wide. The side regions are as wide as the 3:2 outline makes them
+(0.75 x strip height - 15 um), and most of their height holds no cell. Left free, the placer
+draws the retiming registers into the strip next to their pins and leaves the side regions empty,
+so they are fenced into the side regions beside the strip, up to 150 um deep: links 0 and 1 north
+of the strip and links 2 and 3 south of it, receive links in the east region and uplinks in the
+west region. The vertical channel carries 129 bus wires and the core clock on Metal2 and Metal4
+(0.48 um pitch, 125 tracks each). The register port enters on the north edge at the west end and
+its wires run down the west region to the strip, so the north channel carries only the bus and
+the core clock. The top routes to TopMetal1, and TopMetal2 is power only.
 
 =============  =========================================================================
 Edge           Pins

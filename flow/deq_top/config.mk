@@ -21,13 +21,17 @@ export SLOW_LIB_FILES += $(PARTITION_VIEWS)/deq_port_slow_1p08V_125C.lib
 export TYP_LIB_FILES += $(PARTITION_VIEWS)/deq_port_typ_1p20V_25C.lib
 export FAST_LIB_FILES += $(PARTITION_VIEWS)/deq_port_fast_1p32V_m40C.lib
 export CORNERS = slow fast
+# Repair estimates take sign-off's capacitance scaling by corner, as in the partition.
+export LAYER_PARASITICS_FILE = $(PORT_DIR)/wire_rc.tcl
 
 # The platform adds the scan clock gate to its own list, and the kit's list replaces it whole.
 override export DONT_USE_CELLS = $(KIT_DONT_USE_CELLS)
 
 # FLOORPLAN
 export CHANNEL_WIDTH = 60
-export STRIP_HEIGHT = 180
+# The strip is sized for the wires that cross beside the channel at half the horizontal tracks
+# and for the bus registers beside the crossing (doc/plan.rst, floorplan).
+export STRIP_HEIGHT = 231.84
 export OUTER_MARGIN = 10
 export PARTITION_HALO = 5
 export CORE_INSET = 4.80 3.78
@@ -38,6 +42,8 @@ export POST_FLOORPLAN_TCL = $(PORT_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
 export TAPCELL_TCL = $(TOP_DIR)/rows.tcl
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_DIR)/crossing_vias.tcl
+export CROSSING_VIA_CLEARANCE = 40
 export REMOVE_ABC_BUFFERS = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
@@ -58,14 +64,16 @@ export GATE_SDC = $(PROJECT_ROOT)/flow/sdc/func_case.sdc $(TOP_SDC)
 export POST_DETAIL_PLACE_TCL = $(PORT_DIR)/place_gate.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/regions.tcl
 export SIDE_FENCE_DEPTH = 150
-# A variant can hold the channel mouths to a lower density during global placement
-# (MOUTH_DENSITY in percent over MOUTH_WIDTH x MOUTH_DEPTH um; mouths.tcl, runs/pd_top.rst).
-ifneq ($(MOUTH_DENSITY),)
-export MOUTH_DENSITY
-export MOUTH_WIDTH ?= 250
-export MOUTH_DEPTH ?= 72
+# The bands beside the centre crossing are held to MOUTH_DENSITY percent during global placement
+# (mouths.tcl): left free, the bus registers, port buffers and chain compare gathered there at 52%
+# and global route used Metal2 over its tracks in 89 gcells of the crossing (runs/crossing.rst).
+export MOUTH_DENSITY = 35
+export MOUTH_WIDTH = 260
+export MOUTH_DEPTH = 115.92
+# The partitions' pin fields at the strip's edges beside the channel are kept free of cells, so
+# that the bus turns into its registers in the middle of the strip (mouths.tcl).
+export EDGE_KEEPOUT = 40
 export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/mouths.tcl
-endif
 
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, at the leaves and along the root. The
@@ -87,20 +95,19 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # DETAILED ROUTE
 # Every call of the detailed router rips up and routes again the whole top in its first
-# iterations: reroute rounds on the router's leftovers, and the antenna round's diodes, each
-# started it again from 7,889 and 10,888 violations (runs/pd_top.rst). So every cell is added
-# before the router (pre_route.tcl): buffers and stronger cells from a repair of slew and load
-# against the limits less PRE_ROUTE_SLEW_MARGIN and PRE_ROUTE_CAP_MARGIN percent, diodes at the
-# partition edges and behind the top's input ports, and antenna repair of the global routes against
-# the ratios less ANTENNA_MARGIN percent. The flow's antenna round after the router is left out.
-# Uncapped, the router sat for more than an hour on one worker at its fourteenth iteration, capped
-# at thirteen at its thirteenth, so it stops after its eleventh (178 violations left there in the
-# run capped at thirteen).
+# iterations (runs/pd_top.rst), so every cell is added before it (pre_route.tcl): buffers and
+# stronger cells from a repair of slew and load against the limits less PRE_ROUTE_SLEW_MARGIN and
+# PRE_ROUTE_CAP_MARGIN percent, diodes at the partition edges and behind the top's input ports,
+# and antenna repair of the global routes against the ratios less ANTENNA_MARGIN percent. The
+# router runs to convergence with no iteration cap, and writes its violations after every
+# iteration so that those inside the centre crossing can be counted (crossing.py --drc).
 export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/pre_route.tcl
 export PRE_ROUTE_SLEW_MARGIN = 50
 export PRE_ROUTE_CAP_MARGIN = 20
+export PRE_ROUTE_SETUP_MARGIN = 0.20
+export PRE_ROUTE_HOLD_MARGIN = 0.10
 export ANTENNA_MARGIN = 50
-export DETAILED_ROUTE_END_ITERATION = 10
+export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # FINISH

@@ -22,8 +22,11 @@ fail, each listed with its figure and cause in `signoff/pending` and below.
 ## RTL freeze
 
 The RTL is frozen at commit `cf2568f`, the RTL of the review changes (runs/review_cases.rst). A
-later RTL change needs a reason from a report, a review or a failing test. Measured on the
-final databases made from that RTL:
+later RTL change needs a reason from a report, a review or a failing test. One has been made
+since, in `hub_ref` alone (commit `6a2195f`): a hard alignment of the hub no longer feeds its
+error into the rate integrator, for the review finding DR-16 (a framer jump of 40 words drove the
+frequency word to -651 ppm and forced a second alignment). The final databases measured below
+were made from the RTL of `cf2568f`, before that change:
 
 | Level | Die | Standard cells (without fill) | Macros |
 |---|---|---|---|
@@ -99,10 +102,11 @@ The test command is `make ci` (what `.ci/run` calls). Other targets:
 in a session of its own, GDS, netlist, SPEF and SDC) are written to `build/deq_port/views` and
 `build/deq_top/views`. The top's netlist holds the partitions as instances of `deq_port`, whose
 netlist is in the partition's views. The Liberty's input setup and hold arcs carry no on-chip
-variation derate (write_timing_model drops it), so they read 0.05 to 0.22 ns optimistic against
-the routed database; the project's flat timing check covers the partitions inside the top. The documents are in `doc/`: the specification (`doc/plan.rst`), the
-interface and register map (`doc/interface.rst`) and the design review table
-(`doc/design_review.rst`).
+variation derate (write_timing_model drops it), so they read optimistic against the routed
+database by the amounts measured in the integration notes; the project's flat timing check covers
+the partitions inside the top. The documents are in `doc/`: the specification (`doc/plan.rst`), the
+interface and register map (`doc/interface.rst`), the design review table
+(`doc/design_review.rst`) and the integration notes for chip integration (`doc/integration.rst`).
 
 ## Open items
 
@@ -117,10 +121,13 @@ Every item that failed in the sign-off runs stands in `signoff/pending` with its
   and diode comes before it (runs/pd_top.rst).
 - Top setup misses by 1.28 ns at sign-off (0.72 ns in the flow's own final report, 0.13 ns at
   global route) on `u_chain_compare` paths through weak cells on routed nets longer than their
-  global routes; hold misses by 0.06 ns on bus inputs, since the top is repaired for hold after
-  the clock tree only; 162 slew and 69 load misses at the slow corner. The next pass is to repair
-  setup with a margin for the detours, and hold, before the router; a trial of the resizer's hold
-  repair there failed its own legalization on four buffers (runs/pd_top.rst).
+  global routes. The chain compare's logic takes at most 3.61 ns without wires, but its
+  time-shared datapath is placed on both sides of the bus channel, so its paths cross the
+  congested centre of the die (runs/chain_compare_depth.rst). Hold misses by 0.06 ns on bus
+  inputs, since the top is repaired for hold after the clock tree only; 162 slew and 69 load
+  misses at the slow corner. The next pass is to repair setup with a margin for the detours, and
+  hold, before the router; a trial of the resizer's hold repair there failed its own legalization
+  on four buffers (runs/pd_top.rst).
 - 71 top nets break the antenna rule: 14 input ports on the long Metal4 wire from the die edge to
   their input buffers in the middle strip (ratios about 1,240 against 200), where the router's
   report counts the diode beside the buffer only from Metal5 up, and 57 other top nets (two over
@@ -131,8 +138,11 @@ Every item that failed in the sign-off runs stands in `signoff/pending` with its
 - `make signoff` was not run as one command from a clean checkout. Its steps were run one by one,
   the last time from an empty build folder in this checkout (partition to SIGNOFF PASS; the top to
   its whole sign-off run, with its routing rerun from global route at a later commit).
-- A hard alignment of the hub feeds its error into the rate integrator, so a framer jump leaves a
-  large rate error for some hyperframes and can force a second alignment.
+- The coverage bench's `rate` run (`tests/deq_cover_tb.sv`) fails on the RTL of `6a2195f`. With
+  the framers at 1,140 ppm, beyond the rate range, it expects HUB_FREQ at its clamp, but a hard
+  alignment no longer changes the frequency word, so HUB_FREQ holds (58 ppm in the run) while the
+  hub realigns every hyperframe. Its expectation follows the earlier rule. Coverage and mutants
+  were not run again after the change, and that run was the one that reached the clamp.
 - During the first 2 ms after an alignment the hub grid moves D by tenths of a word, and the
   bench widens TOLERANCE to 0.75 word to keep its runs short.
 - Interpolator orders 3 and 4 were not simulated after the review changes.
