@@ -25,3 +25,4 @@ pd_top_pass4,deq_top,detailed route,-0.72,-7.90,,0,224,234593,14352,repair of sl
 signoff_pass4_top,deq_top,sign-off,-1.282,-49.15,-0.059,,209,234593,14352,whole run SIGNOFF OPEN (24 passed; open routing antenna drc lvs slack electrical; each in pending),signoff_pass4.rst
 checks_pass4,both,own checks,-0.718,,-0.203,,828,,,flat timing and strict antenna deck fail on the top; scan shift four-state floorplans channels hold buffers off-list pass; 8 of 8 bad inputs refused,checks_pass4.rst
 chain_compare_depth,deq_top,synthesis,3.25,,,,,163465,10911,chain compare register inputs only at the slow corner without wires (worst 3.61 ns arrival; 50% of the period); partitions as black boxes; not pipelined,chain_compare_depth.rst
+bench_work,deq_top,bench,,,,,,,,7 of 7 case runs with settled; 8936 samples in 10000 cycles; top mutants 28 of 30 and 19 of 20; partition mutants 27 of 30 and 18 of 20; jump fails on the older hub_ref as it must,bench_work.rst
