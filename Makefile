@@ -127,6 +127,7 @@ layouts: cells
 	$(MAKE) --no-print-directory layout-port
 	$(MAKE) --no-print-directory views-port
 	$(MAKE) --no-print-directory layout-top
+	$(MAKE) --no-print-directory eco-rounds-top
 	$(MAKE) --no-print-directory views-top
 
 signoff-port:

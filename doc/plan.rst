@@ -1062,6 +1062,14 @@ the register port fall west of it. Moving the three units to one side of the cro
 at global route and made that side overflow, because the placer's spread is what holds the strip
 near its density target (runs/crossing.rst).
 
+The bands beside the crossing, the channel and 100 um on each side, are held to 35% density
+during global placement, and no cell sits within 40 um of the strip's edges there. The rx pins of
+ports 0 and 2 and the uplink pins of ports 1 and 3 come out of the partitions' edges beside the
+channel, so these pin fields get free tracks, and the bus registers sit in the middle of the strip's
+height, where the bus turns out of the channel into them. Left free, the placer put the bus
+registers and their buffers along the strip's edges, the bus turned through the pin fields, and
+the router's last 43 violations sat there (runs/crossing.rst).
+
 The strip height is set by the wires that cross the first grid strap columns beside the channel
 (24.56 um west and 28.84 um east of it), where each rail's via stack takes one Metal3 track and
 three Metal5 tracks. Metal3 and Metal5 run at a 0.42 um pitch, so 231.84 um gives 552 tracks on

@@ -130,8 +130,8 @@ route-top:
 # detailed routes, and stronger cells on the paths that sign-off finds short, read with the
 # functional constraints and the slow-corner parasitics of a sign-off slack run on the same
 # database (flow/deq_top/eco.tcl). It writes the variant eco beside base.
-.PHONY: eco-timing-top eco-top
-TOP_ECO_VARIANT = eco
+.PHONY: eco-timing-top eco-top eco-rounds-top
+TOP_ECO_VARIANT ?= eco
 TOP_ECO_INPUT ?= $(TOP_RESULTS)/6_final.odb
 TOP_ECO_SIGNOFF ?= $(CURDIR)/build/signoff/deq_top_base
 TOP_ECO_TIMING = $(CURDIR)/flow/sdc/func_case.sdc $(CURDIR)/flow/sdc/deq_top_func.sdc
@@ -146,9 +146,18 @@ eco-top:
 	test -f $(TOP_ECO_SPEF)
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/deq_top/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  CORNERS=slow ECO_ODB=$(TOP_ECO_INPUT) ECO_SDC_OUT=$(TOP_ECO_INPUT:.odb=.sdc) \
-	  ECO_SDC=$(TOP_ECO_TIMING) ECO_SPEF=$(TOP_ECO_SPEF) \
-	  ECO_SETUP_MARGIN=0.05 ECO_STAGE_DELAY=0.30 ECO_SIZE_ROUNDS=3
+	  ECO_SDC="$(TOP_ECO_TIMING)" ECO_SPEF=$(TOP_ECO_SPEF) \
+	  ECO_SETUP_MARGIN=0.05 ECO_STAGE_DELAY=0.50 ECO_BUFFER=sg13g2_buf_8 \
+	  ECO_ELECTRICAL="$(TOP_ECO_SIGNOFF)/timing/func/slow_1p08V_125C/max_capacitance.rpt $(TOP_ECO_SIGNOFF)/timing/func/slow_1p08V_125C/max_slew.rpt"
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds
+
+# Two rounds: the second starts from the first's database and its own sign-off slack run, and its
+# variant eco2 is the final top.
+TOP_ECO_FINAL = eco2
+eco-rounds-top:
+	$(MAKE) --no-print-directory eco-timing-top eco-top
+	$(MAKE) --no-print-directory eco-timing-top eco-top TOP_ECO_VARIANT=$(TOP_ECO_FINAL) \
+	  TOP_ECO_INPUT=$(TOP_WORK)/results/ihp-sg13g2/deq_top/eco/6_final.odb TOP_ECO_SIGNOFF=$(CURDIR)/build/signoff/deq_top_eco
 
 # The top's views are written as the partition's are, each corner in a session of its own, and
 # each session loads the partition's Liberty of its corner for the four instances. TOP_VIEW_RESULTS
@@ -158,7 +167,7 @@ eco-top:
 .PHONY: views views-top
 views: views-port views-top
 
-TOP_VIEW_RESULTS ?= $(TOP_RESULTS)
+TOP_VIEW_RESULTS ?= $(TOP_WORK)/results/ihp-sg13g2/deq_top/$(TOP_ECO_FINAL)
 TOP_VIEW_PARTITION ?= $(CURDIR)/$(PORT_VIEWS)
 TOP_VIEW_WORK ?= $(TOP_WORK)
 TOP_VIEWS ?= build/deq_top/views

@@ -154,6 +154,7 @@ Run             0       1       2       3       4       5       6       7       
 fourth pass     32,454  11,481  9,437   2,319   1,310   1,013   868     842     729
 x3              16,046  5,874   5,390   1,020
 x4              15,476  5,320   4,809   523     194     83      44      43      43
+x5              14,568  4,718   4,592   95      25      25      0
 ==============  ======  ======  ======  ======  ======  ======  ======  ======  ======
 
 In the box, the fourth pass had 936 of 1,013 after its fifth iteration and all 224 after its
@@ -179,3 +180,21 @@ into its registers in the middle of the strip. Global route of x5::
     all                         593 cells    11712.0 um2, 19.4% of 60278 um2
 
 .. image:: centre_x5.png
+
+x5 converged to zero violations after its seventh iteration, with no cap, in 28 minutes on ten
+threads. In the box it had 534 of 4,718 after its first iteration and 447 of 4,592 after its
+second, and none from its fourth on: its last 25 lay at the west end of the strip, where the
+uplinks of port 0 turn into the west region and the register port's wires come down it. x5 is
+the top of the fifth pass (runs/pd_top.rst).
+
+==============================================  ==============  ==============  ==============
+Figure in the box                               fourth pass     x3              x5
+==============================================  ==============  ==============  ==============
+Metal3 use of free tracks                       85.4%           64.3%           61.8%
+Metal3 gcells over capacity                     126             13              6
+Metal5 use, gcells over                         74.7%, 18       63.4%, 0        60.7%, 0
+Metal2 use, gcells over                         59.6%, 73       53.3%, 89       24.4%, 17
+Cells in the box                                68.0%           52.4%           19.4%
+Router violations in the box, first iteration   not reported    1,988           534
+Router violations, end                          224 (capped)    stopped         0
+==============================================  ==============  ==============  ==============

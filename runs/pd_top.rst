@@ -336,3 +336,46 @@ fanout buffers, most of them ``sg13g2_buf_1``, to the bus registers and the chai
 global routes read +0.17 ns before the router. These paths, the setup paths of the chain compare
 behind weak cells and the 48 antenna nets are left to the ECO on the routed database
 (``make eco-top``).
+
+ECO on the routed top
+---------------------
+
+``make eco-top`` (``flow/deq_top/eco.tcl``) works on the routed top with the functional
+constraints and the slow-corner parasitics of a sign-off slack run on the same database
+(``make eco-timing-top``). In one session it adds diodes on the nets that break an antenna ratio
+on their detailed routes (``repair_antennas``), puts an ``sg13g2_buf_8`` beside the driver of every
+stage over 0.5 ns on a path short of 0.05 ns, and one halfway along every wire that sign-off finds
+over the load or slew limit. Only the new cells may move in legalization, the buffered nets are
+routed again through an incremental global route, and the router is called once more.
+
+The router then reroutes only what changed. On the fifth pass's database its first iteration found
+1,161 to 2,120 violations (against 14,568 for a whole route, and 10,888 for the antenna round of
+the fourth pass, which had started from a database with violations left) and it converged to zero
+after its fifth iteration in about four minutes, in every ECO run.
+
+Three trials on the way, each from the routed database of x5:
+
+* Making the weak cells stronger (the next drive strength in the kit, three rounds) changed 13
+  cells and made the worst path worse (-1.641 to -1.764 ns), because a stronger cell loads the stage
+  before it. The worst stage was an ``sg13g2_o21ai_1`` driving 191 fF of routed wire, for which the
+  kit has no stronger cell. The ECO buffers such wires instead.
+* Read with the sign-off run's written constraints (``effective.sdc``), the output and scan paths
+  read -147 ns, since their ``-reference_pin`` delays are not read the same way here. The ECO reads
+  the project's functional constraints as sign-off does, which gives sign-off's -1.641 ns.
+* With the incremental global route started after the buffers were put in, their nets got no
+  guides and were left unrouted (the script stops on that). It now starts before them.
+
+=========================================  ======================  ======================
+Sign-off figure (slow corner, func)        x5, routed              after the first ECO
+=========================================  ======================  ======================
+Setup, worst                               -1.641 ns (33 of 3,735  -0.235 ns (4 endpoints)
+                                           endpoints)
+Output setup, worst                        -0.165 ns (2)           met
+Hold, worst (fast corner)                  +0.020 ns               +0.021 ns
+Slew misses                                21 pins, worst 3.042 ns 3 pins, worst 2.536 ns
+Load misses                                15 pins, worst 441.5 fF 4 pins, worst 308.1 fF
+Antenna nets                               48                      5
+=========================================  ======================  ======================
+
+The ECO added 104 diodes, 23 buffers at weak drivers and 32 repeaters halfway along long wires.
+A second round on the result, from its own sign-off slack run, is the flow's second ECO round.

@@ -26,3 +26,11 @@ signoff_pass4_top,deq_top,sign-off,-1.282,-49.15,-0.059,,209,234593,14352,whole 
 checks_pass4,both,own checks,-0.718,,-0.203,,828,,,flat timing and strict antenna deck fail on the top; scan shift four-state floorplans channels hold buffers off-list pass; 8 of 8 bad inputs refused,checks_pass4.rst
 chain_compare_depth,deq_top,synthesis,3.25,,,,,163465,10911,chain compare register inputs only at the slow corner without wires (worst 3.61 ns arrival; 50% of the period); partitions as black boxes; not pipelined,chain_compare_depth.rst
 bench_work,deq_top,bench,,,,,,,,7 of 7 case runs with settled; 8936 samples in 10000 cycles; top mutants 28 of 30 and 19 of 20; partition mutants 27 of 30 and 18 of 20; jump fails on the older hub_ref as it must,bench_work.rst
+crossing_pass4,deq_top,global route,,,,0,,,,fourth pass measured in the crossing box: Metal3 85.4% of its free tracks with 126 gcells over; cells 68% of the box; 160 grid via stacks,crossing.rst
+pd_top_x1,deq_top,global route,-3.835,,,0,,,,crossing without rows; strip 231.84 um; 20% reserve; 30 extra rounds of global route; setup repair stuck on detours,crossing.rst
+pd_top_x2,deq_top,global route,,,,9213,,,,x1 with the chain compare hub reference and register port moved west of the crossing; overflow at round 10; stopped,crossing.rst
+pd_top_x3,deq_top,detailed route,0.055,,,0,1020,,,x1 with grid via stacks within 40 um of the crossing removed and the hub change; 7 extra rounds; router stopped after 4 iterations,crossing.rst
+pd_top_x4,deq_top,detailed route,0.054,,,0,43,,,x3 with the bands beside the crossing at 35% density; router sat at 43 violations on bus_out_data at the strip's edges; stopped,crossing.rst
+pd_top_pass5,deq_top,detailed route,-1.07,-16.57,0.10,0,0,244735,15053,x5: x4 with no cell within 40 um of the strip's edges; router converged to 0 after 7 iterations in 28 min (10 threads); 48 antenna nets; flow's final report (hold from the global routes before the router),pd_top.rst
+signoff_x5_slack,deq_top,sign-off slack,-1.641,-33.74,0.020,,,,,x5 before the ECO: 33 of 3735 endpoints; output -0.165 ns; 21 slew and 15 load misses; 48 antenna nets,pd_top.rst
+eco_top_1,deq_top,ECO,-0.235,-0.557,0.021,,0,,,first ECO round on x5: 104 diodes 23 buffers at weak drivers 32 repeaters; router 1161 to 0 in 5 iterations; 5 antenna nets; 3 slew and 4 load misses (sign-off run deq_top_eco_quick),pd_top.rst

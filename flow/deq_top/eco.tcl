@@ -38,77 +38,114 @@ foreach inst $original_instances {
   dict set original_status [$inst getName] [$inst getPlacementStatus]
 }
 
-# WEAK DRIVERS
-# On each path short of ECO_SETUP_MARGIN, every combinational cell whose stage takes more than
-# ECO_STAGE_DELAY ns is given the next drive strength that the approved kit has. The wires stay
-# as they are, so the sign-off parasitics still hold for the new sizes.
-proc stronger { master } {
-  if { ![regexp {^(.*_)(\d+)$} $master -> base size] } {
-    return ""
-  }
-  foreach next { 2 4 8 16 } {
-    if { $next > $size && [[ord::get_db] findMaster $base$next] != "NULL" } {
-      return $base$next
-    }
-  }
-  return ""
-}
-
-set margin $::env(ECO_SETUP_MARGIN)
-set resized [dict create]
-for { set round 0 } { $round < $::env(ECO_SIZE_ROUNDS) } { incr round } {
-  set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 5000 -endpoint_path_count 1]
-  if { [llength $paths] == 0 } {
-    break
-  }
-  set worst [get_property [lindex $paths 0] slack]
-  set changes 0
-  foreach path $paths {
-    set previous ""
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set arrival [get_property $point arrival]
-      if { $previous != "" && ![get_property $pin is_port] && [get_property $pin direction] == "output" } {
-        set inst [get_cells -of_objects $pin]
-        set name [get_full_name $inst]
-        set master [get_property $inst ref_name]
-        if { $arrival - $previous > $::env(ECO_STAGE_DELAY) && ![regexp {dfr|sdf|slgcp|dlh|antenna} $master]
-             && ![dict exists $resized $name $round] } {
-          set next [stronger $master]
-          if { $next != "" } {
-            replace_cell $inst $next
-            dict set resized $name $round $next
-            incr changes
-          }
-        }
-      }
-      set previous $arrival
-    }
-  }
-  utl::info FLW 981 [format "round %d: %d paths short of %.2f ns, worst %.3f ns, %d cells made stronger" \
-    $round [llength $paths] $margin $worst $changes]
-  if { $changes == 0 } {
-    break
-  }
-}
-set left [find_timing_paths -path_delay max -slack_max 0 -group_path_count 5000 -endpoint_path_count 1]
-utl::info FLW 982 "[dict size $resized] cells made stronger, [llength $left] setup misses left on the old wires"
-
 # ANTENNA DIODES
 # The router converged before any diode could be added after it, so the nets that break a ratio on
-# their detailed routes get their diodes here. The timing is read before the diodes go in, since
-# read after them it found no path at all in the first trial (runs/pd_top.rst).
+# their detailed routes get their diodes here.
 set antenna_before [check_antennas]
 utl::info FLW 980 "$antenna_before nets break the antenna ratios before the ECO"
 if { $antenna_before > 0 } {
   repair_antennas
 }
 
+# The new nets are routed by an incremental global route.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set touched_nets {}
+
+# LONG WIRES BEHIND WEAK CELLS
+# On the paths short of ECO_SETUP_MARGIN at sign-off, a stage that takes more than ECO_STAGE_DELAY
+# ns is a weak cell driving a long routed wire (an sg13g2_o21ai_1 drove 191 fF at 2.8 ns slew on
+# the worst path of the fifth pass). A stronger cell loads the stage before it, so an ECO_BUFFER
+# is put right beside the driver instead, to drive the wire, and the net is routed again. The
+# sign-off parasitics still hold for every other net.
+set margin $::env(ECO_SETUP_MARGIN)
+set dbu [$block getDbUnitsPerMicron]
+set buffered [dict create]
+set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 5000 -endpoint_path_count 1]
+set worst [expr { [llength $paths] > 0 ? [get_property [lindex $paths 0] slack] : "none" }]
+utl::info FLW 981 "[llength $paths] paths short of $margin ns at sign-off, worst $worst ns"
+foreach path $paths {
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if { $previous != "" && ![get_property $pin is_port] && [get_property $pin direction] == "output"
+         && $arrival - $previous > $::env(ECO_STAGE_DELAY) } {
+      set net [get_nets -of_objects $pin]
+      set net_name [get_full_name $net]
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if { ![dict exists $buffered $net_name] && ![regexp {dfr|sdf|slgcp} $master] } {
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        set location [[sta::sta_to_db_pin $pin] getAvgXY]
+        set name eco_wire_[dict size $buffered]
+        insert_buffer -buffer_cell $::env(ECO_BUFFER) -load_pins $loads \
+          -location [list [expr { [lindex $location 1] / double($dbu) }] [expr { [lindex $location 2] / double($dbu) }]] \
+          -buffer_name $name -net_name ${name}_net
+        dict set buffered $net_name $name
+        lappend touched_nets [sta::sta_to_db_net $net]
+      }
+    }
+    set previous $arrival
+  }
+}
+utl::info FLW 982 "[dict size $buffered] long wires given an $::env(ECO_BUFFER) at their driver"
+
+# LONG WIRES OVER THE LOAD OR SLEW LIMIT
+# Each driver that sign-off finds over the load limit, and the driver of each pin over the slew
+# limit, gets an ECO_BUFFER halfway between it and its loads, so that each half of the wire is
+# driven on its own.
+set electrical [dict create]
+foreach report $::env(ECO_ELECTRICAL) {
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] } {
+      dict set electrical $name 1
+    }
+  }
+  close $stream
+}
+set repeated 0
+foreach name [dict keys $electrical] {
+  set pin [get_pins -quiet $name]
+  if { $pin == "" } {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set net_name [get_full_name $net]
+  if { [dict exists $buffered $net_name] } {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if { $driver == "" || [llength $loads] == 0 } {
+    continue
+  }
+  set start [[sta::sta_to_db_pin $driver] getAvgXY]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    set location [[sta::sta_to_db_pin $load] getAvgXY]
+    set sum_x [expr { $sum_x + [lindex $location 1] }]
+    set sum_y [expr { $sum_y + [lindex $location 2] }]
+  }
+  set x [expr { ([lindex $start 1] + $sum_x / [llength $loads]) / 2.0 / $dbu }]
+  set y [expr { ([lindex $start 2] + $sum_y / [llength $loads]) / 2.0 / $dbu }]
+  set name eco_wire_[dict size $buffered]
+  insert_buffer -buffer_cell $::env(ECO_BUFFER) -load_pins $loads -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_net
+  dict set buffered $net_name $name
+  lappend touched_nets [sta::sta_to_db_net $net]
+  incr repeated
+}
+utl::info FLW 986 "[dict size $electrical] pins over the load or slew limit, $repeated wires given a repeater halfway"
+set left [find_timing_paths -path_delay max -slack_max 0 -group_path_count 5000 -endpoint_path_count 1]
+utl::info FLW 987 "[llength $left] setup misses left before the new wires are routed"
+
 # LEGALIZE
-# Only the resized cells and the new diodes may move, so every other cell is locked around the
-# placer and then given its status back.
+# Only the new buffers and diodes may move, so every other cell is locked around the placer and
+# then given its status back.
 foreach inst $original_instances {
-  if { ![dict exists $resized [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+  if { [$inst getPlacementStatus] == "PLACED" } {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -119,20 +156,13 @@ foreach inst $original_instances {
 check_placement -verbose
 
 # REROUTE
-# The nets of the resized cells are routed again, and the router is asked to keep the rest.
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-set touched 0
-dict for { name change } $resized {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && [$net getSigType] ni { POWER GROUND } && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr touched
-    }
+# The buffered nets are routed again, and the router is asked to keep the rest.
+foreach net [lsort -unique $touched_nets] {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 983 "$touched nets of resized cells to be routed again"
+utl::info FLW 983 "[llength [lsort -unique $touched_nets]] buffered nets to be routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 -drc_report_iter_step 1
 set antenna_after [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
