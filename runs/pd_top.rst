@@ -301,7 +301,10 @@ The fifth pass changes the floorplan at the centre of the die rather than the ro
 231.84 um high (die 3,623.52 x 2,415.68 um), the grid's via stacks within 40 um of the channel
 are removed, the bands beside the crossing are held to 35% density during global placement and
 no cell sits within 40 um of the strip's edges there. Global route keeps the usual 20% reserve on
-every layer, and repair estimates take sign-off's capacitance scaling (``wire_rc.tcl``). The RTL
+every layer, and repair estimates take sign-off's capacitance scaling (``wire_rc.tcl``): sign-off
+extracts with the kit's nominal rules and scales capacitance by 1.12 at the slow corner, which the
+partition's repairs took and the top's did not, one cause of the fourth pass's gap between the
+flow's -0.72 ns and sign-off's -1.28 ns; the other was the detours at the centre. The RTL
 is that of the hub change (commit ``6a2195f``), synthesized to 10,998 cells.
 
 Before the router (``pre_route.tcl``), after the repair of slew and load, setup is repaired with

@@ -34,3 +34,6 @@ pd_top_x4,deq_top,detailed route,0.054,,,0,43,,,x3 with the bands beside the cro
 pd_top_pass5,deq_top,detailed route,-1.07,-16.57,0.10,0,0,244735,15053,x5: x4 with no cell within 40 um of the strip's edges; router converged to 0 after 7 iterations in 28 min (10 threads); 48 antenna nets; flow's final report (hold from the global routes before the router),pd_top.rst
 signoff_x5_slack,deq_top,sign-off slack,-1.641,-33.74,0.020,,,,,x5 before the ECO: 33 of 3735 endpoints; output -0.165 ns; 21 slew and 15 load misses; 48 antenna nets,pd_top.rst
 eco_top_1,deq_top,ECO,-0.235,-0.557,0.021,,0,,,first ECO round on x5: 104 diodes 23 buffers at weak drivers 32 repeaters; router 1161 to 0 in 5 iterations; 5 antenna nets; 3 slew and 4 load misses (sign-off run deq_top_eco_quick),pd_top.rst
+eco_top_2,deq_top,ECO,0.103,0,0.020,,0,246791,15224,second ECO round on eco: 5 diodes 3 buffers at weak drivers 6 repeaters; router 447 to 0 in 5 iterations; 2 antenna nets; 1 load miss; final top eco2 (figures from signoff_pass5),pd_top.rst
+signoff_pass5_top,deq_top,sign-off,0.103,0,0.020,,0,246791,15224,whole run SIGNOFF FAIL (27 passed; failed levels: partition report older than the hub change and not listed; open antenna 2 nets and electrical 1 pin); DRC LVS routing clean; IR 0.265%; now all three in pending,signoff_pass5.rst
+checks_pass5,both,own checks,,,-0.190,,,,,flat timing fails on hold (bus inputs and two partition scan inputs); scan shift four-state floorplans channels hold buffers off-list pass; strict antenna deck see record,checks_pass5.rst

@@ -16,16 +16,16 @@ deq_port,timed_endpoints,16983
 deq_port,wire_length_um,1.63816e+06
 deq_top,bench_cycles,86492
 deq_top,bench_ul_samples_per_10k,8936
-deq_top,cell_area_um2,234593
-deq_top,core_area_um2,8.32744e+06
-deq_top,die_area_um2,8.38161e+06
-deq_top,excepted_endpoints,3468
+deq_top,cell_area_um2,246791
+deq_top,core_area_um2,8.70181e+06
+deq_top,die_area_um2,8.75326e+06
+deq_top,excepted_endpoints,3462
 deq_top,exceptions,8
-deq_top,hold_slack_ns,-0.059483
+deq_top,hold_slack_ns,0.020302
 deq_top,max_delays_ns,37.272
 deq_top,period_ns,7.272
-deq_top,power_mw,226.847
-deq_top,setup_slack_ns,-1.28163
-deq_top,synth_cells,10911
-deq_top,timed_endpoints,11449
-deq_top,wire_length_um,2.17969e+06
+deq_top,power_mw,227.71
+deq_top,setup_slack_ns,0.103033
+deq_top,synth_cells,10998
+deq_top,timed_endpoints,11451
+deq_top,wire_length_um,2.24874e+06
