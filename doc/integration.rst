@@ -2,7 +2,7 @@
 Vacaville-DEQ integration notes
 ===============================
 
-``deq_top`` is handed to chip integration as a hard block of 3,545.76 x 2,363.84 um on IHP
+``deq_top`` is handed to chip integration as a hard block of 3,623.52 x 2,415.68 um on IHP
 SG13G2. It holds four hardened ``deq_port`` partitions with four SRAMs each, the top's own logic
 and a power grid up to TopMetal2. Its signal pins sit on all four die edges on Metal2 to Metal5,
 and its supply pins are TopMetal2 straps. These notes give what the chip needs to place, connect
@@ -10,18 +10,20 @@ and time it. What the pins and registers do is specified in the Vacaville-DEQ in
 sizes and budgets are derived in the Vacaville-DEQ plan.
 
 The block is not signed off. The partition passed its whole sign-off run (run
-``signoff_pass3``), and the top's run ended open (run ``signoff_pass4``) with the misses listed
-under Open items. Every top figure here is from the top of the fourth pass, routed at commit
-``e4105c0`` on the views of the partition of ``signoff_pass3``, which was built at commit
-``c12f540`` from the RTL of ``cf2568f`` and then given its hold ECO. Figures that rest on the
-partition's abstract are marked as estimates.
+``signoff_pass3``), and the top's misses are listed under Open items. Every top figure here is
+from the top of the fifth pass after its two ECO rounds (database ``eco2``), unless it is marked
+as a figure of the fourth pass. That top was built at commit ``875d4b3``, from the RTL of ``6a2195f``, with the new centre
+crossing (Vacaville-DEQ plan, section Floorplan) and then given the ECO of ``flow/deq_top/eco.tcl``
+twice on its routed database. It sits on the views of the partition of ``signoff_pass3``, which
+was built at commit ``c12f540`` from the RTL of ``cf2568f`` and then given its hold ECO. Figures
+that rest on the partition's abstract are marked as estimates.
 
-Figures not found in a run record were read for these notes with openroad on one thread from the
-routed databases, ``build/deq_top/results/ihp-sg13g2/deq_top/base/6_final.odb`` and
-``build/deq_port/results/ihp-sg13g2/deq_port/eco/6_final.odb``, with the parasitics that the
-sign-off runs ``signoff_pass4`` and ``signoff_pass3`` extracted for each corner, the kit's cell
-Liberty and the partition's views at the top. Where a read repeats a figure of the sign-off run,
-it gives the same value.
+Figures not found in a run record were read for these notes with openroad on one thread, one
+corner a session, from the routed databases
+``build/deq_top/results/ihp-sg13g2/deq_top/eco2/6_final.odb`` and
+``build/deq_port/results/ihp-sg13g2/deq_port/eco/6_final.odb``, with the parasitics that sign-off
+extracted from each database for each corner, the kit's cell Liberty and the partition's views at
+the top. Where a read repeats a figure of a sign-off run, it gives the same value.
 
 Hand-off views
 ==============
@@ -98,20 +100,22 @@ Caveats
   ==========  ====================================  ================  ================
   deq_port    setup and hold of 9 inputs            0.07 to 0.10 ns   0.03 to 0.05 ns
   deq_port    clock to output of 4 outputs          0.11 ns           0.05 ns
-  deq_top     setup and hold of 10 inputs           0.09 to 0.20 ns   0.04 to 0.08 ns
-  deq_top     clock to output of 6 outputs          0.16 to 0.30 ns   0.07 to 0.12 ns
+  deq_top     setup and hold of 10 inputs           0.10 to 0.18 ns   0.04 to 0.08 ns
+  deq_top     clock to output of 6 outputs          0.18 to 0.21 ns   0.08 to 0.09 ns
   ==========  ====================================  ================  ================
 
-  Each arc reads that much optimistic. The top's own sign-off times the partitions through their
+  Each arc reads that much optimistic. The ``deq_top`` rows are read on the ``eco2`` database. The top's own sign-off times the partitions through their
   views, so its figures at the partition pins are estimates, and the project's flat timing check
   (``make flat-timing``), which links both levels' netlists with their SPEF files, judges the
   paths inside ``deq_top``. Timing through ``deq_top``'s Liberty must keep a margin of this size,
   or ``deq_top`` is timed flat from ``deq_top.v``, ``deq_port.v`` and their SPEF files.
-* Without the derate, the top's Liberty agrees with its routed database within -0.03 to
-  +0.17 ns at the input setup arcs and reads 0.05 to 0.38 ns short at clock to output (slow
-  corner, all ports). Each output pin carries the wire behind its output buffer as pin
-  capacitance, up to 0.41 pF, and OpenSTA adds it to the load. Input pins carry up to 0.30 pF,
-  and ``scan_in`` pins up to 0.50 pF.
+* Without the derate, the top's Liberty agrees with its routed database within -0.04 to
+  +0.13 ns at the input setup arcs and reads 0.06 to 0.32 ns short at clock to output (slow
+  corner, all ports). These figures compare the ``eco2`` database, with sign-off's parasitics,
+  against a slow Liberty that ``make views-top`` wrote from it for these notes. Each output pin
+  carries the wire behind its output buffer as pin capacitance, up to 0.37 pF (``scan_out`` up
+  to 0.48 pF), and OpenSTA adds it to the load. Input pins carry up to 0.34 pF, and ``scan_in``
+  pins up to 0.29 pF.
 * The reset pins carry recovery arcs only: ``rst_core_n`` to ``clk_core``, and each
   ``rst_rx{p}_n`` to ``clk_rx{p}`` and to ``clk_core``, since the partition also synchronizes its
   rx reset into the core domain. ``write_timing_model`` writes the recovery checks as setup arcs,
@@ -130,10 +134,14 @@ Caveats
   no diffusion behind an output pin. The top meets this for its partitions in
   ``flow/deq_top/edge_diodes.tcl``, before detailed routing: an ``sg13g2_antennanp`` in the first
   row outside each partition input pin, one beside each top gate that a partition output drives,
-  and one beside each gate that a top input port drives (333 of those in the fourth pass, run
-  ``pd_top_pass4``). The global routes are then repaired against the antenna ratios less 50%.
-  The same gap stands between the chip and ``deq_top``. The gates behind its input pins have their
-  diodes inside the block, but 14 input nets still break the rule inside it (Open items). A net
+  and one beside each gate that a top input port drives. The global routes are then repaired
+  against the antenna ratios less 50%, and the ECO on the routed top adds diodes on the nets that
+  still break a ratio. The ``eco2`` database holds 1,402 diodes: 1,097 from ``edge_diodes.tcl``
+  (396 at partition inputs, 368 beside gates that partitions drive and 333 beside gates that top
+  input ports drive), 196 from the repair of the global routes, and 104 and 5 from the two ECO
+  rounds. The same gap stands between the chip and ``deq_top``. The gates behind its input pins
+  have their diodes inside the block, and no input net breaks the rule in the sign-off run of the
+  ``eco2`` database, though two other nets still do (Open items). A net
   that a chip gate drives into a ``deq_top`` input therefore needs its own diode beside the pin on
   the chip side, as the top does at its partitions' inputs. A chip net driven by a ``deq_top``
   output shows no diffusion to the chip's antenna check, which is the safe side.
@@ -152,26 +160,30 @@ The top is a 3:2 outline, wider than tall. The partitions (1,622.88 x 1,081.92 u
 ==========  ===========  =============  ======================================
 Instance    Orientation  Origin (um)    Position
 ==========  ===========  =============  ======================================
-u_port0     R0           120.00,        north-west
-                         1,271.92
-u_port1     R0           1,802.88,      north-east
-                         1,271.92
-u_port2     MX           120.00, 10.00  south-west
-u_port3     MX           1,802.88,      south-east
+u_port0     R0           158.88,        north-west
+                         1,323.76
+u_port1     R0           1,841.76,      north-east
+                         1,323.76
+u_port2     MX           158.88, 10.00  south-west
+u_port3     MX           1,841.76,      south-east
                          10.00
 ==========  ===========  =============  ======================================
+
+The origins are the lower-left corners of the placed partitions in the ``eco2`` database.
 
 Every partition keeps its signal pins on its inner edge, which faces a middle strip that runs the
 full width. The centre of the die is laid out as the Vacaville-DEQ plan gives it (section
 Floorplan, Top):
 
-* The middle strip is 180 um high (y 1,091.92 to 1,271.92 um). It holds ``hub_ref``,
-  ``chain_compare``, both ``bus_pipe`` stages, the ``hub_*``, ``chn_*`` and ``cfg_*`` links to the
-  partitions, and the horizontal receive and uplink routes.
-* A plain channel of 60 um between the columns (x 1,742.88 to 1,802.88 um) carries the
-  pass-through bus and the core clock north and south of the strip.
-* The west and east side regions are 120 um wide and hold logic: ``reg_port`` and the uplink
-  retiming registers in the west, the receive retiming registers in the east.
+* The middle strip is 231.84 um high (y 1,091.92 to 1,323.76 um). It holds ``hub_ref``,
+  ``chain_compare``, ``reg_port``, both ``bus_pipe`` stages, the ``hub_*``, ``chn_*`` and
+  ``cfg_*`` links to the partitions, and the horizontal receive and uplink routes.
+* A plain channel of 60 um between the columns (x 1,781.76 to 1,841.76 um) carries the
+  pass-through bus and the core clock over the whole die height. Where it crosses the middle strip
+  it has no rows, so only wires pass there, and the grid has no via stack within 40 um of it.
+* The west and east side regions are 158.88 um wide and hold logic: the uplink retiming registers
+  and the register port's wires from its pins in the west, the receive retiming registers in the
+  east.
 * The north and south margins are plain channels of 10 um.
 
 The outline follows from the partition die, because the channel and two side regions must equal 1.5
@@ -208,9 +220,25 @@ Keep-outs and halos
      - 5 um
      - ``PARTITION_HALO``, ``rows.tcl``
    * - deq_top
-     - hard blockages over the plain channels
+     - hard blockages over the plain channels, and no rows under them
      - 60 um channel legs, 10 um margins
      - ``rows.tcl``
+   * - deq_top
+     - no rows in the centre crossing, where the channel runs through the middle strip
+     - 60 x 231.84 um
+     - ``rows.tcl``
+   * - deq_top
+     - no grid via stack beside the crossing
+     - 40 um on each side of the channel
+     - ``CROSSING_VIA_CLEARANCE``, ``crossing_vias.tcl``
+   * - deq_top
+     - hard blockages at both edges of the middle strip beside the crossing
+     - 260 x 40 um each (the channel and 100 um on each side)
+     - ``EDGE_KEEPOUT``, ``mouths.tcl``
+   * - deq_top
+     - partial blockage over the same width during global placement only
+     - 35% density over the strip's whole height
+     - ``MOUTH_DENSITY``, ``mouths.tcl``
    * - deq_top
      - rows inset from the die edge, so that no Metal1 rail ends in a supply pin
      - 4.80 um east and west, 3.78 um north and south
@@ -218,7 +246,7 @@ Keep-outs and halos
    * - deq_top
      - exclusive fences for the retiming registers (``rx_north``, ``rx_south``, ``ul_north``,
        ``ul_south``)
-     - 110.4 x 151.2 um beside the strip at each side
+     - 149.28 x 151.20 um beside the strip at each side
      - ``regions.tcl``
 
 The block asks for no halo outside its die.
@@ -244,13 +272,13 @@ side into the die, and the figures are pin centres from the die's lower-left cor
        port, port 3 at the south to port 0 at the north
      - Metal3, Metal5
      - 0.84 um, 8.4 um between ports
-     - y 1,106.28 to 1,258.32
+     - y 1,132.32 to 1,284.36
    * - west
      - ``ul{p}_carrier``, ``ul{p}_i``, ``ul{p}_q``, ``ul{p}_sof``, ``ul{p}_valid`` from the south,
        34 a port, port 3 at the south to port 0 at the north
      - Metal3, Metal5
      - 0.84 um, 8.4 um between ports
-     - y 1,113.00 to 1,251.60
+     - y 1,139.04 to 1,277.64
    * - north
      - ``reg_ack``, ``reg_addr``, ``reg_rdata``, ``reg_req``, ``reg_wdata``, ``reg_we`` from the
        west, 83 pins
@@ -261,30 +289,31 @@ side into the die, and the figures are pin centres from the die's lower-left cor
      - ``bus_in_valid``, ``bus_in_data[0:127]``
      - Metal2, Metal4
      - 0.48 um
-     - x 1,741.92 to 1,803.36
+     - x 1,780.80 to 1,842.24
    * - north
      - ``clk_core``, ``rst_core_n``
      - Metal4
      - 4.8 um
-     - x 1,808.64 and 1,813.44
+     - x 1,847.52 and 1,852.32
    * - south
      - ``scan_en``, ``scan_in[0:12]``, ``scan_out[0:12]``, ``test_mode``
      - Metal2, Metal4
      - 0.48 um
-     - x 1,723.68 to 1,736.64
+     - x 1,762.56 to 1,775.52
    * - south
      - ``bus_out_valid``, ``bus_out_data[0:127]``
      - Metal2, Metal4
      - 0.48 um
-     - x 1,741.92 to 1,803.36
+     - x 1,780.80 to 1,842.24
    * - south
      - ``tx_hf_sync``
      - Metal4
      -
-     - x 1,808.64
+     - x 1,847.52
 
 The receive and uplink groups are centred on the middle strip, and the bus groups on the channel,
-so they move whenever the centre of the die changes. The register port stays at the west end of
+so they move whenever the centre of the die changes. The spans are those of the ``eco2``
+database. The register port stays at the west end of
 the north edge. The floorplan check (``make floorplan-check-top``, ``flow/check/floorplan.tcl``)
 holds every pin to its edge and the ports of the links to their order. ``reg_wdata[31:21]`` are
 unread, because no register has a writable field above bit 20.
@@ -304,8 +333,8 @@ Metal4 obstruction of the abstract, where every access wire of the top had short
 Power
 -----
 
-``VDD`` and ``VSS`` are 31 TopMetal2 straps each, 5.0 um wide and horizontal, across the whole
-width (x 4.80 to 3,540.96 um) at a 75.6 um pitch for each net. They cross the partitions'
+``VDD`` has 31 TopMetal2 straps and ``VSS`` 32, 5.0 um wide and horizontal, across the whole
+width (x 4.80 to 3,618.72 um) at a 75.6 um pitch for each net. They cross the partitions'
 TopMetal1 supply pins, 21 vertical straps of each net, 2.2 um wide at a 75.6 um pitch. The
 macros' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` join ``VDD`` and ``VSS`` inside the partition. The
 chip feeds the TopMetal2 straps, and the sign-off check of the top feeds them the same way, over
@@ -349,12 +378,12 @@ Clocks
 ==================  =====================  ===============  ========  =====  ==============
 Pin                 Source                 Edge             func      shift  Pin capacitance
 ==================  =====================  ===============  ========  =====  ==============
-``clk_core``        chip core clock, also  north,           7.272 ns  40 ns  0.126 pF
-                    of the head-end        x 1,808.64 um
+``clk_core``        chip core clock, also  north,           7.272 ns  40 ns  0.159 pF
+                    of the head-end        x 1,847.52 um
                     interface, the
                     framers and the
                     combiner
-``clk_rx{p}``       recovered clock of     east, with link  8.138 ns  40 ns  0.067 to 0.086 pF
+``clk_rx{p}``       recovered clock of     east, with link  8.138 ns  40 ns  0.069 to 0.185 pF
                     link p from its PCS    p
 ==================  =====================  ===============  ========  =====  ==============
 
@@ -370,9 +399,9 @@ mux, no divided and no generated clock. The clock gates are ``sg13g2_slgcp_1`` c
 Latency at the port registers
 -----------------------------
 
-The clock arrival at the registers behind each interface, read on the fourth pass's top
-database (commit ``e4105c0``) with the functional constraints and propagated clocks, is the mean
-of the early and late arrival at each register's clock pin, averaged over the interface. The 5%
+The clock arrival at the registers behind each interface, read on the ``eco2`` database with the
+functional constraints and propagated clocks, is the mean of the early and late arrival at each
+register's clock pin, averaged over the interface (for ``reg_*``, the range of its six groups). The 5%
 derate puts the early and late arrival of one register about a tenth of its latency apart.
 The last rows are the mean over all of the top's registers, from the sign-off run.
 
@@ -387,59 +416,59 @@ The last rows are the mean over all of the top's registers, from the sign-off ru
      - Fast (ns)
    * - ``rx0_*`` (36)
      - clk_rx0
-     - 2.46
-     - 1.55
-     - 1.07
+     - 2.39
+     - 1.50
+     - 1.03
    * - ``rx1_*`` (36)
      - clk_rx1
-     - 1.72
-     - 1.09
-     - 0.76
+     - 1.75
+     - 1.11
+     - 0.77
    * - ``rx2_*`` (36)
      - clk_rx2
-     - 2.45
-     - 1.55
-     - 1.07
+     - 2.36
+     - 1.48
+     - 1.01
    * - ``rx3_*`` (36)
      - clk_rx3
-     - 1.73
-     - 1.10
-     - 0.76
+     - 1.75
+     - 1.11
+     - 0.77
    * - ``ul0_*`` to ``ul3_*`` (34 each)
      - clk_core
-     - 2.77 to 2.81
-     - 1.76 to 1.78
-     - 1.22 to 1.23
+     - 2.92 to 2.93
+     - 1.85 to 1.86
+     - 1.28
    * - ``reg_*`` (72)
      - clk_core
-     - 2.80 to 2.84
-     - 1.78 to 1.81
-     - 1.22 to 1.25
+     - 2.75 to 2.92
+     - 1.74 to 1.86
+     - 1.20 to 1.28
    * - ``bus_in_data`` (128)
      - clk_core
-     - 3.07
-     - 1.94
-     - 1.32
+     - 3.08
+     - 1.93
+     - 1.31
    * - ``bus_in_valid`` (2)
      - clk_core
-     - 2.59
-     - 1.63
+     - 2.61
+     - 1.64
      - 1.12
    * - ``bus_out_data`` (128)
      - clk_core
-     - 2.86
-     - 1.80
-     - 1.21
+     - 2.90
+     - 1.83
+     - 1.24
    * - ``bus_out_valid`` (1)
      - clk_core
-     - 2.78
-     - 1.76
-     - 1.22
+     - 2.93
+     - 1.86
+     - 1.28
    * - ``tx_hf_sync`` (1)
      - clk_core
-     - 2.78
-     - 1.76
-     - 1.21
+     - 2.91
+     - 1.83
+     - 1.25
    * - all registers
      - clk_core
      - 2.841
@@ -475,9 +504,9 @@ arrive at 1.60, 1.01 and 0.68 to 0.69 ns.
 
 The port budgets count from the mean clock arrival at the block's registers. The constraints set
 each input and output delay against the register whose arrival is nearest the mean, which
-``deq_top.sdc`` names (``u_chain_compare/chain_avg[45]$_DFFE_PN0P_/CLK`` for ``clk_core`` and one
-``u_rx_retime`` register for each ``clk_rx{p}``). The budgets therefore hold for chip registers
-that see the clock at that mean arrival. The chip's tree then reaches each ``deq_top`` clock pin
+``deq_top.sdc`` names (``u_chain_compare/delay_held[78]$_DFFE_PN0P_/CLK`` for ``clk_core`` in the
+``eco2`` database, and one ``u_rx_retime`` register for each ``clk_rx{p}``). The budgets therefore
+hold for chip registers that see the clock at that mean arrival. The chip's tree then reaches each ``deq_top`` clock pin
 earlier than those registers by about the figures of the last rows, which differ by corner.
 
 Resets
@@ -568,36 +597,37 @@ minimum delay is 0. Every input is driven by an ``sg13g2_buf_4`` in the constrai
 clock runs at 25 MHz and every port gives 10 ns to the tester. Inside ``deq_top`` each
 partition port has 60% of its clock's period outside the partition, and 10 ns in shift.
 
-Measured on the fourth pass's top with the functional constraints, in ns:
+Measured on the ``eco2`` database with the functional constraints, in ns:
 
 ==================  =================  =========================
 Interface           Setup, slow        Hold, worst corner (fast)
 ==================  =================  =========================
-``rx0`` inputs      +1.462             +0.241
-``rx1`` inputs      +3.714             +0.037
-``rx2`` inputs      +1.828             +0.286
-``rx3`` inputs      +3.642             +0.030
-``ul0`` outputs     +0.941             +0.140
-``ul1`` outputs     +0.232             +0.136
-``ul2`` outputs     +2.630             +0.163
-``ul3`` outputs     -0.148             +0.622
-``reg_*`` inputs    +0.956             +0.062
-``reg_*`` outputs   +1.377             +0.324
-``bus_in_*``        +1.263             -0.059
-``bus_out_*``       +0.349             +0.236
-``tx_hf_sync``      +0.940             +0.464
+``rx0`` inputs      +2.087             +0.194
+``rx1`` inputs      +3.277             +0.095
+``rx2`` inputs      +2.134             +0.197
+``rx3`` inputs      +3.381             +0.078
+``ul0`` outputs     +2.487             +0.184
+``ul1`` outputs     +0.203             +0.186
+``ul2`` outputs     +2.512             +0.176
+``ul3`` outputs     +0.147             +0.183
+``reg_*`` inputs    +0.947             +0.085
+``reg_*`` outputs   +0.889             +0.317
+``bus_in_*``        +1.160             +0.020
+``bus_out_*``       +0.628             +0.241
+``tx_hf_sync``      +1.338             +0.404
 ==================  =================  =========================
 
-The uplink of port 3 misses its output budget by 0.148 ns (``ul3_carrier[0]``), and the bus
-inputs miss hold by 0.059 ns (``bus_in_data`` into ``u_bus_pipe``), as in ``signoff_pass4``. Until
-the top is repaired, the chip must accept ``ul3_*`` 0.148 ns later than its budget and present
-``bus_in_*`` at least 0.059 ns after the mean arrival. In shift every interface has at least
-25.85 ns of setup at the slow corner, and the hold figures are those above.
+Every interface meets its budget. The least margins are on the uplinks of ports 1 and 3
+(``ul3_q[2]``, +0.147 ns, as in the sign-off slack run ``deq_top_eco_quick``) and on hold at the
+bus inputs (+0.020 ns into ``u_bus_pipe``). In the fourth pass ``ul3_*`` missed by 0.148 ns and
+the bus inputs missed hold by 0.059 ns. In shift every interface has at least 26.14 ns of setup at
+the slow corner, and the hold figures are those above.
 
-In the same database the output buffers of ``ul3_*``, of ``bus_out_*``, of ``reg_ack`` and of
-some bits of ``ul1_*`` and ``reg_rdata`` sit in the middle strip, 1.1 to 1.9 mm from their pins. At
-the slow corner with the loads above, ``ul3_*`` reach their pins with transitions of up to
-1.93 ns and ``bus_out_*`` of up to 1.11 ns, against 0.08 to 0.34 ns at the pins of ports 0 and 2.
+In the same database the output buffers of ``bus_out_*`` and ``reg_ack``, of 31 of the 34
+``ul3_*`` pins, of 30 of the 32 ``reg_rdata`` pins and of 7 ``ul1_*`` pins sit in the middle
+strip, 1.1 to 2.2 mm from their pins. At the slow corner with the loads above, ``ul3_*`` reach
+their pins with transitions of up to 1.58 ns and ``bus_out_*`` of up to 1.14 ns, against 0.08 to
+0.42 ns at the pins of ports 0 and 2.
 
 Scan
 ====
@@ -605,19 +635,21 @@ Scan
 The block has full scan with ``sg13g2_sdfrbpq`` flops and one chain for each clock domain at each
 level, 13 in all. No chain crosses a domain, so no lockup latch is needed. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]`` and shifts on the rising edge of its domain's clock. The lengths
-are those of the final netlists, and every bit came back in the scan shift check of run
-``checks_pass4``:
+are those that the fifth pass stitched after global placement, which the ECO rounds leave as they
+are:
 
 =======================  ===========================  ============  ======
 Chain                    Domain                       Clock         Length
 =======================  ===========================  ============  ======
-0                        top core domain              clk_core      1,521
+0                        top core domain              clk_core      1,522
 1 + p (1 to 4)           top rx domain of port p      clk_rx{p}     38
 5 + 2p (5, 7, 9, 11)     partition p core domain      clk_core      2,871
 6 + 2p (6, 8, 10, 12)    partition p rx domain        clk_rx{p}     418
 =======================  ===========================  ============  ======
 
-The 14,829 scan flops of the 13 chains shift without inversion. In ``shift`` the tester drives
+The 14,830 scan flops of the 13 chains shift without inversion. The scan shift check was run on
+the fourth pass's netlists (run ``checks_pass4``, chain 0 then 1,521 flops long), where every bit
+came back. It was not run on the ``eco2`` database. In ``shift`` the tester drives
 every clock pin at 25 MHz with ``scan_en`` and ``test_mode`` high and every reset pin high, so
 one load of the longest chain takes 2,871 cycles (114.84 us). ``scan_en`` also drives the scan
 enable of every clock gate. ``test_mode`` bypasses the reset synchronizers, so the tester controls
@@ -655,7 +687,8 @@ with the views' netlists::
     python3 flow/cells/check_cells.py --kit build/kit chip.v \
       build/deq_top/views/deq_top.v build/deq_port/views/deq_port.v
 
-On the two views' netlists alone it found 0 of 47,846 instances off the list. The kit's I/O
+On the ``eco2`` netlist and the partition's view netlist alone it found 0 of 48,586 instances
+off the list. The kit's I/O
 cells (``sg13g2_IOPad*``, ``sg13g2_Corner``, ``sg13g2_Filler*``) also begin with ``sg13g2_``, so it
 names every pad cell of a chip netlist as off the list. A scratch chip netlist with two
 ``sg13g2_IOPadIn`` cells was refused with exit 1 on exactly those two. The chip's core netlist
