@@ -9,21 +9,23 @@ and its supply pins are TopMetal2 straps. These notes give what the chip needs t
 and time it. What the pins and registers do is specified in the Vacaville-DEQ interface, and the
 sizes and budgets are derived in the Vacaville-DEQ plan.
 
-The block is not signed off. The partition passed its whole sign-off run (run
-``signoff_pass3``), and the top's misses are listed under Open items. Every top figure here is
-from the top of the fifth pass after its two ECO rounds (database ``eco2``), unless it is marked
-as a figure of the fourth pass. That top was built at commit ``875d4b3``, from the RTL of ``6a2195f``, with the new centre
-crossing (Vacaville-DEQ plan, section Floorplan) and then given the ECO of ``flow/deq_top/eco.tcl``
-twice on its routed database. It sits on the views of the partition of ``signoff_pass3``, which
-was built at commit ``c12f540`` from the RTL of ``cf2568f`` and then given its hold ECO. Figures
-that rest on the partition's abstract are marked as estimates.
+The block is not signed off. The partition passed its whole sign-off run (run ``signoff_pass3``),
+and the top's misses are listed under Open items. Every top figure here is from the top of the
+fifth pass after its two ECO rounds (database ``eco2``), unless it is marked as a figure of the
+fourth pass. That top was built at commit ``875d4b3``, from the RTL of ``6a2195f``, with the new
+centre crossing (Vacaville-DEQ plan, section Floorplan), and then given the ECO of
+``flow/deq_top/eco.tcl`` twice on its routed database. It sits on the views of the partition of
+``signoff_pass3``, which was built at commit ``c12f540`` from the RTL of ``cf2568f`` and then given
+its hold ECO. Figures that rest on the partition's abstract are marked as estimates.
 
 Figures not found in a run record were read for these notes with openroad on one thread, one
 corner a session, from the routed databases
 ``build/deq_top/results/ihp-sg13g2/deq_top/eco2/6_final.odb`` and
 ``build/deq_port/results/ihp-sg13g2/deq_port/eco/6_final.odb``, with the parasitics that sign-off
 extracted from each database for each corner, the kit's cell Liberty and the partition's views at
-the top. Where a read repeats a figure of a sign-off run, it gives the same value.
+the top. Where a read repeats a figure of a sign-off run, it gives the same value. The flow's own
+``6_final.spef`` beside the database carries no corner scaling of capacitance, and read with it
+the port slacks at the slow corner come out up to 0.29 ns better.
 
 Hand-off views
 ==============
@@ -104,11 +106,12 @@ Caveats
   deq_top     clock to output of 6 outputs          0.18 to 0.21 ns   0.08 to 0.09 ns
   ==========  ====================================  ================  ================
 
-  Each arc reads that much optimistic. The ``deq_top`` rows are read on the ``eco2`` database. The top's own sign-off times the partitions through their
-  views, so its figures at the partition pins are estimates, and the project's flat timing check
-  (``make flat-timing``), which links both levels' netlists with their SPEF files, judges the
-  paths inside ``deq_top``. Timing through ``deq_top``'s Liberty must keep a margin of this size,
-  or ``deq_top`` is timed flat from ``deq_top.v``, ``deq_port.v`` and their SPEF files.
+  Each arc reads that much optimistic. The ``deq_top`` rows are read on the ``eco2`` database. The
+  top's own sign-off times the partitions through their views, so its figures at the partition pins
+  are estimates, and the project's flat timing check (``make flat-timing``), which links both
+  levels' netlists with their SPEF files, judges the paths inside ``deq_top``. Timing through
+  ``deq_top``'s Liberty must keep a margin of this size, or ``deq_top`` is timed flat from
+  ``deq_top.v``, ``deq_port.v`` and their SPEF files.
 * Without the derate, the top's Liberty agrees with its routed database within -0.04 to
   +0.13 ns at the input setup arcs and reads 0.06 to 0.32 ns short at clock to output (slow
   corner, all ports). These figures compare the ``eco2`` database, with sign-off's parasitics,
@@ -401,9 +404,9 @@ Latency at the port registers
 
 The clock arrival at the registers behind each interface, read on the ``eco2`` database with the
 functional constraints and propagated clocks, is the mean of the early and late arrival at each
-register's clock pin, averaged over the interface (for ``reg_*``, the range of its six groups). The 5%
-derate puts the early and late arrival of one register about a tenth of its latency apart.
-The last rows are the mean over all of the top's registers, from the sign-off run.
+register's clock pin, averaged over the interface (for ``reg_*``, the range of its six groups). The
+5% derate puts the early and late arrival of one register about a tenth of its latency apart. The
+last rows are the mean over all of the top's registers, from the sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -506,8 +509,9 @@ The port budgets count from the mean clock arrival at the block's registers. The
 each input and output delay against the register whose arrival is nearest the mean, which
 ``deq_top.sdc`` names (``u_chain_compare/delay_held[78]$_DFFE_PN0P_/CLK`` for ``clk_core`` in the
 ``eco2`` database, and one ``u_rx_retime`` register for each ``clk_rx{p}``). The budgets therefore
-hold for chip registers that see the clock at that mean arrival. The chip's tree then reaches each ``deq_top`` clock pin
-earlier than those registers by about the figures of the last rows, which differ by corner.
+hold for chip registers that see the clock at that mean arrival. The chip's tree then reaches each
+``deq_top`` clock pin earlier than those registers by about the figures of the last rows, which
+differ by corner.
 
 Resets
 ------
