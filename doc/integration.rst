@@ -703,23 +703,25 @@ statement of a checked netlist must be a declaration or an instance.
 Open items
 ==========
 
-Every miss of the sign-off runs stands in ``signoff/pending`` with its figure and cause. For
-integration they mean:
+Every miss of the sign-off runs stands in ``signoff/pending`` with its figure and cause. On the
+``eco2`` database the top's setup, routing, DRC and LVS are no longer among them. For integration
+the items mean:
 
-* ``deq_top:slack:*`` and ``checks:flat-timing``. The top's own setup paths in ``u_chain_compare``
-  miss by 1.282 ns at sign-off and 0.718 ns in the flat check, and the port misses above stand.
-  None of these lies at a partition's pin, and the partitions' paths meet in every mode and
-  corner of the flat check.
-* ``deq_top:electrical:*``. 162 slew and 69 load misses at the slow corner, the worst on the net
-  from ``u_port3``'s uplink output into the middle strip.
-* ``deq_top:routing:*``, ``deq_top:drc:rule/*`` and ``deq_top:lvs:shorts``. 209 router violations
-  left where the bus channel meets the middle strip, with 25 DRC markers and 19 LVS shorts. The
-  GDS of the top is not clean.
-* ``deq_top:antenna:nets`` and ``checks:antenna-strict``. 71 nets over the antenna ratio, 14 of
-  them top input ports on the long Metal4 wire from the die edge to their input buffer, and 828
-  markers of the strict deck in the middle strip. The strict deck runs on any merged GDS by its
-  top cell (``make antenna-strict ANTENNA_LEVELS=CELL:FILE.gds``). It was run on the two levels
-  only.
+* ``deq_top:antenna:nets``. Two top nets break the antenna rule: ``cfg_rdata[62]`` on Metal5 at
+  the input of an ECO repeater (ratio 230 against 200), and the net on Metal3 into ``output505``,
+  the output buffer of ``scan_out[1]`` (303). Both lie inside the block, and no net of an input
+  pin is among them.
+* ``deq_top:electrical:capacitance/*``. One pin is over the load limit at the slow corner, in
+  functional and shift mode: ``output649``, an ``sg13g2_buf_1`` 1.25 mm from the ``ul3_valid``
+  pin, drives 301.8 fF against 300 fF. With the 10 fF load of the constraints ``ul3_valid``
+  reaches its pin with a transition of 1.58 ns, the slowest of the block's outputs, so the chip
+  must not load it more than the constraints do.
+* ``checks:flat-timing``. When the levels are timed flat on the final databases (run
+  ``checks_pass5``), hold misses on the bus input paths into ``u_bus_pipe/first_data`` by up to
+  0.190 ns at the slow corner and 0.110 ns at the fast corner, and on two partition scan inputs by
+  0.015 ns at the fast corner. The top's own sign-off meets hold there (+0.020 ns), and the cause
+  of the difference is not yet known. Until it is, a chip that presents ``bus_in_*`` at least
+  0.19 ns after the mean arrival of ``clk_core`` is on the safe side of both figures.
 
 Beyond the list, ``make signoff`` was not run as one command from a clean checkout. The caveats
 of the views are not in ``signoff/pending``, because no check judges a view against its layout.
