@@ -363,14 +363,14 @@ between them:
    * - deq_top
      - its TopMetal2 pins to the partitions' TopMetal1 pins and its own cells
      - 0.8% (9.6 mV)
-     - 0.299% (3.59 mV), estimate
-     - ``signoff_pass4``
+     - 0.265% (3.18 mV), estimate
+     - ``eco2`` sign-off
 
 Both are static drops with the activity of the sustained workload, on the worse rail. The top's
-figure rests on the partitions' abstracts and their own power. The shares add up to the whole 2%, so
-no part of it is left for the chip's grid up to the TopMetal2 pins. With the same workload the top
-draws 226.8 mW, of which 199.1 mW are the four partitions at the 49.8 mW of their own run
-(``signoff_pass4``, ``signoff_pass3``).
+figure rests on the partitions' abstracts and their own power. The shares add up to the whole 2%,
+so no part of it is left for the chip's grid up to the TopMetal2 pins. With the same workload the
+top draws 227.7 mW, of which 199.1 mW are the four partitions at the 49.8 mW of their own run (the
+sign-off run of the ``eco2`` database, and ``signoff_pass3``).
 
 Clocks, resets and budgets
 ==========================
@@ -406,7 +406,8 @@ The clock arrival at the registers behind each interface, read on the ``eco2`` d
 functional constraints and propagated clocks, is the mean of the early and late arrival at each
 register's clock pin, averaged over the interface (for ``reg_*``, the range of its six groups). The
 5% derate puts the early and late arrival of one register about a tenth of its latency apart. The
-last rows are the mean over all of the top's registers, from the sign-off run.
+last rows are the mean over all of the top's registers, from the sign-off run of the ``eco2``
+database.
 
 .. list-table::
    :header-rows: 1
@@ -474,36 +475,36 @@ last rows are the mean over all of the top's registers, from the sign-off run.
      - 1.25
    * - all registers
      - clk_core
-     - 2.841
-     - 1.800
-     - 1.236
+     - 2.932
+     - 1.856
+     - 1.273
    * - all registers
      - clk_rx0
-     - 2.467
-     - 1.555
-     - 1.071
+     - 2.395
+     - 1.503
+     - 1.026
    * - all registers
      - clk_rx1
-     - 1.717
-     - 1.091
-     - 0.756
+     - 1.750
+     - 1.114
+     - 0.772
    * - all registers
      - clk_rx2
-     - 2.459
-     - 1.551
-     - 1.071
+     - 2.358
+     - 1.476
+     - 1.007
    * - all registers
      - clk_rx3
-     - 1.734
-     - 1.101
-     - 0.762
+     - 1.753
+     - 1.114
+     - 0.771
 
-The port registers lie within 0.246 ns of the mean (port skew in ``signoff_pass4``), inside
-the sign-off bar. Inside the partition, read the same way on its ECO
-database (commit ``c12f540``), the port registers on ``clk_core`` arrive at 1.77 to 1.80 ns (slow),
-1.13 to 1.15 ns (typ) and 0.79 to 0.80 ns (fast), against a mean of 1.780 ns over all its core
-registers at the slow corner with a port skew of 0.238 ns (``signoff_pass3``). Those on ``clk_rx``
-arrive at 1.60, 1.01 and 0.68 to 0.69 ns.
+The port registers lie within 0.183 ns of the mean (port skew in the sign-off run of the ``eco2``
+database), inside the sign-off bar. Inside the partition, read the same way on its ECO database
+(commit ``c12f540``), the port registers on ``clk_core`` arrive at 1.77 to 1.80 ns (slow), 1.13 to
+1.15 ns (typ) and 0.79 to 0.80 ns (fast), against a mean of 1.780 ns over all its core registers at
+the slow corner with a port skew of 0.238 ns (``signoff_pass3``). Those on ``clk_rx`` arrive at
+1.60, 1.01 and 0.68 to 0.69 ns.
 
 The port budgets count from the mean clock arrival at the block's registers. The constraints set
 each input and output delay against the register whose arrival is nearest the mean, which
@@ -622,7 +623,7 @@ Interface           Setup, slow        Hold, worst corner (fast)
 ==================  =================  =========================
 
 Every interface meets its budget. The least margins are on the uplinks of ports 1 and 3
-(``ul3_q[2]``, +0.147 ns, as in the sign-off slack run ``deq_top_eco_quick``) and on hold at the
+(``ul3_q[2]``, +0.147 ns, as in the sign-off run of the ``eco2`` database) and on hold at the
 bus inputs (+0.020 ns into ``u_bus_pipe``). In the fourth pass ``ul3_*`` missed by 0.148 ns and
 the bus inputs missed hold by 0.059 ns. In shift every interface has at least 26.14 ns of setup at
 the slow corner, and the hold figures are those above.
@@ -703,9 +704,10 @@ statement of a checked netlist must be a declaration or an instance.
 Open items
 ==========
 
-Every miss of the sign-off runs stands in ``signoff/pending`` with its figure and cause. On the
-``eco2`` database the top's setup, routing, DRC and LVS are no longer among them. For integration
-the items mean:
+Every miss of the sign-off runs stands in ``signoff/pending`` with its figure and cause. The
+sign-off run of the ``eco2`` database ends in SIGNOFF FAIL, with slack, routing, DRC, LVS, IR drop
+and clocks passing, and antenna, electrical and levels open or failing. The project's flat timing
+check misses as well. For integration the items mean:
 
 * ``deq_top:antenna:nets``. Two top nets break the antenna rule: ``cfg_rdata[62]`` on Metal5 at
   the input of an ECO repeater (ratio 230 against 200), and the net on Metal3 into ``output505``,
@@ -722,6 +724,11 @@ the items mean:
   0.015 ns at the fast corner. The top's own sign-off meets hold there (+0.020 ns), and the cause
   of the difference is not yet known. Until it is, a chip that presents ``bus_in_*`` at least
   0.19 ns after the mean arrival of ``clk_core`` is on the safe side of both figures.
+
+* ``deq_top:levels:deq_port``. The partition's sign-off report (``signoff_pass3``) predates the
+  ``hub_ref`` change of commit ``6a2195f``, which the partition's benches run as part of the whole
+  design. The partition's layout and views are unchanged, and its whole run is to be repeated on
+  the current RTL.
 
 Beyond the list, ``make signoff`` was not run as one command from a clean checkout. The caveats
 of the views are not in ``signoff/pending``, because no check judges a view against its layout.
