@@ -370,7 +370,7 @@ Both are static drops with the activity of the sustained workload, on the worse 
 figure rests on the partitions' abstracts and their own power. The shares add up to the whole 2%,
 so no part of it is left for the chip's grid up to the TopMetal2 pins. With the same workload the
 top draws 227.7 mW, of which 199.1 mW are the four partitions at the 49.8 mW of their own run (the
-sign-off run of the ``eco2`` database, and ``signoff_pass3``).
+sign-off run ``signoff_pass5`` of the ``eco2`` database, and ``signoff_pass3``).
 
 Clocks, resets and budgets
 ==========================
@@ -623,7 +623,7 @@ Interface           Setup, slow        Hold, worst corner (fast)
 ==================  =================  =========================
 
 Every interface meets its budget. The least margins are on the uplinks of ports 1 and 3
-(``ul3_q[2]``, +0.147 ns, as in the sign-off run of the ``eco2`` database) and on hold at the
+(``ul3_q[2]``, +0.147 ns, as in the sign-off run ``signoff_pass5`` of the ``eco2`` database) and on hold at the
 bus inputs (+0.020 ns into ``u_bus_pipe``). In the fourth pass ``ul3_*`` missed by 0.148 ns and
 the bus inputs missed hold by 0.059 ns. In shift every interface has at least 26.14 ns of setup at
 the slow corner, and the hold figures are those above.
@@ -652,9 +652,8 @@ Chain                    Domain                       Clock         Length
 6 + 2p (6, 8, 10, 12)    partition p rx domain        clk_rx{p}     418
 =======================  ===========================  ============  ======
 
-The 14,830 scan flops of the 13 chains shift without inversion. The scan shift check was run on
-the fourth pass's netlists (run ``checks_pass4``, chain 0 then 1,521 flops long), where every bit
-came back. It was not run on the ``eco2`` database. In ``shift`` the tester drives
+The 14,830 scan flops of the 13 chains shift without inversion. The scan shift check ran on the
+final netlists of both levels (run ``checks_pass5``) and every bit came back. In ``shift`` the tester drives
 every clock pin at 25 MHz with ``scan_en`` and ``test_mode`` high and every reset pin high, so
 one load of the longest chain takes 2,871 cycles (114.84 us). ``scan_en`` also drives the scan
 enable of every clock gate. ``test_mode`` bypasses the reset synchronizers, so the tester controls
@@ -705,7 +704,7 @@ Open items
 ==========
 
 Every miss of the sign-off runs stands in ``signoff/pending`` with its figure and cause. The
-sign-off run of the ``eco2`` database ends in SIGNOFF FAIL, with slack, routing, DRC, LVS, IR drop
+sign-off run ``signoff_pass5`` of the ``eco2`` database ends in SIGNOFF FAIL, with slack, routing, DRC, LVS, IR drop
 and clocks passing, and antenna, electrical and levels open or failing. The project's flat timing
 check misses as well. For integration the items mean:
 

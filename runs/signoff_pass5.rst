@@ -56,8 +56,9 @@ What is left:
   230 against 200) and ``net1589`` on Metal3 at ``output505/A`` (303). Each ECO round adds diodes
   for the nets over a ratio after the router, and its own new wires leave a few (48, 5, 2).
 * Load: ``output649/X`` at 301.8 fF against 300 fF, in both modes at the slow corner. It is the
-  output buffer of a pass-through bus pin, which drives the 1.1 mm channel leg and the 50 fF port
-  load; no row lies in the channel for a repeater.
+  ``sg13g2_buf_1`` that drives the output port ``ul3_valid``, 1.25 mm from its pin. It was on the
+  list that the second ECO round read, but the round's repeater rule takes only nets with cell
+  loads, and this net's only load is the port, so it passed over it.
 * Levels: the partition's run is to be repeated on the current RTL (above).
 
 The DRC check passed with the partitions as black boxes (checked in their own run) and noted that

@@ -141,9 +141,9 @@ Every item that failed in the sign-off runs stands in `signoff/pending` with its
   whole route), but each round leaves a few nets on its own new wires (48 after the router, 5
   after the first round, 2 after the second; runs/pd_top.rst). The strict antenna deck (own
   check) result on the final top is in runs/checks_pass5.rst.
-- One pin is over the load limit at the slow corner: the output buffer of a bus pin drives the
-  1.1 mm channel leg and the 50 fF port load, 301.8 fF against 300 fF. No row lies in the channel
-  for a repeater, so the fix is a stronger buffer or one placed at the channel's mouth.
+- One pin is over the load limit at the slow corner, 301.8 fF against 300 fF: the `sg13g2_buf_1`
+  that drives the output port `ul3_valid` sits 1.25 mm from its pin. The ECO's repeater rule takes
+  only nets with cell loads and passed over this one, whose only load is the port.
 - Flat timing (own check) finds hold misses on the bus inputs into `u_bus_pipe/first_data` (worst
   -0.190 ns) in both modes, and -0.015 ns on two partition scan inputs at the fast corner, where
   the top's own sign-off run meets hold; the cause of the difference was not read (see
