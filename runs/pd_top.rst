@@ -317,12 +317,12 @@ they are legalized once: 181 endpoints, 214 buffers, in seconds. The run (varian
 ==========================================  ======================  ======================
 Figure                                      Fourth pass             Fifth pass (x5)
 ==========================================  ======================  ======================
-Global route, extra rounds for overflow     none needed (5% reserve)  3 (20% reserve)
+Global route, extra rounds for overflow     none (5% reserve)       3 (20% reserve)
 Setup after global-route repair             -0.13 ns                +0.073 ns
 Before the router: setup, hold              not repaired for hold   +0.17 ns, +0.10 ns
-Router iterations                           32,454 ... 224 (capped  14,568  4,718  4,592  95
-                                            after 11)               25  25  0
-Router time                                 1 h 48 min (14 threads) 28 min (10 threads)
+Router iterations                           32,454 ... 224 (capped  14,568 4,718 4,592 95
+                                            after 11)               25 25 0
+Router time                                 1 h 48 min, 14 threads  28 min, 10 threads
 Antenna nets after the router               71                      48
 Flow's final report, setup                  -0.72 ns                -1.07 ns
 Own standard cells, without fill            14,352, 234,593 um2     15,053, 244,735 um2

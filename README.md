@@ -71,7 +71,7 @@ databases are from run `checks_pass5`.
 | Top plain channels | <= 60 um | 6 plain channels, none over 60 um; the 158.88 um side regions hold rows and the retiming registers | `checks_pass5` |
 | Static IR drop | 1.2% partition, 0.8% top | partition 0.354% (`signoff_pass3`); top 0.265% (`signoff_pass5`) | as named |
 | Hold buffers | < 10% of cell area | partition 1.15% (642 buffers); top 1.12% (382 buffers) | `checks_pass5` |
-| Antenna, strict deck (own check) | 0 markers | partition 0 markers over 31 rules; top @@TOPANT@@ | `checks_pass5` |
+| Antenna, strict deck (own check) | 0 markers | partition 0 markers over 31 rules; top 28 markers (rule `Ant.b`, Metal3 to TopMetal2; 828 on the fourth pass) | `checks_pass5` |
 | Off-list instances | 0 in every netlist | 0 of 259,118 instances in both levels' final netlists and databases | `checks_pass5` |
 | Scan shift through every chain | every bit back | partition 2 chains of 3,289 flops; top, flat, 13 chains of 14,830 flops; every bit back | `checks_pass5` |
 | Four-state simulation | no unknown control output after reset | 18 control bits known in 20,010 cycles | `checks_pass5` |
