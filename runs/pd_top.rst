@@ -368,17 +368,21 @@ Three trials on the way, each from the routed database of x5:
 * With the incremental global route started after the buffers were put in, their nets got no
   guides and were left unrouted (the script stops on that). It now starts before them.
 
-=========================================  ======================  ======================
-Sign-off figure (slow corner, func)        x5, routed              after the first ECO
-=========================================  ======================  ======================
-Setup, worst                               -1.641 ns (33 of 3,735  -0.235 ns (4 endpoints)
-                                           endpoints)
-Output setup, worst                        -0.165 ns (2)           met
-Hold, worst (fast corner)                  +0.020 ns               +0.021 ns
-Slew misses                                21 pins, worst 3.042 ns 3 pins, worst 2.536 ns
-Load misses                                15 pins, worst 441.5 fF 4 pins, worst 308.1 fF
-Antenna nets                               48                      5
-=========================================  ======================  ======================
+===================================  =======================  =======================  =======================
+Sign-off figure (slow, func)         x5, routed               after the first ECO      after the second ECO
+===================================  =======================  =======================  =======================
+Setup, worst                         -1.641 ns, 33 of 3,735   -0.235 ns, 4 endpoints   +0.103 ns
+                                     endpoints
+Output setup, worst                  -0.165 ns, 2 endpoints   met                      met
+Hold, worst (fast corner)            +0.020 ns                +0.021 ns                +0.020 ns
+Slew misses                          21 pins, worst 3.04 ns   3 pins, worst 2.54 ns    none
+Load misses                          15 pins, worst 441.5 fF  4 pins, worst 308.1 fF   1 pin, 301.8 fF
+Antenna nets                         48                       5                        2
+===================================  =======================  =======================  =======================
 
-The ECO added 104 diodes, 23 buffers at weak drivers and 32 repeaters halfway along long wires.
-A second round on the result, from its own sign-off slack run, is the flow's second ECO round.
+The first round added 104 diodes, 23 buffers at weak drivers and 32 repeaters halfway along long
+wires; the second, from its own sign-off slack run on the first's result (``make eco-rounds-top``),
+5 diodes, 3 buffers and 6 repeaters, and its router went from 447 violations to none in five
+iterations. The last column is the whole sign-off run of ``eco2`` (runs/signoff_pass5.rst); the
+first two come from sign-off runs of these checks alone on ``x5`` and on ``eco`` (a whole run of
+``x5`` was stopped after them).
