@@ -140,7 +140,7 @@ Every item that failed in the sign-off runs stands in `signoff/pending` with its
   again without disturbing the rest (its router starts from 447 to 2,120 violations, not from a
   whole route), but each round leaves a few nets on its own new wires (48 after the router, 5
   after the first round, 2 after the second; runs/pd_top.rst). The strict antenna deck (own
-  check) result on the final top is in runs/checks_pass5.rst.
+  check) finds 28 markers on the final top, against 828 on the fourth pass (runs/checks_pass5.rst).
 - One pin is over the load limit at the slow corner, 301.8 fF against 300 fF: the `sg13g2_buf_1`
   that drives the output port `ul3_valid` sits 1.25 mm from its pin. The ECO's repeater rule takes
   only nets with cell loads and passed over this one, whose only load is the port.
@@ -173,7 +173,8 @@ Every item that failed in the sign-off runs stands in `signoff/pending` with its
 - The case bench now takes about 44 s of processor time, over the 40 s that the sign-off
   command's guideline gives a bench, most of it in the `settled` run.
 - Surviving mutants, with the argument for each in runs/bench_work.rst (reasoning on the RTL, not
-  proofs): the top keeps three (numbers 27, 28 and 103: a Booth term that gives the same product
-  for every operand, one never reached, and one that changes only a muted port's settling), and
-  the partition five (16, 26, 27, 96 and 100) on a scratch copy with the new tests; the
-  partition's sign-off configuration does not yet run the new `settled` case.
+  proofs): the top keeps 27 and 28 of its 30 and 103 of its 20 in control logic (a Booth term that
+  gives the same product for every operand, one never reached, and one that changes only a muted
+  port's settling), and the partition 16, 26 and 27 of its 30 and 96 and 100 of its 20, on a
+  scratch copy with the new tests; the partition's sign-off configuration does not yet run the
+  new `settled` case.
