@@ -704,9 +704,11 @@ Open items
 ==========
 
 Every miss of the sign-off runs stands in ``signoff/pending`` with its figure and cause. The
-sign-off run ``signoff_pass5`` of the ``eco2`` database ends in SIGNOFF FAIL, with slack, routing, DRC, LVS, IR drop
-and clocks passing, and antenna, electrical and levels open or failing. The project's flat timing
-check misses as well. For integration the items mean:
+sign-off run ``signoff_pass5`` of the ``eco2`` database passes 27 checks, slack, routing, DRC,
+LVS, IR drop and clocks among them, and leaves antenna and electrical open. Its ``levels`` check
+failed while the partition's report predated the ``hub_ref`` change, and passes since the
+partition's rerun on the current RTL (``signoff_pass5_port``, SIGNOFF PASS). The project's flat
+timing and strict antenna checks miss as well. For integration the items mean:
 
 * ``deq_top:antenna:nets``. Two top nets break the antenna rule: ``cfg_rdata[62]`` on Metal5 at
   the input of an ECO repeater (ratio 230 against 200), and the net on Metal3 into ``output505``,
@@ -724,10 +726,8 @@ check misses as well. For integration the items mean:
   of the difference is not yet known. Until it is, a chip that presents ``bus_in_*`` at least
   0.19 ns after the mean arrival of ``clk_core`` is on the safe side of both figures.
 
-* ``deq_top:levels:deq_port``. The partition's sign-off report (``signoff_pass3``) predates the
-  ``hub_ref`` change of commit ``6a2195f``, which the partition's benches run as part of the whole
-  design. The partition's layout and views are unchanged, and its whole run is to be repeated on
-  the current RTL.
+* ``checks:antenna-strict``. The strict antenna deck finds 28 markers on the final top (run
+  ``checks_pass5``), against 0 on the partition, from the same last wires as the two nets above.
 
 Beyond the list, ``make signoff`` was not run as one command from a clean checkout. The caveats
 of the views are not in ``signoff/pending``, because no check judges a view against its layout.

@@ -37,3 +37,4 @@ eco_top_1,deq_top,ECO,-0.235,-0.557,0.021,,0,,,first ECO round on x5: 104 diodes
 eco_top_2,deq_top,ECO,0.103,0,0.020,,0,246791,15224,second ECO round on eco: 5 diodes 3 buffers at weak drivers 6 repeaters; router 447 to 0 in 5 iterations; 2 antenna nets; 1 load miss; final top eco2 (figures from signoff_pass5),pd_top.rst
 signoff_pass5_top,deq_top,sign-off,0.103,0,0.020,,0,246791,15224,whole run SIGNOFF FAIL (27 passed; failed levels: partition report older than the hub change and not listed; open antenna 2 nets and electrical 1 pin); DRC LVS routing clean; IR 0.265%; now all three in pending,signoff_pass5.rst
 checks_pass5,both,own checks,,,-0.190,,,,,flat timing fails on hold (bus inputs and two partition scan inputs); scan shift four-state floorplans channels hold buffers off-list pass; strict antenna deck see record,checks_pass5.rst
+signoff_pass5_port,deq_port,sign-off,0.158,0,0.006,,0,508032,34818,whole run SIGNOFF PASS (29 passed) on the unchanged partition database with the RTL of the hub change and this pass's benches; mutants 27 of 30 and 18 of 20; top's levels check then passes,signoff_pass5.rst

@@ -16,10 +16,9 @@ corners, in 37 minutes::
 
 The ``levels`` check failed because the partition's own sign-off report (``signoff_pass3``) is
 older than the hub change, which the partition's benches run as part of the whole design, and it
-was not listed. It now stands in ``signoff/pending``; a rerun of that check alone reads OPEN. The
-partition's whole run on the current RTL was started after this one and had not finished when this
-record was written. Antenna and electrical were listed, so the top is open on three items and is
-not signed off.
+was not listed. The partition's whole run on the current RTL, made after this one, passes (below),
+and the check run alone then passes too. Antenna and electrical were listed, so the top is open
+on those two items and is not signed off.
 
 ``make views-top ORFS_CORES=2`` wrote the top's hand-off views from ``eco2``, and
 ``make picture-top PICTURE_STAGE=6_final`` the picture (``runs/deq_top_final.png``).
@@ -63,3 +62,17 @@ What is left:
 
 The DRC check passed with the partitions as black boxes (checked in their own run) and noted that
 density was not checked. Sign-off wrote this run's 15 figures to ``runs/signoff.csv``.
+
+Partition on the current RTL
+----------------------------
+
+After this record was first written, ``signoff run signoff/deq_port.toml -j 14 --record`` judged
+the unchanged partition database (the hold-ECO variant of ``signoff_pass3``) on the RTL of the hub
+change and the benches of this pass, in 40 minutes::
+
+   SIGNOFF PASS deq_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup +0.158 ns, hold +0.006 ns, IR 0.354%, die 1,755,826 um2 (goal at most 1,756,000 met),
+mutants 27 of 30 and 18 of 20 in control, coverage 99.86% of lines and 99.64% of branches. The top's
+``levels`` check, run alone afterwards, passes, and its pending row is removed, so the top is open
+on the antenna and electrical items only.

@@ -13,16 +13,17 @@ under `deq_top`, with a request/acknowledge register port and a 128-bit pass-thr
 
 The partition's routed database (before its three hold-ECO buffers) is pictured in `runs/deq_port_final.png`.
 
-The design is **not signed off**. The partition `deq_port` was: its whole sign-off run ended in
-SIGNOFF PASS (runs/signoff_pass3.rst, on a partition rebuilt from an empty build folder), before
-the hub change, which its benches also run, so that run is to be repeated. The top is not, though
-its routing and timing now close. The fifth pass redesigned the centre of the die, where the bus
-channel meets the middle strip (runs/crossing.rst): the router converges to zero violations on
-its own, and an ECO on the routed database mends setup. The top's whole sign-off run
-(runs/signoff_pass5.rst) ended in SIGNOFF FAIL on the `levels` check, which had not been listed:
-it finds the partition's report older than the hub change. That item is now in `signoff/pending`
-with the two antenna nets and the one pin 1.8 fF over the load limit that stay open, each with its
-figure and cause. `make signoff` has not yet run as one command from a fresh clone.
+The design is **not signed off**. The partition `deq_port` is: its whole sign-off run on the
+current RTL ends in SIGNOFF PASS (runs/signoff_pass5.rst, 29 checks, on the partition rebuilt from
+an empty build folder in runs/signoff_pass3.rst). The top is not, though its routing and timing now
+close. The fifth pass redesigned the centre of the die, where the bus channel meets the middle
+strip (runs/crossing.rst): the router converges to zero violations on its own, and an ECO on the
+routed database mends setup. The top's whole sign-off run (runs/signoff_pass5.rst) passes 27
+checks and leaves two antenna nets and one pin 1.8 fF over the load limit open, each listed with
+its figure and cause in `signoff/pending`. That run ended in SIGNOFF FAIL on its `levels` check,
+since the partition's report was then older than the hub change; the partition's rerun mended
+it, and the check run alone now passes. `make signoff` has not yet run as one command from a
+fresh clone.
 
 ## RTL freeze
 
@@ -53,17 +54,17 @@ databases are from run `checks_pass5`.
 |---|---|---|---|
 | `clk_core` and `clk_rx` setup, partition | slack >= 0, every mode and corner | +0.158 ns (func, slow), every mode and corner met | `signoff_pass3` |
 | Hold, partition | slack >= 0 | +0.006 ns (fast, after the hold ECO) | `signoff_pass3` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (on the RTL before the hub change; to be repeated) | `signoff_pass3` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, on the current RTL | `signoff_pass5_port` (runs/signoff_pass5.rst) |
 | Setup, top | slack >= 0, every mode and corner | +0.103 ns (func, slow), every mode and corner met | `signoff_pass5` |
 | Hold, top | slack >= 0 | +0.020 ns (fast) | `signoff_pass5` |
-| Top sign-off | SIGNOFF PASS | not signed off: 27 checks pass; antenna (2 nets), electrical (1 pin) and levels (the partition's run predates the hub change) open | `signoff_pass5` |
+| Top sign-off | SIGNOFF PASS | not signed off: 27 checks pass; antenna (2 nets) and electrical (1 pin) open; levels failed in the run and passes since the partition's rerun | `signoff_pass5` |
 | Flat timing across the levels | slack >= 0 | setup and recovery met; hold -0.190 ns on the bus inputs, -0.015 ns on two partition scan inputs | `checks_pass5` |
 | Routing, DRC and LVS | clean | partition clean (`signoff_pass3`); top 0 router violations, 0 DRC markers, LVS clean (`signoff_pass5`) | as named |
 | Antenna | no net over a ratio | partition 0 (`signoff_pass3`); top 2 nets (230 and 303 against 200) | `signoff_pass5` |
 | Slew, load and fanout | within the limits | partition met; top 1 pin at 301.8 fF against 300 fF | `signoff_pass3`, `signoff_pass5` |
 | Sustained throughput, least port | >= 8,936 samples in 10,000 cycles | 8,936 | `signoff_pass5` |
 | Testbench | every run passes | 11 of 11 main runs, 7 of 7 case runs, 3 of 3 access runs listed, 5 of 5 coverage runs; the access bench's `copies` run fails and is listed below | `signoff_pass5`, runs/access_cases.rst |
-| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30, 19 of 20 (`signoff_pass5`); partition 26 of 30, 17 of 20 (`signoff_pass3`) | as named |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30, 19 of 20 (`signoff_pass5`); partition 27 of 30, 18 of 20 (`signoff_pass5_port`) | as named |
 | Coverage | 90% of lines and of branches | top 100% and 100% (`signoff_pass5`); partition 99.86% and 99.64% (`signoff_pass3`) | as named |
 | Gate-level simulation | every run passes from random starts | partition 22 of 22 (`signoff_pass3`); top 22 of 22 (`signoff_pass5`) | as named |
 | Partition utilization | 53% on the final database | 53.00% | `signoff_pass3`, `checks_pass5` |
@@ -151,7 +152,7 @@ Every item that failed in the sign-off runs stands in `signoff/pending` with its
 - `make signoff` has not run as one command from a fresh clone. In this checkout the top was built
   stage by stage (floorplan to global route on eight threads, the router on ten) as variant `x5`
   and its two ECO rounds run on it, with the configuration of commit `875d4b3` and the ECO script
-  of `92c75e0`. The partition's whole run on the current RTL was started and not finished.
+  of `92c75e0`.
 - An rx reset while the marker toggle is high clears the core-side copies of the lane and hop
   registers (LANE, HOP_COUNT, HOP_SUM and HOP[h] read 0 until the port relocks), where the
   specification says the toggle's drop gives no event. The access bench's `copies` run shows it
@@ -175,6 +176,6 @@ Every item that failed in the sign-off runs stands in `signoff/pending` with its
 - Surviving mutants, with the argument for each in runs/bench_work.rst (reasoning on the RTL, not
   proofs): the top keeps 27 and 28 of its 30 and 103 of its 20 in control logic (a Booth term that
   gives the same product for every operand, one never reached, and one that changes only a muted
-  port's settling), and the partition 16, 26 and 27 of its 30 and 96 and 100 of its 20, on a
-  scratch copy with the new tests; the partition's sign-off configuration does not yet run the
-  new `settled` case.
+  port's settling), and the partition 16, 26 and 27 of its 30 and 96 and 100 of its 20 (its
+  sign-off run `signoff_pass5_port` kills 27 and 18, without the new `settled` case, which the
+  partition's configuration does not run).
