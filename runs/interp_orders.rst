@@ -2,16 +2,18 @@ Interpolator orders 3 and 4
 ===========================
 
 ``INTERP_ORDER`` is 2 in the committed package, and orders 3 and 4 had not been simulated since
-the review changes (``runs/review_cases.rst``). Both were run here on the RTL of commit
-``3747abe``, which is the RTL of ``cf2568f``, with the top bench, the case bench, the Farrow unit
-test, the model tests and a synthesis of the partition. Order 2 was run the same way beside them
-as the reference. The committed order was not changed.
+the review changes (``runs/review_cases.rst``). Both were run here with the top bench, the case,
+access and coverage benches, the Farrow unit test, the model tests and a synthesis of the
+partition. Order 2 was run the same way beside them as the reference. The committed order was
+not changed.
 
-Two bench runs failed at order 3 and one at order 4. Both faults lie in the testbench. The
-scoreboard searched too narrow a range of base samples, and the rx reset case expected a servo
-offset that the specification does not promise. Both were fixed in the bench. The first fix let
-one mutant survive at order 2, so ``reach`` gained a check of the settled output time. Every run
-then passed at all three orders.
+The first runs were on commit ``3747abe``, whose RTL is that of ``cf2568f``. Two bench runs
+failed at order 3 and one at order 4. Both faults lie in the testbench. The scoreboard searched
+too narrow a range of base samples, and the rx reset case expected a servo offset that the
+specification does not promise. Both were fixed in the bench. The first fix let one mutant
+survive at order 2, so ``reach`` gained a check of the settled output time. The branch was then
+brought up to commit ``875d4b3``, which has the ``hub_ref`` change of ``6a2195f`` and the access
+bench, and every bench was built and run again there. Every run passed at all three orders.
 
 How the orders were run
 -----------------------
@@ -34,10 +36,10 @@ file::
    build/order3/farrow/obj/Vfarrow_tb +vectors=tests/cases/farrow_vectors.hex
 
 The benches were built as the sign-off command builds the bench, from the files of
-``designs/deq_top.json`` (main bench) and of the case bench's ``[[extra_bench]]`` in
-``signoff/deq_top.toml``, with the kit's SRAM and cell models as in ``make sim``. The runs are
-the 11 of the main bench and the 6 of the case bench, with the plusargs and seed that the
-sign-off command gives them. The 5 runs of the coverage bench were run as well::
+``designs/deq_top.json`` (main bench) and of each ``[[extra_bench]]`` in ``signoff/deq_top.toml``,
+with the kit's SRAM and cell models as in ``make sim``. The runs are those of the main bench
+(11), the case bench (6), the access bench (3, on ``875d4b3`` only) and the coverage bench (5),
+with the plusargs and seed that the sign-off command gives them::
 
    verilator --binary --timing --timescale 1ns/1ps -j 1 -Wno-fatal -Wno-lint -Wno-style \
      -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
@@ -57,23 +59,23 @@ minute.
 Results
 -------
 
-=========================================  ===============  ===============  ===============
-Check                                      Order 2          Order 3          Order 4
-=========================================  ===============  ===============  ===============
-Farrow unit test, 1,500 vectors            pass, 6 cycles   pass, 9 cycles   pass, 11 cycles
-Model tests (``make model-test``)          120 passed       120 passed       120 passed
-Main bench, first build                    11 of 11         10 of 11         10 of 11
-Case bench, first build                    6 of 6           5 of 6           6 of 6
-Main bench, with the three bench changes   11 of 11         11 of 11         11 of 11
-Case bench, with fixes 1 and 2             6 of 6           6 of 6           6 of 6
-Coverage bench, with fixes 1 and 2                          5 of 5           5 of 5
-``FIGURE ul_samples_per_10k``              8,936            8,936            8,936
-=========================================  ===============  ===============  ===============
+=============================================  ===============  ===============  ===============
+Check                                          Order 2          Order 3          Order 4
+=============================================  ===============  ===============  ===============
+Farrow unit test, 1,500 vectors                pass, 6 cycles   pass, 9 cycles   pass, 11 cycles
+Model tests (``make model-test``)              120 passed       120 passed       120 passed
+Main bench, ``3747abe``                        11 of 11         10 of 11         10 of 11
+Case bench, ``3747abe``                        6 of 6           5 of 6           6 of 6
+Main bench, bench changes on ``875d4b3``       11 of 11         11 of 11         11 of 11
+Case bench, bench changes on ``875d4b3``       6 of 6           6 of 6           6 of 6
+Access bench, bench changes on ``875d4b3``     3 of 3           3 of 3           3 of 3
+Coverage bench, bench changes on ``875d4b3``   5 of 5           5 of 5           5 of 5
+``FIGURE ul_samples_per_10k``                  8,936            8,936            8,936
+=============================================  ===============  ===============  ===============
 
 The latency in the Farrow row is the one that the unit test measured, and it equals
-``FARROW_LATENCY`` at each order. At orders 3 and 4 the case and coverage benches were not built
-again after the third change, which adds to ``tb/deq_tb_pkg.sv`` only a constant that they do not
-read. By run:
+``FARROW_LATENCY`` at each order. The Farrow unit test and the model tests gave the same results
+on both commits. By run, first on ``3747abe`` and then with the bench changes on ``875d4b3``:
 
 ==============  ===============  ==========================  ===============
 Run             Order 2          Order 3                     Order 4
@@ -95,6 +97,9 @@ Run             Order 2          Order 3                     Order 4
 ``rejoin``      pass             pass                        pass
 ``rx_phase``    pass             fail, pass after fix 2      pass
 ``limits``      pass             pass                        pass
+``release``     pass             pass                        pass
+``hub``         pass             pass                        pass
+``rx``          pass             pass                        pass
 ==============  ===============  ==========================  ===============
 
 Fix 1: a sample just past a whole source sample
@@ -154,7 +159,7 @@ the phase within 256 as before.
 Mutants at order 2 and a check of the settled output time
 ----------------------------------------------------------
 
-The sign-off command's bench and mutant checks were run at order 2 on the bench with fixes 1
+The sign-off command's bench and mutant checks were run at order 2 on ``3747abe`` with fixes 1
 and 2::
 
    signoff run signoff/deq_top.toml -j 2 --only lock,design,bench,mutants --out build/signoff/interp_bench
@@ -173,15 +178,14 @@ mutant 29 in ``reach`` through the fault of fix 1 alone::
 Port 3 runs at phase 0 in that run, and the mutant moves its outputs by 16/4096 sample to just
 past whole samples, where the fault of fix 1 lay. What the mutant really does is hold port 3's
 output time 1/256 sample (0.0156 word) off its target, which every tolerance of the bench
-allowed. The
-specification holds a settled port to 1/4096 sample of its target. ``reach`` now measures each
-port's mean output time over 3,000 cycles on a still target and fails it beyond 0.004 word
-(``STILL_TOL_WORDS``), which leaves room for the bench's reading of the tone's angle. The four
-ports read -0.0006 to +0.0002 word at orders 2, 3 and 4.
+allowed. The specification holds a settled port to 1/4096 sample of its target. ``reach`` now
+measures each port's mean output time over 3,000 cycles on a still target and fails it beyond
+0.004 word (``STILL_TOL_WORDS``), which leaves room for the bench's reading of the tone's angle.
+The four ports read -0.0006 to +0.0002 word at orders 2, 3 and 4.
 
-The same checks run again with the new check (``--out build/signoff/interp_bench2``) gave the
-figures of the earlier CI runs. Mutant 29 is now caught by the new check, with 0.0025 word to
-spare::
+The same checks run again with the new check (``--out build/signoff/interp_bench2``) gave 26 of
+30 and 19 of 20, as before the fixes. Mutant 29 is now caught by the new check, with 0.0025 word
+to spare::
 
    PASS  bench        18 of 18 items passed, 354 s
    PASS  mutants      2 of 2 items passed, 2004 s
@@ -190,13 +194,16 @@ spare::
    BENCH FAIL settled output time at 767476.364 ns: port 3: mean output time -0.0065 words from its target
 
 The survivors are the four of the README (``sync_pin`` without reset, two Booth terms, a
-frame-tag write set, and ``!step_down`` in control).
+frame-tag write set, and ``!step_down`` in control). On ``875d4b3``, whose extra benches include
+the access bench, the same checks (``--out build/signoff/interp_bench3``) passed with 18 of 18
+bench items and 27 of 30 and 19 of 20 mutants caught. The access bench's ``release`` run
+catches ``sync_pin`` without reset there, and mutant 29 is again caught by ``reach``.
 
 Bad inputs
 ----------
 
-Each changed check was run once on a design that breaks it, at order 3 unless named, with a
-scratch copy of one RTL file:
+Each changed check was run once on ``3747abe`` on a design that breaks it, at order 3 unless
+named, with a scratch copy of one RTL file:
 
 - ``farrow.sv`` with the least bit of ``ul_i`` inverted on every output whose phase is 4,080 or
   more: ``steps`` fails from hub word 64036 on, the outputs around the phase's wrap, and stops
@@ -210,7 +217,9 @@ scratch copy of one RTL file:
 Synthesis by order
 ------------------
 
-The partition was synthesized at each order by the commands of ``make synth-port``. Every
+The partition was synthesized at each order by the commands of ``make synth-port``, on
+``3747abe``. The partition's RTL is the same on ``875d4b3``, which changes ``hub_ref`` at the top
+alone. Every
 netlist passed the cell-list check (0 off the approved list) and Yosys's check (0 problems) and
 has no latch. Cells include buffers and ties. Areas are of the standard cells, at the slow
 corner, and the four SRAMs add 385,067 um2.
@@ -244,16 +253,17 @@ are the same within 7 cells, and the partition has grown by 180 to 470 cells wit
 changes.
 
 Timed by OpenSTA with the functional constraints, as ``make timing-port`` does, without wires
-and before any buffering (estimates), the worst Farrow register path has +3.17, +2.82 and +2.37 ns at the slow corner for orders 2, 3
-and 4. The worst core register path stays the SRAM read into the capture registers at
-+1.33 ns at every order.
+and before any buffering (estimates), the worst Farrow register path has +3.17, +2.82 and
++2.37 ns at the slow corner for orders 2, 3 and 4. The worst core register path stays the SRAM
+read into the capture registers at +1.33 ns at every order.
 
 Order 2 netlist before and after the fixes
 ------------------------------------------
 
 The three changes are in the testbench alone. The partition at order 2 was synthesized with
-``make synth-port`` before them, again after the two fixes and again after the new check, and
-the netlists are identical (``cmp`` of the ``deq_port.v`` files, 28,797 cells each).
+``make synth-port`` before them, again after the two fixes, again after the new check and again
+on the branch brought up to ``875d4b3``, and the netlists are identical (``cmp`` of the
+``deq_port.v`` files, 28,797 cells each).
 
 What was not run
 ----------------
