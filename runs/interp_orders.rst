@@ -2,7 +2,7 @@ Interpolator orders 3 and 4
 ===========================
 
 ``INTERP_ORDER`` is 2 in the committed package, and orders 3 and 4 had not been simulated since
-the review changes (``runs/review_cases.rst``). Both were run here with the top bench, the case,
+the review changes (``runs/review_cases.rst``). Both were run here with the main bench, the case,
 access and coverage benches, the Farrow unit test, the model tests and a synthesis of the
 partition. Order 2 was run the same way beside them as the reference. The committed order was
 not changed.
@@ -11,9 +11,10 @@ The first runs were on commit ``3747abe``, whose RTL is that of ``cf2568f``. Two
 failed at order 3 and one at order 4. Both faults lie in the testbench. The scoreboard searched
 too narrow a range of base samples, and the rx reset case expected a servo offset that the
 specification does not promise. Both were fixed in the bench. The first fix let one mutant
-survive at order 2, so ``reach`` gained a check of the settled output time. The branch was then
-brought up to commit ``875d4b3``, which has the ``hub_ref`` change of ``6a2195f`` and the access
-bench, and every bench was built and run again there. Every run passed at all three orders.
+survive at order 2, so ``reach`` gained a check of the settled output time. Meanwhile the bench
+work on main made the same scoreboard fix (commit ``050ff15``) and extended the case bench, and
+``hub_ref`` changed (commit ``6a2195f``). The branch was brought up to commit ``92c75e0`` and
+every bench was built and run again there. Every run passed at all three orders.
 
 How the orders were run
 -----------------------
@@ -38,8 +39,9 @@ file::
 The benches were built as the sign-off command builds the bench, from the files of
 ``designs/deq_top.json`` (main bench) and of each ``[[extra_bench]]`` in ``signoff/deq_top.toml``,
 with the kit's SRAM and cell models as in ``make sim``. The runs are those of the main bench
-(11), the case bench (6), the access bench (3, on ``875d4b3`` only) and the coverage bench (5),
-with the plusargs and seed that the sign-off command gives them::
+(11), the case bench (7, of which ``settled`` is new on ``92c75e0``), the access bench (3, also
+new there) and the coverage bench (5), with the plusargs and seed that the sign-off command
+gives them::
 
    verilator --binary --timing --timescale 1ns/1ps -j 1 -Wno-fatal -Wno-lint -Wno-style \
      -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
@@ -66,41 +68,46 @@ Farrow unit test, 1,500 vectors                pass, 6 cycles   pass, 9 cycles  
 Model tests (``make model-test``)              120 passed       120 passed       120 passed
 Main bench, ``3747abe``                        11 of 11         10 of 11         10 of 11
 Case bench, ``3747abe``                        6 of 6           5 of 6           6 of 6
-Main bench, bench changes on ``875d4b3``       11 of 11         11 of 11         11 of 11
-Case bench, bench changes on ``875d4b3``       6 of 6           6 of 6           6 of 6
-Access bench, bench changes on ``875d4b3``     3 of 3           3 of 3           3 of 3
-Coverage bench, bench changes on ``875d4b3``   5 of 5           5 of 5           5 of 5
+Main bench, ``92c75e0`` with the changes       11 of 11         11 of 11         11 of 11
+Case bench, ``92c75e0`` with the changes       7 of 7           7 of 7           7 of 7
+Access bench, ``92c75e0`` with the changes     3 of 3           3 of 3           3 of 3
+Coverage bench, ``92c75e0`` with the changes   5 of 5           5 of 5           5 of 5
 ``FIGURE ul_samples_per_10k``                  8,936            8,936            8,936
 =============================================  ===============  ===============  ===============
 
 The latency in the Farrow row is the one that the unit test measured, and it equals
 ``FARROW_LATENCY`` at each order. The Farrow unit test and the model tests gave the same results
-on both commits. By run, first on ``3747abe`` and then with the bench changes on ``875d4b3``:
+on both commits. A run on commit ``875d4b3``, between the two, also passed everything with the
+changes. By run, for orders 2, 3 and 4:
 
-==============  ===============  ==========================  ===============
-Run             Order 2          Order 3                     Order 4
-==============  ===============  ==========================  ===============
-``workload``    pass             pass                        pass
-``regs``        pass             pass                        pass
-``bus``         pass             pass                        pass
-``reset_core``  pass             pass                        pass
-``reset_rx``    pass             pass                        pass
-``steps``       pass             fail, pass after fix 1      fail, pass after fix 1
-``relock``      pass             pass                        pass
-``guard0``      pass             pass                        pass
-``slip``        pass             pass                        pass
-``reach``       pass             pass                        pass
-``markers``     pass             pass                        pass
-``offset``      pass             pass                        pass
-``rate``        pass             pass                        pass
-``jump``        pass             pass                        pass
-``rejoin``      pass             pass                        pass
-``rx_phase``    pass             fail, pass after fix 2      pass
-``limits``      pass             pass                        pass
-``release``     pass             pass                        pass
-``hub``         pass             pass                        pass
-``rx``          pass             pass                        pass
-==============  ===============  ==========================  ===============
+==============  ====================  ====================
+Run             ``3747abe``           ``92c75e0``
+==============  ====================  ====================
+``workload``    pass, pass, pass      pass, pass, pass
+``regs``        pass, pass, pass      pass, pass, pass
+``bus``         pass, pass, pass      pass, pass, pass
+``reset_core``  pass, pass, pass      pass, pass, pass
+``reset_rx``    pass, pass, pass      pass, pass, pass
+``steps``       pass, fail, fail      pass, pass, pass
+``relock``      pass, pass, pass      pass, pass, pass
+``guard0``      pass, pass, pass      pass, pass, pass
+``slip``        pass, pass, pass      pass, pass, pass
+``reach``       pass, pass, pass      pass, pass, pass
+``markers``     pass, pass, pass      pass, pass, pass
+``offset``      pass, pass, pass      pass, pass, pass
+``rate``        pass, pass, pass      pass, pass, pass
+``jump``        pass, pass, pass      pass, pass, pass
+``rejoin``      pass, pass, pass      pass, pass, pass
+``rx_phase``    pass, fail, pass      pass, pass, pass
+``limits``      pass, pass, pass      pass, pass, pass
+``settled``                           pass, pass, pass
+``release``                           pass, pass, pass
+``hub``                               pass, pass, pass
+``rx``                                pass, pass, pass
+==============  ====================  ====================
+
+The coverage bench's five runs are left out of the table. On ``3747abe`` they ran at orders 3
+and 4 with fixes 1 and 2 and passed.
 
 Fix 1: a sample just past a whole source sample
 -----------------------------------------------
@@ -121,6 +128,8 @@ runs.
 
 The scoreboard now tries the base two above the floor as well. The phase search is unchanged.
 It tries the port's last phase first, then phases within 64 of the one that the position gives.
+The bench work on main found the same fault in ``rx_phase`` and ``rejoin`` at order 2 and made
+the same change (commit ``050ff15``), so the branch carries main's scoreboard.
 
 Fix 2: the offset after an rx reset
 -----------------------------------
@@ -154,7 +163,9 @@ the threshold is 21, and the store held 25 at every start.
 
 The specification restarts the servo from 0 when the port becomes ready and promises the output
 time, not the value of N. The bench now accepts N within one of its value before the reset, with
-the phase within 256 as before.
+the phase within 256 as before. On ``92c75e0`` the run sets its target 16 units below a whole
+sample, and without this change it still fails at order 3 with the same three ports (N -26 for
+-25, -56 for -55, -85 for -86).
 
 Mutants at order 2 and a check of the settled output time
 ----------------------------------------------------------
@@ -218,11 +229,10 @@ Synthesis by order
 ------------------
 
 The partition was synthesized at each order by the commands of ``make synth-port``, on
-``3747abe``. The partition's RTL is the same on ``875d4b3``, which changes ``hub_ref`` at the top
-alone. Every
-netlist passed the cell-list check (0 off the approved list) and Yosys's check (0 problems) and
-has no latch. Cells include buffers and ties. Areas are of the standard cells, at the slow
-corner, and the four SRAMs add 385,067 um2.
+``3747abe``. The partition's RTL is the same on ``92c75e0``, which changes ``hub_ref`` at the top
+alone. Every netlist passed the cell-list check (0 off the approved list) and Yosys's check
+(0 problems) and has no latch. Cells include buffers and ties. Areas are of the standard cells,
+at the slow corner, and the four SRAMs add 385,067 um2.
 
 =====================  ========  =========  ========  =========  ========  =========
 Unit                   Order 2   um2        Order 3   um2        Order 4   um2
@@ -257,13 +267,14 @@ and before any buffering (estimates), the worst Farrow register path has +3.17, 
 +2.37 ns at the slow corner for orders 2, 3 and 4. The worst core register path stays the SRAM
 read into the capture registers at +1.33 ns at every order.
 
-Order 2 netlist before and after the fixes
-------------------------------------------
+Order 2 netlist before and after the bench changes
+--------------------------------------------------
 
 The three changes are in the testbench alone. The partition at order 2 was synthesized with
 ``make synth-port`` before them, again after the two fixes, again after the new check and again
 on the branch brought up to ``875d4b3``, and the netlists are identical (``cmp`` of the
-``deq_port.v`` files, 28,797 cells each).
+``deq_port.v`` files, 28,797 cells each). The branch on ``92c75e0`` changes no file that the
+partition's synthesis reads.
 
 What was not run
 ----------------
