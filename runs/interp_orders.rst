@@ -14,7 +14,8 @@ specification does not promise. Both were fixed in the bench. The first fix let 
 survive at order 2, so ``reach`` gained a check of the settled output time. Meanwhile the bench
 work on main made the same scoreboard fix (commit ``050ff15``) and extended the case bench, and
 ``hub_ref`` changed (commit ``6a2195f``). The branch was brought up to commit ``92c75e0`` and
-every bench was built and run again there. Every run passed at all three orders.
+every bench was built and run again there. Every run passed at all three orders. The later
+commits of main up to ``e7487d8``, on which the branch now stands, change no RTL or bench file.
 
 How the orders were run
 -----------------------
@@ -204,11 +205,18 @@ to spare::
    control pass 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
    BENCH FAIL settled output time at 767476.364 ns: port 3: mean output time -0.0065 words from its target
 
-The survivors are the four of the README (``sync_pin`` without reset, two Booth terms, a
-frame-tag write set, and ``!step_down`` in control). On ``875d4b3``, whose extra benches include
-the access bench, the same checks (``--out build/signoff/interp_bench3``) passed with 18 of 18
-bench items and 27 of 30 and 19 of 20 mutants caught. The access bench's ``release`` run
-catches ``sync_pin`` without reset there, and mutant 29 is again caught by ``reach``.
+The survivors were ``sync_pin`` without reset, two Booth terms, a frame-tag write set, and
+``!step_down`` in control. On ``875d4b3`` the same checks (``--out build/signoff/interp_bench3``)
+caught 27 of 30 and 19 of 20, the access bench's ``release`` run catching ``sync_pin``. On
+``92c75e0``, with main's bench work, they gave the figures that main records::
+
+   PASS  bench        18 of 18 items passed, 344 s
+   PASS  mutants      2 of 2 items passed, 1970 s
+   all pass 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+   control pass 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+
+Mutant 29 is caught there by ``reach`` with the same line as above, and the survivors are 27
+and 28 of the 30 and 103 in control, as in ``runs/bench_work.rst``.
 
 Bad inputs
 ----------
@@ -270,11 +278,10 @@ read into the capture registers at +1.33 ns at every order.
 Order 2 netlist before and after the bench changes
 --------------------------------------------------
 
-The three changes are in the testbench alone. The partition at order 2 was synthesized with
-``make synth-port`` before them, again after the two fixes, again after the new check and again
-on the branch brought up to ``875d4b3``, and the netlists are identical (``cmp`` of the
-``deq_port.v`` files, 28,797 cells each). The branch on ``92c75e0`` changes no file that the
-partition's synthesis reads.
+The changes are in the testbench alone. The partition at order 2 was synthesized with
+``make synth-port`` before them, again after the two fixes, again after the new check, and
+again on the branch at ``875d4b3`` and at ``d1cde6f``. The netlists are identical (``cmp`` of the
+``deq_port.v`` files, 28,797 cells each).
 
 What was not run
 ----------------

@@ -163,12 +163,12 @@ Every item that failed in the sign-off runs stands in `signoff/pending` with its
   the learnt one by more than about 963 ppm (runs/cover_rate.rst), for example after the hub has
   sat at a clamp; only a core reset clears it. This follows from the hub change and its
   specification.
-- Interpolator orders 3 and 4 were built and simulated outside the committed sources (a scratch
-  copy of the package): every main, case and coverage run and the Farrow unit test passed at both
-  orders, with the partition at 38,464 and 49,383 synthesized cells against 28,797 at order 2. The
-  runs needed fixes to the scoreboard's base search and to the `rx_phase` case, which overlap the
-  case-bench changes now on main and are not merged yet, so neither they nor the record of those
-  runs are in this repository.
+- Interpolator orders 3 and 4 pass every run of the main, case, access and coverage benches and
+  the Farrow unit test, each built with a scratch copy of the package (runs/interp_orders.rst).
+  For that, `rx_phase` allows N to differ by one after a restart, and `reach` checks the settled
+  output time. The partition synthesizes to 38,464 and 49,383 cells at these orders, against
+  28,797 at order 2. Gate-level simulation and mutants were not run at these orders, and their
+  `L_MIN` values (91 and 93 words) were not measured again.
 - The partition's false-marker synchronizer is still cleared by the receive reset. It feeds only
   STICKY[2].
 - The case bench now takes about 44 s of processor time, over the 40 s that the sign-off
