@@ -38,6 +38,6 @@ eco_top_2,deq_top,ECO,0.103,0,0.020,,0,246791,15224,second ECO round on eco: 5 d
 signoff_pass5_top,deq_top,sign-off,0.103,0,0.020,,0,246791,15224,whole run SIGNOFF FAIL (27 passed; failed levels: partition report older than the hub change and not listed; open antenna 2 nets and electrical 1 pin); DRC LVS routing clean; IR 0.265%; now all three in pending,signoff_pass5.rst
 checks_pass5,both,own checks,,,-0.190,,,,,flat timing fails on hold (bus inputs and two partition scan inputs); scan shift four-state floorplans channels hold buffers off-list pass; strict antenna deck see record,checks_pass5.rst
 signoff_pass5_port,deq_port,sign-off,0.158,0,0.006,,0,508032,34818,whole run SIGNOFF PASS (29 passed) on the unchanged partition database with the RTL of the hub change and this pass's benches; mutants 27 of 30 and 18 of 20; top's levels check then passes,signoff_pass5.rst
-interp_order3,deq_port,synthesis,1.33,,-0.62,,,504411,38464,INTERP_ORDER 3 in a scratch package (committed order 2 unchanged); standard cells only; register paths at the slow corner without wires; main case access and coverage benches pass after the bench changes,interp_orders.rst
-interp_order4,deq_port,synthesis,1.33,,-0.62,,,631627,49383,INTERP_ORDER 4 in a scratch package (committed order 2 unchanged); standard cells only; register paths at the slow corner without wires; main case access and coverage benches pass after the bench changes,interp_orders.rst
+interp_order3,deq_port,synthesis,1.33,,,,,504411,38464,INTERP_ORDER 3 in a scratch package (committed order 2 unchanged); standard cells only; register paths at the slow corner without wires; main case access and coverage benches pass after the bench changes,interp_orders.rst
+interp_order4,deq_port,synthesis,1.33,,,,,631627,49383,INTERP_ORDER 4 in a scratch package (committed order 2 unchanged); standard cells only; register paths at the slow corner without wires; main case access and coverage benches pass after the bench changes,interp_orders.rst
 interp_bench4,deq_top,bench,,,,,,,,INTERP_ORDER 2 with the bench changes of interp_orders on 92c75e0; bench 18 of 18; mutants 28 of 30 and 19 of 20,interp_orders.rst
