@@ -20,7 +20,7 @@ PORT_RTL := $(call design_files,deq_port)
 TOP_RTL := $(call design_files,deq_top)
 
 .PHONY: cells cells-cases cells-check synth synth-port synth-top timing-port sim bench model-test farrow-test early-port early-top \
-	layouts signoff-port signoff-top signoff ci clean
+	layouts layouts-port layouts-top signoff-port signoff-top signoff ci clean
 
 # CELL LIST
 cells: $(KIT)/kit.mk
@@ -119,32 +119,62 @@ early-top: build/synth/deq_top/deq_top.v
 	signoff run signoff/deq_top.toml -j $(THREADS) --early build/synth/deq_top/deq_top.v --out build/signoff/ci_early_top
 
 # SIGN-OFF
-# Both levels are rebuilt to GDS, the partition first, since the top reads its views. Then the
-# sign-off command judges each level and the project's own checks run on the same databases.
-# Every step runs even after a failure, so that one run shows all that is open.
-layouts: cells
+# Both levels are rebuilt to GDS, the partition first, since the top reads its views. The
+# partition's sign-off run then goes on beside the top's layout; the top's sign-off run follows
+# both, since its levels check reads the partition's report; the project's own checks and their
+# bad inputs run last, on the same databases and beside each other. Every step runs even after a
+# failure, so that one run shows all that is open. The flow repeats exactly only at a fixed thread
+# count, so the layouts' count is pinned here (SIGNOFF_CORES), and the counts beside it keep the
+# machine's 15 cores busy without oversubscribing them. Logs of the steps that run beside another
+# go to build/logs.
+SIGNOFF_CORES ?= 10
+PORT_SIGNOFF_THREADS ?= 5
+TOP_SIGNOFF_THREADS ?= 12
+SIGNOFF_CHECK_THREADS ?= 4
+
+layouts-port: cells
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory layout-port
 	$(MAKE) --no-print-directory views-port
+
+layouts-top:
 	$(MAKE) --no-print-directory layout-top
 	$(MAKE) --no-print-directory eco-rounds-top
 	$(MAKE) --no-print-directory views-top
 
+layouts: layouts-port
+	$(MAKE) --no-print-directory layouts-top
+
+# SIGNOFF_FLAGS = --record --release applies the release bars as well.
+SIGNOFF_FLAGS ?= --record
+
 signoff-port:
-	signoff run signoff/deq_port.toml -j $(THREADS) --record
+	signoff run signoff/deq_port.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	signoff run signoff/deq_top.toml -j $(THREADS) --record
+	signoff run signoff/deq_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-SIGNOFF_STEPS := signoff-port signoff-top checks checks-bad
-
-signoff: layouts
+signoff:
+	mkdir -p build/logs
 	failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	test -z "$$failed" || { echo "signoff steps not passed:$$failed"; exit 1; }
+	echo "=== layouts-port"; \
+	$(MAKE) --no-print-directory layouts-port ORFS_CORES=$(SIGNOFF_CORES) || failed="$$failed layouts-port"; \
+	echo "=== signoff-port, beside the top's layout (build/logs/signoff_port.log)"; \
+	$(MAKE) --no-print-directory signoff-port THREADS=$(PORT_SIGNOFF_THREADS) > build/logs/signoff_port.log 2>&1 & port=$$!; \
+	echo "=== layouts-top"; \
+	$(MAKE) --no-print-directory layouts-top ORFS_CORES=$(SIGNOFF_CORES) || failed="$$failed layouts-top"; \
+	wait $$port || failed="$$failed signoff-port"; \
+	tail -5 build/logs/signoff_port.log; \
+	echo "=== signoff-top"; \
+	$(MAKE) --no-print-directory signoff-top THREADS=$(TOP_SIGNOFF_THREADS) || failed="$$failed signoff-top"; \
+	echo "=== checks-bad, beside the checks (build/logs/checks_bad.log)"; \
+	$(MAKE) --no-print-directory checks-bad CHECK_THREADS=$(SIGNOFF_CHECK_THREADS) > build/logs/checks_bad.log 2>&1 & bad=$$!; \
+	echo "=== checks"; \
+	$(MAKE) --no-print-directory checks CHECK_THREADS=$(SIGNOFF_CHECK_THREADS) || failed="$$failed checks"; \
+	wait $$bad || failed="$$failed checks-bad"; \
+	tail -3 build/logs/checks_bad.log; \
+	test -z "$$failed" || { echo "signoff steps not passed:$$failed"; exit 1; }; \
+	echo "signoff steps passed: layouts, signoff-port, signoff-top, checks, checks-bad"
 
 include flow/check.mk
 include flow/coverage.mk

@@ -2,8 +2,8 @@ CHECKS := build/checks
 CHECK_THREADS ?= 2
 # The final partition is the base variant after the hold ECO.
 PORT_BASE ?= build/deq_port/results/ihp-sg13g2/deq_port/eco
-# The final top is the base variant after its two ECO rounds.
-TOP_BASE ?= build/deq_top/results/ihp-sg13g2/deq_top/eco2
+# The final top is the base variant after its two ECO rounds and its hold round.
+TOP_BASE ?= build/deq_top/results/ihp-sg13g2/deq_top/eco3
 PORT_FINAL_NETLIST ?= $(PORT_BASE)/6_final.v
 TOP_FINAL_NETLIST ?= $(TOP_BASE)/6_final.v
 PORT_FINAL_ODB ?= $(PORT_BASE)/6_final.odb
@@ -39,17 +39,21 @@ checks-bad:
 	echo "BAD INPUTS REFUSED: $(words $(BAD_CHECKS)) checks"
 
 # FLAT TIMING
-# The two levels are linked flat and every partition copy reads the partition's SPEF. Each mode
-# and corner gets an sta session of its own, with the modes and SDC files of the top's sign-off
-# configuration.
+# The two levels are linked flat and every partition copy reads the partition's SPEF from the
+# flow. Each mode and corner gets an sta session of its own. The constraints are the top's as its
+# sign-off run applied them (its effective SDC of each mode and corner). Sourced again in the flat
+# netlist, the top's SDC would count its port budgets from a mean clock arrival that takes in the
+# partitions' registers and SRAMs too, which the top's sign-off run leaves out, so the budgets
+# moved by about 0.7 ns (runs/signoff_pass6.rst). The top's sign-off run must have read the final
+# database that is checked here.
+FLAT_TOP_SIGNOFF ?= build/signoff/deq_top
 FLAT_TOP_SPEF ?= $(TOP_BASE)/6_final.spef
 FLAT_PORT_SPEF ?= $(PORT_BASE)/6_final.spef
 FLAT_PORT_SPEFS ?= $(FLAT_PORT_SPEF) $(FLAT_PORT_SPEF) $(FLAT_PORT_SPEF) $(FLAT_PORT_SPEF)
+FLAT_SDC ?= $(FLAT_TOP_SIGNOFF)/timing/MODE/CORNER/effective.sdc
 TOP_SIGNOFF := signoff/deq_top.toml
 FLAT_MODES ?= $(shell $(PYTHON) -c "import tomllib; \
 	print(' '.join(mode['name'] for mode in tomllib.load(open('$(TOP_SIGNOFF)', 'rb'))['mode']))")
-MODE_SDC = $(PYTHON) -c "import sys, tomllib; modes = tomllib.load(open('$(TOP_SIGNOFF)', 'rb'))['mode']; \
-	print(' '.join(next(mode['sdc'] for mode in modes if mode['name'] == sys.argv[1])))"
 # Corner, then the cells' view and the SRAM's. The SRAM has no -40 C view, so its -55 C view stands in.
 FLAT_CORNERS ?= slow:slow_1p08V_125C:slow_1p08V_125C typ:typ_1p20V_25C:typ_1p20V_25C \
 	fast:fast_1p32V_m40C:fast_1p32V_m55C
@@ -57,15 +61,18 @@ FLAT_CORNERS ?= slow:slow_1p08V_125C:slow_1p08V_125C typ:typ_1p20V_25C:typ_1p20V
 flat-timing:
 	mkdir -p $(CHECKS)/flat
 	test -n "$(FLAT_MODES)"
+	$(PYTHON) flow/check/signoff_inputs.py $(FLAT_TOP_SIGNOFF)/report.json $(TOP_FINAL_ODB)
 	failed=""; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    IFS=: read -r name cells sram <<< "$$corner"; \
 	    log=$(CHECKS)/flat/$${mode}_$$name.log; \
-	    FLAT_MODE=$$mode FLAT_CORNER=$$name FLAT_SDC="$$($(MODE_SDC) $$mode)" \
+	    sdc="$(FLAT_SDC)"; top_spef="$(FLAT_TOP_SPEF)"; port_spefs="$(FLAT_PORT_SPEFS)"; \
+	    sdc=$${sdc//MODE/$$mode}; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$name FLAT_SDC="$${sdc//CORNER/$$cells}" \
 	      FLAT_LIBS="$(KIT)/lib/sg13g2_stdcell_$$cells.lib $(SRAM_DIR)/lib/$(SRAM)_$$sram.lib" \
 	      FLAT_PORT_NETLIST=$(PORT_FINAL_NETLIST) FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) \
-	      FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PORT_SPEFS="$(FLAT_PORT_SPEFS)" \
+	      FLAT_TOP_SPEF="$${top_spef//CORNER/$$cells}" FLAT_PORT_SPEFS="$${port_spefs//CORNER/$$cells}" \
 	      sta -no_init -no_splash -exit -threads $(CHECK_THREADS) flow/check/flat_timing.tcl > $$log 2>&1 \
 	      || failed="$$failed $$mode/$$name"; \
 	    grep -E '^(PASS|FAIL|Parasitics|Note|FLAT TIMING|Error)' $$log || echo "FAIL $$mode $$name: no verdict in $$log"; \
@@ -76,20 +83,25 @@ flat-timing:
 
 # The third partition copy gets first no SPEF, then only the first half of its nets. Each must fail
 # the run rather than leave that copy without parasitics.
+FLAT_BAD_SPEF = $(FLAT_PORT_SPEF)
+
 flat-timing-bad:
 	mkdir -p $(CHECKS)/flat_bad
 	rm -f $(CHECKS)/flat_bad/missing.spef
-	nets=$$(grep -c '^\*D_NET' $(FLAT_PORT_SPEF)); \
-	  awk -v half=$$((nets / 2)) '/^\*D_NET/ { seen++ } seen > half { exit } { print }' $(FLAT_PORT_SPEF) \
+	nets=$$(grep -c '^\*D_NET' $(FLAT_BAD_SPEF)); \
+	  awk -v half=$$((nets / 2)) '/^\*D_NET/ { seen++ } seen > half { exit } { print }' $(FLAT_BAD_SPEF) \
 	  > $(CHECKS)/flat_bad/half.spef
 	for spef in missing half; do \
 	  status=0; $(MAKE) --no-print-directory flat-timing CHECKS=$(CHECKS)/flat_bad/$$spef FLAT_MODES=func \
 	    FLAT_CORNERS=slow:slow_1p08V_125C:slow_1p08V_125C \
-	    FLAT_PORT_SPEFS="$(FLAT_PORT_SPEF) $(FLAT_PORT_SPEF) $(CHECKS)/flat_bad/$$spef.spef $(FLAT_PORT_SPEF)" \
+	    FLAT_PORT_SPEFS="$(FLAT_BAD_SPEF) $(FLAT_BAD_SPEF) $(CHECKS)/flat_bad/$$spef.spef $(FLAT_BAD_SPEF)" \
 	    > $(CHECKS)/flat_bad/$$spef.log 2>&1 || status=$$?; \
 	  grep -E '^(Error|FAIL func slow|FLAT TIMING FAIL)' $(CHECKS)/flat_bad/$$spef.log; test $$status -ne 0; \
 	done
 	grep -q 'missing.spef is missing' $(CHECKS)/flat_bad/missing/flat/func_slow.log
+	status=0; $(PYTHON) flow/check/signoff_inputs.py $(FLAT_TOP_SIGNOFF)/report.json $(PORT_FINAL_ODB) \
+	  > $(CHECKS)/flat_bad/inputs.log || status=$$?; cat $(CHECKS)/flat_bad/inputs.log; test $$status -eq 1
+	grep -q '^FAIL $(PORT_FINAL_ODB): not an input' $(CHECKS)/flat_bad/inputs.log
 	grep -q '^FAIL func slow: [0-9]* drivers without parasitics' $(CHECKS)/flat_bad/half/flat/func_slow.log
 
 # SCAN SHIFT

@@ -60,7 +60,7 @@ eco-port:
 	$(PORT_FLOW) FLOW_VARIANT=$(PORT_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/deq_port/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  CORNERS=fast ECO_ODB=$(PORT_ECO_INPUT) ECO_SDC_OUT=$(PORT_ECO_INPUT:.odb=.sdc) \
 	  ECO_SDC=$(PORT_ECO_TIMING) ECO_SPEF=$(PORT_ECO_SPEF) \
-	  ECO_BUFFER=sg13g2_buf_1 ECO_HOLD_MARGIN=0.02 ECO_MAX_CELLS=3 ECO_MAX_ENDPOINTS=20
+	  ECO_BUFFER=sg13g2_buf_1 ECO_HOLD_THRESHOLD=0.04 ECO_PORT_HOLD_THRESHOLD=0 ECO_HOLD_MARGIN=0.06 ECO_MAX_CELLS=3 ECO_MAX_ENDPOINTS=40
 	$(PORT_FLOW) FLOW_VARIANT=$(PORT_ECO_VARIANT) do-6_report do-gds
 
 # Each corner's view is written in a session of its own, so that it carries its own clock-to-output.
@@ -147,17 +147,43 @@ eco-top:
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/deq_top/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  CORNERS=slow ECO_ODB=$(TOP_ECO_INPUT) ECO_SDC_OUT=$(TOP_ECO_INPUT:.odb=.sdc) \
 	  ECO_SDC="$(TOP_ECO_TIMING)" ECO_SPEF=$(TOP_ECO_SPEF) \
-	  ECO_SETUP_MARGIN=0.05 ECO_STAGE_DELAY=0.50 ECO_BUFFER=sg13g2_buf_8 \
+	  ECO_SETUP_MARGIN=0.05 ECO_STAGE_DELAY=0.50 ECO_BUFFER=sg13g2_buf_8 ECO_ANTENNA_MARGIN=20 ECO_ANTENNA_ROUNDS=3 \
 	  ECO_ELECTRICAL="$(TOP_ECO_SIGNOFF)/timing/func/slow_1p08V_125C/max_capacitance.rpt $(TOP_ECO_SIGNOFF)/timing/func/slow_1p08V_125C/max_slew.rpt"
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds
 
-# Two rounds: the second starts from the first's database and its own sign-off slack run, and its
-# variant eco2 is the final top.
-TOP_ECO_FINAL = eco2
+# Two rounds: the second starts from the first's database and its own sign-off slack run, and
+# writes the variant eco2. A third round (eco-hold-top) then mends hold on eco2, and its variant
+# eco3 is the final top.
+TOP_ECO_FINAL = eco3
 eco-rounds-top:
 	$(MAKE) --no-print-directory eco-timing-top eco-top
-	$(MAKE) --no-print-directory eco-timing-top eco-top TOP_ECO_VARIANT=$(TOP_ECO_FINAL) \
+	$(MAKE) --no-print-directory eco-timing-top eco-top TOP_ECO_VARIANT=eco2 \
 	  TOP_ECO_INPUT=$(TOP_WORK)/results/ihp-sg13g2/deq_top/eco/6_final.odb TOP_ECO_SIGNOFF=$(CURDIR)/build/signoff/deq_top_eco
+	$(MAKE) --no-print-directory eco-hold-top
+
+# HOLD ROUND
+# The partition's hold ECO (flow/deq_port/eco.tcl) on the top, with the functional constraints and
+# fast-corner parasitics of a sign-off slack run on eco2. Its input paths count too: the bus inputs
+# into u_bus_pipe/first_data met hold at +0.020 ns in the top's sign-off run and at 0.000 ns in flat
+# timing on the same database (runs/signoff_pass6.rst), so every endpoint under 0.04 ns is mended
+# up to 0.06 ns.
+TOP_HOLD_INPUT ?= $(TOP_WORK)/results/ihp-sg13g2/deq_top/eco2/6_final.odb
+TOP_HOLD_SIGNOFF ?= $(CURDIR)/build/signoff/deq_top_eco2
+TOP_HOLD_TIMING = $(TOP_HOLD_SIGNOFF)/timing/func/fast_1p32V_m40C/effective.sdc
+TOP_HOLD_SPEF = $(TOP_HOLD_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+
+.PHONY: eco-hold-top
+eco-hold-top:
+	test -f $(TOP_HOLD_INPUT)
+	$(MAKE) --no-print-directory eco-timing-top TOP_ECO_INPUT=$(TOP_HOLD_INPUT) TOP_ECO_SIGNOFF=$(TOP_HOLD_SIGNOFF)
+	test -f $(TOP_HOLD_TIMING)
+	test -f $(TOP_HOLD_SPEF)
+	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/deq_port/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  CORNERS=fast ECO_ODB=$(TOP_HOLD_INPUT) ECO_SDC_OUT=$(TOP_HOLD_INPUT:.odb=.sdc) \
+	  ECO_SDC=$(TOP_HOLD_TIMING) ECO_SPEF=$(TOP_HOLD_SPEF) \
+	  ECO_BUFFER=sg13g2_buf_1 ECO_HOLD_THRESHOLD=0.04 ECO_PORT_HOLD_THRESHOLD=0.04 ECO_HOLD_MARGIN=0.06 \
+	  ECO_MAX_CELLS=3 ECO_MAX_ENDPOINTS=300
+	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_FINAL) do-6_report do-gds
 
 # The top's views are written as the partition's are, each corner in a session of its own, and
 # each session loads the partition's Liberty of its corner for the four instances. TOP_VIEW_RESULTS

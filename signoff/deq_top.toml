@@ -3,8 +3,8 @@ design = "designs/deq_top.json"
 
 # A scratch database can stand in for the final one with -D odb=PATH and -D gds=PATH.
 [vars]
-odb = "build/deq_top/results/ihp-sg13g2/deq_top/eco2/6_final.odb"
-gds = "build/deq_top/results/ihp-sg13g2/deq_top/eco2/6_final.gds"
+odb = "build/deq_top/results/ihp-sg13g2/deq_top/eco3/6_final.odb"
+gds = "build/deq_top/results/ihp-sg13g2/deq_top/eco3/6_final.gds"
 
 [files]
 synth = "build/synth/deq_top/deq_top.v"

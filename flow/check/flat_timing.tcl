@@ -23,9 +23,20 @@ link_design deq_top
 
 # PARASITICS
 # The partition's own SPEF is read once for each copy, under its instance name.
-read_spef $::env(FLAT_TOP_SPEF)
+# Sign-off's SPEF names its hierarchy divider in the header.
+proc read_parasitics { args } {
+  set spef [lindex $args end]
+  set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+  if { $divider == "" } {
+    error "$spef names no divider"
+  }
+  sta::set_path_divider $divider
+  read_spef {*}$args
+  sta::set_path_divider /
+}
+read_parasitics $::env(FLAT_TOP_SPEF)
 foreach copy $copies spef $port_spefs {
-  read_spef -path $copy $spef
+  read_parasitics -path $copy $spef
 }
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
@@ -68,14 +79,23 @@ if { $section == "" } {
 }
 
 # CONSTRAINTS
-# The SDC is read as after the tree, so the clocks are propagated and port budgets count from
-# the mean register arrival, as in the sign-off run.
-set ::clock_tree_built 1
+# The top's sign-off run wrote the constraints that it applied, with its port budgets resolved to
+# reference pins at the top's own registers, and its loads in fF.
+set_cmd_units -capacitance fF
 foreach sdc $::env(FLAT_SDC) {
   source $sdc
 }
+set_cmd_units -capacitance pF
 foreach clock [all_clocks] {
   set_propagated_clock $clock
+}
+# Every output load of the SDC lies between 10 and 50 fF; one over 1 pF means that the file's
+# units were read wrongly.
+foreach port [all_outputs] {
+  set load [sta::port_ext_pin_cap $port max]
+  if { $load > 1e-12 } {
+    error "[get_full_name $port] reads a load of $load F from $::env(FLAT_SDC)"
+  }
 }
 
 # PARTITION CROSSINGS

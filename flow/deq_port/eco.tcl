@@ -36,15 +36,25 @@ if { [[ord::get_db] findMaster $buffer_cell] == "NULL" } {
   utl::error FLW 940 "$buffer_cell is not in the approved kit"
 }
 
-proc hold_misses { threshold } {
+# A path from an input port is held to ECO_PORT_HOLD_THRESHOLD: zero in the partition, since its
+# hold in the top is set by the port budget and the top's own cells, and the threshold itself in
+# the top, whose input paths flat timing reads about 0.02 ns worse than the top's sign-off run.
+proc hold_misses { threshold { port_threshold 0 } } {
   set misses {}
   foreach path [find_timing_paths -path_delay min -slack_max $threshold \
                   -group_path_count 100000 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
-    if { [get_property $pin is_port] } {
+    set slack [get_property $path slack]
+    if { [get_property $pin is_port] && $slack < 0 } {
       utl::error FLW 941 "hold miss at port [get_full_name $pin] needs a budget change, not a cell"
     }
-    lappend misses [list [get_full_name $pin] [get_property $path slack]]
+    if { [get_property $pin is_port] } {
+      continue
+    }
+    if { [get_property [get_property $path startpoint] is_port] && $slack >= $port_threshold } {
+      continue
+    }
+    lappend misses [list [get_full_name $pin] $slack]
   }
   return $misses
 }
@@ -54,9 +64,21 @@ proc hold_slack { pin } {
   return [get_property $path slack]
 }
 
-# Only the endpoints that miss are mended, and each of them is mended up to the margin.
-set misses [hold_misses 0]
-utl::info FLW 942 "[llength $misses] hold misses before the ECO"
+# The endpoints under ECO_HOLD_THRESHOLD are mended, each of them up to the margin. The threshold
+# stands above zero because the partition's clock port is ideal in its own sign-off run, while in
+# the top the port is driven by the top's tree and its clock paths are derated back to the top's
+# common buffer: flat timing read the partition's scan paths into hop_sum 0.03 ns worse there
+# than alone (runs/signoff_pass6.rst).
+set threshold $::env(ECO_HOLD_THRESHOLD)
+if { $threshold > $margin } {
+  utl::error FLW 950 "ECO_HOLD_THRESHOLD $threshold is above ECO_HOLD_MARGIN $margin"
+}
+set port_threshold $::env(ECO_PORT_HOLD_THRESHOLD)
+if { $port_threshold > $threshold } {
+  utl::error FLW 951 "ECO_PORT_HOLD_THRESHOLD $port_threshold is above ECO_HOLD_THRESHOLD $threshold"
+}
+set misses [hold_misses $threshold $port_threshold]
+utl::info FLW 942 "[llength $misses] endpoints under the hold threshold of $threshold ns before the ECO"
 foreach miss $misses {
   utl::info FLW 943 "before: [lindex $miss 0] [format %.4f [lindex $miss 1]]"
 }

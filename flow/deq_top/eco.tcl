@@ -41,10 +41,15 @@ foreach inst $original_instances {
 # ANTENNA DIODES
 # The router converged before any diode could be added after it, so the nets that break a ratio on
 # their detailed routes get their diodes here.
+# Each repair aims ECO_ANTENNA_MARGIN percent under the ratios, so that a net near a ratio on the
+# router's check gets its diode too: the strict antenna deck counts a net's protection only where
+# the diode joins it at or below each layer, and read three nets over 200 on the second round's
+# top where the router's check read two (runs/signoff_pass6.rst).
+set antenna_margin $::env(ECO_ANTENNA_MARGIN)
 set antenna_before [check_antennas]
 utl::info FLW 980 "$antenna_before nets break the antenna ratios before the ECO"
 if { $antenna_before > 0 } {
-  repair_antennas
+  repair_antennas -ratio_margin $antenna_margin
 }
 
 # The new nets are routed by an incremental global route.
@@ -116,8 +121,20 @@ foreach name [dict keys $electrical] {
     continue
   }
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  set loads [get_pins -of_objects $net -filter "direction == input"]
-  if { $driver == "" || [llength $loads] == 0 } {
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  # An output port is a load too: the fifth pass's last load miss was the buffer of the port
+  # ul3_valid, 1.25 mm from its pin, whose net has no other load.
+  set ports {}
+  foreach bterm [[sta::sta_to_db_net $net] getBTerms] {
+    if { [$bterm getIoType] == "OUTPUT" } {
+      lappend ports $bterm
+    }
+  }
+  if { $driver == "" || [llength $loads] + [llength $ports] == 0 } {
+    continue
+  }
+  if { [llength $ports] > 0 && [llength $loads] > 0 } {
+    utl::warn FLW 988 "$net_name drives cells and an output port, and gets no repeater"
     continue
   }
   set start [[sta::sta_to_db_pin $driver] getAvgXY]
@@ -128,11 +145,22 @@ foreach name [dict keys $electrical] {
     set sum_x [expr { $sum_x + [lindex $location 1] }]
     set sum_y [expr { $sum_y + [lindex $location 2] }]
   }
-  set x [expr { ([lindex $start 1] + $sum_x / [llength $loads]) / 2.0 / $dbu }]
-  set y [expr { ([lindex $start 2] + $sum_y / [llength $loads]) / 2.0 / $dbu }]
+  foreach bterm $ports {
+    set box [$bterm getBBox]
+    set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2.0 }]
+    set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2.0 }]
+  }
+  set count [expr { [llength $loads] + [llength $ports] }]
+  set x [expr { ([lindex $start 1] + $sum_x / $count) / 2.0 / $dbu }]
+  set y [expr { ([lindex $start 2] + $sum_y / $count) / 2.0 / $dbu }]
   set name eco_wire_[dict size $buffered]
-  insert_buffer -buffer_cell $::env(ECO_BUFFER) -load_pins $loads -location [list $x $y] \
-    -buffer_name $name -net_name ${name}_net
+  if { [llength $ports] > 0 } {
+    insert_buffer -buffer_cell $::env(ECO_BUFFER) -net $net -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net
+  } else {
+    insert_buffer -buffer_cell $::env(ECO_BUFFER) -load_pins $loads -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net
+  }
   dict set buffered $net_name $name
   lappend touched_nets [sta::sta_to_db_net $net]
   incr repeated
@@ -167,6 +195,16 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 -drc_report_iter_step 1
 set antenna_after [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
 utl::info FLW 984 "$antenna_after nets break the antenna ratios after the ECO"
+
+# The new wires can break a ratio themselves (48 nets before the first round of the fifth pass, 5
+# after it, 2 after the second). Diodes then go on those nets, again ECO_ANTENNA_MARGIN percent
+# under the ratios, and the router routes what changed, up to ECO_ANTENNA_ROUNDS times.
+for { set round 1 } { $antenna_after > 0 && $round <= $::env(ECO_ANTENNA_ROUNDS) } { incr round } {
+  repair_antennas -ratio_margin $antenna_margin
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt -verbose 1 -drc_report_iter_step 1
+  set antenna_after [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log]
+  utl::info FLW 989 "antenna round $round: $antenna_after nets break the antenna ratios"
+}
 if { ![design_is_routed] } {
   utl::error FLW 985 "nets are left unrouted after the ECO"
 }
