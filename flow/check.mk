@@ -39,16 +39,20 @@ checks-bad:
 	echo "BAD INPUTS REFUSED: $(words $(BAD_CHECKS)) checks"
 
 # FLAT TIMING
-# The two levels are linked flat and every partition copy reads the partition's SPEF from the
-# flow. Each mode and corner gets an sta session of its own. The constraints are the top's as its
-# sign-off run applied them (its effective SDC of each mode and corner). Sourced again in the flat
-# netlist, the top's SDC would count its port budgets from a mean clock arrival that takes in the
-# partitions' registers and SRAMs too, which the top's sign-off run leaves out, so the budgets
-# moved by about 0.7 ns (runs/signoff_pass6.rst). The top's sign-off run must have read the final
-# database that is checked here.
+# The two levels are linked flat, from netlists written here from the final databases with their
+# antenna diodes (write_netlist.tcl), and every partition copy reads the partition's parasitics.
+# Each mode and corner gets an sta session of its own. Parasitics and constraints are those of the
+# two levels' sign-off runs: each corner's extraction of each level, and the top's constraints as
+# its sign-off run applied them (its effective SDC of each mode and corner). Sourced again in the
+# flat netlist, the top's SDC would count its port budgets from a mean clock arrival that takes in
+# the partitions' registers and SRAMs too, which the top's sign-off run leaves out, so the budgets
+# moved by about 0.7 ns; and the flow's netlists leave out the diodes, which left 189 nets with
+# partial parasitics (runs/signoff_pass6.rst). Both sign-off runs must have read the final
+# databases that are checked here.
 FLAT_TOP_SIGNOFF ?= build/signoff/deq_top
-FLAT_TOP_SPEF ?= $(TOP_BASE)/6_final.spef
-FLAT_PORT_SPEF ?= $(PORT_BASE)/6_final.spef
+FLAT_PORT_SIGNOFF ?= build/signoff/deq_port
+FLAT_TOP_SPEF ?= $(FLAT_TOP_SIGNOFF)/parasitics/CORNER.spef
+FLAT_PORT_SPEF ?= $(FLAT_PORT_SIGNOFF)/parasitics/CORNER.spef
 FLAT_PORT_SPEFS ?= $(FLAT_PORT_SPEF) $(FLAT_PORT_SPEF) $(FLAT_PORT_SPEF) $(FLAT_PORT_SPEF)
 FLAT_SDC ?= $(FLAT_TOP_SIGNOFF)/timing/MODE/CORNER/effective.sdc
 TOP_SIGNOFF := signoff/deq_top.toml
@@ -58,10 +62,19 @@ FLAT_MODES ?= $(shell $(PYTHON) -c "import tomllib; \
 FLAT_CORNERS ?= slow:slow_1p08V_125C:slow_1p08V_125C typ:typ_1p20V_25C:typ_1p20V_25C \
 	fast:fast_1p32V_m40C:fast_1p32V_m55C
 
+FLAT_PORT_NETLIST = $(CHECKS)/flat/deq_port.v
+FLAT_TOP_NETLIST = $(CHECKS)/flat/deq_top.v
+FLAT_DIODES ?= 1
+
 flat-timing:
 	mkdir -p $(CHECKS)/flat
 	test -n "$(FLAT_MODES)"
 	$(PYTHON) flow/check/signoff_inputs.py $(FLAT_TOP_SIGNOFF)/report.json $(TOP_FINAL_ODB)
+	$(PYTHON) flow/check/signoff_inputs.py $(FLAT_PORT_SIGNOFF)/report.json $(PORT_FINAL_ODB)
+	NETLIST_DIODES=$(FLAT_DIODES) NETLIST_ODB=$(PORT_FINAL_ODB) NETLIST_OUT=$(FLAT_PORT_NETLIST) $(CHECK_OPENROAD) flow/check/write_netlist.tcl \
+	  > $(CHECKS)/flat/deq_port_netlist.log 2>&1 || { tail -5 $(CHECKS)/flat/deq_port_netlist.log; exit 1; }
+	NETLIST_DIODES=$(FLAT_DIODES) NETLIST_ODB=$(TOP_FINAL_ODB) NETLIST_OUT=$(FLAT_TOP_NETLIST) $(CHECK_OPENROAD) flow/check/write_netlist.tcl \
+	  > $(CHECKS)/flat/deq_top_netlist.log 2>&1 || { tail -5 $(CHECKS)/flat/deq_top_netlist.log; exit 1; }
 	failed=""; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
@@ -71,7 +84,7 @@ flat-timing:
 	    sdc=$${sdc//MODE/$$mode}; \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$name FLAT_SDC="$${sdc//CORNER/$$cells}" \
 	      FLAT_LIBS="$(KIT)/lib/sg13g2_stdcell_$$cells.lib $(SRAM_DIR)/lib/$(SRAM)_$$sram.lib" \
-	      FLAT_PORT_NETLIST=$(PORT_FINAL_NETLIST) FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) \
+	      FLAT_PORT_NETLIST=$(FLAT_PORT_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	      FLAT_TOP_SPEF="$${top_spef//CORNER/$$cells}" FLAT_PORT_SPEFS="$${port_spefs//CORNER/$$cells}" \
 	      sta -no_init -no_splash -exit -threads $(CHECK_THREADS) flow/check/flat_timing.tcl > $$log 2>&1 \
 	      || failed="$$failed $$mode/$$name"; \
@@ -81,9 +94,10 @@ flat-timing:
 	test -z "$$failed" || { echo "FLAT TIMING FAIL:$$failed"; exit 1; }; \
 	echo "FLAT TIMING PASS: every mode and corner"
 
-# The third partition copy gets first no SPEF, then only the first half of its nets. Each must fail
-# the run rather than leave that copy without parasitics.
-FLAT_BAD_SPEF = $(FLAT_PORT_SPEF)
+# The third partition copy gets first no SPEF, then only the first half of its nets, and then both
+# levels are linked without their antenna diodes. Each must fail the run rather than leave nets
+# without parasitics or with part of them.
+FLAT_BAD_SPEF = $(FLAT_PORT_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 
 flat-timing-bad:
 	mkdir -p $(CHECKS)/flat_bad
@@ -103,6 +117,10 @@ flat-timing-bad:
 	  > $(CHECKS)/flat_bad/inputs.log || status=$$?; cat $(CHECKS)/flat_bad/inputs.log; test $$status -eq 1
 	grep -q '^FAIL $(PORT_FINAL_ODB): not an input' $(CHECKS)/flat_bad/inputs.log
 	grep -q '^FAIL func slow: [0-9]* drivers without parasitics' $(CHECKS)/flat_bad/half/flat/func_slow.log
+	status=0; $(MAKE) --no-print-directory flat-timing CHECKS=$(CHECKS)/flat_bad/nodiodes FLAT_MODES=func \
+	  FLAT_CORNERS=slow:slow_1p08V_125C:slow_1p08V_125C FLAT_DIODES=0 > $(CHECKS)/flat_bad/nodiodes.log 2>&1 || status=$$?; \
+	  grep -E '^(Error|FAIL func slow|FLAT TIMING FAIL)' $(CHECKS)/flat_bad/nodiodes.log; test $$status -ne 0
+	grep -q '^FAIL func slow: [0-9]* drivers with partial parasitics' $(CHECKS)/flat_bad/nodiodes/flat/func_slow.log
 
 # SCAN SHIFT
 # Every chain of each level's final netlist is flushed with scan_en and test_mode high, every

@@ -23,16 +23,16 @@ link_design deq_top
 
 # PARASITICS
 # The partition's own SPEF is read once for each copy, under its instance name.
-# Sign-off's SPEF names its hierarchy divider in the header.
+# Sign-off's SPEF declares | as its divider, but it names every net and pin as the flow's SPEF
+# does, with the / of the netlists' kept modules inside the names, so each file is read with /.
+# A name that does not match leaves its driver without parasitics, which fails the check below.
 proc read_parasitics { args } {
   set spef [lindex $args end]
-  set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
-  if { $divider == "" } {
-    error "$spef names no divider"
+  if { [exec grep -c -m1 {^\*DIVIDER} $spef] != 1 } {
+    error "$spef has no *DIVIDER line"
   }
-  sta::set_path_divider $divider
-  read_spef {*}$args
   sta::set_path_divider /
+  read_spef {*}$args
 }
 read_parasitics $::env(FLAT_TOP_SPEF)
 foreach copy $copies spef $port_spefs {
@@ -43,8 +43,8 @@ report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 
 # A driver with no load needs no parasitics (unread SRAM outputs, unused input bits, clock tree
-# dummy loads), so only loaded drivers count. A net whose RC tree misses a pin is listed but left to
-# the sign-off run's parasitics check at its own level.
+# dummy loads), so only loaded drivers count. A net whose RC tree misses a pin fails too: its wire
+# is then read short.
 set unannotated 0
 set partial 0
 set section ""
@@ -155,6 +155,10 @@ if { [dict size $worst] == 0 } {
 if { $unannotated > 0 } {
   incr failures
   puts "FAIL $mode $corner: $unannotated drivers without parasitics"
+}
+if { $partial > 0 } {
+  incr failures
+  puts "FAIL $mode $corner: $partial drivers with partial parasitics"
 }
 if { $failures } {
   puts "FLAT TIMING FAIL: $mode $corner, $failures failed"
