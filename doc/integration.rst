@@ -41,10 +41,14 @@ partition comes first, because the top places its views:
   its views to ``build/deq_port/views``. When the hold-ECO variant is missing, it first runs
   ``make eco-timing-port`` (a slack-only sign-off run on the routed partition) and ``make
   eco-port`` (the hold ECO), and it takes every view from the ECO's database.
-* ``make layout-top`` builds the top on those views, and ``make views-top`` writes the top's views
-  to ``build/deq_top/views``.
-* ``make signoff`` runs all of this, then ``signoff run`` of each level and the project's own
-  checks.
+* ``make layout-top`` builds the top on those views. ``make eco-rounds-top`` then gives the routed
+  top three ECO rounds, each from a slack-only sign-off run on its input: two rounds of
+  ``flow/deq_top/eco.tcl`` (diodes, repeaters and stronger drivers; variants ``eco`` and ``eco2``)
+  and a hold round with the partition's hold ECO (variant ``eco3``, the final top). ``make
+  views-top`` writes the top's views to ``build/deq_top/views`` from ``eco3``.
+* ``make signoff`` runs all of this from an empty build folder, then ``signoff run`` of each level
+  (the partition's beside the top's layout) and the project's own checks with their bad inputs.
+  ``make signoff SIGNOFF_FLAGS="--record --release"`` applies the release bars as well.
 
 Each corner's Liberty file is written by ``flow/deq_port/abstract.tcl`` in an openroad session of
 its own, so that it carries its own clock-to-output delays. ``make views-port

@@ -101,4 +101,23 @@ On the trial third round (``eco3`` of the scratch chain) the deck finds 18 marke
   no antenna figures, so no check of the top sees this gate; the edge diode beside the pin is
   joined to the net above Metal4.
 
-A margin that acts on the routed top is tried in runs/release_1_0.rst (after the release run).
+Two changes followed, after commit ``1b9280e``, so the release run does not have them:
+
+* The ECO lowers the technology's area ratios by its margin (20%) for its own session, in place of
+  the repair's ``-ratio_margin``, repairs and routes against them, and puts them back before it
+  writes the database. Trial on the hold round's scratch variant (``eco4`` to ``eco5``): 0 nets over
+  a ratio before it, 35 within 20% of one, 84 diodes, router 607 to 0 violations, 1 net within the
+  margin after it and 0 after one more repair round, 0 at the full ratios. The strict deck then
+  finds 8 markers, all on the ``hub_phase`` net at ``u_port0`` (224.3); ``target_manual[11]`` is
+  gone.
+* The partition's abstract gives each of its 99 input pins ``ANTENNAMODEL OXIDE1`` and the gate
+  area of the cells that the pin's net drives inside the partition, from the cells' LEF
+  (``flow/deq_port/abstract.tcl``), so that the top's antenna checks and repairs see the gates behind
+  the pins. ``hub_phase[4]``, for example, carries 0.2132 um2. Read with this LEF, the fifth pass's
+  scratch top ``eco3`` has 0 nets over a ratio and 36 within 20% of one, against 35 without it.
+  Trial: the gate areas put on the partition master of ``eco5`` (a scratch step that stands for a
+  top built on the new LEF) and one more ECO round (variant ``eco6t``): 1 net within the margin, 1
+  diode, 0 nets after; sign-off run ``deq_top_eco6t``: antenna, electrical, slack and routing pass
+  (setup +0.097 ns, hold +0.040 ns); the strict deck finds 0 markers over 31 rules.
+
+Neither change has run in a whole build from an empty folder.

@@ -103,3 +103,86 @@ close $file
 
 # LAYOUT VIEW
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$design.lef
+
+# ANTENNA FIGURES
+# write_abstract_lef gives the pins no antenna figures, so no check at the top would see the gates
+# behind the partition's inputs: the strict antenna deck found a ratio of 224 at a gate 20 um
+# behind the pin hub_phase[4] on the fifth pass's top, which the router's check passed
+# (runs/signoff_pass6.rst). Each input pin gets the gate area of the cells that its net drives
+# inside the partition, with the kit's oxide model, so that the top's antenna checks and repairs
+# count those gates as they count a standard cell's.
+# The gate areas come from the cells' LEF, since odb gives its antenna models to Tcl without them.
+proc lef_gate_areas { path } {
+  set areas [dict create]
+  set macro ""
+  set pin ""
+  set file [open $path]
+  while { [gets $file line] >= 0 } {
+    if { [regexp {^MACRO (\S+)} $line -> macro] } {
+      continue
+    }
+    if { [regexp {^  PIN (\S+)} $line -> pin] } {
+      continue
+    }
+    if { [regexp {^\s+ANTENNAGATEAREA ([0-9.]+)} $line -> area] } {
+      set key $macro/$pin
+      if { ![dict exists $areas $key] || [dict get $areas $key] < $area } {
+        dict set areas $key $area
+      }
+    }
+  }
+  close $file
+  return $areas
+}
+set cell_areas [lef_gate_areas $::env(SC_LEF)]
+if { [dict size $cell_areas] == 0 } {
+  utl::error FLW 938 "no ANTENNAGATEAREA in $::env(SC_LEF)"
+}
+set block [ord::get_db_block]
+set gate_areas [dict create]
+foreach bterm [$block getBTerms] {
+  if { [$bterm getIoType] != "INPUT" } {
+    continue
+  }
+  set net [$bterm getNet]
+  if { $net == "NULL" } {
+    continue
+  }
+  set area 0.0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set key [[$iterm getInst] getMaster]
+    set key [$key getName]/[[$iterm getMTerm] getName]
+    if { [dict exists $cell_areas $key] } {
+      set area [expr { $area + [dict get $cell_areas $key] }]
+    }
+  }
+  if { $area > 0 } {
+    dict set gate_areas [$bterm getName] $area
+  }
+}
+set lef_path $::env(ABSTRACT_DIR)/$design.lef
+set file [open $lef_path]
+set text [read $file]
+close $file
+set written 0
+dict for { name area } $gate_areas {
+  set start [string first "\n  PIN $name\n" $text]
+  if { $start < 0 } {
+    utl::error FLW 935 "pin $name is not in $lef_path"
+  }
+  set use [string first "\n    USE " $text $start]
+  set end [string first "\n" $text [expr { $use + 1 }]]
+  if { $use < 0 || $end < 0 } {
+    utl::error FLW 936 "pin $name has no USE line in $lef_path"
+  }
+  set lines [format "\n    ANTENNAMODEL OXIDE1 ;\n    ANTENNAGATEAREA %.4f ;" $area]
+  set text "[string range $text 0 [expr { $end - 1 }]]$lines[string range $text $end end]"
+  incr written
+}
+set file [open $lef_path w]
+puts -nonewline $file $text
+close $file
+utl::info FLW 937 "$written input pins of [llength [$block getBTerms]] given their gate area in $lef_path"

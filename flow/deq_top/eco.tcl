@@ -45,11 +45,30 @@ foreach inst $original_instances {
 # router's check gets its diode too: the strict antenna deck counts a net's protection only where
 # the diode joins it at or below each layer, and read three nets over 200 on the second round's
 # top where the router's check read two (runs/signoff_pass6.rst).
+# The repair's own -ratio_margin acts only on global routes, and on the routed top it found no
+# net to mend at 20% or 50% (runs/signoff_pass6.rst), so the technology's area ratios are
+# lowered by the margin in this session instead, and put back before the database is written.
 set antenna_margin $::env(ECO_ANTENNA_MARGIN)
+set antenna_rules {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  set rule [$layer getDefaultAntennaRule]
+  if { $rule != "NULL" && [$rule isValid] } {
+    lappend antenna_rules $rule [$rule getCAR] [$rule getPAR]
+  }
+}
+proc scale_antenna_rules { rules factor } {
+  foreach { rule car par } $rules {
+    $rule setCAR [expr { $car * $factor }]
+    $rule setPAR [expr { $par * $factor }]
+  }
+}
 set antenna_before [check_antennas]
 utl::info FLW 980 "$antenna_before nets break the antenna ratios before the ECO"
-if { $antenna_before > 0 } {
-  repair_antennas -ratio_margin $antenna_margin
+scale_antenna_rules $antenna_rules [expr { 1.0 - $antenna_margin / 100.0 }]
+set antenna_near [check_antennas]
+utl::info FLW 990 "$antenna_near nets break the antenna ratios less $antenna_margin% before the ECO"
+if { $antenna_near > 0 } {
+  repair_antennas
 }
 
 # The new nets are routed by an incremental global route.
@@ -194,17 +213,20 @@ utl::info FLW 983 "[llength [lsort -unique $touched_nets]] buffered nets to be r
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 -drc_report_iter_step 1
 set antenna_after [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
-utl::info FLW 984 "$antenna_after nets break the antenna ratios after the ECO"
+utl::info FLW 984 "$antenna_after nets break the antenna ratios less $antenna_margin% after the ECO"
 
 # The new wires can break a ratio themselves (48 nets before the first round of the fifth pass, 5
-# after it, 2 after the second). Diodes then go on those nets, again ECO_ANTENNA_MARGIN percent
-# under the ratios, and the router routes what changed, up to ECO_ANTENNA_ROUNDS times.
+# after it, 2 after the second). Diodes then go on those nets, again against the ratios less
+# ECO_ANTENNA_MARGIN percent, and the router routes what changed, up to ECO_ANTENNA_ROUNDS times.
 for { set round 1 } { $antenna_after > 0 && $round <= $::env(ECO_ANTENNA_ROUNDS) } { incr round } {
-  repair_antennas -ratio_margin $antenna_margin
+  repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt -verbose 1 -drc_report_iter_step 1
   set antenna_after [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$round.log]
-  utl::info FLW 989 "antenna round $round: $antenna_after nets break the antenna ratios"
+  utl::info FLW 989 "antenna round $round: $antenna_after nets break the antenna ratios less $antenna_margin%"
 }
+scale_antenna_rules $antenna_rules 1.0
+set antenna_final [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_final.log]
+utl::info FLW 991 "$antenna_final nets break the antenna ratios after the ECO"
 if { ![design_is_routed] } {
   utl::error FLW 985 "nets are left unrouted after the ECO"
 }
