@@ -131,6 +131,7 @@ SIGNOFF_CORES ?= 10
 PORT_SIGNOFF_THREADS ?= 5
 TOP_SIGNOFF_THREADS ?= 12
 SIGNOFF_CHECK_THREADS ?= 4
+RELEASE_THREADS ?= 5
 
 layouts-port: cells
 	$(MAKE) --no-print-directory synth
@@ -145,8 +146,12 @@ layouts-top:
 layouts: layouts-port
 	$(MAKE) --no-print-directory layouts-top
 
-# SIGNOFF_FLAGS = --record --release applies the release bars as well.
+# Each level's whole run writes its figures to runs/signoff.csv. The release bars compare a run's
+# figures with that record, so they are applied in runs of their own once it is written: with
+# SIGNOFF_RELEASE = 1, make signoff ends with signoff run --release of each level, beside the
+# own checks, each into a folder of its own.
 SIGNOFF_FLAGS ?= --record
+SIGNOFF_RELEASE ?= 0
 
 signoff-port:
 	signoff run signoff/deq_port.toml -j $(THREADS) $(SIGNOFF_FLAGS)
@@ -169,12 +174,24 @@ signoff:
 	$(MAKE) --no-print-directory signoff-top THREADS=$(TOP_SIGNOFF_THREADS) || failed="$$failed signoff-top"; \
 	echo "=== checks-bad, beside the checks (build/logs/checks_bad.log)"; \
 	$(MAKE) --no-print-directory checks-bad CHECK_THREADS=$(SIGNOFF_CHECK_THREADS) > build/logs/checks_bad.log 2>&1 & bad=$$!; \
+	releases=""; \
+	if [ "$(SIGNOFF_RELEASE)" = 1 ]; then \
+	  for level in deq_port deq_top; do \
+	    echo "=== release $$level, beside the checks (build/logs/release_$$level.log)"; \
+	    signoff run signoff/$$level.toml -j $(RELEASE_THREADS) --release --out build/signoff/$${level}_release \
+	      > build/logs/release_$$level.log 2>&1 & releases="$$releases $$level:$$!"; \
+	  done; \
+	fi; \
 	echo "=== checks"; \
 	$(MAKE) --no-print-directory checks CHECK_THREADS=$(SIGNOFF_CHECK_THREADS) || failed="$$failed checks"; \
 	wait $$bad || failed="$$failed checks-bad"; \
 	tail -3 build/logs/checks_bad.log; \
+	for pair in $$releases; do \
+	  wait $${pair#*:} || failed="$$failed release-$${pair%%:*}"; \
+	  tail -1 build/logs/release_$${pair%%:*}.log; \
+	done; \
 	test -z "$$failed" || { echo "signoff steps not passed:$$failed"; exit 1; }; \
-	echo "signoff steps passed: layouts, signoff-port, signoff-top, checks, checks-bad"
+	echo "signoff steps passed: layouts, signoff-port, signoff-top, checks, checks-bad$(if $(filter 1,$(SIGNOFF_RELEASE)), and both release runs)"
 
 include flow/check.mk
 include flow/coverage.mk

@@ -98,7 +98,7 @@ Caveats
 -------
 
 * The setup and hold arcs carry no on-chip variation derate. ``write_timing_model`` times each
-  arc without the 5% early and late derate of the constraints. We timed sample ports on the routed
+  arc without the 5% early and late derate of the constraints. Sample ports were timed on the routed
   databases against an ideal clock edge at the pin, with and without the derate:
 
   ==========  ====================================  ================  ================

@@ -95,8 +95,8 @@ is muted. Over every run of the main bench a scratch probe counted 2,858 steps o
 boundaries at which one waited, and every wait with a new phase fell while the port was not
 aligned. What the mutant changes is the settling
 of a muted port (ERROR_NOW while settling and the basic frame in which the port aligns), and the
-specification gives settling only to the frame, in round figures. We found no check from the
-specification that separates the two designs.
+specification gives settling only to the frame, in round figures. No check from the
+specification was found that separates the two designs.
 
 Argument D (port 16 and 100). Store entries 8 to 11 (set 2) take first samples only while the
 store fills after the port becomes ready. From then on at least WINDOW samples remain after every

@@ -2,8 +2,8 @@ Logic depth of the chain compare
 ================================
 
 The top's whole sign-off run misses setup by 1.282 ns at the slow corner
-(runs/signoff_pass4.rst), worst on ``u_chain_compare/avg_sel[4]`` to ``chain_avg[19]``. We
-measured how much of that is logic, to decide whether the chain compare needs more register
+(runs/signoff_pass4.rst), worst on ``u_chain_compare/avg_sel[4]`` to ``chain_avg[19]``. How
+much of that is logic was measured, to decide whether the chain compare needs more register
 stages. The rule was to pipeline it if its logic alone takes more than 70% of the 7.272 ns period.
 
 The top was synthesized with ``make synth-top`` from the frozen RTL (10,911 cells, 5,385 of them
