@@ -43,3 +43,4 @@ interp_order4,deq_port,synthesis,1.33,,,,,631627,49383,INTERP_ORDER 4 in a scrat
 interp_bench4,deq_top,bench,,,,,,,,INTERP_ORDER 2 with the bench changes of interp_orders on 92c75e0; bench 18 of 18; mutants 28 of 30 and 19 of 20,interp_orders.rst
 flat_pass5_fixed,both,own checks,0.103,,0.017,,,,,flat timing with the top's effective SDC and sign-off's parasitics on netlists with their antenna diodes; fifth pass databases unchanged (partition eco and top eco2); passes in both modes at every corner; its three bad inputs and the inputs guard refused,signoff_pass6.rst
 eco_trials_pass6,deq_top,ECO trials,0.097,,0.040,,0,,,scratch ECO variants on the fifth pass top: eco3 (antenna loop and port repeater) eco4 (hold round) eco5 (antenna margin by scaled ratios) eco6t (partition gate areas); strict antenna deck 18 then 8 then 0 markers; sign-off antenna electrical slack routing pass on eco3 eco4 eco6t,signoff_pass6.rst
+checks_scratch_pass6,both,own checks,0.097,,0.039,,,,,own checks at 4be8f02 on the scratch partition eco6 and scratch top eco6t; all 9 pass (strict antenna 0 markers on both levels),signoff_pass6.rst

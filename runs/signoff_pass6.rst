@@ -121,3 +121,28 @@ Two changes followed, after commit ``1b9280e``, so the release run does not have
   (setup +0.097 ns, hold +0.040 ns); the strict deck finds 0 markers over 31 rules.
 
 Neither change has run in a whole build from an empty folder.
+
+Own checks on the scratch databases
+-----------------------------------
+
+``make checks CHECK_THREADS=3`` at commit ``4be8f02``, on the trial partition ``eco6`` and the trial
+top ``eco6t`` with their sign-off runs (``deq_port_eco6``, ``deq_top_eco6t``), run
+``checks_scratch_pass6``: CHECKS PASS, 9 checks.
+
+=============================  ====================================================================
+Check                          Result
+=============================  ====================================================================
+Flat timing                    both modes, every corner; worst hold +0.039 ns (fast,
+                               ``u_port2/u_port_regs/sticky_q[1]`` scan input), setup +0.097 ns
+                               (slow, ``u_chain_compare/chain_avg[61]``)
+Scan shift                     partition 2 chains, 3,289 flops; top, flat, 13 chains, 14,830 flops
+Four-state simulation          pass
+Floorplan and utilization      both levels pass
+Plain channels                 6, none over 60 um
+Hold buffers                   partition 650 (1.16%), top 396 (1.16%)
+Off-list instances             0 of 259,213
+Strict antenna deck            partition 0 markers, top 0 markers over 31 rules
+=============================  ====================================================================
+
+These databases are scratch variants made stage by stage in this checkout, not a build of one
+commit; the release run (runs/release_1_0.rst) is the build from an empty folder.

@@ -99,9 +99,10 @@ The test command is `make ci` (what `.ci/run` calls). Other targets:
 | `make layout-port`, `make views-port`, `make layout-top`, `make views-top` | clock tree, routing, fill and GDS; each level's hand-off views |
 | `make eco-timing-port`, `make eco-port` | a slack run on the routed partition, then the hold ECO from its parasitics (variant `eco`, the final partition) |
 | `make route-top` | reruns the top from global routing on its clock-tree database |
-| `make eco-timing-top`, `make eco-top`, `make eco-rounds-top` | a slack run on the routed top, then its ECO (diodes on nets over an antenna ratio, buffers on long wires behind weak cells and on wires over the load or slew limit); two rounds, variants `eco` and `eco2` (the final top) |
+| `make eco-timing-top`, `make eco-top`, `make eco-hold-top`, `make eco-rounds-top` | a slack run on the routed top, then its ECO (diodes on nets within 20% of an antenna ratio, repeated until none is left, buffers on long wires behind weak cells, repeaters on wires over the load or slew limit, output ports included) and its hold round; `eco-rounds-top` runs two ECO rounds and the hold round, variants `eco`, `eco2` and `eco3` (the final top) |
 | `make views` | both levels' hand-off views from their final databases (`views-port`, `views-top`) |
-| `make signoff` | rebuilds both levels to GDS, then `signoff run` of each level and the own checks |
+| `make signoff` | from an empty build folder: both levels to GDS, `signoff run` of each level (the partition's beside the top's layout, each writing its record), the own checks and their bad inputs; thread counts pinned (`SIGNOFF_CORES` = 10 for the layouts) |
+| `make signoff SIGNOFF_RELEASE=1` | the same, ending with `signoff run --release` of each level beside the own checks (the release run) |
 | `make checks`, `make checks-bad` | the own checks on the final databases (flat timing, scan shift, four-state simulation, floorplan and utilization, plain channels, hold buffers, off-list cells, the strict antenna deck), and their bad inputs |
 | `make coverage` | the sign-off command's coverage check on all benches |
 | `make floorplan-check` | holds the placed partition to the floorplan and scan targets |
@@ -111,13 +112,13 @@ The test command is `make ci` (what `.ci/run` calls). Other targets:
 | `make model-test`, `make farrow-test` | reference model tests and the Farrow unit test |
 
 `build/` holds every generated file. The hand-off views are written by `make views` from the
-final databases (the partition after its hold ECO, the top after its two ECO rounds); nothing
+final databases (the partition after its hold ECO, the top after its three ECO rounds); nothing
 generated is committed:
 
 | View | Partition (`build/deq_port/views`) | Top (`build/deq_top/views`) |
 |---|---|---|
 | GDS | `deq_port.gds` | `deq_top.gds` (partitions merged in) |
-| LEF abstract | `deq_port.lef` (pins cut out of the obstruction on the inner edge) | `deq_top.lef` |
+| LEF abstract | `deq_port.lef` (pins cut out of the obstruction on the inner edge; input pins with the gate area behind them) | `deq_top.lef` (input pins with the gate area behind them) |
 | Liberty, one session per corner | `deq_port_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.lib` | `deq_top_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.lib` |
 | Netlist | `deq_port.v` | `deq_top.v` (partitions as instances of `deq_port`) |
 | SPEF | `deq_port.spef` | `deq_top.spef` |
