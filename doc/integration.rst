@@ -136,22 +136,25 @@ Caveats
   (``fast_1p32V_m55C``) stands for the fast corner in the flow, in the partition's fast view, in
   sign-off and in flat timing. Fast-corner figures at the macros are estimates. The partition's
   port arcs begin and end at registers, not at the macros.
-* OpenROAD's abstracts carry no antenna figures, so neither LEF has ``ANTENNAGATEAREA`` or
-  ``ANTENNADIFFAREA`` on any pin. A router at the level above sees no gate behind an input pin and
-  no diffusion behind an output pin. The top meets this for its partitions in
-  ``flow/deq_top/edge_diodes.tcl``, before detailed routing: an ``sg13g2_antennanp`` in the first
+* OpenROAD's abstracts carry no antenna figures, so ``flow/deq_port/abstract.tcl`` adds them to
+  the input pins of both levels' LEF: ``ANTENNAMODEL OXIDE1`` and ``ANTENNAGATEAREA``, the sum of
+  the gate areas (from the kit's cell LEF) of the cells that the pin's net drives inside the level
+  (the partition's 99 inputs; ``hub_phase[4]``, for example, 0.2132 um2). The area of the level's
+  own wire behind the pin (``ANTENNAPARTIALMETALAREA``) and the diffusion behind the output pins
+  (``ANTENNADIFFAREA``) are not written. The top meets the first gap for its partitions by margins
+  and by construction: ``flow/deq_top/edge_diodes.tcl`` puts an ``sg13g2_antennanp`` in the first
   row outside each partition input pin, one beside each top gate that a partition output drives,
-  and one beside each gate that a top input port drives. The global routes are then repaired
-  against the antenna ratios less 50%, and the ECO on the routed top adds diodes on the nets that
-  still break a ratio. The ``eco2`` database holds 1,402 diodes: 1,097 from ``edge_diodes.tcl``
-  (396 at partition inputs, 368 beside gates that partitions drive and 333 beside gates that top
-  input ports drive), 196 from the repair of the global routes, and 104 and 5 from the two ECO
-  rounds. The same gap stands between the chip and ``deq_top``. The gates behind its input pins
-  have their diodes inside the block, and no input net breaks the rule in the sign-off run of the
-  ``eco2`` database, though two other nets still do (Open items). A net
-  that a chip gate drives into a ``deq_top`` input therefore needs its own diode beside the pin on
-  the chip side, as the top does at its partitions' inputs. A chip net driven by a ``deq_top``
-  output shows no diffusion to the chip's antenna check, which is the safe side.
+  and one beside each gate that a top input port drives, before detailed routing; the global
+  routes are repaired against the antenna ratios less 50%; and the ECO on the routed top repairs
+  every net within 20% of a ratio, the partitions' inputs among them, and repeats until none is
+  left. Between the chip and ``deq_top`` each gate and each partition pin that a ``deq_top``
+  input drives has a diode beside it inside the block, the clock inputs excepted (their first
+  cells are the trees' root buffers), so a chip route into a ``deq_top`` input is protected by the
+  block,
+  as long as the chip's check counts the diode behind the pin: the LEF gives the gate area and not
+  the diode, so a chip check that reads only the LEF sees the pin as unprotected and may add a
+  diode of its own, which is safe. A chip net driven by a ``deq_top`` output shows no diffusion to
+  the chip's antenna check, which is the safe side too.
 * The GDS holds no metal fill. The flow places filler cells only, so density fill is made at chip
   level.
 
