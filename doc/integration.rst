@@ -9,14 +9,19 @@ and its supply pins are TopMetal2 straps. These notes give what the chip needs t
 and time it. What the pins and registers do is specified in the Vacaville-DEQ interface, and the
 sizes and budgets are derived in the Vacaville-DEQ plan.
 
-The block is not signed off. The partition passed its whole sign-off run (run ``signoff_pass3``),
-and the top's misses are listed under Open items. Every top figure here is from the top of the
-fifth pass after its two ECO rounds (database ``eco2``), unless it is marked as a figure of the
-fourth pass. That top was built at commit ``875d4b3``, from the RTL of ``6a2195f``, with the new
-centre crossing (Vacaville-DEQ plan, section Floorplan), and then given the ECO of
-``flow/deq_top/eco.tcl`` twice on its routed database. It sits on the views of the partition of
-``signoff_pass3``, which was built at commit ``c12f540`` from the RTL of ``cf2568f`` and then given
-its hold ECO. Figures that rest on the partition's abstract are marked as estimates.
+Both levels are signed off. ``make signoff``, run from a fresh clone of commit ``23cdaa0`` with
+an empty build folder (run ``release_1_0``), ended in SIGNOFF PASS for ``deq_port`` and
+``deq_top``, and every own check passed; the top's release bars miss on one item, its mutants
+(Open items). The final databases are the partition's ``eco`` variant and the top's ``eco3``
+variant. The sign-off figures quoted here as those of ``release_1_0`` are from that run. Most of
+the other top figures were read before it, on the top of the fifth pass after its two ECO rounds
+(database ``eco2``), which was built at commit ``875d4b3`` from the RTL of ``6a2195f``; they are
+marked ``eco2`` and were not read again on ``eco3``. The release's top differs from it by the
+closure changes that followed (the ECO's antenna loop and port repeaters, the hold round of
+``eco3``, the gate areas on the partition's LEF pins): its setup slack is +0.096 ns against
++0.103 ns on ``eco2``, hold +0.041 ns against +0.020 ns, port skew 0.184 ns against 0.183 ns, and
+it has 15,335 cells against 15,224. Figures that rest on the partition's abstract are marked as
+estimates.
 
 Figures not found in a run record were read for these notes with openroad on one thread, one
 corner a session, from the routed databases
@@ -710,31 +715,20 @@ statement of a checked netlist must be a declaration or an instance.
 Open items
 ==========
 
-Every miss of the sign-off runs stands in ``signoff/pending`` with its figure and cause. The
-sign-off run ``signoff_pass5`` of the ``eco2`` database passes 27 checks, slack, routing, DRC,
-LVS, IR drop and clocks among them, and leaves antenna and electrical open. Its ``levels`` check
-failed while the partition's report predated the ``hub_ref`` change, and passes since the
-partition's rerun on the current RTL (``signoff_pass5_port``, SIGNOFF PASS). The project's flat
-timing and strict antenna checks miss as well. For integration the items mean:
+``signoff/pending`` is empty: in run ``release_1_0`` both levels' sign-off runs pass, with 0
+antenna nets, 0 electrical misses, 0 router violations and DRC markers, and LVS clean, and the
+project's flat timing passes in both modes at every corner (worst hold +0.039 ns, at a partition
+scan input at the fast corner; setup +0.096 ns). The strict antenna deck finds 0 markers on both
+levels. For integration the items mean:
 
-* ``deq_top:antenna:nets``. Two top nets break the antenna rule: ``cfg_rdata[62]`` on Metal5 at
-  the input of an ECO repeater (ratio 230 against 200), and the net on Metal3 into ``output505``,
-  the output buffer of ``scan_out[1]`` (303). Both lie inside the block, and no net of an input
-  pin is among them.
-* ``deq_top:electrical:capacitance/*``. One pin is over the load limit at the slow corner, in
-  functional and shift mode: ``output649``, an ``sg13g2_buf_1`` 1.25 mm from the ``ul3_valid``
-  pin, drives 301.8 fF against 300 fF. With the 10 fF load of the constraints ``ul3_valid``
-  reaches its pin with a transition of 1.58 ns, the slowest of the block's outputs, so the chip
-  must not load it more than the constraints do.
-* ``checks:flat-timing``. When the levels are timed flat on the final databases (run
-  ``checks_pass5``), hold misses on the bus input paths into ``u_bus_pipe/first_data`` by up to
-  0.190 ns at the slow corner and 0.110 ns at the fast corner, and on two partition scan inputs by
-  0.015 ns at the fast corner. The top's own sign-off meets hold there (+0.020 ns), and the cause
-  of the difference is not yet known. Until it is, a chip that presents ``bus_in_*`` at least
-  0.19 ns after the mean arrival of ``clk_core`` is on the safe side of both figures.
+* The release bars of ``deq_top`` miss on mutants alone (the design's own bench catches 25 of 30
+  where 26 are needed). This concerns the verification of the block, not its views or timing.
+* Flat timing meets hold on the bus inputs into ``u_bus_pipe/first_data`` at every corner: they hold the
+  worst core-clock hold slack in functional mode at the slow corner (+0.170 ns) and the typical
+  one (+0.093 ns), and at the fast corner the worst, +0.039 ns, is at a partition scan input, so
+  theirs is no smaller, and the top's outputs, ``ul3_valid`` among them, are within the
+  load and slew limits with the constraints' 10 fF load, so neither needs a margin at chip level
+  beyond the constraints (runs/release_1_0.rst).
 
-* ``checks:antenna-strict``. The strict antenna deck finds 28 markers on the final top (run
-  ``checks_pass5``), against 0 on the partition, from the same last wires as the two nets above.
-
-Beyond the list, ``make signoff`` was not run as one command from a clean checkout. The caveats
-of the views are not in ``signoff/pending``, because no check judges a view against its layout.
+The caveats of the views are not in ``signoff/pending``, because no check judges a view against
+its layout.

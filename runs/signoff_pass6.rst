@@ -5,8 +5,9 @@ The fifth pass left the top open on two antenna nets and one load (runs/signoff_
 the own checks on flat timing and the strict antenna deck (runs/checks_pass5.rst). Each was read
 on the fifth pass's databases in this checkout (partition ``eco``, top ``eco2``), and each fix
 was tried there as a scratch ECO variant before it went into the flow at commit ``1b9280e``.
-That commit is the one that the release run rebuilds from an empty build folder
-(runs/release_1_0.rst); the scratch variants named here are not part of it.
+The release run (runs/release_1_0.rst) rebuilt the design from an empty build folder at the
+later commit ``23cdaa0``, which holds these changes and those below; the scratch variants named
+here are not part of it.
 
 Flat timing: the cause
 ----------------------

@@ -9,21 +9,19 @@ from the longest chain. The block is built on IHP SG13G2 with the yield-approved
 list, at 137.5 MHz core, as four hardened `deq_port` partitions (four two-port SRAMs each)
 under `deq_top`, with a request/acknowledge register port and a 128-bit pass-through bus.
 
-![deq_top, final database of the fifth pass after its ECO (signoff_pass5)](runs/deq_top_final.png)
+![deq_top, final database (eco3) of the release run release_1_0 at commit 23cdaa0](runs/deq_top_final.png)
 
-The partition's routed database (before its three hold-ECO buffers) is pictured in `runs/deq_port_final.png`.
+The partition's final database (after its hold ECO) of the same run is pictured in
+`runs/deq_port_final.png`.
 
-The design is **not signed off**. The partition `deq_port` is: its whole sign-off run on the
-current RTL ends in SIGNOFF PASS (runs/signoff_pass5.rst, 29 checks, on the partition rebuilt from
-an empty build folder in runs/signoff_pass3.rst). The top is not, though its routing and timing now
-close. The fifth pass redesigned the centre of the die, where the bus channel meets the middle
-strip (runs/crossing.rst): the router converges to zero violations on its own, and an ECO on the
-routed database mends setup. The top's whole sign-off run (runs/signoff_pass5.rst) passes 27
-checks and leaves two antenna nets and one pin 1.8 fF over the load limit open, each listed with
-its figure and cause in `signoff/pending`. That run ended in SIGNOFF FAIL on its `levels` check,
-since the partition's report was then older than the hub change; the partition's rerun mended
-it, and the check run alone now passes. `make signoff` has not yet run as one command from a
-fresh clone.
+**Both levels are signed off.** `make signoff`, run as one command from a fresh clone of commit
+`23cdaa0` with an empty build folder (run `release_1_0`, runs/release_1_0.rst, 3 h 45 min), ends
+in SIGNOFF PASS for `deq_port` (28 checks) and `deq_top` (29 checks), both outline goals met,
+and all nine own checks pass with their bad inputs refused. **Release 1.0 is not tagged**: in the
+same run `signoff run --release` passes for `deq_port` and fails for `deq_top` on one bar alone,
+mutants, because at a release only the design's own bench counts, and it catches 25 of the top's
+30 mutants against the 26 needed (the extra benches catch three more in the sign-off run). The
+release commit is `23cdaa0`; the mend belongs in the bench (Open items).
 
 ## RTL freeze
 
@@ -36,48 +34,43 @@ the top's final database is made from it:
 
 | Level | Die | Standard cells (without fill) | Macros |
 |---|---|---|---|
-| `deq_port` | 1,622.88 x 1,081.92 um | 34,818 cells, 508,032 um2 (after the hold ECO, `signoff_pass3`) | 4 SRAMs, 385,067 um2 |
-| `deq_top` | 3,623.52 x 2,415.68 um (8,753,265 um2) | 15,224 cells, 246,791 um2 (fifth pass after two ECO rounds, `signoff_pass5`) | 4 partitions, 4 x 1,755,830 um2 |
+| `deq_port` | 1,622.88 x 1,081.92 um | 34,826 cells, 508,090 um2 (after the hold ECO, `release_1_0`) | 4 SRAMs, 385,067 um2 |
+| `deq_top` | 3,623.52 x 2,415.68 um (8,753,265 um2) | 15,335 cells, 247,410 um2 (after three ECO rounds, `release_1_0`) | 4 partitions, 4 x 1,755,830 um2 |
 
 ## Targets and measured results
 
-Figures come from the runs recorded in `runs/` (one row each in `runs/runs.csv`). The partition
-figures are from the partition rebuilt from an empty build folder at commit `c12f540` (RTL of
-`cf2568f`), after the hold ECO of `make views-port`, judged by the whole `signoff run` of run
-`signoff_pass3`. The top figures are from the fifth pass: the top built at the configuration of
-commit `875d4b3` (variant `x5`, eight threads to global route and ten for the router) on that
-partition's views with the RTL of `6a2195f`, its two ECO rounds at commit `92c75e0`, and the
-whole `signoff run` of run `signoff_pass5` on the result; the own checks on both levels' final
-databases are from run `checks_pass5`.
+Every figure comes from run `release_1_0` (runs/release_1_0.rst; a row in `runs/runs.csv`): one
+`make signoff SIGNOFF_RELEASE=1` from a fresh clone of commit `23cdaa0` with an empty build
+folder, which built both levels, judged them by `signoff run` (sign-off runs `signoff_port` and
+`signoff_top` of that clone, whose figures are in `runs/signoff.csv`), ran the own checks, and
+ran `signoff run --release` of each level.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| `clk_core` and `clk_rx` setup, partition | slack >= 0, every mode and corner | +0.158 ns (func, slow), every mode and corner met | `signoff_pass3` |
-| Hold, partition | slack >= 0 | +0.006 ns (fast, after the hold ECO) | `signoff_pass3` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, on the current RTL | `signoff_pass5_port` (runs/signoff_pass5.rst) |
-| Setup, top | slack >= 0, every mode and corner | +0.103 ns (func, slow), every mode and corner met | `signoff_pass5` |
-| Hold, top | slack >= 0 | +0.020 ns (fast) | `signoff_pass5` |
-| Top sign-off | SIGNOFF PASS | not signed off: 27 checks pass; antenna (2 nets) and electrical (1 pin) open; levels failed in the run and passes since the partition's rerun | `signoff_pass5` |
-| Flat timing across the levels | slack >= 0 | setup and recovery met; hold -0.190 ns on the bus inputs, -0.015 ns on two partition scan inputs | `checks_pass5` |
-| Routing, DRC and LVS | clean | partition clean (`signoff_pass3`); top 0 router violations, 0 DRC markers, LVS clean (`signoff_pass5`) | as named |
-| Antenna | no net over a ratio | partition 0 (`signoff_pass3`); top 2 nets (230 and 303 against 200) | `signoff_pass5` |
-| Slew, load and fanout | within the limits | partition met; top 1 pin at 301.8 fF against 300 fF | `signoff_pass3`, `signoff_pass5` |
-| Sustained throughput, least port | >= 8,936 samples in 10,000 cycles | 8,936 | `signoff_pass5` |
-| Testbench | every run passes | 11 of 11 main runs, 7 of 7 case runs, 3 of 3 access runs listed, 5 of 5 coverage runs; the access bench's `copies` run fails and is listed below | `signoff_pass5`, runs/access_cases.rst |
-| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30, 19 of 20 (`signoff_pass5`); partition 27 of 30, 18 of 20 (`signoff_pass5_port`) | as named |
-| Coverage | 90% of lines and of branches | top 100% and 100% (`signoff_pass5`); partition 99.86% and 99.64% (`signoff_pass3`) | as named |
-| Gate-level simulation | every run passes from random starts | partition 22 of 22 (`signoff_pass3`); top 22 of 22 (`signoff_pass5`) | as named |
-| Partition utilization | 53% on the final database | 53.00% | `signoff_pass3`, `checks_pass5` |
-| Outlines | 3:2; partition at most 1,756,000 um2, top at most 8,800,000 um2 | partition 1,622.88 x 1,081.92 um (1,755,830 um2); top 3,623.52 x 2,415.68 um (8,753,265 um2), both 1.500 | `signoff_pass5`, `checks_pass5` |
-| Top plain channels | <= 60 um | 6 plain channels, none over 60 um; the 158.88 um side regions hold rows and the retiming registers | `checks_pass5` |
-| Static IR drop | 1.2% partition, 0.8% top | partition 0.354% (`signoff_pass3`); top 0.265% (`signoff_pass5`) | as named |
-| Hold buffers | < 10% of cell area | partition 1.15% (642 buffers); top 1.12% (382 buffers) | `checks_pass5` |
-| Antenna, strict deck (own check) | 0 markers | partition 0 markers over 31 rules; top 28 markers (rule `Ant.b`, Metal3 to TopMetal2; 828 on the fourth pass) | `checks_pass5` |
-| Off-list instances | 0 in every netlist | 0 of 259,118 instances in both levels' final netlists and databases | `checks_pass5` |
-| Scan shift through every chain | every bit back | partition 2 chains of 3,289 flops; top, flat, 13 chains of 14,830 flops; every bit back | `checks_pass5` |
-| Four-state simulation | no unknown control output after reset | 18 control bits known in 20,010 cycles | `checks_pass5` |
-| Partition size | about 17,000 cells | 28,797 synthesized, 34,814 placed and routed | `pd_port` |
-| Top size, own logic | about 11,000 cells | 10,998 synthesized, 15,224 placed and routed | `signoff_pass5` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release bars: SIGNOFF PASS, 29 checks | `release_1_0` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars: SIGNOFF FAIL on mutants alone (own bench 25 of 30, at least 26) | `release_1_0` |
+| `clk_core` and `clk_rx` setup | slack >= 0, every mode and corner | partition +0.158 ns, top +0.096 ns (func, slow) | `release_1_0` |
+| Hold | slack >= 0 | partition +0.006 ns, top +0.041 ns (fast) | `release_1_0` |
+| Flat timing across the levels (own check) | slack >= 0, every mode and corner | setup +0.096 ns, hold +0.039 ns, recovery +0.910 ns, removal +0.235 ns | `release_1_0` |
+| Routing, DRC and LVS | clean | 0 router violations, 0 DRC markers, LVS clean on both levels | `release_1_0` |
+| Antenna | no net over a ratio | 0 nets on both levels | `release_1_0` |
+| Antenna, strict deck (own check) | 0 markers | 0 markers over 31 rules on both levels | `release_1_0` |
+| Slew, load and fanout | within the limits | met on both levels (19 of 19 items each) | `release_1_0` |
+| Sustained throughput, least port | >= 8,936 samples in 10,000 cycles | 8,936 | `release_1_0` |
+| Testbench | every run passes | sign-off bench 15 of 15 (partition) and 18 of 18 (top); the access bench's `copies` run fails by hand and is listed below | `release_1_0`, runs/access_cases.rst |
+| Mutants | 85% of 30, 70% of 20 in control | sign-off runs: top 28 of 30 and 19 of 20, partition 27 of 30 and 18 of 20; own bench alone (release): top 25 of 30 (miss) and 19 of 20, partition 26 of 30 and 16 of 20 | `release_1_0` |
+| Coverage | 90% of lines and of branches | top 100% and 100%; partition 99.86% and 99.64% | `release_1_0` |
+| Gate-level simulation | every run passes from random starts | 22 of 22 on each level | `release_1_0` |
+| Partition utilization | 53% on the final database | 53.00% | `release_1_0` |
+| Outlines | 3:2; partition at most 1,756,000 um2, top at most 8,800,000 um2 | partition 1,622.88 x 1,081.92 um (1,755,826 um2); top 3,623.52 x 2,415.68 um (8,753,265 um2), both 1.5000 | `release_1_0` |
+| Top plain channels | <= 60 um | 6 plain channels, none over 60 um; the 158.88 um side regions hold rows and the retiming registers | `release_1_0` |
+| Static IR drop | 1.2% partition, 0.8% top | partition 0.354%, top 0.265% | `release_1_0` |
+| Hold buffers | < 10% of cell area | partition 1.16% (650 buffers), top 1.17% (400 buffers) | `release_1_0` |
+| Off-list instances | 0 in every netlist | 0 of 259,209 instances in both levels' final netlists and databases | `release_1_0` |
+| Scan shift through every chain | every bit back | partition 2 chains of 3,289 flops; top, flat, 13 chains of 14,830 flops; every bit back | `release_1_0` |
+| Four-state simulation | no unknown control output after reset | 18 control bits known in 20,010 cycles | `release_1_0` |
+| Partition size | about 17,000 cells | 28,797 synthesized, 34,826 placed and routed | `release_1_0` |
+| Top size, own logic | about 11,000 cells | 10,998 synthesized, 15,335 placed and routed | `release_1_0` |
 
 `INTERP_ORDER` is 2, since the partition is 1.7 times its planned size even at the smallest
 accepted order (`runs/synth_first.rst`).
@@ -134,26 +127,16 @@ interface and register map (`doc/interface.rst`), the design review table
 
 ## Open items
 
-Every item that failed in the sign-off runs stands in `signoff/pending` with its figure and cause.
+`signoff/pending` is empty: nothing fails in either level's sign-off run. Open are:
 
-- Two top nets break the antenna rule on the final top: a partition read-data link on Metal5 at
-  an ECO repeater's input (ratio 230 against 200) and an output port's net on Metal3 (303). The
-  router converges to zero violations, and the ECO then adds diodes and routes the touched nets
-  again without disturbing the rest (its router starts from 447 to 2,120 violations, not from a
-  whole route), but each round leaves a few nets on its own new wires (48 after the router, 5
-  after the first round, 2 after the second; runs/pd_top.rst). The strict antenna deck (own
-  check) finds 28 markers on the final top, against 828 on the fourth pass (runs/checks_pass5.rst).
-- One pin is over the load limit at the slow corner, 301.8 fF against 300 fF: the `sg13g2_buf_1`
-  that drives the output port `ul3_valid` sits 1.25 mm from its pin. The ECO's repeater rule takes
-  only nets with cell loads and passed over this one, whose only load is the port.
-- Flat timing (own check) finds hold misses on the bus inputs into `u_bus_pipe/first_data` (worst
-  -0.190 ns) in both modes, and -0.015 ns on two partition scan inputs at the fast corner, where
-  the top's own sign-off run meets hold; the cause of the difference was not read (see
-  `signoff/pending`).
-- `make signoff` has not run as one command from a fresh clone. In this checkout the top was built
-  stage by stage (floorplan to global route on eight threads, the router on ten) as variant `x5`
-  and its two ECO rounds run on it, with the configuration of commit `875d4b3` and the ECO script
-  of `92c75e0`.
+- Release bar on mutants, `deq_top`: at a release only `deq_top_tb` counts, and it catches 25 of
+  30 mutants where 26 are needed (survivors 16, `u_ul_retime.ul_i` never reset; 18, `sync_pin`
+  never reset; 21, a Booth adder bit; and the three below). The extra benches catch 16, 18 and 21
+  in the sign-off run. The runs that catch them are to be added to `deq_top_tb`; the design stays
+  as it is. Until then release 1.0 is not tagged.
+- A congestion report with a garbled file name (`P` followed by a non-ASCII byte and `-5.rpt`)
+  appears in the project root during the partition's layout; its source was not traced
+  (runs/release_1_0.rst).
 - An rx reset while the marker toggle is high clears the core-side copies of the lane and hop
   registers (LANE, HOP_COUNT, HOP_SUM and HOP[h] read 0 until the port relocks), where the
   specification says the toggle's drop gives no event. The access bench's `copies` run shows it
@@ -175,8 +158,7 @@ Every item that failed in the sign-off runs stands in `signoff/pending` with its
 - The case bench now takes about 44 s of processor time, over the 40 s that the sign-off
   command's guideline gives a bench, most of it in the `settled` run.
 - Surviving mutants, with the argument for each in runs/bench_work.rst (reasoning on the RTL, not
-  proofs): the top keeps 27 and 28 of its 30 and 103 of its 20 in control logic (a Booth term that
-  gives the same product for every operand, one never reached, and one that changes only a muted
-  port's settling), and the partition 16, 26 and 27 of its 30 and 96 and 100 of its 20 (its
-  sign-off run `signoff_pass5_port` kills 27 and 18, without the new `settled` case, which the
-  partition's configuration does not run).
+  proofs): the top's sign-off run leaves mutants 27 and 28 of its draw of 30 and mutant 103 of its 20 in
+  control logic (a Booth term that gives the same product for every operand, one never reached,
+  and one that changes only a muted port's settling); the partition's leaves 16, 26 and 27 of its
+  30 and 96 and 100 of its 20 (run `release_1_0`).
