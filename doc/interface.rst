@@ -584,7 +584,9 @@ Reset alone                Effect
                            restarts at slot 0, unlocked and without rate correction, and no
                            target is held until a sync has aligned it (section Framer sync).
                            The register port gives no ``reg_ack``,
-                           ``bus_out_valid`` and the uplinks are low, every ready flag clears,
+                           ``bus_out_valid``, ``bus_out_data`` and every uplink pin (valid,
+                           sof, carrier, I and Q) read 0 from the moment the pin falls, every
+                           ready flag clears,
                            registers return to their reset values and counters to 0. The rx
                            sides keep running and writing. After release a locked port becomes
                            ready 5 core cycles after its next marker event, re-centres without

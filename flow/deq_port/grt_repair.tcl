@@ -2,7 +2,11 @@
 # After the flow's incremental rounds and antenna repair, a few nets can lack a route to a pin that
 # legalization moved (EST-0026), and load repair then stops on them (RSZ-0074). One full global
 # route takes half a minute and gives every net a complete route again.
-global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+# The report file is named here. Without a name this route, which inherits the flow's
+# -congestion_report_iter_step, wrote its report into the project's root under a garbled name.
+# The router's setter takes a bare C string (FastRouteCore::setCongestionReportFile(const char*)),
+# so the likely cause is a kept pointer to the flow's earlier name, no longer valid here.
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # LOADS AND SETUP AFTER THE FLOW'S REPAIR
 # The flow's hold buffers take over whole nets after its own load repair, so the loads are
