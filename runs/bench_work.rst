@@ -269,3 +269,45 @@ list ``settled`` yet, so the partition's draw was judged without it.
 
 Not run: gate-level simulation, coverage, interpolator orders 3 and 4, and the settled run with
 the framers off the nominal rate by more than 25 ppm.
+
+The main bench at a release
+---------------------------
+
+At a release the sign-off command counts only the design's own bench, ``deq_top_tb``, for
+mutants. In run ``release_1_0`` (commit ``23cdaa0``) that bench caught 25 of the top's 30
+mutants, one short of the 85% bar: mutants 16, 18 and 21 were caught only by the case, access
+and coverage benches. Commit ``c762062`` puts the tests that catch them into ``deq_top_tb``. The
+design is unchanged.
+
+- ``reset_core`` checks that ``bus_out_valid``, ``bus_out_data`` and every uplink pin read 0
+  1 ps after ``rst_core_n`` falls, and again in the last cycle of the reset (the interface's
+  section Resets: every reset is asserted at once and the uplinks are low). With mutant 16
+  (``u_ul_retime.ul_i`` never reset), ``ul_i`` read ``000000008a08000`` 1 ps after the fall, and
+  port 1 then drove I 4417 with ``ul_valid`` low.
+- ``reset_core`` first makes the case bench's ignored-sync reset: a core reset released so that the
+  pin register takes the framers' sync at the second edge after ``rst_core_n`` rises, after which
+  HUB_STATUS and HUB_ERROR must read 0 and the next sync must lock the hub. With mutant 18
+  (``sync_pin`` never reset), HUB_STATUS read 1 and HUB_ERROR ``fffffda9``.
+- The new run ``odd_phase`` is the end of the case bench's ``rx_phase`` on its own: the ports
+  settle 16 units below a whole sample, ``ki_shift`` 5 and a target 4 LSB higher leave every port
+  at phase 4095 with N unchanged, and every output for one hyperframe is checked against the
+  interpolator at that phase. With mutant 21 (a Booth adder bit in port 1's Q rail), port 1's
+  outputs failed that check 21 times. The run takes 1.4 s of CPU time.
+
+A scratch configuration, the top's without its three extra benches (not committed, as the release
+judges it), was run with ``--only design,bench,mutants`` on commit ``c762062``:
+
+======================  ==============================================================
+Item                    Result
+======================  ==============================================================
+bench                   19 of 19 items passed, 50 s
+mutants, all modules    28 of 30 caught, 93.3% (at least 85%), survivors 27 and 28; one
+                        more drawn mutant proved equivalent
+mutants, control logic  19 of 20 caught, 95% (at least 70%), survivor 103; two more proved
+                        equivalent
+======================  ==============================================================
+
+Each of the three mutants was also run alone on that run's mutated netlist
+(``+signoff_mutant=N``), with the results quoted above; ``odd_phase`` passes with mutant 21 off,
+and ``reset_core`` passes with mutant 21 on. The survivors left are those of the sign-off runs,
+with arguments A to C above.
