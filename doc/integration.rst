@@ -9,11 +9,14 @@ and its supply pins are TopMetal2 straps. These notes give what the chip needs t
 and time it. What the pins and registers do is specified in the Vacaville-DEQ interface, and the
 sizes and budgets are derived in the Vacaville-DEQ plan.
 
-Both levels are signed off. ``make signoff``, run from a fresh clone of commit ``23cdaa0`` with
-an empty build folder (run ``release_1_0``), ended in SIGNOFF PASS for ``deq_port`` and
-``deq_top``, and every own check passed; the top's release bars miss on one item, its mutants
-(Open items). The final databases are the partition's ``eco`` variant and the top's ``eco3``
-variant. The sign-off figures quoted here as those of ``release_1_0`` are from that run. Most of
+Both levels are signed off, and release 1.0 is tagged ``v1.0`` on commit ``c762062``.
+``make signoff SIGNOFF_RELEASE=1``, run from a fresh clone of that commit with an empty build
+folder (run ``release_1_0b``), ended in SIGNOFF PASS for ``deq_port`` and ``deq_top``, every own
+check passed, and both levels passed the release bars. The final databases are the partition's
+``eco`` variant and the top's ``eco3`` variant. The sign-off figures quoted here as those of
+``release_1_0`` come from the first release run, at commit ``23cdaa0``; the release run
+``release_1_0b`` built the same layouts from the same RTL, constraints and flow settings and
+gave the same figures in every sign-off and own check (runs/release_1_0.rst). Most of
 the other top figures were read before it, on the top of the fifth pass after its two ECO rounds
 (database ``eco2``), which was built at commit ``875d4b3`` from the RTL of ``6a2195f``; they are
 marked ``eco2`` and were not read again on ``eco3``. The release's top differs from it by the
@@ -715,14 +718,12 @@ statement of a checked netlist must be a declaration or an instance.
 Open items
 ==========
 
-``signoff/pending`` is empty: in run ``release_1_0`` both levels' sign-off runs pass, with 0
+``signoff/pending`` is empty: in run ``release_1_0b`` both levels' sign-off runs pass, with 0
 antenna nets, 0 electrical misses, 0 router violations and DRC markers, and LVS clean, and the
 project's flat timing passes in both modes at every corner (worst hold +0.039 ns, at a partition
 scan input at the fast corner; setup +0.096 ns). The strict antenna deck finds 0 markers on both
 levels. For integration the items mean:
 
-* The release bars of ``deq_top`` miss on mutants alone (the design's own bench catches 25 of 30
-  where 26 are needed). This concerns the verification of the block, not its views or timing.
 * Flat timing meets hold on the bus inputs into ``u_bus_pipe/first_data`` at every corner: they hold the
   worst core-clock hold slack in functional mode at the slow corner (+0.170 ns) and the typical
   one (+0.093 ns), and at the fast corner the worst, +0.039 ns, is at a partition scan input, so

@@ -283,10 +283,37 @@ The changes are in the testbench alone. The partition at order 2 was synthesized
 again on the branch at ``875d4b3`` and at ``d1cde6f``. The netlists are identical (``cmp`` of the
 ``deq_port.v`` files, 28,797 cells each).
 
+Mutants at orders 3 and 4
+-------------------------
+
+On commit ``c762062`` (the main bench with ``odd_phase`` and the reset checks of
+``runs/bench_work.rst``) the top's design, bench and mutants checks were run at orders 3 and 4, as
+a release judges them: with the main bench alone, from a scratch configuration that takes the
+scratch packages and leaves out the extra benches (``--only design,bench,mutants``, 4 threads,
+not committed). The draw follows the RTL of each order.
+
+=====================  ==============================  ==============================
+Item                   Order 3                         Order 4
+=====================  ==============================  ==============================
+design                 14 of 14                        14 of 14
+bench                  19 of 19 items, 90 s            19 of 19 items, 98 s
+mutants, all modules   28 of 30 (93.3%), 443 s         30 of 30 (100%), 452 s
+mutants, control       20 of 20 (100%)                 20 of 20 (100%)
+=====================  ==============================  ==============================
+
+The survivors at order 3:
+
+- 29: ``write_set == (COUNT_W-2)`` stuck at 1 in ``u_port2.u_iq_unpack.set_tag``, the frame-tag
+  write set that survives at order 2 as well (argument B of ``runs/bench_work.rst``).
+- 30: bit 1 of a 33-bit register of the Wallace tree's last level stuck at 0, in the multiplier
+  of the last Horner step of port 0's I rail (``g_rail[0].g_step[3]``, ``rtl/booth_mul.sv``
+  line 123). It was not analysed: no argument is given and no test yet catches it. Order 2, the
+  built order, has no such step.
+
 What was not run
 ----------------
 
-- Gate-level simulation, coverage and mutants at orders 3 and 4, and the coverage check at order 2
+- Gate-level simulation and coverage at orders 3 and 4, and the coverage check at order 2
   with the changed bench.
 - The sweep that sets ``L_MIN``: the lowest fill at E = 0 over 16 positions of the chain delay
   across one sample. The order 3 and 4 values (91 and 93 words) stand as the specification gives

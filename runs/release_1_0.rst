@@ -1,16 +1,33 @@
-Release 1.0 run: make signoff from a fresh clone
-================================================
+Release 1.0: make signoff from a fresh clone
+============================================
 
-Run ``release_1_0``. A fresh clone of commit ``23cdaa0`` with an empty build folder, on a 15-core,
-48 GB machine with the installed tools (signoff 1.6d), ran one command::
+Run ``release_1_0b``. A fresh clone of commit ``c762062`` with an empty build folder, on a
+15-core, 48 GB machine with the installed tools (signoff 1.6d), ran one command::
 
    make signoff SIGNOFF_RELEASE=1
 
-It started at 09:54:46 and ended at 13:39:48 (3 h 45 min), with exit code 2: every step passed but
-the release run of ``deq_top`` (``signoff steps not passed: release-deq_top``). Logs of the steps
-were read from ``build/logs/`` and the sign-off reports from ``build/signoff/*/report.json`` of
-the clone; none of them is committed. The figures that the two ``--record`` runs wrote to
-``runs/signoff.csv`` are committed from that clone.
+It started at 16:21:16 and ended at 18:00:11 (1 h 39 min of wall time, 570 min of user CPU
+time), with exit code 0 and the last line ``signoff steps passed: layouts, signoff-port,
+signoff-top, checks, checks-bad and both release runs``. Logs of the steps were read from
+``build/logs/`` and the sign-off reports from ``build/signoff/*/report.json`` of the clone; none
+of them is committed. The two ``--record`` runs wrote ``runs/signoff.csv`` of the clone, and it
+came out identical to the committed file, since every recorded figure is the same as in the
+first release run.
+
+Commit ``c762062`` differs from the first release run's commit ``23cdaa0`` (run ``release_1_0``,
+runs/release_1_0_first.rst) in the main testbench, which now catches the three mutants that
+only the extra benches caught (runs/bench_work.rst, section The main bench at a release), in
+one sentence of the interface on the reset state of the outputs, and in a report-file name in
+the partition's global-route hook (below). The RTL, the constraints and the flow settings are
+the same. The layouts came out with the same figures as in ``release_1_0``, to the last digit
+that the reports print, and the final pictures drawn from this run's databases are the same
+files as those committed from the first run.
+
+The run was started from the clone's own folder, with ``TMPDIR=/tmp``. Beside it, from 16:24 to
+17:07, two other jobs used 4 threads each: a rehearsal of the CI step list (``make ci THREADS=4``
+with an empty HOME on another clean clone of ``c762062``; 16 of 16 steps passed in 17 min 40 s)
+and the top's mutants check at interpolator orders 3 and 4 (runs/interp_orders.rst). The flow's
+thread counts are pinned, so this changed the run's wall time and not its results.
 
 Phases
 ------
@@ -21,13 +38,13 @@ wrote, to the minute.
 =============================  ===============  =========================================
 Phase                          Wall time         Threads
 =============================  ===============  =========================================
-layouts-port                   09:55 to 11:06    10 (flow), slack-only sign-off for its ECO
-signoff-port (--record)        11:06 to 11:57    5, beside layouts-top
-layouts-top                    11:06 to 12:25    10 (flow): base, ECO rounds eco, eco2, eco3
-signoff-top (--record)         12:25 to 12:57    12
-checks                         12:57 to 13:39    4 (strict antenna deck most of it)
-checks-bad                     12:57 to 13:02    4, beside the checks
-release runs, both levels      12:57 to 13:24    5 each, beside the checks
+layouts-port                   16:21 to 16:54    10 (flow), slack-only sign-off for its ECO
+signoff-port (--record)        16:54 to 17:17    5, beside layouts-top
+layouts-top                    16:54 to 17:27    10 (flow): base, ECO rounds eco, eco2, eco3
+signoff-top (--record)         17:27 to 17:39    12
+checks                         17:39 to 18:00    4 (strict antenna deck most of it)
+checks-bad                     17:39 to 17:41    4, beside the checks
+release runs, both levels      17:39 to 17:51    5 each, beside the checks
 =============================  ===============  =========================================
 
 Verdicts
@@ -44,32 +61,30 @@ Run                                          Last line
 ``make checks-bad`` (bad inputs)             BAD INPUTS REFUSED: 8 checks
 ``signoff run signoff/deq_port.toml``        SIGNOFF PASS deq_port: 29 passed; not applicable:
 --release                                    lock, frozen, rebuilt, levels, faults
-``signoff run signoff/deq_top.toml``         SIGNOFF FAIL deq_top (not signed off): 29 passed;
---release                                    failed: mutants; not applicable: lock, frozen,
-                                             rebuilt, faults
+``signoff run signoff/deq_top.toml``         SIGNOFF PASS deq_top: 30 passed; not applicable:
+--release                                    lock, frozen, rebuilt, faults
 ===========================================  ==================================================
 
-Both levels are signed off by their sign-off runs, and both ``die_area_um2`` goals are met
-(``goals`` passes on both). The partition passes the release bars as well. The top does not: at
-a release the mutants check counts only the design's own bench, ``deq_top_tb``, and leaves out
-the extra benches (case, access and coverage benches). Its release run reads::
+Both levels are signed off, both pass the release bars, and both ``die_area_um2`` goals are met
+(``goals`` passes on both). ``lock`` is not applicable in the clone because nothing beside it
+holds a lock to compare with; the configuration's limits files are the locked ones, unchanged.
 
-   FAIL  mutants      1 of 2 items passed, 1532 s
-         fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
-         note: survivor 16 (all): rtl/ul_retime.sv:17: u_ul_retime.ul_i is never reset
-         note: survivor 18 (all): rtl/deq_top.sv:128: sync_pin is never reset
-         note: survivor 21 (all): rtl/booth_mul.sv:112: ... g_adder[1].y[0] stuck at 1 in 'x ^ y'
-         note: survivor 27 (all): rtl/booth_mul.sv:73: 'triplet[1] & triplet[0]' stuck at 0
-         note: survivor 28 (all): rtl/iq_unpack.sv:229: 'write_set == (COUNT_W-2)'(s)' stuck at 1
-         note: survivor 103 (control): rtl/iq_unpack.sv:187: '!step_down' stuck at 1
+At the release the mutants check counts the design's own bench alone:
 
-Survivors 16, 18 and 21 are caught in the sign-off run, whose survivors are only 27, 28 and
-103, so the extra benches catch them, which the release does not count; 27, 28 and 103 survive
-both runs, with their arguments in runs/bench_work.rst. The control draw passes at 95% (19 of 20). The partition
-at release: 86.7% of 30 (26) and 80% of 20 (16), both over their bars (survivors 16, 24, 26, 27 and, in
-control, 90, 96, 100), against 90% and 90% in its sign-off run (survivors 16, 26, 27, 96, 100). The mend is in the bench, not the design: the runs that catch mutants 16, 18 and 21
-belong in ``deq_top_tb`` itself (the release then needs 26 of 30). That was not done in this
-checkout, so release 1.0 is not tagged.
+=======================  ===========================================  ===========================================
+Level                    Release run (own bench)                      Sign-off run (all benches)
+=======================  ===========================================  ===========================================
+``deq_top``, all         28 of 30 (93.3%), survivors 27 and 28        28 of 30 (93.3%), survivors 27 and 28
+``deq_top``, control     19 of 20 (95%), survivor 103                 19 of 20 (95%), survivor 103
+``deq_port``, all        26 of 30 (86.7%), survivors 16, 24, 26, 27   27 of 30 (90%), survivors 16, 26, 27
+``deq_port``, control    16 of 20 (80%), survivors 90, 96, 100, 102   18 of 20 (90%), survivors 96, 100
+=======================  ===========================================  ===========================================
+
+Against the first release run, the top's own bench now catches mutants 16, 18 and 21, and both
+columns of the top are the same. The survivors have the arguments of runs/bench_work.rst (top 27,
+28 and 103; partition 16, 26, 27, 96 and 100); the partition's 24, 90 and 102 are caught by the
+case bench in the sign-off run. The release's coverage by the own bench alone: top 97.7% of lines
+and 94.9% of branches, partition 98.7% of lines and 97.8% of branches, each over the 90% bar.
 
 Figures
 -------
@@ -94,10 +109,13 @@ Power (workload)                       49.78 mW                         227.73 m
 Clock skew, port skew                  0.509 ns, 0.238 ns               0.347 ns, 0.184 ns
 Lines and branches covered             99.86%, 99.64%                   100%, 100%
 Mutants (sign-off run)                 27 of 30, 18 of 20               28 of 30, 19 of 20
-Gate-level simulation                  22 of 22                         22 of 22
-Bench (sign-off items)                 15 of 15                         18 of 18
+Gate-level simulation                  22 of 22                         24 of 24
+Bench (sign-off items)                 15 of 15                         19 of 19
 Least port throughput                  8,936 in 10,000 cycles           8,936 in 10,000 cycles
 =====================================  ===============================  ================================
+
+The top's bench and gate-level items grew by the new run ``odd_phase`` (12 runs, each on the
+synthesized and the final netlist).
 
 Own checks (``make checks``), every one passing:
 
@@ -118,15 +136,36 @@ Own checks (``make checks``), every one passing:
 
 Their bad inputs (``make checks-bad``) were all refused: 8 checks.
 
-The top's ECO rounds in this run: the first two ECO rounds each ended with the router at 0
-violations and 0 nets over an antenna ratio (``FLW-0991``); the hold round (``eco3``) found 5
-endpoints under its threshold of 0.04 ns and routed them to 0 violations.
+The top's ECO rounds in this run: the first two ended with the router at 0 violations and 0
+nets over an antenna ratio (``FLW-0991``); the hold round (``eco3``) found 12 endpoints under its
+threshold of 0.04 ns, added 18 ``sg13g2_buf_1`` cells in ``u_bus_pipe`` with 0 hold misses left,
+and routed them to 0 violations.
 
-Observed in the clone
----------------------
+Views
+-----
 
-After the run the clone held one untracked file in its root, named ``P`` followed by a
-non-ASCII byte and ``-5.rpt`` (10:27, during the partition's layout): a congestion report of a
-global route (``capacity:0 usage:1`` on SRAM pin nets). Its name suggests a garbled file name in
-an incremental global route's report option; its source was not traced. The partition's
-routing passes sign-off with 0 violations.
+The run's ``layouts-port`` and ``layouts-top`` steps wrote both levels' hand-off views into
+``build/deq_port/views`` and ``build/deq_top/views`` of the clone (GDS, LEF abstract, Liberty of
+each corner written in an openroad session of its own, netlist, SPEF, the flow's SDC), as the
+README's table lists. They are not committed.
+
+Report-file name
+----------------
+
+In the first release run a congestion report appeared in the clone's root under a garbled name
+(``P``, a non-ASCII byte and ``-5.rpt``). The partition's hook after global routing
+(``flow/deq_port/grt_repair.tcl``) ran a global route with the flow's
+``-congestion_report_iter_step 5`` and no report file of its own; it now names one. In this run
+the report is ``congestion_grt_repair-5.rpt`` in the partition's report folder, and after the run
+the clone's root held no file that git does not ignore (``git status --short --ignored`` lists
+``build/`` alone).
+
+Release
+-------
+
+Nothing is open in ``signoff/pending``, and both levels pass ``signoff run --release``, so
+commit ``c762062`` is tagged ``v1.0``. The release carries the items that the README lists as
+open, none of them in ``signoff/pending``: two findings in the partition's RTL (the marker copies
+cleared by an rx reset, which the access bench's ``copies`` run shows by failing, and the
+false-marker synchronizer cleared by the receive reset), the hub's relearning limit of about
+963 ppm, test work not done at interpolator orders 3 and 4, and the case bench's run time.

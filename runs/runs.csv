@@ -44,6 +44,9 @@ interp_bench4,deq_top,bench,,,,,,,,INTERP_ORDER 2 with the bench changes of inte
 flat_pass5_fixed,both,own checks,0.103,,0.017,,,,,flat timing with the top's effective SDC and sign-off's parasitics on netlists with their antenna diodes; fifth pass databases unchanged (partition eco and top eco2); passes in both modes at every corner; its three bad inputs and the inputs guard refused,signoff_pass6.rst
 eco_trials_pass6,deq_top,ECO trials,0.097,,0.040,,0,,,scratch ECO variants on the fifth pass top: eco3 (antenna loop and port repeater) eco4 (hold round) eco5 (antenna margin by scaled ratios) eco6t (partition gate areas); strict antenna deck 18 then 8 then 0 markers; sign-off antenna electrical slack routing pass on eco3 eco4 eco6t,signoff_pass6.rst
 checks_scratch_pass6,both,own checks,0.097,,0.039,,,,,own checks at 4be8f02 on the scratch partition eco6 and scratch top eco6t; all 9 pass (strict antenna 0 markers on both levels),signoff_pass6.rst
-release_1_0,deq_port,sign-off,0.158,0,0.006,,0,508090,34826,make signoff SIGNOFF_RELEASE=1 from a fresh clone of 23cdaa0 (3 h 45 min); SIGNOFF PASS 28 checks; release bars SIGNOFF PASS 29 checks; mutants 27 of 30 and 18 of 20 (own bench alone 26 and 16),release_1_0.rst
-release_1_0,deq_top,sign-off,0.096,0,0.041,,0,247410,15335,same run; final top eco3; SIGNOFF PASS 29 checks; release bars SIGNOFF FAIL on mutants alone (own bench 25 of 30 against 26); antenna 0 nets; electrical met; DRC LVS routing clean; IR 0.265%,release_1_0.rst
-release_1_0,both,own checks,0.096,,0.039,,,,,same run; CHECKS PASS 9 checks (flat timing every mode and corner; scan shift; four-state; floorplans; channels; hold buffers 1.16% and 1.17%; 0 off-list; strict antenna 0 markers on both levels); bad inputs refused 8 checks,release_1_0.rst
+release_1_0,deq_port,sign-off,0.158,0,0.006,,0,508090,34826,make signoff SIGNOFF_RELEASE=1 from a fresh clone of 23cdaa0 (3 h 45 min); SIGNOFF PASS 28 checks; release bars SIGNOFF PASS 29 checks; mutants 27 of 30 and 18 of 20 (own bench alone 26 and 16),release_1_0_first.rst
+release_1_0,deq_top,sign-off,0.096,0,0.041,,0,247410,15335,same run; final top eco3; SIGNOFF PASS 29 checks; release bars SIGNOFF FAIL on mutants alone (own bench 25 of 30 against 26); antenna 0 nets; electrical met; DRC LVS routing clean; IR 0.265%,release_1_0_first.rst
+release_1_0,both,own checks,0.096,,0.039,,,,,same run; CHECKS PASS 9 checks (flat timing every mode and corner; scan shift; four-state; floorplans; channels; hold buffers 1.16% and 1.17%; 0 off-list; strict antenna 0 markers on both levels); bad inputs refused 8 checks,release_1_0_first.rst
+release_1_0b,deq_port,sign-off,0.158,0,0.006,,0,508090,34826,make signoff SIGNOFF_RELEASE=1 from a fresh clone of c762062 (1 h 39 min); SIGNOFF PASS 28 checks; release bars SIGNOFF PASS 29 checks; mutants 27 of 30 and 18 of 20 (own bench alone 26 and 16),release_1_0.rst
+release_1_0b,deq_top,sign-off,0.096,0,0.041,,0,247410,15335,same run; final top eco3; SIGNOFF PASS 29 checks; release bars SIGNOFF PASS 30 checks; mutants 28 of 30 and 19 of 20 with the own bench alone; antenna 0 nets; electrical met; DRC LVS routing clean; IR 0.265%,release_1_0.rst
+release_1_0b,both,own checks,0.096,,0.039,,,,,same run; CHECKS PASS 9 checks (flat timing every mode and corner; scan shift; four-state; floorplans; channels; hold buffers 1.16% and 1.17%; 0 off-list; strict antenna 0 markers on both levels); bad inputs refused 8 checks,release_1_0.rst

@@ -5,7 +5,7 @@ The fifth pass left the top open on two antenna nets and one load (runs/signoff_
 the own checks on flat timing and the strict antenna deck (runs/checks_pass5.rst). Each was read
 on the fifth pass's databases in this checkout (partition ``eco``, top ``eco2``), and each fix
 was tried there as a scratch ECO variant before it went into the flow at commit ``1b9280e``.
-The release run (runs/release_1_0.rst) rebuilt the design from an empty build folder at the
+The release run (runs/release_1_0_first.rst) rebuilt the design from an empty build folder at the
 later commit ``23cdaa0``, which holds these changes and those below; the scratch variants named
 here are not part of it.
 
@@ -146,4 +146,4 @@ Strict antenna deck            partition 0 markers, top 0 markers over 31 rules
 =============================  ====================================================================
 
 These databases are scratch variants made stage by stage in this checkout, not a build of one
-commit; the release run (runs/release_1_0.rst) is the build from an empty folder.
+commit; the release run (runs/release_1_0_first.rst) is the build from an empty folder.

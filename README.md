@@ -9,19 +9,22 @@ from the longest chain. The block is built on IHP SG13G2 with the yield-approved
 list, at 137.5 MHz core, as four hardened `deq_port` partitions (four two-port SRAMs each)
 under `deq_top`, with a request/acknowledge register port and a 128-bit pass-through bus.
 
-![deq_top, final database (eco3) of the release run release_1_0 at commit 23cdaa0](runs/deq_top_final.png)
+![deq_top, final database (eco3) of the release run release_1_0b at commit c762062](runs/deq_top_final.png)
 
 The partition's final database (after its hold ECO) of the same run is pictured in
 `runs/deq_port_final.png`.
 
-**Both levels are signed off.** `make signoff`, run as one command from a fresh clone of commit
-`23cdaa0` with an empty build folder (run `release_1_0`, runs/release_1_0.rst, 3 h 45 min), ends
-in SIGNOFF PASS for `deq_port` (28 checks) and `deq_top` (29 checks), both outline goals met,
-and all nine own checks pass with their bad inputs refused. **Release 1.0 is not tagged**: in the
-same run `signoff run --release` passes for `deq_port` and fails for `deq_top` on one bar alone,
-mutants, because at a release only the design's own bench counts, and it catches 25 of the top's
-30 mutants against the 26 needed (the extra benches catch three more in the sign-off run). The
-release commit is `23cdaa0`; the mend belongs in the bench (Open items).
+**Both levels are signed off, and release 1.0 is tagged `v1.0` on commit `c762062`.**
+`make signoff SIGNOFF_RELEASE=1`, run as one command from a fresh clone of that commit with an
+empty build folder (run `release_1_0b`, runs/release_1_0.rst, 1 h 39 min), ends in SIGNOFF PASS
+for `deq_port` (28 checks) and `deq_top` (29 checks), both outline goals met, all nine own
+checks passing with their bad inputs refused, and `signoff run --release` passing for both
+levels (29 and 30 checks). The first release run, at `23cdaa0` (run `release_1_0`,
+runs/release_1_0_first.rst), missed the top's release bar on mutants; the main testbench now
+catches the three mutants that only the extra benches caught then. The release carries the items
+under Open items, none of them in `signoff/pending`: among them an RTL fault in the partition's
+marker copies, shown by an access-bench run that fails and is kept out of the sign-off bench
+list, and test work not done at interpolator orders 3 and 4.
 
 ## RTL freeze
 
@@ -34,43 +37,43 @@ the top's final database is made from it:
 
 | Level | Die | Standard cells (without fill) | Macros |
 |---|---|---|---|
-| `deq_port` | 1,622.88 x 1,081.92 um | 34,826 cells, 508,090 um2 (after the hold ECO, `release_1_0`) | 4 SRAMs, 385,067 um2 |
-| `deq_top` | 3,623.52 x 2,415.68 um (8,753,265 um2) | 15,335 cells, 247,410 um2 (after three ECO rounds, `release_1_0`) | 4 partitions, 4 x 1,755,830 um2 |
+| `deq_port` | 1,622.88 x 1,081.92 um | 34,826 cells, 508,090 um2 (after the hold ECO, `release_1_0b`) | 4 SRAMs, 385,067 um2 |
+| `deq_top` | 3,623.52 x 2,415.68 um (8,753,265 um2) | 15,335 cells, 247,410 um2 (after three ECO rounds, `release_1_0b`) | 4 partitions, 4 x 1,755,830 um2 |
 
 ## Targets and measured results
 
-Every figure comes from run `release_1_0` (runs/release_1_0.rst; a row in `runs/runs.csv`): one
-`make signoff SIGNOFF_RELEASE=1` from a fresh clone of commit `23cdaa0` with an empty build
+Every figure comes from run `release_1_0b` (runs/release_1_0.rst; a row in `runs/runs.csv`): one
+`make signoff SIGNOFF_RELEASE=1` from a fresh clone of commit `c762062` with an empty build
 folder, which built both levels, judged them by `signoff run` (sign-off runs `signoff_port` and
 `signoff_top` of that clone, whose figures are in `runs/signoff.csv`), ran the own checks, and
 ran `signoff run --release` of each level.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release bars: SIGNOFF PASS, 29 checks | `release_1_0` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars: SIGNOFF FAIL on mutants alone (own bench 25 of 30, at least 26) | `release_1_0` |
-| `clk_core` and `clk_rx` setup | slack >= 0, every mode and corner | partition +0.158 ns, top +0.096 ns (func, slow) | `release_1_0` |
-| Hold | slack >= 0 | partition +0.006 ns, top +0.041 ns (fast) | `release_1_0` |
-| Flat timing across the levels (own check) | slack >= 0, every mode and corner | setup +0.096 ns, hold +0.039 ns, recovery +0.910 ns, removal +0.235 ns | `release_1_0` |
-| Routing, DRC and LVS | clean | 0 router violations, 0 DRC markers, LVS clean on both levels | `release_1_0` |
-| Antenna | no net over a ratio | 0 nets on both levels | `release_1_0` |
-| Antenna, strict deck (own check) | 0 markers | 0 markers over 31 rules on both levels | `release_1_0` |
-| Slew, load and fanout | within the limits | met on both levels (19 of 19 items each) | `release_1_0` |
-| Sustained throughput, least port | >= 8,936 samples in 10,000 cycles | 8,936 | `release_1_0` |
-| Testbench | every run passes | sign-off bench 15 of 15 (partition) and 18 of 18 (top); the access bench's `copies` run fails by hand and is listed below | `release_1_0`, runs/access_cases.rst |
-| Mutants | 85% of 30, 70% of 20 in control | sign-off runs: top 28 of 30 and 19 of 20, partition 27 of 30 and 18 of 20; own bench alone (release): top 25 of 30 (miss) and 19 of 20, partition 26 of 30 and 16 of 20 | `release_1_0` |
-| Coverage | 90% of lines and of branches | top 100% and 100%; partition 99.86% and 99.64% | `release_1_0` |
-| Gate-level simulation | every run passes from random starts | 22 of 22 on each level | `release_1_0` |
-| Partition utilization | 53% on the final database | 53.00% | `release_1_0` |
-| Outlines | 3:2; partition at most 1,756,000 um2, top at most 8,800,000 um2 | partition 1,622.88 x 1,081.92 um (1,755,826 um2); top 3,623.52 x 2,415.68 um (8,753,265 um2), both 1.5000 | `release_1_0` |
-| Top plain channels | <= 60 um | 6 plain channels, none over 60 um; the 158.88 um side regions hold rows and the retiming registers | `release_1_0` |
-| Static IR drop | 1.2% partition, 0.8% top | partition 0.354%, top 0.265% | `release_1_0` |
-| Hold buffers | < 10% of cell area | partition 1.16% (650 buffers), top 1.17% (400 buffers) | `release_1_0` |
-| Off-list instances | 0 in every netlist | 0 of 259,209 instances in both levels' final netlists and databases | `release_1_0` |
-| Scan shift through every chain | every bit back | partition 2 chains of 3,289 flops; top, flat, 13 chains of 14,830 flops; every bit back | `release_1_0` |
-| Four-state simulation | no unknown control output after reset | 18 control bits known in 20,010 cycles | `release_1_0` |
-| Partition size | about 17,000 cells | 28,797 synthesized, 34,826 placed and routed | `release_1_0` |
-| Top size, own logic | about 11,000 cells | 10,998 synthesized, 15,335 placed and routed | `release_1_0` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release bars: SIGNOFF PASS, 29 checks | `release_1_0b` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars: SIGNOFF PASS, 30 checks | `release_1_0b` |
+| `clk_core` and `clk_rx` setup | slack >= 0, every mode and corner | partition +0.158 ns, top +0.096 ns (func, slow) | `release_1_0b` |
+| Hold | slack >= 0 | partition +0.006 ns, top +0.041 ns (fast) | `release_1_0b` |
+| Flat timing across the levels (own check) | slack >= 0, every mode and corner | setup +0.096 ns, hold +0.039 ns, recovery +0.910 ns, removal +0.235 ns | `release_1_0b` |
+| Routing, DRC and LVS | clean | 0 router violations, 0 DRC markers, LVS clean on both levels | `release_1_0b` |
+| Antenna | no net over a ratio | 0 nets on both levels | `release_1_0b` |
+| Antenna, strict deck (own check) | 0 markers | 0 markers over 31 rules on both levels | `release_1_0b` |
+| Slew, load and fanout | within the limits | met on both levels (19 of 19 items each) | `release_1_0b` |
+| Sustained throughput, least port | >= 8,936 samples in 10,000 cycles | 8,936 | `release_1_0b` |
+| Testbench | every run passes | sign-off bench 15 of 15 (partition) and 19 of 19 (top, 12 runs); the access bench's `copies` run fails by hand and is listed below | `release_1_0b`, runs/access_cases.rst |
+| Mutants | 85% of 30, 70% of 20 in control | sign-off runs: top 28 of 30 and 19 of 20, partition 27 of 30 and 18 of 20; own bench alone (release): top 28 of 30 and 19 of 20, partition 26 of 30 and 16 of 20 | `release_1_0b` |
+| Coverage | 90% of lines and of branches | top 100% and 100%; partition 99.86% and 99.64% | `release_1_0b` |
+| Gate-level simulation | every run passes from random starts | partition 22 of 22, top 24 of 24 | `release_1_0b` |
+| Partition utilization | 53% on the final database | 53.00% | `release_1_0b` |
+| Outlines | 3:2; partition at most 1,756,000 um2, top at most 8,800,000 um2 | partition 1,622.88 x 1,081.92 um (1,755,826 um2); top 3,623.52 x 2,415.68 um (8,753,265 um2), both 1.5000 | `release_1_0b` |
+| Top plain channels | <= 60 um | 6 plain channels, none over 60 um; the 158.88 um side regions hold rows and the retiming registers | `release_1_0b` |
+| Static IR drop | 1.2% partition, 0.8% top | partition 0.354%, top 0.265% | `release_1_0b` |
+| Hold buffers | < 10% of cell area | partition 1.16% (650 buffers), top 1.17% (400 buffers) | `release_1_0b` |
+| Off-list instances | 0 in every netlist | 0 of 259,209 instances in both levels' final netlists and databases | `release_1_0b` |
+| Scan shift through every chain | every bit back | partition 2 chains of 3,289 flops; top, flat, 13 chains of 14,830 flops; every bit back | `release_1_0b` |
+| Four-state simulation | no unknown control output after reset | 18 control bits known in 20,010 cycles | `release_1_0b` |
+| Partition size | about 17,000 cells | 28,797 synthesized, 34,826 placed and routed | `release_1_0b` |
+| Top size, own logic | about 11,000 cells | 10,998 synthesized, 15,335 placed and routed | `release_1_0b` |
 
 `INTERP_ORDER` is 2, since the partition is 1.7 times its planned size even at the smallest
 accepted order (`runs/synth_first.rst`).
@@ -129,14 +132,6 @@ interface and register map (`doc/interface.rst`), the design review table
 
 `signoff/pending` is empty: nothing fails in either level's sign-off run. Open are:
 
-- Release bar on mutants, `deq_top`: at a release only `deq_top_tb` counts, and it catches 25 of
-  30 mutants where 26 are needed (survivors 16, `u_ul_retime.ul_i` never reset; 18, `sync_pin`
-  never reset; 21, a Booth adder bit; and the three below). The extra benches catch 16, 18 and 21
-  in the sign-off run. The runs that catch them are to be added to `deq_top_tb`; the design stays
-  as it is. Until then release 1.0 is not tagged.
-- A congestion report with a garbled file name (`P` followed by a non-ASCII byte and `-5.rpt`)
-  appears in the project root during the partition's layout; its source was not traced
-  (runs/release_1_0.rst).
 - An rx reset while the marker toggle is high clears the core-side copies of the lane and hop
   registers (LANE, HOP_COUNT, HOP_SUM and HOP[h] read 0 until the port relocks), where the
   specification says the toggle's drop gives no event. The access bench's `copies` run shows it
@@ -151,14 +146,18 @@ interface and register map (`doc/interface.rst`), the design review table
   the Farrow unit test, each built with a scratch copy of the package (runs/interp_orders.rst).
   For that, `rx_phase` allows N to differ by one after a restart, and `reach` checks the settled
   output time. The partition synthesizes to 38,464 and 49,383 cells at these orders, against
-  28,797 at order 2. Gate-level simulation and mutants were not run at these orders, and their
-  `L_MIN` values (91 and 93 words) were not measured again.
+  28,797 at order 2. The top's mutants check with the main bench alone passes at both orders
+  (28 of 30 and 20 of 20 at order 3, 30 of 30 and 20 of 20 at order 4); at order 3 a bit of the
+  last Horner step's multiplier register survives, not analysed. Gate-level simulation was not run
+  at these orders, and their `L_MIN` values (91 and 93 words) were not measured again.
 - The partition's false-marker synchronizer is still cleared by the receive reset. It feeds only
   STICKY[2].
+- The main bench `deq_top_tb` has 12 runs, the most that the sign-off command takes, so a new
+  run must replace or join an existing one.
 - The case bench now takes about 44 s of processor time, over the 40 s that the sign-off
   command's guideline gives a bench, most of it in the `settled` run.
 - Surviving mutants, with the argument for each in runs/bench_work.rst (reasoning on the RTL, not
   proofs): the top's sign-off run leaves mutants 27 and 28 of its draw of 30 and mutant 103 of its 20 in
   control logic (a Booth term that gives the same product for every operand, one never reached,
   and one that changes only a muted port's settling); the partition's leaves 16, 26 and 27 of its
-  30 and 96 and 100 of its 20 (run `release_1_0`).
+  30 and 96 and 100 of its 20 (run `release_1_0b`).
