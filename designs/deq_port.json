@@ -67,7 +67,8 @@
       "+test=guard0",
       "+test=slip",
       "+test=reach",
-      "+test=markers"
+      "+test=markers",
+      "+test=odd_phase"
     ]
   },
   "spec": "doc/plan.rst",

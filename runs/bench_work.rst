@@ -311,3 +311,35 @@ Each of the three mutants was also run alone on that run's mutated netlist
 (``+signoff_mutant=N``), with the results quoted above; ``odd_phase`` passes with mutant 21 off,
 and ``reset_core`` passes with mutant 21 on. The survivors left are those of the sign-off runs,
 with arguments A to C above.
+
+After the release
+-----------------
+
+Two bench changes came after the release commit ``c762062`` (tag ``v1.0``). The design is
+unchanged.
+
+- The partition's bench list (``designs/deq_port.json``, the same ``deq_top_tb`` seen through
+  ``u_port0`` to ``u_port3``) now runs ``odd_phase`` too, so the partition's own bench holds its
+  interpolator to the exact phase, as the top's does. In the release clone, with its databases
+  and this one file changed, ``signoff run signoff/deq_port.toml --release`` passed again
+  (SIGNOFF PASS, 29 checks; bench 16 of 16, gate-level simulation 24 of 24, mutants 26 of 30 and
+  16 of 20, the same survivors as in ``release_1_0b``).
+- ``reset_rx`` checks the hop registers of each port right after its rx reset, as the case
+  bench's ``rx_phase`` does: HOP_COUNT must be the number of consecutive valid HOP records from
+  hop 0 and HOP_SUM their sum. With partition mutant 24 (``record_q`` of hop 0 never reset) it
+  failed on every port (HOP_COUNT 0 and HOP_SUM 0 while HOP[0] still held a valid record).
+
+With both, scratch configurations without the extra benches (as a release judges), run with
+``--only design,bench,mutants`` and 14 threads, gave:
+
+=========  =======  ======================================  ==========================
+Level      Bench    Mutants, all                            Mutants, control
+=========  =======  ======================================  ==========================
+deq_port   16 of 16 27 of 30 (90%), survivors 16, 26, 27    16 of 20 (80%), survivors
+                                                            90, 96, 100, 102
+deq_top    19 of 19 28 of 30 (93.3%), survivors 27, 28      19 of 20 (95%), survivor 103
+=========  =======  ======================================  ==========================
+
+The partition's control survivors 90 (``restart`` stuck at 0) and 102 (the offset register
+loaded in every cycle) are still caught only by the case bench (``rejoin`` for 102); the main
+bench has no free run for them, since it holds the twelve runs that the sign-off command allows.
