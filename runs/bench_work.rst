@@ -332,13 +332,13 @@ unchanged.
 With both, scratch configurations without the extra benches (as a release judges), run with
 ``--only design,bench,mutants`` and 14 threads, gave:
 
-=========  =======  ======================================  ==========================
-Level      Bench    Mutants, all                            Mutants, control
-=========  =======  ======================================  ==========================
-deq_port   16 of 16 27 of 30 (90%), survivors 16, 26, 27    16 of 20 (80%), survivors
-                                                            90, 96, 100, 102
-deq_top    19 of 19 28 of 30 (93.3%), survivors 27, 28      19 of 20 (95%), survivor 103
-=========  =======  ======================================  ==========================
+=========  ========  ======================================  ==========================
+Level      Bench     Mutants, all                            Mutants, control
+=========  ========  ======================================  ==========================
+deq_port   16 of 16  27 of 30 (90%), survivors 16, 26, 27    16 of 20 (80%), survivors
+                                                             90, 96, 100, 102
+deq_top    19 of 19  28 of 30 (93.3%), survivors 27, 28      19 of 20 (95%), survivor 103
+=========  ========  ======================================  ==========================
 
 The partition's control survivors 90 (``restart`` stuck at 0) and 102 (the offset register
 loaded in every cycle) are still caught only by the case bench (``rejoin`` for 102); the main

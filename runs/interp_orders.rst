@@ -310,11 +310,24 @@ The survivors at order 3:
   line 123). It was not analysed: no argument is given and no test yet catches it. Order 2, the
   built order, has no such step.
 
+Gate-level simulation of the partition at orders 3 and 4
+---------------------------------------------------------
+
+On commit ``c762062`` the partition was synthesized again at orders 3 and 4 by the commands of
+``make synth-port`` with the scratch package: 38,468 and 49,387 cells (4 more than on
+``3747abe`` at each order), and 0 instances off the approved list in either netlist. A scratch
+partition configuration, taking that netlist as ``files.synth`` and the scratch packages in the
+design and bench, was run with ``--only gatesim`` (3 threads, not committed). The main bench's 12
+runs passed on each synthesized netlist from three random starts and from all ones (12 of 12
+items at both orders, 186 s and 232 s). The final-netlist half of the check could not run, since
+no layout exists at these orders, and the check therefore ended in ERROR on that item
+(``files.odb: there is no file``); it is not counted as a pass.
+
 What was not run
 ----------------
 
-- Gate-level simulation and coverage at orders 3 and 4, and the coverage check at order 2
-  with the changed bench.
+- Gate-level simulation of a final netlist, and coverage, at orders 3 and 4, and the coverage
+  check at order 2 with the changed bench.
 - The sweep that sets ``L_MIN``: the lowest fill at E = 0 over 16 positions of the chain delay
   across one sample. The order 3 and 4 values (91 and 93 words) stand as the specification gives
   them. ``guard0`` and ``limits`` hold the longest port at E = 0 with no guard and saw no slip at

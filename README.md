@@ -148,10 +148,17 @@ interface and register map (`doc/interface.rst`), the design review table
   output time. The partition synthesizes to 38,464 and 49,383 cells at these orders, against
   28,797 at order 2. The top's mutants check with the main bench alone passes at both orders
   (28 of 30 and 20 of 20 at order 3, 30 of 30 and 20 of 20 at order 4); at order 3 a bit of the
-  last Horner step's multiplier register survives, not analysed. Gate-level simulation was not run
-  at these orders, and their `L_MIN` values (91 and 93 words) were not measured again.
+  last Horner step's multiplier register survives, not analysed. The main bench passes on the
+  partition's synthesized netlist at both orders from four starts; no layout, and so no final
+  netlist, exists at these orders, and their `L_MIN` values (91 and 93 words) were not measured
+  again.
 - The partition's false-marker synchronizer is still cleared by the receive reset. It feeds only
   STICKY[2].
+- After the release the main bench checks each port's hop registers after its rx reset, which
+  catches partition mutant 24 with the own bench alone (27 of 30 in a scratch run), and the
+  partition's bench list runs `odd_phase` too (runs/bench_work.rst, After the release). The
+  table's figures are those of the release run, before these changes. The partition's control
+  mutants 90 and 102 are still caught only by the case bench.
 - The main bench `deq_top_tb` has 12 runs, the most that the sign-off command takes, so a new
   run must replace or join an existing one.
 - The case bench now takes about 44 s of processor time, over the 40 s that the sign-off
