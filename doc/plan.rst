@@ -239,7 +239,12 @@ always reaches the core logic first:
   goes with it is loaded three edges after the capture, so logic sees it from edge 5 on.
 
 The false-marker toggle only sets a status bit, and its synchronizer is cleared by ``rst_rxc_n``
-so that the toggle's drop in an rx reset is not taken for a false marker.
+so that the toggle's drop in an rx reset is not taken for a false marker. The marker toggle's
+synchronizer, its edge detect and the register that enables the capture are cleared the same
+way, by ``rst_rxc_n`` as well as the core reset. The toggle and the core copy of ``rx_locked``
+cross through synchronizers of their own, so their drops in one rx reset can reach the core logic
+in either order; clearing the toggle's path at once, before either drop is seen, is what keeps
+the drop from being taken for a marker (section Arrival phase detector and chain delay).
 
 Arrival phase detector and chain delay
 --------------------------------------
@@ -274,7 +279,12 @@ the K28.5, plus L/4 word. It is published with ``chn_delay_valid`` 2 cycles afte
 event while the port is ready. The marker toggle reaches ``marker_event`` 7 core edges after it
 flips, and the held registers are captured 3 cycles before the event, so the marker address is
 valid with it. The edge detect passes a flip only while the core copy of ``rx_locked`` is high,
-so the toggle's drop in an rx reset gives no event. The marker that completes a lock is not passed on, so the first event comes one
+and the toggle's synchronizer, the edge detect and the capture enable are cleared by
+``rst_rxc_n`` as the rx reset asserts, so the toggle's drop in an rx reset gives neither an event
+nor a capture: the core copies of the marker address, lane and hop registers keep their values
+through an rx reset until the first marker event after the port relocks. Only an rx reset that
+asserts in the core cycle that ends at a capture edge can still meet the capture, as any
+asynchronous reset can meet a clock edge. The marker that completes a lock is not passed on, so the first event comes one
 hyperframe after lock. Hop count and sum are built in the rx domain as the records arrive, and
 the core captures them directly from the rx registers, which hold from the marker until word 1
 of BF 1. Chain delays are compared as unsigned numbers, so every chain must have D + L_MIN +
@@ -571,6 +581,9 @@ steps:
 * When 18,334 core cycles (two nominal hyperframes) pass after a sync without another,
   ``locked`` clears and HUB_STICKY[0] sets. The frequency word keeps its value, the proportional
   term returns to 0, and the next sync makes a hard alignment as after reset.
+* A hard alignment with no tracked sync since the previous alignment (the loop still at stage 0
+  with no update, which includes the first alignment after a core reset) restarts the frequency
+  word at the nominal rate, I = 0. Section Relearning gives the reason and the bound.
 
 A hard alignment removes the whole error. It moves the word count by a multiple of 4 words and
 pauses the NCO for the rest, less than 4 words (at most 4 withheld updates and one short one). The
@@ -584,9 +597,11 @@ Alignment and the rate loop
 
 A hard alignment takes its whole error out of the grid, so none of that error may reach the rate
 loop. At the alignment the frequency word I keeps its value, which is the rate learnt so far (0
-after a core reset, the last value after a sync loss). The proportional term P returns to 0 and
+after a core reset, the last value after a sync loss), unless it follows another alignment with
+no tracked sync between them, which restarts I at 0 (section Relearning). The proportional term
+P returns to 0 and
 the loop restarts at stage 0, so the NCO runs at F = I >>> 12 from edge k + 18 until the next
-update. HUB_FREQ reads the same value before and after the alignment.
+update. HUB_FREQ reads the same value before and after a single alignment.
 
 The loop therefore learns a rate offset only by tracking. The first sync after an alignment
 measures the rate error over one hyperframe from an aligned grid, and its window is sized from
@@ -628,6 +643,37 @@ every partition counts hub words correctly again, which it does from the first `
 after the alignment, and its detector windows lie after that. The stage returns to 0 only at an
 alignment, so the flag stays set through a sync loss and the uplinks run on the last rate until the
 next sync. While the flag is clear the chain compare holds no target.
+
+Relearning
+----------
+
+Learning only by tracking has one trap. A word that lies more than 963 ppm from the framers' rate
+(387,700 units) puts the first sync after every alignment outside the 7-word window, so the hub
+would align at every sync and never learn the rate again; between 745 and 963 ppm it may. Framers
+that run beyond the +-600 ppm range leave the word at a clamp (+-651 ppm), and framers that come
+back inside the range can then lie more than 963 ppm from it. So an alignment that follows
+another with no tracked sync between them restarts the word: I returns to 0, and the loop goes on
+from stage 0 as after a core reset. One alignment alone still leaves I as it was, so a single
+framer jump cannot move the word (DR-16); only a second alignment in a row, which a single jump
+never causes within the rate range, clears it.
+
+The settling is bounded as follows, with the framers at a rate F_f within the rate range and the
+word at F0, abs(F0 - F_f) of any size:
+
+* Any sync that the loop tracks moves the word toward the framers. A sync that aligns either
+  follows a tracked one, and the sync after it is then tracked if abs(F0 - F_f) <= 745 ppm, or it
+  follows an alignment and restarts the word at 0.
+* From a restart, the framers lie within 600 ppm of the word. The next sync's error is at most
+  6.71 words (section Alignment and the rate loop), inside the first window, so it is tracked,
+  and from there the loop locks as after a core reset: the figures of section Rate loop apply.
+* Hence, once the framers are back inside the range, the hub tracks again by the fourth sync (at
+  worst a tracked sync, an alignment, a second alignment that restarts the word, then a tracked
+  sync), and HUB_FREQ reads 0 from the restart until that tracked sync acts.
+
+A word that lies within 745 ppm of the framers is never restarted by a rate offset alone. A
+restart costs the learnt rate only where two alignments come in a row for another reason, for
+example a framer jump of more than 7 words at the first sync after an alignment, or a sync loss
+right after an alignment; the loop then learns again from the nominal rate with the same bound.
 
 Rate loop
 ---------
