@@ -1,3 +1,6 @@
+import itertools
+import math
+from collections import Counter
 from dataclasses import dataclass
 from fractions import Fraction
 
@@ -122,6 +125,7 @@ class SyncResult:
     true_error: float      # hub position against the framers at the sync edge, NCO units
     frequency: int         # HUB_FREQ after the action
     stage: int
+    restart: bool = False  # the alignment restarted the frequency word at 0
 
 
 class HubLock:
@@ -144,6 +148,7 @@ class HubLock:
         self.stage_count = 0
         self.lost = False
         self.realigned = False
+        self.restarts = 0
         self.last_sync_edge = None
         self.valid_edge = None
 
@@ -238,19 +243,20 @@ class HubLock:
             true_error = (self.position() - line_position + span / 2) % span - span / 2
         self.advance_to(sync_edge + ACTION_DELAY)
         # The first sync after an alignment measures the rate offset over one hyperframe, so it
-        # is tracked up to the rate range. A hard alignment leaves the integral part as it was.
+        # is tracked up to the rate range. A hard alignment leaves the integral part as it was,
+        # unless no sync was tracked since the previous one: the word is then too far from the
+        # framers' rate for the first window, so it restarts at 0.
         first = self.stage == 0 and self.stage_count == 0
         limit = FIRST_LIMIT if first else REALIGN_LIMIT
         rate = (self.integral, self.proportional)
-        if not self.locked:
-            action = "align"
-            rate = (self.integral, 0)
+        restart = False
+        if not self.locked or abs(error) > limit:
+            action = "realign" if self.locked else "align"
+            restart = first
+            rate = (0 if restart else self.integral, 0)
+            self.restarts += restart
+            self.realigned |= self.locked
             self._align(word_error, acc_error)
-        elif abs(error) > limit:
-            action = "realign"
-            rate = (self.integral, 0)
-            self._align(word_error, acc_error)
-            self.realigned = True
         else:
             action = "track"
             rate = self._loop(error)
@@ -261,7 +267,7 @@ class HubLock:
         self.integral, self.proportional = rate
         self.last_sync_edge = sync_edge
         return SyncResult(sync_edge, error, error_to_time(word_error, acc_error), action, true_error,
-                          self.frequency, self.stage)
+                          self.frequency, self.stage, restart)
 
 
 def framer_syncs(hyperframes, ppm, start=1000.25, jitter=0.0, seed=0):
@@ -281,10 +287,41 @@ def framer_syncs(hyperframes, ppm, start=1000.25, jitter=0.0, seed=0):
         yield edge, (edge - t_hf) * words_per_cycle * NCO_MODULUS
 
 
-def lock_run(hyperframes, ppm, start=1000.25, jitter=0.0, seed=0):
+def framer_train(hyperframes, ppm, start=1000.25, jitter=0.0, seed=0, change=None, jumps=None):
+    """framer_syncs with a rate change and framer jumps. change = (instant, ppm) moves the
+    framers' word rate at that instant in core cycles, in the middle of a hyperframe if it falls
+    there. jumps maps a sync's index to words by which that hyperframe start and every later one
+    come late (early if negative)."""
+    rng = np.random.default_rng(seed)
+    rate = NOMINAL_STEP / NCO_MODULUS * (1 + ppm * 1e-6)
+    change_instant, change_ppm = change if change is not None else (math.inf, ppm)
+    change_rate = NOMINAL_STEP / NCO_MODULUS * (1 + change_ppm * 1e-6)
+    change_words = (change_instant - start) * rate
+
+    def words(instant):
+        if instant <= change_instant:
+            return (instant - start) * rate
+        return change_words + (instant - change_instant) * change_rate
+
+    offset = 0
+    for m in range(hyperframes):
+        offset += (jumps or {}).get(m, 0)
+        target = m * HF_WORDS + offset
+        if target <= change_words:
+            t_hf = start + target / rate
+        else:
+            t_hf = change_instant + (target - change_words) / change_rate
+        edge = int(np.floor(t_hf + (rng.random() - 0.5) * jitter)) + 2
+        yield edge, (words(edge) - target) * NCO_MODULUS
+
+
+def train_run(train):
     hub = HubLock()
-    results = [hub.sync(edge, position) for edge, position in framer_syncs(hyperframes, ppm, start, jitter, seed)]
-    return hub, results
+    return hub, [hub.sync(edge, position) for edge, position in train]
+
+
+def lock_run(hyperframes, ppm, start=1000.25, jitter=0.0, seed=0):
+    return train_run(framer_syncs(hyperframes, ppm, start, jitter, seed))
 
 
 def lock_sweep(ppm_limit, starts, seed, hyperframes=600, jitter=1.0):
@@ -313,4 +350,111 @@ def lock_sweep(ppm_limit, starts, seed, hyperframes=600, jitter=1.0):
         "settled_hf": max(settled),
         "steady_rms": float(np.sqrt(np.mean(steady ** 2))),
         "steady_peak": float(np.abs(steady).max()),
+    }
+
+
+PPM_PER_UNIT = 1e6 / (NOMINAL_STEP * NCO_ONE)
+HF_CYCLES = float(HF_WORDS * Fraction(NCO_MODULUS, NOMINAL_STEP))
+
+
+def jump_sweep(seed, sizes=range(9, 302), rates=(0.0, 100.0, -100.0), syncs=(7, 12, 40), after=30,
+               jitter=0.0):
+    """The plan's figures after a framer jump. Jumps of every size either way at each of syncs
+    after the first alignment, at each framer rate, with a start anywhere in a hyperframe: the
+    histogram of alignments from the jump sync through the next after syncs, the restarts
+    among them, and the largest change of HUB_FREQ from its value before the jump and the
+    largest distance to the framers' rate over those syncs, in ppm."""
+    rng = np.random.default_rng(seed)
+    alignments = Counter()
+    restarts = 0
+    from_before = 0.0
+    from_framers = 0.0
+    cases = list(itertools.product(rates, syncs, sizes, (1, -1)))
+    for index, (ppm, sync, size, sign) in enumerate(cases):
+        start = 1000.0 + rng.uniform(0.0, HF_CYCLES)
+        train = framer_train(sync + after + 1, ppm, start, jitter, index, jumps={sync: sign * size})
+        _, results = train_run(train)
+        before = results[sync - 1].frequency
+        window = results[sync:]
+        alignments[sum(result.action != "track" for result in window)] += 1
+        restarts += sum(result.restart for result in window)
+        frequency = np.array([result.frequency for result in window])
+        from_before = max(from_before, float(np.abs(frequency - before).max()) * PPM_PER_UNIT)
+        from_framers = max(from_framers, float(np.abs(frequency * PPM_PER_UNIT - ppm).max()))
+    return {
+        "runs": len(cases),
+        "alignments": dict(sorted(alignments.items())),
+        "restarts": restarts,
+        "from_before_ppm": from_before,
+        "from_framers_ppm": from_framers,
+    }
+
+
+def clamp_word(clamp):
+    """HUB_FREQ at the upper (clamp > 0) or lower clamp of the frequency word."""
+    return ((1 << (FREQUENCY_BITS - 1)) - 1 if clamp > 0 else -(1 << (FREQUENCY_BITS - 1))) >> 12
+
+
+def clamp_syncs(clamp, start, jitter, seed, beyond=700.0):
+    """Syncs 40 to 99 at which HUB_FREQ reads its clamp with framers at clamp x beyond ppm,
+    past the rate range."""
+    _, results = train_run(framer_train(100, clamp * beyond, start, jitter, seed))
+    return [m for m in range(40, 100) if results[m].frequency == clamp_word(clamp)]
+
+
+def relearn_run(clamp, ppm, start, sync, fraction, seed, hyperframes=600, jitter=1.0, beyond=700.0):
+    """Framers at clamp x beyond ppm drive the word to its clamp, and their rate moves to ppm a
+    fraction of a hyperframe after sync. Returns the results from that sync on, so the first
+    sync after the change has index 1."""
+    before_ppm = clamp * beyond
+    change = start + (sync + fraction) * HF_CYCLES / (1 + before_ppm * 1e-6)
+    train = framer_train(sync + 1 + hyperframes, before_ppm, start, jitter, seed, change=(change, ppm))
+    _, results = train_run(train)
+    return results[sync:]
+
+
+def first_tracked(results):
+    """The first sync after the change that is tracked right after an alignment made after the
+    change, or 1 if no alignment follows the change."""
+    for k in range(2, len(results)):
+        if results[k].action == "track" and results[k - 1].action != "track":
+            return k
+    return 1 if all(result.action == "track" for result in results[1:]) else None
+
+
+def relearn_sweep(clamp, low, high, starts, seed, hyperframes=600, jitter=1.0):
+    """The plan's relearning figures. A hub whose word reads its clamp (clamp > 0 upper, < 0
+    lower), picked at random among clamp_syncs, and framers that move to a rate drawn evenly
+    from low to high ppm anywhere in the next hyperframe, with a start anywhere in a hyperframe.
+    Syncs and hyperframes are counted from the change. Gives the histograms of the first
+    tracked sync, of the restarts and of the realignments after the first tracked sync, the
+    hyperframe from which the phase error stays within 0.25 word, and the largest distance of
+    HUB_FREQ from the framers' rate after 20 and 60 syncs, in ppm."""
+    rng = np.random.default_rng(seed)
+    first = []
+    restarts = []
+    realigns = []
+    settled = []
+    late = {20: 0.0, 60: 0.0}
+    for index in range(starts):
+        ppm = rng.uniform(low, high)
+        start = 1000.0 + rng.uniform(0.0, HF_CYCLES)
+        sync = int(rng.choice(clamp_syncs(clamp, start, jitter, index)))
+        results = relearn_run(clamp, ppm, start, sync, rng.uniform(), index, hyperframes, jitter)
+        count = first_tracked(results)
+        first.append(count)
+        restarts.append(sum(result.restart for result in results[1:]))
+        realigns.append(sum(result.action != "track" for result in results[count + 1:]))
+        error = np.array([result.true_error for result in results[1:]]) / NCO_MODULUS
+        outside = np.nonzero(np.abs(error) > 0.25)[0]
+        settled.append(int(outside[-1]) + 2 if len(outside) else 1)
+        for syncs in late:
+            late[syncs] = max(late[syncs], abs(results[syncs].frequency * PPM_PER_UNIT - ppm))
+    return {
+        "first_tracked": dict(sorted(Counter(first).items())),
+        "restarts": dict(sorted(Counter(restarts).items())),
+        "realignments": dict(sorted(Counter(realigns).items())),
+        "settled_hf": max(settled),
+        "frequency_20_ppm": late[20],
+        "frequency_60_ppm": late[60],
     }

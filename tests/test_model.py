@@ -296,6 +296,46 @@ def test_hub_reference_valid_from_stage_2():
     assert lost.action == "align" and not lock.valid
 
 
+def test_hub_first_sync_after_reset():
+    lock, results = hub.lock_run(12, 300.0, start=1000.4)
+    first = results[0]
+    assert first.action == "align" and first.restart and first.frequency == 0
+    assert all(result.action == "track" and not result.restart for result in results[1:])
+    assert lock.restarts == 1 and not lock.realigned
+    # the first update after the alignment is the stage 0 step from a word of 0
+    assert results[1].frequency == -4 * results[1].error
+
+
+def test_hub_sync_loss_right_after_an_alignment_restarts():
+    lock, results = hub.lock_run(10, 0.0, start=1000.4)
+    jumped = lock.sync(results[-1].edge + 9167 + 4)
+    assert jumped.action == "realign" and not jumped.restart and lock.frequency == results[-1].frequency
+    lost = lock.sync(jumped.edge + hub.LOSS_CYCLES + 1)
+    assert lock.lost and lost.action == "align" and lost.restart and lock.frequency == 0
+
+
+@pytest.mark.parametrize("clamp, ppm, fraction", ((1, -350.0, 0.1), (1, -350.0, 0.6), (1, -600.0, 0.9),
+                                                  (-1, 350.0, 0.3), (-1, 600.0, 0.8)))
+def test_hub_relearns_a_word_at_a_clamp(clamp, ppm, fraction):
+    # framers back inside the range, more than 963 ppm from the word
+    start = 1234.61
+    sync = hub.clamp_syncs(clamp, start, 1.0, seed=3)[0]
+    results = hub.relearn_run(clamp, ppm, start, sync, fraction, seed=3, hyperframes=80)
+    assert results[0].frequency == hub.clamp_word(clamp)
+    restarts = [k for k, result in enumerate(results) if result.restart]
+    assert len(restarts) == 1 and restarts[0] <= 3 and results[restarts[0]].frequency == 0
+    assert hub.first_tracked(results) <= 4
+    assert abs(results[20].frequency * PPM_PER_UNIT - ppm) < 25
+    assert abs(results[60].frequency * PPM_PER_UNIT - ppm) < 5
+
+
+def test_hub_single_jump_keeps_the_word():
+    figures = hub.jump_sweep(5, sizes=(9, 40, 301))
+    assert figures["runs"] == 54
+    assert figures["alignments"] == {1: 54} and figures["restarts"] == 0
+    assert figures["from_before_ppm"] < 56.1 and figures["from_framers_ppm"] < 46.1
+
+
 def test_hub_phase_steps_against_the_repeat_tolerance():
     early = []
     late = []
