@@ -414,22 +414,23 @@ def relearn_run(clamp, ppm, start, sync, fraction, seed, hyperframes=600, jitter
 
 
 def first_tracked(results):
-    """The first sync after the change that is tracked right after an alignment made after the
-    change, or 1 if no alignment follows the change."""
-    for k in range(2, len(results)):
+    """The first sync after the change, and after its last restart, that is tracked right after
+    an alignment (which may be the last sync before the change)."""
+    restarts = [k for k in range(1, len(results)) if results[k].restart]
+    for k in range(max(restarts, default=0) + 1, len(results)):
         if results[k].action == "track" and results[k - 1].action != "track":
             return k
-    return 1 if all(result.action == "track" for result in results[1:]) else None
+    return None
 
 
 def relearn_sweep(clamp, low, high, starts, seed, hyperframes=600, jitter=1.0):
     """The plan's relearning figures. A hub whose word reads its clamp (clamp > 0 upper, < 0
     lower), picked at random among clamp_syncs, and framers that move to a rate drawn evenly
     from low to high ppm anywhere in the next hyperframe, with a start anywhere in a hyperframe.
-    Syncs and hyperframes are counted from the change. Gives the histograms of the first
-    tracked sync, of the restarts and of the realignments after the first tracked sync, the
-    hyperframe from which the phase error stays within 0.25 word, and the largest distance of
-    HUB_FREQ from the framers' rate after 20 and 60 syncs, in ppm."""
+    Syncs and hyperframes are counted from the change. Gives the histograms of first_tracked,
+    of the restarts and of the realignments after the first tracked sync, the hyperframe from
+    which the phase error stays within 0.25 word, and the largest distance of HUB_FREQ from the
+    framers' rate after 20 and 60 syncs, in ppm."""
     rng = np.random.default_rng(seed)
     first = []
     restarts = []
