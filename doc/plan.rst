@@ -627,9 +627,15 @@ the framers at the rate F_f, both in 2^-16 NCO units a cycle, when a jump forces
   settled to the framers' rate.
 
 The later updates of stages 0 and 1 follow as after the first alignment from reset. In the model,
-with the framers at 0 and +-100 ppm and jumps of 9 to 301 words either way at syncs 7, 12 and 40
-after the first alignment, every jump makes exactly one alignment, and over the next 30 syncs
-HUB_FREQ stays within 56 ppm of F0 and within 46 ppm of the framers' rate.
+with the framers at 0 and +-100 ppm and jumps of every size from 9 to 301 words either way at
+syncs 7, 12 and 40 after the first alignment, every jump makes exactly one alignment and no
+restart, and over the next 30 syncs HUB_FREQ stays within 56 ppm of F0 and within 46 ppm of the
+framers' rate (``jump_sweep`` of the model, seeds 5 and 6, 5,274 runs each with a random start
+phase and no sync jitter beyond the sub-cycle phase). The bound above assumes that sync. With one
+more core cycle of sync jitter, as in the sweeps of section Rate loop, each sync can be a cycle
+further off and the bound on abs(e1) becomes 12,296 + 0.14 x abs(F0 - F_f) units. In the same
+sweep 74 and 51 of the runs then realign once or twice more in stages 0 and 1, and HUB_FREQ
+moves up to 146 ppm from F0.
 
 Every hard alignment clears the reference-valid flag and restarts the rate loop at stage 0. The
 flag sets when the loop enters stage 2, 6 syncs (0.4 ms) after the alignment if none of them
@@ -665,7 +671,7 @@ word at F0, abs(F0 - F_f) of any size:
   follows an alignment and restarts the word at 0.
 * From a restart, the framers lie within 600 ppm of the word. The next sync's error is at most
   6.71 words (section Alignment and the rate loop), inside the first window, so it is tracked,
-  and from there the loop locks as after a core reset: the figures of section Rate loop apply.
+  and from there the loop locks as after a core reset at the same rate.
 * Hence, once the framers are back inside the range, the hub tracks again by the fourth sync (at
   worst a tracked sync, an alignment, a second alignment that restarts the word, then a tracked
   sync), and HUB_FREQ reads 0 from the restart until that tracked sync acts.
@@ -674,6 +680,39 @@ A word that lies within 745 ppm of the framers is never restarted by a rate offs
 restart costs the learnt rate only where two alignments come in a row for another reason, for
 example a framer jump of more than 7 words at the first sync after an alignment, or a sync loss
 right after an alignment; the loop then learns again from the nominal rate with the same bound.
+The limits of 745 and 963 ppm hold for the sync of section Framer sync. With one more core cycle
+of sync jitter they become 636 and 1,073 ppm. With the word at the upper clamp and framers at -94
+to 0 ppm (651 to 745 ppm away), the word restarted in 6 of 1,000 starts with that jitter and in
+none without it (``relearn_sweep``, seed 10).
+
+The model's ``relearn_sweep`` gives the settling. Framers at +-700 ppm, beyond the rate range,
+first drive the word to its clamp. At a random point of a hyperframe that starts with HUB_FREQ at
+the clamp (one of hyperframes 40 to 99), the framers move to a rate drawn evenly from the band of
+the table. Every start has a random start phase, one core cycle of sync jitter and 600
+hyperframes after the change, and syncs and hyperframes are counted from the change. The first
+tracked sync is the first sync that is tracked right after an alignment, after the restart if
+there is one.
+
+=======================================  =================  =================  ===================
+Quantity                                 More than 963 ppm  745 to 963 ppm     Upper clamp,
+                                         from the word      from the word      framers at -350 ppm
+=======================================  =================  =================  ===================
+starts (``relearn_sweep`` seeds)         2 x 1,000 (3, 4)   2 x 1,000 (6, 7)   1,000 (5)
+first tracked sync                       1 to 4, sync 4 in  1 to 4, sync 4 in  1 to 4, sync 4 in
+                                         33%                16%                32%
+starts with a restart                    98%                41%                97%
+realignments after first tracked sync    none in 56%, at    none in 36%, at    none in 75%, at
+                                         most 4             most 3             most 3
+phase error within 0.25 word             from HF 236        from HF 212        from HF 217
+HUB_FREQ error after 20 and 60 HF        20.8 and 2.6 ppm   24.1 and 3.1 ppm   17.5 and 2.4 ppm
+=======================================  =================  =================  ===================
+
+The first two columns join the upper clamp with framers from -600 to -312 ppm (or -312 to -94
+ppm) and the lower clamp with the mirrored rates. In most starts without a restart the rate
+change fell just after an alignment, so sync 1 was tracked as a first update over part of a
+hyperframe and moved the word only part of the way. At -350 ppm from the upper clamp without the
+sync jitter (seed 5, 1,000 starts), the 966 starts with a restart have no realignment after the
+first tracked sync, and the 34 without one realign once or twice.
 
 Rate loop
 ---------
