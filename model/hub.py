@@ -148,6 +148,7 @@ class HubLock:
         self.stage_count = 0
         self.lost = False
         self.realigned = False
+        self.repeat_align = False     # the last alignment came at a failed first window
         self.restarts = 0
         self.last_sync_edge = None
         self.valid_edge = None
@@ -244,21 +245,24 @@ class HubLock:
         self.advance_to(sync_edge + ACTION_DELAY)
         # The first sync after an alignment measures the rate offset over one hyperframe, so it
         # is tracked up to the rate range. A hard alignment leaves the integral part as it was,
-        # unless no sync was tracked since the previous one: the word is then too far from the
-        # framers' rate for the first window, so it restarts at 0.
+        # unless the first window has now failed twice in a row: the word is then too far from
+        # the framers' rate, so it restarts at 0. A single stray sync costs two alignments and
+        # keeps the word.
         first = self.stage == 0 and self.stage_count == 0
         limit = FIRST_LIMIT if first else REALIGN_LIMIT
         rate = (self.integral, self.proportional)
         restart = False
         if not self.locked or abs(error) > limit:
             action = "realign" if self.locked else "align"
-            restart = first
+            restart = first and self.repeat_align
+            self.repeat_align = first
             rate = (0 if restart else self.integral, 0)
             self.restarts += restart
             self.realigned |= self.locked
             self._align(word_error, acc_error)
         else:
             action = "track"
+            self.repeat_align = False
             rate = self._loop(error)
             if self.stage >= VALID_STAGE and not self.valid:
                 self.valid = True
@@ -428,9 +432,9 @@ def relearn_sweep(clamp, low, high, starts, seed, hyperframes=600, jitter=1.0):
     lower), picked at random among clamp_syncs, and framers that move to a rate drawn evenly
     from low to high ppm anywhere in the next hyperframe, with a start anywhere in a hyperframe.
     Syncs and hyperframes are counted from the change. Gives the histograms of first_tracked,
-    of the restarts and of the realignments after the first tracked sync, the hyperframe from
-    which the phase error stays within 0.25 word, and the largest distance of HUB_FREQ from the
-    framers' rate after 20 and 60 syncs, in ppm."""
+    of the restarts and of the realignments after the first tracked sync (also split by the
+    number of restarts), the hyperframe from which the phase error stays within 0.25 word, and
+    the largest distance of HUB_FREQ from the framers' rate after 20 and 60 syncs, in ppm."""
     rng = np.random.default_rng(seed)
     first = []
     restarts = []
@@ -451,10 +455,15 @@ def relearn_sweep(clamp, low, high, starts, seed, hyperframes=600, jitter=1.0):
         settled.append(int(outside[-1]) + 2 if len(outside) else 1)
         for syncs in late:
             late[syncs] = max(late[syncs], abs(results[syncs].frequency * PPM_PER_UNIT - ppm))
+    by_restarts = {}
+    for count, realign in zip(restarts, realigns):
+        by_restarts.setdefault(count, Counter())[realign] += 1
     return {
         "first_tracked": dict(sorted(Counter(first).items())),
         "restarts": dict(sorted(Counter(restarts).items())),
         "realignments": dict(sorted(Counter(realigns).items())),
+        "realignments_by_restarts": {count: dict(sorted(histogram.items()))
+                                     for count, histogram in sorted(by_restarts.items())},
         "settled_hf": max(settled),
         "frequency_20_ppm": late[20],
         "frequency_60_ppm": late[60],

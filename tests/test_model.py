@@ -299,19 +299,54 @@ def test_hub_reference_valid_from_stage_2():
 def test_hub_first_sync_after_reset():
     lock, results = hub.lock_run(12, 300.0, start=1000.4)
     first = results[0]
-    assert first.action == "align" and first.restart and first.frequency == 0
+    assert first.action == "align" and not first.restart and first.frequency == 0
     assert all(result.action == "track" and not result.restart for result in results[1:])
-    assert lock.restarts == 1 and not lock.realigned
+    assert lock.restarts == 0 and not lock.realigned
     # the first update after the alignment is the stage 0 step from a word of 0
     assert results[1].frequency == -4 * results[1].error
 
 
-def test_hub_sync_loss_right_after_an_alignment_restarts():
-    lock, results = hub.lock_run(10, 0.0, start=1000.4)
+def test_hub_restarts_at_the_third_alignment_in_a_row():
+    train = hub.framer_train(30, 150.0, start=1234.61, jumps={20: 400, 21: 400, 22: 400})
+    lock, results = hub.train_run(train)
+    learnt = results[19].frequency
+    assert abs(learnt * PPM_PER_UNIT - 150.0) < 10
+    assert [result.action for result in results[20:24]] == ["realign"] * 3 + ["track"]
+    assert [result.restart for result in results[20:24]] == [False, False, True, False]
+    assert results[20].frequency == results[21].frequency == learnt and results[22].frequency == 0
+    assert lock.restarts == 1
+
+    # after a core reset the first alignment counts as one at a failed first window
+    lock, results = hub.train_run(hub.framer_train(4, 150.0, start=1234.61, jumps={1: 400}))
+    assert [(result.action, result.restart) for result in results] == [
+        ("align", False), ("realign", True), ("track", False), ("track", False)]
+
+
+def test_hub_stray_sync_keeps_the_word():
+    train = list(hub.framer_train(60, 150.0, start=1234.61, jitter=1.0, seed=7))
+    lock = hub.HubLock()
+    for edge, position in train[:20]:
+        lock.sync(edge, position)
+    learnt = lock.frequency
+    stray = lock.sync(train[19][0] + 4000)
+    results = [lock.sync(edge, position) for edge, position in train[20:]]
+
+    # the stray sync fails the 2-word window and the next real one the 7-word window
+    assert stray.action == "realign" and results[0].action == "realign"
+    assert stray.frequency == results[0].frequency == learnt
+    assert all(result.action == "track" for result in results[1:])
+    assert lock.restarts == 0
+    assert abs(results[1].frequency - learnt) * PPM_PER_UNIT < 61
+    assert abs(lock.frequency * PPM_PER_UNIT - 150.0) < 5
+
+
+def test_hub_sync_loss_right_after_an_alignment_keeps_the_word():
+    lock, results = hub.lock_run(10, 150.0, start=1000.4)
+    learnt = results[-1].frequency
     jumped = lock.sync(results[-1].edge + 9167 + 4)
-    assert jumped.action == "realign" and not jumped.restart and lock.frequency == results[-1].frequency
+    assert jumped.action == "realign" and not jumped.restart and lock.frequency == learnt
     lost = lock.sync(jumped.edge + hub.LOSS_CYCLES + 1)
-    assert lock.lost and lost.action == "align" and lost.restart and lock.frequency == 0
+    assert lock.lost and lost.action == "align" and not lost.restart and lock.frequency == learnt
 
 
 @pytest.mark.parametrize("clamp, ppm, fraction", ((1, -350.0, 0.1), (1, -350.0, 0.6), (1, -600.0, 0.9),
@@ -323,8 +358,10 @@ def test_hub_relearns_a_word_at_a_clamp(clamp, ppm, fraction):
     results = hub.relearn_run(clamp, ppm, start, sync, fraction, seed=3, hyperframes=80)
     assert results[0].frequency == hub.clamp_word(clamp)
     restarts = [k for k, result in enumerate(results) if result.restart]
-    assert len(restarts) == 1 and restarts[0] <= 3 and results[restarts[0]].frequency == 0
-    assert hub.first_tracked(results) <= 4
+    assert len(restarts) == 1 and restarts[0] <= 4 and results[restarts[0]].frequency == 0
+    restart = restarts[0]
+    assert all(result.action == "realign" for result in results[restart - 2:restart + 1])
+    assert hub.first_tracked(results) <= 5
     assert abs(results[20].frequency * PPM_PER_UNIT - ppm) < 25
     assert abs(results[60].frequency * PPM_PER_UNIT - ppm) < 5
 
