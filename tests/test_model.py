@@ -339,6 +339,17 @@ def test_hub_stray_sync_keeps_the_word():
     assert abs(results[1].frequency - learnt) * PPM_PER_UNIT < 61
     assert abs(lock.frequency * PPM_PER_UNIT - 150.0) < 5
 
+    # a stray sync in the hyperframe after a framer jump makes the third alignment in a row
+    train = list(hub.framer_train(24, 150.0, start=1234.61, jitter=1.0, seed=7, jumps={21: 100}))
+    lock = hub.HubLock()
+    for edge, position in train[:21]:
+        lock.sync(edge, position)
+    jumped = lock.sync(*train[21])
+    stray = lock.sync(jumped.edge + 4000)
+    results = [lock.sync(edge, position) for edge, position in train[22:]]
+    assert [jumped.action, stray.action, results[0].action, results[1].action] == ["realign"] * 3 + ["track"]
+    assert not stray.restart and results[0].restart and results[0].frequency == 0
+
 
 def test_hub_sync_loss_right_after_an_alignment_keeps_the_word():
     lock, results = hub.lock_run(10, 150.0, start=1000.4)
