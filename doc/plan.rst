@@ -581,9 +581,12 @@ steps:
 * When 18,334 core cycles (two nominal hyperframes) pass after a sync without another,
   ``locked`` clears and HUB_STICKY[0] sets. The frequency word keeps its value, the proportional
   term returns to 0, and the next sync makes a hard alignment as after reset.
-* A hard alignment with no tracked sync since the previous alignment (the loop still at stage 0
-  with no update, which includes the first alignment after a core reset) restarts the frequency
-  word at the nominal rate, I = 0. Section Relearning gives the reason and the bound.
+* A hard alignment restarts the frequency word at the nominal rate, I = 0, when the first window
+  has failed twice in a row. The exact condition is that the loop was still at stage 0 with no
+  update both at this alignment and at the previous one. After tracking, that is the third
+  alignment with no tracked sync between them. The first alignment after a core reset counts as
+  one made in that state, and a sync loss itself changes nothing. Section Relearning gives the
+  reason and the bound.
 
 A hard alignment removes the whole error. It moves the word count by a multiple of 4 words and
 pauses the NCO for the rest, less than 4 words (at most 4 withheld updates and one short one). The
@@ -597,31 +600,41 @@ Alignment and the rate loop
 
 A hard alignment takes its whole error out of the grid, so none of that error may reach the rate
 loop. At the alignment the frequency word I keeps its value, which is the rate learnt so far (0
-after a core reset, the last value after a sync loss), unless it follows another alignment with
-no tracked sync between them, which restarts I at 0 (section Relearning). The proportional term
-P returns to 0 and
+after a core reset, the last value after a sync loss), unless the first window has failed twice
+in a row, which restarts I at 0 (section Relearning). The proportional term P returns to 0 and
 the loop restarts at stage 0, so the NCO runs at F = I >>> 12 from edge k + 18 until the next
 update. HUB_FREQ reads the same value before and after a single alignment.
 
 The loop therefore learns a rate offset only by tracking. The first sync after an alignment
 measures the rate error over one hyperframe from an aligned grid, and its window is sized from
-the rate range. At 600 ppm a hyperframe of 8,192 words drifts by 4.92 words, and each of the two
-syncs adds up to one core cycle (0.894 word) of quantization, 6.71 words in all, so the window is
-7 words. A tracked error is then at most 48,125 units, which fits the loop's 17 bits without
-saturation. A framer jump of 2 to 7 words that falls on exactly this sync cannot be told from a
-rate offset and is tracked as one, so the loop pulls it in at stage 0 (in the model a 6-word jump
-there moves HUB_FREQ to -387 ppm and is followed by one more alignment). A larger jump at that sync, and
-a jump of more than 2 words at any later sync, is removed by the alignment alone.
+the rate range. The alignment removes the error of its own sync, and both that sync edge and the
+next lie 1 to 2 core cycles after their t_hf (section Framer sync). The next error therefore
+carries less than one core cycle of quantization in all, 6,144 units (0.894 word), or 6,152
+units with the rounding of the position. This is the quantization used below and in section
+Relearning. A rate error d (in 2^-16 NCO units a cycle) adds its drift over the 9,166.7 cycles
+of a hyperframe, 9,166.7/65,536 = 0.13987 units for each unit of d. At 600 ppm that is 4.92
+words, 5.81 words with the quantization, and the window of 7 words (48,125 units) still holds it
+with one more core cycle of sync jitter (6.70 words). A tracked error is at most 48,125 units,
+which fits the loop's 17 bits without saturation. A framer jump of 2 to 7 words that falls on
+exactly this sync cannot be told from a rate offset and is tracked as one, so the loop pulls it
+in at stage 0 (in the model a 6-word jump there moves HUB_FREQ to -387 ppm and is followed by one
+more alignment). A larger jump at that sync, and a jump of more than 2 words at any later sync,
+is removed by the alignment alone.
+
+Two limits on d follow from the window. The sync after an alignment is tracked whenever
+6,152 + 0.13987 x d <= 48,125, that is for d up to 300,080 units (745.3 ppm). It fails the
+window at every alignment whenever 0.13987 x d - 6,152 > 48,125, that is for d beyond 388,050
+units (963.7 ppm). With one more core cycle of sync jitter, as in the sweeps of section Rate
+loop, the quantization is two core cycles (12,296 units) and the limits become 636 and 1,073
+ppm.
 
 The rate error after a jump is bounded as follows. Let the hub be locked with HUB_FREQ at F0 and
 the framers at the rate F_f, both in 2^-16 NCO units a cycle, when a jump forces an alignment.
 
 * From the alignment until the next sync acts, HUB_FREQ reads exactly F0.
-* The alignment places the grid within one core cycle of the framers, 6,152 units with the
-  rounding of the position. Over the 9,166.7 cycles of a hyperframe the rate error F0 - F_f
-  moves it by 9,166.7 / 2^16 = 0.14 units for each unit of rate error. The next sync's error is
-  therefore abs(e1) <= 6,152 + 0.14 x abs(F0 - F_f) units, inside the first window for any
-  abs(F0 - F_f) up to 300,000 units (745 ppm), so no second alignment follows.
+* The next sync's error is the quantization plus the drift of the rate error, so
+  abs(e1) <= 6,152 + 0.13987 x abs(F0 - F_f) units. This is inside the first window for any
+  abs(F0 - F_f) up to 745.3 ppm, so no second alignment follows.
 * That sync is a stage 0 update, which moves I >>> 12 by exactly -4 x e1. Hence
   abs(HUB_FREQ - F0) <= 24,608 + 0.56 x abs(F0 - F_f) units after it, which is 61 ppm for a hub
   settled to the framers' rate.
@@ -632,10 +645,9 @@ syncs 7, 12 and 40 after the first alignment, every jump makes exactly one align
 restart, and over the next 30 syncs HUB_FREQ stays within 56 ppm of F0 and within 46 ppm of the
 framers' rate (``jump_sweep`` of the model, seeds 5 and 6, 5,274 runs each with a random start
 phase and no sync jitter beyond the sub-cycle phase). The bound above assumes that sync. With one
-more core cycle of sync jitter, as in the sweeps of section Rate loop, each sync can be a cycle
-further off and the bound on abs(e1) becomes 12,296 + 0.14 x abs(F0 - F_f) units. In the same
-sweep 74 and 51 of the runs then realign once or twice more in stages 0 and 1, and HUB_FREQ
-moves up to 146 ppm from F0.
+more core cycle of sync jitter the bound on abs(e1) becomes 12,296 + 0.13987 x abs(F0 - F_f)
+units. In the same sweep with that jitter, 74 and 51 of the runs realign once or twice more in
+stages 0 and 1, none restarts the word, and HUB_FREQ moves up to 146 ppm from F0.
 
 Every hard alignment clears the reference-valid flag and restarts the rate loop at stage 0. The
 flag sets when the loop enters stage 2, 6 syncs (0.4 ms) after the alignment if none of them
@@ -653,37 +665,48 @@ next sync. While the flag is clear the chain compare holds no target.
 Relearning
 ----------
 
-Learning only by tracking has one trap. A word that lies more than 963 ppm from the framers' rate
-(387,700 units) puts the first sync after every alignment outside the 7-word window, so the hub
-would align at every sync and never learn the rate again; between 745 and 963 ppm it may. Framers
-that run beyond the +-600 ppm range leave the word at a clamp (+-651 ppm), and framers that come
-back inside the range can then lie more than 963 ppm from it. So an alignment that follows
-another with no tracked sync between them restarts the word: I returns to 0, and the loop goes on
-from stage 0 as after a core reset. One alignment alone still leaves I as it was, so a single
-framer jump cannot move the word (DR-16); only a second alignment in a row, which a single jump
-never causes within the rate range, clears it.
+Learning only by tracking has one trap. A word more than 963.7 ppm from the framers' rate puts
+the first sync after every alignment outside the 7-word window (section Alignment and the rate
+loop), so the hub would align at every sync and never learn the rate again. Between 745.3 and
+963.7 ppm it may or may not. Framers that run beyond the +-600 ppm range leave the word at a
+clamp (+-651 ppm), and framers that come back inside the range can then lie more than 963.7 ppm
+from it. The word therefore restarts at 0 when the first window has failed twice in a row
+(section Lock and alignment), and the loop goes on from stage 0 as after a core reset.
+
+The clamp is reached only by tracking. After a restart, framers more than 963.7 ppm from the
+nominal rate (1,073 ppm with one more core cycle of sync jitter) fail the first window every
+time, so the hub realigns at every sync with I at 0 and the word never reaches a clamp.
+
+One or two alignments in a row leave I as it was. A single framer jump makes one alignment
+within the rate range (DR-16). A single stray sync, one misplaced ``tx_hf_sync`` pulse with the
+framers' timing otherwise unchanged, makes two. The stray sync fails the 2-word window, the next
+real sync fails the 7-word window a fraction of a hyperframe later, and the sync after that is
+tracked as a first update with the word kept. In the model a stray sync 4,000 cycles after a
+real one, with the framers at 150 ppm, gives exactly these two alignments and HUB_FREQ keeps its
+value through both (``test_hub_stray_sync_keeps_the_word``).
 
 The settling is bounded as follows, with the framers at a rate F_f within the rate range and the
 word at F0, abs(F0 - F_f) of any size:
 
-* Any sync that the loop tracks moves the word toward the framers. A sync that aligns either
-  follows a tracked one, and the sync after it is then tracked if abs(F0 - F_f) <= 745 ppm, or it
-  follows an alignment and restarts the word at 0.
+* Any sync that the loop tracks moves the word toward the framers.
+* An alignment that follows a tracked sync is followed by a tracked sync if
+  abs(F0 - F_f) <= 745.3 ppm. Otherwise the first window may fail, and a second failure in a row
+  restarts the word at 0.
 * From a restart, the framers lie within 600 ppm of the word. The next sync's error is at most
-  6.71 words (section Alignment and the rate loop), inside the first window, so it is tracked,
-  and from there the loop locks as after a core reset at the same rate.
-* Hence, once the framers are back inside the range, the hub tracks again by the fourth sync (at
-  worst a tracked sync, an alignment, a second alignment that restarts the word, then a tracked
-  sync), and HUB_FREQ reads 0 from the restart until that tracked sync acts.
+  5.81 words (6.70 words with one more core cycle of sync jitter), inside the first window, so
+  it is tracked, and from there the loop locks as after a core reset at the same rate.
+* Hence, once the framers are back inside the range, the hub tracks again by the fifth sync. At
+  worst that is a tracked sync, an alignment, an alignment at a failed first window, an
+  alignment at the second failed first window that restarts the word, then a tracked sync.
+  HUB_FREQ reads 0 from the restart until that tracked sync acts.
 
-A word that lies within 745 ppm of the framers is never restarted by a rate offset alone. A
-restart costs the learnt rate only where two alignments come in a row for another reason, for
-example a framer jump of more than 7 words at the first sync after an alignment, or a sync loss
-right after an alignment; the loop then learns again from the nominal rate with the same bound.
-The limits of 745 and 963 ppm hold for the sync of section Framer sync. With one more core cycle
-of sync jitter they become 636 and 1,073 ppm. With the word at the upper clamp and framers at -94
-to 0 ppm (651 to 745 ppm away), the word restarted in 6 of 1,000 starts with that jitter and in
-none without it (``relearn_sweep``, seed 10).
+A word within 745.3 ppm of the framers is never restarted by a rate offset alone (636 ppm with
+one more core cycle of sync jitter). The learnt rate is lost only where the first window fails
+twice in a row for another reason, for example a stray sync in the hyperframe after a framer
+jump (``test_hub_stray_sync_keeps_the_word``). The loop then learns again from the nominal rate
+with the same bound. With the word at the upper clamp and framers at -94 to 0 ppm (651 to 745 ppm
+away), no start restarted the word, with one more core cycle of sync jitter or without it
+(``relearn_sweep``, seed 10, 1,000 starts each).
 
 The model's ``relearn_sweep`` gives the settling. Framers at +-700 ppm, beyond the rate range,
 first drive the word to its clamp. At a random point of a hyperframe that starts with HUB_FREQ at
@@ -698,21 +721,27 @@ Quantity                                 More than 963 ppm  745 to 963 ppm     U
                                          from the word      from the word      framers at -350 ppm
 =======================================  =================  =================  ===================
 starts (``relearn_sweep`` seeds)         2 x 1,000 (3, 4)   2 x 1,000 (6, 7)   1,000 (5)
-first tracked sync                       1 to 4, sync 4 in  1 to 4, sync 4 in  1 to 4, sync 4 in
-                                         33%                16%                32%
-starts with a restart                    98%                41%                97%
-realignments after first tracked sync    none in 56%, at    none in 36%, at    none in 75%, at
-                                         most 4             most 3             most 3
-phase error within 0.25 word             from HF 236        from HF 212        from HF 217
-HUB_FREQ error after 20 and 60 HF        20.8 and 2.6 ppm   24.1 and 3.1 ppm   17.5 and 2.4 ppm
+first tracked sync                       1 to 5, sync 5 in  1 to 5, sync 5 in  1 to 5, sync 5 in
+                                         32%                10%                32%
+starts with a restart                    97%                25%                96%
+realignments after first tracked sync    none in 55%, at    none in 22%, at    none in 75%, at
+                                         most 4             most 4             most 4
+phase error within 0.25 word             from HF 232        from HF 212        from HF 218
+HUB_FREQ error after 20 and 60 HF        22.7 and 2.7 ppm   24.3 and 3.1 ppm   18.4 and 2.4 ppm
 =======================================  =================  =================  ===================
 
 The first two columns join the upper clamp with framers from -600 to -312 ppm (or -312 to -94
-ppm) and the lower clamp with the mirrored rates. In most starts without a restart the rate
-change fell just after an alignment, so sync 1 was tracked as a first update over part of a
-hyperframe and moved the word only part of the way. At -350 ppm from the upper clamp without the
-sync jitter (seed 5, 1,000 starts), the 966 starts with a restart have no realignment after the
-first tracked sync, and the 34 without one realign once or twice.
+ppm) and the lower clamp with the mirrored rates. In the first and last columns, most starts
+without a restart had an alignment at the last sync before the rate change, so sync 1 was tracked
+as a first update over part of a hyperframe and moved the word only part of the way. In the
+middle column the first window often holds, and three quarters of the starts learn the rate
+without a restart.
+
+Without the extra sync jitter, at -350 ppm from the upper clamp (seed 5) and at +350 ppm from the
+lower clamp (seed 8), 1,000 starts each, the first tracked sync is sync 5 at the latest (in 333
+and 339 starts). The 965 and 960 starts with a restart have no realignment after it, and the 35
+and 40 without one realign one to three times. Every start that realigns after its first
+tracked sync had an alignment at one of the two syncs before the rate change.
 
 Rate loop
 ---------
