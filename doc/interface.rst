@@ -273,12 +273,14 @@ change at that edge. A new rate is used from edge k + 18. After a hard alignment
   rate loop, whose proportional term returns to 0. The plan's section Hub frame reference
   (Alignment and the rate loop) bounds the next sync's change of HUB_FREQ and shows that this
   sync does not realign.
-* The exception is an alignment made while the loop is still at stage 0 with no update, that
-  is with no tracked sync since the previous alignment or the core reset. It restarts the
-  frequency word, so HUB_FREQ reads 0 from edge k + 16. This happens at a second alignment in a
-  row, at the first sync after a core reset (where HUB_FREQ already reads 0), and at the sync
-  after a loss that came right after an alignment. The plan's section Hub frame reference
-  (Relearning) gives the reason and the settling.
+* The exception is an alignment at which the first window has failed twice in a row. It
+  restarts the frequency word, so HUB_FREQ reads 0 from edge k + 16. The exact condition is that
+  the loop is at stage 0 with no update (no tracked sync since the previous alignment or the
+  core reset) both at this alignment and at the previous one. After tracking, that is the third
+  alignment with no tracked sync between them. After a core reset with no tracked sync yet, it
+  is the second, where HUB_FREQ already reads 0. A single stray sync makes two alignments and keeps HUB_FREQ. A sync
+  loss itself changes nothing, so a loss right after an alignment keeps HUB_FREQ as well. The
+  plan's section Hub frame reference (Relearning) gives the reason and the settling.
 * Hub word 0 starts at t_hf to within the sync jitter. The strobes keep their carrier order, and
   the gap between two strobes grows by at most 5 cycles.
 * The reference-valid flag (HUB_STATUS[1]) clears at edge k + 16. It sets at the loop update
