@@ -289,3 +289,78 @@ scratch build of the new floorplan.
      - The die script stops with an error when the side regions are not a whole number of
        tracks wide.
      - The die script run once with a strip of 232 um (runs/crossing.rst).
+
+Release 1.1 changes
+-------------------
+
+The two changes of release 1.1 were reviewed in the same way before any layout work, from the
+requirements, the plan's sections on the marker crossing and the hub frame reference, and the RTL
+change alone, commonest cases first. The change then under review restarted the frequency word at
+an alignment that followed another with no tracked sync between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covering test or run
+   * - DR-R1
+     - high
+     - The hub is settled at stage 7 with the framers at +500 ppm. One stray one-cycle pulse on
+       ``tx_hf_sync`` about 4,000 cycles after a real sync, with the framer timing otherwise
+       unchanged, fails the 2-word window and aligns. The next real sync is then about 3,600
+       words off, fails the 7-word first window and aligns again, which restarted the word at 0.
+       The hub then learnt 500 ppm again from nominal, although a single disturbance must not
+       move the word (DR-16).
+     - The word restarts only when the first window fails twice in a row, which is the third
+       alignment with no tracked sync between them (the second after a core reset). One flop
+       (``repeat_align``) remembers that the last alignment already followed one. A stray sync
+       then costs two alignments and keeps the word, and the bound on relearning becomes the
+       fifth sync (plan, section Relearning).
+     - Coverage bench: ``test=stray``. Reference model: the stray-sync and restart tests of the
+       hub, ``relearn_sweep``.
+   * - DR-R2
+     - low
+     - The sync-loss timeout is 18,334 cycles, while two hyperframes of slow framers (below about
+       -36 ppm) are longer than that, so one missing sync clears ``locked`` there and not at
+       faster framers. Under the reviewed change, a single missing pulse in the hyperframe after
+       an alignment would also have restarted the word.
+     - The restart rule of DR-R1 keeps the word through a loss right after an alignment. The
+       timeout is not changed; a single missing sync from slow framers still counts as a loss
+       and costs one alignment, which keeps the word.
+     - Reference model: the loss-after-alignment test of the hub.
+   * - DR-R3
+     - low
+     - An rx reset that asserts within the clock gate's latch aperture at a capture edge can still
+       take the cleared held registers, while the event register next to it misses the enable.
+       LANE and HOP[h] then read 0 until the port relocks, as before the change, but only in
+       that aperture. The plan said the whole core cycle before the capture edge.
+     - The plan now gives the aperture as that of any asynchronous reset against the capture
+       clock. No RTL change: a shadow stage behind a flag would close it at the cost of about
+       200 more flops in each partition. Listed as a weakness.
+     - Access bench ``test=copies`` (an rx reset while the toggle is high, away from a capture
+       edge); the aperture itself is not simulated.
+   * - DR-R4
+     - note
+     - The plan charged one core cycle to each of the two syncs for the 7-word window (6.71
+       words) but one cycle in total for the error bound after a jump (6,152 units), and the
+       745 and 963 ppm limits used a rounded factor.
+     - The quantization is stated once (less than one core cycle over the two syncs), and the
+       limits follow from it: 745.3 and 963.7 ppm. The 7-word window stays.
+     - Reference model: ``relearn_sweep``, ``jump_sweep``.
+   * - DR-R5
+     - note
+     - The plan said that framers beyond the range leave the word at a clamp. Framers more than
+       963.7 ppm from nominal never reach the clamp after a restart, since they fail the first
+       window every time.
+     - The plan says where the clamp sentence stops applying.
+     - Coverage bench: ``test=rate`` at 1,140 ppm.
+
+The review also worked these through and found them sound: a single framer jump at the first sync
+after an alignment and at a later one, a sync loss at a later stage, framers beyond the range on
+both sides and back, the first sync after a core reset, an rx reset while the marker toggle is
+high, just after it flipped, with a capture or an event in flight and just before a marker, a false
+marker just before an rx reset, the 7-edge marker latency, and the core reset on every marker path.

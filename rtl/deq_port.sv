@@ -345,6 +345,7 @@ module deq_port
   hop_delay u_hop_delay (
     .clk_core          (clk_core),
     .rst_n             (rst_core_sync_n),
+    .rst_rxc_n         (rst_rxc_n),
     .scan_en           (scan_en),
     .wptr_core         (wptr_core),
     .hub_word          (hub_word),

@@ -4,6 +4,7 @@ module hop_delay
 (
   input  logic                clk_core,
   input  logic                rst_n,
+  input  logic                rst_rxc_n,        // rx reset on the core clock, asserted at once
   input  logic                scan_en,
 
   input  logic [9:0]          wptr_core,
@@ -39,23 +40,28 @@ module hop_delay
   localparam logic [12:0] COARSE_SHIFT = 13'd4;
 
   // MARKER CROSSING
-  // The toggle drops to 0 in an rx reset. The lock copy has fallen by the time that drop
-  // gets here, so it is not taken for a marker.
+  // The toggle drops to 0 in an rx reset. The lock copy crosses through a synchronizer of
+  // its own, so the two drops can reach this logic in either order. The rx reset therefore
+  // clears the toggle's synchronizer, its edge detect and the capture enable at once, and
+  // the drop is never taken for a marker.
 
+  logic       marker_rst_n;
   logic       marker_sync;
   logic       marker_seen_q;
   logic       marker_arrival_q;
   logic [2:0] marker_delay_q;
 
+  assign marker_rst_n = rst_n & rst_rxc_n;
+
   deq_sync #(.STAGES(2), .WIDTH(1)) u_marker_sync (
     .clk   (clk_core),
-    .rst_n (rst_n),
+    .rst_n (marker_rst_n),
     .d     (marker_toggle),
     .q     (marker_sync)
   );
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_core or negedge marker_rst_n) begin
+    if (!marker_rst_n) begin
       marker_seen_q    <= 1'b0;
       marker_arrival_q <= 1'b0;
     end else begin

@@ -309,8 +309,15 @@ module hub_ref
   logic signed [19:0] proportional;
   logic signed [31:0] integral_sum;
   logic               stage_done;
+  logic               relearn;
+  logic               repeat_align;
 
   assign integral_sum = 32'(integral) - 32'(integral_step);
+
+  // The word restarts at nominal only when the first window fails twice in a row, so that a
+  // word too far from the framers' rate is learnt again but a single stray sync, which costs
+  // two alignments, leaves it alone.
+  assign relearn = align && first_update && repeat_align;
   assign stage_done = stage != 3'd7 && stage_count == (8'd2 << stage) - 8'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -320,11 +327,15 @@ module hub_ref
       stage <= '0;
       stage_count <= '0;
       rate <= '0;
+      repeat_align <= 1'b0;
     end else begin
       rate <= 21'(integral >>> 12) - 21'(proportional);
 
-      // An alignment takes its error out of the grid, so it leaves the integral as it was.
-      if (track) begin
+      // An alignment takes its error out of the grid, so it leaves the integral as it was,
+      // unless the first window has just failed twice.
+      if (relearn) begin
+        integral <= '0;
+      end else if (track) begin
         if (integral_sum[31] == integral_sum[30]) begin
           integral <= integral_sum[30:0];
         end else begin
@@ -336,6 +347,12 @@ module hub_ref
         proportional <= '0;
       end else if (track) begin
         proportional <= proportional_step;
+      end
+
+      if (align) begin
+        repeat_align <= first_update;
+      end else if (track) begin
+        repeat_align <= 1'b0;
       end
 
       if (align) begin
