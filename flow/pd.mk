@@ -1,21 +1,26 @@
 ORFS_CORES ?= 4
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(ORFS_CORES)
 PD_LIBRARY = build/kit/kit.mk
+REL10 := build/rel10
+REL10_SYNTH := build/synth10
 
 PORT_CONFIG := $(CURDIR)/flow/deq_port/config.mk
 PORT_WORK := $(CURDIR)/build/deq_port
 PORT_RESULTS := $(PORT_WORK)/results/ihp-sg13g2/deq_port/base
-PORT_NETLIST := build/synth/deq_port/deq_port.v
+PORT_NETLIST := $(REL10_SYNTH)/deq_port/deq_port.v
 PORT_FLOW = $(ORFS) DESIGN_CONFIG=$(PORT_CONFIG) WORK_HOME=$(PORT_WORK) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(PORT_NETLIST) SDC_FILE=$(CURDIR)/flow/sdc/deq_port_flow.sdc
 PORT_VIEWS := build/deq_port/views
+PORT_VIEWS_10 := build/deq_port/views10
 
 TOP_CONFIG := $(CURDIR)/flow/deq_top/config.mk
 TOP_WORK := $(CURDIR)/build/deq_top
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/deq_top/base
-TOP_NETLIST := build/synth/deq_top/deq_top.v
+TOP_NETLIST := $(REL10_SYNTH)/deq_top/deq_top.v
+TOP_PARTITION_VIEWS ?= $(PORT_VIEWS_10)
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
-	SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) SDC_FILE=$(CURDIR)/flow/sdc/deq_top_flow.sdc
+	SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) SDC_FILE=$(CURDIR)/flow/sdc/deq_top_flow.sdc \
+	PARTITION_VIEWS=$(CURDIR)/$(TOP_PARTITION_VIEWS)
 
 .PHONY: floorplan-port place-port layout-port eco-timing-port eco-port views-port report-port-placed \
 	floorplan-top place-top layout-top route-top report-top-placed \
@@ -70,7 +75,10 @@ eco-port:
 # The final views are written from the partition after the hold ECO.
 PORT_VIEW_STAGE ?= 6_final
 PORT_FINAL = $(PORT_WORK)/results/ihp-sg13g2/deq_port/$(PORT_ECO_VARIANT)
-PORT_VIEW_RESULTS = $(if $(filter 6_final,$(PORT_VIEW_STAGE)),$(PORT_FINAL),$(PORT_RESULTS))
+# The hand-off views are the release 1.1 partition's, after its ECO; the release 1.0 views, which
+# the top's release 1.0 layout reads, come from the same rule with PORT_VIEW_FINAL = $(PORT_FINAL).
+PORT_VIEW_FINAL ?= $(PORT_WORK)/results/ihp-sg13g2/deq_port/eco11
+PORT_VIEW_RESULTS = $(if $(filter 6_final,$(PORT_VIEW_STAGE)),$(PORT_VIEW_FINAL),$(PORT_RESULTS))
 PORT_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
 # The flow reruns from synthesis whenever it is called with a netlist of its own, so the views
@@ -95,20 +103,23 @@ views-port: $(PORT_VIEW_RESULTS)/$(PORT_VIEW_STAGE).odb
 	done
 	$(PYTHON) flow/deq_port/open_pin_edge.py $(PORT_VIEWS)/deq_port.lef
 	if [ $(PORT_VIEW_STAGE) = 6_final ]; then \
-	  cp $(PORT_FINAL)/6_final.gds $(PORT_VIEWS)/deq_port.gds; \
-	  cp $(PORT_FINAL)/6_final.v $(PORT_VIEWS)/deq_port.v; \
-	  cp $(PORT_FINAL)/6_final.spef $(PORT_VIEWS)/deq_port.spef; \
-	  cp $(PORT_FINAL)/6_final.sdc $(PORT_VIEWS)/deq_port.sdc; \
+	  cp $(PORT_VIEW_FINAL)/6_final.gds $(PORT_VIEWS)/deq_port.gds; \
+	  cp $(PORT_VIEW_FINAL)/6_final.v $(PORT_VIEWS)/deq_port.v; \
+	  cp $(PORT_VIEW_FINAL)/6_final.spef $(PORT_VIEWS)/deq_port.spef; \
+	  cp $(PORT_VIEW_FINAL)/6_final.sdc $(PORT_VIEWS)/deq_port.sdc; \
 	fi
 
 # TOP
-$(PORT_VIEWS)/deq_port.lef:
-	$(MAKE) views-port
+$(PORT_VIEWS_10)/deq_port.lef:
+	$(MAKE) --no-print-directory views-port PORT_VIEWS=$(PORT_VIEWS_10) PORT_VIEW_FINAL=$(PORT_FINAL)
 
-floorplan-top: $(TOP_NETLIST) $(PD_LIBRARY) $(PORT_VIEWS)/deq_port.lef
+$(PORT_VIEWS)/deq_port.lef:
+	$(MAKE) --no-print-directory views-port
+
+floorplan-top: $(TOP_NETLIST) $(PD_LIBRARY) $(TOP_PARTITION_VIEWS)/deq_port.lef
 	$(TOP_FLOW) floorplan
 
-place-top: $(TOP_NETLIST) $(PD_LIBRARY) $(PORT_VIEWS)/deq_port.lef
+place-top: $(TOP_NETLIST) $(PD_LIBRARY) $(TOP_PARTITION_VIEWS)/deq_port.lef
 	$(TOP_FLOW) place
 
 report-top-placed: place-top
@@ -117,7 +128,7 @@ report-top-placed: place-top
 	  TIMING_ODB=$(TOP_RESULTS)/3_place.odb REPORT_DIR=$(TOP_WORK)/reports_place \
 	  TIMING_SDC="$(CURDIR)/flow/sdc/func_case.sdc $(CURDIR)/flow/sdc/deq_top_func.sdc"
 
-layout-top: $(TOP_NETLIST) $(PD_LIBRARY) $(PORT_VIEWS)/deq_port.lef
+layout-top: $(TOP_NETLIST) $(PD_LIBRARY) $(TOP_PARTITION_VIEWS)/deq_port.lef
 	$(TOP_FLOW) finish
 
 # The flow copies the netlist at every call and then reruns from synthesis, so a change to a
@@ -139,7 +150,8 @@ TOP_ECO_SPEF = $(TOP_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 
 eco-timing-top:
 	test -f $(TOP_ECO_INPUT)
-	signoff run signoff/deq_top.toml -j $(ORFS_CORES) --only slack -D odb=$(TOP_ECO_INPUT) --out $(TOP_ECO_SIGNOFF) || true
+	signoff run signoff/deq_top.toml -j $(ORFS_CORES) --only slack -D odb=$(TOP_ECO_INPUT) -D port_views=$(TOP_PARTITION_VIEWS) \
+	  --out $(TOP_ECO_SIGNOFF) || true
 
 eco-top:
 	test -f $(TOP_ECO_INPUT)
@@ -153,7 +165,7 @@ eco-top:
 
 # Two rounds: the second starts from the first's database and its own sign-off slack run, and
 # writes the variant eco2. A third round (eco-hold-top) then mends hold on eco2, and its variant
-# eco3 is the final top.
+# eco3 is release 1.0's final top; release 1.1 patches it (variant eco11).
 TOP_ECO_FINAL = eco3
 eco-rounds-top:
 	$(MAKE) --no-print-directory eco-timing-top eco-top
@@ -193,7 +205,7 @@ eco-hold-top:
 .PHONY: views views-top
 views: views-port views-top
 
-TOP_VIEW_RESULTS ?= $(TOP_WORK)/results/ihp-sg13g2/deq_top/$(TOP_ECO_FINAL)
+TOP_VIEW_RESULTS ?= $(TOP_WORK)/results/ihp-sg13g2/deq_top/eco11
 TOP_VIEW_PARTITION ?= $(CURDIR)/$(PORT_VIEWS)
 TOP_VIEW_WORK ?= $(TOP_WORK)
 TOP_VIEWS ?= build/deq_top/views
@@ -261,3 +273,79 @@ picture-top:
 	  PICTURE_ODB=$(TOP_RESULTS)/$(PICTURE_STAGE).odb PICTURE_DEF=$(TOP_WORK)/$(PICTURE_STAGE).def
 	$(PICTURE) $(TOP_WORK)/$(PICTURE_STAGE).def runs/deq_top_$(PICTURE_NAME).png --width 900 \
 	  $$(sed 's/^/--lef /' $(TOP_WORK)/$(PICTURE_STAGE).def.lefs)
+
+# RELEASE 1.0 START
+# Release 1.1 is an ECO on the release 1.0 databases. The layout flow builds those from the
+# release 1.0 RTL, taken from the repository's history, with the flow scripts of today, which the
+# ECO left as they were.
+REL10_COMMIT := c762062
+
+$(REL10)/rtl.stamp:
+	@git cat-file -e $(REL10_COMMIT)^{commit} 2>/dev/null || { echo "release 1.0 sources: commit $(REL10_COMMIT) is not in this \
+	  clone's history; the ECO starts from the release 1.0 databases, which are built from that commit's RTL, so clone the \
+	  repository in full (not shallow)"; exit 1; }
+	rm -rf $(REL10)/src
+	mkdir -p $(REL10)/src
+	git archive $(REL10_COMMIT) rtl designs | tar -x -C $(REL10)/src
+	touch $@
+
+rel10_files = $(shell $(PYTHON) -c "import json; print(' '.join('$(REL10)/src/' + f for f in json.load(open('$(REL10)/src/designs/$(1).json'))['files']))")
+
+$(REL10_SYNTH)/deq_port/deq_port.v: $(REL10)/rtl.stamp flow/synth/synth.tcl $(KIT)/kit.mk
+	mkdir -p $(@D)
+	SYNTH_TOP=deq_port SYNTH_OUT=$(@D) SYNTH_FILES="$(call rel10_files,deq_port)" SYNTH_BLACKBOXES="" SYNTH_BLACKBOX_FILES="" \
+	  KIT_DIR=$(abspath $(KIT)) SRAM_LIB=$(SRAM_SLOW_LIB) CLOCK_PERIOD_PS=7272 yosys -c flow/synth/synth.tcl > $(@D)/yosys.log 2>&1 \
+	  || { tail -40 $(@D)/yosys.log; exit 1; }
+	$(PYTHON) flow/cells/check_cells.py --kit $(KIT) $@
+
+$(REL10_SYNTH)/deq_top/deq_top.v: $(REL10)/rtl.stamp flow/synth/synth.tcl $(KIT)/kit.mk
+	mkdir -p $(@D)
+	SYNTH_TOP=deq_top SYNTH_OUT=$(@D) SYNTH_FILES="$(filter-out $(REL10)/src/rtl/deq_port.sv,$(call rel10_files,deq_top))" \
+	  SYNTH_BLACKBOXES="deq_port" SYNTH_BLACKBOX_FILES="$(call rel10_files,deq_port)" KIT_DIR=$(abspath $(KIT)) \
+	  SRAM_LIB=$(SRAM_SLOW_LIB) CLOCK_PERIOD_PS=7272 yosys -c flow/synth/synth.tcl > $(@D)/yosys.log 2>&1 \
+	  || { tail -40 $(@D)/yosys.log; exit 1; }
+	$(PYTHON) flow/cells/check_cells.py --kit $(KIT) $@
+
+# FUNCTIONAL ECO
+# The new RTL's synthesis is compared with release 1.0's. The registers whose next state changed
+# get the fan-in cones of their changed pins from the new netlist, reusing every gate that the
+# database still has, and the dead gates of the old cones are removed. New cells are placed with
+# every other cell locked, and only the touched nets are routed again.
+ECO_LIBERTY = $(SLOW_LIB) $(SRAM_SLOW_LIB)
+ECO_PREFIX = eco11_
+PORT_PATCH := build/deq_port/patch11
+PORT_PATCH_START ?= $(PORT_WORK)/results/ihp-sg13g2/deq_port/eco/6_final.odb
+PORT_PATCH_VARIANT := eco11
+
+.PHONY: patch-port patch-top
+$(PORT_PATCH)/patch.tcl: $(PORT_PATCH_START) $(PORT_NETLIST) build/synth/deq_port/deq_port.v flow/eco/netlist_patch.py flow/eco/db_insts.tcl
+	mkdir -p $(@D)
+	DUMP_ODB=$(PORT_PATCH_START) DUMP_OUT=$(@D)/db_insts.txt openroad -no_init -no_splash -exit flow/eco/db_insts.tcl > $(@D)/db_insts.log 2>&1
+	$(PYTHON) flow/eco/netlist_patch.py --old $(PORT_NETLIST) --new build/synth/deq_port/deq_port.v --top deq_port \
+	  --liberty $(ECO_LIBERTY) --db-insts $(@D)/db_insts.txt --prefix $(ECO_PREFIX) --out $(@D) | tee $(@D)/summary.txt
+
+patch-port: $(PORT_PATCH)/patch.tcl
+	$(PORT_FLOW) FLOW_VARIANT=$(PORT_PATCH_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco/apply_patch.tcl RUN_LOG_NAME_STEM=eco_patch \
+	  CORNERS=slow ECO_ODB=$(PORT_PATCH_START) ECO_SDC=$(PORT_PATCH_START:.odb=.sdc) ECO_SDC_OUT=$(PORT_PATCH_START:.odb=.sdc) \
+	  ECO_PATCH=$(CURDIR)/$(PORT_PATCH)/patch.tcl ECO_PREFIX=$(ECO_PREFIX)
+	$(PORT_FLOW) FLOW_VARIANT=$(PORT_PATCH_VARIANT) do-6_report do-gds
+
+TOP_PATCH := build/deq_top/patch11
+TOP_PATCH_START ?= $(TOP_WORK)/results/ihp-sg13g2/deq_top/$(TOP_ECO_FINAL)/6_final.odb
+TOP_PATCH_VARIANT := eco11
+
+$(TOP_PATCH)/patch.tcl: $(TOP_PATCH_START) $(TOP_NETLIST) build/synth/deq_top/deq_top.v build/synth/deq_port/deq_port.v \
+		flow/eco/netlist_patch.py flow/eco/db_insts.tcl
+	mkdir -p $(@D)
+	DUMP_ODB=$(TOP_PATCH_START) DUMP_OUT=$(@D)/db_insts.txt openroad -no_init -no_splash -exit flow/eco/db_insts.tcl > $(@D)/db_insts.log 2>&1
+	$(PYTHON) flow/eco/netlist_patch.py --old $(TOP_NETLIST) --new build/synth/deq_top/deq_top.v --top deq_top \
+	  --liberty $(ECO_LIBERTY) --blackbox build/synth/deq_port/deq_port.v --db-insts $(@D)/db_insts.txt \
+	  --prefix $(ECO_PREFIX) --out $(@D) | tee $(@D)/summary.txt
+
+# The top's patch is made with the partition's release 1.1 views.
+patch-top: $(TOP_PATCH)/patch.tcl $(PORT_VIEWS)/deq_port.lef
+	$(TOP_FLOW) TOP_PARTITION_VIEWS=$(PORT_VIEWS) PARTITION_VIEWS=$(CURDIR)/$(PORT_VIEWS) FLOW_VARIANT=$(TOP_PATCH_VARIANT) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco/apply_patch.tcl RUN_LOG_NAME_STEM=eco_patch \
+	  CORNERS=slow ECO_ODB=$(TOP_PATCH_START) ECO_SDC=$(TOP_PATCH_START:.odb=.sdc) ECO_SDC_OUT=$(TOP_PATCH_START:.odb=.sdc) \
+	  ECO_PATCH=$(CURDIR)/$(TOP_PATCH)/patch.tcl ECO_PREFIX=$(ECO_PREFIX)
+	$(TOP_FLOW) TOP_PARTITION_VIEWS=$(PORT_VIEWS) PARTITION_VIEWS=$(CURDIR)/$(PORT_VIEWS) FLOW_VARIANT=$(TOP_PATCH_VARIANT) do-6_report do-gds

@@ -1,15 +1,26 @@
-include = "signoff/deq_top.limits.toml"
+include = ["signoff/deq_top.limits.toml", "signoff/deq_top.eco.toml"]
 design = "designs/deq_top.json"
 
-# A scratch database can stand in for the final one with -D odb=PATH and -D gds=PATH.
+# The final top is release 1.0's database after the ECO of release 1.1 (variant eco11). A scratch
+# database can stand in with -D odb=PATH and -D gds=PATH, and the release 1.0 partition views with
+# -D port_views=build/deq_port/views10.
 [vars]
-odb = "build/deq_top/results/ihp-sg13g2/deq_top/eco3/6_final.odb"
-gds = "build/deq_top/results/ihp-sg13g2/deq_top/eco3/6_final.gds"
+odb = "build/deq_top/results/ihp-sg13g2/deq_top/eco11/6_final.odb"
+gds = "build/deq_top/results/ihp-sg13g2/deq_top/eco11/6_final.gds"
+port_views = "build/deq_port/views"
+start = "build/deq_top/results/ihp-sg13g2/deq_top/eco3/6_final.odb"
 
 [files]
 synth = "build/synth/deq_top/deq_top.v"
 odb = "$odb"
 gds = "$gds"
+
+# RELEASE 1.1 ECO
+# Release 1.1 is a functional ECO on the release 1.0 database, whose pins, outline, placement and
+# clock tree it keeps, but for the patch's cells.
+[frozen]
+start = "$start"
+keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 
 # MODES
 [[mode]]
@@ -32,9 +43,9 @@ lib = { slow_1p08V_125C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPS
 # Each view of the partition is written in an openroad session of its own corner.
 [[macro]]
 name = "deq_port"
-lef = "build/deq_port/views/deq_port.lef"
-gds = "build/deq_port/views/deq_port.gds"
-lib = { slow_1p08V_125C = "build/deq_port/views/deq_port_slow_1p08V_125C.lib", typ_1p20V_25C = "build/deq_port/views/deq_port_typ_1p20V_25C.lib", fast_1p32V_m40C = "build/deq_port/views/deq_port_fast_1p32V_m40C.lib" }
+lef = "$port_views/deq_port.lef"
+gds = "$port_views/deq_port.gds"
+lib = { slow_1p08V_125C = "$port_views/deq_port_slow_1p08V_125C.lib", typ_1p20V_25C = "$port_views/deq_port_typ_1p20V_25C.lib", fast_1p32V_m40C = "$port_views/deq_port_fast_1p32V_m40C.lib" }
 
 # STRUCTURE
 [[allow]]
