@@ -78,18 +78,16 @@ files = ["tb/deq_tb_pkg.sv", "tb/deq_link_source.sv", "tb/deq_framer.sv", "tb/de
 plusargs = ["+test=offset", "+test=rate", "+test=jump", "+test=rejoin", "+test=rx_phase", "+test=limits", "+test=settled"]
 
 # COLLISION CASES
-# The bench's run copies is left out while it fails on the RTL (marker copies cleared by an rx
-# reset, runs/access_cases.rst), because one failing run leaves coverage and mutants without figures.
 [[extra_bench]]
 top = "deq_access_tb"
 files = ["tb/deq_tb_pkg.sv", "tb/deq_link_source.sv", "tb/deq_framer.sv", "tb/deq_uplink_scoreboard.sv", "tb/deq_bench_env.sv", "tests/deq_access_tb.sv"]
-plusargs = ["+test=release", "+test=hub", "+test=rx"]
+plusargs = ["+test=release", "+test=hub", "+test=rx", "+test=copies"]
 
 # COVERAGE
 [[extra_bench]]
 top = "deq_cover_tb"
 files = ["tb/deq_tb_pkg.sv", "tb/deq_link_source.sv", "tb/deq_framer.sv", "tests/deq_cover_tb.sv"]
-plusargs = ["+test=regs", "+test=rx", "+test=compare", "+test=servo", "+test=rate"]
+plusargs = ["+test=regs", "+test=rx", "+test=compare", "+test=servo", "+test=rate", "+test=relearn"]
 
 [[coverage.exclude]]
 module = "port_regs"
