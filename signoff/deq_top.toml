@@ -87,7 +87,7 @@ plusargs = ["+test=release", "+test=hub", "+test=rx", "+test=copies"]
 [[extra_bench]]
 top = "deq_cover_tb"
 files = ["tb/deq_tb_pkg.sv", "tb/deq_link_source.sv", "tb/deq_framer.sv", "tests/deq_cover_tb.sv"]
-plusargs = ["+test=regs", "+test=rx", "+test=compare", "+test=servo", "+test=rate", "+test=relearn"]
+plusargs = ["+test=regs", "+test=rx", "+test=compare", "+test=servo", "+test=rate", "+test=relearn", "+test=stray"]
 
 [[coverage.exclude]]
 module = "port_regs"
