@@ -94,6 +94,12 @@ top = "deq_case_tb"
 files = ["rtl/hub_ref.sv", "rtl/chain_compare.sv", "rtl/reg_port.sv", "rtl/bus_pipe.sv", "rtl/rx_retime.sv", "rtl/ul_retime.sv", "rtl/deq_top.sv", "tb/deq_tb_pkg.sv", "tb/deq_link_source.sv", "tb/deq_framer.sv", "tb/deq_uplink_scoreboard.sv", "tb/deq_bench_env.sv", "tests/deq_case_tb.sv"]
 plusargs = ["+test=offset", "+test=rate", "+test=jump", "+test=rejoin", "+test=rx_phase", "+test=limits"]
 
+# COLLISION CASES
+[[extra_bench]]
+top = "deq_access_tb"
+files = ["rtl/hub_ref.sv", "rtl/chain_compare.sv", "rtl/reg_port.sv", "rtl/bus_pipe.sv", "rtl/rx_retime.sv", "rtl/ul_retime.sv", "rtl/deq_top.sv", "tb/deq_tb_pkg.sv", "tb/deq_link_source.sv", "tb/deq_framer.sv", "tb/deq_uplink_scoreboard.sv", "tb/deq_bench_env.sv", "tests/deq_access_tb.sv"]
+plusargs = ["+test=release", "+test=hub", "+test=rx", "+test=copies"]
+
 # COVERAGE
 [[extra_bench]]
 top = "deq_cover_tb"
