@@ -534,7 +534,10 @@ outcome meets the specification. Read and write cycles are those of the transfer
      - a loss of lock, which sets STICKY[0] at the edge that section Resets gives
    * - marker crossing
      - ``rst_rx{p}_n`` falls while the marker toggle is high
-     - the toggle's drop gives no marker event, and the copies of section Port registers hold
+     - the toggle's drop gives no marker event, and the copies of section Port registers hold.
+       The rx reset clears the toggle's synchronizer at once, so only a fall within the setup
+       and hold window of a capture edge, as for any asynchronous reset, can still capture the
+       cleared rx registers
    * - false-marker crossing
      - a false marker in the two core cycles before ``rst_rx{p}_n`` falls
      - either outcome, since the rx reset clears the false-marker synchronizer and STICKY[2]

@@ -99,3 +99,12 @@ The rate run now takes 10 ms of simulated time, 16 s alone and 20 s with coverag
 and 4 s before. The other four coverage runs pass unchanged.
 
 Not run: mutants, and the coverage bench at ``INTERP_ORDER`` 3 and 4.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the rule that this record describes: the hub now restarts its frequency word
+at 0 when the first window after an alignment fails twice in a row, so a word more than 963.7 ppm
+from the framers is learnt again and a core reset is no longer needed. The 1,140 ppm case of the
+``rate`` run follows the new rule, and the ``relearn`` and ``stray`` runs were added
+(runs/relearn_cases.rst).
