@@ -151,7 +151,8 @@ layouts-top:
 	$(MAKE) --no-print-directory eco-rounds-top
 
 patches-top:
-	$(MAKE) --no-print-directory patch-top
+	$(MAKE) --no-print-directory patch-top TOP_PARTITION_VIEWS=$(PORT_VIEWS)
+	$(MAKE) --no-print-directory close-top TOP_PARTITION_VIEWS=$(PORT_VIEWS)
 	$(MAKE) --no-print-directory views-top
 
 layouts: layouts-port

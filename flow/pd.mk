@@ -317,7 +317,7 @@ PORT_PATCH := build/deq_port/patch11
 PORT_PATCH_START ?= $(PORT_WORK)/results/ihp-sg13g2/deq_port/eco/6_final.odb
 PORT_PATCH_VARIANT := eco11
 
-.PHONY: patch-port patch-top
+.PHONY: patch-port patch-top close-top
 $(PORT_PATCH)/patch.tcl: $(PORT_PATCH_START) $(PORT_NETLIST) build/synth/deq_port/deq_port.v flow/eco/netlist_patch.py flow/eco/db_insts.tcl
 	mkdir -p $(@D)
 	DUMP_ODB=$(PORT_PATCH_START) DUMP_OUT=$(@D)/db_insts.txt openroad -no_init -no_splash -exit flow/eco/db_insts.tcl > $(@D)/db_insts.log 2>&1
@@ -332,7 +332,7 @@ patch-port: $(PORT_PATCH)/patch.tcl
 
 TOP_PATCH := build/deq_top/patch11
 TOP_PATCH_START ?= $(TOP_WORK)/results/ihp-sg13g2/deq_top/$(TOP_ECO_FINAL)/6_final.odb
-TOP_PATCH_VARIANT := eco11
+TOP_PATCH_VARIANT := patch11
 
 $(TOP_PATCH)/patch.tcl: $(TOP_PATCH_START) $(TOP_NETLIST) build/synth/deq_top/deq_top.v build/synth/deq_port/deq_port.v \
 		flow/eco/netlist_patch.py flow/eco/db_insts.tcl
@@ -342,10 +342,18 @@ $(TOP_PATCH)/patch.tcl: $(TOP_PATCH_START) $(TOP_NETLIST) build/synth/deq_top/de
 	  --liberty $(ECO_LIBERTY) --blackbox build/synth/deq_port/deq_port.v --db-insts $(@D)/db_insts.txt \
 	  --prefix $(ECO_PREFIX) --out $(@D) | tee $(@D)/summary.txt
 
-# The top's patch is made with the partition's release 1.1 views.
+# The top's patch is made with the partition's release 1.1 views (TOP_PARTITION_VIEWS), and an ECO
+# round of the top then mends what sign-off finds over the load or slew limit on it (variant eco11,
+# the final top): the router's new wires beside the patch added coupling to nets that release 1.0
+# left close to the limit.
 patch-top: $(TOP_PATCH)/patch.tcl $(PORT_VIEWS)/deq_port.lef
-	$(TOP_FLOW) TOP_PARTITION_VIEWS=$(PORT_VIEWS) PARTITION_VIEWS=$(CURDIR)/$(PORT_VIEWS) FLOW_VARIANT=$(TOP_PATCH_VARIANT) run \
+	$(TOP_FLOW) FLOW_VARIANT=$(TOP_PATCH_VARIANT) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco/apply_patch.tcl RUN_LOG_NAME_STEM=eco_patch \
 	  CORNERS=slow ECO_ODB=$(TOP_PATCH_START) ECO_SDC=$(TOP_PATCH_START:.odb=.sdc) ECO_SDC_OUT=$(TOP_PATCH_START:.odb=.sdc) \
 	  ECO_PATCH=$(CURDIR)/$(TOP_PATCH)/patch.tcl ECO_PREFIX=$(ECO_PREFIX)
-	$(TOP_FLOW) TOP_PARTITION_VIEWS=$(PORT_VIEWS) PARTITION_VIEWS=$(CURDIR)/$(PORT_VIEWS) FLOW_VARIANT=$(TOP_PATCH_VARIANT) do-6_report do-gds
+	$(TOP_FLOW) FLOW_VARIANT=$(TOP_PATCH_VARIANT) do-6_report do-gds
+
+close-top:
+	$(MAKE) --no-print-directory eco-timing-top eco-top TOP_ECO_VARIANT=eco11 \
+	  TOP_ECO_INPUT=$(TOP_WORK)/results/ihp-sg13g2/deq_top/$(TOP_PATCH_VARIANT)/6_final.odb \
+	  TOP_ECO_SIGNOFF=$(CURDIR)/build/signoff/deq_top_$(TOP_PATCH_VARIANT)

@@ -242,17 +242,58 @@ foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
 
+# The scan enable comes from the nearest enable net with room for one more load, and on the
+# buddy's net whenever it has room.
+proc nearest_scan_enable { x y preferred } {
+  if { [llength [loads $preferred]] < 8 } {
+    return $preferred
+  }
+  set best {}
+  set best_distance 0
+  foreach inst [$::block getInsts] {
+    set iterm [$inst findITerm SCE]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" || [$iterm getNet] == $preferred } {
+      continue
+    }
+    if { [llength [loads [$iterm getNet]]] >= 8 } {
+      continue
+    }
+    set source [$iterm getNet]
+    set box [$inst getBBox]
+    set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+    if { $best == {} || $distance < $best_distance } {
+      set best $source
+      set best_distance $distance
+    }
+  }
+  if { $best == {} } {
+    utl::error FLW 973 "no scan enable net has room for another load"
+  }
+  return $best
+}
+
 # CLOCKS OF NEW REGISTERS
 # A new register takes the clock leaf of the nearest register of its module with the same clock.
 dict for {name entry} $clock_buddies {
   lassign $entry pin buddies
   set inst [find_inst $name]
   lassign [dict get $placed_at $name] x y
+  # A leaf or scan-enable net already at the fanout limit of 8 cannot take one more register.
   set best {}
   set best_distance 0
   foreach buddy $buddies {
     set other [$block findInst $buddy]
     if { $other == "NULL" } {
+      continue
+    }
+    set full 0
+    foreach buddy_pin {CLK} {
+      set buddy_iterm [$other findITerm $buddy_pin]
+      if { $buddy_iterm != "NULL" && [$buddy_iterm getNet] != "NULL" && [llength [loads [$buddy_iterm getNet]]] >= 8 } {
+        set full 1
+      }
+    }
+    if { $full } {
       continue
     }
     set box [$other getBBox]
@@ -269,12 +310,104 @@ dict for {name entry} $clock_buddies {
   [find_iterm $inst $pin] connect $net
   dict set touched [$net getName] 1
   puts $report "clock: $name on [$net getName], the leaf of [$best getName]"
+
+  # SCAN
+  # The register goes into its neighbour's chain just ahead of it, on the same clock leaf.
+  if { [$inst findITerm SCD] != "NULL" } {
+    set scan_in [[find_iterm $best SCD] getNet]
+    set scan_enable [nearest_scan_enable $x $y [[find_iterm $best SCE] getNet]]
+    set output [[find_iterm $inst Q] getNet]
+    [find_iterm $inst SCE] connect $scan_enable
+    [find_iterm $inst SCD] connect $scan_in
+    [find_iterm $best SCD] disconnect
+    [find_iterm $best SCD] connect $output
+    foreach touched_net [list $scan_in $scan_enable $output] {
+      dict set touched [$touched_net getName] 1
+    }
+    puts $report "scan: $name between [$scan_in getName] and [$best getName]/SCD"
+  }
+}
+
+# ELECTRICAL REPAIR OF THE PATCH
+# The copied cones keep the fanout of synthesis, so the new nets are repaired here. Every start
+# cell and every start net is held by dont_touch meanwhile, so only new buffers and new cells
+# change; a start net that the patch took over the fanout limit is reported.
+estimate_parasitics -placement
+set held {}
+foreach inst [$block getInsts] {
+  if { [dict exists $original_status [$inst getName]] && ![$inst isDoNotTouch] } {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+foreach net [$block getNets] {
+  if { [dict exists $start_wires [$net getName]] && ![$net isDoNotTouch] } {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+repair_design
+foreach object $held {
+  $object setDoNotTouch 0
+}
+
+# A new net that repair_design left over the fanout limit has its loads split by place into
+# groups of up to 8, each behind a buffer of its own.
+set split 0
+foreach net [$block getNets] {
+  if { [dict exists $start_wires [$net getName]] || [$net getSigType] != "SIGNAL" || [llength [loads $net]] <= 8 } {
+    continue
+  }
+  set placed {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set xy [expr {[dict exists $placed_at [$inst getName]] ? [dict get $placed_at [$inst getName]] : [pin_xy $iterm]}]
+    lappend placed [list [lindex $xy 0] [lindex $xy 1] $pin]
+  }
+  set placed [lsort -integer -index 0 $placed]
+  set groups [expr {([llength $placed] + 7) / 8}]
+  if { $groups > 8 } {
+    utl::error FLW 974 "new net [$net getName] has [llength $placed] loads, more than two levels of buffers"
+  }
+  set size [expr {([llength $placed] + $groups - 1) / $groups}]
+  for { set first 0 } { $first < [llength $placed] } { incr first $size } {
+    set group [lrange $placed $first [expr {$first + $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 0 }]] / [llength $group] / double($dbu)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / [llength $group] / double($dbu)}]
+    incr split
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [lmap entry $group { lindex $entry 2 }] \
+      -location [list $x $y] -buffer_name $::env(ECO_PREFIX)fanout$split -net_name $::env(ECO_PREFIX)fanout_net$split
+  }
+  utl::info FLW 975 "new net [$net getName]: [llength $placed] loads split over $groups buffers"
+}
+
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if { $net != "NULL" && [dict exists $start_wires $name] && [$net getSigType] == "SIGNAL" && [llength [loads $net]] > 8 } {
+    utl::warn FLW 972 "start net $name now has [llength [loads $net]] loads"
+  }
+}
+set new_insts {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $original_status [$inst getName]] } {
+    lappend new_insts $inst
+    if { ![dict exists $placed_at [$inst getName]] } {
+      set box [$inst getBBox]
+      dict set placed_at [$inst getName] [list [$box xMin] [$box yMin]]
+    }
+  }
+}
+foreach net [$block getNets] {
+  if { ![dict exists $start_wires [$net getName]] } {
+    dict set touched [$net getName] 1
+  }
 }
 
 global_connect
 set locked {}
 foreach inst [$block getInsts] {
-  if { [lsearch -exact $new_insts $inst] < 0 && [$inst getPlacementStatus] == "PLACED" } {
+  if { [dict exists $original_status [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -20,6 +20,10 @@ sys.setrecursionlimit(200000)
 # Synthesis buffers carry no function, and the flow removes them before placement.
 BUFFER = re.compile(r"sg13g2_buf_\d+$")
 
+# A new register takes the scan flop that the flow's scan replacement gives every register, and
+# joins a scan chain beside its clock neighbour.
+SCAN_TWIN = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1"}
+
 
 def run_yosys(script, log):
     with open(log, "w") as out:
@@ -250,7 +254,7 @@ def main():
             made[key] = ref
             new_nets.append(net_name)
             info = new.cells[cell]
-            edits.append(("inst", cell, info["type"]))
+            edits.append(("inst", cell, SCAN_TWIN.get(info["type"], info["type"])))
             new_cells.append(cell)
             edits.append(("connect", cell, pin, ref))
             for in_pin, bits in new.inputs(cell):
