@@ -9,31 +9,42 @@ and its supply pins are TopMetal2 straps. These notes give what the chip needs t
 and time it. What the pins and registers do is specified in the Vacaville-DEQ interface, and the
 sizes and budgets are derived in the Vacaville-DEQ plan.
 
-Both levels are signed off, and release 1.0 is tagged ``v1.0`` on commit ``c762062``.
-``make signoff SIGNOFF_RELEASE=1``, run from a fresh clone of that commit with an empty build
-folder (run ``release_1_0b``), ended in SIGNOFF PASS for ``deq_port`` and ``deq_top``, every own
-check passed, and both levels passed the release bars. The final databases are the partition's
-``eco`` variant and the top's ``eco3`` variant. The sign-off figures quoted here as those of
-``release_1_0`` come from the first release run, at commit ``23cdaa0``; the release run
-``release_1_0b`` built the same layouts from the same RTL, constraints and flow settings and
-gave the same figures in every sign-off and own check (runs/release_1_0.rst). Most of
-the other top figures were read before it, on the top of the fifth pass after its two ECO rounds
-(database ``eco2``), which was built at commit ``875d4b3`` from the RTL of ``6a2195f``; they are
-marked ``eco2`` and were not read again on ``eco3``. The release's top differs from it by the
-closure changes that followed (the ECO's antenna loop and port repeaters, the hold round of
-``eco3``, the gate areas on the partition's LEF pins): its setup slack is +0.096 ns against
-+0.103 ns on ``eco2``, hold +0.041 ns against +0.020 ns, port skew 0.184 ns against 0.183 ns, and
-it has 15,335 cells against 15,224. Figures that rest on the partition's abstract are marked as
-estimates.
+Release 1.1 is a functional ECO on the databases of release 1.0, which is commit ``c762062``
+(the repository holds no tag) and whose release run ``release_1_0b`` signed off both levels on the
+partition's ``eco`` variant and the top's ``eco3`` variant. The ECO scripts patch those routed
+databases, keep their floorplan and pins, and move no placed cell. The partition's patch
+reconnects the reset pins of four registers of the marker-toggle crossing and adds no cell. The
+top's patch replaces the next-state logic of the hub's frequency word. It adds the 317 cells of
+the new logic, one of them a new register, which is a scan flop on the top's core-clock chain, and
+removes the 254 cells of the old logic. It also buffers its own new nets with 19 buffers, and a
+closing ECO round of the top adds one repeater. The final databases of release 1.1 are the
+``eco11`` variant of each level, and every hand-off view is written from them. What changes for
+the chip is given under Changes in release 1.1.
 
-Figures not found in a run record were read for these notes with openroad on one thread, one
-corner a session, from the routed databases
-``build/deq_top/results/ihp-sg13g2/deq_top/eco2/6_final.odb`` and
-``build/deq_port/results/ihp-sg13g2/deq_port/eco/6_final.odb``, with the parasitics that sign-off
-extracted from each database for each corner, the kit's cell Liberty and the partition's views at
-the top. Where a read repeats a figure of a sign-off run, it gives the same value. The flow's own
+Both levels of release 1.1 are signed off. Run ``release_1_1``, one ``make signoff
+SIGNOFF_RELEASE=1`` from a fresh clone of commit ``2430cd0`` with an empty build folder, ended in
+SIGNOFF PASS for ``deq_port`` (29 checks) and ``deq_top`` (30 checks), with ``frozen`` and
+``equiv`` among them, all nine own checks passing, and the release bars passing for both levels.
+It rebuilt release 1.0's databases identically and patched them into databases whose DEF have the
+same checksums as the ``eco11`` databases on which the figures below were read, so those figures
+hold for the release. Its sign-off figures: setup slack +0.158 ns (partition) and +0.096 ns
+(top), hold +0.006 ns and +0.042 ns, flat timing across the levels +0.096 ns setup and +0.038 ns
+hold.
+
+Unless a run is named with it, a figure in these notes was read on the ``eco11`` databases with
+openroad on one thread, one corner a session, from
+``build/deq_top/results/ihp-sg13g2/deq_top/eco11/6_final.odb`` and
+``build/deq_port/results/ihp-sg13g2/deq_port/eco11/6_final.odb``, with the parasitics that
+sign-off extracted from each database for each corner, the kit's cell Liberty and the partition's
+release 1.1 views at the top. Sign-off figures of the ``eco11`` databases (IR drop, power, mean
+clock arrival and port skew) come from sign-off runs of those databases made before the release
+run. Where a read repeats a figure of a sign-off run, it gives the same value. The top's figures
+were read on its final ``eco11`` database, the one that the closing ECO round wrote. The
+partition's database and views did not change with that round, so the partition's figures were
+not read again. The flow's own
 ``6_final.spef`` beside the database carries no corner scaling of capacitance, and read with it
-the port slacks at the slow corner come out up to 0.29 ns better.
+the port slacks at the slow corner come out up to 0.29 ns better (``ul3_q[2]``). Figures that
+rest on the partition's abstract are marked as estimates.
 
 Hand-off views
 ==============
@@ -42,21 +53,36 @@ Building the views
 ------------------
 
 Both levels build from a clean checkout with the installed tools. ``make cells`` first writes the
-kit's views without the off-list cells to ``build/kit``, which every later step reads. The
-partition comes first, because the top places its views:
+kit's views without the off-list cells to ``build/kit``, which every later step reads. Release
+1.1 starts from the layouts of release 1.0, built from the RTL of commit ``c762062``, which the
+build takes from the repository's history, so the clone must hold that commit. The partition
+comes first, because the top places its views:
 
-* ``make layout-port`` takes the partition from synthesis to GDS. ``make views-port`` then writes
-  its views to ``build/deq_port/views``. When the hold-ECO variant is missing, it first runs
-  ``make eco-timing-port`` (a slack-only sign-off run on the routed partition) and ``make
-  eco-port`` (the hold ECO), and it takes every view from the ECO's database.
-* ``make layout-top`` builds the top on those views. ``make eco-rounds-top`` then gives the routed
-  top three ECO rounds, each from a slack-only sign-off run on its input: two rounds of
-  ``flow/deq_top/eco.tcl`` (diodes, repeaters and stronger drivers; variants ``eco`` and ``eco2``)
-  and a hold round with the partition's hold ECO (variant ``eco3``, the final top). ``make
-  views-top`` writes the top's views to ``build/deq_top/views`` from ``eco3``.
+* ``make layouts-port`` synthesizes both RTL versions and takes the partition of release 1.0 to
+  GDS. The hold ECO follows (``make eco-timing-port``, a slack-only sign-off run on the routed
+  partition, and ``make eco-port``, variant ``eco``), and the release 1.0 views of the partition
+  are written to ``build/deq_port/views10``.
+* ``make patches-port`` applies the partition's functional ECO to variant ``eco`` (``make
+  patch-port``, variant ``eco11``) and writes the hand-off views to ``build/deq_port/views``.
+* ``make layouts-top`` builds the top of release 1.0 on the release 1.0 partition views and gives
+  it three ECO rounds, each from a slack-only sign-off run on its input: two rounds of
+  ``flow/deq_top/eco.tcl`` (diodes, repeaters and stronger drivers; variants ``eco`` and
+  ``eco2``) and a hold round with the partition's hold ECO (variant ``eco3``).
+* ``make patches-top`` applies the top's functional ECO to ``eco3`` with the partition's release
+  1.1 views (``make patch-top``, variant ``patch11``). A closing round of ``flow/deq_top/eco.tcl``
+  follows, from a slack-only sign-off run on ``patch11``, and mends what that run finds over the
+  load or slew limits (``make close-top``, variant ``eco11``). The hand-off views are then written
+  to ``build/deq_top/views``.
 * ``make signoff`` runs all of this from an empty build folder, then ``signoff run`` of each level
   (the partition's beside the top's layout) and the project's own checks with their bad inputs.
-  ``make signoff SIGNOFF_FLAGS="--record --release"`` applies the release bars as well.
+  ``make signoff SIGNOFF_RELEASE=1`` ends with the release bars of each level as well.
+
+Both patches are made by ``flow/eco/netlist_patch.py``, which finds the registers whose next
+state changed between the two syntheses, and ``flow/eco/apply_patch.tcl``, which adds and removes
+cells and places the new cells with every other cell locked. It makes a new register a scan flop
+on the chain of the nearest register with the same clock, and repairs the new nets with
+``repair_design`` while every old cell and net is held, splitting by place any new net still over
+a fanout of 8. It then routes only the touched nets.
 
 Each corner's Liberty file is written by ``flow/deq_port/abstract.tcl`` in an openroad session of
 its own, so that it carries its own clock-to-output delays. ``make views-port
@@ -106,31 +132,33 @@ Caveats
 -------
 
 * The setup and hold arcs carry no on-chip variation derate. ``write_timing_model`` times each
-  arc without the 5% early and late derate of the constraints. Sample ports were timed on the routed
+  arc without the 5% early and late derate of the constraints. Every data port (the clock, reset,
+  scan and test pins and the unread ``reg_wdata[31:21]`` left out) was timed on the ``eco11``
   databases against an ideal clock edge at the pin, with and without the derate:
 
   ==========  ====================================  ================  ================
-  Level       Arcs sampled                          Slow              Fast
+  Level       Arcs                                  Slow              Fast
   ==========  ====================================  ================  ================
-  deq_port    setup and hold of 9 inputs            0.07 to 0.10 ns   0.03 to 0.05 ns
-  deq_port    clock to output of 4 outputs          0.11 ns           0.05 ns
-  deq_top     setup and hold of 10 inputs           0.10 to 0.18 ns   0.04 to 0.08 ns
-  deq_top     clock to output of 6 outputs          0.18 to 0.21 ns   0.08 to 0.09 ns
+  deq_port    setup and hold of 91 inputs           0.07 to 0.12 ns   0.03 to 0.05 ns
+  deq_port    clock to output of 90 outputs         0.10 to 0.15 ns   0.05 to 0.06 ns
+  deq_top     setup and hold of 313 inputs          0.09 to 0.20 ns   0.04 to 0.08 ns
+  deq_top     clock to output of 298 outputs        0.16 to 0.30 ns   0.07 to 0.12 ns
   ==========  ====================================  ================  ================
 
-  Each arc reads that much optimistic. The ``deq_top`` rows are read on the ``eco2`` database. The
-  top's own sign-off times the partitions through their views, so its figures at the partition pins
-  are estimates, and the project's flat timing check (``make flat-timing``), which links both
-  levels' netlists with their SPEF files, judges the paths inside ``deq_top``. Timing through
-  ``deq_top``'s Liberty must keep a margin of this size, or ``deq_top`` is timed flat from
-  ``deq_top.v``, ``deq_port.v`` and their SPEF files.
-* Without the derate, the top's Liberty agrees with its routed database within -0.04 to
-  +0.13 ns at the input setup arcs and reads 0.06 to 0.32 ns short at clock to output (slow
-  corner, all ports). These figures compare the ``eco2`` database, with sign-off's parasitics,
-  against a slow Liberty that ``make views-top`` wrote from it for these notes. Each output pin
-  carries the wire behind its output buffer as pin capacitance, up to 0.37 pF (``scan_out`` up
-  to 0.48 pF), and OpenSTA adds it to the load. Input pins carry up to 0.34 pF, and ``scan_in``
-  pins up to 0.29 pF.
+  Each arc reads that much optimistic. The top's own sign-off times the partitions through their
+  views, so its figures at the partition pins are estimates, and the project's flat timing check
+  (``make flat-timing``), which links both levels' netlists with their SPEF files, judges the
+  paths inside ``deq_top``. Timing through ``deq_top``'s Liberty must keep a margin of this size,
+  or ``deq_top`` is timed flat from ``deq_top.v``, ``deq_port.v`` and their SPEF files.
+* Without the derate, the top's input setup arcs in Liberty lie between 0.13 ns below
+  (``rx0_data[1]``) and 0.04 ns above (``reg_wdata[0]``) the setup that its routed database
+  needs, and its clock-to-output arcs read 0.07 to 0.32 ns short (slow corner, all data ports,
+  ``ul3_q[2]`` the farthest). These figures compare the ``eco11``
+  database, with sign-off's parasitics and an ideal edge at every pin, against the slow Liberty
+  of ``build/deq_top/views``, which ``make views-top`` wrote from the same database. Each output
+  pin carries the wire behind its output buffer as pin capacitance, up to 0.37 pF (``scan_out``
+  up to 0.48 pF), and OpenSTA adds it to the load. Input pins carry up to 0.34 pF, and
+  ``scan_in`` pins up to 0.29 pF.
 * The reset pins carry recovery arcs only: ``rst_core_n`` to ``clk_core``, and each
   ``rst_rx{p}_n`` to ``clk_rx{p}`` and to ``clk_core``, since the partition also synchronizes its
   rx reset into the core domain. ``write_timing_model`` writes the recovery checks as setup arcs,
@@ -147,7 +175,8 @@ Caveats
 * OpenROAD's abstracts carry no antenna figures, so ``flow/deq_port/abstract.tcl`` adds them to
   the input pins of both levels' LEF: ``ANTENNAMODEL OXIDE1`` and ``ANTENNAGATEAREA``, the sum of
   the gate areas (from the kit's cell LEF) of the cells that the pin's net drives inside the level
-  (the partition's 99 inputs; ``hub_phase[4]``, for example, 0.2132 um2). The area of the level's
+  (the partition's 99 inputs; ``hub_phase[4]``, for example, 0.2132 um2 in the release 1.1 LEF).
+  The area of the level's
   own wire behind the pin (``ANTENNAPARTIALMETALAREA``) and the diffusion behind the output pins
   (``ANTENNADIFFAREA``) are not written. The top meets the first gap for its partitions by margins
   and by construction: ``flow/deq_top/edge_diodes.tcl`` puts an ``sg13g2_antennanp`` in the first
@@ -187,7 +216,7 @@ u_port3     MX           1,841.76,      south-east
                          10.00
 ==========  ===========  =============  ======================================
 
-The origins are the lower-left corners of the placed partitions in the ``eco2`` database.
+The origins are the lower-left corners of the placed partitions in the ``eco11`` database.
 
 Every partition keeps its signal pins on its inner edge, which faces a middle strip that runs the
 full width. The centre of the die is laid out as the Vacaville-DEQ plan gives it (section
@@ -330,11 +359,11 @@ side into the die, and the figures are pin centres from the die's lower-left cor
      - x 1,847.52
 
 The receive and uplink groups are centred on the middle strip, and the bus groups on the channel,
-so they move whenever the centre of the die changes. The spans are those of the ``eco2``
-database. The register port stays at the west end of
-the north edge. The floorplan check (``make floorplan-check-top``, ``flow/check/floorplan.tcl``)
-holds every pin to its edge and the ports of the links to their order. ``reg_wdata[31:21]`` are
-unread, because no register has a writable field above bit 20.
+so they move whenever the centre of the die changes. The spans are those of the ``eco11``
+database, the same as in release 1.0. The register port stays at the west end of the north edge.
+The floorplan check (``make floorplan-check-top``, ``flow/check/floorplan.tcl``) holds every pin
+to its edge and the ports of the links to their order. ``reg_wdata[31:21]`` are unread, because
+no register has a writable field above bit 20.
 
 Partition pins
 --------------
@@ -374,18 +403,20 @@ between them:
      - its TopMetal1 pins to every cell and macro
      - 1.2% (14.4 mV)
      - 0.354% (4.25 mV)
-     - ``signoff_pass3``
+     - sign-off of the ``eco11`` database
    * - deq_top
      - its TopMetal2 pins to the partitions' TopMetal1 pins and its own cells
      - 0.8% (9.6 mV)
      - 0.265% (3.18 mV), estimate
-     - ``eco2`` sign-off
+     - sign-off power and IR checks of the ``eco11`` database
 
 Both are static drops with the activity of the sustained workload, on the worse rail. The top's
 figure rests on the partitions' abstracts and their own power. The shares add up to the whole 2%,
 so no part of it is left for the chip's grid up to the TopMetal2 pins. With the same workload the
-top draws 227.7 mW, of which 199.1 mW are the four partitions at the 49.8 mW of their own run (the
-sign-off run ``signoff_pass5`` of the ``eco2`` database, and ``signoff_pass3``).
+top draws 227.8 mW, of which 199.1 mW are the four partitions at the 49.8 mW of their own run
+(sign-off power checks of the two ``eco11`` databases). The top's check took each partition at
+the 49.8 mW of the partition's check (``power.macro_mw``), since it found no partition record
+beside it. The top's own cells draw 28.6 mW.
 
 Clocks, resets and budgets
 ==========================
@@ -396,7 +427,7 @@ Clocks
 ==================  =====================  ===============  ========  =====  ==============
 Pin                 Source                 Edge             func      shift  Pin capacitance
 ==================  =====================  ===============  ========  =====  ==============
-``clk_core``        chip core clock, also  north,           7.272 ns  40 ns  0.159 pF
+``clk_core``        chip core clock, also  north,           7.272 ns  40 ns  0.169 pF
                     of the head-end        x 1,847.52 um
                     interface, the
                     framers and the
@@ -417,11 +448,12 @@ mux, no divided and no generated clock. The clock gates are ``sg13g2_slgcp_1`` c
 Latency at the port registers
 -----------------------------
 
-The clock arrival at the registers behind each interface, read on the ``eco2`` database with the
+The clock arrival at the registers behind each interface, read on the ``eco11`` database with the
 functional constraints and propagated clocks, is the mean of the early and late arrival at each
-register's clock pin, averaged over the interface (for ``reg_*``, the range of its six groups). The
-5% derate puts the early and late arrival of one register about a tenth of its latency apart. The
-last rows are the mean over all of the top's registers, from the sign-off run of the ``eco2``
+register's clock pin, averaged over the interface (for ``reg_*``, the range of its six groups, and
+for ``bus_in_valid`` its register and the clock gate of the first bus stage). The 5% derate puts
+the early and late arrival of one register about a tenth of its latency apart. The last rows are
+the mean over all of the top's registers, from the sign-off clock check of the ``eco11``
 database.
 
 .. list-table::
@@ -446,7 +478,7 @@ database.
    * - ``rx2_*`` (36)
      - clk_rx2
      - 2.36
-     - 1.48
+     - 1.47
      - 1.01
    * - ``rx3_*`` (36)
      - clk_rx3
@@ -455,44 +487,44 @@ database.
      - 0.77
    * - ``ul0_*`` to ``ul3_*`` (34 each)
      - clk_core
-     - 2.92 to 2.93
-     - 1.85 to 1.86
-     - 1.28
+     - 2.94 to 2.95
+     - 1.86 to 1.87
+     - 1.28 to 1.29
    * - ``reg_*`` (72)
      - clk_core
-     - 2.75 to 2.92
-     - 1.74 to 1.86
-     - 1.20 to 1.28
+     - 2.77 to 2.94
+     - 1.75 to 1.87
+     - 1.20 to 1.29
    * - ``bus_in_data`` (128)
      - clk_core
-     - 3.08
-     - 1.93
-     - 1.31
+     - 3.10
+     - 1.94
+     - 1.32
    * - ``bus_in_valid`` (2)
      - clk_core
-     - 2.61
-     - 1.64
-     - 1.12
+     - 2.63
+     - 1.65
+     - 1.13
    * - ``bus_out_data`` (128)
      - clk_core
-     - 2.90
-     - 1.83
+     - 2.92
+     - 1.84
      - 1.24
    * - ``bus_out_valid`` (1)
      - clk_core
-     - 2.93
-     - 1.86
+     - 2.95
+     - 1.87
      - 1.28
    * - ``tx_hf_sync`` (1)
      - clk_core
-     - 2.91
-     - 1.83
-     - 1.25
+     - 2.92
+     - 1.84
+     - 1.26
    * - all registers
      - clk_core
-     - 2.932
-     - 1.856
-     - 1.273
+     - 2.951
+     - 1.866
+     - 1.280
    * - all registers
      - clk_rx0
      - 2.395
@@ -514,20 +546,21 @@ database.
      - 1.114
      - 0.771
 
-The port registers lie within 0.183 ns of the mean (port skew in the sign-off run of the ``eco2``
-database), inside the sign-off bar. Inside the partition, read the same way on its ECO database
-(commit ``c12f540``), the port registers on ``clk_core`` arrive at 1.77 to 1.80 ns (slow), 1.13 to
-1.15 ns (typ) and 0.79 to 0.80 ns (fast), against a mean of 1.780 ns over all its core registers at
-the slow corner with a port skew of 0.238 ns (``signoff_pass3``). Those on ``clk_rx`` arrive at
-1.60, 1.01 and 0.68 to 0.69 ns.
+The port registers lie within 0.186 ns of the mean (port skew in the same check), inside the
+sign-off bar. Inside the partition, read the same way on its ``eco11`` database, each port
+register on ``clk_core`` arrives at 1.76 to 1.80 ns (slow), 1.13 to 1.16 ns (typ) and 0.79 to
+0.81 ns (fast), against a mean of 1.780 ns over all its core registers at the slow corner with a
+port skew of 0.239 ns (sign-off of the partition's ``eco11`` database). Those on ``clk_rx`` arrive
+at 1.60 to 1.61, 1.00 to 1.01 and 0.68 to 0.69 ns.
 
 The port budgets count from the mean clock arrival at the block's registers. The constraints set
 each input and output delay against the register whose arrival is nearest the mean, which
-``deq_top.sdc`` names (``u_chain_compare/delay_held[78]$_DFFE_PN0P_/CLK`` for ``clk_core`` in the
-``eco2`` database, and one ``u_rx_retime`` register for each ``clk_rx{p}``). The budgets therefore
-hold for chip registers that see the clock at that mean arrival. The chip's tree then reaches each
-``deq_top`` clock pin earlier than those registers by about the figures of the last rows, which
-differ by corner.
+``deq_top.sdc`` names (``u_chain_compare/delay_held[78]$_DFFE_PN0P_/CLK`` for ``clk_core``, and one
+``u_rx_retime`` register for each ``clk_rx{p}``). The patches keep the flow's constraints of release
+1.0, and in the ``eco11`` database that ``clk_core`` register still lies within 0.021 ns of the
+mean at every corner. The budgets therefore hold for chip registers that see the clock at that
+mean arrival. The chip's tree then reaches each ``deq_top`` clock pin earlier than those
+registers by about the figures of the last rows, which differ by corner.
 
 Resets
 ------
@@ -538,7 +571,8 @@ Pin                 Resets
 ``rst_core_n``      the top's core logic, and the core logic of all four partitions, whose
                     ``rst_core_n`` pins it drives unchanged
 ``rst_rx{p}_n``     ``rx_retime`` of link p and partition p's rx side, which also takes it into
-                    its core domain for the port's ready flag
+                    its core domain for the port's ready flag and, from release 1.1, the
+                    marker crossing
 ==================  ==============================================================================
 
 Every reset is asynchronous and active low. It asserts at once and is released through a
@@ -617,64 +651,70 @@ minimum delay is 0. Every input is driven by an ``sg13g2_buf_4`` in the constrai
 clock runs at 25 MHz and every port gives 10 ns to the tester. Inside ``deq_top`` each
 partition port has 60% of its clock's period outside the partition, and 10 ns in shift.
 
-Measured on the ``eco2`` database with the functional constraints, in ns:
+Measured on the ``eco11`` database with the functional constraints, in ns:
 
 ==================  =================  =========================
 Interface           Setup, slow        Hold, worst corner (fast)
 ==================  =================  =========================
-``rx0`` inputs      +2.087             +0.194
-``rx1`` inputs      +3.277             +0.095
+``rx0`` inputs      +2.086             +0.194
+``rx1`` inputs      +3.277             +0.096
 ``rx2`` inputs      +2.134             +0.197
 ``rx3`` inputs      +3.381             +0.078
-``ul0`` outputs     +2.487             +0.184
-``ul1`` outputs     +0.203             +0.186
-``ul2`` outputs     +2.512             +0.176
-``ul3`` outputs     +0.147             +0.183
-``reg_*`` inputs    +0.947             +0.085
-``reg_*`` outputs   +0.889             +0.317
-``bus_in_*``        +1.160             +0.020
-``bus_out_*``       +0.628             +0.241
-``tx_hf_sync``      +1.338             +0.404
+``ul0`` outputs     +2.488             +0.182
+``ul1`` outputs     +0.182             +0.185
+``ul2`` outputs     +2.510             +0.180
+``ul3`` outputs     +0.122             +0.189
+``reg_*`` inputs    +0.944             +0.087
+``reg_*`` outputs   +0.894             +0.316
+``bus_in_*``        +1.156             +0.042
+``bus_out_*``       +0.749             +0.243
+``tx_hf_sync``      +1.315             +0.415
 ==================  =================  =========================
 
 Every interface meets its budget. The least margins are on the uplinks of ports 1 and 3
-(``ul3_q[2]``, +0.147 ns, as in the sign-off run ``signoff_pass5`` of the ``eco2`` database) and on hold at the
-bus inputs (+0.020 ns into ``u_bus_pipe``). In the fourth pass ``ul3_*`` missed by 0.148 ns and
-the bus inputs missed hold by 0.059 ns. In shift every interface has at least 26.14 ns of setup at
-the slow corner, and the hold figures are those above.
+(``ul3_q[2]``, +0.122 ns, and ``ul1_q[7]``, +0.182 ns) and on hold at the bus inputs (+0.042 ns
+into ``u_bus_pipe``). In the
+fourth pass ``ul3_*`` missed by 0.148 ns and the bus inputs missed hold by 0.059 ns. In shift
+every interface has at least 26.12 ns of setup at the slow corner, and the hold figures are those
+above.
 
-In the same database the output buffers of ``bus_out_*`` and ``reg_ack``, of 31 of the 34
+In the same database the output buffers of ``bus_out_*`` and ``reg_ack``, of 30 of the 34
 ``ul3_*`` pins, of 30 of the 32 ``reg_rdata`` pins and of 7 ``ul1_*`` pins sit in the middle
 strip, 1.1 to 2.2 mm from their pins. At the slow corner with the loads above, ``ul3_*`` reach
-their pins with transitions of up to 1.58 ns and ``bus_out_*`` of up to 1.14 ns, against 0.08 to
-0.42 ns at the pins of ports 0 and 2.
+their pins with transitions of up to 1.33 ns and ``bus_out_*`` of up to 1.36 ns, against 0.11 to
+0.52 ns at the pins of ports 0 and 2.
 
 Scan
 ====
 
-The block has full scan with ``sg13g2_sdfrbpq`` flops and one chain for each clock domain at each
-level, 13 in all. No chain crosses a domain, so no lockup latch is needed. Chain i runs from
-``scan_in[i]`` to ``scan_out[i]`` and shifts on the rising edge of its domain's clock. The lengths
-are those that the fifth pass stitched after global placement, which the ECO rounds leave as they
-are:
+The block has scan with ``sg13g2_sdfrbpq`` flops and one chain for each clock domain at each
+level, 13 in all. Every flop is on a chain. The one register that the top's patch of release 1.1
+adds, ``u_hub_ref/repeat_align``, is an ``sg13g2_sdfrbpq_1`` on chain 0, spliced in just ahead of
+``u_hub_ref/hub_strobe``, whose clock leaf it shares. No chain crosses a domain, so no lockup latch
+is needed. Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and shifts on the rising edge of its
+domain's clock. The lengths are those that the fifth pass stitched after global placement, which
+the ECO rounds of release 1.0 and the patches of release 1.1 leave as they are, but for the new
+register:
 
 =======================  ===========================  ============  ======
 Chain                    Domain                       Clock         Length
 =======================  ===========================  ============  ======
-0                        top core domain              clk_core      1,522
+0                        top core domain              clk_core      1,523
 1 + p (1 to 4)           top rx domain of port p      clk_rx{p}     38
 5 + 2p (5, 7, 9, 11)     partition p core domain      clk_core      2,871
 6 + 2p (6, 8, 10, 12)    partition p rx domain        clk_rx{p}     418
 =======================  ===========================  ============  ======
 
-The 14,830 scan flops of the 13 chains shift without inversion. The scan shift check ran on the
-final netlists of both levels (run ``checks_pass5``) and every bit came back. In ``shift`` the tester drives
-every clock pin at 25 MHz with ``scan_en`` and ``test_mode`` high and every reset pin high, so
-one load of the longest chain takes 2,871 cycles (114.84 us). ``scan_en`` also drives the scan
-enable of every clock gate. ``test_mode`` bypasses the reset synchronizers, so the tester controls
-every reset from its pin. The chains are stitched by location after global placement, so the
-order of the flops in a chain belongs to one layout, and test patterns are made from the
-``deq_top.v`` and ``deq_port.v`` of the same views. No other test mode is constrained.
+The 14,831 scan flops of the 13 chains shift without inversion. The project's scan shift check
+ran on the ``eco11`` netlists of both levels, every bit of every chain came back, and it found no
+flop without scan. In ``shift`` the tester drives every clock pin at 25 MHz with ``scan_en`` and
+``test_mode`` high and every reset pin high, so one load of the longest chain takes 2,871 cycles
+(114.84 us). ``scan_en`` also drives the scan enable of every clock gate. ``test_mode`` bypasses
+the reset synchronizers, so the tester controls every reset from its pin. The chains are stitched
+by location after global placement, so the order of the flops in a chain belongs to one layout,
+and test patterns are made from the ``deq_top.v`` and ``deq_port.v`` of the same views. Patterns
+made from the release 1.0 views do not hold for release 1.1, whose netlists differ and whose
+chain 0 is one flop longer. No other test mode is constrained.
 
 Approved cell list
 ==================
@@ -706,8 +746,8 @@ with the views' netlists::
     python3 flow/cells/check_cells.py --kit build/kit chip.v \
       build/deq_top/views/deq_top.v build/deq_port/views/deq_port.v
 
-On the ``eco2`` netlist and the partition's view netlist alone it found 0 of 48,586 instances
-off the list. The kit's I/O
+On the release 1.1 view netlists alone (``deq_top.v`` and ``deq_port.v``) it found 0 of 48,694
+instances off the list. The kit's I/O
 cells (``sg13g2_IOPad*``, ``sg13g2_Corner``, ``sg13g2_Filler*``) also begin with ``sg13g2_``, so it
 names every pad cell of a chip netlist as off the list. A scratch chip netlist with two
 ``sg13g2_IOPadIn`` cells was refused with exit 1 on exactly those two. The chip's core netlist
@@ -715,21 +755,312 @@ below the pad ring is checked this way, and each pad cell it names is read by ha
 database ``deq_top`` is one instance, so its contents are checked from the views' netlists. Every
 statement of a checked netlist must be a declaration or an instance.
 
+Changes in release 1.1
+======================
+
+Function at the pins
+--------------------
+
+Two behaviours change. Both are specified in the Vacaville-DEQ interface and derived in the
+Vacaville-DEQ plan, and neither changes a pin, a protocol or a budget:
+
+* ``HUB_FREQ`` restarts at 0 at a hard alignment when the first window has failed twice in a
+  row, which is the third alignment with no tracked sync between them, or the second after a core
+  reset. A single stray pulse on ``tx_hf_sync`` and a sync loss right after an alignment keep the
+  word (interface, section Framer sync). A word more than 963.7 ppm from the framers' rate, such
+  as one left at a clamp by framers beyond the range, is therefore learnt again, and once the
+  framers are back inside the range the hub tracks again by the fifth sync (plan, section Hub
+  frame reference, Relearning). In release 1.0 the hub realigned at every sync in that case until
+  a core reset. What the chip must drive on ``tx_hf_sync`` is unchanged.
+* An rx reset while the marker toggle is high keeps the core-side copies of the lane and hop
+  registers. LANE, HOP_COUNT, HOP_SUM and HOP[h] hold the values of the latest marker event until
+  the first event after the port relocks (interface, sections Port registers and Collisions;
+  plan, section Crossings). In release 1.0 they read 0 until the port relocked. A fall of
+  ``rst_rx{p}_n`` within the setup and hold window of a capture edge can still capture the
+  cleared rx registers, as for any asynchronous reset (Vacaville-DEQ design review, section
+  Release 1.1 changes, DR-R3).
+
+Layout
+------
+
+The sign-off check of each ``eco11`` database against its release 1.0 database (``frozen``)
+gives these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Figure
+     - deq_port
+     - deq_top
+   * - cells added
+     - 0
+     - 337
+   * - cells removed
+     - 0
+     - 254
+   * - cells resized
+     - 0
+     - 0
+   * - cells moved
+     - 0
+     - 0
+   * - nets rerouted
+     - 34
+     - 882
+   * - placement
+     - unchanged
+     - 254 changes, the removed cells
+   * - pins, pin order, outline
+     - unchanged
+     - unchanged
+   * - clock tree
+     - unchanged
+     - one sink added, ``u_hub_ref/repeat_align``
+
+No cell of release 1.0 moved or changed size. The die, the pins and their order, the partition
+origins, the keep-outs and the power grid read on the ``eco11`` databases are those of release
+1.0. The partition's four reconnected pins are the ``RESET_B`` pins of the
+marker toggle's two synchronizer stages (``u_hop_delay/u_marker_sync``), its edge detect
+(``marker_seen_q``) and the capture enable (``marker_arrival_q``), which now take the gate that
+forms the ready flag's reset from the core reset and ``rst_rxc_n``.
+
+Of the top's 337 new cells, the patch adds 336: the 317 cells of the new logic, 16 buffers that
+``repair_design`` puts on the new nets, and 3 buffers that split the loads of a new net still over
+the fanout limit. After the patch, the net of ``rst_rx0_n``'s input buffer carried 300.8 fF
+against its limit of 300 fF, from coupling to the patch's new wires, so the closing ECO round adds
+the 337th cell, an ``sg13g2_buf_8`` repeater that takes the buffer's five loads. The top has
+15,418 cells without fill against 15,335. The new register is an ``sg13g2_sdfrbpq_1`` on the clock
+leaf of ``u_hub_ref/hub_strobe`` and on scan chain 0 just ahead of it (section Scan).
+
+Views
+-----
+
+Each view file of release 1.1 was compared with the same file of release 1.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 42
+
+   * - View
+     - deq_port
+     - deq_top
+   * - GDS
+     - changed: the wires of the 34 rerouted nets
+     - changed: the new cells, the 882 rerouted nets, and the partitions' changes merged in
+   * - LEF
+     - identical
+     - identical
+   * - Liberty, each corner
+     - changed: 9, 7 and 4 of 293 arcs move by more than 1 ps (slow, typ, fast)
+     - changed: 341, 152 and 135 of 1,002 arcs move by more than 1 ps (slow, typ, fast)
+   * - Netlist
+     - changed: four ``RESET_B`` connections, same instances
+     - changed: 337 instances added, 254 removed
+   * - SPEF
+     - changed: 357 of 34,671 nets have another total capacitance, none added or removed
+     - changed: 337 nets added, 254 removed, 3,017 with another total capacitance
+   * - SDC (``*.sdc``, ``abstract.sdc``)
+     - identical
+     - identical
+
+Every arc of every Liberty file was compared value by value at each corner. The arcs that moved
+by more than 1 ps at some corner are these, in ps, where a positive change asks more of the chip
+(a later output, a longer setup, hold or recovery):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - deq_port arc
+     - Slow
+     - Typ
+     - Fast
+   * - ``rst_rx_n`` recovery to ``clk_core``
+     - +197.2
+     - +122.9
+     - +78.6
+   * - ``rst_rx_n`` recovery to ``clk_rx``
+     - +6.1
+     - +3.7
+     - +2.3
+   * - ``test_mode`` setup to ``clk_core``
+     - +3.5
+     - +2.3
+     - +1.5
+   * - ``rst_core_n`` recovery to ``clk_core``
+     - +2.5
+     - +1.6
+     - +1.1
+   * - ``test_mode`` setup to ``clk_rx``
+     - +2.5
+     - +1.6
+     - +0.9
+   * - ``scan_en`` setup to ``clk_rx``
+     - +2.2
+     - +1.4
+     - +0.9
+   * - ``clk_rx`` clock tree path, minimum
+     - -2.2
+     - -1.5
+     - -0.9
+   * - ``test_mode`` hold to ``clk_rx``
+     - -1.4
+     - -0.8
+     - -0.6
+   * - ``test_mode`` hold to ``clk_core``
+     - -1.3
+     - -0.8
+     - -0.5
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 18 17 17
+
+   * - deq_top arcs
+     - Arcs
+     - Slow
+     - Typ
+     - Fast
+   * - ``rst_rx0_n`` recovery to ``clk_rx0``
+     - 1
+     - -726
+     - -479
+     - -310
+   * - ``rst_rx0_n`` recovery to ``clk_core``
+     - 1
+     - -536
+     - -361
+     - -233
+   * - ``rst_rx{p}_n`` recovery to ``clk_core``, ports 1 to 3
+     - 3
+     - +197
+     - +123
+     - +78 to +79
+   * - ``rst_core_n`` recovery and ``test_mode`` setup to ``clk_core``
+     - 2
+     - -134
+     - -81
+     - -46
+   * - ``test_mode`` setup to ``clk_rx0``
+     - 1
+     - -91
+     - -48
+     - -30
+   * - ``ul3_*`` clock to output
+     - 21
+     - -2 to +71
+     - -1 to +51
+     - -1 to +43
+   * - ``ul1_*`` clock to output
+     - 8
+     - 0 to +44
+     - +1 to +30
+     - +1 to +18
+   * - ``scan_en`` setup to ``clk_core`` and the rx clocks
+     - 5
+     - +2 to +19
+     - +1 to +13
+     - +1 to +8
+   * - ``bus_out_*`` clock to output
+     - 7
+     - -5 to +18
+     - -3 to +11
+     - -2 to +7
+   * - ``reg_addr``, ``reg_wdata`` and ``reg_req`` setup and hold
+     - 30
+     - -16 to +16
+     - -12 to +12
+     - -10 to +10
+   * - ``reg_rdata`` and ``reg_ack`` clock to output
+     - 23
+     - -13 to +10
+     - -9 to +7
+     - -5 to +7
+   * - ``bus_in_data`` and ``bus_in_valid`` setup and hold
+     - 209
+     - -8 to +8
+     - -5 to +5
+     - -4 to +4
+   * - ``ul2_*`` clock to output
+     - 10
+     - +5
+     - +6
+     - +6
+   * - ``rst_rx{p}_n`` recovery to ``clk_rx{p}``, ports 1 to 3
+     - 3
+     - +6
+     - +4
+     - +2
+   * - ``test_mode`` setup and hold to the other rx clocks, and hold to ``clk_rx0``
+     - 5
+     - -1 to +3
+     - -1 to +2
+     - -1 to +1
+   * - ``rx1_*`` setup and hold
+     - 12
+     - -3 to +3
+     - -2 to +2
+     - -1 to +1
+   * - ``scan_in`` setup and hold
+     - 2
+     - -3 to +3
+     - -2 to +2
+     - -2 to +2
+   * - ``scan_out`` clock to output
+     - 2
+     - +1
+     - +1
+     - 0 to +1
+   * - ``clk_core`` clock tree path, maximum
+     - 1
+     - +1
+     - 0
+     - 0
+
+The recovery arcs from ``rst_rx1_n`` to ``rst_rx3_n`` into ``clk_core`` grow because the
+partition's four reconnected reset pins now follow the rx reset too, and they move by the same
+amount in the partition's views. The arcs of ``rst_rx0_n`` move the other way, because the
+closing ECO round put a repeater behind its input buffer (section Layout), which outweighs the
+partition's change. At the slow corner the largest recovery arc from an rx reset into
+``clk_core`` is now -0.07 ns, at ``rst_rx2_n``, against +0.25 ns at ``rst_rx0_n`` in release 1.0,
+and ``rst_rx0_n`` into ``clk_rx0`` is 1.97 ns against 2.70 ns. Apart from the reset and test-mode
+arcs, the largest moves are clock to output at ``ul3_q[8]`` (+71 ps), ``ul1_q[7]`` (+44 ps) and
+``ul1_carrier[0]`` (+32 ps) at the slow corner, and no other arc moves by more than 19 ps. No arc
+was added or removed, every arc not listed moved by 1 ps or less, and no pin capacitance moved by
+more than 0.010 pF (``ul3_i[7]``).
+
 Open items
 ==========
 
-``signoff/pending`` is empty: in run ``release_1_0b`` both levels' sign-off runs pass, with 0
-antenna nets, 0 electrical misses, 0 router violations and DRC markers, and LVS clean, and the
-project's flat timing passes in both modes at every corner (worst hold +0.039 ns, at a partition
-scan input at the fast corner; setup +0.096 ns). The strict antenna deck finds 0 markers on both
-levels. For integration the items mean:
+The release run's verdict on the ``eco11`` databases is given at the head of these notes. Read on
+the same databases before it, the items that bear on integration are these:
 
-* Flat timing meets hold on the bus inputs into ``u_bus_pipe/first_data`` at every corner: they hold the
-  worst core-clock hold slack in functional mode at the slow corner (+0.170 ns) and the typical
-  one (+0.093 ns), and at the fast corner the worst, +0.039 ns, is at a partition scan input, so
-  theirs is no smaller, and the top's outputs, ``ul3_valid`` among them, are within the
-  load and slew limits with the constraints' 10 fF load, so neither needs a margin at chip level
-  beyond the constraints (runs/release_1_0.rst).
+* The project's flat timing passes in both modes at every corner, with the parasitics and
+  constraints of the two levels' sign-off runs: setup +0.096 ns, hold +0.038 ns (at a partition
+  scan input at the fast corner), recovery +1.057 ns and removal +0.235 ns. The bus inputs into
+  ``u_bus_pipe/first_data`` hold the worst core-clock hold slack in functional mode at the slow
+  corner (+0.169 ns) and the typical one (+0.093 ns), and at the fast corner the worst is at a
+  partition scan input, so theirs is no smaller. The bus inputs need no margin at chip level
+  beyond the constraints.
+* The top's sign-off of its ``eco11`` database passes the checks frozen, equiv, rtl, slack
+  (setup +0.096 ns, hold +0.042 ns), electrical (19 of 19 items), routing, antenna, structure and
+  crossings. The heaviest load is 296.8 fF against the limit of 300 fF, on
+  ``u_reg_port/cfg_req[0]``, a net of release 1.0 that the ECO does not touch, and no output
+  drives more than 7 loads. The input buffer of ``rst_rx0_n`` now drives 38 fF.
+* The project's scan shift check passes on the ``eco11`` netlists: 13 chains of 14,831 flops,
+  and no flop without scan (section Scan).
+* The strict antenna deck finds 0 markers over its 31 rules in the GDS of each level.
+* The new register ``u_hub_ref/repeat_align`` is placed by its logic, near the channel
+  (x 1,848.0 um), and its chain neighbours ``u_chain_compare/chn_target[60]`` and
+  ``u_hub_ref/hub_strobe`` stand about 0.74 mm west of it, so its scan wires cross the middle
+  strip. The net of ``chn_target[60]``, which also drives the input ``chn_target[18]`` of
+  ``u_port2``, carries 167 fF at the slow corner against 7 fF in release 1.0. Its transition at
+  that partition pin is 1.12 ns, and the path keeps +4.87 ns of setup at the slow corner and
+  +0.39 ns of hold at the fast one.
+* An rx reset that falls within the setup and hold window of a capture edge can still capture
+  the cleared rx registers, so LANE and HOP[h] then read 0 until the port relocks (Vacaville-DEQ
+  design review, section Release 1.1 changes, DR-R3).
 
 The caveats of the views are not in ``signoff/pending``, because no check judges a view against
 its layout.

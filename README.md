@@ -9,71 +9,98 @@ from the longest chain. The block is built on IHP SG13G2 with the yield-approved
 list, at 137.5 MHz core, as four hardened `deq_port` partitions (four two-port SRAMs each)
 under `deq_top`, with a request/acknowledge register port and a 128-bit pass-through bus.
 
-![deq_top, final database (eco3) of the release run release_1_0b at commit c762062](runs/deq_top_final.png)
+![deq_top, final database (eco11) of the release run release_1_1 at commit c90000c](runs/deq_top_final.png)
 
-The partition's final database (after its hold ECO) of the same run is pictured in
-`runs/deq_port_final.png`.
+The partition's final database of the same run is pictured in `runs/deq_port_final.png`.
 
-**Both levels are signed off, and release 1.0 is tagged `v1.0` on commit `c762062`.**
-`make signoff SIGNOFF_RELEASE=1`, run as one command from a fresh clone of that commit with an
-empty build folder (run `release_1_0b`, runs/release_1_0.rst, 1 h 39 min), ends in SIGNOFF PASS
-for `deq_port` (28 checks) and `deq_top` (29 checks), both outline goals met, all nine own
-checks passing with their bad inputs refused, and `signoff run --release` passing for both
-levels (29 and 30 checks). The first release run, at `23cdaa0` (run `release_1_0`,
-runs/release_1_0_first.rst), missed the top's release bar on mutants; the main testbench now
-catches the three mutants that only the extra benches caught then. The release carries the items
-under Open items, none of them in `signoff/pending`: among them an RTL fault in the partition's
-marker copies, shown by an access-bench run that fails and is kept out of the sign-off bench
-list, and test work not done at interpolator orders 3 and 4.
+**Both levels are signed off in release 1.1, commit `2430cd0`.** `make signoff
+SIGNOFF_RELEASE=1`, run as one command from a fresh clone of that commit with an empty build
+folder (run `release_1_1`, runs/release_1_1.rst, 1 h 47 min), ends in SIGNOFF PASS for `deq_port`
+(29 checks) and `deq_top` (30 checks), with `frozen` and `equiv` among them on both levels, both
+outline goals met, all nine own checks passing with their bad inputs refused, and `signoff run
+--release` passing for both levels (30 and 31 checks). The items under Open items remain, none of
+them in `signoff/pending`.
+
+### Release 1.1 against release 1.0
+
+Release 1.1 is a functional ECO on the release 1.0 databases, not a new layout. Release 1.0 is
+commit `c762062` (run `release_1_0b`, runs/release_1_0.rst); the repository holds no tag.
+`make signoff` builds the release 1.0 databases from that commit's RTL, taken from the
+repository's history (a shallow clone stops with a message), with the flow of today, and then
+patches them (runs/eco_1_1.rst). For an integrator:
+
+- Outlines, pins, pin order, placement and the clock tree of both levels are those of release 1.0
+  (the sign-off `frozen` check), but for the top's patch cells: 317 cells added, 254 removed and
+  one register added in `hub_ref`. The partition's patch adds and removes no cell; it reconnects
+  the reset pins of four registers.
+- Every hand-off view is written again from the patched databases (variant `eco11` of each level).
+  The LEF views of both levels and their pins are unchanged; the timing arcs that moved are listed
+  in the integration notes, section Changes from release 1.0.
+- Function: an rx reset keeps the core-side copies of LANE, HOP_COUNT, HOP_SUM and HOP[h]
+  (interface, section Port registers), and the hub learns its rate again when the first window after an
+  alignment fails twice in a row, so framers that come back inside the rate range are tracked
+  again by the fifth sync (plan, section Relearning). A single stray sync or framer jump keeps the
+  learnt rate, as before.
 
 ## RTL freeze
 
-The RTL is frozen at commit `cf2568f`, the RTL of the review changes (runs/review_cases.rst). A
-later RTL change needs a reason from a report, a review or a failing test. One has been made
-since, in `hub_ref` alone (commit `6a2195f`): a hard alignment of the hub no longer feeds its
-error into the rate integrator, for the review finding DR-16 (a framer jump of 40 words drove the
-frequency word to -651 ppm and forced a second alignment). The partition is unchanged by it, and
-the top's final database is made from it:
+The RTL was frozen at commit `cf2568f`, the RTL of the review changes (runs/review_cases.rst). A
+later RTL change needs a reason from a report, a review or a failing test. Three have been made:
+
+- Commit `6a2195f` (release 1.0), `hub_ref`: a hard alignment no longer feeds its error into the
+  rate integrator, for the review finding DR-16 (a framer jump of 40 words drove the frequency
+  word to -651 ppm and forced a second alignment).
+- Commit `00e7ef3` (release 1.1), the partition's marker crossing: the rx reset clears the marker
+  toggle's synchronizer, edge detect and capture enable, for the access bench's `copies` run,
+  which failed on release 1.0 (LANE, HOP_COUNT, HOP_SUM and HOP[h] read 0 after an rx reset
+  while the toggle was high).
+- Commit `00e7ef3` (release 1.1), `hub_ref`: the frequency word restarts at 0 when the first
+  window fails twice in a row, for the coverage bench's `relearn` run, which failed on release
+  1.0 (a word left at a clamp was never learnt again), with the review finding DR-R1 folded in
+  (a stray sync must not restart it; the `stray` run).
+
+Nothing else in the RTL changed between the two releases. The final databases:
 
 | Level | Die | Standard cells (without fill) | Macros |
 |---|---|---|---|
-| `deq_port` | 1,622.88 x 1,081.92 um | 34,826 cells, 508,090 um2 (after the hold ECO, `release_1_0b`) | 4 SRAMs, 385,067 um2 |
-| `deq_top` | 3,623.52 x 2,415.68 um (8,753,265 um2) | 15,335 cells, 247,410 um2 (after three ECO rounds, `release_1_0b`) | 4 partitions, 4 x 1,755,830 um2 |
+| `deq_port` | 1,622.88 x 1,081.92 um | 34,826 cells, 508,090 um2 (`release_1_1`) | 4 SRAMs, 385,067 um2 |
+| `deq_top` | 3,623.52 x 2,415.68 um (8,753,265 um2) | 15,418 cells, 248,110 um2 (`release_1_1`) | 4 partitions, 4 x 1,755,830 um2 |
 
 ## Targets and measured results
 
-Every figure comes from run `release_1_0b` (runs/release_1_0.rst; a row in `runs/runs.csv`): one
-`make signoff SIGNOFF_RELEASE=1` from a fresh clone of commit `c762062` with an empty build
-folder, which built both levels, judged them by `signoff run` (sign-off runs `signoff_port` and
-`signoff_top` of that clone, whose figures are in `runs/signoff.csv`), ran the own checks, and
-ran `signoff run --release` of each level.
+Every figure comes from run `release_1_1` (runs/release_1_1.rst; rows in `runs/runs.csv`): one
+`make signoff SIGNOFF_RELEASE=1` from a fresh clone of commit `2430cd0` with an empty build
+folder, which built release 1.0's databases, patched them (runs/eco_1_1.rst), judged both levels
+by `signoff run` (sign-off runs `signoff_port` and `signoff_top` of that clone, whose figures are
+in `runs/signoff.csv`), ran the own checks, and ran `signoff run --release` of each level.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release bars: SIGNOFF PASS, 29 checks | `release_1_0b` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars: SIGNOFF PASS, 30 checks | `release_1_0b` |
-| `clk_core` and `clk_rx` setup | slack >= 0, every mode and corner | partition +0.158 ns, top +0.096 ns (func, slow) | `release_1_0b` |
-| Hold | slack >= 0 | partition +0.006 ns, top +0.041 ns (fast) | `release_1_0b` |
-| Flat timing across the levels (own check) | slack >= 0, every mode and corner | setup +0.096 ns, hold +0.039 ns, recovery +0.910 ns, removal +0.235 ns | `release_1_0b` |
-| Routing, DRC and LVS | clean | 0 router violations, 0 DRC markers, LVS clean on both levels | `release_1_0b` |
-| Antenna | no net over a ratio | 0 nets on both levels | `release_1_0b` |
-| Antenna, strict deck (own check) | 0 markers | 0 markers over 31 rules on both levels | `release_1_0b` |
-| Slew, load and fanout | within the limits | met on both levels (19 of 19 items each) | `release_1_0b` |
-| Sustained throughput, least port | >= 8,936 samples in 10,000 cycles | 8,936 | `release_1_0b` |
-| Testbench | every run passes | sign-off bench 15 of 15 (partition) and 19 of 19 (top, 12 runs); the access bench's `copies` run fails by hand and is listed below | `release_1_0b`, runs/access_cases.rst |
-| Mutants | 85% of 30, 70% of 20 in control | sign-off runs: top 28 of 30 and 19 of 20, partition 27 of 30 and 18 of 20; own bench alone (release): top 28 of 30 and 19 of 20, partition 26 of 30 and 16 of 20 | `release_1_0b` |
-| Coverage | 90% of lines and of branches | top 100% and 100%; partition 99.86% and 99.64% | `release_1_0b` |
-| Gate-level simulation | every run passes from random starts | partition 22 of 22, top 24 of 24 | `release_1_0b` |
-| Partition utilization | 53% on the final database | 53.00% | `release_1_0b` |
-| Outlines | 3:2; partition at most 1,756,000 um2, top at most 8,800,000 um2 | partition 1,622.88 x 1,081.92 um (1,755,826 um2); top 3,623.52 x 2,415.68 um (8,753,265 um2), both 1.5000 | `release_1_0b` |
-| Top plain channels | <= 60 um | 6 plain channels, none over 60 um; the 158.88 um side regions hold rows and the retiming registers | `release_1_0b` |
-| Static IR drop | 1.2% partition, 0.8% top | partition 0.354%, top 0.265% | `release_1_0b` |
-| Hold buffers | < 10% of cell area | partition 1.16% (650 buffers), top 1.17% (400 buffers) | `release_1_0b` |
-| Off-list instances | 0 in every netlist | 0 of 259,209 instances in both levels' final netlists and databases | `release_1_0b` |
-| Scan shift through every chain | every bit back | partition 2 chains of 3,289 flops; top, flat, 13 chains of 14,830 flops; every bit back | `release_1_0b` |
-| Four-state simulation | no unknown control output after reset | 18 control bits known in 20,010 cycles | `release_1_0b` |
-| Partition size | about 17,000 cells | 28,797 synthesized, 34,826 placed and routed | `release_1_0b` |
-| Top size, own logic | about 11,000 cells | 10,998 synthesized, 15,335 placed and routed | `release_1_0b` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `frozen` and `equiv`; release bars: SIGNOFF PASS, 30 checks | `release_1_1` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `frozen` and `equiv`; release bars: SIGNOFF PASS, 31 checks | `release_1_1` |
+| ECO against release 1.0 | outlines, pins, pin order, placement and clock tree kept | partition: 0 cells added, removed, resized or moved, 34 nets rerouted; top: 337 cells added, 254 removed (listed), 0 resized or moved, 882 nets rerouted | `release_1_1` |
+| `clk_core` and `clk_rx` setup | slack >= 0, every mode and corner | partition +0.158 ns, top +0.096 ns (func, slow) | `release_1_1` |
+| Hold | slack >= 0 | partition +0.006 ns, top +0.042 ns (fast) | `release_1_1` |
+| Flat timing across the levels (own check) | slack >= 0, every mode and corner | setup +0.096 ns, hold +0.038 ns, recovery +1.057 ns, removal +0.235 ns | `release_1_1` |
+| Routing, DRC and LVS | clean | 0 router violations, 0 DRC markers, LVS clean on both levels | `release_1_1` |
+| Antenna | no net over a ratio | 0 nets on both levels | `release_1_1` |
+| Antenna, strict deck (own check) | 0 markers | 0 markers over 31 rules on both levels | `release_1_1` |
+| Slew, load and fanout | within the limits | met on both levels (19 of 19 items each) | `release_1_1` |
+| Sustained throughput, least port | >= 8,936 samples in 10,000 cycles | 8,936 | `release_1_1` |
+| Testbench | every run passes | sign-off bench 16 of 16 (partition) and 19 of 19 (top, 12 runs); every run of the case, access (with `copies`) and coverage (with `relearn` and `stray`) benches passes in the coverage and mutant checks | `release_1_1`, runs/relearn_cases.rst |
+| Mutants | 85% of 30, 70% of 20 in control | sign-off runs: top 28 of 30 and 19 of 20, partition 26 of 30 and 18 of 20; own bench alone (release): top 28 of 30 and 19 of 20, partition 26 of 30 and 16 of 20 | `release_1_1` |
+| Coverage | 90% of lines and of branches | top 100% and 100%; partition 99.86% and 99.64% | `release_1_1` |
+| Gate-level simulation | every run passes from random starts | partition 24 of 24, top 24 of 24 | `release_1_1` |
+| Partition utilization | 53% on the final database | 53.00% | `release_1_1` |
+| Outlines | 3:2; partition at most 1,756,000 um2, top at most 8,800,000 um2 | partition 1,622.88 x 1,081.92 um (1,755,826 um2); top 3,623.52 x 2,415.68 um (8,753,265 um2), both 1.5000 | `release_1_1` |
+| Top plain channels | <= 60 um | 6 plain channels, none over 60 um; the 158.88 um side regions hold rows and the retiming registers | `release_1_1` |
+| Static IR drop | 1.2% partition, 0.8% top | partition 0.354%, top 0.265% | `release_1_1` |
+| Hold buffers | < 10% of cell area | partition 1.16% (650 buffers), top 1.17% (400 buffers) | `release_1_1` |
+| Off-list instances | 0 in every netlist | 0 of 259,273 instances in both levels' final netlists and databases | `release_1_1` |
+| Scan shift through every chain | every bit back | partition 2 chains of 3,289 flops; top, flat, 13 chains of 14,831 flops; every bit back | `release_1_1` |
+| Four-state simulation | no unknown control output after reset | 18 control bits known in 20,010 cycles | `release_1_1` |
+| Partition size | about 17,000 cells | 28,434 synthesized (release 1.1 RTL), 34,826 placed and routed | `release_1_1` |
+| Top size, own logic | about 11,000 cells | 10,787 synthesized (release 1.1 RTL), 15,418 placed and routed | `release_1_1` |
 
 `INTERP_ORDER` is 2, since the partition is 1.7 times its planned size even at the smallest
 accepted order (`runs/synth_first.rst`).
@@ -96,8 +123,9 @@ The test command is `make ci` (what `.ci/run` calls). Other targets:
 | `make eco-timing-port`, `make eco-port` | a slack run on the routed partition, then the hold ECO from its parasitics (variant `eco`, the final partition) |
 | `make route-top` | reruns the top from global routing on its clock-tree database |
 | `make eco-timing-top`, `make eco-top`, `make eco-hold-top`, `make eco-rounds-top` | a slack run on the routed top, then its ECO (diodes on nets within 20% of an antenna ratio, repeated until none is left, buffers on long wires behind weak cells, repeaters on wires over the load or slew limit, output ports included) and its hold round; `eco-rounds-top` runs two ECO rounds and the hold round, variants `eco`, `eco2` and `eco3` (the final top) |
+| `make patch-port`, `make patch-top`, `make close-top` | the release 1.1 ECO: the partition's patch (variant `eco11`), the top's patch (variant `patch11`) made with the partition's new views, and the top's closing ECO round (variant `eco11`, the final top) |
 | `make views` | both levels' hand-off views from their final databases (`views-port`, `views-top`) |
-| `make signoff` | from an empty build folder: both levels to GDS, `signoff run` of each level (the partition's beside the top's layout, each writing its record), the own checks and their bad inputs; thread counts pinned (`SIGNOFF_CORES` = 10 for the layouts) |
+| `make signoff` | from an empty build folder: both levels' release 1.0 databases from commit `c762062`'s RTL, the release 1.1 ECO on them and the views, `signoff run` of each level (the partition's beside the top's layout, each writing its record), the own checks and their bad inputs; thread counts pinned (`SIGNOFF_CORES` = 10 for the layouts, `PATCH_CORES` = 4 for the partition's patch) |
 | `make signoff SIGNOFF_RELEASE=1` | the same, ending with `signoff run --release` of each level beside the own checks (the release run) |
 | `make checks`, `make checks-bad` | the own checks on the final databases (flat timing, scan shift, four-state simulation, floorplan and utilization, plain channels, hold buffers, off-list cells, the strict antenna deck), and their bad inputs |
 | `make coverage` | the sign-off command's coverage check on all benches |
@@ -108,8 +136,11 @@ The test command is `make ci` (what `.ci/run` calls). Other targets:
 | `make model-test`, `make farrow-test` | reference model tests and the Farrow unit test |
 
 `build/` holds every generated file. The hand-off views are written by `make views` from the
-final databases (the partition after its hold ECO, the top after its three ECO rounds); nothing
-generated is committed:
+final databases (variant `eco11` of each level: release 1.0's databases after the release 1.1
+ECO); the release 1.0 partition views, which the top's release 1.0 layout reads, go to
+`build/deq_port/views10`. Nothing generated is committed but the top's list of `frozen`
+exceptions (`signoff/deq_top.eco.toml`, written by `flow/eco/frozen_except.py` from the patch
+report):
 
 | View | Partition (`build/deq_port/views`) | Top (`build/deq_top/views`) |
 |---|---|---|
@@ -132,39 +163,48 @@ interface and register map (`doc/interface.rst`), the design review table
 
 `signoff/pending` is empty: nothing fails in either level's sign-off run. Open are:
 
-- An rx reset while the marker toggle is high clears the core-side copies of the lane and hop
-  registers (LANE, HOP_COUNT, HOP_SUM and HOP[h] read 0 until the port relocks), where the
-  specification says the toggle's drop gives no event. The access bench's `copies` run shows it
-  and fails; it is left out of the sign-off bench list because with it there the coverage and
-  mutant checks stop without figures, and it is run by hand as runs/access_cases.rst gives. The
-  fix is in the partition's RTL, which reopens the partition's sign-off.
-- The hub realigns at every sync and never learns a new rate when the framers' rate differs from
-  the learnt one by more than about 963 ppm (runs/cover_rate.rst), for example after the hub has
-  sat at a clamp; only a core reset clears it. This follows from the hub change and its
-  specification.
+- An rx reset that falls within the setup and hold window of a marker capture edge can still
+  capture the cleared rx registers, as any asynchronous reset can meet a clock edge (design
+  review DR-R3). Closing it would take a shadow stage of about 200 flops in each partition. The
+  aperture itself is not simulated.
+- The sync-loss timeout of 18,334 cycles is shorter than two hyperframes of framers slower than
+  about -36 ppm, so one missing sync counts as a loss there and costs an alignment, which keeps
+  the learnt rate (DR-R2).
+- The hub's new register `repeat_align` is placed beside its loads, about 0.74 mm east of the
+  register whose clock leaf and scan chain it joins (`hub_strobe`), so its scan wires cross the
+  middle strip and back. The net `chn_target[60]` that feeds it grew from 7 fF to 167 fF, with a
+  transition of 1.12 ns at the partition pin it also feeds (setup slack +4.87 ns there), and the
+  scan wire couples 89 fF onto the `ul3_q[8]` path (76 ps less slack, +0.343 ns left). Every check
+  passes; choosing the leaf and chain neighbour nearest to the register's place would avoid it
+  (integration notes, section Open items).
+- The `relearn` run asserts no realignment after the first tracked sync. The plan supports this
+  with model figures (the `relearn_sweep` seeds 5 and 8, without extra sync jitter), not with a
+  bound. The bench does not run a rate change late in a hyperframe (tracked again only at the
+  fifth sync), framers 745 to 963.7 ppm from the word, or a stray sync right after a framer jump;
+  the model covers these (runs/relearn_cases.rst). The `stray` run settles the hub at +300 ppm
+  and stage 4, where the review case DR-R1 used +500 ppm and stage 7, which takes 254 syncs.
+- The partition's false-marker synchronizer is cleared by the receive reset, like the marker
+  toggle's now. It feeds only STICKY[2], and a false marker in the two core cycles before an rx
+  reset may be lost.
 - Interpolator orders 3 and 4 pass every run of the main, case, access and coverage benches and
-  the Farrow unit test, each built with a scratch copy of the package (runs/interp_orders.rst).
-  For that, `rx_phase` allows N to differ by one after a restart, and `reach` checks the settled
-  output time. The partition synthesizes to 38,464 and 49,383 cells at these orders, against
-  28,797 at order 2. The top's mutants check with the main bench alone passes at both orders
-  (28 of 30 and 20 of 20 at order 3, 30 of 30 and 20 of 20 at order 4); at order 3 a bit of the
-  last Horner step's multiplier register survives, not analysed. The main bench passes on the
-  partition's synthesized netlist at both orders from four starts; no layout, and so no final
-  netlist, exists at these orders, and their `L_MIN` values (91 and 93 words) were not measured
-  again.
-- The partition's false-marker synchronizer is still cleared by the receive reset. It feeds only
-  STICKY[2].
-- After the release the main bench checks each port's hop registers after its rx reset, which
-  catches partition mutant 24 with the own bench alone (27 of 30 in a scratch run), and the
-  partition's bench list runs `odd_phase` too (runs/bench_work.rst, After the release). The
-  table's figures are those of the release run, before these changes. The partition's control
-  mutants 90 and 102 are still caught only by the case bench.
-- The main bench `deq_top_tb` has 12 runs, the most that the sign-off command takes, so a new
-  run must replace or join an existing one.
-- The case bench now takes about 44 s of processor time, over the 40 s that the sign-off
-  command's guideline gives a bench, most of it in the `settled` run.
+  the Farrow unit test, each built with a scratch copy of the package (runs/interp_orders.rst, at
+  release 1.0's RTL). The partition synthesizes to 38,464 and 49,383 cells at these orders,
+  against 28,797 at order 2. At order 3 a bit of the last Horner step's multiplier register
+  survives the top's mutants check with the main bench alone, not analysed. No layout exists at
+  these orders, and their `L_MIN` values (91 and 93 words) were not measured again.
+- The partition's control mutants 90 and 102 are caught only by the case bench. The main bench
+  `deq_top_tb` has 12 runs, the most that the sign-off command takes, so a new run must replace
+  or join an existing one.
+- The case bench takes about 44 s of processor time, over the 40 s that the sign-off command's
+  guideline gives a bench, most of it in the `settled` run.
 - Surviving mutants, with the argument for each in runs/bench_work.rst (reasoning on the RTL, not
-  proofs): the top's sign-off run leaves mutants 27 and 28 of its draw of 30 and mutant 103 of its 20 in
-  control logic (a Booth term that gives the same product for every operand, one never reached,
-  and one that changes only a muted port's settling); the partition's leaves 16, 26 and 27 of its
-  30 and 96 and 100 of its 20 (run `release_1_0b`).
+  proofs): the top's sign-off run leaves mutants 27 and 28 of its draw of 30 and mutant 104 of
+  its 20 in control logic (numbered 103 in release 1.0's draw); the partition's leaves 16, 24, 26
+  and 27 of its 30 and 96 and 100 of its 20 (run `release_1_1`). Mutant 24 (`record_q` of hop 0
+  never reset) was caught in release 1.0 by the case bench and the main bench's rx reset, which
+  read the copies that the reset captured. An rx reset no longer captures them, so no run shows it
+  now, and it needs a new test.
+- The top's side regions are 158.88 um wide, wider than the 60 um allowed for a plain channel,
+  and hold rows and the retiming registers (design review DR-C3, not fixed).
+- The abstracts carry gate areas on their input pins but no ANTENNAPARTIALMETALAREA or
+  ANTENNADIFFAREA (integration notes, section Caveats).
