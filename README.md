@@ -9,9 +9,10 @@ from the longest chain. The block is built on IHP SG13G2 with the yield-approved
 list, at 137.5 MHz core, as four hardened `deq_port` partitions (four two-port SRAMs each)
 under `deq_top`, with a request/acknowledge register port and a 128-bit pass-through bus.
 
-![deq_top, final database (eco11) of the release run release_1_1 at commit c90000c](runs/deq_top_final.png)
+![deq_top, final database (eco11) of the release run release_1_1 at commit 2430cd0](runs/deq_top_final.png)
 
-The partition's final database of the same run is pictured in `runs/deq_port_final.png`.
+The partition's final database of the same run is pictured in `runs/deq_port_final.png`. At this
+scale both pictures are the same files as those of release 1.0.
 
 **Both levels are signed off in release 1.1, commit `2430cd0`.** `make signoff
 SIGNOFF_RELEASE=1`, run as one command from a fresh clone of that commit with an empty build
@@ -30,15 +31,16 @@ repository's history (a shallow clone stops with a message), with the flow of to
 patches them (runs/eco_1_1.rst). For an integrator:
 
 - Outlines, pins, pin order, placement and the clock tree of both levels are those of release 1.0
-  (the sign-off `frozen` check), but for the top's patch cells: 317 cells added, 254 removed and
-  one register added in `hub_ref`. The partition's patch adds and removes no cell; it reconnects
-  the reset pins of four registers.
+  (the sign-off `frozen` check), but for the top's patch cells in `hub_ref`: 337 cells added
+  (the new logic, one new register on the core-clock scan chain, its buffers and one repeater)
+  and 254 removed. The partition's patch adds and removes no cell; it reconnects the reset pins
+  of four registers.
 - Every hand-off view is written again from the patched databases (variant `eco11` of each level).
-  The LEF views of both levels and their pins are unchanged; the timing arcs that moved are listed
-  in the integration notes, section Changes from release 1.0.
+  The LEF and SDC views of both levels are unchanged; the timing arcs that moved are listed in
+  the integration notes, section Changes in release 1.1.
 - Function: an rx reset keeps the core-side copies of LANE, HOP_COUNT, HOP_SUM and HOP[h]
-  (interface, section Port registers), and the hub learns its rate again when the first window after an
-  alignment fails twice in a row, so framers that come back inside the rate range are tracked
+  (interface, section Port registers), and the hub learns its rate again when the first window
+  after an alignment fails twice in a row, so framers that come back inside the rate range are tracked
   again by the fifth sync (plan, section Relearning). A single stray sync or framer jump keeps the
   learnt rate, as before.
 
