@@ -126,8 +126,10 @@ grew by ``odd_phase`` and the access bench, added after release 1.0.
 
 The partition's sign-off run leaves mutant 24 (``record_q`` of hop 0 never reset), which the case
 bench caught in release 1.0. An rx reset no longer captures the rx registers into the core-side
-copies, so the copies no longer show that record's reset value after an rx reset. It has no new
-test yet (README, Open items). The other survivors are those of release 1.0, with the arguments
+copies, so the copies no longer show that record's reset value after an rx reset. By reasoning on
+the RTL, not a proof, no pin can show it now: the copies are loaded only at marker events, the
+first a hyperframe after lock, and every record is written again in each hyperframe during
+verification and lock, so hop 0's record is new before any copy takes it (README, Open items). The other survivors are those of release 1.0, with the arguments
 of runs/bench_work.rst; the top's control survivor, numbered 103 then, is 104 in this draw.
 
 Own checks (``make checks``):

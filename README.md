@@ -204,8 +204,11 @@ interface and register map (`doc/interface.rst`), the design review table
   its 20 in control logic (numbered 103 in release 1.0's draw); the partition's leaves 16, 24, 26
   and 27 of its 30 and 96 and 100 of its 20 (run `release_1_1`). Mutant 24 (`record_q` of hop 0
   never reset) was caught in release 1.0 by the case bench and the main bench's rx reset, which
-  read the copies that the reset captured. An rx reset no longer captures them, so no run shows it
-  now, and it needs a new test.
+  read the copies that the reset captured. An rx reset no longer captures them, and the argument
+  for it now (reasoning on the RTL, not a proof) is that no pin can show it: the core copies are
+  loaded only at marker events, the first of which comes a hyperframe after lock, and every record
+  is written again in each hyperframe during verification and lock (`rx_frontend`,
+  `record_enable`), so hop 0's record has its new value before any copy takes it.
 - The top's side regions are 158.88 um wide, wider than the 60 um allowed for a plain channel,
   and hold rows and the retiming registers (design review DR-C3, not fixed).
 - The abstracts carry gate areas on their input pins but no ANTENNAPARTIALMETALAREA or
