@@ -343,3 +343,14 @@ deq_top    19 of 19  28 of 30 (93.3%), survivors 27, 28      19 of 20 (95%), sur
 The partition's control survivors 90 (``restart`` stuck at 0) and 102 (the offset register
 loaded in every cycle) are still caught only by the case bench (``rejoin`` for 102); the main
 bench has no free run for them, since it holds the twelve runs that the sign-off command allows.
+
+Release 1.1
+-----------
+
+In run ``release_1_1`` the partition's mutant 24 (``record_q`` of hop 0 never reset) survives the
+sign-off run, where the case bench caught it in release 1.0. Argument G (reasoning on the RTL, not
+a proof): an rx reset no longer captures the rx registers into the core-side copies, the copies
+are loaded only at marker events, the first of which comes a hyperframe after lock, and
+``record_enable`` writes every record in each hyperframe during verification and lock, so hop 0's
+record holds its new value before any copy takes it and no pin can show the mutant. The top's
+control survivor of argument C is numbered 104 in this draw.

@@ -113,3 +113,7 @@ pins, pin order, outline and clock tree with no change; top: the same with the 2
 and the new register allowed by the listed exceptions) and ``equiv`` against the release 1.1
 RTL's synthesis. The patch runs took 11 minutes for the partition (with its views) and 14 for the
 top (patch, closing round and views).
+
+The hold round of release 1.0 was not run again: after the patch, hold slack is +0.006 ns in the
+partition and +0.042 ns in the top at the fast corner, and flat timing across the levels holds
++0.038 ns, so no endpoint needed it.
