@@ -47,11 +47,14 @@ opt
 setundef -zero
 
 # LOGIC
+# Cells are mapped for area (amap). The delay mapping of the platform script rebuilt balanced adder
+# trees as nand networks at nearly twice the cells, and the area mapping costs the data paths about
+# 0.8 ns before wires, where every one of them has more than 2 ns in hand.
 set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell sg13g2_buf_4"
 puts $constraints "set_load 10.0"
 close $constraints
-abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $slow_lib -constr $out/abc.constr \
+abc -script [file normalize [file dirname [info script]]/abc.script] -liberty $slow_lib -constr $out/abc.constr \
   -D $::env(CLOCK_PERIOD_PS) -dont_use sg13g2_lgcp_1 -dont_use sg13g2_slgcp_1 -dont_use sg13g2_tiehi -dont_use sg13g2_tielo
 splitnets
 opt_clean -purge
