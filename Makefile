@@ -39,11 +39,10 @@ cells-cases: $(KIT)/kit.mk
 	status=0; $(PYTHON) flow/cells/check_cells.py tests/cases/cells_unparsed.v || status=$$?; test $$status -eq 2
 
 # Every netlist and database that the flow has written so far: synthesis, floorplan, placement,
-# clock tree, routing, the final one and the partition after its hold ECO.
+# clock tree, routing, the final one and the ECO variants of both levels.
 CHECKED_VIEWS = $(wildcard build/synth/deq_port/deq_port.v build/synth/deq_top/deq_top.v \
 	build/deq_*/results/ihp-sg13g2/deq_*/base/[23456]_[a-z]*.odb build/deq_*/results/ihp-sg13g2/deq_*/base/6_final.v \
-	build/deq_port/results/ihp-sg13g2/deq_port/eco/6_final.odb build/deq_port/results/ihp-sg13g2/deq_port/eco/6_final.v \
-	build/deq_*/results/ihp-sg13g2/deq_*/eco11/6_final.odb build/deq_*/results/ihp-sg13g2/deq_*/eco11/6_final.v)
+	build/deq_*/results/ihp-sg13g2/deq_*/eco*/6_final.odb build/deq_*/results/ihp-sg13g2/deq_*/eco*/6_final.v)
 
 cells-check: $(KIT)/kit.mk
 	test -n "$(CHECKED_VIEWS)"
@@ -129,36 +128,23 @@ early-top: build/synth/deq_top/deq_top.v
 # machine's 15 cores busy without oversubscribing them. Logs of the steps that run beside another
 # go to build/logs.
 SIGNOFF_CORES ?= 10
-PATCH_CORES ?= 4
 PORT_SIGNOFF_THREADS ?= 5
 TOP_SIGNOFF_THREADS ?= 12
 SIGNOFF_CHECK_THREADS ?= 4
 RELEASE_THREADS ?= 5
 
-# Release 1.0's layouts are built first, from its RTL, and release 1.1 is an ECO on them: the
-# partition's patch and views, then the top's patch, made with those views, and its views.
 layouts-port: cells
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory layout-port
-	$(MAKE) --no-print-directory views-port PORT_VIEWS=$(PORT_VIEWS_10) PORT_VIEW_FINAL=$(PORT_FINAL)
-
-patches-port:
-	$(MAKE) --no-print-directory patch-port
 	$(MAKE) --no-print-directory views-port
 
 layouts-top:
 	$(MAKE) --no-print-directory layout-top
 	$(MAKE) --no-print-directory eco-rounds-top
-
-patches-top:
-	$(MAKE) --no-print-directory patch-top TOP_PARTITION_VIEWS=$(PORT_VIEWS)
-	$(MAKE) --no-print-directory close-top TOP_PARTITION_VIEWS=$(PORT_VIEWS)
 	$(MAKE) --no-print-directory views-top
 
 layouts: layouts-port
-	$(MAKE) --no-print-directory patches-port
 	$(MAKE) --no-print-directory layouts-top
-	$(MAKE) --no-print-directory patches-top
 
 # Each level's whole run writes its figures to runs/signoff.csv. The release bars compare a run's
 # figures with that record, so they are applied in runs of their own once it is written: with
@@ -178,17 +164,12 @@ signoff:
 	failed=""; \
 	echo "=== layouts-port"; \
 	$(MAKE) --no-print-directory layouts-port ORFS_CORES=$(SIGNOFF_CORES) || failed="$$failed layouts-port"; \
-	echo "=== patches-port and signoff-port, beside the top's layout (build/logs/patches_port.log, build/logs/signoff_port.log)"; \
-	{ $(MAKE) --no-print-directory patches-port ORFS_CORES=$(PATCH_CORES) > build/logs/patches_port.log 2>&1 || exit 2; \
-	  $(MAKE) --no-print-directory signoff-port THREADS=$(PORT_SIGNOFF_THREADS) > build/logs/signoff_port.log 2>&1; } & port=$$!; \
+	echo "=== signoff-port, beside the top's layout (build/logs/signoff_port.log)"; \
+	$(MAKE) --no-print-directory signoff-port THREADS=$(PORT_SIGNOFF_THREADS) > build/logs/signoff_port.log 2>&1 & port=$$!; \
 	echo "=== layouts-top"; \
 	$(MAKE) --no-print-directory layouts-top ORFS_CORES=$(SIGNOFF_CORES) || failed="$$failed layouts-top"; \
-	status=0; wait $$port || status=$$?; \
-	if [ $$status = 2 ]; then failed="$$failed patches-port"; elif [ $$status != 0 ]; then failed="$$failed signoff-port"; fi; \
-	tail -3 build/logs/patches_port.log; \
+	wait $$port || failed="$$failed signoff-port"; \
 	tail -5 build/logs/signoff_port.log; \
-	echo "=== patches-top"; \
-	$(MAKE) --no-print-directory patches-top ORFS_CORES=$(SIGNOFF_CORES) || failed="$$failed patches-top"; \
 	echo "=== signoff-top"; \
 	$(MAKE) --no-print-directory signoff-top THREADS=$(TOP_SIGNOFF_THREADS) || failed="$$failed signoff-top"; \
 	echo "=== checks-bad, beside the checks (build/logs/checks_bad.log)"; \
@@ -210,7 +191,7 @@ signoff:
 	  tail -1 build/logs/release_$${pair%%:*}.log; \
 	done; \
 	test -z "$$failed" || { echo "signoff steps not passed:$$failed"; exit 1; }; \
-	echo "signoff steps passed: layouts, patches, signoff-port, signoff-top, checks, checks-bad$(if $(filter 1,$(SIGNOFF_RELEASE)), and both release runs)"
+	echo "signoff steps passed: layouts, signoff-port, signoff-top, checks, checks-bad$(if $(filter 1,$(SIGNOFF_RELEASE)), and both release runs)"
 
 include flow/check.mk
 include flow/coverage.mk
@@ -220,15 +201,11 @@ include flow/coverage.mk
 CI_STEPS := cells cells-cases bench coverage model-test farrow-test four-state four-state-bad synth-port synth-top place-port \
 	cells-check early-port early-top floorplan-check floorplan-check-bad
 
-# CI places the present RTL's netlist, since its checkout need not hold the release 1.0 commit
-# that the sign-off layouts start from.
-CI_OVERRIDES := PORT_NETLIST=build/synth/deq_port/deq_port.v TOP_NETLIST=build/synth/deq_top/deq_top.v
-
 ci:
 	passed=0; failed=0; missed=""; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step $(CI_OVERRIDES); then passed=$$((passed + 1)); else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
 	done; \
 	test -z "$$missed" || echo "failed steps:$$missed"; \
 	echo "ci: $$passed passed, $$failed failed"; \

@@ -1,8 +1,9 @@
 CHECKS := build/checks
 CHECK_THREADS ?= 2
-# The final databases are those of release 1.0 after the functional ECO of release 1.1.
-PORT_BASE ?= build/deq_port/results/ihp-sg13g2/deq_port/eco11
-TOP_BASE ?= build/deq_top/results/ihp-sg13g2/deq_top/eco11
+# The final partition is the base variant after the hold ECO.
+PORT_BASE ?= build/deq_port/results/ihp-sg13g2/deq_port/eco
+# The final top is the base variant after its two ECO rounds and its hold round.
+TOP_BASE ?= build/deq_top/results/ihp-sg13g2/deq_top/eco3
 PORT_FINAL_NETLIST ?= $(PORT_BASE)/6_final.v
 TOP_FINAL_NETLIST ?= $(TOP_BASE)/6_final.v
 PORT_FINAL_ODB ?= $(PORT_BASE)/6_final.odb

@@ -1,23 +1,20 @@
 ORFS_CORES ?= 4
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(ORFS_CORES)
 PD_LIBRARY = build/kit/kit.mk
-REL10 := build/rel10
-REL10_SYNTH := build/synth10
 
 PORT_CONFIG := $(CURDIR)/flow/deq_port/config.mk
 PORT_WORK := $(CURDIR)/build/deq_port
 PORT_RESULTS := $(PORT_WORK)/results/ihp-sg13g2/deq_port/base
-PORT_NETLIST := $(REL10_SYNTH)/deq_port/deq_port.v
+PORT_NETLIST := build/synth/deq_port/deq_port.v
 PORT_FLOW = $(ORFS) DESIGN_CONFIG=$(PORT_CONFIG) WORK_HOME=$(PORT_WORK) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(PORT_NETLIST) SDC_FILE=$(CURDIR)/flow/sdc/deq_port_flow.sdc
 PORT_VIEWS := build/deq_port/views
-PORT_VIEWS_10 := build/deq_port/views10
 
 TOP_CONFIG := $(CURDIR)/flow/deq_top/config.mk
 TOP_WORK := $(CURDIR)/build/deq_top
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/deq_top/base
-TOP_NETLIST := $(REL10_SYNTH)/deq_top/deq_top.v
-TOP_PARTITION_VIEWS ?= $(PORT_VIEWS_10)
+TOP_NETLIST := build/synth/deq_top/deq_top.v
+TOP_PARTITION_VIEWS ?= $(PORT_VIEWS)
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP_NETLIST) SDC_FILE=$(CURDIR)/flow/sdc/deq_top_flow.sdc \
 	PARTITION_VIEWS=$(CURDIR)/$(TOP_PARTITION_VIEWS)
@@ -75,9 +72,7 @@ eco-port:
 # The final views are written from the partition after the hold ECO.
 PORT_VIEW_STAGE ?= 6_final
 PORT_FINAL = $(PORT_WORK)/results/ihp-sg13g2/deq_port/$(PORT_ECO_VARIANT)
-# The hand-off views are the release 1.1 partition's, after its ECO; the release 1.0 views, which
-# the top's release 1.0 layout reads, come from the same rule with PORT_VIEW_FINAL = $(PORT_FINAL).
-PORT_VIEW_FINAL ?= $(PORT_WORK)/results/ihp-sg13g2/deq_port/eco11
+PORT_VIEW_FINAL ?= $(PORT_FINAL)
 PORT_VIEW_RESULTS = $(if $(filter 6_final,$(PORT_VIEW_STAGE)),$(PORT_VIEW_FINAL),$(PORT_RESULTS))
 PORT_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
@@ -110,9 +105,6 @@ views-port: $(PORT_VIEW_RESULTS)/$(PORT_VIEW_STAGE).odb
 	fi
 
 # TOP
-$(PORT_VIEWS_10)/deq_port.lef:
-	$(MAKE) --no-print-directory views-port PORT_VIEWS=$(PORT_VIEWS_10) PORT_VIEW_FINAL=$(PORT_FINAL)
-
 $(PORT_VIEWS)/deq_port.lef:
 	$(MAKE) --no-print-directory views-port
 
@@ -165,7 +157,7 @@ eco-top:
 
 # Two rounds: the second starts from the first's database and its own sign-off slack run, and
 # writes the variant eco2. A third round (eco-hold-top) then mends hold on eco2, and its variant
-# eco3 is release 1.0's final top; release 1.1 patches it (variant eco11).
+# eco3 is the final top.
 TOP_ECO_FINAL = eco3
 eco-rounds-top:
 	$(MAKE) --no-print-directory eco-timing-top eco-top
@@ -205,7 +197,7 @@ eco-hold-top:
 .PHONY: views views-top
 views: views-port views-top
 
-TOP_VIEW_RESULTS ?= $(TOP_WORK)/results/ihp-sg13g2/deq_top/eco11
+TOP_VIEW_RESULTS ?= $(TOP_WORK)/results/ihp-sg13g2/deq_top/$(TOP_ECO_FINAL)
 TOP_VIEW_PARTITION ?= $(CURDIR)/$(PORT_VIEWS)
 TOP_VIEW_WORK ?= $(TOP_WORK)
 TOP_VIEWS ?= build/deq_top/views
@@ -274,54 +266,30 @@ picture-top:
 	$(PICTURE) $(TOP_WORK)/$(PICTURE_STAGE).def runs/deq_top_$(PICTURE_NAME).png --width 900 \
 	  $$(sed 's/^/--lef /' $(TOP_WORK)/$(PICTURE_STAGE).def.lefs)
 
-# RELEASE 1.0 START
-# Release 1.1 is an ECO on the release 1.0 databases. The layout flow builds those from the
-# release 1.0 RTL, taken from the repository's history, with the flow scripts of today, which the
-# ECO left as they were.
-REL10_COMMIT := c762062
-
-$(REL10)/rtl.stamp:
-	@git cat-file -e $(REL10_COMMIT)^{commit} 2>/dev/null || { echo "release 1.0 sources: commit $(REL10_COMMIT) is not in this \
-	  clone's history; the ECO starts from the release 1.0 databases, which are built from that commit's RTL, so clone the \
-	  repository in full (not shallow)"; exit 1; }
-	rm -rf $(REL10)/src
-	mkdir -p $(REL10)/src
-	git archive $(REL10_COMMIT) rtl designs | tar -x -C $(REL10)/src
-	touch $@
-
-rel10_files = $(shell $(PYTHON) -c "import json; print(' '.join('$(REL10)/src/' + f for f in json.load(open('$(REL10)/src/designs/$(1).json'))['files']))")
-
-$(REL10_SYNTH)/deq_port/deq_port.v: $(REL10)/rtl.stamp flow/synth/synth.tcl $(KIT)/kit.mk
-	mkdir -p $(@D)
-	SYNTH_TOP=deq_port SYNTH_OUT=$(@D) SYNTH_FILES="$(call rel10_files,deq_port)" SYNTH_BLACKBOXES="" SYNTH_BLACKBOX_FILES="" \
-	  KIT_DIR=$(abspath $(KIT)) SRAM_LIB=$(SRAM_SLOW_LIB) CLOCK_PERIOD_PS=7272 yosys -c flow/synth/synth.tcl > $(@D)/yosys.log 2>&1 \
-	  || { tail -40 $(@D)/yosys.log; exit 1; }
-	$(PYTHON) flow/cells/check_cells.py --kit $(KIT) $@
-
-$(REL10_SYNTH)/deq_top/deq_top.v: $(REL10)/rtl.stamp flow/synth/synth.tcl $(KIT)/kit.mk
-	mkdir -p $(@D)
-	SYNTH_TOP=deq_top SYNTH_OUT=$(@D) SYNTH_FILES="$(filter-out $(REL10)/src/rtl/deq_port.sv,$(call rel10_files,deq_top))" \
-	  SYNTH_BLACKBOXES="deq_port" SYNTH_BLACKBOX_FILES="$(call rel10_files,deq_port)" KIT_DIR=$(abspath $(KIT)) \
-	  SRAM_LIB=$(SRAM_SLOW_LIB) CLOCK_PERIOD_PS=7272 yosys -c flow/synth/synth.tcl > $(@D)/yosys.log 2>&1 \
-	  || { tail -40 $(@D)/yosys.log; exit 1; }
-	$(PYTHON) flow/cells/check_cells.py --kit $(KIT) $@
-
 # FUNCTIONAL ECO
-# The new RTL's synthesis is compared with release 1.0's. The registers whose next state changed
-# get the fan-in cones of their changed pins from the new netlist, reusing every gate that the
-# database still has, and the dead gates of the old cones are removed. New cells are placed with
-# every other cell locked, and only the touched nets are routed again.
+# Optional, for a later change of the RTL on the final databases; make signoff does not run it.
+# A patch compares the netlist from which the final databases were built (ECO_OLD_PORT_NETLIST,
+# ECO_OLD_TOP_NETLIST, kept aside before the RTL changed) with the new synthesis. The registers
+# whose next state changed get the fan-in cones of their changed pins from the new netlist, reusing
+# every gate that the database still has, and the dead gates of the old cones are removed. New
+# cells are placed with every other cell locked, and only the touched nets are routed again. The
+# patched partition is the variant $(PORT_PATCH_VARIANT), and the patched top, after a closing round
+# of its ECO, the variant $(TOP_CLOSE_VARIANT); each needs its own sign-off configuration with a
+# [frozen] table on the database it started from.
 ECO_LIBERTY = $(SLOW_LIB) $(SRAM_SLOW_LIB)
-ECO_PREFIX = eco11_
-PORT_PATCH := build/deq_port/patch11
-PORT_PATCH_START ?= $(PORT_WORK)/results/ihp-sg13g2/deq_port/eco/6_final.odb
-PORT_PATCH_VARIANT := eco11
+ECO_PREFIX ?= patch_
+ECO_OLD_PORT_NETLIST ?= build/synth_frozen/deq_port/deq_port.v
+ECO_OLD_TOP_NETLIST ?= build/synth_frozen/deq_top/deq_top.v
+PORT_PATCH := build/deq_port/patch
+PORT_PATCH_START ?= $(PORT_FINAL)/6_final.odb
+PORT_PATCH_VARIANT ?= patch
 
 .PHONY: patch-port patch-top close-top
-$(PORT_PATCH)/patch.tcl: $(PORT_PATCH_START) $(PORT_NETLIST) build/synth/deq_port/deq_port.v flow/eco/netlist_patch.py flow/eco/db_insts.tcl
+$(PORT_PATCH)/patch.tcl: $(PORT_PATCH_START) $(ECO_OLD_PORT_NETLIST) build/synth/deq_port/deq_port.v flow/eco/netlist_patch.py \
+		flow/eco/db_insts.tcl
 	mkdir -p $(@D)
 	DUMP_ODB=$(PORT_PATCH_START) DUMP_OUT=$(@D)/db_insts.txt openroad -no_init -no_splash -exit flow/eco/db_insts.tcl > $(@D)/db_insts.log 2>&1
-	$(PYTHON) flow/eco/netlist_patch.py --old $(PORT_NETLIST) --new build/synth/deq_port/deq_port.v --top deq_port \
+	$(PYTHON) flow/eco/netlist_patch.py --old $(ECO_OLD_PORT_NETLIST) --new build/synth/deq_port/deq_port.v --top deq_port \
 	  --liberty $(ECO_LIBERTY) --db-insts $(@D)/db_insts.txt --prefix $(ECO_PREFIX) --out $(@D) | tee $(@D)/summary.txt
 
 patch-port: $(PORT_PATCH)/patch.tcl
@@ -330,23 +298,23 @@ patch-port: $(PORT_PATCH)/patch.tcl
 	  ECO_PATCH=$(CURDIR)/$(PORT_PATCH)/patch.tcl ECO_PREFIX=$(ECO_PREFIX)
 	$(PORT_FLOW) FLOW_VARIANT=$(PORT_PATCH_VARIANT) do-6_report do-gds
 
-TOP_PATCH := build/deq_top/patch11
+TOP_PATCH := build/deq_top/patch
 TOP_PATCH_START ?= $(TOP_WORK)/results/ihp-sg13g2/deq_top/$(TOP_ECO_FINAL)/6_final.odb
-TOP_PATCH_VARIANT := patch11
+TOP_PATCH_VARIANT ?= patch
+TOP_CLOSE_VARIANT ?= patch_closed
 
-$(TOP_PATCH)/patch.tcl: $(TOP_PATCH_START) $(TOP_NETLIST) build/synth/deq_top/deq_top.v build/synth/deq_port/deq_port.v \
+$(TOP_PATCH)/patch.tcl: $(TOP_PATCH_START) $(ECO_OLD_TOP_NETLIST) build/synth/deq_top/deq_top.v build/synth/deq_port/deq_port.v \
 		flow/eco/netlist_patch.py flow/eco/db_insts.tcl
 	mkdir -p $(@D)
 	DUMP_ODB=$(TOP_PATCH_START) DUMP_OUT=$(@D)/db_insts.txt openroad -no_init -no_splash -exit flow/eco/db_insts.tcl > $(@D)/db_insts.log 2>&1
-	$(PYTHON) flow/eco/netlist_patch.py --old $(TOP_NETLIST) --new build/synth/deq_top/deq_top.v --top deq_top \
+	$(PYTHON) flow/eco/netlist_patch.py --old $(ECO_OLD_TOP_NETLIST) --new build/synth/deq_top/deq_top.v --top deq_top \
 	  --liberty $(ECO_LIBERTY) --blackbox build/synth/deq_port/deq_port.v --db-insts $(@D)/db_insts.txt \
 	  --prefix $(ECO_PREFIX) --out $(@D) | tee $(@D)/summary.txt
 
-# The top's patch is made with the partition's release 1.1 views (TOP_PARTITION_VIEWS), and an ECO
-# round of the top then mends what sign-off finds over the load or slew limit on it (variant eco11,
-# the final top): the router's new wires beside the patch added coupling to nets that release 1.0
-# left close to the limit.
-patch-top: $(TOP_PATCH)/patch.tcl $(PORT_VIEWS)/deq_port.lef
+# The top's patch reads the views of the patched partition (TOP_PARTITION_VIEWS), and an ECO round
+# of the top then mends what sign-off finds over the load or slew limit on it, since the router's
+# new wires beside a patch add coupling to nets left close to the limit.
+patch-top: $(TOP_PATCH)/patch.tcl $(TOP_PARTITION_VIEWS)/deq_port.lef
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_PATCH_VARIANT) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco/apply_patch.tcl RUN_LOG_NAME_STEM=eco_patch \
 	  CORNERS=slow ECO_ODB=$(TOP_PATCH_START) ECO_SDC=$(TOP_PATCH_START:.odb=.sdc) ECO_SDC_OUT=$(TOP_PATCH_START:.odb=.sdc) \
@@ -354,6 +322,6 @@ patch-top: $(TOP_PATCH)/patch.tcl $(PORT_VIEWS)/deq_port.lef
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_PATCH_VARIANT) do-6_report do-gds
 
 close-top:
-	$(MAKE) --no-print-directory eco-timing-top eco-top TOP_ECO_VARIANT=eco11 \
+	$(MAKE) --no-print-directory eco-timing-top eco-top TOP_ECO_VARIANT=$(TOP_CLOSE_VARIANT) \
 	  TOP_ECO_INPUT=$(TOP_WORK)/results/ihp-sg13g2/deq_top/$(TOP_PATCH_VARIANT)/6_final.odb \
 	  TOP_ECO_SIGNOFF=$(CURDIR)/build/signoff/deq_top_$(TOP_PATCH_VARIANT)

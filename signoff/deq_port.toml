@@ -1,25 +1,16 @@
 include = "signoff/deq_port.limits.toml"
 design = "designs/deq_port.json"
 
-# The final partition is release 1.0's database (the routed base variant after the hold ECO,
-# variant eco) after the ECO of release 1.1 (variant eco11). A scratch database can stand in with
-# -D odb=PATH and -D gds=PATH.
+# The final partition is the routed base variant after the hold ECO (variant eco). A scratch
+# database can stand in with -D odb=PATH and -D gds=PATH.
 [vars]
-odb = "build/deq_port/results/ihp-sg13g2/deq_port/eco11/6_final.odb"
-gds = "build/deq_port/results/ihp-sg13g2/deq_port/eco11/6_final.gds"
-start = "build/deq_port/results/ihp-sg13g2/deq_port/eco/6_final.odb"
+odb = "build/deq_port/results/ihp-sg13g2/deq_port/eco/6_final.odb"
+gds = "build/deq_port/results/ihp-sg13g2/deq_port/eco/6_final.gds"
 
 [files]
 synth = "build/synth/deq_port/deq_port.v"
 odb = "$odb"
 gds = "$gds"
-
-# RELEASE 1.1 ECO
-# Release 1.1 is a functional ECO on the release 1.0 database, whose pins, outline, placement and
-# clock tree it keeps.
-[frozen]
-start = "$start"
-keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 
 # MODES
 [[mode]]

@@ -1,26 +1,18 @@
-include = ["signoff/deq_top.limits.toml", "signoff/deq_top.eco.toml"]
+include = "signoff/deq_top.limits.toml"
 design = "designs/deq_top.json"
 
-# The final top is release 1.0's database after the ECO of release 1.1 (variant eco11). A scratch
-# database can stand in with -D odb=PATH and -D gds=PATH, and the release 1.0 partition views with
-# -D port_views=build/deq_port/views10.
+# The final top is the routed base variant after two ECO rounds and a hold round (variant eco3).
+# A scratch database can stand in with -D odb=PATH and -D gds=PATH, and other partition views with
+# -D port_views=PATH.
 [vars]
-odb = "build/deq_top/results/ihp-sg13g2/deq_top/eco11/6_final.odb"
-gds = "build/deq_top/results/ihp-sg13g2/deq_top/eco11/6_final.gds"
+odb = "build/deq_top/results/ihp-sg13g2/deq_top/eco3/6_final.odb"
+gds = "build/deq_top/results/ihp-sg13g2/deq_top/eco3/6_final.gds"
 port_views = "build/deq_port/views"
-start = "build/deq_top/results/ihp-sg13g2/deq_top/eco3/6_final.odb"
 
 [files]
 synth = "build/synth/deq_top/deq_top.v"
 odb = "$odb"
 gds = "$gds"
-
-# RELEASE 1.1 ECO
-# Release 1.1 is a functional ECO on the release 1.0 database, whose pins, outline, placement and
-# clock tree it keeps, but for the patch's cells.
-[frozen]
-start = "$start"
-keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 
 # MODES
 [[mode]]
