@@ -168,9 +168,9 @@ four-state-bad:
 	grep -q '^FOUR STATE FAIL' $(CHECKS)/four_state_bad/four_state/run.log
 
 # FINAL FLOORPLAN AND UTILIZATION
-# The floorplan check at the final stage holds the partition to 53% utilization: every standard
-# cell but fill (clock tree, repair and hold buffers, ties and antenna diodes included) and the four
-# SRAMs, over the core area. Fill is left out because it takes whatever space is left.
+# The floorplan check at the final stage holds the partition to at least 53% utilization: every
+# standard cell but fill (clock tree, repair and hold buffers, ties and antenna diodes included) and
+# the four SRAMs, over the core area. Fill is left out because it takes whatever space is left.
 floorplan-check-final:
 	CHECK_STAGE=final CHECK_LEVEL=deq_port CHECK_CONFIG=flow/deq_port/config.mk \
 	  CHECK_LIMITS=signoff/deq_port.limits.toml CHECK_ODB=$(PORT_FINAL_ODB) $(CHECK_OPENROAD) flow/check/floorplan.tcl
@@ -179,8 +179,9 @@ floorplan-check-top-final:
 	CHECK_STAGE=final CHECK_LEVEL=deq_top CHECK_CONFIG=flow/deq_top/config.mk \
 	  CHECK_LIMITS=signoff/deq_top.limits.toml CHECK_ODB=$(TOP_FINAL_ODB) $(CHECK_OPENROAD) flow/check/floorplan.tcl
 
-# Copies of the final databases get unconnected buffers named as hold buffers, 15% of their cell
-# area, and the partitions of the top's east column move 30 um east.
+# Copies of the final databases lose half of their cell area and then get unconnected buffers
+# named as hold buffers, 15% of what is left, and the partitions of the top's east column move
+# 30 um east.
 SPOIL_FINAL = $(CHECK_OPENROAD) flow/check/spoil_final.tcl
 
 utilization-check-bad:

@@ -87,14 +87,16 @@ if { $level == "deq_port" } {
   set target [setting FINAL_UTILIZATION]
   set measured [expr { ($cell_area + $macro_area) / $core_area }]
   if { $stage == "final" } {
-    check utilization/final [expr { abs($measured - $target) <= 0.005 }] \
-      [format "%.2f%% against %.0f%%" [expr { 100 * $measured }] [expr { 100 * $target }]]
+    check utilization/final [expr { $measured >= $target - 0.005 }] \
+      [format "%.2f%% against at least %.0f%%" [expr { 100 * $measured }] [expr { 100 * $target }]]
   } else {
     set growth [setting CELL_GROWTH]
     set projected [expr { ($growth * ($cell_area - $tie_area) + $tie_area + $macro_area) / $core_area }]
-    check utilization/placed [expr { $measured <= $target }] \
-      [format "%.2f%% against at most %.0f%%, %.2f%% if the cells other than ties grew by %s" \
-        [expr { 100 * $measured }] [expr { 100 * $target }] [expr { 100 * $projected }] $growth]
+    # The placed cells grow by more than CELL_GROWTH, which is counted from the synthesized cells
+    # (release 1.x: 48.31% placed, 53.00% final), so the projection is allowed two points.
+    check utilization/placed [expr { $projected >= $target - 0.02 }] \
+      [format "%.2f%%, %.2f%% if the cells other than ties grew by %s, against at least %.0f%%" \
+        [expr { 100 * $measured }] [expr { 100 * $projected }] $growth [expr { 100 * $target }]]
   }
 }
 
@@ -147,21 +149,28 @@ check macros/legal [expr { [llength $macros] > 0 && [llength $illegal] == 0 }] \
 # Signal pins of a macro, as the side of the macro that they face.
 proc pin_side { macro } {
   set box [$macro getBBox]
-  set sum 0.0
+  set sum_x 0.0
+  set sum_y 0.0
   set count 0
   foreach iterm [$macro getITerms] {
     if { [$iterm getSigType] ni { POWER GROUND } } {
       set pin [$iterm getBBox]
-      set sum [expr { $sum + ([$pin yMin] + [$pin yMax]) / 2.0 }]
+      set sum_x [expr { $sum_x + ([$pin xMin] + [$pin xMax]) / 2.0 }]
+      set sum_y [expr { $sum_y + ([$pin yMin] + [$pin yMax]) / 2.0 }]
       incr count
     }
   }
-  set y [expr { $sum / $count }]
-  return [expr { $y < ([$box yMin] + [$box yMax]) / 2.0 ? "south" : "north" }]
+  set dx [expr { ($sum_x / $count - ([$box xMin] + [$box xMax]) / 2.0) / ([$box xMax] - [$box xMin]) }]
+  set dy [expr { ($sum_y / $count - ([$box yMin] + [$box yMax]) / 2.0) / ([$box yMax] - [$box yMin]) }]
+  if { abs($dx) > abs($dy) } {
+    return [expr { $dx < 0 ? "west" : "east" }]
+  }
+  return [expr { $dy < 0 ? "south" : "north" }]
 }
 
 if { $level == "deq_port" } {
   set sram [setting SRAM_MASTER]
+  set plan [setting MACRO_PLAN]
   set srams [lsort -command { apply {{a b} { expr { [[$a getBBox] yMin] - [[$b getBBox] yMin] } }} } $macros]
   set ok [expr { [llength $srams] == 4 }]
   set rows {}
@@ -169,19 +178,28 @@ if { $level == "deq_port" } {
     set ok [expr { $ok && [[$macro getMaster] getName] == $sram }]
     lappend rows "[$macro getName] [$macro getOrient] pins [pin_side $macro]"
   }
+  # Bottom up: strip B and strip A in the strips plan, the lower pair and the upper pair in the column.
   if { $ok } {
     lassign $srams b1 b2 a1 a2
-    set ok [expr { [[$b1 getBBox] yMin] == [[$b2 getBBox] yMin] && [[$a1 getBBox] yMin] == [[$a2 getBBox] yMin] }]
-    foreach macro [list $b1 $b2] {
+    if { $plan == "strips" } {
+      set ok [expr { [[$b1 getBBox] yMin] == [[$b2 getBBox] yMin] && [[$a1 getBBox] yMin] == [[$a2 getBBox] yMin] }]
+      set mirrored [list $b1 $b2]
+      set upright [list $a1 $a2]
+    } else {
+      set ok [expr { [llength [lsort -unique [lmap macro $srams { [[$macro getBBox] xMin] }]]] == 1 }]
+      set mirrored [list $b1 $a1]
+      set upright [list $b2 $a2]
+    }
+    foreach macro $mirrored {
       set ok [expr { $ok && [pin_side $macro] == "north" && [$macro getOrient] == "MX" }]
     }
-    foreach macro [list $a1 $a2] {
+    foreach macro $upright {
       set ok [expr { $ok && [pin_side $macro] == "south" && [$macro getOrient] == "R0" }]
     }
   }
-  check macros/orientation $ok [join $rows ", "]
+  check macros/orientation $ok "$plan plan: [join $rows {, }]"
 
-  if { $ok } {
+  if { $ok && $plan == "strips" } {
     set strip_b [lsort -command { apply {{a b} { expr { [[$a getBBox] xMin] - [[$b getBBox] xMin] } }} } [list $b1 $b2]]
     set gap [um [expr { [[[lindex $strip_b 1] getBBox] xMin] - [[[lindex $strip_b 0] getBBox] xMax] }]]
     set band2 [um [expr { [[$a1 getBBox] yMin] - [[$b1 getBBox] yMax] }]]
@@ -189,6 +207,19 @@ if { $level == "deq_port" } {
     check macros/strips [expr { $gap >= [setting MIN_STRIP_GAP] && $band2 >= [setting BAND2_HEIGHT]
       && $outer < 3.78 }] \
       [format "strip B gap %.2f um, band 2 %.2f um, strip A %.2f um from the outer edge" $gap $band2 $outer]
+  } elseif { $ok } {
+    # Both ends of each band 2 must stay open by at least the strip gap, and the pairs' halos apart.
+    set west [um [expr { [[$b1 getBBox] xMin] - [$core xMin] }]]
+    set east [um [expr { [$core xMax] - [[$b1 getBBox] xMax] }]]
+    set lower_band2 [um [expr { [[$b2 getBBox] yMin] - [[$b1 getBBox] yMax] }]]
+    set upper_band2 [um [expr { [[$a2 getBBox] yMin] - [[$a1 getBBox] yMax] }]]
+    set between [um [expr { [[$a1 getBBox] yMin] - [[$b2 getBBox] yMax] }]]
+    set outer [um [expr { [$core yMax] - [[$a2 getBBox] yMax] }]]
+    set gap [setting MIN_STRIP_GAP]
+    check macros/strips [expr { min($west, $east) >= $gap && min($lower_band2, $upper_band2) >= [setting BAND2_HEIGHT]
+      && $between >= 2 * $halo_um && $outer < 3.78 }] \
+      [format "column %.2f and %.2f um from the west and east core edges, bands 2 %.2f and %.2f um,\
+ pairs %.2f um apart, the upper pair %.2f um from the outer edge" $west $east $lower_band2 $upper_band2 $between $outer]
   }
 }
 

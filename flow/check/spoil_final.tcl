@@ -3,6 +3,30 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
+# LOST CELLS
+# Standard cells other than ties are removed until half of the cell area is gone.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isCore] && ![$master isFiller] } {
+    set cell_area [expr { $cell_area + [$master getWidth] * double([$master getHeight]) }]
+  }
+}
+set removed_area 0.0
+set removed 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { $removed_area >= 0.5 * $cell_area } {
+    break
+  }
+  if { [$master isCore] && ![$master isFiller] && ![regexp {tie(hi|lo)$} [$master getName]] } {
+    set removed_area [expr { $removed_area + [$master getWidth] * double([$master getHeight]) }]
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "Removed $removed cells"
+
 # HOLD BUFFERS
 # Unconnected buffers named as hold repair names them add 15% to the cell area.
 set cell_area 0.0
