@@ -31,11 +31,11 @@ export FINAL_UTILIZATION = 0.53
 # routed pass measured 1.12, and the load repair after global routing adds a little.
 export CELL_GROWTH = 1.13
 # An explicit die height (um, a multiple of 6.72) replaces the derived one; the width follows at 3:2.
-export DIE_HEIGHT ?=
+export DIE_HEIGHT =
 export DIE_MARGINS = 15.36 10.08
 # The two strips of release 1.x need a core of 2 x 702.83 um plus the strip gap, a die at least
 # 987.84 um high. Smaller dies take the macros in one column (flow/deq_port/macros.tcl).
-export MACRO_PLAN ?= column
+export MACRO_PLAN = column
 export BAND2_HEIGHT = 110
 export MACRO_HALO = 10
 export MIN_STRIP_GAP = 40
