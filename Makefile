@@ -214,6 +214,7 @@ signoff:
 
 include flow/check.mk
 include flow/coverage.mk
+include flow/equiv.mk
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so that one run shows all that is broken.
