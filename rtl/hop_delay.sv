@@ -169,6 +169,8 @@ module hop_delay
   logic [17:0] delta_q;
   logic        delta_valid_q;
 
+  // Inlined by synthesis, so that the constant reaches the Booth recoding.
+  (* inline *)
   booth_mul #(
     .A_WIDTH (17),
     .B_WIDTH (14),
