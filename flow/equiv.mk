@@ -25,7 +25,7 @@ $(EQUIV)/%.rpt: rtl/%.sv $(EQUIV_COMMON) $(EQUIV_MODEL) flow/equiv/unit_equiv.tc
 	$(call EQUIV_PROOF,$*,$(EQUIV_COMMON) rtl/$*.sv $(EQUIV_MODEL),$@.part) > $(EQUIV)/$*.log 2>&1 \
 	  || { grep -E 'unproven|ERROR' $(EQUIV)/$*.log | head -20; exit 1; }
 	mv $@.part $@
-	grep -E 'Found [0-9]+ \$$equiv cells' $@
+	grep -E 'Of those cells' $@
 
 # A copy of each unit with one constant changed (the slew step, the reciprocal) must fail its proof.
 unit-equiv-bad: $(EQUIV)/rel11.stamp

@@ -114,6 +114,10 @@ module chain_compare
   logic [TIME_W:0]        rise;        // delay - last
   logic [TIME_W-1:0]      fall;        // last - delay
   logic signed [TIME_W:0] move;        // delay - average
+  logic [TIME_W:0]        fetch_rise;
+
+  // One subtraction serves both differences, since last - delay is -(delay - last) in 21 bits.
+  assign fetch_rise = {1'b0, fetch_delay} - {1'b0, fetch_last};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -125,16 +129,18 @@ module chain_compare
     end else begin
       delay_sel <= fetch_delay;
       avg_sel <= fetch_avg;
-      rise <= {1'b0, fetch_delay} - {1'b0, fetch_last};
-      fall <= fetch_last - fetch_delay;
+      rise <= fetch_rise;
+      fall <= -fetch_rise[TIME_W-1:0];
       move <= $signed({1'b0, fetch_delay}) - $signed({1'b0, fetch_avg});
     end
   end
 
   // repeat test
-  logic spread_ok;
+  logic [TIME_W-1:0] spread;
+  logic              spread_ok;
 
-  assign spread_ok = rise[TIME_W] ? fall <= tolerance : rise[TIME_W-1:0] <= tolerance;
+  assign spread = rise[TIME_W] ? fall : rise[TIME_W-1:0];
+  assign spread_ok = spread <= tolerance;
 
   // quarter step of the average
   logic [TIME_W-1:0] move_quarter;
@@ -283,10 +289,8 @@ module chain_compare
             wait_count <= wait_count + 2'd1;
           end
         end else if (bf_pending || hub_bf_start) begin
-          if (gap_up) begin
-            target <= target + SLEW;
-          end else if (gap_down) begin
-            target <= target - SLEW;
+          if (gap_up || gap_down) begin
+            target <= target + (gap_up ? SLEW : -SLEW);
           end else begin
             target <= target_raw;
           end
