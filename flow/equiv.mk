@@ -1,24 +1,21 @@
 # UNIT EQUIVALENCE
 # The area-recovered units keep release 1.1's registers, so each is proved equal to its release 1.1
-# RTL by Yosys (equiv_simple, then equiv_induct). A proof that leaves one unproven $equiv fails.
-REL11_COMMIT := 2430cd0
+# RTL (ref/rel11, checked against its sums) by Yosys (equiv_simple, then equiv_induct). A proof that
+# leaves one unproven $equiv fails.
 EQUIV := build/equiv
 EQUIV_UNITS := hop_delay chain_compare
 EQUIV_COMMON := rtl/deq_pkg.sv rtl/booth_mul.sv rtl/deq_sync.sv
 EQUIV_MODEL := flow/equiv/clock_gate_model.sv
-EQUIV_PROOF = EQUIV_UNIT=$(1) EQUIV_GOLD="$(addprefix $(EQUIV)/rel11/,$(EQUIV_COMMON) rtl/$(1).sv) $(EQUIV_MODEL)" \
+EQUIV_PROOF = EQUIV_UNIT=$(1) EQUIV_GOLD="$(addprefix ref/rel11/,$(EQUIV_COMMON) rtl/$(1).sv) $(EQUIV_MODEL)" \
   EQUIV_GATE="$(2)" EQUIV_REPORT=$(3) yosys -c flow/equiv/unit_equiv.tcl
 
 .PHONY: unit-equiv unit-equiv-bad
 
 unit-equiv: $(EQUIV_UNITS:%=$(EQUIV)/%.rpt)
 
-$(EQUIV)/rel11.stamp:
-	@git cat-file -e $(REL11_COMMIT)^{commit} 2>/dev/null || { echo "release 1.1 sources: commit $(REL11_COMMIT) is not in \
-	  this clone's history, so clone the repository in full (not shallow)"; exit 1; }
-	rm -rf $(EQUIV)/rel11
-	mkdir -p $(EQUIV)/rel11
-	git archive $(REL11_COMMIT) rtl | tar -x -C $(EQUIV)/rel11
+$(EQUIV)/rel11.stamp: ref/rel11/SHA256SUMS
+	mkdir -p $(EQUIV)
+	cd ref/rel11 && sha256sum --quiet -c SHA256SUMS
 	touch $@
 
 $(EQUIV)/%.rpt: rtl/%.sv $(EQUIV_COMMON) $(EQUIV_MODEL) flow/equiv/unit_equiv.tcl $(EQUIV)/rel11.stamp
