@@ -136,6 +136,7 @@ The test command is `make ci` (what `.ci/run` calls). Other targets:
 | `make sim TEST=workload` | one testbench run outside sign-off |
 | `make bench` | `signoff run signoff/deq_top.toml --only lock,design,bench,mutants` |
 | `make model-test`, `make farrow-test` | reference model tests and the Farrow unit test |
+| `make unit-equiv`, `make unit-equiv-bad` | Yosys proofs that `hop_delay` and `chain_compare` equal their release 1.1 RTL (`ref/rel11`), and copies with one constant changed that must fail them |
 
 `build/` holds every generated file. The hand-off views are written by `make views` from the
 final databases (variant `eco11` of each level: release 1.0's databases after the release 1.1
