@@ -196,10 +196,11 @@ signoff:
 include flow/check.mk
 include flow/check/lockstep.mk
 include flow/coverage.mk
+include flow/equiv.mk
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so that one run shows all that is broken.
-CI_STEPS := cells cells-cases bench coverage model-test farrow-test lockstep lockstep-bad four-state four-state-bad synth-port synth-top place-port \
+CI_STEPS := cells cells-cases bench coverage model-test farrow-test lockstep lockstep-bad unit-equiv unit-equiv-bad four-state four-state-bad synth-port synth-top place-port \
 	cells-check early-port early-top floorplan-check floorplan-check-bad
 
 ci:
