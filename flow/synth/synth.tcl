@@ -28,22 +28,11 @@ setattr -set keep 1 t:sg13g2_slgcp_1
 # INLINED INSTANCES
 # An instance marked (* inline *) in the RTL is flattened into its parent, so that constants on its
 # inputs reach its logic (the phase detector's multiplier by 4,881). Every other instance keeps its
-# hierarchy. The sources are searched for the mark instead of the design, because any pass run here
-# renumbers the netlist, and RTL without the mark (release 1.0's) must give the same netlist as before.
-set inline 0
-foreach file $::env(SYNTH_FILES) {
-  set source [open $file]
-  if { [regexp {\(\*\s*inline\s*\*\)} [read $source]] } {
-    set inline 1
-  }
-  close $source
-}
-if { $inline } {
-  setattr -set keep_hierarchy 1 t:*
-  setattr -unset keep_hierarchy a:inline
-  flatten
-  setattr -unset keep_hierarchy t:*
-}
+# hierarchy.
+setattr -set keep_hierarchy 1 t:*
+setattr -unset keep_hierarchy a:inline
+flatten
+setattr -unset keep_hierarchy t:*
 
 # COARSE
 synth -top $top -run :fine -noabc
