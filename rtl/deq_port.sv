@@ -258,6 +258,7 @@ module deq_port
     .clk_core        (clk_core),
     .rst_core_sync_n (rst_core_sync_n),
     .ready           (ready),
+    .scan_en         (scan_en),
     .hub_strobe_q    (hub_strobe_q),
     .hub_hf_start_q  (hub_hf_start_q),
     .hub_word        (hub_word),

@@ -5,6 +5,7 @@ module iq_unpack
   input  logic                                   clk_core,
   input  logic                                   rst_core_sync_n,
   input  logic                                   ready,
+  input  logic                                   scan_en,
 
   // HUB
   input  logic                                   hub_strobe_q,
@@ -46,6 +47,7 @@ module iq_unpack
   localparam int WINDOW  = 4 * (ORDER + 1);            // samples the taps span
   localparam int DEPTH   = WINDOW + UNPACK_LEAD + 5;   // plus a set for a step down and one sample over
   localparam int SETS    = (DEPTH + 3) / 4;
+  localparam int SET_W   = $clog2(SETS);
   localparam int COUNT_W = 6;                         // holds DEPTH for every order
   localparam int PAIR_W  = 2 * SAMPLE_W;
 
@@ -193,51 +195,98 @@ module iq_unpack
   assign stored_next = stored + COUNT_W'(arriving) - COUNT_W'(consumed);
 
   // SAMPLE STORE
-  // Entry 0 is carrier 0 of the oldest set in the window. Sets move down by whole sets
-  // at the boundary after carrier 3 while new samples land behind the last stored one.
+  // A ring of SETS sets of four carrier entries. Window set s is ring set base + s, so a
+  // window move only steps base and every sample stays where it was written. Each entry
+  // and tag loads through its own clock gate instead of a hold mux.
 
-  logic [PAIR_W-1:0]  sample    [DEPTH];
-  logic [8:0]         set_tag   [SETS];       // first set of a frame, frame number
-  logic [COUNT_W-1:0] write_position;
-  logic [COUNT_W-3:0] write_set;
+  logic [SET_W-1:0]   base;
+  logic [SET_W:0]     base_sum;
+  logic [SET_W:0]     write_sum;
+  logic [SET_W-1:0]   write_set;
   logic [1:0]         write_carrier;
+  logic [SETS-1:0]    set_write;
+  logic [3:0]         carrier_write;
+  logic [PAIR_W-1:0]  last_sample;                 // carrier 3 entries
+  logic [PAIR_W-1:0]  sample  [SETS][4];
+  logic [8:0]         set_tag [SETS];              // first set of a frame, frame number
 
-  assign write_position = stored - COUNT_W'(consumed);
-  assign write_set      = write_position[COUNT_W-1:2];
-  assign write_carrier  = write_position[1:0];
+  assign base_sum = (SET_W+1)'(base) + (SET_W+1)'(shift_sets);
 
-  // A sample of carrier c can only land in an entry of carrier c, and the second sample
-  // of a word is always carrier 3 behind a carrier 2.
-  always_ff @(posedge clk_core) begin
-    for (int s = 0; s < SETS; s++) begin
-      for (int c = 0; c < 4; c++) begin
-        if (4 * s + c < DEPTH) begin
-          if (arriving != 2'd0 && write_set == (COUNT_W-2)'(s) && write_carrier == 2'(c)) begin
-            sample[4*s + c] <= first_sample;
-          end else if (c == 3 && arriving == 2'd2 && write_set == (COUNT_W-2)'(s)) begin
-            sample[4*s + c] <= second_sample;
-          end else if (shift_sets == 2'd1 && 4 * s + c + 4 < DEPTH) begin
-            sample[4*s + c] <= sample[(4*s + c + 4) % DEPTH];
-          end else if (shift_sets == 2'd2 && 4 * s + c + 8 < DEPTH) begin
-            sample[4*s + c] <= sample[(4*s + c + 8) % DEPTH];
-          end
-        end
-      end
-    end
-
-    for (int s = 0; s < SETS; s++) begin
-      if (arriving != 2'd0 && set_start && write_set == (COUNT_W-2)'(s) && write_carrier == 2'd0) begin
-        set_tag[s] <= {frame_start, word_bf_q};
-      end else if (shift_sets == 2'd1 && s + 1 < SETS) begin
-        set_tag[s] <= set_tag[(s + 1) % SETS];
-      end else if (shift_sets == 2'd2 && s + 2 < SETS) begin
-        set_tag[s] <= set_tag[(s + 2) % SETS];
-      end
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      base <= '0;
+    end else if (base_sum >= (SET_W+1)'(SETS)) begin
+      base <= SET_W'(base_sum - (SET_W+1)'(SETS));
+    end else begin
+      base <= SET_W'(base_sum);
     end
   end
 
+  // Window position stored of the old base is post-shift position stored - consumed of
+  // the new one, so the write set does not depend on the shift in the same cycle.
+  assign write_sum     = (SET_W+1)'(base) + (SET_W+1)'(stored[COUNT_W-1:2]);
+  assign write_set     = (write_sum >= (SET_W+1)'(SETS)) ? SET_W'(write_sum - (SET_W+1)'(SETS)) : SET_W'(write_sum);
+  assign write_carrier = stored[1:0];
+
+  // A sample of carrier c can only land in an entry of carrier c, and the second sample
+  // of a word is always carrier 3 behind a carrier 2.
+  always_comb begin
+    for (int s = 0; s < SETS; s++) begin
+      set_write[s] = write_set == SET_W'(s);
+    end
+    for (int c = 0; c < 3; c++) begin
+      carrier_write[c] = arriving != 2'd0 && write_carrier == 2'(c);
+    end
+    carrier_write[3] = arriving == 2'd2 || (arriving != 2'd0 && write_carrier == 2'd3);
+  end
+
+  assign last_sample = (write_carrier == 2'd3) ? first_sample : second_sample;
+
+  for (genvar s = 0; s < SETS; s++) begin : g_set
+    for (genvar c = 0; c < 4; c++) begin : g_entry
+      logic              entry_clk;
+      logic [PAIR_W-1:0] entry_q;
+
+      deq_clock_gate u_gate (
+        .clk     (clk_core),
+        .enable  (set_write[s] && carrier_write[c]),
+        .scan_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      if (c == 3) begin : g_last
+        always_ff @(posedge entry_clk) begin
+          entry_q <= last_sample;
+        end
+      end else begin : g_first
+        always_ff @(posedge entry_clk) begin
+          entry_q <= first_sample;
+        end
+      end
+
+      assign sample[s][c] = entry_q;
+    end
+
+    logic       tag_clk;
+    logic [8:0] tag_q;
+
+    deq_clock_gate u_tag_gate (
+      .clk     (clk_core),
+      .enable  (set_write[s] && carrier_write[0] && set_start),
+      .scan_en (scan_en),
+      .gclk    (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      tag_q <= {frame_start, word_bf_q};
+    end
+
+    assign set_tag[s] = tag_q;
+  end
+
   // CONSUMPTION
-  // Output starts on a carrier 0 strobe once the windows hold their full lead.
+  // The carrier 0 strobe that finds the full lead sets primed, and the first consume is
+  // the strobe after it.
 
   logic       primed;
   logic [11:0] phase_use;
@@ -268,11 +317,42 @@ module iq_unpack
 
   // TAPS
   // Taps go newest first, so the polynomial in +mu on them gives the value mu samples
-  // before x0, which is the delay the phase stands for.
+  // before x0, which is the delay the phase stands for. The carrier is picked in every
+  // set first, then each tap picks its set with the one-hot base turned by its offset.
 
-  logic [8:0] x0_tag;
+  logic [SETS-1:0]   base_hot;
+  logic [3:0]        carrier_hot;
+  logic [PAIR_W-1:0] carrier_pick [SETS];
+  logic [PAIR_W-1:0] tap_pick     [ORDER+1];
+  logic [8:0]        x0_tag;
 
-  assign x0_tag = set_tag[ORDER - BASE];
+  always_comb begin
+    for (int s = 0; s < SETS; s++) begin
+      base_hot[s] = base == SET_W'(s);
+    end
+    for (int c = 0; c < 4; c++) begin
+      carrier_hot[c] = carrier == 2'(c);
+    end
+
+    for (int s = 0; s < SETS; s++) begin
+      carrier_pick[s] = '0;
+      for (int c = 0; c < 4; c++) begin
+        carrier_pick[s] = carrier_pick[s] | ({PAIR_W{carrier_hot[c]}} & sample[s][c]);
+      end
+    end
+
+    for (int j = 0; j <= ORDER; j++) begin
+      tap_pick[j] = '0;
+      for (int s = 0; s < SETS; s++) begin
+        tap_pick[j] = tap_pick[j] | ({PAIR_W{base_hot[(s + SETS - ORDER + j) % SETS]}} & carrier_pick[s]);
+      end
+    end
+
+    x0_tag = '0;
+    for (int s = 0; s < SETS; s++) begin
+      x0_tag = x0_tag | ({9{base_hot[(s + SETS - ORDER + BASE) % SETS]}} & set_tag[s]);
+    end
+  end
 
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
@@ -293,10 +373,25 @@ module iq_unpack
       meas_bf     <= x0_tag[7:0];
       meas_phase  <= phase_use;
       for (int j = 0; j <= ORDER; j++) begin
-        tap_i[j] <= sample[4 * (ORDER - j) + int'(carrier)][PAIR_W-1:SAMPLE_W];
-        tap_q[j] <= sample[4 * (ORDER - j) + int'(carrier)][SAMPLE_W-1:0];
+        tap_i[j] <= tap_pick[j][PAIR_W-1:SAMPLE_W];
+        tap_q[j] <= tap_pick[j][SAMPLE_W-1:0];
       end
     end
+  end
+
+  // SAMENESS WITH THE SHIFTING STORE
+  // The ring holds the window of a store that shifts its samples down at each boundary
+  // only while every write lands inside DEPTH and every read lies below stored. A check
+  // that is still unknown before the reset has acted passes.
+
+  always @(posedge clk_core) begin
+    a_promised_bound: assert ((stored <= promised && int'(promised) <= DEPTH - 1) !== 1'b0);
+    a_write_below: assert ((arriving == 2'd0 || stored >= COUNT_W'(consumed)) !== 1'b0);
+    a_write_top: assert ((arriving == 2'd0 || int'(stored) <= DEPTH - 2) !== 1'b0);
+    a_pair_top: assert ((arriving != 2'd2 || 4 * int'(stored[COUNT_W-1:2]) + 3 <= DEPTH - 2) !== 1'b0);
+    a_ring_wrap: assert ((int'(base) < SETS && (arriving == 2'd0 || int'(stored[COUNT_W-1:2]) < SETS)) !== 1'b0);
+    a_taps_stored: assert ((!(ready && consume) || int'(stored) > 4 * ORDER + int'(carrier)) !== 1'b0);
+    a_tag_stored: assert ((!(ready && consume && carrier == 2'd0) || int'(stored) > 4 * (ORDER - BASE)) !== 1'b0);
   end
 
 endmodule
