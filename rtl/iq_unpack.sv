@@ -381,17 +381,25 @@ module iq_unpack
 
   // SAMENESS WITH THE SHIFTING STORE
   // The ring holds the window of a store that shifts its samples down at each boundary
-  // only while every write lands inside DEPTH and every read lies below stored. A check
-  // that is still unknown before the reset has acted passes.
+  // only while every write lands inside DEPTH and every read lies below stored. The checks
+  // start once the core reset has acted, because registers start from any value.
+
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   always @(posedge clk_core) begin
-    a_promised_bound: assert ((stored <= promised && int'(promised) <= DEPTH - 1) !== 1'b0);
-    a_write_below: assert ((arriving == 2'd0 || stored >= COUNT_W'(consumed)) !== 1'b0);
-    a_write_top: assert ((arriving == 2'd0 || int'(stored) <= DEPTH - 2) !== 1'b0);
-    a_pair_top: assert ((arriving != 2'd2 || 4 * int'(stored[COUNT_W-1:2]) + 3 <= DEPTH - 2) !== 1'b0);
-    a_ring_wrap: assert ((int'(base) < SETS && (arriving == 2'd0 || int'(stored[COUNT_W-1:2]) < SETS)) !== 1'b0);
-    a_taps_stored: assert ((!(ready && consume) || int'(stored) > 4 * ORDER + int'(carrier)) !== 1'b0);
-    a_tag_stored: assert ((!(ready && consume && carrier == 2'd0) || int'(stored) > 4 * (ORDER - BASE)) !== 1'b0);
+    a_promised_bound: assert (!reset_seen || (stored <= promised && int'(promised) <= DEPTH - 1));
+    a_write_below: assert (!reset_seen || arriving == 2'd0 || stored >= COUNT_W'(consumed));
+    a_write_top: assert (!reset_seen || arriving == 2'd0 || int'(stored) <= DEPTH - 2);
+    a_pair_top: assert (!reset_seen || arriving != 2'd2 || 4 * int'(stored[COUNT_W-1:2]) + 3 <= DEPTH - 2);
+    a_ring_wrap: assert (!reset_seen || (int'(base) < SETS && (arriving == 2'd0 || int'(stored[COUNT_W-1:2]) < SETS)));
+    a_taps_stored: assert (!reset_seen || !(ready && consume) || int'(stored) > 4 * ORDER + int'(carrier));
+    a_tag_stored: assert (!reset_seen || !(ready && consume && carrier == 2'd0) || int'(stored) > 4 * (ORDER - BASE));
   end
 
 endmodule
