@@ -214,11 +214,12 @@ signoff:
 
 include flow/check.mk
 include flow/check/lockstep.mk
+include flow/check/unpack.mk
 include flow/coverage.mk
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so that one run shows all that is broken.
-CI_STEPS := cells cells-cases bench coverage model-test farrow-test lockstep lockstep-bad four-state four-state-bad synth-port synth-top place-port \
+CI_STEPS := cells cells-cases bench coverage model-test farrow-test lockstep lockstep-bad unpack-test unpack-test-bad four-state four-state-bad synth-port synth-top place-port \
 	cells-check early-port early-top floorplan-check floorplan-check-bad
 
 # CI places the present RTL's netlist, since its checkout need not hold the release 1.0 commit
