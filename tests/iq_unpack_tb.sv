@@ -191,7 +191,7 @@ module iq_unpack_tb;
   longint consumes = 0, compared = 0;
   longint steps_up = 0, steps_up_in_row = 0, steps_down = 0, downs_waiting = 0, downs_withdrawn = 0;
   longint drops = 0, resets = 0, slips = 0, hf_starts = 0, full_cycles = 0;
-  longint top_writes = 0, stimulus_errors = 0;
+  longint top_writes = 0, stimulus_errors = 0, base_differs = 0;
   int     highest_stored = 0, highest_promised = 0, least_margin = 99;
   bit     last_boundary_up = 1'b0;
   longint up_raised = -1, down_raised = -1;
@@ -217,6 +217,7 @@ module iq_unpack_tb;
     int          stored_now;
     int          carrier_now;
     int          carrier_next;
+    int          ring_base;
 
     cycle++;
     stored_now  = int'(u_r11.stored);
@@ -245,8 +246,15 @@ module iq_unpack_tb;
                  cycle, carrier_now, stored_now);
       end
     end
+    // Writes are counted at the new ring's own base where it has one
+`ifdef UNPACK_RING_BASE
+    ring_base = int'(u_new.base);
+    if (ring_base != base) base_differs++;
+`else
+    ring_base = base;
+`endif
     if (rst_core_sync_n && u_r11.arriving != 2'd0) begin
-      pair_writes[base][stored_now / 4]++;
+      pair_writes[ring_base][stored_now / 4]++;
       if (stored_now / 4 == SETS - 1) top_writes++;
     end
     if (step_up && !history[(cycle - 1) % HISTORY].step_up) begin
@@ -276,13 +284,6 @@ module iq_unpack_tb;
       drop_bins[stored_now][carrier_now]++;
     end
     if (u_r11.consume) loaded = 1'b1;
-
-    // Ring base as the new form keeps it, moved by the sets consumed
-    if (!rst_core_sync_n) begin
-      base = 0;
-    end else begin
-      base = (base + int'(u_r11.shift_sets)) % SETS;
-    end
 
     if (cycle >= cycles) begin
       finish_run();
@@ -376,6 +377,14 @@ module iq_unpack_tb;
     hub_word       <= word_next;
     hub_strobe_q   <= rst_next && strobe_next;
     hub_hf_start_q <= rst_next && hf_next;
+
+    // Ring base of the next cycle as the new form keeps it, moved by the sets consumed and
+    // cleared by the core reset only
+    if (!rst_next || !rst_core_sync_n) begin
+      base = 0;
+    end else begin
+      base = (base + int'(u_r11.shift_sets)) % SETS;
+    end
 
     // READY
     // Drops aim at a chosen store fill and carrier in their first cycle, so that every pair of them is met.
@@ -551,7 +560,12 @@ module iq_unpack_tb;
       for (int o = 0; o < SETS; o++) line = {line, $sformatf(" %6d", pair_writes[b][o])};
       $display("%s", line);
     end
-    $display("UNPACK pairs written %0d of %0d", pairs, SETS * SETS);
+`ifdef UNPACK_RING_BASE
+    $display("UNPACK pairs written %0d of %0d, base read from the new ring, %0d cycles in which it differs from the count of consumed sets",
+             pairs, SETS * SETS, base_differs);
+`else
+    $display("UNPACK pairs written %0d of %0d, base from the count of consumed sets", pairs, SETS * SETS);
+`endif
     $display("UNPACK steps up %0d (%0d at the boundary after another), steps down %0d, boundaries with a step down not yet ready %0d, steps withdrawn %0d",
              steps_up, steps_up_in_row, steps_down, downs_waiting, downs_withdrawn);
     for (int k = 0; k < 2; k++) begin

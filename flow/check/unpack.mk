@@ -12,11 +12,11 @@ UNPACK_RUN = $(PYTHON) flow/check/unpack/run.py --threads $(THREADS) --seeds $(U
 unpack-test:
 	$(UNPACK_RUN) --work $(UNPACK)/main
 
-# The new copy writes one set too low when a sample lands at the top of the store, so every run
-# must stop on a difference of outputs and on nothing else.
+# The new copy's ring writes one set off where base + offset = 2 * SETS - 2, so every run must
+# stop on a difference of outputs and on nothing else.
 unpack-test-bad:
 	mkdir -p $(UNPACK)
-	status=0; $(UNPACK_RUN) --work $(UNPACK)/bad --spoil store > $(UNPACK)/bad.log 2>&1 || status=$$?; \
+	status=0; $(UNPACK_RUN) --work $(UNPACK)/bad --spoil ring-top > $(UNPACK)/bad.log 2>&1 || status=$$?; \
 	  grep '^\(FAIL\|PASS\) order\|^UNPACK \(PASS\|FAIL\)' $(UNPACK)/bad.log; test $$status -eq 1
 	runs=$$(grep -c '^\(FAIL\|PASS\) order' $(UNPACK)/bad/summary.txt); \
 	  differ=$$(grep -c '^    UNPACK FAIL order [234] seed [0-9]*: outputs differ' $(UNPACK)/bad/summary.txt); \

@@ -28,17 +28,25 @@ def set_order(text, path, order):
 
 
 # SPOILED INPUTS
-# The 1.1 form writes one set too low when the sample lands at the top of the store.
-def spoil_store(text, path):
-    anchor = re.findall(r"^[ \t]*assign\s+write_set\s*=\s*write_position\[COUNT_W-1:2\]\s*;", text, re.M)
-    if len(anchor) != 1:
-        raise Refused(f"{path}: anchor 'assign write_set = write_position[COUNT_W-1:2];' found {len(anchor)} times")
-    spoiled = ("  assign write_set      = write_position[COUNT_W-1:2]"
-               " - ((stored >= COUNT_W'(DEPTH - 2)) ? (COUNT_W-2)'(1) : (COUNT_W-2)'(0));")
-    return text.replace(anchor[0], spoiled)
+# The ring's write set is one set off where the wrap is hardest: at the top sum
+# base + offset = 2 * SETS - 2 (ring-top), or at the top offset SETS - 1 from any base (ring-offset).
+WRITE_SET = re.compile(r"^[ \t]*assign\s+write_set\s*=\s*(\(write_sum\s*>=\s*\(SET_W\+1\)'\(SETS\)\)\s*\?"
+                       r"\s*SET_W'\(write_sum\s*-\s*\(SET_W\+1\)'\(SETS\)\)\s*:\s*SET_W'\(write_sum\))\s*;", re.M)
 
 
-SPOILS = {"store": spoil_store}
+def spoil_ring(condition):
+    def spoil(text, path):
+        anchor = list(WRITE_SET.finditer(text))
+        if len(anchor) != 1:
+            raise Refused(f"{path}: anchor 'assign write_set = (write_sum >= ...) ? ... : ...;' found {len(anchor)} times")
+        spoiled = (f"  assign write_set     = ({anchor[0].group(1)})\n"
+                   f"                       + (({condition}) ? SET_W'(1) : SET_W'(0));")
+        return text.replace(anchor[0].group(0), spoiled)
+    return spoil
+
+
+SPOILS = {"ring-top": spoil_ring("write_sum == (SET_W+1)'(2 * SETS - 2)"),
+          "ring-offset": spoil_ring("stored[COUNT_W-1:2] == (COUNT_W-2)'(SETS - 1)")}
 
 
 def ports(texts, trees, path, prefix):
@@ -87,6 +95,9 @@ def main():
     if missing or any(port != ("input", "logic", "scan_en") for port in extra):
         raise Refused(f"{UNIT} ports differ from release 1.1's: missing {missing}, extra {extra}")
     defines = ["+define+UNPACK_SCAN_EN"] if extra else []
+    new_unit = next(path for path in order_files if path.parent.name == NEW[:-1] and path.name == f"{UNIT}.sv")
+    if re.search(r"^[ \t]*logic\s+\[[^\]]+\]\s+base\s*;", new_unit.read_text(), re.M):
+        defines.append("+define+UNPACK_RING_BASE")
 
     (out / "files.txt").write_text("".join(f"{path}\n" for path in order_files))
     (out / "defines.txt").write_text("".join(f"{define}\n" for define in defines))

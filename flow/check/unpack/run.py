@@ -12,7 +12,7 @@ BENCH = "tests/iq_unpack_tb.sv"
 MODELS = ["flow/check/sg13g2_slgcp_1.v"]
 VERILATOR = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-Werror-MODDUP", "--x-initial", "unique", "--x-assign", "unique",
-             "--top-module", "iq_unpack_tb"]
+             "--top-module", "iq_unpack_tb", "--assert"]
 
 
 def build(order, work, threads, spoil):
