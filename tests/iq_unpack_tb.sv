@@ -125,7 +125,8 @@ module iq_unpack_tb;
   endfunction
 
   // INPUT HISTORY
-  // The last cycles' inputs are printed with a difference.
+  // Cycle n ends at the n-th rising edge, and a difference is printed with the inputs of the
+  // cycles up to the one whose edge loaded it.
 
   localparam int HISTORY = 16;
 
@@ -526,7 +527,8 @@ module iq_unpack_tb;
   endtask
 
   task automatic show_history();
-    $display("UNPACK inputs of the cycles up to the difference (stored, promised and base of release 1.1's count):");
+    $display("UNPACK inputs up to the edge that loaded the differing outputs, which took those of the last line");
+    $display("UNPACK inputs with stored and promised of release 1.1 and the ring base counted from the consumed sets:");
     $display("    cycle rst ready strobe hf word req valid index  bf up down phase stored promised base");
     for (longint c = cycle - history_count + 1; c <= cycle; c++) begin
       snapshot_t s;
