@@ -186,6 +186,31 @@ module farrow_tb;
     end
     tap_valid <= 1'b0;
 
+    // BACK-TO-BACK PASS
+    // Every vector once more with an input in every cycle, so that each pipeline stage holds
+    // another sample in every cycle.
+    ready <= 1'b1;
+    repeat (2) @(negedge clk_core);
+    for (int index = 0; index < count; index++) begin
+      vector = vectors[selected[index]];
+      tap_valid <= 1'b1;
+      tap_sof <= vector[195];
+      tap_carrier <= vector[194:193];
+      tap_phase <= vector[192:181];
+      for (int tap = 0; tap < TAPS; tap++) begin
+        tap_i[tap] <= tap_field(vector, 0, tap);
+        tap_q[tap] <= tap_field(vector, 1, tap);
+      end
+      expected[tail % PENDING] = vector;
+      issued[tail % PENDING] = cycle;
+      tail++;
+      @(negedge clk_core);
+    end
+    tap_valid <= 1'b0;
+    for (int wait_cycles = 0; wait_cycles < 200 && head != tail; wait_cycles++) begin
+      @(negedge clk_core);
+    end
+
     if (head != tail) begin
       errors++;
       $display("ERROR: %0d outputs missing", tail - head);
@@ -194,11 +219,11 @@ module farrow_tb;
       errors++;
       $display("ERROR: latency %0d cycles, FARROW_LATENCY is %0d", latency, FARROW_LATENCY);
     end
-    if (errors == 0 && checked == count) begin
+    if (errors == 0 && checked == 2 * count) begin
       $display("FARROW PASS order %0d: %0d vectors, latency %0d cycles", INTERP_ORDER, checked, latency);
       $finish;
     end else begin
-      $display("FARROW FAIL order %0d: %0d errors, %0d of %0d vectors checked", INTERP_ORDER, errors, checked, count);
+      $display("FARROW FAIL order %0d: %0d errors, %0d of %0d vectors checked", INTERP_ORDER, errors, checked, 2 * count);
       $fatal(1);
     end
   end
