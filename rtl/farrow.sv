@@ -1,4 +1,5 @@
 // Farrow interpolator on I and Q, carriers time-shared, with the uplink pin registers.
+(* area_map *)
 module farrow
   import deq_pkg::*;
 (
@@ -161,6 +162,20 @@ module farrow
       end
     end
 
+    // X0 LINE
+    // x0 is added in the cycle before the last pipeline register of the rail.
+    localparam int X0_DELAY = ORDER * STEP_CYCLES + TAIL - 1;
+    logic [X0_DELAY-1:0][SAMPLE_W-1:0] x0_line;
+    logic signed [SAMPLE_W-1:0]        x0;
+
+    always_ff @(posedge clk_core) begin
+      x0_line[0] <= tap[BASE];
+      for (int k = 1; k < X0_DELAY; k++) begin
+        x0_line[k] <= x0_line[k-1];
+      end
+    end
+    assign x0 = x0_line[X0_DELAY-1];
+
     // HORNER STEPS
     // Step j multiplies by the phase and adds coefficient ORDER-1-j, which waits in
     // a delay line of j * STEP_CYCLES + MUL_STAGES cycles.
@@ -173,27 +188,24 @@ module farrow
       end else begin : g_next
         localparam int DELAY = (j - 1) * STEP_CYCLES + MUL_STAGES;
         localparam int A_W   = step_width(j - 1);
-        localparam int P_W   = A_W + PHASE_W;
-        // The floor drops the low 12 bits, and the range leaves the top bit a sign copy.
-        /* verilator lint_off UNUSEDSIGNAL */
-        logic signed [P_W-1:0]  product;
-        logic signed [P_W-13:0] scaled;
-        /* verilator lint_on UNUSEDSIGNAL */
-        logic signed [S_W-1:0]  operand_next;
+        // Product bits 12 and up are the floor of the product by 2^12, wrapped to S_W bits. The
+        // multiplier registers its output because Booth select, tree and final adder take most of a
+        // cycle at the slow corner, so the coefficient is added in the cycle after.
+        logic signed [S_W-1:0] scaled;
 
         booth_mul #(
-          .A_WIDTH (A_W),
-          .B_WIDTH (PHASE_W),
-          .STAGES  (MUL_STAGES)
+          .A_WIDTH   (A_W),
+          .B_WIDTH   (PHASE_W),
+          .LOW       (12),
+          .OUT_WIDTH (S_W),
+          .STAGES    (MUL_STAGES)
         ) u_mul (
           .clk     (clk_core),
           .rst_n   (rst_core_sync_n),
           .a       (g_step[j-1].operand_q),
           .b       ($signed({1'b0, phase_pipe[(j - 1) * STEP_CYCLES]})),
-          .product (product)
+          .product (scaled)
         );
-
-        assign scaled = product[P_W-1:12];
 
         if (j < ORDER) begin : g_add
           localparam int C = ORDER - j;
@@ -206,66 +218,51 @@ module farrow
               delay_line[k] <= delay_line[k-1];
             end
           end
-          assign operand_next = S_W'(scaled) + S_W'($signed(delay_line[DELAY-1]));
+
+          always_ff @(posedge clk_core) begin
+            operand_q <= scaled + S_W'($signed(delay_line[DELAY-1]));
+          end
+        end else if (ORDER == 2) begin : g_last_half
+          assign operand_q = scaled;
         end else begin : g_last
-          assign operand_next = S_W'(scaled);
-        end
-
-        always_ff @(posedge clk_core) begin
-          operand_q <= operand_next;
-        end
-      end
-    end
-
-    // SCALING AND OUTPUT
-    localparam int X0_DELAY = ORDER * STEP_CYCLES + TAIL - 1;
-    logic [X0_DELAY:0][SAMPLE_W-1:0] x0_line;
-    logic signed [H_W-1:0]           horner;
-    logic signed [H_W+1:0]           result;
-
-    always_ff @(posedge clk_core) begin
-      x0_line[0] <= tap[BASE];
-      for (int k = 1; k <= X0_DELAY; k++) begin
-        x0_line[k] <= x0_line[k-1];
-      end
-    end
-    assign horner = g_step[ORDER].operand_q;
-
-    if (ORDER == 2) begin : g_half
-      assign result = (H_W+2)'($signed(x0_line[X0_DELAY])) + (H_W+2)'(horner >>> 1);
-    end else begin : g_fraction
-      // 21845 / 2^17 is 1/6 and 5461 / 2^17 is 1/24. The product is split into two
-      // registered halves of its shifted terms, then summed with x0 scaled up.
-      localparam int SCALE   = (ORDER == 3) ? 21845 : 5461;
-      localparam int WIDE    = H_W + 17;
-      logic signed [WIDE-1:0] low_half;
-      logic signed [WIDE-1:0] high_half;
-      logic signed [WIDE-1:0] low_half_q;
-      logic signed [WIDE-1:0] high_half_q;
-      logic signed [WIDE-1:0] total;
-
-      always_comb begin
-        low_half  = '0;
-        high_half = '0;
-        for (int bit_index = 0; bit_index < 8; bit_index++) begin
-          if ((SCALE >> bit_index) % 2 == 1) begin
-            low_half = low_half + (WIDE'(horner) <<< bit_index);
+          always_ff @(posedge clk_core) begin
+            operand_q <= scaled;
           end
         end
-        for (int bit_index = 8; bit_index < 16; bit_index++) begin
+      end
+    end
+
+    // SCALING
+    logic signed [H_W+1:0] result;
+
+    if (ORDER == 2) begin : g_half
+      // 2 x0 joins the last product one bit wider than it, so the halving is exact.
+      logic signed [H_W:0] doubled_q;
+
+      always_ff @(posedge clk_core) begin
+        doubled_q <= (H_W+1)'(g_step[ORDER].operand_q) + ((H_W+1)'(x0) <<< 1);
+      end
+      assign result = (H_W+2)'(doubled_q >>> 1);
+    end else begin : g_fraction
+      // 21845 / 2^17 is 1/6 and 5461 / 2^17 is 1/24. Only the bits above 2^17 are registered.
+      localparam int SCALE = (ORDER == 3) ? 21845 : 5461;
+      localparam int WIDE  = H_W + 17;
+      logic signed [WIDE-1:0] total;
+      logic signed [H_W-1:0]  result_q;
+
+      always_comb begin
+        total = WIDE'(x0) <<< 17;
+        for (int bit_index = 0; bit_index < 16; bit_index++) begin
           if ((SCALE >> bit_index) % 2 == 1) begin
-            high_half = high_half + (WIDE'(horner) <<< bit_index);
+            total = total + (WIDE'(g_step[ORDER].operand_q) <<< bit_index);
           end
         end
       end
 
       always_ff @(posedge clk_core) begin
-        low_half_q  <= low_half;
-        high_half_q <= high_half;
+        result_q <= total[WIDE-1:17];
       end
-
-      assign total  = low_half_q + high_half_q + (WIDE'($signed(x0_line[X0_DELAY])) <<< 17);
-      assign result = (H_W+2)'(total >>> 17);
+      assign result = (H_W+2)'(result_q);
     end
 
     // SATURATION
