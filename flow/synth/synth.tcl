@@ -51,6 +51,13 @@ set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell sg13g2_buf_4"
 puts $constraints "set_load 10.0"
 close $constraints
+# Modules marked area_map (the multipliers and the Farrow filter) are mapped for area first. The
+# flow's script maps for delay, and in their balanced adder trees almost every node lies near the
+# critical path, so it spends about twice the hand count of cells there. RTL without the mark gives
+# the same netlist as before.
+abc -script [file normalize [file dirname [info script]]]/abc_area_map.script -liberty $slow_lib -constr $out/abc.constr \
+  -D $::env(CLOCK_PERIOD_PS) -dont_use sg13g2_lgcp_1 -dont_use sg13g2_slgcp_1 -dont_use sg13g2_tiehi -dont_use sg13g2_tielo \
+  A:area_map
 abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $slow_lib -constr $out/abc.constr \
   -D $::env(CLOCK_PERIOD_PS) -dont_use sg13g2_lgcp_1 -dont_use sg13g2_slgcp_1 -dont_use sg13g2_tiehi -dont_use sg13g2_tielo
 splitnets
