@@ -215,6 +215,7 @@ signoff:
 include flow/check.mk
 include flow/check/lockstep.mk
 include flow/coverage.mk
+include flow/booth.mk
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so that one run shows all that is broken.
