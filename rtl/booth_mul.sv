@@ -281,14 +281,21 @@ module booth_mul #(
   end
 
   // CARRY-PROPAGATE ADDER
+  // A Sklansky prefix is written out here instead of the Kogge-Stone tree that the flow gives a
+  // plain add: same depth, about half the nodes. Only the carries into the output columns are used,
+  // so the low columns keep just the nodes that those carries need.
+  localparam int PREFIX_LEVELS = $clog2(COLUMNS);
+
   logic [COLUMNS-1:0] first_row;
   logic [COLUMNS-1:0] second_row;
+  logic [COLUMNS-1:0] half_sum;
   logic [COLUMNS-1:0] total;
+  logic [COLUMNS-1:0] generate_bits [PREFIX_LEVELS + 1];
+  logic [COLUMNS-1:0] propagate_bits [PREFIX_LEVELS + 1];
 
   for (genvar column = 0; column < COLUMNS; column++) begin : g_final
     localparam int AT     = plan(LEVELS, column, 3);
     localparam int HEIGHT = plan(LEVELS, column, 0);
-
     if (HEIGHT > 0) begin : g_first
       assign first_row[column] = g_level[LEVELS].bits[AT];
     end else begin : g_first_empty
@@ -301,7 +308,25 @@ module booth_mul #(
     end
   end
 
-  assign total = first_row + second_row;
+  assign half_sum          = first_row ^ second_row;
+  assign generate_bits[0]  = first_row & second_row;
+  assign propagate_bits[0] = half_sum;
+
+  for (genvar level = 0; level < PREFIX_LEVELS; level++) begin : g_prefix
+    for (genvar column = 0; column < COLUMNS; column++) begin : g_node
+      localparam int BELOW = ((column >> level) << level) - 1;
+      if ((column >> level) % 2 == 1) begin : g_combine
+        assign generate_bits[level+1][column]  = generate_bits[level][column] |
+                                                 (propagate_bits[level][column] & generate_bits[level][BELOW]);
+        assign propagate_bits[level+1][column] = propagate_bits[level][column] & propagate_bits[level][BELOW];
+      end else begin : g_keep
+        assign generate_bits[level+1][column]  = generate_bits[level][column];
+        assign propagate_bits[level+1][column] = propagate_bits[level][column];
+      end
+    end
+  end
+
+  assign total = half_sum ^ {generate_bits[PREFIX_LEVELS][COLUMNS-2:0], 1'b0};
 
   // OUTPUT REGISTER
   if (STAGES == 1) begin : g_register
