@@ -69,8 +69,10 @@ reason = "Gray-coded write pointer, marker toggle, false-marker toggle and lock 
 
 [[crossing]]
 scheme = "qualified"
-from = ["*marker_addr_rx*", "*rx_lane*", "*hop_records_rx*", "*hop_count_rx*", "*hop_sum_rx*"]
-reason = "held for a whole hyperframe and captured on the synchronized marker toggle"
+from = ["*marker_addr_rx*", "*rx_lane*", "*hop_records_rx*", "*hop_count_rx*", "*hop_sum_rx*",
+  "u_ebuf_write.marker_addr*", "u_rx_frontend.lane*", "u_rx_frontend.hop_records*", "u_rx_frontend.hop_count*",
+  "u_rx_frontend.hop_sum*"]
+reason = "held for a whole hyperframe and captured on the synchronized marker toggle. The registers are named from inside their unit where synthesis kept that name for the net"
 
 # SCAN
 [[inserted]]
