@@ -27,67 +27,67 @@ Levels and units
      - Level
      - Clock
      - Function
-     - Cells (synthesis)
+     - Cells (2.0 synthesis)
    * - ``rx_frontend``
      - port
      - rx
      - pin registers, byte-lane alignment, K28.5 search and lock, frame word index, hop records
-     - 1,100
+     - 920
    * - ``ebuf_write``
      - port
      - rx
      - write address and data to the four macros, Gray write pointer, marker registers
-     - 195
+     - 164
    * - ``ebuf_read``
      - port
      - core
      - read address, bank decode, read capture, bank mux, fill, slip control, port ready
-     - 1,233
+     - 1,115
    * - ``iq_unpack``
      - port
      - core
      - payload words to 30-bit samples, carrier windows, integer steps
-     - 9,551
+     - 4,187
    * - ``farrow``
      - port
      - core
      - Farrow interpolator, I and Q in parallel, carriers time-shared
-     - 9,961
+     - 5,991
    * - ``pi_servo``
      - port
      - core
      - output-time error, PI filter, integer offset and 12-bit phase
-     - 2,274
+     - 1,904
    * - ``hop_delay``
      - port
      - core
      - arrival phase detector, chain delay, hop records
-     - 3,098
+     - 1,525
    * - ``port_regs``
      - port
      - core
      - port registers and status crossings
-     - 825
+     - 565
    * - ``hub_ref``
      - top
      - core
      - sample NCO, slot, basic-frame, hyperframe and BFN counters, lock to ``tx_hf_sync``
-     - 375
+     - 2,900
    * - ``chain_compare``
      - top
      - core
      - qualification and averaging of chain delays, targets
-     - 5,022
+     - 4,097
    * - ``reg_port``
      - top
      - core
      - register port, global registers, links to the partitions
-     - 1,213
+     - 1,101
    * - ``bus_pipe``
      - top
      - core
      - pass-through bus, two flop stages
-     - 458
+     - 421
    * - ``rx_retime``
      - top
      - rx
@@ -99,24 +99,22 @@ Levels and units
      - one register stage for each uplink
      - 136
 
-The cell counts are those of the first synthesis at ``INTERP_ORDER`` 2 (``runs/synth_first.rst``),
-which replaced the plan's estimates. A partition is 28,324 cells with its pin registers and reset
-synchronizers, against the requirement's 17,000, and the top's own logic is 7,388 against 11,000.
-The lock of ``hub_ref`` to the framers came later and adds about 3,350 cells at the top
-(``hub_ref`` 3,306 in all, the chain compare 240 and the register port 180, each unit synthesized
-alone), which brings the top's own logic to about 10,740. The interpolator order (2 to 4, in
-``deq_pkg``) is the sizing parameter. The first synthesis gave 28,324, 38,282 and 49,084 cells a
-partition at orders 2, 3 and 4, so order 2, nearest 17,000, was chosen before the floorplan was
-sized. The Booth multipliers of the Farrow and the unpacker's sample store carry most of the
-excess, and no size is reached by padding.
+The cell counts are those of the release 2.0 synthesis at ``INTERP_ORDER`` 2 (``make synth``,
+cells mapped for area). A partition is 16,456 cells with its pin registers, reset synchronizers and
+macro wrappers, against the requirement's 17,000, and the top's own logic is 8,835 cells against
+11,000. The interpolator order (2 to 4, in ``deq_pkg``) is the sizing parameter, and order 2 is the
+order nearest 17,000 cells. The first synthesis of release 1.0 (``runs/synth_first.rst``) mapped
+cells for delay and gave 28,324 cells a partition. How release 2.0 came down from there, unit by
+unit, is given in section Area recovery. No size is reached by padding.
 
 Every arithmetic unit finishes in a fixed number of cycles whatever its operands, and every
-multiplier is ``booth_mul`` (radix-4 Booth partial products, Wallace tree, final adder), as in
-*A Floating Point Arithmetic Unit for a Static Scheduling and Compiler Oriented Multiprocessor
-System ASCA*, section II. The Farrow has ``INTERP_ORDER`` of them a rail, which is 4, 6 and 8
-for orders 2, 3 and 4, and the phase detector has one (17 by 14 bits, one stage) for its division
-by 6,875. The servo and the chain compare have none, because their gains and quarter steps are
-shifts.
+multiplier is ``booth_mul`` (radix-4 Booth partial products, a Wallace tree with Dadda's column
+heights, final adder), as in *A Floating Point Arithmetic Unit for a Static Scheduling and
+Compiler Oriented Multiprocessor System ASCA*, section II. The Farrow has ``INTERP_ORDER`` of them
+a rail, which is 4, 6 and 8 for orders 2, 3 and 4, and the phase detector has one (17 by 14 bits,
+one stage) for its division by 6,875. That one is marked ``(* inline *)`` and flattened into its
+parent by synthesis, so that its constant operand folds into the Booth recoding. The servo and
+the chain compare have none, because their gains and quarter steps are shifts.
 
 Time units and frame format
 ===========================
@@ -298,8 +296,34 @@ The unpacker asks for words so that it holds every carrier's window and ``UNPACK
 samples beyond it, counting each requested word's samples in advance so that the lead never
 overshoots. Reads average 32 words a basic frame, 0.8937 of the core cycles. Control words (index
 0 and 1, known from the read address) are read and dropped, and payload words are unpacked in
-order. Each carrier keeps a window of INTERP_ORDER + 1 consecutive samples for the Farrow, and
-output starts on a carrier 0 strobe once the windows hold their full lead.
+order. Each carrier keeps a window of INTERP_ORDER + 1 consecutive samples for the Farrow. The
+carrier 0 strobe that finds the windows holding their full lead only primes the unpacker, and the
+first output is taken at the strobe after it (carrier 1).
+
+The windows are held in a ring of ``SETS`` sample sets, 8, 9 and 10 at orders 2, 3 and 4. A set
+has one entry for each carrier, a 30-bit I/Q pair, and a 9-bit tag with the frame start flag and
+the frame number. A sample is never moved once it is written. Window set s is ring set
+``base + s`` (mod ``SETS``), so the window move at the boundary after carrier 3 only steps the set
+pointer ``base`` by 0, 1 or 2 sets (step up, normal, step down). The core reset clears ``base``,
+and a drop of ``ready`` keeps it. The word requests, the ``stored`` and ``promised`` counts, the
+word gearbox, the step decision, priming and the tap registers are those of release 1.1.
+
+Each sample is written once, into the entry of its window position. Position ``stored`` counted
+from the old base is position ``stored - consumed`` counted from the new one, so the write set
+``base + stored[5:2]`` does not depend on a window move in the same cycle. Both terms are below
+``SETS``, and one conditional subtraction wraps the sum. Carriers 0 to 2 load the first sample of
+the word. Carrier 3 loads the second sample of a two-sample word (words 16 and 31) and the first
+sample otherwise, so the carrier 3 entry is also written when two samples arrive at
+``stored[1:0]`` = 2. A set's tag is written with its carrier 0 sample when that sample starts a set.
+
+Every entry and every tag set loads through its own ``deq_clock_gate`` in place of a hold mux. The
+enable is made from the write set and carrier lines, which come from core-clock registers and
+``ready``. The gate's test enable is the partition's ``scan_en``, so scan shift clocks every entry
+and scan replacement puts every entry flop on the core clock's chain. On a consume the carrier is
+picked in every set by a one-hot AND-OR, and each tap then picks its set with the one-hot decode of
+``base`` turned by the tap's offset: tap j reads set ``base + INTERP_ORDER - j``, and the x0 tag
+is read from the set of x0. The turns are wiring, so the pointer costs its register, its update
+and one decoder.
 
 The read pipeline has a fixed latency in every stage:
 
@@ -377,6 +401,17 @@ Order  Multiplier inputs      Products (bits)   Arithmetic error against the
 
 For a 12,000 LSB tone the cubic's error stays within 2.69 LSB at 1/128, 3.10 LSB at 1/32 and
 9.29 LSB at 1/16 cycle a sample.
+
+The coefficients are registered one cycle after the taps. Each Horner step then takes two
+cycles: the multiply by the phase in the first, ending in the multiplier's only register, and the
+add of the next coefficient in the second. Each multiplier builds only the product columns below
+its result's top bit (the product modulo 2^(12 + S_W), where S_W is the width of the step's
+result) and registers the S_W result bits after its final adder, a Sklansky prefix. At order 2 the
+last step adds 2 x0 one bit wider in its second cycle, so the halving is exact and the tail cycle
+holds only the halving and the saturation before the pin registers. At orders 3 and 4 the tail
+adds x0 x 2^17 to the scaled sum and registers only its bits above 2^17. The latency stays 6, 9
+and 11 cycles (FARROW_LATENCY). Every register and the reason for its place are listed in section
+Area recovery.
 
 Delay convention and servo
 --------------------------
@@ -1081,35 +1116,48 @@ Floorplan
 Partition
 ---------
 
-The partition core is sized at 53% utilization on the final database, with the four macros
-counted, from the cell area after clock tree and repair (about 1.2 times the synthesized area).
-At the present estimate of 330,000 um2 synthesized::
-
-    core area = (1.2 x 330,000 + 4 x 96,267) / 0.53 = 1,473,700 um2
-    core      = 1,487 x 991 um (3:2)
-    die       = core + 15 um east and west + 10 um north and south = 1,517 x 1,011 um
-
-The margins are in the same 3:2 proportion, so the die is 3:2 as well. These figures are
-estimates and are corrected from the first synthesis, after ``INTERP_ORDER`` is set.
+The partition's die is derived from its synthesized netlist at 53% utilization (section Area
+recovery, Outline). For the present netlist it is 1,501.92 x 1,001.28 um, and the core is
+1,471.20 x 981.12 um, inside margins of 15.36 um east and west and 10.08 um north and south. The die
+height is a multiple of 6.72 um, so that both sides fall on the 0.42 um and 0.48 um track grids and
+a mirrored copy keeps its tracks. Rows are 3.78 um high.
 
 All signal pins sit on the inner edge, a long edge, with the rx pins at its east end, the uplink
-pins at its west end and ``hub_*``, ``chn_*``, ``cfg_*``, clocks, resets and scan between. The
-partition is built in bands away from that edge:
+pins at its west end and ``hub_*``, ``chn_*``, ``cfg_*``, clocks, resets and scan between. The four
+macros stand in one column against the outer edge, centred between the west and east core edges
+(macro plan ``column``). The column holds two pairs. In each pair a macro placed R0 with its pins
+facing down and a macro placed MX with its pins facing up enclose that pair's band 2, and the lower
+pair lies under the upper one with the two halos touching. Band 1 surrounds the column on three
+sides:
 
 =============  ============  ========================================================
-Band           Depth (um)    Contents
+Region         Size (um)     Contents
 =============  ============  ========================================================
-band 1         about 600     receive, phase detector, servo, hop delay, Farrow,
-                             registers, along the inner edge
-strip B        136.97        two macros flipped so their pins face band 2, with a
-                             gap of about 50 um for about 125 links to band 2
-band 2         about 110     write data and address fan-out, read address register,
-                             capture registers and bank mux, between both pin rows
-strip A        136.97        two macros along the outer edge, pins facing band 2
+band 1         rest of core  receive, phase detector, servo, hop delay, unpacker,
+                             Farrow, registers, along the inner edge and beside and
+                             under the column
+upper pair     386.45 high   banks 2 and 3 with their band 2 (110 um, 112.51 on the
+                             row grid) between their pin rows
+lower pair     386.45 high   banks 0 and 1 with their band 2
+column         702.83 wide   both pairs, 20 um apart (halo to halo), the upper macro
+                             at the outer core edge
 =============  ============  ========================================================
 
-The bands add up to 984 um in the 991 um core. A macro row is 2 x 702.83 + 50 = 1,456 um, which
-leaves 31 um of clearance in the 1,487 um core. Partitions route signals on Metal1 to Metal5.
+Each band 2 carries the address and write data fan-out of its two macros and their read capture
+registers, and opens onto band 1 at both ends, so the links need no gap in a macro row. The read
+address register drives both bands, whose centres lie about 408 um apart. The die script refuses
+an outline that leaves less than 40 um (``MIN_STRIP_GAP``) of band 1 beside the column on either
+side or under it below the halo. The column is 4 x 136.97 + 2 x 110 + 2 x 10 = 787.88 um high, so
+the core must be at least 837.88 um high and the die at least 860.16 um. In the present die band 1
+is 384 um wide beside the column and about 183 um deep under it.
+
+The plan of release 1.x (``strips``) is kept as a setting. It puts two macros in each of two strips
+across the core with a gap in strip B for the links to band 2, which needs a core at least
+2 x 702.83 + 40 = 1,445.66 um wide, a die at least 987.84 um high. The present die would hold it,
+but the column plan also holds every smaller die that ``DIE_HEIGHT`` may set down to 860.16 um.
+
+Every macro keeps a 10 um halo free of rows. The macros keep the orientations of release 1.x, so
+their Metal2 pins are reached along Metal2 as before. Partitions route signals on Metal1 to Metal5.
 Their grid is on Metal5 and TopMetal1, with the supply pins on TopMetal1, and Metal5 straps cross
 the macros' Metal4 supply pins.
 
@@ -1138,11 +1186,19 @@ north, south       10 high       plain channels
 With 3:2 partition dies the outline is 3:2 only if channel + 2 x side region = 1.5 x (middle
 strip + 2 x margin). A 60 um channel, 10 um margins and a 231.84 um strip give side regions of
 158.88 um (331 tracks of 0.48 um, so the partitions' pins stay on the top's vertical tracks).
-With the partition die of 1,622.88 x 1,081.92 um::
+With the partition die of 1,501.92 x 1,001.28 um::
 
-    width  = 2 x 1,622.88 + 60 + 2 x 158.88 = 3,623.52 um
-    height = 2 x 1,081.92 + 231.84 + 2 x 10 = 2,415.68 um
-    area   = 8,753,000 um2, under the specification's ceiling of 8,800,000 um2
+    width  = 2 x 1,501.92 + 60 + 2 x 158.88 = 3,381.60 um
+    height = 2 x 1,001.28 + 231.84 + 2 x 10 = 2,254.40 um
+    area   = 7,623,500 um2, under the specification's ceiling of 7,950,000 um2
+
+The side regions do not depend on the partition's size, so they keep 158.88 um in release 2.0.
+The requirements fix both 3:2 shapes and the 60 um channel, so a side region can narrow only with
+the strip. A 60 um side region would need a strip of 100 um, and the strip's height is set by the
+wires that cross beside the channel and by the top's cells (section Centre crossing), neither of
+which changes, because the top's RTL and its links to the partitions stay those of release 1.1.
+The side regions keep rows and rails over their whole height and hold the retiming registers, so
+they are placement regions and not plain channels.
 
 Centre crossing
 ---------------
@@ -1196,7 +1252,7 @@ channel are removed, which gives back one Metal3 and three Metal5 tracks at ever
 columns. Those rails are fed from the next straps out, at most about 100 um away, which costs well
 under a millivolt of drop. In the crossing the vertical layers carry only the bus, 129 wires north
 of the registers and 129 south of them, on Metal2 and Metal4 at 0.48 um (125 tracks each). The
-strip is 52 um taller than the first one, which the outline's ceiling allows (at most 238.28 um),
+strip is 52 um taller than the first one, which the outline's ceiling allows (at most 279.61 um),
 and it holds the top's cells at a lower density.
 
 The side regions and the middle strip have rows and hold logic, and are not plain channels. Every
@@ -1233,7 +1289,7 @@ framer sync        3.64 ns input       3.41 ns
 The figure left inside is the period less the external delay and the setup uncertainty. The
 requirements give no budget for ``tx_hf_sync``, so it takes the half period that the limits
 give every other functional port. Every such path ends or starts at a register beside its
-pin, except the bus. Each bus leg runs about 1.1 mm from its edge to the middle strip, where both
+pin, except the bus. Each bus leg runs about 1.0 mm from its edge to the middle strip, where both
 stages sit, and needs buffering at about 3 ns a millimetre.
 
 Power and IR drop
@@ -1252,6 +1308,329 @@ top        TopMetal2 feed points to the partitions' TopMetal1    0.8%      9.6 m
 The partition grid has Metal1 rails, Metal5 straps and TopMetal1 straps that are also its supply
 pins. The top's TopMetal2 straps cross those pins and feed the top's own regions through
 TopMetal1. Static IR drop is computed with the activity of the sustained workload.
+
+Area recovery
+=============
+
+Release 2.0 is an area-recovered derivative of release 1.1. Function, pins and latency are those of
+release 1.1 cycle for cycle: from the same inputs, in both modes, every output pin of ``deq_top``
+and of ``deq_port`` carries in every cycle after reset the value that release 1.1 gives. The
+register map, scan and test pins and every constant of section Constants set from the RTL stay. The
+outlines shrink to a partition die of at most 1,560,000 um2 and a top of at most 7,950,000 um2.
+
+Units
+-----
+
+Every figure in this section comes from ``make synth`` at ``INTERP_ORDER`` 2 unless another
+order is named. Area is the standard-cell area with plain flops, and the partition's four macros
+(385,067 um2) are left out. Release 1.1 was synthesized with its own script, which mapped cells
+for delay. The floor is a count from the RTL: its register bits, and logic from the data path
+widths at 4 cells a bit for a ripple adder (the list has no full adder), 2 for a magnitude
+compare, 1 for an equality, a 2:1 mux or the enable of a flop, and 3 for a 4:1 mux, at 9.0 um2 a
+logic cell and 48.99 um2 a flop. Where the count came out above release 1.1's synthesis, the unit
+is marked as at its floor. The target of a unit that was not reworked is its release 1.1 figure.
+
+=================  ======  =====  =======  ===========  ===========  ======  =====  =======
+Unit               1.1                     Floor        Target       2.0
+-----------------  ----------------------  -----------  -----------  ----------------------
+\                  cells   flops  um2      cells, um2   cells, um2   cells   flops  um2
+=================  ======  =====  =======  ===========  ===========  ======  =====  =======
+``rx_frontend``    1,086   340    23,324   932,         1,086,       920     340    22,030
+                                           21,985       23,324
+``ebuf_write``     195     76     4,917    166,         195,         164     76     4,561
+                                           4,533        4,917
+``ebuf_read``      1,294   383    26,469   at floor     1,294,       1,115   383    25,404
+                                                        26,469
+``iq_unpack``      9,500   1,179  129,261  3,743,       4,300,       4,187   1,260  89,232
+                                           86,400       95,000
+``farrow``         9,961   648    116,948  6,700,       6,700,       5,991   468    77,824
+                                           79,000       79,000
+``pi_servo``       2,395   164    27,166   1,462,       2,395,       1,904   164    22,873
+                                           19,716       27,166
+``hop_delay``      3,110   414    44,614   1,597,       2,021,       1,525   373    28,655
+                                           30,929       34,497
+``port_regs``      804     47     8,737    419,         804,         565     47     7,292
+                                           5,651        8,737
+wrappers, pins     89      62     3,269    at floor     89, 3,269    85      62     3,211
+partition          28,434  3,313  384,706                            16,456  3,173  281,081
+``hub_ref``        3,442   312    42,425   2,667,       3,442,       2,900   312    37,738
+                                           36,480       42,425
+``chain_compare``  5,188   571    69,908   3,302,       5,098,       4,097   570    59,491
+                                           52,552       68,277
+``reg_port``       1,393   211    20,820   817,         1,393,       1,101   211    18,370
+                                           15,791       20,820
+``bus_pipe``       443     290    15,655   at floor     443,         421     290    15,508
+                                                        15,655
+``rx_retime``      144     144    7,054    at floor     144, 7,054   144     144    7,054
+``ul_retime``      136     136    6,662    at floor     136, 6,662   136     136    6,662
+reset, own cells   41      11     811      at floor     41, 811      36      11     729
+top                10,787  1,675  163,336                            8,835   1,674  145,552
+=================  ======  =====  =======  ===========  ===========  ======  =====  =======
+
+The wrappers of the partition are its two reset synchronizers, the four SRAM wrappers with their
+ties, and its pin registers. The targets of the reworked units come from the counts below, and
+those of the phase detector and the chain compare are the figures their rework reached with
+release 1.1's mapping.
+
+About half of the saving comes from the cell mapping alone. Release 1.1's RTL through the present
+synthesis script gives the middle column:
+
+=====================  ================  ================  ================
+Level or unit          1.1 RTL, mapped   1.1 RTL, mapped   2.0 RTL, mapped
+                       for delay         for area          for area
+=====================  ================  ================  ================
+partition cells        28,434            21,241            16,456
+partition um2          384,706           330,275           281,081
+``iq_unpack``          9,500, 129,261    7,721, 118,124    4,187, 89,232
+``farrow``             9,961, 116,948    6,548, 89,085     5,991, 77,824
+``hop_delay``          3,110, 44,614     2,258, 37,778     1,525, 28,655
+top cells              10,787            9,163             8,835
+top um2                163,336           148,562           145,552
+``chain_compare``      5,188, 69,908     4,396, 62,425     4,097, 59,491
+=====================  ================  ================  ================
+
+In the partition the mapping saves 54,431 um2 and the RTL a further 49,194 um2, 103,625 um2 (27%)
+in all. In the top the mapping saves 14,774 um2 and the RTL 3,010 um2.
+
+Cell mapping
+------------
+
+Synthesis maps every module with the project's ABC script, which uses area mapping (``amap``) in
+place of the platform's delay mapping. In a balanced adder tree nearly every node lies close to
+the critical path, so the delay mapping built most XOR functions from NAND gates and upsized
+them, at about twice the cells of the hand count. The area mapping costs the worst synthesized
+data paths about 0.8 ns before wires, where each of them had more than 2 ns in hand, and leaves
+the macro capture paths as they were.
+
+Unpacker
+--------
+
+The shifting store of release 1.1 moved every sample down by one or two sets at each boundary,
+with a hold and a shift mux on every bit. The ring (section Read path and unpack) never moves a
+sample, so each entry has only its clock gate. The count uses cells of the approved list only
+(no 4:1 mux and no four-input gate), one buffer for every 8 loads of a wide net, and release
+1.1's RTL for the control that stays:
+
+=============================================  ===============  ================  ================
+Part                                           Order 2          Order 3           Order 4
+=============================================  ===============  ================  ================
+Sample flops (30 x 4 x ``SETS``)               960              1,080             1,200
+Tag flops (9 x ``SETS``)                       72               81                90
+Clock gates (5 x ``SETS``)                     40               45                50
+Write steering (set decode, entry enables,     258              290               310
+carrier 3 mux, buffers)
+Tap selection (carrier, set, x0 tag, buffers)  1,661            2,285             2,572
+Pointer (register, update, decoder)            22               33                35
+Control kept from release 1.1                  730              795               860
+Count                                          3,743 cells      4,609 cells       5,117 cells
+                                               86,400 um2       101,300 um2       113,500 um2
+Target (count + 15% cells, + 10% area)         4,300 cells      5,300 cells       5,900 cells
+                                               95,000 um2       111,500 um2       125,000 um2
+Synthesis                                      4,187 cells      5,452 cells       5,933 cells
+                                               89,232 um2       106,191 um2       117,702 um2
+=============================================  ===============  ================  ================
+
+The storage is 30 bits for each carrier entry and 9 for each set's tag, 1,032 bits at order 2 in
+place of 972 in release 1.1, because the ring has 8 whole sets. The store flops are about 58% of
+the count's area at order 2, so the unit's area margin is narrower than its cell margin. The unit
+meets its area target at every order and its cell target at order 2, and is 152 cells over at
+order 3 and 33 cells over at order 4. The control kept from
+release 1.1 is larger than its count, chiefly the gearbox, whose 15-way select of a 30-bit sample
+was counted at about 200 cells and takes about 650. The tap registers could take one clock gate
+on ``consume`` in place of their hold muxes (about 2,200 um2 at order 2), which is left for a
+later release because it changes the control.
+
+Multipliers
+-----------
+
+Each Horner step multiplies its operand by the phase, a 13-bit signed operand ({0, m}), and keeps
+the product from bit 12 up, wrapped to the width S_W of the step's result. ``booth_mul`` builds
+only the product modulo 2^(12 + S_W). Columns 0 to 11 are summed for their carry alone, and no
+column above the result's sign is built. The seven radix-4 Booth rows use the sign-extension
+encoding ({~s, s, s} on the first row, {1, ~s} on the others, and each row's negate bit in its
+lowest column) in place of a constant row. The tallest column holds 8 bits, so the tree has four
+levels of full and half adders, with the adders of each column set by Dadda's heights 6, 4, 3
+and 2. A Sklansky prefix adder follows, with half the nodes of the Kogge-Stone tree that the flow
+gives a plain add, and the multiplier's only register holds the S_W result bits.
+
+The count takes 4 cells a Booth group, 2 a select bit, 5 a full adder, 2 a half adder, 3 a
+carry-only column and about 10 a result column of the final adder, one flop a result bit and 5%
+buffers. A is the width of the multiplier's other operand:
+
+=====  ==  ====  =======  =========  ======================  ===========  =====  =========
+Order  A   S_W   Columns  Tree bits  Full adders by level    Half adders  Count  Synthesis
+=====  ==  ====  =======  =========  ======================  ===========  =====  =========
+2      17  19    31       141        9, 28, 20, 24 (81)      22           1,020  931
+2      19  19    31       153        11, 32, 22, 26 (91)     24           1,110  1,024
+3      18  20    32       148        10, 30, 21, 25 (86)     23           1,080  976
+3      20  20    32       160        12, 34, 23, 27 (96)     25           1,165  1,075
+4      19  22    34       156        11, 32, 22, 26 (91)     24           1,145  1,033
+4      22  22    34       174        14, 38, 25, 29 (106)    27           1,275  1,184
+4      22  23    35       175        14, 38, 25, 29 (106)    27           1,285  1,183
+4      23  23    35       181        15, 40, 26, 30 (111)    28           1,330  1,232
+=====  ==  ====  =======  =========  ======================  ===========  =====  =========
+
+Release 1.1 spent 1,717 and 1,932 cells on the two order 2 widths. It registered both carry-save
+rows at full width (55 and 59 flops), built every row A + 13 bits wide with a constant row, and
+followed the register with a full-width Kogge-Stone adder. The phase detector's multiplier
+(A = 17, B = 14, full product) keeps its configuration and is flattened into ``hop_delay``.
+
+Farrow registers
+----------------
+
+The Farrow's latency (6, 9 and 11 cycles) fixes the number of register stages on every path, so a
+register can move but never go. Each stage sits at the narrowest point that keeps both cycles of
+a Horner step short. At order 2 the registers of one rail, and those shared by both rails, are:
+
+==============================  ========  =======  ================================================
+Register                        Bits      Cycle    Purpose
+==============================  ========  =======  ================================================
+coefficients k2, k1             17, 18    1        sums of shifted taps
+step 1 product                  19        2        (k2 x m) >>> 12
+k1 delay                        18        2        k1 waits for the step 1 product
+step 1 result h1 + k1           19        3        operand of step 2
+step 2 product                  19        4        ((h1 + k1) x m) >>> 12
+h2 + 2 x0                       20        5        one bit wider, so the halving is exact
+x0 line                         4 x 15    1 to 4   x0 waits for the step 2 product
+phase (shared)                  3 x 12    1 to 3   m meets step 1 at cycle 1 and step 2 at cycle 3
+valid, sof, carrier (shared)    5 x 4     1 to 5   control beside the data
+``ul_*`` pins (shared)          34        6        halving and saturation before the pins
+==============================  ========  =======  ================================================
+
+Synthesis keeps 468 flops, against 648 in release 1.1. Booth select, tree and final adder of a
+step take about 5.1 ns of the 6.85 ns that the core clock leaves after uncertainty and setup
+(synthesized netlist, slow corner, no wires), so the multiply keeps a cycle of its own. The
+multiply and the add after it would fit one cycle in synthesis (about 5.6 ns for step 2 with the
+add of 2 x0), but that leaves about 1.3 ns for wires, clock skew and the OCV derate of the placed
+design, and the freed stage would need a register of the same 19 bits elsewhere on the path. The
+register follows the final adder because the carry-save rows before it are three times as wide
+as the result. At orders 3 and 4 the last step keeps its result register, and the tail registers
+only the bits above 2^17 of the scaled sum with x0 x 2^17 added (20 or 23 bits) in place of two
+halves of the shifted sum.
+
+Phase detector and chain compare
+--------------------------------
+
+The phase detector's division by 6,875 is a multiplication by the constant 4,881 in a
+``booth_mul``. Release 1.1 kept every instance as its own module in synthesis, so the constant
+never reached the Booth recoding, and a full 17 x 14 multiplier was built. The instance is now
+marked ``(* inline *)`` and flattened into ``hop_delay`` before the coarse steps, so only the five
+nonzero Booth digits of 4,881 remain, and eleven carry-save flops that held a constant 0 are gone.
+The rest of the unit is about 420 cells above its floor (with the delay mapping), in the carry
+trees of the window sum, the fine and coarse delay sums and the wrap. The three multi-operand sums
+already pass through one carry-save stage and a single carry-propagate adder each, so nothing more
+can go without changing what a register holds.
+
+The chain compare's cost is in its arithmetic: three subtractions after the operand fetch, the
+two compares of the repeat test, the reach limit and its compare, and the four port targets. Two
+rewrites keep every register and its value. One subtraction feeds both the rise and the fall
+register, since last - delay is the negation of delay - last in 21 bits, and the target's slew is
+one adder of plus or minus 4 LSB. The repeat test selects the magnitude of the difference first,
+by the sign of delay - last, and compares it once with ``TOLERANCE``. The saving is small (90
+cells with the delay mapping), because every adder left serves the function. Clock gates on the
+four ``delay_held`` registers and on ``chn_target`` would replace 168 hold muxes (about 670
+cells with the delay mapping, in a synthesis of the unit alone). They are not taken, because the unit equivalence proof treats a gated register as loading
+in every cycle and so cannot prove a gate that replaces a hold mux.
+
+Outline
+-------
+
+The partition's utilization is measured on the final database as::
+
+    U = (A_cells + A_macros) / A_core
+
+A_cells is every standard cell but fill (clock tree, repair and hold buffers, ties and antenna
+diodes included), A_macros is the four SRAMs (4 x 702.83 x 136.97 = 385,067 um2), and A_core is
+the row area of the core. The 10 um macro halos are in neither term. U must read 53% to the
+nearest half point. Before the floorplan the core is sized from the synthesized netlist::
+
+    A_core = (CELL_GROWTH x S_scan + T + A_macros) / 0.53
+    H_die  = 6.72 um x floor((sqrt(A_core / 1.5) + 2 x 10.08 um) / 6.72 um)
+    W_die  = 1.5 x H_die
+
+S_scan is the synthesized cell area with every flop at the size of its scan twin
+(``sg13g2_sdfrbpq_1``, 63.50 um2 against 48.99 um2), T is one tie cell for each tied pin, and
+``CELL_GROWTH`` is 1.13, the growth of cell area from synthesis to the final database. The height
+is rounded down because utilization must reach 53%. ``DIE_HEIGHT`` replaces the derived height
+with any multiple of 6.72 um.
+
+The macro plan sets the smallest die. Two strips of two macros need a core of 2 x 702.83 + 40 um
+and so a die at least 987.84 um high, the column of section Floorplan a die at least 860.16 um
+high. For the present netlist the floorplan's die script reads S_scan = 326,973 um2 and
+T = 20,045 um2::
+
+    A_core = (1.13 x 326,973 + 20,045 + 385,067) / 0.53 = 1,461,493 um2
+    H_die  = 6.72 x floor((987.08 + 20.16) / 6.72) = 1,001.28 um
+    die    = 1,501.92 x 1,001.28 um = 1,503,842 um2, core 1,471.20 x 981.12 um
+
+which is under the goal of 1,560,000 um2 and projects 53.7% on the core. The top follows from the
+partition with the surround of release 1.1 (section Floorplan, Top), 3,381.60 x 2,254.40 um.
+
+Interpolator order
+------------------
+
+The interpolator order stays the sizing parameter. The same synthesis at the three orders, with the
+order changed in a copy of ``deq_pkg``:
+
+=====  ===============  ================  ================  ===================
+Order  Partition cells  Partition um2     ``farrow`` cells  ``iq_unpack`` cells
+=====  ===============  ================  ================  ===================
+2      16,456           281,081           5,991             4,187
+3      23,275           369,050           11,606            5,452
+4      29,647           458,111           17,484            5,933
+=====  ===============  ================  ================  ===================
+
+Order 2 is nearest the requirement's 17,000 cells and stays the choice.
+
+Sameness with release 1.1
+-------------------------
+
+Each change keeps every value at the pins:
+
+* The ring gives the window of the shifting store as long as release 1.1 drops no write and no tap
+  or tag is read at or above ``stored``. Two-sample words are requested only at ``promised`` = 2
+  (mod 4) and every target is 1 (mod 4), so ``promised`` never exceeds DEPTH - 1 and a sample
+  lands at DEPTH - 2 at most. The first consume follows the strobe that finds the full lead, and a
+  step down waits for the same fill, so every tap reads below ``stored``. A drop of ``ready``
+  clears ``stored``, ``promised`` and the words in flight in both forms, so a stale entry is never
+  read.
+* ``booth_mul`` equals the product, shifted and wrapped alike, for every operand pair that each
+  configuration in use can receive (the phase from 0 to 4,095 at order 4), and its only register is loaded from its operands alone, so it keeps its
+  one cycle. Moving the register after the final adder changes no value, because the data path
+  has no enable. The order 2 tail adds 2 x0 before an exact halving.
+* The phase detector and the chain compare keep every register of release 1.1.
+
+These checks show it, each with a bad input that it must refuse:
+
+=======================  ====================================================================
+Check                    What it compares
+=======================  ====================================================================
+``make lockstep``        release 1.1's RTL (``ref/rel11``, checked against its sums) beside the
+                         present RTL under the top-level testbench, the 12 runs of the main
+                         bench from random register and memory contents: every pin of
+                         ``deq_top`` and of the four ``deq_port`` instances (69 signals) at
+                         every clock edge once the resets have acted. Bad input: a tap taken
+                         a cycle late (``make lockstep-bad``).
+``make unpack-test``     ``iq_unpack`` beside release 1.1's at orders 2, 3 and 4
+                         (``tests/iq_unpack_tb.sv``), every output at every edge from random
+                         starts, 4 runs of 1,000,000 cycles an order. A run passes only if
+                         ``stored`` reaches DEPTH - 1 and every base and offset of the ring is
+                         written. Bad input: a ring whose write set is one set off only where
+                         base + offset = 2 x ``SETS`` - 2 (``make unpack-test-bad``).
+``make booth-proof``     every ``booth_mul`` configuration in use against the product and
+                         against release 1.1's multiplier, for every operand pair it can
+                         receive, one clock
+                         after the reset state. Bad input: half adders that carry x | y
+                         (``make booth-proof-bad``).
+``make unit-equiv``      Yosys equivalence of ``hop_delay`` and ``chain_compare`` with their
+                         release 1.1 RTL, an unproven ``$equiv`` failing. Bad input: a copy of
+                         each with one constant changed (``make unit-equiv-bad``).
+=======================  ====================================================================
+
+The ring's conditions are also immediate assertions in ``iq_unpack``, checked at every core clock
+edge once the core reset has acted, so every testbench run checks them. The system testbenches run
+at order 2 only and keep ``stored`` at 25 or below, so the top of the ring and orders 3 and 4 are
+left to the unpacker's own testbench, which drives those states directly.
 
 Constants set from the RTL
 ==========================
