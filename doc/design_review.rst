@@ -364,3 +364,122 @@ after an alignment and at a later one, a sync loss at a later stage, framers bey
 both sides and back, the first sync after a core reset, an rx reset while the marker toggle is
 high, just after it flipped, with a capture or an event in flight and just before a marker, a false
 marker just before an rx reset, the 7-edge marker latency, and the core reset on every marker path.
+
+Release 2.0 changes
+-------------------
+
+The area-recovered derivative was reviewed in the same way before its RTL was written, from the
+requirements, release 1.1's RTL, the plan's sections Read path and unpack, Farrow interpolator and
+Delay convention and servo, and the planned changes alone. The unpacker's shifting store becomes
+a ring of sample sets with a base pointer and a clock gate on every entry, the Farrow's
+multipliers build only their live columns and register after the final adder, and the phase
+detector's multiplier is flattened so that its constant folds. The criterion was that every pin of
+``deq_port`` and ``deq_top`` carries in every cycle after reset the value of release 1.1, and that
+scan is kept. No fault that changes a pin was found in the plan. The findings concern the evidence
+for that sameness and the places where the changes meet the rest of the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covering test or run
+   * - DR-D1
+     - high
+     - Sameness of the ring was to be shown by assertions on every testbench run, but no
+       testbench reaches the top of the store. In the 27 runs of the four testbenches at order 2,
+       ``stored`` never exceeded 25 and no sample was written above position 24, while release
+       1.1's counting allows ``stored`` up to 29 and writes up to position 28, the last set of the
+       ring. The testbenches run at order 2 only, so at orders 3 and 4 the sums of base and offset
+       up to 2 x ``SETS`` - 2 are not reached either. A ring whose write set is wrong only there
+       passes every testbench.
+     - A unit testbench drives the new unpacker and release 1.1's with the same inputs and
+       compares every output at every edge: strobe patterns up to a strobe in every cycle, steps
+       at consecutive boundaries, steps raised and withdrawn, drops of ``ready`` aimed at every
+       fill and carrier, and core resets, at orders 2, 3 and 4. A run passes only if ``stored``
+       reaches DEPTH - 1 and every base and offset is written.
+     - ``make unpack-test`` (``tests/iq_unpack_tb.sv``), 12 runs; its bad input, a ring one set
+       off only at base + offset = 2 x ``SETS`` - 2, stops every run (``make unpack-test-bad``).
+   * - DR-D2
+     - low
+     - The planned bound ``promised <= target`` is false in normal operation. The target drops by
+       one set when a pending step down is withdrawn, while ``promised`` still holds the extra
+       set (``promised`` 26 against a target of 25 in a cycle model at order 2).
+     - The bound is ``stored <= promised <= DEPTH - 1``, because a two-sample word is requested
+       only at ``promised`` = 2 (mod 4) and every target is 1 (mod 4). The RTL asserts it, every
+       write at DEPTH - 2 or below and above the consumed sets, the ring offsets, and at every
+       consume that the highest tap and the x0 tag lie below ``stored``.
+     - The immediate assertions of ``iq_unpack`` (``a_promised_bound`` to ``a_tag_stored``), on
+       every testbench run, on the four-state simulation and on ``make unpack-test``, which builds
+       with assertions on.
+   * - DR-D3
+     - low
+     - The planned enable of a store entry decoded the carrier from ``stored[1:0]``. Words 16 and
+       31 of a frame bring two samples at ``stored[1:0]`` = 2, and the second belongs to carrier 3
+       of the same set, so carrier 3 of two sets a frame would keep an older sample and ``ul_i``
+       and ``ul_q`` would differ from release 1.1.
+     - The carrier 3 line is also asserted when two samples arrive, and its data select takes the
+       second sample unless ``stored[1:0]`` is 3.
+     - ``make unpack-test`` and ``make lockstep``; ``test=workload`` sample by sample against the
+       model.
+   * - DR-D4
+     - low
+     - The phase detector's multiplier was to be flattened, and the Farrow's multipliers mapped
+       for area, by the synthesis script. The layout flow of release 1.1 rebuilt the release 1.0
+       databases from release 1.0's RTL with the same script, so a step chosen by module name
+       would have rebuilt release 1.0 with other cells and register names.
+     - The flatten is keyed to an ``inline`` attribute on the instance, never to a module name.
+       The build chain of release 2.0 builds both levels from the present RTL and takes nothing
+       from the history, so the area mapping applies to every module. Release 1.1 is rebuilt from
+       its own commit with its own script.
+     - ``make signoff`` from a clean checkout of release 2.0 (not yet run end to end); release
+       1.1 from commit 2430cd0 (run ``release_1_1``).
+   * - DR-D5
+     - low
+     - The scan chains change length. The ring has 60 sample flops more than the shifting store at
+       order 2, and the Farrow and the phase detector lose about 220 flops. The Vacaville-DEQ
+       integration notes, section Scan, and the README give the partition's core chain and the
+       scan totals of release 1.1.
+     - Open. The chain table and the README figures are to be restated from the release 2.0 final
+       netlists, which do not exist yet. Every new clock gate is a ``deq_clock_gate`` with its test
+       enable on ``scan_en``, so scan replacement, stitching and the scan shift check treat it as
+       they treat the other gates.
+     - The project's scan shift check on the release 2.0 final netlists (not yet run).
+   * - DR-D6
+     - low
+     - The plan said that output starts on a carrier 0 strobe once the windows hold their full
+       lead. In the RTL that strobe only sets ``primed``, and the first consume is the next
+       strobe. A rewrite that followed the plan would take the first set's measurement a basic
+       frame early when that set is set 0, and the servo's steps and then ``ul_*`` would differ
+       once the port aligns.
+     - The plan says that the first output is the strobe after the one that completes the lead,
+       and the unpacker keeps ``primed`` as a register read before its update.
+     - ``make unpack-test`` and ``make lockstep``.
+   * - DR-D7
+     - low
+     - The unit equivalence proof replaces each clock gate by the clock AND its enable and steps
+       every register at every step, so a gated register is taken to load in every cycle in both
+       versions. A register whose gate is renamed and whose enable is tied high proves equal to
+       the original in a scratch case. No change touches a gated register, so no pin is affected.
+     - Open in the proof: it matches a gate's output net by name, but does not check that every
+       gate and its enable exist under the same names in both versions, and its bad inputs change
+       constants only. A change to a gated register group is shown by ``make lockstep``, not by
+       the proof alone.
+     - ``make lockstep``; ``make unit-equiv-bad`` covers changed constants only.
+
+The review also worked these through and found them sound. The ring's write at the base plus the
+pre-shift ``stored`` is release 1.1's write at the post-shift position, whatever the shift of the
+same cycle. A drop of ``ready``, an rx reset and a core reset in mid-traffic leave stale entries in
+both forms, but after ``ready`` rises every tap and the x0 tag read below ``stored``, and the
+consume that can still happen in the first cycle without ``ready`` reaches no pin, because
+``tap_valid``, ``tap_sof`` and ``meas_valid`` are gated by ``ready`` and the Farrow clears its valid
+pipe. Steps at every carrier phase give the same base update as release 1.1's shift, and a step
+down is taken only with ``stored`` at least 4 x ``INTERP_ORDER`` + 13. Scan through the new gates
+shifts with ``scan_en`` high and captures on enables built from core-domain scan flops. In the
+Farrow the latencies stay 6, 9 and 11 cycles, the floor after the multiply keeps the low columns
+for their carry, the order 2 tail adds twice x0 before an exact halving, and moving the multiplier
+register after the final adder changes no value because the data path has no enable. The
+rewritten repeat test and slew of the chain compare are release 1.1's arithmetic.
