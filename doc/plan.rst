@@ -1331,9 +1331,8 @@ logic cell and 48.99 um2 a flop. Where the count came out above release 1.1's sy
 is marked as at its floor. The target of a unit that was not reworked is its release 1.1 figure.
 
 =================  ======  =====  =======  ===========  ===========  ======  =====  =======
-Unit               1.1                     Floor        Target       2.0
------------------  ----------------------  -----------  -----------  ----------------------
-\                  cells   flops  um2      cells, um2   cells, um2   cells   flops  um2
+Unit               1.1     1.1    1.1      Floor        Target       2.0     2.0    2.0
+                   cells   flops  um2      cells, um2   cells, um2   cells   flops  um2
 =================  ======  =====  =======  ===========  ===========  ======  =====  =======
 ``rx_frontend``    1,086   340    23,324   932,         1,086,       920     340    22,030
                                            21,985       23,324
