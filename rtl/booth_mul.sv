@@ -289,7 +289,10 @@ module booth_mul #(
   logic [COLUMNS-1:0] first_row;
   logic [COLUMNS-1:0] second_row;
   logic [COLUMNS-1:0] half_sum;
+  // Bits below LOW leave only their carry.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [COLUMNS-1:0] total;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [COLUMNS-1:0] generate_bits [PREFIX_LEVELS + 1];
   logic [COLUMNS-1:0] propagate_bits [PREFIX_LEVELS + 1];
 
