@@ -1,8 +1,9 @@
 CHECKS := build/checks
 CHECK_THREADS ?= 2
-# The final databases are those of release 1.0 after the functional ECO of release 1.1.
-PORT_BASE ?= build/deq_port/results/ihp-sg13g2/deq_port/eco11
-TOP_BASE ?= build/deq_top/results/ihp-sg13g2/deq_top/eco11
+# The final partition is the base variant after the hold ECO.
+PORT_BASE ?= build/deq_port/results/ihp-sg13g2/deq_port/eco
+# The final top is the base variant after its two ECO rounds and its hold round.
+TOP_BASE ?= build/deq_top/results/ihp-sg13g2/deq_top/eco3
 PORT_FINAL_NETLIST ?= $(PORT_BASE)/6_final.v
 TOP_FINAL_NETLIST ?= $(TOP_BASE)/6_final.v
 PORT_FINAL_ODB ?= $(PORT_BASE)/6_final.odb
@@ -14,9 +15,9 @@ CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 	hold-check hold-check-bad cells-check-final cells-check-final-bad
 
 # Every check runs even after a failure, so that one run shows all the misses.
-FINAL_CHECKS := flat-timing scan-shift lockstep four-state floorplan-check-final floorplan-check-top-final channels-check \
+FINAL_CHECKS := flat-timing scan-shift lockstep unpack-test four-state floorplan-check-final floorplan-check-top-final channels-check \
 	hold-check cells-check-final antenna-strict
-BAD_CHECKS := flat-timing-bad scan-shift-bad lockstep-bad four-state-bad utilization-check-bad channels-check-bad hold-check-bad \
+BAD_CHECKS := flat-timing-bad scan-shift-bad lockstep-bad unpack-test-bad four-state-bad utilization-check-bad channels-check-bad hold-check-bad \
 	cells-check-final-bad antenna-strict-bad
 
 checks:
@@ -167,9 +168,9 @@ four-state-bad:
 	grep -q '^FOUR STATE FAIL' $(CHECKS)/four_state_bad/four_state/run.log
 
 # FINAL FLOORPLAN AND UTILIZATION
-# The floorplan check at the final stage holds the partition to 53% utilization: every standard
-# cell but fill (clock tree, repair and hold buffers, ties and antenna diodes included) and the four
-# SRAMs, over the core area. Fill is left out because it takes whatever space is left.
+# The floorplan check at the final stage holds the partition to at least 53% utilization: every
+# standard cell but fill (clock tree, repair and hold buffers, ties and antenna diodes included) and
+# the four SRAMs, over the core area. Fill is left out because it takes whatever space is left.
 floorplan-check-final:
 	CHECK_STAGE=final CHECK_LEVEL=deq_port CHECK_CONFIG=flow/deq_port/config.mk \
 	  CHECK_LIMITS=signoff/deq_port.limits.toml CHECK_ODB=$(PORT_FINAL_ODB) $(CHECK_OPENROAD) flow/check/floorplan.tcl
@@ -178,8 +179,9 @@ floorplan-check-top-final:
 	CHECK_STAGE=final CHECK_LEVEL=deq_top CHECK_CONFIG=flow/deq_top/config.mk \
 	  CHECK_LIMITS=signoff/deq_top.limits.toml CHECK_ODB=$(TOP_FINAL_ODB) $(CHECK_OPENROAD) flow/check/floorplan.tcl
 
-# Copies of the final databases get unconnected buffers named as hold buffers, 15% of their cell
-# area, and the partitions of the top's east column move 30 um east.
+# Copies of the final databases lose half of their cell area and then get unconnected buffers
+# named as hold buffers, 15% of what is left, and the partitions of the top's east column move
+# 30 um east.
 SPOIL_FINAL = $(CHECK_OPENROAD) flow/check/spoil_final.tcl
 
 utilization-check-bad:

@@ -1,7 +1,4 @@
 // Signed multiplier with radix-4 Booth partial products and a Wallace tree.
-// Synthesis maps modules with this mark for area, because the delay mapping of the flow's script
-// turns nearly every full adder of a balanced tree into a critical path and doubles the cells.
-(* area_map *)
 module booth_mul #(
   parameter int A_WIDTH   = 18,
   parameter int B_WIDTH   = 12,

@@ -1,5 +1,4 @@
 // Farrow interpolator on I and Q, carriers time-shared, with the uplink pin registers.
-(* area_map *)
 module farrow
   import deq_pkg::*;
 (

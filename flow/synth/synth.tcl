@@ -25,6 +25,15 @@ setattr -unset init
 hierarchy -check -top $top
 setattr -set keep 1 t:sg13g2_slgcp_1
 
+# INLINED INSTANCES
+# An instance marked (* inline *) in the RTL is flattened into its parent, so that constants on its
+# inputs reach its logic (the phase detector's multiplier by 4,881). Every other instance keeps its
+# hierarchy.
+setattr -set keep_hierarchy 1 t:*
+setattr -unset keep_hierarchy a:inline
+flatten
+setattr -unset keep_hierarchy t:*
+
 # COARSE
 synth -top $top -run :fine -noabc
 tee -o $out/latches.rpt select -list t:\$dlatch t:\$adlatch t:\$dlatchsr t:\$_DLATCH*
@@ -47,18 +56,14 @@ opt
 setundef -zero
 
 # LOGIC
+# Cells are mapped for area (amap). The delay mapping of the platform script rebuilt balanced adder
+# trees as nand networks at nearly twice the cells, and the area mapping costs the data paths about
+# 0.8 ns before wires, where every one of them has more than 2 ns in hand.
 set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell sg13g2_buf_4"
 puts $constraints "set_load 10.0"
 close $constraints
-# Modules marked area_map (the multipliers and the Farrow filter) are mapped for area first. The
-# flow's script maps for delay, and in their balanced adder trees almost every node lies near the
-# critical path, so it spends about twice the hand count of cells there. RTL without the mark gives
-# the same netlist as before.
-abc -script [file normalize [file dirname [info script]]]/abc_area_map.script -liberty $slow_lib -constr $out/abc.constr \
-  -D $::env(CLOCK_PERIOD_PS) -dont_use sg13g2_lgcp_1 -dont_use sg13g2_slgcp_1 -dont_use sg13g2_tiehi -dont_use sg13g2_tielo \
-  A:area_map
-abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $slow_lib -constr $out/abc.constr \
+abc -script [file normalize [file dirname [info script]]/abc.script] -liberty $slow_lib -constr $out/abc.constr \
   -D $::env(CLOCK_PERIOD_PS) -dont_use sg13g2_lgcp_1 -dont_use sg13g2_slgcp_1 -dont_use sg13g2_tiehi -dont_use sg13g2_tielo
 splitnets
 opt_clean -purge
