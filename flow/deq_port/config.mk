@@ -34,8 +34,10 @@ export CELL_GROWTH = 1.13
 export DIE_HEIGHT =
 export DIE_MARGINS = 15.36 10.08
 # The two strips of release 1.x need a core of 2 x 702.83 um plus the strip gap, a die at least
-# 987.84 um high. Smaller dies take the macros in one column (flow/deq_port/macros.tcl).
-export MACRO_PLAN = column
+# 987.84 um high. The column plan (flow/deq_port/macros.tcl) fits smaller dies, but its stacked
+# pairs put the bank mux 400 um from half of its macros, and a routed trial missed setup there by
+# 1.14 ns, so the strips stay.
+export MACRO_PLAN = strips
 export BAND2_HEIGHT = 110
 export MACRO_HALO = 10
 export MIN_STRIP_GAP = 40
