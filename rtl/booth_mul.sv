@@ -4,7 +4,7 @@ module booth_mul #(
   parameter int B_WIDTH   = 12,
   parameter int LOW       = 0,                       // product bits dropped below the output
   parameter int OUT_WIDTH = A_WIDTH + B_WIDTH,
-  parameter int STAGES    = 1                        // output register, 0 or 1
+  parameter int STAGES    = 1                        // register after the tree, 0 or 1
 ) (
   // Unused when STAGES is 0.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -277,18 +277,10 @@ module booth_mul #(
     end
   end
 
-  // CARRY-PROPAGATE ADDER
-  // A Sklansky prefix is written out here instead of the Kogge-Stone tree that the flow gives a
-  // plain add: same depth, about half the nodes. Only the carries into the output columns are used,
-  // so the low columns keep just the nodes that those carries need.
-  localparam int PREFIX_LEVELS = $clog2(COLUMNS);
-
+  // CARRY-SAVE ROWS
   logic [COLUMNS-1:0] first_row;
   logic [COLUMNS-1:0] second_row;
-  logic [COLUMNS-1:0] half_sum;
-  logic [COLUMNS-1:0] total;
-  logic [COLUMNS-1:0] generate_bits [PREFIX_LEVELS + 1];
-  logic [COLUMNS-1:0] propagate_bits [PREFIX_LEVELS + 1];
+  logic               low_carry;                     // carry into column LOW
 
   for (genvar column = 0; column < COLUMNS; column++) begin : g_final
     localparam int AT     = plan(LEVELS, column, 3);
@@ -305,37 +297,70 @@ module booth_mul #(
     end
   end
 
-  assign half_sum          = first_row ^ second_row;
-  assign generate_bits[0]  = first_row & second_row;
-  assign propagate_bits[0] = half_sum;
+  if (LOW > 0) begin : g_low_carry
+    logic [LOW:0] low_sum;
 
-  for (genvar level = 0; level < PREFIX_LEVELS; level++) begin : g_prefix
-    for (genvar column = 0; column < COLUMNS; column++) begin : g_node
-      localparam int BELOW = ((column >> level) << level) - 1;
-      if ((column >> level) % 2 == 1) begin : g_combine
-        assign generate_bits[level+1][column]  = generate_bits[level][column] |
-                                                 (propagate_bits[level][column] & generate_bits[level][BELOW]);
-        assign propagate_bits[level+1][column] = propagate_bits[level][column] & propagate_bits[level][BELOW];
-      end else begin : g_keep
-        assign generate_bits[level+1][column]  = generate_bits[level][column];
-        assign propagate_bits[level+1][column] = propagate_bits[level][column];
-      end
-    end
+    assign low_sum   = {1'b0, first_row[LOW-1:0]} + {1'b0, second_row[LOW-1:0]};
+    assign low_carry = low_sum[LOW];
+  end else begin : g_no_low_carry
+    assign low_carry = 1'b0;
   end
 
-  assign total = half_sum ^ {generate_bits[PREFIX_LEVELS][COLUMNS-2:0], 1'b0};
+  // PIPELINE REGISTER
+  // The register holds the two rows over the output columns and the carry out of the dropped
+  // columns, so the final adder runs in the cycle after the tree. The rows reset to 0, so the
+  // product reads 0 in reset as a registered result would.
+  logic [OUT_WIDTH-1:0] first_q;
+  logic [OUT_WIDTH-1:0] second_q;
+  logic                 carry_q;
 
-  // OUTPUT REGISTER
   if (STAGES == 1) begin : g_register
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        product <= '0;
+        first_q  <= '0;
+        second_q <= '0;
+        carry_q  <= 1'b0;
       end else begin
-        product <= total[COLUMNS-1:LOW];
+        first_q  <= first_row[COLUMNS-1:LOW];
+        second_q <= second_row[COLUMNS-1:LOW];
+        carry_q  <= low_carry;
       end
     end
   end else begin : g_wire
-    assign product = total[COLUMNS-1:LOW];
+    assign first_q  = first_row[COLUMNS-1:LOW];
+    assign second_q = second_row[COLUMNS-1:LOW];
+    assign carry_q  = low_carry;
   end
+
+  // CARRY-PROPAGATE ADDER
+  // A Sklansky prefix is written out here instead of the Kogge-Stone tree that the flow gives a
+  // plain add: same depth, about half the nodes. Position 0 holds the carry in and position i + 1
+  // output column i.
+  localparam int POSITIONS     = OUT_WIDTH + 1;
+  localparam int PREFIX_LEVELS = $clog2(POSITIONS);
+
+  logic [OUT_WIDTH-1:0] half_sum;
+  logic [POSITIONS-1:0] generate_bits [PREFIX_LEVELS + 1];
+  logic [POSITIONS-1:0] propagate_bits [PREFIX_LEVELS + 1];
+
+  assign half_sum          = first_q ^ second_q;
+  assign generate_bits[0]  = {first_q & second_q, carry_q};
+  assign propagate_bits[0] = {half_sum, 1'b0};
+
+  for (genvar level = 0; level < PREFIX_LEVELS; level++) begin : g_prefix
+    for (genvar position = 0; position < POSITIONS; position++) begin : g_node
+      localparam int BELOW = ((position >> level) << level) - 1;
+      if ((position >> level) % 2 == 1) begin : g_combine
+        assign generate_bits[level+1][position]  = generate_bits[level][position] |
+                                                   (propagate_bits[level][position] & generate_bits[level][BELOW]);
+        assign propagate_bits[level+1][position] = propagate_bits[level][position] & propagate_bits[level][BELOW];
+      end else begin : g_keep
+        assign generate_bits[level+1][position]  = generate_bits[level][position];
+        assign propagate_bits[level+1][position] = propagate_bits[level][position];
+      end
+    end
+  end
+
+  assign product = half_sum ^ generate_bits[PREFIX_LEVELS][OUT_WIDTH-1:0];
 
 endmodule

@@ -188,8 +188,9 @@ module farrow
         localparam int DELAY = (j - 1) * STEP_CYCLES + MUL_STAGES;
         localparam int A_W   = step_width(j - 1);
         // Product bits 12 and up are the floor of the product by 2^12, wrapped to S_W bits. The
-        // multiplier registers its output because Booth select, tree and final adder take most of a
-        // cycle at the slow corner, so the coefficient is added in the cycle after.
+        // multiplier registers the carry-save rows after its tree, because Booth select and tree
+        // take most of a cycle once placed, so its final adder and the coefficient add share the
+        // cycle after.
         logic signed [S_W-1:0] scaled;
 
         booth_mul #(
