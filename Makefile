@@ -126,12 +126,14 @@ early-top: build/synth/deq_top/deq_top.v
 # failure, so that one run shows all that is open. The flow repeats exactly only at a fixed thread
 # count, so the layouts' count is pinned here (SIGNOFF_CORES), and the counts beside it keep the
 # machine's 15 cores busy without oversubscribing them. Logs of the steps that run beside another
-# go to build/logs.
+# go to build/logs. The multipliers' exhaustive proof, which needs no layout, runs beside the
+# layouts at two threads.
 SIGNOFF_CORES ?= 10
 PORT_SIGNOFF_THREADS ?= 5
 TOP_SIGNOFF_THREADS ?= 12
 SIGNOFF_CHECK_THREADS ?= 4
 RELEASE_THREADS ?= 5
+BOOTH_THREADS ?= 2
 
 layouts-port: cells
 	$(MAKE) --no-print-directory synth
@@ -162,6 +164,8 @@ signoff-top:
 signoff:
 	mkdir -p build/logs
 	failed=""; \
+	echo "=== booth-proof, beside the layouts (build/logs/booth_proof.log)"; \
+	$(MAKE) --no-print-directory booth-proof THREADS=$(BOOTH_THREADS) > build/logs/booth_proof.log 2>&1 & booth=$$!; \
 	echo "=== layouts-port"; \
 	$(MAKE) --no-print-directory layouts-port ORFS_CORES=$(SIGNOFF_CORES) || failed="$$failed layouts-port"; \
 	echo "=== signoff-port, beside the top's layout (build/logs/signoff_port.log)"; \
@@ -190,8 +194,10 @@ signoff:
 	  wait $${pair#*:} || failed="$$failed release-$${pair%%:*}"; \
 	  tail -1 build/logs/release_$${pair%%:*}.log; \
 	done; \
+	wait $$booth || failed="$$failed booth-proof"; \
+	tail -1 build/logs/booth_proof.log; \
 	test -z "$$failed" || { echo "signoff steps not passed:$$failed"; exit 1; }; \
-	echo "signoff steps passed: layouts, signoff-port, signoff-top, checks, checks-bad$(if $(filter 1,$(SIGNOFF_RELEASE)), and both release runs)"
+	echo "signoff steps passed: booth-proof, layouts, signoff-port, signoff-top, checks, checks-bad$(if $(filter 1,$(SIGNOFF_RELEASE)), and both release runs)"
 
 include flow/check.mk
 include flow/check/lockstep.mk
@@ -203,7 +209,7 @@ include flow/check/farrow.mk
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so that one run shows all that is broken.
-CI_STEPS := cells cells-cases bench coverage model-test farrow-test farrow-lockstep farrow-lockstep-bad lockstep lockstep-bad unpack-test unpack-test-bad unit-equiv unit-equiv-bad booth-proof booth-proof-bad four-state four-state-bad synth-port synth-top place-port \
+CI_STEPS := cells cells-cases bench coverage model-test farrow-test farrow-lockstep farrow-lockstep-bad lockstep lockstep-bad unpack-test unpack-test-bad unit-equiv unit-equiv-bad booth-proof-ci booth-proof-bad four-state four-state-bad synth-port synth-top place-port \
 	cells-check early-port early-top floorplan-check floorplan-check-bad
 
 ci:

@@ -49,3 +49,11 @@ booth-proof-bad: $(BOOTH)/booth_proof $(BOOTH)/booth_mul_release.sv
 	status=0; ( $(call booth_run,$(BOOTH)/bad,$(BOOTH)/bad/booth_mul.sv) ) > $(BOOTH)/bad/proof.log || status=$$?; \
 	  cat $(BOOTH)/bad/proof.log; \
 	  test $$status -eq 1 && grep -q '^BOOTH PROOF FAIL A=17 B=13 LOW=12 OUT=19: a=' $(BOOTH)/bad/proof.log
+
+# CI proves the configurations of the present order and the divider, a few minutes; the own checks
+# of make signoff prove every configuration.
+BOOTH_CI_CONFIGS := 17:13:12:19:all 19:13:12:19:all 17:14:0:31:all
+
+.PHONY: booth-proof-ci
+booth-proof-ci:
+	$(MAKE) --no-print-directory booth-proof BOOTH_CONFIGS="$(BOOTH_CI_CONFIGS)" BOOTH=build/booth_ci
