@@ -31,7 +31,10 @@ export FINAL_UTILIZATION = 0.53
 # routed pass measured 1.12, and the load repair after global routing adds a little.
 export CELL_GROWTH = 1.13
 # An explicit die height (um, a multiple of 6.72) replaces the derived one; the width follows at 3:2.
-export DIE_HEIGHT =
+# The derived die is 1,001.28 um high at 53%. 987.84 um is the smallest die that the two macro strips
+# allow (strip gap 45.01 um), and a placed trial there met setup (+0.015 ns after the trial repair)
+# with no global-route overflow.
+export DIE_HEIGHT = 987.84
 export DIE_MARGINS = 15.36 10.08
 # The two strips of release 1.x need a core of 2 x 702.83 um plus the strip gap, a die at least
 # 987.84 um high. The column plan (flow/deq_port/macros.tcl) fits smaller dies, but its stacked
