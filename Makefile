@@ -66,6 +66,7 @@ build/synth/deq_top/deq_top.v: $(TOP_RTL) flow/synth/synth.tcl $(KIT)/kit.mk
 	mkdir -p $(@D)
 	SYNTH_TOP=deq_top SYNTH_OUT=$(@D) SYNTH_FILES="$(filter-out rtl/deq_port.sv,$(TOP_RTL))" \
 	  SYNTH_BLACKBOXES="deq_port" SYNTH_BLACKBOX_FILES="$(PORT_RTL)" KIT_DIR=$(abspath $(KIT)) \
+	  SYNTH_ABC_SCRIPT=$(FLOW_HOME)/scripts/abc_area.script \
 	  SRAM_LIB=$(SRAM_SLOW_LIB) CLOCK_PERIOD_PS=7272 yosys -c flow/synth/synth.tcl > $(@D)/yosys.log 2>&1 \
 	  || { tail -40 $(@D)/yosys.log; exit 1; }
 	$(PYTHON) flow/cells/check_cells.py --kit $(KIT) $@

@@ -56,14 +56,21 @@ opt
 setundef -zero
 
 # LOGIC
-# Cells are mapped for area (amap). The delay mapping of the platform script rebuilt balanced adder
-# trees as nand networks at nearly twice the cells, and the area mapping costs the data paths about
-# 0.8 ns before wires, where every one of them has more than 2 ns in hand.
+# The partition's cells are mapped for area (amap, the project's script). The delay mapping of the
+# platform script rebuilt balanced adder trees as nand networks at nearly twice the cells, and the
+# area mapping costs the partition's data paths about 0.8 ns before wires, where each had more
+# than 2 ns in hand. The top keeps the platform's delay mapping (SYNTH_ABC_SCRIPT), because the
+# area mapping left the hub's counter chain 2 ns over the period after the clock tree.
+if { [info exists ::env(SYNTH_ABC_SCRIPT)] && $::env(SYNTH_ABC_SCRIPT) != "" } {
+  set abc_script $::env(SYNTH_ABC_SCRIPT)
+} else {
+  set abc_script [file normalize [file dirname [info script]]/abc.script]
+}
 set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell sg13g2_buf_4"
 puts $constraints "set_load 10.0"
 close $constraints
-abc -script [file normalize [file dirname [info script]]/abc.script] -liberty $slow_lib -constr $out/abc.constr \
+abc -script $abc_script -liberty $slow_lib -constr $out/abc.constr \
   -D $::env(CLOCK_PERIOD_PS) -dont_use sg13g2_lgcp_1 -dont_use sg13g2_slgcp_1 -dont_use sg13g2_tiehi -dont_use sg13g2_tielo
 splitnets
 opt_clean -purge
