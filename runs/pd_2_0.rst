@@ -1,0 +1,89 @@
+Release 2.0 synthesis and layout trials
+=======================================
+
+Release 2.0 keeps release 1.1's function cycle for cycle and shrinks the partition. The trials
+below chose the mapping of each level, the Farrow multiplier's register and the partition's
+outline before the release run. Every figure is from the slow corner (1.08 V, 125 C).
+
+Synthesis
+---------
+
+``make synth`` at ``INTERP_ORDER`` 2, standard cells only (the four SRAMs, 385,067 um2, left out):
+
+==================================================  ==========  ===========  ==========
+Netlist                                             Partition   Partition    Top, own
+                                                    cells       um2          cells
+==================================================  ==========  ===========  ==========
+Release 1.1 RTL, platform delay mapping             28,434      384,706      10,787
+Release 1.1 RTL, area mapping (amap)                21,241      330,275      9,145
+Release 2.0 RTL at commit ``d527948``               16,507      285,910      10,541
+==================================================  ==========  ===========  ==========
+
+Release 2.0 maps the partition for area and the top for delay. The area mapping of release 1.1's
+RTL lost about 0.8 ns on the worst synthesized data paths of the partition (Farrow +3.17 to
++2.36 ns, unpacker +3.53 to +2.61 ns, hop delay +2.89 to +2.31 ns), with every one still over 2 ns
+in hand. At the top it left the hub's counter chain over the period. A trial top with the area
+mapping, placed around an earlier partition's views, reported after the clock tree::
+
+   Startpoint: u_hub_ref/debt[11]$_DFF_PN0_
+   Endpoint: u_hub_ref/hub_bfn[11]$_DFFE_PN0P_
+   ...   45 levels, mostly o21ai and inverters
+   -2.02   slack (VIOLATED)
+
+and its setup repair after global routing (-1.578 ns left) then ended with one overflowed tile
+on the east side region, so global routing stopped. With the delay mapping, the same trial placed
+the top with no global-route overflow and a worst setup slack of -0.100 ns after the trial
+repair (``u_chain_compare/fall[20]``). The partition's synthesized orders 3 and 4 (scratch copies
+of the package, before the register move below) come to 23,275 and 29,647 cells, so order 2 stays
+the sizing choice.
+
+Farrow multiplier register
+--------------------------
+
+The first form of ``booth_mul`` registered the product after its final adder. Placed at a
+974.40 um die, the worst path ran inside a multiplier::
+
+   u_farrow/phase_pipe[25] -> Booth select -> nine xor2 levels of the tree (4.68 ns)
+     -> Sklansky adder -> u_farrow/g_rail[1].g_step[2].g_next.u_mul/product[11]
+   arrival 6.948 ns, required 6.547 ns, slack -0.401 ns
+
+The register now holds the two carry-save rows over the output columns and the carry out of the
+low columns, and the adder runs in the second cycle before the coefficient is added. At the same
+die the Farrow's worst endpoint became +0.09 ns (the low carry) and its second cycle +0.60 ns, and
+the partition's worst placed slack moved to ``u_ebuf_read/word_data[8]`` (-0.110 ns).
+
+Partition outline
+-----------------
+
+Two macros of 702.83 um side by side need a core of 2 x 702.83 + 40 um, so release 1.x's two
+strips hold no die under 987.84 um. A column plan, which stacks the four macros in two pairs
+against the outer edge, was added for smaller dies. Placement trials of the release 2.0 netlist
+(``make report-port-placed``, worst setup slack after the trial repair; every one with no
+global-route overflow):
+
+============  ===================  ==================  ===========  ===========
+Die height    Die                  Macro plan          Register     Setup, ns
+============  ===================  ==================  ===========  ===========
+1,001.28 um   1,501.92 x 1,001.28  column              after adder  -0.314
+987.84 um     1,481.76 x 987.84    column              after adder  -0.686
+974.40 um     1,461.60 x 974.40    column              after adder  -0.401
+947.52 um     1,421.28 x 947.52    column              after adder  -0.641
+974.40 um     1,461.60 x 974.40    column              after tree   -0.110
+1,001.28 um   1,501.92 x 1,001.28  strips              after tree   -0.146
+987.84 um     1,481.76 x 987.84    strips              after tree   +0.015
+============  ===================  ==================  ===========  ===========
+
+A routed trial of the column plan (die 1,501.92 x 1,001.28 um, release 1.1's unpacker, area
+mapping, the whole partition flow with its hold ECO) missed setup by 1.137 ns from the bank
+select to the word register, whose wires run between the two stacked pairs::
+
+   u_ebuf_read/stage_bank[4] -> fanout4921 (219.6 fF) -> fanout7536 (257.3 fF) -> ...
+     -> u_ebuf_read/_0803_ (nor2_1, 131.5 fF) -> u_ebuf_read/word_data[30]   -1.1369 ns
+
+It also failed the load limit on eight pins and the clock slew at one Farrow register. The strips
+keep the bank mux between the macros of one strip, as in release 1.x, so release 2.0 uses the
+strips at their smallest die, 1,481.76 x 987.84 um (1,463,742 um2, strip gap 45.01 um), where the
+trial placement met setup. The derived die at 53% would be 1,001.28 um high; the smaller die
+raises the projected utilization to 55.7%.
+
+Not checked in these trials: hold, routing, antenna and IR drop, which the release run judges.
