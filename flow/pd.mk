@@ -325,3 +325,18 @@ close-top:
 	$(MAKE) --no-print-directory eco-timing-top eco-top TOP_ECO_VARIANT=$(TOP_CLOSE_VARIANT) \
 	  TOP_ECO_INPUT=$(TOP_WORK)/results/ihp-sg13g2/deq_top/$(TOP_PATCH_VARIANT)/6_final.odb \
 	  TOP_ECO_SIGNOFF=$(CURDIR)/build/signoff/deq_top_$(TOP_PATCH_VARIANT)
+
+# PLACED CELLS BY UNIT
+# Standard cells and their area on each level's final database, by the unit that owns them; the
+# flow's own buffers and the wrappers count to the level.
+UNIT_LEFS = $(KIT)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef $(PORT_VIEWS)/deq_port.lef
+PORT_UNITS = u_rx_frontend u_ebuf_write u_ebuf_read u_iq_unpack u_farrow u_pi_servo u_hop_delay u_port_regs
+TOP_UNITS = u_hub_ref u_chain_compare u_reg_port u_bus_pipe u_rx_retime u_ul_retime
+
+.PHONY: unit-report
+unit-report:
+	mkdir -p build/deq_port build/deq_top
+	$(PYTHON) flow/report/unit_cells_placed.py $(PORT_BASE)/6_final.def --lef $(UNIT_LEFS) --units $(PORT_UNITS) \
+	  | tee build/deq_port/units_placed.txt
+	$(PYTHON) flow/report/unit_cells_placed.py $(TOP_BASE)/6_final.def --lef $(UNIT_LEFS) --units $(TOP_UNITS) \
+	  | tee build/deq_top/units_placed.txt
