@@ -370,13 +370,15 @@ Release 2.0 changes
 
 The area-recovered derivative was reviewed in the same way before its RTL was written, from the
 requirements, release 1.1's RTL, the plan's sections Read path and unpack, Farrow interpolator and
-Delay convention and servo, and the planned changes alone. The unpacker's shifting store becomes
-a ring of sample sets with a base pointer and a clock gate on every entry, the Farrow's
-multipliers build only their live columns and register after the final adder, and the phase
-detector's multiplier is flattened so that its constant folds. The criterion was that every pin of
-``deq_port`` and ``deq_top`` carries in every cycle after reset the value of release 1.1, and that
-scan is kept. No fault that changes a pin was found in the plan. The findings concern the evidence
-for that sameness and the places where the changes meet the rest of the project.
+Delay convention and servo, and the planned changes alone. The unpacker's shifting store becomes a
+ring of sample sets with a base pointer and a clock gate on every entry, the Farrow's multipliers
+build only their live columns, and the phase detector's multiplier is flattened so that its constant
+folds. The plan reviewed put the multiplier's register after the final adder. For placement it now
+holds the carry-save rows over the output columns and the low columns' carry after the tree (plan,
+section Area recovery, Farrow registers). The criterion was that every pin of ``deq_port`` and
+``deq_top`` carries in every cycle after reset the value of release 1.1, and that scan is kept. No
+fault that changes a pin was found in the plan. The findings concern the evidence for that sameness
+and the places where the changes meet the rest of the project.
 
 .. list-table::
    :header-rows: 1
@@ -433,16 +435,19 @@ for that sameness and the places where the changes meet the rest of the project.
        would have rebuilt release 1.0 with other cells and register names.
      - The flatten is keyed to an ``inline`` attribute on the instance, never to a module name.
        The build chain of release 2.0 builds both levels from the present RTL and takes nothing
-       from the history, so the area mapping applies to every module. Release 1.1 is rebuilt from
-       its own commit with its own script.
+       from the history, so the area mapping applies to every module of the partition. The top
+       keeps the platform's delay mapping, chosen by its synthesis step and not by module name,
+       because a trial layout of the top with area mapping left the hub's counter chain 2.02 ns
+       over the period after the clock tree. Release 1.1 is rebuilt from its own commit with its
+       own script.
      - ``make signoff`` from a clean checkout of release 2.0 (not yet run end to end); release
        1.1 from commit 2430cd0 (run ``release_1_1``).
    * - DR-D5
      - low
      - The scan chains change length. The ring has 60 sample flops more than the shifting store at
-       order 2, and the Farrow and the phase detector lose about 220 flops. The Vacaville-DEQ
-       integration notes, section Scan, and the README give the partition's core chain and the
-       scan totals of release 1.1.
+       order 2, and the Farrow loses 104 flops and ``hop_delay`` 7 (synthesis at order 2). The
+       Vacaville-DEQ integration notes, section Scan, and the README give the partition's core
+       chain and the scan totals of release 1.1.
      - Open. The chain table and the README figures are to be restated from the release 2.0 final
        netlists, which do not exist yet. Every new clock gate is a ``deq_clock_gate`` with its test
        enable on ``scan_en``, so scan replacement, stitching and the scan shift check treat it as
@@ -483,3 +488,9 @@ Farrow the latencies stay 6, 9 and 11 cycles, the floor after the multiply keeps
 for their carry, the order 2 tail adds twice x0 before an exact halving, and moving the multiplier
 register after the final adder changes no value because the data path has no enable. The
 rewritten repeat test and slew of the chain compare are release 1.1's arithmetic.
+
+The multiplier register now holds the carry-save rows after the tree. The same argument applies to
+it, since the data path has no enable and the rows and the carry reset to 0, so the product reads
+0 in reset as before. On that RTL ``make farrow-lockstep`` passes at orders 2, 3 and 4 (commit
+d527948), and ``make booth-proof`` of the order 2 configurations and the divider and
+``make lockstep`` passed on the commit that moved the register.
