@@ -491,6 +491,7 @@ rewritten repeat test and slew of the chain compare are release 1.1's arithmetic
 
 The multiplier register now holds the carry-save rows after the tree. The same argument applies to
 it, since the data path has no enable and the rows and the carry reset to 0, so the product reads
-0 in reset as before. On that RTL ``make farrow-lockstep`` passes at orders 2, 3 and 4 (commit
-d527948), and ``make booth-proof`` of the order 2 configurations and the divider and
-``make lockstep`` passed on the commit that moved the register.
+0 in reset as before. At commit d527948 ``make farrow-lockstep`` passes at orders 2, 3 and 4 and
+``make booth-proof-ci`` proves the order 2 configurations and the divider, and ``make lockstep``
+passed on the commit that moved the register. The proof of the order 3 and 4 configurations on
+that RTL is left to ``make signoff``.
