@@ -83,7 +83,7 @@ select to the word register, whose wires run between the two stacked pairs::
 It also failed the load limit on eight pins and the clock slew at one Farrow register. The strips
 keep the bank mux between the macros of one strip, as in release 1.x, so release 2.0 uses the
 strips at their smallest die, 1,481.76 x 987.84 um (1,463,742 um2, strip gap 45.01 um), where the
-trial placement met setup. The derived die at 53% would be 1,001.28 um high; the smaller die
+trial placement met setup. The derived die at 53% would be 1,008.00 um high; the smaller die
 raises the projected utilization to 55.7%.
 
 Not checked in these trials: hold, routing, antenna and IR drop, which the release run judges.

@@ -31,7 +31,7 @@ export FINAL_UTILIZATION = 0.53
 # routed pass measured 1.12, and the load repair after global routing adds a little.
 export CELL_GROWTH = 1.13
 # An explicit die height (um, a multiple of 6.72) replaces the derived one; the width follows at 3:2.
-# The derived die is 1,001.28 um high at 53%. 987.84 um is the smallest die that the two macro strips
+# The derived die is 1,008.00 um high at 53%. 987.84 um is the smallest die that the two macro strips
 # allow (strip gap 45.01 um), and a placed trial there met setup (+0.015 ns after the trial repair)
 # with no global-route overflow.
 export DIE_HEIGHT = 987.84
