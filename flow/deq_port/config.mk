@@ -31,10 +31,11 @@ export FINAL_UTILIZATION = 0.53
 # routed pass measured 1.12, and the load repair after global routing adds a little.
 export CELL_GROWTH = 1.13
 # An explicit die height (um, a multiple of 6.72) replaces the derived one; the width follows at 3:2.
-# The derived die is 1,008.00 um high at 53%. 987.84 um is the smallest die that the two macro strips
-# allow (strip gap 45.01 um), and a placed trial there met setup (+0.015 ns after the trial repair)
-# with no global-route overflow.
-export DIE_HEIGHT = 987.84
+# The derived die is 1,008.00 um high at 53%, with a strip gap of 75.62 um. Every wire between band 2
+# and band 1 crosses strip B in the gap, since the macros block the vertical layers: at 987.84 um
+# (gap 45.01 um) the placed trial routed globally, but the repair after the clock tree ran the gap
+# over capacity and global routing stopped (GRT-0232).
+export DIE_HEIGHT =
 export DIE_MARGINS = 15.36 10.08
 # The two strips of release 1.x need a core of 2 x 702.83 um plus the strip gap, a die at least
 # 987.84 um high. The column plan (flow/deq_port/macros.tcl) fits smaller dies, but its stacked
@@ -43,7 +44,7 @@ export DIE_MARGINS = 15.36 10.08
 export MACRO_PLAN = strips
 export BAND2_HEIGHT = 110
 export MACRO_HALO = 10
-export MIN_STRIP_GAP = 40
+export MIN_STRIP_GAP = 70
 export PRE_FLOORPLAN_TCL = $(PORT_DIR)/die.tcl
 export MAKE_TRACKS = $(PORT_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(PORT_DIR)/fastroute.tcl
