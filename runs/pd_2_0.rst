@@ -81,9 +81,19 @@ select to the word register, whose wires run between the two stacked pairs::
      -> u_ebuf_read/_0803_ (nor2_1, 131.5 fF) -> u_ebuf_read/word_data[30]   -1.1369 ns
 
 It also failed the load limit on eight pins and the clock slew at one Farrow register. The strips
-keep the bank mux between the macros of one strip, as in release 1.x, so release 2.0 uses the
-strips at their smallest die, 1,481.76 x 987.84 um (1,463,742 um2, strip gap 45.01 um), where the
-trial placement met setup. The derived die at 53% would be 1,008.00 um high; the smaller die
-raises the projected utilization to 55.7%.
+keep the bank mux between the macros of one strip, as in release 1.x.
+
+A first release attempt used the strips at their smallest die, 1,481.76 x 987.84 um (strip gap
+45.01 um), where the trial placement had met setup. Its first global route had no overflow (21.79%
+of the resources), but the repair after the clock tree failed the incremental route::
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The overflowed tiles were all vertical, in the rows of strip B (y from about 500 to 720 um), and the
+last ones lay over a macro (capacity 0, ``word_data[14]``). The macros block the vertical layers,
+so every wire between band 2 and band 1 crosses strip B in the gap, whose capacity was the whole
+vertical capacity of that row. Release 2.0 therefore keeps the derived die, 1,512.00 x 1,008.00 um
+(1,524,096 um2, 53.4% projected), with a gap of 75.25 um, and the die script now refuses a gap
+under 70 um (``MIN_STRIP_GAP``).
 
 Not checked in these trials: hold, routing, antenna and IR drop, which the release run judges.
