@@ -1118,12 +1118,11 @@ Floorplan
 Partition
 ---------
 
-The partition's die is 1,481.76 x 987.84 um (1,463,742 um2), set by ``DIE_HEIGHT``, and the core
-is 1,451.04 x 967.68 um, inside margins of 15.36 um east and west and 10.08 um north and south.
+The partition's die is 1,512.00 x 1,008.00 um (1,524,096 um2), derived at 53% utilization
+(section Area recovery, Outline), and the core is 1,481.28 x 987.84 um, inside margins of 15.36 um
+east and west and 10.08 um north and south.
 The die height is a multiple of 6.72 um, so that both sides fall on the 0.42 um and 0.48 um track
-grids and a mirrored copy keeps its tracks. Rows are 3.78 um high. This is the smallest die that
-the two macro strips below allow, and it is smaller than the die derived at 53% utilization
-(section Area recovery, Outline).
+grids and a mirrored copy keeps its tracks. Rows are 3.78 um high.
 
 All signal pins sit on the inner edge, a long edge, with the rx pins at its east end, the uplink
 pins at its west end and ``hub_*``, ``chn_*``, ``cfg_*``, clocks, resets and scan between. The
@@ -1135,10 +1134,10 @@ mirrored so that its pins face strip A. The partition is built in bands away fro
 =============  ============  ========================================================
 Band           Depth (um)    Contents
 =============  ============  ========================================================
-band 1         574.56        receive, phase detector, servo, hop delay, unpacker,
+band 1         597.24        receive, phase detector, servo, hop delay, unpacker,
                              Farrow, registers, along the inner edge
 strip B        136.97        banks 0 and 1 (MX), pins facing band 2, with a gap of
-                             45.01 um between them for the links to band 2
+                             75.25 um between them for the links to band 2
 band 2         112.51        address and write data fan-out and the read capture
                              registers of the four macros, between both pin rows
 strip A        136.97        banks 2 and 3 (R0) along the outer edge, pins facing
@@ -1147,10 +1146,11 @@ strip A        136.97        banks 2 and 3 (R0) along the outer edge, pins facin
 
 Band 2 is set to 110 um (``BAND2_HEIGHT``) and lands at 112.51 um on the row grid. A soft
 blockage keeps global placement out of the strip B gap, so that the gap carries the links between
-band 1 and band 2, and repair buffers may still go there. A strip needs a core of 2 x 702.83 um
-plus a gap of at least 40 um (``MIN_STRIP_GAP``), 1,445.66 um, and so a die at least 987.84 um
-high. The die script refuses an outline that leaves a smaller gap. In the present die the macros
-stand on the 0.48 um site grid with a gap of 45.01 um.
+band 1 and band 2, and repair buffers may still go there. The macros block the vertical layers,
+so the gap carries the whole vertical capacity across strip B. The die script refuses an outline
+that leaves a gap under 70 um (``MIN_STRIP_GAP``), so the strips need a core of 2 x 702.83 + 70 um
+and a die at least 1,008.00 um high. In the present die the macros stand on the 0.48 um site grid
+with a gap of 75.25 um.
 
 Placement trials (``make report-port-placed`` with ``MACRO_PLAN`` and ``DIE_HEIGHT`` set, slow
 corner, after the trial setup repair) gave the setup slack below, each with no global-route
@@ -1170,10 +1170,12 @@ strips      after the tree          1,001.28    -0.146 ns
 strips      after the tree          987.84      +0.015 ns
 ==========  ======================  ==========  ===========
 
-Die heights are in um. The strips at 987.84 um are the only trial that met setup, so that die is
-used. Its slack is a placed figure with a trial repair, not a routed one.
+Die heights are in um. The strips at 987.84 um, the smallest die with a 40 um gap, were the only
+trial that met setup, but a release attempt there stopped in global routing: the repair after the
+clock tree ran the 45.01 um gap over its vertical capacity (GRT-0232, run record Release 2.0
+synthesis and layout trials). The derived die, with its 75.25 um gap, is used.
 
-The column plan is kept in the macro script as an option for dies under 987.84 um, and is not used.
+The column plan is kept in the macro script as an option for smaller dies, and is not used.
 It stands the four macros in one column against the outer edge, centred between the west and east
 core edges, as two pairs, each a macro placed R0 and one placed MX around its own band 2, with the
 lower pair under the upper one and their halos touching. Band 1 then surrounds the column on three
@@ -1213,11 +1215,11 @@ north, south       10 high       plain channels
 With 3:2 partition dies the outline is 3:2 only if channel + 2 x side region = 1.5 x (middle
 strip + 2 x margin). A 60 um channel, 10 um margins and a 231.84 um strip give side regions of
 158.88 um (331 tracks of 0.48 um, so the partitions' pins stay on the top's vertical tracks).
-With the partition die of 1,481.76 x 987.84 um::
+With the partition die of 1,512.00 x 1,008.00 um::
 
-    width  = 2 x 1,481.76 + 60 + 2 x 158.88 = 3,341.28 um
-    height = 2 x 987.84 + 231.84 + 2 x 10 = 2,227.52 um
-    area   = 7,442,800 um2, under the specification's ceiling of 7,950,000 um2
+    width  = 2 x 1,512.00 + 60 + 2 x 158.88 = 3,401.76 um
+    height = 2 x 1,008.00 + 231.84 + 2 x 10 = 2,267.84 um
+    area   = 7,714,647 um2, under the specification's ceiling of 7,950,000 um2
 
 The side regions do not depend on the partition's size, so they keep 158.88 um in release 2.0.
 The requirements fix both 3:2 shapes and the 60 um channel, so a side region can narrow only with
@@ -1610,25 +1612,18 @@ S_scan is the synthesized cell area with every flop at the size of its scan twin
 is rounded down because utilization must reach 53%. ``DIE_HEIGHT`` replaces the derived height
 with any multiple of 6.72 um.
 
-The macro plan sets the smallest die. Two strips of two macros need a core of 2 x 702.83 + 40 um
-and so a die at least 987.84 um high, the column plan of section Floorplan a die at least
-860.16 um high. For the present netlist the floorplan's die script (``make floorplan-port`` at
+The macro plan sets the smallest die. Two strips of two macros with the 70 um gap need a core of
+2 x 702.83 + 70 um and so a die at least 1,008.00 um high (987.84 um with a 40 um gap, which failed
+global routing), the column plan of section Floorplan a die at least 860.16 um high. For the present netlist the floorplan's die script (``make floorplan-port`` at
 commit d527948) reads S_scan = 333,505 um2 and T = 20,067 um2::
 
     A_core = (1.13 x 333,505 + 20,067 + 385,067) / 0.53 = 1,475,461 um2
     H_die  = 6.72 x floor((991.79 + 20.16) / 6.72) = 1,008.00 um
     die    = 1,512.00 x 1,008.00 um = 1,524,096 um2
 
-``DIE_HEIGHT`` sets the die to 987.84 um, the smallest that the strips allow and the one that met
-setup in the placement trials of section Floorplan::
-
-    die    = 1,481.76 x 987.84 um = 1,463,742 um2, core 1,451.04 x 967.68 um
-    U      = 0.53 x 1,475,461 / (1,451.04 x 967.68) = 55.7% projected
-
-The die is under the goal of 1,560,000 um2. Its projected utilization is above the 53% of the
-requirements, which the utilization check accepts because it sets a lower limit only. The top
-follows from the partition with the surround of release 1.1 (section Floorplan, Top),
-3,341.28 x 2,227.52 um (7,442,800 um2).
+The derived die is used. It is under the goal of 1,560,000 um2, and the die script projects 53.4%.
+The top follows from the partition with the surround of release 1.1 (section Floorplan, Top),
+3,401.76 x 2,267.84 um (7,714,647 um2).
 
 Interpolator order
 ------------------
