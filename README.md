@@ -125,11 +125,16 @@ The test command is `make ci` (what `.ci/run` calls). Other targets:
 | `make eco-timing-port`, `make eco-port` | a slack run on the routed partition, then the hold ECO from its parasitics (variant `eco`, the final partition) |
 | `make route-top` | reruns the top from global routing on its clock-tree database |
 | `make eco-timing-top`, `make eco-top`, `make eco-hold-top`, `make eco-rounds-top` | a slack run on the routed top, then its ECO (diodes on nets within 20% of an antenna ratio, repeated until none is left, buffers on long wires behind weak cells, repeaters on wires over the load or slew limit, output ports included) and its hold round; `eco-rounds-top` runs two ECO rounds and the hold round, variants `eco`, `eco2` and `eco3` (the final top) |
-| `make patch-port`, `make patch-top`, `make close-top` | the release 1.1 ECO: the partition's patch (variant `eco11`), the top's patch (variant `patch11`) made with the partition's new views, and the top's closing ECO round (variant `eco11`, the final top) |
+| `make patch-port`, `make patch-top`, `make close-top` | a functional ECO on the final databases for a later RTL change, against a netlist kept aside (`ECO_OLD_PORT_NETLIST`, `ECO_OLD_TOP_NETLIST`): variants `patch` and `patch_closed`; `make signoff` does not run it |
 | `make views` | both levels' hand-off views from their final databases (`views-port`, `views-top`) |
-| `make signoff` | from an empty build folder: both levels' release 1.0 databases from commit `c762062`'s RTL, the release 1.1 ECO on them and the views, `signoff run` of each level (the partition's beside the top's layout, each writing its record), the own checks and their bad inputs; thread counts pinned (`SIGNOFF_CORES` = 10 for the layouts, `PATCH_CORES` = 4 for the partition's patch) |
+| `make signoff` | from an empty build folder: synthesis of the present RTL, the partition's layout with its hold ECO and views, the top's layout with its ECO rounds and views, `signoff run` of each level (the partition's beside the top's layout, each writing its record), the own checks and their bad inputs, and the exhaustive `booth_mul` proof beside the layouts; thread counts pinned (`SIGNOFF_CORES` = 10 for the layouts) |
 | `make signoff SIGNOFF_RELEASE=1` | the same, ending with `signoff run --release` of each level beside the own checks (the release run) |
-| `make checks`, `make checks-bad` | the own checks on the final databases (flat timing, scan shift, four-state simulation, floorplan and utilization, plain channels, hold buffers, off-list cells, the strict antenna deck), and their bad inputs |
+| `make checks`, `make checks-bad` | the own checks on the final databases (flat timing, scan shift, the lockstep checks against release 1.1 at the top, the unpacker and the Farrow, unit equivalence, four-state simulation, floorplan and utilization, plain channels, hold buffers, off-list cells, the strict antenna deck), and their bad inputs |
+| `make lockstep`, `make lockstep-bad` | release 1.1's RTL (`ref/rel11`, checked against its sums) and the present RTL side by side in every run of the main bench from random starts, every pin of `deq_top` and of the four `deq_port` compared at every clock edge once the resets have acted; a tap taken a cycle late must fail it |
+| `make unpack-test`, `make unpack-test-bad` | unit lockstep of `iq_unpack` against release 1.1's at orders 2, 3 and 4 (`tests/iq_unpack_tb.sv`), filling the store to its top; a ring with its top wrap one set off must fail it |
+| `make farrow-lockstep`, `make farrow-lockstep-bad` | unit lockstep of the Farrow against release 1.1's at orders 2, 3 and 4 |
+| `make booth-proof`, `make booth-proof-ci`, `make booth-proof-bad` | every `booth_mul` configuration in use against `a * b` and release 1.1's multiplier for every operand pair, at order 4 for every phase value (`booth-proof-ci`: the configurations of order 2 and the divider); a multiplier with a wrong half adder must fail it |
+| `make unit-report` | standard cells and area of each level's final database by unit |
 | `make coverage` | the sign-off command's coverage check on all benches |
 | `make floorplan-check` | holds the placed partition to the floorplan and scan targets |
 | `make four-state` | the Icarus four-state simulation of the RTL |
@@ -138,12 +143,9 @@ The test command is `make ci` (what `.ci/run` calls). Other targets:
 | `make model-test`, `make farrow-test` | reference model tests and the Farrow unit test |
 | `make unit-equiv`, `make unit-equiv-bad` | Yosys proofs that `hop_delay` and `chain_compare` equal their release 1.1 RTL (`ref/rel11`), and copies with one constant changed that must fail them |
 
-`build/` holds every generated file. The hand-off views are written by `make views` from the
-final databases (variant `eco11` of each level: release 1.0's databases after the release 1.1
-ECO); the release 1.0 partition views, which the top's release 1.0 layout reads, go to
-`build/deq_port/views10`. Nothing generated is committed but the top's list of `frozen`
-exceptions (`signoff/deq_top.eco.toml`, written by `flow/eco/frozen_except.py` from the patch
-report):
+`build/` holds every generated file, and nothing generated is committed. The hand-off views are
+written by `make views` from the final databases (variant `eco` of the partition, `eco3` of the
+top):
 
 | View | Partition (`build/deq_port/views`) | Top (`build/deq_top/views`) |
 |---|---|---|
