@@ -21,7 +21,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
 
 .PHONY: floorplan-port place-port layout-port eco-timing-port eco-port views-port report-port-placed \
 	floorplan-top place-top layout-top route-top report-top-placed \
-	floorplan-check floorplan-check-top floorplan-check-bad picture-port picture-top
+	floorplan-check floorplan-check-top floorplan-check-bad picture-port picture-top congestion-port congestion-top
 
 # PARTITION
 floorplan-port: $(PORT_NETLIST) $(PD_LIBRARY)
@@ -265,6 +265,19 @@ picture-top:
 	  PICTURE_ODB=$(TOP_RESULTS)/$(PICTURE_STAGE).odb PICTURE_DEF=$(TOP_WORK)/$(PICTURE_STAGE).def
 	$(PICTURE) $(TOP_WORK)/$(PICTURE_STAGE).def runs/deq_top_$(PICTURE_NAME).png --width 900 \
 	  $$(sed 's/^/--lef /' $(TOP_WORK)/$(PICTURE_STAGE).def.lefs)
+
+# CONGESTION MAPS
+# runs/deq_port_congestion.png and runs/deq_top_congestion.png: the nets of each gcell over its tracks,
+# in the fuller direction, from the route guides of the last global route of the base variant.
+congestion-port:
+	$(PYTHON) flow/report/congestion_map.py $(PORT_RESULTS)/route.guide runs/deq_port_congestion.png \
+	  --tech-lef $(KIT)/lef/sg13g2_tech.lef --def $(PORT_RESULTS)/6_final.def --layers Metal2 Metal3 Metal4 Metal5 \
+	  | tee $(PORT_WORK)/congestion.txt
+
+congestion-top:
+	$(PYTHON) flow/report/congestion_map.py $(TOP_RESULTS)/route.guide runs/deq_top_congestion.png --scale 2 \
+	  --tech-lef $(KIT)/lef/sg13g2_tech.lef --def $(TOP_RESULTS)/6_final.def \
+	  --layers Metal2 Metal3 Metal4 Metal5 TopMetal1 | tee $(TOP_WORK)/congestion.txt
 
 # FUNCTIONAL ECO
 # Optional, for a later change of the RTL on the final databases; make signoff does not run it.
