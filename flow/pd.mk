@@ -59,10 +59,13 @@ eco-port:
 	test -f $(PORT_ECO_INPUT)
 	test -f $(PORT_ECO_TIMING)
 	test -f $(PORT_ECO_SPEF)
+	for corner in slow_1p08V_125C typ_1p20V_25C; do for report in max_capacitance max_slew; do \
+	  test -f $(PORT_ECO_SIGNOFF)/timing/func/$$corner/$$report.rpt; done; done
 	$(PORT_FLOW) FLOW_VARIANT=$(PORT_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/deq_port/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  CORNERS=fast ECO_ODB=$(PORT_ECO_INPUT) ECO_SDC_OUT=$(PORT_ECO_INPUT:.odb=.sdc) \
 	  ECO_SDC=$(PORT_ECO_TIMING) ECO_SPEF=$(PORT_ECO_SPEF) \
-	  ECO_BUFFER=sg13g2_buf_1 ECO_HOLD_THRESHOLD=0.04 ECO_PORT_HOLD_THRESHOLD=0 ECO_HOLD_MARGIN=0.06 ECO_MAX_CELLS=3 ECO_MAX_ENDPOINTS=40
+	  ECO_BUFFER=sg13g2_buf_1 ECO_HOLD_THRESHOLD=0.04 ECO_PORT_HOLD_THRESHOLD=0 ECO_HOLD_MARGIN=0.06 ECO_MAX_CELLS=3 ECO_MAX_ENDPOINTS=40 \
+	  ECO_LOAD_BUFFER=sg13g2_buf_2 ECO_ELECTRICAL="$(foreach corner,slow_1p08V_125C typ_1p20V_25C,$(PORT_ECO_SIGNOFF)/timing/func/$(corner)/max_capacitance.rpt $(PORT_ECO_SIGNOFF)/timing/func/$(corner)/max_slew.rpt)"
 	$(PORT_FLOW) FLOW_VARIANT=$(PORT_ECO_VARIANT) do-6_report do-gds
 
 # Each corner's view is written in a session of its own, so that it carries its own clock-to-output.

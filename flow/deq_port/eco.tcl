@@ -131,6 +131,62 @@ for { set round 0 } { $round < $::env(ECO_MAX_CELLS) && [llength $short] > 0 } {
   }
 }
 
+# WIRES OVER THE LOAD LIMIT
+# A driver that sign-off finds over the load limit on the routed base variant, and the driver of a
+# pin over the slew limit, gets an ECO_LOAD_BUFFER halfway between it and its loads, so that each
+# half of the wire is driven on its own. The first 2.0 database had one: a macro's B_DOUT[23] at
+# 65.4 fF against its limit of 64 fF, whose capture register sat at the far end of the wire.
+set electrical {}
+foreach report $::env(ECO_ELECTRICAL) {
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] } {
+      lappend electrical $name
+    }
+  }
+  close $stream
+}
+set electrical [lsort -unique $electrical]
+set load_buffer $::env(ECO_LOAD_BUFFER)
+if { [[ord::get_db] findMaster $load_buffer] == "NULL" } {
+  utl::error FLW 952 "$load_buffer is not in the approved kit"
+}
+set buffered [dict create]
+foreach name $electrical {
+  set pin [get_pins -quiet $name]
+  if { $pin == "" } {
+    utl::error FLW 953 "pin $name of the electrical reports is not in the database"
+  }
+  set net [get_nets -of_objects $pin]
+  set net_name [get_full_name $net]
+  if { [dict exists $buffered $net_name] } {
+    continue
+  }
+  if { [llength [[sta::sta_to_db_net $net] getBTerms]] > 0 } {
+    utl::error FLW 954 "$net_name over the load or slew limit reaches a port, which needs a floorplan change"
+  }
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set start [[sta::sta_to_db_pin $driver] getAvgXY]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    set location [[sta::sta_to_db_pin $load] getAvgXY]
+    set sum_x [expr { $sum_x + [lindex $location 1] }]
+    set sum_y [expr { $sum_y + [lindex $location 2] }]
+  }
+  set x [expr { ([lindex $start 1] + $sum_x / [llength $loads]) / 2.0 / $dbu }]
+  set y [expr { ([lindex $start 2] + $sum_y / [llength $loads]) / 2.0 / $dbu }]
+  set buffer_name eco_load_[dict size $buffered]
+  insert_buffer -buffer_cell $load_buffer -load_pins $loads -location [list $x $y] \
+    -buffer_name $buffer_name -net_name ${buffer_name}_net
+  lappend touched_nets [sta::sta_to_db_net $net]
+  set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
+  lappend new_cells [get_full_name [get_cells -of_objects $driver]]
+  dict set buffered $net_name $buffer_name
+}
+utl::info FLW 955 "[llength $electrical] pins over the load or slew limit, [dict size $buffered] wires given a buffer halfway"
+
 # LEGALIZE
 # Only the new cells may move, so every other cell is locked around the placer and then given
 # its status back.
@@ -188,4 +244,4 @@ set left [hold_misses 0]
 foreach miss $left {
   utl::warn FLW 947 "hold miss left: [lindex $miss 0] [format %.4f [lindex $miss 1]]"
 }
-utl::info FLW 948 "[llength $new_cells] $buffer_cell cells added ([join $new_cells { }]), [llength $left] hold misses left"
+utl::info FLW 948 "[llength $new_cells] cells added ([join $new_cells { }]), [llength $left] hold misses left"
