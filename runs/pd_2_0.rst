@@ -97,3 +97,21 @@ vertical capacity of that row. Release 2.0 therefore keeps the derived die, 1,51
 under 70 um (``MIN_STRIP_GAP``).
 
 Not checked in these trials: hold, routing, antenna and IR drop, which the release run judges.
+
+Partition ECO
+-------------
+
+The second release attempt, at the derived die, routed the partition and mended its hold misses
+(8 delay cells, 0 misses left), but sign-off found one pin over the load limit on both the base
+and the ECO variant::
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst g_bank[1].u_sram/u_macro/B_DOUT[23]
+   65.36 fF (at most 64)
+
+The macro output drove the whole wire to its capture register. The partition's ECO now also
+reads the load and slew reports of the slack run on the routed base variant and puts a buf_2
+halfway between each driver over a limit and its loads, as the top's ECO does. On that attempt's
+base database the ECO added the buffer beside the 8 delay cells, and sign-off's electrical
+(19 of 19), slack (39 of 39, setup +0.209 ns, hold +0.029 ns), routing and antenna checks passed.
+The attempt was stopped while the top was routed, and the release run was started again from a
+fresh clone.
