@@ -189,7 +189,8 @@ eco-hold-top:
 	  CORNERS=fast ECO_ODB=$(TOP_HOLD_INPUT) ECO_SDC_OUT=$(TOP_HOLD_INPUT:.odb=.sdc) \
 	  ECO_SDC=$(TOP_HOLD_TIMING) ECO_SPEF=$(TOP_HOLD_SPEF) \
 	  ECO_BUFFER=sg13g2_buf_1 ECO_HOLD_THRESHOLD=0.04 ECO_PORT_HOLD_THRESHOLD=0.04 ECO_HOLD_MARGIN=0.06 \
-	  ECO_MAX_CELLS=3 ECO_MAX_ENDPOINTS=300
+	  ECO_MAX_CELLS=3 ECO_MAX_ENDPOINTS=300 ECO_LOAD_BUFFER=sg13g2_buf_2 \
+	  ECO_ELECTRICAL="$(foreach corner,slow_1p08V_125C typ_1p20V_25C,$(TOP_HOLD_SIGNOFF)/timing/func/$(corner)/max_capacitance.rpt $(TOP_HOLD_SIGNOFF)/timing/func/$(corner)/max_slew.rpt)"
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_FINAL) do-6_report do-gds
 
 # The top's views are written as the partition's are, each corner in a session of its own, and
