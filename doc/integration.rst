@@ -2,49 +2,40 @@
 Vacaville-DEQ integration notes
 ===============================
 
-``deq_top`` is handed to chip integration as a hard block of 3,623.52 x 2,415.68 um on IHP
+``deq_top`` is handed to chip integration as a hard block of 3,401.76 x 2,267.84 um on IHP
 SG13G2. It holds four hardened ``deq_port`` partitions with four SRAMs each, the top's own logic
 and a power grid up to TopMetal2. Its signal pins sit on all four die edges on Metal2 to Metal5,
 and its supply pins are TopMetal2 straps. These notes give what the chip needs to place, connect
 and time it. What the pins and registers do is specified in the Vacaville-DEQ interface, and the
 sizes and budgets are derived in the Vacaville-DEQ plan.
 
-Release 1.1 is a functional ECO on the databases of release 1.0, which is commit ``c762062``
-(the repository holds no tag) and whose release run ``release_1_0b`` signed off both levels on the
-partition's ``eco`` variant and the top's ``eco3`` variant. The ECO scripts patch those routed
-databases, keep their floorplan and pins, and move no placed cell. The partition's patch
-reconnects the reset pins of four registers of the marker-toggle crossing and adds no cell. The
-top's patch replaces the next-state logic of the hub's frequency word. It adds the 317 cells of
-the new logic, one of them a new register, which is a scan flop on the top's core-clock chain, and
-removes the 254 cells of the old logic. It also buffers its own new nets with 19 buffers, and a
-closing ECO round of the top adds one repeater. The final databases of release 1.1 are the
-``eco11`` variant of each level, and every hand-off view is written from them. What changes for
-the chip is given under Changes in release 1.1.
+Release 2.0 is an area-recovered derivative of release 1.1 (commit ``2430cd0``). Every signal pin
+of ``deq_top`` and of ``deq_port`` keeps its name, direction, edge and order, every port budget
+stays, and from the same inputs every output pin carries in every cycle the value that release 1.1
+gives, once reset has acted (Vacaville-DEQ plan, section Area recovery). The layout is new. Both
+levels are built from the present RTL with smaller outlines, so the pins sit at new coordinates
+and the chip's floorplan must be made again, and the timing views, the scan chains and the test
+patterns are new as well. The final databases are the partition's ``eco`` variant (after its hold
+ECO) and the top's ``eco3`` variant (after two ECO rounds and a hold round), and every hand-off
+view is written from them. What changes for the chip is given under Changes in release 2.0.
 
-Both levels of release 1.1 are signed off. Run ``release_1_1``, one ``make signoff
-SIGNOFF_RELEASE=1`` from a fresh clone of commit ``2430cd0`` with an empty build folder, ended in
-SIGNOFF PASS for ``deq_port`` (29 checks) and ``deq_top`` (30 checks), with ``frozen`` and
-``equiv`` among them, all nine own checks passing, and the release bars passing for both levels.
-It rebuilt release 1.0's databases identically and patched them into databases whose DEF have the
-same checksums as the ``eco11`` databases on which the figures below were read, so those figures
-hold for the release. Its sign-off figures: setup slack +0.158 ns (partition) and +0.096 ns
-(top), hold +0.006 ns and +0.042 ns, flat timing across the levels +0.096 ns setup and +0.038 ns
-hold.
+Run ``release_2_0`` is one ``make signoff SIGNOFF_RELEASE=1`` from a fresh clone of commit
+``befa36a`` with an empty build folder. These notes were written while it ran, when the
+partition's final database and views and the top's database after its clock tree existed, and
+the partition's sign-off, the top's routing, ECO rounds, views and sign-off, and the own checks
+had not ended. Figures not yet read on release 2.0 are marked with the release they come from,
+and no release 1.1 figure stands for release 2.0.
 
-Unless a run is named with it, a figure in these notes was read on the ``eco11`` databases with
-openroad on one thread, one corner a session, from
-``build/deq_top/results/ihp-sg13g2/deq_top/eco11/6_final.odb`` and
-``build/deq_port/results/ihp-sg13g2/deq_port/eco11/6_final.odb``, with the parasitics that
-sign-off extracted from each database for each corner, the kit's cell Liberty and the partition's
-release 1.1 views at the top. Sign-off figures of the ``eco11`` databases (IR drop, power, mean
-clock arrival and port skew) come from sign-off runs of those databases made before the release
-run. Where a read repeats a figure of a sign-off run, it gives the same value. The top's figures
-were read on its final ``eco11`` database, the one that the closing ECO round wrote. The
-partition's database and views did not change with that round, so the partition's figures were
-not read again. The flow's own
-``6_final.spef`` beside the database carries no corner scaling of capacitance, and read with it
-the port slacks at the slow corner come out up to 0.29 ns better (``ul3_q[2]``). Figures that
-rest on the partition's abstract are marked as estimates.
+Unless another run is named with it, a figure in these notes was read on run ``release_2_0``
+with openroad on one thread and one corner a session: the partition's figures on its final
+database ``build/deq_port/results/ihp-sg13g2/deq_port/eco/6_final.odb``, with the parasitics
+that the run's sign-off extracted from it for each corner and the kit's cell Liberty, and the
+top's floorplan, pins and grid on its database after the clock tree
+(``build/deq_top/results/ihp-sg13g2/deq_top/base/4_cts.odb``). The flow's own ``6_final.spef``
+beside a database carries no corner scaling of capacitance, so the sign-off parasitics are used.
+Figures that rest on the partition's abstract are marked as estimates.
+
+
 
 Hand-off views
 ==============
@@ -52,37 +43,23 @@ Hand-off views
 Building the views
 ------------------
 
-Both levels build from a clean checkout with the installed tools. ``make cells`` first writes the
-kit's views without the off-list cells to ``build/kit``, which every later step reads. Release
-1.1 starts from the layouts of release 1.0, built from the RTL of commit ``c762062``, which the
-build takes from the repository's history, so the clone must hold that commit. The partition
-comes first, because the top places its views:
+Both levels build from a clean checkout with the installed tools, from the present RTL alone, so
+a shallow clone builds too. ``make cells`` first writes the kit's views without the off-list
+cells to ``build/kit``, which every later step reads. The partition comes first, because the top
+places its views:
 
-* ``make layouts-port`` synthesizes both RTL versions and takes the partition of release 1.0 to
-  GDS. The hold ECO follows (``make eco-timing-port``, a slack-only sign-off run on the routed
-  partition, and ``make eco-port``, variant ``eco``), and the release 1.0 views of the partition
-  are written to ``build/deq_port/views10``.
-* ``make patches-port`` applies the partition's functional ECO to variant ``eco`` (``make
-  patch-port``, variant ``eco11``) and writes the hand-off views to ``build/deq_port/views``.
-* ``make layouts-top`` builds the top of release 1.0 on the release 1.0 partition views and gives
-  it three ECO rounds, each from a slack-only sign-off run on its input: two rounds of
-  ``flow/deq_top/eco.tcl`` (diodes, repeaters and stronger drivers; variants ``eco`` and
-  ``eco2``) and a hold round with the partition's hold ECO (variant ``eco3``).
-* ``make patches-top`` applies the top's functional ECO to ``eco3`` with the partition's release
-  1.1 views (``make patch-top``, variant ``patch11``). A closing round of ``flow/deq_top/eco.tcl``
-  follows, from a slack-only sign-off run on ``patch11``, and mends what that run finds over the
-  load or slew limits (``make close-top``, variant ``eco11``). The hand-off views are then written
-  to ``build/deq_top/views``.
+* ``make layouts-port`` synthesizes both levels and takes the partition to GDS (``make
+  layout-port``). The hold ECO follows, from a slack-only sign-off run on the routed partition
+  (``make eco-timing-port`` and ``make eco-port``, variant ``eco``, the final partition), and
+  ``make views-port`` writes its views to ``build/deq_port/views`` from that variant.
+* ``make layouts-top`` builds the top on those views (``make layout-top``) and gives it three ECO
+  rounds, each from a slack-only sign-off run on its input (``make eco-rounds-top``): two rounds
+  of ``flow/deq_top/eco.tcl`` (diodes, repeaters and stronger drivers, variants ``eco`` and
+  ``eco2``) and a hold round with the partition's hold ECO (variant ``eco3``, the final top).
+  ``make views-top`` then writes the top's views to ``build/deq_top/views``.
 * ``make signoff`` runs all of this from an empty build folder, then ``signoff run`` of each level
   (the partition's beside the top's layout) and the project's own checks with their bad inputs.
   ``make signoff SIGNOFF_RELEASE=1`` ends with the release bars of each level as well.
-
-Both patches are made by ``flow/eco/netlist_patch.py``, which finds the registers whose next
-state changed between the two syntheses, and ``flow/eco/apply_patch.tcl``, which adds and removes
-cells and places the new cells with every other cell locked. It makes a new register a scan flop
-on the chain of the nearest register with the same clock, and repairs the new nets with
-``repair_design`` while every old cell and net is held, splitting by place any new net still over
-a fanout of 8. It then routes only the touched nets.
 
 Each corner's Liberty file is written by ``flow/deq_port/abstract.tcl`` in an openroad session of
 its own, so that it carries its own clock-to-output delays. ``make views-port
@@ -133,16 +110,16 @@ Caveats
 
 * The setup and hold arcs carry no on-chip variation derate. ``write_timing_model`` times each
   arc without the 5% early and late derate of the constraints. Every data port (the clock, reset,
-  scan and test pins and the unread ``reg_wdata[31:21]`` left out) was timed on the ``eco11``
+  scan and test pins and the unread ``reg_wdata[31:21]`` left out) was timed on the final
   databases against an ideal clock edge at the pin, with and without the derate:
 
   ==========  ====================================  ================  ================
   Level       Arcs                                  Slow              Fast
   ==========  ====================================  ================  ================
-  deq_port    setup and hold of 91 inputs           0.07 to 0.12 ns   0.03 to 0.05 ns
-  deq_port    clock to output of 90 outputs         0.10 to 0.15 ns   0.05 to 0.06 ns
-  deq_top     setup and hold of 313 inputs          0.09 to 0.20 ns   0.04 to 0.08 ns
-  deq_top     clock to output of 298 outputs        0.16 to 0.30 ns   0.07 to 0.12 ns
+  deq_port    setup and hold of 91 inputs           0.07 to 0.10 ns   0.03 to 0.04 ns
+  deq_port    clock to output of 90 outputs         0.09 to 0.13 ns   0.04 to 0.05 ns
+  deq_top     setup and hold of 313 inputs (1.1)    0.09 to 0.20 ns   0.04 to 0.08 ns
+  deq_top     clock to output of 298 outputs (1.1)  0.16 to 0.30 ns   0.07 to 0.12 ns
   ==========  ====================================  ================  ================
 
   Each arc reads that much optimistic. The top's own sign-off times the partitions through their
@@ -150,15 +127,13 @@ Caveats
   (``make flat-timing``), which links both levels' netlists with their SPEF files, judges the
   paths inside ``deq_top``. Timing through ``deq_top``'s Liberty must keep a margin of this size,
   or ``deq_top`` is timed flat from ``deq_top.v``, ``deq_port.v`` and their SPEF files.
-* Without the derate, the top's input setup arcs in Liberty lie between 0.13 ns below
+* The rows marked (1.1) above and the figures of this item are release 1.1's (run
+  ``release_1_1``), because the release 2.0 top had not been read when these notes were written.
+  Without the derate, release 1.1's top input setup arcs in Liberty lay between 0.13 ns below
   (``rx0_data[1]``) and 0.04 ns above (``reg_wdata[0]``) the setup that its routed database
-  needs, and its clock-to-output arcs read 0.07 to 0.32 ns short (slow corner, all data ports,
-  ``ul3_q[2]`` the farthest). These figures compare the ``eco11``
-  database, with sign-off's parasitics and an ideal edge at every pin, against the slow Liberty
-  of ``build/deq_top/views``, which ``make views-top`` wrote from the same database. Each output
-  pin carries the wire behind its output buffer as pin capacitance, up to 0.37 pF (``scan_out``
-  up to 0.48 pF), and OpenSTA adds it to the load. Input pins carry up to 0.34 pF, and
-  ``scan_in`` pins up to 0.29 pF.
+  needed, and its clock-to-output arcs read 0.07 to 0.32 ns short (slow corner, all data ports).
+  Each output pin carries the wire behind its output buffer as pin capacitance, and OpenSTA adds
+  it to the load.
 * The reset pins carry recovery arcs only: ``rst_core_n`` to ``clk_core``, and each
   ``rst_rx{p}_n`` to ``clk_rx{p}`` and to ``clk_core``, since the partition also synchronizes its
   rx reset into the core domain. ``write_timing_model`` writes the recovery checks as setup arcs,
@@ -172,26 +147,24 @@ Caveats
   (``fast_1p32V_m55C``) stands for the fast corner in the flow, in the partition's fast view, in
   sign-off and in flat timing. Fast-corner figures at the macros are estimates. The partition's
   port arcs begin and end at registers, not at the macros.
-* OpenROAD's abstracts carry no antenna figures, so ``flow/deq_port/abstract.tcl`` adds them to
-  the input pins of both levels' LEF: ``ANTENNAMODEL OXIDE1`` and ``ANTENNAGATEAREA``, the sum of
-  the gate areas (from the kit's cell LEF) of the cells that the pin's net drives inside the level
-  (the partition's 99 inputs; ``hub_phase[4]``, for example, 0.2132 um2 in the release 1.1 LEF).
-  The area of the level's
-  own wire behind the pin (``ANTENNAPARTIALMETALAREA``) and the diffusion behind the output pins
+* OpenROAD's abstracts carry no antenna figures, so ``flow/deq_port/abstract.tcl`` adds them to the
+  input pins of both levels' LEF: ``ANTENNAMODEL OXIDE1`` and ``ANTENNAGATEAREA``, the sum of the
+  gate areas (from the kit's cell LEF) of the cells that the pin's net drives inside the level (the
+  partition's 99 inputs; ``hub_phase[4]``, for example, 0.2132 um2). The area of the level's own
+  wire behind the pin (``ANTENNAPARTIALMETALAREA``) and the diffusion behind the output pins
   (``ANTENNADIFFAREA``) are not written. The top meets the first gap for its partitions by margins
   and by construction: ``flow/deq_top/edge_diodes.tcl`` puts an ``sg13g2_antennanp`` in the first
   row outside each partition input pin, one beside each top gate that a partition output drives,
-  and one beside each gate that a top input port drives, before detailed routing; the global
-  routes are repaired against the antenna ratios less 50%; and the ECO on the routed top repairs
-  every net within 20% of a ratio, the partitions' inputs among them, and repeats until none is
-  left. Between the chip and ``deq_top`` each gate and each partition pin that a ``deq_top``
-  input drives has a diode beside it inside the block, the clock inputs excepted (their first
-  cells are the trees' root buffers), so a chip route into a ``deq_top`` input is protected by the
-  block,
-  as long as the chip's check counts the diode behind the pin: the LEF gives the gate area and not
-  the diode, so a chip check that reads only the LEF sees the pin as unprotected and may add a
-  diode of its own, which is safe. A chip net driven by a ``deq_top`` output shows no diffusion to
-  the chip's antenna check, which is the safe side too.
+  and one beside each gate that a top input port drives, before detailed routing; the global routes
+  are repaired against the antenna ratios less 50%; and the ECO on the routed top repairs every net
+  within 20% of a ratio, the partitions' inputs among them, and repeats until none is left. Between
+  the chip and ``deq_top`` each gate and each partition pin that a ``deq_top`` input drives has a
+  diode beside it inside the block, the clock inputs excepted (their first cells are the trees'
+  root buffers), so a chip route into a ``deq_top`` input is protected by the block, as long as the
+  chip's check counts the diode behind the pin: the LEF gives the gate area and not the diode, so a
+  chip check that reads only the LEF sees the pin as unprotected and may add a diode of its own,
+  which is safe. A chip net driven by a ``deq_top`` output shows no diffusion to the chip's antenna
+  check, which is the safe side too.
 * The GDS holds no metal fill. The flow places filler cells only, so density fill is made at chip
   level.
 
@@ -201,31 +174,33 @@ Floorplan and pins
 Outline
 -------
 
-The top is a 3:2 outline, wider than tall. The partitions (1,622.88 x 1,081.92 um, 3:2) form a
+The top is a 3:2 outline, wider than tall. The partitions (1,512.00 x 1,008.00 um, 3:2) form a
 2 x 2 array, placed FIRM:
 
 ==========  ===========  =============  ======================================
 Instance    Orientation  Origin (um)    Position
 ==========  ===========  =============  ======================================
 u_port0     R0           158.88,        north-west
-                         1,323.76
-u_port1     R0           1,841.76,      north-east
-                         1,323.76
+                         1,249.84
+u_port1     R0           1,730.88,      north-east
+                         1,249.84
 u_port2     MX           158.88, 10.00  south-west
-u_port3     MX           1,841.76,      south-east
+u_port3     MX           1,730.88,      south-east
                          10.00
 ==========  ===========  =============  ======================================
 
-The origins are the lower-left corners of the placed partitions in the ``eco11`` database.
+The origins are the lower-left corners of the placed partitions. They, the die, the pins and the
+grid were read on the top's database of run ``release_2_0`` after its clock tree
+(``base/4_cts.odb``), which the routing and the ECO rounds keep as they are.
 
 Every partition keeps its signal pins on its inner edge, which faces a middle strip that runs the
 full width. The centre of the die is laid out as the Vacaville-DEQ plan gives it (section
 Floorplan, Top):
 
-* The middle strip is 231.84 um high (y 1,091.92 to 1,323.76 um). It holds ``hub_ref``,
+* The middle strip is 231.84 um high (y 1,018.00 to 1,249.84 um). It holds ``hub_ref``,
   ``chain_compare``, ``reg_port``, both ``bus_pipe`` stages, the ``hub_*``, ``chn_*`` and
   ``cfg_*`` links to the partitions, and the horizontal receive and uplink routes.
-* A plain channel of 60 um between the columns (x 1,781.76 to 1,841.76 um) carries the
+* A plain channel of 60 um between the columns (x 1,670.88 to 1,730.88 um) carries the
   pass-through bus and the core clock over the whole die height. Where it crosses the middle strip
   it has no rows, so only wires pass there, and the grid has no via stack within 40 um of it.
 * The west and east side regions are 158.88 um wide and hold logic: the uplink retiming registers
@@ -319,13 +294,13 @@ side into the die, and the figures are pin centres from the die's lower-left cor
        port, port 3 at the south to port 0 at the north
      - Metal3, Metal5
      - 0.84 um, 8.4 um between ports
-     - y 1,132.32 to 1,284.36
+     - y 1,058.40 to 1,210.44
    * - west
      - ``ul{p}_carrier``, ``ul{p}_i``, ``ul{p}_q``, ``ul{p}_sof``, ``ul{p}_valid`` from the south,
        34 a port, port 3 at the south to port 0 at the north
      - Metal3, Metal5
      - 0.84 um, 8.4 um between ports
-     - y 1,139.04 to 1,277.64
+     - y 1,065.12 to 1,203.72
    * - north
      - ``reg_ack``, ``reg_addr``, ``reg_rdata``, ``reg_req``, ``reg_wdata``, ``reg_we`` from the
        west, 83 pins
@@ -336,34 +311,34 @@ side into the die, and the figures are pin centres from the die's lower-left cor
      - ``bus_in_valid``, ``bus_in_data[0:127]``
      - Metal2, Metal4
      - 0.48 um
-     - x 1,780.80 to 1,842.24
+     - x 1,669.92 to 1,731.36
    * - north
      - ``clk_core``, ``rst_core_n``
      - Metal4
      - 4.8 um
-     - x 1,847.52 and 1,852.32
+     - x 1,736.64 and 1,741.44
    * - south
      - ``scan_en``, ``scan_in[0:12]``, ``scan_out[0:12]``, ``test_mode``
      - Metal2, Metal4
      - 0.48 um
-     - x 1,762.56 to 1,775.52
+     - x 1,651.68 to 1,664.64
    * - south
      - ``bus_out_valid``, ``bus_out_data[0:127]``
      - Metal2, Metal4
      - 0.48 um
-     - x 1,780.80 to 1,842.24
+     - x 1,669.92 to 1,731.36
    * - south
      - ``tx_hf_sync``
      - Metal4
      -
-     - x 1,847.52
+     - x 1,736.64
 
 The receive and uplink groups are centred on the middle strip, and the bus groups on the channel,
-so they move whenever the centre of the die changes. The spans are those of the ``eco11``
-database, the same as in release 1.0. The register port stays at the west end of the north edge.
-The floorplan check (``make floorplan-check-top``, ``flow/check/floorplan.tcl``) holds every pin
-to its edge and the ports of the links to their order. ``reg_wdata[31:21]`` are unread, because
-no register has a writable field above bit 20.
+so they move whenever the centre of the die changes. The spans are those of release 2.0's database,
+and the moves against release 1.1 are given under Changes in release 2.0. The register port stays
+at the west end of the north edge. The floorplan check (``make floorplan-check-top``,
+``flow/check/floorplan.tcl``) holds every pin to its edge and the ports of the links to their
+order. ``reg_wdata[31:21]`` are unread, because no register has a writable field above bit 20.
 
 Partition pins
 --------------
@@ -372,17 +347,18 @@ The partition's 191 signal pins lie on its south edge on Metal4, 0.2 x 0.8 um at
 (``flow/deq_port/pins.tcl``). From the west they are the uplink (34), then ``cfg_*`` (52),
 ``chn_*`` (44), ``hub_*`` (15) and the core group (``clk_core``, ``rst_core_n``, ``scan_en``,
 ``scan_in[0]``, ``scan_out[0]``, ``test_mode``), packed about the middle of the edge with 19.2 um
-between groups, and the receive group (40, with ``clk_rx``, ``rst_rx_n``, ``scan_in[1]`` and
-``scan_out[1]``) at the east end. ``flow/deq_port/open_pin_edge.py`` cuts each pin out of the
-Metal4 obstruction of the abstract, where every access wire of the top had shorted against it
-(run ``pd_top_cut_abstract``).
+between groups (pin centres 24.00 um apart), and the receive group (40, with ``clk_rx``,
+``rst_rx_n``, ``scan_in[1]`` and ``scan_out[1]``) at the east end.
+``flow/deq_port/open_pin_edge.py`` cuts each pin out of the Metal4 obstruction of the abstract,
+where every access wire of the top had shorted against it (run ``pd_top_cut_abstract``).
 
 Power
 -----
 
-``VDD`` has 31 TopMetal2 straps and ``VSS`` 32, 5.0 um wide and horizontal, across the whole
-width (x 4.80 to 3,618.72 um) at a 75.6 um pitch for each net. They cross the partitions'
-TopMetal1 supply pins, 21 vertical straps of each net, 2.2 um wide at a 75.6 um pitch. The
+``VDD`` has 29 TopMetal2 straps and ``VSS`` 30, 5.0 um wide and horizontal, across the whole
+width (x 4.80 to 3,396.96 um) at a 75.6 um pitch for each net. They cross the partitions'
+TopMetal1 supply pins, vertical straps 2.2 um wide at a 75.6 um pitch for each net (19 of ``VDD``
+and 20 of ``VSS``, and one more ``VSS`` strap in the strip-B gap between the macros). The
 macros' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` join ``VDD`` and ``VSS`` inside the partition. The
 chip feeds the TopMetal2 straps, and the sign-off check of the top feeds them the same way, over
 the block pins on their highest layer.
@@ -402,21 +378,19 @@ between them:
    * - deq_port
      - its TopMetal1 pins to every cell and macro
      - 1.2% (14.4 mV)
-     - 0.354% (4.25 mV)
-     - sign-off of the ``eco11`` database
+     - not yet read on release 2.0
+     -
    * - deq_top
      - its TopMetal2 pins to the partitions' TopMetal1 pins and its own cells
      - 0.8% (9.6 mV)
-     - 0.265% (3.18 mV), estimate
-     - sign-off power and IR checks of the ``eco11`` database
+     - not yet read on release 2.0
+     -
 
-Both are static drops with the activity of the sustained workload, on the worse rail. The top's
-figure rests on the partitions' abstracts and their own power. The shares add up to the whole 2%,
-so no part of it is left for the chip's grid up to the TopMetal2 pins. With the same workload the
-top draws 227.8 mW, of which 199.1 mW are the four partitions at the 49.8 mW of their own run
-(sign-off power checks of the two ``eco11`` databases). The top's check took each partition at
-the 49.8 mW of the partition's check (``power.macro_mw``), since it found no partition record
-beside it. The top's own cells draw 28.6 mW.
+Both are static drops with the activity of the sustained workload, on the worse rail, as the
+sign-off power and IR checks measure them. The top's figure rests on the partitions' abstracts and
+their own power. The shares add up to the whole 2%, so no part of it is left for the chip's grid
+up to the TopMetal2 pins. The power and IR figures of release 2.0 had not been read when these
+notes were written.
 
 Clocks, resets and budgets
 ==========================
@@ -427,14 +401,17 @@ Clocks
 ==================  =====================  ===============  ========  =====  ==============
 Pin                 Source                 Edge             func      shift  Pin capacitance
 ==================  =====================  ===============  ========  =====  ==============
-``clk_core``        chip core clock, also  north,           7.272 ns  40 ns  0.169 pF
-                    of the head-end        x 1,847.52 um
+``clk_core``        chip core clock, also  north,           7.272 ns  40 ns  0.169 pF (1.1)
+                    of the head-end        x 1,736.64 um
                     interface, the
                     framers and the
                     combiner
-``clk_rx{p}``       recovered clock of     east, with link  8.138 ns  40 ns  0.069 to 0.185 pF
+``clk_rx{p}``       recovered clock of     east, with link  8.138 ns  40 ns  0.069 to 0.185 pF (1.1)
                     link p from its PCS    p
 ==================  =====================  ===============  ========  =====  ==============
+
+The pin capacitances marked (1.1) are release 1.1's (run ``release_1_1``), from its slow Liberty,
+and were not yet read on release 2.0.
 
 The setup and hold uncertainties of the specification (0.22 and 0.05 ns on the core clock, 0.25
 and 0.05 ns on the recovered clocks) are in the constraints. The recovered clocks are
@@ -448,119 +425,22 @@ mux, no divided and no generated clock. The clock gates are ``sg13g2_slgcp_1`` c
 Latency at the port registers
 -----------------------------
 
-The clock arrival at the registers behind each interface, read on the ``eco11`` database with the
-functional constraints and propagated clocks, is the mean of the early and late arrival at each
-register's clock pin, averaged over the interface (for ``reg_*``, the range of its six groups, and
-for ``bus_in_valid`` its register and the clock gate of the first bus stage). The 5% derate puts
-the early and late arrival of one register about a tenth of its latency apart. The last rows are
-the mean over all of the top's registers, from the sign-off clock check of the ``eco11``
-database.
+The clock arrival at the registers behind each interface of the top is the mean of the early and
+late arrival at each register's clock pin, read with the functional constraints and propagated
+clocks and averaged over the interface. The top of release 2.0 had not been read for these notes,
+so its table is not given here. Release 1.1's figures (run ``release_1_1``) do not hold for it,
+because its clock trees are new.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 14 18 18 16
-
-   * - Registers
-     - Clock
-     - Slow (ns)
-     - Typ (ns)
-     - Fast (ns)
-   * - ``rx0_*`` (36)
-     - clk_rx0
-     - 2.39
-     - 1.50
-     - 1.03
-   * - ``rx1_*`` (36)
-     - clk_rx1
-     - 1.75
-     - 1.11
-     - 0.77
-   * - ``rx2_*`` (36)
-     - clk_rx2
-     - 2.36
-     - 1.47
-     - 1.01
-   * - ``rx3_*`` (36)
-     - clk_rx3
-     - 1.75
-     - 1.11
-     - 0.77
-   * - ``ul0_*`` to ``ul3_*`` (34 each)
-     - clk_core
-     - 2.94 to 2.95
-     - 1.86 to 1.87
-     - 1.28 to 1.29
-   * - ``reg_*`` (72)
-     - clk_core
-     - 2.77 to 2.94
-     - 1.75 to 1.87
-     - 1.20 to 1.29
-   * - ``bus_in_data`` (128)
-     - clk_core
-     - 3.10
-     - 1.94
-     - 1.32
-   * - ``bus_in_valid`` (2)
-     - clk_core
-     - 2.63
-     - 1.65
-     - 1.13
-   * - ``bus_out_data`` (128)
-     - clk_core
-     - 2.92
-     - 1.84
-     - 1.24
-   * - ``bus_out_valid`` (1)
-     - clk_core
-     - 2.95
-     - 1.87
-     - 1.28
-   * - ``tx_hf_sync`` (1)
-     - clk_core
-     - 2.92
-     - 1.84
-     - 1.26
-   * - all registers
-     - clk_core
-     - 2.951
-     - 1.866
-     - 1.280
-   * - all registers
-     - clk_rx0
-     - 2.395
-     - 1.503
-     - 1.026
-   * - all registers
-     - clk_rx1
-     - 1.750
-     - 1.114
-     - 0.772
-   * - all registers
-     - clk_rx2
-     - 2.358
-     - 1.476
-     - 1.007
-   * - all registers
-     - clk_rx3
-     - 1.753
-     - 1.114
-     - 0.771
-
-The port registers lie within 0.186 ns of the mean (port skew in the same check), inside the
-sign-off bar. Inside the partition, read the same way on its ``eco11`` database, each port
-register on ``clk_core`` arrives at 1.76 to 1.80 ns (slow), 1.13 to 1.16 ns (typ) and 0.79 to
-0.81 ns (fast), against a mean of 1.780 ns over all its core registers at the slow corner with a
-port skew of 0.239 ns (sign-off of the partition's ``eco11`` database). Those on ``clk_rx`` arrive
-at 1.60 to 1.61, 1.00 to 1.01 and 0.68 to 0.69 ns.
+Inside the partition, read the same way on its ``eco`` database, each port register on
+``clk_core`` arrives at 1.55 to 1.60 ns (slow), 0.99 to 1.03 ns (typ) and 0.68 to 0.71 ns
+(fast), against a mean of 1.602 ns over all its core registers at the slow corner, and the port
+register farthest from that mean (``u_ebuf_read/capture[1]``) lies 0.098 ns from it. Those on
+``clk_rx`` arrive at 1.59, 1.00 to 1.01 and 0.68 to 0.69 ns.
 
 The port budgets count from the mean clock arrival at the block's registers. The constraints set
-each input and output delay against the register whose arrival is nearest the mean, which
-``deq_top.sdc`` names (``u_chain_compare/delay_held[78]$_DFFE_PN0P_/CLK`` for ``clk_core``, and one
-``u_rx_retime`` register for each ``clk_rx{p}``). The patches keep the flow's constraints of release
-1.0, and in the ``eco11`` database that ``clk_core`` register still lies within 0.021 ns of the
-mean at every corner. The budgets therefore hold for chip registers that see the clock at that
-mean arrival. The chip's tree then reaches each ``deq_top`` clock pin earlier than those
-registers by about the figures of the last rows, which differ by corner.
+each input and output delay against a register whose arrival is near the mean, which
+``deq_top.sdc`` names for ``clk_core`` and for each ``clk_rx{p}``. The budgets therefore hold for
+chip registers that see the clock at that mean arrival.
 
 Resets
 ------
@@ -651,70 +531,49 @@ minimum delay is 0. Every input is driven by an ``sg13g2_buf_4`` in the constrai
 clock runs at 25 MHz and every port gives 10 ns to the tester. Inside ``deq_top`` each
 partition port has 60% of its clock's period outside the partition, and 10 ns in shift.
 
-Measured on the ``eco11`` database with the functional constraints, in ns:
+The top's port slacks of release 2.0 had not been read when these notes were written. Inside
+the partition, measured on its ``eco`` database with the functional constraints, in ns:
 
 ==================  =================  =========================
-Interface           Setup, slow        Hold, worst corner (fast)
+Partition ports     Setup, slow        Hold, worst corner (fast)
 ==================  =================  =========================
-``rx0`` inputs      +2.086             +0.194
-``rx1`` inputs      +3.277             +0.096
-``rx2`` inputs      +2.134             +0.197
-``rx3`` inputs      +3.381             +0.078
-``ul0`` outputs     +2.488             +0.182
-``ul1`` outputs     +0.182             +0.185
-``ul2`` outputs     +2.510             +0.180
-``ul3`` outputs     +0.122             +0.189
-``reg_*`` inputs    +0.944             +0.087
-``reg_*`` outputs   +0.894             +0.316
-``bus_in_*``        +1.156             +0.042
-``bus_out_*``       +0.749             +0.243
-``tx_hf_sync``      +1.315             +0.415
+``rx_*`` inputs     +2.230             +0.029
+``cfg_*``           +1.237             +0.068
+``chn_*``           +1.624             +0.075
+``hub_*``           +1.779             +0.075
+``ul_*`` outputs    +1.560             +0.127
 ==================  =================  =========================
 
-Every interface meets its budget. The least margins are on the uplinks of ports 1 and 3
-(``ul3_q[2]``, +0.122 ns, and ``ul1_q[7]``, +0.182 ns) and on hold at the bus inputs (+0.042 ns
-into ``u_bus_pipe``). In the
-fourth pass ``ul3_*`` missed by 0.148 ns and the bus inputs missed hold by 0.059 ns. In shift
-every interface has at least 26.12 ns of setup at the slow corner, and the hold figures are those
-above.
-
-In the same database the output buffers of ``bus_out_*`` and ``reg_ack``, of 30 of the 34
-``ul3_*`` pins, of 30 of the 32 ``reg_rdata`` pins and of 7 ``ul1_*`` pins sit in the middle
-strip, 1.1 to 2.2 mm from their pins. At the slow corner with the loads above, ``ul3_*`` reach
-their pins with transitions of up to 1.33 ns and ``bus_out_*`` of up to 1.36 ns, against 0.11 to
-0.52 ns at the pins of ports 0 and 2.
+Each partition port has 60% of its clock's period outside the partition in these constraints.
 
 Scan
 ====
 
 The block has scan with ``sg13g2_sdfrbpq`` flops and one chain for each clock domain at each
-level, 13 in all. Every flop is on a chain. The one register that the top's patch of release 1.1
-adds, ``u_hub_ref/repeat_align``, is an ``sg13g2_sdfrbpq_1`` on chain 0, spliced in just ahead of
-``u_hub_ref/hub_strobe``, whose clock leaf it shares. No chain crosses a domain, so no lockup latch
-is needed. Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and shifts on the rising edge of its
-domain's clock. The lengths are those that the fifth pass stitched after global placement, which
-the ECO rounds of release 1.0 and the patches of release 1.1 leave as they are, but for the new
-register:
+level, 13 in all. Every flop is on a chain. No chain crosses a domain, so no lockup latch is
+needed. Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and shifts on the rising edge of its
+domain's clock. The chains are stitched by location after global placement, and the clock tree,
+the repair steps and the ECO rounds leave their lengths as they are:
 
 =======================  ===========================  ============  ======
 Chain                    Domain                       Clock         Length
 =======================  ===========================  ============  ======
-0                        top core domain              clk_core      1,523
+0                        top core domain              clk_core      1,522
 1 + p (1 to 4)           top rx domain of port p      clk_rx{p}     38
-5 + 2p (5, 7, 9, 11)     partition p core domain      clk_core      2,871
+5 + 2p (5, 7, 9, 11)     partition p core domain      clk_core      2,865
 6 + 2p (6, 8, 10, 12)    partition p rx domain        clk_rx{p}     418
 =======================  ===========================  ============  ======
 
-The 14,831 scan flops of the 13 chains shift without inversion. The project's scan shift check
-ran on the ``eco11`` netlists of both levels, every bit of every chain came back, and it found no
-flop without scan. In ``shift`` the tester drives every clock pin at 25 MHz with ``scan_en`` and
-``test_mode`` high and every reset pin high, so one load of the longest chain takes 2,871 cycles
-(114.84 us). ``scan_en`` also drives the scan enable of every clock gate. ``test_mode`` bypasses
-the reset synchronizers, so the tester controls every reset from its pin. The chains are stitched
-by location after global placement, so the order of the flops in a chain belongs to one layout,
-and test patterns are made from the ``deq_top.v`` and ``deq_port.v`` of the same views. Patterns
-made from the release 1.0 views do not hold for release 1.1, whose netlists differ and whose
-chain 0 is one flop longer. No other test mode is constrained.
+The 14,806 scan flops of the 13 chains shift without inversion. The lengths were traced through the
+netlists from each ``scan_in`` pin through buffers, inverters and scan flops to its ``scan_out``
+pin, the partition's in ``deq_port.v`` of the views and the top's in the top's database after the
+clock tree. In ``shift`` the tester drives every clock pin at 25 MHz with ``scan_en`` and
+``test_mode`` high and every reset pin high, so one load of the longest chain takes 2,865 cycles
+(114.60 us). ``scan_en`` also drives the scan enable of every clock gate, the unpacker's new entry
+gates among them. ``test_mode`` bypasses the reset synchronizers, so the tester controls every
+reset from its pin. The order of the flops in a chain belongs to one layout, so test patterns are
+made from the ``deq_top.v`` and ``deq_port.v`` of the same views. No other test mode is
+constrained.
 
 Approved cell list
 ==================
@@ -746,8 +605,8 @@ with the views' netlists::
     python3 flow/cells/check_cells.py --kit build/kit chip.v \
       build/deq_top/views/deq_top.v build/deq_port/views/deq_port.v
 
-On the release 1.1 view netlists alone (``deq_top.v`` and ``deq_port.v``) it found 0 of 48,694
-instances off the list. The kit's I/O
+On the release 2.0 partition netlist ``deq_port.v`` it found 0 of 22,921 instances off the list.
+The top's netlist of release 2.0 was not checked for these notes. The kit's I/O
 cells (``sg13g2_IOPad*``, ``sg13g2_Corner``, ``sg13g2_Filler*``) also begin with ``sg13g2_``, so it
 names every pad cell of a chip netlist as off the list. A scratch chip netlist with two
 ``sg13g2_IOPadIn`` cells was refused with exit 1 on exactly those two. The chip's core netlist
@@ -755,312 +614,303 @@ below the pad ring is checked this way, and each pad cell it names is read by ha
 database ``deq_top`` is one instance, so its contents are checked from the views' netlists. Every
 statement of a checked netlist must be a declaration or an instance.
 
-Changes in release 1.1
+Changes in release 2.0
 ======================
 
-Function at the pins
---------------------
+Release 2.0 recovers area in the partition's unpacker, Farrow multipliers and phase detector and
+keeps release 1.1's function at every pin (Vacaville-DEQ plan, section Area recovery). It is not
+an ECO. Both levels are laid out again from the present RTL with the floorplan, grid, clock and
+repair scripts of release 1.x on smaller outlines, and nothing is taken from the databases of
+release 1.1. Every view file is new, so the chip must floorplan, route, time and test the block
+again.
 
-Two behaviours change. Both are specified in the Vacaville-DEQ interface and derived in the
-Vacaville-DEQ plan, and neither changes a pin, a protocol or a budget:
+What stays
+----------
 
-* ``HUB_FREQ`` restarts at 0 at a hard alignment when the first window has failed twice in a
-  row, which is the third alignment with no tracked sync between them, or the second after a core
-  reset. A single stray pulse on ``tx_hf_sync`` and a sync loss right after an alignment keep the
-  word (interface, section Framer sync). A word more than 963.7 ppm from the framers' rate, such
-  as one left at a clamp by framers beyond the range, is therefore learnt again, and once the
-  framers are back inside the range the hub tracks again by the fifth sync (plan, section Hub
-  frame reference, Relearning). In release 1.0 the hub realigned at every sync in that case until
-  a core reset. What the chip must drive on ``tx_hf_sync`` is unchanged.
-* An rx reset while the marker toggle is high keeps the core-side copies of the lane and hop
-  registers. LANE, HOP_COUNT, HOP_SUM and HOP[h] hold the values of the latest marker event until
-  the first event after the port relocks (interface, sections Port registers and Collisions;
-  plan, section Crossings). In release 1.0 they read 0 until the port relocked. A fall of
-  ``rst_rx{p}_n`` within the setup and hold window of a capture edge can still capture the
-  cleared rx registers, as for any asynchronous reset (Vacaville-DEQ design review, section
-  Release 1.1 changes, DR-R3).
+* Pin names, directions, edges, layers and order. Read on the two releases' partition LEF and top
+  databases, the partition has the same 191 signal pins (99 inputs, 92 outputs) and the top the
+  same 660, each on the same edge and layer, in the same order along its edge.
+* The port budgets, loads, drivers and modes. The constraints in ``flow/sdc`` and the timing
+  limits of the specification are those of release 1.1, so the tables under Clocks, resets and
+  budgets stand as they are.
+* Function, latency and the register map (Vacaville-DEQ interface), the reset behaviour and the
+  scan and test pins.
+* The approved cell list, the supply nets, and the grid's layers, widths and pitches.
 
-Layout
-------
-
-The sign-off check of each ``eco11`` database against its release 1.0 database (``frozen``)
-gives these figures:
+Outlines and pins
+-----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 26 40
+   :widths: 36 32 32
 
    * - Figure
-     - deq_port
-     - deq_top
-   * - cells added
-     - 0
-     - 337
-   * - cells removed
-     - 0
-     - 254
-   * - cells resized
-     - 0
-     - 0
-   * - cells moved
-     - 0
-     - 0
-   * - nets rerouted
-     - 34
-     - 882
-   * - placement
-     - unchanged
-     - 254 changes, the removed cells
-   * - pins, pin order, outline
-     - unchanged
-     - unchanged
-   * - clock tree
-     - unchanged
-     - one sink added, ``u_hub_ref/repeat_align``
+     - Release 1.1 (``release_1_1``)
+     - Release 2.0 (``release_2_0``)
+   * - ``deq_port`` die
+     - 1,622.88 x 1,081.92 um (1,755,826 um2)
+     - 1,512.00 x 1,008.00 um (1,524,096 um2)
+   * - ``deq_port`` macros (lower-left corners)
+     - x 15.36 and 904.32, y 680.40 and 929.88 um
+     - x 15.36 and 793.44, y 608.58 and 858.06 um
+   * - ``deq_top`` die
+     - 3,623.52 x 2,415.68 um (8,753,265 um2)
+     - 3,401.76 x 2,267.84 um (7,714,647 um2)
+   * - origins of ``u_port0`` and ``u_port1`` (R0)
+     - 158.88, 1,323.76 and 1,841.76, 1,323.76 um
+     - 158.88, 1,249.84 and 1,730.88, 1,249.84 um
+   * - origins of ``u_port2`` and ``u_port3`` (MX)
+     - 158.88, 10.00 and 1,841.76, 10.00 um
+     - 158.88, 10.00 and 1,730.88, 10.00 um
+   * - middle strip
+     - y 1,091.92 to 1,323.76 um
+     - y 1,018.00 to 1,249.84 um
+   * - plain channel between the columns
+     - x 1,781.76 to 1,841.76 um
+     - x 1,670.88 to 1,730.88 um
+   * - ``VDD`` and ``VSS`` straps on TopMetal2
+     - 31 and 32, x 4.80 to 3,618.72 um
+     - 29 and 30, x 4.80 to 3,396.96 um
 
-No cell of release 1.0 moved or changed size. The die, the pins and their order, the partition
-origins, the keep-outs and the power grid read on the ``eco11`` databases are those of release
-1.0. The partition's four reconnected pins are the ``RESET_B`` pins of the
-marker toggle's two synchronizer stages (``u_hop_delay/u_marker_sync``), its edge detect
-(``marker_seen_q``) and the capture enable (``marker_arrival_q``), which now take the gate that
-forms the ready flag's reset from the core reset and ``rst_rxc_n``.
+The surround of the partitions is that of release 1.1 (side regions of 158.88 um, a 60 um
+channel, a 231.84 um middle strip and 10 um margins), so the top shrinks by exactly twice the
+partition's shrink, 221.76 um in width and 147.84 um in height.
 
-Of the top's 337 new cells, the patch adds 336: the 317 cells of the new logic, 16 buffers that
-``repair_design`` puts on the new nets, and 3 buffers that split the loads of a new net still over
-the fanout limit. After the patch, the net of ``rst_rx0_n``'s input buffer carried 300.8 fF
-against its limit of 300 fF, from coupling to the patch's new wires, so the closing ECO round adds
-the 337th cell, an ``sg13g2_buf_8`` repeater that takes the buffer's five loads. The top has
-15,418 cells without fill against 15,335. The new register is an ``sg13g2_sdfrbpq_1`` on the clock
-leaf of ``u_hub_ref/hub_strobe`` and on scan chain 0 just ahead of it (section Scan).
-
-Views
------
-
-Each view file of release 1.1 was compared with the same file of release 1.0:
+Every pin moves with the die or with the centre of the strip and the channel, by one offset a
+group. Against release 1.1, read on the two databases (pin centres, from the die's lower-left
+corner):
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 38 42
+   :widths: 14 50 36
 
-   * - View
-     - deq_port
-     - deq_top
-   * - GDS
-     - changed: the wires of the 34 rerouted nets
-     - changed: the new cells, the 882 rerouted nets, and the partitions' changes merged in
-   * - LEF
-     - identical
-     - identical
-   * - Liberty, each corner
-     - changed: 9, 7 and 4 of 293 arcs move by more than 1 ps (slow, typ, fast)
-     - changed: 341, 152 and 135 of 1,002 arcs move by more than 1 ps (slow, typ, fast)
-   * - Netlist
-     - changed: four ``RESET_B`` connections, same instances
-     - changed: 337 instances added, 254 removed
-   * - SPEF
-     - changed: 357 of 34,671 nets have another total capacitance, none added or removed
-     - changed: 337 nets added, 254 removed, 3,017 with another total capacitance
-   * - SDC (``*.sdc``, ``abstract.sdc``)
-     - identical
-     - identical
+   * - Level, edge
+     - Pins
+     - Move
+   * - ``deq_top``, east and west
+     - receive links and uplinks, with their clock and reset pins
+     - 73.92 um south, and the east edge 221.76 um west with the die
+   * - ``deq_top``, north and south
+     - ``bus_in_*``, ``bus_out_*``, ``clk_core``, ``rst_core_n``, ``tx_hf_sync``, ``scan_*`` and
+       ``test_mode``
+     - 110.88 um west
+   * - ``deq_top``, north
+     - ``reg_*``
+     - none
+   * - ``deq_port``, south
+     - the uplink group
+     - none
+   * - ``deq_port``, south
+     - ``cfg_*``, ``chn_*``, ``hub_*`` and the core group
+     - 55.20 to 55.68 um west
+   * - ``deq_port``, south
+     - the receive group, with ``clk_rx``, ``rst_rx_n``, ``scan_in[1]`` and ``scan_out[1]``
+     - 110.88 um west
 
-Every arc of every Liberty file was compared value by value at each corner. The arcs that moved
-by more than 1 ps at some corner are these, in ps, where a positive change asks more of the chip
-(a later output, a longer setup, hold or recovery):
+The partition's middle groups now lie 24.00 um apart from pin to pin, against 24.48 um in release
+1.1, because the snap to the routing grid falls differently. The spans of the top's groups are
+given under Top pins.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 46 18 18 18
+Scan chains
+-----------
 
-   * - deq_port arc
-     - Slow
-     - Typ
-     - Fast
-   * - ``rst_rx_n`` recovery to ``clk_core``
-     - +197.2
-     - +122.9
-     - +78.6
-   * - ``rst_rx_n`` recovery to ``clk_rx``
-     - +6.1
-     - +3.7
-     - +2.3
-   * - ``test_mode`` setup to ``clk_core``
-     - +3.5
-     - +2.3
-     - +1.5
-   * - ``rst_core_n`` recovery to ``clk_core``
-     - +2.5
-     - +1.6
-     - +1.1
-   * - ``test_mode`` setup to ``clk_rx``
-     - +2.5
-     - +1.6
-     - +0.9
-   * - ``scan_en`` setup to ``clk_rx``
-     - +2.2
-     - +1.4
-     - +0.9
-   * - ``clk_rx`` clock tree path, minimum
-     - -2.2
-     - -1.5
-     - -0.9
-   * - ``test_mode`` hold to ``clk_rx``
-     - -1.4
-     - -0.8
-     - -0.6
-   * - ``test_mode`` hold to ``clk_core``
-     - -1.3
-     - -0.8
-     - -0.5
+The chains are stitched again on the new placement, so their order is new, and two lengths
+change (Vacaville-DEQ design review, section Release 2.0 changes, DR-D5):
+
+=======================  ============  ============
+Chain                    Release 1.1   Release 2.0
+=======================  ============  ============
+0                        1,523         1,522
+1 to 4                   38 each       38 each
+5, 7, 9, 11              2,871 each    2,865 each
+6, 8, 10, 12             418 each      418 each
+all 13                   14,831        14,806
+=======================  ============  ============
+
+The partition's core chain holds 81 flops more in ``iq_unpack`` (1,260 against 1,179, the ring of
+sample sets), 84 fewer in ``farrow`` (544 against 628) and 3 fewer in ``hop_delay`` (407 against
+410). The top's chain 0 holds 21 flops of ``u_chain_compare/rise`` against 22 in release 1.1's
+netlist. Test patterns made from the views of release 1.1 therefore do not apply to release 2.0
+and must be made again from its own ``deq_top.v`` and ``deq_port.v``. A load of the longest chain
+takes 2,865 shift cycles against 2,871.
+
+Liberty arcs
+------------
+
+Every arc of every Liberty file of release 2.0 was compared value by value with the same arc of
+release 1.1 at each corner. No arc was added or removed, and every arc moved, because every path
+behind a pin is a new layout. The arcs are listed by group, in ps, where a positive change asks
+more of the chip (a later output, a longer setup, hold or recovery). For the data inputs each hold
+arc moves by its setup arc's change with the sign turned, within 2.4 ps, so only the setup change
+is given for them.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 8 18 17 17
 
-   * - deq_top arcs
+   * - deq_port arcs
      - Arcs
      - Slow
      - Typ
      - Fast
-   * - ``rst_rx0_n`` recovery to ``clk_rx0``
+   * - ``scan_en`` setup to ``clk_core``
      - 1
-     - -726
-     - -479
-     - -310
-   * - ``rst_rx0_n`` recovery to ``clk_core``
+     - +1682
+     - +1063
+     - +688
+   * - ``rst_rx_n`` recovery to its rx clock
      - 1
-     - -536
-     - -361
-     - -233
-   * - ``rst_rx{p}_n`` recovery to ``clk_core``, ports 1 to 3
-     - 3
-     - +197
-     - +123
-     - +78 to +79
-   * - ``rst_core_n`` recovery and ``test_mode`` setup to ``clk_core``
-     - 2
-     - -134
-     - -81
-     - -46
-   * - ``test_mode`` setup to ``clk_rx0``
+     - +966
+     - +624
+     - +418
+   * - ``cfg_*`` clock to output
+     - 33
+     - -885 to +230
+     - -551 to +129
+     - -352 to +62
+   * - ``test_mode`` setup to the rx clocks
      - 1
-     - -91
-     - -48
-     - -30
-   * - ``ul3_*`` clock to output
-     - 21
-     - -2 to +71
-     - -1 to +51
-     - -1 to +43
-   * - ``ul1_*`` clock to output
-     - 8
-     - 0 to +44
-     - +1 to +30
-     - +1 to +18
-   * - ``scan_en`` setup to ``clk_core`` and the rx clocks
-     - 5
-     - +2 to +19
-     - +1 to +13
-     - +1 to +8
-   * - ``bus_out_*`` clock to output
-     - 7
-     - -5 to +18
-     - -3 to +11
-     - -2 to +7
-   * - ``reg_addr``, ``reg_wdata`` and ``reg_req`` setup and hold
-     - 30
-     - -16 to +16
-     - -12 to +12
-     - -10 to +10
-   * - ``reg_rdata`` and ``reg_ack`` clock to output
+     - +852
+     - +559
+     - +368
+   * - ``ul_*`` clock to output
+     - 34
+     - -732 to +179
+     - -468 to +99
+     - -315 to +48
+   * - ``chn_*`` clock to output
      - 23
-     - -13 to +10
-     - -9 to +7
-     - -5 to +7
-   * - ``bus_in_data`` and ``bus_in_valid`` setup and hold
-     - 209
-     - -8 to +8
-     - -5 to +5
-     - -4 to +4
-   * - ``ul2_*`` clock to output
-     - 10
-     - +5
-     - +6
-     - +6
-   * - ``rst_rx{p}_n`` recovery to ``clk_rx{p}``, ports 1 to 3
-     - 3
-     - +6
-     - +4
-     - +2
-   * - ``test_mode`` setup and hold to the other rx clocks, and hold to ``clk_rx0``
-     - 5
-     - -1 to +3
-     - -1 to +2
-     - -1 to +1
-   * - ``rx1_*`` setup and hold
-     - 12
-     - -3 to +3
-     - -2 to +2
-     - -1 to +1
-   * - ``scan_in`` setup and hold
-     - 2
-     - -3 to +3
-     - -2 to +2
-     - -2 to +2
+     - -506 to -133
+     - -318 to -98
+     - -212 to -75
+   * - ``cfg_*`` setup
+     - 19
+     - -185 to +487
+     - -99 to +301
+     - -35 to +186
+   * - ``scan_in`` setup to ``clk_core``
+     - 1
+     - +476
+     - +320
+     - +230
+   * - ``scan_en`` setup to the rx clocks
+     - 1
+     - +469
+     - +302
+     - +201
+   * - ``rst_rx_n`` recovery to ``clk_core``
+     - 1
+     - +401
+     - +249
+     - +172
+   * - ``scan_en`` hold to the rx clocks
+     - 1
+     - -379
+     - -234
+     - -126
+   * - ``test_mode`` hold to ``clk_core``
+     - 1
+     - -340
+     - -209
+     - -148
    * - ``scan_out`` clock to output
      - 2
-     - +1
-     - +1
-     - 0 to +1
-   * - ``clk_core`` clock tree path, maximum
+     - -336 to +131
+     - -241 to +75
+     - -189 to +45
+   * - ``chn_*`` setup
+     - 21
+     - +117 to +305
+     - +81 to +192
+     - +58 to +128
+   * - ``rst_core_n`` recovery to ``clk_core``
      - 1
-     - +1
-     - 0
-     - 0
+     - +287
+     - +200
+     - +142
+   * - ``scan_en`` hold to ``clk_core``
+     - 1
+     - -246
+     - -158
+     - -107
+   * - ``hub_*`` setup
+     - 15
+     - +45 to +231
+     - +41 to +145
+     - +36 to +99
+   * - ``rx_*`` setup
+     - 36
+     - -57 to +214
+     - -31 to +137
+     - -13 to +92
+   * - ``clk_core`` clock tree path
+     - 2
+     - -195 to -134
+     - -161 to -91
+     - -139 to -65
+   * - ``test_mode`` hold to the rx clocks
+     - 1
+     - -150
+     - -95
+     - -49
+   * - ``test_mode`` setup to ``clk_core``
+     - 1
+     - +33
+     - +55
+     - +46
+   * - ``clk_rx`` clock tree path
+     - 2
+     - -53 to -9
+     - -48 to -6
+     - -42 to -21
+   * - ``scan_in`` setup to the rx clocks
+     - 1
+     - +31
+     - +24
+     - +18
 
-The recovery arcs from ``rst_rx1_n`` to ``rst_rx3_n`` into ``clk_core`` grow because the
-partition's four reconnected reset pins now follow the rx reset too, and they move by the same
-amount in the partition's views. The arcs of ``rst_rx0_n`` move the other way, because the
-closing ECO round put a repeater behind its input buffer (section Layout), which outweighs the
-partition's change. At the slow corner the largest recovery arc from an rx reset into
-``clk_core`` is now -0.07 ns, at ``rst_rx2_n``, against +0.25 ns at ``rst_rx0_n`` in release 1.0,
-and ``rst_rx0_n`` into ``clk_rx0`` is 1.97 ns against 2.70 ns. Apart from the reset and test-mode
-arcs, the largest moves are clock to output at ``ul3_q[8]`` (+71 ps), ``ul1_q[7]`` (+44 ps) and
-``ul1_carrier[0]`` (+32 ps) at the slow corner, and no other arc moves by more than 19 ps. No arc
-was added or removed, every arc not listed moved by 1 ps or less, and no pin capacitance moved by
-more than 0.010 pF (``ul3_i[7]``).
+The top's Liberty files of release 2.0 had not been written when these notes were written, so
+its arcs are not compared here.
+
+Power and area
+--------------
+
+The sign-off power and IR figures of release 2.0 had not been read when these notes were
+written. Release 1.1 drew 227.8 mW at the top with the sustained workload, 49.8 mW of them in
+each partition (run ``release_1_1``).
+
+
+Changes in release 1.1
+======================
+
+Release 1.1 (commit ``2430cd0``, run ``release_1_1``) was a functional ECO on the databases of
+release 1.0 (commit ``c762062``). It kept release 1.0's outlines, pins and placement, and it
+changed two behaviours at the pins, which release 2.0 keeps:
+
+* ``HUB_FREQ`` restarts at 0 at a hard alignment when the first window has failed twice in a
+  row, so a word left at a clamp by framers beyond the rate range is learnt again once they are
+  back inside it (interface, section Framer sync; plan, section Hub frame reference,
+  Relearning). What the chip must drive on ``tx_hf_sync`` did not change.
+* An rx reset while the marker toggle is high keeps the core-side copies of LANE, HOP_COUNT,
+  HOP_SUM and HOP[h] (interface, sections Port registers and Collisions). In release 1.0 they
+  read 0 until the port relocked.
+
+Test patterns and timing made from the views of release 1.0 or 1.1 do not hold for release 2.0
+(section Changes in release 2.0).
 
 Open items
 ==========
 
-The release run's verdict on the ``eco11`` databases is given at the head of these notes. Read on
-the same databases before it, the items that bear on integration are these:
+The sign-off verdicts, flat timing, scan shift simulation and strict antenna deck of release 2.0
+had not ended when these notes were written. Read on release 2.0 so far:
 
-* The project's flat timing passes in both modes at every corner, with the parasitics and
-  constraints of the two levels' sign-off runs: setup +0.096 ns, hold +0.038 ns (at a partition
-  scan input at the fast corner), recovery +1.057 ns and removal +0.235 ns. The bus inputs into
-  ``u_bus_pipe/first_data`` hold the worst core-clock hold slack in functional mode at the slow
-  corner (+0.169 ns) and the typical one (+0.093 ns), and at the fast corner the worst is at a
-  partition scan input, so theirs is no smaller. The bus inputs need no margin at chip level
-  beyond the constraints.
-* The top's sign-off of its ``eco11`` database passes the checks frozen, equiv, rtl, slack
-  (setup +0.096 ns, hold +0.042 ns), electrical (19 of 19 items), routing, antenna, structure and
-  crossings. The heaviest load is 296.8 fF against the limit of 300 fF, on
-  ``u_reg_port/cfg_req[0]``, a net of release 1.0 that the ECO does not touch, and no output
-  drives more than 7 loads. The input buffer of ``rst_rx0_n`` now drives 38 fF.
-* The project's scan shift check passes on the ``eco11`` netlists: 13 chains of 14,831 flops,
-  and no flop without scan (section Scan).
-* The strict antenna deck finds 0 markers over its 31 rules in the GDS of each level.
-* The new register ``u_hub_ref/repeat_align`` is placed by its logic, near the channel
-  (x 1,848.0 um), and its chain neighbours ``u_chain_compare/chn_target[60]`` and
-  ``u_hub_ref/hub_strobe`` stand about 0.74 mm west of it, so its scan wires cross the middle
-  strip. The net of ``chn_target[60]``, which also drives the input ``chn_target[18]`` of
-  ``u_port2``, carries 167 fF at the slow corner against 7 fF in release 1.0. Its transition at
-  that partition pin is 1.12 ns, and the path keeps +4.87 ns of setup at the slow corner and
-  +0.39 ns of hold at the fast one.
+* The partition's 3,283 scan flops lie on its two chains and none is without scan (traced in
+  ``deq_port.v``), and the top's database after the clock tree has 1,674 scan flops on its five
+  chains and none without scan.
 * An rx reset that falls within the setup and hold window of a capture edge can still capture
   the cleared rx registers, so LANE and HOP[h] then read 0 until the port relocks (Vacaville-DEQ
-  design review, section Release 1.1 changes, DR-R3).
+  design review, section Release 1.1 changes, DR-R3). Release 2.0 keeps this behaviour of release
+  1.1.
 
 The caveats of the views are not in ``signoff/pending``, because no check judges a view against
 its layout.
