@@ -20,11 +20,11 @@ ECO) and the top's ``eco3`` variant (after two ECO rounds and a hold round), and
 view is written from them. What changes for the chip is given under Changes in release 2.0.
 
 Run ``release_2_0`` is one ``make signoff SIGNOFF_RELEASE=1`` from a fresh clone of commit
-``befa36a`` with an empty build folder. These notes were written while it ran, when the
-partition's final database and views and the top's database after its clock tree existed, and
-the partition's sign-off, the top's routing, ECO rounds, views and sign-off, and the own checks
-had not ended. Figures not yet read on release 2.0 are marked with the release they come from,
-and no release 1.1 figure stands for release 2.0.
+``befa36a`` with an empty build folder. Its sign-off of ``deq_port`` ended in SIGNOFF PASS (29
+checks): setup slack +0.209 ns, hold +0.029 ns, electrical 19 of 19 items. These notes were
+written while the run went on, when the top's routing, ECO rounds, views and sign-off and the
+own checks had not ended. Figures not yet read on release 2.0 are marked with the release they
+come from, and no release 1.1 figure stands for release 2.0.
 
 Unless another run is named with it, a figure in these notes was read on run ``release_2_0``
 with openroad on one thread and one corner a session: the partition's figures on its final
@@ -378,18 +378,19 @@ between them:
    * - deq_port
      - its TopMetal1 pins to every cell and macro
      - 1.2% (14.4 mV)
-     - not yet read on release 2.0
-     -
+     - 0.165% (1.98 mV)
+     - sign-off of the partition
    * - deq_top
      - its TopMetal2 pins to the partitions' TopMetal1 pins and its own cells
      - 0.8% (9.6 mV)
      - not yet read on release 2.0
      -
 
-Both are static drops with the activity of the sustained workload, on the worse rail, as the
-sign-off power and IR checks measure them. The top's figure rests on the partitions' abstracts and
-their own power. The shares add up to the whole 2%, so no part of it is left for the chip's grid
-up to the TopMetal2 pins. The power and IR figures of release 2.0 had not been read when these
+Both are static drops with the activity of the sustained workload, on the worse rail (``VDD`` in
+the partition), as the sign-off power and IR checks measure them. The top's figure rests on the
+partitions' abstracts and their own power. The shares add up to the whole 2%, so no part of it is
+left for the chip's grid up to the TopMetal2 pins. With the same workload each partition draws
+37.98 mW (sign-off of the partition). The top's power of release 2.0 had not been read when these
 notes were written.
 
 Clocks, resets and budgets
@@ -433,9 +434,9 @@ because its clock trees are new.
 
 Inside the partition, read the same way on its ``eco`` database, each port register on
 ``clk_core`` arrives at 1.55 to 1.60 ns (slow), 0.99 to 1.03 ns (typ) and 0.68 to 0.71 ns
-(fast), against a mean of 1.602 ns over all its core registers at the slow corner, and the port
-register farthest from that mean (``u_ebuf_read/capture[1]``) lies 0.098 ns from it. Those on
-``clk_rx`` arrive at 1.59, 1.00 to 1.01 and 0.68 to 0.69 ns.
+(fast), against a mean of 1.602 ns over all its core registers at the slow corner with a port
+skew of 0.098 ns (sign-off of the partition, at ``u_ebuf_read/capture[1]``). Those on ``clk_rx``
+arrive at 1.59, 1.00 to 1.01 and 0.68 to 0.69 ns.
 
 The port budgets count from the mean clock arrival at the block's registers. The constraints set
 each input and output delay against a register whose arrival is near the mean, which
@@ -875,9 +876,37 @@ its arcs are not compared here.
 Power and area
 --------------
 
-The sign-off power and IR figures of release 2.0 had not been read when these notes were
-written. Release 1.1 drew 227.8 mW at the top with the sustained workload, 49.8 mW of them in
-each partition (run ``release_1_1``).
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure (sign-off, sustained workload)
+     - Release 1.1
+     - Release 2.0
+   * - ``deq_port`` power
+     - 49.78 mW
+     - 37.98 mW
+   * - ``deq_port`` static IR drop, worse rail
+     - 0.354% (4.25 mV, ``VSS``)
+     - 0.165% (1.98 mV, ``VDD``)
+   * - ``deq_port`` standard cells without fill
+     - 34,826 cells, 508,090 um2
+     - 22,950 cells, 427,066 um2
+   * - ``deq_port`` utilization (cells and macros over the core)
+     - 53.00%
+     - 55.57%
+   * - ``deq_port`` synthesized cells
+     - 28,434
+     - 16,507
+   * - ``deq_top`` power
+     - 227.8 mW
+     - not yet read
+   * - ``deq_top`` static IR drop, worse rail
+     - 0.265% (3.18 mV)
+     - not yet read
+
+The partition's power falls with its cell count. The top's figures of release 2.0 had not been
+read when these notes were written.
 
 
 Changes in release 1.1
