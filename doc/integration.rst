@@ -15,25 +15,31 @@ stays, and from the same inputs every output pin carries in every cycle the valu
 gives, once reset has acted (Vacaville-DEQ plan, section Area recovery). The layout is new. Both
 levels are built from the present RTL with smaller outlines, so the pins sit at new coordinates
 and the chip's floorplan must be made again, and the timing views, the scan chains and the test
-patterns are new as well. The final databases are the partition's ``eco`` variant (after its hold
-ECO) and the top's ``eco3`` variant (after two ECO rounds and a hold round), and every hand-off
-view is written from them. What changes for the chip is given under Changes in release 2.0.
+patterns are new as well. The flow's final databases are the partition's ``eco`` variant (after
+its hold ECO) and the top's ``eco3`` variant (after two ECO rounds and a hold round), and every
+hand-off view is written from them. What changes for the chip is given under Changes in release 2.0.
 
 Run ``release_2_0`` is one ``make signoff SIGNOFF_RELEASE=1`` from a fresh clone of commit
 ``befa36a`` with an empty build folder. Its sign-off of ``deq_port`` ended in SIGNOFF PASS (29
-checks): setup slack +0.209 ns, hold +0.029 ns, electrical 19 of 19 items. These notes were
-written while the run went on, when the top's routing, ECO rounds, views and sign-off and the
-own checks had not ended. Figures not yet read on release 2.0 are marked with the release they
-come from, and no release 1.1 figure stands for release 2.0.
+checks): setup slack +0.209 ns, hold +0.029 ns, electrical 19 of 19 items. The top did not reach
+its final database. Its two ECO rounds wrote variants ``eco`` and ``eco2``, and its hold round
+stopped on an error of the ECO script (``eco.tcl, 148 can't read "::env(ECO_ELECTRICAL)"``)
+before writing ``eco3``, so the run has no final top database, no top views and no top sign-off.
+The slack-only sign-off run on ``eco2`` found hold missed by up to 0.014 ns at the bus inputs
+(``bus_in_data[55]`` into ``u_bus_pipe/first_data[55]``, fast corner), which the hold round
+mends. The top's timing, power and view figures of release 2.0 are therefore not given in these
+notes, and no release 1.1 figure stands for them. Figures of release 1.1 are marked as such.
 
 Unless another run is named with it, a figure in these notes was read on run ``release_2_0``
-with openroad on one thread and one corner a session: the partition's figures on its final
-database ``build/deq_port/results/ihp-sg13g2/deq_port/eco/6_final.odb``, with the parasitics
-that the run's sign-off extracted from it for each corner and the kit's cell Liberty, and the
-top's floorplan, pins and grid on its database after the clock tree
-(``build/deq_top/results/ihp-sg13g2/deq_top/base/4_cts.odb``). The flow's own ``6_final.spef``
-beside a database carries no corner scaling of capacitance, so the sign-off parasitics are used.
-Figures that rest on the partition's abstract are marked as estimates.
+with openroad on one thread and one corner a session. The partition's figures were read on its
+final database ``build/deq_port/results/ihp-sg13g2/deq_port/eco/6_final.odb``, with the
+parasitics that the run's sign-off extracted from it for each corner and the kit's cell Liberty.
+The top's floorplan, pins, grid and scan chains were read on its last database, after the two ECO
+rounds (``build/deq_top/results/ihp-sg13g2/deq_top/eco2/6_final.odb``), and they are the same on
+its database after the clock tree, since the later steps move no pin, partition or strap. The
+flow's own ``6_final.spef`` beside a database carries no corner scaling of capacitance, so the
+sign-off parasitics are used. Figures that rest on the partition's abstract are marked as
+estimates.
 
 
 
@@ -128,7 +134,7 @@ Caveats
   paths inside ``deq_top``. Timing through ``deq_top``'s Liberty must keep a margin of this size,
   or ``deq_top`` is timed flat from ``deq_top.v``, ``deq_port.v`` and their SPEF files.
 * The rows marked (1.1) above and the figures of this item are release 1.1's (run
-  ``release_1_1``), because the release 2.0 top had not been read when these notes were written.
+  ``release_1_1``), because run ``release_2_0`` wrote no top views.
   Without the derate, release 1.1's top input setup arcs in Liberty lay between 0.13 ns below
   (``rx0_data[1]``) and 0.04 ns above (``reg_wdata[0]``) the setup that its routed database
   needed, and its clock-to-output arcs read 0.07 to 0.32 ns short (slow corner, all data ports).
@@ -190,8 +196,7 @@ u_port3     MX           1,730.88,      south-east
 ==========  ===========  =============  ======================================
 
 The origins are the lower-left corners of the placed partitions. They, the die, the pins and the
-grid were read on the top's database of run ``release_2_0`` after its clock tree
-(``base/4_cts.odb``), which the routing and the ECO rounds keep as they are.
+grid were read on the top's database after its two ECO rounds (``eco2``).
 
 Every partition keeps its signal pins on its inner edge, which faces a middle strip that runs the
 full width. The centre of the die is laid out as the Vacaville-DEQ plan gives it (section
@@ -383,15 +388,15 @@ between them:
    * - deq_top
      - its TopMetal2 pins to the partitions' TopMetal1 pins and its own cells
      - 0.8% (9.6 mV)
-     - not yet read on release 2.0
+     - not read (no final top database)
      -
 
 Both are static drops with the activity of the sustained workload, on the worse rail (``VDD`` in
-the partition), as the sign-off power and IR checks measure them. The top's figure rests on the
-partitions' abstracts and their own power. The shares add up to the whole 2%, so no part of it is
-left for the chip's grid up to the TopMetal2 pins. With the same workload each partition draws
-37.98 mW (sign-off of the partition). The top's power of release 2.0 had not been read when these
-notes were written.
+the partition), as the sign-off power and IR checks measure them. The top's figure will rest on
+the partitions' abstracts and their own power. The shares add up to the whole 2%, so no part of
+it is left for the chip's grid up to the TopMetal2 pins. With the same workload each partition
+draws 37.98 mW (sign-off of the partition). The top's power of release 2.0 has not been read,
+because the run wrote no final top database.
 
 Clocks, resets and budgets
 ==========================
@@ -412,7 +417,7 @@ Pin                 Source                 Edge             func      shift  Pin
 ==================  =====================  ===============  ========  =====  ==============
 
 The pin capacitances marked (1.1) are release 1.1's (run ``release_1_1``), from its slow Liberty,
-and were not yet read on release 2.0.
+since run ``release_2_0`` wrote no top views.
 
 The setup and hold uncertainties of the specification (0.22 and 0.05 ns on the core clock, 0.25
 and 0.05 ns on the recovered clocks) are in the constraints. The recovered clocks are
@@ -428,8 +433,8 @@ Latency at the port registers
 
 The clock arrival at the registers behind each interface of the top is the mean of the early and
 late arrival at each register's clock pin, read with the functional constraints and propagated
-clocks and averaged over the interface. The top of release 2.0 had not been read for these notes,
-so its table is not given here. Release 1.1's figures (run ``release_1_1``) do not hold for it,
+clocks and averaged over the interface. Run ``release_2_0`` wrote no final top database, so the
+top's table is not given here. Release 1.1's figures (run ``release_1_1``) do not hold for it,
 because its clock trees are new.
 
 Inside the partition, read the same way on its ``eco`` database, each port register on
@@ -532,8 +537,9 @@ minimum delay is 0. Every input is driven by an ``sg13g2_buf_4`` in the constrai
 clock runs at 25 MHz and every port gives 10 ns to the tester. Inside ``deq_top`` each
 partition port has 60% of its clock's period outside the partition, and 10 ns in shift.
 
-The top's port slacks of release 2.0 had not been read when these notes were written. Inside
-the partition, measured on its ``eco`` database with the functional constraints, in ns:
+The top's port slacks of release 2.0 are not given, because run ``release_2_0`` wrote no final top
+database. Inside the partition, measured on its ``eco`` database with the functional constraints,
+in ns:
 
 ==================  =================  =========================
 Partition ports     Setup, slow        Hold, worst corner (fast)
@@ -607,7 +613,7 @@ with the views' netlists::
       build/deq_top/views/deq_top.v build/deq_port/views/deq_port.v
 
 On the release 2.0 partition netlist ``deq_port.v`` it found 0 of 22,921 instances off the list.
-The top's netlist of release 2.0 was not checked for these notes. The kit's I/O
+Run ``release_2_0`` wrote no top netlist view to check. The kit's I/O
 cells (``sg13g2_IOPad*``, ``sg13g2_Corner``, ``sg13g2_Filler*``) also begin with ``sg13g2_``, so it
 names every pad cell of a chip netlist as off the list. A scratch chip netlist with two
 ``sg13g2_IOPadIn`` cells was refused with exit 1 on exactly those two. The chip's core netlist
@@ -870,8 +876,7 @@ is given for them.
      - +24
      - +18
 
-The top's Liberty files of release 2.0 had not been written when these notes were written, so
-its arcs are not compared here.
+The top has no views in run ``release_2_0``, so its arcs are not compared here.
 
 Power and area
 --------------
@@ -900,13 +905,13 @@ Power and area
      - 16,507
    * - ``deq_top`` power
      - 227.8 mW
-     - not yet read
+     - not read (no final top)
    * - ``deq_top`` static IR drop, worse rail
      - 0.265% (3.18 mV)
-     - not yet read
+     - not read (no final top)
 
-The partition's power falls with its cell count. The top's figures of release 2.0 had not been
-read when these notes were written.
+The partition's power falls with its cell count. The top's figures of release 2.0 are not
+given, because the run wrote no final top database.
 
 
 Changes in release 1.1
@@ -930,16 +935,25 @@ Test patterns and timing made from the views of release 1.0 or 1.1 do not hold f
 Open items
 ==========
 
-The sign-off verdicts, flat timing, scan shift simulation and strict antenna deck of release 2.0
-had not ended when these notes were written. Read on release 2.0 so far:
+Read on release 2.0 so far, the items that bear on integration are these:
 
-* The partition's 3,283 scan flops lie on its two chains and none is without scan (traced in
-  ``deq_port.v``), and the top's database after the clock tree has 1,674 scan flops on its five
-  chains and none without scan.
+* The top has no final database in run ``release_2_0`` (head of these notes), so its port
+  timing, Liberty arcs, power and IR drop, its flat timing with the partitions, its strict antenna
+  deck and its scan shift simulation are still to be read on release 2.0.
+* On the top's ``eco2`` database the bus inputs miss hold by up to 0.014 ns at the fast corner
+  (two endpoints, ``u_bus_pipe/first_data[55]`` the worst), as the slack-only sign-off run on
+  that database reports. The top's hold round is meant to mend them.
+* The partition signs off (SIGNOFF PASS, 29 checks), and its 3,283 scan flops lie on its two
+  chains with none left without scan (traced in ``deq_port.v``). The top's ``eco2`` netlist has
+  1,674 scan flops on its five own chains and none without scan.
+* The partition's utilization on its final database is 55.57% in its sign-off (cells and
+  macros over the core), against the specification's 53%.
+* The scan wires of ``u_hub_ref/repeat_align`` no longer cross the middle strip, as they did
+  after release 1.1's patch. In the ``eco2`` database it stands at x 546.2 um, and its chain
+  neighbours ``u_hub_ref/integral[1]`` and ``u_hub_ref/seq[1]`` stand 0.22 mm and 0.08 mm from it.
 * An rx reset that falls within the setup and hold window of a capture edge can still capture
   the cleared rx registers, so LANE and HOP[h] then read 0 until the port relocks (Vacaville-DEQ
-  design review, section Release 1.1 changes, DR-R3). Release 2.0 keeps this behaviour of release
-  1.1.
+  design review, section Release 1.1 changes, DR-R3). Release 2.0 keeps this behaviour.
 
 The caveats of the views are not in ``signoff/pending``, because no check judges a view against
 its layout.
