@@ -115,3 +115,26 @@ base database the ECO added the buffer beside the 8 delay cells, and sign-off's 
 (19 of 19), slack (39 of 39, setup +0.209 ns, hold +0.029 ns), routing and antenna checks passed.
 The attempt was stopped while the top was routed, and the release run was started again from a
 fresh clone.
+
+Release attempts
+----------------
+
+Each attempt was one ``make signoff SIGNOFF_RELEASE=1`` from a fresh clone of main beside the locked
+files, with an empty build folder.
+
+================  ===========  ======================================================================
+Run               Commit       End
+================  ===========  ======================================================================
+``release_2_0a``  ``d527948``  partition die 987.84 um: global routing stopped after the clock tree's
+                               repair (GRT-0232), 18 minutes in
+``release_2_0b``  ``6bd1206``  derived die: the partition routed and its hold ECO passed, sign-off
+                               found ``B_DOUT[23]`` of bank 1 over its load limit; stopped while the
+                               top was routed
+``release_2_0c``  ``befa36a``  ``deq_port`` SIGNOFF PASS (29 checks); the top's hold round stopped
+                               because the shared ECO script now read ``ECO_ELECTRICAL``, which the
+                               top's target did not pass, so no final top was written
+================  ===========  ======================================================================
+
+The fix for the last is commit ``932b75a``: the top's hold round passes its own slack run's
+electrical reports. Run on ``release_2_0c``'s ``eco2`` top, the round added 21 delay cells on the
+bus inputs and left no hold miss and no pin over a limit.
