@@ -11,107 +11,149 @@ under `deq_top`, with a request/acknowledge register port and a 128-bit pass-thr
 
 ![deq_top, final database (eco11) of the release run release_1_1 at commit 2430cd0](runs/deq_top_final.png)
 
-The partition's final database of the same run is pictured in `runs/deq_port_final.png`. At this
-scale both pictures are the same files as those of release 1.0.
+The partition of release 2.0 (run `release_2_0c`) is pictured in `runs/deq_port_final.png`, its
+placement in `runs/deq_port_place.png`, and the congestion map of its last global route in
+`runs/deq_port_congestion.png` (made by `make congestion-port`: nets of each 7.2 um gcell over its
+tracks in the fuller direction, white under a quarter, red at full use).
 
-**Both levels are signed off in release 1.1, commit `2430cd0`.** `make signoff
-SIGNOFF_RELEASE=1`, run as one command from a fresh clone of that commit with an empty build
-folder (run `release_1_1`, runs/release_1_1.rst, 1 h 47 min), ends in SIGNOFF PASS for `deq_port`
-(29 checks) and `deq_top` (30 checks), with `frozen` and `equiv` among them on both levels, both
-outline goals met, all nine own checks passing with their bad inputs refused, and `signoff run
---release` passing for both levels (30 and 31 checks). The items under Open items remain, none of
-them in `signoff/pending`.
+**Release 2.0 is in closure: its partition is signed off, its top not yet.** Run
+`release_2_0c`, one `make signoff SIGNOFF_RELEASE=1` from a fresh clone of commit `befa36a`
+with an empty build folder, ended in SIGNOFF PASS for `deq_port` (29 checks, with its outline goal
+met), and stopped before the top's final database, because the top's hold round did
+not pass the electrical reports that the shared ECO script had begun to read. Commit `932b75a`
+fixes that, and the release run `release_2_0` was started from a fresh clone of it. Until its
+record is in `runs/`, release 1.1 (commit `2430cd0`, run `release_1_1`) is the release signed off
+at both levels. The release 2.0 attempts are in runs/pd_2_0.rst, section Release attempts.
 
-### Release 1.1 against release 1.0
+## Release 2.0 against release 1.1
 
-Release 1.1 is a functional ECO on the release 1.0 databases, not a new layout. Release 1.0 is
-commit `c762062` (run `release_1_0b`, runs/release_1_0.rst); the repository holds no tag.
-`make signoff` builds the release 1.0 databases from that commit's RTL, taken from the
-repository's history (a shallow clone stops with a message), with the flow of today, and then
-patches them (runs/eco_1_1.rst). For an integrator:
+Release 2.0 is an area-recovered derivative of release 1.1, laid out and closed from scratch.
+Its function, pins, pin order, latency, register map and scan and test pins are release 1.1's:
+every output pin of `deq_top` and of the four `deq_port` carries in every cycle the value that
+release 1.1's RTL gives, which the lockstep check shows over every run of the main bench from
+random starts (`make lockstep`). An integrator must floorplan again, since both outlines and the
+pin coordinates changed; pin names, order and budgets did not (integration notes, section Changes
+in release 2.0).
 
-- Outlines, pins, pin order, placement and the clock tree of both levels are those of release 1.0
-  (the sign-off `frozen` check), but for the top's patch cells in `hub_ref`: 337 cells added
-  (the new logic, one new register on the core-clock scan chain, its buffers and one repeater)
-  and 254 removed. The partition's patch adds and removes no cell; it reconnects the reset pins
-  of four registers.
-- Every hand-off view is written again from the patched databases (variant `eco11` of each level).
-  The LEF and SDC views of both levels are unchanged; the timing arcs that moved are listed in
-  the integration notes, section Changes in release 1.1.
-- Function: an rx reset keeps the core-side copies of LANE, HOP_COUNT, HOP_SUM and HOP[h]
-  (interface, section Port registers), and the hub learns its rate again when the first window
-  after an alignment fails twice in a row, so framers that come back inside the rate range are tracked
-  again by the fifth sync (plan, section Relearning). A single stray sync or framer jump keeps the
-  learnt rate, as before.
+| Figure | `deq_port` 1.1 | `deq_port` 2.0 | `deq_top` 1.1 | `deq_top` 2.0 |
+|---|---|---|---|---|
+| Synthesized cells | 28,434 | 16,507 | 10,787 | 10,541 |
+| Placed cells, without fill | 34,826 | 22,950 | 15,418 | not yet |
+| Standard cell area | 508,090 um2 | 427,066 um2 | 248,110 um2 | not yet |
+| Die | 1,622.88 x 1,081.92 um (1,755,826 um2) | 1,512.00 x 1,008.00 um (1,524,096 um2) | 3,623.52 x 2,415.68 um (8,753,265 um2) | 3,401.76 x 2,267.84 um (7,714,647 um2) |
+| Utilization | 53.00% | 55.57% | (partitions are macros) | (partitions are macros) |
+| Power at the workload | 49.78 mW | 37.98 mW | 227.76 mW | not yet |
+| Wire length | 1,638,200 um | 1,211,021 um | 2,263,790 um | not yet |
+| Setup slack, worst mode and corner | +0.158 ns | +0.209 ns | +0.096 ns | not yet |
+| Hold slack, worst mode and corner | +0.006 ns | +0.029 ns | +0.042 ns | not yet |
+
+Release 1.1's figures are those of run `release_1_1`, release 2.0's partition those of run
+`release_2_0c` (commit `befa36a`). The top's 2.0 die is the one its floorplan script makes from
+the 2.0 partition (run `release_2_0c`, read on its top after two ECO rounds).
+
+The recovery came from the area mapping of the partition in synthesis (on release 1.1's RTL alone,
+28,434 to 21,241 cells) and from the RTL: the unpacker's store became a ring of sample sets written
+in place and read by pointer, the Farrow's multipliers build only their live columns with one
+register after the tree, and the phase detector's multiplier by a constant is flattened so that
+the constant folds (plan, section Area recovery; runs/pd_2_0.rst).
+
+### Building each release
+
+- Release 2.0: `make signoff SIGNOFF_RELEASE=1` from any clone of commit `932b75a` (a shallow clone
+  will do) with an empty build folder. Nothing in it takes a file from the repository's history.
+- Release 1.1: a full clone, `git checkout 2430cd0`, then `make signoff SIGNOFF_RELEASE=1` with an
+  empty build folder. That commit's chain builds release 1.0's databases from commit `c762062`'s RTL
+  taken from the history and patches them (run `release_1_1`, runs/release_1_1.rst), so it needs
+  the full history.
+- Release 1.0: commit `c762062`, the same way (run `release_1_0b`, runs/release_1_0.rst).
+
+The repository holds no tag. The release 1.1 ECO scripts (`flow/eco/`) stay as optional targets
+for a later functional ECO on the 2.0 databases; `make signoff` does not run them.
 
 ## RTL freeze
 
-The RTL was frozen at commit `cf2568f`, the RTL of the review changes (runs/review_cases.rst). A
-later RTL change needs a reason from a report, a review or a failing test. Three have been made:
+The derivative's RTL is frozen at commit `3e837dd`, whose RTL the release runs' commits `befa36a` and `932b75a` carry.
+A later RTL change needs a reason from a report, a review or a failing test. Against release 1.1
+(commit `2430cd0`) it changes only what the area recovery needs, and the design review of the
+change is in doc/design_review.rst, section Release 2.0 changes:
 
-- Commit `6a2195f` (release 1.0), `hub_ref`: a hard alignment no longer feeds its error into the
-  rate integrator, for the review finding DR-16 (a framer jump of 40 words drove the frequency
-  word to -651 ppm and forced a second alignment).
-- Commit `00e7ef3` (release 1.1), the partition's marker crossing: the rx reset clears the marker
-  toggle's synchronizer, edge detect and capture enable, for the access bench's `copies` run,
-  which failed on release 1.0 (LANE, HOP_COUNT, HOP_SUM and HOP[h] read 0 after an rx reset
-  while the toggle was high).
-- Commit `00e7ef3` (release 1.1), `hub_ref`: the frequency word restarts at 0 when the first
-  window fails twice in a row, for the coverage bench's `relearn` run, which failed on release
-  1.0 (a word left at a clamp was never learnt again), with the review finding DR-R1 folded in
-  (a stray sync must not restart it; the `stray` run).
+- `iq_unpack`: the ring store, with one clock gate an entry and its sameness conditions as
+  assertions (review findings DR-D1 to DR-D3, DR-D6).
+- `booth_mul` and `farrow`: live columns, Dadda heights, a Sklansky final adder, the carry-save rows
+  registered after the tree; the Farrow's registers on the live bits and 2 x x0 folded into the last
+  Horner step.
+- `hop_delay`: the multiplier by the constant 4,881 is marked `(* inline *)`, which synthesis
+  flattens.
+- `chain_compare`: one subtraction for both differences, the repeat test on the magnitude, one slew
+  adder.
+- `deq_port`: `scan_en` to the unpacker's clock gates.
 
-Nothing else in the RTL changed between the two releases. The final databases:
+Synthesized cells and area of each unit at `INTERP_ORDER` 2 (`make synth`; release 1.1 with the
+platform's delay mapping at commit `2430cd0`, release 2.0 at commit `932b75a`, the partition mapped for
+area and the top for delay; standard cells only):
 
-| Level | Die | Standard cells (without fill) | Macros |
-|---|---|---|---|
-| `deq_port` | 1,622.88 x 1,081.92 um | 34,826 cells, 508,090 um2 (`release_1_1`) | 4 SRAMs, 385,067 um2 |
-| `deq_top` | 3,623.52 x 2,415.68 um (8,753,265 um2) | 15,418 cells, 248,110 um2 (`release_1_1`) | 4 partitions, 4 x 1,755,830 um2 |
+| Unit | 1.1 cells | 1.1 um2 | 2.0 cells | 2.0 um2 |
+|---|---:|---:|---:|---:|
+| `rx_frontend` | 1,086 | 23,324 | 920 | 22,030 |
+| `ebuf_write` | 195 | 4,917 | 164 | 4,561 |
+| `ebuf_read` | 1,294 | 26,469 | 1,102 | 25,384 |
+| `iq_unpack` | 9,500 | 129,261 | 4,187 | 89,232 |
+| `farrow` | 9,961 | 116,948 | 5,995 | 80,842 |
+| `pi_servo` | 2,395 | 27,166 | 1,904 | 22,873 |
+| `hop_delay` | 3,110 | 44,614 | 1,585 | 30,486 |
+| `port_regs` | 804 | 8,737 | 565 | 7,292 |
+| partition wrappers and own cells | 89 | 3,269 | 85 | 3,211 |
+| **`deq_port`** | **28,434** | **384,706** | **16,507** | **285,910** |
+| `hub_ref` | 3,442 | 42,425 | 3,468 | 42,130 |
+| `chain_compare` | 5,188 | 69,908 | 4,918 | 66,792 |
+| `reg_port` | 1,393 | 20,820 | 1,393 | 20,820 |
+| `bus_pipe` | 443 | 15,655 | 441 | 15,669 |
+| `rx_retime` | 144 | 7,054 | 144 | 7,054 |
+| `ul_retime` | 136 | 6,662 | 136 | 6,662 |
+| top wrappers and own cells | 41 | 811 | 41 | 811 |
+| **`deq_top` (own logic)** | **10,787** | **163,336** | **10,541** | **159,938** |
+
+At orders 3 and 4 the partition synthesizes to 23,279 and 29,824 cells (plan, section Area
+recovery), so order 2, the nearest to the planned 17,000 cells, stays the sizing choice.
 
 ## Targets and measured results
 
-Every figure comes from run `release_1_1` (runs/release_1_1.rst; rows in `runs/runs.csv`): one
-`make signoff SIGNOFF_RELEASE=1` from a fresh clone of commit `2430cd0` with an empty build
-folder, which built release 1.0's databases, patched them (runs/eco_1_1.rst), judged both levels
-by `signoff run` (sign-off runs `signoff_port` and `signoff_top` of that clone, whose figures are
-in `runs/signoff.csv`), ran the own checks, and ran `signoff run --release` of each level.
+Release 2.0's partition figures come from run `release_2_0c` (commit `befa36a`, runs/pd_2_0.rst):
+its `signoff run signoff/deq_port.toml --record` and the own checks named in the last column.
+Release 1.1's come from run `release_1_1` (runs/release_1_1.rst).
 
-| Target (the specification's) | Limit | Measured | Run |
+| Target (the specification's) | Limit | Release 2.0 | Release 1.1 (`release_1_1`) |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `frozen` and `equiv`; release bars: SIGNOFF PASS, 30 checks | `release_1_1` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `frozen` and `equiv`; release bars: SIGNOFF PASS, 31 checks | `release_1_1` |
-| ECO against release 1.0 | outlines, pins, pin order, placement and clock tree kept | partition: 0 cells added, removed, resized or moved, 34 nets rerouted; top: 337 cells added, 254 removed (listed), 0 resized or moved, 882 nets rerouted | `release_1_1` |
-| `clk_core` and `clk_rx` setup | slack >= 0, every mode and corner | partition +0.158 ns, top +0.096 ns (func, slow) | `release_1_1` |
-| Hold | slack >= 0 | partition +0.006 ns, top +0.042 ns (fast) | `release_1_1` |
-| Flat timing across the levels (own check) | slack >= 0, every mode and corner | setup +0.096 ns, hold +0.038 ns, recovery +1.057 ns, removal +0.235 ns | `release_1_1` |
-| Routing, DRC and LVS | clean | 0 router violations, 0 DRC markers, LVS clean on both levels | `release_1_1` |
-| Antenna | no net over a ratio | 0 nets on both levels | `release_1_1` |
-| Antenna, strict deck (own check) | 0 markers | 0 markers over 31 rules on both levels | `release_1_1` |
-| Slew, load and fanout | within the limits | met on both levels (19 of 19 items each) | `release_1_1` |
-| Sustained throughput, least port | >= 8,936 samples in 10,000 cycles | 8,936 | `release_1_1` |
-| Testbench | every run passes | sign-off bench 16 of 16 (partition) and 19 of 19 (top, 12 runs); every run of the case, access (with `copies`) and coverage (with `relearn` and `stray`) benches passes in the coverage and mutant checks | `release_1_1`, runs/relearn_cases.rst |
-| Mutants | 85% of 30, 70% of 20 in control | sign-off runs: top 28 of 30 and 19 of 20, partition 26 of 30 and 18 of 20; own bench alone (release): top 28 of 30 and 19 of 20, partition 26 of 30 and 16 of 20 | `release_1_1` |
-| Coverage | 90% of lines and of branches | top 100% and 100%; partition 99.86% and 99.64% | `release_1_1` |
-| Gate-level simulation | every run passes from random starts | partition 24 of 24, top 24 of 24 | `release_1_1` |
-| Partition utilization | 53% on the final database | 53.00% | `release_1_1` |
-| Outlines | 3:2; partition at most 1,756,000 um2, top at most 8,800,000 um2 | partition 1,622.88 x 1,081.92 um (1,755,826 um2); top 3,623.52 x 2,415.68 um (8,753,265 um2), both 1.5000 | `release_1_1` |
-| Top plain channels | <= 60 um | 6 plain channels, none over 60 um; the 158.88 um side regions hold rows and the retiming registers | `release_1_1` |
-| Static IR drop | 1.2% partition, 0.8% top | partition 0.354%, top 0.265% | `release_1_1` |
-| Hold buffers | < 10% of cell area | partition 1.16% (650 buffers), top 1.17% (400 buffers) | `release_1_1` |
-| Off-list instances | 0 in every netlist | 0 of 259,273 instances in both levels' final netlists and databases | `release_1_1` |
-| Scan shift through every chain | every bit back | partition 2 chains of 3,289 flops; top, flat, 13 chains of 14,831 flops; every bit back | `release_1_1` |
-| Four-state simulation | no unknown control output after reset | 18 control bits known in 20,010 cycles | `release_1_1` |
-| Partition size | about 17,000 cells | 28,434 synthesized (release 1.1 RTL), 34,826 placed and routed | `release_1_1` |
-| Top size, own logic | about 11,000 cells | 10,787 synthesized (release 1.1 RTL), 15,418 placed and routed | `release_1_1` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`release_2_0c`) | SIGNOFF PASS, 29 checks; release bars 30 |
+| Top sign-off | SIGNOFF PASS | not yet: run `release_2_0` | SIGNOFF PASS, 30 checks; release bars 31 |
+| Function against release 1.1 | every pin the same in every cycle | lockstep: 12 of 12 main-bench runs from random starts, 69 signals at every clock edge (`make lockstep`); unit locksteps of the unpacker and the Farrow at orders 2 to 4; booth proof of every configuration; unit equivalence of `hop_delay` and `chain_compare` | (reference) |
+| `clk_core` and `clk_rx` setup | slack >= 0, every mode and corner | partition +0.209 ns (`release_2_0c`) | partition +0.158 ns, top +0.096 ns |
+| Hold | slack >= 0 | partition +0.029 ns (`release_2_0c`) | partition +0.006 ns, top +0.042 ns |
+| Routing, DRC and LVS | clean | partition: 0 router violations, 0 DRC markers, LVS clean (`release_2_0c`) | clean on both levels |
+| Antenna | no net over a ratio | partition 0 nets (`release_2_0c`) | 0 nets on both levels |
+| Slew, load and fanout | within the limits | partition 19 of 19 items (`release_2_0c`) | 19 of 19 items each |
+| Sustained throughput, least port | >= 8,936 samples in 10,000 cycles | 8,936 (`release_2_0c`) | 8,936 |
+| Testbench | every run passes | partition sign-off bench 16 of 16 (`release_2_0c`) | partition 16 of 16, top 19 of 19 |
+| Mutants | 85% of 30, 70% of 20 in control | partition sign-off run 29 of 30 and 19 of 20 (`release_2_0c`) | partition 26 of 30 and 18 of 20, top 28 of 30 and 19 of 20 |
+| Coverage | 90% of lines and of branches | partition 99.87% and 99.64% (`release_2_0c`) | partition 99.86% and 99.64%, top 100% and 100% |
+| Gate-level simulation | every run passes from random starts | partition 24 of 24 (`release_2_0c`) | 24 of 24 on both levels |
+| Partition utilization | at least 53% on the final database | 55.57% (`release_2_0c`) | 53.00% |
+| Outlines | 3:2; partition at most 1,560,000 um2, top at most 7,950,000 um2 | partition 1,512.00 x 1,008.00 um (1,524,096 um2), goal met (`release_2_0c`); top 3,401.76 x 2,267.84 um (7,714,647 um2) from its floorplan (`release_2_0c`) | 1,755,826 and 8,753,265 um2 (1.x goals) |
+| Static IR drop | 1.2% partition, 0.8% top | partition 0.165% (`release_2_0c`) | partition 0.354%, top 0.265% |
+| Hold buffers (own check) | < 10% of cell area | partition 694 buffers, 1.47% (`release_2_0c`'s database, `hold_buffers.tcl` run alone) | 1.16% and 1.17% |
+| Scan shift (own check) | every bit back | partition 2 chains of 3,283 flops (`release_2_0c`'s netlist, `scan_shift.py` run alone) | partition 3,289, top 14,831 flops |
+| Floorplan (own check) | outline, utilization, macros, pins, chains | FLOORPLAN CHECK PASS, partition (`release_2_0c`'s database, `floorplan.tcl` run alone) | passed on both levels |
+| Partition size | about 17,000 cells | 16,507 synthesized, 22,950 placed and routed (`release_2_0c`) | 28,434 and 34,826 |
+| Top size, own logic | about 11,000 cells | 10,541 synthesized | 10,787 and 15,418 |
 
-`INTERP_ORDER` is 2, since the partition is 1.7 times its planned size even at the smallest
-accepted order (`runs/synth_first.rst`).
+`INTERP_ORDER` is 2: the partition synthesizes to 16,507, 23,279 and 29,824 cells at orders 2,
+3 and 4, and order 2 is the nearest to the planned 17,000 (plan, section Area recovery).
 
 ## Using it
 
 The tools are those of the machine: Yosys (with read_slang), OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, Icarus Verilog, KLayout, Python 3 with numpy
-and pytest, the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), and the `signoff` command, which is
+and pytest, g++, the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), and the `signoff` command, which is
 the project's sign-off and which the project needs installed.
 
 The test command is `make ci` (what `.ci/run` calls). Other targets:
@@ -166,7 +208,7 @@ interface and register map (`doc/interface.rst`), the design review table
 
 ## Open items
 
-`signoff/pending` is empty: nothing fails in either level's sign-off run. Open are:
+`signoff/pending` is empty. The top of release 2.0 is not yet signed off (status above). Open are:
 
 - An rx reset that falls within the setup and hold window of a marker capture edge can still
   capture the cleared rx registers, as any asynchronous reset can meet a clock edge (design
@@ -175,13 +217,6 @@ interface and register map (`doc/interface.rst`), the design review table
 - The sync-loss timeout of 18,334 cycles is shorter than two hyperframes of framers slower than
   about -36 ppm, so one missing sync counts as a loss there and costs an alignment, which keeps
   the learnt rate (DR-R2).
-- The hub's new register `repeat_align` is placed beside its loads, about 0.74 mm east of the
-  register whose clock leaf and scan chain it joins (`hub_strobe`), so its scan wires cross the
-  middle strip and back. The net `chn_target[60]` that feeds it grew from 7 fF to 167 fF, with a
-  transition of 1.12 ns at the partition pin it also feeds (setup slack +4.87 ns there), and the
-  scan wire couples 89 fF onto the `ul3_q[8]` path (76 ps less slack, +0.343 ns left). Every check
-  passes; choosing the leaf and chain neighbour nearest to the register's place would avoid it
-  (integration notes, section Open items).
 - The `relearn` run asserts no realignment after the first tracked sync. The plan supports this
   with model figures (the `relearn_sweep` seeds 5 and 8, without extra sync jitter), not with a
   bound. The bench does not run a rate change late in a hyperframe (tracked again only at the
@@ -189,30 +224,53 @@ interface and register map (`doc/interface.rst`), the design review table
   the model covers these (runs/relearn_cases.rst). The `stray` run settles the hub at +300 ppm
   and stage 4, where the review case DR-R1 used +500 ppm and stage 7, which takes 254 syncs.
 - The partition's false-marker synchronizer is cleared by the receive reset, like the marker
-  toggle's now. It feeds only STICKY[2], and a false marker in the two core cycles before an rx
+  toggle's. It feeds only STICKY[2], and a false marker in the two core cycles before an rx
   reset may be lost.
-- Interpolator orders 3 and 4 pass every run of the main, case, access and coverage benches and
-  the Farrow unit test, each built with a scratch copy of the package (runs/interp_orders.rst, at
-  release 1.0's RTL). The partition synthesizes to 38,464 and 49,383 cells at these orders,
-  against 28,797 at order 2. At order 3 a bit of the last Horner step's multiplier register
-  survives the top's mutants check with the main bench alone, not analysed. No layout exists at
-  these orders, and their `L_MIN` values (91 and 93 words) were not measured again.
-- The partition's control mutants 90 and 102 are caught only by the case bench. The main bench
-  `deq_top_tb` has 12 runs, the most that the sign-off command takes, so a new run must replace
-  or join an existing one.
+- The lockstep check runs the main bench only. Under it the access bench's `release` and `hub`
+  runs never meet its reset rule (they start with the links stopped, so nothing would be compared)
+  and the coverage bench fails its own checks from random starts with or without the lockstep, so
+  neither is part of the check (`make lockstep-extra`, not in CI). The case bench passes 7 of 7 in
+  lockstep. The check compares pins at clock edges in two-state simulation, with `scan_en` and
+  `test_mode` low; scan and test mode are compared by the sign-off's `equiv` and the own scan shift.
+- No locked bench fills the unpacker's store above 25 samples or runs at orders 3 and 4 (review
+  DR-D1). The unit lockstep `make unpack-test` does both against release 1.1's unpacker, with a
+  word source and servo stub that model the units around it.
+- The unit equivalence proof of `hop_delay` and `chain_compare` treats a register behind a clock
+  gate as loading in every cycle, and its bad inputs change constants only (DR-D7). Neither unit's
+  gated registers changed.
+- Interpolator orders 3 and 4 pass the Farrow unit test, the booth proof and the unit locksteps of
+  the unpacker and the Farrow, each with a scratch copy of the package. The locked main bench fails
+  at order 3 on release 1.1's RTL too (its latency figures are order 2's), so orders 3 and 4 have no
+  system-bench evidence, and no layout exists at these orders.
+- The partition keeps release 1.x's two macro strips at the die derived for 53% utilization,
+  1,512.00 x 1,008.00 um. The smallest die that the strips allow with a 40 um gap, 987.84 um high,
+  met setup in a placement trial but failed global routing after the clock tree, and the column
+  plan, which holds smaller dies, missed setup by 1.14 ns after routing (runs/pd_2_0.rst). A smaller
+  partition would need the macro plan reworked, for example a wider gap carried by a second row of
+  passages.
+- The top is mapped for delay in synthesis, because the area mapping left the hub's counter chain
+  2 ns over the period; its own logic is 10,541 cells against 10,787 in release 1.1.
+- The partition's sign-off run of `release_2_0c` leaves mutant 31 (a full adder's input stuck at 0
+  in the flattened divider by 4,881 of `hop_delay`, where the constant may leave that input at 0)
+  and control mutant 95 (`verify_q` stuck at 1 in `rx_frontend`'s position logic); neither is
+  analysed. A top check before the release run left mutant 8 (a Booth negate term stuck at 0),
+  which `make booth-proof`'s harness shows to change no product of the two order-2 multipliers for
+  any operands, and control mutant 105 (the unpacker's phase load stuck at 1 while a step down
+  waits), which `make unpack-test` catches and no locked bench does.
+- The partition's control mutants 90 and 102 of release 1.1's draw were caught only by the case
+  bench. The main bench `deq_top_tb` has 12 runs, the most that the sign-off command takes, so a new
+  run must replace or join an existing one.
 - The case bench takes about 44 s of processor time, over the 40 s that the sign-off command's
   guideline gives a bench, most of it in the `settled` run.
-- Surviving mutants, with the argument for each in runs/bench_work.rst (reasoning on the RTL, not
-  proofs): the top's sign-off run leaves mutants 27 and 28 of its draw of 30 and mutant 104 of
-  its 20 in control logic (numbered 103 in release 1.0's draw); the partition's leaves 16, 24, 26
-  and 27 of its 30 and 96 and 100 of its 20 (run `release_1_1`). Mutant 24 (`record_q` of hop 0
-  never reset) was caught in release 1.0 by the case bench and the main bench's rx reset, which
-  read the copies that the reset captured. An rx reset no longer captures them, and the argument
-  for it now (reasoning on the RTL, not a proof) is that no pin can show it: the core copies are
-  loaded only at marker events, the first of which comes a hyperframe after lock, and every record
-  is written again in each hyperframe during verification and lock (`rx_frontend`,
-  `record_enable`), so hop 0's record has its new value before any copy takes it.
-- The top's side regions are 158.88 um wide, wider than the 60 um allowed for a plain channel,
-  and hold rows and the retiming registers (design review DR-C3, not fixed).
+- Scan chains changed with the store and the Farrow (DR-D5): release 1.1's test patterns do not
+  apply, and the chains of release 2.0 are in the integration notes.
 - The abstracts carry gate areas on their input pins but no ANTENNAPARTIALMETALAREA or
   ANTENNADIFFAREA (integration notes, section Caveats).
+
+Release 1.1's item on its patch register `repeat_align`, which sat 0.74 mm from the register whose
+clock leaf and scan chain it joined, is gone with the patch: release 2.0 is placed and stitched from scratch, and on the top of run
+`release_2_0c` after its two ECO rounds the register's chain neighbours stand 0.22 mm and 0.08 mm
+from it (integration notes, section Open items).
+The top's side regions stay 158.88 um wide (design review DR-C3): with 3:2 partitions, a 3:2 top
+and the 60 um channel they follow from the middle strip, and the plan (section Floorplan, Top)
+gives why the strip cannot narrow.
