@@ -53,3 +53,4 @@ release_1_0b,both,own checks,0.096,,0.039,,,,,same run; CHECKS PASS 9 checks (fl
 release_1_1,deq_port,sign-off,0.158,0,0.006,,0,508090,34826,make signoff SIGNOFF_RELEASE=1 from a fresh clone of 2430cd0 (1 h 47 min); release 1.0 database eco rebuilt identically and patched (eco11: 0 cells added; 4 reset pins reconnected; 34 nets rerouted); SIGNOFF PASS 29 checks with frozen and equiv; release bars SIGNOFF PASS 30 checks; mutants 26 of 30 and 18 of 20 (own bench alone 26 and 16),release_1_1.rst
 release_1_1,deq_top,sign-off,0.096,0,0.042,,0,248110,15418,same run; release 1.0 database eco3 rebuilt identically and patched (patch11: 336 cells added and 254 removed; closing round eco11: 1 repeater); SIGNOFF PASS 30 checks with frozen and equiv; release bars SIGNOFF PASS 31 checks; mutants 28 of 30 and 19 of 20 with the own bench alone; electrical met; DRC LVS routing clean; IR 0.265%,release_1_1.rst
 release_1_1,both,own checks,0.096,,0.038,,,,,same run; CHECKS PASS 9 checks (flat timing every mode and corner; scan shift 14831 flops in the top; four-state; floorplans; channels; hold buffers 1.16% and 1.17%; 0 off-list; strict antenna 0 markers on both levels); bad inputs refused 8 checks,release_1_1.rst
+release_2_0c,deq_port,sign-off,0.209,0,0.029,,0,427066,22950,make signoff SIGNOFF_RELEASE=1 from a fresh clone of befa36a; deq_port SIGNOFF PASS 29 checks; die 1512.00 x 1008.00 um; utilization 55.57%; mutants 29 of 30 and 19 of 20; the top stopped at its hold round (no eco3),pd_2_0.rst
