@@ -138,3 +138,14 @@ Run               Commit       End
 The fix for the last is commit ``932b75a``: the top's hold round passes its own slack run's
 electrical reports. Run on ``release_2_0c``'s ``eco2`` top, the round added 21 delay cells on the
 bus inputs and left no hold miss and no pin over a limit.
+
+Release run
+-----------
+
+Run ``release_2_0``, a fresh clone of ``932b75a`` beside the locked files, 08:34:41 to 10:18:40,
+exit 2. ``deq_port`` SIGNOFF PASS (29 checks) and ``deq_top`` SIGNOFF PASS (30 checks, lock
+passing); ``--release`` SIGNOFF PASS for both (30 and 31 checks); ``make checks`` CHECKS PASS (13
+checks); the booth proof ran beside the layouts. ``make checks-bad`` failed on four bad inputs,
+none of them a design fault: ``lockstep-bad`` wrote its log before its folder existed, and
+``utilization-check-bad``, ``channels-check-bad`` and ``hold-check-bad`` stopped in
+``spoil_final.tcl`` (ODB-0505, a cell to remove has a scan instance). Both are open.

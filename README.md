@@ -16,14 +16,11 @@ placement in `runs/deq_port_place.png`, and the congestion map of its last globa
 `runs/deq_port_congestion.png` (made by `make congestion-port`: nets of each 7.2 um gcell over its
 tracks in the fuller direction, white under a quarter, red at full use).
 
-**Release 2.0 is in closure: its partition is signed off, its top not yet.** Run
-`release_2_0c`, one `make signoff SIGNOFF_RELEASE=1` from a fresh clone of commit `befa36a`
-with an empty build folder, ended in SIGNOFF PASS for `deq_port` (29 checks, with its outline goal
-met), and stopped before the top's final database, because the top's hold round did
-not pass the electrical reports that the shared ECO script had begun to read. Commit `932b75a`
-fixes that, and the release run `release_2_0` was started from a fresh clone of it. Until its
-record is in `runs/`, release 1.1 (commit `2430cd0`, run `release_1_1`) is the release signed off
-at both levels. The release 2.0 attempts are in runs/pd_2_0.rst, section Release attempts.
+**Release 2.0: both levels SIGNOFF PASS, release not complete.** Run `release_2_0`, one `make
+signoff SIGNOFF_RELEASE=1` from a fresh clone of commit `932b75a`, ended in SIGNOFF PASS for
+`deq_port` (29 checks) and `deq_top` (30 checks), `--release` SIGNOFF PASS for both, and CHECKS
+PASS (13 own checks), but exited 2 because four bad inputs of `make checks-bad` did not run
+(runs/pd_2_0.rst, section Release run). The top's figures below are not yet read into this page.
 
 ## Release 2.0 against release 1.1
 
