@@ -19,27 +19,27 @@ patterns are new as well. The flow's final databases are the partition's ``eco``
 its hold ECO) and the top's ``eco3`` variant (after two ECO rounds and a hold round), and every
 hand-off view is written from them. What changes for the chip is given under Changes in release 2.0.
 
-Run ``release_2_0c`` is one ``make signoff SIGNOFF_RELEASE=1`` from a fresh clone of commit
-``befa36a`` with an empty build folder. Its sign-off of ``deq_port`` ended in SIGNOFF PASS (29
-checks): setup slack +0.209 ns, hold +0.029 ns, electrical 19 of 19 items. The top did not reach
-its final database. Its two ECO rounds wrote variants ``eco`` and ``eco2``, and its hold round
-stopped on an error of the ECO script (``eco.tcl, 148 can't read "::env(ECO_ELECTRICAL)"``)
-before writing ``eco3``, so the run has no final top database, no top views and no top sign-off.
-The slack-only sign-off run on ``eco2`` found hold missed by up to 0.014 ns at the bus inputs
-(``bus_in_data[55]`` into ``u_bus_pipe/first_data[55]``, fast corner), which the hold round
-mends. The top's timing, power and view figures of release 2.0 are therefore not given in these
-notes, and no release 1.1 figure stands for them. Figures of release 1.1 are marked as such.
+Run ``release_2_0`` is one ``make signoff SIGNOFF_RELEASE=1`` from a fresh clone of commit
+``932b75a`` with an empty build folder. Its partition databases are byte-identical to those of
+the attempt ``release_2_0c`` (commit ``befa36a``, whose flow differs only in the top's hold
+round): the DEF files of the routed and of the final partition have the same checksums in both
+runs. The
+partition's figures in these notes were read on ``release_2_0c`` and are therefore those of
+``release_2_0``. The sign-off of ``deq_port`` in ``release_2_0c`` ended in SIGNOFF PASS (29
+checks): setup slack +0.209 ns, hold +0.029 ns, electrical 19 of 19 items. The top's figures of
+``release_2_0`` are not yet read, and no release 1.1 figure stands for them. Figures of release
+1.1 are marked as such.
 
-Unless another run is named with it, a figure in these notes was read on run ``release_2_0c``
+Unless another run is named with it, a figure in these notes was read on run ``release_2_0``
 with openroad on one thread and one corner a session. The partition's figures were read on its
 final database ``build/deq_port/results/ihp-sg13g2/deq_port/eco/6_final.odb``, with the
-parasitics that the run's sign-off extracted from it for each corner and the kit's cell Liberty.
-The top's floorplan, pins, grid and scan chains were read on its last database, after the two ECO
-rounds (``build/deq_top/results/ihp-sg13g2/deq_top/eco2/6_final.odb``), and they are the same on
-its database after the clock tree, since the later steps move no pin, partition or strap. The
-flow's own ``6_final.spef`` beside a database carries no corner scaling of capacitance, so the
-sign-off parasitics are used. Figures that rest on the partition's abstract are marked as
-estimates.
+parasitics that the sign-off extracted from it for each corner and the kit's cell Liberty.
+The top's floorplan, pins, grid and scan chains were read on the database of ``release_2_0c``
+after its two ECO rounds (``build/deq_top/results/ihp-sg13g2/deq_top/eco2/6_final.odb``), and
+they are the same on its database after the clock tree, since the later steps move no pin,
+partition or strap. The flow's own ``6_final.spef`` beside a database carries no corner scaling
+of capacitance, so the sign-off parasitics are used. Figures that rest on the partition's
+abstract are marked as estimates.
 
 
 
@@ -134,7 +134,7 @@ Caveats
   paths inside ``deq_top``. Timing through ``deq_top``'s Liberty must keep a margin of this size,
   or ``deq_top`` is timed flat from ``deq_top.v``, ``deq_port.v`` and their SPEF files.
 * The rows marked (1.1) above and the figures of this item are release 1.1's (run
-  ``release_1_1``), because run ``release_2_0c`` wrote no top views.
+  ``release_1_1``), because the top's views of run ``release_2_0`` are not yet read.
   Without the derate, release 1.1's top input setup arcs in Liberty lay between 0.13 ns below
   (``rx0_data[1]``) and 0.04 ns above (``reg_wdata[0]``) the setup that its routed database
   needed, and its clock-to-output arcs read 0.07 to 0.32 ns short (slow corner, all data ports).
@@ -388,7 +388,7 @@ between them:
    * - deq_top
      - its TopMetal2 pins to the partitions' TopMetal1 pins and its own cells
      - 0.8% (9.6 mV)
-     - not read (no final top database)
+     - not yet read
      -
 
 Both are static drops with the activity of the sustained workload, on the worse rail (``VDD`` in
@@ -396,7 +396,7 @@ the partition), as the sign-off power and IR checks measure them. The top's figu
 the partitions' abstracts and their own power. The shares add up to the whole 2%, so no part of
 it is left for the chip's grid up to the TopMetal2 pins. With the same workload each partition
 draws 37.98 mW (sign-off of the partition). The top's power of release 2.0 has not been read,
-because the run wrote no final top database.
+because the top of run ``release_2_0`` is not yet read.
 
 Clocks, resets and budgets
 ==========================
@@ -417,7 +417,7 @@ Pin                 Source                 Edge             func      shift  Pin
 ==================  =====================  ===============  ========  =====  ==============
 
 The pin capacitances marked (1.1) are release 1.1's (run ``release_1_1``), from its slow Liberty,
-since run ``release_2_0c`` wrote no top views.
+since the top's views of run ``release_2_0`` are not yet read.
 
 The setup and hold uncertainties of the specification (0.22 and 0.05 ns on the core clock, 0.25
 and 0.05 ns on the recovered clocks) are in the constraints. The recovered clocks are
@@ -433,8 +433,8 @@ Latency at the port registers
 
 The clock arrival at the registers behind each interface of the top is the mean of the early and
 late arrival at each register's clock pin, read with the functional constraints and propagated
-clocks and averaged over the interface. Run ``release_2_0c`` wrote no final top database, so the
-top's table is not given here. Release 1.1's figures (run ``release_1_1``) do not hold for it,
+clocks and averaged over the interface. The top's database of run ``release_2_0`` is not yet read, so
+the top's table is not given here. Release 1.1's figures (run ``release_1_1``) do not hold for it,
 because its clock trees are new.
 
 Inside the partition, read the same way on its ``eco`` database, each port register on
@@ -537,8 +537,8 @@ minimum delay is 0. Every input is driven by an ``sg13g2_buf_4`` in the constrai
 clock runs at 25 MHz and every port gives 10 ns to the tester. Inside ``deq_top`` each
 partition port has 60% of its clock's period outside the partition, and 10 ns in shift.
 
-The top's port slacks of release 2.0 are not given, because run ``release_2_0c`` wrote no final top
-database. Inside the partition, measured on its ``eco`` database with the functional constraints,
+The top's port slacks of release 2.0 are not given, because the top's database of run ``release_2_0``
+is not yet read. Inside the partition, measured on its ``eco`` database with the functional constraints,
 in ns:
 
 ==================  =================  =========================
@@ -613,7 +613,7 @@ with the views' netlists::
       build/deq_top/views/deq_top.v build/deq_port/views/deq_port.v
 
 On the release 2.0 partition netlist ``deq_port.v`` it found 0 of 22,921 instances off the list.
-Run ``release_2_0c`` wrote no top netlist view to check. The kit's I/O
+The top's netlist view of run ``release_2_0`` is not yet checked. The kit's I/O
 cells (``sg13g2_IOPad*``, ``sg13g2_Corner``, ``sg13g2_Filler*``) also begin with ``sg13g2_``, so it
 names every pad cell of a chip netlist as off the list. A scratch chip netlist with two
 ``sg13g2_IOPadIn`` cells was refused with exit 1 on exactly those two. The chip's core netlist
@@ -653,7 +653,7 @@ Outlines and pins
 
    * - Figure
      - Release 1.1 (``release_1_1``)
-     - Release 2.0 (``release_2_0c``)
+     - Release 2.0 (``release_2_0``)
    * - ``deq_port`` die
      - 1,622.88 x 1,081.92 um (1,755,826 um2)
      - 1,512.00 x 1,008.00 um (1,524,096 um2)
@@ -876,7 +876,7 @@ is given for them.
      - +24
      - +18
 
-The top has no views in run ``release_2_0c``, so its arcs are not compared here.
+The top's views of run ``release_2_0`` are not yet compared.
 
 Power and area
 --------------
@@ -905,13 +905,13 @@ Power and area
      - 16,507
    * - ``deq_top`` power
      - 227.8 mW
-     - not read (no final top)
+     - not yet read
    * - ``deq_top`` static IR drop, worse rail
      - 0.265% (3.18 mV)
-     - not read (no final top)
+     - not yet read
 
 The partition's power falls with its cell count. The top's figures of release 2.0 are not
-given, because the run wrote no final top database.
+given, because the top of run ``release_2_0`` is not yet read.
 
 
 Changes in release 1.1
@@ -937,7 +937,7 @@ Open items
 
 Read on release 2.0 so far, the items that bear on integration are these:
 
-* The top has no final database in run ``release_2_0c`` (head of these notes), so its port
+* The top's final database of run ``release_2_0`` is not yet read, so its port
   timing, Liberty arcs, power and IR drop, its flat timing with the partitions, its strict antenna
   deck and its scan shift simulation are still to be read on release 2.0.
 * On the top's ``eco2`` database the bus inputs miss hold by up to 0.014 ns at the fast corner
