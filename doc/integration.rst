@@ -25,8 +25,9 @@ the attempt ``release_2_0c`` (commit ``befa36a``, whose flow differs only in the
 round): the DEF files of the routed and of the final partition have the same checksums in both
 runs. The
 partition's figures in these notes were read on ``release_2_0c`` and are therefore those of
-``release_2_0``. The sign-off of ``deq_port`` in ``release_2_0c`` ended in SIGNOFF PASS (29
-checks): setup slack +0.209 ns, hold +0.029 ns, electrical 19 of 19 items. The top's figures of
+``release_2_0``. The sign-off of ``deq_port`` in ``release_2_0`` ended in SIGNOFF PASS (29
+checks), every figure of its record equal to that of ``release_2_0c``: setup slack +0.209 ns,
+hold +0.029 ns, electrical 19 of 19 items, 37.98 mW. The top's figures of
 ``release_2_0`` are not yet read, and no release 1.1 figure stands for them. Figures of release
 1.1 are marked as such.
 
