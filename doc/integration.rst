@@ -23,24 +23,31 @@ Run ``release_2_0`` is one ``make signoff SIGNOFF_RELEASE=1`` from a fresh clone
 ``932b75a`` with an empty build folder. Its partition databases are byte-identical to those of
 the attempt ``release_2_0c`` (commit ``befa36a``, whose flow differs only in the top's hold
 round): the DEF files of the routed and of the final partition have the same checksums in both
-runs. The
-partition's figures in these notes were read on ``release_2_0c`` and are therefore those of
-``release_2_0``. The sign-off of ``deq_port`` in ``release_2_0`` ended in SIGNOFF PASS (29
-checks), every figure of its record equal to that of ``release_2_0c``: setup slack +0.209 ns,
-hold +0.029 ns, electrical 19 of 19 items, 37.98 mW. The top's figures of
-``release_2_0`` are not yet read, and no release 1.1 figure stands for them. Figures of release
-1.1 are marked as such.
+runs. The partition's figures in these notes were read on ``release_2_0c`` and are therefore
+those of ``release_2_0``. The sign-off of ``deq_port`` in ``release_2_0`` ended in SIGNOFF PASS
+(29 checks), every figure of its record equal to that of ``release_2_0c``: setup slack +0.209 ns,
+hold +0.029 ns, electrical 19 of 19 items, 37.98 mW.
+
+The top reached its final database in ``release_2_0``. Its two ECO rounds wrote variants ``eco``
+and ``eco2``, whose floorplan, pins and grid equal those of ``release_2_0c``. The slack-only
+sign-off run on ``eco2`` found hold missed by up to 0.014 ns at two bus inputs
+(``bus_in_data[55]`` into ``u_bus_pipe/first_data[55]``, fast corner), and the hold round put
+21 ``sg13g2_buf_1`` cells on the paths into the 12 bus registers under its threshold of 0.04 ns,
+found no pin over a load or slew limit, left no hold miss and wrote ``eco3``, from which the top's
+views were written.
+The top's sign-off of ``release_2_0`` had not ended when these notes were read, so its verdict,
+power and IR drop are not given here. Figures of release 1.1 are marked as such.
 
 Unless another run is named with it, a figure in these notes was read on run ``release_2_0``
 with openroad on one thread and one corner a session. The partition's figures were read on its
-final database ``build/deq_port/results/ihp-sg13g2/deq_port/eco/6_final.odb``, with the
-parasitics that the sign-off extracted from it for each corner and the kit's cell Liberty.
-The top's floorplan, pins, grid and scan chains were read on the database of ``release_2_0c``
-after its two ECO rounds (``build/deq_top/results/ihp-sg13g2/deq_top/eco2/6_final.odb``), and
-they are the same on its database after the clock tree, since the later steps move no pin,
-partition or strap. The flow's own ``6_final.spef`` beside a database carries no corner scaling
-of capacitance, so the sign-off parasitics are used. Figures that rest on the partition's
-abstract are marked as estimates.
+final database ``build/deq_port/results/ihp-sg13g2/deq_port/eco/6_final.odb``, and the top's on
+its final database ``build/deq_top/results/ihp-sg13g2/deq_top/eco3/6_final.odb``, each with the
+parasitics that its sign-off extracted from it for each corner and the kit's cell Liberty (the
+top with the partition's Liberty views as well). The top's floorplan, pins and grid are the same
+on its database after the clock tree, since the later steps move no pin, partition or strap. The
+flow's own ``6_final.spef`` beside a database carries no corner scaling of capacitance, so the
+sign-off parasitics are used. Figures that rest on the partition's abstract are marked as
+estimates.
 
 
 
@@ -125,8 +132,8 @@ Caveats
   ==========  ====================================  ================  ================
   deq_port    setup and hold of 91 inputs           0.07 to 0.10 ns   0.03 to 0.04 ns
   deq_port    clock to output of 90 outputs         0.09 to 0.13 ns   0.04 to 0.05 ns
-  deq_top     setup and hold of 313 inputs (1.1)    0.09 to 0.20 ns   0.04 to 0.08 ns
-  deq_top     clock to output of 298 outputs (1.1)  0.16 to 0.30 ns   0.07 to 0.12 ns
+  deq_top     setup and hold of 313 inputs          0.09 to 0.18 ns   0.04 to 0.08 ns
+  deq_top     clock to output of 298 outputs        0.15 to 0.28 ns   0.07 to 0.11 ns
   ==========  ====================================  ================  ================
 
   Each arc reads that much optimistic. The top's own sign-off times the partitions through their
@@ -134,13 +141,14 @@ Caveats
   (``make flat-timing``), which links both levels' netlists with their SPEF files, judges the
   paths inside ``deq_top``. Timing through ``deq_top``'s Liberty must keep a margin of this size,
   or ``deq_top`` is timed flat from ``deq_top.v``, ``deq_port.v`` and their SPEF files.
-* The rows marked (1.1) above and the figures of this item are release 1.1's (run
-  ``release_1_1``), because the top's views of run ``release_2_0`` are not yet read.
-  Without the derate, release 1.1's top input setup arcs in Liberty lay between 0.13 ns below
-  (``rx0_data[1]``) and 0.04 ns above (``reg_wdata[0]``) the setup that its routed database
-  needed, and its clock-to-output arcs read 0.07 to 0.32 ns short (slow corner, all data ports).
-  Each output pin carries the wire behind its output buffer as pin capacitance, and OpenSTA adds
-  it to the load.
+* Without the derate, the top's input setup arcs in Liberty lie between 0.14 ns below
+  (``rx0_data[7]``) and 0.03 ns above (``bus_in_data[8]``) the setup that its routed database
+  needs, and its clock-to-output arcs read 0.04 to 0.28 ns short (slow corner, all data ports,
+  ``ul3_sof`` the farthest). These figures compare the ``eco3`` database, with sign-off's
+  parasitics and an ideal edge at every pin, against the slow Liberty of ``build/deq_top/views``,
+  which ``make views-top`` wrote from the same database. Each output pin carries the wire behind
+  its output buffer as pin capacitance, up to 0.34 pF (``scan_out`` up to 0.37 pF), and OpenSTA
+  adds it to the load. Input pins carry up to 0.32 pF, and ``scan_in`` pins up to 0.46 pF.
 * The reset pins carry recovery arcs only: ``rst_core_n`` to ``clk_core``, and each
   ``rst_rx{p}_n`` to ``clk_rx{p}`` and to ``clk_core``, since the partition also synchronizes its
   rx reset into the core domain. ``write_timing_model`` writes the recovery checks as setup arcs,
@@ -197,7 +205,7 @@ u_port3     MX           1,730.88,      south-east
 ==========  ===========  =============  ======================================
 
 The origins are the lower-left corners of the placed partitions. They, the die, the pins and the
-grid were read on the top's database after its two ECO rounds (``eco2``).
+grid were read on the top's final database (``eco3``).
 
 Every partition keeps its signal pins on its inner edge, which faces a middle strip that runs the
 full width. The centre of the die is laid out as the Vacaville-DEQ plan gives it (section
@@ -389,7 +397,7 @@ between them:
    * - deq_top
      - its TopMetal2 pins to the partitions' TopMetal1 pins and its own cells
      - 0.8% (9.6 mV)
-     - not yet read
+     - not read (top sign-off not ended)
      -
 
 Both are static drops with the activity of the sustained workload, on the worse rail (``VDD`` in
@@ -408,17 +416,16 @@ Clocks
 ==================  =====================  ===============  ========  =====  ==============
 Pin                 Source                 Edge             func      shift  Pin capacitance
 ==================  =====================  ===============  ========  =====  ==============
-``clk_core``        chip core clock, also  north,           7.272 ns  40 ns  0.169 pF (1.1)
+``clk_core``        chip core clock, also  north,           7.272 ns  40 ns  0.145 pF
                     of the head-end        x 1,736.64 um
                     interface, the
                     framers and the
                     combiner
-``clk_rx{p}``       recovered clock of     east, with link  8.138 ns  40 ns  0.069 to 0.185 pF (1.1)
+``clk_rx{p}``       recovered clock of     east, with link  8.138 ns  40 ns  0.070 to 0.167 pF
                     link p from its PCS    p
 ==================  =====================  ===============  ========  =====  ==============
 
-The pin capacitances marked (1.1) are release 1.1's (run ``release_1_1``), from its slow Liberty,
-since the top's views of run ``release_2_0`` are not yet read.
+The pin capacitances are those of the slow Liberty of ``build/deq_top/views``.
 
 The setup and hold uncertainties of the specification (0.22 and 0.05 ns on the core clock, 0.25
 and 0.05 ns on the recovered clocks) are in the constraints. The recovered clocks are
@@ -432,11 +439,106 @@ mux, no divided and no generated clock. The clock gates are ``sg13g2_slgcp_1`` c
 Latency at the port registers
 -----------------------------
 
-The clock arrival at the registers behind each interface of the top is the mean of the early and
-late arrival at each register's clock pin, read with the functional constraints and propagated
-clocks and averaged over the interface. The top's database of run ``release_2_0`` is not yet read, so
-the top's table is not given here. Release 1.1's figures (run ``release_1_1``) do not hold for it,
-because its clock trees are new.
+The clock arrival at the registers behind each interface, read on the top's ``eco3`` database
+with the functional constraints and propagated clocks, is the mean of the early and late arrival
+at each register's clock pin, averaged over the interface (for ``reg_*``, the range of its six
+groups, and for ``bus_in_valid`` its register and the clock gate of the first bus stage). The 5%
+derate puts the early and late arrival of one register about a tenth of its latency apart. The
+last rows are the mean over all of the top's own registers, the partitions left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 18 18 16
+
+   * - Registers
+     - Clock
+     - Slow (ns)
+     - Typ (ns)
+     - Fast (ns)
+   * - ``rx0_*`` (36)
+     - clk_rx0
+     - 2.39
+     - 1.51
+     - 1.04
+   * - ``rx1_*`` (36)
+     - clk_rx1
+     - 1.75
+     - 1.11
+     - 0.77
+   * - ``rx2_*`` (36)
+     - clk_rx2
+     - 2.34
+     - 1.47
+     - 1.01
+   * - ``rx3_*`` (36)
+     - clk_rx3
+     - 1.75
+     - 1.11
+     - 0.77
+   * - ``ul0_*`` to ``ul3_*`` (34 each)
+     - clk_core
+     - 2.66 to 2.67
+     - 1.69 to 1.70
+     - 1.17
+   * - ``reg_*`` (72)
+     - clk_core
+     - 2.65 to 2.70
+     - 1.68 to 1.72
+     - 1.15 to 1.19
+   * - ``bus_in_data`` (128)
+     - clk_core
+     - 2.89
+     - 1.82
+     - 1.22
+   * - ``bus_in_valid`` (2)
+     - clk_core
+     - 2.49
+     - 1.57
+     - 1.07
+   * - ``bus_out_data`` (128)
+     - clk_core
+     - 2.77
+     - 1.74
+     - 1.17
+   * - ``bus_out_valid`` (1)
+     - clk_core
+     - 2.65
+     - 1.68
+     - 1.15
+   * - ``tx_hf_sync`` (1)
+     - clk_core
+     - 2.65
+     - 1.68
+     - 1.16
+   * - all registers
+     - clk_core
+     - 2.715
+     - 1.721
+     - 1.180
+   * - all registers
+     - clk_rx0
+     - 2.397
+     - 1.512
+     - 1.044
+   * - all registers
+     - clk_rx1
+     - 1.748
+     - 1.112
+     - 0.771
+   * - all registers
+     - clk_rx2
+     - 2.342
+     - 1.472
+     - 1.006
+   * - all registers
+     - clk_rx3
+     - 1.755
+     - 1.115
+     - 0.772
+
+The top's port registers on ``clk_core`` lie within 0.189 ns of that mean at the slow corner
+(``u_bus_pipe/first_data[8]``), and those on each ``clk_rx{p}`` within 0.079 ns. Release 1.1's
+figures (run ``release_1_1``) do not hold for release 2.0, because its clock trees are new.
 
 Inside the partition, read the same way on its ``eco`` database, each port register on
 ``clk_core`` arrives at 1.55 to 1.60 ns (slow), 0.99 to 1.03 ns (typ) and 0.68 to 0.71 ns
@@ -446,8 +548,13 @@ arrive at 1.59, 1.00 to 1.01 and 0.68 to 0.69 ns.
 
 The port budgets count from the mean clock arrival at the block's registers. The constraints set
 each input and output delay against a register whose arrival is near the mean, which
-``deq_top.sdc`` names for ``clk_core`` and for each ``clk_rx{p}``. The budgets therefore hold for
-chip registers that see the clock at that mean arrival.
+``deq_top.sdc`` names (``u_chain_compare/avg_sel[7]$_DFF_PN0_/CLK`` for ``clk_core``, and one
+``u_rx_retime`` register for each ``clk_rx{p}``). In the ``eco3`` database the ``clk_core``
+register lies within 0.002 ns of the mean of the top's core registers at every corner, and each
+``clk_rx{p}`` register within 0.009 ns of its clock's mean. The budgets therefore hold for chip
+registers that see the clock at that mean arrival. The chip's tree then reaches each ``deq_top``
+clock pin earlier than those registers by about the figures of the last rows, which differ by
+corner.
 
 Resets
 ------
@@ -538,9 +645,40 @@ minimum delay is 0. Every input is driven by an ``sg13g2_buf_4`` in the constrai
 clock runs at 25 MHz and every port gives 10 ns to the tester. Inside ``deq_top`` each
 partition port has 60% of its clock's period outside the partition, and 10 ns in shift.
 
-The top's port slacks of release 2.0 are not given, because the top's database of run ``release_2_0``
-is not yet read. Inside the partition, measured on its ``eco`` database with the functional constraints,
-in ns:
+Measured on the top's ``eco3`` database with the functional constraints and the sign-off
+parasitics, in ns:
+
+==================  =================  ==========================
+Interface           Setup, slow        Hold, worst corner
+==================  =================  ==========================
+``rx0`` inputs      +1.939             +0.243 (fast)
+``rx1`` inputs      +3.349             +0.088 (fast)
+``rx2`` inputs      +2.528             +0.101 (fast)
+``rx3`` inputs      +3.318             +0.084 (fast)
+``ul0`` outputs     +2.393             +0.166 (fast)
+``ul1`` outputs     +0.722             +0.168 (fast)
+``ul2`` outputs     +2.616             +0.176 (fast)
+``ul3`` outputs     +0.373             +0.145 (fast)
+``reg_*`` inputs    +1.395             +0.079 (fast)
+``reg_*`` outputs   +1.150             +0.253 (fast)
+``bus_in_*``        +1.469             +0.043 (fast)
+``bus_out_*``       +1.058             +0.271 (fast)
+``tx_hf_sync``      +1.747             +0.288 (fast)
+==================  =================  ==========================
+
+Every interface meets its budget. The least setup margins are on the uplinks of ports 3 and 1
+(``ul3_i[12]``, +0.373 ns, and ``ul1_q[1]``, +0.722 ns), and the least hold margin is at the bus
+inputs (+0.043 ns into ``u_bus_pipe`` at the fast corner), after the hold round's 21 buffers on
+12 of them. In shift every interface has at least 26.37 ns of setup at the slow corner, and the
+hold figures are those above.
+
+In the same database the output buffers of ``bus_out_*`` and ``reg_ack``, of 28 of the 34
+``ul3_*`` pins, of 28 of the 32 ``reg_rdata`` pins and of 7 ``ul1_*`` pins sit over 1 mm from
+their pins (1.0 to 2.0 mm). At the slow corner with the loads above, ``ul3_*`` reach their pins
+with transitions of up to 1.71 ns and ``bus_out_*`` of up to 1.31 ns, against 0.11 to 0.50 ns at
+the pins of ports 0 and 2.
+
+Inside the partition, measured on its ``eco`` database with the functional constraints, in ns:
 
 ==================  =================  =========================
 Partition ports     Setup, slow        Hold, worst corner (fast)
@@ -572,11 +710,11 @@ Chain                    Domain                       Clock         Length
 6 + 2p (6, 8, 10, 12)    partition p rx domain        clk_rx{p}     418
 =======================  ===========================  ============  ======
 
-The 14,806 scan flops of the 13 chains shift without inversion. The lengths were traced through the
-netlists from each ``scan_in`` pin through buffers, inverters and scan flops to its ``scan_out``
-pin, the partition's in ``deq_port.v`` of the views and the top's in the top's database after the
-clock tree. In ``shift`` the tester drives every clock pin at 25 MHz with ``scan_en`` and
-``test_mode`` high and every reset pin high, so one load of the longest chain takes 2,865 cycles
+The 14,806 scan flops of the 13 chains shift without inversion. The lengths were traced through
+the ``deq_top.v`` and ``deq_port.v`` of the views from each ``scan_in`` pin through buffers,
+inverters and scan flops to its ``scan_out`` pin. In ``shift`` the tester drives every clock pin
+at 25 MHz with ``scan_en`` and ``test_mode`` high and every reset pin high, so one load of the
+longest chain takes 2,865 cycles
 (114.60 us). ``scan_en`` also drives the scan enable of every clock gate, the unpacker's new entry
 gates among them. ``test_mode`` bypasses the reset synchronizers, so the tester controls every
 reset from its pin. The order of the flops in a chain belongs to one layout, so test patterns are
@@ -613,8 +751,8 @@ with the views' netlists::
     python3 flow/cells/check_cells.py --kit build/kit chip.v \
       build/deq_top/views/deq_top.v build/deq_port/views/deq_port.v
 
-On the release 2.0 partition netlist ``deq_port.v`` it found 0 of 22,921 instances off the list.
-The top's netlist view of run ``release_2_0`` is not yet checked. The kit's I/O
+On the views' netlists of release 2.0, ``deq_top.v`` and ``deq_port.v``, it found 0 of 36,046
+instances off the list (13,125 in the top, 22,921 in the partition). The kit's I/O
 cells (``sg13g2_IOPad*``, ``sg13g2_Corner``, ``sg13g2_Filler*``) also begin with ``sg13g2_``, so it
 names every pad cell of a chip netlist as off the list. A scratch chip netlist with two
 ``sg13g2_IOPadIn`` cells was refused with exit 1 on exactly those two. The chip's core netlist
@@ -737,8 +875,8 @@ all 13                   14,831        14,806
 
 The partition's core chain holds 81 flops more in ``iq_unpack`` (1,260 against 1,179, the ring of
 sample sets), 84 fewer in ``farrow`` (544 against 628) and 3 fewer in ``hop_delay`` (407 against
-410). The top's chain 0 holds 21 flops of ``u_chain_compare/rise`` against 22 in release 1.1's
-netlist. Test patterns made from the views of release 1.1 therefore do not apply to release 2.0
+410). The top's chain 0 holds 21 flops of ``u_chain_compare/rise`` against 22 (both releases'
+``deq_top.v``). Test patterns made from the views of release 1.1 therefore do not apply to release 2.0
 and must be made again from its own ``deq_top.v`` and ``deq_port.v``. A load of the longest chain
 takes 2,865 shift cycles against 2,871.
 
@@ -877,7 +1015,196 @@ is given for them.
      - +24
      - +18
 
-The top's views of run ``release_2_0`` are not yet compared.
+The top's 1,002 arcs were compared the same way, and every one moved by over 1 ps at one corner
+at least. For ``rx0_*``, ``rx2_*``, ``rx3_*``, ``reg_*``, ``scan_in`` and ``tx_hf_sync`` each hold
+arc moves by its setup arc's change with the sign turned, within 2.9 ps, so only the setup change
+is given (hold mirrored). The hold arcs of ``bus_in_*``, where the hold round added buffers, and
+of ``rx1_*``, ``scan_en`` and ``test_mode`` are given apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 18 17 17
+
+   * - deq_top arcs
+     - Arcs
+     - Slow
+     - Typ
+     - Fast
+   * - ``ul3_*`` clock to output
+     - 34
+     - -2663 to +1361
+     - -1738 to +892
+     - -1178 to +620
+   * - ``ul1_*`` clock to output
+     - 34
+     - -2531 to +1811
+     - -1683 to +1159
+     - -1175 to +761
+   * - ``rst_rx{p}_n`` recovery to its rx clock
+     - 4
+     - +842 to +1463
+     - +542 to +975
+     - +365 to +663
+   * - ``clk_rx1`` clock tree path
+     - 2
+     - +1 to +1372
+     - +2
+     - +3
+   * - ``clk_rx3`` clock tree path
+     - 2
+     - -4 to +1368
+     - -3 to +969
+     - -2 to +661
+   * - ``scan_en`` setup to the rx clocks
+     - 4
+     - -1305 to +932
+     - -823 to +594
+     - -521 to +393
+   * - ``reg_rdata`` and ``reg_ack`` clock to output
+     - 33
+     - -1296 to +842
+     - -830 to +506
+     - -536 to +295
+   * - ``clk_core`` clock tree path
+     - 2
+     - -198 to -11
+     - -14 to +1134
+     - -45 to -13
+   * - ``rst_rx{p}_n`` recovery to ``clk_core``
+     - 4
+     - +277 to +981
+     - +172 to +680
+     - +124 to +493
+   * - ``scan_out`` clock to output
+     - 13
+     - -955 to +663
+     - -615 to +402
+     - -405 to +234
+   * - ``bus_out_*`` clock to output
+     - 129
+     - -943 to +379
+     - -602 to +228
+     - -406 to +139
+   * - ``scan_en`` hold to ``clk_core``
+     - 1
+     - -881
+     - -518
+     - -262
+   * - ``scan_in`` setup (hold mirrored) to ``clk_core``
+     - 5
+     - -178 to +826
+     - -145 to +572
+     - -131 to +423
+   * - ``ul0_*`` clock to output
+     - 34
+     - -770 to +303
+     - -465 to +168
+     - -286 to +84
+   * - ``reg_*`` inputs setup (hold mirrored)
+     - 39
+     - -706 to +765
+     - -450 to +492
+     - -283 to +335
+   * - ``rx2_*`` setup (hold mirrored)
+     - 36
+     - -752 to +224
+     - -477 to +156
+     - -309 to +100
+   * - ``test_mode`` setup to the rx clocks
+     - 4
+     - +390 to +735
+     - +167 to +495
+     - +50 to +315
+   * - ``rx0_*`` setup (hold mirrored)
+     - 36
+     - -688 to +426
+     - -433 to +292
+     - -280 to +215
+   * - ``scan_en`` hold to the rx clocks
+     - 4
+     - -430 to +494
+     - -256 to +290
+     - -143 to +163
+   * - ``bus_in_*`` setup
+     - 129
+     - -296 to +485
+     - -195 to +284
+     - -115 to +197
+   * - ``bus_in_*`` hold
+     - 129
+     - -484 to +295
+     - -284 to +195
+     - -197 to +116
+   * - ``ul2_*`` clock to output
+     - 34
+     - -402 to -42
+     - -269 to -54
+     - -189 to -48
+   * - ``test_mode`` hold to the rx clocks
+     - 4
+     - -140 to +372
+     - -96 to +238
+     - -52 to +153
+   * - ``scan_in`` setup (hold mirrored) to the rx clocks
+     - 8
+     - -310 to +194
+     - -192 to +159
+     - -138 to +128
+   * - ``test_mode`` hold to ``clk_core``
+     - 1
+     - -181
+     - -128
+     - -114
+   * - ``rx1_*`` hold
+     - 36
+     - -141 to +173
+     - -87 to +105
+     - -56 to +65
+   * - ``rx1_*`` setup
+     - 36
+     - -173 to +142
+     - -105 to +87
+     - -65 to +56
+   * - ``rx3_*`` setup (hold mirrored)
+     - 36
+     - -173 to +137
+     - -106 to +84
+     - -68 to +53
+   * - ``clk_rx0`` clock tree path
+     - 2
+     - +49 to +167
+     - +38 to +108
+     - +34 to +78
+   * - ``test_mode`` setup to ``clk_core``
+     - 1
+     - +62
+     - +98
+     - +87
+   * - ``rst_core_n`` recovery to ``clk_core``
+     - 1
+     - +70
+     - +91
+     - +83
+   * - ``scan_en`` setup to ``clk_core``
+     - 1
+     - -86
+     - -49
+     - -14
+   * - ``tx_hf_sync`` setup (hold mirrored)
+     - 1
+     - +21
+     - -22
+     - -37
+   * - ``clk_rx2`` clock tree path
+     - 2
+     - -33 to +10
+     - -29 to +6
+     - -25 to +3
+
+The clock tree path attributes that ``write_timing_model`` writes do not agree between rise and
+fall (release 1.1's slow ``clk_rx1`` gives 0.23 ns rising and 1.73 ns falling for its longest
+path), so the changes of up to 1.37 ns in those rows say little. The latencies at the port
+registers are given under Clocks.
 
 Power and area
 --------------
@@ -906,10 +1233,10 @@ Power and area
      - 16,507
    * - ``deq_top`` power
      - 227.8 mW
-     - not yet read
+     - not read (top sign-off not ended)
    * - ``deq_top`` static IR drop, worse rail
      - 0.265% (3.18 mV)
-     - not yet read
+     - not read (top sign-off not ended)
 
 The partition's power falls with its cell count. The top's figures of release 2.0 are not
 given, because the top of run ``release_2_0`` is not yet read.
@@ -938,19 +1265,18 @@ Open items
 
 Read on release 2.0 so far, the items that bear on integration are these:
 
-* The top's final database of run ``release_2_0`` is not yet read, so its port
-  timing, Liberty arcs, power and IR drop, its flat timing with the partitions, its strict antenna
-  deck and its scan shift simulation are still to be read on release 2.0.
-* On the top's ``eco2`` database the bus inputs miss hold by up to 0.014 ns at the fast corner
-  (two endpoints, ``u_bus_pipe/first_data[55]`` the worst), as the slack-only sign-off run on
-  that database reports. The top's hold round is meant to mend them.
+* The top's sign-off, its flat timing with the partitions, its strict antenna deck and its scan
+  shift simulation in run ``release_2_0`` are not read in these notes (head of these notes).
+* The bus inputs hold the least hold margin of the top's ports. On ``eco2`` they missed by up to
+  0.014 ns at the fast corner, and on ``eco3``, after the hold round, they keep +0.043 ns
+  (section Port budgets).
 * The partition signs off (SIGNOFF PASS, 29 checks), and its 3,283 scan flops lie on its two
-  chains with none left without scan (traced in ``deq_port.v``). The top's ``eco2`` netlist has
+  chains with none left without scan (traced in ``deq_port.v``). The top's ``deq_top.v`` has
   1,674 scan flops on its five own chains and none without scan.
 * The partition's utilization on its final database is 55.57% in its sign-off (cells and
   macros over the core), against the specification's 53%.
 * The scan wires of ``u_hub_ref/repeat_align`` no longer cross the middle strip, as they did
-  after release 1.1's patch. In the ``eco2`` database it stands at x 546.2 um, and its chain
+  after release 1.1's patch. In the ``eco3`` database it stands at x 546.2 um, and its chain
   neighbours ``u_hub_ref/integral[1]`` and ``u_hub_ref/seq[1]`` stand 0.22 mm and 0.08 mm from it.
 * An rx reset that falls within the setup and hold window of a capture edge can still capture
   the cleared rx registers, so LANE and HOP[h] then read 0 until the port relocks (Vacaville-DEQ
