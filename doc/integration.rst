@@ -35,8 +35,10 @@ sign-off run on ``eco2`` found hold missed by up to 0.014 ns at two bus inputs
 21 ``sg13g2_buf_1`` cells on the paths into the 12 bus registers under its threshold of 0.04 ns,
 found no pin over a load or slew limit, left no hold miss and wrote ``eco3``, from which the top's
 views were written.
-The top's sign-off of ``release_2_0`` had not ended when these notes were read, so its verdict,
-power and IR drop are not given here. Figures of release 1.1 are marked as such.
+The sign-off of ``deq_top`` in ``release_2_0`` ended in SIGNOFF PASS (30 checks): setup slack
++0.102 ns, hold +0.043 ns, electrical 19 of 19 items, static IR drop 0.324% and 178.4 mW. The
+project's flat timing with both levels' netlists passes in both modes at every corner, and its
+scan shift simulation passes on both levels. Figures of release 1.1 are marked as such.
 
 Unless another run is named with it, a figure in these notes was read on run ``release_2_0``
 with openroad on one thread and one corner a session. The partition's figures were read on its
@@ -397,15 +399,16 @@ between them:
    * - deq_top
      - its TopMetal2 pins to the partitions' TopMetal1 pins and its own cells
      - 0.8% (9.6 mV)
-     - not read (top sign-off not ended)
-     -
+     - 0.324% (3.89 mV), estimate
+     - sign-off of the top
 
-Both are static drops with the activity of the sustained workload, on the worse rail (``VDD`` in
-the partition), as the sign-off power and IR checks measure them. The top's figure will rest on
-the partitions' abstracts and their own power. The shares add up to the whole 2%, so no part of
-it is left for the chip's grid up to the TopMetal2 pins. With the same workload each partition
-draws 37.98 mW (sign-off of the partition). The top's power of release 2.0 has not been read,
-because the top of run ``release_2_0`` is not yet read.
+Both are static drops with the activity of the sustained workload, on the worse rail (``VDD`` at
+both levels), as the sign-off power and IR checks measure them. The top's figure rests on the
+partitions' abstracts and their own power. Its worst point lies at a clock buffer of the first
+bus stage, beside the channel, and ``VSS`` drops 0.252% (3.03 mV). The shares add up to the whole
+2%, so no part of it is left for the chip's grid up to the TopMetal2 pins. With the same workload
+the top draws 178.4 mW, of which 151.9 mW are the four partitions at the 37.98 mW of their own
+run (sign-off power checks of both levels), and the top's own cells 26.4 mW.
 
 Clocks, resets and budgets
 ==========================
@@ -712,7 +715,8 @@ Chain                    Domain                       Clock         Length
 
 The 14,806 scan flops of the 13 chains shift without inversion. The lengths were traced through
 the ``deq_top.v`` and ``deq_port.v`` of the views from each ``scan_in`` pin through buffers,
-inverters and scan flops to its ``scan_out`` pin. In ``shift`` the tester drives every clock pin
+inverters and scan flops to its ``scan_out`` pin. The project's scan shift check passes on the
+final netlists of both levels (run ``release_2_0``). In ``shift`` the tester drives every clock pin
 at 25 MHz with ``scan_en`` and ``test_mode`` high and every reset pin high, so one load of the
 longest chain takes 2,865 cycles
 (114.60 us). ``scan_en`` also drives the scan enable of every clock gate, the unpacker's new entry
@@ -1233,13 +1237,16 @@ Power and area
      - 16,507
    * - ``deq_top`` power
      - 227.8 mW
-     - not read (top sign-off not ended)
+     - 178.4 mW
    * - ``deq_top`` static IR drop, worse rail
      - 0.265% (3.18 mV)
-     - not read (top sign-off not ended)
+     - 0.324% (3.89 mV, ``VDD``)
+   * - ``deq_top`` standard cells without fill
+     - 15,418 cells, 248,110 um2
+     - 14,580 cells, 238,356 um2
 
-The partition's power falls with its cell count. The top's figures of release 2.0 are not
-given, because the top of run ``release_2_0`` is not yet read.
+The partition's power falls with its cell count, and the top's with it. The top's IR drop rises
+from 0.265% to 0.324% and stays within its share of 0.8%.
 
 
 Changes in release 1.1
@@ -1263,10 +1270,20 @@ Test patterns and timing made from the views of release 1.0 or 1.1 do not hold f
 Open items
 ==========
 
-Read on release 2.0 so far, the items that bear on integration are these:
+The release run's verdict on both levels is given at the head of these notes. Read on the same
+run, the items that bear on integration are these:
 
-* The top's sign-off, its flat timing with the partitions, its strict antenna deck and its scan
-  shift simulation in run ``release_2_0`` are not read in these notes (head of these notes).
+* The project's flat timing passes in both modes at every corner, with the parasitics and
+  constraints of the two levels' sign-off runs: setup +0.102 ns, hold +0.043 ns (into
+  ``u_bus_pipe/first_data[24]`` at the fast corner), recovery +1.356 ns and removal +0.338 ns.
+  The bus inputs into ``u_bus_pipe/first_data`` keep +0.142 ns of hold at the slow corner and
+  +0.088 ns at the typical one.
+* The top's sign-off passes the checks rtl, equiv, slack (setup +0.102 ns, hold +0.043 ns),
+  electrical (19 of 19 items), routing, antenna, structure and crossings among its 30. The
+  heaviest load is 296.3 fF against the limit of 300 fF, on ``u_chain_compare/delay_held[38]``,
+  and no output drives more than 8 loads, the limit.
+* The project's scan shift check passes on the final netlists: 13 chains of 14,806 flops in the
+  top and 2 chains of 3,283 in the partition, every bit of every chain back (section Scan).
 * The bus inputs hold the least hold margin of the top's ports. On ``eco2`` they missed by up to
   0.014 ns at the fast corner, and on ``eco3``, after the hold round, they keep +0.043 ns
   (section Port budgets).
