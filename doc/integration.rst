@@ -38,7 +38,13 @@ views were written.
 The sign-off of ``deq_top`` in ``release_2_0`` ended in SIGNOFF PASS (30 checks): setup slack
 +0.102 ns, hold +0.043 ns, electrical 19 of 19 items, static IR drop 0.324% and 178.4 mW. The
 project's flat timing with both levels' netlists passes in both modes at every corner, and its
-scan shift simulation passes on both levels. Figures of release 1.1 are marked as such.
+scan shift simulation, strict antenna deck (0 markers over 31 rules on each level) and cell-list
+check of the final databases and netlists (0 of 212,413 instances off the list) pass. The release
+bars pass for both levels (SIGNOFF PASS, 30 checks for ``deq_port`` and 31 for ``deq_top``). The
+run as a whole ended with exit status 2, because the step that shows the own checks refusing
+their bad inputs failed: ``lockstep-bad``, ``utilization-check-bad``, ``channels-check-bad`` and
+``hold-check-bad`` were reported as not refused. That failure is not analysed in these notes.
+Figures of release 1.1 are marked as such.
 
 Unless another run is named with it, a figure in these notes was read on run ``release_2_0``
 with openroad on one thread and one corner a session. The partition's figures were read on its
