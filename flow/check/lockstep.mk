@@ -22,6 +22,7 @@ lockstep-extra:
 # The new copy's partition takes tap 0 of the I taps one cycle late on its way from the unpacker to the
 # Farrow filter, so only the lockstep's own difference line may stop the run.
 lockstep-bad:
+	mkdir -p $(LOCKSTEP)
 	status=0; $(LOCKSTEP_RUN) --work $(LOCKSTEP)/bad --bench main --tests +test=workload --spoil tap \
 	  > $(LOCKSTEP)/bad.log 2>&1 || status=$$?; tail -4 $(LOCKSTEP)/bad.log; test $$status -eq 1
 	grep -q '^    LOCKSTEP FAIL u_port[0-3]\.ul_i at ' $(LOCKSTEP)/bad/summary.txt
@@ -29,6 +30,7 @@ lockstep-bad:
 
 # The new copy's top flips bus_out_data bit 0 while bus_out_valid is high, which no partition pin shows.
 lockstep-bus-bad:
+	mkdir -p $(LOCKSTEP)
 	status=0; $(LOCKSTEP_RUN) --work $(LOCKSTEP)/bus_bad --bench main --tests +test=bus --spoil bus \
 	  > $(LOCKSTEP)/bus_bad.log 2>&1 || status=$$?; tail -4 $(LOCKSTEP)/bus_bad.log; test $$status -eq 1
 	grep -q '^    LOCKSTEP FAIL bus_out_data at ' $(LOCKSTEP)/bus_bad/summary.txt

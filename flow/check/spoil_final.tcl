@@ -4,7 +4,8 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 # LOST CELLS
-# Standard cells other than ties are removed until half of the cell area is gone.
+# Standard cells other than ties and scan flops are removed until half of the cell area is gone.
+# A flop with scan data is kept, since the database refuses to destroy it (ODB-0505).
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -19,7 +20,8 @@ foreach inst [$block getInsts] {
   if { $removed_area >= 0.5 * $cell_area } {
     break
   }
-  if { [$master isCore] && ![$master isFiller] && ![regexp {tie(hi|lo)$} [$master getName]] } {
+  if { [$master isCore] && ![$master isFiller] && ![regexp {tie(hi|lo)$} [$master getName]]
+       && [$inst getScanInst] eq "NULL" } {
     set removed_area [expr { $removed_area + [$master getWidth] * double([$master getHeight]) }]
     odb::dbInst_destroy $inst
     incr removed
