@@ -25,3 +25,22 @@ rx-test-bad:
 	  expected=$$(grep -c '^    RX FAIL word_index differs in cycle 6 (searching after reset): new 1, release 1.1 0$$' $(RX)/bad/summary.txt); \
 	  echo "rx-test-bad: $$expected of $$runs runs stopped on the expected difference, $$differ differences in all"; \
 	  test $$runs -gt 0 && test $$expected -eq $$runs && test $$differ -eq $$runs && test $$verdicts -eq $$runs
+
+# MUTANT 95 AT THE PORT
+# With the mutant, the unit and the write side after it must agree with release 1.1 in every
+# output except word_index while word_locked is low, and word_index is read only by ebuf_write,
+# which ignores it then. The strict form, word_index in every cycle, must fail on a real trace.
+RX_PROOF_FILES = flow/check/sg13g2_slgcp_1.v $$(cat $(RX)/proof/rtl/files.txt) flow/check/rx/mutant_pair.sv
+
+.PHONY: rx-mutant-proof
+
+rx-mutant-proof:
+	mkdir -p $(RX)/proof
+	$(PYTHON) flow/check/rx/generate.py --spoil verify-stuck --out $(RX)/proof/rtl
+	RX_PROOF_FILES="$(RX_PROOF_FILES)" RX_PROOF_DEFINES="" RX_PROOF_STEPS=4 \
+	  yosys -q -l $(RX)/proof/port.log -c flow/check/rx/mutant_proof.tcl > /dev/null
+	grep -q '^Induction step proven: SUCCESS!' $(RX)/proof/port.log
+	status=0; RX_PROOF_FILES="$(RX_PROOF_FILES)" RX_PROOF_DEFINES="-D STRICT" RX_PROOF_STEPS=20 \
+	  yosys -q -l $(RX)/proof/strict.log -c flow/check/rx/mutant_proof.tcl > /dev/null 2>&1 || status=$$?; \
+	  test $$status -ne 0 && grep -q 'model found for base case: FAIL' $(RX)/proof/strict.log
+	@echo "rx-mutant-proof: port view proved by induction ($(RX)/proof/port.log), strict view fails in the base case ($(RX)/proof/strict.log)"

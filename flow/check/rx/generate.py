@@ -16,7 +16,7 @@ Refused = lockstep.Refused
 NEW = "new_"
 REFERENCE = "r11_"
 UNIT = "rx_frontend"
-UNITS = ("deq_pkg", "deq_clock_gate", UNIT)
+UNITS = ("deq_pkg", "deq_clock_gate", "ebuf_write", UNIT)
 
 
 # SPOILED INPUT
