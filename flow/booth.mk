@@ -7,7 +7,7 @@ BOOTH_CONFIGS ?= 17:13:12:19:all 19:13:12:19:all 18:13:12:20:all 20:13:12:20:all
 	22:13:12:22:positive 22:13:12:23:positive 23:13:12:23:positive 17:14:0:31:all
 BOOTH := build/booth
 
-.PHONY: booth-proof booth-proof-bad
+.PHONY: booth-proof booth-proof-bad booth-mutant-proof
 
 $(BOOTH)/booth_proof: tests/booth_proof.cpp
 	mkdir -p $(@D)
@@ -57,3 +57,18 @@ BOOTH_CI_CONFIGS := 17:13:12:19:all 19:13:12:19:all 17:14:0:31:all
 .PHONY: booth-proof-ci
 booth-proof-ci:
 	$(MAKE) --no-print-directory booth-proof BOOTH_CONFIGS="$(BOOTH_CI_CONFIGS)" BOOTH=build/booth_ci
+
+# TOP MUTANT 8
+# The top's sign-off draw leaves negate = triplet[2] alone, without the term that clears it for the
+# digit 111. That digit then gives an inverted zero row plus its negate bit, which is zero again, so
+# every product of the order-2 multipliers and the divider must stay a * b with the change in every
+# group of every instance.
+booth-mutant-proof: BOOTH_CONFIGS = $(BOOTH_CI_CONFIGS)
+booth-mutant-proof: $(BOOTH)/booth_proof $(BOOTH)/booth_mul_release.sv
+	mkdir -p $(BOOTH)/mutant8
+	sed 's/assign negate\[group\] = triplet\[2\] & ~(triplet\[1\] & triplet\[0\]);/assign negate[group] = triplet[2] \& ~(1'"'"'b0);/' \
+	  rtl/booth_mul.sv > $(BOOTH)/mutant8/booth_mul.sv
+	test $$(diff rtl/booth_mul.sv $(BOOTH)/mutant8/booth_mul.sv | grep -c '^> *assign negate\[group\] = triplet\[2\] & ~(1'"'"'b0);$$') -eq 1
+	( $(call booth_run,$(BOOTH)/mutant8,$(BOOTH)/mutant8/booth_mul.sv) ) | tee $(BOOTH)/mutant8/proof.log
+	! grep -q 'BOOTH PROOF FAIL' $(BOOTH)/mutant8/proof.log
+	test $$(grep -c '^BOOTH PROOF PASS' $(BOOTH)/mutant8/proof.log) -eq $(words $(BOOTH_CI_CONFIGS))
