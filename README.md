@@ -173,6 +173,9 @@ The test command is `make ci` (what `.ci/run` calls). Other targets:
 | `make unpack-test`, `make unpack-test-bad` | unit lockstep of `iq_unpack` against release 1.1's at orders 2, 3 and 4 (`tests/iq_unpack_tb.sv`), filling the store to its top; a ring with its top wrap one set off must fail it |
 | `make farrow-lockstep`, `make farrow-lockstep-bad` | unit lockstep of the Farrow against release 1.1's at orders 2, 3 and 4 |
 | `make booth-proof`, `make booth-proof-ci`, `make booth-proof-bad` | every `booth_mul` configuration in use against `a * b` and release 1.1's multiplier for every operand pair, at order 4 for every phase value (`booth-proof-ci`: the configurations of order 2 and the divider); a multiplier with a wrong half adder must fail it |
+| `make hop-test`, `make rx-test`, `make servo-test` (each with `-bad`) | unit locksteps of `hop_delay`, `rx_frontend` and `pi_servo` against release 1.1's, directed cases then random stimulus from several seeds; the bad inputs are the surviving mutants 31, 95, 90 and 99 |
+| `make rx-mutant-proof` | Yosys induction that mutant 95 changes no output of `rx_frontend` and `ebuf_write` but `word_index` while the word is unlocked (its strict form must fail) |
+| `make booth-mutant-proof` | the booth proof with the top's mutant 8 in every group, which must still pass |
 | `make unit-report` | standard cells and area of each level's final database by unit |
 | `make coverage` | the sign-off command's coverage check on all benches |
 | `make floorplan-check` | holds the placed partition to the floorplan and scan targets |
@@ -247,13 +250,21 @@ interface and register map (`doc/interface.rst`), the design review table
   passages.
 - The top is mapped for delay in synthesis, because the area mapping left the hub's counter chain
   2 ns over the period; its own logic is 10,541 cells against 10,787 in release 1.1.
-- The partition's sign-off run of `release_2_0c` leaves mutant 31 (a full adder's input stuck at 0
-  in the flattened divider by 4,881 of `hop_delay`, where the constant may leave that input at 0)
-  and control mutant 95 (`verify_q` stuck at 1 in `rx_frontend`'s position logic); neither is
-  analysed. A top check before the release run left mutant 8 (a Booth negate term stuck at 0),
-  which `make booth-proof`'s harness shows to change no product of the two order-2 multipliers for
-  any operands, and control mutant 105 (the unpacker's phase load stuck at 1 while a step down
-  waits), which `make unpack-test` catches and no locked bench does.
+- Mutants that the locked benches leave, each with a test or proof of its own, all in `make checks`
+  and CI:
+
+  | Mutant | Change | Own test | Outcome |
+  |---|---|---|---|
+  | partition 31 (sign-off and release draws) | a full adder input stuck at 0 in `hop_delay`'s divider by 4,881 | `make hop-test` (`tests/hop_delay_tb.sv`) | caught: closing sums with bits 15, 11 and 4 set move `phase_delta` and the published chain delay by one LSB (1/256 word), which the main bench's delay tolerance of 0.25 word lets pass |
+  | partition 95, control (both draws) | `verify_q` stuck at 1 in `rx_frontend`'s position logic | `make rx-test` (`tests/rx_frontend_tb.sv`), `make rx-mutant-proof` | caught at the unit's `word_index`; the proof shows that no `deq_port` output changes, because `ebuf_write` reads `word_index` only while the word is locked |
+  | partition 90, control (release draw) | `restart` stuck at 0 in `pi_servo` | `make servo-test` (`tests/pi_servo_tb.sv`) | caught after a relock |
+  | partition 99, control (release draw) | the offset update condition stuck at 1 in `pi_servo` | `make servo-test` | caught where `ready` falls in the cycle after an integrator update |
+  | top 8 (sign-off and release draws) | a Booth negate term stuck at 0 | `make booth-mutant-proof` | equivalent: every product of the order-2 multipliers and the divider is unchanged for every operand pair |
+  | top 105, control (sign-off draw) | the unpacker's phase load stuck at 1 while a step down waits | `make unpack-test` | caught |
+
+  The bad inputs of the three unit tests (`make hop-test-bad`, `rx-test-bad`, `servo-test-bad`) are
+  these mutants applied to scratch copies, and each must stop on its expected difference. The
+  sign-off command's mutant check runs the locked benches only, so its counts stay as reported.
 - The partition's control mutants 90 and 102 of release 1.1's draw were caught only by the case
   bench. The main bench `deq_top_tb` has 12 runs, the most that the sign-off command takes, so a new
   run must replace or join an existing one.
