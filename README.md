@@ -168,7 +168,7 @@ The test command is `make ci` (what `.ci/run` calls). Other targets:
 | `make views` | both levels' hand-off views from their final databases (`views-port`, `views-top`) |
 | `make signoff` | from an empty build folder: synthesis of the present RTL, the partition's layout with its hold ECO and views, the top's layout with its ECO rounds and views, `signoff run` of each level (the partition's beside the top's layout, each writing its record), the own checks and their bad inputs, and the exhaustive `booth_mul` proof beside the layouts; thread counts pinned (`SIGNOFF_CORES` = 10 for the layouts) |
 | `make signoff SIGNOFF_RELEASE=1` | the same, ending with `signoff run --release` of each level beside the own checks (the release run) |
-| `make checks`, `make checks-bad` | the own checks on the final databases (flat timing, scan shift, the lockstep checks against release 1.1 at the top, the unpacker and the Farrow, unit equivalence, four-state simulation, floorplan and utilization, plain channels, hold buffers, off-list cells, the strict antenna deck), and their bad inputs |
+| `make checks`, `make checks-bad` | the own checks on the final databases (flat timing, scan shift, the lockstep checks against release 1.1 at the top, the unpacker, `hop_delay`, `rx_frontend`, `pi_servo` and the Farrow, the mutant proofs, unit equivalence, four-state simulation, floorplan and utilization, plain channels, hold buffers, off-list cells, the strict antenna deck), and their bad inputs |
 | `make lockstep`, `make lockstep-bad` | release 1.1's RTL (`ref/rel11`, checked against its sums) and the present RTL side by side in every run of the main bench from random starts, every pin of `deq_top` and of the four `deq_port` compared at every clock edge once the resets have acted; a tap taken a cycle late must fail it |
 | `make unpack-test`, `make unpack-test-bad` | unit lockstep of `iq_unpack` against release 1.1's at orders 2, 3 and 4 (`tests/iq_unpack_tb.sv`), filling the store to its top; a ring with its top wrap one set off must fail it |
 | `make farrow-lockstep`, `make farrow-lockstep-bad` | unit lockstep of the Farrow against release 1.1's at orders 2, 3 and 4 |
