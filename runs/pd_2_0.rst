@@ -148,4 +148,7 @@ passing); ``--release`` SIGNOFF PASS for both (30 and 31 checks); ``make checks`
 checks); the booth proof ran beside the layouts. ``make checks-bad`` failed on four bad inputs,
 none of them a design fault: ``lockstep-bad`` wrote its log before its folder existed, and
 ``utilization-check-bad``, ``channels-check-bad`` and ``hold-check-bad`` stopped in
-``spoil_final.tcl`` (ODB-0505, a cell to remove has a scan instance). Both are open.
+``spoil_final.tcl`` (ODB-0505, a cell to remove has a scan instance). Commit ``0c5a02f`` fixes
+both, and the four bad inputs were then refused on this run's databases. The release is recorded
+from the next run, ``release_2_0d`` at ``0c5a02f`` (runs/release_2_0.rst), whose layouts have the
+same checksums as this run's.

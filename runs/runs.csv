@@ -54,3 +54,7 @@ release_1_1,deq_port,sign-off,0.158,0,0.006,,0,508090,34826,make signoff SIGNOFF
 release_1_1,deq_top,sign-off,0.096,0,0.042,,0,248110,15418,same run; release 1.0 database eco3 rebuilt identically and patched (patch11: 336 cells added and 254 removed; closing round eco11: 1 repeater); SIGNOFF PASS 30 checks with frozen and equiv; release bars SIGNOFF PASS 31 checks; mutants 28 of 30 and 19 of 20 with the own bench alone; electrical met; DRC LVS routing clean; IR 0.265%,release_1_1.rst
 release_1_1,both,own checks,0.096,,0.038,,,,,same run; CHECKS PASS 9 checks (flat timing every mode and corner; scan shift 14831 flops in the top; four-state; floorplans; channels; hold buffers 1.16% and 1.17%; 0 off-list; strict antenna 0 markers on both levels); bad inputs refused 8 checks,release_1_1.rst
 release_2_0c,deq_port,sign-off,0.209,0,0.029,,0,427066,22950,make signoff SIGNOFF_RELEASE=1 from a fresh clone of befa36a; deq_port SIGNOFF PASS 29 checks; die 1512.00 x 1008.00 um; utilization 55.57%; mutants 29 of 30 and 19 of 20; the top stopped at its hold round (no eco3),pd_2_0.rst
+release_2_0,both,release run,0.102,,0.029,,0,,,make signoff SIGNOFF_RELEASE=1 from a fresh clone of 932b75a; SIGNOFF PASS deq_port 29 and deq_top 30; release bars 30 and 31; CHECKS PASS 13; exit 2 because four bad inputs of checks-bad could not run (lockstep-bad folder; spoil_final ODB-0505),pd_2_0.rst
+release_2_0d,deq_port,sign-off,0.209,0,0.029,,0,427066,22950,make signoff SIGNOFF_RELEASE=1 from a fresh clone of 0c5a02f (1 h 36 min; exit 0); DEFs identical to release_2_0 and release_2_0c; SIGNOFF PASS 29 checks; release bars SIGNOFF PASS 30; die 1512.00 x 1008.00 um; utilization 55.57%; 37.98 mW; IR 0.165%; mutants 29 of 30 and 19 of 20 (release draw 29 and 17),release_2_0.rst
+release_2_0d,deq_top,sign-off,0.102,0,0.043,,0,238356,14580,same run; eco3 after two ECO rounds and the hold round (21 buf_1); SIGNOFF PASS 30 checks; release bars SIGNOFF PASS 31; die 3401.76 x 2267.84 um; 178.35 mW; IR 0.324%; electrical 19 of 19; DRC LVS routing clean; mutants 29 of 30 and 19 of 20,release_2_0.rst
+release_2_0d,both,own checks,0.102,,0.043,,,,,same run; CHECKS PASS 13 checks (flat timing every mode and corner; scan shift 14806 flops in the top; lockstep 12 of 12; unit locksteps; unit equivalence; four-state; floorplans; channels; hold buffers 1.47% and 0.81%; 0 off-list; strict antenna 0 markers); bad inputs refused 13 checks; booth proof 9 of 9,release_2_0.rst
