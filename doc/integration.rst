@@ -19,34 +19,33 @@ patterns are new as well. The flow's final databases are the partition's ``eco``
 its hold ECO) and the top's ``eco3`` variant (after two ECO rounds and a hold round), and every
 hand-off view is written from them. What changes for the chip is given under Changes in release 2.0.
 
-Run ``release_2_0`` is one ``make signoff SIGNOFF_RELEASE=1`` from a fresh clone of commit
-``932b75a`` with an empty build folder. Its partition databases are byte-identical to those of
-the attempt ``release_2_0c`` (commit ``befa36a``, whose flow differs only in the top's hold
-round): the DEF files of the routed and of the final partition have the same checksums in both
-runs. The partition's figures in these notes were read on ``release_2_0c`` and are therefore
-those of ``release_2_0``. The sign-off of ``deq_port`` in ``release_2_0`` ended in SIGNOFF PASS
-(29 checks), every figure of its record equal to that of ``release_2_0c``: setup slack +0.209 ns,
-hold +0.029 ns, electrical 19 of 19 items, 37.98 mW.
+Run ``release_2_0d`` is one ``make signoff SIGNOFF_RELEASE=1`` from a fresh clone of commit
+``0c5a02f`` with an empty build folder, and it is the release run of release 2.0. It ended with
+exit status 0: SIGNOFF PASS for ``deq_port`` (29 checks) and ``deq_top`` (30 checks, ``lock``
+passing), the release bars passing for both levels (30 and 31 checks), the project's own checks
+passing (13) and their bad inputs refused (13). Every DEF and final netlist of both levels has the
+same checksum as in the run before it, ``release_2_0`` at commit ``932b75a``, which passed the same
+sign-off and own checks but could not run four bad inputs of its checks; ``0c5a02f`` changes only
+those two check scripts. Every figure of the four sign-off reports of the two runs is the same
+but the bench's simulation time, and the hand-off views are the same files but for the date
+line of the SPEF and the GDS time stamps. The figures in these notes were read on the databases of
+``release_2_0`` (the partition's on those of the attempt ``release_2_0c``, whose partition DEF
+files have the same checksums as well) and are therefore those of ``release_2_0d``.
 
-The top reached its final database in ``release_2_0``. Its two ECO rounds wrote variants ``eco``
-and ``eco2``, whose floorplan, pins and grid equal those of ``release_2_0c``. The slack-only
-sign-off run on ``eco2`` found hold missed by up to 0.014 ns at two bus inputs
-(``bus_in_data[55]`` into ``u_bus_pipe/first_data[55]``, fast corner), and the hold round put
-21 ``sg13g2_buf_1`` cells on the paths into the 12 bus registers under its threshold of 0.04 ns,
-found no pin over a load or slew limit, left no hold miss and wrote ``eco3``, from which the top's
-views were written.
-The sign-off of ``deq_top`` in ``release_2_0`` ended in SIGNOFF PASS (30 checks): setup slack
-+0.102 ns, hold +0.043 ns, electrical 19 of 19 items, static IR drop 0.324% and 178.4 mW. The
-project's flat timing with both levels' netlists passes in both modes at every corner, and its
-scan shift simulation, strict antenna deck (0 markers over 31 rules on each level) and cell-list
-check of the final databases and netlists (0 of 212,413 instances off the list) pass. The release
-bars pass for both levels (SIGNOFF PASS, 30 checks for ``deq_port`` and 31 for ``deq_top``). The
-run as a whole ended with exit status 2, because the step that shows the own checks refusing
-their bad inputs failed: ``lockstep-bad``, ``utilization-check-bad``, ``channels-check-bad`` and
-``hold-check-bad`` were reported as not refused. That failure is not analysed in these notes.
-Figures of release 1.1 are marked as such.
+The partition's sign-off gives setup slack +0.209 ns, hold +0.029 ns, electrical 19 of 19 items
+and 37.98 mW. The top's two ECO rounds wrote variants ``eco`` and ``eco2``. The slack-only sign-off
+run on ``eco2`` found hold missed by up to 0.014 ns at two bus inputs (``bus_in_data[55]`` into
+``u_bus_pipe/first_data[55]``, fast corner), and the hold round put 21 ``sg13g2_buf_1`` cells on
+the paths into the 12 bus registers under its threshold of 0.04 ns, found no pin over a load or
+slew limit, left no hold miss and wrote ``eco3``, from which the top's views were written. The
+top's sign-off gives setup slack +0.102 ns, hold +0.043 ns, electrical 19 of 19 items, static IR
+drop 0.324% and 178.4 mW. The project's flat timing with both levels' netlists passes in both
+modes at every corner, and its scan shift simulation, strict antenna deck (0 markers over 31 rules
+on each level) and cell-list check of the final databases and netlists (0 of 212,413 instances off
+the list) pass. Figures of release 1.1 are marked as such.
 
 Unless another run is named with it, a figure in these notes was read on run ``release_2_0``
+(the same databases as ``release_2_0d``)
 with openroad on one thread and one corner a session. The partition's figures were read on its
 final database ``build/deq_port/results/ihp-sg13g2/deq_port/eco/6_final.odb``, and the top's on
 its final database ``build/deq_top/results/ihp-sg13g2/deq_top/eco3/6_final.odb``, each with the

@@ -9,18 +9,22 @@ from the longest chain. The block is built on IHP SG13G2 with the yield-approved
 list, at 137.5 MHz core, as four hardened `deq_port` partitions (four two-port SRAMs each)
 under `deq_top`, with a request/acknowledge register port and a 128-bit pass-through bus.
 
-![deq_top, final database (eco11) of the release run release_1_1 at commit 2430cd0](runs/deq_top_final.png)
+![deq_top, final database (eco3) of the release run release_2_0d at commit 0c5a02f](runs/deq_top_final.png)
 
-The partition of release 2.0 (run `release_2_0c`) is pictured in `runs/deq_port_final.png`, its
-placement in `runs/deq_port_place.png`, and the congestion map of its last global route in
-`runs/deq_port_congestion.png` (made by `make congestion-port`: nets of each 7.2 um gcell over its
-tracks in the fuller direction, white under a quarter, red at full use).
+The top's placement is in `runs/deq_top_place.png` and the congestion map of its last global
+route in `runs/deq_top_congestion.png` (run `release_2_0d`; peak 0.88 of the tracks, no gcell
+over 100%). The partition is pictured in `runs/deq_port_final.png`, its placement in
+`runs/deq_port_place.png`, and its congestion map in `runs/deq_port_congestion.png` (run
+`release_2_0c`, whose partition DEF files have the same checksums as `release_2_0d`'s). The maps
+are made by `make congestion-port` and `make congestion-top`: nets of each 7.2 um gcell over its
+tracks in the fuller direction, white under a quarter, red at full use.
 
-**Release 2.0: both levels SIGNOFF PASS, release not complete.** Run `release_2_0`, one `make
-signoff SIGNOFF_RELEASE=1` from a fresh clone of commit `932b75a`, ended in SIGNOFF PASS for
-`deq_port` (29 checks) and `deq_top` (30 checks), `--release` SIGNOFF PASS for both, and CHECKS
-PASS (13 own checks), but exited 2 because four bad inputs of `make checks-bad` did not run
-(runs/pd_2_0.rst, section Release run). The top's figures below are not yet read into this page.
+**Release 2.0: SIGNOFF PASS on both levels.** Run `release_2_0d`, one `make signoff
+SIGNOFF_RELEASE=1` from a fresh clone of commit `0c5a02f` with an empty build folder, ended with
+exit 0 in 1 h 36 min: SIGNOFF PASS for `deq_port` (29 checks) and `deq_top` (30 checks, `lock`
+passing on the locked testbench), `--release` SIGNOFF PASS for both (30 and 31 checks), CHECKS
+PASS (13 own checks, the lockstep against release 1.1 among them), all 13 bad inputs refused, and
+the booth proof passing (runs/release_2_0.rst). Both outline goals are met.
 
 ## Release 2.0 against release 1.1
 
@@ -35,18 +39,18 @@ in release 2.0).
 | Figure | `deq_port` 1.1 | `deq_port` 2.0 | `deq_top` 1.1 | `deq_top` 2.0 |
 |---|---|---|---|---|
 | Synthesized cells | 28,434 | 16,507 | 10,787 | 10,541 |
-| Placed cells, without fill | 34,826 | 22,950 | 15,418 | not yet |
-| Standard cell area | 508,090 um2 | 427,066 um2 | 248,110 um2 | not yet |
+| Placed cells, without fill | 34,826 | 22,950 | 15,418 | 14,580 |
+| Standard cell area | 508,090 um2 | 427,066 um2 | 248,110 um2 | 238,356 um2 |
 | Die | 1,622.88 x 1,081.92 um (1,755,826 um2) | 1,512.00 x 1,008.00 um (1,524,096 um2) | 3,623.52 x 2,415.68 um (8,753,265 um2) | 3,401.76 x 2,267.84 um (7,714,647 um2) |
 | Utilization | 53.00% | 55.57% | (partitions are macros) | (partitions are macros) |
-| Power at the workload | 49.78 mW | 37.98 mW | 227.76 mW | not yet |
-| Wire length | 1,638,200 um | 1,211,021 um | 2,263,790 um | not yet |
-| Setup slack, worst mode and corner | +0.158 ns | +0.209 ns | +0.096 ns | not yet |
-| Hold slack, worst mode and corner | +0.006 ns | +0.029 ns | +0.042 ns | not yet |
+| Power at the workload | 49.78 mW | 37.98 mW | 227.76 mW | 178.35 mW |
+| Wire length | 1,638,200 um | 1,211,021 um | 2,263,790 um | 2,132,651 um |
+| Setup slack, worst mode and corner | +0.158 ns | +0.209 ns | +0.096 ns | +0.102 ns |
+| Hold slack, worst mode and corner | +0.006 ns | +0.029 ns | +0.042 ns | +0.043 ns |
 
-Release 1.1's figures are those of run `release_1_1`, release 2.0's partition those of run
-`release_2_0c` (commit `befa36a`). The top's 2.0 die is the one its floorplan script makes from
-the 2.0 partition (run `release_2_0c`, read on its top after two ECO rounds).
+Release 1.1's figures are those of run `release_1_1`, release 2.0's those of run `release_2_0d`
+(commit `0c5a02f`), each from its two `--record` sign-off runs. The top's power includes its four
+partitions (151.9 mW of the 178.35).
 
 The recovery came from the area mapping of the partition in synthesis (on release 1.1's RTL alone,
 28,434 to 21,241 cells) and from the RTL: the unpacker's store became a ring of sample sets written
@@ -56,7 +60,7 @@ the constant folds (plan, section Area recovery; runs/pd_2_0.rst).
 
 ### Building each release
 
-- Release 2.0: `make signoff SIGNOFF_RELEASE=1` from any clone of commit `932b75a` (a shallow clone
+- Release 2.0: `make signoff SIGNOFF_RELEASE=1` from any clone of commit `0c5a02f` (a shallow clone
   will do) with an empty build folder. Nothing in it takes a file from the repository's history.
 - Release 1.1: a full clone, `git checkout 2430cd0`, then `make signoff SIGNOFF_RELEASE=1` with an
   empty build folder. That commit's chain builds release 1.0's databases from commit `c762062`'s RTL
@@ -69,7 +73,7 @@ for a later functional ECO on the 2.0 databases; `make signoff` does not run the
 
 ## RTL freeze
 
-The derivative's RTL is frozen at commit `3e837dd`, whose RTL the release runs' commits `befa36a` and `932b75a` carry.
+The derivative's RTL is frozen at commit `3e837dd`, whose RTL the release run's commit `0c5a02f` carries.
 A later RTL change needs a reason from a report, a review or a failing test. Against release 1.1
 (commit `2430cd0`) it changes only what the area recovery needs, and the design review of the
 change is in doc/design_review.rst, section Release 2.0 changes:
@@ -110,38 +114,65 @@ area and the top for delay; standard cells only):
 | top wrappers and own cells | 41 | 811 | 41 | 811 |
 | **`deq_top` (own logic)** | **10,787** | **163,336** | **10,541** | **159,938** |
 
+Placed standard cells and area of each unit on the final databases, fill left out (`make
+unit-report`; release 1.1 on run `release_1_1`'s `eco11` databases, release 2.0 on run
+`release_2_0d`'s partition `eco` and top `eco3`). The flow's own buffers, clock tree cells, ties and
+the wrappers' cells count to the level:
+
+| Unit | 1.1 cells | 1.1 um2 | 2.0 cells | 2.0 um2 |
+|---|---:|---:|---:|---:|
+| `rx_frontend` | 1,242 | 29,493 | 1,073 | 28,212 |
+| `ebuf_write` | 206 | 6,109 | 177 | 5,802 |
+| `ebuf_read` | 1,627 | 35,346 | 1,387 | 33,447 |
+| `iq_unpack` | 11,551 | 161,302 | 5,992 | 122,410 |
+| `farrow` | 10,282 | 124,032 | 6,474 | 91,344 |
+| `pi_servo` | 2,376 | 28,849 | 1,871 | 24,915 |
+| `hop_delay` | 3,044 | 49,147 | 1,645 | 36,789 |
+| `port_regs` | 837 | 9,566 | 584 | 7,960 |
+| partition buffers, clock tree, ties, wrappers | 3,661 | 64,246 | 3,747 | 76,187 |
+| **`deq_port`** | **34,826** | **508,090** | **22,950** | **427,066** |
+| `hub_ref` | 3,272 | 45,251 | 3,513 | 46,995 |
+| `chain_compare` | 5,563 | 80,984 | 5,187 | 78,534 |
+| `reg_port` | 1,572 | 25,924 | 1,545 | 25,529 |
+| `bus_pipe` | 725 | 22,967 | 665 | 22,397 |
+| `rx_retime` | 260 | 10,003 | 266 | 10,046 |
+| `ul_retime` | 252 | 10,262 | 214 | 9,794 |
+| top buffers, clock tree, ties, wrappers | 3,774 | 52,719 | 3,190 | 45,061 |
+| **`deq_top`** | **15,418** | **248,110** | **14,580** | **238,356** |
+
 At orders 3 and 4 the partition synthesizes to 23,279 and 29,824 cells (plan, section Area
 recovery), so order 2, the nearest to the planned 17,000 cells, stays the sizing choice.
 
 ## Targets and measured results
 
-Release 2.0's partition figures come from run `release_2_0c` (commit `befa36a`, runs/pd_2_0.rst):
-its `signoff run signoff/deq_port.toml --record` and the own checks named in the last column.
-Release 1.1's come from run `release_1_1` (runs/release_1_1.rst).
+Release 2.0's figures come from run `release_2_0d` (commit `0c5a02f`, runs/release_2_0.rst): its two
+`signoff run --record` runs, its `--release` runs and its own checks (`make checks`). Release 1.1's
+come from run `release_1_1` (runs/release_1_1.rst).
 
-| Target (the specification's) | Limit | Release 2.0 | Release 1.1 (`release_1_1`) |
+| Target (the specification's) | Limit | Release 2.0 (`release_2_0d`) | Release 1.1 (`release_1_1`) |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (`release_2_0c`) | SIGNOFF PASS, 29 checks; release bars 30 |
-| Top sign-off | SIGNOFF PASS | not yet: run `release_2_0` | SIGNOFF PASS, 30 checks; release bars 31 |
-| Function against release 1.1 | every pin the same in every cycle | lockstep: 12 of 12 main-bench runs from random starts, 69 signals at every clock edge (`make lockstep`); unit locksteps of the unpacker and the Farrow at orders 2 to 4; booth proof of every configuration; unit equivalence of `hop_delay` and `chain_compare` | (reference) |
-| `clk_core` and `clk_rx` setup | slack >= 0, every mode and corner | partition +0.209 ns (`release_2_0c`) | partition +0.158 ns, top +0.096 ns |
-| Hold | slack >= 0 | partition +0.029 ns (`release_2_0c`) | partition +0.006 ns, top +0.042 ns |
-| Routing, DRC and LVS | clean | partition: 0 router violations, 0 DRC markers, LVS clean (`release_2_0c`) | clean on both levels |
-| Antenna | no net over a ratio | partition 0 nets (`release_2_0c`) | 0 nets on both levels |
-| Slew, load and fanout | within the limits | partition 19 of 19 items (`release_2_0c`) | 19 of 19 items each |
-| Sustained throughput, least port | >= 8,936 samples in 10,000 cycles | 8,936 (`release_2_0c`) | 8,936 |
-| Testbench | every run passes | partition sign-off bench 16 of 16 (`release_2_0c`) | partition 16 of 16, top 19 of 19 |
-| Mutants | 85% of 30, 70% of 20 in control | partition sign-off run 29 of 30 and 19 of 20 (`release_2_0c`) | partition 26 of 30 and 18 of 20, top 28 of 30 and 19 of 20 |
-| Coverage | 90% of lines and of branches | partition 99.87% and 99.64% (`release_2_0c`) | partition 99.86% and 99.64%, top 100% and 100% |
-| Gate-level simulation | every run passes from random starts | partition 24 of 24 (`release_2_0c`) | 24 of 24 on both levels |
-| Partition utilization | at least 53% on the final database | 55.57% (`release_2_0c`) | 53.00% |
-| Outlines | 3:2; partition at most 1,560,000 um2, top at most 7,950,000 um2 | partition 1,512.00 x 1,008.00 um (1,524,096 um2), goal met (`release_2_0c`); top 3,401.76 x 2,267.84 um (7,714,647 um2) from its floorplan (`release_2_0c`) | 1,755,826 and 8,753,265 um2 (1.x goals) |
-| Static IR drop | 1.2% partition, 0.8% top | partition 0.165% (`release_2_0c`) | partition 0.354%, top 0.265% |
-| Hold buffers (own check) | < 10% of cell area | partition 694 buffers, 1.47% (`release_2_0c`'s database, `hold_buffers.tcl` run alone) | 1.16% and 1.17% |
-| Scan shift (own check) | every bit back | partition 2 chains of 3,283 flops (`release_2_0c`'s netlist, `scan_shift.py` run alone) | partition 3,289, top 14,831 flops |
-| Floorplan (own check) | outline, utilization, macros, pins, chains | FLOORPLAN CHECK PASS, partition (`release_2_0c`'s database, `floorplan.tcl` run alone) | passed on both levels |
-| Partition size | about 17,000 cells | 16,507 synthesized, 22,950 placed and routed (`release_2_0c`) | 28,434 and 34,826 |
-| Top size, own logic | about 11,000 cells | 10,541 synthesized | 10,787 and 15,418 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars 30 | SIGNOFF PASS, 29 checks; release bars 30 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `lock` passing; release bars 31 | SIGNOFF PASS, 30 checks; release bars 31 |
+| Function against release 1.1 | every pin the same in every cycle | lockstep: 12 of 12 main-bench runs from random starts, 69 signals at every clock edge (`make lockstep`); unit locksteps of the unpacker and the Farrow at orders 2 to 4; booth proof of every configuration; unit equivalence of `hop_delay` and `chain_compare`; unit locksteps of `hop_delay`, `rx_frontend` and `pi_servo` (added after the run, at `e24fa7d`) | (reference) |
+| `clk_core` and `clk_rx` setup | slack >= 0, every mode and corner | partition +0.209 ns, top +0.102 ns, flat +0.102 ns | partition +0.158 ns, top +0.096 ns |
+| Hold | slack >= 0 | partition +0.029 ns, top +0.043 ns, flat +0.043 ns | partition +0.006 ns, top +0.042 ns |
+| Routing, DRC and LVS | clean | 0 router violations, 0 DRC markers, LVS clean on both levels | clean on both levels |
+| Antenna | no net over a ratio | 0 nets on both levels; strict deck 0 markers | 0 nets on both levels |
+| Slew, load and fanout | within the limits | 19 of 19 items each | 19 of 19 items each |
+| Sustained throughput, least port | >= 8,936 samples in 10,000 cycles | 8,936 | 8,936 |
+| Testbench | every run passes | partition 16 of 16, top 19 of 19 | partition 16 of 16, top 19 of 19 |
+| Mutants | 85% of 30, 70% of 20 in control | sign-off runs: partition 29 of 30 and 19 of 20, top 29 of 30 and 19 of 20; release draws: partition 29 and 17, top 29 and 19; survivors in Open items | partition 26 of 30 and 18 of 20, top 28 of 30 and 19 of 20 |
+| Coverage | 90% of lines and of branches | partition 99.87% and 99.64%, top 100% and 100% | partition 99.86% and 99.64%, top 100% and 100% |
+| Gate-level simulation | every run passes from random starts | 24 of 24 on both levels | 24 of 24 on both levels |
+| Partition utilization | at least 53% on the final database | 55.57% | 53.00% |
+| Outlines | 3:2; partition at most 1,560,000 um2, top at most 7,950,000 um2 | partition 1,512.00 x 1,008.00 um (1,524,096 um2), top 3,401.76 x 2,267.84 um (7,714,647 um2); both goals met | 1,755,826 and 8,753,265 um2 (1.x goals) |
+| Static IR drop | 1.2% partition, 0.8% top | partition 0.165%, top 0.324% | partition 0.354%, top 0.265% |
+| Power at the workload | (reported) | partition 37.98 mW, top 178.35 mW with its partitions | 49.78 and 227.76 mW |
+| Hold buffers (own check) | < 10% of cell area | partition 694 buffers (1.47%), top 266 (0.81%) | 1.16% and 1.17% |
+| Scan shift (own check) | every bit back | partition 2 chains of 3,283 flops, top flat 13 chains of 14,806 | partition 3,289, top 14,831 flops |
+| Floorplan and channels (own checks) | outline, utilization, macros, pins, chains; plain channels at most 60 um | FLOORPLAN CHECK PASS on both levels; 6 plain channels, none over 60 um | passed on both levels |
+| Partition size | about 17,000 cells | 16,507 synthesized, 22,950 placed and routed | 28,434 and 34,826 |
+| Top size, own logic | about 11,000 cells | 10,541 synthesized, 14,580 placed and routed | 10,787 and 15,418 |
 
 `INTERP_ORDER` is 2: the partition synthesizes to 16,507, 23,279 and 29,824 cells at orders 2,
 3 and 4, and order 2 is the nearest to the planned 17,000 (plan, section Area recovery).
@@ -208,7 +239,7 @@ interface and register map (`doc/interface.rst`), the design review table
 
 ## Open items
 
-`signoff/pending` is empty. The top of release 2.0 is not yet signed off (status above). Open are:
+`signoff/pending` is empty. Both levels of release 2.0 are signed off (status above). Open are:
 
 - An rx reset that falls within the setup and hold window of a marker capture edge can still
   capture the cleared rx registers, as any asynchronous reset can meet a clock edge (design
@@ -250,8 +281,8 @@ interface and register map (`doc/interface.rst`), the design review table
   passages.
 - The top is mapped for delay in synthesis, because the area mapping left the hub's counter chain
   2 ns over the period; its own logic is 10,541 cells against 10,787 in release 1.1.
-- Mutants that the locked benches leave, each with a test or proof of its own, all in `make checks`
-  and CI:
+- Mutants that the locked benches leave in run `release_2_0d`, each with a test or proof of its
+  own, all in `make checks` (from commit `e24fa7d`, after the run) and CI:
 
   | Mutant | Change | Own test | Outcome |
   |---|---|---|---|
@@ -260,7 +291,7 @@ interface and register map (`doc/interface.rst`), the design review table
   | partition 90, control (release draw) | `restart` stuck at 0 in `pi_servo` | `make servo-test` (`tests/pi_servo_tb.sv`) | caught after a relock |
   | partition 99, control (release draw) | the offset update condition stuck at 1 in `pi_servo` | `make servo-test` | caught where `ready` falls in the cycle after an integrator update |
   | top 8 (sign-off and release draws) | a Booth negate term stuck at 0 | `make booth-mutant-proof` | equivalent: every product of the order-2 multipliers and the divider is unchanged for every operand pair |
-  | top 105, control (sign-off draw) | the unpacker's phase load stuck at 1 while a step down waits | `make unpack-test` | caught |
+  | top 105, control (both draws) | the unpacker's phase load stuck at 1 while a step down waits | `make unpack-test` | caught |
 
   The bad inputs of the three unit tests (`make hop-test-bad`, `rx-test-bad`, `servo-test-bad`) are
   these mutants applied to scratch copies, and each must stop on its expected difference. The
@@ -276,9 +307,10 @@ interface and register map (`doc/interface.rst`), the design review table
   ANTENNADIFFAREA (integration notes, section Caveats).
 
 Release 1.1's item on its patch register `repeat_align`, which sat 0.74 mm from the register whose
-clock leaf and scan chain it joined, is gone with the patch: release 2.0 is placed and stitched from scratch, and on the top of run
-`release_2_0c` after its two ECO rounds the register's chain neighbours stand 0.22 mm and 0.08 mm
-from it (integration notes, section Open items).
+clock leaf and scan chain it joined, leaves the list: release 2.0 is placed and stitched from
+scratch, and on the final top (`eco3`) of run `release_2_0d`, whose DEF is that of `release_2_0`,
+the register's chain neighbours stand 0.22 mm and 0.08 mm from it (integration notes, section Open
+items).
 The top's side regions stay 158.88 um wide (design review DR-C3): with 3:2 partitions, a 3:2 top
 and the 60 um channel they follow from the middle strip, and the plan (section Floorplan, Top)
 gives why the strip cannot narrow.
