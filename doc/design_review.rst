@@ -440,19 +440,20 @@ and the places where the changes meet the rest of the project.
        because a trial layout of the top with area mapping left the hub's counter chain 2.02 ns
        over the period after the clock tree. Release 1.1 is rebuilt from its own commit with its
        own script.
-     - ``make signoff`` from a clean checkout of release 2.0 (not yet run end to end); release
-       1.1 from commit 2430cd0 (run ``release_1_1``).
+     - ``make signoff`` from a clean checkout of release 2.0 (run ``release_2_0d``, commit
+       ``0c5a02f``, exit 0); release 1.1 from commit 2430cd0 (run ``release_1_1``).
    * - DR-D5
      - low
      - The scan chains change length. The ring has 60 sample flops more than the shifting store at
        order 2, and the Farrow loses 104 flops and ``hop_delay`` 7 (synthesis at order 2). The
        Vacaville-DEQ integration notes, section Scan, and the README give the partition's core
        chain and the scan totals of release 1.1.
-     - Open. The chain table and the README figures are to be restated from the release 2.0 final
-       netlists, which do not exist yet. Every new clock gate is a ``deq_clock_gate`` with its test
+     - The chain table and the README figures are restated from the release 2.0 final netlists
+       (partition 2 chains of 3,283 flops, top 13 chains of 14,806 flops flat). Every new clock gate is a ``deq_clock_gate`` with its test
        enable on ``scan_en``, so scan replacement, stitching and the scan shift check treat it as
        they treat the other gates.
-     - The project's scan shift check on the release 2.0 final netlists (not yet run).
+     - The project's scan shift check on the release 2.0 final netlists, every bit of every chain
+       back (run ``release_2_0d``).
    * - DR-D6
      - low
      - The plan said that output starts on a carrier 0 strobe once the windows hold their full
