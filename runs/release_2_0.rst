@@ -179,10 +179,11 @@ The partition's pictures are those of ``release_2_0c``, whose DEF files have the
 CI rehearsal
 ------------
 
-The CI step list was not rehearsed in full on ``0c5a02f``. The steps added after it (the three
-unit locksteps with their bad inputs, ``rx-mutant-proof`` and ``booth-mutant-proof``) ran on
-another clean clone with an empty HOME at three threads: 8 of 8 passed in 2 min 49 s. The full
-list passed in CI after the last session at ``f0a04a1`` (996 s).
+``.ci/run`` on a clean clone of ``5fc7bac`` (the run's commit with the unit tests, the mutant
+proofs and the records after it) with an empty HOME, after the release run had ended: 34 of 34
+steps passed in 21 min 41 s at its 12 threads. The steps added after ``0c5a02f`` (the three unit
+locksteps with their bad inputs, ``rx-mutant-proof`` and ``booth-mutant-proof``) had run before
+that on another clean clone at three threads, 8 of 8 passing in 2 min 49 s.
 
 Not run
 -------
