@@ -238,8 +238,9 @@ cells-check-final-bad:
 
 # STRICT ANTENNA DECK
 # The kit's antenna deck takes a net for protected once any diffusion joins it, even where only a
-# higher metal makes the join, and the partition's views carry no antenna figures, so neither the
-# deck nor the router's check sees a gate behind a partition pin. This check runs a copy of the
+# higher metal makes the join, and the router's check reads the gate and diffusion areas of a
+# partition's pins but not the partial metal areas behind them, so neither of the two sees the whole
+# antenna of a gate behind a partition pin. This check runs a copy of the
 # kit's deck, made at run time under build/ and never kept in the repository, in which a net
 # counts as protected at a layer only where a diffusion of more than 0.16 um2 is joined to it at
 # or below that layer; then every marker fails. It reads each level's final GDS, the top's with

@@ -9,6 +9,9 @@ PORT_NETLIST := build/synth/deq_port/deq_port.v
 PORT_FLOW = $(ORFS) DESIGN_CONFIG=$(PORT_CONFIG) WORK_HOME=$(PORT_WORK) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(PORT_NETLIST) SDC_FILE=$(CURDIR)/flow/sdc/deq_port_flow.sdc
 PORT_VIEWS := build/deq_port/views
+VIEW_TECH_LEF = $(KIT)/lef/sg13g2_tech.lef
+VIEW_CELL_LEF = $(KIT)/lef/sg13g2_stdcell.lef
+VIEW_SRAM_LEF = $(SRAM_DIR)/lef/$(SRAM).lef
 
 TOP_CONFIG := $(CURDIR)/flow/deq_top/config.mk
 TOP_WORK := $(CURDIR)/build/deq_top
@@ -69,6 +72,8 @@ eco-port:
 	$(PORT_FLOW) FLOW_VARIANT=$(PORT_ECO_VARIANT) do-6_report do-gds
 
 # Each corner's view is written in a session of its own, so that it carries its own clock-to-output.
+# The final abstracts take their antenna figures from the routed DEF (flow/views/lef_antenna.py),
+# which replace the gate areas that abstract.tcl gives, so a placed view keeps only those.
 # The abstract's obstruction covers the pins on the inner edge, where every access wire of the top
 # then shorts against it, so the pins are cut out of it.
 # PORT_VIEW_STAGE = 3_place gives the views of the placed partition, with estimated wires.
@@ -101,6 +106,8 @@ views-port: $(PORT_VIEW_RESULTS)/$(PORT_VIEW_STAGE).odb
 	done
 	$(PYTHON) flow/deq_port/open_pin_edge.py $(PORT_VIEWS)/deq_port.lef
 	if [ $(PORT_VIEW_STAGE) = 6_final ]; then \
+	  $(PYTHON) flow/views/lef_antenna.py $(PORT_VIEWS)/deq_port.lef --def $(PORT_VIEW_FINAL)/6_final.def \
+	    --tech-lef $(VIEW_TECH_LEF) --cell-lef $(VIEW_CELL_LEF) --cell-lef $(VIEW_SRAM_LEF); \
 	  cp $(PORT_VIEW_FINAL)/6_final.gds $(PORT_VIEWS)/deq_port.gds; \
 	  cp $(PORT_VIEW_FINAL)/6_final.v $(PORT_VIEWS)/deq_port.v; \
 	  cp $(PORT_VIEW_FINAL)/6_final.spef $(PORT_VIEWS)/deq_port.spef; \
@@ -218,6 +225,8 @@ views-top: $(TOP_VIEW_RESULTS)/6_final.odb
 	done
 	$(PYTHON) flow/deq_top/abstract_pins.py $(TOP_VIEWS)/deq_top.lef --def $(TOP_VIEW_RESULTS)/6_final.def \
 	  --block-lef $(TOP_VIEW_PARTITION)/deq_port.lef
+	$(PYTHON) flow/views/lef_antenna.py $(TOP_VIEWS)/deq_top.lef --def $(TOP_VIEW_RESULTS)/6_final.def \
+	  --tech-lef $(VIEW_TECH_LEF) --cell-lef $(VIEW_CELL_LEF) --block-lef $(TOP_VIEW_PARTITION)/deq_port.lef
 	cp $(TOP_VIEW_RESULTS)/6_final.gds $(TOP_VIEWS)/deq_top.gds
 	cp $(TOP_VIEW_RESULTS)/6_final.v $(TOP_VIEWS)/deq_top.v
 	cp $(TOP_VIEW_RESULTS)/6_final.spef $(TOP_VIEWS)/deq_top.spef
