@@ -3,7 +3,8 @@
 # routing in the final DEF, by layer, the gate area behind an input and the diffusion that drains
 # an output, and at the top the figures of the partition pins on the net as well. The check reads
 # the DEF's geometry through klayout and matches a via to its net by the metal it lands on, so it
-# shares no code with flow/views/lef_antenna.py. A figure may differ by 1% or 0.001 um2.
+# shares no code with flow/views/lef_antenna.py. A figure may differ by 1% or 0.001 um2. OpenROAD
+# then reads each abstract and writes it back, and every antenna figure must come back unchanged.
 ANTENNA_VIEW_LEVELS ?= deq_port deq_top
 ANTENNA_VIEW_PORT_LEF ?= $(PORT_VIEWS)/deq_port.lef
 ANTENNA_VIEW_TOP_LEF ?= $(TOP_VIEWS)/deq_top.lef
@@ -26,6 +27,11 @@ antenna-view-check:
 	  $(ANTENNA_VIEW_CHECK) --level $$level --lef $$lef --def $$def $$extra > $(CHECKS)/antenna_view/$$level.log 2>&1 \
 	    || failed="$$failed $$level"; \
 	  grep -v '^Warning' $(CHECKS)/antenna_view/$$level.log; \
+	  READBACK_LEVEL=$$level READBACK_LEF=$$lef READBACK_OUT=$(CHECKS)/antenna_view/$${level}_readback.lef \
+	    READBACK_LIBRARY="$(VIEW_TECH_LEF) $(VIEW_CELL_LEF) $$(echo $$extra | sed 's/--[a-z-]* //')" \
+	    openroad -python -no_init -no_splash -exit flow/check/lef_readback.py > $(CHECKS)/antenna_view/$${level}_readback.log 2>&1 \
+	    || failed="$$failed $$level"; \
+	  grep -v '^\[INFO' $(CHECKS)/antenna_view/$${level}_readback.log; \
 	done; \
 	test -z "$$failed" || { echo "ANTENNA VIEW CHECK FAIL:$$failed"; exit 1; }; \
 	echo "ANTENNA VIEW CHECK PASS: $(ANTENNA_VIEW_LEVELS)"
