@@ -20,3 +20,6 @@ if { [llength $unmatched] > 0 } {
 if { [regexp {There are (\d+) unconstrained endpoints} $messages -> count] } {
   utl::error FLW 922 "$count unconstrained endpoints"
 }
+
+# SPARE CELLS
+source $::env(SPARE_TCL)

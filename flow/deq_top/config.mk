@@ -75,6 +75,22 @@ export MOUTH_DEPTH = 115.92
 export EDGE_KEEPOUT = 40
 export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/mouths.tcl
 
+# SPARE CELLS
+# The side regions hold cells only beside the strip, so groups cover the placed cells, not the rows.
+export SPARE_TCL = $(PROJECT_ROOT)/flow/spare/spares.tcl
+export SPARE_PREFIX = spare_g
+export SPARE_MIX = sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 \
+	sg13g2_and2_1 sg13g2_or2_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_sdfrbpq_1
+export SPARE_GATE = sg13g2_slgcp_1
+export SPARE_TIE_FANOUT = 8
+export SPARE_FREE =
+export SPARE_COVER = cells
+export SPARE_RADIUS = 160
+export SPARE_MARGIN = 10
+export SPARE_PITCH =
+export SPARE_OFFSET =
+export SPARE_AVOID =
+
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, at the leaves and along the root. The
 # builder balances each partition clock pin against the insertion delay in the partition view.
