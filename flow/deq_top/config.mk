@@ -76,17 +76,23 @@ export EDGE_KEEPOUT = 40
 export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/mouths.tcl
 
 # SPARE CELLS
-# The side regions hold cells only beside the strip, so groups cover the placed cells, not the rows.
+# The top's cells lie in narrow regions beside the partitions, so a greedy cover of the placed
+# cells takes the place of a lattice. At a radius of 160 um the groups took 2.7% of the placed
+# cell area (30 groups), at 200 um 2.0% (22 groups).
 export SPARE_TCL = $(PROJECT_ROOT)/flow/spare/spares.tcl
+export SPARE_SCAN_TCL = $(PROJECT_ROOT)/flow/spare/spare_scan.tcl
 export SPARE_PREFIX = spare_g
-export SPARE_MIX = sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 \
-	sg13g2_and2_1 sg13g2_or2_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_sdfrbpq_1
+export SPARE_MIX = sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_or2_1 \
+	sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_sdfrbpq_1
 export SPARE_GATE = sg13g2_slgcp_1
 export SPARE_TIE_FANOUT = 8
-export SPARE_FREE =
+export SPARE_FREE = sg13g2_sdfrbpq_1
+export SPARE_HIGH = sdfrbpq:RESET_B sdfrbpq:D slgcp:GATE slgcp:SCE slgcp:CLK
+export SPARE_SPLICED = sdfrbpq:SCD sdfrbpq:SCE sdfrbpq:CLK
+export SPARE_SCAN_CLOCK = clk_core
 export SPARE_COVER = cells
-export SPARE_RADIUS = 160
-export SPARE_MARGIN = 10
+export SPARE_RADIUS = 200
+export SPARE_MARGIN = 6
 export SPARE_PITCH =
 export SPARE_OFFSET =
 export SPARE_AVOID =

@@ -280,8 +280,11 @@ proc ::spare::insert { } {
     }
 
     # Cells and their inputs
+    # Pins named in SPARE_HIGH go to the high tie, and pins named in SPARE_SPLICED are left for the
+    # chain splice that follows.
     set cells {}
     set inputs {}
+    set highs {}
     set counts [dict create]
     foreach master_name $masters {
       set kind [spare_kind $master_name]
@@ -290,15 +293,21 @@ proc ::spare::insert { } {
         "${name}_${kind}_[expr { [dict get $counts $kind] - 1 }]"]
       lappend cells $inst
       foreach iterm [$inst getITerms] {
-        if { [$iterm isInputSignal] } {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set pin $kind:[[$iterm getMTerm] getName]
+        if { $pin in $::env(SPARE_SPLICED) } {
+          continue
+        } elseif { $pin in $::env(SPARE_HIGH) } {
+          lappend highs $iterm
+        } else {
           lappend inputs $iterm
         }
       }
     }
 
     # Ties
-    # Every input goes low, RESET_B too, so the flop holds Q at 0 from power-up and a four-state
-    # simulation of the netlist sees no unknown there. The high tie is left for the ECO that needs it.
     set ties {}
     for { set first 0 } { $first < [llength $inputs] } { incr first $tie_fanout } {
       set number [expr { $first / $tie_fanout }]
@@ -311,9 +320,15 @@ proc ::spare::insert { } {
       lappend ties $tie
       lappend tie_nets $net
     }
+    if { [llength $highs] > $tie_fanout } {
+      utl::error FLW 934 "Spare group $name has [llength $highs] pins for its high tie"
+    }
     set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "${name}_tiehi_0"]
     set net [odb::dbNet_create $block "${name}_hi_0"]
     [$tie findITerm L_HI] connect $net
+    foreach iterm $highs {
+      $iterm connect $net
+    }
     lappend ties $tie
     lappend tie_nets $net
     set cells [concat $ties $cells]
@@ -462,3 +477,4 @@ proc ::spare::insert { } {
 }
 
 ::spare::insert
+source $::env(SPARE_SCAN_TCL)
