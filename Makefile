@@ -210,6 +210,7 @@ include flow/check/farrow.mk
 include flow/check/hop.mk
 include flow/check/rx.mk
 include flow/check/servo.mk
+include flow/check/liberty.mk
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so that one run shows all that is broken.

@@ -98,6 +98,8 @@ views-port: $(PORT_VIEW_RESULTS)/$(PORT_VIEW_STAGE).odb
 	    CORNERS=$${pair%%:*} CORNER_NAME=$${pair##*:} ABSTRACT_DIR=$(CURDIR)/$(PORT_VIEWS) \
 	    ABSTRACT_ODB=$(PORT_VIEW_RESULTS)/$(PORT_VIEW_STAGE).odb ABSTRACT_SPEF=$(PORT_VIEW_RESULTS)/$(PORT_VIEW_STAGE).spef \
 	    ABSTRACT_SDC=$(CURDIR)/flow/sdc/deq_port_func.sdc || exit 1; \
+	  $(call liberty_margin,$(PORT_VIEWS)/deq_port,$(PORT_VIEW_RESULTS)/$(PORT_VIEW_STAGE),$(PORT_VIEW_SIGNOFF),flow/sdc/deq_port_func.sdc,) \
+	    || exit 1; \
 	done
 	$(PYTHON) flow/deq_port/open_pin_edge.py $(PORT_VIEWS)/deq_port.lef
 	if [ $(PORT_VIEW_STAGE) = 6_final ]; then \
@@ -106,6 +108,22 @@ views-port: $(PORT_VIEW_RESULTS)/$(PORT_VIEW_STAGE).odb
 	  cp $(PORT_VIEW_FINAL)/6_final.spef $(PORT_VIEWS)/deq_port.spef; \
 	  cp $(PORT_VIEW_FINAL)/6_final.sdc $(PORT_VIEWS)/deq_port.sdc; \
 	fi
+
+# LIBERTY MARGINS
+# write_timing_model times the arcs without the constraints' derate, and the parent applies only the
+# -cell_delay derate, to the clock-to-output tables. liberty_margin.py times each port in the routed
+# database and again through the written model in a parent that holds it alone, with the same
+# constraints, and moves each arc until the parent's slack is the database's, on the pessimistic
+# side. It also adds the pin limits and the leakage. The SRAM's -55 C view stands for the fast corner.
+# Arguments: view stem, database stem, sign-off run (empty: the flow's SPEF), constraints, macro views.
+PORT_VIEW_SIGNOFF ?=
+TOP_VIEW_SIGNOFF ?=
+liberty_margin = corner=$${pair\#\#*:}; \
+	  spef=$(if $(3),$(3)/parasitics/$$corner.spef,$(2).spef); \
+	  $(PYTHON) flow/deq_port/liberty_margin.py --lib $(1)_$$corner.lib --odb $(2).odb --spef $$spef \
+	    --sdc $(4) --cells $(KIT)/lib/sg13g2_stdcell_$$corner.lib \
+	    --macros $(SRAM_DIR)/lib/$(SRAM)_$${corner/m40C/m55C}.lib $(5) --role $${pair%%:*} \
+	    --work $(dir $(1))../margins --threads $(ORFS_CORES)
 
 # TOP
 $(PORT_VIEWS)/deq_port.lef:
@@ -215,6 +233,8 @@ views-top: $(TOP_VIEW_RESULTS)/6_final.odb
 	    CORNERS=$${pair%%:*} CORNER_NAME=$${pair##*:} ABSTRACT_DIR=$(abspath $(TOP_VIEWS)) \
 	    ABSTRACT_ODB=$(TOP_VIEW_RESULTS)/6_final.odb ABSTRACT_SPEF=$(TOP_VIEW_RESULTS)/6_final.spef \
 	    ABSTRACT_SDC=$(CURDIR)/flow/sdc/deq_top_func.sdc || exit 1; \
+	  $(call liberty_margin,$(TOP_VIEWS)/deq_top,$(TOP_VIEW_RESULTS)/6_final,$(TOP_VIEW_SIGNOFF),flow/sdc/deq_top_func.sdc,$(TOP_VIEW_PARTITION)/deq_port_$${pair##*:}.lib) \
+	    || exit 1; \
 	done
 	$(PYTHON) flow/deq_top/abstract_pins.py $(TOP_VIEWS)/deq_top.lef --def $(TOP_VIEW_RESULTS)/6_final.def \
 	  --block-lef $(TOP_VIEW_PARTITION)/deq_port.lef

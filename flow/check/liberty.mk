@@ -1,0 +1,45 @@
+# LIBERTY AGAINST LAYOUT
+# Every setup, hold and recovery arc and every clock-to-output table of each level's slow and fast
+# Liberty view is judged against its routed database, timed with the parasitics of the level's
+# sign-off run and the level's functional constraints: a parent that holds the model alone must not
+# read more slack than the database by more than LIBERTY_ROUNDING. The top is judged once its final
+# database exists.
+LIBERTY_ROUNDING ?= 0.005
+LIBERTY_PORT_VIEWS ?= build/deq_port/views
+LIBERTY_TOP_VIEWS ?= build/deq_top/views
+LIBERTY_PORT_SIGNOFF ?= build/signoff/deq_port
+LIBERTY_TOP_SIGNOFF ?= build/signoff/deq_top
+LIBERTY_CORNERS ?= slow_1p08V_125C fast_1p32V_m40C
+LIBERTY_LEVELS ?= deq_port $(if $(wildcard $(TOP_FINAL_ODB)),deq_top)
+
+# Arguments: level, corner, Liberty, work folder.
+liberty_check = $(PYTHON) flow/check/liberty_check.py --level $(1) --corner $(2) --lib $(3) \
+	--odb $(if $(filter deq_top,$(1)),$(TOP_FINAL_ODB),$(PORT_FINAL_ODB)) \
+	--spef $(if $(filter deq_top,$(1)),$(LIBERTY_TOP_SIGNOFF),$(LIBERTY_PORT_SIGNOFF))/parasitics/$(2).spef \
+	--sdc flow/sdc/$(1)_func.sdc --cells $(KIT)/lib/sg13g2_stdcell_$(2).lib \
+	--macros $(SRAM_DIR)/lib/$(SRAM)_$(subst m40C,m55C,$(2)).lib $(if $(filter deq_top,$(1)),$(LIBERTY_PORT_VIEWS)/deq_port_$(2).lib) \
+	--work $(4) --threads $(CHECK_THREADS) --rounding $(LIBERTY_ROUNDING)
+
+.PHONY: liberty-check liberty-check-bad
+
+liberty-check:
+	failed=""; \
+	$(if $(wildcard $(TOP_FINAL_ODB)),,echo "deq_top: no final database $(TOP_FINAL_ODB) yet, not judged";) \
+	$(foreach level,$(LIBERTY_LEVELS),$(foreach corner,$(LIBERTY_CORNERS), \
+	  $(call liberty_check,$(level),$(corner),$(if $(filter deq_top,$(level)),$(LIBERTY_TOP_VIEWS),$(LIBERTY_PORT_VIEWS))/$(level)_$(corner).lib,$(CHECKS)/liberty/$(level)_$(corner)) \
+	    || failed="$$failed $(level)/$(corner)";)) \
+	test -z "$$failed" || { echo "LIBERTY CHECK FAIL:$$failed"; exit 1; }; \
+	echo "LIBERTY CHECK PASS: $(words $(LIBERTY_LEVELS)) levels, $(words $(LIBERTY_CORNERS)) corners"
+
+# The partition's slow view with the setup arc of hub_strobe 20 ps short.
+LIBERTY_BAD = $(CHECKS)/liberty_bad/deq_port_slow_1p08V_125C.lib
+
+liberty-check-bad:
+	mkdir -p $(CHECKS)/liberty_bad
+	$(PYTHON) flow/check/liberty_bad.py $(LIBERTY_PORT_VIEWS)/deq_port_slow_1p08V_125C.lib $(LIBERTY_BAD) \
+	  --pin hub_strobe --kind setup_rising --table rise_constraint --amount 0.020
+	status=0; $(call liberty_check,deq_port,slow_1p08V_125C,$(LIBERTY_BAD),$(CHECKS)/liberty_bad/run) \
+	  > $(CHECKS)/liberty_bad/run.log 2>&1 || status=$$?; \
+	  grep -E '^(FAIL|LIBERTY CHECK|Error)' $(CHECKS)/liberty_bad/run.log; test $$status -eq 1
+	grep -q '^FAIL deq_port slow_1p08V_125C: hub_strobe setup_rising rise to clk_core: optimistic by' $(CHECKS)/liberty_bad/run.log
+	test $$(grep -c '^FAIL' $(CHECKS)/liberty_bad/run.log) -eq 1
