@@ -46,7 +46,7 @@ def down(value):
 # clock-to-output table moves by the excess divided by the derate that the parent applies to it.
 # OpenSTA keeps only the first of two timing groups on one pin pair, so one table serves the late
 # and the early analysis: it must lie between the late need and the early one, and it is set to the
-# need of the corner's own analysis (setup at slow, hold at fast, the middle at typical).
+# need of the corner's own analysis: hold at fast, setup at the others.
 def margins(rows):
     """The shift of each table, and the tables whose late and early needs cannot both be met."""
     tables = {}
@@ -72,12 +72,10 @@ def margins(rows):
         if need.get("late", -1e9) > need.get("early", 1e9) + 0.0005:
             conflicts.append("%s %s: the late need %+.4f ns lies above the early need %+.4f ns"
                              % (arc.pin, table, need["late"], need["early"]))
-        if args.role == "slow" or "early" not in need:
+        if (args.role != "fast" and "late" in need) or "early" not in need:
             shift = least
-        elif args.role == "fast" or "late" not in need:
-            shift = most
         else:
-            shift = down((least + most) / 2) if least <= most else least
+            shift = most
         shifts.append((arc.tables[table], shift))
     return shifts, conflicts
 
@@ -89,8 +87,7 @@ for attempt in range(4):
     rows = compare(model, database, layout)
     shifts, conflicts = margins(rows)
     own = [row["optimism"] for row in rows if row["optimism"] is not None and (
-        row["kind"] in CHECK_TYPES or args.role == "typ"
-        or (row["side"] == "max") == (args.role == "slow"))]
+        row["kind"] in CHECK_TYPES or (row["side"] == "max") == (args.role != "fast"))]
     print("round %d: worst optimism %+.4f ns, most pessimism %+.4f ns over %d tables"
           % (attempt + 1, max(own), -min(own), len(shifts)))
     if max(own) <= 2 * args.step:
@@ -106,6 +103,9 @@ for text in conflicts:
     print("Note: " + text)
 
 # PIN LIMITS
+# An output takes the limits of the cell that drives it. The parent adds the pin's capacitance, which
+# holds the wire inside, to the load that it checks, so that limit is the cell's own. An input takes
+# the tightest limit of the cells that its net drives, less the slew that the wire inside adds.
 limits, defaults = pin_limits([args.cells] + args.macros)
 model = Liberty(args.lib)
 written = 0
@@ -116,7 +116,7 @@ for pin in model.signal_ports():
     if direction == "output" and pin in database["drivers"]:
         transition, capacitance = limits.get(database["drivers"][pin], (None, None))
         if capacitance is not None:
-            model.add_pin_attribute(pin, "max_capacitance", capacitance - model.capacitance.get(pin, 0.0))
+            model.add_pin_attribute(pin, "max_capacitance", capacitance)
             written += 1
         if transition is not None:
             model.add_pin_attribute(pin, "max_transition", transition)
