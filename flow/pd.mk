@@ -93,13 +93,14 @@ $(PORT_FINAL)/6_final.odb: $(PORT_RESULTS)/6_final.odb
 
 views-port: $(PORT_VIEW_RESULTS)/$(PORT_VIEW_STAGE).odb
 	mkdir -p $(PORT_VIEWS)
+	$(if $(and $(PORT_VIEW_SIGNOFF),$(filter 6_final,$(PORT_VIEW_STAGE))),$(call views_extraction,signoff/deq_port.toml,$(PORT_VIEW_RESULTS)/6_final.odb,$(PORT_VIEW_SIGNOFF)))
 	for pair in $(PORT_CORNERS); do \
 	  $(PORT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/deq_port/abstract.tcl RUN_LOG_NAME_STEM=abstract_$${pair%%:*} \
 	    CORNERS=$${pair%%:*} CORNER_NAME=$${pair##*:} ABSTRACT_DIR=$(CURDIR)/$(PORT_VIEWS) \
 	    ABSTRACT_ODB=$(PORT_VIEW_RESULTS)/$(PORT_VIEW_STAGE).odb ABSTRACT_SPEF=$(PORT_VIEW_RESULTS)/$(PORT_VIEW_STAGE).spef \
 	    ABSTRACT_SDC=$(CURDIR)/flow/sdc/deq_port_func.sdc || exit 1; \
-	  $(call liberty_margin,$(PORT_VIEWS)/deq_port,$(PORT_VIEW_RESULTS)/$(PORT_VIEW_STAGE),$(PORT_VIEW_SIGNOFF),flow/sdc/deq_port_func.sdc,) \
-	    || exit 1; \
+	  $(if $(filter 6_final,$(PORT_VIEW_STAGE)),$(call liberty_margin,$(PORT_VIEWS)/deq_port,$(PORT_VIEW_RESULTS)/6_final,$(PORT_VIEW_SIGNOFF),flow/sdc/deq_port_func.sdc,) \
+	    || exit 1;) \
 	done
 	$(PYTHON) flow/deq_port/open_pin_edge.py $(PORT_VIEWS)/deq_port.lef
 	if [ $(PORT_VIEW_STAGE) = 6_final ]; then \
@@ -116,14 +117,22 @@ views-port: $(PORT_VIEW_RESULTS)/$(PORT_VIEW_STAGE).odb
 # constraints, and moves each arc until the parent's slack is the database's, on the pessimistic
 # side. It also adds the pin limits and the leakage. The SRAM's -55 C view stands for the fast corner.
 # Arguments: view stem, database stem, sign-off run (empty: the flow's SPEF), constraints, macro views.
-PORT_VIEW_SIGNOFF ?=
-TOP_VIEW_SIGNOFF ?=
+# The flow's 6_final.spef has no corner scaling, and timed with it the arcs read up to 0.12 ns off
+# sign-off's at the slow corner, so the arcs are set from a sign-off extraction of the same database.
+PORT_VIEW_SIGNOFF ?= $(CURDIR)/build/signoff/deq_port_views
+TOP_VIEW_SIGNOFF ?= $(CURDIR)/build/signoff/deq_top_views
 liberty_margin = corner=$${pair\#\#*:}; \
 	  spef=$(if $(3),$(3)/parasitics/$$corner.spef,$(2).spef); \
 	  $(PYTHON) flow/deq_port/liberty_margin.py --lib $(1)_$$corner.lib --odb $(2).odb --spef $$spef \
 	    --sdc $(4) --cells $(KIT)/lib/sg13g2_stdcell_$$corner.lib \
 	    --macros $(SRAM_DIR)/lib/$(SRAM)_$${corner/m40C/m55C}.lib $(5) --role $${pair%%:*} \
 	    --work $(dir $(1))../margins --threads $(ORFS_CORES)
+
+# A sign-off slack run on the database of the views, unless one is newer than it.
+# Arguments: sign-off configuration, database, run folder, extra definitions.
+views_extraction = if [ ! $(3)/parasitics/slow_1p08V_125C.spef -nt $(2) ]; then \
+	  signoff run $(1) -j $(ORFS_CORES) --only slack -D odb=$(2) $(4) --out $(3) || true; fi; \
+	  for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do test -f $(3)/parasitics/$$corner.spef; done
 
 # TOP
 $(PORT_VIEWS)/deq_port.lef:
@@ -227,6 +236,7 @@ TOP_CORNERS = $(PORT_CORNERS)
 
 views-top: $(TOP_VIEW_RESULTS)/6_final.odb
 	mkdir -p $(TOP_VIEWS)
+	$(if $(TOP_VIEW_SIGNOFF),$(call views_extraction,signoff/deq_top.toml,$(TOP_VIEW_RESULTS)/6_final.odb,$(TOP_VIEW_SIGNOFF),-D port_views=$(TOP_VIEW_PARTITION)))
 	for pair in $(TOP_CORNERS); do \
 	  $(TOP_FLOW) WORK_HOME=$(TOP_VIEW_WORK) PARTITION_VIEWS=$(TOP_VIEW_PARTITION) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/deq_port/abstract.tcl RUN_LOG_NAME_STEM=abstract_$${pair%%:*} \

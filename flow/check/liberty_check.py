@@ -106,8 +106,8 @@ for group in ("setup", "hold", "recovery", "clock_to_output_late", "clock_to_out
         continue
     high = max(members, key=lambda row: row["optimism"])
     low = min(members, key=lambda row: row["optimism"])
-    print("%s %-22s %4d tables  most optimistic %+.4f ns (%s %s)  most pessimistic %+.4f ns (%s %s)"
-          % (label, group, len(members), high["optimism"], high["pin"], high["rf"], -low["optimism"], low["pin"], low["rf"]))
+    print("%s %-22s %4d tables  optimism from %+.4f ns (%s %s) to %+.4f ns (%s %s)"
+          % (label, group, len(members), low["optimism"], low["pin"], low["rf"], high["optimism"], high["pin"], high["rf"]))
 if unjudged:
     print("%s: %d pins unconstrained in both, not judged: %s" % (label, len(unjudged), " ".join(unjudged)))
 verdict()
