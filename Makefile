@@ -211,6 +211,7 @@ include flow/check/hop.mk
 include flow/check/rx.mk
 include flow/check/servo.mk
 include flow/check/liberty.mk
+include flow/check/lef_antenna.mk
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so that one run shows all that is broken.
