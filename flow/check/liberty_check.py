@@ -59,7 +59,12 @@ except (OSError, RuntimeError, ValueError) as error:
     verdict()
 
 # PINS
+# An input that drives nothing inside (reg_wdata[31:21] of the top) has no arc and no limit.
+unread = sorted(pin for pin, (direction, _) in database["ports"].items()
+                if direction == "input" and pin not in database["sinks"])
 for pin, (direction, _) in sorted(database["ports"].items()):
+    if pin in unread:
+        continue
     if pin not in model.pins:
         failures.append("port %s of the database has no pin in the view" % pin)
         continue
@@ -79,7 +84,7 @@ for row in rows:
                         % (row["pin"], row["kind"], row["rf"], row["clock"], row["parent"], row["database"]))
 covered = {(row["pin"], row["rf"], row["side"]) for row in rows}
 for (pin, clock, rf, side), value in sorted(database["slack"].items()):
-    if value is not None and (pin, rf, side) not in covered and pin not in model.clocks:
+    if value is not None and (pin, rf, side) not in covered and pin not in model.clocks and pin not in unread:
         failures.append("%s %s %s is timed in the database (slack %.3f ns) and has no arc in the view" % (pin, rf, side, value))
 
 judged = [row for row in rows if row["optimism"] is not None]
@@ -108,6 +113,8 @@ for group in ("setup", "hold", "recovery", "clock_to_output_late", "clock_to_out
     low = min(members, key=lambda row: row["optimism"])
     print("%s %-22s %4d tables  optimism from %+.4f ns (%s %s) to %+.4f ns (%s %s)"
           % (label, group, len(members), low["optimism"], low["pin"], low["rf"], high["optimism"], high["pin"], high["rf"]))
+if unread:
+    print("%s: %d inputs drive nothing inside, not judged: %s" % (label, len(unread), " ".join(unread)))
 if unjudged:
     print("%s: %d pins unconstrained in both, not judged: %s" % (label, len(unjudged), " ".join(unjudged)))
 verdict()
