@@ -210,6 +210,7 @@ include flow/check/farrow.mk
 include flow/check/hop.mk
 include flow/check/rx.mk
 include flow/check/servo.mk
+include flow/check/liberty.mk
 include flow/check/lef_antenna.mk
 
 # CONTINUOUS INTEGRATION
