@@ -212,6 +212,7 @@ include flow/check/rx.mk
 include flow/check/servo.mk
 include flow/check/liberty.mk
 include flow/check/lef_antenna.mk
+include flow/check/spares.mk
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so that one run shows all that is broken.

@@ -115,6 +115,7 @@ views-port: $(PORT_VIEW_RESULTS)/$(PORT_VIEW_STAGE).odb
 	  cp $(PORT_VIEW_FINAL)/6_final.v $(PORT_VIEWS)/deq_port.v; \
 	  cp $(PORT_VIEW_FINAL)/6_final.spef $(PORT_VIEWS)/deq_port.spef; \
 	  cp $(PORT_VIEW_FINAL)/6_final.sdc $(PORT_VIEWS)/deq_port.sdc; \
+	  $(call spare_list,$(PORT_VIEW_FINAL)/6_final.odb,$(CURDIR)/$(PORT_VIEWS)/deq_port_spares.csv) || exit 1; \
 	fi
 
 # LIBERTY MARGINS
@@ -261,6 +262,7 @@ views-top: $(TOP_VIEW_RESULTS)/6_final.odb
 	cp $(TOP_VIEW_RESULTS)/6_final.v $(TOP_VIEWS)/deq_top.v
 	cp $(TOP_VIEW_RESULTS)/6_final.spef $(TOP_VIEWS)/deq_top.spef
 	cp $(TOP_VIEW_RESULTS)/6_final.sdc $(TOP_VIEWS)/deq_top.sdc
+	$(call spare_list,$(TOP_VIEW_RESULTS)/6_final.odb,$(abspath $(TOP_VIEWS))/deq_top_spares.csv)
 
 # FLOORPLAN CHECKS
 FLOORPLAN_CHECK = openroad -no_init -no_splash -exit -threads $(ORFS_CORES) flow/check/floorplan.tcl

@@ -2,15 +2,14 @@
 # Every setup, hold and recovery arc and every clock-to-output table of each level's slow and fast
 # Liberty view is judged against its routed database, timed with the parasitics of the level's
 # sign-off run and the level's functional constraints: a parent that holds the model alone must not
-# read more slack than the database by more than LIBERTY_ROUNDING. The top is judged once its final
-# database exists.
+# read more slack than the database by more than LIBERTY_ROUNDING.
 LIBERTY_ROUNDING ?= 0.005
 LIBERTY_PORT_VIEWS ?= build/deq_port/views
 LIBERTY_TOP_VIEWS ?= build/deq_top/views
 LIBERTY_PORT_SIGNOFF ?= build/signoff/deq_port
 LIBERTY_TOP_SIGNOFF ?= build/signoff/deq_top
 LIBERTY_CORNERS ?= slow_1p08V_125C fast_1p32V_m40C
-LIBERTY_LEVELS ?= deq_port $(if $(wildcard $(TOP_FINAL_ODB)),deq_top)
+LIBERTY_LEVELS ?= deq_port deq_top
 
 # Arguments: level, corner, Liberty, work folder.
 liberty_check = $(PYTHON) flow/check/liberty_check.py --level $(1) --corner $(2) --lib $(3) \
@@ -24,7 +23,6 @@ liberty_check = $(PYTHON) flow/check/liberty_check.py --level $(1) --corner $(2)
 
 liberty-check:
 	failed=""; \
-	$(if $(wildcard $(TOP_FINAL_ODB)),,echo "deq_top: no final database $(TOP_FINAL_ODB) yet, not judged";) \
 	$(foreach level,$(LIBERTY_LEVELS),$(foreach corner,$(LIBERTY_CORNERS), \
 	  $(call liberty_check,$(level),$(corner),$(if $(filter deq_top,$(level)),$(LIBERTY_TOP_VIEWS),$(LIBERTY_PORT_VIEWS))/$(level)_$(corner).lib,$(CHECKS)/liberty/$(level)_$(corner)) \
 	    || failed="$$failed $(level)/$(corner)";)) \

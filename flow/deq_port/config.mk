@@ -68,10 +68,13 @@ export POST_DETAIL_PLACE_TCL = $(PORT_DIR)/place_gate.tcl
 
 # SPARE CELLS
 # Groups stand on a hex lattice planned SPARE_MARGIN um inside the radius, since legalization
-# moves their centres, and a greedy cover reaches the cells that the lattice misses. The band 2
-# box beside the strip B gap is the global-route hot spot of release 2.0 and takes a group only
-# when nothing else reaches a cell there. At a radius of 100 um the groups took 2.9% of the placed
-# cell area (60 groups), at 120 um 2.1% (42 groups).
+# moves their centres, and a greedy cover reaches the row area that the lattice misses. The whole
+# row area is covered, sampled every SPARE_SAMPLE um along every row, because the clock tree and
+# the hold repair put buffers among the SRAM banks where no cell stood at placement (38 such cells
+# lay 123 to 185 um from every group when only the placed cells were covered). The band 2 box
+# beside the strip B gap is the global-route hot spot of release 2.0 and takes a group only when
+# nothing else reaches a point there. A radius of 120 um takes 53 groups, 2.6% of the placed cell
+# area and about 2.2% of the final.
 export SPARE_TCL = $(PROJECT_ROOT)/flow/spare/spares.tcl
 export SPARE_SCAN_TCL = $(PROJECT_ROOT)/flow/spare/spare_scan.tcl
 export SPARE_PREFIX = spare_g
@@ -83,10 +86,11 @@ export SPARE_FREE = sg13g2_sdfrbpq_1
 export SPARE_HIGH = sdfrbpq:RESET_B sdfrbpq:D slgcp:GATE slgcp:SCE slgcp:CLK
 export SPARE_SPLICED = sdfrbpq:SCD sdfrbpq:SCE sdfrbpq:CLK
 export SPARE_SCAN_CLOCK = clk_core
-export SPARE_COVER = cells
+export SPARE_COVER = rows
+export SPARE_SAMPLE = 10
 export SPARE_RADIUS = 120
-export SPARE_MARGIN = 6
-export SPARE_PITCH = 197 171
+export SPARE_MARGIN = 10
+export SPARE_PITCH = 190 165
 export SPARE_OFFSET = 60 60
 export SPARE_AVOID = 560 745.55 880 858.06
 

@@ -91,6 +91,7 @@ export SPARE_HIGH = sdfrbpq:RESET_B sdfrbpq:D slgcp:GATE slgcp:SCE slgcp:CLK
 export SPARE_SPLICED = sdfrbpq:SCD sdfrbpq:SCE sdfrbpq:CLK
 export SPARE_SCAN_CLOCK = clk_core
 export SPARE_COVER = cells
+export SPARE_SAMPLE = 10
 export SPARE_RADIUS = 200
 export SPARE_MARGIN = 6
 export SPARE_PITCH =

@@ -130,20 +130,19 @@ proc ::spare::insert { } {
 
 
   # COVER TARGETS
-  # Either the whole row area (sampled), so that cells added after this stage are covered too,
-  # or the cells placed now.
+  # Either the whole row area, sampled every SPARE_SAMPLE um along the middle of every row, so that
+  # cells that the clock tree and the repairs add after this stage are covered too, or the cells
+  # placed now.
   set targets {}
   if { $::env(SPARE_COVER) == "rows" } {
-    set index 0
+    set step $::env(SPARE_SAMPLE)
     foreach row $rows {
       lassign $row x1 y1 x2 y2
-      if { [incr index] % 2 } {
-        set y [expr { ($y1 + $y2) / 2 }]
-        for { set x $x1 } { $x < $x2 } { set x [expr { $x + 20 }] } {
-          lappend targets [list $x $y]
-        }
-        lappend targets [list $x2 $y]
+      set y [expr { ($y1 + $y2) / 2 }]
+      for { set x $x1 } { $x < $x2 } { set x [expr { $x + $step }] } {
+        lappend targets [list $x $y]
       }
+      lappend targets [list $x2 $y]
     }
   } else {
     foreach inst [$block getInsts] {
