@@ -41,3 +41,18 @@ liberty-check-bad:
 	  grep -E '^(FAIL|LIBERTY CHECK|Error)' $(CHECKS)/liberty_bad/run.log; test $$status -eq 1
 	grep -q '^FAIL deq_port slow_1p08V_125C: hub_strobe setup_rising rise to clk_core: optimistic by' $(CHECKS)/liberty_bad/run.log
 	test $$(grep -c '^FAIL' $(CHECKS)/liberty_bad/run.log) -eq 1
+
+# The raw views that write_timing_model gives (build/LEVEL/margins/LEVEL_CORNER_raw.lib), the
+# views as release 2.0 handed them over, judged in the same way. A report of their optimism and
+# pessimism, not a check: it is expected to find optimistic arcs, and it fails only if it can't run.
+.PHONY: liberty-raw-report
+liberty-raw-report:
+	mkdir -p $(CHECKS)/liberty_raw
+	failed=""; \
+	$(foreach level,$(LIBERTY_LEVELS),$(foreach corner,$(LIBERTY_CORNERS), \
+	  $(call liberty_check,$(level),$(corner),build/$(level)/margins/$(level)_$(corner)_raw.lib,$(CHECKS)/liberty_raw/$(level)_$(corner)) \
+	    > $(CHECKS)/liberty_raw/$(level)_$(corner).log 2>&1; status=$$?; \
+	  test $$status -le 1 && grep -q '^LIBERTY CHECK' $(CHECKS)/liberty_raw/$(level)_$(corner).log \
+	    || failed="$$failed $(level)/$(corner)"; \
+	  grep -Ev '^(FAIL|Warning)' $(CHECKS)/liberty_raw/$(level)_$(corner).log;)) \
+	test -z "$$failed" || { echo "LIBERTY RAW REPORT could not run:$$failed"; exit 1; }

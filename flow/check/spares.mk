@@ -68,3 +68,11 @@ picture-spares-port:
 	$(PICTURE) $(PORT_WORK)/spares.def runs/deq_port_spares.png --width 900 \
 	  --spares $(PORT_VIEWS)/deq_port_spares.csv --spare-radius $(SPARE_PORT_RADIUS) \
 	  $$(sed 's/^/--lef /' $(PORT_WORK)/spares.def.lefs)
+
+# The plan's sizing case read on the final top: the nearest groups to the sync-loss compare and to
+# CTRL, and whether each carries its part of the change alone. A report, not a check.
+SIZING_SITES ?= compare u_hub_ref*silence* inv:2,xor2:1 ctrl_bit_9 u_reg_port*manual* sdfrbpq:1,mux2:1,and2:1,or2:1
+.PHONY: spare-sizing-case
+spare-sizing-case:
+	SIZING_ODB=$(SPARE_TOP_ODB) SPARE_PREFIX=spare_g SIZING_SITES="$(SIZING_SITES)" \
+	  $(SPARE_OPENROAD) flow/spare/sizing_case.tcl | grep -v '^\[INFO ODB'

@@ -76,9 +76,10 @@ export EDGE_KEEPOUT = 40
 export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/mouths.tcl
 
 # SPARE CELLS
-# The top's cells lie in narrow regions beside the partitions, so a greedy cover of the placed
-# cells takes the place of a lattice. At a radius of 160 um the groups took 2.7% of the placed
-# cell area (30 groups), at 200 um 2.0% (22 groups).
+# The top's rows lie in narrow regions beside the partitions, so a greedy cover of their whole row
+# area takes the place of a lattice; cells that the tree and the ECO rounds add there later are
+# covered too. Candidates stand on every fourth row by height. On the top's floorplan a radius of
+# 250 um took 26 groups (4,788 um2), 200 um 35 groups (6,461 um2, over 2.5% of the cell area).
 export SPARE_TCL = $(PROJECT_ROOT)/flow/spare/spares.tcl
 export SPARE_SCAN_TCL = $(PROJECT_ROOT)/flow/spare/spare_scan.tcl
 export SPARE_PREFIX = spare_g
@@ -90,10 +91,10 @@ export SPARE_FREE = sg13g2_sdfrbpq_1
 export SPARE_HIGH = sdfrbpq:RESET_B sdfrbpq:D slgcp:GATE slgcp:SCE slgcp:CLK
 export SPARE_SPLICED = sdfrbpq:SCD sdfrbpq:SCE sdfrbpq:CLK
 export SPARE_SCAN_CLOCK = clk_core
-export SPARE_COVER = cells
+export SPARE_COVER = rows
 export SPARE_SAMPLE = 10
-export SPARE_RADIUS = 200
-export SPARE_MARGIN = 6
+export SPARE_RADIUS = 250
+export SPARE_MARGIN = 10
 export SPARE_PITCH =
 export SPARE_OFFSET =
 export SPARE_AVOID =

@@ -197,13 +197,13 @@ proc ::spare::insert { } {
   set lattice_count [llength $points]
 
   # GREEDY COVER
-  # Candidates on every fourth row, 20 um apart. Open candidates are taken first, closed ones only
-  # for targets that no open candidate reaches.
+  # Candidates on every fourth row by height (a row cut into segments yields one row object a
+  # segment, so the rows' order does not follow their height), 20 um apart. Open candidates are
+  # taken first, closed ones only for targets that no open candidate reaches.
   set candidates {}
-  set index 0
   foreach row $rows {
     lassign $row x1 y1 x2 y2
-    if { [incr index] % 4 == 0 } {
+    if { int(round($y1 / ($y2 - $y1))) % 4 == 0 } {
       set y [expr { ($y1 + $y2) / 2 }]
       for { set x [expr { $x1 + 10 }] } { $x < $x2 - 10 } { set x [expr { $x + 20 }] } {
         lappend candidates [list $x $y [inside_box $x $y $closed]]
@@ -259,6 +259,9 @@ proc ::spare::insert { } {
     }
   }
   if { [dict size $uncovered] > 0 } {
+    foreach index [lrange [dict keys $uncovered] 0 4] {
+      utl::warn FLW 935 [format "Row point (%.1f, %.1f) um is out of reach" {*}[lindex $targets $index]]
+    }
     utl::error FLW 931 "[dict size $uncovered] row points are out of reach of every spare group"
   }
 
