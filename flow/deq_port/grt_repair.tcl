@@ -19,6 +19,8 @@ repair_timing_helper -setup
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_load_repair.rpt
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_load_repair_full.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 check_placement -verbose
 check_antennas
