@@ -213,6 +213,7 @@ include flow/check/servo.mk
 include flow/check/liberty.mk
 include flow/check/lef_antenna.mk
 include flow/check/spares.mk
+include flow/report/figures.mk
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so that one run shows all that is broken.
