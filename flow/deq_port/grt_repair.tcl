@@ -21,6 +21,18 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_load_repair.rpt
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_load_repair_full.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
+
+# SETUP AFTER THE FULL ROUTE
+# A full route reassigns the layers of every net, which cost the clock-gate enables in
+# u_iq_unpack 0.15 ns in one run (-0.09 ns at sign-off). The setup repair is run once more on the
+# full route, and the next full route changes little but the moved cells.
+repair_timing_helper -setup
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_repair.rpt
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_setup_repair_full.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
+report_worst_slack -max
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 check_placement -verbose
 check_antennas
