@@ -56,3 +56,17 @@ liberty-raw-report:
 	    || failed="$$failed $(level)/$(corner)"; \
 	  grep -Ev '^(FAIL|Warning)' $(CHECKS)/liberty_raw/$(level)_$(corner).log;)) \
 	test -z "$$failed" || { echo "LIBERTY RAW REPORT could not run:$$failed"; exit 1; }
+
+# The top's sign-off times the partitions through their views. Its worst slack by clock, from each
+# of its timing sessions rebuilt here, is set beside the flat timing check's (a report; run it
+# after make signoff-top and make flat-timing).
+BYCLOCK_TOP_SIGNOFF ?= build/signoff/deq_top
+.PHONY: top-by-clock
+top-by-clock:
+	mkdir -p $(CHECKS)/by_clock
+	for sta in $(BYCLOCK_TOP_SIGNOFF)/timing/*/*/sta.tcl; do \
+	  run=$$(basename $$(dirname $$(dirname $$sta)))_$$(basename $$(dirname $$sta)); \
+	  BYCLOCK_STA=$$sta $(CHECK_OPENROAD) flow/report/slack_by_clock.tcl > $(CHECKS)/by_clock/$$run.log 2>&1 || exit 1; \
+	  grep ' WNS ' $(CHECKS)/by_clock/$$run.log > $(CHECKS)/by_clock/$$run.txt; \
+	done
+	$(PYTHON) flow/report/by_clock_compare.py --top $(CHECKS)/by_clock --flat $(CHECKS)/flat
