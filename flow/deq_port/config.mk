@@ -100,6 +100,7 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PORT_DIR)/cts_repair.tcl
+export REBUFFER_CHAINS_TCL = $(PROJECT_ROOT)/flow/deq_top/rebuffer_chains.tcl
 
 # REPAIR
 export SETUP_SLACK_MARGIN = 0.10

@@ -79,6 +79,15 @@ report_worst_slack -min
 # 0.3 pF limit, so it is kept out of the repairs.
 set_dont_use sg13g2_buf_1
 repair_timing_helper
+
+# REBUFFER CHAINS
+# In run release_2_1c the repair strung 24 rebuffer cells along the word index branch in
+# u_iq_unpack, 2.9 ns at the slow corner, and the clock gate enables behind it missed setup at
+# sign-off by 0.075 ns. The chains go as at the top, and the repair after them takes no buffering.
+source $::env(REBUFFER_CHAINS_TCL)
+if { [remove_rebuffer_chains] > 0 } {
+  repair_without_buffering -placement
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -25,8 +25,9 @@ estimate_parasitics -global_routing
 # SETUP AFTER THE FULL ROUTE
 # A full route reassigns the layers of every net, which cost the clock-gate enables in
 # u_iq_unpack 0.15 ns in one run (-0.09 ns at sign-off). The setup repair is run once more on the
-# full route, and the next full route changes little but the moved cells.
-repair_timing_helper -setup
+# full route, without buffering moves, so that it builds no rebuffer chain, and the next full route
+# changes little but the moved cells.
+repair_timing_helper -setup -skip_buffering
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_repair.rpt
