@@ -496,3 +496,170 @@ it, since the data path has no enable and the rows and the carry reset to 0, so 
 ``make booth-proof-ci`` proves the order 2 configurations and the divider, and ``make lockstep``
 passed on the commit that moved the register. The proof of the order 3 and 4 configurations on
 that RTL is left to ``make signoff``.
+
+
+Release 2.1 spare cells and views
+---------------------------------
+
+The plan's sections Spare cells and Hand-off views were reviewed before layout, from the plan, the
+flow scripts, the sign-off configuration and small static timing cases run in ``sta`` on toy
+netlists and models. Rows DR-S10 and DR-S11 were found later, in trial runs of the spare stage
+on both levels. Each row gives the failing case as found and the fix as the plan and the flow now
+have it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covering test or run
+   * - DR-S1
+     - high
+     - Every spare flop had its clock pin on the group's tie. Static timing reports such a pin as
+       an unclocked register pin (``check_setup`` on a tied ``sg13g2_sdfrbpq_1``), which the
+       sign-off's constrained check refuses, once for every group at both levels.
+     - Each spare flop takes the clock net of the chained ``clk_core`` flop that it is spliced
+       in front of, before the clock tree is built, and is left free of ``dont_touch``, since
+       the tree builder stops on a ``dont_touch`` sink.
+     - DEV_S1
+   * - DR-S2
+     - high
+     - The floorplan check (``chains/complete``) and the scan shift check count every scan flop
+       against the chains, so one unchained ``sg13g2_sdfrbpq_1`` a group fails
+       ``floorplan-check``, ``floorplan-check-final``, ``floorplan-check-top-final`` and
+       ``scan-shift`` at both levels, in CI as well.
+     - The spare flop is spliced into the ``clk_core`` chain just ahead of the nearest chained
+       flop (``flow/spare/spare_scan.tcl``) and takes its scan enable. ``RESET_B`` and D are on
+       the group's high tie, since a flop held in reset breaks the shift. The scan checks stay
+       as they were, and a spare flop that an ECO puts into use is scanned already.
+     - DEV_S2
+   * - DR-S3
+     - medium
+     - A group placed after detailed placement is not bound by the soft blockage over the strip
+       B gap, which binds global placement only, and the band 1 rows beside the gap are the
+       partition's congestion hot spot. Each group adds 13 or 14 cells and about 20 tied pins.
+     - Blockages, fences and the hot-spot box (x 560 to 880 um, y 745.55 to 858.06 um) take a
+       group only where no other place reaches a cell. On release 2.0's placement one group of
+       42 fell in such a box.
+     - DEV_S3
+   * - DR-S4
+     - medium
+     - The sizing case put the CTRL[9] flop's reset on the raw ``rst_core_n`` and its data on
+       the ``reg_wdata[9]`` port, which bypasses the reset synchronizer and the register port's
+       pin register.
+     - The case takes ``rst_core_sync_n`` and ``write_data[9]`` of ``reg_port``.
+     - Plan text only. No ECO trial was run.
+   * - DR-S5
+     - medium
+     - The plan referred the metal-only ECO to a plan section that does not exist. The flow's
+       functional ECO (``make patch-port``, ``make patch-top``) places new cells and removes dead
+       ones, so it changes the base layers and never takes a spare.
+     - The plan gives the metal-only procedure (spares by name pattern, incremental global
+       route, touched nets only, base layers in ``[frozen]``) and says that the patch flow is
+       not metal-only.
+     - Open: no script maps a patch onto spares, and no trial of the sizing case was run.
+   * - DR-S6
+     - low
+     - A used spare flop needed a free leaf load on a tree built to the fanout limit of 8.
+     - Moot for the flop, which is a tree sink from the start. A spare clock gate put into use
+       still needs a free leaf load, which is not counted.
+     - None.
+   * - DR-S7
+     - low
+     - One low tie drove every tied input of its group, 25 pins. OpenSTA does not count a tie
+       net against the fanout limit, but the sign-off's own count is not known to skip ties.
+     - Each tie drives at most eight inputs: two or three low ties and one high tie a group.
+     - ``make spare-check`` (at most eight loads a tie).
+   * - DR-S8
+     - note
+     - Spares count as standard cells in the utilization check and the hold-buffer share, and a
+       spare ``buf_1`` later used as a hold delay is not named ``hold<N>``.
+     - The plan gives the utilization with and without spares. An ECO that uses a spare on a
+       hold path renames it into the counted pattern.
+     - ``make hold-check``.
+   * - DR-S9
+     - note
+     - The sizing case was counted on the synthesized netlist, where repair may later size or
+       split the compare's cells, and it covers framers down to -100 ppm only.
+     - The case is read again on the final netlist of the top.
+     - SIZING_RUN
+   * - DR-S10
+     - high
+     - A group cover of the cells placed by the spare stage leaves out the cells that later stages
+       add. In a trial run of the partition, 38 buffers that the clock tree step put among the
+       SRAM banks, where no cell stood at placement, lay 123 to 185 um from every group.
+     - Both levels cover their whole row area, sampled every 10 um along every row, so that any
+       later cell is within reach: 53 groups in the partition at 120 um and, on the top's
+       floorplan, 26 at 250 um.
+     - ``make spare-check`` (SPARE_CHECK_RUN)
+   * - DR-S11
+     - medium
+     - The greedy cover took its candidates from every fourth row object. The top's rows are cut
+       into segments by region, and the segments alternate in the database, so every candidate
+       fell in the west region, and 160 row points of the east region were out of reach of all
+       of them.
+     - Candidates are taken from every fourth row by height, in every segment.
+     - The top's spare stage (SPARE_TOP_RUN)
+   * - DR-V1
+     - high
+     - Each clock-to-output arc was to be written twice, late and early. OpenSTA keeps only the
+       first timing group on a pin pair (arcs of 2.0 and 1.0 ns gave 2.00 ns in both analyses,
+       and 1.00 ns with the order swapped), so one analysis would read the other's value. The
+       parent derates a model's delay arcs itself (2.0 ns read 2.10 late and 1.90 early).
+     - One table a pin pair. Its late and early needs differ by under 0.5 ps on the partition,
+       since the derate scales both alike, and it is set for setup at the slow and typical
+       corners and for hold at the fast one. Delay arcs are moved by the slack difference over
+       the parent's derate, check arcs by the difference.
+     - ``make liberty-check`` (late and early clock-to-output at both corners).
+   * - DR-V2
+     - medium
+     - The views were written from the flow's ``6_final.spef``, which has no corner scaling.
+       Set exactly against it, the partition's slow clock-to-output arcs still read up to
+       0.121 ns optimistic against the sign-off extraction, and recovery arcs 0.197 ns.
+     - ``make views`` first runs a slack-only sign-off on the views' database and sets every arc
+       from that extraction.
+     - ``make liberty-check``.
+   * - DR-V3
+     - medium
+     - Check arcs are scalar and are set at one input slew, that of the constraints' driving
+       cell (``sg13g2_buf_4``). The setup of ``sg13g2_sdfrbpq_1`` at the slow corner rises from
+       0.318 ns at a D slew of 19 ps to 0.739 ns at 2.5 ns, and the inputs carry the kit's
+       ``max_transition``, so a slow edge that the view accepts can leave a setup arc optimistic.
+     - Open. The arcs hold at the stated drive. The top's sign-off slack at the partition pins
+       is compared with flat timing by path group, which shows the effect at the top's real
+       slews.
+     - V3_RUN
+   * - DR-V4
+     - medium
+     - ``max_capacitance`` was to be the kit's limit less the level's wiring at the pin, but
+       OpenSTA adds the pin's own capacitance to the load it checks, so the wire would count
+       twice and a long internal wire would fail at any external load.
+     - ``max_capacitance`` is the driving cell's own limit.
+     - V4_RUN
+   * - DR-V5
+     - low
+     - A parent of one instance has no registers, so the port budgets and the clock edges must
+       be taken alike on both sides, and rise and fall differ by about 20 ps.
+     - The database and the parent are timed in separate sessions with the constraints read
+       before the clocks are propagated, rise and fall are set apart, and the check covers the
+       slow and fast corners. The typical view is set the same way but not judged.
+     - ``make liberty-check``.
+   * - DR-V6
+     - medium
+     - ``ANTENNADIFFAREA`` is one figure a pin, while a diffusion joined only through a higher
+       metal protects no wire below it, and the kit checks cumulative ratios, for which LEF 5.8
+       gives ``ANTENNAMAXAREACAR`` and ``ANTENNAMAXCUTCAR``.
+     - Open. The abstracts carry partial metal and cut areas by layer, gate and diffusion areas
+       a pin, and no cumulative ratios. OpenROAD's ``check_antennas`` reads the gate and
+       diffusion areas of a block pin but not its partial areas, so the strict antenna deck on
+       the merged GDS stays the check of a gate behind a partition pin.
+     - ``make antenna-view-check``, ``make antenna-strict``.
+   * - DR-V7
+     - note
+     - The integration notes' caveat table gave clock-to-output arcs 0.09 to 0.28 ns optimistic,
+       which is the derate that the parent adds back.
+     - The caveats are written again from the release 2.1 views.
+     - None.

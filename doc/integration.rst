@@ -9,52 +9,28 @@ and its supply pins are TopMetal2 straps. These notes give what the chip needs t
 and time it. What the pins and registers do is specified in the Vacaville-DEQ interface, and the
 sizes and budgets are derived in the Vacaville-DEQ plan.
 
-Release 2.0 is an area-recovered derivative of release 1.1 (commit ``2430cd0``). Every signal pin
-of ``deq_top`` and of ``deq_port`` keeps its name, direction, edge and order, every port budget
-stays, and from the same inputs every output pin carries in every cycle the value that release 1.1
-gives, once reset has acted (Vacaville-DEQ plan, section Area recovery). The layout is new. Both
-levels are built from the present RTL with smaller outlines, so the pins sit at new coordinates
-and the chip's floorplan must be made again, and the timing views, the scan chains and the test
-patterns are new as well. The flow's final databases are the partition's ``eco`` variant (after
-its hold ECO) and the top's ``eco3`` variant (after two ECO rounds and a hold round), and every
-hand-off view is written from them. What changes for the chip is given under Changes in release 2.0.
+Release 2.1 (commit ``fdd59f1``) has the function, RTL, pins and outlines of release 2.0, which
+is an area-recovered derivative of release 1.1 (commit ``2430cd0``). Every signal pin of
+``deq_top`` and of ``deq_port`` keeps its name, direction, edge, order and coordinates, every
+port budget stays, and from the same inputs every output pin carries in every cycle the value that
+release 1.1 gives, once reset has acted (Vacaville-DEQ plan, section Area recovery). Both levels
+are laid out again with groups of spare cells for later fixes in metal, so the placement, the scan
+order and every view file are new, and the views now carry corrected timing arcs, pin limits,
+leakage and the antenna areas behind every pin. The flow's final databases are the partition's
+``eco`` variant (after its hold ECO) and the top's ``eco3`` variant (after two ECO rounds and a
+hold round), and every hand-off view is written from them. What changes for the chip is given
+under Changes in release 2.1.
 
-Run ``release_2_0d`` is one ``make signoff SIGNOFF_RELEASE=1`` from a fresh clone of commit
-``0c5a02f`` with an empty build folder, and it is the release run of release 2.0. It ended with
-exit status 0: SIGNOFF PASS for ``deq_port`` (29 checks) and ``deq_top`` (30 checks, ``lock``
-passing), the release bars passing for both levels (30 and 31 checks), the project's own checks
-passing (13) and their bad inputs refused (13). Every DEF and final netlist of both levels has the
-same checksum as in the run before it, ``release_2_0`` at commit ``932b75a``, which passed the same
-sign-off and own checks but could not run four bad inputs of its checks; ``0c5a02f`` changes only
-those two check scripts. Every figure of the four sign-off reports of the two runs is the same
-but the bench's simulation time, and the hand-off views are the same files but for the date
-line of the SPEF and the GDS time stamps. The figures in these notes were read on the databases of
-``release_2_0`` (the partition's on those of the attempt ``release_2_0c``, whose partition DEF
-files have the same checksums as well) and are therefore those of ``release_2_0d``.
+{RUN_PARAGRAPH}
 
-The partition's sign-off gives setup slack +0.209 ns, hold +0.029 ns, electrical 19 of 19 items
-and 37.98 mW. The top's two ECO rounds wrote variants ``eco`` and ``eco2``. The slack-only sign-off
-run on ``eco2`` found hold missed by up to 0.014 ns at two bus inputs (``bus_in_data[55]`` into
-``u_bus_pipe/first_data[55]``, fast corner), and the hold round put 21 ``sg13g2_buf_1`` cells on
-the paths into the 12 bus registers under its threshold of 0.04 ns, found no pin over a load or
-slew limit, left no hold miss and wrote ``eco3``, from which the top's views were written. The
-top's sign-off gives setup slack +0.102 ns, hold +0.043 ns, electrical 19 of 19 items, static IR
-drop 0.324% and 178.4 mW. The project's flat timing with both levels' netlists passes in both
-modes at every corner, and its scan shift simulation, strict antenna deck (0 markers over 31 rules
-on each level) and cell-list check of the final databases and netlists (0 of 212,413 instances off
-the list) pass. Figures of release 1.1 are marked as such.
-
-Unless another run is named with it, a figure in these notes was read on run ``release_2_0``
-(the same databases as ``release_2_0d``)
+Unless another run is named with it, a figure in these notes was read on run ``release_2_1c``
 with openroad on one thread and one corner a session. The partition's figures were read on its
 final database ``build/deq_port/results/ihp-sg13g2/deq_port/eco/6_final.odb``, and the top's on
 its final database ``build/deq_top/results/ihp-sg13g2/deq_top/eco3/6_final.odb``, each with the
 parasitics that its sign-off extracted from it for each corner and the kit's cell Liberty (the
-top with the partition's Liberty views as well). The top's floorplan, pins and grid are the same
-on its database after the clock tree, since the later steps move no pin, partition or strap. The
-flow's own ``6_final.spef`` beside a database carries no corner scaling of capacitance, so the
-sign-off parasitics are used. Figures that rest on the partition's abstract are marked as
-estimates.
+top with the partition's Liberty views as well). The flow's own ``6_final.spef`` beside a
+database carries no corner scaling of capacitance, so the sign-off parasitics are used. Figures
+that rest on the partition's abstract are marked as estimates.
 
 
 
@@ -129,64 +105,43 @@ and like the functional ones they source the sign-off command's ``sdc.tcl`` for
 Caveats
 -------
 
-* The setup and hold arcs carry no on-chip variation derate. ``write_timing_model`` times each
-  arc without the 5% early and late derate of the constraints. Every data port (the clock, reset,
-  scan and test pins and the unread ``reg_wdata[31:21]`` left out) was timed on the final
-  databases against an ideal clock edge at the pin, with and without the derate:
-
-  ==========  ====================================  ================  ================
-  Level       Arcs                                  Slow              Fast
-  ==========  ====================================  ================  ================
-  deq_port    setup and hold of 91 inputs           0.07 to 0.10 ns   0.03 to 0.04 ns
-  deq_port    clock to output of 90 outputs         0.09 to 0.13 ns   0.04 to 0.05 ns
-  deq_top     setup and hold of 313 inputs          0.09 to 0.18 ns   0.04 to 0.08 ns
-  deq_top     clock to output of 298 outputs        0.15 to 0.28 ns   0.07 to 0.11 ns
-  ==========  ====================================  ================  ================
-
-  Each arc reads that much optimistic. The top's own sign-off times the partitions through their
-  views, so its figures at the partition pins are estimates, and the project's flat timing check
-  (``make flat-timing``), which links both levels' netlists with their SPEF files, judges the
-  paths inside ``deq_top``. Timing through ``deq_top``'s Liberty must keep a margin of this size,
-  or ``deq_top`` is timed flat from ``deq_top.v``, ``deq_port.v`` and their SPEF files.
-* Without the derate, the top's input setup arcs in Liberty lie between 0.14 ns below
-  (``rx0_data[7]``) and 0.03 ns above (``bus_in_data[8]``) the setup that its routed database
-  needs, and its clock-to-output arcs read 0.04 to 0.28 ns short (slow corner, all data ports,
-  ``ul3_sof`` the farthest). These figures compare the ``eco3`` database, with sign-off's
-  parasitics and an ideal edge at every pin, against the slow Liberty of ``build/deq_top/views``,
-  which ``make views-top`` wrote from the same database. Each output pin carries the wire behind
-  its output buffer as pin capacitance, up to 0.34 pF (``scan_out`` up to 0.37 pF), and OpenSTA
-  adds it to the load. Input pins carry up to 0.32 pF, and ``scan_in`` pins up to 0.46 pF.
+* The Liberty's setup, hold and recovery arcs are scalar. They hold for an input edge like that
+  of the constraints' driving cell (``sg13g2_buf_4``) and for the constraints' output loads. The
+  setup of ``sg13g2_sdfrbpq_1`` at the slow corner rises from 0.318 ns at a 19 ps data slew to
+  0.739 ns at 2.5 ns, the inputs' ``max_transition``, so a chip route that brings a much slower
+  edge to an input needs more setup inside than the arc gives. The top's sign-off, which times the
+  partitions through their views, and the flat timing check are compared by clock under Changes in
+  release 2.1.
+* Each clock-to-output arc has one table for late and early timing, because OpenSTA keeps only the
+  first of two timing groups on a pin pair. It is set for setup at the slow and typical corners
+  and for hold at the fast one. The parent derates it itself, by the constraints' 5% late and
+  early, and the table is set with that derate counted.
 * The reset pins carry recovery arcs only: ``rst_core_n`` to ``clk_core``, and each
   ``rst_rx{p}_n`` to ``clk_rx{p}`` and to ``clk_core``, since the partition also synchronizes its
-  rx reset into the core domain. ``write_timing_model`` writes the recovery checks as setup arcs,
-  and ``abstract.tcl`` gives them their type back after checking that every path from the pin
-  ends on an asynchronous pin (run ``place_top_gate``). No removal arc is written, because the
-  constraints take no hold relation from a reset pin.
+  rx reset into the core domain. No removal arc is written, because the constraints take no hold
+  relation from a reset pin.
 * The clock tree path attributes at the clock pins are not the latencies at the port registers.
   Those are given under Clocks.
-* The views carry no power data and no slew or capacitance limits on their pins.
+* Each output pin carries the level's wire behind its output buffer as pin capacitance, and
+  OpenSTA adds it to the load. The pin's ``max_capacitance`` is therefore its driving cell's own
+  limit, and a chip load plus the pin capacitance must stay within it.
+* The views carry leakage power only. Dynamic power of a level comes from its netlist and an
+  activity, as in the top's sign-off.
 * The kit has no -40 C Liberty for ``RM_IHPSG13_2P_256x32_c2_bm_bist``, so its -55 C view
   (``fast_1p32V_m55C``) stands for the fast corner in the flow, in the partition's fast view, in
   sign-off and in flat timing. Fast-corner figures at the macros are estimates. The partition's
   port arcs begin and end at registers, not at the macros.
-* OpenROAD's abstracts carry no antenna figures, so ``flow/deq_port/abstract.tcl`` adds them to the
-  input pins of both levels' LEF: ``ANTENNAMODEL OXIDE1`` and ``ANTENNAGATEAREA``, the sum of the
-  gate areas (from the kit's cell LEF) of the cells that the pin's net drives inside the level (the
-  partition's 99 inputs; ``hub_phase[4]``, for example, 0.2132 um2). The area of the level's own
-  wire behind the pin (``ANTENNAPARTIALMETALAREA``) and the diffusion behind the output pins
-  (``ANTENNADIFFAREA``) are not written. The top meets the first gap for its partitions by margins
-  and by construction: ``flow/deq_top/edge_diodes.tcl`` puts an ``sg13g2_antennanp`` in the first
-  row outside each partition input pin, one beside each top gate that a partition output drives,
-  and one beside each gate that a top input port drives, before detailed routing; the global routes
-  are repaired against the antenna ratios less 50%; and the ECO on the routed top repairs every net
-  within 20% of a ratio, the partitions' inputs among them, and repeats until none is left. Between
-  the chip and ``deq_top`` each gate and each partition pin that a ``deq_top`` input drives has a
-  diode beside it inside the block, the clock inputs excepted (their first cells are the trees'
-  root buffers), so a chip route into a ``deq_top`` input is protected by the block, as long as the
-  chip's check counts the diode behind the pin: the LEF gives the gate area and not the diode, so a
-  chip check that reads only the LEF sees the pin as unprotected and may add a diode of its own,
-  which is safe. A chip net driven by a ``deq_top`` output shows no diffusion to the chip's antenna
-  check, which is the safe side too.
+* The abstracts give partial metal and cut areas by layer, gate areas and diffusion areas, but no
+  cumulative ratios (``ANTENNAMAXAREACAR``). A diffusion that only a higher metal joins protects
+  no wire below it, which the single ``ANTENNADIFFAREA`` of a pin cannot show. OpenROAD's
+  ``check_antennas`` reads the gate and diffusion areas of a block pin but not its partial areas.
+  Inside ``deq_top``, ``flow/deq_top/edge_diodes.tcl`` puts an ``sg13g2_antennanp`` in the first
+  row outside each partition input pin and beside each top gate that a partition output drives,
+  and the project's strict antenna deck on the merged GDS is the check of a gate behind a
+  partition pin. Between the chip and ``deq_top``, each gate and each partition pin that a
+  ``deq_top`` input drives has a diode beside it inside the block, the clock inputs excepted.
+* A spare clock gate put into use needs a free leaf of the ``clk_core`` tree. The tree is built
+  to the kit's fanout limit of 8, and the free leaves are not listed.
 * The GDS holds no metal fill. The flow places filler cells only, so density fill is made at chip
   level.
 
@@ -768,6 +723,71 @@ names every pad cell of a chip netlist as off the list. A scratch chip netlist w
 below the pad ring is checked this way, and each pad cell it names is read by hand. In a chip
 database ``deq_top`` is one instance, so its contents are checked from the views' netlists. Every
 statement of a checked netlist must be a declaration or an instance.
+
+Changes in release 2.1
+======================
+
+Release 2.1 adds spare cells to both levels and new content to the hand-off views. The RTL,
+function, latency, register map, scan and test pins and both outlines are release 2.0's. Both
+levels are laid out again from scratch with the same scripts, with a spare stage after detailed
+placement, so the placement, routing, scan order and every view file are new.
+
+Pins
+----
+
+@PINS@
+
+Spare cells
+-----------
+
+Each level carries groups of unused cells for a later fix in metal alone (Vacaville-DEQ plan,
+section Spare cells). A group holds two ``sg13g2_inv_1``, one each of ``sg13g2_buf_1``,
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``,
+``sg13g2_mux2_1`` and ``sg13g2_sdfrbpq_1``, an ``sg13g2_slgcp_1`` in even-numbered groups, and
+its own tie cells.
+
+@SPARE_TABLE@
+
+``make views`` writes each level's spare list, ``deq_port_spares.csv`` and ``deq_top_spares.csv``
+beside the other views. Each line gives an instance, its cell, its group, its placement (corners
+in um and orientation) and the nets on its input pins (a tie cell gives its output net). The
+names follow ``spare_gNNN_KIND_K`` for a spare, ``spare_gNNN_tielo_K`` and ``spare_gNNN_tiehi_0``
+for its ties, and ``spare_gNNN_lo_K`` and ``spare_gNNN_hi_0`` for the tie nets, so a script finds
+them by pattern. Every spare and tie net is ``dont_touch`` in the databases, except the flops.
+
+An ECO in metal alone takes the nearest free spare of each kind from the list, moves its input
+pins from the tie nets to the logic nets, and leaves a removed gate in place with its inputs on
+a tie. On the routed database this is an incremental global route around the reconnection, the
+wires of every touched net removed, and a detailed route of those nets only. The base layers
+stay as they are, which the level's sign-off confirms with ``[frozen]``. Each spare flop is
+already a sink of the ``clk_core`` tree and a link of a ``clk_core`` scan chain, with its D and
+``RESET_B`` on the group's high tie. A register bit put into use needs its D and reset moved only.
+A spare clock gate has its clock input tied and needs a free leaf of the tree.
+
+Hand-off views
+--------------
+
+* Liberty. Every setup, hold and recovery arc and every clock-to-output table is set against the
+  routed database, timed with the sign-off's parasitics, the constraints' 5% derate and their
+  uncertainty, so that a parent with the same constraints reads no more slack at a pin than the
+  database has (plan, section Hand-off views). The derate is not applied twice: the clock-to-
+  output tables are moved by the slack difference over the derate that the parent adds to them.
+  Every output carries ``max_transition`` and its driving cell's ``max_capacitance``, every input
+  ``max_transition``, and each view the level's leakage at its corner (``cell_leakage_power``).
+  The views carry no internal or switching power.
+* LEF. Every signal pin carries ``ANTENNAPARTIALMETALAREA`` for each routing layer and
+  ``ANTENNAPARTIALCUTAREA`` for each cut layer that its net reaches inside the level, every output
+  ``ANTENNADIFFAREA`` (its driver's diffusion and any diode on the net), and every input
+  ``ANTENNAGATEAREA`` (the gates it drives inside the level), all computed from the final DEF. At
+  the top, a net into a partition adds the partition pin's own figures.
+
+@VIEW_TABLE@
+
+Power and area
+--------------
+
+@POWER_TABLE@
+
 
 Changes in release 2.0
 ======================

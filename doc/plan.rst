@@ -1733,6 +1733,237 @@ ki_shift                reset value of PORT_CTRL[7:4]                   1
 Where three values are given they are for ``INTERP_ORDER`` 2, 3 and 4, and values in parentheses
 are the 13.8 codes.
 
+Spare cells
+===========
+
+Both levels carry groups of unused cells, so that a later fix can be made in metal alone. A group
+is placed after the logic's detailed placement and before the clock tree, and stays through every
+later stage.
+
+Group
+-----
+
+Every group holds the same mix, from the approved list:
+
+=====================  =====  ==========  ====================================================
+Cell                   Count  um2 each    Use
+=====================  =====  ==========  ====================================================
+``sg13g2_inv_1``       2      5.44        inversion, a changed constant's bit
+``sg13g2_buf_1``       1      7.26        a repeater, or a delay on a mended hold path
+``sg13g2_nand2_1``     1      7.26        logic, or an inverter with its inputs joined
+``sg13g2_nor2_1``      1      7.26        logic, or an inverter with its inputs joined
+``sg13g2_and2_1``      1      9.07        a decoded select
+``sg13g2_or2_1``       1      9.07        a term into a read-back tree
+``sg13g2_xor2_1``      1      14.52       a compare bit, or an inverter with one input high
+``sg13g2_mux2_1``      1      18.14       a register's hold mux
+``sg13g2_sdfrbpq_1``   1      63.50       a register bit
+``sg13g2_tielo``       2      7.26        the group's low ties, at most eight inputs each
+``sg13g2_tiehi``       1      7.26        the flop's reset and data, the clock gate's inputs
+``sg13g2_slgcp_1``     1      30.84       a gated bank (even-numbered groups only)
+=====================  =====  ==========  ====================================================
+
+A group takes 168.7 um2, and 199.6 um2 with the clock gate: 13 or 14 cells. The flop is the scan
+type with an asynchronous reset, so that it stands in a scan chain from the start, and a register
+bit that an ECO puts into use is scanned with no new wiring. The plain ``sg13g2_dfrbpq_1`` would
+save 14.5 um2 a group, but a used one would stay outside every chain. The clock gate is the
+approved ``sg13g2_slgcp_1`` with its test enable, the gate that the RTL's clock gates map to.
+
+Ties, clock and chain
+---------------------
+
+Each group has its own tie cells, and no tie net leaves its group, so that an ECO that takes a
+tie for a new constant disturbs no other group. A tie drives at most eight inputs, the kit's
+fanout limit, so the sixteen low inputs of a group take two low ties. The high tie holds the
+flop's ``RESET_B`` and D and the clock gate's ``GATE``, ``SCE`` and ``CLK``. Every other input of
+a spare is on a low tie, and every output is open, except the flop's Q.
+
+The flop joins the ``clk_core`` tree and its scan chain. Static timing reads a flop with a tied
+clock pin as an unclocked register, which the sign-off's constrained check refuses, and the
+project's scan checks count every scan flop against the chains. The flop is therefore spliced
+into the ``clk_core`` chain just ahead of the nearest chained flop, takes that flop's clock and
+scan enable nets, and keeps its D and its ``RESET_B`` on the high tie, since a flop held in
+reset would break the shift. A register bit that an ECO puts into use is then scanned
+already, and its clock needs no new leaf load. This costs one clock sink and one chain position a
+group. In the release run the partition's 55 spare flops drew COST_POWER of its COST_TOTAL at the
+workload, its worst clock slew was at a spare flop's clock pin (COST_SLEW against 150 ps), and the
+port skew of ``clk_core`` was COST_SKEW at the slow corner, against 0.098 ns in release 2.0. The clock gate's ``CLK`` stays tied, and a gate put into use takes a leaf net
+with a free load.
+
+Names follow one rule, so that an ECO script finds the spares by pattern:
+
+=========================  =====================================================
+Object                     Name
+=========================  =====================================================
+spare                      ``spare_gNNN_KIND_K`` (``spare_g007_nand2_1``)
+tie cell                   ``spare_gNNN_tielo_K``, ``spare_gNNN_tiehi_0``
+tie net                    ``spare_gNNN_lo_K``, ``spare_gNNN_hi_0``
+=========================  =====================================================
+
+NNN numbers the groups from the south-west by row, so that runs repeat exactly. ``make views``
+writes each level's spare list (instance, cell, group, location and tie net) beside its views.
+
+Spread and size
+---------------
+
+Every logic cell of a level (a cell with a signal output; antenna diodes, taps and decaps need no
+spare) must lie within a fixed distance of the centre of a complete group, the mean of its cells'
+centres: 120 um in the partition and 250 um at the top. The spare area is to lie between 1.5% and
+2.5% of the level's standard-cell area in the final database, spares included.
+
+* In the partition, groups stand on a staggered lattice of 190 by 165 um, planned 10 um inside the
+  radius, since legalization moves a group's centre, and a greedy cover adds a group wherever a
+  point of the rows is still out of reach. The whole row area is covered, sampled every 10 um
+  along every row, and not only the cells placed by then: the clock tree and the hold repair put
+  buffers among the SRAM banks where no cell stood at placement. In a trial that covered only the
+  placed cells, 38 cells of the clock tree after the tree was built lay 123 to 185 um from every
+  group. At 100 um, covering the placed cells alone took 60 groups, 2.9% of the placed cell area,
+  so the radius is 120 um.
+* Blockages, fences and the band 2 box beside the strip B gap (x 560 to 880 um, y 745.55 to
+  858.06 um), the global-route hot spot of release 2.0, take a group only where nothing else
+  reaches a point (DR-S3).
+* The top's rows lie in narrow regions beside the partitions, so its groups come from a greedy
+  cover of their whole row area, with candidates on every fourth row by height, and no lattice. On
+  the top's floorplan a radius of 200 um took 35 groups (6,461 um2, over 2.5% of the cell area)
+  and 250 um took 26 groups (4,788 um2), so the top's radius is 250 um. The centre crossing has
+  no rows, so no group stands there.
+
+In the release run the partition took 55 groups, 31 on the lattice and 24 from the greedy cover,
+one of them in the band 2 box: 743 cells and 10,144 um2, 2.71% of the cell area at placement and
+SHARE_PORT of the final standard-cell area, with the farthest logic cell FAR_PORT from a group. The
+top took 26 groups from the greedy cover: 351 cells and 4,788 um2, 2.34% of its cell area at
+placement and SHARE_TOP of the final, the farthest logic cell FAR_TOP from a group.
+
+How the sign-off reads the spares
+---------------------------------
+
+No sign-off check fails on the spares, and none needs an entry for them. Read on the partition's
+sign-off report of run ``release_2_1b``:
+
+* ``equiv`` proves 3,283 of 3,283 registers, those of the synthesized netlist. The 55 spare flops
+  have no counterpart there and drive only the chain, so they are neither counted nor reported.
+* ``clocks`` counts the spare flops among the tree's 3,346 clock pins, and its worst clock slew
+  and the slack's worst pulse width are at a spare flop (``spare_g042_sdfrbpq_0``, 86.9 ps at the
+  typical corner against 150 ps).
+* ``constrained`` passes, since every spare flop is clocked.
+
+The project's scan shift check and floorplan check count the spare flops in the chains.
+
+An ECO in metal alone maps every new gate onto the nearest free spare of its kind, found by
+the name pattern, and leaves a gate that the change removes in place with its inputs moved to a
+tie. The routed database is opened for an incremental global route, the spares' pins are moved
+from their ties to the logic nets, the wires of every touched net are removed, and only those
+nets are routed again. Its sign-off run keeps the base layers in ``[frozen]``. The flow's own
+functional ECO (``make patch-port``, ``make patch-top``) places new cells instead and is not a
+metal-only change.
+
+Sizing case
+-----------
+
+The fix of DR-R2 is the case the mix must carry. The sync-loss timeout ``HUB_LOSS_CYCLES`` rises
+from 18,334 to 18,338 cycles. Two hyperframes at -100 ppm last 18,335.2 core cycles, so the
+count of 18,337 leaves about two cycles for the sync's sampling. With it goes one new register
+bit, CTRL[9], read and written at address 0x01 of the hub's registers.
+
+* The compare ``silence == 18,337`` replaces ``silence == 18,333``. In the synthesized netlist
+  one compare of eleven cells serves both the counter's stop and the timeout. Bits 2, 3 and 4 of
+  the constant fall from 1 to 0, and each of their literals takes one spare inverter. Bit 5 rises
+  to 1, and its literal loses the inverter that it has now, which is a change of wiring only. The
+  compare therefore takes three inverters.
+* CTRL[9] takes a spare flop, the ``mux2`` as its hold mux (select from CTRL's existing write
+  enable, data from the register port's pin register ``write_data[9]``), and an ``and2`` and an
+  ``or2`` that add CTRL's read select and the flop's Q to the read data's bit 9. The flop's
+  ``RESET_B`` moves from the high tie to ``rst_core_sync_n``, the reset that the top's registers
+  use behind its synchronizer. Its clock and chain position stay.
+
+Both changes lie in ``hub_ref`` and ``reg_port``, which the placer puts in the top's standard-cell
+region west of the crossing. One group has two inverters, an ``xor2`` that inverts with one input
+on the group's high tie, and two ``nand2`` and two ``nor2`` that invert with their inputs joined,
+so the group nearest the compare carries it alone, and the group nearest ``reg_port`` carries
+CTRL[9] with its flop, ``mux2``, ``and2`` and ``or2``. The whole change takes seven spares from two
+groups.
+SIZING_TEXT
+
+Hand-off views
+==============
+
+Each level hands over a timing view for each corner (Liberty), an abstract (LEF), its GDS, netlist,
+parasitics and constraints, and its spare list.
+
+Timing views
+------------
+
+Each corner's view is written by ``write_timing_model`` in a session of its own, from the final
+database and the level's functional constraints. The model leaves out the constraints' derate
+(0.95 early, 1.05 late, on cell and net delays), and its reset pins lose the level's internal
+clock latency under ``set_max_delay -ignore_clock_latency``, so the raw model reads optimistic.
+Every arc is then set against the layout:
+
+* ``make views`` first runs a slack-only sign-off on the database, and the arcs are set from that
+  run's extraction. Set against the flow's own ``6_final.spef``, which has no corner scaling, the
+  partition's slow clock-to-output arcs still read up to 0.121 ns optimistic.
+* The database is timed with those parasitics, the derate and the uncertainty, and each port's
+  worst setup, hold and recovery slack and each output's worst late and early slack is recorded,
+  rise and fall apart, against the level's own input delays, driving cell (``sg13g2_buf_4``) and
+  loads. The constraints are read before the clocks are propagated, so that the budgets count
+  from the ideal edge at the clock port, as in the written model.
+* The model is read into a parent of one instance, in a separate session with the same
+  constraints, and the same slacks are computed. A check arc is moved by the difference. The
+  parent applies the derate to the model's delay arcs itself (OpenSTA reads a 2.0 ns arc as
+  2.10 ns late and 1.90 ns early), so a clock-to-output table is moved by the difference over the
+  derate. Both are repeated until the parent's slack equals the database's, in steps of 0.1 ps on
+  the pessimistic side.
+* OpenSTA keeps only the first of two timing groups on the same pin pair, so each clock-to-output
+  arc has a single table. Its late and early needs differ by under 0.5 ps, since the derate
+  scales both alike, and it is set for setup at the slow and typical corners and for hold at the
+  fast one.
+
+The bound on pessimism is 30 ps at the slow corner, and no margin is added beyond the 0.1 ps
+steps. The arcs hold at the stated driving cell and load. A parent that drives an input with a
+slower edge than ``sg13g2_buf_4`` gives finds a longer path inside than the scalar setup arc
+shows, so the top's sign-off slack at the partition pins is compared with flat timing by path
+group.
+
+Every output carries ``max_transition`` and the driving cell's own ``max_capacitance``, since
+OpenSTA adds the pin's capacitance, which holds the level's wire behind it, to the load it
+checks. Every input carries ``max_transition``, the tightest limit of the cells it drives less
+what the wire inside adds. The view carries the level's leakage power at its corner
+(``cell_leakage_power``). It carries no internal or switching power tables, so a parent's power
+analysis takes the level's dynamic power from its netlist and activity, as the top's sign-off
+does for the partitions.
+
+Abstracts
+---------
+
+The abstract gives every signal pin the antenna figures that a parent's antenna check needs,
+computed from the final DEF:
+
+* ``ANTENNAPARTIALMETALAREA`` by routing layer, the area of the pin's net on that layer inside
+  the level, and ``ANTENNAPARTIALCUTAREA`` by cut layer, its cuts times the cut's area. At the top,
+  a net that enters a partition adds the partition pin's own figures.
+* ``ANTENNADIFFAREA`` on every output, the driver pin's diffusion and any diode on the net.
+* ``ANTENNAGATEAREA`` on every input, the gate area of the cells that the net drives inside the
+  level, with the kit's oxide model.
+
+Areas are those of the merged shapes of the net's routing in the final DEF, the pin's own shape
+included (``flow/views/lef_antenna.py``). The abstracts carry no cumulative ratios
+(``ANTENNAMAXAREACAR``), so a parent sees the area behind a pin but not the ratio already built
+up inside. OpenROAD's ``check_antennas`` at the top reads the gate and diffusion areas of a
+partition pin but not its partial areas, so the project's strict antenna deck on the merged GDS
+remains the check of a gate behind a partition pin.
+
+Model against layout
+--------------------
+
+``make checks`` holds each level's views to its final database at the slow and fast corners
+(``make liberty-check``). Every setup, hold and recovery arc and every clock-to-output table,
+late and early, is compared with the database timed as above with the sign-off's own
+parasitics, and the worst optimism and pessimism are reported by pin. Optimism beyond 5 ps
+fails, and so does a pin without its limits or a view without leakage. ``make
+antenna-view-check`` recomputes each abstract's antenna figures from the final DEF through
+KLayout's reader, which shares no code with the writer, and fails on a figure that differs by
+more than 1% or 0.001 um2, or on a pin or layer without one. OpenROAD then reads each abstract
+back, and every figure must return.
+
 The project's own layout checks
 ===============================
 

@@ -9,22 +9,57 @@ from the longest chain. The block is built on IHP SG13G2 with the yield-approved
 list, at 137.5 MHz core, as four hardened `deq_port` partitions (four two-port SRAMs each)
 under `deq_top`, with a request/acknowledge register port and a 128-bit pass-through bus.
 
-![deq_top, final database (eco3) of the release run release_2_0d at commit 0c5a02f](runs/deq_top_final.png)
+![deq_top, final database (eco3) of the release run release_2_1c at commit fdd59f1](runs/deq_top_final.png)
 
 The top's placement is in `runs/deq_top_place.png` and the congestion map of its last global
-route in `runs/deq_top_congestion.png` (run `release_2_0d`; peak 0.88 of the tracks, no gcell
-over 100%). The partition is pictured in `runs/deq_port_final.png`, its placement in
-`runs/deq_port_place.png`, and its congestion map in `runs/deq_port_congestion.png` (run
-`release_2_0c`, whose partition DEF files have the same checksums as `release_2_0d`'s). The maps
-are made by `make congestion-port` and `make congestion-top`: nets of each 7.2 um gcell over its
+route in `runs/deq_top_congestion.png`. The partition is pictured in `runs/deq_port_final.png`,
+its placement in `runs/deq_port_place.png`, its congestion map in `runs/deq_port_congestion.png`,
+and its spare groups, in red with a circle of 120 um around each group's centre, in
+`runs/deq_port_spares.png`. All are drawn from the databases of run `release_2_1c`. The maps are
+made by `make congestion-port` and `make congestion-top`: nets of each 7.2 um gcell over its
 tracks in the fuller direction, white under a quarter, red at full use.
 
-**Release 2.0: SIGNOFF PASS on both levels.** Run `release_2_0d`, one `make signoff
-SIGNOFF_RELEASE=1` from a fresh clone of commit `0c5a02f` with an empty build folder, ended with
-exit 0 in 1 h 36 min: SIGNOFF PASS for `deq_port` (29 checks) and `deq_top` (30 checks, `lock`
-passing on the locked testbench), `--release` SIGNOFF PASS for both (30 and 31 checks), CHECKS
-PASS (13 own checks, the lockstep against release 1.1 among them), all 13 bad inputs refused, and
-the booth proof passing (runs/release_2_0.rst). Both outline goals are met.
+{STATUS}
+
+## Release 2.1 against release 2.0
+
+Release 2.1 has the function, RTL (frozen at `3e837dd`), pins and outlines of release 2.0. Both
+levels are laid out again from scratch with groups of spare cells placed after detailed placement
+(plan, section Spare cells), and the hand-off views carry corrected Liberty arcs, pin limits,
+leakage and the antenna areas behind every pin (plan, section Hand-off views). Two flow changes came
+from the attempts before the release run (runs/release_2_1.rst): the partition's incremental global
+routes may end congested and are followed by full routes, and setup is repaired once more after the
+last full route.
+
+{COMPARE_TABLE}
+
+Release 2.0's figures are those of run `release_2_0d` (commit `0c5a02f`), release 2.1's those of
+run `release_2_1c` (commit `fdd59f1`), each from its two `--record` sign-off runs and its own
+checks. Flat timing is the project's check that links both levels' netlists with their sign-off
+parasitics; the top's sign-off times the partitions through their Liberty views.
+
+The Liberty views against their routed databases (`make liberty-check`, and `make
+liberty-raw-report` for the model as `write_timing_model` writes it, which is how release 2.0
+handed it over), worst over every setup, hold and recovery arc and every clock-to-output table.
+Optimism is the slack that a parent reads through the view beyond the slack of the database:
+
+{LIBERTY_TABLE}
+
+### Building each release
+
+- Release 2.1: `make signoff SIGNOFF_RELEASE=1` from any clone of commit `fdd59f1` with an empty
+  build folder (run `release_2_1c`, runs/release_2_1.rst).
+- Release 2.0: `make signoff SIGNOFF_RELEASE=1` from any clone of commit `0c5a02f` (a shallow clone
+  will do) with an empty build folder (run `release_2_0d`, runs/release_2_0.rst). Nothing in it
+  takes a file from the repository's history.
+- Release 1.1: a full clone, `git checkout 2430cd0`, then `make signoff SIGNOFF_RELEASE=1` with an
+  empty build folder. That commit's chain builds release 1.0's databases from commit `c762062`'s RTL
+  taken from the history and patches them (run `release_1_1`, runs/release_1_1.rst), so it needs
+  the full history.
+- Release 1.0: commit `c762062`, the same way (run `release_1_0b`, runs/release_1_0.rst).
+
+The repository holds no tag. The release 1.1 ECO scripts (`flow/eco/`) stay as optional targets
+for a later functional ECO on the final databases; `make signoff` does not run them.
 
 ## Release 2.0 against release 1.1
 
@@ -57,19 +92,6 @@ The recovery came from the area mapping of the partition in synthesis (on releas
 in place and read by pointer, the Farrow's multipliers build only their live columns with one
 register after the tree, and the phase detector's multiplier by a constant is flattened so that
 the constant folds (plan, section Area recovery; runs/pd_2_0.rst).
-
-### Building each release
-
-- Release 2.0: `make signoff SIGNOFF_RELEASE=1` from any clone of commit `0c5a02f` (a shallow clone
-  will do) with an empty build folder. Nothing in it takes a file from the repository's history.
-- Release 1.1: a full clone, `git checkout 2430cd0`, then `make signoff SIGNOFF_RELEASE=1` with an
-  empty build folder. That commit's chain builds release 1.0's databases from commit `c762062`'s RTL
-  taken from the history and patches them (run `release_1_1`, runs/release_1_1.rst), so it needs
-  the full history.
-- Release 1.0: commit `c762062`, the same way (run `release_1_0b`, runs/release_1_0.rst).
-
-The repository holds no tag. The release 1.1 ECO scripts (`flow/eco/`) stay as optional targets
-for a later functional ECO on the 2.0 databases; `make signoff` does not run them.
 
 ## RTL freeze
 
@@ -145,34 +167,37 @@ recovery), so order 2, the nearest to the planned 17,000 cells, stays the sizing
 
 ## Targets and measured results
 
-Release 2.0's figures come from run `release_2_0d` (commit `0c5a02f`, runs/release_2_0.rst): its two
-`signoff run --record` runs, its `--release` runs and its own checks (`make checks`). Release 1.1's
-come from run `release_1_1` (runs/release_1_1.rst).
+Release 2.1's figures come from run `release_2_1c` (commit `fdd59f1`, runs/release_2_1.rst): its
+two `signoff run --record` runs, its `--release` runs and its own checks (`make checks`). Release
+2.0's come from run `release_2_0d` (runs/release_2_0.rst).
 
-| Target (the specification's) | Limit | Release 2.0 (`release_2_0d`) | Release 1.1 (`release_1_1`) |
+| Target (the specification's) | Limit | Release 2.1 (`release_2_1c`) | Release 2.0 (`release_2_0d`) |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars 30 | SIGNOFF PASS, 29 checks; release bars 30 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `lock` passing; release bars 31 | SIGNOFF PASS, 30 checks; release bars 31 |
-| Function against release 1.1 | every pin the same in every cycle | lockstep: 12 of 12 main-bench runs from random starts, 69 signals at every clock edge (`make lockstep`); unit locksteps of the unpacker and the Farrow at orders 2 to 4; booth proof of every configuration; unit equivalence of `hop_delay` and `chain_compare`; unit locksteps of `hop_delay`, `rx_frontend` and `pi_servo` (added after the run, at `e24fa7d`) | (reference) |
-| `clk_core` and `clk_rx` setup | slack >= 0, every mode and corner | partition +0.209 ns, top +0.102 ns, flat +0.102 ns | partition +0.158 ns, top +0.096 ns |
-| Hold | slack >= 0 | partition +0.029 ns, top +0.043 ns, flat +0.043 ns | partition +0.006 ns, top +0.042 ns |
-| Routing, DRC and LVS | clean | 0 router violations, 0 DRC markers, LVS clean on both levels | clean on both levels |
-| Antenna | no net over a ratio | 0 nets on both levels; strict deck 0 markers | 0 nets on both levels |
-| Slew, load and fanout | within the limits | 19 of 19 items each | 19 of 19 items each |
-| Sustained throughput, least port | >= 8,936 samples in 10,000 cycles | 8,936 | 8,936 |
-| Testbench | every run passes | partition 16 of 16, top 19 of 19 | partition 16 of 16, top 19 of 19 |
-| Mutants | 85% of 30, 70% of 20 in control | sign-off runs: partition 29 of 30 and 19 of 20, top 29 of 30 and 19 of 20; release draws: partition 29 and 17, top 29 and 19; survivors in Open items | partition 26 of 30 and 18 of 20, top 28 of 30 and 19 of 20 |
-| Coverage | 90% of lines and of branches | partition 99.87% and 99.64%, top 100% and 100% | partition 99.86% and 99.64%, top 100% and 100% |
-| Gate-level simulation | every run passes from random starts | 24 of 24 on both levels | 24 of 24 on both levels |
-| Partition utilization | at least 53% on the final database | 55.57% | 53.00% |
-| Outlines | 3:2; partition at most 1,560,000 um2, top at most 7,950,000 um2 | partition 1,512.00 x 1,008.00 um (1,524,096 um2), top 3,401.76 x 2,267.84 um (7,714,647 um2); both goals met | 1,755,826 and 8,753,265 um2 (1.x goals) |
-| Static IR drop | 1.2% partition, 0.8% top | partition 0.165%, top 0.324% | partition 0.354%, top 0.265% |
-| Power at the workload | (reported) | partition 37.98 mW, top 178.35 mW with its partitions | 49.78 and 227.76 mW |
-| Hold buffers (own check) | < 10% of cell area | partition 694 buffers (1.47%), top 266 (0.81%) | 1.16% and 1.17% |
-| Scan shift (own check) | every bit back | partition 2 chains of 3,283 flops, top flat 13 chains of 14,806 | partition 3,289, top 14,831 flops |
-| Floorplan and channels (own checks) | outline, utilization, macros, pins, chains; plain channels at most 60 um | FLOORPLAN CHECK PASS on both levels; 6 plain channels, none over 60 um | passed on both levels |
-| Partition size | about 17,000 cells | 16,507 synthesized, 22,950 placed and routed | 28,434 and 34,826 |
-| Top size, own logic | about 11,000 cells | 10,541 synthesized, 14,580 placed and routed | 10,787 and 15,418 |
+| Partition sign-off | SIGNOFF PASS | {T_PORT_SIGNOFF} | SIGNOFF PASS, 29 checks; release bars 30 |
+| Top sign-off | SIGNOFF PASS | {T_TOP_SIGNOFF} | SIGNOFF PASS, 30 checks, `lock` passing; release bars 31 |
+| Function against release 1.1 | every pin the same in every cycle | {T_LOCKSTEP} | lockstep 12 of 12 main-bench runs; unit locksteps, booth proof, unit equivalence |
+| `clk_core` and `clk_rx` setup | slack >= 0, every mode and corner | {T_SETUP} | partition +0.209 ns, top +0.102 ns, flat +0.102 ns |
+| Hold | slack >= 0 | {T_HOLD} | partition +0.029 ns, top +0.043 ns, flat +0.043 ns |
+| Routing, DRC and LVS | clean | {T_ROUTE} | 0 router violations, 0 DRC markers, LVS clean on both levels |
+| Antenna | no net over a ratio | {T_ANT} | 0 nets on both levels; strict deck 0 markers |
+| Slew, load and fanout | within the limits | {T_ELEC} | 19 of 19 items each |
+| Sustained throughput, least port | >= 8,936 samples in 10,000 cycles | {T_BENCH} | 8,936 |
+| Testbench | every run passes | {T_TB} | partition 16 of 16, top 19 of 19 |
+| Mutants | 85% of 30, 70% of 20 in control | {T_MUT} | sign-off runs: partition 29 of 30 and 19 of 20, top 29 of 30 and 19 of 20 |
+| Coverage | 90% of lines and of branches | {T_COV} | partition 99.87% and 99.64%, top 100% and 100% |
+| Gate-level simulation | every run passes from random starts | {T_GLS} | 24 of 24 on both levels |
+| Partition utilization | at least 53% on the final database | {T_UTIL} | 55.57% |
+| Outlines | 3:2; partition at most 1,560,000 um2, top at most 7,950,000 um2 | partition 1,512.00 x 1,008.00 um (1,524,096 um2), top 3,401.76 x 2,267.84 um (7,714,647 um2); both goals met | the same |
+| Static IR drop | 1.2% partition, 0.8% top | {T_IR} | partition 0.165%, top 0.324% |
+| Power at the workload | (reported) | {T_POWER} | partition 37.98 mW, top 178.35 mW with its partitions |
+| Hold buffers (own check) | < 10% of cell area | {T_HOLDBUF} | partition 694 buffers (1.47%), top 266 (0.81%) |
+| Scan shift (own check) | every bit back | {T_SCAN} | partition 2 chains of 3,283 flops, top flat 13 chains of 14,806 |
+| Spare cells (own check) | the plan's groups, ties, reach and 1.5 to 2.5% of cell area | {T_SPARE} | none |
+| Liberty against layout (own check) | no arc optimistic by over 5 ps, pin limits, leakage | {T_LIB} | not checked; up to 0.28 ns optimistic |
+| Abstract antenna figures (own check) | every signal pin, by layer, as the final DEF gives | {T_LEF} | gate areas only |
+| Floorplan and channels (own checks) | outline, utilization, macros, pins, chains; plain channels at most 60 um | {T_FP} | FLOORPLAN CHECK PASS on both levels; 6 plain channels, none over 60 um |
+| Partition size | about 17,000 cells | {T_PSIZE} | 16,507 synthesized, 22,950 placed and routed |
+| Top size, own logic | about 11,000 cells | {T_TSIZE} | 10,541 synthesized, 14,580 placed and routed |
 
 `INTERP_ORDER` is 2: the partition synthesizes to 16,507, 23,279 and 29,824 cells at orders 2,
 3 and 4, and order 2 is the nearest to the planned 17,000 (plan, section Area recovery).
@@ -196,10 +221,10 @@ The test command is `make ci` (what `.ci/run` calls). Other targets:
 | `make route-top` | reruns the top from global routing on its clock-tree database |
 | `make eco-timing-top`, `make eco-top`, `make eco-hold-top`, `make eco-rounds-top` | a slack run on the routed top, then its ECO (diodes on nets within 20% of an antenna ratio, repeated until none is left, buffers on long wires behind weak cells, repeaters on wires over the load or slew limit, output ports included) and its hold round; `eco-rounds-top` runs two ECO rounds and the hold round, variants `eco`, `eco2` and `eco3` (the final top) |
 | `make patch-port`, `make patch-top`, `make close-top` | a functional ECO on the final databases for a later RTL change, against a netlist kept aside (`ECO_OLD_PORT_NETLIST`, `ECO_OLD_TOP_NETLIST`): variants `patch` and `patch_closed`; `make signoff` does not run it |
-| `make views` | both levels' hand-off views from their final databases (`views-port`, `views-top`) |
+| `make views` | both levels' hand-off views and spare lists from their final databases (`views-port`, `views-top`) |
 | `make signoff` | from an empty build folder: synthesis of the present RTL, the partition's layout with its hold ECO and views, the top's layout with its ECO rounds and views, `signoff run` of each level (the partition's beside the top's layout, each writing its record), the own checks and their bad inputs, and the exhaustive `booth_mul` proof beside the layouts; thread counts pinned (`SIGNOFF_CORES` = 10 for the layouts) |
 | `make signoff SIGNOFF_RELEASE=1` | the same, ending with `signoff run --release` of each level beside the own checks (the release run) |
-| `make checks`, `make checks-bad` | the own checks on the final databases (flat timing, scan shift, the lockstep checks against release 1.1 at the top, the unpacker, `hop_delay`, `rx_frontend`, `pi_servo` and the Farrow, the mutant proofs, unit equivalence, four-state simulation, floorplan and utilization, plain channels, hold buffers, off-list cells, the strict antenna deck), and their bad inputs |
+| `make checks`, `make checks-bad` | the own checks on the final databases (flat timing, scan shift, the lockstep checks against release 1.1 at the top, the unpacker, `hop_delay`, `rx_frontend`, `pi_servo` and the Farrow, the mutant proofs, unit equivalence, four-state simulation, floorplan and utilization, plain channels, hold buffers, off-list cells, the strict antenna deck, the Liberty and abstract views against the layout, the spare cells), and their bad inputs |
 | `make lockstep`, `make lockstep-bad` | release 1.1's RTL (`ref/rel11`, checked against its sums) and the present RTL side by side in every run of the main bench from random starts, every pin of `deq_top` and of the four `deq_port` compared at every clock edge once the resets have acted; a tap taken a cycle late must fail it |
 | `make unpack-test`, `make unpack-test-bad` | unit lockstep of `iq_unpack` against release 1.1's at orders 2, 3 and 4 (`tests/iq_unpack_tb.sv`), filling the store to its top; a ring with its top wrap one set off must fail it |
 | `make farrow-lockstep`, `make farrow-lockstep-bad` | unit lockstep of the Farrow against release 1.1's at orders 2, 3 and 4 |
@@ -207,6 +232,13 @@ The test command is `make ci` (what `.ci/run` calls). Other targets:
 | `make hop-test`, `make rx-test`, `make servo-test` (each with `-bad`) | unit locksteps of `hop_delay`, `rx_frontend` and `pi_servo` against release 1.1's, directed cases then random stimulus from several seeds; the bad inputs are the surviving mutants 31, 95, 90 and 99 |
 | `make rx-mutant-proof` | Yosys induction that mutant 95 changes no output of `rx_frontend` and `ebuf_write` but `word_index` while the word is unlocked (its strict form must fail) |
 | `make booth-mutant-proof` | the booth proof with the top's mutant 8 in every group, which must still pass |
+| `make spare-check`, `make spare-check-bad` | holds each final database to the plan's spare groups (complete groups, inputs on their own ties or, for the flop, on the clock, scan enable and chain, outputs open, every logic cell within the radius, 1.5 to 2.5% of the cell area); a spare input moved to a logic net and a partition with one group removed must fail it |
+| `make liberty-check`, `make liberty-check-bad` | each level's slow and fast Liberty against its routed database with the sign-off parasitics and the constraints' derate: no arc more than 5 ps optimistic, limits on every pin, leakage; a view with one setup arc 20 ps short must fail it |
+| `make liberty-raw-report` | the same comparison for the raw views of `write_timing_model` (a report) |
+| `make antenna-view-check`, `make antenna-view-check-bad` | each abstract's antenna figures recomputed from the final DEF through KLayout, and read back by OpenROAD; an abstract with one pin's partial metal area halved must fail it |
+| `make spare-sizing-case` | the plan's sizing case on the final top: the nearest spare groups to the sync-loss compare and to CTRL (a report) |
+| `make picture-spares-port` | `runs/deq_port_spares.png`, the final partition with its spares marked |
+| `make figures-port`, `make figures-top` | the integration notes' figures read from each level's final database, views and sign-off run |
 | `make unit-report` | standard cells and area of each level's final database by unit |
 | `make coverage` | the sign-off command's coverage check on all benches |
 | `make floorplan-check` | holds the placed partition to the floorplan and scan targets |
@@ -223,23 +255,23 @@ top):
 | View | Partition (`build/deq_port/views`) | Top (`build/deq_top/views`) |
 |---|---|---|
 | GDS | `deq_port.gds` | `deq_top.gds` (partitions merged in) |
-| LEF abstract | `deq_port.lef` (pins cut out of the obstruction on the inner edge; input pins with the gate area behind them) | `deq_top.lef` (input pins with the gate area behind them) |
-| Liberty, one session per corner | `deq_port_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.lib` | `deq_top_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.lib` |
+| LEF abstract | `deq_port.lef` (pins cut out of the obstruction on the inner edge; partial metal and cut areas by layer on every signal pin, gate area on inputs, diffusion area on outputs) | `deq_top.lef` (the same antenna figures, the partitions' pins counted in) |
+| Liberty, one session per corner, arcs set against the routed database, pin limits, leakage | `deq_port_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.lib` | `deq_top_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.lib` |
 | Netlist | `deq_port.v` | `deq_top.v` (partitions as instances of `deq_port`) |
 | SPEF | `deq_port.spef` | `deq_top.spef` |
 | SDC | `deq_port.sdc` (flow's), `flow/sdc/deq_port_{func,shift}.sdc` by mode | `deq_top.sdc` (flow's), `flow/sdc/deq_top_{func,shift}.sdc` by mode |
+| Spare list | `deq_port_spares.csv` | `deq_top_spares.csv` |
 
 The top's netlist holds the partitions as instances of `deq_port`, whose
-netlist is in the partition's views. The Liberty's input setup and hold arcs carry no on-chip
-variation derate (write_timing_model drops it), so they read optimistic against the routed
-database by the amounts measured in the integration notes; the project's flat timing check covers
-the partitions inside the top. The documents are in `doc/`: the specification (`doc/plan.rst`), the
+netlist is in the partition's views. Each Liberty arc is set so that a parent with the level's
+constraints reads no more slack than the routed database gives, at the constraints' driving cell
+and load (integration notes, section Changes in release 2.1, and its Caveats). The documents are in `doc/`: the specification (`doc/plan.rst`), the
 interface and register map (`doc/interface.rst`), the design review table
 (`doc/design_review.rst`) and the integration notes for chip integration (`doc/integration.rst`).
 
 ## Open items
 
-`signoff/pending` is empty. Both levels of release 2.0 are signed off (status above). Open are:
+`signoff/pending` is empty. Both levels of release 2.1 are signed off (status above). Open are:
 
 - An rx reset that falls within the setup and hold window of a marker capture edge can still
   capture the cleared rx registers, as any asynchronous reset can meet a clock edge (design
@@ -303,8 +335,25 @@ interface and register map (`doc/interface.rst`), the design review table
   guideline gives a bench, most of it in the `settled` run.
 - Scan chains changed with the store and the Farrow (DR-D5): release 1.1's test patterns do not
   apply, and the chains of release 2.0 are in the integration notes.
-- The abstracts carry gate areas on their input pins but no ANTENNAPARTIALMETALAREA or
-  ANTENNADIFFAREA (integration notes, section Caveats).
+- The Liberty's setup and hold arcs are scalar and hold at the constraints' driving cell
+  (`sg13g2_buf_4`) and load. A parent that drives an input with a slower edge needs more setup
+  inside than the arc gives (design review DR-V3). The top's sign-off and the flat timing check are
+  compared by clock in the integration notes (section Changes in release 2.1). The typical views
+  are set like the others but not judged by `make liberty-check`.
+- The abstracts carry no cumulative antenna ratios (`ANTENNAMAXAREACAR`), and OpenROAD's
+  `check_antennas` reads the gate and diffusion areas of a block pin but not its partial areas, so
+  the strict antenna deck on the merged GDS stays the check of a gate behind a partition pin
+  (DR-V6).
+- No script maps a netlist change onto the spares, and no metal-only ECO has been tried on the
+  release databases (DR-S5). The plan's sizing case (the sync-loss timeout of DR-R2 and a CTRL[9]
+  bit) is counted on the final top by `make spare-sizing-case`: {SIZING_SHORT}
+- A spare clock gate put into use needs a free leaf of the `clk_core` tree, which is not counted
+  (DR-S6).
+
+Release 2.1 closes release 2.0's items on the views: the Liberty no longer reads optimistic
+({LIB_CLOSE}), the views carry pin limits and leakage, and the abstracts carry partial metal and
+cut areas by layer and the diffusion behind the outputs (`make antenna-view-check`, run
+`release_2_1c`). Spare cells stand at both levels (`make spare-check`, run `release_2_1c`).
 
 Release 1.1's item on its patch register `repeat_align`, which sat 0.74 mm from the register whose
 clock leaf and scan chain it joined, leaves the list: release 2.0 is placed and stitched from
