@@ -399,7 +399,7 @@ between them:
    * - deq_port
      - its TopMetal1 pins to every cell and macro
      - 1.2% (14.4 mV)
-     - 0.165% (1.98 mV)
+     - 0.143% (1.72 mV)
      - sign-off of the partition
    * - deq_top
      - its TopMetal2 pins to the partitions' TopMetal1 pins and its own cells
@@ -549,10 +549,10 @@ The top's port registers on ``clk_core`` lie within 0.189 ns of that mean at the
 figures (run ``release_1_1``) do not hold for release 2.0, because its clock trees are new.
 
 Inside the partition, read the same way on its ``eco`` database, each port register on
-``clk_core`` arrives at 1.55 to 1.60 ns (slow), 0.99 to 1.03 ns (typ) and 0.68 to 0.71 ns
-(fast), against a mean of 1.602 ns over all its core registers at the slow corner with a port
-skew of 0.098 ns (sign-off of the partition, at ``u_ebuf_read/capture[1]``). Those on ``clk_rx``
-arrive at 1.59, 1.00 to 1.01 and 0.68 to 0.69 ns.
+``clk_core`` arrives at 1.65 to 1.82 ns (slow), 1.06 to 1.16 ns (typ) and 0.73 to 0.81 ns
+(fast), against a mean of 1.755 ns over all its core registers at the slow corner with a port
+skew of 0.127 ns (sign-off of the partition, at ``u_ebuf_read/capture[1]``). Those on ``clk_rx``
+arrive at 1.58 to 1.60, 1.00 to 1.01 and 0.68 to 0.69 ns.
 
 The port budgets count from the mean clock arrival at the block's registers. The constraints set
 each input and output delay against a register whose arrival is near the mean, which
@@ -691,11 +691,11 @@ Inside the partition, measured on its ``eco`` database with the functional const
 ==================  =================  =========================
 Partition ports     Setup, slow        Hold, worst corner (fast)
 ==================  =================  =========================
-``rx_*`` inputs     +2.230             +0.029
-``cfg_*``           +1.237             +0.068
-``chn_*``           +1.624             +0.075
-``hub_*``           +1.779             +0.075
-``ul_*`` outputs    +1.560             +0.127
+``rx_*`` inputs     +2.239             +0.030
+``cfg_*``           +1.350             +0.066
+``chn_*``           +1.583             +0.075
+``hub_*``           +1.660             +0.095
+``ul_*`` outputs    +1.347             +0.165
 ==================  =================  =========================
 
 Each partition port has 60% of its clock's period outside the partition in these constraints.
@@ -714,7 +714,7 @@ Chain                    Domain                       Clock         Length
 =======================  ===========================  ============  ======
 0                        top core domain              clk_core      1,522
 1 + p (1 to 4)           top rx domain of port p      clk_rx{p}     38
-5 + 2p (5, 7, 9, 11)     partition p core domain      clk_core      2,865
+5 + 2p (5, 7, 9, 11)     partition p core domain      clk_core      2,920
 6 + 2p (6, 8, 10, 12)    partition p rx domain        clk_rx{p}     418
 =======================  ===========================  ============  ======
 
@@ -723,8 +723,8 @@ the ``deq_top.v`` and ``deq_port.v`` of the views from each ``scan_in`` pin thro
 inverters and scan flops to its ``scan_out`` pin. The project's scan shift check passes on the
 final netlists of both levels (run ``release_2_0``). In ``shift`` the tester drives every clock pin
 at 25 MHz with ``scan_en`` and ``test_mode`` high and every reset pin high, so one load of the
-longest chain takes 2,865 cycles
-(114.60 us). ``scan_en`` also drives the scan enable of every clock gate, the unpacker's new entry
+longest chain takes 2,920 cycles
+(116.80 us). ``scan_en`` also drives the scan enable of every clock gate, the unpacker's new entry
 gates among them. ``test_mode`` bypasses the reset synchronizers, so the tester controls every
 reset from its pin. The order of the flops in a chain belongs to one layout, so test patterns are
 made from the ``deq_top.v`` and ``deq_port.v`` of the same views. No other test mode is
@@ -1292,10 +1292,12 @@ run, the items that bear on integration are these:
 * The bus inputs hold the least hold margin of the top's ports. On ``eco2`` they missed by up to
   0.014 ns at the fast corner, and on ``eco3``, after the hold round, they keep +0.043 ns
   (section Port budgets).
-* The partition signs off (SIGNOFF PASS, 29 checks), and its 3,283 scan flops lie on its two
-  chains with none left without scan (traced in ``deq_port.v``). The top's ``deq_top.v`` has
+* The partition does not sign off (SIGNOFF FAIL, 28 of 29 checks passing). Its slack check
+  fails on setup at the slow corner, -0.090 ns into the clock gate
+  ``u_iq_unpack/g_set[3].g_entry[3].u_gate`` (2 of 6,875 endpoints). Its 3,338 scan flops lie on
+  its two chains with none left without scan (traced in ``deq_port.v``). The top's ``deq_top.v`` has
   1,674 scan flops on its five own chains and none without scan.
-* The partition's utilization on its final database is 55.57% in its sign-off (cells and
+* The partition's utilization on its final database is 56.42% in its sign-off (cells and
   macros over the core), against the specification's 53%.
 * The scan wires of ``u_hub_ref/repeat_align`` no longer cross the middle strip, as they did
   after release 1.1's patch. In the ``eco3`` database it stands at x 546.2 um, and its chain
