@@ -355,11 +355,12 @@ side into the die, and the figures are pin centres from the die's lower-left cor
      - x 1,736.64
 
 The receive and uplink groups are centred on the middle strip, and the bus groups on the channel,
-so they move whenever the centre of the die changes. The spans are those of release 2.0's database,
-and the moves against release 1.1 are given under Changes in release 2.0. The register port stays
-at the west end of the north edge. The floorplan check (``make floorplan-check-top``,
-``flow/check/floorplan.tcl``) holds every pin to its edge and the ports of the links to their
-order. ``reg_wdata[31:21]`` are unread, because no register has a writable field above bit 20.
+so they move whenever the centre of the die changes. The spans are those of the database of run
+``release_2_1b``, and the moves against release 1.1 are given under Changes in release 2.0. The
+register port stays at the west end of the north edge. The floorplan check (``make
+floorplan-check-top``, ``flow/check/floorplan.tcl``) holds every pin to its edge and the ports of
+the links to their order. ``reg_wdata[31:21]`` are unread, because no register has a writable
+field above bit 20.
 
 Partition pins
 --------------
@@ -404,16 +405,16 @@ between them:
    * - deq_top
      - its TopMetal2 pins to the partitions' TopMetal1 pins and its own cells
      - 0.8% (9.6 mV)
-     - 0.324% (3.89 mV), estimate
+     - 0.405% (4.86 mV), estimate
      - sign-off of the top
 
 Both are static drops with the activity of the sustained workload, on the worse rail (``VDD`` at
 both levels), as the sign-off power and IR checks measure them. The top's figure rests on the
-partitions' abstracts and their own power. Its worst point lies at a clock buffer of the first
-bus stage, beside the channel, and ``VSS`` drops 0.252% (3.03 mV). The shares add up to the whole
-2%, so no part of it is left for the chip's grid up to the TopMetal2 pins. With the same workload
-the top draws 178.4 mW, of which 151.9 mW are the four partitions at the 37.98 mW of their own
-run (sign-off power checks of both levels), and the top's own cells 26.4 mW.
+partitions' abstracts and their own power. Its worst point lies at the antenna diode of
+``bus_in_data[10]``, beside the channel, and ``VSS`` drops 0.256% (3.07 mV). The shares add up to
+the whole 2%, so no part of it is left for the chip's grid up to the TopMetal2 pins. With the
+same workload the top draws 186.2 mW, of which 154.6 mW are the four partitions at the 38.65 mW
+of their own run (sign-off power checks of both levels), and the top's own cells 31.6 mW.
 
 Clocks, resets and budgets
 ==========================
@@ -424,12 +425,12 @@ Clocks
 ==================  =====================  ===============  ========  =====  ==============
 Pin                 Source                 Edge             func      shift  Pin capacitance
 ==================  =====================  ===============  ========  =====  ==============
-``clk_core``        chip core clock, also  north,           7.272 ns  40 ns  0.145 pF
+``clk_core``        chip core clock, also  north,           7.272 ns  40 ns  0.127 pF
                     of the head-end        x 1,736.64 um
                     interface, the
                     framers and the
                     combiner
-``clk_rx{p}``       recovered clock of     east, with link  8.138 ns  40 ns  0.070 to 0.167 pF
+``clk_rx{p}``       recovered clock of     east, with link  8.138 ns  40 ns  0.071 to 0.160 pF
                     link p from its PCS    p
 ==================  =====================  ===============  ========  =====  ==============
 
@@ -465,9 +466,9 @@ last rows are the mean over all of the top's own registers, the partitions left 
      - Fast (ns)
    * - ``rx0_*`` (36)
      - clk_rx0
-     - 2.39
-     - 1.51
-     - 1.04
+     - 2.34
+     - 1.48
+     - 1.02
    * - ``rx1_*`` (36)
      - clk_rx1
      - 1.75
@@ -475,78 +476,78 @@ last rows are the mean over all of the top's own registers, the partitions left 
      - 0.77
    * - ``rx2_*`` (36)
      - clk_rx2
-     - 2.34
-     - 1.47
-     - 1.01
+     - 2.30
+     - 1.45
+     - 0.99
    * - ``rx3_*`` (36)
      - clk_rx3
-     - 1.75
+     - 1.74
      - 1.11
      - 0.77
    * - ``ul0_*`` to ``ul3_*`` (34 each)
      - clk_core
-     - 2.66 to 2.67
-     - 1.69 to 1.70
-     - 1.17
+     - 2.82 to 2.86
+     - 1.79 to 1.82
+     - 1.24 to 1.26
    * - ``reg_*`` (72)
      - clk_core
-     - 2.65 to 2.70
-     - 1.68 to 1.72
-     - 1.15 to 1.19
+     - 2.82 to 2.84
+     - 1.79 to 1.81
+     - 1.24 to 1.25
    * - ``bus_in_data`` (128)
      - clk_core
-     - 2.89
-     - 1.82
-     - 1.22
+     - 2.99
+     - 1.87
+     - 1.26
    * - ``bus_in_valid`` (2)
      - clk_core
-     - 2.49
-     - 1.57
-     - 1.07
+     - 2.58
+     - 1.62
+     - 1.11
    * - ``bus_out_data`` (128)
      - clk_core
-     - 2.77
-     - 1.74
-     - 1.17
+     - 2.82
+     - 1.78
+     - 1.20
    * - ``bus_out_valid`` (1)
      - clk_core
-     - 2.65
-     - 1.68
-     - 1.15
+     - 2.86
+     - 1.82
+     - 1.25
    * - ``tx_hf_sync`` (1)
      - clk_core
-     - 2.65
-     - 1.68
-     - 1.16
+     - 2.84
+     - 1.81
+     - 1.25
    * - all registers
      - clk_core
-     - 2.715
-     - 1.721
-     - 1.180
+     - 2.856
+     - 1.813
+     - 1.247
    * - all registers
      - clk_rx0
-     - 2.397
-     - 1.512
-     - 1.044
+     - 2.349
+     - 1.485
+     - 1.026
    * - all registers
      - clk_rx1
-     - 1.748
-     - 1.112
+     - 1.751
+     - 1.113
      - 0.771
    * - all registers
      - clk_rx2
-     - 2.342
-     - 1.472
-     - 1.006
+     - 2.308
+     - 1.450
+     - 0.993
    * - all registers
      - clk_rx3
-     - 1.755
-     - 1.115
-     - 0.772
+     - 1.743
+     - 1.108
+     - 0.767
 
-The top's port registers on ``clk_core`` lie within 0.189 ns of that mean at the slow corner
-(``u_bus_pipe/first_data[8]``), and those on each ``clk_rx{p}`` within 0.079 ns. Release 1.1's
-figures (run ``release_1_1``) do not hold for release 2.0, because its clock trees are new.
+The top's port registers on ``clk_core`` lie within 0.163 ns of that mean at the slow corner
+(``u_reg_port/write_data[15]``), and those on each ``clk_rx{p}`` within 0.082 ns. Release 2.0's
+figures (run ``release_2_0``) do not hold for release 2.1, because its clock trees are new.
 
 Inside the partition, read the same way on its ``eco`` database, each port register on
 ``clk_core`` arrives at 1.65 to 1.82 ns (slow), 1.06 to 1.16 ns (typ) and 0.73 to 0.81 ns
@@ -556,10 +557,10 @@ arrive at 1.58 to 1.60, 1.00 to 1.01 and 0.68 to 0.69 ns.
 
 The port budgets count from the mean clock arrival at the block's registers. The constraints set
 each input and output delay against a register whose arrival is near the mean, which
-``deq_top.sdc`` names (``u_chain_compare/avg_sel[7]$_DFF_PN0_/CLK`` for ``clk_core``, and one
+``deq_top.sdc`` names (``u_hub_ref/integral[8]$_DFFE_PN0P_/CLK`` for ``clk_core``, and one
 ``u_rx_retime`` register for each ``clk_rx{p}``). In the ``eco3`` database the ``clk_core``
-register lies within 0.002 ns of the mean of the top's core registers at every corner, and each
-``clk_rx{p}`` register within 0.009 ns of its clock's mean. The budgets therefore hold for chip
+register lies within 0.021 ns of the mean of the top's core registers at every corner, and each
+``clk_rx{p}`` register within 0.012 ns of its clock's mean. The budgets therefore hold for chip
 registers that see the clock at that mean arrival. The chip's tree then reaches each ``deq_top``
 clock pin earlier than those registers by about the figures of the last rows, which differ by
 corner.
@@ -659,31 +660,31 @@ parasitics, in ns:
 ==================  =================  ==========================
 Interface           Setup, slow        Hold, worst corner
 ==================  =================  ==========================
-``rx0`` inputs      +1.939             +0.243 (fast)
-``rx1`` inputs      +3.349             +0.088 (fast)
-``rx2`` inputs      +2.528             +0.101 (fast)
-``rx3`` inputs      +3.318             +0.084 (fast)
-``ul0`` outputs     +2.393             +0.166 (fast)
-``ul1`` outputs     +0.722             +0.168 (fast)
-``ul2`` outputs     +2.616             +0.176 (fast)
-``ul3`` outputs     +0.373             +0.145 (fast)
-``reg_*`` inputs    +1.395             +0.079 (fast)
-``reg_*`` outputs   +1.150             +0.253 (fast)
-``bus_in_*``        +1.469             +0.043 (fast)
-``bus_out_*``       +1.058             +0.271 (fast)
-``tx_hf_sync``      +1.747             +0.288 (fast)
+``rx0`` inputs      +1.685             +0.219 (fast)
+``rx1`` inputs      +3.286             +0.086 (fast)
+``rx2`` inputs      +2.454             +0.105 (fast)
+``rx3`` inputs      +3.493             +0.080 (fast)
+``ul0`` outputs     +2.547             +0.168 (fast)
+``ul1`` outputs     +0.729             +0.163 (fast)
+``ul2`` outputs     +2.479             +0.177 (fast)
+``ul3`` outputs     +0.195             +0.192 (fast)
+``reg_*`` inputs    +1.382             +0.124 (fast)
+``reg_*`` outputs   +1.277             +0.287 (fast)
+``bus_in_*``        +1.160             +0.053 (fast)
+``bus_out_*``       +1.264             +0.230 (fast)
+``tx_hf_sync``      +1.790             +0.241 (fast)
 ==================  =================  ==========================
 
 Every interface meets its budget. The least setup margins are on the uplinks of ports 3 and 1
-(``ul3_i[12]``, +0.373 ns, and ``ul1_q[1]``, +0.722 ns), and the least hold margin is at the bus
-inputs (+0.043 ns into ``u_bus_pipe`` at the fast corner), after the hold round's 21 buffers on
-12 of them. In shift every interface has at least 26.37 ns of setup at the slow corner, and the
+(``ul3_q[5]``, +0.195 ns, and ``ul1_i[11]``, +0.729 ns), and the least hold margin is at the bus
+inputs (+0.053 ns into ``u_bus_pipe`` at the fast corner), after the hold round's 4 buffers on
+3 of them. In shift every interface has at least 26.19 ns of setup at the slow corner, and the
 hold figures are those above.
 
-In the same database the output buffers of ``bus_out_*`` and ``reg_ack``, of 28 of the 34
+In the same database the output buffers of ``bus_out_*`` and ``reg_ack``, of 27 of the 34
 ``ul3_*`` pins, of 28 of the 32 ``reg_rdata`` pins and of 7 ``ul1_*`` pins sit over 1 mm from
 their pins (1.0 to 2.0 mm). At the slow corner with the loads above, ``ul3_*`` reach their pins
-with transitions of up to 1.71 ns and ``bus_out_*`` of up to 1.31 ns, against 0.11 to 0.50 ns at
+with transitions of up to 0.57 ns and ``bus_out_*`` of up to 1.24 ns, against 0.08 to 0.38 ns at
 the pins of ports 0 and 2.
 
 Inside the partition, measured on its ``eco`` database with the functional constraints, in ns:
@@ -712,16 +713,16 @@ the repair steps and the ECO rounds leave their lengths as they are:
 =======================  ===========================  ============  ======
 Chain                    Domain                       Clock         Length
 =======================  ===========================  ============  ======
-0                        top core domain              clk_core      1,522
+0                        top core domain              clk_core      1,548
 1 + p (1 to 4)           top rx domain of port p      clk_rx{p}     38
 5 + 2p (5, 7, 9, 11)     partition p core domain      clk_core      2,920
 6 + 2p (6, 8, 10, 12)    partition p rx domain        clk_rx{p}     418
 =======================  ===========================  ============  ======
 
-The 14,806 scan flops of the 13 chains shift without inversion. The lengths were traced through
+The 15,052 scan flops of the 13 chains shift without inversion. The lengths were traced through
 the ``deq_top.v`` and ``deq_port.v`` of the views from each ``scan_in`` pin through buffers,
 inverters and scan flops to its ``scan_out`` pin. The project's scan shift check passes on the
-final netlists of both levels (run ``release_2_0``). In ``shift`` the tester drives every clock pin
+final netlists of both levels (run ``release_2_1b``). In ``shift`` the tester drives every clock pin
 at 25 MHz with ``scan_en`` and ``test_mode`` high and every reset pin high, so one load of the
 longest chain takes 2,920 cycles
 (116.80 us). ``scan_en`` also drives the scan enable of every clock gate, the unpacker's new entry
@@ -760,8 +761,8 @@ with the views' netlists::
     python3 flow/cells/check_cells.py --kit build/kit chip.v \
       build/deq_top/views/deq_top.v build/deq_port/views/deq_port.v
 
-On the views' netlists of release 2.0, ``deq_top.v`` and ``deq_port.v``, it found 0 of 36,046
-instances off the list (13,125 in the top, 22,921 in the partition). The kit's I/O
+On the views' netlists of run ``release_2_1b``, ``deq_top.v`` and ``deq_port.v``, it found 0 of
+37,558 instances off the list (13,828 in the top, 23,730 in the partition). The kit's I/O
 cells (``sg13g2_IOPad*``, ``sg13g2_Corner``, ``sg13g2_Filler*``) also begin with ``sg13g2_``, so it
 names every pad cell of a chip netlist as off the list. A scratch chip netlist with two
 ``sg13g2_IOPadIn`` cells was refused with exit 1 on exactly those two. The chip's core netlist
@@ -1278,30 +1279,32 @@ Open items
 The release run's verdict on both levels is given at the head of these notes. Read on the same
 run, the items that bear on integration are these:
 
-* The project's flat timing passes in both modes at every corner, with the parasitics and
-  constraints of the two levels' sign-off runs: setup +0.102 ns, hold +0.043 ns (into
-  ``u_bus_pipe/first_data[24]`` at the fast corner), recovery +1.356 ns and removal +0.338 ns.
-  The bus inputs into ``u_bus_pipe/first_data`` keep +0.142 ns of hold at the slow corner and
-  +0.088 ns at the typical one.
-* The top's sign-off passes the checks rtl, equiv, slack (setup +0.102 ns, hold +0.043 ns),
-  electrical (19 of 19 items), routing, antenna, structure and crossings among its 30. The
-  heaviest load is 296.3 fF against the limit of 300 fF, on ``u_chain_compare/delay_held[38]``,
-  and no output drives more than 8 loads, the limit.
-* The project's scan shift check passes on the final netlists: 13 chains of 14,806 flops in the
-  top and 2 chains of 3,283 in the partition, every bit of every chain back (section Scan).
-* The bus inputs hold the least hold margin of the top's ports. On ``eco2`` they missed by up to
-  0.014 ns at the fast corner, and on ``eco3``, after the hold round, they keep +0.043 ns
-  (section Port budgets).
+* The project's flat timing passes in both modes at every corner but one, with the parasitics
+  and constraints of the two levels' sign-off runs: setup -0.090 ns in ``func`` at the slow
+  corner (into ``u_port2/u_iq_unpack/g_set[3].g_entry[3].u_gate``, the partition's own miss),
+  hold +0.043 ns (into ``u_port2/cfg_addr_q[6]`` at the fast corner), recovery +1.345 ns and
+  removal +0.322 ns. The bus inputs into ``u_bus_pipe/first_data`` keep +0.165 ns of hold at the
+  slow corner and +0.103 ns at the typical one.
+* The top's sign-off passes the checks rtl, equiv, slack (setup +0.074 ns, hold +0.053 ns),
+  electrical (19 of 19 items), routing, antenna, structure and crossings among its 30. It fails
+  the check levels alone (SIGNOFF FAIL, 29 of 30 checks passing), because the partition's
+  sign-off fails. The heaviest load is 296.7 fF against the limit of 300 fF, on
+  ``u_port2/scan_out[0]``, and no output drives more than 8 loads, the limit.
+* The project's scan shift check passes on the final netlists: 13 chains of 15,052 flops in the
+  top and 2 chains of 3,338 in the partition, every bit of every chain back (section Scan).
+* The bus inputs hold the least hold margin of the top's ports. On ``eco2`` they kept +0.023 ns
+  at the fast corner, under the hold round's threshold of 0.04 ns, and on ``eco3``, after the hold
+  round, they keep +0.053 ns (section Port budgets).
 * The partition does not sign off (SIGNOFF FAIL, 28 of 29 checks passing). Its slack check
   fails on setup at the slow corner, -0.090 ns into the clock gate
   ``u_iq_unpack/g_set[3].g_entry[3].u_gate`` (2 of 6,875 endpoints). Its 3,338 scan flops lie on
   its two chains with none left without scan (traced in ``deq_port.v``). The top's ``deq_top.v`` has
-  1,674 scan flops on its five own chains and none without scan.
+  1,700 scan flops on its five own chains and none without scan.
 * The partition's utilization on its final database is 56.42% in its sign-off (cells and
   macros over the core), against the specification's 53%.
 * The scan wires of ``u_hub_ref/repeat_align`` no longer cross the middle strip, as they did
-  after release 1.1's patch. In the ``eco3`` database it stands at x 546.2 um, and its chain
-  neighbours ``u_hub_ref/integral[1]`` and ``u_hub_ref/seq[1]`` stand 0.22 mm and 0.08 mm from it.
+  after release 1.1's patch. In the ``eco3`` database it stands at x 613.0 um, and its chain
+  neighbours ``u_hub_ref/integral[1]`` and ``u_hub_ref/seq[1]`` stand 0.28 mm and 0.02 mm from it.
 * An rx reset that falls within the setup and hold window of a capture edge can still capture
   the cleared rx registers, so LANE and HOP[h] then read 0 until the port relocks (Vacaville-DEQ
   design review, section Release 1.1 changes, DR-R3). Release 2.0 keeps this behaviour.
