@@ -34,7 +34,12 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_setup_repair_full.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
 report_worst_slack -max
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+# The project's strict antenna deck counts an SRAM input's own internal metal, which the SRAM's LEF
+# leaves out, so the router's ratio of such a net is the route's share alone. In runs release_2_1b
+# and release_2_1c the deck read a cumulative Metal1 to Metal3 ratio of 210 against 200 at the same
+# two gates in banks 0 and 2 (x 512 um), with no diffusion joined at or below Metal3. Nets within
+# half of a ratio get their diodes here.
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin $::env(ANTENNA_MARGIN)
 check_placement -verbose
 check_antennas
 
