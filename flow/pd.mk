@@ -110,7 +110,10 @@ views-port: $(PORT_VIEW_RESULTS)/$(PORT_VIEW_STAGE).odb
 	$(PYTHON) flow/deq_port/open_pin_edge.py $(PORT_VIEWS)/deq_port.lef
 	if [ $(PORT_VIEW_STAGE) = 6_final ]; then \
 	  $(PYTHON) flow/views/lef_antenna.py $(PORT_VIEWS)/deq_port.lef --def $(PORT_VIEW_FINAL)/6_final.def \
-	    --tech-lef $(VIEW_TECH_LEF) --cell-lef $(VIEW_CELL_LEF) --cell-lef $(VIEW_SRAM_LEF); \
+	    --tech-lef $(VIEW_TECH_LEF) --cell-lef $(VIEW_CELL_LEF) --cell-lef $(VIEW_SRAM_LEF) || exit 1; \
+	fi
+	grep -v ANTENNADIFFAREA $(PORT_VIEWS)/deq_port.lef > $(PORT_VIEWS)/deq_port_flow.lef
+	if [ $(PORT_VIEW_STAGE) = 6_final ]; then \
 	  cp $(PORT_VIEW_FINAL)/6_final.gds $(PORT_VIEWS)/deq_port.gds; \
 	  cp $(PORT_VIEW_FINAL)/6_final.v $(PORT_VIEWS)/deq_port.v; \
 	  cp $(PORT_VIEW_FINAL)/6_final.spef $(PORT_VIEWS)/deq_port.spef; \

@@ -16,7 +16,11 @@ KIT_DIR ?= $(PROJECT_ROOT)/build/kit
 include $(KIT_DIR)/kit.mk
 PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/deq_port/views
 export PARTITION_MASTER = deq_port
-export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/deq_port.lef
+# The top's own flow reads the partition's abstract without ANTENNADIFFAREA. OpenROAD counts a
+# pin's diffusion as protecting the net on every layer, and with it the top's antenna repair left
+# a gate beside u_port0 at a cumulative Metal4 ratio of 207 against 200 in the strict deck (run
+# release_2_1b). Release 2.0's abstract had no diffusion areas, and its top had no marker.
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/deq_port_flow.lef
 export SLOW_LIB_FILES += $(PARTITION_VIEWS)/deq_port_slow_1p08V_125C.lib
 export TYP_LIB_FILES += $(PARTITION_VIEWS)/deq_port_typ_1p20V_25C.lib
 export FAST_LIB_FILES += $(PARTITION_VIEWS)/deq_port_fast_1p32V_m40C.lib
