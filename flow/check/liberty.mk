@@ -10,6 +10,7 @@ LIBERTY_PORT_SIGNOFF ?= build/signoff/deq_port
 LIBERTY_TOP_SIGNOFF ?= build/signoff/deq_top
 LIBERTY_CORNERS ?= slow_1p08V_125C fast_1p32V_m40C
 LIBERTY_LEVELS ?= deq_port deq_top
+LIBERTY_RAW_ROOT ?= build
 
 # Arguments: level, corner, Liberty, work folder.
 liberty_check = $(PYTHON) flow/check/liberty_check.py --level $(1) --corner $(2) --lib $(3) \
@@ -50,8 +51,8 @@ liberty-raw-report:
 	mkdir -p $(CHECKS)/liberty_raw
 	failed=""; \
 	$(foreach level,$(LIBERTY_LEVELS),$(foreach corner,$(LIBERTY_CORNERS), \
-	  $(call liberty_check,$(level),$(corner),build/$(level)/margins/$(level)_$(corner)_raw.lib,$(CHECKS)/liberty_raw/$(level)_$(corner)) \
-	    > $(CHECKS)/liberty_raw/$(level)_$(corner).log 2>&1; status=$$?; \
+	  status=0; $(call liberty_check,$(level),$(corner),$(LIBERTY_RAW_ROOT)/$(level)/margins/$(level)_$(corner)_raw.lib,$(CHECKS)/liberty_raw/$(level)_$(corner)) \
+	    > $(CHECKS)/liberty_raw/$(level)_$(corner).log 2>&1 || status=$$?; \
 	  test $$status -le 1 && grep -q '^LIBERTY CHECK' $(CHECKS)/liberty_raw/$(level)_$(corner).log \
 	    || failed="$$failed $(level)/$(corner)"; \
 	  grep -Ev '^(FAIL|Warning)' $(CHECKS)/liberty_raw/$(level)_$(corner).log;)) \
