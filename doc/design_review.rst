@@ -524,7 +524,7 @@ have it.
      - Each spare flop takes the clock net of the chained ``clk_core`` flop that it is spliced
        in front of, before the clock tree is built, and is left free of ``dont_touch``, since
        the tree builder stops on a ``dont_touch`` sink.
-     - DEV_S1
+     - ``constrained`` passes, 19 of 19 items, in the partition sign-offs of runs ``release_2_1b`` and ``release_2_1c``, each with 55 clocked spare flops.
    * - DR-S2
      - high
      - The floorplan check (``chains/complete``) and the scan shift check count every scan flop
@@ -535,7 +535,7 @@ have it.
        flop (``flow/spare/spare_scan.tcl``) and takes its scan enable. ``RESET_B`` and D are on
        the group's high tie, since a flop held in reset breaks the shift. The scan checks stay
        as they were, and a spare flop that an ECO puts into use is scanned already.
-     - DEV_S2
+     - ``floorplan-check-final`` and ``scan-shift`` pass on run ``release_2_1b``, the partition with 3,338 scan flops on its two chains.
    * - DR-S3
      - medium
      - A group placed after detailed placement is not bound by the soft blockage over the strip
@@ -544,7 +544,7 @@ have it.
      - Blockages, fences and the hot-spot box (x 560 to 880 um, y 745.55 to 858.06 um) take a
        group only where no other place reaches a cell. On release 2.0's placement one group of
        42 fell in such a box.
-     - DEV_S3
+     - Run ``release_2_1b``: one group of 55 in the box, and no global-route overflow.
    * - DR-S4
      - medium
      - The sizing case put the CTRL[9] flop's reset on the raw ``rst_core_n`` and its data on
@@ -585,7 +585,7 @@ have it.
      - The sizing case was counted on the synthesized netlist, where repair may later size or
        split the compare's cells, and it covers framers down to -100 ppm only.
      - The case is read again on the final netlist of the top.
-     - SIZING_RUN
+     - ``make spare-sizing-case`` on run ``release_2_1b``: the nearest groups carry each part alone, 88.1 um from the compare's counter and 95.9 um from CTRL's registers.
    * - DR-S10
      - high
      - A group cover of the cells placed by the spare stage leaves out the cells that later stages
@@ -594,7 +594,7 @@ have it.
      - Both levels cover their whole row area, sampled every 10 um along every row, so that any
        later cell is within reach: 53 groups in the partition at 120 um and, on the top's
        floorplan, 26 at 250 um.
-     - ``make spare-check`` (SPARE_CHECK_RUN)
+     - ``make spare-check`` on run ``release_2_1b``: both levels pass, the farthest logic cell 111.4 um from a group in the partition and 239.1 um at the top.
    * - DR-S11
      - medium
      - The greedy cover took its candidates from every fourth row object. The top's rows are cut
@@ -602,7 +602,7 @@ have it.
        fell in the west region, and 160 row points of the east region were out of reach of all
        of them.
      - Candidates are taken from every fourth row by height, in every segment.
-     - The top's spare stage (SPARE_TOP_RUN)
+     - The top's spare stage in run ``release_2_1b``: 26 groups, every logic cell within reach.
    * - DR-V1
      - high
      - Each clock-to-output arc was to be written twice, late and early. OpenSTA keeps only the
@@ -631,14 +631,14 @@ have it.
      - Open. The arcs hold at the stated drive. The top's sign-off slack at the partition pins
        is compared with flat timing by path group, which shows the effect at the top's real
        slews.
-     - V3_RUN
+     - ``make top-by-clock``, integration notes, section Changes in release 2.1.
    * - DR-V4
      - medium
      - ``max_capacitance`` was to be the kit's limit less the level's wiring at the pin, but
        OpenSTA adds the pin's own capacitance to the load it checks, so the wire would count
        twice and a long internal wire would fail at any external load.
      - ``max_capacitance`` is the driving cell's own limit.
-     - V4_RUN
+     - The top's electrical check passes on run ``release_2_1b``, the worst load being a partition output, ``u_port2/scan_out[0]``, at 296.7 fF against 300 fF.
    * - DR-V5
      - low
      - A parent of one instance has no registers, so the port budgets and the clock edges must

@@ -9,7 +9,7 @@ and its supply pins are TopMetal2 straps. These notes give what the chip needs t
 and time it. What the pins and registers do is specified in the Vacaville-DEQ interface, and the
 sizes and budgets are derived in the Vacaville-DEQ plan.
 
-Release 2.1 (commit ``fdd59f1``) has the function, RTL, pins and outlines of release 2.0, which
+Release 2.1 has the function, RTL, pins and outlines of release 2.0, which
 is an area-recovered derivative of release 1.1 (commit ``2430cd0``). Every signal pin of
 ``deq_top`` and of ``deq_port`` keeps its name, direction, edge, order and coordinates, every
 port budget stays, and from the same inputs every output pin carries in every cycle the value that
@@ -21,9 +21,9 @@ leakage and the antenna areas behind every pin. The flow's final databases are t
 hold round), and every hand-off view is written from them. What changes for the chip is given
 under Changes in release 2.1.
 
-{RUN_PARAGRAPH}
+Release 2.1 is not signed off. Run ``release_2_1b``, one ``make signoff SIGNOFF_RELEASE=1`` from a fresh clone of commit ``e2d020a``, ended with exit 2: ``deq_port`` SIGNOFF FAIL, 28 checks passed, failed: slack; release bars not run; ``deq_top`` SIGNOFF FAIL, 29 checks passed, failed: levels, ``lock`` passing; release bars not run; own checks CHECKS FAIL: flat-timing antenna-strict.  Release 2.0 (run ``release_2_0d``, commit ``0c5a02f``) stays the signed-off release (runs/release_2_1.rst).
 
-Unless another run is named with it, a figure in these notes was read on run ``release_2_1c``
+Unless another run is named with it, a figure in these notes was read on run ``release_2_1b``
 with openroad on one thread and one corner a session. The partition's figures were read on its
 final database ``build/deq_port/results/ihp-sg13g2/deq_port/eco/6_final.odb``, and the top's on
 its final database ``build/deq_top/results/ihp-sg13g2/deq_top/eco3/6_final.odb``, each with the
@@ -736,7 +736,7 @@ placement, so the placement, routing, scan order and every view file are new.
 Pins
 ----
 
-@PINS@
+Every signal pin of both levels keeps its name, direction, edge, layer, order and coordinates. ``flow/deq_top/pins.tcl`` places the pins from the partitions' positions, which did not move, and the pin groups read by ``make figures-top`` on run ``release_2_1b`` match the tables under Top pins and Partition pins.
 
 Spare cells
 -----------
@@ -747,7 +747,28 @@ section Spare cells). A group holds two ``sg13g2_inv_1``, one each of ``sg13g2_b
 ``sg13g2_mux2_1`` and ``sg13g2_sdfrbpq_1``, an ``sg13g2_slgcp_1`` in even-numbered groups, and
 its own tie cells.
 
-@SPARE_TABLE@
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (final databases, run ``release_2_1b``)
+     - ``deq_port``
+     - ``deq_top``
+   * - Groups
+     - 55
+     - 26
+   * - Spare and tie cells
+     - 743
+     - 351
+   * - Area
+     - 10,144 um2, 2.31% of the standard cells
+     - 4,796 um2, 1.89% of the standard cells
+   * - Reach of a group's centre (plan)
+     - 120 um
+     - 250 um
+   * - Farthest logic cell from a complete group
+     - 111.4 um
+     - 239.1 um
 
 ``make views`` writes each level's spare list, ``deq_port_spares.csv`` and ``deq_top_spares.csv``
 beside the other views. Each line gives an instance, its cell, its group, its placement (corners
@@ -782,12 +803,81 @@ Hand-off views
   ``ANTENNAGATEAREA`` (the gates it drives inside the level), all computed from the final DEF. At
   the top, a net into a partition adds the partition pin's own figures.
 
-@VIEW_TABLE@
+Read by ``make liberty-check`` and ``make liberty-raw-report`` on run ``release_2_1b``. Optimism is the slack that a parent reads through the view beyond the database's, over every arc of the kind; the raw model is ``write_timing_model``'s, as release 2.0 handed it over:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - View
+     - Raw, setup and hold
+     - Raw, clock to output
+     - Raw, recovery
+     - Raw, worst pessimism
+     - Handed off, worst optimism
+     - Handed off, worst pessimism
+   * - ``deq_port``, slow
+     - 171.7 ps
+     - 268.4 ps
+     - 1975.1 ps
+     - 242.8 ps
+     - 0.4 ps
+     - 0.1 ps
+   * - ``deq_port``, fast
+     - 73.3 ps
+     - 87.4 ps
+     - 747.0 ps
+     - 96.5 ps
+     - 0.2 ps
+     - 0.1 ps
+   * - ``deq_top``, slow
+     - 340.0 ps
+     - 427.1 ps
+     - 1536.4 ps
+     - 386.4 ps
+     - 0.6 ps
+     - 0.1 ps
+   * - ``deq_top``, fast
+     - 192.1 ps
+     - 123.9 ps
+     - 423.2 ps
+     - 136.9 ps
+     - 0.2 ps
+     - 0.1 ps
 
 Power and area
 --------------
 
-@POWER_TABLE@
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure (sign-off, sustained workload)
+     - Release 2.0
+     - Release 2.1
+   * - ``deq_port`` power
+     - 37.98 mW
+     - 38.65 mW
+   * - ``deq_port`` standard cells without fill
+     - 22,950 cells, 427,066 um2
+     - 23,761 cells, 439,444 um2
+   * - ``deq_port`` utilization
+     - 55.57%
+     - 56.42%
+   * - ``deq_port`` static IR drop
+     - 0.165%
+     - 0.143%
+   * - ``deq_top`` power
+     - 178.4 mW
+     - 186.2 mW
+   * - ``deq_top`` standard cells without fill
+     - 14,580 cells, 238,356 um2
+     - 15,276 cells, 253,363 um2
+   * - ``deq_top`` static IR drop
+     - 0.324%
+     - 0.405%
+
+The spares and the clock load of the partition's spare flops account for most of the growth.
 
 
 Changes in release 2.0

@@ -1,45 +1,73 @@
-Release 2.1: make signoff from a fresh clone
-============================================
+Release 2.1: release attempts
+=============================
 
-Run ``release_2_1c``. A fresh clone of commit ``fdd59f1``, placed beside the locked files so that
-``lock`` compares them, with an empty build folder, on a 15-core, 48 GB machine with the installed
-tools, ran one command::
+Release 2.1 has no passing release run yet. The figures that the README, the plan and the
+integration notes give for release 2.1 come from run ``release_2_1b`` (commit ``e2d020a``), the
+last attempt that ran to the end, and are named as such. Logs were read from ``build/logs/`` and
+the sign-off reports from ``build/signoff/*/report.json`` of each clone; none of them is
+committed.
 
-   make signoff SIGNOFF_RELEASE=1
+Attempts
+--------
 
-{RUNC_RESULT}
+Each attempt was one ``make signoff SIGNOFF_RELEASE=1`` from a fresh clone of its commit with an
+empty build folder, placed beside the locked files. Each stopped on one cause, which the next
+commit fixed in the flow.
 
-Logs of the steps were read from ``build/logs/`` and the sign-off reports from
-``build/signoff/*/report.json`` of the clone; none of them is committed. The two ``--record``
-runs wrote the clone's ``runs/signoff.csv``, which is committed with this record.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
 
-Attempts before it
-------------------
+   * - Run
+     - Commit
+     - Outcome
+   * - ``release_2_1``
+     - ``7bd94e1``
+     - The partition's global-route step stopped with GRT-0116. The flow's incremental route after
+       its hold repair left 190 gcells of zero capacity over the lower SRAM strip with a usage of 1,
+       although the full route before it had no overflow. Nothing after the partition's layout
+       could run. Fix (``e2d020a``): incremental routes may end congested, and a full route, which
+       stays strict, follows each of them.
+   * - ``release_2_1b``
+     - ``e2d020a``
+     - Ran to the end (exit 2). The partition missed setup at sign-off by 0.090 ns at two
+       clock-gate enables of ``u_iq_unpack`` (2 of 6,875 endpoints), its other 28 checks passing,
+       equivalence, scan, mutants and coverage with the spares among them. The top passed 29 of 30
+       checks and failed only ``levels``, which reads the partition's verdict (setup +0.074 ns, hold
+       +0.053 ns, electrical 19 of 19 with the new views). The own checks failed on flat timing (the
+       same path) and on the strict antenna deck, 20 markers in the partition and 24 more at the
+       top; the spare check, the Liberty check and the abstract check passed. Fix (``fdd59f1``): a
+       last setup repair after the full route.
+   * - ``release_2_1c``
+     - ``fdd59f1``
+     - The partition missed setup by 0.075 ns at three enables of the same clock gates, behind a
+       chain of 24 single-fanout rebuffer cells (2.9 ns at the slow corner) that the repair after
+       the clock tree had strung along the word index branch. The strict deck read the same 20
+       partition markers. Stopped after the top's sign-off. Fixes: ``84142b5`` takes the rebuffer
+       chains out after the tree's repair, as the top does, and ``777078d`` repairs the
+       partition's antennas at global route against the ratios less 50%.
+   * - ``release_2_1d``
+     - ``84142b5``
+     - Stopped by hand after the partition's slack-only sign-off before its hold ECO, which read
+       setup +0.338 ns at the slow corner, the chains gone.
+   * - ``release_2_1e``
+     - ``777078d``
+     - Stopped by hand during the partition's placement, once the top's 24 markers of
+       ``release_2_1b`` had been traced. OpenROAD counted the diffusion that the new abstract gives
+       a partition output as protecting the net on every layer, so the top's antenna repair left a
+       gate beside ``u_port0`` at a cumulative Metal4 ratio of 207 against 200. Fix (``78d8e7d``):
+       the top's own flow reads the abstract without ``ANTENNADIFFAREA``, as in release 2.0.
 
-Two release attempts of 2.1 stopped short, each on one cause, fixed in the flow before the next:
+The strict antenna markers of the partition lie at the same two gates inside SRAM banks 0 and 2
+(x 512 um): a cumulative Metal1 to Metal3 ratio of 210 against 200, with no diffusion joined at or
+below Metal3. The deck counts the SRAM's internal metal, which its LEF does not give the router.
 
-==============  =========  =================================================================
-Run             Commit     Outcome
-==============  =========  =================================================================
-``release_2_1``  ``7bd94e1``  The partition's global-route step stopped with GRT-0116: the flow's
-                           incremental route after its hold repair left 190 gcells of zero
-                           capacity over the lower SRAM strip with a usage of 1, although the
-                           full route before it had no overflow. Nothing after the partition's
-                           layout could run.
-``release_2_1b``  ``e2d020a``  Incremental routes were allowed to end congested and followed by a
-                           full route. The partition then missed setup at sign-off by 0.090 ns at
-                           two clock-gate enables of ``u_iq_unpack`` (``word_index_q[2]`` to
-                           ``g_set[3].g_entry[3].u_gate``, 2 of 6,875 endpoints), as at the end of
-                           global route: the full route reassigned every net's layers after the
-                           last setup repair. Its other 28 checks passed, equivalence, scan,
-                           mutants and coverage with the spares in among them. The top, built on
-                           that partition's views, passed 29 checks and failed only ``levels``,
-                           which reads the partition's verdict (setup +0.074 ns, hold +0.053 ns,
-                           electrical 19 of 19).
-==============  =========  =================================================================
+A release run of ``78d8e7d``, which carries every fix above, was under way when this record was
+written.
 
-Commit ``fdd59f1`` repairs setup once more after the last full route and routes again. On the
-clock-tree database of ``release_2_1`` the global-route step then ended at +0.06 ns of setup with
-no overflow, and ``release_2_1c`` started from a fresh clone of that commit.
+CI rehearsal
+------------
 
-{RUNC_BODY}
+``.ci/run`` on a clean clone of ``1023ded`` with an empty HOME passed 34 of 34 steps in 35 min 4 s
+at its 12 threads, on a machine that was running two release attempts at the same time (a load
+average near 19 on 15 cores), so the time is not that of a quiet machine.

@@ -58,3 +58,7 @@ release_2_0,both,release run,0.102,,0.029,,0,,,make signoff SIGNOFF_RELEASE=1 fr
 release_2_0d,deq_port,sign-off,0.209,0,0.029,,0,427066,22950,make signoff SIGNOFF_RELEASE=1 from a fresh clone of 0c5a02f (1 h 36 min; exit 0); DEFs identical to release_2_0 and release_2_0c; SIGNOFF PASS 29 checks; release bars SIGNOFF PASS 30; die 1512.00 x 1008.00 um; utilization 55.57%; 37.98 mW; IR 0.165%; mutants 29 of 30 and 19 of 20 (release draw 29 and 17),release_2_0.rst
 release_2_0d,deq_top,sign-off,0.102,0,0.043,,0,238356,14580,same run; eco3 after two ECO rounds and the hold round (21 buf_1); SIGNOFF PASS 30 checks; release bars SIGNOFF PASS 31; die 3401.76 x 2267.84 um; 178.35 mW; IR 0.324%; electrical 19 of 19; DRC LVS routing clean; mutants 29 of 30 and 19 of 20,release_2_0.rst
 release_2_0d,both,own checks,0.102,,0.043,,,,,same run; CHECKS PASS 13 checks (flat timing every mode and corner; scan shift 14806 flops in the top; lockstep 12 of 12; unit locksteps; unit equivalence; four-state; floorplans; channels; hold buffers 1.47% and 0.81%; 0 off-list; strict antenna 0 markers); bad inputs refused 13 checks; booth proof 9 of 9,release_2_0.rst
+release_2_1,deq_port,global route,,,,190,,,,make signoff SIGNOFF_RELEASE=1 from a fresh clone of 7bd94e1: the flow's incremental route after its hold repair stopped with GRT-0116 (190 zero-capacity gcells over the lower SRAM strip at usage 1) although the full route before it had no overflow; nothing after the partition's layout ran,release_2_1.rst
+release_2_1b,deq_port,sign-off,-0.090,,0.030,0,0,439444,23761,fresh clone of e2d020a (incremental routes may end congested and a full route follows): SIGNOFF FAIL 28 of 29; setup -0.090 ns at two clock-gate enables of u_iq_unpack after the last full route; 55 spare groups; 38.65 mW; strict antenna deck 20 markers,release_2_1.rst
+release_2_1b,deq_top,sign-off,0.074,,0.053,0,0,253363,15276,same run; SIGNOFF FAIL 29 of 30 (levels only: the partition's verdict); 26 spare groups; 186.22 mW; electrical 19 of 19 with the new partition views; Liberty check passed on both levels; strict antenna deck 44 markers,release_2_1.rst
+release_2_1c,deq_port,sign-off,-0.075,,0.029,0,0,439662,23780,fresh clone of fdd59f1 (a last setup repair after the full route): SIGNOFF FAIL 28 of 29; setup -0.075 ns at three clock-gate enables of u_iq_unpack behind a chain of 24 rebuffer cells from the repair after the tree; strict antenna deck 20 markers; stopped after the top's sign-off,release_2_1.rst
