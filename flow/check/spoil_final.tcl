@@ -5,7 +5,8 @@ set core [$block getCoreArea]
 
 # LOST CELLS
 # Standard cells other than ties and scan flops are removed until half of the cell area is gone.
-# A flop with scan data is kept, since the database refuses to destroy it (ODB-0505).
+# A flop with scan data is kept, since the database refuses to destroy it (ODB-0505), and so is a
+# dont_touch spare or a cell on a dont_touch tie net (ODB-0362, ODB-0372).
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -21,7 +22,8 @@ foreach inst [$block getInsts] {
     break
   }
   if { [$master isCore] && ![$master isFiller] && ![regexp {tie(hi|lo)$} [$master getName]]
-       && [$inst getScanInst] eq "NULL" } {
+       && [$inst getScanInst] eq "NULL" && ![$inst isDoNotTouch]
+       && [llength [lmap iterm [$inst getITerms] { expr { [$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch] ? 1 : [continue] } }]] == 0 } {
     set removed_area [expr { $removed_area + [$master getWidth] * double([$master getHeight]) }]
     odb::dbInst_destroy $inst
     incr removed
