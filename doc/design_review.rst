@@ -504,8 +504,8 @@ Release 2.1 spare cells and views
 The plan's sections Spare cells and Hand-off views were reviewed before layout, from the plan, the
 flow scripts, the sign-off configuration and small static timing cases run in ``sta`` on toy
 netlists and models. Rows DR-S10 and DR-S11 were found later, in trial runs of the spare stage
-on both levels. Each row gives the failing case as found and the fix as the plan and the flow now
-have it.
+on both levels, and DR-V8 and DR-V9 in the release attempts. Each row gives the failing case as
+found and the fix as the plan and the flow now have it.
 
 .. list-table::
    :header-rows: 1
@@ -663,3 +663,22 @@ have it.
        which is the derate that the parent adds back.
      - The caveats are written again from the release 2.1 views.
      - None.
+   * - DR-V8
+     - high
+     - With the release 2.1 abstract, OpenROAD counted the diffusion that ``ANTENNADIFFAREA`` gives a
+       partition output as protecting its net on every layer, so the top's antenna repair left a
+       gate beside ``u_port0`` at a cumulative Metal4 ratio of 207 against 200 in the strict deck
+       (run ``release_2_1b``, 24 markers).
+     - The top's own flow reads ``deq_port_flow.lef``, the abstract without diffusion areas, as
+       release 2.0's flow read its abstract. The hand-off abstract keeps them.
+     - ``make antenna-strict`` (TOP_ANT_RUN)
+   * - DR-V9
+     - medium
+     - The strict deck reads 210 against 200 at two gates inside SRAM banks 0 and 2 behind
+       ``A_DIN[20]`` (runs ``release_2_1b``, ``release_2_1c`` and ``release_2_1f``). It counts the
+       SRAM's internal metal, of which the SRAM's LEF gives the router 3.91 um2 on that pin, so
+       the router's repair, also at a 50% margin, the kit's deck and the sign-off's antenna check
+       all pass the net.
+     - Open. A diode beside each SRAM pin of that net, or a run-time copy of the SRAM's LEF with
+       the internal metal of its input pins, is the fix for the next layout.
+     - ``make antenna-strict`` fails.
