@@ -355,7 +355,7 @@ between them:
    * - deq_port
      - its TopMetal1 pins to every cell and macro
      - 1.2% (14.4 mV)
-     - 0.143% (1.72 mV)
+     - 0.146% (1.75 mV)
      - sign-off of the partition
    * - deq_top
      - its TopMetal2 pins to the partitions' TopMetal1 pins and its own cells
@@ -368,7 +368,7 @@ both levels), as the sign-off power and IR checks measure them. The top's figure
 partitions' abstracts and their own power. Its worst point lies at the antenna diode of
 ``bus_in_data[10]``, beside the channel, and ``VSS`` drops 0.256% (3.07 mV). The shares add up to
 the whole 2%, so no part of it is left for the chip's grid up to the TopMetal2 pins. With the
-same workload the top draws 186.2 mW, of which 154.6 mW are the four partitions at the 38.65 mW
+same workload the top draws 186.2 mW, of which 154.6 mW are the four partitions at the 38.60 mW
 of their own run (sign-off power checks of both levels), and the top's own cells 31.6 mW.
 
 Clocks, resets and budgets
@@ -505,10 +505,10 @@ The top's port registers on ``clk_core`` lie within 0.163 ns of that mean at the
 figures (run ``release_2_0``) do not hold for release 2.1, because its clock trees are new.
 
 Inside the partition, read the same way on its ``eco`` database, each port register on
-``clk_core`` arrives at 1.65 to 1.82 ns (slow), 1.06 to 1.16 ns (typ) and 0.73 to 0.81 ns
-(fast), against a mean of 1.755 ns over all its core registers at the slow corner with a port
-skew of 0.127 ns (sign-off of the partition, at ``u_ebuf_read/capture[1]``). Those on ``clk_rx``
-arrive at 1.58 to 1.60, 1.00 to 1.01 and 0.68 to 0.69 ns.
+``clk_core`` arrives at 1.66 to 1.82 ns (slow), 1.06 to 1.17 ns (typ) and 0.74 to 0.81 ns
+(fast), against a mean of 1.757 ns over all its core registers at the slow corner with a port
+skew of 0.130 ns (sign-off of the partition, at ``u_ebuf_read/capture[1]``). Those on ``clk_rx``
+arrive at 1.58 to 1.60, 0.99 to 1.01 and 0.67 to 0.69 ns.
 
 The port budgets count from the mean clock arrival at the block's registers. The constraints set
 each input and output delay against a register whose arrival is near the mean, which
@@ -647,11 +647,11 @@ Inside the partition, measured on its ``eco`` database with the functional const
 ==================  =================  =========================
 Partition ports     Setup, slow        Hold, worst corner (fast)
 ==================  =================  =========================
-``rx_*`` inputs     +2.239             +0.030
-``cfg_*``           +1.350             +0.066
-``chn_*``           +1.583             +0.075
-``hub_*``           +1.660             +0.095
-``ul_*`` outputs    +1.347             +0.165
+``rx_*`` inputs     +2.238             +0.029
+``cfg_*``           +1.317             +0.085
+``chn_*``           +1.564             +0.081
+``hub_*``           +1.686             +0.089
+``ul_*`` outputs    +1.565             +0.168
 ==================  =================  =========================
 
 Each partition port has 60% of its clock's period outside the partition in these constraints.
@@ -1405,12 +1405,11 @@ run, the items that bear on integration are these:
 * The bus inputs hold the least hold margin of the top's ports. On ``eco2`` they kept +0.023 ns
   at the fast corner, under the hold round's threshold of 0.04 ns, and on ``eco3``, after the hold
   round, they keep +0.053 ns (section Port budgets).
-* The partition does not sign off (SIGNOFF FAIL, 28 of 29 checks passing). Its slack check
-  fails on setup at the slow corner, -0.090 ns into the clock gate
-  ``u_iq_unpack/g_set[3].g_entry[3].u_gate`` (2 of 6,875 endpoints). Its 3,338 scan flops lie on
-  its two chains with none left without scan (traced in ``deq_port.v``). The top's ``deq_top.v`` has
-  1,700 scan flops on its five own chains and none without scan.
-* The partition's utilization on its final database is 56.42% in its sign-off (cells and
+* The partition signs off (SIGNOFF PASS, 29 of 29 checks passing). Its slack check passes
+  with +0.341 ns of setup at the slow corner and +0.029 ns of hold at the fast one. Its 3,338
+  scan flops lie on its two chains with none left without scan (traced in ``deq_port.v``). The
+  top's ``deq_top.v`` has 1,700 scan flops on its five own chains and none without scan.
+* The partition's utilization on its final database is 56.38% in its sign-off (cells and
   macros over the core), against the specification's 53%.
 * The scan wires of ``u_hub_ref/repeat_align`` no longer cross the middle strip, as they did
   after release 1.1's patch. In the ``eco3`` database it stands at x 613.0 um, and its chain
