@@ -311,7 +311,7 @@ side into the die, and the figures are pin centres from the die's lower-left cor
 
 The receive and uplink groups are centred on the middle strip, and the bus groups on the channel,
 so they move whenever the centre of the die changes. The spans are those of the database of run
-``release_2_1b``, and the moves against release 1.1 are given under Changes in release 2.0. The
+``release_2_1f``, and the moves against release 1.1 are given under Changes in release 2.0. The
 register port stays at the west end of the north edge. The floorplan check (``make
 floorplan-check-top``, ``flow/check/floorplan.tcl``) holds every pin to its edge and the ports of
 the links to their order. ``reg_wdata[31:21]`` are unread, because no register has a writable
@@ -360,16 +360,17 @@ between them:
    * - deq_top
      - its TopMetal2 pins to the partitions' TopMetal1 pins and its own cells
      - 0.8% (9.6 mV)
-     - 0.405% (4.86 mV), estimate
+     - 0.477% (5.73 mV), estimate
      - sign-off of the top
 
 Both are static drops with the activity of the sustained workload, on the worse rail (``VDD`` at
 both levels), as the sign-off power and IR checks measure them. The top's figure rests on the
-partitions' abstracts and their own power. Its worst point lies at the antenna diode of
-``bus_in_data[10]``, beside the channel, and ``VSS`` drops 0.256% (3.07 mV). The shares add up to
-the whole 2%, so no part of it is left for the chip's grid up to the TopMetal2 pins. With the
-same workload the top draws 186.2 mW, of which 154.6 mW are the four partitions at the 38.60 mW
-of their own run (sign-off power checks of both levels), and the top's own cells 31.6 mW.
+partitions' abstracts and their own power. Its worst point lies at the ``clk_core`` tree buffer
+``clkbuf_6_52_0_clk_core_regs``, beside the channel, and ``VSS`` drops 0.223% (2.67 mV). The
+shares add up to the whole 2%, so no part of it is left for the chip's grid up to the TopMetal2
+pins. With the same workload the top draws 186.2 mW, of which 154.4 mW are the four partitions
+at the 38.60 mW of their own run (sign-off power checks of both levels), and the top's own cells
+31.8 mW.
 
 Clocks, resets and budgets
 ==========================
@@ -380,12 +381,12 @@ Clocks
 ==================  =====================  ===============  ========  =====  ==============
 Pin                 Source                 Edge             func      shift  Pin capacitance
 ==================  =====================  ===============  ========  =====  ==============
-``clk_core``        chip core clock, also  north,           7.272 ns  40 ns  0.127 pF
+``clk_core``        chip core clock, also  north,           7.272 ns  40 ns  0.150 pF
                     of the head-end        x 1,736.64 um
                     interface, the
                     framers and the
                     combiner
-``clk_rx{p}``       recovered clock of     east, with link  8.138 ns  40 ns  0.071 to 0.160 pF
+``clk_rx{p}``       recovered clock of     east, with link  8.138 ns  40 ns  0.069 to 0.145 pF
                     link p from its PCS    p
 ==================  =====================  ===============  ========  =====  ==============
 
@@ -421,87 +422,87 @@ last rows are the mean over all of the top's own registers, the partitions left 
      - Fast (ns)
    * - ``rx0_*`` (36)
      - clk_rx0
-     - 2.34
-     - 1.48
-     - 1.02
+     - 2.37
+     - 1.49
+     - 1.03
    * - ``rx1_*`` (36)
      - clk_rx1
-     - 1.75
+     - 1.74
      - 1.11
      - 0.77
    * - ``rx2_*`` (36)
      - clk_rx2
-     - 2.30
-     - 1.45
+     - 2.29
+     - 1.44
      - 0.99
    * - ``rx3_*`` (36)
      - clk_rx3
-     - 1.74
+     - 1.75
      - 1.11
      - 0.77
    * - ``ul0_*`` to ``ul3_*`` (34 each)
      - clk_core
-     - 2.82 to 2.86
-     - 1.79 to 1.82
-     - 1.24 to 1.26
+     - 2.88 to 2.89
+     - 1.83 to 1.84
+     - 1.26 to 1.27
    * - ``reg_*`` (72)
      - clk_core
-     - 2.82 to 2.84
-     - 1.79 to 1.81
-     - 1.24 to 1.25
+     - 2.88 to 2.91
+     - 1.83 to 1.84
+     - 1.26 to 1.27
    * - ``bus_in_data`` (128)
      - clk_core
-     - 2.99
-     - 1.87
-     - 1.26
+     - 3.00
+     - 1.88
+     - 1.27
    * - ``bus_in_valid`` (2)
      - clk_core
-     - 2.58
-     - 1.62
-     - 1.11
+     - 2.62
+     - 1.64
+     - 1.12
    * - ``bus_out_data`` (128)
      - clk_core
-     - 2.82
-     - 1.78
-     - 1.20
+     - 2.87
+     - 1.81
+     - 1.22
    * - ``bus_out_valid`` (1)
      - clk_core
-     - 2.86
-     - 1.82
-     - 1.25
+     - 2.92
+     - 1.86
+     - 1.28
    * - ``tx_hf_sync`` (1)
      - clk_core
-     - 2.84
-     - 1.81
-     - 1.25
+     - 2.91
+     - 1.85
+     - 1.27
    * - all registers
      - clk_core
-     - 2.856
-     - 1.813
-     - 1.247
+     - 2.906
+     - 1.842
+     - 1.263
    * - all registers
      - clk_rx0
-     - 2.349
-     - 1.485
-     - 1.026
+     - 2.375
+     - 1.493
+     - 1.028
    * - all registers
      - clk_rx1
-     - 1.751
-     - 1.113
-     - 0.771
+     - 1.746
+     - 1.112
+     - 0.772
    * - all registers
      - clk_rx2
-     - 2.308
-     - 1.450
-     - 0.993
+     - 2.293
+     - 1.445
+     - 0.992
    * - all registers
      - clk_rx3
-     - 1.743
-     - 1.108
-     - 0.767
+     - 1.751
+     - 1.114
+     - 0.771
 
-The top's port registers on ``clk_core`` lie within 0.163 ns of that mean at the slow corner
-(``u_reg_port/write_data[15]``), and those on each ``clk_rx{p}`` within 0.082 ns. Release 2.0's
+The top's port registers on ``clk_core`` lie within 0.165 ns of that mean at the slow corner
+(``u_reg_port/write_data[8]``), and those on each ``clk_rx{p}`` within 0.090 ns. Release 2.0's
 figures (run ``release_2_0``) do not hold for release 2.1, because its clock trees are new.
 
 Inside the partition, read the same way on its ``eco`` database, each port register on
@@ -512,10 +513,10 @@ arrive at 1.58 to 1.60, 0.99 to 1.01 and 0.67 to 0.69 ns.
 
 The port budgets count from the mean clock arrival at the block's registers. The constraints set
 each input and output delay against a register whose arrival is near the mean, which
-``deq_top.sdc`` names (``u_hub_ref/integral[8]$_DFFE_PN0P_/CLK`` for ``clk_core``, and one
+``deq_top.sdc`` names (``u_bus_pipe/bus_count[4]$_DFFE_PN0P_/CLK`` for ``clk_core``, and one
 ``u_rx_retime`` register for each ``clk_rx{p}``). In the ``eco3`` database the ``clk_core``
-register lies within 0.021 ns of the mean of the top's core registers at every corner, and each
-``clk_rx{p}`` register within 0.012 ns of its clock's mean. The budgets therefore hold for chip
+register lies within 0.006 ns of the mean of the top's core registers at every corner, and each
+``clk_rx{p}`` register within 0.007 ns of its clock's mean. The budgets therefore hold for chip
 registers that see the clock at that mean arrival. The chip's tree then reaches each ``deq_top``
 clock pin earlier than those registers by about the figures of the last rows, which differ by
 corner.
@@ -615,31 +616,31 @@ parasitics, in ns:
 ==================  =================  ==========================
 Interface           Setup, slow        Hold, worst corner
 ==================  =================  ==========================
-``rx0`` inputs      +1.685             +0.219 (fast)
-``rx1`` inputs      +3.286             +0.086 (fast)
-``rx2`` inputs      +2.454             +0.105 (fast)
-``rx3`` inputs      +3.493             +0.080 (fast)
-``ul0`` outputs     +2.547             +0.168 (fast)
-``ul1`` outputs     +0.729             +0.163 (fast)
-``ul2`` outputs     +2.479             +0.177 (fast)
-``ul3`` outputs     +0.195             +0.192 (fast)
-``reg_*`` inputs    +1.382             +0.124 (fast)
-``reg_*`` outputs   +1.277             +0.287 (fast)
-``bus_in_*``        +1.160             +0.053 (fast)
-``bus_out_*``       +1.264             +0.230 (fast)
-``tx_hf_sync``      +1.790             +0.241 (fast)
+``rx0`` inputs      +1.778             +0.248 (fast)
+``rx1`` inputs      +3.332             +0.057 (fast)
+``rx2`` inputs      +2.477             +0.102 (fast)
+``rx3`` inputs      +3.438             +0.093 (fast)
+``ul0`` outputs     +2.216             +0.170 (fast)
+``ul1`` outputs     +0.361             +0.139 (fast)
+``ul2`` outputs     +2.396             +0.172 (fast)
+``ul3`` outputs     +0.195             +0.146 (fast)
+``reg_*`` inputs    +1.337             +0.084 (fast)
+``reg_*`` outputs   +1.250             +0.340 (fast)
+``bus_in_*``        +1.077             +0.048 (fast)
+``bus_out_*``       +1.290             +0.230 (fast)
+``tx_hf_sync``      +1.667             +0.270 (fast)
 ==================  =================  ==========================
 
 Every interface meets its budget. The least setup margins are on the uplinks of ports 3 and 1
-(``ul3_q[5]``, +0.195 ns, and ``ul1_i[11]``, +0.729 ns), and the least hold margin is at the bus
-inputs (+0.053 ns into ``u_bus_pipe`` at the fast corner), after the hold round's 4 buffers on
-3 of them. In shift every interface has at least 26.19 ns of setup at the slow corner, and the
+(``ul3_q[10]``, +0.195 ns, and ``ul1_q[0]``, +0.361 ns), and the least hold margin is at the bus
+inputs (+0.048 ns into ``u_bus_pipe`` at the fast corner), after the hold round's one buffer on
+one of them. In shift every interface has at least 26.19 ns of setup at the slow corner, and the
 hold figures are those above.
 
 In the same database the output buffers of ``bus_out_*`` and ``reg_ack``, of 27 of the 34
 ``ul3_*`` pins, of 28 of the 32 ``reg_rdata`` pins and of 7 ``ul1_*`` pins sit over 1 mm from
 their pins (1.0 to 2.0 mm). At the slow corner with the loads above, ``ul3_*`` reach their pins
-with transitions of up to 0.57 ns and ``bus_out_*`` of up to 1.24 ns, against 0.08 to 0.38 ns at
+with transitions of up to 0.57 ns and ``bus_out_*`` of up to 1.13 ns, against 0.09 to 0.35 ns at
 the pins of ports 0 and 2.
 
 Inside the partition, measured on its ``eco`` database with the functional constraints, in ns:
@@ -677,7 +678,7 @@ Chain                    Domain                       Clock         Length
 The 15,052 scan flops of the 13 chains shift without inversion. The lengths were traced through
 the ``deq_top.v`` and ``deq_port.v`` of the views from each ``scan_in`` pin through buffers,
 inverters and scan flops to its ``scan_out`` pin. The project's scan shift check passes on the
-final netlists of both levels (run ``release_2_1b``). In ``shift`` the tester drives every clock pin
+final netlists of both levels (run ``release_2_1f``). In ``shift`` the tester drives every clock pin
 at 25 MHz with ``scan_en`` and ``test_mode`` high and every reset pin high, so one load of the
 longest chain takes 2,920 cycles
 (116.80 us). ``scan_en`` also drives the scan enable of every clock gate, the unpacker's new entry
@@ -716,8 +717,8 @@ with the views' netlists::
     python3 flow/cells/check_cells.py --kit build/kit chip.v \
       build/deq_top/views/deq_top.v build/deq_port/views/deq_port.v
 
-On the views' netlists of run ``release_2_1b``, ``deq_top.v`` and ``deq_port.v``, it found 0 of
-37,558 instances off the list (13,828 in the top, 23,730 in the partition). The kit's I/O
+On the views' netlists of run ``release_2_1f``, ``deq_top.v`` and ``deq_port.v``, it found 0 of
+37,583 instances off the list (13,861 in the top, 23,722 in the partition). The kit's I/O
 cells (``sg13g2_IOPad*``, ``sg13g2_Corner``, ``sg13g2_Filler*``) also begin with ``sg13g2_``, so it
 names every pad cell of a chip netlist as off the list. A scratch chip netlist with two
 ``sg13g2_IOPadIn`` cells was refused with exit 1 on exactly those two. The chip's core netlist
@@ -1389,22 +1390,21 @@ Open items
 The release run's verdict on both levels is given at the head of these notes. Read on the same
 run, the items that bear on integration are these:
 
-* The project's flat timing passes in both modes at every corner but one, with the parasitics
-  and constraints of the two levels' sign-off runs: setup -0.090 ns in ``func`` at the slow
-  corner (into ``u_port2/u_iq_unpack/g_set[3].g_entry[3].u_gate``, the partition's own miss),
-  hold +0.043 ns (into ``u_port2/cfg_addr_q[6]`` at the fast corner), recovery +1.345 ns and
-  removal +0.322 ns. The bus inputs into ``u_bus_pipe/first_data`` keep +0.165 ns of hold at the
-  slow corner and +0.103 ns at the typical one.
-* The top's sign-off passes the checks rtl, equiv, slack (setup +0.074 ns, hold +0.053 ns),
-  electrical (19 of 19 items), routing, antenna, structure and crossings among its 30. It fails
-  the check levels alone (SIGNOFF FAIL, 29 of 30 checks passing), because the partition's
-  sign-off fails. The heaviest load is 296.7 fF against the limit of 300 fF, on
-  ``u_port2/scan_out[0]``, and no output drives more than 8 loads, the limit.
+* The project's flat timing passes in both modes at every corner, with the parasitics and
+  constraints of the two levels' sign-off runs: setup +0.119 ns in ``func`` at the slow corner
+  (into ``u_chain_compare/fall[18]``), hold +0.040 ns (into ``u_port2/cfg_addr_q[6]`` at the fast
+  corner), recovery +1.244 ns and removal +0.321 ns. The bus inputs into ``u_bus_pipe/first_data``
+  keep +0.176 ns of hold at the slow corner and +0.105 ns at the typical one.
+* The top's sign-off passes the checks rtl, equiv, slack (setup +0.119 ns, hold +0.048 ns),
+  electrical (19 of 19 items), routing, antenna, structure and crossings among its 30. It passes
+  the check levels too, because the partition's sign-off passes, so the top signs off (SIGNOFF
+  PASS, 30 of 30 checks passing). The heaviest load is 289.2 fF against the limit of 300 fF, on
+  ``u_chain_compare/delay_held[35]``, and no output drives more than 8 loads, the limit.
 * The project's scan shift check passes on the final netlists: 13 chains of 15,052 flops in the
   top and 2 chains of 3,338 in the partition, every bit of every chain back (section Scan).
-* The bus inputs hold the least hold margin of the top's ports. On ``eco2`` they kept +0.023 ns
+* The bus inputs hold the least hold margin of the top's ports. On ``eco2`` they kept +0.029 ns
   at the fast corner, under the hold round's threshold of 0.04 ns, and on ``eco3``, after the hold
-  round, they keep +0.053 ns (section Port budgets).
+  round, they keep +0.048 ns (section Port budgets).
 * The partition signs off (SIGNOFF PASS, 29 of 29 checks passing). Its slack check passes
   with +0.341 ns of setup at the slow corner and +0.029 ns of hold at the fast one. Its 3,338
   scan flops lie on its two chains with none left without scan (traced in ``deq_port.v``). The
