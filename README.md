@@ -19,7 +19,7 @@ and its spare groups, in red with a circle of 120 um around each group's centre,
 made by `make congestion-port` and `make congestion-top`: nets of each 7.2 um gcell over its
 tracks in the fuller direction, white under a quarter, red at full use.
 
-**Release 2.1: SIGNOFF PASS on both levels, with an own check failing.** Run `release_2_1f`, one `make signoff SIGNOFF_RELEASE=1` from a fresh clone of commit `78d8e7d` with an empty build folder, ended with exit 2 in 3 h 53 min: SIGNOFF PASS, 29 checks passed; release bars SIGNOFF PASS, 30 checks for `deq_port`, SIGNOFF PASS, 30 checks passed, `lock` passing; release bars SIGNOFF PASS, 31 checks for `deq_top`, and CHECKS FAIL: antenna-strict spare-check.  The spare check and the Liberty and abstract checks pass; BAD INPUTS NOT REFUSED: utilization-check-bad channels-check-bad hold-check-bad Both outline goals are met (runs/release_2_1.rst).
+**Release 2.1: SIGNOFF PASS on both levels, with an own check failing.** Run `release_2_1f`, one `make signoff SIGNOFF_RELEASE=1` from a fresh clone of commit `78d8e7d` with an empty build folder, ended with exit 2 in 3 h 53 min: SIGNOFF PASS, 29 checks passed; release bars SIGNOFF PASS, 30 checks for `deq_port`, SIGNOFF PASS, 30 checks passed, `lock` passing; release bars SIGNOFF PASS, 31 checks for `deq_top`, and CHECKS FAIL: antenna-strict spare-check. The strict antenna deck reads 20 markers at two SRAM gates behind `A_DIN[20]` (see Open items). The spare check passes the partition and fails the top, where an ECO repeater (`u_chain_compare/wire2583`) on the scan net behind `spare_g004_sdfrbpq_0/Q` is not followed by the check, a weakness of the check. The Liberty and abstract checks pass. Three bad inputs (utilization, channels, hold buffers) could not be made in the run, because the spoiler stopped on dont_touch spares; fixed at `f5e7bbf` and refused on this run's databases after it. Both outline goals are met (runs/release_2_1.rst).
 
 ## Release 2.1 against release 2.0
 
