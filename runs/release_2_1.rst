@@ -74,6 +74,6 @@ optimistic), the abstract check, the partition's spare check and every other che
 CI rehearsal
 ------------
 
-``.ci/run`` on a clean clone of ``1023ded`` with an empty HOME passed 34 of 34 steps in 35 min 4 s
-at its 12 threads, on a machine that was running two release attempts at the same time (a load
-average near 19 on 15 cores), so the time is not that of a quiet machine.
+``.ci/run`` on a clean clone of ``f5e7bbf`` with an empty HOME passed 34 of 34 steps in 26 min 8 s
+at its 12 threads, beside the end of ``release_2_1f``'s own checks. An earlier rehearsal on
+``1023ded`` took 35 min beside two release attempts.
