@@ -336,27 +336,51 @@ dict for { group insts } $groups {
           }
         }
         if { $kind in $flop_kinds && $pin == "Q" } {
-          # The flop's Q feeds the scan data of the chain's next flop, or a scan output, only.
+          # The flop's Q feeds the scan data of the chain's next flop, a partition's scan input
+          # or a scan output, only, directly or through repeaters (buffers A to X, any fanout).
           incr flops
-          foreach load $others {
-            set target $load
-            while { [is_buffer [$target getInst]] } {
-              set out [[[$target getInst] findITerm X] getNet]
-              if { $out == "NULL" || [llength [$out getITerms]] != 2 } {
-                break
+          set pending [list $net]
+          set visited [dict create]
+          set ends 0
+          while { [llength $pending] > 0 } {
+            set here [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            if { [dict exists $visited [$here getName]] || [dict size $visited] > 64 } {
+              continue
+            }
+            dict set visited [$here getName] 1
+            foreach bterm [$here getBTerms] {
+              incr ends
+              if { ![string match "scan_out*" [$bterm getName]] } {
+                fail outputs "$name/Q drives the port [$bterm getName]"
               }
-              set target [lindex [lmap t [$out getITerms] { expr { [$t isInputSignal] ? $t : [continue] } }] 0]
             }
-            if { [[$target getMTerm] getName] != "SCD" } {
-              fail outputs "$name/Q drives [[$load getInst] getName]/[[$load getMTerm] getName], not a scan input"
+            foreach load [$here getITerms] {
+              if { ![$load isInputSignal] } {
+                continue
+              }
+              set load_inst [$load getInst]
+              set load_pin [[$load getMTerm] getName]
+              if { [is_buffer $load_inst] } {
+                set out [[$load_inst findITerm X] getNet]
+                if { $out == "NULL" } {
+                  fail outputs "$name/Q ends at the open repeater [$load_inst getName]"
+                } else {
+                  lappend pending $out
+                }
+                continue
+              }
+              incr ends
+              if { $load_pin == "SCD" || ([[$load_inst getMaster] isBlock] && [string match "scan_in*" $load_pin]) } {
+                continue
+              }
+              fail outputs "$name/Q drives [$load_inst getName]/$load_pin, not a scan input"
             }
           }
-          foreach bterm [$net getBTerms] {
-            if { ![string match "scan_out*" [$bterm getName]] } {
-              fail outputs "$name/Q drives the port [$bterm getName]"
-            }
+          if { [dict size $visited] > 64 } {
+            fail outputs "$name/Q: over 64 repeater nets behind it"
           }
-          if { [llength $others] + [llength [$net getBTerms]] == 0 } {
+          if { $ends == 0 } {
             fail outputs "$name/Q ends the chain nowhere"
           }
         } elseif { [llength $others] > 0 || [llength [$net getBTerms]] > 0 } {

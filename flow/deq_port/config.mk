@@ -114,6 +114,7 @@ export SLEW_MARGIN = 20
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(PORT_DIR)/grt_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PORT_DIR)/grt_repair.tcl
+export SRAM_DIODES_TCL = $(PORT_DIR)/sram_diodes.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export ANTENNA_MARGIN = 50
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

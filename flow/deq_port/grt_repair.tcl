@@ -34,11 +34,10 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_setup_repair_full.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
 report_worst_slack -max
-# The project's strict antenna deck counts an SRAM input's own internal metal, which the SRAM's LEF
-# leaves out, so the router's ratio of such a net is the route's share alone. In runs release_2_1b
-# and release_2_1c the deck read a cumulative Metal1 to Metal3 ratio of 210 against 200 at the same
-# two gates in banks 0 and 2 (x 512 um), with no diffusion joined at or below Metal3. Nets within
-# half of a ratio get their diodes here.
+# DIODES AND ANTENNA REPAIR
+# The SRAM inputs get their diodes first (sram_diodes.tcl); then the router's antenna repair
+# meets the ratios less ANTENNA_MARGIN percent on the global routes.
+source $::env(SRAM_DIODES_TCL)
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin $::env(ANTENNA_MARGIN)
 check_placement -verbose
 check_antennas
