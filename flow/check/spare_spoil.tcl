@@ -2,6 +2,8 @@
 # SPOIL_MODE = logic: the first input of the named spare (SPOIL_SPARE) moves from its tie to the
 # output net of the nearest logic cell. SPOIL_MODE = group: the group that alone covers the most
 # standard cells (within SPOIL_RADIUS of its centre and of no other) is removed with its tie nets.
+# SPOIL_MODE = chain: the nearest logic buffer to the named spare flop (SPOIL_SPARE) moves its input
+# onto the flop's Q net, so that the chain net reaches logic through a repeater.
 read_db $::env(SPOIL_IN)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -45,6 +47,40 @@ if { $::env(SPOIL_MODE) == "logic" } {
       break
     }
   }
+} elseif { $::env(SPOIL_MODE) == "chain" } {
+  set spare [$block findInst $::env(SPOIL_SPARE)]
+  if { $spare == "NULL" || [$spare findITerm Q] == "NULL" || [[$spare findITerm Q] getNet] == "NULL" } {
+    utl::error FLW 962 "No spare flop $::env(SPOIL_SPARE) with a Q net"
+  }
+  set chain [[$spare findITerm Q] getNet]
+  lassign [centre $spare] sx sy
+  set best ""
+  set best_distance 1e18
+  foreach inst [$block getInsts] {
+    if { [string match "${prefix}*" [$inst getName]] || ![[$inst getMaster] isCore] } {
+      continue
+    }
+    set a [$inst findITerm A]
+    set x [$inst findITerm X]
+    if { $a == "NULL" || $x == "NULL" || [llength [$inst getITerms]] != 4 || [$a getNet] == "NULL"
+         || [$x getNet] == "NULL" || [[$a getNet] getSigType] != "SIGNAL" } {
+      continue
+    }
+    lassign [centre $inst] ix iy
+    set distance [expr { abs($ix - $sx) + abs($iy - $sy) }]
+    if { $distance < $best_distance } {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if { $best == "" } {
+    utl::error FLW 963 "No logic buffer to hang on [$chain getName]"
+  }
+  $chain setDoNotTouch 0
+  set a [$best findITerm A]
+  $a disconnect
+  $a connect $chain
+  puts "spoiled: [$best getName]/A moved onto [$spare getName]'s chain net [$chain getName]"
 } else {
   set radius $::env(SPOIL_RADIUS)
   set groups [dict create]

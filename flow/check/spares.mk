@@ -10,6 +10,7 @@ SPARE_CHECK_LEVELS ?= deq_port deq_top
 SPARE_PORT_ODB ?= $(PORT_FINAL_ODB)
 SPARE_TOP_ODB ?= $(TOP_FINAL_ODB)
 SPARE_BAD_SPARE ?= spare_g010_nand2_0
+SPARE_BAD_FLOP ?= spare_g004_sdfrbpq_0
 SPARE_PORT_RADIUS := $(shell sed -n "s/^export SPARE_RADIUS = //p" flow/deq_port/config.mk)
 SPARE_OPENROAD = openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
@@ -38,8 +39,9 @@ spare-check:
 	echo "SPARE CHECK PASS: $(SPARE_CHECK_LEVELS)"
 
 # Bad inputs: the partition with one spare's input moved to the nearest logic net, and the
-# partition without the group that alone reaches the most cells. Each must be refused for its
-# own reason.
+# partition without the group that alone reaches the most cells, and the partition with a logic
+# buffer hung on a spare flop's chain net, so that the chain reaches logic through a repeater.
+# Each must be refused for its own reason.
 spare-check-bad:
 	mkdir -p $(CHECKS)/spares_bad
 	SPOIL_IN=$(SPARE_PORT_ODB) SPOIL_OUT=$(CHECKS)/spares_bad/logic.odb SPOIL_MODE=logic SPOIL_SPARE=$(SPARE_BAD_SPARE) \
@@ -55,7 +57,13 @@ spare-check-bad:
 	  cat $(CHECKS)/spares_bad/group.log; test $$status -ne 0
 	grep -q '^FAIL cover: ' $(CHECKS)/spares_bad/group.log
 	grep -q '^FAIL groups/numbering: ' $(CHECKS)/spares_bad/group.log
-	echo "SPARE CHECK BAD INPUTS REFUSED: a spare input on a logic net, a group removed"
+	SPOIL_IN=$(SPARE_PORT_ODB) SPOIL_OUT=$(CHECKS)/spares_bad/chain.odb SPOIL_MODE=chain SPOIL_SPARE=$(SPARE_BAD_FLOP) \
+	  SPOIL_PREFIX=spare_g $(SPARE_OPENROAD) flow/check/spare_spoil.tcl | grep '^spoiled'
+	status=0; $(MAKE) --no-print-directory spare-check CHECKS=$(CHECKS)/spares_bad/chain SPARE_CHECK_LEVELS=deq_port \
+	  SPARE_PORT_ODB=$(CHECKS)/spares_bad/chain.odb > $(CHECKS)/spares_bad/chain.log 2>&1 || status=$$?; \
+	  cat $(CHECKS)/spares_bad/chain.log; test $$status -ne 0
+	grep -q '^FAIL outputs: $(SPARE_BAD_FLOP)/Q drives .*, not a scan input' $(CHECKS)/spares_bad/chain.log
+	echo "SPARE CHECK BAD INPUTS REFUSED: a spare input on a logic net, a group removed, a chain net into logic through a repeater"
 
 FINAL_CHECKS += spare-check
 BAD_CHECKS += spare-check-bad
