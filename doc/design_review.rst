@@ -671,7 +671,8 @@ found and the fix as the plan and the flow now have it.
        (run ``release_2_1b``, 24 markers).
      - The top's own flow reads ``deq_port_flow.lef``, the abstract without diffusion areas, as
        release 2.0's flow read its abstract. The hand-off abstract keeps them.
-     - ``make antenna-strict`` (TOP_ANT_RUN)
+     - ``make antenna-strict``: the top's own markers are gone in run ``release_2_1f``, and both
+       levels read 0 markers in run ``release_2_1g``.
    * - DR-V9
      - medium
      - The strict deck reads 210 against 200 at two gates inside SRAM banks 0 and 2 behind
@@ -679,6 +680,9 @@ found and the fix as the plan and the flow now have it.
        SRAM's internal metal, of which the SRAM's LEF gives the router 3.91 um2 on that pin, so
        the router's repair, also at a 50% margin, the kit's deck and the sign-off's antenna check
        all pass the net.
-     - Open. A diode beside each SRAM pin of that net, or a run-time copy of the SRAM's LEF with
-       the internal metal of its input pins, is the fix for the next layout.
-     - ``make antenna-strict`` fails.
+     - Every SRAM input that logic drives gets an ``sg13g2_antennanp`` just outside the macro's
+       halo beside its pin, after the last timing repair at global route, so that no later buffer
+       comes between them (``flow/deq_port/sram_diodes.tcl``, 208 diodes; tie inputs and the clock
+       are left out).
+     - ``make antenna-strict`` on run ``release_2_1g``: 0 markers in the partition and in the
+       top's merged GDS.

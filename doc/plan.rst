@@ -1784,9 +1784,10 @@ into the ``clk_core`` chain just ahead of the nearest chained flop, takes that f
 scan enable nets, and keeps its D and its ``RESET_B`` on the high tie, since a flop held in
 reset would break the shift. A register bit that an ECO puts into use is then scanned
 already, and its clock needs no new leaf load. This costs one clock sink and one chain position a
-group. In run ``release_2_1f`` the partition's 55 spare flops drew 0.25 mW of its 38.60 mW at the
-workload, its worst clock slew was at a spare flop's clock pin (86.7 ps at ``spare_g042_sdfrbpq_0`` against 150 ps), and the
-port skew of ``clk_core`` was 0.130 ns at the slow corner, against 0.098 ns in release 2.0. The clock gate's ``CLK`` stays tied, and a gate put into use takes a leaf net
+group. In run ``release_2_1g`` the partition's 55 spare flops drew 0.25 mW of its 38.60 mW at the
+workload, its worst clock slew was at a spare flop's clock pin (86.8 ps at
+``spare_g042_sdfrbpq_0`` against 150 ps), and the port skew of ``clk_core`` was 0.122 ns at the
+slow corner, against 0.098 ns in release 2.0. The clock gate's ``CLK`` stays tied, and a gate put into use takes a leaf net
 with a free load.
 
 Names follow one rule, so that an ECO script finds the spares by pattern:
@@ -1827,22 +1828,22 @@ centres: 120 um in the partition and 250 um at the top. The spare area is to lie
   and 250 um took 26 groups (4,788 um2), so the top's radius is 250 um. The centre crossing has
   no rows, so no group stands there.
 
-In run ``release_2_1f`` the partition took 55 groups, 31 on the lattice and 24 from the greedy cover,
+In run ``release_2_1g`` the partition took 55 groups, 31 on the lattice and 24 from the greedy cover,
 one of them in the band 2 box: 743 cells and 10,144 um2, 2.71% of the cell area at placement and
 2.31% of the final standard-cell area, with the farthest logic cell 111.4 um from a group. The
 top took 26 groups from the greedy cover: 351 cells and 4,788 um2, 2.34% of its cell area at
-placement and 1.89% of the final, the farthest logic cell 238.1 um from a group.
+placement and 1.89% of the final, the farthest logic cell 237.5 um from a group.
 
 How the sign-off reads the spares
 ---------------------------------
 
 No sign-off check fails on the spares, and none needs an entry for them. Read on the partition's
-sign-off report of run ``release_2_1b``:
+sign-off report of run ``release_2_1g``:
 
 * ``equiv`` proves 3,283 of 3,283 registers, those of the synthesized netlist. The 55 spare flops
   have no counterpart there and drive only the chain, so they are neither counted nor reported.
 * ``clocks`` counts the spare flops among the tree's 3,346 clock pins, and its worst clock slew
-  and the slack's worst pulse width are at a spare flop (``spare_g042_sdfrbpq_0``, 86.9 ps at the
+  and the slack's worst pulse width are at a spare flop (``spare_g042_sdfrbpq_0``, 86.8 ps at the
   typical corner against 150 ps).
 * ``constrained`` passes, since every spare flop is clocked.
 
@@ -1881,7 +1882,10 @@ tie, and a ``nand2`` and a ``nor2`` that invert with their inputs joined, so the
 compare carries it alone, and the group nearest ``reg_port`` carries CTRL[9] with its flop,
 ``mux2``, ``and2`` and ``or2``. The whole change takes seven spares from two groups.
 
-Read on the final top of run ``release_2_1f`` (``make spare-sizing-case``), the nearest group to the silence counter's 15 registers, ``spare_g009``, stands 88.3 um from their centre and carries it alone, and the nearest group to the 22 registers of CTRL's manual bit, ``spare_g012``, stands 93.5 um away and carries it alone. The change takes seven spares from two groups, as counted. No ECO of it was made.
+Read on the final top of run ``release_2_1g`` (``make spare-sizing-case``), the nearest group to
+the silence counter's 15 registers, ``spare_g009``, stands 88.6 um from their centre and carries
+it alone, and the nearest group to the 22 registers of CTRL's manual bit, ``spare_g012``, stands
+95.6 um away and carries it alone. The change takes seven spares from two groups, as counted. No ECO of it was made.
 
 Hand-off views
 ==============
@@ -1986,3 +1990,9 @@ checks it does not make (``make checks``), each with a bad input that it must re
 * Hold buffers. Instances named ``hold<N>`` (the repair's own naming) take under 10% of the
   standard-cell area at each level, fill excluded.
 * Off-list cells. No instance of a cell off the approved list in any final netlist or database.
+* Strict antenna deck. A copy of the kit's antenna deck, made at run time, counts a net as
+  protected at a layer only where a diffusion of over 0.16 um2 joins it at or below that layer,
+  and every marker on a level's final GDS fails (the top's with the partitions merged). The deck
+  reads the SRAM's own layout behind each input, which the SRAM's LEF does not give the router,
+  so the partition's flow puts a diode beside every SRAM input that logic drives, after the last
+  timing repair at global route (design review DR-V9).

@@ -64,3 +64,5 @@ release_2_1b,deq_top,sign-off,0.074,,0.053,0,0,253363,15276,same run; SIGNOFF FA
 release_2_1c,deq_port,sign-off,-0.075,,0.029,0,0,439662,23780,fresh clone of fdd59f1 (a last setup repair after the full route): SIGNOFF FAIL 28 of 29; setup -0.075 ns at three clock-gate enables of u_iq_unpack behind a chain of 24 rebuffer cells from the repair after the tree; strict antenna deck 20 markers; stopped after the top's sign-off,release_2_1.rst
 release_2_1f,deq_port,sign-off,0.341,0,0.029,0,0,438834,23760,fresh clone of 78d8e7d (3 h 53 min; exit 2): SIGNOFF PASS 29; release bars PASS 30; 55 spare groups; 38.60 mW; strict antenna deck 20 markers at SRAM A_DIN[20] gates,release_2_1.rst
 release_2_1f,deq_top,sign-off,0.119,0,0.048,0,0,254000,15275,same run; SIGNOFF PASS 30 with lock; release bars PASS 31; flat timing passes every mode and corner; Liberty check and abstract check pass; top spare check fails on an ECO repeater in a spare flop's chain net,release_2_1.rst
+release_2_1g,deq_port,sign-off,0.328,0,0.029,0,0,439958,23967,fresh clone of 54bb8a4 (2 h 4 min; exit 0): SIGNOFF PASS 29; release bars PASS 30; 55 spare groups; 208 SRAM input diodes; 38.60 mW; strict antenna deck 0 markers,release_2_1.rst
+release_2_1g,deq_top,sign-off,0.137,0,0.043,0,0,253356,15249,same run; SIGNOFF PASS 30 with lock; release bars PASS 31; flat timing passes every mode and corner (+0.137 and +0.043 ns); CHECKS PASS 21; BAD INPUTS REFUSED 19; strict antenna deck 0 markers,release_2_1.rst

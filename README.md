@@ -9,41 +9,42 @@ from the longest chain. The block is built on IHP SG13G2 with the yield-approved
 list, at 137.5 MHz core, as four hardened `deq_port` partitions (four two-port SRAMs each)
 under `deq_top`, with a request/acknowledge register port and a 128-bit pass-through bus.
 
-![deq_top, final database (eco3) of the release run release_2_1f at commit 78d8e7d](runs/deq_top_final.png)
+![deq_top, final database (eco3) of the release run release_2_1g at commit 54bb8a4](runs/deq_top_final.png)
 
 The top's placement is in `runs/deq_top_place.png` and the congestion map of its last global
 route in `runs/deq_top_congestion.png`. The partition is pictured in `runs/deq_port_final.png`,
 its placement in `runs/deq_port_place.png`, its congestion map in `runs/deq_port_congestion.png`,
 and its spare groups, in red with a circle of 120 um around each group's centre, in
-`runs/deq_port_spares.png`. All are drawn from the databases of run `release_2_1f`. The maps are
+`runs/deq_port_spares.png`. All are drawn from the databases of run `release_2_1g`. The maps are
 made by `make congestion-port` and `make congestion-top`: nets of each 7.2 um gcell over its
 tracks in the fuller direction, white under a quarter, red at full use.
 
-**Release 2.1: SIGNOFF PASS on both levels, with an own check failing.** Run `release_2_1f`, one `make signoff SIGNOFF_RELEASE=1` from a fresh clone of commit `78d8e7d` with an empty build folder, ended with exit 2 in 3 h 53 min: SIGNOFF PASS, 29 checks passed; release bars SIGNOFF PASS, 30 checks for `deq_port`, SIGNOFF PASS, 30 checks passed, `lock` passing; release bars SIGNOFF PASS, 31 checks for `deq_top`, and CHECKS FAIL: antenna-strict spare-check. The strict antenna deck reads 20 markers at two SRAM gates behind `A_DIN[20]` (see Open items). The spare check passes the partition and fails the top, where an ECO repeater (`u_chain_compare/wire2583`) on the scan net behind `spare_g004_sdfrbpq_0/Q` is not followed by the check, a weakness of the check. The Liberty and abstract checks pass. Three bad inputs (utilization, channels, hold buffers) could not be made in the run, because the spoiler stopped on dont_touch spares; fixed at `f5e7bbf` and refused on this run's databases after it. Both outline goals are met (runs/release_2_1.rst).
+**Release 2.1: SIGNOFF PASS on both levels, and every own check passes.** Run `release_2_1g`, one `make signoff SIGNOFF_RELEASE=1` from a fresh clone of commit `54bb8a4` with an empty build folder, ended with exit 0 in 2 h 4 min. `deq_port` reads SIGNOFF PASS with 29 checks and its release bars SIGNOFF PASS with 30. `deq_top` reads SIGNOFF PASS with 30 checks, `lock` passing, and its release bars SIGNOFF PASS with 31. The own checks end with CHECKS PASS: 21 checks, the strict antenna deck, the spare check, the Liberty check and the abstract check among them, and every bad input is refused (BAD INPUTS REFUSED: 19 checks). Both outline goals are met (runs/release_2_1.rst).
 
 ## Release 2.1 against release 2.0
 
 Release 2.1 has the function, RTL (frozen at `3e837dd`), pins and outlines of release 2.0. Both
 levels are laid out again from scratch with groups of spare cells placed after detailed placement
 (plan, section Spare cells), and the hand-off views carry corrected Liberty arcs, pin limits,
-leakage and the antenna areas behind every pin (plan, section Hand-off views). The flow changes that the release attempts called for (global
-routing of the partition, rebuffer chains after its clock tree, antenna margins, and the abstract
-that the top's own flow reads) are given with their causes in runs/release_2_1.rst.
+leakage and the antenna areas behind every pin (plan, section Hand-off views). The flow changes
+that the release attempts called for (global routing of the partition, rebuffer chains after its
+clock tree, antenna margins, a diode at each logic-driven SRAM input, and the abstract that the
+top's own flow reads) are given with their causes in runs/release_2_1.rst.
 
 | Figure | `deq_port` 2.0 | `deq_port` 2.1 | `deq_top` 2.0 | `deq_top` 2.1 |
 |---|---|---|---|---|
-| Placed cells, without fill | 22,950 | 23,760, of which 743 spares | 14,580 | 15,275, of which 351 spares |
-| Standard cell area | 427,066 um2 | 438,834 um2, of which 10,144 spares | 238,356 um2 | 254,000 um2, of which 4,797 spares |
-| Utilization (cells and macros over the core) | 55.57% | 56.38%, 55.68% without spares | (partitions are macros) | (partitions are macros) |
-| Power at the workload | 37.98 mW | 38.60 mW | 178.35 mW | 186.22 mW |
-| Wire length | 1,211,021 um | 1,225,094 um | 2,132,651 um | 2,180,927 um |
-| Setup slack, the level's sign-off | +0.209 ns | +0.341 ns | +0.102 ns | +0.119 ns |
-| Hold slack, the level's sign-off | +0.029 ns | +0.029 ns | +0.043 ns | +0.048 ns |
-| Setup and hold slack, flat timing of both levels |  |  | +0.102 ns, +0.043 ns | +0.119 ns, +0.040 ns |
-| Static IR drop | 0.165% | 0.146% | 0.324% | 0.477% |
+| Placed cells, without fill | 22,950 | 23,967, of which 743 spares and 208 SRAM input diodes | 14,580 | 15,249, of which 351 spares |
+| Standard cell area | 427,066 um2 | 439,958 um2, of which 10,144 spares | 238,356 um2 | 253,356 um2, of which 4,796 spares |
+| Utilization (cells and macros over the core) | 55.57% | 56.45%, 55.76% without spares | (partitions are macros) | (partitions are macros) |
+| Power at the workload | 37.98 mW | 38.60 mW | 178.35 mW | 186.11 mW |
+| Wire length | 1,211,021 um | 1,225,435 um | 2,132,651 um | 2,179,372 um |
+| Setup slack, the level's sign-off | +0.209 ns | +0.328 ns | +0.102 ns | +0.137 ns |
+| Hold slack, the level's sign-off | +0.029 ns | +0.029 ns | +0.043 ns | +0.043 ns |
+| Setup and hold slack, flat timing of both levels |  |  | +0.102 ns, +0.043 ns | +0.137 ns, +0.043 ns |
+| Static IR drop | 0.165% | 0.146% | 0.324% | 0.294% |
 
 Release 2.0's figures are those of run `release_2_0d` (commit `0c5a02f`), release 2.1's those of
-run `release_2_1f` (commit `78d8e7d`), each from its two `--record` sign-off runs and its own
+run `release_2_1g` (commit `54bb8a4`), each from its two `--record` sign-off runs and its own
 checks. Flat timing is the project's check that links both levels' netlists with their sign-off
 parasitics; the top's sign-off times the partitions through their Liberty views.
 
@@ -54,15 +55,15 @@ Optimism is the slack that a parent reads through the view beyond the slack of t
 
 | Level | Corner | Raw: setup and hold, worst optimism | Raw: clock to output | Raw: recovery | Raw: worst pessimism | Handed off: worst optimism | Handed off: worst pessimism |
 |---|---|---|---|---|---|---|---|
-| `deq_port` | slow | 170.9 ps | 168.0 ps | 2002.9 ps | 151.9 ps | 0.4 ps | 0.1 ps |
-| `deq_port` | fast | 80.1 ps | 59.7 ps | 763.4 ps | 65.9 ps | 0.2 ps | 0.1 ps |
-| `deq_top` | slow | 323.3 ps | 436.2 ps | 1596.9 ps | 394.6 ps | 0.8 ps | 0.1 ps |
-| `deq_top` | fast | 188.7 ps | 124.3 ps | 452.2 ps | 137.4 ps | 0.3 ps | 0.1 ps |
+| `deq_port` | slow | 170.9 ps | 154.8 ps | 2019.0 ps | 140.0 ps | 0.4 ps | 0.1 ps |
+| `deq_port` | fast | 82.1 ps | 60.4 ps | 771.3 ps | 66.7 ps | 0.2 ps | 0.1 ps |
+| `deq_top` | slow | 348.1 ps | 437.2 ps | 1350.8 ps | 395.5 ps | 0.6 ps | 1.1 ps |
+| `deq_top` | fast | 208.6 ps | 129.1 ps | 421.1 ps | 142.6 ps | 0.2 ps | 0.1 ps |
 
 ### Building each release
 
-- Release 2.1: `make signoff SIGNOFF_RELEASE=1` from any clone of commit `78d8e7d` with an empty
-  build folder (run `release_2_1f`, runs/release_2_1.rst).
+- Release 2.1: `make signoff SIGNOFF_RELEASE=1` from any clone of commit `54bb8a4` with an empty
+  build folder (run `release_2_1g`, runs/release_2_1.rst).
 - Release 2.0: `make signoff SIGNOFF_RELEASE=1` from any clone of commit `0c5a02f` (a shallow clone
   will do) with an empty build folder (run `release_2_0d`, runs/release_2_0.rst). Nothing in it
   takes a file from the repository's history.
@@ -181,37 +182,37 @@ recovery), so order 2, the nearest to the planned 17,000 cells, stays the sizing
 
 ## Targets and measured results
 
-Release 2.1's figures come from run `release_2_1f` (commit `78d8e7d`, runs/release_2_1.rst): its
+Release 2.1's figures come from run `release_2_1g` (commit `54bb8a4`, runs/release_2_1.rst): its
 two `signoff run --record` runs, its `--release` runs and its own checks (`make checks`). Release
 2.0's come from run `release_2_0d` (runs/release_2_0.rst).
 
-| Target (the specification's) | Limit | Release 2.1 (`release_2_1f`) | Release 2.0 (`release_2_0d`) |
+| Target (the specification's) | Limit | Release 2.1 (`release_2_1g`) | Release 2.0 (`release_2_0d`) |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; release bars SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks; release bars 30 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, `lock` passing; release bars SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks, `lock` passing; release bars 31 |
 | Function against release 1.1 | every pin the same in every cycle | LOCKSTEP PASS deq_top_tb: 12 runs; the unit locksteps, booth proofs and unit equivalence in `make checks` | lockstep 12 of 12 main-bench runs; unit locksteps, booth proof, unit equivalence |
-| `clk_core` and `clk_rx` setup | slack >= 0, every mode and corner | partition +0.341 ns, top +0.119 ns, flat +0.119 ns | partition +0.209 ns, top +0.102 ns, flat +0.102 ns |
-| Hold | slack >= 0 | partition +0.029 ns, top +0.048 ns, flat +0.040 ns | partition +0.029 ns, top +0.043 ns, flat +0.043 ns |
+| `clk_core` and `clk_rx` setup | slack >= 0, every mode and corner | partition +0.328 ns, top +0.137 ns, flat +0.137 ns | partition +0.209 ns, top +0.102 ns, flat +0.102 ns |
+| Hold | slack >= 0 | partition +0.029 ns, top +0.043 ns, flat +0.043 ns | partition +0.029 ns, top +0.043 ns, flat +0.043 ns |
 | Routing, DRC and LVS | clean | 0 and 0 router violations, 0 and 0 DRC markers, LVS pass and pass | 0 router violations, 0 DRC markers, LVS clean on both levels |
-| Antenna | no net over a ratio | sign-off antenna pass and pass; strict deck 20 and 20 markers | 0 nets on both levels; strict deck 0 markers |
+| Antenna | no net over a ratio | sign-off antenna pass and pass; strict deck 0 and 0 markers | 0 nets on both levels; strict deck 0 markers |
 | Slew, load and fanout | within the limits | 19 of 19 and 19 of 19 items | 19 of 19 items each |
 | Sustained throughput, least port | >= 8,936 samples in 10,000 cycles | 8,936 | 8,936 |
 | Testbench | every run passes | partition 16 of 16, top 19 of 19 | partition 16 of 16, top 19 of 19 |
 | Mutants | 85% of 30, 70% of 20 in control | sign-off runs: partition 29 of 30 and 19 of 20, top 29 of 30 and 19 of 20; release draws: partition 29 of 30 and 17 of 20, top 29 of 30 and 19 of 20 | sign-off runs: partition 29 of 30 and 19 of 20, top 29 of 30 and 19 of 20 |
 | Coverage | 90% of lines and of branches | partition 99.87% and 99.64%, top 100.00% and 100.00% | partition 99.87% and 99.64%, top 100% and 100% |
 | Gate-level simulation | every run passes from random starts | 24 of 24 and 24 of 24 | 24 of 24 on both levels |
-| Partition utilization | at least 53% on the final database | 56.38% with the spares, 55.68% without | 55.57% |
+| Partition utilization | at least 53% on the final database | 56.45% with the spares, 55.76% without | 55.57% |
 | Outlines | 3:2; partition at most 1,560,000 um2, top at most 7,950,000 um2 | partition 1,512.00 x 1,008.00 um (1,524,096 um2), top 3,401.76 x 2,267.84 um (7,714,647 um2); both goals met | the same |
-| Static IR drop | 1.2% partition, 0.8% top | partition 0.146%, top 0.477% | partition 0.165%, top 0.324% |
-| Power at the workload | (reported) | partition 38.60 mW, top 186.22 mW with its partitions | partition 37.98 mW, top 178.35 mW with its partitions |
-| Hold buffers (own check) | < 10% of cell area | partition 665 buffers (1.36%), top 251 buffers (0.72%) | partition 694 buffers (1.47%), top 266 (0.81%) |
+| Static IR drop | 1.2% partition, 0.8% top | partition 0.146%, top 0.294% | partition 0.165%, top 0.324% |
+| Power at the workload | (reported) | partition 38.60 mW, top 186.11 mW with its partitions | partition 37.98 mW, top 178.35 mW with its partitions |
+| Hold buffers (own check) | < 10% of cell area | partition 665 buffers (1.36%), top 305 buffers (0.87%) | partition 694 buffers (1.47%), top 266 (0.81%) |
 | Scan shift (own check) | every bit back | partition 2 chains of 3,338 flops, top flat 13 chains of 15,052 flops | partition 2 chains of 3,283 flops, top flat 13 chains of 14,806 |
-| Spare cells (own check) | the plan's groups, ties, reach and 1.5 to 2.5% of cell area | not passed; partition 55 groups, 743 cells, 10,144 um2 (2.31%), the farthest logic cell 111.4 um from a group; top 26 groups, 351 cells, 4,797 um2 (1.89%), the farthest logic cell 238.1 um from a group | none |
-| Liberty against layout (own check) | no arc optimistic by over 5 ps, pin limits, leakage | LIBERTY CHECK PASS, both levels at the slow and fast corners | not checked; up to 0.28 ns optimistic |
+| Spare cells (own check) | the plan's groups, ties, reach and 1.5 to 2.5% of cell area | SPARE CHECK PASS on both levels; partition 55 groups, 743 cells, 10,144 um2 (2.31%), the farthest logic cell 111.4 um from a group (radius 120 um); top 26 groups, 351 cells, 4,796 um2 (1.89%), the farthest logic cell 237.5 um from a group (radius 250 um) | none |
+| Liberty against layout (own check) | no arc optimistic by over 5 ps, pin limits, leakage | LIBERTY CHECK PASS, both levels at the slow and fast corners, at most 0.6 ps optimistic | not checked; up to 0.28 ns optimistic |
 | Abstract antenna figures (own check) | every signal pin, by layer, as the final DEF gives | ANTENNA VIEW CHECK PASS on both levels | gate areas only |
 | Floorplan and channels (own checks) | outline, utilization, macros, pins, chains; plain channels at most 60 um | FLOORPLAN CHECK PASS: deq_port; FLOORPLAN CHECK PASS: deq_top; CHANNELS PASS: 6 plain channels, none over 60.0 um | FLOORPLAN CHECK PASS on both levels; 6 plain channels, none over 60 um |
-| Partition size | about 17,000 cells | 16,507 synthesized, 23,760 placed and routed, of which 743 spares | 16,507 synthesized, 22,950 placed and routed |
-| Top size, own logic | about 11,000 cells | 10,541 synthesized, 15,275 placed and routed, of which 351 spares | 10,541 synthesized, 14,580 placed and routed |
+| Partition size | about 17,000 cells | 16,507 synthesized, 23,967 placed and routed, of which 743 spares and 208 SRAM input diodes | 16,507 synthesized, 22,950 placed and routed |
+| Top size, own logic | about 11,000 cells | 10,541 synthesized, 15,249 placed and routed, of which 351 spares | 10,541 synthesized, 14,580 placed and routed |
 
 `INTERP_ORDER` is 2: the partition synthesizes to 16,507, 23,279 and 29,824 cells at orders 2,
 3 and 4, and order 2 is the nearest to the planned 17,000 (plan, section Area recovery).
@@ -246,7 +247,7 @@ The test command is `make ci` (what `.ci/run` calls). Other targets:
 | `make hop-test`, `make rx-test`, `make servo-test` (each with `-bad`) | unit locksteps of `hop_delay`, `rx_frontend` and `pi_servo` against release 1.1's, directed cases then random stimulus from several seeds; the bad inputs are the surviving mutants 31, 95, 90 and 99 |
 | `make rx-mutant-proof` | Yosys induction that mutant 95 changes no output of `rx_frontend` and `ebuf_write` but `word_index` while the word is unlocked (its strict form must fail) |
 | `make booth-mutant-proof` | the booth proof with the top's mutant 8 in every group, which must still pass |
-| `make spare-check`, `make spare-check-bad` | holds each final database to the plan's spare groups (complete groups, inputs on their own ties or, for the flop, on the clock, scan enable and chain, outputs open, every logic cell within the radius, 1.5 to 2.5% of the cell area); a spare input moved to a logic net and a partition with one group removed must fail it |
+| `make spare-check`, `make spare-check-bad` | holds each final database to the plan's spare groups (complete groups, inputs on their own ties or, for the flop, on the clock, scan enable and chain, outputs open, every logic cell within the radius, 1.5 to 2.5% of the cell area); a spare input moved to a logic net, a partition with one group removed and a logic buffer hung on a spare flop's chain net must fail it |
 | `make liberty-check`, `make liberty-check-bad` | each level's slow and fast Liberty against its routed database with the sign-off parasitics and the constraints' derate: no arc more than 5 ps optimistic, limits on every pin, leakage; a view with one setup arc 20 ps short must fail it |
 | `make liberty-raw-report` | the same comparison for the raw views of `write_timing_model` (a report) |
 | `make antenna-view-check`, `make antenna-view-check-bad` | each abstract's antenna figures recomputed from the final DEF through KLayout, and read back by OpenROAD; an abstract with one pin's partial metal area halved must fail it |
@@ -285,7 +286,7 @@ interface and register map (`doc/interface.rst`), the design review table
 
 ## Open items
 
-`signoff/pending` is empty. Both levels of release 2.1 are signed off, and the strict antenna deck, an own check, fails (status above). Open are:
+`signoff/pending` is empty. Both levels of release 2.1 are signed off and every own check passes (status above). Open are:
 
 - An rx reset that falls within the setup and hold window of a marker capture edge can still
   capture the cleared rx registers, as any asynchronous reset can meet a clock edge (design
@@ -327,7 +328,7 @@ interface and register map (`doc/interface.rst`), the design review table
   passages.
 - The top is mapped for delay in synthesis, because the area mapping left the hub's counter chain
   2 ns over the period; its own logic is 10,541 cells against 10,787 in release 1.1.
-- Mutants that the locked benches leave in runs `release_2_0d` and `release_2_1f` (the same draws and survivors), each with a test or proof of its
+- Mutants that the locked benches leave in runs `release_2_0d`, `release_2_1f` and `release_2_1g` (the same draws and survivors), each with a test or proof of its
   own, all in `make checks` (from commit `e24fa7d`, after the run) and CI:
 
   | Mutant | Change | Own test | Outcome |
@@ -360,15 +361,19 @@ interface and register map (`doc/interface.rst`), the design review table
   (DR-V6).
 - No script maps a netlist change onto the spares, and no metal-only ECO has been tried on the
   release databases (DR-S5). The plan's sizing case (the sync-loss timeout of DR-R2 and a CTRL[9]
-  bit) is counted on the final top by `make spare-sizing-case`: on run `release_2_1f` the nearest group to the sync-loss counter, `spare_g009`, stands 88.3 um from its registers and carries it alone, and the nearest to CTRL's registers, `spare_g012`, stands 93.5 um away and carries it alone.
+  bit) is counted on the final top by `make spare-sizing-case`: on run `release_2_1g` the nearest group to the sync-loss counter, `spare_g009`, stands 88.6 um from its registers and carries it alone, and the nearest to CTRL's registers, `spare_g012`, stands 95.6 um away and carries it alone.
 - A spare clock gate put into use needs a free leaf of the `clk_core` tree, which is not counted
   (DR-S6).
-- The strict antenna deck (`make antenna-strict`) fails run `release_2_1f`: 20 markers in the partition and 20 in the top's merged GDS. The partition's lie at two gates inside SRAM banks 0 and 2 behind pin `A_DIN[20]`, a cumulative Metal1 to Metal3 ratio of 210 against 200 with no diffusion joined at or below Metal3. The deck counts the SRAM's internal metal, of which the SRAM's LEF gives the router 3.91 um2 on that pin, so the router's repair (also at a 50% margin), the kit's deck and the sign-off's antenna check pass the net; release 2.0's route of it stayed under the limit. The fix, a diode beside each SRAM pin of that net or a run-time copy of the SRAM's LEF with the internal metal of its input pins, needs a new layout and has not been run (design review DR-V9).
 
 Release 2.1 closes release 2.0's items on the views: the Liberty no longer reads optimistic
-(worst optimism 0.8 ps after the correction, against up to 2.003 ns in the raw model, and worst pessimism 0.1 ps, run `release_2_1f`), the views carry pin limits and leakage, and the abstracts carry partial metal and
-cut areas by layer and the diffusion behind the outputs (`make antenna-view-check`, run
-`release_2_1f`). Spare cells stand at both levels (`make spare-check`, run `release_2_1f`).
+(worst optimism 0.6 ps after the correction, against up to 2.019 ns in the raw model, and worst
+pessimism 1.1 ps, run `release_2_1g`), the views carry pin limits and leakage, and the abstracts
+carry partial metal and cut areas by layer and the diffusion behind the outputs (`make
+antenna-view-check`, run `release_2_1g`). Spare cells stand at both levels (`make spare-check`,
+run `release_2_1g`). The strict antenna deck's 20 markers at the SRAM gates behind `A_DIN[20]`
+of runs `release_2_1b` to `release_2_1f` leave the list: with a diode beside each logic-driven
+SRAM input (208 in the partition), the deck reads 0 markers on both levels in run `release_2_1g`
+(design review DR-V9).
 
 Release 1.1's item on its patch register `repeat_align`, which sat 0.74 mm from the register whose
 clock leaf and scan chain it joined, leaves the list: release 2.0 is placed and stitched from
