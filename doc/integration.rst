@@ -355,7 +355,7 @@ between them:
    * - deq_port
      - its TopMetal1 pins to every cell and macro
      - 1.2% (14.4 mV)
-     - 0.146% (1.75 mV)
+     - 0.146% (1.76 mV)
      - sign-off of the partition
    * - deq_top
      - its TopMetal2 pins to the partitions' TopMetal1 pins and its own cells
@@ -506,9 +506,9 @@ The top's port registers on ``clk_core`` lie within 0.165 ns of that mean at the
 figures (run ``release_2_0``) do not hold for release 2.1, because its clock trees are new.
 
 Inside the partition, read the same way on its ``eco`` database, each port register on
-``clk_core`` arrives at 1.66 to 1.82 ns (slow), 1.06 to 1.17 ns (typ) and 0.74 to 0.81 ns
-(fast), against a mean of 1.757 ns over all its core registers at the slow corner with a port
-skew of 0.130 ns (sign-off of the partition, at ``u_ebuf_read/capture[1]``). Those on ``clk_rx``
+``clk_core`` arrives at 1.67 to 1.82 ns (slow), 1.07 to 1.17 ns (typ) and 0.75 to 0.82 ns
+(fast), against a mean of 1.763 ns over all its core registers at the slow corner with a port
+skew of 0.122 ns (sign-off of the partition, at ``u_ebuf_read/capture[1]``). Those on ``clk_rx``
 arrive at 1.58 to 1.60, 0.99 to 1.01 and 0.67 to 0.69 ns.
 
 The port budgets count from the mean clock arrival at the block's registers. The constraints set
@@ -648,11 +648,11 @@ Inside the partition, measured on its ``eco`` database with the functional const
 ==================  =================  =========================
 Partition ports     Setup, slow        Hold, worst corner (fast)
 ==================  =================  =========================
-``rx_*`` inputs     +2.238             +0.029
-``cfg_*``           +1.317             +0.085
-``chn_*``           +1.564             +0.081
-``hub_*``           +1.686             +0.089
-``ul_*`` outputs    +1.565             +0.168
+``rx_*`` inputs     +2.236             +0.029
+``cfg_*``           +1.301             +0.080
+``chn_*``           +1.565             +0.080
+``hub_*``           +1.687             +0.086
+``ul_*`` outputs    +1.563             +0.168
 ==================  =================  =========================
 
 Each partition port has 60% of its clock's period outside the partition in these constraints.
@@ -903,10 +903,10 @@ Power and area
      - 38.60 mW
    * - ``deq_port`` standard cells without fill
      - 22,950 cells, 427,066 um2
-     - 23,760 cells, 438,834 um2
+     - 23,967 cells, 439,958 um2
    * - ``deq_port`` utilization
      - 55.57%
-     - 56.38%
+     - 56.45%
    * - ``deq_port`` static IR drop
      - 0.165%
      - 0.146%
@@ -1448,10 +1448,10 @@ run, the items that bear on integration are these:
   at the fast corner, under the hold round's threshold of 0.04 ns, and on ``eco3``, after the hold
   round, they keep +0.048 ns (section Port budgets).
 * The partition signs off (SIGNOFF PASS, 29 of 29 checks passing). Its slack check passes
-  with +0.341 ns of setup at the slow corner and +0.029 ns of hold at the fast one. Its 3,338
+  with +0.328 ns of setup at the slow corner and +0.029 ns of hold at the fast one. Its 3,338
   scan flops lie on its two chains with none left without scan (traced in ``deq_port.v``). The
   top's ``deq_top.v`` has 1,700 scan flops on its five own chains and none without scan.
-* The partition's utilization on its final database is 56.38% in its sign-off (cells and
+* The partition's utilization on its final database is 56.45% in its sign-off (cells and
   macros over the core), against the specification's 53%.
 * The scan wires of ``u_hub_ref/repeat_align`` no longer cross the middle strip, as they did
   after release 1.1's patch. In the ``eco3`` database it stands at x 613.0 um, and its chain
