@@ -311,7 +311,7 @@ side into the die, and the figures are pin centres from the die's lower-left cor
 
 The receive and uplink groups are centred on the middle strip, and the bus groups on the channel,
 so they move whenever the centre of the die changes. The spans are those of the database of run
-``release_2_1f``, and the moves against release 1.1 are given under Changes in release 2.0. The
+``release_2_1g``, and the moves against release 1.1 are given under Changes in release 2.0. The
 register port stays at the west end of the north edge. The floorplan check (``make
 floorplan-check-top``, ``flow/check/floorplan.tcl``) holds every pin to its edge and the ports of
 the links to their order. ``reg_wdata[31:21]`` are unread, because no register has a writable
@@ -360,17 +360,17 @@ between them:
    * - deq_top
      - its TopMetal2 pins to the partitions' TopMetal1 pins and its own cells
      - 0.8% (9.6 mV)
-     - 0.477% (5.73 mV), estimate
+     - 0.294% (3.53 mV), estimate
      - sign-off of the top
 
 Both are static drops with the activity of the sustained workload, on the worse rail (``VDD`` at
 both levels), as the sign-off power and IR checks measure them. The top's figure rests on the
-partitions' abstracts and their own power. Its worst point lies at the ``clk_core`` tree buffer
-``clkbuf_6_52_0_clk_core_regs``, beside the channel, and ``VSS`` drops 0.223% (2.67 mV). The
+partitions' abstracts and their own power. Its worst point lies at the buffer
+``u_chain_compare/wire2545``, beside the channel, and ``VSS`` drops 0.273% (3.28 mV). The
 shares add up to the whole 2%, so no part of it is left for the chip's grid up to the TopMetal2
-pins. With the same workload the top draws 186.2 mW, of which 154.4 mW are the four partitions
+pins. With the same workload the top draws 186.1 mW, of which 154.4 mW are the four partitions
 at the 38.60 mW of their own run (sign-off power checks of both levels), and the top's own cells
-31.8 mW.
+31.7 mW.
 
 Clocks, resets and budgets
 ==========================
@@ -381,12 +381,12 @@ Clocks
 ==================  =====================  ===============  ========  =====  ==============
 Pin                 Source                 Edge             func      shift  Pin capacitance
 ==================  =====================  ===============  ========  =====  ==============
-``clk_core``        chip core clock, also  north,           7.272 ns  40 ns  0.150 pF
+``clk_core``        chip core clock, also  north,           7.272 ns  40 ns  0.133 pF
                     of the head-end        x 1,736.64 um
                     interface, the
                     framers and the
                     combiner
-``clk_rx{p}``       recovered clock of     east, with link  8.138 ns  40 ns  0.069 to 0.145 pF
+``clk_rx{p}``       recovered clock of     east, with link  8.138 ns  40 ns  0.069 to 0.165 pF
                     link p from its PCS    p
 ==================  =====================  ===============  ========  =====  ==============
 
@@ -407,9 +407,10 @@ Latency at the port registers
 The clock arrival at the registers behind each interface, read on the top's ``eco3`` database
 with the functional constraints and propagated clocks, is the mean of the early and late arrival
 at each register's clock pin, averaged over the interface (for ``reg_*``, the range of its six
-groups, and for ``bus_in_valid`` its register and the clock gate of the first bus stage). The 5%
-derate puts the early and late arrival of one register about a tenth of its latency apart. The
-last rows are the mean over all of the top's own registers, the partitions left out.
+groups). For ``bus_in_valid`` the reading finds its register alone, without the clock gate of
+the first bus stage. The 5% derate puts the early and late arrival of one register about a tenth
+of its latency apart. The last rows are the mean over all of the top's own registers, the
+partitions left out.
 
 .. list-table::
    :header-rows: 1
@@ -422,9 +423,9 @@ last rows are the mean over all of the top's own registers, the partitions left 
      - Fast (ns)
    * - ``rx0_*`` (36)
      - clk_rx0
-     - 2.37
-     - 1.49
-     - 1.03
+     - 2.32
+     - 1.46
+     - 1.01
    * - ``rx1_*`` (36)
      - clk_rx1
      - 1.74
@@ -432,77 +433,77 @@ last rows are the mean over all of the top's own registers, the partitions left 
      - 0.77
    * - ``rx2_*`` (36)
      - clk_rx2
-     - 2.29
-     - 1.44
-     - 0.99
+     - 2.33
+     - 1.46
+     - 1.00
    * - ``rx3_*`` (36)
      - clk_rx3
-     - 1.75
+     - 1.74
      - 1.11
      - 0.77
    * - ``ul0_*`` to ``ul3_*`` (34 each)
      - clk_core
-     - 2.88 to 2.89
-     - 1.83 to 1.84
-     - 1.26 to 1.27
+     - 2.86 to 2.87
+     - 1.82
+     - 1.25 to 1.26
    * - ``reg_*`` (72)
      - clk_core
-     - 2.88 to 2.91
-     - 1.83 to 1.84
-     - 1.26 to 1.27
+     - 2.87 to 2.89
+     - 1.82 to 1.83
+     - 1.25 to 1.26
    * - ``bus_in_data`` (128)
      - clk_core
-     - 3.00
-     - 1.88
-     - 1.27
-   * - ``bus_in_valid`` (2)
+     - 3.08
+     - 1.93
+     - 1.31
+   * - ``bus_in_valid`` (1)
      - clk_core
-     - 2.62
-     - 1.64
-     - 1.12
+     - 2.88
+     - 1.83
+     - 1.25
    * - ``bus_out_data`` (128)
      - clk_core
-     - 2.87
-     - 1.81
-     - 1.22
+     - 2.92
+     - 1.84
+     - 1.24
    * - ``bus_out_valid`` (1)
      - clk_core
-     - 2.92
-     - 1.86
-     - 1.28
+     - 2.89
+     - 1.84
+     - 1.27
    * - ``tx_hf_sync`` (1)
      - clk_core
-     - 2.91
-     - 1.85
-     - 1.27
+     - 2.87
+     - 1.82
+     - 1.25
    * - all registers
      - clk_core
-     - 2.906
+     - 2.904
      - 1.842
-     - 1.263
+     - 1.265
    * - all registers
      - clk_rx0
-     - 2.375
-     - 1.493
-     - 1.028
+     - 2.327
+     - 1.464
+     - 1.010
    * - all registers
      - clk_rx1
-     - 1.746
-     - 1.112
-     - 0.772
+     - 1.743
+     - 1.109
+     - 0.769
    * - all registers
      - clk_rx2
-     - 2.293
-     - 1.445
-     - 0.992
+     - 2.330
+     - 1.465
+     - 1.003
    * - all registers
      - clk_rx3
-     - 1.751
-     - 1.114
-     - 0.771
+     - 1.744
+     - 1.108
+     - 0.766
 
-The top's port registers on ``clk_core`` lie within 0.165 ns of that mean at the slow corner
-(``u_reg_port/write_data[8]``), and those on each ``clk_rx{p}`` within 0.090 ns. Release 2.0's
+The top's port registers on ``clk_core`` lie within 0.187 ns of that mean at the slow corner
+(``u_bus_pipe/first_data[25]``), and those on each ``clk_rx{p}`` within 0.094 ns. Release 2.0's
 figures (run ``release_2_0``) do not hold for release 2.1, because its clock trees are new.
 
 Inside the partition, read the same way on its ``eco`` database, each port register on
@@ -513,10 +514,10 @@ arrive at 1.58 to 1.60, 0.99 to 1.01 and 0.67 to 0.69 ns.
 
 The port budgets count from the mean clock arrival at the block's registers. The constraints set
 each input and output delay against a register whose arrival is near the mean, which
-``deq_top.sdc`` names (``u_bus_pipe/bus_count[4]$_DFFE_PN0P_/CLK`` for ``clk_core``, and one
+``deq_top.sdc`` names (``u_chain_compare/fall[18]$_DFF_PN0_/CLK`` for ``clk_core``, and one
 ``u_rx_retime`` register for each ``clk_rx{p}``). In the ``eco3`` database the ``clk_core``
-register lies within 0.006 ns of the mean of the top's core registers at every corner, and each
-``clk_rx{p}`` register within 0.007 ns of its clock's mean. The budgets therefore hold for chip
+register lies within 0.010 ns of the mean of the top's core registers at every corner, and each
+``clk_rx{p}`` register within 0.008 ns of its clock's mean. The budgets therefore hold for chip
 registers that see the clock at that mean arrival. The chip's tree then reaches each ``deq_top``
 clock pin earlier than those registers by about the figures of the last rows, which differ by
 corner.
@@ -616,32 +617,33 @@ parasitics, in ns:
 ==================  =================  ==========================
 Interface           Setup, slow        Hold, worst corner
 ==================  =================  ==========================
-``rx0`` inputs      +1.778             +0.248 (fast)
-``rx1`` inputs      +3.332             +0.057 (fast)
-``rx2`` inputs      +2.477             +0.102 (fast)
-``rx3`` inputs      +3.438             +0.093 (fast)
-``ul0`` outputs     +2.216             +0.170 (fast)
-``ul1`` outputs     +0.361             +0.139 (fast)
-``ul2`` outputs     +2.396             +0.172 (fast)
-``ul3`` outputs     +0.195             +0.146 (fast)
-``reg_*`` inputs    +1.337             +0.084 (fast)
-``reg_*`` outputs   +1.250             +0.340 (fast)
-``bus_in_*``        +1.077             +0.048 (fast)
-``bus_out_*``       +1.290             +0.230 (fast)
-``tx_hf_sync``      +1.667             +0.270 (fast)
+``rx0`` inputs      +1.715             +0.270 (fast)
+``rx1`` inputs      +3.324             +0.065 (fast)
+``rx2`` inputs      +2.435             +0.100 (fast)
+``rx3`` inputs      +3.367             +0.083 (fast)
+``ul0`` outputs     +2.258             +0.165 (fast)
+``ul1`` outputs     +0.507             +0.129 (fast)
+``ul2`` outputs     +2.547             +0.158 (fast)
+``ul3`` outputs     +0.137             +0.171 (fast)
+``reg_*`` inputs    +1.438             +0.130 (fast)
+``reg_*`` outputs   +1.060             +0.296 (fast)
+``bus_in_*``        +1.242             +0.043 (fast)
+``bus_out_*``       +1.256             +0.237 (fast)
+``tx_hf_sync``      +1.611             +0.302 (fast)
 ==================  =================  ==========================
 
 Every interface meets its budget. The least setup margins are on the uplinks of ports 3 and 1
-(``ul3_q[10]``, +0.195 ns, and ``ul1_q[0]``, +0.361 ns), and the least hold margin is at the bus
-inputs (+0.048 ns into ``u_bus_pipe`` at the fast corner), after the hold round's one buffer on
-one of them. In shift every interface has at least 26.19 ns of setup at the slow corner, and the
-hold figures are those above.
+(``ul3_q[7]``, +0.137 ns, and ``ul1_q[3]``, +0.507 ns). The ``ul3_*`` margin is 0.058 ns less
+than in run ``release_2_1f``, and it is now the least setup slack in the top's sign-off. The
+least hold margin is at the bus inputs (+0.043 ns into ``u_bus_pipe/first_data[25]`` at the fast
+corner), after the hold round's 14 buffers on eight of them. In shift every interface has at
+least 26.13 ns of setup at the slow corner, and the hold figures are those above.
 
-In the same database the output buffers of ``bus_out_*`` and ``reg_ack``, of 27 of the 34
+In the same database the output buffers of ``bus_out_*`` and ``reg_ack``, of 28 of the 34
 ``ul3_*`` pins, of 28 of the 32 ``reg_rdata`` pins and of 7 ``ul1_*`` pins sit over 1 mm from
 their pins (1.0 to 2.0 mm). At the slow corner with the loads above, ``ul3_*`` reach their pins
-with transitions of up to 0.57 ns and ``bus_out_*`` of up to 1.13 ns, against 0.09 to 0.35 ns at
-the pins of ports 0 and 2.
+with transitions of up to 0.57 ns (0.93 ns at ``ul3_valid``), ``ul1_i[3]`` with 0.74 ns and
+``bus_out_*`` with up to 1.14 ns, against 0.08 to 0.41 ns at the pins of ports 0 and 2.
 
 Inside the partition, measured on its ``eco`` database with the functional constraints, in ns:
 
@@ -678,7 +680,7 @@ Chain                    Domain                       Clock         Length
 The 15,052 scan flops of the 13 chains shift without inversion. The lengths were traced through
 the ``deq_top.v`` and ``deq_port.v`` of the views from each ``scan_in`` pin through buffers,
 inverters and scan flops to its ``scan_out`` pin. The project's scan shift check passes on the
-final netlists of both levels (run ``release_2_1f``). In ``shift`` the tester drives every clock pin
+final netlists of both levels (run ``release_2_1g``). In ``shift`` the tester drives every clock pin
 at 25 MHz with ``scan_en`` and ``test_mode`` high and every reset pin high, so one load of the
 longest chain takes 2,920 cycles
 (116.80 us). ``scan_en`` also drives the scan enable of every clock gate, the unpacker's new entry
@@ -717,8 +719,8 @@ with the views' netlists::
     python3 flow/cells/check_cells.py --kit build/kit chip.v \
       build/deq_top/views/deq_top.v build/deq_port/views/deq_port.v
 
-On the views' netlists of run ``release_2_1f``, ``deq_top.v`` and ``deq_port.v``, it found 0 of
-37,583 instances off the list (13,861 in the top, 23,722 in the partition). The kit's I/O
+On the views' netlists of run ``release_2_1g``, ``deq_top.v`` and ``deq_port.v``, it found 0 of
+37,561 instances off the list (13,840 in the top, 23,721 in the partition). The kit's I/O
 cells (``sg13g2_IOPad*``, ``sg13g2_Corner``, ``sg13g2_Filler*``) also begin with ``sg13g2_``, so it
 names every pad cell of a chip netlist as off the list. A scratch chip netlist with two
 ``sg13g2_IOPadIn`` cells was refused with exit 1 on exactly those two. The chip's core netlist
@@ -737,7 +739,7 @@ placement, so the placement, routing, scan order and every view file are new.
 Pins
 ----
 
-Every signal pin of both levels keeps its name, direction, edge, layer, order and coordinates. ``flow/deq_top/pins.tcl`` places the pins from the partitions' positions, which did not move, and the pin groups read by ``make figures-top`` on run ``release_2_1f`` match the tables under Top pins and Partition pins.
+Every signal pin of both levels keeps its name, direction, edge, layer, order and coordinates. ``flow/deq_top/pins.tcl`` places the pins from the partitions' positions, which did not move, and the pin groups read by ``make figures-port`` and ``make figures-top`` on run ``release_2_1g`` match the tables under Top pins and Partition pins.
 
 Spare cells
 -----------
@@ -912,13 +914,13 @@ Power and area
      - 0.146%
    * - ``deq_top`` power
      - 178.4 mW
-     - 186.2 mW
+     - 186.1 mW
    * - ``deq_top`` standard cells without fill
      - 14,580 cells, 238,356 um2
-     - 15,275 cells, 254,000 um2
+     - 15,249 cells, 253,356 um2
    * - ``deq_top`` static IR drop
      - 0.324%
-     - 0.477%
+     - 0.294%
 
 The spares and the clock load of the partition's spare flops account for most of the growth.
 
