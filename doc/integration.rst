@@ -851,44 +851,44 @@ Read by ``make liberty-check`` and ``make liberty-raw-report`` on run ``release_
 The top's sign-off times the partitions through these views. Its worst slack by capturing clock
 in functional mode, read from each of its timing sessions by ``make top-by-clock``, is set beside
 the flat timing check's, which links both levels' netlists with their sign-off parasitics (run
-``release_2_1f``):
+``release_2_1g``):
 
 ======  ================  =====  ========  ===========  ===========
 Mode    Corner            Check  Clock     Top (ns)     Flat (ns)
 ======  ================  =====  ========  ===========  ===========
-func    fast_1p32V_m40C   hold   clk_core  +0.048       +0.040     
-func    fast_1p32V_m40C   hold   clk_rx0   +0.108       +0.055     
-func    fast_1p32V_m40C   hold   clk_rx1   +0.057       +0.055     
-func    fast_1p32V_m40C   hold   clk_rx2   +0.102       +0.055     
-func    fast_1p32V_m40C   hold   clk_rx3   +0.093       +0.055     
-func    fast_1p32V_m40C   setup  clk_core  +2.252       +2.252     
-func    fast_1p32V_m40C   setup  clk_rx0   +2.830       +2.830     
-func    fast_1p32V_m40C   setup  clk_rx1   +2.912       +2.893     
-func    fast_1p32V_m40C   setup  clk_rx2   +3.008       +3.008     
-func    fast_1p32V_m40C   setup  clk_rx3   +3.153       +3.156     
-func    slow_1p08V_125C   hold   clk_core  +0.151       +0.176     
-func    slow_1p08V_125C   hold   clk_rx0   +0.397       +0.201     
-func    slow_1p08V_125C   hold   clk_rx1   +0.267       +0.201     
-func    slow_1p08V_125C   hold   clk_rx2   +0.360       +0.201     
-func    slow_1p08V_125C   hold   clk_rx3   +0.344       +0.201     
-func    slow_1p08V_125C   setup  clk_core  +0.119       +0.119     
-func    slow_1p08V_125C   setup  clk_rx0   +1.066       +1.066     
-func    slow_1p08V_125C   setup  clk_rx1   +1.567       +1.565     
-func    slow_1p08V_125C   setup  clk_rx2   +1.768       +1.768     
-func    slow_1p08V_125C   setup  clk_rx3   +1.976       +2.037     
-func    typ_1p20V_25C     hold   clk_core  +0.085       +0.105     
-func    typ_1p20V_25C     hold   clk_rx0   +0.211       +0.114     
-func    typ_1p20V_25C     hold   clk_rx1   +0.133       +0.114     
-func    typ_1p20V_25C     hold   clk_rx2   +0.198       +0.114     
-func    typ_1p20V_25C     hold   clk_rx3   +0.186       +0.114     
-func    typ_1p20V_25C     setup  clk_core  +1.598       +1.598     
-func    typ_1p20V_25C     setup  clk_rx0   +2.184       +2.184     
-func    typ_1p20V_25C     setup  clk_rx1   +2.463       +2.462     
-func    typ_1p20V_25C     setup  clk_rx2   +2.570       +2.570     
-func    typ_1p20V_25C     setup  clk_rx3   +2.723       +2.750     
+func    fast_1p32V_m40C   hold   clk_core  +0.043       +0.043     
+func    fast_1p32V_m40C   hold   clk_rx0   +0.192       +0.055     
+func    fast_1p32V_m40C   hold   clk_rx1   +0.065       +0.055     
+func    fast_1p32V_m40C   hold   clk_rx2   +0.100       +0.055     
+func    fast_1p32V_m40C   hold   clk_rx3   +0.083       +0.055     
+func    fast_1p32V_m40C   setup  clk_core  +2.283       +2.315     
+func    fast_1p32V_m40C   setup  clk_rx0   +2.807       +2.807     
+func    fast_1p32V_m40C   setup  clk_rx1   +2.919       +2.924     
+func    fast_1p32V_m40C   setup  clk_rx2   +3.011       +3.011     
+func    fast_1p32V_m40C   setup  clk_rx3   +3.155       +3.158     
+func    slow_1p08V_125C   hold   clk_core  +0.154       +0.181     
+func    slow_1p08V_125C   hold   clk_rx0   +0.538       +0.200     
+func    slow_1p08V_125C   hold   clk_rx1   +0.294       +0.200     
+func    slow_1p08V_125C   hold   clk_rx2   +0.356       +0.200     
+func    slow_1p08V_125C   hold   clk_rx3   +0.318       +0.200     
+func    slow_1p08V_125C   setup  clk_core  +0.137       +0.137     
+func    slow_1p08V_125C   setup  clk_rx0   +1.019       +1.019     
+func    slow_1p08V_125C   setup  clk_rx1   +1.478       +1.539     
+func    slow_1p08V_125C   setup  clk_rx2   +1.761       +1.761     
+func    slow_1p08V_125C   setup  clk_rx3   +2.052       +2.113     
+func    typ_1p20V_25C     hold   clk_core  +0.083       +0.078     
+func    typ_1p20V_25C     hold   clk_rx0   +0.323       +0.113     
+func    typ_1p20V_25C     hold   clk_rx1   +0.147       +0.113     
+func    typ_1p20V_25C     hold   clk_rx2   +0.196       +0.113     
+func    typ_1p20V_25C     hold   clk_rx3   +0.171       +0.113     
+func    typ_1p20V_25C     setup  clk_core  +1.578       +1.552     
+func    typ_1p20V_25C     setup  clk_rx0   +2.159       +2.159     
+func    typ_1p20V_25C     setup  clk_rx1   +2.394       +2.422     
+func    typ_1p20V_25C     setup  clk_rx2   +2.573       +2.573     
+func    typ_1p20V_25C     setup  clk_rx3   +2.753       +2.780     
 ======  ================  =====  ========  ===========  ===========
 
-Flat timing also times the paths inside the partitions, which the top's sign-off does not see, so a clock whose worst path lies inside a partition reads less there; the receive clocks' hold, whose worst flat path is inside every partition at the same slack, is the clearest case. Over both modes and all corners the top's setup slack lies between -61 ps (clk_rx3, slow) and +19 ps (clk_rx1, fast) of the flat figure, and its hold slack between -25 ps (clk_core, slow) and +196 ps (clk_rx0, slow). These figures compare the worst path of each clock, not the same paths, so they do not measure the views' error at the partition pins path by path (design review, DR-V3).
+Flat timing also times the paths inside the partitions, which the top's sign-off does not see, so a clock whose worst path lies inside a partition reads less there; the receive clocks' hold, whose worst flat path is inside every partition at the same slack, is the clearest case. Over both modes and all corners the top's setup slack lies between -61 ps (clk_rx1 and clk_rx3, slow) and +26 ps (clk_core, typ) of the flat figure, and its hold slack between -27 ps (clk_core, slow) and +338 ps (clk_rx0, slow). These figures compare the worst path of each clock, not the same paths, so they do not measure the views' error at the partition pins path by path (design review, DR-V3).
 
 Power and area
 --------------
