@@ -23,12 +23,12 @@ under Changes in release 2.1.
 
 Release 2.1: SIGNOFF PASS on both levels, with an own check failing. Run ``release_2_1f``, one ``make signoff SIGNOFF_RELEASE=1`` from a fresh clone of commit ``78d8e7d`` with an empty build folder, ended with exit 2 in 3 h 53 min: SIGNOFF PASS, 29 checks passed; release bars SIGNOFF PASS, 30 checks for ``deq_port``, SIGNOFF PASS, 30 checks passed, ``lock`` passing; release bars SIGNOFF PASS, 31 checks for ``deq_top``, and CHECKS FAIL: antenna-strict spare-check.  The spare check and the Liberty and abstract checks pass; BAD INPUTS NOT REFUSED: utilization-check-bad channels-check-bad hold-check-bad Both outline goals are met (runs/release_2_1.rst).
 
-Unless another run is named with it, a figure in these notes was read on run ``release_2_1f``
-with openroad on one thread and one corner a session. The partition's figures were read on its
-final database ``build/deq_port/results/ihp-sg13g2/deq_port/eco/6_final.odb``, and the top's on
-its final database ``build/deq_top/results/ihp-sg13g2/deq_top/eco3/6_final.odb``, each with the
-parasitics that its sign-off extracted from it for each corner and the kit's cell Liberty (the
-top with the partition's Liberty views as well). The flow's own ``6_final.spef`` beside a
+Unless another run is named with it, a figure in these notes was read on run ``release_2_1g``
+(commit ``54bb8a4``) with openroad on two threads and one corner a session. The partition's figures
+were read on its final database ``build/deq_port/results/ihp-sg13g2/deq_port/eco/6_final.odb``, and
+the top's on its final database ``build/deq_top/results/ihp-sg13g2/deq_top/eco3/6_final.odb``, each
+with the parasitics that its sign-off extracted from it for each corner and the kit's cell Liberty
+(the top with the partition's Liberty views as well). The flow's own ``6_final.spef`` beside a
 database carries no corner scaling of capacitance, so the sign-off parasitics are used. Figures
 that rest on the partition's abstract are marked as estimates.
 
@@ -138,8 +138,11 @@ Caveats
   Inside ``deq_top``, ``flow/deq_top/edge_diodes.tcl`` puts an ``sg13g2_antennanp`` in the first
   row outside each partition input pin and beside each top gate that a partition output drives,
   and the project's strict antenna deck on the merged GDS is the check of a gate behind a
-  partition pin. Between the chip and ``deq_top``, each gate and each partition pin that a
-  ``deq_top`` input drives has a diode beside it inside the block, the clock inputs excepted.
+  partition pin. Inside ``deq_port``, ``flow/deq_port/sram_diodes.tcl`` puts one beside each SRAM
+  input that logic drives (208 diodes), because the deck counts the SRAM's internal metal, which
+  its LEF does not give the router. Between the chip and ``deq_top``, each gate and each partition
+  pin that a ``deq_top`` input drives has a diode beside it inside the block, the clock inputs
+  excepted.
 * A spare clock gate put into use needs a free leaf of the ``clk_core`` tree. The tree is built
   to the kit's fanout limit of 8, and the free leaves are not listed.
 * The GDS holds no metal fill. The flow places filler cells only, so density fill is made at chip
@@ -754,7 +757,7 @@ its own tie cells.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (final databases, run ``release_2_1f``)
+   * - Figure (final databases, run ``release_2_1g``)
      - ``deq_port``
      - ``deq_top``
    * - Groups
@@ -765,13 +768,13 @@ its own tie cells.
      - 351
    * - Area
      - 10,144 um2, 2.31% of the standard cells
-     - 4,797 um2, 1.89% of the standard cells
+     - 4,796 um2, 1.89% of the standard cells
    * - Reach of a group's centre (plan)
      - 120 um
      - 250 um
    * - Farthest logic cell from a complete group
      - 111.4 um
-     - 238.1 um
+     - 237.5 um
 
 ``make views`` writes each level's spare list, ``deq_port_spares.csv`` and ``deq_top_spares.csv``
 beside the other views. Each line gives an instance, its cell, its group, its placement (corners
@@ -806,7 +809,7 @@ Hand-off views
   ``ANTENNAGATEAREA`` (the gates it drives inside the level), all computed from the final DEF. At
   the top, a net into a partition adds the partition pin's own figures.
 
-Read by ``make liberty-check`` and ``make liberty-raw-report`` on run ``release_2_1f``. Optimism is the slack that a parent reads through the view beyond the database's, over every arc of the kind; the raw model is ``write_timing_model``'s, as release 2.0 handed it over:
+Read by ``make liberty-check`` and ``make liberty-raw-report`` on run ``release_2_1g``. Optimism is the slack that a parent reads through the view beyond the database's, over every arc of the kind; the raw model is ``write_timing_model``'s, as release 2.0 handed it over:
 
 .. list-table::
    :header-rows: 1
@@ -821,31 +824,31 @@ Read by ``make liberty-check`` and ``make liberty-raw-report`` on run ``release_
      - Handed off, worst pessimism
    * - ``deq_port``, slow
      - 170.9 ps
-     - 168.0 ps
-     - 2002.9 ps
-     - 151.9 ps
+     - 154.8 ps
+     - 2019.0 ps
+     - 140.0 ps
      - 0.4 ps
      - 0.1 ps
    * - ``deq_port``, fast
-     - 80.1 ps
-     - 59.7 ps
-     - 763.4 ps
-     - 65.9 ps
+     - 82.1 ps
+     - 60.4 ps
+     - 771.3 ps
+     - 66.7 ps
      - 0.2 ps
      - 0.1 ps
    * - ``deq_top``, slow
-     - 323.3 ps
-     - 436.2 ps
-     - 1596.9 ps
-     - 394.6 ps
-     - 0.8 ps
-     - 0.1 ps
+     - 348.1 ps
+     - 437.2 ps
+     - 1350.8 ps
+     - 395.5 ps
+     - 0.6 ps
+     - 1.1 ps
    * - ``deq_top``, fast
-     - 188.7 ps
-     - 124.3 ps
-     - 452.2 ps
-     - 137.4 ps
-     - 0.3 ps
+     - 208.6 ps
+     - 129.1 ps
+     - 421.1 ps
+     - 142.6 ps
+     - 0.2 ps
      - 0.1 ps
 
 The top's sign-off times the partitions through these views. Its worst slack by capturing clock
@@ -922,7 +925,8 @@ Power and area
      - 0.324%
      - 0.294%
 
-The spares and the clock load of the partition's spare flops account for most of the growth.
+The spares and the clock load of the partition's spare flops account for most of the growth. The
+partition's 208 SRAM input diodes add 1,132 um2.
 
 
 Changes in release 2.0
@@ -1435,26 +1439,32 @@ The release run's verdict on both levels is given at the head of these notes. Re
 run, the items that bear on integration are these:
 
 * The project's flat timing passes in both modes at every corner, with the parasitics and
-  constraints of the two levels' sign-off runs: setup +0.119 ns in ``func`` at the slow corner
-  (into ``u_chain_compare/fall[18]``), hold +0.040 ns (into ``u_port2/cfg_addr_q[6]`` at the fast
-  corner), recovery +1.244 ns and removal +0.321 ns. The bus inputs into ``u_bus_pipe/first_data``
-  keep +0.176 ns of hold at the slow corner and +0.105 ns at the typical one.
-* The top's sign-off passes the checks rtl, equiv, slack (setup +0.119 ns, hold +0.048 ns),
+  constraints of the two levels' sign-off runs: setup +0.137 ns in ``func`` at the slow corner
+  (into ``ul3_q[7]``), hold +0.043 ns (into ``u_bus_pipe/first_data[25]`` at the fast corner),
+  recovery +1.428 ns and removal +0.324 ns. The least setup and hold now both lie at the top's
+  own ports, at the slacks that the top's sign-off reads. The bus inputs into
+  ``u_bus_pipe/first_data`` keep +0.181 ns of hold at the slow corner and +0.078 ns at the typical
+  one.
+* The top's sign-off passes the checks rtl, equiv, slack (setup +0.137 ns, hold +0.043 ns),
   electrical (19 of 19 items), routing, antenna, structure and crossings among its 30. It passes
   the check levels too, because the partition's sign-off passes, so the top signs off (SIGNOFF
-  PASS, 30 of 30 checks passing). The heaviest load is 289.2 fF against the limit of 300 fF, on
-  ``u_chain_compare/delay_held[35]``, and no output drives more than 8 loads, the limit.
+  PASS, 30 of 30 checks passing). The heaviest load is 295.7 fF against the limit of 300 fF, on
+  ``u_chain_compare/_4472_/Y``, and no output drives more than 8 loads, the limit.
 * The project's scan shift check passes on the final netlists: 13 chains of 15,052 flops in the
   top and 2 chains of 3,338 in the partition, every bit of every chain back (section Scan).
-* The bus inputs hold the least hold margin of the top's ports. On ``eco2`` they kept +0.029 ns
-  at the fast corner, under the hold round's threshold of 0.04 ns, and on ``eco3``, after the hold
-  round, they keep +0.048 ns (section Port budgets).
+* The bus inputs hold the least hold margin of the top's ports. On ``eco2`` they missed hold by
+  0.017 ns at the fast corner (into ``u_bus_pipe/first_data[16]``), with eight of them under the
+  hold round's threshold of 0.04 ns. On ``eco3``, after the hold round's 14 buffers, they keep
+  +0.043 ns (section Port budgets).
 * The partition signs off (SIGNOFF PASS, 29 of 29 checks passing). Its slack check passes
   with +0.328 ns of setup at the slow corner and +0.029 ns of hold at the fast one. Its 3,338
   scan flops lie on its two chains with none left without scan (traced in ``deq_port.v``). The
   top's ``deq_top.v`` has 1,700 scan flops on its five own chains and none without scan.
 * The partition's utilization on its final database is 56.45% in its sign-off (cells and
   macros over the core), against the specification's 53%.
+* The project's strict antenna deck reads 0 markers on the merged GDS of both levels. On run
+  ``release_2_1f`` it read 20 markers at two SRAM gates behind ``A_DIN[20]``, which the
+  partition's SRAM input diodes remove. The spare check passes on both levels.
 * The scan wires of ``u_hub_ref/repeat_align`` no longer cross the middle strip, as they did
   after release 1.1's patch. In the ``eco3`` database it stands at x 613.0 um, and its chain
   neighbours ``u_hub_ref/integral[1]`` and ``u_hub_ref/seq[1]`` stand 0.28 mm and 0.02 mm from it.
