@@ -23,12 +23,12 @@ under Changes in release 2.1.
 
 Release 2.1: SIGNOFF PASS on both levels, with an own check failing. Run ``release_2_1f``, one ``make signoff SIGNOFF_RELEASE=1`` from a fresh clone of commit ``78d8e7d`` with an empty build folder, ended with exit 2 in 3 h 53 min: SIGNOFF PASS, 29 checks passed; release bars SIGNOFF PASS, 30 checks for ``deq_port``, SIGNOFF PASS, 30 checks passed, ``lock`` passing; release bars SIGNOFF PASS, 31 checks for ``deq_top``, and CHECKS FAIL: antenna-strict spare-check.  The spare check and the Liberty and abstract checks pass; BAD INPUTS NOT REFUSED: utilization-check-bad channels-check-bad hold-check-bad Both outline goals are met (runs/release_2_1.rst).
 
-Unless another run is named with it, a figure in these notes was read on run ``release_2_1f``
-with openroad on one thread and one corner a session. The partition's figures were read on its
-final database ``build/deq_port/results/ihp-sg13g2/deq_port/eco/6_final.odb``, and the top's on
-its final database ``build/deq_top/results/ihp-sg13g2/deq_top/eco3/6_final.odb``, each with the
-parasitics that its sign-off extracted from it for each corner and the kit's cell Liberty (the
-top with the partition's Liberty views as well). The flow's own ``6_final.spef`` beside a
+Unless another run is named with it, a figure in these notes was read on run ``release_2_1g``
+(commit ``54bb8a4``) with openroad on two threads and one corner a session. The partition's figures
+were read on its final database ``build/deq_port/results/ihp-sg13g2/deq_port/eco/6_final.odb``, and
+the top's on its final database ``build/deq_top/results/ihp-sg13g2/deq_top/eco3/6_final.odb``, each
+with the parasitics that its sign-off extracted from it for each corner and the kit's cell Liberty
+(the top with the partition's Liberty views as well). The flow's own ``6_final.spef`` beside a
 database carries no corner scaling of capacitance, so the sign-off parasitics are used. Figures
 that rest on the partition's abstract are marked as estimates.
 
@@ -138,8 +138,11 @@ Caveats
   Inside ``deq_top``, ``flow/deq_top/edge_diodes.tcl`` puts an ``sg13g2_antennanp`` in the first
   row outside each partition input pin and beside each top gate that a partition output drives,
   and the project's strict antenna deck on the merged GDS is the check of a gate behind a
-  partition pin. Between the chip and ``deq_top``, each gate and each partition pin that a
-  ``deq_top`` input drives has a diode beside it inside the block, the clock inputs excepted.
+  partition pin. Inside ``deq_port``, ``flow/deq_port/sram_diodes.tcl`` puts one beside each SRAM
+  input that logic drives (208 diodes), because the deck counts the SRAM's internal metal, which
+  its LEF does not give the router. Between the chip and ``deq_top``, each gate and each partition
+  pin that a ``deq_top`` input drives has a diode beside it inside the block, the clock inputs
+  excepted.
 * A spare clock gate put into use needs a free leaf of the ``clk_core`` tree. The tree is built
   to the kit's fanout limit of 8, and the free leaves are not listed.
 * The GDS holds no metal fill. The flow places filler cells only, so density fill is made at chip
@@ -311,7 +314,7 @@ side into the die, and the figures are pin centres from the die's lower-left cor
 
 The receive and uplink groups are centred on the middle strip, and the bus groups on the channel,
 so they move whenever the centre of the die changes. The spans are those of the database of run
-``release_2_1f``, and the moves against release 1.1 are given under Changes in release 2.0. The
+``release_2_1g``, and the moves against release 1.1 are given under Changes in release 2.0. The
 register port stays at the west end of the north edge. The floorplan check (``make
 floorplan-check-top``, ``flow/check/floorplan.tcl``) holds every pin to its edge and the ports of
 the links to their order. ``reg_wdata[31:21]`` are unread, because no register has a writable
@@ -355,22 +358,22 @@ between them:
    * - deq_port
      - its TopMetal1 pins to every cell and macro
      - 1.2% (14.4 mV)
-     - 0.146% (1.75 mV)
+     - 0.146% (1.76 mV)
      - sign-off of the partition
    * - deq_top
      - its TopMetal2 pins to the partitions' TopMetal1 pins and its own cells
      - 0.8% (9.6 mV)
-     - 0.477% (5.73 mV), estimate
+     - 0.294% (3.53 mV), estimate
      - sign-off of the top
 
 Both are static drops with the activity of the sustained workload, on the worse rail (``VDD`` at
 both levels), as the sign-off power and IR checks measure them. The top's figure rests on the
-partitions' abstracts and their own power. Its worst point lies at the ``clk_core`` tree buffer
-``clkbuf_6_52_0_clk_core_regs``, beside the channel, and ``VSS`` drops 0.223% (2.67 mV). The
+partitions' abstracts and their own power. Its worst point lies at the buffer
+``u_chain_compare/wire2545``, beside the channel, and ``VSS`` drops 0.273% (3.28 mV). The
 shares add up to the whole 2%, so no part of it is left for the chip's grid up to the TopMetal2
-pins. With the same workload the top draws 186.2 mW, of which 154.4 mW are the four partitions
+pins. With the same workload the top draws 186.1 mW, of which 154.4 mW are the four partitions
 at the 38.60 mW of their own run (sign-off power checks of both levels), and the top's own cells
-31.8 mW.
+31.7 mW.
 
 Clocks, resets and budgets
 ==========================
@@ -381,12 +384,12 @@ Clocks
 ==================  =====================  ===============  ========  =====  ==============
 Pin                 Source                 Edge             func      shift  Pin capacitance
 ==================  =====================  ===============  ========  =====  ==============
-``clk_core``        chip core clock, also  north,           7.272 ns  40 ns  0.150 pF
+``clk_core``        chip core clock, also  north,           7.272 ns  40 ns  0.133 pF
                     of the head-end        x 1,736.64 um
                     interface, the
                     framers and the
                     combiner
-``clk_rx{p}``       recovered clock of     east, with link  8.138 ns  40 ns  0.069 to 0.145 pF
+``clk_rx{p}``       recovered clock of     east, with link  8.138 ns  40 ns  0.069 to 0.165 pF
                     link p from its PCS    p
 ==================  =====================  ===============  ========  =====  ==============
 
@@ -407,9 +410,10 @@ Latency at the port registers
 The clock arrival at the registers behind each interface, read on the top's ``eco3`` database
 with the functional constraints and propagated clocks, is the mean of the early and late arrival
 at each register's clock pin, averaged over the interface (for ``reg_*``, the range of its six
-groups, and for ``bus_in_valid`` its register and the clock gate of the first bus stage). The 5%
-derate puts the early and late arrival of one register about a tenth of its latency apart. The
-last rows are the mean over all of the top's own registers, the partitions left out.
+groups). For ``bus_in_valid`` the reading finds its register alone, without the clock gate of
+the first bus stage. The 5% derate puts the early and late arrival of one register about a tenth
+of its latency apart. The last rows are the mean over all of the top's own registers, the
+partitions left out.
 
 .. list-table::
    :header-rows: 1
@@ -422,9 +426,9 @@ last rows are the mean over all of the top's own registers, the partitions left 
      - Fast (ns)
    * - ``rx0_*`` (36)
      - clk_rx0
-     - 2.37
-     - 1.49
-     - 1.03
+     - 2.32
+     - 1.46
+     - 1.01
    * - ``rx1_*`` (36)
      - clk_rx1
      - 1.74
@@ -432,91 +436,91 @@ last rows are the mean over all of the top's own registers, the partitions left 
      - 0.77
    * - ``rx2_*`` (36)
      - clk_rx2
-     - 2.29
-     - 1.44
-     - 0.99
+     - 2.33
+     - 1.46
+     - 1.00
    * - ``rx3_*`` (36)
      - clk_rx3
-     - 1.75
+     - 1.74
      - 1.11
      - 0.77
    * - ``ul0_*`` to ``ul3_*`` (34 each)
      - clk_core
-     - 2.88 to 2.89
-     - 1.83 to 1.84
-     - 1.26 to 1.27
+     - 2.86 to 2.87
+     - 1.82
+     - 1.25 to 1.26
    * - ``reg_*`` (72)
      - clk_core
-     - 2.88 to 2.91
-     - 1.83 to 1.84
-     - 1.26 to 1.27
+     - 2.87 to 2.89
+     - 1.82 to 1.83
+     - 1.25 to 1.26
    * - ``bus_in_data`` (128)
      - clk_core
-     - 3.00
-     - 1.88
-     - 1.27
-   * - ``bus_in_valid`` (2)
+     - 3.08
+     - 1.93
+     - 1.31
+   * - ``bus_in_valid`` (1)
      - clk_core
-     - 2.62
-     - 1.64
-     - 1.12
+     - 2.88
+     - 1.83
+     - 1.25
    * - ``bus_out_data`` (128)
      - clk_core
-     - 2.87
-     - 1.81
-     - 1.22
+     - 2.92
+     - 1.84
+     - 1.24
    * - ``bus_out_valid`` (1)
      - clk_core
-     - 2.92
-     - 1.86
-     - 1.28
+     - 2.89
+     - 1.84
+     - 1.27
    * - ``tx_hf_sync`` (1)
      - clk_core
-     - 2.91
-     - 1.85
-     - 1.27
+     - 2.87
+     - 1.82
+     - 1.25
    * - all registers
      - clk_core
-     - 2.906
+     - 2.904
      - 1.842
-     - 1.263
+     - 1.265
    * - all registers
      - clk_rx0
-     - 2.375
-     - 1.493
-     - 1.028
+     - 2.327
+     - 1.464
+     - 1.010
    * - all registers
      - clk_rx1
-     - 1.746
-     - 1.112
-     - 0.772
+     - 1.743
+     - 1.109
+     - 0.769
    * - all registers
      - clk_rx2
-     - 2.293
-     - 1.445
-     - 0.992
+     - 2.330
+     - 1.465
+     - 1.003
    * - all registers
      - clk_rx3
-     - 1.751
-     - 1.114
-     - 0.771
+     - 1.744
+     - 1.108
+     - 0.766
 
-The top's port registers on ``clk_core`` lie within 0.165 ns of that mean at the slow corner
-(``u_reg_port/write_data[8]``), and those on each ``clk_rx{p}`` within 0.090 ns. Release 2.0's
+The top's port registers on ``clk_core`` lie within 0.187 ns of that mean at the slow corner
+(``u_bus_pipe/first_data[25]``), and those on each ``clk_rx{p}`` within 0.094 ns. Release 2.0's
 figures (run ``release_2_0``) do not hold for release 2.1, because its clock trees are new.
 
 Inside the partition, read the same way on its ``eco`` database, each port register on
-``clk_core`` arrives at 1.66 to 1.82 ns (slow), 1.06 to 1.17 ns (typ) and 0.74 to 0.81 ns
-(fast), against a mean of 1.757 ns over all its core registers at the slow corner with a port
-skew of 0.130 ns (sign-off of the partition, at ``u_ebuf_read/capture[1]``). Those on ``clk_rx``
+``clk_core`` arrives at 1.67 to 1.82 ns (slow), 1.07 to 1.17 ns (typ) and 0.75 to 0.82 ns
+(fast), against a mean of 1.763 ns over all its core registers at the slow corner with a port
+skew of 0.122 ns (sign-off of the partition, at ``u_ebuf_read/capture[1]``). Those on ``clk_rx``
 arrive at 1.58 to 1.60, 0.99 to 1.01 and 0.67 to 0.69 ns.
 
 The port budgets count from the mean clock arrival at the block's registers. The constraints set
 each input and output delay against a register whose arrival is near the mean, which
-``deq_top.sdc`` names (``u_bus_pipe/bus_count[4]$_DFFE_PN0P_/CLK`` for ``clk_core``, and one
+``deq_top.sdc`` names (``u_chain_compare/fall[18]$_DFF_PN0_/CLK`` for ``clk_core``, and one
 ``u_rx_retime`` register for each ``clk_rx{p}``). In the ``eco3`` database the ``clk_core``
-register lies within 0.006 ns of the mean of the top's core registers at every corner, and each
-``clk_rx{p}`` register within 0.007 ns of its clock's mean. The budgets therefore hold for chip
+register lies within 0.010 ns of the mean of the top's core registers at every corner, and each
+``clk_rx{p}`` register within 0.008 ns of its clock's mean. The budgets therefore hold for chip
 registers that see the clock at that mean arrival. The chip's tree then reaches each ``deq_top``
 clock pin earlier than those registers by about the figures of the last rows, which differ by
 corner.
@@ -616,43 +620,44 @@ parasitics, in ns:
 ==================  =================  ==========================
 Interface           Setup, slow        Hold, worst corner
 ==================  =================  ==========================
-``rx0`` inputs      +1.778             +0.248 (fast)
-``rx1`` inputs      +3.332             +0.057 (fast)
-``rx2`` inputs      +2.477             +0.102 (fast)
-``rx3`` inputs      +3.438             +0.093 (fast)
-``ul0`` outputs     +2.216             +0.170 (fast)
-``ul1`` outputs     +0.361             +0.139 (fast)
-``ul2`` outputs     +2.396             +0.172 (fast)
-``ul3`` outputs     +0.195             +0.146 (fast)
-``reg_*`` inputs    +1.337             +0.084 (fast)
-``reg_*`` outputs   +1.250             +0.340 (fast)
-``bus_in_*``        +1.077             +0.048 (fast)
-``bus_out_*``       +1.290             +0.230 (fast)
-``tx_hf_sync``      +1.667             +0.270 (fast)
+``rx0`` inputs      +1.715             +0.270 (fast)
+``rx1`` inputs      +3.324             +0.065 (fast)
+``rx2`` inputs      +2.435             +0.100 (fast)
+``rx3`` inputs      +3.367             +0.083 (fast)
+``ul0`` outputs     +2.258             +0.165 (fast)
+``ul1`` outputs     +0.507             +0.129 (fast)
+``ul2`` outputs     +2.547             +0.158 (fast)
+``ul3`` outputs     +0.137             +0.171 (fast)
+``reg_*`` inputs    +1.438             +0.130 (fast)
+``reg_*`` outputs   +1.060             +0.296 (fast)
+``bus_in_*``        +1.242             +0.043 (fast)
+``bus_out_*``       +1.256             +0.237 (fast)
+``tx_hf_sync``      +1.611             +0.302 (fast)
 ==================  =================  ==========================
 
 Every interface meets its budget. The least setup margins are on the uplinks of ports 3 and 1
-(``ul3_q[10]``, +0.195 ns, and ``ul1_q[0]``, +0.361 ns), and the least hold margin is at the bus
-inputs (+0.048 ns into ``u_bus_pipe`` at the fast corner), after the hold round's one buffer on
-one of them. In shift every interface has at least 26.19 ns of setup at the slow corner, and the
-hold figures are those above.
+(``ul3_q[7]``, +0.137 ns, and ``ul1_q[3]``, +0.507 ns). The ``ul3_*`` margin is 0.058 ns less
+than in run ``release_2_1f``, and it is now the least setup slack in the top's sign-off. The
+least hold margin is at the bus inputs (+0.043 ns into ``u_bus_pipe/first_data[25]`` at the fast
+corner), after the hold round's 14 buffers on eight of them. In shift every interface has at
+least 26.13 ns of setup at the slow corner, and the hold figures are those above.
 
-In the same database the output buffers of ``bus_out_*`` and ``reg_ack``, of 27 of the 34
+In the same database the output buffers of ``bus_out_*`` and ``reg_ack``, of 28 of the 34
 ``ul3_*`` pins, of 28 of the 32 ``reg_rdata`` pins and of 7 ``ul1_*`` pins sit over 1 mm from
 their pins (1.0 to 2.0 mm). At the slow corner with the loads above, ``ul3_*`` reach their pins
-with transitions of up to 0.57 ns and ``bus_out_*`` of up to 1.13 ns, against 0.09 to 0.35 ns at
-the pins of ports 0 and 2.
+with transitions of up to 0.57 ns (0.93 ns at ``ul3_valid``), ``ul1_i[3]`` with 0.74 ns and
+``bus_out_*`` with up to 1.14 ns, against 0.08 to 0.41 ns at the pins of ports 0 and 2.
 
 Inside the partition, measured on its ``eco`` database with the functional constraints, in ns:
 
 ==================  =================  =========================
 Partition ports     Setup, slow        Hold, worst corner (fast)
 ==================  =================  =========================
-``rx_*`` inputs     +2.238             +0.029
-``cfg_*``           +1.317             +0.085
-``chn_*``           +1.564             +0.081
-``hub_*``           +1.686             +0.089
-``ul_*`` outputs    +1.565             +0.168
+``rx_*`` inputs     +2.236             +0.029
+``cfg_*``           +1.301             +0.080
+``chn_*``           +1.565             +0.080
+``hub_*``           +1.687             +0.086
+``ul_*`` outputs    +1.563             +0.168
 ==================  =================  =========================
 
 Each partition port has 60% of its clock's period outside the partition in these constraints.
@@ -678,7 +683,7 @@ Chain                    Domain                       Clock         Length
 The 15,052 scan flops of the 13 chains shift without inversion. The lengths were traced through
 the ``deq_top.v`` and ``deq_port.v`` of the views from each ``scan_in`` pin through buffers,
 inverters and scan flops to its ``scan_out`` pin. The project's scan shift check passes on the
-final netlists of both levels (run ``release_2_1f``). In ``shift`` the tester drives every clock pin
+final netlists of both levels (run ``release_2_1g``). In ``shift`` the tester drives every clock pin
 at 25 MHz with ``scan_en`` and ``test_mode`` high and every reset pin high, so one load of the
 longest chain takes 2,920 cycles
 (116.80 us). ``scan_en`` also drives the scan enable of every clock gate, the unpacker's new entry
@@ -717,8 +722,8 @@ with the views' netlists::
     python3 flow/cells/check_cells.py --kit build/kit chip.v \
       build/deq_top/views/deq_top.v build/deq_port/views/deq_port.v
 
-On the views' netlists of run ``release_2_1f``, ``deq_top.v`` and ``deq_port.v``, it found 0 of
-37,583 instances off the list (13,861 in the top, 23,722 in the partition). The kit's I/O
+On the views' netlists of run ``release_2_1g``, ``deq_top.v`` and ``deq_port.v``, it found 0 of
+37,561 instances off the list (13,840 in the top, 23,721 in the partition). The kit's I/O
 cells (``sg13g2_IOPad*``, ``sg13g2_Corner``, ``sg13g2_Filler*``) also begin with ``sg13g2_``, so it
 names every pad cell of a chip netlist as off the list. A scratch chip netlist with two
 ``sg13g2_IOPadIn`` cells was refused with exit 1 on exactly those two. The chip's core netlist
@@ -737,7 +742,7 @@ placement, so the placement, routing, scan order and every view file are new.
 Pins
 ----
 
-Every signal pin of both levels keeps its name, direction, edge, layer, order and coordinates. ``flow/deq_top/pins.tcl`` places the pins from the partitions' positions, which did not move, and the pin groups read by ``make figures-top`` on run ``release_2_1f`` match the tables under Top pins and Partition pins.
+Every signal pin of both levels keeps its name, direction, edge, layer, order and coordinates. ``flow/deq_top/pins.tcl`` places the pins from the partitions' positions, which did not move, and the pin groups read by ``make figures-port`` and ``make figures-top`` on run ``release_2_1g`` match the tables under Top pins and Partition pins.
 
 Spare cells
 -----------
@@ -752,7 +757,7 @@ its own tie cells.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (final databases, run ``release_2_1f``)
+   * - Figure (final databases, run ``release_2_1g``)
      - ``deq_port``
      - ``deq_top``
    * - Groups
@@ -763,13 +768,13 @@ its own tie cells.
      - 351
    * - Area
      - 10,144 um2, 2.31% of the standard cells
-     - 4,797 um2, 1.89% of the standard cells
+     - 4,796 um2, 1.89% of the standard cells
    * - Reach of a group's centre (plan)
      - 120 um
      - 250 um
    * - Farthest logic cell from a complete group
      - 111.4 um
-     - 238.1 um
+     - 237.5 um
 
 ``make views`` writes each level's spare list, ``deq_port_spares.csv`` and ``deq_top_spares.csv``
 beside the other views. Each line gives an instance, its cell, its group, its placement (corners
@@ -804,7 +809,7 @@ Hand-off views
   ``ANTENNAGATEAREA`` (the gates it drives inside the level), all computed from the final DEF. At
   the top, a net into a partition adds the partition pin's own figures.
 
-Read by ``make liberty-check`` and ``make liberty-raw-report`` on run ``release_2_1f``. Optimism is the slack that a parent reads through the view beyond the database's, over every arc of the kind; the raw model is ``write_timing_model``'s, as release 2.0 handed it over:
+Read by ``make liberty-check`` and ``make liberty-raw-report`` on run ``release_2_1g``. Optimism is the slack that a parent reads through the view beyond the database's, over every arc of the kind; the raw model is ``write_timing_model``'s, as release 2.0 handed it over:
 
 .. list-table::
    :header-rows: 1
@@ -819,74 +824,74 @@ Read by ``make liberty-check`` and ``make liberty-raw-report`` on run ``release_
      - Handed off, worst pessimism
    * - ``deq_port``, slow
      - 170.9 ps
-     - 168.0 ps
-     - 2002.9 ps
-     - 151.9 ps
+     - 154.8 ps
+     - 2019.0 ps
+     - 140.0 ps
      - 0.4 ps
      - 0.1 ps
    * - ``deq_port``, fast
-     - 80.1 ps
-     - 59.7 ps
-     - 763.4 ps
-     - 65.9 ps
+     - 82.1 ps
+     - 60.4 ps
+     - 771.3 ps
+     - 66.7 ps
      - 0.2 ps
      - 0.1 ps
    * - ``deq_top``, slow
-     - 323.3 ps
-     - 436.2 ps
-     - 1596.9 ps
-     - 394.6 ps
-     - 0.8 ps
-     - 0.1 ps
+     - 348.1 ps
+     - 437.2 ps
+     - 1350.8 ps
+     - 395.5 ps
+     - 0.6 ps
+     - 1.1 ps
    * - ``deq_top``, fast
-     - 188.7 ps
-     - 124.3 ps
-     - 452.2 ps
-     - 137.4 ps
-     - 0.3 ps
+     - 208.6 ps
+     - 129.1 ps
+     - 421.1 ps
+     - 142.6 ps
+     - 0.2 ps
      - 0.1 ps
 
 The top's sign-off times the partitions through these views. Its worst slack by capturing clock
 in functional mode, read from each of its timing sessions by ``make top-by-clock``, is set beside
 the flat timing check's, which links both levels' netlists with their sign-off parasitics (run
-``release_2_1f``):
+``release_2_1g``):
 
 ======  ================  =====  ========  ===========  ===========
 Mode    Corner            Check  Clock     Top (ns)     Flat (ns)
 ======  ================  =====  ========  ===========  ===========
-func    fast_1p32V_m40C   hold   clk_core  +0.048       +0.040     
-func    fast_1p32V_m40C   hold   clk_rx0   +0.108       +0.055     
-func    fast_1p32V_m40C   hold   clk_rx1   +0.057       +0.055     
-func    fast_1p32V_m40C   hold   clk_rx2   +0.102       +0.055     
-func    fast_1p32V_m40C   hold   clk_rx3   +0.093       +0.055     
-func    fast_1p32V_m40C   setup  clk_core  +2.252       +2.252     
-func    fast_1p32V_m40C   setup  clk_rx0   +2.830       +2.830     
-func    fast_1p32V_m40C   setup  clk_rx1   +2.912       +2.893     
-func    fast_1p32V_m40C   setup  clk_rx2   +3.008       +3.008     
-func    fast_1p32V_m40C   setup  clk_rx3   +3.153       +3.156     
-func    slow_1p08V_125C   hold   clk_core  +0.151       +0.176     
-func    slow_1p08V_125C   hold   clk_rx0   +0.397       +0.201     
-func    slow_1p08V_125C   hold   clk_rx1   +0.267       +0.201     
-func    slow_1p08V_125C   hold   clk_rx2   +0.360       +0.201     
-func    slow_1p08V_125C   hold   clk_rx3   +0.344       +0.201     
-func    slow_1p08V_125C   setup  clk_core  +0.119       +0.119     
-func    slow_1p08V_125C   setup  clk_rx0   +1.066       +1.066     
-func    slow_1p08V_125C   setup  clk_rx1   +1.567       +1.565     
-func    slow_1p08V_125C   setup  clk_rx2   +1.768       +1.768     
-func    slow_1p08V_125C   setup  clk_rx3   +1.976       +2.037     
-func    typ_1p20V_25C     hold   clk_core  +0.085       +0.105     
-func    typ_1p20V_25C     hold   clk_rx0   +0.211       +0.114     
-func    typ_1p20V_25C     hold   clk_rx1   +0.133       +0.114     
-func    typ_1p20V_25C     hold   clk_rx2   +0.198       +0.114     
-func    typ_1p20V_25C     hold   clk_rx3   +0.186       +0.114     
-func    typ_1p20V_25C     setup  clk_core  +1.598       +1.598     
-func    typ_1p20V_25C     setup  clk_rx0   +2.184       +2.184     
-func    typ_1p20V_25C     setup  clk_rx1   +2.463       +2.462     
-func    typ_1p20V_25C     setup  clk_rx2   +2.570       +2.570     
-func    typ_1p20V_25C     setup  clk_rx3   +2.723       +2.750     
+func    fast_1p32V_m40C   hold   clk_core  +0.043       +0.043     
+func    fast_1p32V_m40C   hold   clk_rx0   +0.192       +0.055     
+func    fast_1p32V_m40C   hold   clk_rx1   +0.065       +0.055     
+func    fast_1p32V_m40C   hold   clk_rx2   +0.100       +0.055     
+func    fast_1p32V_m40C   hold   clk_rx3   +0.083       +0.055     
+func    fast_1p32V_m40C   setup  clk_core  +2.283       +2.315     
+func    fast_1p32V_m40C   setup  clk_rx0   +2.807       +2.807     
+func    fast_1p32V_m40C   setup  clk_rx1   +2.919       +2.924     
+func    fast_1p32V_m40C   setup  clk_rx2   +3.011       +3.011     
+func    fast_1p32V_m40C   setup  clk_rx3   +3.155       +3.158     
+func    slow_1p08V_125C   hold   clk_core  +0.154       +0.181     
+func    slow_1p08V_125C   hold   clk_rx0   +0.538       +0.200     
+func    slow_1p08V_125C   hold   clk_rx1   +0.294       +0.200     
+func    slow_1p08V_125C   hold   clk_rx2   +0.356       +0.200     
+func    slow_1p08V_125C   hold   clk_rx3   +0.318       +0.200     
+func    slow_1p08V_125C   setup  clk_core  +0.137       +0.137     
+func    slow_1p08V_125C   setup  clk_rx0   +1.019       +1.019     
+func    slow_1p08V_125C   setup  clk_rx1   +1.478       +1.539     
+func    slow_1p08V_125C   setup  clk_rx2   +1.761       +1.761     
+func    slow_1p08V_125C   setup  clk_rx3   +2.052       +2.113     
+func    typ_1p20V_25C     hold   clk_core  +0.083       +0.078     
+func    typ_1p20V_25C     hold   clk_rx0   +0.323       +0.113     
+func    typ_1p20V_25C     hold   clk_rx1   +0.147       +0.113     
+func    typ_1p20V_25C     hold   clk_rx2   +0.196       +0.113     
+func    typ_1p20V_25C     hold   clk_rx3   +0.171       +0.113     
+func    typ_1p20V_25C     setup  clk_core  +1.578       +1.552     
+func    typ_1p20V_25C     setup  clk_rx0   +2.159       +2.159     
+func    typ_1p20V_25C     setup  clk_rx1   +2.394       +2.422     
+func    typ_1p20V_25C     setup  clk_rx2   +2.573       +2.573     
+func    typ_1p20V_25C     setup  clk_rx3   +2.753       +2.780     
 ======  ================  =====  ========  ===========  ===========
 
-Flat timing also times the paths inside the partitions, which the top's sign-off does not see, so a clock whose worst path lies inside a partition reads less there; the receive clocks' hold, whose worst flat path is inside every partition at the same slack, is the clearest case. Over both modes and all corners the top's setup slack lies between -61 ps (clk_rx3, slow) and +19 ps (clk_rx1, fast) of the flat figure, and its hold slack between -25 ps (clk_core, slow) and +196 ps (clk_rx0, slow). These figures compare the worst path of each clock, not the same paths, so they do not measure the views' error at the partition pins path by path (design review, DR-V3).
+Flat timing also times the paths inside the partitions, which the top's sign-off does not see, so a clock whose worst path lies inside a partition reads less there; the receive clocks' hold, whose worst flat path is inside every partition at the same slack, is the clearest case. Over both modes and all corners the top's setup slack lies between -61 ps (clk_rx1 and clk_rx3, slow) and +26 ps (clk_core, typ) of the flat figure, and its hold slack between -27 ps (clk_core, slow) and +338 ps (clk_rx0, slow). These figures compare the worst path of each clock, not the same paths, so they do not measure the views' error at the partition pins path by path (design review, DR-V3).
 
 Power and area
 --------------
@@ -903,24 +908,25 @@ Power and area
      - 38.60 mW
    * - ``deq_port`` standard cells without fill
      - 22,950 cells, 427,066 um2
-     - 23,760 cells, 438,834 um2
+     - 23,967 cells, 439,958 um2
    * - ``deq_port`` utilization
      - 55.57%
-     - 56.38%
+     - 56.45%
    * - ``deq_port`` static IR drop
      - 0.165%
      - 0.146%
    * - ``deq_top`` power
      - 178.4 mW
-     - 186.2 mW
+     - 186.1 mW
    * - ``deq_top`` standard cells without fill
      - 14,580 cells, 238,356 um2
-     - 15,275 cells, 254,000 um2
+     - 15,249 cells, 253,356 um2
    * - ``deq_top`` static IR drop
      - 0.324%
-     - 0.477%
+     - 0.294%
 
-The spares and the clock load of the partition's spare flops account for most of the growth.
+The spares and the clock load of the partition's spare flops account for most of the growth. The
+partition's 208 SRAM input diodes add 1,132 um2.
 
 
 Changes in release 2.0
@@ -1433,26 +1439,32 @@ The release run's verdict on both levels is given at the head of these notes. Re
 run, the items that bear on integration are these:
 
 * The project's flat timing passes in both modes at every corner, with the parasitics and
-  constraints of the two levels' sign-off runs: setup +0.119 ns in ``func`` at the slow corner
-  (into ``u_chain_compare/fall[18]``), hold +0.040 ns (into ``u_port2/cfg_addr_q[6]`` at the fast
-  corner), recovery +1.244 ns and removal +0.321 ns. The bus inputs into ``u_bus_pipe/first_data``
-  keep +0.176 ns of hold at the slow corner and +0.105 ns at the typical one.
-* The top's sign-off passes the checks rtl, equiv, slack (setup +0.119 ns, hold +0.048 ns),
+  constraints of the two levels' sign-off runs: setup +0.137 ns in ``func`` at the slow corner
+  (into ``ul3_q[7]``), hold +0.043 ns (into ``u_bus_pipe/first_data[25]`` at the fast corner),
+  recovery +1.428 ns and removal +0.324 ns. The least setup and hold now both lie at the top's
+  own ports, at the slacks that the top's sign-off reads. The bus inputs into
+  ``u_bus_pipe/first_data`` keep +0.181 ns of hold at the slow corner and +0.078 ns at the typical
+  one.
+* The top's sign-off passes the checks rtl, equiv, slack (setup +0.137 ns, hold +0.043 ns),
   electrical (19 of 19 items), routing, antenna, structure and crossings among its 30. It passes
   the check levels too, because the partition's sign-off passes, so the top signs off (SIGNOFF
-  PASS, 30 of 30 checks passing). The heaviest load is 289.2 fF against the limit of 300 fF, on
-  ``u_chain_compare/delay_held[35]``, and no output drives more than 8 loads, the limit.
+  PASS, 30 of 30 checks passing). The heaviest load is 295.7 fF against the limit of 300 fF, on
+  ``u_chain_compare/_4472_/Y``, and no output drives more than 8 loads, the limit.
 * The project's scan shift check passes on the final netlists: 13 chains of 15,052 flops in the
   top and 2 chains of 3,338 in the partition, every bit of every chain back (section Scan).
-* The bus inputs hold the least hold margin of the top's ports. On ``eco2`` they kept +0.029 ns
-  at the fast corner, under the hold round's threshold of 0.04 ns, and on ``eco3``, after the hold
-  round, they keep +0.048 ns (section Port budgets).
+* The bus inputs hold the least hold margin of the top's ports. On ``eco2`` they missed hold by
+  0.017 ns at the fast corner (into ``u_bus_pipe/first_data[16]``), with eight of them under the
+  hold round's threshold of 0.04 ns. On ``eco3``, after the hold round's 14 buffers, they keep
+  +0.043 ns (section Port budgets).
 * The partition signs off (SIGNOFF PASS, 29 of 29 checks passing). Its slack check passes
-  with +0.341 ns of setup at the slow corner and +0.029 ns of hold at the fast one. Its 3,338
+  with +0.328 ns of setup at the slow corner and +0.029 ns of hold at the fast one. Its 3,338
   scan flops lie on its two chains with none left without scan (traced in ``deq_port.v``). The
   top's ``deq_top.v`` has 1,700 scan flops on its five own chains and none without scan.
-* The partition's utilization on its final database is 56.38% in its sign-off (cells and
+* The partition's utilization on its final database is 56.45% in its sign-off (cells and
   macros over the core), against the specification's 53%.
+* The project's strict antenna deck reads 0 markers on the merged GDS of both levels. On run
+  ``release_2_1f`` it read 20 markers at two SRAM gates behind ``A_DIN[20]``, which the
+  partition's SRAM input diodes remove. The spare check passes on both levels.
 * The scan wires of ``u_hub_ref/repeat_align`` no longer cross the middle strip, as they did
   after release 1.1's patch. In the ``eco3`` database it stands at x 613.0 um, and its chain
   neighbours ``u_hub_ref/integral[1]`` and ``u_hub_ref/seq[1]`` stand 0.28 mm and 0.02 mm from it.
