@@ -9,7 +9,7 @@ and its supply pins are TopMetal2 straps. These notes give what the chip needs t
 and time it. What the pins and registers do is specified in the Vacaville-DEQ interface, and the
 sizes and budgets are derived in the Vacaville-DEQ plan.
 
-Release 2.1 (commit ``78d8e7d``) has the function, RTL, pins and outlines of release 2.0, which
+Release 2.1 (commit ``54bb8a4``) has the function, RTL, pins and outlines of release 2.0, which
 is an area-recovered derivative of release 1.1 (commit ``2430cd0``). Every signal pin of
 ``deq_top`` and of ``deq_port`` keeps its name, direction, edge, order and coordinates, every
 port budget stays, and from the same inputs every output pin carries in every cycle the value that
@@ -21,7 +21,12 @@ leakage and the antenna areas behind every pin. The flow's final databases are t
 hold round), and every hand-off view is written from them. What changes for the chip is given
 under Changes in release 2.1.
 
-Release 2.1: SIGNOFF PASS on both levels, with an own check failing. Run ``release_2_1f``, one ``make signoff SIGNOFF_RELEASE=1`` from a fresh clone of commit ``78d8e7d`` with an empty build folder, ended with exit 2 in 3 h 53 min: SIGNOFF PASS, 29 checks passed; release bars SIGNOFF PASS, 30 checks for ``deq_port``, SIGNOFF PASS, 30 checks passed, ``lock`` passing; release bars SIGNOFF PASS, 31 checks for ``deq_top``, and CHECKS FAIL: antenna-strict spare-check.  The spare check and the Liberty and abstract checks pass; BAD INPUTS NOT REFUSED: utilization-check-bad channels-check-bad hold-check-bad Both outline goals are met (runs/release_2_1.rst).
+Release 2.1 is signed off on both levels. Its release run ``release_2_1g``, one ``make signoff
+SIGNOFF_RELEASE=1`` from a fresh clone of commit ``54bb8a4`` with an empty build folder, ended
+with exit 0. ``deq_port`` reads SIGNOFF PASS with 29 checks and ``deq_top`` SIGNOFF PASS with 30,
+``lock`` passing, and both pass their release bars (30 and 31 checks). Every own check passes,
+the strict antenna deck, the spare check, the Liberty check and the abstract check among them,
+and every bad input is refused. Both outline goals are met.
 
 Unless another run is named with it, a figure in these notes was read on run ``release_2_1g``
 (commit ``54bb8a4``) with openroad on two threads and one corner a session. The partition's figures
@@ -75,13 +80,16 @@ What each view holds
    * - ``deq_top.lef``
      - Size, signal pins, the TopMetal2 supply pins, and an obstruction over the whole die on every
        layer from Metal1 to TopMetal2. Each signal pin is cut out of the obstruction on its layer
-       with 0.4 um of clearance, out to the die edge (``flow/deq_top/abstract_pins.py``).
+       with 0.4 um of clearance, out to the die edge (``flow/deq_top/abstract_pins.py``). Every
+       signal pin carries its antenna areas (under Changes in release 2.1).
    * - ``deq_top_slow_1p08V_125C.lib``, ``deq_top_typ_1p20V_25C.lib``,
        ``deq_top_fast_1p32V_m40C.lib``
      - Timing model of one corner each, written by ``write_timing_model`` from the functional
        constraints without ``set_driving_cell`` and from the flow's SPEF. Setup and hold arcs at
        the inputs, clock-to-output arcs, recovery arcs at the reset pins, pin capacitances, and
-       the clock tree path of each clock pin.
+       the clock tree path of each clock pin. Each arc is then set against the routed database
+       with the sign-off parasitics, and the pin limits and leakage are added
+       (``flow/deq_port/liberty_margin.py``, under Changes in release 2.1).
    * - ``deq_top.v``
      - Routed netlist. The four partitions are instances of ``deq_port``, whose netlist is
        ``deq_port.v`` among the partition's views.
@@ -127,6 +135,10 @@ Caveats
   limit, and a chip load plus the pin capacitance must stay within it.
 * The views carry leakage power only. Dynamic power of a level comes from its netlist and an
   activity, as in the top's sign-off.
+* The netlists ``deq_top.v`` and ``deq_port.v`` leave out the physical-only cells: taps, fill and
+  the antenna diodes (the partition's SRAM input diodes and repair diodes, 250 in its final DEF,
+  and the top's edge diodes). The GDS and the DEF hold them, so a chip LVS or antenna check must
+  take them from the layout, not from these netlists.
 * The kit has no -40 C Liberty for ``RM_IHPSG13_2P_256x32_c2_bm_bist``, so its -55 C view
   (``fast_1p32V_m55C``) stands for the fast corner in the flow, in the partition's fast view, in
   sign-off and in flat timing. Fast-corner figures at the macros are estimates. The partition's
