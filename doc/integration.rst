@@ -226,7 +226,8 @@ Keep-outs and halos
      - ``rows.tcl``
    * - deq_port
      - die margins outside the core
-     - 15.36 um east and west, 10.08 um north and south
+     - 15.36 um east and west, 11.34 um south and 10.08 um north (the core is given at 10.08 um,
+       and its rows fall on the 3.78 um grid)
      - ``DIE_MARGINS``
    * - deq_top
      - halo around each partition, in the rows

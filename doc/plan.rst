@@ -1119,8 +1119,9 @@ Partition
 ---------
 
 The partition's die is 1,512.00 x 1,008.00 um (1,524,096 um2), derived at 53% utilization
-(section Area recovery, Outline), and the core is 1,481.28 x 987.84 um, inside margins of 15.36 um
-east and west and 10.08 um north and south.
+(section Area recovery, Outline). The core is given inside margins of 15.36 um east and west and
+10.08 um north and south, and its rows fall on the 3.78 um grid from the die's origin, so the
+placed core is 1,481.28 x 986.58 um (261 rows) from y 11.34 um.
 The die height is a multiple of 6.72 um, so that both sides fall on the 0.42 um and 0.48 um track
 grids and a mirrored copy keeps its tracks. Rows are 3.78 um high.
 

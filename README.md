@@ -272,7 +272,7 @@ top):
 | GDS | `deq_port.gds` | `deq_top.gds` (partitions merged in) |
 | LEF abstract | `deq_port.lef` (pins cut out of the obstruction on the inner edge; partial metal and cut areas by layer on every signal pin, gate area on inputs, diffusion area on outputs) | `deq_top.lef` (the same antenna figures, the partitions' pins counted in) |
 | Liberty, one session per corner, arcs set against the routed database, pin limits, leakage | `deq_port_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.lib` | `deq_top_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.lib` |
-| Netlist | `deq_port.v` | `deq_top.v` (partitions as instances of `deq_port`) |
+| Netlist, without taps, fill and antenna diodes | `deq_port.v` | `deq_top.v` (partitions as instances of `deq_port`) |
 | SPEF | `deq_port.spef` | `deq_top.spef` |
 | SDC | `deq_port.sdc` (flow's), `flow/sdc/deq_port_{func,shift}.sdc` by mode | `deq_top.sdc` (flow's), `flow/sdc/deq_top_{func,shift}.sdc` by mode |
 | Spare list | `deq_port_spares.csv` | `deq_top_spares.csv` |
