@@ -504,7 +504,7 @@ Release 2.1 spare cells and views
 The plan's sections Spare cells and Hand-off views were reviewed before layout, from the plan, the
 flow scripts, the sign-off configuration and small static timing cases run in ``sta`` on toy
 netlists and models. Rows DR-S10 and DR-S11 were found later, in trial runs of the spare stage
-on both levels, and DR-V8 and DR-V9 in the release attempts. Each row gives the failing case as
+on both levels, DR-V8 and DR-V9 in the release attempts, and DR-S12 on the release databases. Each row gives the failing case as
 found and the fix as the plan and the flow now have it.
 
 .. list-table::
@@ -603,6 +603,18 @@ found and the fix as the plan and the flow now have it.
        of them.
      - Candidates are taken from every fourth row by height, in every segment.
      - The top's spare stage in run ``release_2_1b``: 26 groups, every logic cell within reach.
+   * - DR-S12
+     - medium
+     - A spare flop takes the clock net of the chained flop it is spliced ahead of, and that flop
+       can sit behind one of the RTL's clock gates. A register bit put into use there loads only
+       while the gate is open. In run ``release_2_1g`` 15 of the partition's 55 spare flops are
+       behind a clock gate (7 behind ``u_hop_delay/u_capture_gate``, 8 behind the unpacker's
+       entry gates), and none of the top's 26.
+     - Open. An ECO takes a spare flop on a free leaf, or moves the flop's ``CLK`` to a free leaf
+       in metal, which adds a load to that leaf. The spare list gives each flop's clock net, and
+       the spare check counts the flops behind a gate.
+     - ``make spare-check`` (from ``3f0d2c1``) on the databases of run ``release_2_1g``: 15 of
+       55 and 0 of 26 flops behind a clock gate.
    * - DR-V1
      - high
      - Each clock-to-output arc was to be written twice, late and early. OpenSTA keeps only the

@@ -802,7 +802,11 @@ a tie. On the routed database this is an incremental global route around the rec
 wires of every touched net removed, and a detailed route of those nets only. The base layers
 stay as they are, which the level's sign-off confirms with ``[frozen]``. Each spare flop is
 already a sink of the ``clk_core`` tree and a link of a ``clk_core`` scan chain, with its D and
-``RESET_B`` on the group's high tie. A register bit put into use needs its D and reset moved only.
+``RESET_B`` on the group's high tie. A register bit put into use needs its D and reset moved only,
+unless the flop's clock net is behind a clock gate, which the spare list's ``CLK`` entry shows:
+15 of the partition's 55 spare flops are (7 behind ``u_hop_delay``'s capture gate, 8 behind the
+unpacker's entry gates), and none of the top's 26. Such a bit loads only while that gate is
+open, so the ECO takes a flop on a free leaf or moves its ``CLK`` to one.
 A spare clock gate has its clock input tied and needs a free leaf of the tree.
 
 Hand-off views

@@ -1784,7 +1784,11 @@ project's scan checks count every scan flop against the chains. The flop is ther
 into the ``clk_core`` chain just ahead of the nearest chained flop, takes that flop's clock and
 scan enable nets, and keeps its D and its ``RESET_B`` on the high tie, since a flop held in
 reset would break the shift. A register bit that an ECO puts into use is then scanned
-already, and its clock needs no new leaf load. This costs one clock sink and one chain position a
+already, and its clock needs no new leaf load. The chained flop can sit behind one of the RTL's
+clock gates, and then so does the spare: such a bit loads only while that gate is open, so an ECO
+takes a spare flop on a free leaf or moves its ``CLK`` to one (design review DR-S12). In run
+``release_2_1g`` 15 of the partition's 55 spare flops are behind a clock gate and none of the
+top's 26. This costs one clock sink and one chain position a
 group. In run ``release_2_1g`` the partition's 55 spare flops drew 0.25 mW of its 38.60 mW at the
 workload, its worst clock slew was at a spare flop's clock pin (86.8 ps at
 ``spare_g042_sdfrbpq_0`` against 150 ps), and the port skew of ``clk_core`` was 0.122 ns at the

@@ -45,6 +45,8 @@ foreach master [dict get $settings SPARE_FREE] {
   lappend flop_kinds [regsub {_\d+$} [regsub {^sg13g2_} $master {}] {}]
 }
 set scan_enable $::env(SPARE_SCAN_ENABLE)
+set clock_gates { sg13g2_lgcp_1 sg13g2_slgcp_1 }
+set gated_flops 0
 set area_min $::env(SPARE_AREA_MIN)
 set area_max $::env(SPARE_AREA_MAX)
 
@@ -87,6 +89,26 @@ proc root_port { net } {
     return ""
   }
   return [[lindex [$net getBTerms] 0] getName]
+}
+
+# The clock gate that a clock net is behind, through buffers, or "".
+proc gate_behind { net } {
+  for { set seen 0 } { $seen < 64 && $net != "NULL" && [llength [$net getBTerms]] == 0 } { incr seen } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { [[$inst getMaster] getName] in $::clock_gates } {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if { $input == "NULL" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
 }
 
 # A buffer or delay cell: one signal input A and one output X.
@@ -294,6 +316,9 @@ dict for { group insts } $groups {
         if { "$kind:$pin" in $spliced_pins } {
           switch $pin {
             CLK {
+              if { [gate_behind $net] != "" } {
+                incr gated_flops
+              }
               if { [root_port $net] != $scan_clock } {
                 fail inputs "$name/CLK is not on the $scan_clock tree (net [$net getName])"
               }
@@ -462,8 +487,8 @@ if { $share < $area_min || $share > $area_max } {
   fail area [format "spares take %.2f%% of the standard-cell area, outside %.1f%% to %.1f%%" $share $area_min $area_max]
 }
 
-puts [format "spares: %d groups (%d complete), %d cells, %.1f um2, %.2f%% of %.1f um2 of standard cells; %d flops in the chain; %d logic cells, the farthest %.1f um from a group (radius %s um)" \
-  $group_count [llength $complete] [dict size $spare_names] $spare_area $share $cell_area $flops $cells $farthest $radius]
+puts [format "spares: %d groups (%d complete), %d cells, %.1f um2, %.2f%% of %.1f um2 of standard cells; %d flops in the chain (%d behind a clock gate); %d logic cells, the farthest %.1f um from a group (radius %s um)" \
+  $group_count [llength $complete] [dict size $spare_names] $spare_area $share $cell_area $flops $gated_flops $cells $farthest $radius]
 if { $failures > 0 } {
   puts "SPARE CHECK FAIL: $::env(SPARE_CHECK_LEVEL), $failures findings"
   exit 1

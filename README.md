@@ -364,6 +364,10 @@ interface and register map (`doc/interface.rst`), the design review table
   bit) is counted on the final top by `make spare-sizing-case`: on run `release_2_1g` the nearest group to the sync-loss counter, `spare_g009`, stands 88.6 um from its registers and carries it alone, and the nearest to CTRL's registers, `spare_g012`, stands 95.6 um away and carries it alone.
 - A spare clock gate put into use needs a free leaf of the `clk_core` tree, which is not counted
   (DR-S6).
+- 15 of the partition's 55 spare flops take a clock leaf behind one of the RTL's clock gates
+  (`u_hop_delay`'s capture gate or an unpacker entry gate), so a bit put into use there loads
+  only while that gate is open; the top's 26 are on free leaves (`make spare-check` on the
+  databases of run `release_2_1g`, DR-S12).
 
 Release 2.1 closes release 2.0's items on the views: the Liberty no longer reads optimistic
 (worst optimism 0.6 ps after the correction, against up to 2.019 ns in the raw model, and worst
