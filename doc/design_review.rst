@@ -613,7 +613,7 @@ found and the fix as the plan and the flow now have it.
      - Open. An ECO takes a spare flop on a free leaf, or moves the flop's ``CLK`` to a free leaf
        in metal, which adds a load to that leaf. The spare list gives each flop's clock net, and
        the spare check counts the flops behind a gate.
-     - ``make spare-check`` (from ``3f0d2c1``) on the databases of run ``release_2_1g``: 15 of
+     - ``make spare-check`` (from ``a117f71``) on the databases of run ``release_2_1g``: 15 of
        55 and 0 of 26 flops behind a clock gate.
    * - DR-V1
      - high

@@ -366,8 +366,8 @@ interface and register map (`doc/interface.rst`), the design review table
   (DR-S6).
 - 15 of the partition's 55 spare flops take a clock leaf behind one of the RTL's clock gates
   (`u_hop_delay`'s capture gate or an unpacker entry gate), so a bit put into use there loads
-  only while that gate is open; the top's 26 are on free leaves (`make spare-check` on the
-  databases of run `release_2_1g`, DR-S12).
+  only while that gate is open. The top's 26 are on free leaves (`make spare-check` from commit
+  `a117f71` on the databases of run `release_2_1g`, DR-S12).
 
 Release 2.1 closes release 2.0's items on the views: the Liberty no longer reads optimistic
 (worst optimism 0.6 ps after the correction, against up to 2.019 ns in the raw model, and worst
