@@ -560,7 +560,10 @@ found and the fix as the plan and the flow now have it.
      - The plan gives the metal-only procedure (spares by name pattern, incremental global
        route, touched nets only, base layers in ``[frozen]``) and says that the patch flow is
        not metal-only.
-     - Open: no script maps a patch onto spares, and no trial of the sizing case was run.
+     - Open: no script maps a patch onto spares, and no trial of the sizing case was run. A
+       metal-only trial that splices one spare buffer into a wire of the release partition
+       (``make metal-trial-port``) passes ``frozen`` with the base layers unchanged, and
+       ``equiv``, ``routing``, ``drc``, ``lvs`` and ``slack`` (runs/metal_trial.rst).
    * - DR-S6
      - low
      - A used spare flop needed a free leaf load on a tree built to the fanout limit of 8.

@@ -800,7 +800,10 @@ An ECO in metal alone takes the nearest free spare of each kind from the list, m
 pins from the tie nets to the logic nets, and leaves a removed gate in place with its inputs on
 a tie. On the routed database this is an incremental global route around the reconnection, the
 wires of every touched net removed, and a detailed route of those nets only. The base layers
-stay as they are, which the level's sign-off confirms with ``[frozen]``. Each spare flop is
+stay as they are, which the level's sign-off confirms with ``[frozen]``. A trial of this on the
+final partition, one spare buffer spliced into a wire (``make metal-trial-port``), routed clean
+and passed ``frozen``, ``equiv``, ``drc``, ``lvs`` and ``slack`` with setup +0.326 ns and hold
++0.029 ns (Vacaville-DEQ plan, section Spare cells). Each spare flop is
 already a sink of the ``clk_core`` tree and a link of a ``clk_core`` scan chain, with its D and
 ``RESET_B`` on the group's high tie. A register bit put into use needs its D and reset moved only,
 unless the flop's clock net is behind a clock gate, which the spare list's ``CLK`` entry shows:

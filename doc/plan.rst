@@ -1862,6 +1862,15 @@ nets are routed again. Its sign-off run keeps the base layers in ``[frozen]``. T
 functional ECO (``make patch-port``, ``make patch-top``) places new cells instead and is not a
 metal-only change.
 
+``make metal-trial-port`` tries the procedure on the final partition with a change that keeps the
+function: it splices the spare buffer ``spare_g020_buf_0`` in front of the nearest logic input
+with ample slack, keeps every cell and the fill in place, and routes the touched nets again
+(variant ``metal_trial``). ``make metal-trial-signoff`` judges the variant with
+``signoff/deq_port_metal.toml``, whose ``[frozen]`` keeps the logic, placement, base layers,
+pins and outline of the final database. On run ``release_2_1g``'s partition, ``frozen``,
+``equiv``, ``routing``, ``antenna``, ``drc``, ``lvs`` and ``slack`` passed (runs/metal_trial.rst).
+The spare check refuses such a database, since it holds every spare by name to its ties.
+
 Sizing case
 -----------
 

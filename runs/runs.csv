@@ -66,3 +66,4 @@ release_2_1f,deq_port,sign-off,0.341,0,0.029,0,0,438834,23760,fresh clone of 78d
 release_2_1f,deq_top,sign-off,0.119,0,0.048,0,0,254000,15275,same run; SIGNOFF PASS 30 with lock; release bars PASS 31; flat timing passes every mode and corner; Liberty check and abstract check pass; top spare check fails on an ECO repeater in a spare flop's chain net,release_2_1.rst
 release_2_1g,deq_port,sign-off,0.328,0,0.029,0,0,439958,23967,fresh clone of 54bb8a4 (2 h 4 min; exit 0): SIGNOFF PASS 29; release bars PASS 30; 55 spare groups; 208 SRAM input diodes; 38.60 mW; strict antenna deck 0 markers,release_2_1.rst
 release_2_1g,deq_top,sign-off,0.137,0,0.043,0,0,253356,15249,same run; SIGNOFF PASS 30 with lock; release bars PASS 31; flat timing passes every mode and corner (+0.137 and +0.043 ns); CHECKS PASS 21; BAD INPUTS REFUSED 19; strict antenna deck 0 markers,release_2_1.rst
+metal_trial,deq_port,metal-only ECO,0.326,,0.029,,0,439958,23967,spare_g020_buf_0 spliced in front of u_iq_unpack/_4616_/A on the final partition of release_2_1g; frozen (base layers) equiv routing antenna drc lvs slack pass; 112 nets rerouted,metal_trial.rst

@@ -84,3 +84,28 @@ SIZING_SITES ?= compare u_hub_ref*silence* inv:2,xor2:1 ctrl_bit_9 u_reg_port*ma
 spare-sizing-case:
 	SIZING_ODB=$(SPARE_TOP_ODB) SPARE_PREFIX=spare_g SIZING_SITES="$(SIZING_SITES)" \
 	  $(SPARE_OPENROAD) flow/spare/sizing_case.tcl | grep -v '^\[INFO ODB'
+
+# METAL-ONLY TRIAL
+# The final partition with one spare buffer spliced into a wire near it in metal only (variant
+# metal_trial), then sign-off of the variant against the final database with its base layers
+# frozen. Not part of make signoff.
+METAL_TRIAL_VARIANT ?= metal_trial
+METAL_TRIAL_SPARE ?= spare_g020_buf_0
+METAL_TRIAL_RESULTS = $(PORT_WORK)/results/ihp-sg13g2/deq_port/$(METAL_TRIAL_VARIANT)
+METAL_TRIAL_SIGNOFF ?= $(CURDIR)/build/signoff/deq_port
+METAL_TRIAL_CHECKS ?= lock,design,frozen,equiv,structure,placement,routing,antenna,drc,lvs,slack,electrical
+
+.PHONY: metal-trial-port metal-trial-signoff
+metal-trial-port:
+	test -f $(PORT_FINAL)/6_final.odb
+	test -f $(METAL_TRIAL_SIGNOFF)/timing/func/slow_1p08V_125C/effective.sdc
+	$(PORT_FLOW) FLOW_VARIANT=$(METAL_TRIAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/spare/metal_trial.tcl \
+	  RUN_LOG_NAME_STEM=metal_trial CORNERS=slow TRIAL_ODB=$(PORT_FINAL)/6_final.odb \
+	  TRIAL_SDC=$(METAL_TRIAL_SIGNOFF)/timing/func/slow_1p08V_125C/effective.sdc TRIAL_SDC_OUT=$(PORT_FINAL)/6_final.sdc \
+	  TRIAL_SPARE=$(METAL_TRIAL_SPARE) TRIAL_RADIUS=40 TRIAL_SETUP=2.0 TRIAL_HOLD=0.3
+	$(PORT_FLOW) FLOW_VARIANT=$(METAL_TRIAL_VARIANT) do-6_report do-gds
+
+metal-trial-signoff:
+	signoff run signoff/deq_port_metal.toml -j $(THREADS) --only $(METAL_TRIAL_CHECKS) \
+	  -D odb=$(METAL_TRIAL_RESULTS)/6_final.odb -D gds=$(METAL_TRIAL_RESULTS)/6_final.gds \
+	  -D start=$(PORT_FINAL)/6_final.odb --out build/signoff/deq_port_metal

@@ -251,6 +251,7 @@ The test command is `make ci` (what `.ci/run` calls). Other targets:
 | `make liberty-check`, `make liberty-check-bad` | each level's slow and fast Liberty against its routed database with the sign-off parasitics and the constraints' derate: no arc more than 5 ps optimistic, limits on every pin, leakage; a view with one setup arc 20 ps short must fail it |
 | `make liberty-raw-report` | the same comparison for the raw views of `write_timing_model` (a report) |
 | `make antenna-view-check`, `make antenna-view-check-bad` | each abstract's antenna figures recomputed from the final DEF through KLayout, and read back by OpenROAD; an abstract with one pin's partial metal area halved must fail it |
+| `make metal-trial-port`, `make metal-trial-signoff` | a metal-only trial on the final partition (one spare buffer spliced into a wire, variant `metal_trial`) and its sign-off against the final database with `[frozen]` base layers (`signoff/deq_port_metal.toml`) |
 | `make spare-sizing-case` | the plan's sizing case on the final top: the nearest spare groups to the sync-loss compare and to CTRL (a report) |
 | `make picture-spares-port` | `runs/deq_port_spares.png`, the final partition with its spares marked |
 | `make figures-port`, `make figures-top` | the integration notes' figures read from each level's final database, views and sign-off run |
@@ -359,8 +360,11 @@ interface and register map (`doc/interface.rst`), the design review table
   `check_antennas` reads the gate and diffusion areas of a block pin but not its partial areas, so
   the strict antenna deck on the merged GDS stays the check of a gate behind a partition pin
   (DR-V6).
-- No script maps a netlist change onto the spares, and no metal-only ECO has been tried on the
-  release databases (DR-S5). The plan's sizing case (the sync-loss timeout of DR-R2 and a CTRL[9]
+- No script maps a netlist change onto the spares (DR-S5). A metal-only trial on the release
+  partition, one spare buffer spliced into a wire with every cell and the fill in place, routed
+  clean and passed the sign-off's `frozen` (base layers unchanged), `equiv`, `drc`, `lvs` and
+  `slack` (`make metal-trial-port`, `make metal-trial-signoff`, runs/metal_trial.rst). A
+  functional change on the spares has not been built. The plan's sizing case (the sync-loss timeout of DR-R2 and a CTRL[9]
   bit) is counted on the final top by `make spare-sizing-case`: on run `release_2_1g` the nearest group to the sync-loss counter, `spare_g009`, stands 88.6 um from its registers and carries it alone, and the nearest to CTRL's registers, `spare_g012`, stands 95.6 um away and carries it alone.
 - A spare clock gate put into use needs a free leaf of the `clk_core` tree, which is not counted
   (DR-S6).
