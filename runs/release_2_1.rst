@@ -161,8 +161,8 @@ The release commit's ``make checks-bad`` holds the two bad inputs that the plan 
 CI rehearsal
 ------------
 
-``.ci/run`` on a clean clone of ``e681a48`` with an empty HOME passed 34 of 34 steps in 27 min
-42 s at its 12 threads, beside the reading of the integration figures on ``release_2_1g``'s
-databases. On a clean clone of ``f5e7bbf`` it had passed in 26 min 8 s beside the end of
+``.ci/run`` on a clean clone of ``4b04373`` with an empty HOME, alone on the machine, passed 34
+of 34 steps in 24 min 44 s at its 12 threads. On a clean clone of ``e681a48`` it had passed in
+27 min 42 s beside the reading of the integration figures on ``release_2_1g``'s databases. On a clean clone of ``f5e7bbf`` it had passed in 26 min 8 s beside the end of
 ``release_2_1f``'s own checks, and an earlier rehearsal on ``1023ded`` took 35 min beside two
 release attempts. The project's CI itself passed ``1487d01`` in 1,336 s (22 min 16 s).
