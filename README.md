@@ -239,12 +239,13 @@ The test command is `make ci` (what `.ci/run` calls). Other targets:
 | `make views` | both levels' hand-off views and spare lists from their final databases (`views-port`, `views-top`) |
 | `make signoff` | from an empty build folder: synthesis of the present RTL, the partition's layout with its hold ECO and views, the top's layout with its ECO rounds and views, `signoff run` of each level (the partition's beside the top's layout, each writing its record), the own checks and their bad inputs, and the exhaustive `booth_mul` proof beside the layouts; thread counts pinned (`SIGNOFF_CORES` = 10 for the layouts) |
 | `make signoff SIGNOFF_RELEASE=1` | the same, ending with `signoff run --release` of each level beside the own checks (the release run) |
-| `make checks`, `make checks-bad` | the own checks on the final databases (flat timing, scan shift, the lockstep checks against release 1.1 at the top, the unpacker, `hop_delay`, `rx_frontend`, `pi_servo` and the Farrow, the mutant proofs, unit equivalence, four-state simulation, floorplan and utilization, plain channels, hold buffers, off-list cells, the strict antenna deck, the Liberty and abstract views against the layout, the spare cells), and their bad inputs |
+| `make checks`, `make checks-bad` | the own checks on the final databases (flat timing, scan shift, the lockstep checks against release 1.1 at the top, the unpacker, `hop_delay`, `rx_frontend`, `pi_servo` and the Farrow, the directed runs, the mutant proofs, unit equivalence, four-state simulation, floorplan and utilization, plain channels, hold buffers, off-list cells, the strict antenna deck, the Liberty and abstract views against the layout, the spare cells), and their bad inputs |
 | `make lockstep`, `make lockstep-bad` | release 1.1's RTL (`ref/rel11`, checked against its sums) and the present RTL side by side in every run of the main bench from random starts, every pin of `deq_top` and of the four `deq_port` compared at every clock edge once the resets have acted; a tap taken a cycle late must fail it |
 | `make unpack-test`, `make unpack-test-bad` | unit lockstep of `iq_unpack` against release 1.1's at orders 2, 3 and 4 (`tests/iq_unpack_tb.sv`), filling the store to its top; a ring with its top wrap one set off must fail it |
 | `make farrow-lockstep`, `make farrow-lockstep-bad` | unit lockstep of the Farrow against release 1.1's at orders 2, 3 and 4 |
 | `make booth-proof`, `make booth-proof-ci`, `make booth-proof-bad` | every `booth_mul` configuration in use against `a * b` and release 1.1's multiplier for every operand pair, at order 4 for every phase value (`booth-proof-ci`: the configurations of order 2 and the divider); a multiplier with a wrong half adder must fail it |
 | `make hop-test`, `make rx-test`, `make servo-test` (each with `-bad`) | unit locksteps of `hop_delay`, `rx_frontend` and `pi_servo` against release 1.1's, directed cases then random stimulus from several seeds; the bad inputs are the surviving mutants 31, 95, 90 and 99 |
+| `make directed-test`, `make directed-test-bad` | the directed top-level runs (`tests/deq_directed_tb.sv`): a servo phase wrap at the low and at the high fill limit at orders 2 and 4, with every valid uplink sample held to its position, and a stray framer sync 16 and 17 edges before a real one, with the next sync's error and the rate word's move held to the plan; release 1.1's RTL must fail every run on its own check |
 | `make rx-mutant-proof` | Yosys induction that mutant 95 changes no output of `rx_frontend` and `ebuf_write` but `word_index` while the word is unlocked (its strict form must fail) |
 | `make booth-mutant-proof` | the booth proof with the top's mutant 8 in every group, which must still pass |
 | `make spare-check`, `make spare-check-bad` | holds each final database to the plan's spare groups (complete groups, inputs on their own ties or, for the flop, on the clock, scan enable and chain, outputs open, every logic cell within the radius, 1.5 to 2.5% of the cell area); a spare input moved to a logic net, a partition with one group removed and a logic buffer hung on a spare flop's chain net must fail it |
