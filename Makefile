@@ -217,7 +217,7 @@ include flow/report/figures.mk
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so that one run shows all that is broken.
-CI_STEPS := cells cells-cases bench coverage model-test farrow-test farrow-lockstep farrow-lockstep-bad lockstep lockstep-bad unpack-test unpack-test-bad hop-test hop-test-bad rx-test rx-test-bad rx-mutant-proof servo-test servo-test-bad booth-mutant-proof unit-equiv unit-equiv-bad booth-proof-ci booth-proof-bad four-state four-state-bad synth-port synth-top place-port \
+CI_STEPS := cells cells-cases bench coverage model-test farrow-test farrow-lockstep farrow-lockstep-bad lockstep lockstep-bad lockstep-mend-bad unpack-test unpack-test-bad hop-test hop-test-bad rx-test rx-test-bad rx-mutant-proof servo-test servo-test-bad booth-mutant-proof unit-equiv unit-equiv-bad booth-proof-ci booth-proof-bad four-state four-state-bad synth-port synth-top place-port \
 	cells-check early-port early-top floorplan-check floorplan-check-bad
 
 ci:

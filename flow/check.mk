@@ -17,7 +17,7 @@ CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 # Every check runs even after a failure, so that one run shows all the misses.
 FINAL_CHECKS := flat-timing scan-shift lockstep unpack-test hop-test rx-test rx-mutant-proof servo-test booth-mutant-proof farrow-lockstep unit-equiv four-state floorplan-check-final floorplan-check-top-final channels-check \
 	hold-check cells-check-final antenna-strict liberty-check
-BAD_CHECKS := flat-timing-bad scan-shift-bad lockstep-bad unpack-test-bad hop-test-bad rx-test-bad servo-test-bad farrow-lockstep-bad unit-equiv-bad booth-proof-bad four-state-bad utilization-check-bad channels-check-bad hold-check-bad \
+BAD_CHECKS := flat-timing-bad scan-shift-bad lockstep-bad lockstep-mend-bad unpack-test-bad hop-test-bad rx-test-bad servo-test-bad farrow-lockstep-bad unit-equiv-bad booth-proof-bad four-state-bad utilization-check-bad channels-check-bad hold-check-bad \
 	cells-check-final-bad antenna-strict-bad liberty-check-bad
 
 checks:

@@ -308,6 +308,7 @@ module deq_port
   logic [3:0]  kp_shift;
   logic [3:0]  ki_shift;
   logic [11:0] offset_n;
+  logic [11:0] offset_p;
   logic [21:0] servo_error;
   logic        step_pending;
 
@@ -330,6 +331,7 @@ module deq_port
     .phase           (phase),
     .step_done       (step_done),
     .offset_n        (offset_n),
+    .offset_p        (offset_p),
     .servo_error     (servo_error),
     .step_pending    (step_pending),
     .aligned         (aligned)
@@ -404,7 +406,7 @@ module deq_port
     .chain_delay         (chn_delay),
     .target_q            (target_q),
     .offset_n            (offset_n),
-    .phase               (phase),
+    .phase               (offset_p),
     .fill                (fill),
     .slip_drop           (slip_drop),
     .slip_repeat         (slip_repeat),

@@ -108,16 +108,40 @@ module hub_ref
   end
 
   // SYNC CAPTURE
-  // The error is taken on the state after the sync edge: word - 1 + acc / 6875 words
-  // less the expected 9,216 units, split into a word part and an accumulator part.
-  // A sync that comes while the last one is still being worked on is ignored.
+  // The error is taken on the state after the sync edge: word - 1 + acc / 6875 words,
+  // less the rest of an alignment still withheld (debt) and the expected 9,216 units,
+  // split into a word part and an accumulator part of -2,341 to 4,533 units. A sync that
+  // comes while the last one is still being worked on is ignored.
   logic               sync_prev;
   logic               sync_event;
   logic [3:0]         seq;
   logic signed [12:0] word_error;
   logic signed [13:0] acc_error;
+  logic [1:0]         owed_words;     // debt = owed_words x 6875 + owed_units
+  logic [12:0]        owed_units;
+  logic               owed_borrow;
+  logic [12:0]        acc_left;       // acc / 2^16 less owed_units, modulo 6875
 
   assign sync_event = sync && !sync_prev && seq == '0;
+
+  always_comb begin
+    if (debt >= 15'd20625) begin
+      owed_words = 2'd3;
+      owed_units = 13'(debt - 15'd20625);
+    end else if (debt >= 15'd13750) begin
+      owed_words = 2'd2;
+      owed_units = 13'(debt - 15'd13750);
+    end else if (debt >= 15'd6875) begin
+      owed_words = 2'd1;
+      owed_units = 13'(debt - 15'd6875);
+    end else begin
+      owed_words = 2'd0;
+      owed_units = debt[12:0];
+    end
+  end
+
+  assign owed_borrow = acc[28:16] < owed_units;
+  assign acc_left = owed_borrow ? 13'(acc[28:16] + 13'(NCO_MOD) - owed_units) : 13'(acc[28:16] - owed_units);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -129,8 +153,8 @@ module hub_ref
       sync_prev <= sync;
       if (sync_event) begin
         seq <= 4'd1;
-        word_error <= $signed(word - 13'd2);
-        acc_error <= $signed({1'b0, acc[28:16]}) - $signed({1'b0, SYNC_ACC});
+        word_error <= $signed(word - 13'd2 - 13'(owed_words) - 13'(owed_borrow));
+        acc_error <= $signed({1'b0, acc_left}) - $signed({1'b0, SYNC_ACC});
       end else if (seq == SEQ_LAST) begin
         seq <= '0;
       end else if (seq != '0) begin

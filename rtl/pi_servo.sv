@@ -30,6 +30,7 @@ module pi_servo
 
   // STATUS
   output logic [11:0]                  offset_n,
+  output logic [11:0]                  offset_p,
   output logic [21:0]                  servo_error,
   output logic                         step_pending,
   output logic                         aligned
@@ -153,12 +154,12 @@ module pi_servo
       integral     <= '0;
       integrated_q <= 1'b0;
       offset_n     <= '0;
-      phase        <= '0;
+      offset_p     <= '0;
     end else if (restart) begin
       integral     <= '0;
       integrated_q <= 1'b0;
       offset_n     <= '0;
-      phase        <= '0;
+      offset_p     <= '0;
     end else begin
       integrated_q <= ready && gained_q;
       if (ready && gained_q && !hold_q) begin
@@ -166,31 +167,64 @@ module pi_servo
       end
       if (ready && integrated_q) begin
         offset_n <= command[COMMAND_W-1:12];
-        phase    <= command[11:0];
+        offset_p <= command[11:0];
       end
     end
   end
 
   // INTEGER STEPS
   // The applied offset follows the command one sample at a time, and a step toward a
-  // fill limit waits until the fill is back inside.
+  // fill limit waits until the fill is back inside. The unpacker takes a step at a window
+  // boundary on the request that it sees there and raises step_done in the next cycle, so
+  // the step is counted by that request, also where the request has fallen since.
+  //
+  // The unpacker loads phase at every window boundary, with a step or with a normal move,
+  // and holds it while a step down waits for its extra set. The command's phase goes with
+  // the step that brings the applied offset to the command, and to every boundary while
+  // no step is owed. While a step is owed and not requested (at a fill limit, or in the
+  // cycle in which the command moves), phase_kept holds the phase in use with the applied
+  // offset, so a window move and its phase change fall on one output sample.
 
-  assign offset_gap = offset_n - applied;
+  logic        step_up_q;
+  logic        step_down_q;
+  logic        step_closes;
+  logic [11:0] phase_q;
+  logic [11:0] phase_kept;
+
+  assign offset_gap  = offset_n - applied;
+  assign step_closes = (step_up && offset_gap == 12'sd1) || (step_down && offset_gap == -12'sd1);
+  assign phase       = (offset_gap == 12'sd0 || step_closes) ? offset_p : phase_kept;
 
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
-      applied   <= '0;
-      step_up   <= 1'b0;
-      step_down <= 1'b0;
+      applied     <= '0;
+      step_up     <= 1'b0;
+      step_down   <= 1'b0;
+      step_up_q   <= 1'b0;
+      step_down_q <= 1'b0;
+      phase_q     <= '0;
+      phase_kept  <= '0;
     end else if (!ready || restart) begin
-      applied   <= '0;
-      step_up   <= 1'b0;
-      step_down <= 1'b0;
+      applied     <= '0;
+      step_up     <= 1'b0;
+      step_down   <= 1'b0;
+      step_up_q   <= 1'b0;
+      step_down_q <= 1'b0;
+      phase_q     <= '0;
+      phase_kept  <= '0;
     end else begin
-      if (step_done && step_up) begin
+      step_up_q   <= step_up;
+      step_down_q <= step_down;
+      phase_q     <= phase;
+      if (step_done && step_up_q) begin
         applied <= applied + 12'sd1;
-      end else if (step_done && step_down) begin
+      end else if (step_done && step_down_q) begin
         applied <= applied - 12'sd1;
+      end
+      if (step_done) begin
+        phase_kept <= phase_q;
+      end else if (offset_gap == 12'sd0) begin
+        phase_kept <= offset_p;
       end
       step_up   <= !step_done && offset_gap > 0 && !fill_high;
       step_down <= !step_done && offset_gap < 0 && !fill_low;
@@ -201,7 +235,9 @@ module pi_servo
 
   // ALIGNMENT
   // A slip moves the output by a frame about a frame before the moved samples reach the
-  // taps, so it ends alignment at once instead of waiting for their measurement.
+  // taps, so it ends alignment at once instead of waiting for their measurement. The flag
+  // sets only with the fill inside the servo limits. A port held at a limit keeps the phase
+  // of its last step, and could otherwise align on a target beyond its range.
 
   localparam int COUNT_W = $clog2(ALIGN_COUNT);
 
@@ -223,7 +259,7 @@ module pi_servo
       align_count <= '0;
       aligned     <= 1'b0;
     end else if (measured_q) begin
-      if (!error_small || step_pending) begin
+      if (!error_small || step_pending || fill_low || fill_high) begin
         align_count <= '0;
       end else if (align_count != COUNT_W'(ALIGN_COUNT - 1)) begin
         align_count <= align_count + COUNT_W'(1);
@@ -231,7 +267,8 @@ module pi_servo
 
       if (error_large) begin
         aligned <= 1'b0;
-      end else if (error_small && !step_pending && align_count == COUNT_W'(ALIGN_COUNT - 1)) begin
+      end else if (error_small && !step_pending && !fill_low && !fill_high
+                   && align_count == COUNT_W'(ALIGN_COUNT - 1)) begin
         aligned <= 1'b1;
       end
     end

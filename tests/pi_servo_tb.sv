@@ -32,6 +32,7 @@ module pi_servo_tb;
   logic        new_step_down,    r11_step_down;
   logic [11:0] new_phase,        r11_phase;
   logic [11:0] new_offset_n,     r11_offset_n;
+  logic [11:0] new_offset_p,     r11_offset_p;
   logic [21:0] new_servo_error,  r11_servo_error;
   logic        new_step_pending, r11_step_pending;
   logic        new_aligned,      r11_aligned;
@@ -55,6 +56,7 @@ module pi_servo_tb;
     .phase           (new_phase),
     .step_done       (step_done),
     .offset_n        (new_offset_n),
+    .offset_p        (new_offset_p),
     .servo_error     (new_servo_error),
     .step_pending    (new_step_pending),
     .aligned         (new_aligned)
@@ -79,6 +81,7 @@ module pi_servo_tb;
     .phase           (r11_phase),
     .step_done       (step_done),
     .offset_n        (r11_offset_n),
+    .offset_p        (r11_offset_p),
     .servo_error     (r11_servo_error),
     .step_pending    (r11_step_pending),
     .aligned         (r11_aligned)
@@ -142,6 +145,7 @@ module pi_servo_tb;
     logic [27:0]         integral;
     logic [11:0]         applied;
     logic [11:0]         offset_n;
+    logic [11:0]         offset_p;
     logic [11:0]         phase;
     logic                step_up;
     logic                step_down;
@@ -152,7 +156,7 @@ module pi_servo_tb;
 
   always @(negedge clk_core) begin
     seen = '{u_r11.restart, u_r11.integrated_q, u_r11.measured_q, u_r11.gained_q, u_r11.command, u_r11.integral,
-             u_r11.applied, r11_offset_n, r11_phase, r11_step_up, r11_step_down, r11_aligned};
+             u_r11.applied, r11_offset_n, r11_offset_p, r11_phase, r11_step_up, r11_step_down, r11_aligned};
   end
 
   // PLANT
@@ -250,9 +254,9 @@ module pi_servo_tb;
     if (seen.aligned) aligned_cycles[part]++;
     if (seen.restart) begin
       restarts[part]++;
-      if (seen.offset_n != 0 || seen.phase != 0 || seen.integral != 0) carried_restarts[part]++;
+      if (seen.offset_n != 0 || seen.offset_p != 0 || seen.integral != 0) carried_restarts[part]++;
     end
-    if (!seen.restart && held && seen.command != {seen.offset_n, seen.phase}) begin
+    if (!seen.restart && held && seen.command != {seen.offset_n, seen.offset_p}) begin
       if (ready) stale_ready_high[part]++;
       else stale_ready_low[part]++;
     end
@@ -298,7 +302,7 @@ module pi_servo_tb;
     ticks(10);
     ready = 1'b1;
     ticks(40 * measure_gap);
-    require(seen.aligned && seen.offset_n != 0 && seen.phase != 0, "alignment with a nonzero offset and phase");
+    require(seen.aligned && seen.offset_n != 0 && seen.offset_p != 0, "alignment with a nonzero offset and phase");
 
     section = "relock";
     wait_measure(measure_gap / 2);
@@ -319,7 +323,7 @@ module pi_servo_tb;
     ticks(3);
     ready = 1'b0;
     tick();
-    require(seen.integrated_q && seen.command != {seen.offset_n, seen.phase}, "an update held back by ready");
+    require(seen.integrated_q && seen.command != {seen.offset_n, seen.offset_p}, "an update held back by ready");
     ticks(20);
     ready = 1'b1;
     measuring = 1'b1;
@@ -450,6 +454,7 @@ module pi_servo_tb;
   always @(negedge clk_core) begin
     if (armed && !failed) begin
       compare("offset_n", 32'(new_offset_n), 32'(r11_offset_n));
+      compare("offset_p", 32'(new_offset_p), 32'(r11_offset_p));
       compare("phase", 32'(new_phase), 32'(r11_phase));
       compare("step_up", 32'(new_step_up), 32'(r11_step_up));
       compare("step_down", 32'(new_step_down), 32'(r11_step_down));

@@ -6,7 +6,7 @@ LOCKSTEP := build/lockstep
 LOCKSTEP_SEED ?= 1
 LOCKSTEP_RUN = $(PYTHON) flow/check/lockstep/run.py --threads $(THREADS) --seed $(LOCKSTEP_SEED)
 
-.PHONY: lockstep lockstep-bad lockstep-bus-bad lockstep-extra
+.PHONY: lockstep lockstep-bad lockstep-bus-bad lockstep-extra lockstep-mend-bad
 
 lockstep:
 	$(LOCKSTEP_RUN) --work $(LOCKSTEP)/main --bench main
@@ -34,3 +34,15 @@ lockstep-bus-bad:
 	status=0; $(LOCKSTEP_RUN) --work $(LOCKSTEP)/bus_bad --bench main --tests +test=bus --spoil bus \
 	  > $(LOCKSTEP)/bus_bad.log 2>&1 || status=$$?; tail -4 $(LOCKSTEP)/bus_bad.log; test $$status -eq 1
 	grep -q '^    LOCKSTEP FAIL bus_out_data at ' $(LOCKSTEP)/bus_bad/summary.txt
+
+# A mend whose context no longer matches release 1.1's file must stop the generator: here the first
+# context line of the patch's first hunk is changed.
+lockstep-mend-bad:
+	mkdir -p $(LOCKSTEP)/mend_bad
+	awk '/^@@/ { hunk = 1 } hunk && !changed && /^ / { print " changed"; changed = 1; next } { print }' \
+	  ref/rel11_fixes.patch > $(LOCKSTEP)/mend_bad/rel11_fixes.patch
+	! cmp -s ref/rel11_fixes.patch $(LOCKSTEP)/mend_bad/rel11_fixes.patch
+	status=0; $(PYTHON) flow/check/lockstep/generate.py --out $(LOCKSTEP)/mend_bad/rtl \
+	  --fixes $(LOCKSTEP)/mend_bad/rel11_fixes.patch > $(LOCKSTEP)/mend_bad/generate.log 2>&1 || status=$$?; \
+	  cat $(LOCKSTEP)/mend_bad/generate.log; test $$status -eq 1
+	grep -q '^LOCKSTEP FAIL generate: .*rel11_fixes.patch:[0-9]*: hunk does not match' $(LOCKSTEP)/mend_bad/generate.log

@@ -3,6 +3,7 @@
 import argparse
 import hashlib
 import json
+import os
 import re
 import sys
 from pathlib import Path
@@ -302,8 +303,78 @@ def wrapper(top_ports, partition_outputs, port_instances, clocks, resets, packag
     return "\n".join(lines)
 
 
+# MENDS
+# The reference is release 1.1 with the mends of ref/rel11_fixes.patch, applied here to copies
+# under build/, hunk by hunk and only where every context and removed line matches exactly.
+HUNK = re.compile(r"@@ -(\d+)(?:,(\d+))? \+(\d+)(?:,(\d+))? @@")
+
+
+def parse_patch(path):
+    files, current, hunk = {}, None, None
+    lines = path.read_text().splitlines()
+    for number, line in enumerate(lines, 1):
+        if line.startswith("--- "):
+            if not line.startswith("--- a/") or number == len(lines) or not lines[number].startswith("+++ b/"):
+                raise Refused(f"{path}:{number}: file header not understood")
+            name = line[6:].split("\t")[0]
+            if lines[number][6:].split("\t")[0] != name or name in files:
+                raise Refused(f"{path}:{number}: file header not understood")
+            current, hunk = files.setdefault(name, []), None
+        elif line.startswith("+++ "):
+            continue
+        elif line.startswith("@@"):
+            match = HUNK.match(line)
+            if current is None or not match:
+                raise Refused(f"{path}:{number}: hunk header not understood")
+            hunk = {"start": int(match.group(1)), "old": [], "new": [], "line": number}
+            current.append(hunk)
+        elif hunk is not None and line[:1] in (" ", "-", "+"):
+            if line[0] in " -":
+                hunk["old"].append(line[1:])
+            if line[0] in " +":
+                hunk["new"].append(line[1:])
+        elif line.startswith("\\"):
+            raise Refused(f"{path}:{number}: a file without a final newline is not expected")
+        elif current is not None:
+            raise Refused(f"{path}:{number}: line not understood: {line!r}")
+    if not files:
+        raise Refused(f"{path}: no file in the patch")
+    return files
+
+
+def mend(paths, patch, out):
+    files = parse_patch(patch)
+    by_name = {path.name: path for path in paths}
+    mended = {}
+    for name, hunks in files.items():
+        if name not in by_name:
+            raise Refused(f"{patch}: {name} is not a file of the reference")
+        lines = by_name[name].read_text().split("\n")
+        shift = 0
+        for hunk in hunks:
+            start = hunk["start"] - 1 + shift
+            if lines[start:start + len(hunk["old"])] != hunk["old"]:
+                raise Refused(f"{patch}:{hunk['line']}: hunk does not match {by_name[name]} at line {start + 1}")
+            lines[start:start + len(hunk["old"])] = hunk["new"]
+            shift += len(hunk["new"]) - len(hunk["old"])
+        out.mkdir(parents=True, exist_ok=True)
+        target = out / name
+        scratch = out / f".{name}.{os.getpid()}"
+        scratch.write_text("\n".join(lines))
+        os.replace(scratch, target)
+        mended[by_name[name]] = target
+    return [mended.get(path, path) for path in paths]
+
+
 # CHECKSUMS
-def reference_files(root):
+def reference_files(root, fixes=None, out=Path("build/reference/rel11_mended")):
+    fixes = fixes or root.parent / f"{root.name}_fixes.patch"
+    if not fixes.is_file():
+        raise Refused(f"{fixes}: missing")
+    return mend(checked_files(root), fixes, out)
+
+
+def checked_files(root):
     listing = root / "SHA256SUMS"
     if not listing.is_file():
         raise Refused(f"{listing}: missing")
@@ -337,6 +408,7 @@ def main():
     parser.add_argument("--reference", default="ref/rel11")
     parser.add_argument("--out", required=True)
     parser.add_argument("--spoil", choices=sorted(SPOILS))
+    parser.add_argument("--fixes", type=Path, help="mends of the reference, ref/rel11_fixes.patch by default")
     args = parser.parse_args()
 
     design = json.loads(Path(args.design).read_text())
@@ -344,7 +416,7 @@ def main():
     resets = [design["reset"]["port"]] + [reset["port"] for reset in design.get("more_resets", [])]
     out = Path(args.out)
 
-    reference_paths = reference_files(Path(args.reference))
+    reference_paths = reference_files(Path(args.reference), args.fixes, out / "mended")
     written = {}
     tops = {}
     for prefix, paths in ((NEW, [Path(name) for name in design["files"]]), (REFERENCE, reference_paths)):
