@@ -125,12 +125,14 @@ Lock follows these rules:
 * A missed marker gives no chain delay in that hyperframe.
 * The marker that completes the lock is not passed to the core side. The first marker event comes
   one hyperframe after lock, and the port becomes ready 5 core cycles after that event.
-* The chain delay is published only while the port is ready, so the first ``chn_delay_valid``
-  follows the next marker, one hyperframe after ready.
+* The chain delay is published only while the port is ready, and only from a detector window
+  that starts and ends with the port ready, so the first ``chn_delay_valid`` comes one or two
+  hyperframes after ready.
 
 After a link starts, or after ``rst_rx{p}_n`` is released, the port therefore locks on the second
-marker, becomes ready on the third, publishes its first D on the fourth, and is qualified by the
-chain compare on the fifth, when a measurement first repeats.
+marker, becomes ready on the third, publishes its first D at the first marker after a whole
+detector window (6,875 core cycles from a ``hub_phase`` of 0) within ready, which is the fourth or
+the fifth marker, and is qualified at the marker after that, when a measurement first repeats.
 
 A recovered clock is frequency-locked to the hub when its period is 6875/6144 core periods
 (8.137207 ns with the 7.272 ns core period of simulation). The accuracy figures of the plan hold
@@ -295,8 +297,9 @@ change at that edge. A new rate is used from edge k + 18. After a hard alignment
 When no sync edge follows edge k within 18,334 core cycles, ``locked`` clears and HUB_STICKY[0]
 sets at edge k + 18,335. A sync edge at k + 18,334 keeps the lock. One at k + 18,335 comes after
 the loss, so its hard alignment starts from the unlocked state and leaves HUB_STICKY[1] clear.
-The hub runs on at its last rate, the reference stays valid and the targets stay in use until the
-next sync, which makes a hard alignment.
+The hub runs on at the rate of its frequency word (HUB_FREQ), since the proportional term returns
+to 0 at the loss. The reference stays valid and the targets stay in use until the next sync,
+which makes a hard alignment.
 
 A ``rst_core_n`` alone returns the hub to the unlocked state with a rate correction of 0. After
 release the uplinks stay muted until the first sync aligns the hub, the reference becomes valid
@@ -446,7 +449,8 @@ rx status (locked, lane, false marker, hop records) is read from core-side copie
 register can be read and written while the rx domain is in reset or its clock is stopped. No port
 register is cleared by an rx reset, and while the port is not ready:
 
-* PORT_STATUS[0], [1], [4] and [6] read 0.
+* PORT_STATUS[1], [4] and [6] read 0. PORT_STATUS[0] shows the core copy of the rx lock, also
+  while the port is not ready, and it keeps its value while the recovered clock is stopped.
 * The lane, HOP_COUNT, HOP_SUM and HOP[h] keep the values of the latest marker event, because the
   marker toggle's drop in an rx reset gives no marker event. DELAY and PHASE keep their latest
   values.
@@ -601,8 +605,9 @@ Reset alone                Effect
                            registers return to their reset values and counters to 0. The rx
                            sides keep running and writing. After release a locked port becomes
                            ready 5 core cycles after its next marker event, re-centres without
-                           counting a slip, and is muted until aligned. It publishes D from the
-                           marker after that.
+                           counting a slip, and is muted until aligned. It publishes D at the
+                           first marker after a whole detector window within ready, as in
+                           section Receive links.
 ``rst_rx{p}_n``            Link p's rx logic (``rx_retime`` p and the partition's rx side) is
                            reset. Lock is lost, the write pointer returns to 0 and the rx
                            marker registers clear, while their core-side copies hold (section

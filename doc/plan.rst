@@ -254,8 +254,9 @@ NCO phase takes every value 0 to 6874 exactly once in a window, so the sampling 
 word evenly and a frequency-locked link gives no bias. Each sample is taken relative to the
 window's first one and must lie within -8 to +7 words of it. A window with a sample outside that
 range is discarded, not clamped, because a ready port moves both pointers together and stays
-within 3 words. The 17-bit sum is multiplied by 4881/2^25 (2^25/6875 is 4880.6, and the error is
-at most 0.15 LSB), and the window result is::
+within 3 words. A window also counts only when the port is ready from its first cycle to its
+last. The 17-bit sum is multiplied by 4881/2^25 (2^25/6875 is 4880.6, and the error is at most
+0.15 LSB), and the window result is::
 
     Delta = sum / 6875 - 6874 / 13750        (13.8 words, mod 1024, rounded half up)
 
@@ -272,22 +273,22 @@ cycles, 6.181 words in all. The partition's registered hub count trails ``hub_re
 crossing latency, is a coarse arrival time that resolves the 1,024-word ambiguity. The chain
 delay D is the value congruent to Dfine mod 1024 nearest the coarse one.
 
-D is measured from the start of hub word 0 of a hub hyperframe, on the hub grid of ``hub_ref``,
-to the ``clk_rx`` edge at which the partition's pin register captures the raw word that carries
-the K28.5, plus L/4 word. It is published with ``chn_delay_valid`` 2 cycles after each marker
-event while the port is ready. The marker toggle reaches ``marker_event`` 7 core edges after it
-flips, and the held registers are captured 3 cycles before the event, so the marker address is
-valid with it. The edge detect passes a flip only while the core copy of ``rx_locked`` is high,
-and the toggle's synchronizer, the edge detect and the capture enable are cleared by
-``rst_rxc_n`` as the rx reset asserts, so the toggle's drop in an rx reset gives neither an event
-nor a capture: the core copies of the marker address, lane and hop registers keep their values
-through an rx reset until the first marker event after the port relocks. Only an rx reset that
-asserts in the core cycle that ends at a capture edge can still meet the capture, as any
-asynchronous reset can meet a clock edge. The marker that completes a lock is not passed on, so the first event comes one
-hyperframe after lock. Hop count and sum are built in the rx domain as the records arrive, and
-the core captures them directly from the rx registers, which hold from the marker until word 1
-of BF 1. Chain delays are compared as unsigned numbers, so every chain must have D + L_MIN +
-GUARD below one hyperframe.
+D is measured from the start of hub word 0 of a hub hyperframe, on the hub grid of ``hub_ref``, to
+the ``clk_rx`` edge at which the partition's pin register captures the raw word that carries the
+K28.5, plus L/4 word. It is published with ``chn_delay_valid`` 2 cycles after each marker event
+while the port is ready, once a window has counted since the port became ready. The marker toggle
+reaches ``marker_event`` 7 core edges after it flips, and the held registers are captured 3 cycles
+before the event, so the marker address is valid with it. The edge detect passes a flip only while
+the core copy of ``rx_locked`` is high, and the toggle's synchronizer, the edge detect and the
+capture enable are cleared by ``rst_rxc_n`` as the rx reset asserts, so the toggle's drop in an rx
+reset gives neither an event nor a capture: the core copies of the marker address, lane and hop
+registers keep their values through an rx reset until the first marker event after the port
+relocks. Only an rx reset that asserts in the core cycle that ends at a capture edge can still meet
+the capture, as any asynchronous reset can meet a clock edge. The marker that completes a lock is
+not passed on, so the first event comes one hyperframe after lock. Hop count and sum are built in
+the rx domain as the records arrive, and the core captures them directly from the rx registers,
+which hold from the marker until word 1 of BF 1. Chain delays are compared as unsigned numbers, so
+every chain must have D + L_MIN + GUARD below one hyperframe.
 
 Read path and unpack
 --------------------
@@ -696,8 +697,9 @@ word. A step over the tolerance only makes that measurement a non-repeated one, 
 qualification by a hyperframe, and it moves every port's average alike. By the time the flag sets,
 every partition counts hub words correctly again, which it does from the first ``hub_hf_start``
 after the alignment, and its detector windows lie after that. The stage returns to 0 only at an
-alignment, so the flag stays set through a sync loss and the uplinks run on the last rate until the
-next sync. While the flag is clear the chain compare holds no target.
+alignment, so the flag stays set through a sync loss and the uplinks run on until the next sync,
+with the hub at the rate of its frequency word (section Lock and alignment). While the flag is
+clear the chain compare holds no target.
 
 Relearning
 ----------
@@ -1058,8 +1060,9 @@ Slip rate
 ---------
 
 A recovered clock that is f away from the hub word rate changes the fill by 8,192 x f words a
-hyperframe (0.82 word at 100 ppm). At a window limit, one slip follows every 32/(8,192 x f)
-hyperframes, which is 39 hyperframes (2.6 ms) at 100 ppm.
+hyperframe (0.82 word at 100 ppm). At a window limit the servo steps the fill back to its limit
+after each slip, so one slip follows every 8 to 11 words of drift, (8 to 11)/(8,192 x f)
+hyperframes, which is 10 to 13 hyperframes (0.65 to 0.9 ms) at 100 ppm.
 
 Clocks, modes, resets and scan
 ==============================
