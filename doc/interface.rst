@@ -401,6 +401,10 @@ to 32. One unit is 1/(6144 x 65536) of the nominal rate, 0.0024835 ppm, and a po
 means that the framers' hyperframes come faster than 8,192 x 6875/6144 core cycles. BUS_COUNT is incremented at the edge
 at which a word appears on ``bus_out``. Every other address from 0x0000 to 0x0FFF is unmapped.
 
+CMP_STATUS[11:8] follow ``chn_ready`` one cycle later. [3:0] and [7:4] are taken once a round and
+trail them by up to 28 cycles. CHAIN_AVG[p] keeps its value while port p is not ready, and reads 0
+while the reference is not valid.
+
 Port registers
 --------------
 

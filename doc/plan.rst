@@ -791,7 +791,7 @@ signed, 31 bits in 2^-28 units a cycle, reset to 0 and saturating. The proportio
 held from one sync to the next. At each tracked sync::
 
     I <= I - e * 2^(28 - ki_shift)
-    P  = -e * 2^(16 - kp_shift)
+    P  = -floor(e * 2^(16 - kp_shift))
     F  = (I >>> 12) + P
 
 The gains start high after every hard alignment, to pull in the rate within a few hyperframes,
@@ -872,7 +872,8 @@ port, on ``chn_delay_valid``:
   becomes the previous measurement, so one corrupted marker changes nothing.
 * A port is qualified while it is ready, enabled (``CTRL.port_en``) and has an average. A port
   that is not ready loses its history, so after it returns its first repeated measurement loads
-  D_avg again.
+  D_avg again. A change of ``chn_ready`` is used within 28 core cycles, the compare's next round,
+  and the common target moves from the next hub basic frame start.
 
 The reference is the shortest qualified D_avg. A qualified port is out of reach when
 D_avg > shortest + E_MAX - GUARD. It is flagged, left out of the longest, and given its own target
