@@ -158,7 +158,7 @@ fixed number of cycles L_UL after the strobe, and the sample is that of hub slot
 * ``ul{p}_sof`` is high on the output whose base sample x0 is carrier 0, set 0 of BF 0 of a chain
   hyperframe (the marker's sample). The interpolator evaluates x0 delayed by the phase, so this
   output carries the source at a position from 0 to just under one sample before the marker's
-  sample (position -p/4096 in samples, p the phase of OFFSET).
+  sample (position -p/4096 in samples, p the phase in use, section Output time and alignment).
 
 Because all ports follow the same strobes, the four uplinks carry the same slot in the same cycle.
 In every cycle in which ``ul{p}_valid`` is low, ``ul{p}_sof``, ``ul{p}_carrier``, ``ul{p}_i`` and
@@ -194,10 +194,16 @@ of that frame::
 
     output time = (W - 32*b) mod 8192 + 4*p/4096 + L_PIPE_OUT        (13.8 words)
 
-W is the hub word of that output's slot, p the phase of OFFSET, and L_PIPE_OUT a ``deq_pkg``
-constant of 2173 (8.488 words) for the cubic, 1487 for the quadratic and 2631 for the quartic.
-L_PIPE_OUT is FARROW_LATENCY core cycles plus the mean lag of a strobe edge behind its slot,
-(FARROW_LATENCY x 6144 + 3071.5)/6875 words.
+W is the hub word of that output's slot, p the phase in use on that output, and L_PIPE_OUT a
+``deq_pkg`` constant of 2173 (8.488 words) for the cubic, 1487 for the quadratic and 2631 for the
+quartic. L_PIPE_OUT is FARROW_LATENCY core cycles plus the mean lag of a strobe edge behind its
+slot, (FARROW_LATENCY x 6144 + 3071.5)/6875 words.
+
+The phase in use is the phase of OFFSET while no integer step is owed (PORT_STATUS[5] low). While
+a step is owed, every output keeps the applied offset and the phase in use with it, and the phase
+of OFFSET takes effect on the output at which the last owed step moves the window. A port whose
+step waits at a fill limit therefore keeps its output time while its target moves on, until the
+error clears the aligned flag (section Muting).
 
 The servo counts W on the partition's registered copy of the hub grid, which trails the grid
 above by two core cycles (1.787 words). Measured on the grid above, the edge at which such an
@@ -219,7 +225,7 @@ and gives ``ul{p}_valid`` = 0 otherwise. The aligned flag is kept by the servo f
 measurement of every basic frame (error e as in ERROR_NOW):
 
 * It sets when 4 measurements in a row have \|e\| <= 0.25 word, each with no integer step
-  pending (PORT_STATUS[5] low).
+  pending and the fill inside the servo limits (PORT_STATUS[5] and [4] low).
 * It clears on a measurement with \|e\| > 1 word, when a slip is decided, while ``chn_target``
   is 0, and while the port is not ready.
 * Between 0.25 and 1 word it keeps its state, so an aligned port stays aligned while its target
@@ -257,7 +263,9 @@ taken at edge k, a sync edge from k + 1 to k + 15 is ignored and one at k + 16 i
 
 The phase error of a sync is the hub position at edge k (section Hub slot timing) less 9,216 NCO
 units (1.5 core cycles, 1.3405 words), taken signed modulo 8,192 words, and positive when the hub
-leads. The hub acts on it at edge k + 16:
+leads. A sync taken while an alignment still withholds NCO updates is measured on the grid as it
+stands once they are withheld, that is, at the hub position less the rest still owed. The hub acts
+on it at edge k + 16:
 
 =================================  ============================================================
 Case at edge k + 16                Effect

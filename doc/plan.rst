@@ -349,8 +349,9 @@ An integer step never moves the read address. A step of +1 (one more sample of d
 consumption for one sample of every carrier, which is four strobes, and the windows are used
 again. A step of -1 waits until the extra sample set is stored, consumes it in spare cycles
 (cycles without a strobe, 10.6% of all), and each window advances by two at its next output.
-There is at most one step a sample set. The step and the phase travel down the pipeline with the
-data, so a window move and a phase change fall on the same output sample.
+There is at most one step a sample set. The phase is loaded at the window boundary, with the step
+when there is one, and both travel down the pipeline with the data (section Delay convention and
+servo).
 
 Farrow interpolator
 -------------------
@@ -433,8 +434,8 @@ is the time at which source position 32b passes the partition's ``ul`` pins::
     output time = (W - 32*b) mod 8192 + 4*p/4096 + L_PIPE_OUT        (13.8 words)
 
 W is the hub word count of the slot in which that output is taken into the taps, counted in the
-partition after its ``hub_*`` pin registers. ``L_PIPE_OUT`` is FARROW_LATENCY core cycles plus the
-mean lag of a strobe edge behind its slot::
+partition after its ``hub_*`` pin registers, and p is the phase in use on that output.
+``L_PIPE_OUT`` is FARROW_LATENCY core cycles plus the mean lag of a strobe edge behind its slot::
 
     L_PIPE_OUT = (FARROW_LATENCY x 6144 + 3071.5) / 6875 words
                = 8.488 words (2173) cubic, 5.809 (1487) quadratic, 10.277 (2631) quartic
@@ -453,6 +454,17 @@ halves the error every basic frame, and a proportional term only adds ringing. T
 the command and the applied offset count modulo 4,096 samples and wrap, because slips move the
 delay without a step and only the gap between command and applied offset matters. A new offset
 is out 4 cycles after the measurement. The applied offset follows the command one step at a time.
+
+The servo keeps the phase with its step. The unpacker takes a step at a window boundary on the
+request that it sees there and raises ``step_done`` in the next cycle, and the servo counts the
+step by that request. At every window boundary the unpacker loads the phase that the servo
+presents, except while a step down waits for its extra set, when it keeps the phase in use. The
+servo presents the command's phase with the step that brings the applied offset to the command,
+and at every boundary while no step is owed. While a step is owed and not requested (at a fill
+limit, or in the cycle in which the command moves), it presents the phase in use with the applied
+offset. A window move and its phase change therefore fall on one output sample, and every valid
+sample lies at its true position. While a step waits at a fill limit the output time holds as the
+target moves on, and the port mutes at 1 word of error. OFFSET shows the command N + p/4096.
 
 The servo stops stepping toward a fill limit while the fill is below ``LIMIT_LOW`` = 52 or above
 ``LIMIT_HIGH`` = 960 words, and reports that as the at-limit status. The integrator holds only
@@ -491,7 +503,7 @@ A port's samples reach the combiner only while its output time is known to match
 The servo keeps an aligned flag (PORT_STATUS[6]) from its per-frame measurements:
 
 * It sets after ``ALIGN_COUNT`` = 4 measurements in a row with \|e\| <= ``ALIGN_SET`` = 64
-  (0.25 word), each taken with no integer step pending.
+  (0.25 word), each taken with no integer step pending and with the fill inside the servo limits.
 * It clears on a measurement with \|e\| > ``ALIGN_CLEAR`` = 256 (1 word), on a slip, while
   ``chn_target`` is 0 and while the port is not ready. A cleared flag also restarts the count.
 
@@ -631,7 +643,9 @@ pauses the NCO for the rest, less than 4 words (at most 4 withheld updates and o
 partitions label each strobe's carrier by counting strobes from ``hub_hf_start``, and a move by a
 multiple of 4 keeps that order, with no strobe lost or repeated. A partition's own word count is
 wrong by the move until the next ``hub_hf_start``. The hyperframe and BFN counters are not moved.
-After the alignment hub word 0 starts at t_hf on average.
+After the alignment hub word 0 starts at t_hf on average. A sync taken while the NCO is still
+paused is measured on the grid as it will stand after the pause, at the hub position less the
+rest still to be withheld.
 
 Alignment and the rate loop
 ---------------------------
