@@ -158,9 +158,9 @@ scripts are named by what they check.
        right, so its samples leave about 3.7 us late until the servo has moved the fill, which
        takes up to 130 basic frames near E = 0. Tests that check only after settling pass.
      - The servo keeps an aligned flag (PORT_STATUS[6]): 4 measurements in a row within 0.25 word
-       with no step owed set it, and an error above 1 word, a slip, a missing target or a cleared
-       ready flag clears it. The uplink carries samples only while the port is ready and aligned.
-       The muted port stays in the chain compare.
+       with no step owed and the fill inside the servo limits set it, and an error above 1 word, a
+       slip, a missing target or a cleared ready flag clears it. The uplink carries samples only
+       while the port is ready and aligned. The muted port stays in the chain compare.
      - Reference model: ``test_servo_aligned_rule``, ``test_servo_never_aligned_out_of_reach``.
        Bench: a port that regains lock beside running ports gives no sample until its output
        time is within 0.25 word of the target.
@@ -701,3 +701,70 @@ found and the fix as the plan and the flow now have it.
        are left out).
      - ``make antenna-strict`` on run ``release_2_1g``: 0 markers in the partition and in the
        top's merged GDS.
+
+Release 2.2 changes
+-------------------
+
+Rows DR-M1 and DR-M3 were found on release 2.1's RTL by directed cases at the servo's fill limits
+and with a stray framer sync. The mend was worked through against the plan's sections Read path
+and unpack, Delay convention and servo, Muting and Lock and alignment before layout, and DR-M2,
+DR-M4 and DR-M5 came from that work and from the case bench. Each row gives the failing case as
+found and the fix as the RTL now has it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 32 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covering test or run
+   * - DR-M1
+     - high
+     - A target ramped past a port's lower fill limit moves the command from (N, p near 0) to
+       (N - 1, p near 4,080). The servo withholds the step at ``fill_low`` but passes the new phase
+       at once, and the unpacker loads it with a normal move, so valid samples come out 0.996
+       sample late until a measurement over 1 word clears the aligned flag. The upper limit gives
+       the same one sample early.
+     - The servo presents the command's phase only with the step that brings the applied offset
+       to the command, and while no step is owed. Otherwise it presents the phase in use with the
+       applied offset (``phase_kept``), which the unpacker loads at every boundary. OFFSET keeps
+       showing the command.
+     - ``make directed-test`` (``wrap_low``, ``wrap_high``); ``make directed-test-bad`` fails on
+       release 1.1's RTL.
+   * - DR-M2
+     - high
+     - A step taken at the boundary in which ``fill_low`` rises was not counted, because the servo
+       counted ``step_done`` by the request as it stood a cycle later. The applied offset is then
+       one sample away from the data path.
+     - ``step_done`` is counted by the request that the unpacker saw in the boundary cycle
+       (``step_up_q``, ``step_down_q``), and ``phase_kept`` takes the phase presented there.
+     - ``make directed-test``.
+   * - DR-M3
+     - medium
+     - A stray sync 16 or 17 edges before a framer sync aligns the hub, and the framer sync is
+       captured while the alignment's rest is still withheld. Its error then counts the rest
+       twice, and the next framer sync reads 0.95 to 2.13 words off with HUB_FREQ moved by up to
+       about 110,000 units.
+     - The capture subtracts the rest still owed (``debt``), split into whole words and units
+       with a borrow, so the accumulator part keeps its range of -2,341 to 4,533 units.
+     - ``make directed-test`` (``stray16``, ``stray17``).
+   * - DR-M4
+     - medium
+     - With the phase held, a port that comes from a target below its range sits at its lowest
+       step with the fill under ``LIMIT_LOW`` and the phase of that step, and aligns once the
+       target reaches it. In the case bench's ``test=rejoin`` port 1 aligned about 2 words of
+       target below the range that the plan gives (section Muting) and broke its mute.
+     - The aligned flag sets only with the fill inside the servo limits, as it sets only with no
+       step pending. A port inside the range of equalization is never at a limit, so its
+       alignment is unchanged.
+     - Case bench, seven runs, in sign-off's mutants check.
+   * - DR-M5
+     - low
+     - The servo's phase register took a new command in the cycle in which the offset changed,
+       a cycle before the step request, so a boundary in that cycle loaded the phase without
+       its step.
+     - The presented phase is decoded from the registered command, applied offset and request
+       of the same cycle.
+     - ``make directed-test``; ``make lockstep`` against release 1.1 as mended.

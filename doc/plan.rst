@@ -639,8 +639,11 @@ steps:
   reason and the bound.
 
 A hard alignment removes the whole error. It moves the word count by a multiple of 4 words and
-pauses the NCO for the rest, less than 4 words (at most 4 withheld updates and one short one). The
-partitions label each strobe's carrier by counting strobes from ``hub_hf_start``, and a move by a
+pauses the NCO for the rest, less than 4 words (at most 4 withheld updates and one short one).
+Each withheld update counts as 6,144 units of the rest, so the rate correction of up to 4 withheld
+updates stays in the grid. The first of them still runs at the proportional term of the last
+tracked sync, so this is at most 16 units (0.0023 word) after an alignment from the unlocked state
+and at most 22 units (0.0032 word) at a realignment. The partitions label each strobe's carrier by counting strobes from ``hub_hf_start``, and a move by a
 multiple of 4 keeps that order, with no strobe lost or repeated. A partition's own word count is
 wrong by the move until the next ``hub_hf_start``. The hyperframe and BFN counters are not moved.
 After the alignment hub word 0 starts at t_hf on average. A sync taken while the NCO is still
@@ -1685,12 +1688,14 @@ These checks show it, each with a bad input that it must refuse:
 =========================  ====================================================================
 Check                      What it compares
 =========================  ====================================================================
-``make lockstep``          release 1.1's RTL (``ref/rel11``, checked against its sums) beside the
+``make lockstep``          release 1.1's RTL (``ref/rel11``, checked against its sums) with the
+                           mends of release 2.2 (``ref/rel11_fixes.patch``) beside the
                            present RTL under the top-level testbench, the 12 runs of the main
                            bench from random register and memory contents: every pin of
                            ``deq_top`` and of the four ``deq_port`` instances (69 signals) at
-                           every clock edge once the resets have acted. Bad input: a tap taken
-                           a cycle late (``make lockstep-bad``).
+                           every clock edge once the resets have acted. Bad inputs: a tap taken
+                           a cycle late (``make lockstep-bad``), a mend whose context does not
+                           match (``make lockstep-mend-bad``).
 ``make unpack-test``       ``iq_unpack`` beside release 1.1's at orders 2, 3 and 4
                            (``tests/iq_unpack_tb.sv``), every output at every edge from random
                            starts, 4 runs of 1,000,000 cycles an order. A run passes only if
