@@ -74,6 +74,7 @@ class PortServo:
     offset_n: int = 0
     phase: int = 0
     applied: int = 0                            # offset in the data path, modulo 4096
+    phase_in_use: int = 0                       # phase on the outputs, with the applied offset
     steps: int = 0                              # net steps taken, not wrapped
     spare: float = 0.0
     repeats: int = 0
@@ -122,7 +123,7 @@ class PortServo:
     @property
     def output_time(self):
         slips = BF_WORDS * WORD_S12 * (self.repeats - self.drops)
-        return (self.base + self.applied * PHASE_ONE + self.phase + slips) % HF_S12
+        return (self.base + self.applied * PHASE_ONE + self.phase_in_use + slips) % HF_S12
 
     @property
     def equalization(self):
@@ -145,12 +146,12 @@ class PortServo:
         self.phase = self.command & (PHASE_ONE - 1)
         return error
 
-    def align(self, error, gap):
-        """Aligned flag from one measurement and the step owed when it was taken."""
+    def align(self, error, gap, at_limit):
+        """Aligned flag from one measurement, the step owed and the limit flags when it was taken."""
         if error is None:
             self.aligned, self.align_count = False, 0
             return
-        small = abs(error) <= ALIGN_SET_S12 and gap == 0
+        small = abs(error) <= ALIGN_SET_S12 and gap == 0 and not at_limit
         self.align_count = min(self.align_count + 1, ALIGN_COUNT) if small else 0
         if abs(error) > ALIGN_CLEAR_S12:
             self.aligned = False
@@ -162,8 +163,9 @@ class PortServo:
         settings = self.settings
         self.measured = target != 0
         gap = self.gap
+        at_limit = self.at_limit
         self.error = self.measure(target) if self.measured else None
-        self.align(self.error, gap)
+        self.align(self.error, gap, at_limit)
 
         # +1 steps reuse a window, -1 steps need spare cycles
         self.spare = min(self.spare + settings.spare_words, SAMPLE_WORDS + settings.spare_words)
@@ -176,6 +178,11 @@ class PortServo:
                 self.applied = (self.applied - 1) % OFFSET_SAMPLES
                 self.steps -= 1
                 self.spare -= SAMPLE_WORDS
+
+            # A step still owed keeps the phase of the applied offset, so the window move
+            # and its phase change reach the same output.
+            if self.gap == 0:
+                self.phase_in_use = self.phase
 
         self.delay += self.drift
         self.drift_total += self.drift

@@ -829,6 +829,68 @@ def test_servo_never_aligned_out_of_reach():
     assert servo.at_limit and not servo.aligned
 
 
+# A target ramping past a fill limit at 1/256 word a frame goes through a phase wrap there.
+# The output time holds at the limit, and no output moves by a sample while aligned.
+@pytest.mark.parametrize("start, end", [(2.0, -12.0), (880.0, 905.0)])
+def test_servo_keeps_the_phase_at_a_limit(start, end):
+    delay = 200.3
+    servo = PortServo(SETTINGS, delay=delay)
+    target = servo_target(delay, start)
+    for _ in range(300):
+        servo.frame(target)
+    assert servo.aligned and not servo.at_limit
+
+    final = servo_target(delay, end)
+    direction = 1 if final > target else -1
+    targets = list(range(target + direction, final + direction, direction))
+    moves, limited, errors, flags = [], [], [], []
+    for target in targets:
+        before = servo.output_time
+        servo.frame(target)
+        moves.append(chain.signed_wrap(servo.output_time - before, 8192 * 1024))
+        limited.append(servo.at_limit)
+        errors.append(servo.error)
+        flags.append(servo.aligned)
+    assert all(abs(move) < 2048 for move, aligned in zip(moves, flags) if aligned)
+
+    # the limit is reached while aligned, more than a sample before the end of the ramp
+    reached = limited.index(True)
+    assert flags[reached]
+    assert abs(final - targets[reached]) > 4 * 256
+
+    # from there the output time never moves back and comes to a hold
+    assert all(move * direction >= 0 for move in moves[reached:])
+    assert not any(moves[-256:])
+
+    # muted at the first error beyond a word
+    muted = flags.index(False)
+    assert muted > reached
+    assert WORD_S12 < abs(errors[muted]) <= WORD_S12 + 8
+    assert not any(flags[muted:])
+
+
+# A port that comes from a target below its range steps up into it as the target returns
+# (at 1/256 word a frame). It aligns only after 4 measurements with the fill inside the limits.
+@pytest.mark.parametrize("delay", (200.0, 200.3, 200.55, 200.8))
+def test_servo_aligns_inside_the_limits(delay):
+    servo = PortServo(SETTINGS, delay=delay)
+    target = servo_target(delay, -12.0)
+    for _ in range(2 * 256):
+        servo.frame(target)
+    assert servo.fill_low and not servo.aligned
+
+    inside = []
+    flags = []
+    for target in list(range(target + 1, servo_target(delay, 4.0) + 1)) + [servo_target(delay, 4.0)] * 64:
+        inside.append(not servo.at_limit)
+        servo.frame(target)
+        flags.append(servo.aligned)
+    first = flags.index(True)
+    assert all(inside[first - 3:first + 1])
+    assert all(flags[first:]) and not servo.at_limit
+    assert CONSTANTS["LIMIT_LOW"] <= servo.fill and servo.error == 0
+
+
 # A port held at either servo limit for 8 hyperframes slips no frame.
 @pytest.mark.parametrize("equalization", (-12.0, 920.0))
 def test_servo_held_at_limit_never_slips(equalization):
