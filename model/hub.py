@@ -141,6 +141,8 @@ class HubLock:
         self.strobes = 0
         self.integral = 0             # 2^-28 NCO units a cycle
         self.proportional = 0         # 2^-16 NCO units a cycle
+        self.rate = 0                 # correction in the NCO's step, 2^-16 NCO units a cycle
+        self.rate_change = None       # (last edge at the old rate, new rate)
         self.debt = 0                 # NCO units still to withhold after an alignment
         self.locked = False
         self.valid = False
@@ -159,7 +161,7 @@ class HubLock:
 
     @property
     def step_size(self):
-        return NOMINAL_STEP * NCO_ONE + self.frequency + self.proportional
+        return NOMINAL_STEP * NCO_ONE + self.rate
 
     def position(self):
         """Hub position in NCO units after the current edge."""
@@ -190,6 +192,11 @@ class HubLock:
         self._strobes(int(wrap))
 
     def advance_to(self, edge):
+        if self.rate_change is not None and edge > self.rate_change[0]:
+            last_edge, rate = self.rate_change
+            self.rate_change = None
+            self.advance_to(last_edge)
+            self.rate = rate
         while self.debt and self.edge < edge:
             self._one_edge()
         if edge <= self.edge:
@@ -234,9 +241,15 @@ class HubLock:
             self.locked = False
             self.lost = True
             self.proportional = 0
+            self.rate = self.frequency
         self.advance_to(sync_edge)
-        word_error = signed_bits(self.word - 2, 13)
-        acc_error = (self.acc >> NCO_FRACTION_BITS) - (SYNC_POSITION - NCO_MODULUS)
+
+        # measured on the grid as it stands once the rest of an alignment is withheld
+        owed_words, owed_units = divmod(self.debt, NCO_MODULUS)
+        acc_left = (self.acc >> NCO_FRACTION_BITS) - owed_units
+        borrow = acc_left < 0
+        word_error = signed_bits(self.word - 2 - owed_words - borrow, 13)
+        acc_error = acc_left + borrow * NCO_MODULUS - (SYNC_POSITION - NCO_MODULUS)
         error = word_error * NCO_MODULUS + acc_error
         true_error = float("nan")
         if line_position is not None:
@@ -267,8 +280,8 @@ class HubLock:
             if self.stage >= VALID_STAGE and not self.valid:
                 self.valid = True
                 self.valid_edge = self.edge
-        self.advance_to(sync_edge + ACTION_DELAY + 1)
         self.integral, self.proportional = rate
+        self.rate_change = (sync_edge + ACTION_DELAY + 1, self.frequency + self.proportional)
         self.last_sync_edge = sync_edge
         return SyncResult(sync_edge, error, error_to_time(word_error, acc_error), action, true_error,
                           self.frequency, self.stage, restart)

@@ -351,6 +351,33 @@ def test_hub_stray_sync_keeps_the_word():
     assert not stray.restart and results[0].restart and results[0].frequency == 0
 
 
+# The stray sync's alignment is still withholding updates when the framer sync 16 or 17
+# edges later is taken, and the rest withheld must not reach that sync's error.
+@pytest.mark.parametrize("lead, ppm, start", [(16, 0.0, 1234.61), (16, 0.0, 2345.9), (16, 150.0, 2000.3),
+                                              (16, -150.0, 1500.05), (16, 400.0, 3000.77),
+                                              (17, 0.0, 2345.9), (17, -150.0, 1500.05)])
+def test_hub_sync_in_an_alignment_pause(lead, ppm, start):
+    train = list(hub.framer_train(26, ppm, start=start))
+    lock = hub.HubLock()
+    for edge, position in train[:20]:
+        lock.sync(edge, position)
+    learnt = lock.frequency
+    stray = lock.sync(train[20][0] - lead)
+    assert stray.action == "realign" and lock.debt > 0
+    results = [lock.sync(edge, position) for edge, position in train[20:]]
+
+    # the plan's bounds on the sync after an alignment
+    offset = abs(learnt - ppm / PPM_PER_UNIT)
+    assert results[0].action == "realign" and results[1].action == "track"
+    assert abs(results[1].error) <= 6152 + 0.13987 * offset
+    assert abs(results[1].frequency - learnt) <= 24608 + 0.56 * offset
+    assert all(result.action == "track" for result in results[1:])
+    assert lock.restarts == 0
+
+    # the framer sync reads the edges since the stray one, less the rest withheld
+    assert abs(results[0].error - lead * (6144 + learnt / 65536)) <= 2
+
+
 def test_hub_sync_loss_right_after_an_alignment_keeps_the_word():
     lock, results = hub.lock_run(10, 150.0, start=1000.4)
     learnt = results[-1].frequency
