@@ -732,7 +732,10 @@ found and the fix as the RTL now has it.
        applied offset (``phase_kept``), which the unpacker loads at every boundary. OFFSET keeps
        showing the command.
      - ``make directed-test`` (``wrap_low``, ``wrap_high``); ``make directed-test-bad`` fails on
-       release 1.1's RTL.
+       release 1.1's RTL. Reference model: ``test_servo_keeps_the_phase_at_a_limit``, which the
+       old model also passes, because the model takes one lowest fill a frame and never owes a
+       step at a limit while aligned. It fails on that model with the integrator hold made
+       blind to the fill flags.
    * - DR-M2
      - high
      - A step taken at the boundary in which ``fill_low`` rises was not counted, because the servo
@@ -749,7 +752,8 @@ found and the fix as the RTL now has it.
        about 110,000 units.
      - The capture subtracts the rest still owed (``debt``), split into whole words and units
        with a borrow, so the accumulator part keeps its range of -2,341 to 4,533 units.
-     - ``make directed-test`` (``stray16``, ``stray17``).
+     - ``make directed-test`` (``stray16``, ``stray17``). Reference model:
+       ``test_hub_sync_in_an_alignment_pause``.
    * - DR-M4
      - medium
      - With the phase held, a port that comes from a target below its range sits at its lowest
@@ -759,7 +763,8 @@ found and the fix as the RTL now has it.
      - The aligned flag sets only with the fill inside the servo limits, as it sets only with no
        step pending. A port inside the range of equalization is never at a limit, so its
        alignment is unchanged.
-     - Case bench, seven runs, in sign-off's mutants check.
+     - Case bench, seven runs, in sign-off's mutants check. Reference model:
+       ``test_servo_aligns_inside_the_limits``.
    * - DR-M5
      - low
      - The servo's phase register took a new command in the cycle in which the offset changed,
