@@ -125,12 +125,14 @@ Lock follows these rules:
 * A missed marker gives no chain delay in that hyperframe.
 * The marker that completes the lock is not passed to the core side. The first marker event comes
   one hyperframe after lock, and the port becomes ready 5 core cycles after that event.
-* The chain delay is published only while the port is ready, so the first ``chn_delay_valid``
-  follows the next marker, one hyperframe after ready.
+* The chain delay is published only while the port is ready, and only from a detector window
+  that starts and ends with the port ready, so the first ``chn_delay_valid`` comes one or two
+  hyperframes after ready.
 
 After a link starts, or after ``rst_rx{p}_n`` is released, the port therefore locks on the second
-marker, becomes ready on the third, publishes its first D on the fourth, and is qualified by the
-chain compare on the fifth, when a measurement first repeats.
+marker, becomes ready on the third, publishes its first D at the first marker after a whole
+detector window (6,875 core cycles from a ``hub_phase`` of 0) within ready, which is the fourth or
+the fifth marker, and is qualified at the marker after that, when a measurement first repeats.
 
 A recovered clock is frequency-locked to the hub when its period is 6875/6144 core periods
 (8.137207 ns with the 7.272 ns core period of simulation). The accuracy figures of the plan hold
@@ -156,7 +158,7 @@ fixed number of cycles L_UL after the strobe, and the sample is that of hub slot
 * ``ul{p}_sof`` is high on the output whose base sample x0 is carrier 0, set 0 of BF 0 of a chain
   hyperframe (the marker's sample). The interpolator evaluates x0 delayed by the phase, so this
   output carries the source at a position from 0 to just under one sample before the marker's
-  sample (position -p/4096 in samples, p the phase of OFFSET).
+  sample (position -p/4096 in samples, p the phase in use, section Output time and alignment).
 
 Because all ports follow the same strobes, the four uplinks carry the same slot in the same cycle.
 In every cycle in which ``ul{p}_valid`` is low, ``ul{p}_sof``, ``ul{p}_carrier``, ``ul{p}_i`` and
@@ -192,10 +194,16 @@ of that frame::
 
     output time = (W - 32*b) mod 8192 + 4*p/4096 + L_PIPE_OUT        (13.8 words)
 
-W is the hub word of that output's slot, p the phase of OFFSET, and L_PIPE_OUT a ``deq_pkg``
-constant of 2173 (8.488 words) for the cubic, 1487 for the quadratic and 2631 for the quartic.
-L_PIPE_OUT is FARROW_LATENCY core cycles plus the mean lag of a strobe edge behind its slot,
-(FARROW_LATENCY x 6144 + 3071.5)/6875 words.
+W is the hub word of that output's slot, p the phase in use on that output, and L_PIPE_OUT a
+``deq_pkg`` constant of 2173 (8.488 words) for the cubic, 1487 for the quadratic and 2631 for the
+quartic. L_PIPE_OUT is FARROW_LATENCY core cycles plus the mean lag of a strobe edge behind its
+slot, (FARROW_LATENCY x 6144 + 3071.5)/6875 words.
+
+The phase in use is the phase of OFFSET while no integer step is owed (PORT_STATUS[5] low). While
+a step is owed, every output keeps the applied offset and the phase in use with it, and the phase
+of OFFSET takes effect on the output at which the last owed step moves the window. A port whose
+step waits at a fill limit therefore keeps its output time while its target moves on, until the
+error clears the aligned flag (section Muting).
 
 The servo counts W on the partition's registered copy of the hub grid, which trails the grid
 above by two core cycles (1.787 words). Measured on the grid above, the edge at which such an
@@ -217,7 +225,7 @@ and gives ``ul{p}_valid`` = 0 otherwise. The aligned flag is kept by the servo f
 measurement of every basic frame (error e as in ERROR_NOW):
 
 * It sets when 4 measurements in a row have \|e\| <= 0.25 word, each with no integer step
-  pending (PORT_STATUS[5] low).
+  pending and the fill inside the servo limits (PORT_STATUS[5] and [4] low).
 * It clears on a measurement with \|e\| > 1 word, when a slip is decided, while ``chn_target``
   is 0, and while the port is not ready.
 * Between 0.25 and 1 word it keeps its state, so an aligned port stays aligned while its target
@@ -255,7 +263,9 @@ taken at edge k, a sync edge from k + 1 to k + 15 is ignored and one at k + 16 i
 
 The phase error of a sync is the hub position at edge k (section Hub slot timing) less 9,216 NCO
 units (1.5 core cycles, 1.3405 words), taken signed modulo 8,192 words, and positive when the hub
-leads. The hub acts on it at edge k + 16:
+leads. A sync taken while an alignment still withholds NCO updates is measured on the grid as it
+stands once they are withheld, that is, at the hub position less the rest still owed. The hub acts
+on it at edge k + 16:
 
 =================================  ============================================================
 Case at edge k + 16                Effect
@@ -295,8 +305,9 @@ change at that edge. A new rate is used from edge k + 18. After a hard alignment
 When no sync edge follows edge k within 18,334 core cycles, ``locked`` clears and HUB_STICKY[0]
 sets at edge k + 18,335. A sync edge at k + 18,334 keeps the lock. One at k + 18,335 comes after
 the loss, so its hard alignment starts from the unlocked state and leaves HUB_STICKY[1] clear.
-The hub runs on at its last rate, the reference stays valid and the targets stay in use until the
-next sync, which makes a hard alignment.
+The hub runs on at the rate of its frequency word (HUB_FREQ), since the proportional term returns
+to 0 at the loss. The reference stays valid and the targets stay in use until the next sync,
+which makes a hard alignment.
 
 A ``rst_core_n`` alone returns the hub to the unlocked state with a rate correction of 0. After
 release the uplinks stay muted until the first sync aligns the hub, the reference becomes valid
@@ -398,6 +409,10 @@ to 32. One unit is 1/(6144 x 65536) of the nominal rate, 0.0024835 ppm, and a po
 means that the framers' hyperframes come faster than 8,192 x 6875/6144 core cycles. BUS_COUNT is incremented at the edge
 at which a word appears on ``bus_out``. Every other address from 0x0000 to 0x0FFF is unmapped.
 
+CMP_STATUS[11:8] follow ``chn_ready`` one cycle later. [3:0] and [7:4] are taken once a round and
+trail them by up to 28 cycles. CHAIN_AVG[p] keeps its value while port p is not ready, and reads 0
+while the reference is not valid.
+
 Port registers
 --------------
 
@@ -446,7 +461,8 @@ rx status (locked, lane, false marker, hop records) is read from core-side copie
 register can be read and written while the rx domain is in reset or its clock is stopped. No port
 register is cleared by an rx reset, and while the port is not ready:
 
-* PORT_STATUS[0], [1], [4] and [6] read 0.
+* PORT_STATUS[1], [4] and [6] read 0. PORT_STATUS[0] shows the core copy of the rx lock, also
+  while the port is not ready, and it keeps its value while the recovered clock is stopped.
 * The lane, HOP_COUNT, HOP_SUM and HOP[h] keep the values of the latest marker event, because the
   marker toggle's drop in an rx reset gives no marker event. DELAY and PHASE keep their latest
   values.
@@ -601,8 +617,9 @@ Reset alone                Effect
                            registers return to their reset values and counters to 0. The rx
                            sides keep running and writing. After release a locked port becomes
                            ready 5 core cycles after its next marker event, re-centres without
-                           counting a slip, and is muted until aligned. It publishes D from the
-                           marker after that.
+                           counting a slip, and is muted until aligned. It publishes D at the
+                           first marker after a whole detector window within ready, as in
+                           section Receive links.
 ``rst_rx{p}_n``            Link p's rx logic (``rx_retime`` p and the partition's rx side) is
                            reset. Lock is lost, the write pointer returns to 0 and the rx
                            marker registers clear, while their core-side copies hold (section

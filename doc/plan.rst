@@ -254,8 +254,9 @@ NCO phase takes every value 0 to 6874 exactly once in a window, so the sampling 
 word evenly and a frequency-locked link gives no bias. Each sample is taken relative to the
 window's first one and must lie within -8 to +7 words of it. A window with a sample outside that
 range is discarded, not clamped, because a ready port moves both pointers together and stays
-within 3 words. The 17-bit sum is multiplied by 4881/2^25 (2^25/6875 is 4880.6, and the error is
-at most 0.15 LSB), and the window result is::
+within 3 words. A window also counts only when the port is ready from its first cycle to its
+last. The 17-bit sum is multiplied by 4881/2^25 (2^25/6875 is 4880.6, and the error is at most
+0.15 LSB), and the window result is::
 
     Delta = sum / 6875 - 6874 / 13750        (13.8 words, mod 1024, rounded half up)
 
@@ -272,22 +273,22 @@ cycles, 6.181 words in all. The partition's registered hub count trails ``hub_re
 crossing latency, is a coarse arrival time that resolves the 1,024-word ambiguity. The chain
 delay D is the value congruent to Dfine mod 1024 nearest the coarse one.
 
-D is measured from the start of hub word 0 of a hub hyperframe, on the hub grid of ``hub_ref``,
-to the ``clk_rx`` edge at which the partition's pin register captures the raw word that carries
-the K28.5, plus L/4 word. It is published with ``chn_delay_valid`` 2 cycles after each marker
-event while the port is ready. The marker toggle reaches ``marker_event`` 7 core edges after it
-flips, and the held registers are captured 3 cycles before the event, so the marker address is
-valid with it. The edge detect passes a flip only while the core copy of ``rx_locked`` is high,
-and the toggle's synchronizer, the edge detect and the capture enable are cleared by
-``rst_rxc_n`` as the rx reset asserts, so the toggle's drop in an rx reset gives neither an event
-nor a capture: the core copies of the marker address, lane and hop registers keep their values
-through an rx reset until the first marker event after the port relocks. Only an rx reset that
-asserts in the core cycle that ends at a capture edge can still meet the capture, as any
-asynchronous reset can meet a clock edge. The marker that completes a lock is not passed on, so the first event comes one
-hyperframe after lock. Hop count and sum are built in the rx domain as the records arrive, and
-the core captures them directly from the rx registers, which hold from the marker until word 1
-of BF 1. Chain delays are compared as unsigned numbers, so every chain must have D + L_MIN +
-GUARD below one hyperframe.
+D is measured from the start of hub word 0 of a hub hyperframe, on the hub grid of ``hub_ref``, to
+the ``clk_rx`` edge at which the partition's pin register captures the raw word that carries the
+K28.5, plus L/4 word. It is published with ``chn_delay_valid`` 2 cycles after each marker event
+while the port is ready, once a window has counted since the port became ready. The marker toggle
+reaches ``marker_event`` 7 core edges after it flips, and the held registers are captured 3 cycles
+before the event, so the marker address is valid with it. The edge detect passes a flip only while
+the core copy of ``rx_locked`` is high, and the toggle's synchronizer, the edge detect and the
+capture enable are cleared by ``rst_rxc_n`` as the rx reset asserts, so the toggle's drop in an rx
+reset gives neither an event nor a capture: the core copies of the marker address, lane and hop
+registers keep their values through an rx reset until the first marker event after the port
+relocks. Only an rx reset that asserts in the core cycle that ends at a capture edge can still meet
+the capture, as any asynchronous reset can meet a clock edge. The marker that completes a lock is
+not passed on, so the first event comes one hyperframe after lock. Hop count and sum are built in
+the rx domain as the records arrive, and the core captures them directly from the rx registers,
+which hold from the marker until word 1 of BF 1. Chain delays are compared as unsigned numbers, so
+every chain must have D + L_MIN + GUARD below one hyperframe.
 
 Read path and unpack
 --------------------
@@ -348,8 +349,9 @@ An integer step never moves the read address. A step of +1 (one more sample of d
 consumption for one sample of every carrier, which is four strobes, and the windows are used
 again. A step of -1 waits until the extra sample set is stored, consumes it in spare cycles
 (cycles without a strobe, 10.6% of all), and each window advances by two at its next output.
-There is at most one step a sample set. The step and the phase travel down the pipeline with the
-data, so a window move and a phase change fall on the same output sample.
+There is at most one step a sample set. The phase is loaded at the window boundary, with the step
+when there is one, and both travel down the pipeline with the data (section Delay convention and
+servo).
 
 Farrow interpolator
 -------------------
@@ -432,8 +434,8 @@ is the time at which source position 32b passes the partition's ``ul`` pins::
     output time = (W - 32*b) mod 8192 + 4*p/4096 + L_PIPE_OUT        (13.8 words)
 
 W is the hub word count of the slot in which that output is taken into the taps, counted in the
-partition after its ``hub_*`` pin registers. ``L_PIPE_OUT`` is FARROW_LATENCY core cycles plus the
-mean lag of a strobe edge behind its slot::
+partition after its ``hub_*`` pin registers, and p is the phase in use on that output.
+``L_PIPE_OUT`` is FARROW_LATENCY core cycles plus the mean lag of a strobe edge behind its slot::
 
     L_PIPE_OUT = (FARROW_LATENCY x 6144 + 3071.5) / 6875 words
                = 8.488 words (2173) cubic, 5.809 (1487) quadratic, 10.277 (2631) quartic
@@ -452,6 +454,17 @@ halves the error every basic frame, and a proportional term only adds ringing. T
 the command and the applied offset count modulo 4,096 samples and wrap, because slips move the
 delay without a step and only the gap between command and applied offset matters. A new offset
 is out 4 cycles after the measurement. The applied offset follows the command one step at a time.
+
+The servo keeps the phase with its step. The unpacker takes a step at a window boundary on the
+request that it sees there and raises ``step_done`` in the next cycle, and the servo counts the
+step by that request. At every window boundary the unpacker loads the phase that the servo
+presents, except while a step down waits for its extra set, when it keeps the phase in use. The
+servo presents the command's phase with the step that brings the applied offset to the command,
+and at every boundary while no step is owed. While a step is owed and not requested (at a fill
+limit, or in the cycle in which the command moves), it presents the phase in use with the applied
+offset. A window move and its phase change therefore fall on one output sample, and every valid
+sample lies at its true position. While a step waits at a fill limit the output time holds as the
+target moves on, and the port mutes at 1 word of error. OFFSET shows the command N + p/4096.
 
 The servo stops stepping toward a fill limit while the fill is below ``LIMIT_LOW`` = 52 or above
 ``LIMIT_HIGH`` = 960 words, and reports that as the at-limit status. The integrator holds only
@@ -490,7 +503,7 @@ A port's samples reach the combiner only while its output time is known to match
 The servo keeps an aligned flag (PORT_STATUS[6]) from its per-frame measurements:
 
 * It sets after ``ALIGN_COUNT`` = 4 measurements in a row with \|e\| <= ``ALIGN_SET`` = 64
-  (0.25 word), each taken with no integer step pending.
+  (0.25 word), each taken with no integer step pending and with the fill inside the servo limits.
 * It clears on a measurement with \|e\| > ``ALIGN_CLEAR`` = 256 (1 word), on a slip, while
   ``chn_target`` is 0 and while the port is not ready. A cleared flag also restarts the count.
 
@@ -626,11 +639,16 @@ steps:
   reason and the bound.
 
 A hard alignment removes the whole error. It moves the word count by a multiple of 4 words and
-pauses the NCO for the rest, less than 4 words (at most 4 withheld updates and one short one). The
-partitions label each strobe's carrier by counting strobes from ``hub_hf_start``, and a move by a
+pauses the NCO for the rest, less than 4 words (at most 4 withheld updates and one short one).
+Each withheld update counts as 6,144 units of the rest, so the rate correction of up to 4 withheld
+updates stays in the grid. The first of them still runs at the proportional term of the last
+tracked sync, so this is at most 16 units (0.0023 word) after an alignment from the unlocked state
+and at most 22 units (0.0032 word) at a realignment. The partitions label each strobe's carrier by counting strobes from ``hub_hf_start``, and a move by a
 multiple of 4 keeps that order, with no strobe lost or repeated. A partition's own word count is
 wrong by the move until the next ``hub_hf_start``. The hyperframe and BFN counters are not moved.
-After the alignment hub word 0 starts at t_hf on average.
+After the alignment hub word 0 starts at t_hf on average. A sync taken while the NCO is still
+paused is measured on the grid as it will stand after the pause, at the hub position less the
+rest still to be withheld.
 
 Alignment and the rate loop
 ---------------------------
@@ -696,8 +714,9 @@ word. A step over the tolerance only makes that measurement a non-repeated one, 
 qualification by a hyperframe, and it moves every port's average alike. By the time the flag sets,
 every partition counts hub words correctly again, which it does from the first ``hub_hf_start``
 after the alignment, and its detector windows lie after that. The stage returns to 0 only at an
-alignment, so the flag stays set through a sync loss and the uplinks run on the last rate until the
-next sync. While the flag is clear the chain compare holds no target.
+alignment, so the flag stays set through a sync loss and the uplinks run on until the next sync,
+with the hub at the rate of its frequency word (section Lock and alignment). While the flag is
+clear the chain compare holds no target.
 
 Relearning
 ----------
@@ -789,7 +808,7 @@ signed, 31 bits in 2^-28 units a cycle, reset to 0 and saturating. The proportio
 held from one sync to the next. At each tracked sync::
 
     I <= I - e * 2^(28 - ki_shift)
-    P  = -e * 2^(16 - kp_shift)
+    P  = -floor(e * 2^(16 - kp_shift))
     F  = (I >>> 12) + P
 
 The gains start high after every hard alignment, to pull in the rate within a few hyperframes,
@@ -870,7 +889,8 @@ port, on ``chn_delay_valid``:
   becomes the previous measurement, so one corrupted marker changes nothing.
 * A port is qualified while it is ready, enabled (``CTRL.port_en``) and has an average. A port
   that is not ready loses its history, so after it returns its first repeated measurement loads
-  D_avg again.
+  D_avg again. A change of ``chn_ready`` is used within 28 core cycles, the compare's next round,
+  and the common target moves from the next hub basic frame start.
 
 The reference is the shortest qualified D_avg. A qualified port is out of reach when
 D_avg > shortest + E_MAX - GUARD. It is flagged, left out of the longest, and given its own target
@@ -1058,8 +1078,9 @@ Slip rate
 ---------
 
 A recovered clock that is f away from the hub word rate changes the fill by 8,192 x f words a
-hyperframe (0.82 word at 100 ppm). At a window limit, one slip follows every 32/(8,192 x f)
-hyperframes, which is 39 hyperframes (2.6 ms) at 100 ppm.
+hyperframe (0.82 word at 100 ppm). At a window limit the servo steps the fill back to its limit
+after each slip, so one slip follows every 8 to 11 words of drift, (8 to 11)/(8,192 x f)
+hyperframes, which is 10 to 13 hyperframes (0.65 to 0.9 ms) at 100 ppm.
 
 Clocks, modes, resets and scan
 ==============================
@@ -1667,12 +1688,14 @@ These checks show it, each with a bad input that it must refuse:
 =========================  ====================================================================
 Check                      What it compares
 =========================  ====================================================================
-``make lockstep``          release 1.1's RTL (``ref/rel11``, checked against its sums) beside the
+``make lockstep``          release 1.1's RTL (``ref/rel11``, checked against its sums) with the
+                           mends of release 2.2 (``ref/rel11_fixes.patch``) beside the
                            present RTL under the top-level testbench, the 12 runs of the main
                            bench from random register and memory contents: every pin of
                            ``deq_top`` and of the four ``deq_port`` instances (69 signals) at
-                           every clock edge once the resets have acted. Bad input: a tap taken
-                           a cycle late (``make lockstep-bad``).
+                           every clock edge once the resets have acted. Bad inputs: a tap taken
+                           a cycle late (``make lockstep-bad``), a mend whose context does not
+                           match (``make lockstep-mend-bad``).
 ``make unpack-test``       ``iq_unpack`` beside release 1.1's at orders 2, 3 and 4
                            (``tests/iq_unpack_tb.sv``), every output at every edge from random
                            starts, 4 runs of 1,000,000 cycles an order. A run passes only if

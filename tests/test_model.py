@@ -351,6 +351,33 @@ def test_hub_stray_sync_keeps_the_word():
     assert not stray.restart and results[0].restart and results[0].frequency == 0
 
 
+# The stray sync's alignment is still withholding updates when the framer sync 16 or 17
+# edges later is taken, and the rest withheld must not reach that sync's error.
+@pytest.mark.parametrize("lead, ppm, start", [(16, 0.0, 1234.61), (16, 0.0, 2345.9), (16, 150.0, 2000.3),
+                                              (16, -150.0, 1500.05), (16, 400.0, 3000.77),
+                                              (17, 0.0, 2345.9), (17, -150.0, 1500.05)])
+def test_hub_sync_in_an_alignment_pause(lead, ppm, start):
+    train = list(hub.framer_train(26, ppm, start=start))
+    lock = hub.HubLock()
+    for edge, position in train[:20]:
+        lock.sync(edge, position)
+    learnt = lock.frequency
+    stray = lock.sync(train[20][0] - lead)
+    assert stray.action == "realign" and lock.debt > 0
+    results = [lock.sync(edge, position) for edge, position in train[20:]]
+
+    # the plan's bounds on the sync after an alignment
+    offset = abs(learnt - ppm / PPM_PER_UNIT)
+    assert results[0].action == "realign" and results[1].action == "track"
+    assert abs(results[1].error) <= 6152 + 0.13987 * offset
+    assert abs(results[1].frequency - learnt) <= 24608 + 0.56 * offset
+    assert all(result.action == "track" for result in results[1:])
+    assert lock.restarts == 0
+
+    # the framer sync reads the edges since the stray one, less the rest withheld
+    assert abs(results[0].error - lead * (6144 + learnt / 65536)) <= 2
+
+
 def test_hub_sync_loss_right_after_an_alignment_keeps_the_word():
     lock, results = hub.lock_run(10, 150.0, start=1000.4)
     learnt = results[-1].frequency
@@ -827,6 +854,68 @@ def test_servo_never_aligned_out_of_reach():
     for _ in range(300):
         servo.frame(servo_target(100.0, CONSTANTS["E_MAX"] / 256 + 20))
     assert servo.at_limit and not servo.aligned
+
+
+# A target ramping past a fill limit at 1/256 word a frame goes through a phase wrap there.
+# The output time holds at the limit, and no output moves by a sample while aligned.
+@pytest.mark.parametrize("start, end", [(2.0, -12.0), (880.0, 905.0)])
+def test_servo_keeps_the_phase_at_a_limit(start, end):
+    delay = 200.3
+    servo = PortServo(SETTINGS, delay=delay)
+    target = servo_target(delay, start)
+    for _ in range(300):
+        servo.frame(target)
+    assert servo.aligned and not servo.at_limit
+
+    final = servo_target(delay, end)
+    direction = 1 if final > target else -1
+    targets = list(range(target + direction, final + direction, direction))
+    moves, limited, errors, flags = [], [], [], []
+    for target in targets:
+        before = servo.output_time
+        servo.frame(target)
+        moves.append(chain.signed_wrap(servo.output_time - before, 8192 * 1024))
+        limited.append(servo.at_limit)
+        errors.append(servo.error)
+        flags.append(servo.aligned)
+    assert all(abs(move) < 2048 for move, aligned in zip(moves, flags) if aligned)
+
+    # the limit is reached while aligned, more than a sample before the end of the ramp
+    reached = limited.index(True)
+    assert flags[reached]
+    assert abs(final - targets[reached]) > 4 * 256
+
+    # from there the output time never moves back and comes to a hold
+    assert all(move * direction >= 0 for move in moves[reached:])
+    assert not any(moves[-256:])
+
+    # muted at the first error beyond a word
+    muted = flags.index(False)
+    assert muted > reached
+    assert WORD_S12 < abs(errors[muted]) <= WORD_S12 + 8
+    assert not any(flags[muted:])
+
+
+# A port that comes from a target below its range steps up into it as the target returns
+# (at 1/256 word a frame). It aligns only after 4 measurements with the fill inside the limits.
+@pytest.mark.parametrize("delay", (200.0, 200.3, 200.55, 200.8))
+def test_servo_aligns_inside_the_limits(delay):
+    servo = PortServo(SETTINGS, delay=delay)
+    target = servo_target(delay, -12.0)
+    for _ in range(2 * 256):
+        servo.frame(target)
+    assert servo.fill_low and not servo.aligned
+
+    inside = []
+    flags = []
+    for target in list(range(target + 1, servo_target(delay, 4.0) + 1)) + [servo_target(delay, 4.0)] * 64:
+        inside.append(not servo.at_limit)
+        servo.frame(target)
+        flags.append(servo.aligned)
+    first = flags.index(True)
+    assert all(inside[first - 3:first + 1])
+    assert all(flags[first:]) and not servo.at_limit
+    assert CONSTANTS["LIMIT_LOW"] <= servo.fill and servo.error == 0
 
 
 # A port held at either servo limit for 8 hyperframes slips no frame.
