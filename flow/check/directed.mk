@@ -11,10 +11,11 @@ DIRECTED_RUN = $(PYTHON) flow/check/directed/run.py --threads $(THREADS)
 directed-test:
 	$(DIRECTED_RUN) --work $(DIRECTED)/main
 
-# Release 1.1's RTL, as its checksums list it, has both faults that the runs exist for: the
-# unpacker takes a new phase without the step owed at a fill limit, and the hub counts the rest
-# of an alignment twice when a sync comes while that rest is still withheld. Every run must stop
-# on its own check, and neither on a build error nor on a time-out.
+# Release 1.1's RTL, as its checksums list it and without the lockstep check's mends, has both
+# faults that the runs exist for: the unpacker takes a new phase without the step owed at a fill
+# limit, and the hub counts the rest of an alignment twice when a sync comes while that rest is
+# still withheld. Every run must stop on its own check, and neither on a build error nor on a
+# time-out.
 directed-test-bad:
 	mkdir -p $(DIRECTED)
 	status=0; $(DIRECTED_RUN) --work $(DIRECTED)/bad --reference ref/rel11 --expect fail > $(DIRECTED)/bad.log 2>&1 \

@@ -116,7 +116,11 @@ def main():
     summary.unlink(missing_ok=True)
     try:
         if args.reference:
-            sources = lockstep.reference_files(Path(args.reference))
+            # The release's files as its checksums list them, without the lockstep check's mends.
+            sources = lockstep.checked_files(Path(args.reference))
+            foreign = [str(path) for path in sources if Path(args.reference) not in Path(path).parents]
+            if foreign:
+                raise lockstep.Refused(f"files from outside {args.reference}: {' '.join(foreign)}")
         else:
             sources = [Path(name) for name in json.loads(Path(args.design).read_text())["files"]]
     except lockstep.Refused as refused:
