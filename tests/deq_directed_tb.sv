@@ -505,7 +505,7 @@ module deq_directed_tb;
       refuse($sformatf("bench timing: the framers' sync edge was %0d, expected %0d", framer_edge, due));
   endtask
 
-  task automatic stray_once(int lead, int number);
+  task automatic stray_once(int edges_before, int number);
     logic [31:0] data;
     real         held;
     real         after;
@@ -530,7 +530,7 @@ module deq_directed_tb;
     framers = env.line_ppm / FREQ_UNIT_PPM;
 
     sync_edge = framer_sync_edge();
-    stray_edge = sync_edge - lead;
+    stray_edge = sync_edge - edges_before;
     wait_edge(stray_edge - 1);
     @(negedge clk_core);
     stray_sync = 1'b1;
@@ -584,7 +584,7 @@ module deq_directed_tb;
                        name, next_edge, loop_error, read_error, next_edge - sync_edge, held, model_error));
   endtask
 
-  task automatic test_stray(int lead);
+  task automatic test_stray(int edges_before);
     env.sync_offset_words = 3811.7;
     env.set_chain(0, 310.0, 0, 1);
     env.set_chain(1, 335.25, 1, 1);
@@ -595,7 +595,7 @@ module deq_directed_tb;
       wait_stage(2, env.hub_hf_now() + 12.0);
       while (env.framer.next_hf % 3 != k || env.scoreboard.hub_word_now() % HF_WORDS > 6000)
         env.wait_cycles(500);
-      stray_once(lead, k + 1);
+      stray_once(edges_before, k + 1);
     end
   endtask
 
