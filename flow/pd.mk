@@ -208,7 +208,8 @@ eco-rounds-top:
 
 # HOLD ROUND
 # The partition's hold ECO (flow/deq_port/eco.tcl) on the top, with the functional constraints and
-# fast-corner parasitics of a sign-off slack run on eco2. Its input paths count too: the bus inputs
+# fast-corner parasitics of a sign-off slack run on eco2. The same round gives a clock pin over
+# 0.14 ns of slew at the typical corner in that run a buffer on its wire (sign-off allows 150 ps). Its input paths count too: the bus inputs
 # into u_bus_pipe/first_data met hold at +0.020 ns in the top's sign-off run and at 0.000 ns in flat
 # timing on the same database (runs/signoff_pass6.rst), so every endpoint under 0.04 ns is mended
 # up to 0.06 ns.
@@ -228,7 +229,8 @@ eco-hold-top:
 	  ECO_SDC=$(TOP_HOLD_TIMING) ECO_SPEF=$(TOP_HOLD_SPEF) \
 	  ECO_BUFFER=sg13g2_buf_1 ECO_HOLD_THRESHOLD=0.04 ECO_PORT_HOLD_THRESHOLD=0.04 ECO_HOLD_MARGIN=0.06 \
 	  ECO_MAX_CELLS=3 ECO_MAX_ENDPOINTS=300 ECO_LOAD_BUFFER=sg13g2_buf_2 \
-	  ECO_ELECTRICAL="$(foreach corner,slow_1p08V_125C typ_1p20V_25C,$(TOP_HOLD_SIGNOFF)/timing/func/$(corner)/max_capacitance.rpt $(TOP_HOLD_SIGNOFF)/timing/func/$(corner)/max_slew.rpt)"
+	  ECO_ELECTRICAL="$(foreach corner,slow_1p08V_125C typ_1p20V_25C,$(TOP_HOLD_SIGNOFF)/timing/func/$(corner)/max_capacitance.rpt $(TOP_HOLD_SIGNOFF)/timing/func/$(corner)/max_slew.rpt)" \
+	  ECO_CLOCK_TSV=$(TOP_HOLD_SIGNOFF)/timing/func/typ_1p20V_25C/sta.tsv ECO_CLOCK_SLEW=0.14 ECO_CLOCK_BUFFER=sg13g2_buf_16
 	$(TOP_FLOW) FLOW_VARIANT=$(TOP_ECO_FINAL) do-6_report do-gds
 
 # The top's views are written as the partition's are, each corner in a session of its own, and

@@ -77,6 +77,75 @@ set port_threshold $::env(ECO_PORT_HOLD_THRESHOLD)
 if { $port_threshold > $threshold } {
   utl::error FLW 951 "ECO_PORT_HOLD_THRESHOLD $port_threshold is above ECO_HOLD_THRESHOLD $threshold"
 }
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+set original_instances [$block getInsts]
+set original_status [dict create]
+foreach inst $original_instances {
+  dict set original_status [$inst getName] [$inst getPlacementStatus]
+}
+set dbu [$block getDbUnitsPerMicron]
+set touched_nets {}
+set new_cells {}
+
+# CLOCK PINS OVER THE SLEW LIMIT
+# Sign-off holds every register's clock pin to 150 ps of slew at the typical corner, which this
+# session does not load. A pin that the typical timing of the slack run (ECO_CLOCK_TSV) gives over
+# ECO_CLOCK_SLEW gets an ECO_CLOCK_BUFFER halfway along the wire from its tree buffer, and the
+# buffer drives only the pins over the limit. It goes in ahead of the hold repair, so that the
+# hold misses are found with it. The first release 2.2 top had two such pins: port 0's rx reset
+# synchronizer, 950 um from its leaf buffer, at 178 ps.
+if { [info exists ::env(ECO_CLOCK_TSV)] && $::env(ECO_CLOCK_TSV) != "" } {
+  set clock_buffer $::env(ECO_CLOCK_BUFFER)
+  if { [[ord::get_db] findMaster $clock_buffer] == "NULL" } {
+    utl::error FLW 956 "$clock_buffer is not in the approved kit"
+  }
+  set slow_pins [dict create]
+  set stream [open $::env(ECO_CLOCK_TSV)]
+  foreach line [split [read $stream] "\n"] {
+    set fields [split $line "\t"]
+    if { [lindex $fields 0] != "register" || [llength $fields] != 8 } {
+      continue
+    }
+    lassign $fields - name on_macro tied clocked ideal rise fall
+    if { $on_macro != 0 || $clocked != 1 || max($rise, $fall) <= $::env(ECO_CLOCK_SLEW) } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { $pin == "" } {
+      utl::error FLW 957 "clock pin $name of $::env(ECO_CLOCK_TSV) is not in the database"
+    }
+    dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  close $stream
+  set clock_count 0
+  dict for {net_name pins} $slow_pins {
+    set net [get_nets $net_name]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set start [[sta::sta_to_db_pin $driver] getAvgXY]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      set location [[sta::sta_to_db_pin $pin] getAvgXY]
+      set sum_x [expr { $sum_x + [lindex $location 1] }]
+      set sum_y [expr { $sum_y + [lindex $location 2] }]
+    }
+    set x [expr { ([lindex $start 1] + $sum_x / [llength $pins]) / 2.0 / $dbu }]
+    set y [expr { ([lindex $start 2] + $sum_y / [llength $pins]) / 2.0 / $dbu }]
+    set name eco_clock_$clock_count
+    insert_buffer -buffer_cell $clock_buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net
+    lappend touched_nets [sta::sta_to_db_net $net]
+    set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+    lappend new_cells [get_full_name [get_cells -of_objects $driver]]
+    utl::info FLW 958 "$net_name: [llength $pins] clock pins behind $name at ([format %.1f $x], [format %.1f $y]) um"
+    incr clock_count
+  }
+  utl::info FLW 959 "$clock_count clock wires over $::env(ECO_CLOCK_SLEW) ns of slew at the typical corner given a buffer"
+}
+
 set misses [hold_misses $threshold $port_threshold]
 utl::info FLW 942 "[llength $misses] endpoints under the hold threshold of $threshold ns before the ECO"
 foreach miss $misses {
@@ -87,23 +156,11 @@ if { [llength $misses] > $::env(ECO_MAX_ENDPOINTS) } {
 }
 set endpoints [lmap miss $misses { lindex $miss 0 }]
 
-remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-
-set original_instances [$block getInsts]
-set original_status [dict create]
-foreach inst $original_instances {
-  dict set original_status [$inst getName] [$inst getPlacementStatus]
-}
 
 # DELAY CELLS
 # Each cell goes on the data pin alone, so that no other load of the net sees the delay. An
 # endpoint that is still short after one cell gets another in front of it, up to ECO_MAX_CELLS.
-set dbu [$block getDbUnitsPerMicron]
 set count 0
-set touched_nets {}
-set new_cells {}
 set short $endpoints
 for { set round 0 } { $round < $::env(ECO_MAX_CELLS) && [llength $short] > 0 } { incr round } {
   foreach endpoint $short {
