@@ -67,3 +67,6 @@ release_2_1f,deq_top,sign-off,0.119,0,0.048,0,0,254000,15275,same run; SIGNOFF P
 release_2_1g,deq_port,sign-off,0.328,0,0.029,0,0,439958,23967,fresh clone of 54bb8a4 (2 h 4 min; exit 0): SIGNOFF PASS 29; release bars PASS 30; 55 spare groups; 208 SRAM input diodes; 38.60 mW; strict antenna deck 0 markers,release_2_1.rst
 release_2_1g,deq_top,sign-off,0.137,0,0.043,0,0,253356,15249,same run; SIGNOFF PASS 30 with lock; release bars PASS 31; flat timing passes every mode and corner (+0.137 and +0.043 ns); CHECKS PASS 21; BAD INPUTS REFUSED 19; strict antenna deck 0 markers,release_2_1.rst
 metal_trial,deq_port,metal-only ECO,0.326,,0.029,,0,439958,23967,spare_g020_buf_0 spliced in front of u_iq_unpack/_4616_/A on the final partition of release_2_1g; frozen (base layers) equiv routing antenna drc lvs slack pass; 112 nets rerouted,metal_trial.rst
+release_2_2a_first,deq_top,sign-off,0.072,0,0.041,0,0,259245,,fresh clone of de80694: partition SIGNOFF PASS 29; top 29 of 30 checks; clocks failed (178.4 ps at the typical corner on port 0's rx reset synchronizer; 2 of 1700 pins); stopped at the own checks,release_2_2.rst
+release_2_2a,deq_port,sign-off,0.251,0,0.011,0,0,442216,24099,fresh clone of de80694: SIGNOFF PASS 29; release bars PASS 30; 39.21 mW; IR 0.212%,release_2_2.rst
+release_2_2a,deq_top,sign-off,0.084,0,0.041,0,0,259290,15906,top from its hold round on at cb7e1d8 (eco_clock_0 on one clock wire): SIGNOFF PASS 30 with lock; release bars PASS 31; flat +0.084 and +0.044 ns; BAD INPUTS REFUSED 21,release_2_2.rst

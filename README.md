@@ -9,17 +9,58 @@ from the longest chain. The block is built on IHP SG13G2 with the yield-approved
 list, at 137.5 MHz core, as four hardened `deq_port` partitions (four two-port SRAMs each)
 under `deq_top`, with a request/acknowledge register port and a 128-bit pass-through bus.
 
-![deq_top, final database (eco3) of the release run release_2_1g at commit 54bb8a4](runs/deq_top_final.png)
+![deq_top, final database (eco3) of the release run release_2_2a](runs/deq_top_final.png)
 
 The top's placement is in `runs/deq_top_place.png` and the congestion map of its last global
 route in `runs/deq_top_congestion.png`. The partition is pictured in `runs/deq_port_final.png`,
 its placement in `runs/deq_port_place.png`, its congestion map in `runs/deq_port_congestion.png`,
 and its spare groups, in red with a circle of 120 um around each group's centre, in
-`runs/deq_port_spares.png`. All are drawn from the databases of run `release_2_1g`. The maps are
+`runs/deq_port_spares.png`. All are drawn from the databases of run `release_2_2a`. The maps are
 made by `make congestion-port` and `make congestion-top`: nets of each 7.2 um gcell over its
 tracks in the fuller direction, white under a quarter, red at full use.
 
-**Release 2.1: SIGNOFF PASS on both levels, and every own check passes.** Run `release_2_1g`, one `make signoff SIGNOFF_RELEASE=1` from a fresh clone of commit `54bb8a4` with an empty build folder, ended with exit 0 in 2 h 4 min. `deq_port` reads SIGNOFF PASS with 29 checks and its release bars SIGNOFF PASS with 30. `deq_top` reads SIGNOFF PASS with 30 checks, `lock` passing, and its release bars SIGNOFF PASS with 31. The own checks end with CHECKS PASS: 21 checks, the strict antenna deck, the spare check, the Liberty check and the abstract check among them, and every bad input is refused (BAD INPUTS REFUSED: 19 checks). Both outline goals are met (runs/release_2_1.rst).
+**Release 2.2: SIGNOFF PASS on both levels, and every own check passes (CHECKS PASS: 22 checks).** Run `release_2_2a` built both levels from a fresh clone of commit `de80694` with an empty build folder, and ran the top's hold round and everything after it again at commit `cb7e1d8`, whose hold round buffers one clock wire that the first pass left at 178 ps of slew (runs/release_2_2.rst). `deq_port` reads SIGNOFF PASS with 29 checks and its release bars SIGNOFF PASS with 30. `deq_top` reads SIGNOFF PASS with 30 checks, `lock` passing, and its release bars SIGNOFF PASS with 31. Every bad input is refused (BAD INPUTS REFUSED: 21 checks). Both outline goals are met.
+
+## Release 2.2 against release 2.1
+
+Release 2.2 mends three faults of the RTL and changes nothing else at the pins. Pins, pin order,
+port budgets, outlines and the register map are release 2.1's. What the mends change at the pins:
+
+- At a servo fill limit the phase in use holds while a step is owed and not taken, so a window
+  move and its phase change fall on one output sample. Release 2.1 let valid samples out one sample
+  late or early for about two sample sets where a phase wrap met a limit (design review DR-M1).
+  A step that the unpacker takes as the limit is reached is now counted (DR-M2).
+- The aligned flag (PORT_STATUS[6]) sets only with the fill inside the servo limits
+  (PORT_STATUS[4] low), which keeps the range of alignment that the plan gives (DR-M4). OFFSET
+  still shows the command.
+- A framer sync taken while an alignment still withholds NCO updates is measured at the hub
+  position less the rest still owed. Release 2.1 counted that rest twice after a stray sync 16 or
+  17 edges before a framer sync, which left the next sync up to 2.13 words off and moved HUB_FREQ by
+  up to about 110,000 units (DR-M3).
+
+The RTL change is commit `de80694`. Both levels are laid out again from it, and the top's hold
+round now also buffers a clock wire whose pins exceed 0.14 ns of slew at the typical corner
+(commit `cb7e1d8`). The own checks gain the directed runs of these faults (`make directed-test`,
+which release 1.1's and 2.1's RTL fail), and the lockstep checks compare against release 1.1 with
+the same mends (`ref/rel11_fixes.patch`).
+
+| Figure | `deq_port` 2.1 | `deq_port` 2.2 | `deq_top` 2.1 | `deq_top` 2.2 |
+|---|---|---|---|---|
+| Synthesized cells | 16,507 | 16,685 | 10,541 | 11,187 |
+| Placed cells, without fill | 23,967 | 24,099 | 15,249 | 15,906 |
+| Standard cell area | 439,958 um2 | 442,216 um2 | 253,356 um2 | 259,290 um2 |
+| Utilization (cells and macros over the core) | 56.45% | 56.61% | (partitions are macros) | (partitions are macros) |
+| Power at the workload | 38.60 mW | 39.21 mW | 186.11 mW | 188.72 mW |
+| Wire length | 1,225,435 um | 1,233,653 um | 2,179,372 um | 2,208,965 um |
+| Setup slack, the level's sign-off | +0.328 ns | +0.251 ns | +0.137 ns | +0.084 ns |
+| Hold slack, the level's sign-off | +0.029 ns | +0.011 ns | +0.043 ns | +0.041 ns |
+| Setup and hold slack, flat timing of both levels |  |  | +0.137 ns, +0.043 ns | +0.084 ns, +0.044 ns |
+| Static IR drop | 0.146% | 0.212% | 0.294% | 0.313% |
+
+Release 2.1's figures are those of run `release_2_1g` (commit `54bb8a4`), release 2.2's those of
+run `release_2_2a` (runs/release_2_2.rst), each from its two `--record` sign-off runs and its own
+checks. Synthesis gives the servo 2,062 cells (1,904 in 2.1) and the hub reference 3,992 (3,468),
+and the top's worst setup path runs from the hub's loop stage into the chain compare's target.
 
 ## Release 2.1 against release 2.0
 
@@ -62,6 +103,12 @@ Optimism is the slack that a parent reads through the view beyond the slack of t
 
 ### Building each release
 
+- Release 2.2: `make signoff SIGNOFF_RELEASE=1` from any clone of commit `cb7e1d8` or later
+  with an empty build folder. Run `release_2_2a` made it in two parts (runs/release_2_2.rst): a
+  fresh clone of `de80694` with an empty build folder built both levels up to the top's second ECO
+  round, and the same clone, brought to `cb7e1d8`, ran the top's hold round and every step after
+  it. Nothing that the first part ran changed between the two commits except the hold ECO script,
+  whose partition run takes no clock buffer; the partition was not laid out again at `cb7e1d8`.
 - Release 2.1: `make signoff SIGNOFF_RELEASE=1` from any clone of commit `54bb8a4` with an empty
   build folder (run `release_2_1g`, runs/release_2_1.rst).
 - Release 2.0: `make signoff SIGNOFF_RELEASE=1` from any clone of commit `0c5a02f` (a shallow clone
@@ -74,7 +121,11 @@ Optimism is the slack that a parent reads through the view beyond the slack of t
 - Release 1.0: commit `c762062`, the same way (run `release_1_0b`, runs/release_1_0.rst).
 
 The repository holds no tag. The release 1.1 ECO scripts (`flow/eco/`) stay as optional targets
-for a later functional ECO on the final databases; `make signoff` does not run them.
+for a later functional ECO on the final databases; `make signoff` does not run them. The
+metal-only trial (`flow/spare/metal_trial.tcl`, `make metal-trial-port`, `make
+metal-trial-signoff`, `signoff/deq_port_metal.toml`) ran at commit `4b04373` on the release 2.1
+partition of run `release_2_1g` (runs/metal_trial.rst). It stays in the tree, outside `make
+signoff` and CI, and was not run on the release 2.2 databases.
 
 ## Release 2.0 against release 1.1
 
@@ -110,8 +161,20 @@ the constant folds (plan, section Area recovery; runs/pd_2_0.rst).
 
 ## RTL freeze
 
-The derivative's RTL is frozen at commit `3e837dd`, whose RTL the release run's commit `0c5a02f` carries.
-A later RTL change needs a reason from a report, a review or a failing test. Against release 1.1
+The RTL is frozen at commit `de80694` (release 2.2), whose RTL the release commit `cb7e1d8`
+carries. A later RTL change needs a reason from a report, a review or a failing test. Release 2.2
+changes, against release 2.1's RTL (frozen at `3e837dd`), only what the mends need, for reasons
+found by directed runs and the case bench (doc/design_review.rst, section Release 2.2 changes):
+
+- `pi_servo`: the phase to the unpacker decoded from the command, the applied offset and the step
+  request of the same cycle, with `phase_kept` for a step owed and not requested; a step counted by
+  the request that the unpacker saw; the aligned flag set only with the fill inside the limits;
+  the command's phase on the new output `offset_p` for OFFSET (DR-M1, DR-M2, DR-M4, DR-M5).
+- `hub_ref`: the sync capture less the rest still withheld (DR-M3).
+- `deq_port`: `offset_p` to the port registers.
+
+Release 2.0's RTL, the area-recovered derivative, was frozen at commit `3e837dd`, whose RTL the
+release run's commit `0c5a02f` carries. Against release 1.1
 (commit `2430cd0`) it changes only what the area recovery needs, and the design review of the
 change is in doc/design_review.rst, section Release 2.0 changes:
 
@@ -182,39 +245,42 @@ recovery), so order 2, the nearest to the planned 17,000 cells, stays the sizing
 
 ## Targets and measured results
 
-Release 2.1's figures come from run `release_2_1g` (commit `54bb8a4`, runs/release_2_1.rst): its
-two `signoff run --record` runs, its `--release` runs and its own checks (`make checks`). Release
-2.0's come from run `release_2_0d` (runs/release_2_0.rst).
+Release 2.2's figures come from run `release_2_2a` (runs/release_2_2.rst): its two `signoff run
+--record` runs, its `--release` runs and its own checks (`make checks`), the top's and the checks'
+at commit `cb7e1d8`. Release 2.1's come from run `release_2_1g` (commit `54bb8a4`,
+runs/release_2_1.rst).
 
-| Target (the specification's) | Limit | Release 2.1 (`release_2_1g`) | Release 2.0 (`release_2_0d`) |
+| Target (the specification's) | Limit | Release 2.2 (`release_2_2a`) | Release 2.1 (`release_2_1g`) |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; release bars SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks; release bars 30 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, `lock` passing; release bars SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks, `lock` passing; release bars 31 |
-| Function against release 1.1 | every pin the same in every cycle | LOCKSTEP PASS deq_top_tb: 12 runs; the unit locksteps, booth proofs and unit equivalence in `make checks` | lockstep 12 of 12 main-bench runs; unit locksteps, booth proof, unit equivalence |
-| `clk_core` and `clk_rx` setup | slack >= 0, every mode and corner | partition +0.328 ns, top +0.137 ns, flat +0.137 ns | partition +0.209 ns, top +0.102 ns, flat +0.102 ns |
-| Hold | slack >= 0 | partition +0.029 ns, top +0.043 ns, flat +0.043 ns | partition +0.029 ns, top +0.043 ns, flat +0.043 ns |
-| Routing, DRC and LVS | clean | 0 and 0 router violations, 0 and 0 DRC markers, LVS pass and pass | 0 router violations, 0 DRC markers, LVS clean on both levels |
-| Antenna | no net over a ratio | sign-off antenna pass and pass; strict deck 0 and 0 markers | 0 nets on both levels; strict deck 0 markers |
-| Slew, load and fanout | within the limits | 19 of 19 and 19 of 19 items | 19 of 19 items each |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; release bars SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks passed; release bars SIGNOFF PASS, 30 checks |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, `lock` passing; release bars SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks passed, `lock` passing; release bars SIGNOFF PASS, 31 checks |
+| Function against release 1.1 as mended | every pin the same in every cycle | LOCKSTEP PASS deq_top_tb: 12 runs, against release 1.1 with `ref/rel11_fixes.patch`; the unit locksteps, booth proofs and unit equivalence in `make checks` | LOCKSTEP PASS deq_top_tb: 12 runs against release 1.1 unmended; the unit locksteps, booth proofs and unit equivalence |
+| Directed runs of the mended faults (own check) | every run passes; release 1.1 fails each | DIRECTED PASS: 6 runs; release 1.1 refused on each of the 6 | not checked (2.1's RTL fails all 6) |
+| `clk_core` and `clk_rx` setup | slack >= 0, every mode and corner | partition +0.251 ns, top +0.084 ns, flat +0.084 ns | partition +0.328 ns, top +0.137 ns, flat +0.137 ns |
+| Hold | slack >= 0 | partition +0.011 ns, top +0.041 ns, flat +0.044 ns | partition +0.029 ns, top +0.043 ns, flat +0.043 ns |
+| Clock pin slew at the typical corner (sign-off's `clocks`) | at most 150 ps | pass on both levels, after the top's clock buffer `eco_clock_0` (178.4 ps before it) | pass on both levels |
+| Routing, DRC and LVS | clean | 0 and 0 router violations, DRC 3 of 3 items and 3 of 3, LVS pass and pass | 0 and 0 router violations, 0 and 0 DRC markers, LVS pass and pass |
+| Antenna | no net over a ratio | sign-off antenna pass and pass; strict deck 0 and 0 markers | sign-off antenna pass and pass; strict deck 0 and 0 markers |
+| Slew, load and fanout | within the limits | 19 of 19 and 19 of 19 items | 19 of 19 and 19 of 19 items |
 | Sustained throughput, least port | >= 8,936 samples in 10,000 cycles | 8,936 | 8,936 |
 | Testbench | every run passes | partition 16 of 16, top 19 of 19 | partition 16 of 16, top 19 of 19 |
-| Mutants | 85% of 30, 70% of 20 in control | sign-off runs: partition 29 of 30 and 19 of 20, top 29 of 30 and 19 of 20; release draws: partition 29 of 30 and 17 of 20, top 29 of 30 and 19 of 20 | sign-off runs: partition 29 of 30 and 19 of 20, top 29 of 30 and 19 of 20 |
-| Coverage | 90% of lines and of branches | partition 99.87% and 99.64%, top 100.00% and 100.00% | partition 99.87% and 99.64%, top 100% and 100% |
-| Gate-level simulation | every run passes from random starts | 24 of 24 and 24 of 24 | 24 of 24 on both levels |
-| Partition utilization | at least 53% on the final database | 56.45% with the spares, 55.76% without | 55.57% |
+| Mutants | 85% of 30, 70% of 20 in control | sign-off runs: partition 29 of 30 and 19 of 20, top 29 of 30 and 19 of 20; release draws: partition 29 of 30 and 17 of 20, top 29 of 30 and 19 of 20 | the same counts |
+| Coverage | 90% of lines and of branches | partition 99.87% and 99.64%, top 100.00% and 100.00% | partition 99.87% and 99.64%, top 100.00% and 100.00% |
+| Gate-level simulation | every run passes from random starts | 24 of 24 and 24 of 24 | 24 of 24 and 24 of 24 |
+| Partition utilization | at least 53% on the final database | 56.61% with the spares | 56.45% with the spares, 55.76% without |
 | Outlines | 3:2; partition at most 1,560,000 um2, top at most 7,950,000 um2 | partition 1,512.00 x 1,008.00 um (1,524,096 um2), top 3,401.76 x 2,267.84 um (7,714,647 um2); both goals met | the same |
-| Static IR drop | 1.2% partition, 0.8% top | partition 0.146%, top 0.294% | partition 0.165%, top 0.324% |
-| Power at the workload | (reported) | partition 38.60 mW, top 186.11 mW with its partitions | partition 37.98 mW, top 178.35 mW with its partitions |
-| Hold buffers (own check) | < 10% of cell area | partition 665 buffers (1.36%), top 305 buffers (0.87%) | partition 694 buffers (1.47%), top 266 (0.81%) |
-| Scan shift (own check) | every bit back | partition 2 chains of 3,338 flops, top flat 13 chains of 15,052 flops | partition 2 chains of 3,283 flops, top flat 13 chains of 14,806 |
-| Spare cells (own check) | the plan's groups, ties, reach and 1.5 to 2.5% of cell area | SPARE CHECK PASS on both levels; partition 55 groups, 743 cells, 10,144 um2 (2.31%), the farthest logic cell 111.4 um from a group (radius 120 um); top 26 groups, 351 cells, 4,796 um2 (1.89%), the farthest logic cell 237.5 um from a group (radius 250 um) | none |
-| Liberty against layout (own check) | no arc optimistic by over 5 ps, pin limits, leakage | LIBERTY CHECK PASS, both levels at the slow and fast corners, at most 0.6 ps optimistic | not checked; up to 0.28 ns optimistic |
-| Abstract antenna figures (own check) | every signal pin, by layer, as the final DEF gives | ANTENNA VIEW CHECK PASS on both levels | gate areas only |
-| Floorplan and channels (own checks) | outline, utilization, macros, pins, chains; plain channels at most 60 um | FLOORPLAN CHECK PASS: deq_port; FLOORPLAN CHECK PASS: deq_top; CHANNELS PASS: 6 plain channels, none over 60.0 um | FLOORPLAN CHECK PASS on both levels; 6 plain channels, none over 60 um |
-| Partition size | about 17,000 cells | 16,507 synthesized, 23,967 placed and routed, of which 743 spares and 208 SRAM input diodes | 16,507 synthesized, 22,950 placed and routed |
-| Top size, own logic | about 11,000 cells | 10,541 synthesized, 15,249 placed and routed, of which 351 spares | 10,541 synthesized, 14,580 placed and routed |
+| Static IR drop | 1.2% partition, 0.8% top | partition 0.212%, top 0.313% | partition 0.146%, top 0.294% |
+| Power at the workload | (reported) | partition 39.21 mW, top 188.72 mW with its partitions | partition 38.60 mW, top 186.11 mW with its partitions |
+| Hold buffers (own check) | < 10% of cell area | partition 640 buffers (1.31%), top 245 buffers (0.69%) | partition 665 buffers (1.36%), top 305 buffers (0.87%) |
+| Scan shift (own check) | every bit back | partition 2 chains of 3,364 flops, top flat 13 chains of 15,156 flops | partition 2 chains of 3,338 flops, top flat 13 chains of 15,052 flops |
+| Spare cells (own check) | the plan's groups, ties, reach and 1.5 to 2.5% of cell area | SPARE CHECK PASS on both levels; partition 55 groups, 743 cells, 10,144 um2 (2.29%), the farthest logic cell 112.1 um from a group (radius 120 um), 13 of the 55 spare flops behind a clock gate; top 26 groups, 351 cells, 4,794 um2 (1.85%), the farthest logic cell 234.2 um from a group (radius 250 um), none behind a gate | SPARE CHECK PASS on both levels; partition 55 groups, 743 cells (2.31%), top 26 groups, 351 cells (1.89%) |
+| Liberty against layout (own check) | no arc optimistic by over 5 ps, pin limits, leakage | LIBERTY CHECK PASS, both levels at the slow and fast corners, at most 0.8 ps optimistic and 0.1 ps pessimistic | LIBERTY CHECK PASS, both levels at the slow and fast corners, at most 0.6 ps optimistic |
+| Abstract antenna figures (own check) | every signal pin, by layer, as the final DEF gives | ANTENNA VIEW CHECK PASS on both levels | ANTENNA VIEW CHECK PASS on both levels |
+| Floorplan and channels (own checks) | outline, utilization, macros, pins, chains; plain channels at most 60 um | FLOORPLAN CHECK PASS: deq_port; FLOORPLAN CHECK PASS: deq_top; CHANNELS PASS: 6 plain channels, none over 60.0 um | the same |
+| Partition size | about 17,000 cells | 16,685 synthesized, 24,099 placed and routed, of which 743 spares | 16,507 synthesized, 23,967 placed and routed, of which 743 spares and 208 SRAM input diodes |
+| Top size, own logic | about 11,000 cells | 11,187 synthesized, 15,906 placed and routed, of which 351 spares | 10,541 synthesized, 15,249 placed and routed, of which 351 spares |
 
-`INTERP_ORDER` is 2: the partition synthesizes to 16,507, 23,279 and 29,824 cells at orders 2,
+`INTERP_ORDER` is 2: on release 2.1's RTL the partition synthesized to 16,507, 23,279 and 29,824 cells at orders 2,
 3 and 4, and order 2 is the nearest to the planned 17,000 (plan, section Area recovery).
 
 ## Using it
@@ -240,11 +306,11 @@ The test command is `make ci` (what `.ci/run` calls). Other targets:
 | `make signoff` | from an empty build folder: synthesis of the present RTL, the partition's layout with its hold ECO and views, the top's layout with its ECO rounds and views, `signoff run` of each level (the partition's beside the top's layout, each writing its record), the own checks and their bad inputs, and the exhaustive `booth_mul` proof beside the layouts; thread counts pinned (`SIGNOFF_CORES` = 10 for the layouts) |
 | `make signoff SIGNOFF_RELEASE=1` | the same, ending with `signoff run --release` of each level beside the own checks (the release run) |
 | `make checks`, `make checks-bad` | the own checks on the final databases (flat timing, scan shift, the lockstep checks against release 1.1 at the top, the unpacker, `hop_delay`, `rx_frontend`, `pi_servo` and the Farrow, the directed runs, the mutant proofs, unit equivalence, four-state simulation, floorplan and utilization, plain channels, hold buffers, off-list cells, the strict antenna deck, the Liberty and abstract views against the layout, the spare cells), and their bad inputs |
-| `make lockstep`, `make lockstep-bad` | release 1.1's RTL (`ref/rel11`, checked against its sums) and the present RTL side by side in every run of the main bench from random starts, every pin of `deq_top` and of the four `deq_port` compared at every clock edge once the resets have acted; a tap taken a cycle late must fail it |
+| `make lockstep`, `make lockstep-bad`, `make lockstep-mend-bad` | release 1.1's RTL (`ref/rel11`, checked against its sums) with the release 2.2 mends of `ref/rel11_fixes.patch`, applied to copies only where every context line matches, and the present RTL side by side in every run of the main bench from random starts, every pin of `deq_top` and of the four `deq_port` compared at every clock edge once the resets have acted; a tap taken a cycle late must fail it, and a mend whose context is changed must be refused |
 | `make unpack-test`, `make unpack-test-bad` | unit lockstep of `iq_unpack` against release 1.1's at orders 2, 3 and 4 (`tests/iq_unpack_tb.sv`), filling the store to its top; a ring with its top wrap one set off must fail it |
 | `make farrow-lockstep`, `make farrow-lockstep-bad` | unit lockstep of the Farrow against release 1.1's at orders 2, 3 and 4 |
 | `make booth-proof`, `make booth-proof-ci`, `make booth-proof-bad` | every `booth_mul` configuration in use against `a * b` and release 1.1's multiplier for every operand pair, at order 4 for every phase value (`booth-proof-ci`: the configurations of order 2 and the divider); a multiplier with a wrong half adder must fail it |
-| `make hop-test`, `make rx-test`, `make servo-test` (each with `-bad`) | unit locksteps of `hop_delay`, `rx_frontend` and `pi_servo` against release 1.1's, directed cases then random stimulus from several seeds; the bad inputs are the surviving mutants 31, 95, 90 and 99 |
+| `make hop-test`, `make rx-test`, `make servo-test` (each with `-bad`) | unit locksteps of `hop_delay`, `rx_frontend` and `pi_servo` against release 1.1's (for `pi_servo`, release 1.1's as mended, which is the present servo, so that test shows only that the mutants are caught), directed cases then random stimulus from several seeds; the bad inputs are the surviving mutants 31, 95, 90 and 99 |
 | `make directed-test`, `make directed-test-bad` | the directed top-level runs (`tests/deq_directed_tb.sv`): a servo phase wrap at the low and at the high fill limit at orders 2 and 4, with every valid uplink sample held to its position, and a stray framer sync 16 and 17 edges before a real one, with the next sync's error and the rate word's move held to the plan; release 1.1's RTL must fail every run on its own check |
 | `make rx-mutant-proof` | Yosys induction that mutant 95 changes no output of `rx_frontend` and `ebuf_write` but `word_index` while the word is unlocked (its strict form must fail) |
 | `make booth-mutant-proof` | the booth proof with the top's mutant 8 in every group, which must still pass |
@@ -252,7 +318,7 @@ The test command is `make ci` (what `.ci/run` calls). Other targets:
 | `make liberty-check`, `make liberty-check-bad` | each level's slow and fast Liberty against its routed database with the sign-off parasitics and the constraints' derate: no arc more than 5 ps optimistic, limits on every pin, leakage; a view with one setup arc 20 ps short must fail it |
 | `make liberty-raw-report` | the same comparison for the raw views of `write_timing_model` (a report) |
 | `make antenna-view-check`, `make antenna-view-check-bad` | each abstract's antenna figures recomputed from the final DEF through KLayout, and read back by OpenROAD; an abstract with one pin's partial metal area halved must fail it |
-| `make metal-trial-port`, `make metal-trial-signoff` | a metal-only trial on the final partition (one spare buffer spliced into a wire, variant `metal_trial`) and its sign-off against the final database with `[frozen]` base layers (`signoff/deq_port_metal.toml`) |
+| `make metal-trial-port`, `make metal-trial-signoff` | a metal-only trial on the final partition (one spare buffer spliced into a wire, variant `metal_trial`) and its sign-off against the final database with `[frozen]` base layers (`signoff/deq_port_metal.toml`); run at commit `4b04373` on release 2.1's partition, not on release 2.2's |
 | `make spare-sizing-case` | the plan's sizing case on the final top: the nearest spare groups to the sync-loss compare and to CTRL (a report) |
 | `make picture-spares-port` | `runs/deq_port_spares.png`, the final partition with its spares marked |
 | `make figures-port`, `make figures-top` | the integration notes' figures read from each level's final database, views and sign-off run |
@@ -288,7 +354,26 @@ interface and register map (`doc/interface.rst`), the design review table
 
 ## Open items
 
-`signoff/pending` is empty. Both levels of release 2.1 are signed off and every own check passes (status above). Open are:
+`signoff/pending` is empty. Both levels of release 2.2 are signed off (status above). Open are:
+
+- Release 2.2 was not built by one `make signoff` from one commit: its top's hold round and all
+  that follows ran at `cb7e1d8`, the rest at `de80694` (runs/release_2_2.rst). A single run from
+  `cb7e1d8` or later has not been made.
+- The lockstep checks compare against release 1.1 with the release 2.2 mends applied, so for
+  `pi_servo` and `hub_ref` they compare the present RTL with itself. The mends are shown only by
+  the directed runs (`make directed-test`), the case bench's `rejoin` and the reference model.
+- The directed runs cover the stray sync at order 2 only. At order 2 the lower-limit wrap shows
+  release 2.1's fault in only 3 of its 24 ramps, so that run's margin for catching it is thin.
+  The refusal of a reference file from outside `ref/rel11` in `directed-test-bad` has not been
+  seen to fail.
+- The reference model takes one lowest fill a basic frame, so it never owes a step at a limit
+  while aligned: its test of the held phase (`test_servo_keeps_the_phase_at_a_limit`) passes on
+  the old model too and fails only on a model whose integrator hold ignores the fill flags. The
+  model does not represent the step counting (DR-M2) or the cycle in which the command moves
+  (DR-M5), and it still measures a sync 1 to 15 edges after a taken one, which the RTL ignores.
+- The hub reference grew from 3,468 to 3,992 synthesized cells for the capture less the rest
+  still owed, and the top's worst setup path (+0.084 ns) runs from its loop stage into the chain
+  compare's target.
 
 - An rx reset that falls within the setup and hold window of a marker capture edge can still
   capture the cleared rx registers, as any asynchronous reset can meet a clock edge (design
@@ -330,7 +415,7 @@ interface and register map (`doc/interface.rst`), the design review table
   passages.
 - The top is mapped for delay in synthesis, because the area mapping left the hub's counter chain
   2 ns over the period; its own logic is 10,541 cells against 10,787 in release 1.1.
-- Mutants that the locked benches leave in runs `release_2_0d`, `release_2_1f` and `release_2_1g` (the same draws and survivors), each with a test or proof of its
+- Mutants that the locked benches leave in runs `release_2_0d`, `release_2_1f`, `release_2_1g` and `release_2_2a` (the same draws and survivors; in `release_2_2a`'s partition release draw the offset update mutant is number 100, at its new line), each with a test or proof of its
   own, all in `make checks` (from commit `e24fa7d`, after the run) and CI:
 
   | Mutant | Change | Own test | Outcome |
@@ -369,10 +454,10 @@ interface and register map (`doc/interface.rst`), the design review table
   bit) is counted on the final top by `make spare-sizing-case`: on run `release_2_1g` the nearest group to the sync-loss counter, `spare_g009`, stands 88.6 um from its registers and carries it alone, and the nearest to CTRL's registers, `spare_g012`, stands 95.6 um away and carries it alone.
 - A spare clock gate put into use needs a free leaf of the `clk_core` tree, which is not counted
   (DR-S6).
-- 15 of the partition's 55 spare flops take a clock leaf behind one of the RTL's clock gates
+- 13 of the partition's 55 spare flops take a clock leaf behind one of the RTL's clock gates
   (`u_hop_delay`'s capture gate or an unpacker entry gate), so a bit put into use there loads
-  only while that gate is open. The top's 26 are on free leaves (`make spare-check` from commit
-  `a117f71` on the databases of run `release_2_1g`, DR-S12).
+  only while that gate is open. The top's 26 are on free leaves (`make spare-check` on the
+  databases of run `release_2_2a`; 15 of 55 on those of `release_2_1g`, DR-S12).
 
 Release 2.1 closes release 2.0's items on the views: the Liberty no longer reads optimistic
 (worst optimism 0.6 ps after the correction, against up to 2.019 ns in the raw model, and worst
