@@ -9,33 +9,38 @@ and its supply pins are TopMetal2 straps. These notes give what the chip needs t
 and time it. What the pins and registers do is specified in the Vacaville-DEQ interface, and the
 sizes and budgets are derived in the Vacaville-DEQ plan.
 
-Release 2.1 (commit ``54bb8a4``) has the function, RTL, pins and outlines of release 2.0, which
-is an area-recovered derivative of release 1.1 (commit ``2430cd0``). Every signal pin of
-``deq_top`` and of ``deq_port`` keeps its name, direction, edge, order and coordinates, every
-port budget stays, and from the same inputs every output pin carries in every cycle the value that
-release 1.1 gives, once reset has acted (Vacaville-DEQ plan, section Area recovery). Both levels
-are laid out again with groups of spare cells for later fixes in metal, so the placement, the scan
-order and every view file are new, and the views now carry corrected timing arcs, pin limits,
-leakage and the antenna areas behind every pin. The flow's final databases are the partition's
-``eco`` variant (after its hold ECO) and the top's ``eco3`` variant (after two ECO rounds and a
-hold round), and every hand-off view is written from them. What changes for the chip is given
-under Changes in release 2.1.
+Release 2.2 mends three faults of release 2.1's RTL (commit ``de80694``). The servo keeps the
+phase with its integer step and counts a step by the request that the unpacker saw, the aligned
+flag sets only with the fill inside the servo limits, and the hub reference measures a sync taken
+during an alignment's pause at the hub position less the rest still owed. The top's hold round
+also puts a clock buffer on one wire of ``clk_rx0`` (commit ``cb7e1d8``). Every signal pin of
+``deq_top`` and of ``deq_port`` keeps its name, direction, edge, order and coordinates, and the
+port budgets, the outlines and the register map are those of release 2.1. Both levels are laid
+out again from the mended RTL, so the placement, the scan order and every view file are new. The
+flow's final databases are the partition's ``eco`` variant (after its hold ECO) and the top's
+``eco3`` variant (after two ECO rounds and a hold round), and every hand-off view is written from
+them. What changes for the chip is given under Changes in release 2.2.
 
-Release 2.1 is signed off on both levels. Its release run ``release_2_1g``, one ``make signoff
-SIGNOFF_RELEASE=1`` from a fresh clone of commit ``54bb8a4`` with an empty build folder, ended
-with exit 0. ``deq_port`` reads SIGNOFF PASS with 29 checks and ``deq_top`` SIGNOFF PASS with 30,
-``lock`` passing, and both pass their release bars (30 and 31 checks). Every own check passes,
-the strict antenna deck, the spare check, the Liberty check and the abstract check among them,
-and every bad input is refused. Both outline goals are met.
+Release 2.2 is signed off on both levels. Its release run ``release_2_2a`` built the partition
+and the top up to the top's ``eco2`` variant with ``make signoff SIGNOFF_RELEASE=1`` from a fresh
+clone of commit ``de80694`` with an empty build folder. The top's first sign-off there failed its
+clocks check alone (under Changes in release 2.2), so the top's hold round (``eco3``, the final
+top), its views, its sign-off, the project's own checks with their bad inputs and the release
+bars of both levels ran again in the same build folder at commit ``cb7e1d8``, and none of them
+failed. ``deq_port`` reads SIGNOFF PASS with 29 checks and ``deq_top`` SIGNOFF PASS with 30,
+``lock`` passing, and both pass their release bars (30 and 31 checks). The own checks read CHECKS
+PASS with 22 checks, the strict antenna deck, the spare check, the Liberty check and the abstract
+check among them, and BAD INPUTS REFUSED with 21. The Booth proof, run beside the layouts at
+``de80694``, passes 9 of 9 configurations. Both outline goals are met.
 
-Unless another run is named with it, a figure in these notes was read on run ``release_2_1g``
-(commit ``54bb8a4``) with openroad on two threads and one corner a session. The partition's figures
-were read on its final database ``build/deq_port/results/ihp-sg13g2/deq_port/eco/6_final.odb``, and
-the top's on its final database ``build/deq_top/results/ihp-sg13g2/deq_top/eco3/6_final.odb``, each
-with the parasitics that its sign-off extracted from it for each corner and the kit's cell Liberty
-(the top with the partition's Liberty views as well). The flow's own ``6_final.spef`` beside a
-database carries no corner scaling of capacitance, so the sign-off parasitics are used. Figures
-that rest on the partition's abstract are marked as estimates.
+Unless another run is named with it, a figure in these notes was read on run ``release_2_2a`` with
+openroad on two threads and one corner a session. The partition's figures were read on its final
+database ``build/deq_port/results/ihp-sg13g2/deq_port/eco/6_final.odb``, and the top's on its final
+database ``build/deq_top/results/ihp-sg13g2/deq_top/eco3/6_final.odb``, each with the parasitics
+that its sign-off extracted from it for each corner and the kit's cell Liberty (the top with the
+partition's Liberty views as well). The flow's own ``6_final.spef`` beside a database carries no
+corner scaling of capacitance, so the sign-off parasitics are used. Figures that rest on the
+partition's abstract are marked as estimates.
 
 
 
@@ -57,7 +62,8 @@ places its views:
 * ``make layouts-top`` builds the top on those views (``make layout-top``) and gives it three ECO
   rounds, each from a slack-only sign-off run on its input (``make eco-rounds-top``): two rounds
   of ``flow/deq_top/eco.tcl`` (diodes, repeaters and stronger drivers, variants ``eco`` and
-  ``eco2``) and a hold round with the partition's hold ECO (variant ``eco3``, the final top).
+  ``eco2``) and a hold round with the partition's hold ECO (variant ``eco3``, the final top),
+  which first buffers each clock wire whose pins read over 0.14 ns of slew at the typical corner.
   ``make views-top`` then writes the top's views to ``build/deq_top/views``.
 * ``make signoff`` runs all of this from an empty build folder, then ``signoff run`` of each level
   (the partition's beside the top's layout) and the project's own checks with their bad inputs.
@@ -136,7 +142,7 @@ Caveats
 * The views carry leakage power only. Dynamic power of a level comes from its netlist and an
   activity, as in the top's sign-off.
 * The netlists ``deq_top.v`` and ``deq_port.v`` leave out the physical-only cells: taps, fill and
-  the antenna diodes (the partition's SRAM input diodes and repair diodes, 250 in its final DEF,
+  the antenna diodes (the partition's SRAM input diodes and repair diodes, 276 in its final DEF,
   and the top's edge diodes). The GDS and the DEF hold them, so a chip LVS or antenna check must
   take them from the layout, not from these netlists.
 * The kit has no -40 C Liberty for ``RM_IHPSG13_2P_256x32_c2_bm_bist``, so its -55 C view
@@ -327,7 +333,7 @@ side into the die, and the figures are pin centres from the die's lower-left cor
 
 The receive and uplink groups are centred on the middle strip, and the bus groups on the channel,
 so they move whenever the centre of the die changes. The spans are those of the database of run
-``release_2_1g``, and the moves against release 1.1 are given under Changes in release 2.0. The
+``release_2_2a``, and the moves against release 1.1 are given under Changes in release 2.0. The
 register port stays at the west end of the north edge. The floorplan check (``make
 floorplan-check-top``, ``flow/check/floorplan.tcl``) holds every pin to its edge and the ports of
 the links to their order. ``reg_wdata[31:21]`` are unread, because no register has a writable
@@ -371,22 +377,22 @@ between them:
    * - deq_port
      - its TopMetal1 pins to every cell and macro
      - 1.2% (14.4 mV)
-     - 0.146% (1.76 mV)
+     - 0.212% (2.54 mV)
      - sign-off of the partition
    * - deq_top
      - its TopMetal2 pins to the partitions' TopMetal1 pins and its own cells
      - 0.8% (9.6 mV)
-     - 0.294% (3.53 mV), estimate
+     - 0.313% (3.76 mV), estimate
      - sign-off of the top
 
 Both are static drops with the activity of the sustained workload, on the worse rail (``VDD`` at
 both levels), as the sign-off power and IR checks measure them. The top's figure rests on the
-partitions' abstracts and their own power. Its worst point lies at the buffer
-``u_chain_compare/wire2545``, beside the channel, and ``VSS`` drops 0.273% (3.28 mV). The
-shares add up to the whole 2%, so no part of it is left for the chip's grid up to the TopMetal2
-pins. With the same workload the top draws 186.1 mW, of which 154.4 mW are the four partitions
-at the 38.60 mW of their own run (sign-off power checks of both levels), and the top's own cells
-31.7 mW.
+partitions' abstracts and their own power. Its worst point lies at the flop
+``u_bus_pipe/first_data[59]``, beside the channel in the middle strip, and ``VSS`` drops 0.200%
+(2.40 mV). In the partition ``VSS`` drops 0.170% (2.04 mV). The shares add up to the whole 2%, so
+no part of it is left for the chip's grid up to the TopMetal2 pins. With the same workload the
+top draws 188.7 mW, of which 156.8 mW are the four partitions at the 39.21 mW of their own run
+(sign-off power checks of both levels), and the top's own cells 31.9 mW.
 
 Clocks, resets and budgets
 ==========================
@@ -397,12 +403,12 @@ Clocks
 ==================  =====================  ===============  ========  =====  ==============
 Pin                 Source                 Edge             func      shift  Pin capacitance
 ==================  =====================  ===============  ========  =====  ==============
-``clk_core``        chip core clock, also  north,           7.272 ns  40 ns  0.133 pF
+``clk_core``        chip core clock, also  north,           7.272 ns  40 ns  0.145 pF
                     of the head-end        x 1,736.64 um
                     interface, the
                     framers and the
                     combiner
-``clk_rx{p}``       recovered clock of     east, with link  8.138 ns  40 ns  0.069 to 0.165 pF
+``clk_rx{p}``       recovered clock of     east, with link  8.138 ns  40 ns  0.069 to 0.153 pF
                     link p from its PCS    p
 ==================  =====================  ===============  ========  =====  ==============
 
@@ -439,102 +445,106 @@ partitions left out.
      - Fast (ns)
    * - ``rx0_*`` (36)
      - clk_rx0
-     - 2.32
-     - 1.46
-     - 1.01
+     - 2.26
+     - 1.42
+     - 0.98
    * - ``rx1_*`` (36)
      - clk_rx1
-     - 1.74
-     - 1.11
+     - 1.75
+     - 1.12
      - 0.77
    * - ``rx2_*`` (36)
      - clk_rx2
-     - 2.33
-     - 1.46
-     - 1.00
+     - 2.22
+     - 1.40
+     - 0.96
    * - ``rx3_*`` (36)
      - clk_rx3
-     - 1.74
+     - 1.75
      - 1.11
      - 0.77
    * - ``ul0_*`` to ``ul3_*`` (34 each)
      - clk_core
-     - 2.86 to 2.87
-     - 1.82
+     - 2.87
+     - 1.82 to 1.83
      - 1.25 to 1.26
    * - ``reg_*`` (72)
      - clk_core
-     - 2.87 to 2.89
-     - 1.82 to 1.83
-     - 1.25 to 1.26
+     - 2.87 to 2.99
+     - 1.83 to 1.91
+     - 1.26 to 1.33
    * - ``bus_in_data`` (128)
      - clk_core
-     - 3.08
-     - 1.93
-     - 1.31
+     - 2.99
+     - 1.88
+     - 1.28
    * - ``bus_in_valid`` (1)
      - clk_core
-     - 2.88
-     - 1.83
+     - 2.85
+     - 1.81
      - 1.25
    * - ``bus_out_data`` (128)
      - clk_core
-     - 2.92
-     - 1.84
+     - 2.89
+     - 1.82
      - 1.24
    * - ``bus_out_valid`` (1)
      - clk_core
-     - 2.89
-     - 1.84
+     - 2.91
+     - 1.85
      - 1.27
    * - ``tx_hf_sync`` (1)
      - clk_core
-     - 2.87
-     - 1.82
-     - 1.25
+     - 2.89
+     - 1.83
+     - 1.26
    * - all registers
      - clk_core
-     - 2.904
-     - 1.842
-     - 1.265
+     - 2.900
+     - 1.839
+     - 1.264
    * - all registers
      - clk_rx0
-     - 2.327
-     - 1.464
-     - 1.010
+     - 2.271
+     - 1.429
+     - 0.985
    * - all registers
      - clk_rx1
-     - 1.743
-     - 1.109
-     - 0.769
+     - 1.753
+     - 1.116
+     - 0.774
    * - all registers
      - clk_rx2
-     - 2.330
-     - 1.465
-     - 1.003
+     - 2.219
+     - 1.397
+     - 0.957
    * - all registers
      - clk_rx3
-     - 1.744
-     - 1.108
-     - 0.766
+     - 1.750
+     - 1.112
+     - 0.769
 
-The top's port registers on ``clk_core`` lie within 0.187 ns of that mean at the slow corner
-(``u_bus_pipe/first_data[25]``), and those on each ``clk_rx{p}`` within 0.094 ns. Release 2.0's
-figures (run ``release_2_0``) do not hold for release 2.1, because its clock trees are new.
+The top's port registers on ``clk_core`` lie within 0.157 ns of that mean at the slow corner
+(``u_reg_port/write_data[1]``, earlier than the mean), and those on ``clk_rx1`` to ``clk_rx3``
+within 0.044 ns. On ``clk_rx0`` the 36 link registers lie within 0.032 ns, and the first flop of
+the rx reset synchronizer, which the hold round's clock buffer drives, arrives 0.207 ns after the
+mean (0.137 ns at the typical corner and 0.095 ns at the fast one). Release 2.1's figures (run
+``release_2_1g``) do not hold for release 2.2, because its clock trees are new.
 
 Inside the partition, read the same way on its ``eco`` database, each port register on
-``clk_core`` arrives at 1.67 to 1.82 ns (slow), 1.07 to 1.17 ns (typ) and 0.75 to 0.82 ns
-(fast), against a mean of 1.763 ns over all its core registers at the slow corner with a port
-skew of 0.122 ns (sign-off of the partition, at ``u_ebuf_read/capture[1]``). Those on ``clk_rx``
-arrive at 1.58 to 1.60, 0.99 to 1.01 and 0.67 to 0.69 ns.
+``clk_core`` arrives at 1.75 to 1.80 ns (slow), 1.11 to 1.14 ns (typ) and 0.76 to 0.79 ns
+(fast), against a mean of 1.785 ns over all its core registers at the slow corner with a port
+skew of 0.094 ns (sign-off of the partition, at ``u_ebuf_read/capture[112]``, which drives
+``scan_out[0]``). Those on ``clk_rx`` arrive at 1.49 to 1.51, 0.94 to 0.96 and 0.64 to 0.66 ns.
 
 The port budgets count from the mean clock arrival at the block's registers. The constraints set
 each input and output delay against a register whose arrival is near the mean, which
-``deq_top.sdc`` names (``u_chain_compare/fall[18]$_DFF_PN0_/CLK`` for ``clk_core``, and one
-``u_rx_retime`` register for each ``clk_rx{p}``). In the ``eco3`` database the ``clk_core``
-register lies within 0.010 ns of the mean of the top's core registers at every corner, and each
-``clk_rx{p}`` register within 0.008 ns of its clock's mean. The budgets therefore hold for chip
-registers that see the clock at that mean arrival. The chip's tree then reaches each ``deq_top``
+``deq_top.sdc`` names (``u_chain_compare/delay_held[80]$_DFFE_PN0P_/CLK`` for ``clk_core``, and
+one ``u_rx_retime`` register for each ``clk_rx{p}``). In the ``eco3`` database the ``clk_core``
+register lies within 0.018 ns of the mean of the top's core registers at the slow corner (0.009
+ns at the typical and 0.005 ns at the fast), and each ``clk_rx{p}`` register within 0.010 ns of
+its clock's mean. The budgets therefore hold for chip registers that see the clock at that mean
+arrival. The chip's tree then reaches each ``deq_top``
 clock pin earlier than those registers by about the figures of the last rows, which differ by
 corner.
 
@@ -633,47 +643,54 @@ parasitics, in ns:
 ==================  =================  ==========================
 Interface           Setup, slow        Hold, worst corner
 ==================  =================  ==========================
-``rx0`` inputs      +1.715             +0.270 (fast)
-``rx1`` inputs      +3.324             +0.065 (fast)
-``rx2`` inputs      +2.435             +0.100 (fast)
-``rx3`` inputs      +3.367             +0.083 (fast)
-``ul0`` outputs     +2.258             +0.165 (fast)
-``ul1`` outputs     +0.507             +0.129 (fast)
-``ul2`` outputs     +2.547             +0.158 (fast)
-``ul3`` outputs     +0.137             +0.171 (fast)
-``reg_*`` inputs    +1.438             +0.130 (fast)
-``reg_*`` outputs   +1.060             +0.296 (fast)
-``bus_in_*``        +1.242             +0.043 (fast)
-``bus_out_*``       +1.256             +0.237 (fast)
-``tx_hf_sync``      +1.611             +0.302 (fast)
+``rx0`` inputs      +1.800             +0.288 (fast)
+``rx1`` inputs      +3.356             +0.095 (fast)
+``rx2`` inputs      +2.525             +0.102 (fast)
+``rx3`` inputs      +3.425             +0.089 (fast)
+``ul0`` outputs     +2.405             +0.167 (fast)
+``ul1`` outputs     +1.497             +0.180 (fast)
+``ul2`` outputs     +2.460             +0.163 (fast)
+``ul3`` outputs     +0.097             +0.516 (fast)
+``reg_*`` inputs    +1.470             +0.058 (fast)
+``reg_*`` outputs   +0.953             +0.297 (fast)
+``bus_in_*``        +0.955             +0.041 (fast)
+``bus_out_*``       +0.524             +0.234 (fast)
+``tx_hf_sync``      +1.125             +0.407 (fast)
 ==================  =================  ==========================
 
-Every interface meets its budget. The least setup margins are on the uplinks of ports 3 and 1
-(``ul3_q[7]``, +0.137 ns, and ``ul1_q[3]``, +0.507 ns). The ``ul3_*`` margin is 0.058 ns less
-than in run ``release_2_1f``, and it is now the least setup slack in the top's sign-off. The
-least hold margin is at the bus inputs (+0.043 ns into ``u_bus_pipe/first_data[25]`` at the fast
-corner), after the hold round's 14 buffers on eight of them. In shift every interface has at
-least 26.13 ns of setup at the slow corner, and the hold figures are those above.
+Every interface meets its budget. The least setup margins are on the uplinks of port 3
+(``ul3_q[4]``, +0.097 ns), the bus outputs (``bus_out_data[79]``, +0.524 ns), the register port's
+outputs (``reg_rdata[16]``, +0.953 ns) and ``bus_in_valid`` (+0.955 ns, into the clock gate of the
+first bus stage). The ``ul3_*`` margin is 0.040 ns less than in run ``release_2_1g``, and the
+``bus_out_*`` margin 0.732 ns less, while ``ul1_*`` gains 0.990 ns. The top's least setup slack is
+not at a port (section Open items). The least hold margin is at the bus inputs (+0.041 ns into
+``u_bus_pipe/first_data[107]`` at the fast corner), after the hold round's five buffers on four of
+them, and the register port's inputs follow (+0.058 ns into ``u_reg_port/address[13]``). In shift
+every interface has at least 26.09 ns of setup at the slow corner, and the hold figures are those
+above.
 
-In the same database the output buffers of ``bus_out_*`` and ``reg_ack``, of 28 of the 34
-``ul3_*`` pins, of 28 of the 32 ``reg_rdata`` pins and of 7 ``ul1_*`` pins sit over 1 mm from
-their pins (1.0 to 2.0 mm). At the slow corner with the loads above, ``ul3_*`` reach their pins
-with transitions of up to 0.57 ns (0.93 ns at ``ul3_valid``), ``ul1_i[3]`` with 0.74 ns and
-``bus_out_*`` with up to 1.14 ns, against 0.08 to 0.41 ns at the pins of ports 0 and 2.
+In the same database the output buffers of ``bus_out_*`` and ``reg_ack``, of 33 of the 34
+``ul3_*`` pins and of 27 of the 32 ``reg_rdata`` pins sit over 1 mm from their pins (1.0 to
+1.9 mm), and no ``ul1_*`` buffer does. At the slow corner with the loads above, ``ul3_*`` reach
+their pins with transitions of up to 0.59 ns (0.91 ns at ``ul3_carrier[1]`` and 1.18 ns at
+``ul3_valid``), ``ul1_sof`` with 0.87 ns and ``bus_out_*`` with up to 1.10 ns (1.42 ns at
+``bus_out_valid``), against 0.08 to 0.36 ns at the pins of ports 0 and 2.
 
 Inside the partition, measured on its ``eco`` database with the functional constraints, in ns:
 
 ==================  =================  =========================
 Partition ports     Setup, slow        Hold, worst corner (fast)
 ==================  =================  =========================
-``rx_*`` inputs     +2.236             +0.029
-``cfg_*``           +1.301             +0.080
-``chn_*``           +1.565             +0.080
-``hub_*``           +1.687             +0.086
-``ul_*`` outputs    +1.563             +0.168
+``rx_*`` inputs     +2.303             +0.011
+``cfg_*``           +1.147             +0.080
+``chn_*``           +1.680             +0.097
+``hub_*``           +1.714             +0.081
+``ul_*`` outputs    +1.315             +0.138
 ==================  =================  =========================
 
 Each partition port has 60% of its clock's period outside the partition in these constraints.
+The least hold margin, +0.011 ns from ``rx_data[20]`` into ``u_rx_frontend/byte_stream[52]``, is
+also the partition's least hold slack in its sign-off, against +0.029 ns in run ``release_2_1g``.
 
 Scan
 ====
@@ -689,17 +706,16 @@ Chain                    Domain                       Clock         Length
 =======================  ===========================  ============  ======
 0                        top core domain              clk_core      1,548
 1 + p (1 to 4)           top rx domain of port p      clk_rx{p}     38
-5 + 2p (5, 7, 9, 11)     partition p core domain      clk_core      2,920
+5 + 2p (5, 7, 9, 11)     partition p core domain      clk_core      2,946
 6 + 2p (6, 8, 10, 12)    partition p rx domain        clk_rx{p}     418
 =======================  ===========================  ============  ======
 
-The 15,052 scan flops of the 13 chains shift without inversion. The lengths were traced through
-the ``deq_top.v`` and ``deq_port.v`` of the views from each ``scan_in`` pin through buffers,
-inverters and scan flops to its ``scan_out`` pin. The project's scan shift check passes on the
-final netlists of both levels (run ``release_2_1g``). In ``shift`` the tester drives every clock pin
-at 25 MHz with ``scan_en`` and ``test_mode`` high and every reset pin high, so one load of the
-longest chain takes 2,920 cycles
-(116.80 us). ``scan_en`` also drives the scan enable of every clock gate, the unpacker's new entry
+The 15,156 scan flops of the 13 chains shift without inversion. The lengths were traced through the
+``deq_top.v`` and ``deq_port.v`` of the views from each ``scan_in`` pin through buffers, inverters
+and scan flops to its ``scan_out`` pin. The project's scan shift check passes on the final netlists
+of both levels. In ``shift`` the tester drives every clock pin at 25 MHz with ``scan_en`` and
+``test_mode`` high and every reset pin high, so one load of the longest chain takes 2,946 cycles
+(117.84 us). ``scan_en`` also drives the scan enable of every clock gate, the unpacker's new entry
 gates among them. ``test_mode`` bypasses the reset synchronizers, so the tester controls every
 reset from its pin. The order of the flops in a chain belongs to one layout, so test patterns are
 made from the ``deq_top.v`` and ``deq_port.v`` of the same views. No other test mode is
@@ -735,14 +751,124 @@ with the views' netlists::
     python3 flow/cells/check_cells.py --kit build/kit chip.v \
       build/deq_top/views/deq_top.v build/deq_port/views/deq_port.v
 
-On the views' netlists of run ``release_2_1g``, ``deq_top.v`` and ``deq_port.v``, it found 0 of
-37,561 instances off the list (13,840 in the top, 23,721 in the partition). The kit's I/O
+On the views' netlists, ``deq_top.v`` and ``deq_port.v``, it found 0 of 38,261 instances off
+the list (14,434 in the top, 23,827 in the partition). The kit's I/O
 cells (``sg13g2_IOPad*``, ``sg13g2_Corner``, ``sg13g2_Filler*``) also begin with ``sg13g2_``, so it
 names every pad cell of a chip netlist as off the list. A scratch chip netlist with two
 ``sg13g2_IOPadIn`` cells was refused with exit 1 on exactly those two. The chip's core netlist
 below the pad ring is checked this way, and each pad cell it names is read by hand. In a chip
 database ``deq_top`` is one instance, so its contents are checked from the views' netlists. Every
 statement of a checked netlist must be a declaration or an instance.
+
+Changes in release 2.2
+======================
+
+Release 2.2 mends the partition's servo and the top's hub reference (Vacaville-DEQ design
+review, section Release 2.2 changes, DR-M1 to DR-M5). Both levels are laid out again from the
+mended RTL with the floorplan, grid, clock, spare and repair scripts of release 2.1, and nothing is
+taken from the databases of release 2.1. Every view file is new, so the chip must time and test
+the block again from the views of release 2.2.
+
+At the pins and registers
+-------------------------
+
+The chip sees three changes, all at the uplinks and in the registers (Vacaville-DEQ interface):
+
+* A port whose integer step waits at a fill limit keeps its output time. In release 2.1 the servo
+  passed a new phase to the unpacker at once while it withheld the step, so a phase wrap at a
+  fill limit, from (N, p near 0) to (N - 1, p near 4,080), put the valid samples on ``ul{p}_*``
+  about one sample late at the lower limit, or early at the upper one, until the aligned flag
+  cleared. While a step is owed (PORT_STATUS[5] high) every output now keeps the applied offset
+  and the phase in use with it, and the phase of OFFSET takes effect with the last owed step
+  (section Output time and alignment). OFFSET still shows the command, so while a step is owed
+  its phase need not be the phase on the outputs. A step taken in the boundary cycle in which the
+  fill reaches a limit is now counted, so the applied offset stays that of the data path.
+* PORT_STATUS[6] (aligned) sets only after four measurements that each have PORT_STATUS[4] low,
+  the fill inside the servo limits, as well as PORT_STATUS[5] low (section Muting). A port inside
+  the range of equalization never sits at a limit and aligns as before. A port held at a limit
+  stays muted until its target comes within reach.
+* A ``tx_hf_sync`` taken while an alignment still withholds NCO updates is measured at the hub
+  position less the rest still owed (section Framer sync). In release 2.1 a stray sync 16 or 17
+  edges before a framer sync aligned the hub, the framer sync's error counted the rest twice, and
+  the next framer sync read 0.95 to 2.13 words off in HUB_ERROR, with HUB_FREQ moved by up to
+  about 110,000 units. HUB_ERROR now shows such a sync's error on the grid as it stands after the
+  pause, and the next sync's change of HUB_FREQ keeps the plan's bounds (plan, section Hub frame
+  reference). What the chip must drive on ``tx_hf_sync`` did not change.
+
+What stays
+----------
+
+* Pin names, directions, edges, layers, order and coordinates of both levels. The pin scripts are
+  those of release 2.1, and the pin groups read by ``make figures-port`` and ``make figures-top``
+  on run ``release_2_2a`` match the tables under Top pins and Partition pins.
+* The outlines, the partitions' origins and orientations, the middle strip, the channel, the
+  keep-outs and the grid's straps, read on the same databases (section Floorplan and pins).
+* The port budgets, loads, drivers and modes. The constraints in ``flow/sdc`` are those of
+  release 2.1, so the tables under Clocks, resets and budgets keep their limits.
+* The register map with its reset values, the latency L_UL, the approved cell list and the spare
+  cells' scheme. The top's sustained workload still gives 8,936 samples in 10,000 core cycles on
+  every port (sign-off of both levels).
+
+Layout and views
+----------------
+
+* The placement, clock trees, routing and scan order are new. The partition's core chain holds 26
+  flops more (2,946 against 2,920), the servo's registers of the kept phase and of the step
+  request, and its synthesized netlist has 3,309 registers against 3,283. The top's chains keep
+  their lengths. Test patterns made from the views of release 2.1 do not apply to release 2.2.
+* The top's hold round now also gives a clock wire a buffer halfway along it when its pins read
+  over 0.14 ns of slew at the typical corner. In run ``release_2_2a`` the first sign-off of the top,
+  on the ``eco3`` variant of commit ``de80694``, failed its clocks check alone, with 178.4 ps
+  against 150 ps at the two flops of port 0's rx reset synchronizer
+  (``g_rx_reset_sync[0].u_rx_reset_sync/release_q[0]`` and ``[1]``). The round of commit
+  ``cb7e1d8`` puts ``eco_clock_0`` (``sg13g2_buf_16``, at 2,510.0, 1,220.8 um) on that wire,
+  driving those two pins alone, and then repairs hold. The worst clock slew of the top is now
+  101.6 ps (at ``spare_g025_sdfrbpq_0``), and the synchronizer's first flop arrives 0.207 ns after
+  the mean of ``clk_rx0`` at the slow corner (section Latency at the port registers). The same
+  round put five hold buffers on four bus inputs, against 14 on eight in run ``release_2_1g``.
+* Every view file is written from the new databases. The Liberty arcs move with the new layout,
+  so a chip timing of release 2.1 must be repeated.
+
+Power and area
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure (sign-off, sustained workload)
+     - Release 2.1 (``release_2_1g``)
+     - Release 2.2 (``release_2_2a``)
+   * - ``deq_port`` power
+     - 38.60 mW
+     - 39.21 mW
+   * - ``deq_port`` standard cells without fill
+     - 23,967 cells, 439,958 um2
+     - 24,099 cells, 442,216 um2
+   * - ``deq_port`` synthesized cells
+     - 16,507
+     - 16,685
+   * - ``deq_port`` utilization
+     - 56.45%
+     - 56.61%
+   * - ``deq_port`` static IR drop
+     - 0.146%
+     - 0.212%
+   * - ``deq_top`` power
+     - 186.1 mW
+     - 188.7 mW
+   * - ``deq_top`` standard cells without fill
+     - 15,249 cells, 253,356 um2
+     - 15,906 cells, 259,290 um2
+   * - ``deq_top`` synthesized cells
+     - 10,541
+     - 11,187
+   * - ``deq_top`` static IR drop
+     - 0.294%
+     - 0.313%
+
+The top's own logic grows by 646 synthesized cells with the hub reference's mend, and the
+partition by 178 with the servo's. Both IR drops stay well within their shares of 1.2% and 0.8%.
 
 Changes in release 2.1
 ======================
@@ -770,7 +896,7 @@ its own tie cells.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (final databases, run ``release_2_1g``)
+   * - Figure (final databases, run ``release_2_2a``)
      - ``deq_port``
      - ``deq_top``
    * - Groups
@@ -780,14 +906,14 @@ its own tie cells.
      - 743
      - 351
    * - Area
-     - 10,144 um2, 2.31% of the standard cells
-     - 4,796 um2, 1.89% of the standard cells
+     - 10,144 um2, 2.29% of the standard cells
+     - 4,794 um2, 1.85% of the standard cells
    * - Reach of a group's centre (plan)
      - 120 um
      - 250 um
    * - Farthest logic cell from a complete group
-     - 111.4 um
-     - 237.5 um
+     - 112.1 um
+     - 234.2 um
 
 ``make views`` writes each level's spare list, ``deq_port_spares.csv`` and ``deq_top_spares.csv``
 beside the other views. Each line gives an instance, its cell, its group, its placement (corners
@@ -801,14 +927,15 @@ pins from the tie nets to the logic nets, and leaves a removed gate in place wit
 a tie. On the routed database this is an incremental global route around the reconnection, the
 wires of every touched net removed, and a detailed route of those nets only. The base layers
 stay as they are, which the level's sign-off confirms with ``[frozen]``. A trial of this on the
-final partition, one spare buffer spliced into a wire (``make metal-trial-port``), routed clean
-and passed ``frozen``, ``equiv``, ``drc``, ``lvs`` and ``slack`` with setup +0.326 ns and hold
-+0.029 ns (Vacaville-DEQ plan, section Spare cells). Each spare flop is
+final partition of run ``release_2_1g``, one spare buffer spliced into a wire (``make
+metal-trial-port``), routed clean and passed ``frozen``, ``equiv``, ``drc``, ``lvs`` and
+``slack`` with setup +0.326 ns and hold +0.029 ns (Vacaville-DEQ plan, section Spare cells). It
+was not repeated on the partition of release 2.2. Each spare flop is
 already a sink of the ``clk_core`` tree and a link of a ``clk_core`` scan chain, with its D and
 ``RESET_B`` on the group's high tie. A register bit put into use needs its D and reset moved only,
 unless the flop's clock net is behind a clock gate, which the spare list's ``CLK`` entry shows:
-15 of the partition's 55 spare flops are (7 behind ``u_hop_delay``'s capture gate, 8 behind the
-unpacker's entry gates), and none of the top's 26. Such a bit loads only while that gate is
+13 of the partition's 55 spare flops are (6 behind ``u_hop_delay``'s capture gate, 7 behind the
+unpacker's entry and tag gates), and none of the top's 26. Such a bit loads only while that gate is
 open, so the ECO takes a flop on a free leaf or moves its ``CLK`` to one.
 A spare clock gate has its clock input tied and needs a free leaf of the tree.
 
@@ -829,7 +956,7 @@ Hand-off views
   ``ANTENNAGATEAREA`` (the gates it drives inside the level), all computed from the final DEF. At
   the top, a net into a partition adds the partition pin's own figures.
 
-Read by ``make liberty-check`` and ``make liberty-raw-report`` on run ``release_2_1g``. Optimism is the slack that a parent reads through the view beyond the database's, over every arc of the kind; the raw model is ``write_timing_model``'s, as release 2.0 handed it over:
+Read by ``make liberty-check`` and ``make liberty-raw-report`` on run ``release_2_2a``. Optimism is the slack that a parent reads through the view beyond the database's, over every arc of the kind; the raw model is ``write_timing_model``'s, as release 2.0 handed it over:
 
 .. list-table::
    :header-rows: 1
@@ -843,75 +970,75 @@ Read by ``make liberty-check`` and ``make liberty-raw-report`` on run ``release_
      - Handed off, worst optimism
      - Handed off, worst pessimism
    * - ``deq_port``, slow
-     - 170.9 ps
-     - 154.8 ps
-     - 2019.0 ps
-     - 140.0 ps
-     - 0.4 ps
+     - 200.0 ps
+     - 281.8 ps
+     - 1853.1 ps
+     - 254.9 ps
+     - 0.8 ps
      - 0.1 ps
    * - ``deq_port``, fast
-     - 82.1 ps
-     - 60.4 ps
-     - 771.3 ps
-     - 66.7 ps
-     - 0.2 ps
+     - 71.2 ps
+     - 60.7 ps
+     - 703.4 ps
+     - 67.0 ps
+     - 0.1 ps
      - 0.1 ps
    * - ``deq_top``, slow
-     - 348.1 ps
-     - 437.2 ps
-     - 1350.8 ps
-     - 395.5 ps
-     - 0.6 ps
-     - 1.1 ps
+     - 361.2 ps
+     - 441.5 ps
+     - 2248.0 ps
+     - 399.4 ps
+     - 0.8 ps
+     - 0.1 ps
    * - ``deq_top``, fast
-     - 208.6 ps
-     - 129.1 ps
-     - 421.1 ps
-     - 142.6 ps
+     - 201.1 ps
+     - 129.3 ps
+     - 802.6 ps
+     - 142.8 ps
      - 0.2 ps
      - 0.1 ps
 
 The top's sign-off times the partitions through these views. Its worst slack by capturing clock
 in functional mode, read from each of its timing sessions by ``make top-by-clock``, is set beside
 the flat timing check's, which links both levels' netlists with their sign-off parasitics (run
-``release_2_1g``):
+``release_2_2a``):
 
 ======  ================  =====  ========  ===========  ===========
 Mode    Corner            Check  Clock     Top (ns)     Flat (ns)
 ======  ================  =====  ========  ===========  ===========
-func    fast_1p32V_m40C   hold   clk_core  +0.043       +0.043     
-func    fast_1p32V_m40C   hold   clk_rx0   +0.192       +0.055     
-func    fast_1p32V_m40C   hold   clk_rx1   +0.065       +0.055     
-func    fast_1p32V_m40C   hold   clk_rx2   +0.100       +0.055     
-func    fast_1p32V_m40C   hold   clk_rx3   +0.083       +0.055     
-func    fast_1p32V_m40C   setup  clk_core  +2.283       +2.315     
-func    fast_1p32V_m40C   setup  clk_rx0   +2.807       +2.807     
-func    fast_1p32V_m40C   setup  clk_rx1   +2.919       +2.924     
-func    fast_1p32V_m40C   setup  clk_rx2   +3.011       +3.011     
-func    fast_1p32V_m40C   setup  clk_rx3   +3.155       +3.158     
-func    slow_1p08V_125C   hold   clk_core  +0.154       +0.181     
-func    slow_1p08V_125C   hold   clk_rx0   +0.538       +0.200     
-func    slow_1p08V_125C   hold   clk_rx1   +0.294       +0.200     
-func    slow_1p08V_125C   hold   clk_rx2   +0.356       +0.200     
-func    slow_1p08V_125C   hold   clk_rx3   +0.318       +0.200     
-func    slow_1p08V_125C   setup  clk_core  +0.137       +0.137     
-func    slow_1p08V_125C   setup  clk_rx0   +1.019       +1.019     
-func    slow_1p08V_125C   setup  clk_rx1   +1.478       +1.539     
-func    slow_1p08V_125C   setup  clk_rx2   +1.761       +1.761     
-func    slow_1p08V_125C   setup  clk_rx3   +2.052       +2.113     
-func    typ_1p20V_25C     hold   clk_core  +0.083       +0.078     
-func    typ_1p20V_25C     hold   clk_rx0   +0.323       +0.113     
-func    typ_1p20V_25C     hold   clk_rx1   +0.147       +0.113     
-func    typ_1p20V_25C     hold   clk_rx2   +0.196       +0.113     
-func    typ_1p20V_25C     hold   clk_rx3   +0.171       +0.113     
-func    typ_1p20V_25C     setup  clk_core  +1.578       +1.552     
-func    typ_1p20V_25C     setup  clk_rx0   +2.159       +2.159     
-func    typ_1p20V_25C     setup  clk_rx1   +2.394       +2.422     
-func    typ_1p20V_25C     setup  clk_rx2   +2.573       +2.573     
-func    typ_1p20V_25C     setup  clk_rx3   +2.753       +2.780     
+func    fast_1p32V_m40C   hold   clk_core  +0.041       +0.044
+func    fast_1p32V_m40C   hold   clk_rx0   +0.189       +0.077
+func    fast_1p32V_m40C   hold   clk_rx1   +0.095       +0.077
+func    fast_1p32V_m40C   hold   clk_rx2   +0.102       +0.077
+func    fast_1p32V_m40C   hold   clk_rx3   +0.089       +0.077
+func    fast_1p32V_m40C   setup  clk_core  +2.213       +2.210
+func    fast_1p32V_m40C   setup  clk_rx0   +3.050       +3.050
+func    fast_1p32V_m40C   setup  clk_rx1   +2.917       +2.917
+func    fast_1p32V_m40C   setup  clk_rx2   +3.142       +3.118
+func    fast_1p32V_m40C   setup  clk_rx3   +3.046       +3.046
+func    slow_1p08V_125C   hold   clk_core  +0.149       +0.147
+func    slow_1p08V_125C   hold   clk_rx0   +0.539       +0.263
+func    slow_1p08V_125C   hold   clk_rx1   +0.356       +0.265
+func    slow_1p08V_125C   hold   clk_rx2   +0.354       +0.265
+func    slow_1p08V_125C   hold   clk_rx3   +0.338       +0.265
+func    slow_1p08V_125C   setup  clk_core  +0.084       +0.084
+func    slow_1p08V_125C   setup  clk_rx0   +1.751       +1.751
+func    slow_1p08V_125C   setup  clk_rx1   +1.444       +1.442
+func    slow_1p08V_125C   setup  clk_rx2   +2.117       +1.977
+func    slow_1p08V_125C   setup  clk_rx3   +1.923       +1.923
+func    typ_1p20V_25C     hold   clk_core  +0.082       +0.088
+func    typ_1p20V_25C     hold   clk_rx0   +0.321       +0.150
+func    typ_1p20V_25C     hold   clk_rx1   +0.192       +0.150
+func    typ_1p20V_25C     hold   clk_rx2   +0.198       +0.150
+func    typ_1p20V_25C     hold   clk_rx3   +0.182       +0.150
+func    typ_1p20V_25C     setup  clk_core  +1.554       +1.505
+func    typ_1p20V_25C     setup  clk_rx0   +2.578       +2.578
+func    typ_1p20V_25C     setup  clk_rx1   +2.387       +2.387
+func    typ_1p20V_25C     setup  clk_rx2   +2.791       +2.723
+func    typ_1p20V_25C     setup  clk_rx3   +2.643       +2.643
 ======  ================  =====  ========  ===========  ===========
 
-Flat timing also times the paths inside the partitions, which the top's sign-off does not see, so a clock whose worst path lies inside a partition reads less there; the receive clocks' hold, whose worst flat path is inside every partition at the same slack, is the clearest case. Over both modes and all corners the top's setup slack lies between -61 ps (clk_rx1 and clk_rx3, slow) and +26 ps (clk_core, typ) of the flat figure, and its hold slack between -27 ps (clk_core, slow) and +338 ps (clk_rx0, slow). These figures compare the worst path of each clock, not the same paths, so they do not measure the views' error at the partition pins path by path (design review, DR-V3).
+Flat timing also times the paths inside the partitions, which the top's sign-off does not see, so a clock whose worst path lies inside a partition reads less there; the receive clocks' hold, whose worst flat path is inside every partition at the same slack, is the clearest case. Over both modes and all corners the top's setup slack lies between 0 and +140 ps (clk_rx2, slow) of the flat figure, and its hold slack between -6 ps (clk_core, typ) and +276 ps (clk_rx0, slow). These figures compare the worst path of each clock, not the same paths, so they do not measure the views' error at the partition pins path by path (design review, DR-V3).
 
 Power and area
 --------------
@@ -921,8 +1048,8 @@ Power and area
    :widths: 44 28 28
 
    * - Figure (sign-off, sustained workload)
-     - Release 2.0
-     - Release 2.1
+     - Release 2.0 (``release_2_0``)
+     - Release 2.1 (``release_2_1g``)
    * - ``deq_port`` power
      - 37.98 mW
      - 38.60 mW
@@ -1459,38 +1586,45 @@ The release run's verdict on both levels is given at the head of these notes. Re
 run, the items that bear on integration are these:
 
 * The project's flat timing passes in both modes at every corner, with the parasitics and
-  constraints of the two levels' sign-off runs: setup +0.137 ns in ``func`` at the slow corner
-  (into ``ul3_q[7]``), hold +0.043 ns (into ``u_bus_pipe/first_data[25]`` at the fast corner),
-  recovery +1.428 ns and removal +0.324 ns. The least setup and hold now both lie at the top's
-  own ports, at the slacks that the top's sign-off reads. The bus inputs into
-  ``u_bus_pipe/first_data`` keep +0.181 ns of hold at the slow corner and +0.078 ns at the typical
-  one.
-* The top's sign-off passes the checks rtl, equiv, slack (setup +0.137 ns, hold +0.043 ns),
-  electrical (19 of 19 items), routing, antenna, structure and crossings among its 30. It passes
-  the check levels too, because the partition's sign-off passes, so the top signs off (SIGNOFF
-  PASS, 30 of 30 checks passing). The heaviest load is 295.7 fF against the limit of 300 fF, on
-  ``u_chain_compare/_4472_/Y``, and no output drives more than 8 loads, the limit.
-* The project's scan shift check passes on the final netlists: 13 chains of 15,052 flops in the
-  top and 2 chains of 3,338 in the partition, every bit of every chain back (section Scan).
-* The bus inputs hold the least hold margin of the top's ports. On ``eco2`` they missed hold by
-  0.017 ns at the fast corner (into ``u_bus_pipe/first_data[16]``), with eight of them under the
-  hold round's threshold of 0.04 ns. On ``eco3``, after the hold round's 14 buffers, they keep
-  +0.043 ns (section Port budgets).
-* The partition signs off (SIGNOFF PASS, 29 of 29 checks passing). Its slack check passes
-  with +0.328 ns of setup at the slow corner and +0.029 ns of hold at the fast one. Its 3,338
-  scan flops lie on its two chains with none left without scan (traced in ``deq_port.v``). The
-  top's ``deq_top.v`` has 1,700 scan flops on its five own chains and none without scan.
-* The partition's utilization on its final database is 56.45% in its sign-off (cells and
+  constraints of the two levels' sign-off runs: setup +0.084 ns in ``func`` at the slow corner
+  (from ``u_hub_ref/hub_stage[2]`` into ``u_chain_compare/chn_target[37]``), hold +0.044 ns (into
+  ``u_bus_pipe/first_data[107]`` at the fast corner), recovery +0.676 ns (into the reset pin of
+  ``u_bus_pipe/bus_out_data[110]`` at the slow corner) and removal +0.323 ns. The least setup
+  lies on a path of the top's own logic and the least hold at its bus inputs, at the slacks that
+  the top's sign-off reads. In run ``release_2_1g`` the least setup was +0.137 ns at ``ul3_q[7]``
+  and the least recovery +1.428 ns. The bus inputs into ``u_bus_pipe/first_data`` keep +0.147 ns
+  of hold at the slow corner and +0.088 ns at the typical one.
+* The top's sign-off passes the checks rtl, equiv, slack (setup +0.084 ns, hold +0.041 ns),
+  clocks (34 of 34 items), electrical (19 of 19 items), routing, antenna, structure and crossings
+  among its 30. It passes the check levels too, because the partition's sign-off passes, so the
+  top signs off (SIGNOFF PASS, 30 of 30 checks passing). The heaviest load is 297.3 fF against
+  the limit of 300 fF, on ``input180/X``, the input buffer of ``rx0_data[10]``, and no output
+  drives more than 8 loads, the limit.
+* The project's scan shift check passes on the final netlists: 13 chains of 15,156 flops in the
+  top and 2 chains of 3,364 in the partition, every bit of every chain back (section Scan).
+* The bus inputs hold the least hold margin of the top's ports. On ``eco2`` they kept +0.031 ns
+  at the fast corner (into ``u_bus_pipe/first_data[59]``), with four of them under the hold
+  round's threshold of 0.04 ns. On ``eco3``, after the hold round's five buffers, they keep
+  +0.041 ns (section Port budgets).
+* The partition signs off (SIGNOFF PASS, 29 of 29 checks passing). Its slack check passes with
+  +0.251 ns of setup at the slow corner (into ``u_ebuf_read/capture[127]`` from the SRAM's
+  ``B_DOUT[31]``) and +0.011 ns of hold at the fast one (from ``rx_data[20]``), against +0.328
+  and +0.029 ns in run ``release_2_1g``. Its 3,364 scan flops lie on its two chains with none
+  left without scan (traced in ``deq_port.v``). The top's ``deq_top.v`` has 1,700 scan flops on
+  its five own chains and none without scan.
+* The partition's utilization on its final database is 56.61% in its sign-off (cells and
   macros over the core), against the specification's 53%.
-* The project's strict antenna deck reads 0 markers on the merged GDS of both levels. On run
-  ``release_2_1f`` it read 20 markers at two SRAM gates behind ``A_DIN[20]``, which the
-  partition's SRAM input diodes remove. The spare check passes on both levels.
-* The scan wires of ``u_hub_ref/repeat_align`` no longer cross the middle strip, as they did
-  after release 1.1's patch. In the ``eco3`` database it stands at x 613.0 um, and its chain
-  neighbours ``u_hub_ref/integral[1]`` and ``u_hub_ref/seq[1]`` stand 0.28 mm and 0.02 mm from it.
+* Hold buffers take 1.31% of the partition's cell area (640 buffers) and 0.69% of the top's
+  (245 buffers), against the limit of 10%.
+* The project's strict antenna deck reads 0 markers on the merged GDS of both levels. The spare
+  check and the check of the abstracts' antenna areas pass on both levels.
+* The scan wires of ``u_hub_ref/repeat_align`` do not cross the middle strip, as they did after
+  release 1.1's patch. In the ``eco3`` database it stands at x 637.4 um, and its chain
+  neighbours ``u_hub_ref/hub_freq[15]`` and ``u_hub_ref/scaled[9]`` stand 0.13 mm and 0.06 mm
+  from it.
 * An rx reset that falls within the setup and hold window of a capture edge can still capture
   the cleared rx registers, so LANE and HOP[h] then read 0 until the port relocks (Vacaville-DEQ
-  design review, section Release 1.1 changes, DR-R3). Release 2.0 keeps this behaviour.
+  design review, section Release 1.1 changes, DR-R3). Release 2.2 keeps this behaviour.
 
 The caveats of the views are not in ``signoff/pending``, because no check judges a view against
 its layout.
