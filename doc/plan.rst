@@ -1810,13 +1810,13 @@ reset would break the shift. A register bit that an ECO puts into use is then sc
 already, and its clock needs no new leaf load. The chained flop can sit behind one of the RTL's
 clock gates, and then so does the spare: such a bit loads only while that gate is open, so an ECO
 takes a spare flop on a free leaf or moves its ``CLK`` to one (design review DR-S12). In run
-``release_2_1g`` 15 of the partition's 55 spare flops are behind a clock gate and none of the
+``release_2_2a`` 13 of the partition's 55 spare flops are behind a clock gate and none of the
 top's 26. This costs one clock sink and one chain position a
-group. In run ``release_2_1g`` the partition's 55 spare flops drew 0.25 mW of its 38.60 mW at the
-workload, its worst clock slew was at a spare flop's clock pin (86.8 ps at
-``spare_g042_sdfrbpq_0`` against 150 ps), and the port skew of ``clk_core`` was 0.122 ns at the
-slow corner, against 0.098 ns in release 2.0. The clock gate's ``CLK`` stays tied, and a gate put into use takes a leaf net
-with a free load.
+group. In run ``release_2_2a`` the partition's 55 spare flops drew 0.27 mW of its 39.21 mW at the
+workload (the sign-off's power by instance), its worst clock slew was at a spare flop's clock pin
+(102.6 ps at ``spare_g043_sdfrbpq_0`` against 150 ps), and the port skew of ``clk_core`` was
+0.094 ns at the slow corner, against 0.098 ns in release 2.0. The clock gate's ``CLK`` stays
+tied, and a gate put into use takes a leaf net with a free load.
 
 Names follow one rule, so that an ECO script finds the spares by pattern:
 
@@ -1856,23 +1856,24 @@ centres: 120 um in the partition and 250 um at the top. The spare area is to lie
   and 250 um took 26 groups (4,788 um2), so the top's radius is 250 um. The centre crossing has
   no rows, so no group stands there.
 
-In run ``release_2_1g`` the partition took 55 groups, 31 on the lattice and 24 from the greedy cover,
-one of them in the band 2 box: 743 cells and 10,144 um2, 2.71% of the cell area at placement and
-2.31% of the final standard-cell area, with the farthest logic cell 111.4 um from a group. The
-top took 26 groups from the greedy cover: 351 cells and 4,788 um2, 2.34% of its cell area at
-placement and 1.89% of the final, the farthest logic cell 237.5 um from a group.
+In run ``release_2_2a`` the partition took 55 groups, 31 on the lattice and 24 from the greedy
+cover, one of them in the band 2 box: 743 cells and 10,144 um2, 2.69% of the cell area at
+placement and 2.29% of the final standard-cell area, with the farthest logic cell 112.1 um from a
+group. The top took 26 groups from the greedy cover: 351 cells and 4,788 um2, 2.29% of its cell
+area at placement and 1.85% of the final, the farthest logic cell 234.2 um from a group.
 
 How the sign-off reads the spares
 ---------------------------------
 
 No sign-off check fails on the spares, and none needs an entry for them. Read on the partition's
-sign-off report of run ``release_2_1g``:
+sign-off report of run ``release_2_2a``:
 
-* ``equiv`` proves 3,283 of 3,283 registers, those of the synthesized netlist. The 55 spare flops
+* ``equiv`` proves 3,309 of 3,309 registers, those of the synthesized netlist. The 55 spare flops
   have no counterpart there and drive only the chain, so they are neither counted nor reported.
-* ``clocks`` counts the spare flops among the tree's 3,346 clock pins, and its worst clock slew
-  and the slack's worst pulse width are at a spare flop (``spare_g042_sdfrbpq_0``, 86.8 ps at the
-  typical corner against 150 ps).
+* ``clocks`` counts the spare flops among the tree's 3,372 clock pins, and its worst clock slew
+  is at a spare flop (``spare_g043_sdfrbpq_0``, 102.6 ps at the typical corner against 150 ps).
+  The slack's worst pulse width is at a spare flop too (``spare_g050_sdfrbpq_0`` at the slow
+  corner).
 * ``constrained`` passes, since every spare flop is clocked.
 
 The project's scan shift check and floorplan check count the spare flops in the chains.
@@ -1892,6 +1893,7 @@ with ample slack, keeps every cell and the fill in place, and routes the touched
 ``signoff/deq_port_metal.toml``, whose ``[frozen]`` keeps the logic, placement, base layers,
 pins and outline of the final database. On run ``release_2_1g``'s partition, ``frozen``,
 ``equiv``, ``routing``, ``antenna``, ``drc``, ``lvs`` and ``slack`` passed (runs/metal_trial.rst).
+The trial was not repeated on the partition of run ``release_2_2a``.
 The spare check refuses such a database, since it holds every spare by name to its ties.
 
 Sizing case
@@ -1919,10 +1921,12 @@ tie, and a ``nand2`` and a ``nor2`` that invert with their inputs joined, so the
 compare carries it alone, and the group nearest ``reg_port`` carries CTRL[9] with its flop,
 ``mux2``, ``and2`` and ``or2``. The whole change takes seven spares from two groups.
 
-Read on the final top of run ``release_2_1g`` (``make spare-sizing-case``), the nearest group to
-the silence counter's 15 registers, ``spare_g009``, stands 88.6 um from their centre and carries
-it alone, and the nearest group to the 22 registers of CTRL's manual bit, ``spare_g012``, stands
-95.6 um away and carries it alone. The change takes seven spares from two groups, as counted. No ECO of it was made.
+Read on the final top of run ``release_2_2a`` (``make spare-sizing-case``), the nearest group to
+the silence counter's 15 registers, ``spare_g012``, stands 147.1 um from their centre and carries
+it alone, and the same group is the nearest to the 22 registers of CTRL's manual bit, 92.4 um
+away, and carries that part alone too. The two parts take different kinds of spare, so on this
+layout the change takes seven spares from one group, where the count above allows for two. No
+ECO of it was made.
 
 Hand-off views
 ==============
