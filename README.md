@@ -451,7 +451,7 @@ interface and register map (`doc/interface.rst`), the design review table
   clean and passed the sign-off's `frozen` (base layers unchanged), `equiv`, `drc`, `lvs` and
   `slack` (`make metal-trial-port`, `make metal-trial-signoff`, runs/metal_trial.rst). A
   functional change on the spares has not been built. The plan's sizing case (the sync-loss timeout of DR-R2 and a CTRL[9]
-  bit) is counted on the final top by `make spare-sizing-case`: on run `release_2_1g` the nearest group to the sync-loss counter, `spare_g009`, stands 88.6 um from its registers and carries it alone, and the nearest to CTRL's registers, `spare_g012`, stands 95.6 um away and carries it alone.
+  bit) is counted on the final top by `make spare-sizing-case`: on run `release_2_2a` the nearest group to the sync-loss counter's registers, `spare_g012`, stands 147.1 um from their centre and carries that part alone, and the same group is the nearest to CTRL's registers, 92.4 um away, and carries that part alone too (plan, section Spare cells).
 - A spare clock gate put into use needs a free leaf of the `clk_core` tree, which is not counted
   (DR-S6).
 - 13 of the partition's 55 spare flops take a clock leaf behind one of the RTL's clock gates
