@@ -115,9 +115,10 @@ CI rehearsal
 
 ``.ci/run`` on a clean clone of ``cb7e1d8`` with an empty HOME passed 37 of 37 steps in 2,140 s
 (35 min 40 s) at its 12 threads. It ran beside the end of this run's own checks and the reading of
-the integration figures, so it is no measure of CI alone; the three new steps (``directed-test``,
-``directed-test-bad`` and ``lockstep-mend-bad``) took about 4 minutes of it. The last CI run of the
-project took 1,347 s.
+the integration figures, so it is no measure of CI alone. The three new steps
+(``directed-test``, ``directed-test-bad`` and ``lockstep-mend-bad``) were not timed in it; alone at
+4 threads the first two took 98 to 141 s and 50 to 70 s. The last CI run of the project took
+1,347 s.
 
 What was not run
 ----------------
