@@ -1,42 +1,34 @@
 Release 2.2: release run
 ========================
 
-The figures of release 2.2 in the README, the plan and the integration notes come from run
-``release_2_2a``. Logs were read from the run's own log, ``build/logs/`` and the sign-off reports
-``build/signoff/*/report.json`` of its clone; none of them is committed.
+The figures of release 2.2 in the README, the plan, the design review and the integration notes
+come from run ``release_2_2b``. Logs were read from the run's own log, ``build/logs/`` and the
+sign-off reports ``build/signoff/*/report.json`` of its clone; none of them is committed.
 
 The run
 -------
 
-Run ``release_2_2a`` started as one ``make signoff SIGNOFF_RELEASE=1`` from a fresh clone of
-commit ``de80694`` (the RTL mends) with an empty build folder, placed beside the locked files, at
-``SIGNOFF_CORES`` = 10. It laid out both levels, and the partition's sign-off read SIGNOFF PASS
-with 29 checks. The top's sign-off read 29 of 30 checks passed and failed ``clocks``::
+Run ``release_2_2b`` is one ``make signoff SIGNOFF_RELEASE=1`` from a fresh clone of commit
+``350917f`` with an empty build folder, placed beside the locked files, at ``SIGNOFF_CORES`` = 10
+and the other thread counts that the Makefile pins. It ran the Booth proof beside the layouts,
+laid out the partition (``eco`` variant) and the top (``eco3`` variant), signed off both levels
+with ``--record``, and ran the own checks, their bad inputs and both levels' release bars. It
+ended after 11,333 s (3 h 9 min) with ``signoff steps passed: booth-proof, layouts, signoff-port,
+signoff-top, checks, checks-bad and both release runs``. The ``SIGNOFF FAIL deq_top ... failed:
+slack`` lines in its log are the top's ECO rounds' own slack runs on ``eco`` and ``eco2``, ahead of
+the rounds that mend them.
 
-    FAIL  clocks       32 of 34 items passed, 234 s
-            fail slew/func/typ_1p20V_25C: 178.4 ps (at most 150), g_rx_reset_sync[0].u_rx_reset_sync/release_q[0]$_DFF_PN0_/CLK; 2 of 1700 pins over
+The top's hold round buffered one clock wire, as its clock slew step is written to::
 
-The two flops of port 0's rx reset synchronizer sat 950 um from their leaf buffer
-``clkbuf_3_0_0_clk_rx0_regs``, which also drives three ``u_rx_retime`` flops 267 um the other way
-(313 fF on one sg13g2_buf_16). The slow corner's 234 ps is not judged, since sign-off holds clock
-pins to 150 ps at the typical corner only. The run was stopped at the start of its own checks.
+    [INFO FLW-0958] clknet_3_0_0_clk_rx0_regs: 2 clock pins behind eco_clock_0 at (2510.0, 1220.8) um
 
-Commit ``cb7e1d8`` gives the top's hold round a step ahead of its hold repair: every register clock
-pin over 0.14 ns at the typical corner in the round's own slack run (``sta.tsv``) gets a
-sg13g2_buf_16 halfway between its tree buffer and the pins over the limit, which it alone drives.
-On a scratch copy of the run's ``eco2`` it placed one buffer, ``eco_clock_0`` at (2510.0, 1220.8)
-um, and the sign-off's ``clocks`` check passed 34 of 34 on the result. The run's clone was then
-brought to ``cb7e1d8`` and ran the rest of ``make signoff SIGNOFF_RELEASE=1`` from the top's hold
-round on: the hold round, the top's views, the top's sign-off with its record, the own checks and
-their bad inputs, and both levels' release bars. The partition, its views and its sign-off, and the
-top up to ``eco2``, are those of ``de80694``; the only file that they use and that changed is the
-hold ECO script, whose new step runs at the top alone. The exhaustive booth proof ran beside the
-first part's layouts.
+These are the two flops of port 0's rx reset synchronizer, 950 um from their leaf buffer
+``clkbuf_3_0_0_clk_rx0_regs``, which also drives three ``u_rx_retime`` flops 267 um the other way.
+The top's sign-off then passed ``clocks`` with 34 of 34 items.
 
 Results
 -------
 
-The second part ended with every step passed in 5,077 s (``tail steps not passed: none``).
 The verdicts::
 
     SIGNOFF PASS deq_port: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
@@ -69,16 +61,13 @@ The last two lines of the list are the release bars. The own checks read::
 
    * - Figure
      - ``release_2_1g``
-     - ``release_2_2a``
+     - ``release_2_2b``
    * - Partition setup and hold, sign-off
      - +0.328 ns, +0.029 ns
      - +0.251 ns, +0.011 ns
    * - Top setup and hold, sign-off
      - +0.137 ns, +0.043 ns
      - +0.084 ns, +0.041 ns
-   * - Top setup and hold before the hold round's clock buffer (first part)
-     -
-     - +0.072 ns, +0.041 ns, ``clocks`` failed
    * - Flat timing, setup and hold
      - +0.137 ns, +0.043 ns
      - +0.084 ns, +0.044 ns
@@ -110,20 +99,43 @@ partition's release draw leaves mutants 31, 90, 95 and 100 (the offset update co
 ``pi_servo`` stuck at 1, number 99 in release 2.1's draw), the top's 8 and 107; each has its own
 test in ``make checks`` (README, Open items).
 
+The earlier run ``release_2_2a``
+-------------------------------
+
+Run ``release_2_2a`` started as one ``make signoff SIGNOFF_RELEASE=1`` from a fresh clone of
+commit ``de80694`` (the RTL mends) with an empty build folder. The partition read SIGNOFF PASS
+with 29 checks; the top's sign-off read 29 of 30 checks passed and failed ``clocks``::
+
+    FAIL  clocks       32 of 34 items passed, 234 s
+            fail slew/func/typ_1p20V_25C: 178.4 ps (at most 150), g_rx_reset_sync[0].u_rx_reset_sync/release_q[0]$_DFF_PN0_/CLK; 2 of 1700 pins over
+
+The slow corner's 234 ps at those pins is not judged, since sign-off holds clock pins to 150 ps at
+the typical corner only. Commit ``cb7e1d8`` gave the top's hold round the clock slew step above
+(every register clock pin over 0.14 ns at the typical corner in the round's own slack run gets a
+sg13g2_buf_16 halfway between its tree buffer and the pins over the limit), and moved the hold
+ECO's fill removal and incremental route ahead of its list of hold misses. The same clone was
+brought to ``cb7e1d8`` and ran the top's hold round and every step after it, which passed in
+5,077 s. That run was in two parts, so it is not the release run.
+
+Run ``release_2_2b`` laid out both levels again in one run. Its final databases' DEFs and
+netlists (partition ``eco``, top ``eco3``) and the partition's views (Liberty at three corners,
+LEF, SDC, netlist and spare list) are byte for byte those of ``release_2_2a``, and so are the seven
+layout pictures and congestion maps in ``runs/`` drawn again from its databases. Every figure of
+its four sign-off reports (two ``--record``, two ``--release``) equals ``release_2_2a``'s except the
+RTL simulation seconds, and its mutant draws, verdicts and survivors are the same.
+
 CI rehearsal
 ------------
 
-``.ci/run`` on a clean clone of ``cb7e1d8`` with an empty HOME passed 37 of 37 steps in 2,140 s
-(35 min 40 s) at its 12 threads. It ran beside the end of this run's own checks and the reading of
-the integration figures, so it is no measure of CI alone. The three new steps
-(``directed-test``, ``directed-test-bad`` and ``lockstep-mend-bad``) were not timed in it; alone at
-4 threads the first two took 98 to 141 s and 50 to 70 s. The last CI run of the project took
-1,347 s.
+During run ``release_2_2a``'s own checks, ``.ci/run`` on a clean clone of ``cb7e1d8`` with an
+empty HOME passed 37 of 37 steps in 2,140 s (35 min 40 s) at its 12 threads, beside that run's
+checks and the reading of the integration figures, so it is no measure of CI alone. The three
+steps added in release 2.2 (``directed-test``, ``directed-test-bad`` and ``lockstep-mend-bad``)
+were not timed in it; alone at 4 threads the first two took 98 to 141 s and 50 to 70 s. The
+project's CI run on ``350917f`` passed in 2,397 s.
 
 What was not run
 ----------------
 
-- No single ``make signoff`` from a fresh clone of ``cb7e1d8`` or later was run. The partition's
-  hold ECO at ``cb7e1d8`` starts its fill removal and incremental route before it lists the hold
-  misses instead of after, which changes no timing, but that run was not repeated.
-- The metal-only trial (runs/metal_trial.rst) was not repeated on these databases.
+- The metal-only trial (runs/metal_trial.rst) ran at commit ``4b04373`` on release 2.1's partition
+  and was not run on release 2.2's databases.

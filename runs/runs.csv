@@ -70,3 +70,5 @@ metal_trial,deq_port,metal-only ECO,0.326,,0.029,,0,439958,23967,spare_g020_buf_
 release_2_2a_first,deq_top,sign-off,0.072,0,0.041,0,0,259245,,fresh clone of de80694: partition SIGNOFF PASS 29; top 29 of 30 checks; clocks failed (178.4 ps at the typical corner on port 0's rx reset synchronizer; 2 of 1700 pins); stopped at the own checks,release_2_2.rst
 release_2_2a,deq_port,sign-off,0.251,0,0.011,0,0,442216,24099,fresh clone of de80694: SIGNOFF PASS 29; release bars PASS 30; 39.21 mW; IR 0.212%,release_2_2.rst
 release_2_2a,deq_top,sign-off,0.084,0,0.041,0,0,259290,15906,top from its hold round on at cb7e1d8 (eco_clock_0 on one clock wire): SIGNOFF PASS 30 with lock; release bars PASS 31; flat +0.084 and +0.044 ns; BAD INPUTS REFUSED 21,release_2_2.rst
+release_2_2b,deq_port,sign-off,0.251,0,0.011,0,0,442216,24099,one make signoff SIGNOFF_RELEASE=1 from a fresh clone of 350917f (11333 s): SIGNOFF PASS 29; release bars PASS 30; 39.21 mW; IR 0.212%; final DEF equal to release_2_2a's,release_2_2.rst
+release_2_2b,deq_top,sign-off,0.084,0,0.041,0,0,259290,15906,same run: SIGNOFF PASS 30 with lock; release bars PASS 31; flat +0.084 and +0.044 ns; CHECKS PASS 22; BAD INPUTS REFUSED 21; final DEF equal to release_2_2a's,release_2_2.rst
