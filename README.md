@@ -9,17 +9,17 @@ from the longest chain. The block is built on IHP SG13G2 with the yield-approved
 list, at 137.5 MHz core, as four hardened `deq_port` partitions (four two-port SRAMs each)
 under `deq_top`, with a request/acknowledge register port and a 128-bit pass-through bus.
 
-![deq_top, final database (eco3) of the release run release_2_2a](runs/deq_top_final.png)
+![deq_top, final database (eco3) of the release run release_2_2b](runs/deq_top_final.png)
 
 The top's placement is in `runs/deq_top_place.png` and the congestion map of its last global
 route in `runs/deq_top_congestion.png`. The partition is pictured in `runs/deq_port_final.png`,
 its placement in `runs/deq_port_place.png`, its congestion map in `runs/deq_port_congestion.png`,
 and its spare groups, in red with a circle of 120 um around each group's centre, in
-`runs/deq_port_spares.png`. All are drawn from the databases of run `release_2_2a`. The maps are
+`runs/deq_port_spares.png`. All are drawn from the databases of run `release_2_2b`. The maps are
 made by `make congestion-port` and `make congestion-top`: nets of each 7.2 um gcell over its
 tracks in the fuller direction, white under a quarter, red at full use.
 
-**Release 2.2: SIGNOFF PASS on both levels, and every own check passes (CHECKS PASS: 22 checks).** Run `release_2_2a` built both levels from a fresh clone of commit `de80694` with an empty build folder, and ran the top's hold round and everything after it again at commit `cb7e1d8`, whose hold round buffers one clock wire that the first pass left at 178 ps of slew (runs/release_2_2.rst). `deq_port` reads SIGNOFF PASS with 29 checks and its release bars SIGNOFF PASS with 30. `deq_top` reads SIGNOFF PASS with 30 checks, `lock` passing, and its release bars SIGNOFF PASS with 31. Every bad input is refused (BAD INPUTS REFUSED: 21 checks). Both outline goals are met.
+**Release 2.2: SIGNOFF PASS on both levels, and every own check passes (CHECKS PASS: 22 checks).** Run `release_2_2b`, one `make signoff SIGNOFF_RELEASE=1` from a fresh clone of commit `350917f` with an empty build folder, laid out both levels, signed them off and ran the own checks, their bad inputs and the release bars, with every step passed, in 11,333 s (runs/release_2_2.rst). `deq_port` reads SIGNOFF PASS with 29 checks and its release bars SIGNOFF PASS with 30. `deq_top` reads SIGNOFF PASS with 30 checks, `lock` passing, and its release bars SIGNOFF PASS with 31. Every bad input is refused (BAD INPUTS REFUSED: 21 checks). Both outline goals are met.
 
 ## Release 2.2 against release 2.1
 
@@ -58,7 +58,7 @@ the same mends (`ref/rel11_fixes.patch`).
 | Static IR drop | 0.146% | 0.212% | 0.294% | 0.313% |
 
 Release 2.1's figures are those of run `release_2_1g` (commit `54bb8a4`), release 2.2's those of
-run `release_2_2a` (runs/release_2_2.rst), each from its two `--record` sign-off runs and its own
+run `release_2_2b` (runs/release_2_2.rst), each from its two `--record` sign-off runs and its own
 checks. Synthesis gives the servo 2,062 cells (1,904 in 2.1) and the hub reference 3,992 (3,468),
 and the top's worst setup path runs from the hub's loop stage into the chain compare's target.
 
@@ -103,12 +103,8 @@ Optimism is the slack that a parent reads through the view beyond the slack of t
 
 ### Building each release
 
-- Release 2.2: `make signoff SIGNOFF_RELEASE=1` from any clone of commit `cb7e1d8` or later
-  with an empty build folder. Run `release_2_2a` made it in two parts (runs/release_2_2.rst): a
-  fresh clone of `de80694` with an empty build folder built both levels up to the top's second ECO
-  round, and the same clone, brought to `cb7e1d8`, ran the top's hold round and every step after
-  it. Nothing that the first part ran changed between the two commits except the hold ECO script,
-  whose partition run takes no clock buffer; the partition was not laid out again at `cb7e1d8`.
+- Release 2.2: `make signoff SIGNOFF_RELEASE=1` from any clone of commit `350917f` with an empty
+  build folder (run `release_2_2b`, runs/release_2_2.rst).
 - Release 2.1: `make signoff SIGNOFF_RELEASE=1` from any clone of commit `54bb8a4` with an empty
   build folder (run `release_2_1g`, runs/release_2_1.rst).
 - Release 2.0: `make signoff SIGNOFF_RELEASE=1` from any clone of commit `0c5a02f` (a shallow clone
@@ -161,7 +157,7 @@ the constant folds (plan, section Area recovery; runs/pd_2_0.rst).
 
 ## RTL freeze
 
-The RTL is frozen at commit `de80694` (release 2.2), whose RTL the release commit `cb7e1d8`
+The RTL is frozen at commit `de80694` (release 2.2), whose RTL the release commit `350917f`
 carries. A later RTL change needs a reason from a report, a review or a failing test. Release 2.2
 changes, against release 2.1's RTL (frozen at `3e837dd`), only what the mends need, for reasons
 found by directed runs and the case bench (doc/design_review.rst, section Release 2.2 changes):
@@ -245,12 +241,11 @@ recovery), so order 2, the nearest to the planned 17,000 cells, stays the sizing
 
 ## Targets and measured results
 
-Release 2.2's figures come from run `release_2_2a` (runs/release_2_2.rst): its two `signoff run
---record` runs, its `--release` runs and its own checks (`make checks`), the top's and the checks'
-at commit `cb7e1d8`. Release 2.1's come from run `release_2_1g` (commit `54bb8a4`,
-runs/release_2_1.rst).
+Release 2.2's figures come from run `release_2_2b` (commit `350917f`, runs/release_2_2.rst): its
+two `signoff run --record` runs, its `--release` runs and its own checks (`make checks`).
+Release 2.1's come from run `release_2_1g` (commit `54bb8a4`, runs/release_2_1.rst).
 
-| Target (the specification's) | Limit | Release 2.2 (`release_2_2a`) | Release 2.1 (`release_2_1g`) |
+| Target (the specification's) | Limit | Release 2.2 (`release_2_2b`) | Release 2.1 (`release_2_1g`) |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; release bars SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks passed; release bars SIGNOFF PASS, 30 checks |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, `lock` passing; release bars SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks passed, `lock` passing; release bars SIGNOFF PASS, 31 checks |
@@ -354,11 +349,9 @@ interface and register map (`doc/interface.rst`), the design review table
 
 ## Open items
 
-`signoff/pending` is empty. Both levels of release 2.2 are signed off (status above). Open are:
+`signoff/pending` is empty. Both levels of release 2.2 are signed off by run `release_2_2b` (status
+above). Open are:
 
-- Release 2.2 was not built by one `make signoff` from one commit: its top's hold round and all
-  that follows ran at `cb7e1d8`, the rest at `de80694` (runs/release_2_2.rst). A single run from
-  `cb7e1d8` or later has not been made.
 - The lockstep checks compare against release 1.1 with the release 2.2 mends applied, so for
   `pi_servo` and `hub_ref` they compare the present RTL with itself. The mends are shown only by
   the directed runs (`make directed-test`), the case bench's `rejoin` and the reference model.
@@ -415,7 +408,7 @@ interface and register map (`doc/interface.rst`), the design review table
   passages.
 - The top is mapped for delay in synthesis, because the area mapping left the hub's counter chain
   2 ns over the period; its own logic is 10,541 cells against 10,787 in release 1.1.
-- Mutants that the locked benches leave in runs `release_2_0d`, `release_2_1f`, `release_2_1g` and `release_2_2a` (the same draws and survivors; in `release_2_2a`'s partition release draw the offset update mutant is number 100, at its new line), each with a test or proof of its
+- Mutants that the locked benches leave in runs `release_2_0d`, `release_2_1f`, `release_2_1g` and `release_2_2b` (the same draws and survivors; in `release_2_2b`'s partition release draw the offset update mutant is number 100, at its new line), each with a test or proof of its
   own, all in `make checks` (from commit `e24fa7d`, after the run) and CI:
 
   | Mutant | Change | Own test | Outcome |
@@ -457,7 +450,7 @@ interface and register map (`doc/interface.rst`), the design review table
 - 13 of the partition's 55 spare flops take a clock leaf behind one of the RTL's clock gates
   (`u_hop_delay`'s capture gate or an unpacker entry gate), so a bit put into use there loads
   only while that gate is open. The top's 26 are on free leaves (`make spare-check` on the
-  databases of run `release_2_2a`; 15 of 55 on those of `release_2_1g`, DR-S12).
+  databases of run `release_2_2b`; 15 of 55 on those of `release_2_1g`, DR-S12).
 
 Release 2.1 closes release 2.0's items on the views: the Liberty no longer reads optimistic
 (worst optimism 0.6 ps after the correction, against up to 2.019 ns in the raw model, and worst
