@@ -116,9 +116,10 @@ Optimism is the slack that a parent reads through the view beyond the slack of t
   the full history.
 - Release 1.0: commit `c762062`, the same way (run `release_1_0b`, runs/release_1_0.rst).
 
-The repository holds no tag. The release 1.1 ECO scripts (`flow/eco/`) stay as optional targets
-for a later functional ECO on the final databases; `make signoff` does not run them. The
-metal-only trial (`flow/spare/metal_trial.tcl`, `make metal-trial-port`, `make
+The repository holds no tag. The release 1.1 ECO scripts (`flow/eco/`) stay as optional targets for
+a later functional ECO on the final databases, outside `make signoff` and CI; they ran at commit
+`2430cd0`, which built release 1.1 with them (run `release_1_1`), and not on release 2.x's
+databases. The metal-only trial (`flow/spare/metal_trial.tcl`, `make metal-trial-port`, `make
 metal-trial-signoff`, `signoff/deq_port_metal.toml`) ran at commit `4b04373` on the release 2.1
 partition of run `release_2_1g` (runs/metal_trial.rst). It stays in the tree, outside `make
 signoff` and CI, and was not run on the release 2.2 databases.
