@@ -9,29 +9,25 @@ and its supply pins are TopMetal2 straps. These notes give what the chip needs t
 and time it. What the pins and registers do is specified in the Vacaville-DEQ interface, and the
 sizes and budgets are derived in the Vacaville-DEQ plan.
 
-Release 2.2 mends three faults of release 2.1's RTL (commit ``de80694``). The servo keeps the
-phase with its integer step and counts a step by the request that the unpacker saw, the aligned
-flag sets only with the fill inside the servo limits, and the hub reference measures a sync taken
-during an alignment's pause at the hub position less the rest still owed. The top's hold round
-also puts a clock buffer on one wire of ``clk_rx0`` (commit ``cb7e1d8``). Every signal pin of
-``deq_top`` and of ``deq_port`` keeps its name, direction, edge, order and coordinates, and the
-port budgets, the outlines and the register map are those of release 2.1. Both levels are laid
-out again from the mended RTL, so the placement, the scan order and every view file are new. The
-flow's final databases are the partition's ``eco`` variant (after its hold ECO) and the top's
-``eco3`` variant (after two ECO rounds and a hold round), and every hand-off view is written from
-them. What changes for the chip is given under Changes in release 2.2.
+Release 2.2 mends three faults of release 2.1's RTL. The servo keeps the phase with its integer
+step and counts a step by the request that the unpacker saw, the aligned flag sets only with the
+fill inside the servo limits, and the hub reference measures a sync taken during an alignment's
+pause at the hub position less the rest still owed. The top's hold round also puts a clock buffer
+on one wire of ``clk_rx0``. Every signal pin of ``deq_top`` and of ``deq_port`` keeps its name,
+direction, edge, order and coordinates, and the port budgets, the outlines and the register map are
+those of release 2.1. Both levels are laid out again from the mended RTL, so the placement, the
+scan order and every view file are new. The flow's final databases are the partition's ``eco``
+variant (after its hold ECO) and the top's ``eco3`` variant (after two ECO rounds and a hold
+round), and every hand-off view is written from them. What changes for the chip is given under
+Changes in release 2.2.
 
-Release 2.2 is signed off on both levels. Its release run ``release_2_2a`` built the partition
-and the top up to the top's ``eco2`` variant with ``make signoff SIGNOFF_RELEASE=1`` from a fresh
-clone of commit ``de80694`` with an empty build folder. The top's first sign-off there failed its
-clocks check alone (under Changes in release 2.2), so the top's hold round (``eco3``, the final
-top), its views, its sign-off, the project's own checks with their bad inputs and the release
-bars of both levels ran again in the same build folder at commit ``cb7e1d8``, and none of them
-failed. ``deq_port`` reads SIGNOFF PASS with 29 checks and ``deq_top`` SIGNOFF PASS with 30,
-``lock`` passing, and both pass their release bars (30 and 31 checks). The own checks read CHECKS
-PASS with 22 checks, the strict antenna deck, the spare check, the Liberty check and the abstract
-check among them, and BAD INPUTS REFUSED with 21. The Booth proof, run beside the layouts at
-``de80694``, passes 9 of 9 configurations. Both outline goals are met.
+Release 2.2 is signed off on both levels. Its release run ``release_2_2b`` was one ``make
+signoff SIGNOFF_RELEASE=1`` from a fresh clone of commit ``350917f`` with an empty build folder,
+and every step of it passed. ``deq_port`` reads SIGNOFF PASS with 29 checks and ``deq_top``
+SIGNOFF PASS with 30, ``lock`` passing, and both pass their release bars (30 and 31 checks). The
+own checks read CHECKS PASS with 22 checks, the strict antenna deck, the spare check, the Liberty
+check and the abstract check among them, and BAD INPUTS REFUSED with 21. The Booth proof, run
+beside the layouts, passes 9 of 9 configurations. Both outline goals are met.
 
 Unless another run is named with it, a figure in these notes was read on run ``release_2_2a`` with
 openroad on two threads and one corner a session. The partition's figures were read on its final
