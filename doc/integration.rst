@@ -813,15 +813,15 @@ Layout and views
   request, and its synthesized netlist has 3,309 registers against 3,283. The top's chains keep
   their lengths. Test patterns made from the views of release 2.1 do not apply to release 2.2.
 * The top's hold round now also gives a clock wire a buffer halfway along it when its pins read
-  over 0.14 ns of slew at the typical corner. In run ``release_2_2a`` the first sign-off of the top,
-  on the ``eco3`` variant of commit ``de80694``, failed its clocks check alone, with 178.4 ps
-  against 150 ps at the two flops of port 0's rx reset synchronizer
-  (``g_rx_reset_sync[0].u_rx_reset_sync/release_q[0]`` and ``[1]``). The round of commit
-  ``cb7e1d8`` puts ``eco_clock_0`` (``sg13g2_buf_16``, at 2,510.0, 1,220.8 um) on that wire,
-  driving those two pins alone, and then repairs hold. The worst clock slew of the top is now
-  101.6 ps (at ``spare_g025_sdfrbpq_0``), and the synchronizer's first flop arrives 0.207 ns after
-  the mean of ``clk_rx0`` at the slow corner (section Latency at the port registers). The same
-  round put five hold buffers on four bus inputs, against 14 on eight in run ``release_2_1g``.
+  over 0.14 ns of slew at the typical corner, so that the far pins of a long clock wire stay
+  within the clock check's 150 ps, and then repairs hold. In run ``release_2_2b`` it put one
+  buffer, ``eco_clock_0`` (``sg13g2_buf_16``, at 2,510.0, 1,220.8 um), on
+  ``clknet_3_0_0_clk_rx0_regs``, where it drives the two flops of port 0's rx reset synchronizer
+  (``g_rx_reset_sync[0].u_rx_reset_sync/release_q[0]`` and ``[1]``) alone. The worst clock slew
+  of the top is 101.6 ps (at ``spare_g025_sdfrbpq_0``), and the synchronizer's first flop arrives
+  0.207 ns after the mean of ``clk_rx0`` at the slow corner (section Latency at the port
+  registers). The same round put five hold buffers on four bus inputs, against 14 on eight in run
+  ``release_2_1g``.
 * Every view file is written from the new databases. The Liberty arcs move with the new layout,
   so a chip timing of release 2.1 must be repeated.
 
