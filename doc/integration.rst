@@ -29,7 +29,7 @@ own checks read CHECKS PASS with 22 checks, the strict antenna deck, the spare c
 check and the abstract check among them, and BAD INPUTS REFUSED with 21. The Booth proof, run
 beside the layouts, passes 9 of 9 configurations. Both outline goals are met.
 
-Unless another run is named with it, a figure in these notes was read on run ``release_2_2a`` with
+Unless another run is named with it, a figure in these notes was read on run ``release_2_2b`` with
 openroad on two threads and one corner a session. The partition's figures were read on its final
 database ``build/deq_port/results/ihp-sg13g2/deq_port/eco/6_final.odb``, and the top's on its final
 database ``build/deq_top/results/ihp-sg13g2/deq_top/eco3/6_final.odb``, each with the parasitics
@@ -329,7 +329,7 @@ side into the die, and the figures are pin centres from the die's lower-left cor
 
 The receive and uplink groups are centred on the middle strip, and the bus groups on the channel,
 so they move whenever the centre of the die changes. The spans are those of the database of run
-``release_2_2a``, and the moves against release 1.1 are given under Changes in release 2.0. The
+``release_2_2b``, and the moves against release 1.1 are given under Changes in release 2.0. The
 register port stays at the west end of the north edge. The floorplan check (``make
 floorplan-check-top``, ``flow/check/floorplan.tcl``) holds every pin to its edge and the ports of
 the links to their order. ``reg_wdata[31:21]`` are unread, because no register has a writable
@@ -796,7 +796,7 @@ What stays
 
 * Pin names, directions, edges, layers, order and coordinates of both levels. The pin scripts are
   those of release 2.1, and the pin groups read by ``make figures-port`` and ``make figures-top``
-  on run ``release_2_2a`` match the tables under Top pins and Partition pins.
+  on run ``release_2_2b`` match the tables under Top pins and Partition pins.
 * The outlines, the partitions' origins and orientations, the middle strip, the channel, the
   keep-outs and the grid's straps, read on the same databases (section Floorplan and pins).
 * The port budgets, loads, drivers and modes. The constraints in ``flow/sdc`` are those of
@@ -834,7 +834,7 @@ Power and area
 
    * - Figure (sign-off, sustained workload)
      - Release 2.1 (``release_2_1g``)
-     - Release 2.2 (``release_2_2a``)
+     - Release 2.2 (``release_2_2b``)
    * - ``deq_port`` power
      - 38.60 mW
      - 39.21 mW
@@ -892,7 +892,7 @@ its own tie cells.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (final databases, run ``release_2_2a``)
+   * - Figure (final databases, run ``release_2_2b``)
      - ``deq_port``
      - ``deq_top``
    * - Groups
@@ -952,7 +952,7 @@ Hand-off views
   ``ANTENNAGATEAREA`` (the gates it drives inside the level), all computed from the final DEF. At
   the top, a net into a partition adds the partition pin's own figures.
 
-Read by ``make liberty-check`` and ``make liberty-raw-report`` on run ``release_2_2a``. Optimism is the slack that a parent reads through the view beyond the database's, over every arc of the kind; the raw model is ``write_timing_model``'s, as release 2.0 handed it over:
+Read by ``make liberty-check`` and ``make liberty-raw-report`` on run ``release_2_2b``. Optimism is the slack that a parent reads through the view beyond the database's, over every arc of the kind; the raw model is ``write_timing_model``'s, as release 2.0 handed it over:
 
 .. list-table::
    :header-rows: 1
@@ -997,7 +997,7 @@ Read by ``make liberty-check`` and ``make liberty-raw-report`` on run ``release_
 The top's sign-off times the partitions through these views. Its worst slack by capturing clock
 in functional mode, read from each of its timing sessions by ``make top-by-clock``, is set beside
 the flat timing check's, which links both levels' netlists with their sign-off parasitics (run
-``release_2_2a``):
+``release_2_2b``):
 
 ======  ================  =====  ========  ===========  ===========
 Mode    Corner            Check  Clock     Top (ns)     Flat (ns)
