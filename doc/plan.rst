@@ -1893,7 +1893,8 @@ with ample slack, keeps every cell and the fill in place, and routes the touched
 ``signoff/deq_port_metal.toml``, whose ``[frozen]`` keeps the logic, placement, base layers,
 pins and outline of the final database. On run ``release_2_1g``'s partition, ``frozen``,
 ``equiv``, ``routing``, ``antenna``, ``drc``, ``lvs`` and ``slack`` passed (runs/metal_trial.rst).
-The trial was not repeated on the partition of run ``release_2_2a``.
+The trial ran with the script, target and configuration of commit ``4b04373`` on release 2.1's
+partition, and it was not run on the databases of release 2.2.
 The spare check refuses such a database, since it holds every spare by name to its ties.
 
 Sizing case
