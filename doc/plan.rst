@@ -1810,9 +1810,9 @@ reset would break the shift. A register bit that an ECO puts into use is then sc
 already, and its clock needs no new leaf load. The chained flop can sit behind one of the RTL's
 clock gates, and then so does the spare: such a bit loads only while that gate is open, so an ECO
 takes a spare flop on a free leaf or moves its ``CLK`` to one (design review DR-S12). In run
-``release_2_2a`` 13 of the partition's 55 spare flops are behind a clock gate and none of the
+``release_2_2b`` 13 of the partition's 55 spare flops are behind a clock gate and none of the
 top's 26. This costs one clock sink and one chain position a
-group. In run ``release_2_2a`` the partition's 55 spare flops drew 0.27 mW of its 39.21 mW at the
+group. In run ``release_2_2b`` the partition's 55 spare flops drew 0.27 mW of its 39.21 mW at the
 workload (the sign-off's power by instance), its worst clock slew was at a spare flop's clock pin
 (102.6 ps at ``spare_g043_sdfrbpq_0`` against 150 ps), and the port skew of ``clk_core`` was
 0.094 ns at the slow corner, against 0.098 ns in release 2.0. The clock gate's ``CLK`` stays
@@ -1856,7 +1856,7 @@ centres: 120 um in the partition and 250 um at the top. The spare area is to lie
   and 250 um took 26 groups (4,788 um2), so the top's radius is 250 um. The centre crossing has
   no rows, so no group stands there.
 
-In run ``release_2_2a`` the partition took 55 groups, 31 on the lattice and 24 from the greedy
+In run ``release_2_2b`` the partition took 55 groups, 31 on the lattice and 24 from the greedy
 cover, one of them in the band 2 box: 743 cells and 10,144 um2, 2.69% of the cell area at
 placement and 2.29% of the final standard-cell area, with the farthest logic cell 112.1 um from a
 group. The top took 26 groups from the greedy cover: 351 cells and 4,788 um2, 2.29% of its cell
@@ -1866,7 +1866,7 @@ How the sign-off reads the spares
 ---------------------------------
 
 No sign-off check fails on the spares, and none needs an entry for them. Read on the partition's
-sign-off report of run ``release_2_2a``:
+sign-off report of run ``release_2_2b``:
 
 * ``equiv`` proves 3,309 of 3,309 registers, those of the synthesized netlist. The 55 spare flops
   have no counterpart there and drive only the chain, so they are neither counted nor reported.
@@ -1922,7 +1922,7 @@ tie, and a ``nand2`` and a ``nor2`` that invert with their inputs joined, so the
 compare carries it alone, and the group nearest ``reg_port`` carries CTRL[9] with its flop,
 ``mux2``, ``and2`` and ``or2``. The whole change takes seven spares from two groups.
 
-Read on the final top of run ``release_2_2a`` (``make spare-sizing-case``), the nearest group to
+Read on the final top of run ``release_2_2b`` (``make spare-sizing-case``), the nearest group to
 the silence counter's 15 registers, ``spare_g012``, stands 147.1 um from their centre and carries
 it alone, and the same group is the nearest to the 22 registers of CTRL's manual bit, 92.4 um
 away, and carries that part alone too. The two parts take different kinds of spare, so on this
