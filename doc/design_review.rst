@@ -612,13 +612,13 @@ found and the fix as the plan and the flow now have it.
        can sit behind one of the RTL's clock gates. A register bit put into use there loads only
        while the gate is open. In run ``release_2_1g`` 15 of the partition's 55 spare flops are
        behind a clock gate (7 behind ``u_hop_delay/u_capture_gate``, 8 behind the unpacker's
-       entry gates), and none of the top's 26. In run ``release_2_2a`` 13 of 55 are, and none of
+       entry gates), and none of the top's 26. In run ``release_2_2b`` 13 of 55 are, and none of
        the top's 26.
      - Open. An ECO takes a spare flop on a free leaf, or moves the flop's ``CLK`` to a free leaf
        in metal, which adds a load to that leaf. The spare list gives each flop's clock net, and
        the spare check counts the flops behind a gate.
      - ``make spare-check`` (from ``a117f71``) on the databases of runs ``release_2_1g`` (15 of
-       55 and 0 of 26 flops behind a clock gate) and ``release_2_2a`` (13 of 55 and 0 of 26).
+       55 and 0 of 26 flops behind a clock gate) and ``release_2_2b`` (13 of 55 and 0 of 26).
    * - DR-V1
      - high
      - Each clock-to-output arc was to be written twice, late and early. OpenSTA keeps only the
