@@ -9,31 +9,27 @@ and its supply pins are TopMetal2 straps. These notes give what the chip needs t
 and time it. What the pins and registers do is specified in the Vacaville-DEQ interface, and the
 sizes and budgets are derived in the Vacaville-DEQ plan.
 
-Release 2.2 mends three faults of release 2.1's RTL (commit ``de80694``). The servo keeps the
-phase with its integer step and counts a step by the request that the unpacker saw, the aligned
-flag sets only with the fill inside the servo limits, and the hub reference measures a sync taken
-during an alignment's pause at the hub position less the rest still owed. The top's hold round
-also puts a clock buffer on one wire of ``clk_rx0`` (commit ``cb7e1d8``). Every signal pin of
-``deq_top`` and of ``deq_port`` keeps its name, direction, edge, order and coordinates, and the
-port budgets, the outlines and the register map are those of release 2.1. Both levels are laid
-out again from the mended RTL, so the placement, the scan order and every view file are new. The
-flow's final databases are the partition's ``eco`` variant (after its hold ECO) and the top's
-``eco3`` variant (after two ECO rounds and a hold round), and every hand-off view is written from
-them. What changes for the chip is given under Changes in release 2.2.
+Release 2.2 mends three faults of release 2.1's RTL. The servo keeps the phase with its integer
+step and counts a step by the request that the unpacker saw, the aligned flag sets only with the
+fill inside the servo limits, and the hub reference measures a sync taken during an alignment's
+pause at the hub position less the rest still owed. The top's hold round also puts a clock buffer
+on one wire of ``clk_rx0``. Every signal pin of ``deq_top`` and of ``deq_port`` keeps its name,
+direction, edge, order and coordinates, and the port budgets, the outlines and the register map are
+those of release 2.1. Both levels are laid out again from the mended RTL, so the placement, the
+scan order and every view file are new. The flow's final databases are the partition's ``eco``
+variant (after its hold ECO) and the top's ``eco3`` variant (after two ECO rounds and a hold
+round), and every hand-off view is written from them. What changes for the chip is given under
+Changes in release 2.2.
 
-Release 2.2 is signed off on both levels. Its release run ``release_2_2a`` built the partition
-and the top up to the top's ``eco2`` variant with ``make signoff SIGNOFF_RELEASE=1`` from a fresh
-clone of commit ``de80694`` with an empty build folder. The top's first sign-off there failed its
-clocks check alone (under Changes in release 2.2), so the top's hold round (``eco3``, the final
-top), its views, its sign-off, the project's own checks with their bad inputs and the release
-bars of both levels ran again in the same build folder at commit ``cb7e1d8``, and none of them
-failed. ``deq_port`` reads SIGNOFF PASS with 29 checks and ``deq_top`` SIGNOFF PASS with 30,
-``lock`` passing, and both pass their release bars (30 and 31 checks). The own checks read CHECKS
-PASS with 22 checks, the strict antenna deck, the spare check, the Liberty check and the abstract
-check among them, and BAD INPUTS REFUSED with 21. The Booth proof, run beside the layouts at
-``de80694``, passes 9 of 9 configurations. Both outline goals are met.
+Release 2.2 is signed off on both levels. Its release run ``release_2_2b`` was one ``make
+signoff SIGNOFF_RELEASE=1`` from a fresh clone of commit ``350917f`` with an empty build folder,
+and every step of it passed. ``deq_port`` reads SIGNOFF PASS with 29 checks and ``deq_top``
+SIGNOFF PASS with 30, ``lock`` passing, and both pass their release bars (30 and 31 checks). The
+own checks read CHECKS PASS with 22 checks, the strict antenna deck, the spare check, the Liberty
+check and the abstract check among them, and BAD INPUTS REFUSED with 21. The Booth proof, run
+beside the layouts, passes 9 of 9 configurations. Both outline goals are met.
 
-Unless another run is named with it, a figure in these notes was read on run ``release_2_2a`` with
+Unless another run is named with it, a figure in these notes was read on run ``release_2_2b`` with
 openroad on two threads and one corner a session. The partition's figures were read on its final
 database ``build/deq_port/results/ihp-sg13g2/deq_port/eco/6_final.odb``, and the top's on its final
 database ``build/deq_top/results/ihp-sg13g2/deq_top/eco3/6_final.odb``, each with the parasitics
@@ -333,7 +329,7 @@ side into the die, and the figures are pin centres from the die's lower-left cor
 
 The receive and uplink groups are centred on the middle strip, and the bus groups on the channel,
 so they move whenever the centre of the die changes. The spans are those of the database of run
-``release_2_2a``, and the moves against release 1.1 are given under Changes in release 2.0. The
+``release_2_2b``, and the moves against release 1.1 are given under Changes in release 2.0. The
 register port stays at the west end of the north edge. The floorplan check (``make
 floorplan-check-top``, ``flow/check/floorplan.tcl``) holds every pin to its edge and the ports of
 the links to their order. ``reg_wdata[31:21]`` are unread, because no register has a writable
@@ -800,7 +796,7 @@ What stays
 
 * Pin names, directions, edges, layers, order and coordinates of both levels. The pin scripts are
   those of release 2.1, and the pin groups read by ``make figures-port`` and ``make figures-top``
-  on run ``release_2_2a`` match the tables under Top pins and Partition pins.
+  on run ``release_2_2b`` match the tables under Top pins and Partition pins.
 * The outlines, the partitions' origins and orientations, the middle strip, the channel, the
   keep-outs and the grid's straps, read on the same databases (section Floorplan and pins).
 * The port budgets, loads, drivers and modes. The constraints in ``flow/sdc`` are those of
@@ -817,15 +813,15 @@ Layout and views
   request, and its synthesized netlist has 3,309 registers against 3,283. The top's chains keep
   their lengths. Test patterns made from the views of release 2.1 do not apply to release 2.2.
 * The top's hold round now also gives a clock wire a buffer halfway along it when its pins read
-  over 0.14 ns of slew at the typical corner. In run ``release_2_2a`` the first sign-off of the top,
-  on the ``eco3`` variant of commit ``de80694``, failed its clocks check alone, with 178.4 ps
-  against 150 ps at the two flops of port 0's rx reset synchronizer
-  (``g_rx_reset_sync[0].u_rx_reset_sync/release_q[0]`` and ``[1]``). The round of commit
-  ``cb7e1d8`` puts ``eco_clock_0`` (``sg13g2_buf_16``, at 2,510.0, 1,220.8 um) on that wire,
-  driving those two pins alone, and then repairs hold. The worst clock slew of the top is now
-  101.6 ps (at ``spare_g025_sdfrbpq_0``), and the synchronizer's first flop arrives 0.207 ns after
-  the mean of ``clk_rx0`` at the slow corner (section Latency at the port registers). The same
-  round put five hold buffers on four bus inputs, against 14 on eight in run ``release_2_1g``.
+  over 0.14 ns of slew at the typical corner, so that the far pins of a long clock wire stay
+  within the clock check's 150 ps, and then repairs hold. In run ``release_2_2b`` it put one
+  buffer, ``eco_clock_0`` (``sg13g2_buf_16``, at 2,510.0, 1,220.8 um), on
+  ``clknet_3_0_0_clk_rx0_regs``, where it drives the two flops of port 0's rx reset synchronizer
+  (``g_rx_reset_sync[0].u_rx_reset_sync/release_q[0]`` and ``[1]``) alone. The worst clock slew
+  of the top is 101.6 ps (at ``spare_g025_sdfrbpq_0``), and the synchronizer's first flop arrives
+  0.207 ns after the mean of ``clk_rx0`` at the slow corner (section Latency at the port
+  registers). The same round put five hold buffers on four bus inputs, against 14 on eight in run
+  ``release_2_1g``.
 * Every view file is written from the new databases. The Liberty arcs move with the new layout,
   so a chip timing of release 2.1 must be repeated.
 
@@ -838,7 +834,7 @@ Power and area
 
    * - Figure (sign-off, sustained workload)
      - Release 2.1 (``release_2_1g``)
-     - Release 2.2 (``release_2_2a``)
+     - Release 2.2 (``release_2_2b``)
    * - ``deq_port`` power
      - 38.60 mW
      - 39.21 mW
@@ -896,7 +892,7 @@ its own tie cells.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (final databases, run ``release_2_2a``)
+   * - Figure (final databases, run ``release_2_2b``)
      - ``deq_port``
      - ``deq_top``
    * - Groups
@@ -956,7 +952,7 @@ Hand-off views
   ``ANTENNAGATEAREA`` (the gates it drives inside the level), all computed from the final DEF. At
   the top, a net into a partition adds the partition pin's own figures.
 
-Read by ``make liberty-check`` and ``make liberty-raw-report`` on run ``release_2_2a``. Optimism is the slack that a parent reads through the view beyond the database's, over every arc of the kind; the raw model is ``write_timing_model``'s, as release 2.0 handed it over:
+Read by ``make liberty-check`` and ``make liberty-raw-report`` on run ``release_2_2b``. Optimism is the slack that a parent reads through the view beyond the database's, over every arc of the kind; the raw model is ``write_timing_model``'s, as release 2.0 handed it over:
 
 .. list-table::
    :header-rows: 1
@@ -1001,7 +997,7 @@ Read by ``make liberty-check`` and ``make liberty-raw-report`` on run ``release_
 The top's sign-off times the partitions through these views. Its worst slack by capturing clock
 in functional mode, read from each of its timing sessions by ``make top-by-clock``, is set beside
 the flat timing check's, which links both levels' netlists with their sign-off parasitics (run
-``release_2_2a``):
+``release_2_2b``):
 
 ======  ================  =====  ========  ===========  ===========
 Mode    Corner            Check  Clock     Top (ns)     Flat (ns)
