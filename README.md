@@ -120,9 +120,9 @@ The repository holds no tag. The release 1.1 ECO scripts (`flow/eco/`) stay as o
 a later functional ECO on the final databases, outside `make signoff` and CI; they ran at commit
 `2430cd0`, which built release 1.1 with them (run `release_1_1`), and not on release 2.x's
 databases. The metal-only trial (`flow/spare/metal_trial.tcl`, `make metal-trial-port`, `make
-metal-trial-signoff`, `signoff/deq_port_metal.toml`) ran at commit `4b04373` on the release 2.1
-partition of run `release_2_1g` (runs/metal_trial.rst). It stays in the tree, outside `make
-signoff` and CI, and was not run on the release 2.2 databases.
+metal-trial-signoff`, `signoff/deq_port_metal.toml`) ran with those files as commit `4b04373` holds
+them, on the release 2.1 partition of run `release_2_1g` (runs/metal_trial.rst). It stays in the
+tree, outside `make signoff` and CI, and was not run on the release 2.2 databases.
 
 ## Release 2.0 against release 1.1
 
@@ -314,7 +314,7 @@ The test command is `make ci` (what `.ci/run` calls). Other targets:
 | `make liberty-check`, `make liberty-check-bad` | each level's slow and fast Liberty against its routed database with the sign-off parasitics and the constraints' derate: no arc more than 5 ps optimistic, limits on every pin, leakage; a view with one setup arc 20 ps short must fail it |
 | `make liberty-raw-report` | the same comparison for the raw views of `write_timing_model` (a report) |
 | `make antenna-view-check`, `make antenna-view-check-bad` | each abstract's antenna figures recomputed from the final DEF through KLayout, and read back by OpenROAD; an abstract with one pin's partial metal area halved must fail it |
-| `make metal-trial-port`, `make metal-trial-signoff` | a metal-only trial on the final partition (one spare buffer spliced into a wire, variant `metal_trial`) and its sign-off against the final database with `[frozen]` base layers (`signoff/deq_port_metal.toml`); run at commit `4b04373` on release 2.1's partition, not on release 2.2's |
+| `make metal-trial-port`, `make metal-trial-signoff` | a metal-only trial on the final partition (one spare buffer spliced into a wire, variant `metal_trial`) and its sign-off against the final database with `[frozen]` base layers (`signoff/deq_port_metal.toml`); run with the files of commit `4b04373` on release 2.1's partition, not on release 2.2's |
 | `make spare-sizing-case` | the plan's sizing case on the final top: the nearest spare groups to the sync-loss compare and to CTRL (a report) |
 | `make picture-spares-port` | `runs/deq_port_spares.png`, the final partition with its spares marked |
 | `make figures-port`, `make figures-top` | the integration notes' figures read from each level's final database, views and sign-off run |
@@ -445,7 +445,7 @@ above). Open are:
   clean and passed the sign-off's `frozen` (base layers unchanged), `equiv`, `drc`, `lvs` and
   `slack` (`make metal-trial-port`, `make metal-trial-signoff`, runs/metal_trial.rst). A
   functional change on the spares has not been built. The plan's sizing case (the sync-loss timeout of DR-R2 and a CTRL[9]
-  bit) is counted on the final top by `make spare-sizing-case`: on run `release_2_2a` the nearest group to the sync-loss counter's registers, `spare_g012`, stands 147.1 um from their centre and carries that part alone, and the same group is the nearest to CTRL's registers, 92.4 um away, and carries that part alone too (plan, section Spare cells).
+  bit) is counted on the final top by `make spare-sizing-case`: on run `release_2_2b` the nearest group to the sync-loss counter's registers, `spare_g012`, stands 147.1 um from their centre and carries that part alone, and the same group is the nearest to CTRL's registers, 92.4 um away, and carries that part alone too (plan, section Spare cells).
 - A spare clock gate put into use needs a free leaf of the `clk_core` tree, which is not counted
   (DR-S6).
 - 13 of the partition's 55 spare flops take a clock leaf behind one of the RTL's clock gates
