@@ -23,7 +23,9 @@ The top's hold round buffered one clock wire, as its clock slew step is written 
     [INFO FLW-0958] clknet_3_0_0_clk_rx0_regs: 2 clock pins behind eco_clock_0 at (2510.0, 1220.8) um
 
 These are the two flops of port 0's rx reset synchronizer, 950 um from their leaf buffer
-``clkbuf_3_0_0_clk_rx0_regs``, which also drives three ``u_rx_retime`` flops 267 um the other way.
+``clkbuf_3_0_0_clk_rx0_regs``, which also drives three ``u_rx_retime`` flops 267 um the other way
+(distances read on the ``eco2`` variant of run ``release_2_2a``, whose DEF is byte for byte this
+run's).
 The top's sign-off then passed ``clocks`` with 34 of 34 items.
 
 Results
